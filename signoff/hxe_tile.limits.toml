@@ -1,0 +1,21 @@
+kind = "block"
+kit = "asap7"
+cells = 48000
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["func", "capture"]
+period_ns = 0.84175
+uncertainty_ns = [0.008, 0.025]
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["shift"]
+period_ns = 5.0505
+uncertainty_ns = [0.008, 0.025]
+
+[routing]
+top_layer = "M6"
+
+[limits]
+ir_drop_pct = 0.4
