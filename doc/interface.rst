@@ -1,0 +1,384 @@
+Nagaswaram-HXE interface
+========================
+
+All functional ports of ``hxe_top`` are synchronous to ``core_clk``
+except the register port, which is synchronous to ``reg_clk``.
+
+Top ports
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - description
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - core clock, 1.188 GHz
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``reg_clk``
+     - in
+     - 1
+     -
+     - register port clock, 200 MHz
+   * - ``reg_rst_n``
+     - in
+     - 1
+     - async
+     - register port reset, active low
+   * - ``in_valid``
+     - in
+     - 1
+     - core
+     - input beat present
+   * - ``in_data``
+     - in
+     - 192
+     - core
+     - 16 samples, lane ``L`` in ``[12L+11:12L]``
+   * - ``in_ready``
+     - out
+     - 1
+     - core
+     - engine takes a beat in this cycle
+   * - ``out_valid``
+     - out
+     - 1
+     - core
+     - output beat present
+   * - ``out_data``
+     - out
+     - 192
+     - core
+     - 16 results, lane ``L`` in ``[12L+11:12L]``
+   * - ``out_ready``
+     - in
+     - 1
+     - core
+     - receiver takes the beat in this cycle
+   * - ``reg_req``
+     - in
+     - 1
+     - reg
+     - request, four-phase
+   * - ``reg_write``
+     - in
+     - 1
+     - reg
+     - 1 for a write
+   * - ``reg_addr``
+     - in
+     - 8
+     - reg
+     - word address
+   * - ``reg_wdata``
+     - in
+     - 32
+     - reg
+     - write data
+   * - ``reg_ack``
+     - out
+     - 1
+     - reg
+     - acknowledge, four-phase
+   * - ``reg_rdata``
+     - out
+     - 32
+     - reg
+     - read data, valid while ``reg_ack`` is high after a read
+   * - ``reg_irq``
+     - out
+     - 1
+     - reg
+     - interrupt, level
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - 1 in shift and capture modes
+   * - ``scan_en``
+     - in
+     - 1
+     - static
+     - 1 to shift, 0 to capture
+   * - ``scan_in``
+     - in
+     - ``SCAN_CHAINS``
+     - shift
+     - chain inputs
+   * - ``scan_out``
+     - out
+     - ``SCAN_CHAINS``
+     - shift
+     - chain outputs
+   * - ``scan_clk``
+     - out
+     - 1
+     - shift
+     - forwarded spine shift clock, low in functional mode
+
+Chain ``t * TILE_CHAINS + j`` is chain ``j`` of tile ``t``. The spine's
+chains follow, and the register-clock chain is the last.
+
+Streaming links
+---------------
+
+A beat moves on ``in_`` or ``out_`` at a rising edge of ``core_clk`` where
+valid and ready are both high. ``in_valid`` may fall without a transfer.
+``out_valid`` stays high and ``out_data`` stays stable until the beat is
+taken. ``in_ready`` is high only in the own slots of an input phase, once
+the banks are initialized and while the output buffer has room. The beat
+order on both links is given in :doc:`specification`.
+
+Register port
+-------------
+
+The port uses a four-phase handshake on ``reg_clk``:
+
+#. The master raises ``reg_req`` with ``reg_write``, ``reg_addr`` and
+   ``reg_wdata``, and holds them stable until ``reg_ack`` is high.
+#. The engine raises ``reg_ack``. For a read, ``reg_rdata`` holds the
+   register's value from the same edge on.
+#. The master lowers ``reg_req``.
+#. The engine lowers ``reg_ack``. The master may raise ``reg_req`` again
+   once it has seen ``reg_ack`` low.
+
+Every input is registered by ``reg_clk`` flops at the port. The
+registered request crosses into ``core_clk`` through a synchronizer, and
+the registered address and data cross as held data. The core performs the
+access and takes the read value in the same cycle, and keeps it in a
+register that no reset clears. The core's acknowledge crosses back, and
+``reg_ack`` and ``reg_rdata`` are loaded on the same ``reg_clk`` edge.
+The register side withdraws its request to the core when ``reg_ack``
+rises, and holds ``reg_ack`` until ``reg_req`` falls.
+
+Register map
+------------
+
+Addresses are word addresses. Reads of other addresses return 0, and
+writes to them are ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - addr
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x00
+     - ``ID``
+     - RO
+     - 0x48584501
+     - engine identifier
+   * - 0x01
+     - ``CTRL``
+     - RW
+     - 0
+     - [0] ``START`` (write 1 to start a frame, reads 0), [8]
+       ``IRQ_EN_DONE``, [9] ``IRQ_EN_DED``, [10] ``IRQ_EN_LOCKSTEP``
+   * - 0x02
+     - ``STATUS``
+     - RO, W1C
+     - 0
+     - [0] ``BUSY``, [1] ``INIT_DONE``, [8] ``FRAME_DONE`` (W1C), [9]
+       ``DED`` (W1C), [10] ``LOCKSTEP`` (W1C)
+   * - 0x03
+     - ``GEOMETRY``
+     - RW
+     - 0x000F086F
+     - [11:0] ``ROWS_M1`` (rows - 1), [19:16] ``BANDS_M1``, [26:24]
+       ``PASSES_M1``
+   * - 0x04
+     - ``SEC_COUNT``
+     - RO, write clears
+     - 0
+     - [15:0] corrected single errors, saturating
+   * - 0x05
+     - ``DED_COUNT``
+     - RO, write clears
+     - 0
+     - [15:0] uncorrectable errors, saturating
+   * - 0x06
+     - ``ECC_INJECT``
+     - RW
+     - 0
+     - [1:0] ``KIND`` (0 off, 1 single, 2 double, 3 off), [7:4]
+       ``BANK``, [14:8] ``ADDR``
+   * - 0x07
+     - ``LOCKSTEP_TEST``
+     - RW
+     - 0
+     - [0] ``INJECT``
+   * - 0x08
+     - ``PHASE_COUNT``
+     - RO
+     - 0
+     - [31:0] phases completed since the core reset, wrapping
+   * - 0x80 to 0xFF
+     - ``COEF``
+     - WO
+     - kept
+     - address ``0x80 + 16 p + 8 a + k``: pass ``p``, axis ``a`` (0
+       vertical, 1 horizontal), tap ``k``; [9:0] coefficient. Taps
+       ``k >= TAPS`` are ignored. Reads return 0.
+
+``BUSY`` is high from an accepted ``START`` until the frame's last output
+beat has been taken. ``FRAME_DONE`` is set in the same cycle that
+``BUSY`` falls. ``reg_irq`` is
+``FRAME_DONE & IRQ_EN_DONE | DED & IRQ_EN_DED | LOCKSTEP & IRQ_EN_LOCKSTEP``,
+synchronized into ``reg_clk``.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - ``START`` while ``BUSY`` or before ``INIT_DONE``
+     - ignored
+   * - ``GEOMETRY`` or ``COEF`` write while ``BUSY``
+     - ignored, acknowledged as usual
+   * - ``CTRL`` enables, ``ECC_INJECT``, ``LOCKSTEP_TEST`` while ``BUSY``
+     - take effect at once
+   * - write of 1 to a ``STATUS`` bit in the cycle that sets it
+     - the bit stays set
+   * - write to a counter in the cycle that it counts
+     - the counter reads 0 afterwards, and the event is lost
+   * - exchange write and write-back on one bank
+     - never in the same cycle; the exchange follows the phase's last
+       write-back
+   * - two exchange writes on one bank
+     - word 120 first, word 124 one cycle later
+   * - ``out_ready`` low during any phase, the drain phase included
+     - the output buffer holds the beats; the sequencer stops issuing
+       output-producing slots until it has room, and ``in_ready`` falls
+       with it
+   * - ``core_rst_n`` during a frame
+     - the frame is abandoned, the output buffer is emptied, beats in
+       flight are lost; after the reset the banks are filled again
+   * - ``core_rst_n`` during a register transfer
+     - the request waits; the core performs it after the reset, on the
+       reset state, and acknowledges it. A read value already taken is
+       kept and returned correctly
+   * - ``reg_rst_n`` during a register transfer
+     - the transfer is abandoned; a write that the core has already
+       performed stays. After the reset a high ``reg_req`` is a new
+       request, which is taken once the core has finished the old one
+   * - access in the first cycle after either reset ends
+     - performed normally
+
+Tile ports
+----------
+
+Every tile port is on the south (spine-facing) edge. All are synchronous
+to ``clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - description
+   * - ``clk``
+     - in
+     - 1
+     - tile clock from its pair's gate
+   * - ``rst_n``
+     - in
+     - 1
+     - synchronous reset, active low
+   * - ``win_valid``
+     - in
+     - 1
+     - a window beat for both lanes
+   * - ``win_kind``
+     - in
+     - 2
+     - 1 left halo, 2 right halo, 3 own column
+   * - ``win_col``
+     - in
+     - 7
+     - own column, 0 to 119
+   * - ``win_emit``
+     - in
+     - 1
+     - the phase outputs a row (own beats)
+   * - ``win_last``
+     - in
+     - 1
+     - the last beat of the phase
+   * - ``win_data0``, ``win_data1``
+     - in
+     - 60
+     - lane 0 and lane 1: five-row column ``X[4..0]`` in ``[12k+11:12k]``
+       for own beats, or the halo slot's 48 data bits in ``[47:0]``
+   * - ``res_valid``
+     - out
+     - 1
+     - a result for both lanes
+   * - ``res_data0``, ``res_data1``
+     - out
+     - 12
+     - results of lane 0 and lane 1
+   * - ``xch_valid``
+     - out
+     - 1
+     - exchange words of both lanes
+   * - ``xch_left0``, ``xch_left1``
+     - out
+     - ``17 HALO_R``
+     - ``V[0..HALO_R-1]`` of each lane, ``V[k]`` in ``[17k+16:17k]``
+   * - ``xch_right0``, ``xch_right1``
+     - out
+     - ``17 HALO``
+     - ``V[W-HALO..W-1]`` of each lane, ``V[W-HALO+k]`` in
+       ``[17k+16:17k]``
+   * - ``cfg_valid``
+     - in
+     - 1
+     - coefficient write
+   * - ``cfg_addr``
+     - in
+     - 7
+     - pass [6:4], axis [3], tap [2:0]
+   * - ``cfg_data``
+     - in
+     - 10
+     - coefficient
+   * - ``seq_release``
+     - in
+     - 1
+     - one-cycle release of the next phase
+   * - ``seq_pass``
+     - in
+     - 3
+     - pass of the next phase, valid with ``seq_release``
+   * - ``sync_done``
+     - out
+     - 1
+     - the tile has finished its phase; cleared by ``seq_release``
+   * - ``scan_en``
+     - in
+     - 1
+     - scan enable from the test clock control
+   * - ``scan_in``
+     - in
+     - ``TILE_CHAINS``
+     - chain inputs
+   * - ``scan_out``
+     - out
+     - ``TILE_CHAINS``
+     - chain outputs, tied low until the chains are stitched

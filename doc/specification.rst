@@ -1,0 +1,505 @@
+Nagaswaram-HXE specification
+============================
+
+Nagaswaram-HXE is the halo-exchange stencil engine of the surround-view
+processor. It runs a schedule of up to eight separable filter passes of
+``TAPS`` x ``TAPS`` taps (``TAPS`` is 5) over the 12-bit samples of four
+4K30 cameras. The engine is one hardened tile (``hxe_tile``), placed eight
+times, and a top level (``hxe_top``) that holds the spine, the 16 bank
+SRAMs and the eight tile instances. The core clock is 1.188 GHz
+(841.75 ps), four times the 297 MHz camera raster.
+
+Ports, registers and the link protocols are given in
+:doc:`interface`. The plan's review is kept in :doc:`design_review`.
+
+Parameters
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - name
+     - value
+     - meaning
+   * - ``TAPS``
+     - 5 (3 to 5 allowed)
+     - filter taps per axis
+   * - ``HALO``
+     - ``TAPS / 2`` rounded down (2)
+     - columns taken from the left neighbor, rows above the output row
+   * - ``HALO_R``
+     - ``TAPS - 1 - HALO`` (2)
+     - columns taken from the right neighbor, rows below the output row
+   * - ``W``
+     - 120
+     - own columns of a lane
+   * - ``LANES``
+     - 16
+     - lanes, two in each tile
+   * - ``H``
+     - ``GEOMETRY.ROWS_M1 + 1`` (2160)
+     - rows of a band
+
+Data flow
+---------
+
+The samples are filtered as planes. A band holds one plane (Y, Cb or Cr)
+of one camera and is 1,920 columns wide, split into 16 strips of
+``W = 120`` columns. Lane ``L`` owns band columns ``120 L`` to
+``120 L + 119``. Two Y bands, one Cb band and one Cr band for each of the
+four cameras make 16 bands, which cover one line of all cameras exactly.
+
+A band is processed top to bottom, one band row per compute phase. Each
+lane has its own bank SRAM (128 words of 64 bits). Words 0 to 119 hold
+the lane's own columns, each with the four rows before the current one.
+Word 120 (the left halo slot) and word 124 (the right halo slot) hold
+vertical-filter results of the neighbor lanes' edge columns. Words 121 to
+123 and 125 to 127 are not used after initialization.
+
+In a compute phase each lane reads the word of each of its columns, joins
+it with the column's new sample from the input link into a five-row
+column, and runs the vertical filter, which gives one vertical value
+``V`` per column. The horizontal filter over ``TAPS`` neighboring
+vertical values gives one output sample. The word is written back with
+the newest four rows.
+
+Output columns ``0`` to ``HALO - 1`` and ``W - HALO_R`` to ``W - 1`` of
+a lane are edge columns. They need vertical values of the neighbor lanes,
+which are known only at the end of the phase. After the phase each lane
+sends the vertical values of its first ``HALO_R`` and last ``HALO``
+columns to the halo slots of its neighbors' banks (the halo exchange),
+and the tiles meet at a barrier. In the next phase each lane reads its
+two halo slots and produces the edge outputs of the previous row. The
+lane keeps its own ``TAPS - 1`` vertical values at each end of the strip
+in flops for that purpose. The edge outputs therefore leave one phase
+after the row's other outputs.
+
+Exchanging vertical values rather than rows halves the halo traffic, and
+the lane needs no second vertical filter for the neighbor's columns.
+
+Lanes and tiles
+~~~~~~~~~~~~~~~
+
+Tile ``t`` holds lanes ``2t`` (lane 0 of the tile) and ``2t + 1`` (lane 1
+of the tile). The exchange between the two lanes of one tile also goes
+through the spine, because the banks are there.
+
+Filter arithmetic
+-----------------
+
+Samples are 12-bit unsigned. Coefficients are 10-bit two's complement
+with 8 fractional bits (-2.0 to +1.99609375). Each pass ``p`` has
+vertical coefficients ``cv[p][0..TAPS-1]`` and horizontal coefficients
+``ch[p][0..TAPS-1]``.
+
+The five-row column of column ``c`` in phase ``r`` is ``X[0..4]``, with
+``X[0]`` the oldest row (``r - 4``) and ``X[4]`` the new row (``r``).
+The vertical filter uses the newest ``TAPS`` rows::
+
+   sv   = sum over k of cv[p][k] * X[5 - TAPS + k]        (25-bit signed)
+   V[c] = (sv + 128) >>> 8                                 (17-bit signed)
+
+The horizontal filter gives output column ``c``::
+
+   sh   = sum over k of ch[p][k] * V[c - HALO + k]         (28-bit signed)
+   out  = min(max((sh + 128) >>> 8, 0), 4095)
+
+``>>>`` is an arithmetic shift right, so the rounding is half up. The
+bounds above are exact for every input and coefficient, so no
+intermediate value saturates. The identity filter is
+``cv = ch = {0, 0, 256, 0, 0}``.
+
+Output row ``y`` comes from phase ``r = y + HALO_R``, so a row is output
+when the ``HALO_R`` rows below it have arrived.
+
+Borders
+~~~~~~~
+
+Every border is clamped: a sample beyond an edge takes the value of the
+nearest sample inside it.
+
+* Top: in phase 0 of a band the bank word is not read, and the five-row
+  column is five copies of the new sample.
+* Bottom: phases ``H`` to ``H + HALO_R - 1`` take no input, and the new
+  row of each column repeats the newest row of its word.
+* Left and right: the band's outer halo is the band's own edge column.
+  The spine writes lane 0's left halo slot with lane 0's own ``V[0]``
+  repeated, and lane 15's right halo slot with lane 15's own ``V[119]``
+  repeated.
+
+A luma plane is two bands, which are filtered apart, so each has clamped
+edges at the split. A user who needs continuity across the split must
+filter the plane by other means. This keeps 16 bands of 1,920 columns an
+exact cover of the line.
+
+Phases
+------
+
+A band takes ``H + HALO_R + 1`` phases, numbered ``r = 0`` to
+``H + HALO_R``. What a phase does follows from ``r``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - work in phase ``r``
+     - when
+   * - input row ``r`` taken (120 beats)
+     - ``r <= H - 1``
+   * - own columns read, filtered and written back
+     - ``r <= H - 1 + HALO_R``
+   * - output row ``r - HALO_R``, columns ``HALO`` to ``W - 1 - HALO_R``
+     - ``HALO_R <= r <= H - 1 + HALO_R``
+   * - halo slots read, edge outputs of row ``r - 1 - HALO_R``
+     - ``HALO_R + 1 <= r <= H + HALO_R``
+   * - exchange after the phase
+     - ``HALO_R <= r <= H - 1 + HALO_R``
+
+The last phase, ``r = H + HALO_R``, is the drain phase. It reads only the
+halo slots and gives the edge outputs of the band's last row, so the
+output count of every band is exactly ``H x 1920`` samples.
+
+Cycle order of a phase
+~~~~~~~~~~~~~~~~~~~~~~
+
+The sequencer issues the same read slots to all 16 banks in the same
+cycle:
+
+#. the left halo slot (word 120), then the right halo slot (word 124),
+   when the phase has edge outputs;
+#. own words 0 to 119 in order, each together with one input beat while
+   ``r <= H - 1``.
+
+An own slot of an input phase waits for ``in_valid``. Any slot that
+produces an output waits while the output buffer has no free entry
+(see `Output buffer`_). No other stall exists, and the pipeline behind the
+issue point never stops.
+
+When a tile has filtered its last own column of a phase with an exchange,
+it sends both lanes' exchange words in one cycle. The spine writes the
+left-going word of lane ``L`` (its ``V[0..HALO_R-1]``) into word 124 of
+bank ``L - 1`` and the right-going word (its ``V[W-HALO..W-1]``) into word
+120 of bank ``L + 1``. Each bank writes its word 120 first and its word
+124 in the next cycle. A tile raises its done flag after the last work of
+its phase: after its exchange words, or after its last beat in a phase
+without exchange.
+
+The sequencer releases the next phase when all eight tiles are done and
+no exchange write is pending in any bank. Release clears the done flags
+and gives the tiles the pass of the next phase. Because the halo slots of
+phase ``r + 1`` are read only after this release, and the exchange of
+phase ``r + 1`` is sent only after that phase's last own column, a halo
+slot is never written while a read of it is due. A write-back and an
+exchange write never fall in the same cycle of one bank, because the
+exchange follows the last write-back of the phase.
+
+Output order
+~~~~~~~~~~~~
+
+Each output beat holds one sample of each lane, lane ``L`` in
+``out_data[12 L + 11 : 12 L]``, all at the same column ``c`` of their
+strips. The beats of a phase are, in order:
+
+#. when the phase has edge outputs, ``HALO + HALO_R`` beats of row
+   ``r - 1 - HALO_R``: columns ``0`` to ``HALO - 1``, then
+   ``W - HALO_R`` to ``W - 1`` (columns 0, 1, 118 and 119);
+#. when the phase has a row, ``W - TAPS + 1`` beats of row ``r - HALO_R``:
+   columns ``HALO`` to ``W - 1 - HALO_R`` (2 to 117).
+
+Input order
+~~~~~~~~~~~
+
+Input beat ``c`` (0 to 119) of a row holds band column ``120 L + c`` for
+every lane ``L``, lane ``L`` in ``in_data[12 L + 11 : 12 L]``. The sender
+must put the row into this strided order. The band's outer halo is not
+sent.
+
+Frame schedule
+--------------
+
+A frame runs ``P = GEOMETRY.PASSES_M1 + 1`` passes over
+``B = GEOMETRY.BANDS_M1 + 1`` bands, pass by pass::
+
+   for p in 0 .. P-1
+     for b in 0 .. B-1
+       phases 0 .. H + HALO_R of band b with the coefficients of pass p
+
+Pass 0 takes the camera rows. Pass ``p > 0`` takes the results of pass
+``p - 1`` on the same band: the system stores each output sample at the
+row and column that its place in the output order gives, and sends band
+``b`` again in input order. The engine holds only four rows of each
+column, so it cannot keep a pass's results itself. The outputs of the
+first ``P - 1`` passes are intermediate, and only those of pass ``P - 1``
+are final. Each band of each pass gives exactly ``H x 120`` output beats,
+so the receiver tells them apart by count.
+
+Frame budget
+~~~~~~~~~~~~
+
+Four cameras at 297 MHz with two samples per pixel give 2.376 G samples/s.
+Eight passes make 19.0 G sample-passes/s, which is 16 lanes at
+1.188 GHz. A 30 fps frame lasts 39.6 M core cycles. At 2,160 rows a band,
+a frame holds ``8 x 16 x (2160 + HALO_R + 1) = 276,864`` phases, so a
+phase may take 143.0 cycles on average. An input phase issues 122 read
+slots. The last own column reaches the tile's exchange about 10 cycles
+after its read, and the barrier takes five more edges, so a phase takes
+about 138 cycles with the link never stalling. The drain phases are
+shorter. The testbench measures the mean phase length over its sustained
+run as the interval between the first beats of successive input rows,
+and prints it as ``FIGURE phase_cycles``.
+
+Bank
+----
+
+Word layout
+~~~~~~~~~~~
+
+Each word holds 48 data bits and 7 SEC-DED check bits in bits 54 to 0.
+Bits 63 to 55 are masked on every write and never read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - data bits
+   * - own column (0 to 119) after phase ``r``
+     - ``[12k+11:12k]`` is row ``r - 3 + k`` (``k = 3`` newest), rows
+       clamped into ``0 .. H-1``
+   * - left halo slot (120)
+     - ``[17k+16:17k]`` is ``V`` of neighbor column ``k - HALO`` for
+       ``k < HALO``; other bits 0
+   * - right halo slot (124)
+     - ``[17k+16:17k]`` is ``V`` of neighbor column ``W + k`` for
+       ``k < HALO_R``; other bits 0
+
+Write-back of own column ``c`` in phase ``r``: when ``r = 0``,
+``X[0..4]`` are all the new sample ``S``. Otherwise ``X[0..3]`` are the
+word's rows, oldest first, and ``X[4]`` is ``S`` when ``r <= H - 1`` and
+``X[3]`` after that. The word written back holds ``X[1..4]``.
+
+SEC-DED code
+~~~~~~~~~~~~
+
+The code is an extended Hamming code. Data bit ``i`` (0 to 47) takes the
+``i``-th integer of 3 to 54 that is not a power of two (3, 5, 6, 7, 9, ...)
+as its position. Stored bits:
+
+* ``word[47:0]`` data;
+* ``word[48 + j]`` (``j`` = 0 to 5): XOR of the data bits whose position
+  has bit ``j`` set;
+* ``word[54]``: XOR of ``word[53:0]``.
+
+The all-zero word is a codeword. On a read, the syndrome ``s`` is the
+stored check bits XOR those recomputed from the data, and ``e`` is the
+XOR of ``word[54:0]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``e``
+     - ``s``
+     - outcome
+   * - 0
+     - 0
+     - no error
+   * - 1
+     - 0, a power of two, or a data position
+     - single error; a data bit at position ``s`` is inverted back, counted
+       in ``SEC_COUNT``
+   * - 1
+     - 55 to 63
+     - uncorrectable, counted in ``DED_COUNT``
+   * - 0
+     - not 0
+     - double error, counted in ``DED_COUNT``
+
+An uncorrectable word is used as stored. Its own-column write-back
+re-encodes that data, so the fault does not repeat. Every read whose data
+is used is decoded and counted: own words in phases ``r >= 1`` and halo
+slots. When several banks report in one cycle, each report counts.
+
+Initialization
+~~~~~~~~~~~~~~
+
+After the core reset ends, the spine writes every word of every bank with
+zero, one address per cycle (128 cycles). ``in_ready`` stays low and
+``START`` is ignored until this is done (``STATUS.INIT_DONE``). A reset
+that arrives during the fill starts it again once it ends.
+
+Error injection
+~~~~~~~~~~~~~~~
+
+Writing ``ECC_INJECT`` with ``KIND`` 1 (single) or 2 (double) arms it for
+bank ``BANK`` and address ``ADDR``. The next write to that word stores its
+codeword with bit 0 (single) or bits 0 and 1 (double) inverted, and
+``KIND`` returns to 0. A write of ``KIND`` 0 disarms it.
+
+Sequencer and lockstep
+----------------------
+
+The phase sequencer issues the read slots, takes input beats, counts
+phases, bands and passes, and aggregates the barrier. It is built twice.
+The shadow copy receives the main copy's inputs two cycles late. The
+comparator compares the main copy's outputs, delayed by two cycles, with
+the shadow's in every cycle. A difference sets ``STATUS.LOCKSTEP``. While
+``LOCKSTEP_TEST.INJECT`` is 1, the comparator inverts one bit of the
+shadow's outputs, so the check must report an error. Synthesis keeps both
+copies, because they are equal only by their timing and would otherwise
+be merged or dropped.
+
+Output buffer
+-------------
+
+Results from the 16 lanes reach the output buffer at the east end of the
+spine a fixed number of cycles after their slot is issued. The pipeline
+cannot stop, so the sequencer issues an output-producing slot only while
+the buffer has room for every result in flight. The buffer is deep enough
+that the link runs at one beat a cycle when ``out_ready`` stays high.
+
+Pipeline budgets
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - budget
+     - stages
+   * - bank read address to lane window
+     - 5 cycles
+     - address flop, SRAM read, capture flop at the SRAM, SEC-DED
+       correction, spine edge flop, tile window flop
+   * - last tile done to all tiles released
+     - 8 cycles
+     - tile done flop, spine input flop, aggregation flop, release flop,
+       spine edge flop, tile flop (five edges, three spare)
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - domain
+   * - ``core_clk``
+     - port
+     - 841.75 ps
+     - all logic outside the register port's own flops
+   * - ``reg_clk``
+     - port, asynchronous to ``core_clk``
+     - 5 ns
+     - register port input flops, synchronizers, read data and
+       acknowledge
+   * - ``shift_clk_spine``, ``shift_clk_p0`` to ``shift_clk_p3``
+     - tile-pair clock gates in ``hxe_test_clock``
+     - 5.0505 ns (core / 6)
+     - spine, tile pairs 0 to 3 in shift mode
+
+Tile pair ``k`` is tiles ``k`` and ``k + 4``, which face each other
+across the spine. In functional mode every gate passes ``core_clk``.
+
+Resets
+------
+
+``core_rst_n`` and ``reg_rst_n`` are asserted asynchronously and released
+through a two-flop synchronizer in their own domain. The spine
+distributes the core reset to its logic and to the tiles as a registered,
+synchronous reset. Functional flops use synchronous reset, because the
+ASAP7 scan flops have no reset pin. ``in_ready`` and ``out_valid`` are
+also gated by the asynchronously asserted reset, so no port accepts or
+offers a transfer from the cycle in which a reset begins. In
+``test_mode`` the synchronizers are bypassed and the reset pins act
+directly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - what it clears
+   * - ``core_rst_n``
+     - 24 ``core_clk`` and 4 ``reg_clk`` periods (20.2 ns)
+     - sequencer, frame in progress, output buffer, core-side registers
+       and counters, bank initialization restarts; coefficients are kept
+   * - ``reg_rst_n``
+     - 4 ``reg_clk`` and 24 ``core_clk`` periods (20.2 ns)
+     - register port flops, ``reg_ack``, ``reg_rdata``, ``reg_irq``; the
+       engine keeps running
+
+The lengths cover the synchronizer, the distribution flops and the
+longest handshake that the reset must clear: the core's request
+synchronizer must see the register side's request fall before the core
+leaves reset, so an acknowledged write is never performed again. The
+effect of each reset on a register transfer is given in :doc:`interface`.
+
+Modes and test
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - clocks
+   * - ``func``
+     - 0
+     - 0
+     - ``core_clk``, ``reg_clk``
+   * - ``shift``
+     - 1
+     - 1
+     - ``core_clk`` (divider and control), the five shift clocks,
+       ``reg_clk``
+   * - ``capture``
+     - 1
+     - 0
+     - ``core_clk`` at full rate through every gate, ``reg_clk``
+
+In test mode a divide-by-six counter runs on ``core_clk``. While shifting,
+the spine's gate and pair 0's gate pass the core pulse at count 0, and
+pair ``k`` at count ``k``, so at most two tiles and the spine shift on
+any core edge. Shifting moves far more logic than function does, hence
+the stagger (Logic BIST and scan design survey, on scan power).
+
+The flops' scan enable is driven by ``hxe_test_clock``, not by the pin.
+When the synchronized ``scan_en`` falls, the controller lets the current
+six-cycle round finish, stops every gate, lowers the internal scan enable,
+waits 6 core cycles, passes exactly two consecutive core pulses through
+every gate (launch and capture), and stops again. When ``scan_en``
+rises, it raises the internal scan enable, waits 6 core cycles and
+resumes shifting at count 0. No gate pulses within 6 core cycles of a
+change of the internal scan enable, so that signal is timed as a
+six-cycle path. Capture is broadside, so the scan enable never switches
+at speed (Design for testability in microprocessors, on scan design).
+
+``scan_clk`` is an output that forwards the spine's shift clock. The
+spine's chains shift on its rising edge and pair ``k``'s chains ``k``
+core cycles later. It is low in functional mode.
+
+Each chain stays inside one clock phase: inside one tile, or inside the
+spine. Chains invert, because the ASAP7 scan flop has only QN. The
+register-clock domain has its own chain on ``reg_clk``. The divider, the
+capture controller and the reset synchronizers are not scanned.
+
+Floorplan
+---------
+
+The tile is a 1.4:1 rectangle at 62% utilization with every pin on its
+south (spine-facing) long edge. Lane 0 sits in the west half and lane 1
+in the east half, each with its window and result pins in front of it.
+The exchange pins sit at the outer ends of the edge, and the coefficient
+store along the north edge. Signals use M1 to M6, and the tile's grid
+ends on M6.
+
+The top has tiles 0 to 3 west to east in the lower row, mirrored (MX) so
+that their pins face up, and tiles 4 to 7 in the upper row (R0). The
+spine runs between the rows with channels of at most 10 um. The 16 SRAMs
+stand upright in one row along the middle of the spine. The banks of
+lower tile ``t`` and upper tile ``t + 4`` share tile ``t``'s slot. Input
+pins sit at the west end and output pins at the east end. The sequencer,
+registers and test clock control sit at the middle. The spine routes on
+M1 to M7, and M8 and M9 carry power from alternating VDD and VSS bumps at
+a 45 um pitch.
