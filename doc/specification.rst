@@ -125,7 +125,7 @@ nearest sample inside it.
 * Left and right: the band's outer halo is the band's own edge column.
   The spine writes lane 0's left halo slot with lane 0's own ``V[0]``
   repeated, and lane 15's right halo slot with lane 15's own ``V[119]``
-  repeated.
+  repeated, in the same exchange as the other halo writes.
 
 A luma plane is two bands, which are filtered apart, so each has clamped
 edges at the split. A user who needs continuity across the split must
@@ -331,7 +331,10 @@ Error injection
 Writing ``ECC_INJECT`` with ``KIND`` 1 (single) or 2 (double) arms it for
 bank ``BANK`` and address ``ADDR``. The next write to that word stores its
 codeword with bit 0 (single) or bits 0 and 1 (double) inverted, and
-``KIND`` returns to 0. A write of ``KIND`` 0 disarms it.
+``KIND`` returns to 0. A write of ``KIND`` 0 disarms it. The writes of the
+zero fill count too, so software arms it after ``INIT_DONE``. The
+vertical values in a halo slot are 17-bit two's complement, and an
+uncorrectable word is used as stored, inverted bits included.
 
 Sequencer and lockstep
 ----------------------
