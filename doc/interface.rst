@@ -94,7 +94,8 @@ Top ports
      - out
      - 32
      - reg
-     - read data, valid while ``reg_ack`` is high after a read
+     - read data, valid while ``reg_ack`` is high after a read; 0 after
+       a write
    * - ``reg_irq``
      - out
      - 1
@@ -233,7 +234,9 @@ writes to them are ignored.
        ``k >= TAPS`` are ignored. Reads return 0.
 
 ``BUSY`` is high from an accepted ``START`` until the frame's last output
-beat has been taken. ``FRAME_DONE`` is set in the same cycle that
+beat has been taken. ``STATUS.DED`` is set in every cycle in which any
+bank reports an uncorrectable word. ``ECC_INJECT.KIND`` 3 is stored and
+read back, and arms nothing. ``FRAME_DONE`` is set in the same cycle that
 ``BUSY`` falls. ``reg_irq`` is
 ``FRAME_DONE & IRQ_EN_DONE | DED & IRQ_EN_DED | LOCKSTEP & IRQ_EN_LOCKSTEP``,
 synchronized into ``reg_clk``.
@@ -274,8 +277,10 @@ Requests that meet
        kept and returned correctly
    * - ``reg_rst_n`` during a register transfer
      - the transfer is abandoned; a write that the core has already
-       performed stays. After the reset a high ``reg_req`` is a new
-       request, which is taken once the core has finished the old one
+       performed stays. A request that reaches the port in the
+       ``reg_clk`` cycle in which the reset begins may still be performed,
+       but is never acknowledged. After the reset a high ``reg_req`` is a
+       new request, which is taken once the core has finished the old one
    * - access in the first cycle after either reset ends
      - performed normally
 
@@ -369,7 +374,9 @@ to ``clk``.
    * - ``sync_done``
      - out
      - 1
-     - the tile has finished its phase; cleared by ``seq_release``
+     - the tile has finished its phase (4 cycles after its last own beat,
+       or 9 cycles after the right halo beat of a drain phase); cleared by
+       ``seq_release``
    * - ``scan_en``
      - in
      - 1

@@ -175,7 +175,8 @@ produces an output waits while the output buffer has no free entry
 issue point never stops.
 
 When a tile has filtered its last own column of a phase with an exchange,
-it sends both lanes' exchange words in one cycle. The spine writes the
+it sends both lanes' exchange words in one cycle, three cycles after that
+column's window beat. The spine writes the
 left-going word of lane ``L`` (its ``V[0..HALO_R-1]``) into word 124 of
 bank ``L - 1`` and the right-going word (its ``V[W-HALO..W-1]``) into word
 120 of bank ``L + 1``. Each bank writes its word 120 first and its word
@@ -478,9 +479,14 @@ change of the internal scan enable, so that signal is timed as a
 six-cycle path. Capture is broadside, so the scan enable never switches
 at speed (Design for testability in microprocessors, on scan design).
 
-``scan_clk`` is an output that forwards the spine's shift clock. The
-spine's chains shift on its rising edge and pair ``k``'s chains ``k``
-core cycles later. It is low in functional mode.
+``scan_clk`` is an output that forwards the spine's shift clock through a
+gate of its own, enabled at count 0 only. The spine's chains shift on its
+rising edge and pair ``k``'s chains ``k`` core cycles later. It stays low
+in functional and capture modes. The gate enables come from flops on the
+free-running ``core_clk``. With ``test_mode`` at 0 they are forced to 1
+even in reset, because the spine's synchronous reset needs its clock.
+With ``test_mode`` at 1 and the core reset asserted every gate is
+stopped, so a tester holds ``core_rst_n`` high during scan.
 
 Each chain stays inside one clock phase: inside one tile, or inside the
 spine. Chains invert, because the ASAP7 scan flop has only QN. The
