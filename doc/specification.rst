@@ -185,8 +185,14 @@ its phase: after its exchange words, or after its last beat in a phase
 without exchange.
 
 The sequencer releases the next phase when all eight tiles are done and
-no exchange write is pending in any bank. Release clears the done flags
-and gives the tiles the pass of the next phase. Because the halo slots of
+no exchange write is pending in any bank. An exchange write counts as
+pending from the spine's input flop until its bank has written word 124.
+Release clears the done flags and gives the tiles the pass of the next
+phase. The sequencer ignores the done flags for 5 cycles after a release,
+until the cleared flags have come back through the tile and spine flops.
+Without that hold-off a short phase, such as the drain phase, would be
+released on the previous phase's done flags (found by the pipeline model,
+see ``model/murphi/README.rst``). Because the halo slots of
 phase ``r + 1`` are read only after this release, and the exchange of
 phase ``r + 1`` is sent only after that phase's last own column, a halo
 slot is never written while a read of it is due. A write-back and an
