@@ -137,6 +137,6 @@ module hxe_tile_ctrl
       sync_done <= 1'b1;
 
   // the sequencer keeps the first emitting column clear of the edge steps
-  edge_center_apart: assert property (@(posedge clk) disable iff (!rst_n) !(edge_run && center_load));
+  edge_center_apart: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(edge_run && center_load));
 
 endmodule
