@@ -188,7 +188,8 @@ The sequencer releases the next phase when all eight tiles are done and
 no exchange write is pending in any bank. An exchange write counts as
 pending from the spine's input flop until its bank has written word 124.
 Release clears the done flags and gives the tiles the pass of the next
-phase. The sequencer ignores the done flags for 5 cycles after a release,
+phase. The sequencer ignores the done flags for 8 cycles after a release
+(5 is the least that the pipeline model passes),
 until the cleared flags have come back through the tile and spine flops.
 Without that hold-off a short phase, such as the drain phase, would be
 released on the previous phase's done flags (found by the pipeline model,
@@ -381,7 +382,8 @@ Pipeline budgets
    * - last tile done to all tiles released
      - 8 cycles
      - tile done flop, spine input flop, aggregation flop, release flop,
-       spine edge flop, tile flop (five edges, three spare)
+       spine edge flop, tile flop (five edges); after a phase with an
+       exchange the last word 124 write adds two, which leaves one spare
 
 Clocks
 ------
@@ -413,7 +415,8 @@ across the spine. In functional mode every gate passes ``core_clk``.
 Resets
 ------
 
-``core_rst_n`` and ``reg_rst_n`` are asserted asynchronously and released
+Both resets must be asserted from power-up. ``core_rst_n`` and
+``reg_rst_n`` are asserted asynchronously and released
 through a two-flop synchronizer in their own domain. The spine
 distributes the core reset to its logic and to the tiles as a registered,
 synchronous reset. Functional flops use synchronous reset, because the
