@@ -1,0 +1,10 @@
+source $::env(FLOW_DIR)/common/platform.tcl
+
+read_verilog $::env(NETLIST)
+link_design $::env(DESIGN)
+
+source $::env(FLOW_DIR)/common/design.tcl
+
+# M8 and M9 have no resistance in the platform, which stops the drop analysis.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
