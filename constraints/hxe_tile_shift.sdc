@@ -1,0 +1,5 @@
+set clock_period 5050.5
+create_clock -name clk -period $clock_period [get_ports clk]
+
+# the tile's shift period is already six core cycles, the settling time that the scan enable is given, so scan_en needs no multicycle here
+source [file join [file dirname [info script]] hxe_tile_ports.tcl]

@@ -1,0 +1,77 @@
+set_clock_uncertainty -setup 25 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# the bank SRAM has only a typical view, so it takes twice the usual derate
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+
+# loads and drivers
+set_load 10 [all_outputs]
+
+# leave drivers out when writing timing views, because the view would count the clock driver into every arc
+if {![info exists ::env(SDC_NO_DRIVING_CELL)] || !$::env(SDC_NO_DRIVING_CELL)} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+
+source /opt/signoff/sdc.tcl
+
+# camera input link
+set core_reference [at_mean_arrival core_clk]
+set in_budget [expr {0.45 * $core_period}]
+set_input_delay {*}$core_reference -max $in_budget [get_ports {in_valid in_data[*]}]
+set_input_delay {*}$core_reference -min 0 [get_ports {in_valid in_data[*]}]
+set_output_delay {*}$core_reference -max $in_budget [get_ports in_ready]
+set_output_delay {*}$core_reference -min 0 [get_ports in_ready]
+
+# warp engine output link
+set out_budget [expr {0.40 * $core_period}]
+set_input_delay {*}$core_reference -max $out_budget [get_ports out_ready]
+set_input_delay {*}$core_reference -min 0 [get_ports out_ready]
+set_output_delay {*}$core_reference -max $out_budget [get_ports {out_valid out_data[*]}]
+set_output_delay {*}$core_reference -min 0 [get_ports {out_valid out_data[*]}]
+
+# register port
+set reg_reference [at_mean_arrival reg_clk]
+set reg_budget [expr {0.50 * $reg_period}]
+set reg_inputs [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
+set reg_outputs [get_ports {reg_ack reg_rdata[*] reg_irq}]
+set_input_delay {*}$reg_reference -max $reg_budget $reg_inputs
+set_input_delay {*}$reg_reference -min 0 $reg_inputs
+set_output_delay {*}$reg_reference -max $reg_budget $reg_outputs
+set_output_delay {*}$reg_reference -min 0 $reg_outputs
+
+# resets
+# the resets are asynchronous, so their delay here only anchors the bound that each mode sets on them
+set_input_delay -clock core_clk 0 [get_ports core_rst_n]
+set_input_delay -clock reg_clk 0 [get_ports reg_rst_n]
+
+# scan chains
+# chains of the tiles and the spine follow the forwarded scan_clk in test modes, and the last chain shifts on reg_clk
+set scan_chains 47
+set reg_chain [expr {$scan_chains - 1}]
+set core_scan_inputs {}
+set core_scan_outputs {}
+for {set chain 0} {$chain < $reg_chain} {incr chain} {
+    lappend core_scan_inputs "scan_in\[$chain\]"
+    lappend core_scan_outputs "scan_out\[$chain\]"
+}
+if {$scan_clock eq "scan_clk"} {
+    set scan_reference [list -clock scan_clk]
+} else {
+    set scan_reference $core_reference
+}
+set scan_budget [expr {0.40 * $core_period}]
+set_input_delay {*}$scan_reference -max $scan_budget [get_ports $core_scan_inputs]
+set_input_delay {*}$scan_reference -min 0 [get_ports $core_scan_inputs]
+set_output_delay {*}$scan_reference -max $scan_budget [get_ports $core_scan_outputs]
+set_output_delay {*}$scan_reference -min 0 [get_ports $core_scan_outputs]
+set_input_delay {*}$reg_reference -max $reg_budget [get_ports "scan_in\[$reg_chain\]"]
+set_input_delay {*}$reg_reference -min 0 [get_ports "scan_in\[$reg_chain\]"]
+set_output_delay {*}$reg_reference -max $reg_budget [get_ports "scan_out\[$reg_chain\]"]
+set_output_delay {*}$reg_reference -min 0 [get_ports "scan_out\[$reg_chain\]"]

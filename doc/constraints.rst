@@ -1,0 +1,272 @@
+Nagaswaram-HXE constraints
+==========================
+
+Each level has one SDC file for each mode, in ``constraints/``. The mode
+files hold case analysis, generated clocks and exceptions. Clocks, port
+budgets, derates, drivers and loads are shared by the modes of a level and
+are sourced from ``hxe_top_clocks.tcl`` and ``hxe_top_ports.tcl`` at the top
+and from ``hxe_tile_ports.tcl`` in the tile. Times are in ps and
+capacitances in fF.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - level
+     - source
+     - period (ps)
+     - modes
+   * - ``core_clk``
+     - top
+     - port
+     - 841.75
+     - all
+   * - ``reg_clk``
+     - top
+     - port
+     - 5000
+     - all
+   * - ``shift_clk_spine``, ``shift_clk_p0``
+     - top
+     - GCLK of ``u_gate_spine`` and ``u_gate_pair0``, edges 1, 2, 13
+     - 5050.5
+     - shift
+   * - ``shift_clk_p1`` to ``shift_clk_p3``
+     - top
+     - GCLK of ``u_gate_pair1`` to ``3``, edges ``1 + 2k``, ``2 + 2k``,
+       ``13 + 2k``
+     - 5050.5
+     - shift
+   * - ``scan_clk``
+     - top
+     - port ``scan_clk``, edges 1, 2, 13 of ``core_clk``
+     - 5050.5
+     - shift
+   * - ``clk``
+     - tile
+     - port
+     - 841.75 (func, capture), 5050.5 (shift)
+     - all
+
+Every clock has 25 ps of setup and 8 ps of hold uncertainty. A shift clock
+is ``core_clk`` with one pulse in six, so each is a generated clock with
+``-edges`` on its gate's output, and ``core_clk`` stops there. In func and
+capture modes every gate passes ``core_clk``, and no generated clock is
+defined. ``scan_clk`` has a gate of its own, which is closed outside shift.
+
+The gate pins are named in ``hxe_top_clocks.tcl`` through the variable
+``hier``, the separator of flattened names in the netlist (a dot, as
+synthesis writes it). A change of that separator is made there alone.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - tile ``scan_en``
+   * - func
+     - 0
+     - 0
+     - 0
+   * - shift
+     - 1
+     - 1
+     - free
+   * - capture
+     - 1
+     - 0
+     - free
+
+Both top pins are static, so they are set by case analysis. The tile's
+``scan_en`` comes from the test clock control, which holds it low while
+``test_mode`` is low. In shift and capture it is left free, so that both
+the functional and the scan paths are timed.
+
+Top ports
+---------
+
+Port delays count from the mean clock arrival at the registers
+(``at_mean_arrival``), and every minimum delay is 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - share
+     - delay (ps)
+   * - ``in_valid``, ``in_data``, ``in_ready``
+     - ``core_clk``
+     - 45%
+     - 378.79
+   * - ``out_valid``, ``out_data``, ``out_ready``
+     - ``core_clk``
+     - 40%
+     - 336.70
+   * - the seven ``reg_`` ports
+     - ``reg_clk``
+     - 50%
+     - 2500
+   * - ``scan_in``, ``scan_out`` 0 to 45
+     - ``scan_clk`` (shift), ``core_clk`` (func, capture)
+     - 40% of ``core_clk``
+     - 336.70
+   * - ``scan_in``, ``scan_out`` 46
+     - ``reg_clk``
+     - 50%
+     - 2500
+
+The scan ports of the tiles and the spine are timed against the forwarded
+``scan_clk`` in shift. Pair ``k`` shifts ``k`` core cycles after
+``scan_clk``, so pair 1 leaves only one core period between the tester's
+edge and its capture. The scan budget is therefore a share of the core
+period, not of the shift period. The last chain shifts on ``reg_clk``.
+
+Tile ports
+----------
+
+Every tile port is timed against ``clk`` at the tile's mean register
+arrival. The budgets are also listed as ``[[timing.port]]`` entries in
+``signoff/hxe_tile.toml``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - outside
+     - inside at 841.75 ps
+   * - ``win_*`` (in)
+     - 70%
+     - 252.5 ps
+   * - ``res_*``, ``xch_*``, ``sync_done`` (out)
+     - 70%
+     - 252.5 ps
+   * - ``rst_n``, ``cfg_*``, ``seq_*``, ``scan_en``, ``scan_in`` (in)
+     - 50%
+     - 420.9 ps
+   * - ``scan_out`` (out)
+     - 50%
+     - 420.9 ps
+
+The window beats are registered at the tile's pins, and the results,
+exchange words and done flag leave from tile flops. Inside the tile such a
+path is one flop and a pin buffer, so 252.5 ps less the uncertainty is
+ample. The outside part covers the spine's edge flop, a channel of at most
+10 um, the top's buffers and the skew between the spine's and the tile's
+registers. The reset, coefficient and sequencer inputs fan out to many
+flops or pass decode logic inside the tile, so they get half of the
+period. In shift the shares apply to the 5050.5 ps period, so capture
+binds.
+
+Drivers, loads and derates
+--------------------------
+
+Every input is driven by ``BUFx4_ASAP7_75t_R``. Top outputs carry 10 fF
+and tile outputs 4 fF, the load of a spine cell across the channel.
+Timing views of the tile must be written without driving cells, because
+the view would add the clock driver to every arc. The ports file leaves
+them out when the environment variable ``SDC_NO_DRIVING_CELL`` is 1.
+
+Cells and nets are derated by 5% early and late. ``fakeregfile_128x64``
+has only a typical view, so its cells are derated by 10%, and figures that
+rest on it are estimates.
+
+Exceptions
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - exception
+     - modes
+     - bound
+   * - ``set_max_delay`` from ``core_rst_n``, hold cut
+     - all
+     - 841.75 ps
+   * - ``set_max_delay`` from ``reg_rst_n``, hold cut
+     - all
+     - 5000 ps
+   * - ``set_max_delay`` between ``reg_clk`` and the core side, both
+       ways, hold cut
+     - all
+     - 673.4 ps
+   * - multicycle from ``u_test_clock`` ``scan_en_int``
+     - all (top)
+     - 6 core cycles setup, 5 hold, on the launch clock
+   * - multicycle from the tile's ``scan_en``
+     - capture (tile)
+     - 6 cycles setup, 5 hold
+
+Both resets are asserted asynchronously and released through
+synchronizers. ``core_rst_n`` also gates ``in_ready`` and ``out_valid``,
+so its bound of one core period leaves 463 ps after the output budget.
+``reg_rst_n`` clears ``reg_ack`` directly, and its bound of one
+``reg_clk`` period leaves 2500 ps after the output budget. In test mode
+the synchronizers are bypassed, and the tester changes the resets only
+while the gates are stopped.
+
+The register port's request and acknowledge cross through two-flop
+synchronizers, and the address, write data and read data cross as held
+data. The synchronized request is first used two core edges after the
+first stage samples it, so held data that settles within one core period
+is stable when it is read. The bound of 80% of the core period leaves
+room for the capture flop's setup and for clock skew, which
+``-ignore_clock_latency`` does not count. In shift the core side is
+clocked by ``shift_clk_spine`` as well as ``core_clk``.
+
+The internal scan enable is registered on ``core_clk`` and reaches every
+scan flop, both SRAM enables and the tiles' ``scan_en`` pins. The
+assertion ``scan_enable_quiet`` in ``hxe_test_clock`` proves that no gate
+pulses within 6 core cycles of its change, so the paths are multicycle
+paths of 6 counted on ``core_clk`` (``-start``). In functional mode the
+enable never changes. The tile's shift period is already 6 core cycles, so
+the tile needs the multicycle only in capture.
+
+Floorplan check
+---------------
+
+``scripts/check_floorplan.py`` reads a placed or routed DEF and the level's
+settings in ``flow/``, and fails on any of these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - limit
+   * - utilization setting
+     - exactly 62% (tile)
+   * - placed utilization
+     - 60.0% to 68.2% (tile)
+   * - aspect of the outline
+     - 1.4:1 within 1% (tile)
+   * - signal pins
+     - on the south edge (tile)
+   * - signal layers, pins and wires
+     - M6 in the tile, M7 at the top
+   * - macro orientation
+     - SRAMs R0 or MY, tiles 0 to 3 MX, tiles 4 to 7 R0
+   * - keep-outs
+     - no standard cell inside a macro or its halo
+   * - channels between tiles
+     - at most 10 um
+   * - scan chains
+     - stitched from each ``scan_in`` to a ``scan_out``, at most 800 flops
+
+The core is sized from the synthesized netlist at 62%. Scan flops, scan
+ties and repair buffers then add area, so the placed figure may rise by a
+tenth of the target. The outline snaps to the 0.27 um rows and the
+0.054 um sites, which moves the aspect by under 0.5% at this size. A chain
+is traced from its input port through buffers and inverters, and at the
+top through a tile, whose own chain is counted at the tile's level.
+
+``tests/cases/make_floorplan_cases.py`` writes a tile DEF that meets every
+target and one that breaks the settings, the aspect, the utilization, the
+pin edge, the pin layer and the chain length. CI requires the first to pass
+and the second to fail on exactly those items.

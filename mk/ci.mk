@@ -1,0 +1,28 @@
+SIGNOFF ?= signoff
+SIGNOFF_CORES = 2
+CI_OUT = $(BUILD)/ci
+CI_SIGNOFF_CHECKS = lock,design,bench
+
+.PHONY: ci ci-signoff ci-early ci-check
+
+ci: ci-signoff ci-flow ci-early ci-check
+
+ci-signoff:
+	$(SIGNOFF) run signoff/hxe_top.toml -j $(SIGNOFF_CORES) --only $(CI_SIGNOFF_CHECKS) --out $(CI_OUT)/signoff_top
+
+# one early run at a time
+ci-early: $(TILE)/3_scan.odb $(TOP)/1_synth.v $(SRAM_LIB)
+	$(SIGNOFF) run signoff/hxe_tile.toml -j $(SIGNOFF_CORES) --early $(TILE)/3_scan.def --out $(CI_OUT)/early_tile
+	$(SIGNOFF) run signoff/hxe_top.toml -j $(SIGNOFF_CORES) --early $(TOP)/synth.v --out $(CI_OUT)/early_top
+
+# the bad case must fail on exactly the faults that its generator plants
+floorplan_faults = FLOORPLAN FAIL: set:util, set:layers, aspect, utilization, pins:layers, pins:south, scan:length
+
+ci-check: $(TILE)/3_scan.odb
+	mkdir -p $(CI_OUT)
+	python3 tests/cases/make_floorplan_cases.py
+	python3 scripts/check_floorplan.py tests/cases/floorplan_good.def --settings tests/cases/floorplan_good.mk
+	python3 scripts/check_floorplan.py tests/cases/floorplan_bad.def --settings tests/cases/floorplan_bad.mk \
+	  > $(CI_OUT)/floorplan_bad.txt || true
+	grep -qx '$(floorplan_faults)' $(CI_OUT)/floorplan_bad.txt
+	python3 scripts/check_floorplan.py $(TILE)/3_scan.def --settings flow/tile/config.mk
