@@ -12,10 +12,10 @@ module hxe_bank
   input  logic [ADDR_BITS-1:0]       read_addr,
   input  logic                       check_valid,
 
-  input  logic                       slot_own,
-  input  logic [ADDR_BITS-1:0]       slot_col,
-  input  logic                       slot_top,
-  input  logic                       slot_bottom,
+  input  logic                       stage_own,
+  input  logic [ADDR_BITS-1:0]       stage_col,
+  input  logic                       stage_top,
+  input  logic                       stage_bottom,
   input  logic [SAMPLE_BITS-1:0]     sample,
 
   input  logic                       init_write,
@@ -47,18 +47,25 @@ module hxe_bank
   logic [DATA_BITS-1:0] corrected_q;
   logic [SAMPLE_BITS-1:0] sample_q;
 
+  logic                 slot_own;
+  logic [ADDR_BITS-1:0] slot_col;
+  logic                 slot_top;
+  logic                 slot_bottom;
+
   logic [SAMPLE_BITS-1:0] rows [4];
   logic [SAMPLE_BITS-1:0] column [5];
 
   logic                 write_request;
   logic [ADDR_BITS-1:0] write_addr;
   logic [DATA_BITS-1:0] write_word;
-  logic [CODE_BITS-1:0] write_code;
   logic                 inject_hit;
-  logic [CODE_BITS-1:0] inject_mask;
+  logic [1:0]           inject_flip;
   logic                 write_enable_q;
   logic [ADDR_BITS-1:0] write_addr_q;
-  logic [CODE_BITS-1:0] write_data_q;
+  logic [DATA_BITS-1:0] write_word_q;
+  logic [1:0]           write_flip_q;
+  logic [CODE_BITS-1:0] write_code;
+  logic [CODE_BITS-1:0] write_data;
 
   logic                     left_hold_valid;
   logic [HALO*V_BITS-1:0]   left_hold;
@@ -66,6 +73,20 @@ module hxe_bank
   logic [HALO_R*V_BITS-1:0] right_hold;
   logic                     write_left;
   logic                     write_right;
+
+  // Each bank keeps its own copy of the window slot control, loaded from the
+  // stage before, so the shared stage does not cross the spine in the cycle
+  // of the write-back select.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_own <= 1'b0;
+    end else begin
+      slot_own <= stage_own;
+    end
+    slot_col <= stage_col;
+    slot_top <= stage_top;
+    slot_bottom <= stage_bottom;
+  end
 
   // read address
   always_ff @(posedge clk) begin
@@ -86,7 +107,7 @@ module hxe_bank
     .read_data    (ram_read_data),
     .write_enable (write_enable_q),
     .write_addr   (write_addr_q),
-    .write_data   (write_data_q)
+    .write_data   (write_data)
   );
 
   // capture at the macro
@@ -152,17 +173,12 @@ module hxe_bank
     end
   end
 
-  hxe_secded_enc u_enc (
-    .data (write_word),
-    .code (write_code)
-  );
-
   // error injection
   assign inject_hit = write_request
                       && (inject_kind == 2'd1 || inject_kind == 2'd2)
                       && inject_bank == 4'(INDEX)
                       && write_addr == inject_addr;
-  assign inject_mask = (inject_kind == 2'd2) ? CODE_BITS'(3) : CODE_BITS'(1);
+  assign inject_flip = (inject_kind == 2'd2) ? 2'b11 : 2'b01;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -174,9 +190,19 @@ module hxe_bank
     end
     if (write_request) begin
       write_addr_q <= write_addr;
-      write_data_q <= inject_hit ? (write_code ^ inject_mask) : write_code;
+      write_word_q <= write_word;
+      write_flip_q <= inject_hit ? inject_flip : 2'b00;
     end
   end
+
+  // The word is encoded behind its register, in the cycle of the SRAM write,
+  // which keeps the encoder off the write-back select.
+  hxe_secded_enc u_enc (
+    .data (write_word_q),
+    .code (write_code)
+  );
+
+  assign write_data = write_code ^ CODE_BITS'(write_flip_q);
 
   // halo slot writes, word 120 ahead of word 124
   always_ff @(posedge clk) begin

@@ -5,6 +5,7 @@ module hxe_dist
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          rst_async_n,
   input  logic                          link_enable,
 
   input  logic                          in_valid,
@@ -17,11 +18,26 @@ module hxe_dist
   output logic [LANES*SAMPLE_BITS-1:0]  sample
 );
 
+  logic                         port_enable;
+  logic                         accept;
   logic [LANES*SAMPLE_BITS-1:0] pin_data_q;
   logic [LANES*SAMPLE_BITS-1:0] stage_q [STAGES];
 
-  // the port stops taking beats as soon as the reset asserts
-  assign in_ready = ready && link_enable;
+  // Local copy of the link reset beside the input pins. It clears at once
+  // with the pin and releases one cycle after the synchronizer.
+  always_ff @(posedge clk or negedge rst_async_n) begin
+    if (!rst_async_n) begin
+      port_enable <= 1'b0;
+    end else begin
+      port_enable <= link_enable;
+    end
+  end
+
+  // The port stops taking beats as soon as the reset asserts. The pin
+  // registers leave the port enable out, and a beat that they take while the
+  // reset asserts is cleared with the spine two cycles later.
+  assign in_ready = ready && port_enable;
+  assign accept = in_valid && ready;
 
   // pin registers
   always_ff @(posedge clk) begin
@@ -30,9 +46,9 @@ module hxe_dist
       beat <= 1'b0;
     end else begin
       ready <= ready_next;
-      beat <= in_valid && in_ready;
+      beat <= accept;
     end
-    if (in_valid && in_ready) begin
+    if (accept) begin
       pin_data_q <= in_data;
     end
   end

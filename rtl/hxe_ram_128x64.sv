@@ -35,8 +35,9 @@ module hxe_ram_128x64
     .wmask_in  ({{(WORD_BITS - CODE_BITS){1'b0}}, {CODE_BITS{1'b1}}})
   );
 
-  // The write data comes from a register that loads only on a write, so in
-  // test mode it stands in for the macro and the capture logic stays observable.
+  // The write data is encoded from a register that loads only on a write, so
+  // in test mode it stands in for the macro and the capture logic stays
+  // observable.
   assign read_data = test_mode ? write_data : macro_read_data[CODE_BITS-1:0];
 
 endmodule

@@ -21,6 +21,22 @@ module hxe_secded_enc
     end
   endfunction
 
+  // The overall parity folds in the check bits, so a data bit counts once
+  // for itself and once for each check that covers it. Only the bits covered
+  // by an even number of checks remain, which keeps the tree shallow.
+  function automatic logic [DATA_BITS-1:0] overall_mask();
+    int position;
+    int index;
+    overall_mask = '0;
+    index = 0;
+    for (position = 3; position < CODE_BITS; position++) begin
+      if ((position & (position - 1)) != 0) begin
+        overall_mask[index] = ($countones(position) % 2) == 0;
+        index++;
+      end
+    end
+  endfunction
+
   logic [CHECK_BITS-1:0] check_bits;
 
   for (genvar j = 0; j < CHECK_BITS; j++) begin : gen_check
@@ -29,6 +45,6 @@ module hxe_secded_enc
 
   assign code[DATA_BITS-1:0] = data;
   assign code[CODE_BITS-2:DATA_BITS] = check_bits;
-  assign code[CODE_BITS-1] = ^{check_bits, data};
+  assign code[CODE_BITS-1] = ^(data & overall_mask());
 
 endmodule
