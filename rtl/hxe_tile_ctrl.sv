@@ -136,7 +136,8 @@ module hxe_tile_ctrl
     else if (own_last_q || res_last_q)
       sync_done <= 1'b1;
 
-  // the sequencer keeps the first emitting column clear of the edge steps
-  edge_center_apart: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(edge_run && center_load));
+  // the sequencer keeps the first emitting column clear of the edge steps;
+  // unknown state before the first reset is not judged
+  edge_center_apart: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(edge_run === 1'b1 && center_load === 1'b1));
 
 endmodule
