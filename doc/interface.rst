@@ -224,7 +224,8 @@ writes to them are ignored.
      - ``PHASE_COUNT``
      - RO
      - 0
-     - [31:0] phases completed since the core reset, wrapping
+     - [31:0] phases completed since the core reset, drain phases
+       included, wrapping; a frame adds ``P x B x (H + HALO_R + 1)``
    * - 0x80 to 0xFF
      - ``COEF``
      - WO

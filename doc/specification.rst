@@ -438,8 +438,10 @@ directly.
        and counters, bank initialization restarts; coefficients are kept
    * - ``reg_rst_n``
      - 4 ``reg_clk`` and 24 ``core_clk`` periods (20.2 ns)
-     - register port flops, ``reg_ack``, ``reg_rdata``, ``reg_irq``; the
-       engine keeps running
+     - register port flops; ``reg_ack`` falls at once and never rises
+       from the second ``reg_clk`` edge of the reset on, and ``reg_ack``,
+       ``reg_rdata`` and ``reg_irq`` read 0 at the first edge after
+       release; the engine keeps running
 
 The lengths cover the synchronizer, the distribution flops and the
 longest handshake that the reset must clear: the core's request

@@ -702,6 +702,14 @@ module hxe_tb;
     end
   end
 
+  // design assertions judge nothing until both resets have acted once
+  initial begin
+    $assertoff;
+    wait (core_rst_n === 1'b0 && reg_rst_n === 1'b0);
+    wait (core_rst_n === 1'b1);
+    $asserton;
+  end
+
   task automatic both_resets_pulse();
     core_rst_n = 1'b0;
     reg_rst_n = 1'b0;
