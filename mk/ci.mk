@@ -1,11 +1,15 @@
 SIGNOFF ?= signoff
 SIGNOFF_CORES = 2
 CI_OUT = $(BUILD)/ci
-CI_SIGNOFF_CHECKS = lock,design,bench
+CI_SIGNOFF_CHECKS = lock,design,bench,mutants
 
-.PHONY: ci ci-signoff ci-early ci-check
+.PHONY: ci ci-model ci-signoff ci-early ci-check
 
-ci: ci-signoff ci-flow ci-early ci-check
+ci: ci-model ci-signoff ci-flow ci-early ci-check
+
+ci-model:
+	python3 model/secded.py
+	python3 -m pytest -q tests/test_model.py
 
 ci-signoff:
 	$(SIGNOFF) run signoff/hxe_top.toml -j $(SIGNOFF_CORES) --only $(CI_SIGNOFF_CHECKS) --out $(CI_OUT)/signoff_top
