@@ -45,7 +45,18 @@
     "inc": [],
     "instance": "dut.u_tile0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload +seed=1",
+      "+test=two_pass +seed=2",
+      "+test=eight_pass +seed=3",
+      "+test=stalls +seed=4",
+      "+test=core_reset +seed=5",
+      "+test=reg_reset +seed=6",
+      "+test=both_resets +seed=7",
+      "+test=reg_timing +seed=8",
+      "+test=ecc +seed=9",
+      "+test=lockstep +seed=10",
+      "+test=borders +seed=11",
+      "+test=model_cex +seed=12"
     ]
   },
   "spec": "doc/specification.rst",
