@@ -21,15 +21,16 @@ run_layout = $(LAYPNR) -exit $(1) > $(2) 2>&1 \
 
 # Equivalence of a netlist with the RTL.
 # $(1) folder, $(2) top, $(3) netlist, $(4) RTL files, $(5) stages folder,
-# $(6) clocks, $(7) inputs held as "name: value, ..", $(8) libraries.
+# $(6) clocks, $(7) inputs held as "name: value, ..", $(8) libraries,
+# $(9) output ports left out of both sides.
 # The checker refuses symbolic links and inputs in its working folder, so it
 # runs in the resolved build folder with its inputs copied one level below.
 # An x of the RTL may take any value where the reference reports one.
 define run_equivalence
 	rm -rf $(1) && mkdir -p $(1)/in
 	$(GATESYN) ref --top $(2) $(addprefix --lib ,$(8)) --findings $(1)/in/ref.findings \
-	  -o $(1)/in/ref.v $(4) > $(1)/ref.log 2>&1 || { tail -n 20 $(1)/ref.log; exit 1; }
-	cp $(3) $(1)/in/net.v
+	  $(addprefix --remove-port ,$(9)) -o $(1)/in/ref.v $(4) > $(1)/ref.log 2>&1 || { tail -n 20 $(1)/ref.log; exit 1; }
+	python3 scripts/remove_ports.py $(3) $(2) $(9) > $(1)/in/net.v
 	cp -r $(5) $(1)/in/stages
 	{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
