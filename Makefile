@@ -9,8 +9,9 @@ TOP = $(BUILD)/top
 STAMP = scripts/stamp.py
 
 .DELETE_ON_ERROR:
-.PHONY: all synth-tile floorplan-tile place-tile views-tile eq-tile eq-tile-scan eq-tile-place \
-  synth-top floorplan-top place-top pictures ci ci-flow model FORCE
+.PHONY: all synth-tile floorplan-tile place-tile scan-tile cts-tile route-tile final-tile views-tile \
+  eq-tile eq-tile-scan eq-tile-place eq-tile-final \
+  synth-top floorplan-top place-top scan-top cts-top route-top final-top check-top pictures ci ci-flow model FORCE
 
 all: place-top
 
@@ -52,10 +53,15 @@ TILE_ENV = $(common_env) DESIGN=$(TILE_DESIGN) OUT_DIR=$(CURDIR)/$(TILE) \
 synth-tile: $(TILE)/1_synth.v
 floorplan-tile: $(TILE)/2_pdn.odb
 place-tile: $(TILE)/3_place.odb
+scan-tile: $(TILE)/3_scan.odb
+cts-tile: $(TILE)/4_cts.odb
+route-tile: $(TILE)/5_route.odb
+final-tile: $(TILE)/final.gds
 views-tile: $(TILE)/hxe_tile.lef $(TILE)/hxe_tile_ss.lib $(TILE)/hxe_tile_tt.lib $(TILE)/hxe_tile_ff.lib
 eq-tile: $(TILE)/eq_synth/pass
 eq-tile-scan: $(TILE)/eq_scan/pass
 eq-tile-place: $(TILE)/eq_place/pass
+eq-tile-final: $(TILE)/eq_final/pass
 
 $(TILE)/.stamp/synth: $(TILE_RTL) $(TILE_SDC) tools/synth.tcl FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(TILE_LIBS) $(SYNTH_DONT_USE) $(TILE_SYNTH_EFFORT)
@@ -102,9 +108,70 @@ $(TILE)/3_place.odb: $(TILE)/.stamp/place
 	  $(call run_layout,flow/tile/place.tcl,$(TILE)/3_place.log)
 	@grep -A4 '^3_place:' $(TILE)/3_place.log
 
-TILE_VIEW_ENV = $(TILE_ENV) SDC_NO_DRIVING_CELL=1 VIEW_SDC_FILE=$(CURDIR)/$(TILE_SDC)
+TILE_SCAN_ENV = $(TILE_ENV) SDC_FILE=$(CURDIR)/$(TILE_SCAN_SDC)
+TILE_LATE_ENV = $(TILE_SCAN_ENV) FAST_LIB_FILES='$(call vt_libs,FF,$(TILE_VT))'
 
-$(TILE)/.stamp/views: $(TILE)/3_place.odb $(TILE_SDC) flow/tile/views.tcl flow/common/platform.tcl FORCE
+$(TILE)/.stamp/scan: $(TILE)/3_place.odb $(TILE_SCAN_SDC) flow/tile/scan.tcl flow/common/scan_stitch.tcl \
+    flow/common/region_buffers.tcl flow/common/platform.tcl flow/common/design.tcl flow/common/report.tcl flow/common/checks.tcl FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(TILE_SCAN_CHAINS) $(TILE_SCAN_CHAIN_LIMIT) $(TILE_SCAN_PORT_BUFFER)
+
+$(TILE)/3_scan.odb: $(TILE)/.stamp/scan
+	@echo $(notdir $@); env $(TILE_SCAN_ENV) SCAN_CHAINS=$(TILE_SCAN_CHAINS) \
+	  SCAN_CHAIN_LIMIT=$(TILE_SCAN_CHAIN_LIMIT) SCAN_PORT_BUFFER=$(TILE_SCAN_PORT_BUFFER) \
+	  SCAN_IN_PORT=scan_in SCAN_OUT_PORT=scan_out SCAN_REPORT=$(CURDIR)/$(TILE)/reports/3_scan_chains.rpt \
+	  $(call run_layout,flow/tile/scan.tcl,$(TILE)/3_scan.log)
+	@grep -E '^scan (chain|stitch)' $(TILE)/3_scan.log
+	python3 scripts/check_floorplan.py $(TILE)/3_scan.def --settings flow/tile/config.mk > $(TILE)/reports/3_scan_check.txt \
+	  || { cat $(TILE)/reports/3_scan_check.txt; rm -f $@; exit 1; }
+	@grep -E '^(PASS|FAIL)  scan' $(TILE)/reports/3_scan_check.txt
+
+$(TILE)/.stamp/cts: $(TILE)/3_scan.odb $(TILE_SCAN_SDC) flow/tile/cts.tcl flow/common/corners.tcl \
+    flow/common/region_buffers.tcl flow/common/design.tcl flow/common/report_corners.tcl flow/common/checks.tcl FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(TILE_CTS_BUFFERS) $(TILE_CTS_ROOT_BUFFER) $(TILE_CTS_MAX_SKEW) \
+	  $(TILE_CLOCK_WIRE_LAYER) $(TILE_CLOCK_LAYERS) $(TILE_SETUP_MARGIN) $(TILE_HOLD_MARGIN)
+
+$(TILE)/4_cts.odb: $(TILE)/.stamp/cts
+	@echo $(notdir $@); env $(TILE_LATE_ENV) CTS_BUFFERS='$(TILE_CTS_BUFFERS)' \
+	  CTS_ROOT_BUFFER=$(TILE_CTS_ROOT_BUFFER) CTS_MAX_SKEW=$(TILE_CTS_MAX_SKEW) \
+	  CLOCK_WIRE_LAYER=$(TILE_CLOCK_WIRE_LAYER) CLOCK_LAYERS=$(TILE_CLOCK_LAYERS) \
+	  SETUP_MARGIN=$(TILE_SETUP_MARGIN) HOLD_MARGIN=$(TILE_HOLD_MARGIN) \
+	  $(call run_layout,flow/tile/cts.tcl,$(TILE)/4_cts.log)
+	@grep -A9 '^4_cts:' $(TILE)/4_cts.log
+
+$(TILE)/.stamp/route: $(TILE)/4_cts.odb $(TILE_SCAN_SDC) flow/tile/route.tcl flow/common/corners.tcl \
+    flow/common/design.tcl flow/common/report_corners.tcl FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(TILE_CLOCK_WIRE_LAYER) $(TILE_CLOCK_LAYERS) $(TILE_SETUP_MARGIN) \
+	  $(TILE_HOLD_MARGIN) $(TILE_FILL_CELLS)
+
+$(TILE)/5_route.odb: $(TILE)/.stamp/route
+	@echo $(notdir $@); env $(TILE_LATE_ENV) CLOCK_WIRE_LAYER=$(TILE_CLOCK_WIRE_LAYER) \
+	  CLOCK_LAYERS=$(TILE_CLOCK_LAYERS) SETUP_MARGIN=$(TILE_SETUP_MARGIN) HOLD_MARGIN=$(TILE_HOLD_MARGIN) \
+	  FILL_CELLS='$(TILE_FILL_CELLS)' RCX_RULES=$(PLATFORM)/rcx_patterns.rules \
+	  $(call run_layout,flow/tile/route.tcl,$(TILE)/5_route.log)
+	@grep -A9 '^5_route:' $(TILE)/5_route.log
+
+$(TILE)/.stamp/final: $(TILE)/5_route.odb $(TILE_SCAN_SDC) flow/tile/finish.tcl flow/common/corners.tcl \
+    flow/common/design.tcl flow/common/report_corners.tcl flow/common/checks.tcl FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(TILE_FILL_CELLS)
+
+$(TILE)/final.odb $(TILE)/final.def $(TILE)/final.v &: $(TILE)/.stamp/final
+	@echo $(notdir $@); env $(TILE_LATE_ENV) RCX_RULES=$(PLATFORM)/rcx_patterns.rules \
+	  PHYSICAL_CELLS='$(TILE_FILL_CELLS) TAPCELL_ASAP7_75t_R' \
+	  $(call run_layout,flow/tile/finish.tcl,$(TILE)/6_final.log)
+	@grep -A9 '^6_final:' $(TILE)/6_final.log
+
+$(TILE)/final.gds: $(TILE)/final.def flow/common/gds.py
+	klayout -zz -r flow/common/gds.py -rd tech_file=$(PLATFORM)/KLayout/asap7.lyt \
+	  -rd lef_files='$(PLATFORM)/lef/asap7_tech_1x_201209.lef $(call vt_lefs,$(TILE_VT))' \
+	  -rd gds_files='$(foreach vt,$(TILE_VT),$(PLATFORM)/gds/asap7sc7p5t_28_$(subst RVT,R,$(subst LVT,L,$(vt)))_220121a.gds)' \
+	  -rd def_file=$(TILE)/final.def -rd design=$(TILE_DESIGN) -rd out_file=$(TILE)/final.tmp.gds > $(TILE)/6_gds.log 2>&1 \
+	  || { tail -n 20 $(TILE)/6_gds.log; exit 1; }
+	mv $(TILE)/final.tmp.gds $@
+
+TILE_VIEW_ENV = $(TILE_ENV) SDC_NO_DRIVING_CELL=1 VIEW_SDC_FILE=$(CURDIR)/$(TILE_SDC) \
+  RCX_RULES=$(PLATFORM)/rcx_patterns.rules
+
+$(TILE)/.stamp/views: $(TILE)/final.odb $(TILE_SDC) flow/tile/views.tcl flow/common/platform.tcl FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
 # Each corner is written in a session of its own, because with several corners
@@ -132,6 +199,11 @@ $(TILE)/eq_scan/pass: $(TILE)/2_floorplan.odb
 $(TILE)/eq_place/pass: $(TILE)/3_place.odb
 	$(call run_equivalence,$(TILE)/eq_place,$(TILE_DESIGN),$(TILE)/3_place.v,$(TILE_RTL),$(TILE)/1_synth.stages,$(TILE_CLOCKS),$(TILE_SCAN_ENABLE): 0,$(TILE_LIBS))
 
+# The stitched chains drive scan_out, which the RTL ties low, so those ports
+# are left out of both sides.
+$(TILE)/eq_final/pass: $(TILE)/final.v
+	$(call run_equivalence,$(TILE)/eq_final,$(TILE_DESIGN),$(TILE)/final.v,$(TILE_RTL),$(TILE)/1_synth.stages,$(TILE_CLOCKS),$(TILE_SCAN_ENABLE): 0,$(TILE_LIBS),scan_out)
+
 # top
 
 TOP_LIBS = $(call vt_libs,SS,$(TOP_VT))
@@ -145,6 +217,11 @@ TOP_ENV = $(common_env) DESIGN=$(TOP_DESIGN) OUT_DIR=$(CURDIR)/$(TOP) \
 synth-top: $(TOP)/1_synth.v
 floorplan-top: $(TOP)/2_pdn.odb
 place-top: $(TOP)/3_place.odb
+scan-top: $(TOP)/3_scan.odb
+cts-top: $(TOP)/4_cts.odb
+route-top: $(TOP)/5_route.odb
+final-top: $(TOP)/final.gds
+check-top: $(TOP)/reports/6_check.txt
 
 $(SRAM_LIB): $(PLATFORM)/lib/NLDM/fakeregfile_128x64.lib
 	python3 scripts/strip_power.py
@@ -169,11 +246,12 @@ $(TOP)/.stamp/floorplan: $(TOP)/1_synth.v $(TOP_SDC) $(TILE)/hxe_tile.lef $(TILE
     flow/common/pins.tcl flow/common/regions.tcl FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(TOP_MARGIN) $(TOP_TILE_GAP) $(TOP_MIDDLE_GAP) \
 	  $(TOP_SPINE_CHANNEL) $(TOP_SRAM_CHANNEL) $(TOP_PIN_LAYER_ACROSS) $(TOP_PIN_LAYER_ALONG) \
-	  $(TOP_TAP_DISTANCE) $(TOP_SCAN_ENABLE) $(TOP_SCAN_EXCLUDE) $(TOP_REGION_DENSITY)
+	  $(TOP_TAP_DISTANCE) $(TOP_SCAN_ENABLE) $(TOP_SCAN_EXCLUDE) $(TOP_REGION_DENSITY) $(TOP_SRAM_PIN_STRIP)
 
 $(TOP)/2_floorplan.odb: $(TOP)/.stamp/floorplan
 	@echo $(notdir $@); env $(TOP_ENV) CORE_MARGIN=$(TOP_MARGIN) TILE_GAP=$(TOP_TILE_GAP) \
 	  MIDDLE_GAP=$(TOP_MIDDLE_GAP) SPINE_CHANNEL=$(TOP_SPINE_CHANNEL) SRAM_CHANNEL=$(TOP_SRAM_CHANNEL) \
+	  SRAM_PIN_STRIP=$(TOP_SRAM_PIN_STRIP) \
 	  PIN_LAYER_ACROSS=$(TOP_PIN_LAYER_ACROSS) PIN_LAYER_ALONG=$(TOP_PIN_LAYER_ALONG) \
 	  TAP_DISTANCE=$(TOP_TAP_DISTANCE) TAP_CELL=TAPCELL_ASAP7_75t_R \
 	  REGION_DENSITY=$(TOP_REGION_DENSITY) \
@@ -199,6 +277,79 @@ $(TOP)/3_place.odb: $(TOP)/.stamp/place
 	  $(call run_layout,flow/top/place.tcl,$(TOP)/3_place.log)
 	@grep -A4 '^3_place:' $(TOP)/3_place.log
 
+TOP_FAST_LIBS = $(call vt_libs,FF,$(TOP_VT))
+# The SRAM has a typical view alone, which serves both corners.
+TOP_LATE_ENV = $(TOP_ENV) FAST_LIB_FILES='$(TOP_FAST_LIBS)' \
+  FAST_MACRO_LIBS='$(CURDIR)/$(TILE)/hxe_tile_ff.lib $(CURDIR)/$(SRAM_LIB)'
+
+$(TOP)/.stamp/scan: $(TOP)/3_place.odb $(TOP_SDC) flow/top/scan.tcl flow/top/scan_stitch.tcl \
+    flow/common/platform.tcl flow/common/design.tcl flow/common/report.tcl flow/common/checks.tcl FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(TOP_SCAN_FIRST_CHAIN) $(TOP_SCAN_CHAIN_LIMIT) \
+	  $(TOP_SCAN_PORT_BUFFER) $(TOP_SCAN_SPINE_CLOCK) $(TOP_SCAN_REGISTER_CLOCK) '$(TOP_SCAN_SYNC_FIRST)' \
+	  '$(TOP_SCAN_EXCLUDE)'
+
+$(TOP)/3_scan.odb: $(TOP)/.stamp/scan
+	@echo $(notdir $@); env $(TOP_ENV) SCAN_FIRST_CHAIN=$(TOP_SCAN_FIRST_CHAIN) \
+	  SCAN_CHAIN_LIMIT=$(TOP_SCAN_CHAIN_LIMIT) SCAN_PORT_BUFFER=$(TOP_SCAN_PORT_BUFFER) \
+	  SCAN_SPINE_CLOCK=$(TOP_SCAN_SPINE_CLOCK) SCAN_REGISTER_CLOCK=$(TOP_SCAN_REGISTER_CLOCK) \
+	  SCAN_SYNC_FIRST='$(TOP_SCAN_SYNC_FIRST)' SCAN_RESET_SYNC='u_*_reset_sync.*' SCAN_TEST_CLOCK='u_test_clock.*' \
+	  SCAN_IN_PORT=scan_in SCAN_OUT_PORT=scan_out SCAN_REPORT=$(CURDIR)/$(TOP)/reports/3_scan_chains.rpt \
+	  UNTIMED_PORTS='$(TOP_UNTIMED_PORTS)' \
+	  $(call run_layout,flow/top/scan.tcl,$(TOP)/3_scan.log)
+	@grep -E '^scan (chain|stitch)' $(TOP)/3_scan.log
+
+$(TOP)/.stamp/cts: $(TOP)/3_scan.odb $(TOP_SDC) $(TILE)/hxe_tile_ff.lib flow/top/cts.tcl flow/common/corners.tcl \
+    flow/common/design.tcl flow/top/report_corners.tcl flow/top/checks.tcl flow/common/checks.tcl FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(TOP_CTS_BUFFERS) $(TOP_CTS_ROOT_BUFFER) $(TOP_CTS_MAX_SKEW) \
+	  $(TOP_CLOCK_WIRE_LAYER) $(TOP_CLOCK_LAYERS) $(TOP_SRAM_CLOCK_PINS) $(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN)
+
+$(TOP)/4_cts.odb: $(TOP)/.stamp/cts
+	@echo $(notdir $@); env $(TOP_LATE_ENV) CTS_BUFFERS='$(TOP_CTS_BUFFERS)' \
+	  CTS_ROOT_BUFFER=$(TOP_CTS_ROOT_BUFFER) CTS_MAX_SKEW=$(TOP_CTS_MAX_SKEW) \
+	  CLOCK_WIRE_LAYER=$(TOP_CLOCK_WIRE_LAYER) CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) \
+	  SRAM_CLOCK_PINS='$(TOP_SRAM_CLOCK_PINS)' SPINE_CLOCK=$(TOP_SCAN_SPINE_CLOCK) \
+	  SETUP_MARGIN=$(TOP_SETUP_MARGIN) HOLD_MARGIN=$(TOP_HOLD_MARGIN) UNTIMED_PORTS='$(TOP_UNTIMED_PORTS)' \
+	  $(call run_layout,flow/top/cts.tcl,$(TOP)/4_cts.log)
+	@grep -A9 '^4_cts:' $(TOP)/4_cts.log
+
+$(TOP)/.stamp/route: $(TOP)/4_cts.odb $(TOP_SDC) flow/top/route.tcl flow/common/corners.tcl \
+    flow/common/design.tcl flow/top/report_corners.tcl FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(TOP_CLOCK_WIRE_LAYER) $(TOP_CLOCK_LAYERS) $(TOP_SETUP_MARGIN) \
+	  $(TOP_HOLD_MARGIN) $(TOP_FILL_CELLS)
+
+$(TOP)/5_route.odb: $(TOP)/.stamp/route
+	@echo $(notdir $@); env $(TOP_LATE_ENV) CLOCK_WIRE_LAYER=$(TOP_CLOCK_WIRE_LAYER) \
+	  CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) SETUP_MARGIN=$(TOP_SETUP_MARGIN) HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
+	  FILL_CELLS='$(TOP_FILL_CELLS)' RCX_RULES=$(PLATFORM)/rcx_patterns.rules \
+	  $(call run_layout,flow/top/route.tcl,$(TOP)/5_route.log)
+	@grep -A9 '^5_route:' $(TOP)/5_route.log
+
+$(TOP)/.stamp/final: $(TOP)/5_route.odb $(TOP_SDC) flow/top/finish.tcl flow/common/corners.tcl \
+    flow/common/design.tcl flow/top/report_corners.tcl flow/top/checks.tcl flow/common/checks.tcl FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(TOP_FILL_CELLS)
+
+$(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v &: $(TOP)/.stamp/final
+	@echo $(notdir $@); env $(TOP_LATE_ENV) RCX_RULES=$(PLATFORM)/rcx_patterns.rules \
+	  PHYSICAL_CELLS='$(TOP_FILL_CELLS) TAPCELL_ASAP7_75t_R' UNTIMED_PORTS='$(TOP_UNTIMED_PORTS)' \
+	  $(call run_layout,flow/top/finish.tcl,$(TOP)/6_final.log)
+	@grep -A9 '^6_final:' $(TOP)/6_final.log
+
+# The tile comes from its own GDS, and the SRAM has no layout.
+$(TOP)/final.gds: $(TOP)/final.def $(TILE)/final.gds flow/top/gds.py
+	klayout -zz -r flow/top/gds.py -rd tech_file=$(PLATFORM)/KLayout/asap7.lyt \
+	  -rd lef_files='$(PLATFORM)/lef/asap7_tech_1x_201209.lef $(call vt_lefs,$(TOP_VT)) $(CURDIR)/$(TILE)/hxe_tile.lef $(SRAM_LEF)' \
+	  -rd gds_files='$(foreach vt,$(TOP_VT),$(PLATFORM)/gds/asap7sc7p5t_28_$(subst RVT,R,$(subst LVT,L,$(vt)))_220121a.gds)' \
+	  -rd block_files=$(TILE)/final.gds -rd allow_empty='$(TOP_GDS_ALLOW_EMPTY)' \
+	  -rd def_file=$(TOP)/final.def -rd design=$(TOP_DESIGN) -rd out_file=$(TOP)/final.tmp.gds > $(TOP)/6_gds.log 2>&1 \
+	  || { tail -n 20 $(TOP)/6_gds.log; exit 1; }
+	mv $(TOP)/final.tmp.gds $@
+
+# floorplan and scan targets on the routed top
+$(TOP)/reports/6_check.txt: $(TOP)/final.def $(TILE)/hxe_tile.lef scripts/check_floorplan.py flow/top/config.mk
+	python3 scripts/check_floorplan.py $(TOP)/final.def --level top --settings flow/top/config.mk \
+	  --lef $(TILE)/hxe_tile.lef > $@.tmp || { cat $@.tmp; rm -f $@.tmp; exit 1; }
+	mv $@.tmp $@
+
 # pictures
 
 pictures: $(TILE)/tile.png $(TOP)/top.png
@@ -211,12 +362,25 @@ $(TILE)/tile.png: $(TILE)/3_place.odb flow/common/picture.tcl
 	  RESOLUTION=0.05 PICTURE=$@ CONGESTION_PICTURE=$(TILE)/tile_congestion.png \
 	  openroad -exit flow/common/picture.tcl > $(TILE)/picture.log 2>&1
 
+$(TILE)/tile_final.png: $(TILE)/final.def flow/common/picture.tcl
+	$(picture_env) CELL_LEFS='$(call vt_lefs,$(TILE_VT))' DEF_FILE=$(TILE)/final.def \
+	  HIGHLIGHT='u_lane0.* u_lane1.* u_coef.* u_ctrl.* scan_in_buffer_*' \
+	  RESOLUTION=0.05 PICTURE=$@ CONGESTION_PICTURE=$(TILE)/tile_final_congestion.png \
+	  openroad -exit flow/common/picture.tcl > $(TILE)/picture_final.log 2>&1
+
 $(TOP)/top.png: $(TOP)/3_place.odb flow/common/picture.tcl
 	$(picture_env) CELL_LEFS='$(call vt_lefs,$(TOP_VT))' DEF_FILE=$(TOP)/3_place.def \
 	  MACRO_LEFS='$(TILE)/hxe_tile.lef $(SRAM_LEF)' \
 	  HIGHLIGHT='u_coll.* u_bank* u_dist.* u_seq.* u_seq_shadow.* u_regs.* u_test_clock.* scan_tie_*' \
 	  RESOLUTION=0.2 PICTURE=$@ CONGESTION_PICTURE=$(TOP)/top_congestion.png \
 	  openroad -exit flow/common/picture.tcl > $(TOP)/picture.log 2>&1
+
+$(TOP)/top_final.png: $(TOP)/final.def flow/common/picture.tcl
+	$(picture_env) CELL_LEFS='$(call vt_lefs,$(TOP_VT))' DEF_FILE=$(TOP)/final.def \
+	  MACRO_LEFS='$(TILE)/hxe_tile.lef $(SRAM_LEF)' \
+	  HIGHLIGHT='u_coll.* u_bank* u_dist.* u_seq.* u_seq_shadow.* u_regs.* u_test_clock.* scan_in_buffer_* sram_clock_buffer_*' \
+	  RESOLUTION=0.2 PICTURE=$@ CONGESTION_PICTURE=$(TOP)/top_final_congestion.png \
+	  openroad -exit flow/common/picture.tcl > $(TOP)/picture_final.log 2>&1
 
 # continuous integration
 

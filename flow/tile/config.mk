@@ -25,3 +25,25 @@ TILE_STRAP_PITCH = 5.4
 # placement
 TILE_PLACE_DENSITY = 0.70
 TILE_PLACE_SEED = 1
+
+# scan chains
+# The flow times scan_en and the shift paths from here on, because the
+# functional constraints hold the enable at 0 and would leave its tree and
+# the hold of the chains unrepaired.
+TILE_SCAN_SDC = constraints/hxe_tile_capture.sdc
+TILE_SCAN_CHAINS = 4
+TILE_SCAN_CHAIN_LIMIT = 800
+TILE_SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_R
+
+# clock tree and timing repair
+TILE_CTS_BUFFERS = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R
+TILE_CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_R
+TILE_CTS_MAX_SKEW = 25
+TILE_CLOCK_WIRE_LAYER = M5
+TILE_SETUP_MARGIN = 5
+TILE_HOLD_MARGIN = 10
+
+# routing and fill
+TILE_CLOCK_LAYERS = M4-M6
+TILE_FILL_CELLS = $(foreach vt,R L,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) \
+  DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
