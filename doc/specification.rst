@@ -490,6 +490,11 @@ change of the internal scan enable, so that signal is timed as a
 six-cycle path. Capture is broadside, so the scan enable never switches
 at speed (Design for testability in microprocessors, on scan design).
 
+A core reset in test mode returns the test clock control to its idle
+state, with the gates stopped and the internal scan enable low. If
+``scan_en`` is still high after the release, the controller starts as on
+a rise of the synchronized ``scan_en``.
+
 ``scan_clk`` is an output that forwards the spine's shift clock through a
 gate of its own, enabled at count 0 only. The spine's chains shift on its
 rising edge and pair ``k``'s chains ``k`` core cycles later. It stays low

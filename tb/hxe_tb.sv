@@ -15,6 +15,12 @@ module hxe_tb;
   localparam int REG_TIMEOUT = 400;
   localparam int SWEEP_STRIDE = 40;
 
+  // test clock control
+  localparam int SHIFT_ROUND = 6;
+  localparam int SCAN_EN_STAGES = 2;
+  localparam int SHIFT_ROUNDS = 12;
+  localparam int STOPPED_REG_CYCLES = 24;
+
   // register map
   localparam logic [7:0] ADDR_ID = 8'h00;
   localparam logic [7:0] ADDR_CTRL = 8'h01;
@@ -153,6 +159,10 @@ module hxe_tb;
 
   // phase accounting
   int phases_since_reset = 0;
+
+  // scan clock
+  bit scan_clk_allowed = 1'b0;
+  int scan_pulses = 0;
 
   // register port state
   bit reg_edge_timing = 1'b0;
@@ -479,6 +489,41 @@ module hxe_tb;
     end
   end
 
+  // scan_clk is sampled in the high phase of core_clk, and judged once both resets have acted
+  initial begin
+    wait (core_half > 0.0);
+    wait (core_rst_n === 1'b0 && reg_rst_n === 1'b0);
+    wait (core_rst_n === 1'b1);
+    forever begin
+      @(posedge core_clk);
+      #(core_period * 0.25);
+      if (scan_clk === 1'b1) begin
+        if (!scan_clk_allowed) fail(test_mode ? "scan_clk pulsed outside shift" : "scan_clk pulsed in functional mode");
+        scan_pulses++;
+      end else if (scan_clk !== 1'b0 && !test_mode) begin
+        fail("scan_clk is unknown in functional mode");
+      end
+    end
+  end
+
+  // core edges up to and including the next scan_clk pulse, counted from the edge after the call
+  task automatic next_scan_pulse(input int limit, input string after, output int edges);
+    int seen;
+    seen = scan_pulses;
+    edges = 0;
+    while (scan_pulses == seen) begin
+      @(posedge core_clk);
+      #(core_half);
+      edges++;
+      if (edges > limit) fail($sformatf("no scan_clk pulse within %0d core cycles %s", limit, after));
+    end
+  endtask
+
+  task automatic at_core_middle();
+    @(posedge core_clk);
+    #(core_half);
+  endtask
+
   // register port checks
 
   always @(posedge reg_clk) begin
@@ -705,7 +750,10 @@ module hxe_tb;
   // design assertions judge nothing until both resets have acted once
   initial begin
     $assertoff;
-    wait (core_rst_n === 1'b0 && reg_rst_n === 1'b0);
+    do begin
+      wait (core_rst_n === 1'b0 && reg_rst_n === 1'b0);
+      @(posedge core_clk);
+    end while (!(core_rst_n === 1'b0 && reg_rst_n === 1'b0));
     wait (core_rst_n === 1'b1);
     $asserton;
   end
@@ -1038,6 +1086,90 @@ module hxe_tb;
     wait_init();
     run_case_frame(CTRL_IRQ_EN_DONE);
     $display("core resets across a transfer: %0d cycles", length + 1);
+
+    run_test_mode();
+    bring_up();
+    run_case_frame(CTRL_IRQ_EN_DONE);
+  endtask
+
+  task automatic run_test_mode();
+    int rise_edges;
+    int restart_edges;
+    int edges;
+    int pulses;
+
+    // a register access waits while test mode stops every gate
+    stream_on = 1'b0;
+    repeat (4) @(posedge reg_clk);
+    at_core_middle();
+    test_mode = 1'b1;
+    fork
+      reg_expect(ADDR_ID, '1, ID_VALUE, "ID read across test mode");
+    join_none
+    repeat (STOPPED_REG_CYCLES) begin
+      @(posedge reg_clk);
+      if (reg_ack !== 1'b0) fail("reg_ack rose in test mode with every gate stopped");
+    end
+    at_core_middle();
+    test_mode = 1'b0;
+    wait (!request_pending);
+
+    // Shifting replaces the state of every scanned flop, so the link and register checks stay off until both
+    // resets have acted again.
+    checks_on = 1'b0;
+    repeat (SHIFT_ROUND) @(posedge core_clk);
+    at_core_middle();
+    test_mode = 1'b1;
+    repeat (SHIFT_ROUND) @(posedge core_clk);
+    repeat ($urandom_range(SHIFT_ROUND - 1, 0)) @(posedge core_clk);
+    #(core_half);
+    scan_clk_allowed = 1'b1;
+    scan_en = 1'b1;
+    next_scan_pulse(SCAN_EN_STAGES + 3 * SHIFT_ROUND, "after scan_en rose", rise_edges);
+    if (rise_edges <= SCAN_EN_STAGES + SHIFT_ROUND || rise_edges > SCAN_EN_STAGES + SHIFT_ROUND + 2)
+      fail($sformatf("first scan_clk pulse on core edge %0d after scan_en rose", rise_edges));
+    for (int round = 0; round < SHIFT_ROUNDS; round++) begin
+      next_scan_pulse(SHIFT_ROUND, "in shift", edges);
+      if (edges != SHIFT_ROUND) fail($sformatf("scan_clk pulses %0d core cycles apart in shift", edges));
+    end
+
+    // a core reset stops every gate; the pulse already enabled on the first edge may pass
+    repeat ($urandom_range(SHIFT_ROUND - 1, 0)) @(posedge core_clk);
+    #(core_half);
+    core_rst_n = 1'b0;
+    @(posedge core_clk);
+    #(core_half);
+    pulses = scan_pulses;
+    repeat (int'(reset_ns / core_period) + 1) @(posedge core_clk);
+    if (scan_pulses != pulses) fail("scan_clk pulsed in a core reset in test mode");
+    #(core_half);
+    core_rst_n = 1'b1;
+
+    // The reset pin acts directly in test mode while scan_en still passes its synchronizer. With scan_en held
+    // high, the restart after the reset comes SCAN_EN_STAGES edges sooner than the start after a rise of scan_en.
+    next_scan_pulse(SCAN_EN_STAGES + 3 * SHIFT_ROUND, "after a core reset in shift", restart_edges);
+    if (restart_edges != rise_edges - SCAN_EN_STAGES)
+      fail($sformatf("first scan_clk pulse on core edge %0d after a core reset in shift, %0d after scan_en rose",
+                     restart_edges, rise_edges));
+    for (int round = 0; round < SHIFT_ROUNDS; round++) begin
+      next_scan_pulse(SHIFT_ROUND, "in shift after the reset", edges);
+      if (edges != SHIFT_ROUND) fail($sformatf("scan_clk pulses %0d core cycles apart after the reset", edges));
+    end
+
+    // capture: the round in progress may end with one more pulse, then scan_clk stays low
+    repeat ($urandom_range(SHIFT_ROUND - 1, 0)) @(posedge core_clk);
+    #(core_half);
+    scan_en = 1'b0;
+    pulses = scan_pulses;
+    repeat (SCAN_EN_STAGES + 1) @(posedge core_clk);
+    #(core_half);
+    scan_clk_allowed = 1'b0;
+    if (scan_pulses > pulses + 1) fail("scan_clk pulsed twice after scan_en fell");
+    repeat (8 * SHIFT_ROUND) @(posedge core_clk);
+    at_core_middle();
+    test_mode = 1'b0;
+    repeat (SHIFT_ROUND) @(posedge core_clk);
+    $display("test mode: first pulse on edge %0d after scan_en rose, %0d after a core reset", rise_edges, restart_edges);
   endtask
 
   task automatic run_reg_timing();
