@@ -1,0 +1,135 @@
+POPPY ?= poppy
+LAYPNR ?= laypnr
+FLOW_HOME ?= /opt/orfs/flow
+BUILD ?= build
+
+.DELETE_ON_ERROR:
+
+SHIFT = $(BUILD)/shift
+SHIFT_THREADS = 4
+SHIFT_SEED = 1
+SHIFT_VCD_ROUNDS = 100
+SHIFT_TILE_NETLIST = $(BUILD)/tile/final.v
+SHIFT_TOP_NETLIST = $(BUILD)/top/final.v
+SHIFT_TILE_CHAINS = $(BUILD)/tile/reports/3_scan_chains.rpt
+SHIFT_TOP_CHAINS = $(BUILD)/top/reports/3_scan_chains.rpt
+SHIFT_KIT_MODELS = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_*.v))
+SHIFT_MODELS = $(SHIFT_KIT_MODELS) $(patsubst %,$(SHIFT)/models/%,$(subst _RVT_,_LVT_,$(notdir $(SHIFT_KIT_MODELS)))) \
+  tb/models/fakeregfile_128x64.sv
+
+.PHONY: check-shift-tile check-shift-tile-flip check-shift-top check-capture check-capture-three shift-power combined-ir
+
+# netlist simulation in four states without cell delays: $(1) files, $(2) log, $(3) options
+shift_sim = $(POPPY) sim -nospecify --top hxe_shift_tb --threads $(SHIFT_THREADS) --build-threads $(SHIFT_THREADS) \
+  $(1) $(3) > $(2) 2>&1
+
+# The kit models only the RVT cells. The LVT copies are renamed at run time,
+# and the primitives they share stay defined once by their include guards.
+$(SHIFT)/models/lvt.done: $(SHIFT_KIT_MODELS)
+	mkdir -p $(@D)
+	for model in $^; do \
+	  sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $$model > $(@D)/$$(basename $$model | sed 's/_RVT_/_LVT_/'); \
+	done
+	touch $@
+
+# chain lengths, tile chains first
+$(SHIFT)/tile_chains.hex: $(SHIFT_TILE_CHAINS)
+	mkdir -p $(@D)
+	awk '$$2 ~ /^scan_in\[/ { printf "%x\n", $$4 }' $< > $@
+	test -s $@
+
+$(SHIFT)/top_chains.hex: $(SHIFT_TILE_CHAINS) $(SHIFT_TOP_CHAINS)
+	mkdir -p $(@D)
+	awk 'FNR == 1 { file++ } \
+	  file == 1 && $$2 ~ /^scan_in\[/ { tile[$$1] = $$4; tiles++ } \
+	  file == 2 && $$2 ~ /^scan_in\[/ { top[$$1] = $$5; if (first == "" || $$1 < first) first = $$1; if ($$1 > last) last = $$1 } \
+	  END { for (c = 0; c < first; c++) printf "%x\n", tile[c % tiles]; for (c = first; c <= last; c++) printf "%x\n", top[c] }' \
+	  $(SHIFT_TILE_CHAINS) $(SHIFT_TOP_CHAINS) > $@
+	test -s $@
+
+SHIFT_TILE_FILES = -DSHIFT_TILE rtl/hxe_pkg.sv $(SHIFT_MODELS) $(SHIFT_TILE_NETLIST) tests/sim/hxe_shift_tb.sv
+SHIFT_TOP_FILES = rtl/hxe_pkg.sv $(SHIFT_MODELS) $(SHIFT_TILE_NETLIST) $(SHIFT_TOP_NETLIST) tests/sim/hxe_shift_tb.sv
+
+check-shift-tile: $(SHIFT)/tile_chains.hex $(SHIFT)/models/lvt.done
+	$(call shift_sim,$(SHIFT_TILE_FILES),$(SHIFT)/tile.log,+chains=$< +seed=$(SHIFT_SEED)) \
+	  || { tail -n 20 $(SHIFT)/tile.log; exit 1; }
+	grep -E '^(chain|shift)' $(SHIFT)/tile.log
+	grep -qx 'SHIFT PASS' $(SHIFT)/tile.log && echo 'check-shift-tile PASS'
+
+# One expected bit of chain 1 is flipped, and the testbench must fail on it.
+check-shift-tile-flip: $(SHIFT)/tile_chains.hex $(SHIFT)/models/lvt.done
+	! $(call shift_sim,$(SHIFT_TILE_FILES),$(SHIFT)/tile_flip.log,+chains=$< +seed=$(SHIFT_SEED) +flip_chain=1)
+	grep -m1 'chain 1 round' $(SHIFT)/tile_flip.log
+	grep -x 'SHIFT FAIL: 1 errors' $(SHIFT)/tile_flip.log
+
+check-shift-top: $(SHIFT)/top_chains.hex $(SHIFT)/models/lvt.done
+	$(call shift_sim,$(SHIFT_TOP_FILES),$(SHIFT)/top.log,+chains=$< +seed=$(SHIFT_SEED) \
+	  +vcd=$(SHIFT)/top_shift.vcd +vcd_rounds=$(SHIFT_VCD_ROUNDS)) \
+	  || { tail -n 20 $(SHIFT)/top.log; exit 1; }
+	grep -E '^(chain|shift|activity)' $(SHIFT)/top.log
+	grep -qx 'SHIFT PASS' $(SHIFT)/top.log && echo 'check-shift-top PASS'
+
+check-capture: $(SHIFT)/top_chains.hex $(SHIFT)/models/lvt.done
+	$(call shift_sim,$(SHIFT_TOP_FILES),$(SHIFT)/capture.log,+chains=$< +seed=$(SHIFT_SEED) +rounds=12 +capture) \
+	  || { tail -n 20 $(SHIFT)/capture.log; exit 1; }
+	grep -E '^capture' $(SHIFT)/capture.log
+	grep -qx 'CAPTURE PASS' $(SHIFT)/capture.log && echo 'check-capture PASS'
+
+# The testbench is told to expect three capture pulses, and must fail at every gate.
+check-capture-three: $(SHIFT)/top_chains.hex $(SHIFT)/models/lvt.done
+	! $(call shift_sim,$(SHIFT_TOP_FILES),$(SHIFT)/capture_three.log,+chains=$< +seed=$(SHIFT_SEED) +rounds=12 +capture +capture_pulses=3)
+	grep 'passed 2 capture pulses, expected 3' $(SHIFT)/capture_three.log
+	grep -x 'CAPTURE FAIL: 5 errors' $(SHIFT)/capture_three.log
+
+# shift power from the activity of check-shift-top, on the sign-off layouts and parasitics
+SIGNOFF = $(BUILD)/signoff
+POWER_PLATFORM = $(FLOW_HOME)/platforms/asap7
+POWER_CELL_LEFS = $(POWER_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  $(POWER_PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(POWER_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef
+POWER_CELL_LIBS = $(foreach vt,RVT LVT,$(wildcard \
+  $(POWER_PLATFORM)/lib/NLDM/asap7sc7p5t_AO_$(vt)_TT_nldm_211120.lib.gz \
+  $(POWER_PLATFORM)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_TT_nldm_220122.lib.gz \
+  $(POWER_PLATFORM)/lib/NLDM/asap7sc7p5t_OA_$(vt)_TT_nldm_211120.lib.gz \
+  $(POWER_PLATFORM)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib \
+  $(POWER_PLATFORM)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_TT_nldm_211120.lib.gz))
+POWER_TILES = 0 1 2 3 4 5 6 7
+
+POWER_SCOPE = hxe_shift_tb/dut
+POWER_ACTIVITY = $(SHIFT)/activity_top.tcl $(foreach tile,$(POWER_TILES),$(SHIFT)/activity_tile$(tile).tcl)
+
+$(SHIFT)/activity.done: $(SHIFT)/top_shift.vcd scripts/shift_power.py
+	python3 scripts/shift_power.py activity --vcd $< --scope $(POWER_SCOPE) --out $(SHIFT)/activity_top.tcl \
+	  $(foreach tile,$(POWER_TILES),--scope $(POWER_SCOPE)/u_tile$(tile) --out $(SHIFT)/activity_tile$(tile).tcl)
+	touch $@
+
+# power of one level: $(1) level, $(2) LEFs, $(3) libraries, $(4) SDC, $(5) scopes, $(6) activity files
+define run_power
+	test -f $(SIGNOFF)/hxe_$(1)/layout/final.def && test -f $(SIGNOFF)/hxe_$(1)/parasitics/TT.spef
+	env POWER_LEFS='$(strip $(2))' POWER_LIBS='$(strip $(3))' POWER_SDC=$(strip $(4)) POWER_SCOPES='$(strip $(5))' POWER_ACTIVITY='$(strip $(6))' \
+	  POWER_DEF=$(SIGNOFF)/hxe_$(1)/layout/final.def POWER_SPEF=$(SIGNOFF)/hxe_$(1)/parasitics/TT.spef \
+	  $(LAYPNR) -threads $(SHIFT_THREADS) -exit scripts/shift_power.tcl > $(SHIFT)/power_$(1).log 2>&1 \
+	  || { tail -n 20 $(SHIFT)/power_$(1).log; exit 1; }
+endef
+
+$(SHIFT)/power_tile.log: $(SHIFT)/activity.done scripts/shift_power.tcl
+	$(call run_power,tile,$(POWER_CELL_LEFS),$(POWER_CELL_LIBS),constraints/hxe_tile_shift.sdc,\
+	  $(foreach tile,$(POWER_TILES),$(POWER_SCOPE)/u_tile$(tile)),$(filter-out %_top.tcl,$(POWER_ACTIVITY)))
+
+$(SHIFT)/power_top.log: $(SHIFT)/activity.done scripts/shift_power.tcl
+	$(call run_power,top,$(POWER_CELL_LEFS) $(POWER_PLATFORM)/lef/fakeregfile_128x64.lef $(BUILD)/tile/hxe_tile.lef,\
+	  $(POWER_CELL_LIBS) $(BUILD)/platform/fakeregfile_128x64_nopower.lib $(BUILD)/tile/hxe_tile_tt.lib,\
+	  constraints/hxe_top_shift.sdc,$(POWER_SCOPE),$(SHIFT)/activity_top.tcl)
+
+shift-power: $(SHIFT)/power_tile.log $(SHIFT)/power_top.log
+	python3 scripts/shift_power.py report --tile-log $(SHIFT)/power_tile.log --top-log $(SHIFT)/power_top.log \
+	  --tile-report $(SIGNOFF)/hxe_tile/report.json --top-report $(SIGNOFF)/hxe_top/report.json \
+	  --top-limits signoff/hxe_top.limits.toml --top-netlist $(SHIFT_TOP_NETLIST) --out $(SHIFT)/shift_power.json
+
+IR_LIMIT = 3.0
+
+combined-ir: $(SHIFT)/shift_power.json
+	python3 scripts/combined_ir.py --tile-report $(SIGNOFF)/hxe_tile/report.json --top-report $(SIGNOFF)/hxe_top/report.json \
+	  --shift-power $< --limit $(IR_LIMIT) --out $(SHIFT)/combined_ir.json
+
+$(SHIFT)/shift_power.json:
+	@echo "$@ is missing: run make shift-power first"; exit 1
