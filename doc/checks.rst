@@ -135,3 +135,364 @@ Latest results
      - testbench fails as required at budgets 4 and 6
 
 The budget figures were the same with ``+seed=2``, ``3`` and ``7``.
+
+Scan shift and capture
+----------------------
+
+``hxe_shift_tb`` drives the routed netlists through the scan ports alone,
+in four states and without cell delays. The kit models only the RVT cells,
+so renamed LVT copies are written to ``build/shift/models`` at run time.
+With ``SHIFT_TILE`` defined the testbench wraps ``build/tile/final.v`` and
+shifts its four chains on a plain clock. Without it the testbench wraps
+``build/top/final.v`` with the tile netlist linked and checks all 47 chains.
+The top runs with ``test_mode`` and ``scan_en`` at 1, ``core_clk`` at
+842 ps and ``reg_clk`` at 5 ns. Both resets are asserted for 24 core cycles
+and then held high. Every ``scan_in`` gets its own pseudo-random sequence
+(``+seed=N``).
+
+The chain lengths come from the chain reports of the layout
+(``reports/3_scan_chains.rpt`` of each level). Chain ``t * 4 + j`` of the top
+is chain ``j`` of tile ``t`` and takes the tile's length. Each scan flop
+passes its state on from QN and the stitching adds only buffers, so a chain
+of odd length inverts. A chain that is longer or shorter than its report,
+or that holds an inverter, fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - shifts on
+   * - 0 to 31 (tile ``t``)
+     - gate of pair ``t mod 4``
+     - the core edge ``t mod 4`` cycles after the rising edge of ``scan_clk``
+   * - 32 to 45 (spine)
+     - spine gate
+     - the rising edge of ``scan_clk``
+   * - 46 (register port)
+     - ``reg_clk``
+     - every rising edge of ``reg_clk``
+
+A round of the top is the six core cycles from one rising edge of
+``scan_clk`` to the next. Every ``scan_out`` is sampled a quarter core
+period after every core edge. Before the chain's phase edge it must still
+hold the bit of the previous round, and after it the bit of this round.
+New ``scan_in`` bits are applied a quarter period before the next round.
+``scan_clk`` must be high in the first sample of each round and low in the
+other five. Each chain must also change at its own phase edge at least
+once (``phase_edges`` in the log), which shows that a pair shifts one core
+cycle after the pair before it and not on any other edge.
+
+With ``+capture`` the testbench shifts 12 rounds and lowers ``scan_en`` a
+quarter period after a rising edge of ``scan_clk``. The outputs of the six
+clock gates are read by hierarchical reference to their ICG instances. The
+round under way still ends with its shift pulses, so capture is counted
+from the first round edge at which ``scan_clk`` stays low. From there the
+spine gate and the four pair gates must each pass exactly two pulses, on
+two consecutive core cycles and on the same cycles, and no earlier than 6
+core cycles after that edge. The ``scan_clk`` gate must stay closed. When
+``scan_en`` rises again, ``scan_clk`` must pulse within 48 core cycles.
+
+``check-shift-tile-flip`` inverts one expected bit of tile chain 1 and
+passes only when the testbench fails on it. ``check-capture-three`` asks
+for three capture pulses and passes only when every gate fails.
+
+Shift power
+-----------
+
+``check-shift-top`` writes a VCD of the last 100 rounds (505.2 ns), after
+the longest chain has filled with random bits. It holds the nets of the top
+and of each tile instance. ``scripts/shift_power.py activity`` turns each
+net's toggles and time at 1 into a density and a duty cycle, and
+``scripts/shift_power.tcl`` sets them on every pin of the net. The power is
+reported at TT on the sign-off layout (``layout/final.def``) with its TT
+parasitics, with ``constraints/hxe_top_shift.sdc`` for the top and
+``constraints/hxe_tile_shift.sdc`` for each of the eight tiles. The check
+fails when less than 95% of the pins of a level are annotated.
+
+The SRAM Liberty carries no power. As in sign-off, each of the 16 SRAMs is
+counted with ``power.macro_mw`` of ``signoff/hxe_top.limits.toml`` (2.5 mW),
+although the banks are clocked at one sixth of the rate in shift. Every
+figure that includes the SRAMs is therefore an estimate. The functional
+figures are the ``power_mw`` of the two sign-off reports. Where sign-off
+counts each tile instance in the top's figure, that share is taken out
+before the top is compared.
+
+Combined IR drop
+----------------
+
+Sign-off gives the static drop of each rail at the functional workload,
+for the tile with ideal supplies at its pins (limit 0.4%) and for the top
+from its bumps (limit 2.0%). A tile cell sees the drop of both grids, so
+the two are added per rail. Static drop is proportional to the current, so
+a level's drop at the shift workload is its functional drop times the
+ratio of shift to functional power. The larger ratio of the two levels is
+applied to the sum when it exceeds 1, and the sum is then multiplied by
+1.25 for margin:
+
+``combined = (tile drop + top drop) x 1.25 x max(1, shift power / functional power)``
+
+The check fails when the combined drop of either rail exceeds 3% of the
+supply. It inherits the estimate of the SRAM power from both the top's
+drop and the power ratio.
+
+Running the scan checks
+-----------------------
+
+The make rules, which name the simulator and the layout tool, are in
+``tools/shift.mk``. Logs and activity files are written to
+``build/shift``.
+
+.. code-block:: sh
+
+   make check-shift-tile check-shift-tile-flip
+   make check-shift-top check-capture check-capture-three
+   make shift-power combined-ir
+
+``shift-power`` needs the VCD of ``check-shift-top`` and the finished
+sign-off runs of both levels. The tile and top simulations take about 1 s
+and 1 minute, and the power of both levels about 1 minute.
+
+Latest scan results
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - result
+   * - ``make check-shift-tile``
+     - pass, 4 chains of 623 to 624 flops, 49 to 50 samples each
+   * - ``make check-shift-tile-flip``
+     - testbench fails as required, 1 error on chain 1
+   * - ``make check-shift-top``
+     - pass, 47 chains over 1,005 rounds: tile chains about 2,290 samples
+       and 120 to 212 phase edges each, spine chains of 856 and 857 flops
+       900 or 894 samples, register chain (72 flops) 49 samples
+   * - ``make check-capture``
+     - pass, one closing shift pulse at pairs 1 to 3, then 2 capture
+       pulses at every gate from core cycle 6, shifting resumed after 10
+       core cycles
+   * - ``make check-capture-three``
+     - testbench fails as required at all five gates
+   * - ``make shift-power``
+     - pass, 98.5% of the top's pins and 100% of each tile's annotated
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - shift (mW)
+     - functional (mW)
+     - ratio
+   * - tile, worst of 8
+     - 2.58
+     - 6.83
+     - 0.38
+   * - top without the tiles (estimate)
+     - 55.1
+     - 78.3
+     - 0.70
+   * - chip (estimate)
+     - 75.5
+     - 132.9
+     - 0.57
+
+Both ratios are below 1, so the factor is 1.25.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - tile drop (%)
+     - top drop (%)
+     - combined (%)
+     - result
+   * - VDD
+     - 0.263
+     - 3.728
+     - 4.99
+     - fail (limit 3)
+   * - VSS
+     - 0.314
+     - 2.605
+     - 3.65
+     - fail (limit 3)
+
+The combined drop fails on the top's own drop, which is already above the
+top's limit of 2.0% at the functional workload. The figures are estimates
+because of the SRAM power.
+
+Final netlist checks
+--------------------
+
+Sign-off times the top against the tile's Liberty view and does not
+measure the scan stagger, the chain lengths, the SLVT share or the hold
+buffer share. Three scripts check these on the final netlists. The make
+rules are in ``mk/checks.mk``, and ``make signoff`` runs them together with
+their own tests on bad inputs. Logs are written to ``build/final_checks``.
+
+Flat timing
+~~~~~~~~~~~
+
+``scripts/flat_timing.tcl`` links the top's final netlist with the tile's
+final netlist, which is the one module ``hxe_tile`` under the eight
+instances ``u_tile0`` to ``u_tile7``. The top's SPEF is read first, and then
+the tile's SPEF once for each instance with ``read_spef -path``, so every
+copy of the tile has its own extraction and the top's extraction joins
+them at the tile pins. The netlists and SPEF files are those of the
+sign-off runs (``build/signoff/hxe_top`` and ``build/signoff/hxe_tile``,
+folders ``layout`` and ``parasitics``). The SRAM is timed by its typical
+view at both corners, with the 10% derate that the constraints give it.
+
+Each mode is timed with the top's own constraints, which also set the 5%
+derates, with clocks propagated. The port delays count from the mean clock
+arrival over all registers, which in a flat run includes the registers of
+the tiles. One session times one mode at one corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - libraries
+     - checks
+   * - SS
+     - ``asap7sc7p5t_*_{RVT,LVT}_SS``
+     - setup and hold
+   * - FF
+     - ``asap7sc7p5t_*_{RVT,LVT}_FF``
+     - hold
+
+The script uses OpenSTA commands only and takes its inputs from the
+environment:
+
+.. list-table::
+   :header-rows: 1
+
+   * - variable
+     - meaning
+   * - ``DESIGN``, ``MODE``, ``CORNER``
+     - top module and the names printed with the results
+   * - ``LIB_FILES``, ``NETLIST``, ``SPEF``, ``SDC_FILE``
+     - the corner's Liberty files, the top's netlist, SPEF and constraints
+   * - ``BLOCK_NETLIST``, ``BLOCK_SPEF``, ``BLOCK_INSTANCES``
+     - the tile's netlist and SPEF and the instances that take them; left
+       empty, a single level is timed
+   * - ``CHECKS``
+     - ``setup hold`` (default) or ``hold``
+   * - ``SLACK_LIMIT``
+     - least slack that passes, in the library's time unit (default 0)
+   * - ``REPORT_FILE``
+     - optional report of the worst paths of each check
+   * - ``THREADS``
+     - timer threads (default 2)
+
+It prints the worst slack and the total negative slack of each check as a
+``PASS`` or ``FAIL`` line and exits with 1 when a slack is below the limit.
+It also fails on a missing input, on a netlist that does not link, on a
+check with no timed path and on any driver with loads that has no
+parasitics. Outputs that drive nothing, such as the unused carry of an
+adder, have no extraction and are left out of that count. A session of the
+whole engine (187,000 cells) takes about 12 s and 1.1 GB in the layout
+tool, and about 3 GB in ``sta``.
+
+SLVT and hold buffer shares
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/vt_hold_share.py`` reads the final netlists of the flow
+(``build/tile/final.v`` and ``build/top/final.v``) and the SS Liberty files
+of the RVT, LVT and SLVT cells. Every instance of a standard cell counts as
+one cell with its Liberty area. The final netlists hold no fill, decap or
+tap cells. The SRAMs and the tile instances are left out of the top's
+count. A cell's threshold voltage is taken from the name of the library
+that holds it, and a cell found in no library fails the check.
+
+Hold repair names every buffer that it inserts ``hold<N>`` (for example
+``hold1757``, a ``BUFx4_ASAP7_75t_R``) at the top of the level, and no other
+step of the flow uses that name. A hold buffer counts whatever cell a later
+repair sized it to, and one that a later repair removed no longer counts.
+Clock tree buffers (``clkbuf_*``), setup repair buffers (``rebuffer<N>``),
+slew and length buffers and port buffers (``input<N>``, ``output<N>``) are
+not hold buffers. The script adds up the hold buffers inserted according
+to the clock tree and routing logs of each level, prints the sum beside the
+count from the netlist, and fails when the netlist holds more.
+
+Each figure is checked at three levels: the tile, the top's spine and the
+engine, which counts the spine and eight copies of the tile.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+   * - SLVT cells in all cells
+     - at most 32%
+   * - hold buffer area in cell area
+     - below 8%
+
+Scan stagger and chains
+~~~~~~~~~~~~~~~~~~~~~~~
+
+At most two tiles may shift on any core edge. ``scripts/check_stagger.py``
+traces the ``clk`` pin of every ``hxe_tile`` instance in the top's final
+netlist back through buffers and inverters to the clock gate that drives
+it, which must be one of ``u_test_clock.u_gate_pair0.u_icg`` to
+``u_gate_pair3.u_icg``. The count of the divide-by-six counter at which each
+gate passes a pulse is read from ``rtl/hxe_test_clock.sv``: the enable of
+pair ``k`` is set at count ``k``, the spine's at count 0, and the counter
+wraps after ``LAST_COUNT``. The script then counts the tiles that shift at
+each of the six counts. A clock net driven by any other cell fails the
+check.
+
+Every scan chain must hold at most 800 flops. The lengths are read from the
+chain reports of the flow. ``build/tile/reports/3_scan_chains.rpt`` gives
+the four chains of the tile, which are chains 0 to 31 in the eight tiles,
+and ``build/top/reports/3_scan_chains.rpt`` gives the spine's chains 32 to
+45 and the register chain 46. A report without its chain table, or with a
+line that cannot be read, fails the check.
+
+Tests on bad inputs
+~~~~~~~~~~~~~~~~~~~
+
+``tests/cases/make_final_cases.py`` writes a good and a bad version of a
+small top netlist, a chain report and a netlist for the shares.
+``check-final-cases`` requires each good input to pass and each bad input
+to fail on exactly the faults that the generator plants:
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - fault
+     - check fails with
+   * - ``final_stagger_bad.v``
+     - ``u_tile1`` clocked by pair 0
+     - 3 tiles at count 0
+   * - ``final_chains_bad.rpt``
+     - chain 1 holds 801 flops
+     - chain 1 over 800
+   * - ``final_share_bad.v``
+     - 33 of 100 cells on SLVT, 5 hold buffers among 100 cells
+     - SLVT share 33.00%, hold buffer share 8.06%
+
+The good netlist for the shares sits at the limits, with 32 SLVT cells and
+4 hold buffers (6.49% of the area). ``check-flat-timing-tight`` times
+``func`` at SS again with ``SLACK_LIMIT`` 1 ps above the setup slack just
+measured and passes only when the script then fails, and
+``check-flat-timing-missing`` passes only when a session given an absent
+netlist fails.
+
+Running the final netlist checks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. code-block:: sh
+
+   make check-flat-timing        # six sessions, or check-flat-shift-SS alone
+   make check-vt-hold check-stagger
+   make final-checks-selftest
+   make signoff
+
+The flat timing needs the outputs of both sign-off runs, and the other
+checks need the final netlists, logs and chain reports of the flow. None
+of these is rebuilt by the checks. ``make signoff`` takes about one and a
+half minutes.
