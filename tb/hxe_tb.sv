@@ -747,15 +747,20 @@ module hxe_tb;
     end
   end
 
-  // design assertions judge nothing until both resets have acted once
+  // design assertions judge nothing until both resets have acted, and
+  // nothing in test mode, where shifting scrambles the scanned flops of a
+  // netlist but not the registers of the RTL around it
   initial begin
-    $assertoff;
-    do begin
-      wait (core_rst_n === 1'b0 && reg_rst_n === 1'b0);
-      @(posedge core_clk);
-    end while (!(core_rst_n === 1'b0 && reg_rst_n === 1'b0));
-    wait (core_rst_n === 1'b1);
-    $asserton;
+    forever begin
+      $assertoff;
+      do begin
+        wait (core_rst_n === 1'b0 && reg_rst_n === 1'b0);
+        @(posedge core_clk);
+      end while (!(core_rst_n === 1'b0 && reg_rst_n === 1'b0));
+      wait (core_rst_n === 1'b1 && test_mode === 1'b0);
+      $asserton;
+      wait (test_mode === 1'b1);
+    end
   end
 
   task automatic both_resets_pulse();
