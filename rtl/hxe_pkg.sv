@@ -29,7 +29,7 @@ package hxe_pkg;
 
   // scan chains
   localparam int TILE_CHAINS = 4;
-  localparam int SPINE_CHAINS = 14;
+  localparam int SPINE_CHAINS = 17;
   localparam int SCAN_CHAINS = TILES * TILE_CHAINS + SPINE_CHAINS + 1;
 
   // register port
