@@ -394,7 +394,7 @@ check with no timed path and on any driver with loads that has no
 parasitics. Outputs that drive nothing, such as the unused carry of an
 adder, have no extraction and are left out of that count. A session of the
 whole engine (187,000 cells) takes about 12 s and 1.1 GB in the layout
-tool, and about 3 GB in ``sta``.
+tool, and about 2.5 minutes and 3 GB in ``sta``.
 
 SLVT and hold buffer shares
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -496,3 +496,54 @@ The flat timing needs the outputs of both sign-off runs, and the other
 checks need the final netlists, logs and chain reports of the flow. None
 of these is rebuilt by the checks. ``make signoff`` takes about one and a
 half minutes.
+
+Final netlist results
+~~~~~~~~~~~~~~~~~~~~~
+
+The results below were measured on the sign-off outputs of the routed tile
+and top and on the flow's final netlists and chain reports of the same
+layouts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - figure
+     - result
+   * - flat timing, ``func`` and ``capture`` at SS
+     - setup WNS 1.43 ps, hold WNS 29.96 ps
+     - pass
+   * - flat timing, ``shift`` at SS
+     - setup WNS -29.25 ps (TNS -38.23 ps), hold WNS 29.96 ps
+     - fail
+   * - flat timing, every mode at FF
+     - hold WNS 10.42 ps
+     - pass
+   * - SLVT share
+     - 0.00% in the tile, the spine and the engine (186,681 cells)
+     - pass
+   * - hold buffer share
+     - tile 1.31% (340 buffers), spine 5.04% (5,489), engine 2.50%
+     - pass
+   * - stagger
+     - two tiles at each of counts 0 to 3, none at counts 4 and 5
+     - pass
+   * - chains
+     - tile chains at most 624 flops, spine chains 32 to 45 at 856 and
+       857 flops, register chain 72 flops
+     - fail
+   * - ``make final-checks-selftest``
+     - every bad case fails as required, the limit of 2.4 ps fails at
+       1.43 ps, and the absent netlist fails
+     - pass
+
+The shift failure is in the paths from the scan inputs of pair 1's tiles.
+The worst one starts at ``scan_in[4]`` on ``scan_clk``, passes four spine
+buffers, the scan input buffer of ``u_tile1`` and two of the tile's hold
+buffers, and ends one core cycle later at the first flop of the chain on
+``shift_clk_p1``. The same session in ``sta`` gives -29.25 ps as well. On the
+tile alone the two timers differ by up to 0.4 ps.
+
+The spine's 11,986 scan flops are stitched into 14 chains, which leaves
+856 or 857 flops in each, over the limit of 800. At least 15 spine chains
+are needed.

@@ -1,0 +1,93 @@
+FINAL_CHECKS = $(BUILD)/final_checks
+FINAL_CHECK_THREADS = 2
+TILE_SIGNOFF = $(BUILD)/signoff/$(TILE_DESIGN)
+TOP_SIGNOFF = $(BUILD)/signoff/$(TOP_DESIGN)
+TILE_INSTANCES = $(foreach tile,0 1 2 3 4 5 6 7,u_tile$(tile))
+SHARE_LIBS = $(call vt_libs,SS,RVT LVT SLVT)
+SRAM_CELL = fakeregfile_128x64
+
+FLAT_RUNS = $(foreach mode,func shift capture,$(mode)-SS $(mode)-FF)
+FLAT_TARGETS = $(addprefix check-flat-,$(FLAT_RUNS))
+
+.PHONY: signoff final-checks final-checks-selftest check-flat-timing $(FLAT_TARGETS) \
+  check-flat-timing-tight check-flat-timing-missing check-vt-hold check-stagger check-final-cases
+
+signoff: final-checks final-checks-selftest
+
+final-checks: check-flat-timing check-vt-hold check-stagger
+
+final-checks-selftest: check-final-cases check-flat-timing-tight check-flat-timing-missing
+
+# flat timing
+# The top's netlist is linked with the tile's netlist under every tile
+# instance, and each instance reads the tile's own extraction. Setup is timed
+# at the slow corner and hold at both.
+
+# $(1) mode, $(2) corner
+flat_env = DESIGN=$(TOP_DESIGN) MODE=$(1) CORNER=$(2) CHECKS='$(if $(filter SS,$(2)),setup hold,hold)' \
+  THREADS=$(FINAL_CHECK_THREADS) \
+  LIB_FILES='$(call vt_libs,$(2),$(sort $(TILE_VT) $(TOP_VT))) $(CURDIR)/$(SRAM_LIB)' \
+  NETLIST=$(TOP_SIGNOFF)/layout/final.v SPEF=$(TOP_SIGNOFF)/parasitics/$(2).spef \
+  BLOCK_NETLIST=$(TILE_SIGNOFF)/layout/final.v BLOCK_SPEF=$(TILE_SIGNOFF)/parasitics/$(2).spef \
+  BLOCK_INSTANCES='$(TILE_INSTANCES)' SDC_FILE=$(CURDIR)/constraints/$(TOP_DESIGN)_$(1).sdc
+
+check-flat-timing: $(FLAT_TARGETS)
+
+$(FLAT_TARGETS): check-flat-%:
+	mkdir -p $(FINAL_CHECKS)
+	@echo flat timing $*; env $(call flat_env,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*))) \
+	  REPORT_FILE=$(FINAL_CHECKS)/flat_$*.rpt \
+	  $(call run_layout,scripts/flat_timing.tcl,$(FINAL_CHECKS)/flat_$*.log)
+	@grep -E '^(PASS|FAIL) ' $(FINAL_CHECKS)/flat_$*.log
+
+# The limit is set 1 ps above the setup slack just measured, and the check
+# must fail on it.
+check-flat-timing-tight: check-flat-func-SS
+	@measured=$$(sed -n 's/^PASS flat timing .* setup: WNS \([-0-9.]*\) ps.*/\1/p' $(FINAL_CHECKS)/flat_func-SS.log); \
+	  [ -n "$$measured" ] || exit 1; \
+	  tight=$$(python3 -c "print(round($$measured + 1, 1))"); \
+	  log=$(FINAL_CHECKS)/flat_tight.log; \
+	  if ( env $(call flat_env,func,SS) SLACK_LIMIT=$$tight $(call run_layout,scripts/flat_timing.tcl,$$log) ); \
+	  then echo "limit $$tight ps: check passed"; exit 1; fi; \
+	  grep "^FAIL flat timing .* setup: WNS $$measured ps.*limit $$tight ps" $$log
+
+check-flat-timing-missing:
+	mkdir -p $(FINAL_CHECKS)
+	! ( env $(call flat_env,func,SS) NETLIST=$(FINAL_CHECKS)/absent.v \
+	  $(call run_layout,scripts/flat_timing.tcl,$(FINAL_CHECKS)/flat_missing.log) ) > /dev/null
+	grep '^FAIL flat timing .*: missing .*absent.v$$' $(FINAL_CHECKS)/flat_missing.log
+
+# SLVT and hold buffer shares
+
+check-vt-hold:
+	python3 scripts/vt_hold_share.py --lib $(SHARE_LIBS) --top $(TOP)/final.v \
+	  --block $(TILE_DESIGN) $(TILE)/final.v --macro $(SRAM_CELL) \
+	  --repair-log $(TOP)/4_cts.log $(TOP)/5_route.log --block-repair-log $(TILE)/4_cts.log $(TILE)/5_route.log
+
+# stagger and chains
+
+check-stagger:
+	python3 scripts/check_stagger.py --netlist $(TOP)/final.v --lib $(SHARE_LIBS) --rtl rtl/hxe_test_clock.sv \
+	  --chains $(TILE)/reports/3_scan_chains.rpt $(TOP)/reports/3_scan_chains.rpt
+
+# The bad cases must fail on exactly the faults that the generator plants.
+share_faults = FAIL SLVT share hxe_top spine: 33.00% of cells (limit 32%)
+hold_faults = FAIL hold buffer share hxe_top spine: 8.06% of cell area (limit under 8%)
+stagger_faults = FAIL stagger: at most 3 tiles shift on one core edge, at count 0 of 6 (limit 2)
+chain_faults = FAIL chains tests/cases/final_chains_bad.rpt: 4 chains, longest 801 flops (chain 1) (limit 800), over the limit: 1
+
+check-final-cases:
+	mkdir -p $(FINAL_CHECKS)
+	python3 tests/cases/make_final_cases.py
+	python3 scripts/vt_hold_share.py --lib $(SHARE_LIBS) --top tests/cases/final_share_good.v
+	! python3 scripts/vt_hold_share.py --lib $(SHARE_LIBS) --top tests/cases/final_share_bad.v \
+	  > $(FINAL_CHECKS)/share_bad.txt
+	grep -qxF '$(share_faults)' $(FINAL_CHECKS)/share_bad.txt
+	grep -qxF '$(hold_faults)' $(FINAL_CHECKS)/share_bad.txt
+	python3 scripts/check_stagger.py --netlist tests/cases/final_stagger_good.v --lib $(SHARE_LIBS) \
+	  --rtl rtl/hxe_test_clock.sv --chains tests/cases/final_chains_good.rpt
+	! python3 scripts/check_stagger.py --netlist tests/cases/final_stagger_bad.v --lib $(SHARE_LIBS) \
+	  --rtl rtl/hxe_test_clock.sv --chains tests/cases/final_chains_bad.rpt > $(FINAL_CHECKS)/stagger_bad.txt
+	grep -qxF '$(stagger_faults)' $(FINAL_CHECKS)/stagger_bad.txt
+	grep -qxF '$(chain_faults)' $(FINAL_CHECKS)/stagger_bad.txt
+	@grep -E '^FAIL' $(FINAL_CHECKS)/share_bad.txt $(FINAL_CHECKS)/stagger_bad.txt

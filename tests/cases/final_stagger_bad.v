@@ -1,0 +1,27 @@
+module hxe_top (core_clk);
+ input core_clk;
+ wire gated_0;
+ wire clknet_0;
+ ICGx1_ASAP7_75t_R \u_test_clock.u_gate_pair0.u_icg  (.ENA(1'b1), .SE(1'b0), .CLK(core_clk), .GCLK(gated_0));
+ BUFx4_ASAP7_75t_R clkbuf_0 (.A(gated_0), .Y(clknet_0));
+ wire gated_1;
+ wire clknet_1;
+ ICGx1_ASAP7_75t_R \u_test_clock.u_gate_pair1.u_icg  (.ENA(1'b1), .SE(1'b0), .CLK(core_clk), .GCLK(gated_1));
+ BUFx4_ASAP7_75t_R clkbuf_1 (.A(gated_1), .Y(clknet_1));
+ wire gated_2;
+ wire clknet_2;
+ ICGx1_ASAP7_75t_R \u_test_clock.u_gate_pair2.u_icg  (.ENA(1'b1), .SE(1'b0), .CLK(core_clk), .GCLK(gated_2));
+ BUFx4_ASAP7_75t_R clkbuf_2 (.A(gated_2), .Y(clknet_2));
+ wire gated_3;
+ wire clknet_3;
+ ICGx1_ASAP7_75t_R \u_test_clock.u_gate_pair3.u_icg  (.ENA(1'b1), .SE(1'b0), .CLK(core_clk), .GCLK(gated_3));
+ BUFx4_ASAP7_75t_R clkbuf_3 (.A(gated_3), .Y(clknet_3));
+ hxe_tile u_tile0 (.clk(clknet_0));
+ hxe_tile u_tile1 (.clk(clknet_0));
+ hxe_tile u_tile2 (.clk(clknet_2));
+ hxe_tile u_tile3 (.clk(clknet_3));
+ hxe_tile u_tile4 (.clk(clknet_0));
+ hxe_tile u_tile5 (.clk(clknet_1));
+ hxe_tile u_tile6 (.clk(clknet_2));
+ hxe_tile u_tile7 (.clk(clknet_3));
+endmodule
