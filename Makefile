@@ -17,9 +17,11 @@ all: place-top
 
 include tools/tools.mk
 include tools/checks.mk
+include tools/shift.mk
 include flow/tile/config.mk
 include flow/top/config.mk
 -include mk/ci.mk
+include mk/checks.mk
 -include model/murphi/model.mk
 
 # libraries by corner
@@ -260,10 +262,11 @@ $(TOP)/2_floorplan.odb: $(TOP)/.stamp/floorplan
 	  $(call run_layout,flow/top/floorplan.tcl,$(TOP)/2_floorplan.log)
 
 $(TOP)/.stamp/pdn: $(TOP)/2_floorplan.odb flow/top/pdn.tcl flow/common/platform.tcl FORCE
-	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(TOP_STRAP_PITCH) $(TOP_BUMP_PITCH)
+	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(TOP_STRAP_PITCH) $(TOP_RAIL_TAP_PITCH) $(TOP_BUMP_PITCH) $(TOP_BUMP_STRAPS)
 
 $(TOP)/2_pdn.odb: $(TOP)/.stamp/pdn
 	@echo $(notdir $@); env $(TOP_ENV) STRAP_PITCH=$(TOP_STRAP_PITCH) BUMP_PITCH=$(TOP_BUMP_PITCH) \
+	  BUMP_STRAPS=$(TOP_BUMP_STRAPS) RAIL_TAP_PITCH=$(TOP_RAIL_TAP_PITCH) \
 	  $(call run_layout,flow/top/pdn.tcl,$(TOP)/2_pdn.log)
 
 $(TOP)/.stamp/place: $(TOP)/2_pdn.odb $(TOP_SDC) $(TILE)/hxe_tile_ss.lib $(SRAM_LIB) flow/top/place.tcl \
@@ -298,7 +301,7 @@ $(TOP)/3_scan.odb: $(TOP)/.stamp/scan
 	  $(call run_layout,flow/top/scan.tcl,$(TOP)/3_scan.log)
 	@grep -E '^scan (chain|stitch)' $(TOP)/3_scan.log
 
-$(TOP)/.stamp/cts: $(TOP)/3_scan.odb $(TOP_SDC) $(TILE)/hxe_tile_ff.lib flow/top/cts.tcl flow/common/corners.tcl \
+$(TOP)/.stamp/cts: $(TOP)/3_scan.odb $(TOP_SDC) $(TOP_SHIFT_SDC) $(TILE)/hxe_tile_ff.lib flow/top/cts.tcl flow/common/corners.tcl \
     flow/common/design.tcl flow/top/report_corners.tcl flow/top/checks.tcl flow/common/checks.tcl FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(TOP_CTS_BUFFERS) $(TOP_CTS_ROOT_BUFFER) $(TOP_CTS_MAX_SKEW) \
 	  $(TOP_CLOCK_WIRE_LAYER) $(TOP_CLOCK_LAYERS) $(TOP_SRAM_CLOCK_PINS) $(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN)
@@ -308,6 +311,7 @@ $(TOP)/4_cts.odb: $(TOP)/.stamp/cts
 	  CTS_ROOT_BUFFER=$(TOP_CTS_ROOT_BUFFER) CTS_MAX_SKEW=$(TOP_CTS_MAX_SKEW) \
 	  CLOCK_WIRE_LAYER=$(TOP_CLOCK_WIRE_LAYER) CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) \
 	  SRAM_CLOCK_PINS='$(TOP_SRAM_CLOCK_PINS)' SPINE_CLOCK=$(TOP_SCAN_SPINE_CLOCK) \
+	  SHIFT_SDC_FILE=$(CURDIR)/$(TOP_SHIFT_SDC) \
 	  SETUP_MARGIN=$(TOP_SETUP_MARGIN) HOLD_MARGIN=$(TOP_HOLD_MARGIN) UNTIMED_PORTS='$(TOP_UNTIMED_PORTS)' \
 	  $(call run_layout,flow/top/cts.tcl,$(TOP)/4_cts.log)
 	@grep -A9 '^4_cts:' $(TOP)/4_cts.log

@@ -99,3 +99,75 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement, and the RTL ties scan_out low"
+
+# Each rail is fed from bumps at alternate crossings of its own M8 and M9
+# strap bundles, one bump for every 4,050 um2, and each bump from points
+# along both M9 straps of its bundle under a 16 um pad.
+[power]
+sources.VDD = [
+  ["M9", 32.96, 31.36], ["M9", 32.96, 35.36], ["M9", 32.96, 39.36], ["M9", 32.96, 43.36],
+  ["M9", 32.96, 47.36], ["M9", 38.96, 31.36], ["M9", 38.96, 35.36], ["M9", 38.96, 39.36],
+  ["M9", 38.96, 43.36], ["M9", 38.96, 47.36], ["M9", 32.96, 121.36], ["M9", 32.96, 125.36],
+  ["M9", 32.96, 129.36], ["M9", 32.96, 133.36], ["M9", 32.96, 137.36], ["M9", 38.96, 121.36],
+  ["M9", 38.96, 125.36], ["M9", 38.96, 129.36], ["M9", 38.96, 133.36], ["M9", 38.96, 137.36],
+  ["M9", 77.96, 76.36], ["M9", 77.96, 80.36], ["M9", 77.96, 84.36], ["M9", 77.96, 88.36],
+  ["M9", 77.96, 92.36], ["M9", 83.96, 76.36], ["M9", 83.96, 80.36], ["M9", 83.96, 84.36],
+  ["M9", 83.96, 88.36], ["M9", 83.96, 92.36], ["M9", 122.96, 31.36], ["M9", 122.96, 35.36],
+  ["M9", 122.96, 39.36], ["M9", 122.96, 43.36], ["M9", 122.96, 47.36], ["M9", 128.96, 31.36],
+  ["M9", 128.96, 35.36], ["M9", 128.96, 39.36], ["M9", 128.96, 43.36], ["M9", 128.96, 47.36],
+  ["M9", 122.96, 121.36], ["M9", 122.96, 125.36], ["M9", 122.96, 129.36], ["M9", 122.96, 133.36],
+  ["M9", 122.96, 137.36], ["M9", 128.96, 121.36], ["M9", 128.96, 125.36], ["M9", 128.96, 129.36],
+  ["M9", 128.96, 133.36], ["M9", 128.96, 137.36], ["M9", 167.96, 76.36], ["M9", 167.96, 80.36],
+  ["M9", 167.96, 84.36], ["M9", 167.96, 88.36], ["M9", 167.96, 92.36], ["M9", 173.96, 76.36],
+  ["M9", 173.96, 80.36], ["M9", 173.96, 84.36], ["M9", 173.96, 88.36], ["M9", 173.96, 92.36],
+  ["M9", 212.96, 31.36], ["M9", 212.96, 35.36], ["M9", 212.96, 39.36], ["M9", 212.96, 43.36],
+  ["M9", 212.96, 47.36], ["M9", 218.96, 31.36], ["M9", 218.96, 35.36], ["M9", 218.96, 39.36],
+  ["M9", 218.96, 43.36], ["M9", 218.96, 47.36], ["M9", 212.96, 121.36], ["M9", 212.96, 125.36],
+  ["M9", 212.96, 129.36], ["M9", 212.96, 133.36], ["M9", 212.96, 137.36], ["M9", 218.96, 121.36],
+  ["M9", 218.96, 125.36], ["M9", 218.96, 129.36], ["M9", 218.96, 133.36], ["M9", 218.96, 137.36],
+  ["M9", 257.96, 76.36], ["M9", 257.96, 80.36], ["M9", 257.96, 84.36], ["M9", 257.96, 88.36],
+  ["M9", 257.96, 92.36], ["M9", 263.96, 76.36], ["M9", 263.96, 80.36], ["M9", 263.96, 84.36],
+  ["M9", 263.96, 88.36], ["M9", 263.96, 92.36], ["M9", 302.96, 31.36], ["M9", 302.96, 35.36],
+  ["M9", 302.96, 39.36], ["M9", 302.96, 43.36], ["M9", 302.96, 47.36], ["M9", 308.96, 31.36],
+  ["M9", 308.96, 35.36], ["M9", 308.96, 39.36], ["M9", 308.96, 43.36], ["M9", 308.96, 47.36],
+  ["M9", 302.96, 121.36], ["M9", 302.96, 125.36], ["M9", 302.96, 129.36], ["M9", 302.96, 133.36],
+  ["M9", 302.96, 137.36], ["M9", 308.96, 121.36], ["M9", 308.96, 125.36], ["M9", 308.96, 129.36],
+  ["M9", 308.96, 133.36], ["M9", 308.96, 137.36],
+]
+sources.VSS = [
+  ["M9", 10.46, 8.86], ["M9", 10.46, 12.86], ["M9", 10.46, 16.86], ["M9", 10.46, 20.86],
+  ["M9", 10.46, 24.86], ["M9", 16.46, 8.86], ["M9", 16.46, 12.86], ["M9", 16.46, 16.86],
+  ["M9", 16.46, 20.86], ["M9", 16.46, 24.86], ["M9", 10.46, 98.86], ["M9", 10.46, 102.86],
+  ["M9", 10.46, 106.86], ["M9", 10.46, 110.86], ["M9", 10.46, 114.86], ["M9", 16.46, 98.86],
+  ["M9", 16.46, 102.86], ["M9", 16.46, 106.86], ["M9", 16.46, 110.86], ["M9", 16.46, 114.86],
+  ["M9", 55.46, 53.86], ["M9", 55.46, 57.86], ["M9", 55.46, 61.86], ["M9", 55.46, 65.86],
+  ["M9", 55.46, 69.86], ["M9", 61.46, 53.86], ["M9", 61.46, 57.86], ["M9", 61.46, 61.86],
+  ["M9", 61.46, 65.86], ["M9", 61.46, 69.86], ["M9", 55.46, 143.86], ["M9", 55.46, 147.86],
+  ["M9", 55.46, 151.86], ["M9", 55.46, 155.86], ["M9", 55.46, 159.86], ["M9", 61.46, 143.86],
+  ["M9", 61.46, 147.86], ["M9", 61.46, 151.86], ["M9", 61.46, 155.86], ["M9", 61.46, 159.86],
+  ["M9", 100.46, 8.86], ["M9", 100.46, 12.86], ["M9", 100.46, 16.86], ["M9", 100.46, 20.86],
+  ["M9", 100.46, 24.86], ["M9", 106.46, 8.86], ["M9", 106.46, 12.86], ["M9", 106.46, 16.86],
+  ["M9", 106.46, 20.86], ["M9", 106.46, 24.86], ["M9", 100.46, 98.86], ["M9", 100.46, 102.86],
+  ["M9", 100.46, 106.86], ["M9", 100.46, 110.86], ["M9", 100.46, 114.86], ["M9", 106.46, 98.86],
+  ["M9", 106.46, 102.86], ["M9", 106.46, 106.86], ["M9", 106.46, 110.86], ["M9", 106.46, 114.86],
+  ["M9", 145.46, 53.86], ["M9", 145.46, 57.86], ["M9", 145.46, 61.86], ["M9", 145.46, 65.86],
+  ["M9", 145.46, 69.86], ["M9", 151.46, 53.86], ["M9", 151.46, 57.86], ["M9", 151.46, 61.86],
+  ["M9", 151.46, 65.86], ["M9", 151.46, 69.86], ["M9", 145.46, 143.86], ["M9", 145.46, 147.86],
+  ["M9", 145.46, 151.86], ["M9", 145.46, 155.86], ["M9", 145.46, 159.86], ["M9", 151.46, 143.86],
+  ["M9", 151.46, 147.86], ["M9", 151.46, 151.86], ["M9", 151.46, 155.86], ["M9", 151.46, 159.86],
+  ["M9", 190.46, 8.86], ["M9", 190.46, 12.86], ["M9", 190.46, 16.86], ["M9", 190.46, 20.86],
+  ["M9", 190.46, 24.86], ["M9", 196.46, 8.86], ["M9", 196.46, 12.86], ["M9", 196.46, 16.86],
+  ["M9", 196.46, 20.86], ["M9", 196.46, 24.86], ["M9", 190.46, 98.86], ["M9", 190.46, 102.86],
+  ["M9", 190.46, 106.86], ["M9", 190.46, 110.86], ["M9", 190.46, 114.86], ["M9", 196.46, 98.86],
+  ["M9", 196.46, 102.86], ["M9", 196.46, 106.86], ["M9", 196.46, 110.86], ["M9", 196.46, 114.86],
+  ["M9", 235.46, 53.86], ["M9", 235.46, 57.86], ["M9", 235.46, 61.86], ["M9", 235.46, 65.86],
+  ["M9", 235.46, 69.86], ["M9", 241.46, 53.86], ["M9", 241.46, 57.86], ["M9", 241.46, 61.86],
+  ["M9", 241.46, 65.86], ["M9", 241.46, 69.86], ["M9", 235.46, 143.86], ["M9", 235.46, 147.86],
+  ["M9", 235.46, 151.86], ["M9", 235.46, 155.86], ["M9", 235.46, 159.86], ["M9", 241.46, 143.86],
+  ["M9", 241.46, 147.86], ["M9", 241.46, 151.86], ["M9", 241.46, 155.86], ["M9", 241.46, 159.86],
+  ["M9", 280.46, 8.86], ["M9", 280.46, 12.86], ["M9", 280.46, 16.86], ["M9", 280.46, 20.86],
+  ["M9", 280.46, 24.86], ["M9", 286.46, 8.86], ["M9", 286.46, 12.86], ["M9", 286.46, 16.86],
+  ["M9", 286.46, 20.86], ["M9", 286.46, 24.86], ["M9", 280.46, 98.86], ["M9", 280.46, 102.86],
+  ["M9", 280.46, 106.86], ["M9", 280.46, 110.86], ["M9", 280.46, 114.86], ["M9", 286.46, 98.86],
+  ["M9", 286.46, 102.86], ["M9", 286.46, 106.86], ["M9", 286.46, 110.86], ["M9", 286.46, 114.86],
+]

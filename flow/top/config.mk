@@ -16,6 +16,7 @@ TOP_TILE_GAP = 2.16
 TOP_MIDDLE_GAP = 9.72
 TOP_SPINE_CHANNEL = 9.72
 TOP_SRAM_CHANNEL = 6.48
+TOP_SRAM_PIN_STRIP = 2.0
 TOP_PIN_LAYER_ACROSS = M5
 TOP_PIN_LAYER_ALONG = M4
 TOP_TAP_DISTANCE = 14
@@ -25,11 +26,39 @@ TOP_SCAN_ENABLE = u_test_clock.scan_en_int*
 TOP_SCAN_EXCLUDE = u_test_clock.* u_core_reset_sync.* u_reg_reset_sync.*
 
 # power grid
-TOP_STRAP_PITCH = 10.8
+TOP_STRAP_PITCH = 5.4
+TOP_RAIL_TAP_PITCH = 2.7
 TOP_BUMP_PITCH = 45.0
+TOP_BUMP_STRAPS = 2
 
 # placement
 # Scan outputs and the forwarded scan clock are timed in shift mode only.
 TOP_UNTIMED_PORTS = scan_out* scan_clk
 TOP_PLACE_DENSITY = 0.60
 TOP_PLACE_SEED = 1
+
+# scan chains
+# The chains of the tiles come first and are wired in the RTL. The spine's
+# chains follow, and the last one shifts on reg_clk.
+TOP_SCAN_FIRST_CHAIN = 32
+TOP_SCAN_CHAIN_LIMIT = 800
+TOP_SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_R
+TOP_SCAN_SPINE_CLOCK = u_test_clock.u_gate_spine.u_icg/GCLK
+TOP_SCAN_REGISTER_CLOCK = reg_clk
+TOP_SCAN_SYNC_FIRST = *_sync.stage1*
+
+# clock tree and timing repair
+TOP_SHIFT_SDC = constraints/hxe_top_shift.sdc
+TOP_CTS_BUFFERS = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R
+TOP_CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_R
+TOP_CTS_MAX_SKEW = 30
+TOP_CLOCK_WIRE_LAYER = M5
+TOP_SRAM_CLOCK_PINS = wclk rclk
+TOP_SETUP_MARGIN = 5
+TOP_HOLD_MARGIN = 10
+
+# routing and fill
+TOP_CLOCK_LAYERS = M4-M7
+TOP_FILL_CELLS = $(foreach vt,R L,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) \
+  DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
+TOP_GDS_ALLOW_EMPTY = fakeregfile_.*

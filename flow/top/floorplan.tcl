@@ -43,11 +43,15 @@ proc snap {value step} {
   return [expr {ceil($value / $step - 1e-6) * $step}]
 }
 set spine_height [snap [expr {$sram_height + 2 * $channel}] $row_height]
+# Tiles stand on a 0.432 um step, a multiple of both the site width and the
+# M5 track pitch (0.048 um), so that their M5 pins lie on the top's tracks.
+# The router finds no access to pins off the tracks.
+set tile_step 0.432
 set tile_x {}
 set x $margin
 for {set column 0} {$column < 4} {incr column} {
   lappend tile_x $x
-  set x [snap [expr {$x + $tile_width + ($column == 1 ? $middle_gap : $gap)}] $site_width]
+  set x [snap [expr {$x + $tile_width + ($column == 1 ? $middle_gap : $gap)}] $tile_step]
 }
 set die_width [expr {[lindex $tile_x 3] + $tile_width + $margin}]
 set lower_y $margin
@@ -72,25 +76,57 @@ for {set column 0} {$column < 4} {incr column} {
 }
 
 # banks
-# Tile t's slot holds its own two banks and those of tile t + 4. The banks of
-# a pair face each other across a narrow channel, the left one mirrored so
-# that both pin edges line it.
+# Tile t's slot holds its own two banks and those of tile t + 4. Both banks
+# of a pair face west, so that each channel is lined by one pin edge. Facing
+# pin edges across the channel left 2,400 to 7,600 violations after detailed
+# routing, most at the SRAM pins.
 set sram_channel $::env(SRAM_CHANNEL)
 set sram_y [snap [expr {$spine_y + ($spine_height - $sram_height) / 2}] $row_height]
 set pair_width [expr {2 * $sram_width + $sram_channel}]
+# The router reached the SRAM pins cleanly only with the banks 0.042 um past
+# a multiple of the M5 track pitch (0.048 um), where a track passes 0.018 um
+# inside the pin edge. Banks elsewhere kept 100 to 250 violations each at
+# their pins. A bank's x is therefore seven sites past a multiple of 0.432 um.
+proc bank_x {value} {
+  set phase 0.378
+  return [format %.3f [expr {[snap [expr {$value - $phase}] 0.432] + $phase}]]
+}
 for {set column 0} {$column < 4} {incr column} {
   set slot_x [lindex $tile_x $column]
   foreach {first share} [list [expr {2 * $column}] 0.3 [expr {2 * $column + 8}] 0.7] {
-    set left_x [snap [expr {$slot_x + $share * $tile_width - $pair_width / 2}] $site_width]
-    set right_x [snap [expr {$left_x + $sram_width + $sram_channel}] $site_width]
+    set left_x [bank_x [expr {$slot_x + $share * $tile_width - $pair_width / 2}]]
+    set right_x [bank_x [expr {$left_x + $sram_width + $sram_channel}]]
     place_macro -macro_name [[lindex $banks $first 1] getName] -location [list $left_x $sram_y] \
-      -orientation MY -exact
+      -orientation R0 -exact
     place_macro -macro_name [[lindex $banks [expr {$first + 1}] 1] getName] -location [list $right_x $sram_y] \
       -orientation R0 -exact
   }
 }
 foreach entry [concat $tiles $banks] {
   [lindex $entry 1] setPlacementStatus FIRM
+}
+
+# SRAM pin edges
+# The SRAM pins are 0.024 um squares on M4 with the macro's own M4 supply
+# 0.024 um inside them, so the router reaches each pin from the west. A strip
+# in front of each pin edge is kept from the placer to leave it that room.
+foreach entry $banks {
+  set box [[lindex $entry 1] getBBox]
+  set strip [expr {round($::env(SRAM_PIN_STRIP) * $dbu)}]
+  set blockage [odb::dbBlockage_create $block [expr {[$box xMin] - $strip}] [$box yMin] [$box xMin] [$box yMax]]
+  $blockage setSoft
+}
+
+# narrow gaps
+# The gaps between the outer tiles of a row are kept from the placer. Logic
+# that it put there sat between two walls of tile pins and overflowed the
+# global routes at the spine's edge. The blockages are soft because the
+# taps in the gaps must stay.
+foreach {west east} {0 1 2 3 4 5 6 7} {
+  set west_box [[lindex $tiles $west 1] getBBox]
+  set east_box [[lindex $tiles $east 1] getBBox]
+  set blockage [odb::dbBlockage_create $block [$west_box xMax] [$west_box yMin] [$east_box xMin] [$west_box yMax]]
+  $blockage setSoft
 }
 
 # spine regions
