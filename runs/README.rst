@@ -49,9 +49,42 @@ uncertainty. Area is standard-cell area without taps and fill.
      - not run
      - 54,228
      - 8,844
+   * - top-place-2
+     - 057a5a0
+     - placement
+     - -8.2
+     - -15.5
+     - +15.6
+     - not run
+     - not run
+     - 37,051 (synthesis)
+     -
+   * - tile-route-1
+     - 4b0d4ec
+     - GDS, sign-off
+     - +23.7 (sign-off)
+     - 0
+     - +8.3 (FF)
+     - 0
+     - 0
+     - 15,988
+     - 2,382
+   * - top-route-3
+     - 714aa5c
+     - GDS, sign-off
+     - -27.2 (shift, sign-off)
+     - 
+     - +10.8 (FF, flow)
+     - 0
+     - 0
+     - 58,777
+     - 8,927
 
 Records
 -------
 
 * :doc:`sizing` chooses ``TAPS`` from the first synthesis.
 * :doc:`first_placement` covers tile-place-1 and top-place-1.
+* :doc:`spine_timing` covers top-place-2.
+* :doc:`tile_backend` covers tile-route-1 and its sign-off runs.
+* :doc:`top_backend` covers the top's first three sign-off runs.
