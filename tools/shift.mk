@@ -82,7 +82,7 @@ check-capture-three: $(SHIFT)/top_chains.hex $(SHIFT)/models/lvt.done
 	grep -x 'CAPTURE FAIL: 5 errors' $(SHIFT)/capture_three.log
 
 # shift power from the activity of check-shift-top, on the sign-off layouts and parasitics
-SIGNOFF = $(BUILD)/signoff
+SIGNOFF_DIR = $(BUILD)/signoff
 POWER_PLATFORM = $(FLOW_HOME)/platforms/asap7
 POWER_CELL_LEFS = $(POWER_PLATFORM)/lef/asap7_tech_1x_201209.lef \
   $(POWER_PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(POWER_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef
@@ -104,9 +104,9 @@ $(SHIFT)/activity.done: $(SHIFT)/top_shift.vcd scripts/shift_power.py
 
 # power of one level: $(1) level, $(2) LEFs, $(3) libraries, $(4) SDC, $(5) scopes, $(6) activity files
 define run_power
-	test -f $(SIGNOFF)/hxe_$(1)/layout/final.def && test -f $(SIGNOFF)/hxe_$(1)/parasitics/TT.spef
+	test -f $(SIGNOFF_DIR)/hxe_$(1)/layout/final.def && test -f $(SIGNOFF_DIR)/hxe_$(1)/parasitics/TT.spef
 	env POWER_LEFS='$(strip $(2))' POWER_LIBS='$(strip $(3))' POWER_SDC=$(strip $(4)) POWER_SCOPES='$(strip $(5))' POWER_ACTIVITY='$(strip $(6))' \
-	  POWER_DEF=$(SIGNOFF)/hxe_$(1)/layout/final.def POWER_SPEF=$(SIGNOFF)/hxe_$(1)/parasitics/TT.spef \
+	  POWER_DEF=$(SIGNOFF_DIR)/hxe_$(1)/layout/final.def POWER_SPEF=$(SIGNOFF_DIR)/hxe_$(1)/parasitics/TT.spef \
 	  $(LAYPNR) -threads $(SHIFT_THREADS) -exit scripts/shift_power.tcl > $(SHIFT)/power_$(1).log 2>&1 \
 	  || { tail -n 20 $(SHIFT)/power_$(1).log; exit 1; }
 endef
@@ -122,13 +122,13 @@ $(SHIFT)/power_top.log: $(SHIFT)/activity.done scripts/shift_power.tcl
 
 shift-power: $(SHIFT)/power_tile.log $(SHIFT)/power_top.log
 	python3 scripts/shift_power.py report --tile-log $(SHIFT)/power_tile.log --top-log $(SHIFT)/power_top.log \
-	  --tile-report $(SIGNOFF)/hxe_tile/report.json --top-report $(SIGNOFF)/hxe_top/report.json \
+	  --tile-report $(SIGNOFF_DIR)/hxe_tile/report.json --top-report $(SIGNOFF_DIR)/hxe_top/report.json \
 	  --top-limits signoff/hxe_top.limits.toml --top-netlist $(SHIFT_TOP_NETLIST) --out $(SHIFT)/shift_power.json
 
 IR_LIMIT = 3.0
 
 combined-ir: $(SHIFT)/shift_power.json
-	python3 scripts/combined_ir.py --tile-report $(SIGNOFF)/hxe_tile/report.json --top-report $(SIGNOFF)/hxe_top/report.json \
+	python3 scripts/combined_ir.py --tile-report $(SIGNOFF_DIR)/hxe_tile/report.json --top-report $(SIGNOFF_DIR)/hxe_top/report.json \
 	  --shift-power $< --limit $(IR_LIMIT) --out $(SHIFT)/combined_ir.json
 
 $(SHIFT)/shift_power.json:
