@@ -9,10 +9,10 @@ SRAM_CELL = fakeregfile_128x64
 FLAT_RUNS = $(foreach mode,func shift capture,$(mode)-SS $(mode)-FF)
 FLAT_TARGETS = $(addprefix check-flat-,$(FLAT_RUNS))
 
-.PHONY: signoff final-checks final-checks-selftest check-flat-timing $(FLAT_TARGETS) \
+.PHONY: project-final-checks final-checks final-checks-selftest check-flat-timing $(FLAT_TARGETS) \
   check-flat-timing-tight check-flat-timing-missing check-vt-hold check-stagger check-final-cases
 
-signoff: final-checks final-checks-selftest
+project-final-checks: final-checks final-checks-selftest
 
 final-checks: check-flat-timing check-vt-hold check-stagger
 

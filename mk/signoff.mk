@@ -1,0 +1,23 @@
+SIGNOFF_RUN_CORES = 8
+
+.PHONY: signoff signoff-tile signoff-top signoff-scripts
+
+# Every level is built to GDS and judged whole, the tile first because the
+# top's levels check reads the tile's report. The project's own checks run
+# after both, with -k so that one miss does not hide the others.
+signoff: signoff-top
+	$(MAKE) -k signoff-scripts
+
+signoff-tile: final-tile views-tile
+	$(SIGNOFF) run signoff/hxe_tile.toml -j $(SIGNOFF_RUN_CORES) --out $(BUILD)/signoff/hxe_tile
+
+signoff-top: signoff-tile final-top
+	$(SIGNOFF) run signoff/hxe_top.toml -j $(SIGNOFF_RUN_CORES) --out $(BUILD)/signoff/hxe_top
+
+signoff-scripts: checks project-final-checks check-shift-tile check-shift-tile-flip check-shift-top \
+  check-capture check-capture-three shift-power combined-ir check-final-floorplan
+
+.PHONY: check-final-floorplan
+check-final-floorplan: $(TILE)/final.gds $(TOP)/final.gds
+	python3 scripts/check_floorplan.py $(TILE)/final.def --settings flow/tile/config.mk
+	python3 scripts/check_floorplan.py $(TOP)/final.def --settings flow/top/config.mk
