@@ -1,7 +1,7 @@
 SIGNOFF ?= signoff
-SIGNOFF_CORES = 2
+SIGNOFF_CORES = 4
 CI_OUT = $(BUILD)/ci
-CI_SIGNOFF_CHECKS = lock,design,bench,mutants
+CI_SIGNOFF_CHECKS = lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-model ci-signoff ci-early ci-check
 
