@@ -7,8 +7,7 @@ errors and mode changes, and for the budgets. Each finding below names
 the case that fails, the change adopted in :doc:`specification` or the
 reason for keeping the design, and the run that covers it. Bench runs are
 the tests of ``tb/hxe_tb.sv``. ``make model`` runs the protocol models,
-and sign-off items are those of ``signoff run``. A run marked planned does
-not exist yet.
+and sign-off items are those of ``signoff run``.
 
 .. list-table::
    :header-rows: 1
@@ -68,7 +67,7 @@ not exist yet.
      - serious
      - After the core reset every word of every bank is written with the
        codeword of zero, with ``in_ready`` low, before the first phase.
-     - four-state reset simulation (planned), with core_reset and ecc reading the
+     - four-state reset simulation (``make check-reset-x``), with core_reset and ecc reading the
        error counters after reset, which must be zero
    * - R6
      - Edge outputs that leave one phase late were computed with the
@@ -95,7 +94,7 @@ not exist yet.
      - minor
      - The test clock control passes exactly two core pulses through
        every gate after the synchronized ``scan_en`` falls.
-     - capture-pulse simulation of the final netlist (planned) and
+     - capture-pulse simulation of the final netlist (``make check-capture``) and
        capture-mode timing in the sdc item
    * - R9
      - Average power over the whole sustained run includes exchange and
@@ -149,7 +148,8 @@ not exist yet.
        the shift round finish and waits 6 core cycles before the launch
        pulse. The signal is timed as a six-cycle path, and an assertion
        checks that no gate pulses within 6 cycles of a change.
-     - capture-pulse simulation (planned) and the six-cycle path in the sdc
+     - capture-pulse simulation (``make check-capture``), the test-mode
+       sequence of the both_resets run, and the six-cycle path in the sdc
        item
    * - S2
      - Passes 2 to 8 had no defined source of input.
