@@ -144,7 +144,7 @@ in four states and without cell delays. The kit models only the RVT cells,
 so renamed LVT copies are written to ``build/shift/models`` at run time.
 With ``SHIFT_TILE`` defined the testbench wraps ``build/tile/final.v`` and
 shifts its four chains on a plain clock. Without it the testbench wraps
-``build/top/final.v`` with the tile netlist linked and checks all 47 chains.
+``build/top/final.v`` with the tile netlist linked and checks all chains (47 when that result was taken, 50 since the spine has 17).
 The top runs with ``test_mode`` and ``scan_en`` at 1, ``core_clk`` at
 842 ps and ``reg_clk`` at 5 ns. Both resets are asserted for 24 core cycles
 and then held high. Every ``scan_in`` gets its own pseudo-random sequence
@@ -166,10 +166,10 @@ or that holds an inverter, fails.
    * - 0 to 31 (tile ``t``)
      - gate of pair ``t mod 4``
      - the core edge ``t mod 4`` cycles after the rising edge of ``scan_clk``
-   * - 32 to 45 (spine)
+   * - 32 to 48 (spine)
      - spine gate
      - the rising edge of ``scan_clk``
-   * - 46 (register port)
+   * - 49 (register port)
      - ``reg_clk``
      - every rising edge of ``reg_clk``
 

@@ -114,11 +114,11 @@ Port delays count from the mean clock arrival at the registers
      - ``reg_clk``
      - 50%
      - 2500
-   * - ``scan_in``, ``scan_out`` 0 to 45
+   * - ``scan_in``, ``scan_out`` 0 to 48
      - ``scan_clk`` (shift), ``core_clk`` (func, capture)
      - 40% of ``core_clk``
      - 336.70
-   * - ``scan_in``, ``scan_out`` 46
+   * - ``scan_in``, ``scan_out`` 49
      - ``reg_clk``
      - 50%
      - 2500

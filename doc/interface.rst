@@ -128,7 +128,9 @@ Top ports
      - forwarded spine shift clock, low in functional mode
 
 Chain ``t * TILE_CHAINS + j`` is chain ``j`` of tile ``t``. The spine's
-chains follow, and the register-clock chain is the last.
+chains follow, and the register-clock chain is the last. With
+``TILE_CHAINS = 4`` and ``SPINE_CHAINS = 17`` that is 50 chains: tiles 0 to
+31, spine 32 to 48, register clock 49.
 
 Streaming links
 ---------------

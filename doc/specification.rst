@@ -483,7 +483,9 @@ The flops' scan enable is driven by ``hxe_test_clock``, not by the pin.
 When the synchronized ``scan_en`` falls, the controller lets the current
 six-cycle round finish, stops every gate, lowers the internal scan enable,
 waits 6 core cycles, passes exactly two consecutive core pulses through
-every gate (launch and capture), and stops again. When ``scan_en``
+every gate (launch and capture), and stops again. ``scan_en`` must stay
+low for at least 48 core cycles, the length that the capture simulation
+runs. When ``scan_en``
 rises, it raises the internal scan enable, waits 6 core cycles and
 resumes shifting at count 0. No gate pulses within 6 core cycles of a
 change of the internal scan enable, so that signal is timed as a
@@ -526,5 +528,6 @@ stand upright in one row along the middle of the spine. The banks of
 lower tile ``t`` and upper tile ``t + 4`` share tile ``t``'s slot. Input
 pins sit at the west end and output pins at the east end. The sequencer,
 registers and test clock control sit at the middle. The spine routes on
-M1 to M7, and M8 and M9 carry power from alternating VDD and VSS bumps at
-a 45 um pitch.
+M1 to M7, and M8 and M9 carry power from VDD and VSS bumps on a 45 um
+grid, alternating like a checkerboard, so each rail has one bump for every
+4,050 um2.

@@ -1,0 +1,443 @@
+Nagaswaram-HXE integration
+==========================
+
+The engine is delivered as one hard macro, ``hxe_top``. It contains the
+spine, the 16 bank SRAMs and eight instances of the hardened tile
+``hxe_tile``, whose layout is merged into the top's GDS. The chip places
+``hxe_top`` only, but the tile's views are handed off as well, because the
+top's netlist instantiates ``hxe_tile`` and flat timing of the engine reads
+both levels. Ports and registers are given in :doc:`interface`, and the
+constraints of both levels in :doc:`constraints`.
+
+Every figure below names the file that it is read from. The top is still
+being closed, so figures of the top must be read again from the hand-off
+of the layout that is taped out.
+
+Outline and pins
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - outline (um)
+     - signal layers
+     - power pins
+     - source
+   * - ``hxe_top``
+     - 313.416 x 162.81
+     - M1 to M7
+     - ``VDD``, ``VSS`` on M9
+     - ``build/top/final.def``
+   * - ``hxe_tile``
+     - 73.656 x 52.65
+     - M1 to M6
+     - ``VDD``, ``VSS`` on M6
+     - ``build/tile/final.def``
+
+The input link enters at the west edge and the output link leaves at the
+east edge. The register and test ports sit at the middle of the north and
+south edges, next to the sequencer, the registers and the test clock
+control. The table lists the ports of each edge in pin order, from west to
+east or from south to north, and the bits of a bus rise in the same
+direction (``in_data[0]`` is the southernmost data pin).
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - ports
+     - span (um)
+   * - west
+     - M4
+     - ``in_valid``, ``in_data``, ``in_ready``
+     - y = 54.97 to 107.87
+   * - east
+     - M4
+     - ``out_valid``, ``out_data``, ``out_ready``
+     - y = 54.97 to 107.87
+   * - north
+     - M5
+     - the nine ``reg_`` ports, ``reg_clk`` and ``reg_rst_n`` included
+     - x = 151.93 to 161.53
+   * - south
+     - M3
+     - ``core_clk``, ``core_rst_n``, ``scan_clk``, ``scan_en``, ``scan_in``,
+       ``scan_out``, ``test_mode``
+     - x = 151.89 to 161.54
+
+Every tile pin is on the tile's south edge on M5. In the top, tiles 0 to 3
+are placed mirrored (MX) in the lower row and tiles 4 to 7 unmirrored in the
+upper row, so every tile's pins face the spine. The tile's pin groups,
+from west to east in the tile's own frame, are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - x (um)
+   * - ``xch_left0``, ``xch_right0``
+     - 0.06 to 7.31
+   * - ``win_data0``, ``res_data0``
+     - 7.55 to 30.78
+   * - ``clk``, ``rst_n``, the ``cfg_``, ``seq_`` and ``scan_`` ports,
+       ``sync_done``, ``res_valid``, ``xch_valid`` and the ``win_`` control
+       ports
+     - 31.07 to 42.59
+   * - ``win_data1``, ``res_data1``
+     - 42.88 to 66.16
+   * - ``xch_left1``, ``xch_right1``
+     - 66.35 to 73.60
+
+Power
+-----
+
+The top is fed from bumps on M9 and has no power ring. M8 and M9 carry
+nothing but the two supplies. On each layer a rail runs as bundles of four
+straps, 2 um wide and 4.5 um apart, one bundle every 45 um, and the
+``VDD`` bundles lie halfway between the ``VSS`` bundles. M8 straps run
+east to west and M9 straps north to south. A bump (a 16 um pad) sits over
+every other crossing of its own rail's M8 and M9 bundles, so each rail has
+one bump for every 4,050 um2 and the ``VDD`` and ``VSS`` bumps interleave at
+the 45 um pitch. In the table, ``m`` and ``n`` count bundles from the
+south-west corner, and a bump sits where ``m + n`` is even.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - M9 strap centres, x (um)
+     - M8 strap centres, y (um)
+     - bump centres (um)
+     - bumps
+   * - ``VSS``
+     - 6.71 to 20.21, + 45 ``m``
+     - 10.11 to 23.61, + 45 ``n``
+     - (13.46 + 45 ``m``, 16.86 + 45 ``n``)
+     - 14
+   * - ``VDD``
+     - 29.21 to 42.71, + 45 ``m``
+     - 32.61 to 46.11, + 45 ``n``
+     - (35.96 + 45 ``m``, 39.36 + 45 ``n``)
+     - 11
+
+The strap positions come from ``build/top/final.def``. The bump centres
+are those of the power sources of sign-off, in the ``[power]`` table of
+``signoff/hxe_top.toml``. The east ``VDD`` bundles hold three straps only,
+because a fourth would lie past the core, so their bumps are centred
+2.25 um further west. The chip's bump map must place
+its ``VDD`` and ``VSS`` bumps at these centres, or the static drop of the
+sign-off run no longer applies.
+
+Below M8, M7 straps at a 5.4 um pitch join the spine's grid and drop onto
+the tiles. The tile's own grid ends in horizontal M6 straps of 0.288 um at a
+5.4 um pitch, which are its ``VDD`` and ``VSS`` pins.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - relation
+   * - ``core_clk``
+     - input pin
+     - 841.75 ps (1.188 GHz)
+     - asynchronous to ``reg_clk``
+   * - ``reg_clk``
+     - input pin
+     - 5 ns (200 MHz)
+     - asynchronous to ``core_clk``
+   * - ``shift_clk_spine``, ``shift_clk_p0`` to ``shift_clk_p3``
+     - clock gates in ``u_test_clock``, from ``core_clk``
+     - 5050.5 ps (six core periods)
+     - shift mode only, see `Scan`_
+   * - ``scan_clk``
+     - output pin, a copy of ``shift_clk_spine``
+     - 5050.5 ps
+     - shift mode only, low otherwise
+
+The register port crosses between ``core_clk`` and ``reg_clk`` through
+two-flop synchronizers inside the block, so the chip may drive the two
+clocks from unrelated sources. In functional mode every
+clock gate passes ``core_clk`` unchanged. The shift clocks exist only in
+test mode, where each gate passes one ``core_clk`` pulse in six.
+
+The clock insertion delay inside the block is given in each Liberty view
+(``max_clock_tree_path`` and ``min_clock_tree_path``). The chip's clock
+tree should be balanced to these figures. They are read at a 20 ps
+transition on the clock pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - SS min / max (ps)
+     - TT min / max (ps)
+     - FF min / max (ps)
+     - source
+   * - ``core_clk`` of ``hxe_top``
+     - 343.86 / 409.89
+     - 244.72 / 294.63
+     - 186.67 / 227.57
+     - ``build/handoff/hxe_top/hxe_top_*.lib``
+   * - ``reg_clk`` of ``hxe_top``
+     - 82.14 / 88.17
+     - 61.56 / 65.83
+     - 48.62 / 52.02
+     - ``build/handoff/hxe_top/hxe_top_*.lib``
+   * - ``clk`` of ``hxe_tile``
+     - 148.28 / 164.65
+     - 105.56 / 118.59
+     - 80.84 / 92.04
+     - ``build/tile/hxe_tile_*.lib``
+
+Resets
+------
+
+Both resets are active low and are asserted asynchronously. Each is
+released through a two-flop synchronizer in its own domain, so its release
+needs no timing relation to either clock. Both must be asserted from
+power-up until both clocks run. A reset must last at least as long as
+below, or a register transfer that it interrupts may be left half done.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - effect
+   * - ``core_rst_n``
+     - 24 ``core_clk`` and 4 ``reg_clk`` periods (20.2 ns)
+     - clears the engine and restarts the 128-cycle bank fill after the
+       release, and coefficients are kept. ``in_ready`` and ``out_valid``
+       fall in the cycle in which the reset is asserted
+   * - ``reg_rst_n``
+     - 4 ``reg_clk`` and 24 ``core_clk`` periods (20.2 ns)
+     - clears the register port. ``reg_ack`` falls at once, and the engine
+       keeps running
+
+``in_ready`` stays low after the core reset until the bank fill has ended
+(``STATUS.INIT_DONE``). The effect of each reset on a transfer under way is
+given in :doc:`interface`. In test mode the synchronizers are bypassed and
+the reset pins act directly (see `Scan`_).
+
+Port timing
+-----------
+
+The port budgets below are what the chip must meet outside the block. Each
+is an external delay, counted from the mean arrival of the port's clock at
+the block's registers, with a minimum of 0. The remainder of the period is
+taken inside the block and is met by sign-off. Inputs are timed with a
+``BUFx4_ASAP7_75t_R`` driver and outputs with 10 fF of load. Every clock
+carries 25 ps of setup and 8 ps of hold uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - share of the period
+     - external delay (ps)
+   * - ``in_valid``, ``in_data``, ``in_ready``
+     - ``core_clk``
+     - 45%
+     - 378.79
+   * - ``out_valid``, ``out_data``, ``out_ready``
+     - ``core_clk``
+     - 40%
+     - 336.70
+   * - the seven ``reg_`` data and handshake ports
+     - ``reg_clk``
+     - 50%
+     - 2500
+   * - ``scan_in``, ``scan_out`` 0 to 48
+     - ``scan_clk`` (shift), ``core_clk`` (func, capture)
+     - 40% of ``core_clk``
+     - 336.70
+   * - ``scan_in``, ``scan_out`` 49
+     - ``reg_clk``
+     - 50%
+     - 2500
+   * - ``core_rst_n``
+     - none, asynchronous
+     - bound from the pin, no hold check
+     - 841.75
+   * - ``reg_rst_n``
+     - none, asynchronous
+     - bound from the pin, no hold check
+     - 5000
+
+The budgets are set in ``constraints/hxe_top_ports.tcl`` and the reset
+bounds in the mode files of ``constraints/``. A chip path gets the whole
+external delay when the chip clocks its flop at the same time as the
+block's registers, which is the arrival at the block's clock pin plus the
+insertion delay above. Each picosecond by which the chip's flop is clocked
+later is taken from the external delay.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - clocks that run
+   * - func
+     - 0
+     - 0
+     - ``core_clk``, ``reg_clk``
+   * - shift
+     - 1
+     - 1
+     - ``core_clk`` (divider and control), the shift clocks, ``reg_clk``
+   * - capture
+     - 1
+     - 0
+     - ``core_clk`` through every gate, ``reg_clk``
+
+Outside test the chip must hold ``test_mode`` and ``scan_en`` at 0.
+``scan_clk`` then stays low, ``scan_in`` may be tied to 0 and ``scan_out``
+may be left open. The top's abstract blocks M1 to M9 over the whole
+outline, so no chip wiring may cross the block.
+
+Scan
+----
+
+The block holds 50 scan chains (``build/top/reports/3_scan_chains.rpt``).
+Every chain stays in one clock domain, and
+every scan flop passes its state on from QN, so a chain of odd length
+inverts. The chain order, flop by flop from ``scan_in``, is in each level's
+chain report, which is handed off with the views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - flops
+     - clock
+     - shifts on
+     - source
+   * - ``4 t + j`` (chain ``j`` of tile ``t``, 0 to 31)
+     - 623 (``j`` = 0), 624 (``j`` = 1 to 3)
+     - gate of pair ``t mod 4``
+     - the core edge ``t mod 4`` cycles after the rising edge of
+       ``scan_clk``
+     - ``build/tile/reports/3_scan_chains.rpt``
+   * - 32 to 48 (spine)
+     - 705 (32 to 47), 706 (48)
+     - spine gate
+     - the rising edge of ``scan_clk``
+     - ``build/top/reports/3_scan_chains.rpt``
+   * - 49 (register port)
+     - 72
+     - ``reg_clk``
+     - every rising edge of ``reg_clk``
+     - ``build/top/reports/3_scan_chains.rpt``
+
+Tile pair ``k`` is tiles ``k`` and ``k + 4``. The pairs shift one core cycle
+apart, so that at most two tiles and the spine shift on any core edge. A
+round is the six core cycles from one rising edge of ``scan_clk`` to the
+next, and every chain except the register chain moves one bit per round.
+The longest chain therefore sets the load length at 706 rounds.
+
+The tester must proceed as follows:
+
+#. Set ``test_mode`` to 1 and keep it there for the whole test. Assert both
+   resets for their minimum lengths (see `Resets`_) with ``core_clk`` and
+   ``reg_clk`` running, then release them and hold them high. While
+   ``core_rst_n`` is low in test mode every gate is stopped.
+#. Raise ``scan_en``. The control raises the internal scan enable, waits 6
+   core cycles and starts shifting. Each round is marked by a rising edge
+   on ``scan_clk``.
+#. Drive ``scan_in`` 0 to 48 from 0 to 336.70 ps after each rising edge of
+   ``scan_clk`` at the pin, and strobe ``scan_out`` 0 to 48 in the 336.70 ps
+   before the next rising edge. The register chain is driven and strobed on
+   ``reg_clk`` with the 2500 ps budget.
+#. Lower ``scan_en`` to capture. The round under way ends with its shift
+   pulses, and ``scan_clk`` then stays low. From the sixth core cycle after
+   that round edge, every gate passes exactly two consecutive ``core_clk``
+   pulses (launch and capture) and then stops.
+#. Raise ``scan_en`` again to unload. Shifting resumed 10 core cycles after
+   the rise in ``make check-capture`` (``build/shift/capture.log``), which
+   kept ``scan_en`` low for 48 core cycles after the first round edge
+   without a ``scan_clk`` pulse. A shorter wait has not been simulated.
+
+``scan_en`` is synchronized into ``core_clk`` inside, so it may change on
+any edge. ``test_mode`` must not change during a test. The divide-by-six
+counter, the capture control and the reset synchronizers are not scanned.
+
+Views
+-----
+
+``make handoff`` collects the views of both levels into
+``build/handoff/``, one folder for each design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``NAME.gds``
+     - layout, the tile merged into the top
+   * - ``NAME.lef``
+     - abstract, with every layer up to the level's top metal (M6 in the
+       tile, M9 in the top) blocked over the outline
+   * - ``NAME_ss.lib``, ``NAME_tt.lib``, ``NAME_ff.lib``
+     - timing model at each corner
+   * - ``NAME.v``
+     - final netlist
+   * - ``NAME_ss.spef``, ``NAME_tt.spef``, ``NAME_ff.spef``
+     - sign-off's extraction
+   * - ``NAME_scan_chains.rpt``
+     - chain lengths and order
+   * - ``sdc/``
+     - the mode files (``func``, ``shift``, ``capture``) and the clock and
+       port files that they source
+   * - ``MANIFEST.txt`` (in ``build/handoff/``)
+     - every file with its SHA-256 and the command that made it
+
+Each timing model is written in a session of its own with that corner's
+libraries alone, because with several corners loaded the fast model gets
+the slow clock-to-output, which hides hold misses in the chip. The models are written
+from the functional SDC without driving cells, after the clock tree is
+propagated and the routed layout is extracted. The top's models are written
+by ``flow/handoff/top_views.tcl`` and the tile's by ``flow/tile/views.tcl``.
+
+The SPEF files are copied from the level's sign-off run
+(``build/signoff/NAME/parasitics``). The kit has one set of extraction
+rules, so the three files are the same extraction under three names. The
+target fails when a sign-off extraction is older than the level's final
+DEF, because it would then describe an earlier layout. The level's
+sign-off (``make signoff-tile`` or ``make signoff-top``) must therefore run
+after every layout change and before ``make handoff``.
+
+The port files of ``sdc/`` take ``at_mean_arrival`` from the sign-off
+setup (``/opt/signoff/sdc.tcl``), which measures the mean register arrival
+of the loaded layout. They must be read with that file in place and with
+the clocks propagated, as sign-off reads them.
+
+Known limits
+------------
+
+``fakeregfile_128x64`` has a typical view only, which stands in at every
+corner and is derated by 10% instead of 5%. Timing through the bank SRAMs
+is therefore an estimate at every corner, and so are the top's models. The SRAM also has no layout,
+so its 16 cells are empty in the top's GDS and must be replaced by the
+memory's own layout before tape-out.
+
+The timing model omits exceptions with ``-to`` or ``-through``. In the
+functional SDC these are the bounds between ``reg_clk`` and ``core_clk``,
+which concern paths between registers inside the block, not port paths.
+
+Items that sign-off has not yet closed are listed in ``signoff/pending``.
+At the time of writing it names the crossing check of the top, not yet run
+on a netlist of the top, and the top's floorplan check, which failed on the
+spine's chains and on the gaps between the middle tiles. That file is the
+reference for the current state.

@@ -1,0 +1,20 @@
+source $::env(FLOW_DIR)/common/platform.tcl
+read_db $::env(OUT_DIR)/final.odb
+
+# The view SDC leaves out the driving cells, because the model would count
+# the clock port's driver into every arc. Port delays follow the built tree.
+set ::clock_tree_built 1
+read_sdc $::env(VIEW_SDC_FILE)
+set_propagated_clock [all_clocks]
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+
+set corner $::env(VIEW_CORNER)
+set view_dir $::env(VIEW_DIR)
+write_timing_model -library_name $::env(DESIGN)_$corner $view_dir/$::env(DESIGN)_$corner.lib
+
+# outline and pins are the same at every corner
+if {$corner eq "ss"} {
+  write_abstract_lef -bloat_occupied_layers $view_dir/$::env(DESIGN).lef
+}
