@@ -448,7 +448,7 @@ Every scan chain must hold at most 800 flops. The lengths are read from the
 chain reports of the flow. ``build/tile/reports/3_scan_chains.rpt`` gives
 the four chains of the tile, which are chains 0 to 31 in the eight tiles,
 and ``build/top/reports/3_scan_chains.rpt`` gives the spine's chains 32 to
-45 and the register chain 46. A report without its chain table, or with a
+48 and the register chain 49. A report without its chain table, or with a
 line that cannot be read, fails the check.
 
 Tests on bad inputs
