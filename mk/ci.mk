@@ -14,8 +14,8 @@ ci-model:
 ci-signoff:
 	$(SIGNOFF) run signoff/hxe_top.toml -j $(SIGNOFF_CORES) --only $(CI_SIGNOFF_CHECKS) --out $(CI_OUT)/signoff_top
 
-# one early run at a time
-ci-early: $(TILE)/3_scan.odb $(TOP)/1_synth.v $(SRAM_LIB)
+# one early run at a time; the top reads the tile's views at every corner
+ci-early: $(TILE)/3_scan.odb views-tile $(TOP)/1_synth.v $(SRAM_LIB)
 	$(SIGNOFF) run signoff/hxe_tile.toml -j $(SIGNOFF_CORES) --early $(TILE)/3_scan.def --out $(CI_OUT)/early_tile
 	$(SIGNOFF) run signoff/hxe_top.toml -j $(SIGNOFF_CORES) --early $(TOP)/synth.v --out $(CI_OUT)/early_top
 
