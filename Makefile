@@ -22,6 +22,8 @@ include flow/tile/config.mk
 include flow/top/config.mk
 -include mk/ci.mk
 include mk/checks.mk
+include mk/signoff.mk
+include mk/handoff.mk
 -include model/murphi/model.mk
 
 # libraries by corner
@@ -247,14 +249,14 @@ $(TOP)/.stamp/floorplan: $(TOP)/1_synth.v $(TOP_SDC) $(TILE)/hxe_tile.lef $(TILE
     flow/top/floorplan.tcl flow/common/platform.tcl flow/common/design.tcl flow/common/scan_swap.tcl \
     flow/common/pins.tcl flow/common/regions.tcl FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(TOP_MARGIN) $(TOP_TILE_GAP) $(TOP_MIDDLE_GAP) \
-	  $(TOP_SPINE_CHANNEL) $(TOP_SRAM_CHANNEL) $(TOP_PIN_LAYER_ACROSS) $(TOP_PIN_LAYER_ALONG) \
+	  $(TOP_SPINE_CHANNEL) $(TOP_SRAM_CHANNEL) $(TOP_PIN_LAYER_ACROSS) $(TOP_PIN_LAYER_ALONG) $(TOP_PIN_LAYER_TEST) \
 	  $(TOP_TAP_DISTANCE) $(TOP_SCAN_ENABLE) $(TOP_SCAN_EXCLUDE) $(TOP_REGION_DENSITY) $(TOP_SRAM_PIN_STRIP)
 
 $(TOP)/2_floorplan.odb: $(TOP)/.stamp/floorplan
 	@echo $(notdir $@); env $(TOP_ENV) CORE_MARGIN=$(TOP_MARGIN) TILE_GAP=$(TOP_TILE_GAP) \
 	  MIDDLE_GAP=$(TOP_MIDDLE_GAP) SPINE_CHANNEL=$(TOP_SPINE_CHANNEL) SRAM_CHANNEL=$(TOP_SRAM_CHANNEL) \
 	  SRAM_PIN_STRIP=$(TOP_SRAM_PIN_STRIP) \
-	  PIN_LAYER_ACROSS=$(TOP_PIN_LAYER_ACROSS) PIN_LAYER_ALONG=$(TOP_PIN_LAYER_ALONG) \
+	  PIN_LAYER_ACROSS=$(TOP_PIN_LAYER_ACROSS) PIN_LAYER_ALONG=$(TOP_PIN_LAYER_ALONG) PIN_LAYER_TEST=$(TOP_PIN_LAYER_TEST) \
 	  TAP_DISTANCE=$(TOP_TAP_DISTANCE) TAP_CELL=TAPCELL_ASAP7_75t_R \
 	  REGION_DENSITY=$(TOP_REGION_DENSITY) \
 	  SCAN_ENABLE_REGISTER='$(TOP_SCAN_ENABLE)' SCAN_ENABLE_DRIVER=INVx4_ASAP7_75t_R \
@@ -303,7 +305,7 @@ $(TOP)/3_scan.odb: $(TOP)/.stamp/scan
 
 $(TOP)/.stamp/cts: $(TOP)/3_scan.odb $(TOP_SDC) $(TOP_SHIFT_SDC) $(TILE)/hxe_tile_ff.lib flow/top/cts.tcl flow/common/corners.tcl \
     flow/common/design.tcl flow/top/report_corners.tcl flow/top/checks.tcl flow/common/checks.tcl FORCE
-	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(TOP_CTS_BUFFERS) $(TOP_CTS_ROOT_BUFFER) $(TOP_CTS_MAX_SKEW) \
+	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(TOP_CTS_BUFFERS) $(TOP_CTS_ROOT_BUFFER) $(TOP_CTS_MAX_SKEW) $(TOP_SCAN_CLOCK_GATE) \
 	  $(TOP_CLOCK_WIRE_LAYER) $(TOP_CLOCK_LAYERS) $(TOP_SRAM_CLOCK_PINS) $(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN)
 
 $(TOP)/4_cts.odb: $(TOP)/.stamp/cts
@@ -311,32 +313,33 @@ $(TOP)/4_cts.odb: $(TOP)/.stamp/cts
 	  CTS_ROOT_BUFFER=$(TOP_CTS_ROOT_BUFFER) CTS_MAX_SKEW=$(TOP_CTS_MAX_SKEW) \
 	  CLOCK_WIRE_LAYER=$(TOP_CLOCK_WIRE_LAYER) CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) \
 	  SRAM_CLOCK_PINS='$(TOP_SRAM_CLOCK_PINS)' SPINE_CLOCK=$(TOP_SCAN_SPINE_CLOCK) \
+	  SCAN_CLOCK_GATE=$(TOP_SCAN_CLOCK_GATE) SCAN_CLOCK_PORT=scan_clk \
 	  SHIFT_SDC_FILE=$(CURDIR)/$(TOP_SHIFT_SDC) \
 	  SETUP_MARGIN=$(TOP_SETUP_MARGIN) HOLD_MARGIN=$(TOP_HOLD_MARGIN) UNTIMED_PORTS='$(TOP_UNTIMED_PORTS)' \
 	  $(call run_layout,flow/top/cts.tcl,$(TOP)/4_cts.log)
 	@grep -A9 '^4_cts:' $(TOP)/4_cts.log
 
-$(TOP)/.stamp/route: $(TOP)/4_cts.odb $(TOP_SDC) flow/top/route.tcl flow/common/corners.tcl \
+$(TOP)/.stamp/route: $(TOP)/4_cts.odb $(TOP_SDC) flow/top/route.tcl flow/top/port_buffers.tcl flow/common/corners.tcl \
     flow/common/design.tcl flow/top/report_corners.tcl FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(TOP_CLOCK_WIRE_LAYER) $(TOP_CLOCK_LAYERS) $(TOP_SETUP_MARGIN) \
-	  $(TOP_HOLD_MARGIN) $(TOP_FILL_CELLS)
+	  $(TOP_HOLD_MARGIN) $(TOP_FILL_CELLS) $(TOP_PORT_BUFFER)
 
 $(TOP)/5_route.odb: $(TOP)/.stamp/route
 	@echo $(notdir $@); env $(TOP_LATE_ENV) CLOCK_WIRE_LAYER=$(TOP_CLOCK_WIRE_LAYER) \
 	  CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) SETUP_MARGIN=$(TOP_SETUP_MARGIN) HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
-	  FILL_CELLS='$(TOP_FILL_CELLS)' RCX_RULES=$(PLATFORM)/rcx_patterns.rules \
+	  FILL_CELLS='$(TOP_FILL_CELLS)' RCX_RULES=$(PLATFORM)/rcx_patterns.rules PORT_BUFFER=$(TOP_PORT_BUFFER) \
 	  $(call run_layout,flow/top/route.tcl,$(TOP)/5_route.log)
 	@grep -A9 '^5_route:' $(TOP)/5_route.log
 
-$(TOP)/.stamp/final: $(TOP)/5_route.odb $(TOP_SDC) flow/top/finish.tcl flow/common/corners.tcl \
+$(TOP)/.stamp/final: $(TOP)/5_route.odb $(TOP_SDC) $(TOP_SHIFT_SDC) flow/top/finish.tcl flow/common/corners.tcl \
     flow/common/design.tcl flow/top/report_corners.tcl flow/top/checks.tcl flow/common/checks.tcl FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(TOP_FILL_CELLS)
 
 $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v &: $(TOP)/.stamp/final
 	@echo $(notdir $@); env $(TOP_LATE_ENV) RCX_RULES=$(PLATFORM)/rcx_patterns.rules \
-	  PHYSICAL_CELLS='$(TOP_FILL_CELLS) TAPCELL_ASAP7_75t_R' UNTIMED_PORTS='$(TOP_UNTIMED_PORTS)' \
+	  SHIFT_SDC_FILE=$(CURDIR)/$(TOP_SHIFT_SDC) PHYSICAL_CELLS='$(TOP_FILL_CELLS) TAPCELL_ASAP7_75t_R' UNTIMED_PORTS='$(TOP_UNTIMED_PORTS)' \
 	  $(call run_layout,flow/top/finish.tcl,$(TOP)/6_final.log)
-	@grep -A9 '^6_final:' $(TOP)/6_final.log
+	@grep -A9 -E '^6_(final|shift):' $(TOP)/6_final.log
 
 # The tile comes from its own GDS, and the SRAM has no layout.
 $(TOP)/final.gds: $(TOP)/final.def $(TILE)/final.gds flow/top/gds.py

@@ -5,6 +5,8 @@ source [file join [file dirname [info script]] hxe_top_clocks.tcl]
 set_case_analysis 1 [get_ports test_mode]
 # scan_en is low for capture, so the test clock control passes two core pulses through every gate
 set_case_analysis 0 [get_ports scan_en]
+# the scan_clk gate opens only in the shift state, which the test clock control has left before any capture pulse, so the forwarded scan_clk stays low and needs no output delay
+set_case_analysis 0 [get_pins $scan_clock_gate]
 
 set scan_clock core_clk
 source [file join [file dirname [info script]] hxe_top_ports.tcl]

@@ -7,6 +7,7 @@ foreach pair {0 1 2 3} {
     lappend pair_gate_clock [join [list $test_clock u_gate_pair$pair u_icg/GCLK] $hier]
 }
 set scan_enable_register [join [list $test_clock scan_en_int*] $hier]
+set scan_clock_gate [join [list $test_clock u_gate_scan_clk u_icg/GCLK] $hier]
 
 # periods in ps
 set core_period 841.75

@@ -5,6 +5,8 @@ source [file join [file dirname [info script]] hxe_top_clocks.tcl]
 set_case_analysis 0 [get_ports test_mode]
 # scan_en is low in operation, so the scan enable inside stays low and every gate passes core_clk
 set_case_analysis 0 [get_ports scan_en]
+# the scan_clk gate enable is cleared while test_mode is low, so the forwarded scan_clk stays low and needs no output delay
+set_case_analysis 0 [get_pins $scan_clock_gate]
 
 set scan_clock core_clk
 source [file join [file dirname [info script]] hxe_top_ports.tcl]

@@ -53,7 +53,7 @@ set_input_delay -clock reg_clk 0 [get_ports reg_rst_n]
 
 # scan chains
 # chains of the tiles and the spine follow the forwarded scan_clk in test modes, and the last chain shifts on reg_clk
-set scan_chains 47
+set scan_chains [llength [get_ports scan_in*]]
 set reg_chain [expr {$scan_chains - 1}]
 set core_scan_inputs {}
 set core_scan_outputs {}

@@ -19,6 +19,7 @@ TOP_SRAM_CHANNEL = 6.48
 TOP_SRAM_PIN_STRIP = 2.0
 TOP_PIN_LAYER_ACROSS = M5
 TOP_PIN_LAYER_ALONG = M4
+TOP_PIN_LAYER_TEST = M3
 TOP_TAP_DISTANCE = 14
 TOP_REGION_DENSITY = 0.55
 TOP_SIGNAL_LAYERS = M2-M7
@@ -29,7 +30,7 @@ TOP_SCAN_EXCLUDE = u_test_clock.* u_core_reset_sync.* u_reg_reset_sync.*
 TOP_STRAP_PITCH = 5.4
 TOP_RAIL_TAP_PITCH = 2.7
 TOP_BUMP_PITCH = 45.0
-TOP_BUMP_STRAPS = 2
+TOP_BUMP_STRAPS = 4
 
 # placement
 # Scan outputs and the forwarded scan clock are timed in shift mode only.
@@ -52,12 +53,14 @@ TOP_SHIFT_SDC = constraints/hxe_top_shift.sdc
 TOP_CTS_BUFFERS = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R
 TOP_CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_R
 TOP_CTS_MAX_SKEW = 30
+TOP_SCAN_CLOCK_GATE = u_test_clock.u_gate_scan_clk.u_icg
 TOP_CLOCK_WIRE_LAYER = M5
 TOP_SRAM_CLOCK_PINS = wclk rclk
 TOP_SETUP_MARGIN = 5
 TOP_HOLD_MARGIN = 10
 
 # routing and fill
+TOP_PORT_BUFFER = BUFx2_ASAP7_75t_R
 TOP_CLOCK_LAYERS = M4-M7
 TOP_FILL_CELLS = $(foreach vt,R L,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) \
   DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))

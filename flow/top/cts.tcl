@@ -105,6 +105,72 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# forwarded scan clock
+# The tree builder balances the scan_clk gate like a register, so scan_clk
+# left its port 150 to 180 ps after the spine's mean clock arrival, which failed
+# shift setup at the scan inputs and hold at the scan outputs. The gate's
+# clock is taken instead from the net of the core_clk tree that brings the
+# port nearest the mean arrival at the slow corner.
+proc rise_arrival {object} {
+  with_output_to_variable text [list report_arrival -scene ss -digits 3 $object]
+  if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no core_clk arrival at [get_full_name $object]"
+  }
+  return [expr {($early + $late) / 2}]
+}
+set scan_gate [$block findInst $::env(SCAN_CLOCK_GATE)]
+set scan_gate_clock [$scan_gate findITerm CLK]
+set scan_port [get_ports $::env(SCAN_CLOCK_PORT)]
+set gate_pin [get_pins $::env(SCAN_CLOCK_GATE)/CLK]
+# The functional constraints hold scan_clk low, so that case is lifted while
+# it is measured.
+set gate_output [get_pins $::env(SCAN_CLOCK_GATE)/GCLK]
+unset_case_analysis $gate_output
+estimate_parasitics -placement
+set mean [mean_clock_arrival core_clk ss]
+set gate_to_port [expr {[rise_arrival $scan_port] - [rise_arrival $gate_pin]}]
+set candidates {}
+set nets [list [[$block findBTerm core_clk] getNet]]
+while {[llength $nets] > 0} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [$inst findITerm Y]
+    lappend nets [$output getNet]
+    set miss [expr {abs([rise_arrival [get_pins [$inst getName]/Y]] + $gate_to_port - $mean)}]
+    lappend candidates [list $miss [$output getNet]]
+  }
+}
+puts [format "scan clock: port %.1f ps after the mean register arrival, from %s" \
+  [expr {[rise_arrival $scan_port] - $mean}] [[$scan_gate_clock getNet] getName]]
+
+# The estimate leaves out the wire to the gate, so the closest candidates
+# are tried in place.
+set best [$scan_gate_clock getNet]
+set best_miss [expr {abs([rise_arrival $scan_port] - $mean)}]
+foreach candidate [lrange [lsort -real -index 0 $candidates] 0 7] {
+  set net [lindex $candidate 1]
+  $scan_gate_clock disconnect
+  $scan_gate_clock connect $net
+  estimate_parasitics -placement
+  set miss [expr {abs([rise_arrival $scan_port] - $mean)}]
+  if {$miss < $best_miss} {
+    set best_miss $miss
+    set best $net
+  }
+}
+$scan_gate_clock disconnect
+$scan_gate_clock connect $best
+estimate_parasitics -placement
+puts [format "scan clock: port %.1f ps after the mean register arrival, from %s" \
+  [expr {[rise_arrival $scan_port] - $mean}] [$best getName]]
+set_case_analysis 0 $gate_output
+
 report_clock_latency -include_internal_latency -digits 1
 report_corners 4_1_tree
 
@@ -119,13 +185,15 @@ report_corners 4_cts
 source $::env(FLOW_DIR)/top/checks.tcl
 
 # shift mode hold
-# In shift mode the chain ends are timed against the forwarded scan_clk. Its
-# gate is balanced with the spine's registers, so the clock reaches its pin
-# some 200 ps after them, which the functional constraints never show. These
-# ends are held here, in a mode that replaces the functional one.
+# In shift mode the chain ends are timed against the forwarded scan_clk, which
+# the functional constraints never show. Their hold is repaired here, in a
+# mode that replaces the functional one. Setup is left alone, because the
+# repair there rebuffered functional nets that shift mode times at six
+# cycles, and lost 560 ps of functional slack.
 read_sdc -mode shift $::env(SHIFT_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+report_corners 4_2_shift
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 report_corners 4_shift

@@ -17,3 +17,8 @@ write_verilog -remove_cells $::env(PHYSICAL_CELLS) $::env(OUT_DIR)/final.v
 extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 report_clock_latency -include_internal_latency -digits 1
 report_corners 6_final
+
+# Shift mode replaces the functional one, so it is reported last.
+read_sdc -mode shift $::env(SHIFT_SDC_FILE)
+set_propagated_clock [all_clocks]
+report_corners 6_shift

@@ -167,7 +167,9 @@ set gap_x1 [lindex $tile_x 2]
 place_edge_pins $inputs $spine_y $spine_top west $along
 place_edge_pins $outputs $spine_y $spine_top east $along
 place_edge_pins $register_port $gap_x0 $gap_x1 north $across
-place_edge_pins $test $gap_x0 $gap_x1 south $across
+# The 105 test pins need 10.08 um of the middle gap at two M5 tracks each,
+# more than the 10 um channel limit allows, so they go on M3.
+place_edge_pins $test $gap_x0 $gap_x1 south $::env(PIN_LAYER_TEST)
 
 # taps
 tapcell -distance $::env(TAP_DISTANCE) \

@@ -18,21 +18,26 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 # onto them every 2.7 um and M7 feeds M6 every 5.4 um.
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(RAIL_TAP_PITCH) -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+# Wider M7 straps (0.816 um) left the M6 ends beside tile 2 too close to its
+# own M6, so M7 stays at 0.544 um.
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch $strap_pitch -offset 1.0
 # M9 has 0.4 ohm a square and straps of at most 2 um, so each rail's bump
 # feeds a bundle of straps. Of three straps 1 um apart, pdngen kept only the
-# outer two, so the bundle is built as two straps 6 um apart.
-# With one 1.6 um strap a bump the static drop reached 4.2% on VDD. The
-# bundles are centred on the core, so that both rails reach its edges.
-set bundle_pitch 6.0
-foreach layer {M8 M9} start {11.7 8.3} {
+# outer two, so the straps of a bundle stand 4.5 um apart, and four of them
+# fit under a 16 um bump. With two straps a bump the static drop reached
+# 2.34% on VDD at the west SRAMs. The bundles are centred on the core, so
+# that both rails reach its edges.
+set bundle_pitch 4.5
+set bundle_span [expr {($::env(BUMP_STRAPS) - 1) * $bundle_pitch}]
+foreach layer {M8 M9} centre {14.7 11.3} {
   foreach net {VSS VDD} shift [list 0 [expr {$bump_pitch / 2}]] {
     for {set strap 0} {$strap < $::env(BUMP_STRAPS)} {incr strap} {
       add_pdn_stripe -grid core -layer $layer -nets $net -width 2.0 -pitch $bump_pitch \
-        -offset [expr {$start + $shift + $strap * $bundle_pitch}]
+        -offset [expr {$centre + $shift - $bundle_span / 2 + $strap * $bundle_pitch}]
     }
   }
 }
+
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -17,6 +17,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+source $::env(FLOW_DIR)/top/port_buffers.tcl
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
