@@ -15,3 +15,20 @@ hxe_tile,setup_slack_ns,0.023709
 hxe_tile,synth_cells,14415
 hxe_tile,timed_endpoints,20461
 hxe_tile,wire_length_um,71443.5
+hxe_top,bench_phase_cycles,136
+hxe_top,bench_stream_end_ns,34083.7
+hxe_top,bench_stream_start_ns,1601.9
+hxe_top,cell_area_um2,8909.28
+hxe_top,core_area_um2,48988.6
+hxe_top,die_area_um2,51027.3
+hxe_top,excepted_endpoints,74098
+hxe_top,exceptions,38
+hxe_top,hold_slack_ns,0.010108
+hxe_top,max_delays_ns,6.51515
+hxe_top,multicycles,11
+hxe_top,period_ns,0.84175
+hxe_top,power_mw,132.785
+hxe_top,setup_slack_ns,0.02915
+hxe_top,synth_cells,34397
+hxe_top,timed_endpoints,116666
+hxe_top,wire_length_um,448800
