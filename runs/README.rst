@@ -79,6 +79,26 @@ uncertainty. Area is standard-cell area without taps and fill.
      - 0
      - 58,777
      - 8,927
+   * - tile-signoff-3
+     - 68c96ff
+     - sign-off, PASS
+     - +23.7
+     - 0
+     - +8.3 (FF)
+     - 0
+     - 0
+     - 15,988
+     - 2,382
+   * - top-signoff-4
+     - df86bc4
+     - sign-off, PASS
+     - +29.2
+     - 0
+     - +10.1 (FF)
+     - 3 tracks at global route, 0 routed
+     - 0
+     - 56,216
+     - 8,909
 
 Records
 -------
@@ -88,3 +108,4 @@ Records
 * :doc:`spine_timing` covers top-place-2.
 * :doc:`tile_backend` covers tile-route-1 and its sign-off runs.
 * :doc:`top_backend` covers the top's first three sign-off runs.
+* :doc:`top_closure` covers top-signoff-4 and the project's checks on it.
