@@ -18,6 +18,5 @@ signoff-scripts: checks project-final-checks check-shift-tile check-shift-tile-f
   check-capture check-capture-three shift-power combined-ir check-final-floorplan
 
 .PHONY: check-final-floorplan
-check-final-floorplan: $(TILE)/final.gds $(TOP)/final.gds
+check-final-floorplan: $(TILE)/final.gds check-top
 	python3 scripts/check_floorplan.py $(TILE)/final.def --settings flow/tile/config.mk
-	python3 scripts/check_floorplan.py $(TOP)/final.def --settings flow/top/config.mk
