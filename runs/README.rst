@@ -109,3 +109,4 @@ Records
 * :doc:`tile_backend` covers tile-route-1 and its sign-off runs.
 * :doc:`top_backend` covers the top's first three sign-off runs.
 * :doc:`top_closure` covers top-signoff-4 and the project's checks on it.
+* :doc:`clean_signoff` covers clean-1, make signoff from a clean checkout.
