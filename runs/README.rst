@@ -99,6 +99,16 @@ uncertainty. Area is standard-cell area without taps and fill.
      - 0
      - 56,216
      - 8,909
+   * - clean-1
+     - e652962
+     - make signoff, both levels PASS
+     - +23.3 (flat)
+     - 0
+     - +10.1 (flat, FF)
+     - 0
+     - 0
+     - 15,988 and 56,216
+     - 2,382 and 8,909
 
 Records
 -------
