@@ -109,6 +109,16 @@ uncertainty. Area is standard-cell area without taps and fill.
      - 0
      - 15,988 and 56,216
      - 2,382 and 8,909
+   * - clean-2
+     - 51c7f4c
+     - make signoff, exit 0, both levels PASS
+     - +23.3 (flat)
+     - 0
+     - +10.1 (flat, FF)
+     - 0
+     - 0
+     - 15,988 and 56,216
+     - 2,382 and 8,909
 
 Records
 -------
@@ -119,4 +129,4 @@ Records
 * :doc:`tile_backend` covers tile-route-1 and its sign-off runs.
 * :doc:`top_backend` covers the top's first three sign-off runs.
 * :doc:`top_closure` covers top-signoff-4 and the project's checks on it.
-* :doc:`clean_signoff` covers clean-1, make signoff from a clean checkout.
+* :doc:`clean_signoff` covers clean-1 and clean-2, make signoff from a clean checkout.

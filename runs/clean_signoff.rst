@@ -17,5 +17,10 @@ combined drop (2.42% on VDD, an estimate).
 One step failed: ``make signoff`` held the top's final DEF to the tile's
 floorplan settings, a fault of that rule and not of the layout. The rule
 now runs the top's own check, which passes on the same layout (50 chains,
-longest 706 flops). A second clean run, clean-2, was started on the
-corrected rule.
+longest 706 flops).
+
+Run clean-2 repeated ``make signoff`` in a fresh clone of commit 51c7f4c,
+with the corrected rule. It ended with exit code 0: both levels gave
+``SIGNOFF PASS``, and every project check passed with the same figures
+as clean-1 (``runs/excerpts/clean2_signoff.txt``). The design is signed
+off by this run.
