@@ -19,3 +19,8 @@ top_layer = "M6"
 
 [limits]
 ir_drop_pct = 0.4
+
+# outline of the frozen tile at 62% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 3900

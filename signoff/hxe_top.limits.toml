@@ -50,3 +50,8 @@ ir_drop_pct = 2.0
 [[goal]]
 figure = "bench_phase_cycles"
 max = 143
+
+# outline of the frozen top: eight tile outlines, the spine and channels of at most 10 um
+[[goal]]
+figure = "die_area_um2"
+max = 51100
