@@ -94,25 +94,243 @@ $(TILE_HANDOFF_SDC): $(HANDOFF)/$(TILE_DESIGN)/sdc/%: constraints/%
 $(TOP_HANDOFF_SDC): $(HANDOFF)/$(TOP_DESIGN)/sdc/%: constraints/%
 	$(copy)
 
+# final databases
+$(HANDOFF)/$(TILE_DESIGN)/$(TILE_DESIGN).odb: $(TILE)/final.odb
+	$(copy)
+
+$(HANDOFF)/$(TOP_DESIGN)/$(TOP_DESIGN).odb: $(TOP)/final.odb
+	$(copy)
+
+# report sources
+# Every report starts with the command, commit and layout that made it, and
+# its making fails when an input is older than the layout it describes.
+PROVENANCE = python3 flow/handoff/provenance.py
+TILE_LAYOUT = --layout $(TILE)/final.def
+TOP_LAYOUT = --layout $(TILE)/final.def --layout $(TOP)/final.def
+
+# timing reports
+# Setup is reported at SS, hold at SS and FF, from sign-off's extraction. The
+# tile is timed alone, the top with the tile's views, and the top flat with
+# the tile's netlist and extraction under every instance. The slack limit is
+# left open because the reports describe the layout, and flat timing in the
+# project's checks is what judges it.
+HANDOFF_MODES = func shift capture
+HANDOFF_TIMING_CORNERS = SS FF
+HANDOFF_TIMING_THREADS = 2
+view_corner.SS = ss
+view_corner.FF = ff
+
+timing_env = MODE=$(2) CORNER=$(3) CHECKS='$(if $(filter SS,$(3)),setup hold,hold)' \
+  THREADS=$(HANDOFF_TIMING_THREADS) SLACK_LIMIT=-1e9
+timing_env.tile = DESIGN=$(TILE_DESIGN) $(call timing_env,,$(1),$(2)) \
+  LIB_FILES='$(call vt_libs,$(2),$(TILE_VT))' NETLIST=$(TILE_SIGNOFF)/layout/final.v \
+  SPEF=$(TILE_SIGNOFF)/parasitics/$(2).spef SDC_FILE=$(CURDIR)/constraints/$(TILE_DESIGN)_$(1).sdc
+timing_env.top = DESIGN=$(TOP_DESIGN) $(call timing_env,,$(1),$(2)) \
+  LIB_FILES='$(call vt_libs,$(2),$(TOP_VT)) $(CURDIR)/$(TILE)/$(TILE_DESIGN)_$(view_corner.$(2)).lib $(CURDIR)/$(SRAM_LIB)' \
+  NETLIST=$(TOP_SIGNOFF)/layout/final.v SPEF=$(TOP_SIGNOFF)/parasitics/$(2).spef \
+  SDC_FILE=$(CURDIR)/constraints/$(TOP_DESIGN)_$(1).sdc
+timing_env.flat = $(call flat_env,$(1),$(2)) $(call timing_env,,$(1),$(2))
+
+timing_layout.tile = $(TILE_LAYOUT) --signoff $(TILE_SIGNOFF)=$(TILE)/final.def
+timing_layout.top = $(TOP_LAYOUT) --signoff $(TILE_SIGNOFF)=$(TILE)/final.def --signoff $(TOP_SIGNOFF)=$(TOP)/final.def
+timing_layout.flat = $(timing_layout.top)
+timing_design.tile = $(TILE_DESIGN)
+timing_design.top = $(TOP_DESIGN)
+timing_design.flat = $(TOP_DESIGN)
+timing_name.tile = $(TILE_DESIGN)
+timing_name.top = $(TOP_DESIGN)
+timing_name.flat = $(TOP_DESIGN)_flat
+timing_inputs.tile =
+timing_inputs.top = --input $(TILE)/$(TILE_DESIGN)_ss.lib=$(TILE)/final.def --input $(TILE)/$(TILE_DESIGN)_ff.lib=$(TILE)/final.def
+timing_inputs.flat =
+
+# $(1) level, $(2) mode, $(3) corner
+define handoff_timing
+$(HANDOFF)/$(timing_design.$(1))/timing/$(timing_name.$(1))_$(2)_$(3).rpt: scripts/flat_timing.tcl flow/handoff/provenance.py \
+    $(TILE)/final.def $(TOP)/final.def constraints/$(timing_design.$(1))_$(2).sdc
+	mkdir -p $$(@D) $(HANDOFF)/logs
+	$(PROVENANCE) --run "make handoff (scripts/flat_timing.tcl, $(1) level, $(2) mode, $(3))" \
+	  $(timing_layout.$(1)) $(timing_inputs.$(1)) --out $$@.header
+	@echo $$(notdir $$@); env $$(call timing_env.$(1),$(2),$(3)) REPORT_FILE=$$(CURDIR)/$$@.tmp \
+	  REPORT_HEADER="$$$$(cat $$@.header)" \
+	  $$(call run_layout,scripts/flat_timing.tcl,$(HANDOFF)/logs/timing_$(1)_$(2)_$(3).log)
+	@grep -E '^(PASS|FAIL) ' $(HANDOFF)/logs/timing_$(1)_$(2)_$(3).log
+	rm $$@.header && mv $$@.tmp $$@
+endef
+
+HANDOFF_TIMING_LEVELS = tile top flat
+$(foreach level,$(HANDOFF_TIMING_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_TIMING_CORNERS),\
+  $(eval $(call handoff_timing,$(level),$(mode),$(corner))))))
+
+HANDOFF_TIMING_FILES = $(foreach level,$(HANDOFF_TIMING_LEVELS),$(foreach mode,$(HANDOFF_MODES),\
+  $(foreach corner,$(HANDOFF_TIMING_CORNERS),$(HANDOFF)/$(timing_design.$(level))/timing/$(timing_name.$(level))_$(mode)_$(corner).rpt)))
+
+# IR reports
+# Function is the drop that sign-off solves on the sustained run. Shift and
+# capture are solved here on the same layouts and extraction with the
+# random-fill activity of the shift simulation. A static solve averages over
+# a window, here one shift round of six core cycles. Shift pulses every flop
+# once in a round, and the worst round of capture holds both capture pulses,
+# so capture takes the shift activity at twice its rate, and both modes read
+# the shift constraints that the simulation ran with. The SRAM counts at
+# its functional power in every mode, and each tile at the power of the
+# busiest tile in that mode.
+HANDOFF_IR = $(BUILD)/handoff_ir
+HANDOFF_IR_THREADS = 4
+IR_VOLTS = 0.7
+IR_SRAM_W = 0.0025
+IR_RATE.shift = 1
+IR_RATE.capture = 2
+IR_SOLVED_MODES = shift capture
+IR_TOP_SHIFT_CLOCKS = shift_clk_spine shift_clk_p0 shift_clk_p1 shift_clk_p2 shift_clk_p3 scan_clk
+IR_LIBS = $(POWER_CELL_LIBS)
+
+$(HANDOFF_IR)/sources/VDD.vsrc: signoff/$(TOP_DESIGN).toml scripts/ir_report.py
+	python3 scripts/ir_report.py sources --config $< --volts $(IR_VOLTS) --out $(@D)
+
+ir_env = THREADS=$(HANDOFF_IR_THREADS) IR_VOLTS=$(IR_VOLTS) IR_RATE=$(IR_RATE.$(1)) IR_OUT=$(CURDIR)/$(HANDOFF_IR)/$(2)_$(1)
+
+# $(1) mode
+define handoff_ir_solve
+$(HANDOFF_IR)/tile_$(1)/solve.log: $(SHIFT)/shift_power.json $(TILE)/final.odb scripts/ir_solve.tcl \
+    constraints/$(TILE_DESIGN)_shift.sdc
+	mkdir -p $$(@D)
+	$(PROVENANCE) --run check $(TILE_LAYOUT) --signoff $(TILE_SIGNOFF)=$(TILE)/final.def \
+	  --input $(SHIFT)/shift_power.json=$(TILE)/final.def --out $$(@D)/inputs
+	tile=$$$$(python3 scripts/ir_report.py worst-tile --shift-power $(SHIFT)/shift_power.json) && \
+	env $(call ir_env,$(1),tile) IR_DB=$(TILE)/final.odb IR_LIBS='$(IR_LIBS)' \
+	  IR_SPEF=$(TILE_SIGNOFF)/parasitics/TT.spef IR_SDC=constraints/$(TILE_DESIGN)_shift.sdc \
+	  IR_ACTIVITY=$(SHIFT)/activity_tile$$$$tile.tcl IR_MACRO_POWER= IR_SOURCES= IR_SCALED_CLOCKS=clk \
+	  $$(call run_layout,scripts/ir_solve.tcl,$$@.tmp)
+	mv $$@.tmp $$@
+
+$(HANDOFF_IR)/top_$(1)/solve.log: $(HANDOFF_IR)/tile_$(1)/solve.log $(HANDOFF_IR)/sources/VDD.vsrc $(TOP)/final.odb \
+    scripts/ir_solve.tcl constraints/$(TOP_DESIGN)_shift.sdc
+	mkdir -p $$(@D)
+	$(PROVENANCE) --run check $(TOP_LAYOUT) --signoff $(TOP_SIGNOFF)=$(TOP)/final.def \
+	  --input $(SHIFT)/shift_power.json=$(TOP)/final.def --out $$(@D)/inputs
+	tile_w=$$$$(python3 scripts/ir_report.py power --log $$<) && \
+	env $(call ir_env,$(1),top) IR_DB=$(TOP)/final.odb \
+	  IR_LIBS='$(IR_LIBS) $(CURDIR)/$(TILE)/$(TILE_DESIGN)_tt.lib $(CURDIR)/$(SRAM_LIB)' \
+	  IR_SPEF=$(TOP_SIGNOFF)/parasitics/TT.spef IR_SDC=constraints/$(TOP_DESIGN)_shift.sdc \
+	  IR_ACTIVITY=$(SHIFT)/activity_top.tcl IR_SOURCES=$(CURDIR)/$(HANDOFF_IR)/sources \
+	  IR_SCALED_CLOCKS='$(IR_TOP_SHIFT_CLOCKS)' \
+	  IR_MACRO_POWER="$(TILE_DESIGN) $$$$tile_w $(SRAM_CELL) $(IR_SRAM_W)" \
+	  $$(call run_layout,scripts/ir_solve.tcl,$$@.tmp)
+	mv $$@.tmp $$@
+endef
+
+$(foreach mode,$(IR_SOLVED_MODES),$(eval $(call handoff_ir_solve,$(mode))))
+
+ir_workload.func = the power check of sign-off, activity of the sustained run at the core clock
+ir_workload.shift = shift at 198 MHz, random fill, activity of the final-netlist shift simulation
+ir_workload.capture = both capture pulses in one shift round, activity of the shift simulation at twice the shift rate
+
+ir_design.tile = $(TILE_DESIGN)
+ir_design.top = $(TOP_DESIGN)
+ir_signoff.tile = $(TILE_SIGNOFF)
+ir_signoff.top = $(TOP_SIGNOFF)
+ir_layout.tile = $(TILE_LAYOUT)
+ir_layout.top = $(TOP_LAYOUT)
+ir_def.tile = $(TILE)/final.def
+ir_def.top = $(TOP)/final.def
+ir_source.func = the ir check of sign-off
+ir_source.shift = make handoff (scripts/ir_solve.tcl)
+ir_source.capture = make handoff (scripts/ir_solve.tcl)
+
+# $(1) level, $(2) mode, $(3) folder of the solve
+define handoff_ir_level
+$(HANDOFF)/$(ir_design.$(1))/ir/$(ir_design.$(1))_$(2)_ir.rpt $(HANDOFF)/$(ir_design.$(1))/ir/$(ir_design.$(1))_$(2)_ir.png \
+    $(HANDOFF_IR)/$(1)_$(2).json &: $(if $(filter func,$(2)),$(ir_signoff.$(1))/report.json,$(3)/solve.log) \
+    scripts/ir_report.py flow/handoff/provenance.py
+	mkdir -p $(HANDOFF)/$(ir_design.$(1))/ir $(HANDOFF_IR)
+	$(PROVENANCE) --run "$(ir_source.$(2)), reported by make handoff (scripts/ir_report.py)" $(ir_layout.$(1)) \
+	  --signoff $(ir_signoff.$(1))=$(ir_def.$(1)) \
+	  $(if $(filter func,$(2)),--input $(3)/VDD.voltage.csv=$(ir_def.$(1)) --input $(3)/VSS.voltage.csv=$(ir_def.$(1))) \
+	  --out $(HANDOFF_IR)/$(1)_$(2).header
+	python3 scripts/ir_report.py level --design $(ir_design.$(1)) --mode $(2) --workload "$(ir_workload.$(2))" \
+	  --log $(if $(filter func,$(2)),$(3)/VDD.log $(3)/VSS.log,$(3)/solve.log $(3)/solve.log) \
+	  --voltages $(3) --volts $(IR_VOLTS) --header $(HANDOFF_IR)/$(1)_$(2).header \
+	  --out $(HANDOFF)/$(ir_design.$(1))/ir/$(ir_design.$(1))_$(2)_ir.rpt \
+	  --map $(HANDOFF)/$(ir_design.$(1))/ir/$(ir_design.$(1))_$(2)_ir.png --summary $(HANDOFF_IR)/$(1)_$(2).json
+endef
+
+$(eval $(call handoff_ir_level,tile,func,$(TILE_SIGNOFF)/ir))
+$(eval $(call handoff_ir_level,top,func,$(TOP_SIGNOFF)/ir))
+$(foreach level,tile top,$(foreach mode,$(IR_SOLVED_MODES),\
+  $(eval $(call handoff_ir_level,$(level),$(mode),$(HANDOFF_IR)/$(level)_$(mode)))))
+
+IR_MARGIN = 1.25
+IR_JUDGED_MODES = func shift capture
+
+$(HANDOFF)/$(TOP_DESIGN)/ir/combined_ir.rpt: $(foreach level,tile top,$(foreach mode,func $(IR_SOLVED_MODES),$(HANDOFF_IR)/$(level)_$(mode).json)) \
+    flow/handoff/capture_ir.txt
+	$(PROVENANCE) --run "make handoff (scripts/ir_report.py combined)" $(TOP_LAYOUT) \
+	  --signoff $(TILE_SIGNOFF)=$(TILE)/final.def --signoff $(TOP_SIGNOFF)=$(TOP)/final.def --out $(HANDOFF_IR)/combined.header
+	python3 scripts/ir_report.py combined \
+	  $(foreach level,tile top,$(foreach mode,func $(IR_SOLVED_MODES),--level $(level):$(mode):$(HANDOFF_IR)/$(level)_$(mode).json)) \
+	  --judged $(IR_JUDGED_MODES) --margin $(IR_MARGIN) --limit $(IR_LIMIT) --header $(HANDOFF_IR)/combined.header \
+	  --note flow/handoff/capture_ir.txt --out $@ --summary $(HANDOFF_IR)/combined.json
+
+HANDOFF_IR_FILES = $(foreach design,$(TILE_DESIGN) $(TOP_DESIGN),$(foreach mode,func $(IR_SOLVED_MODES),\
+  $(addprefix $(HANDOFF)/$(design)/ir/$(design)_$(mode)_ir,.rpt .png))) $(HANDOFF)/$(TOP_DESIGN)/ir/combined_ir.rpt
+
+# scan simulation of the final netlists
+# The logs come from make signoff, and must be newer than both netlists.
+HANDOFF_SCAN = $(HANDOFF)/$(TOP_DESIGN)/scan
+SCAN_LOGS = tile top capture
+
+scan_netlist.tile = $(TILE)/final.v
+scan_netlist.top = $(TOP)/final.v
+scan_netlist.capture = $(TOP)/final.v
+
+$(addprefix $(HANDOFF_SCAN)/shift_,$(addsuffix .log,$(SCAN_LOGS))): $(HANDOFF_SCAN)/shift_%.log: $(SHIFT)/%.log
+	$(PROVENANCE) --run check --input $<=$(TILE)/final.v --input $<=$(scan_netlist.$*) --out /dev/null
+	$(copy)
+
+$(HANDOFF_SCAN)/shift_summary.rpt: $(addprefix $(HANDOFF_SCAN)/shift_,$(addsuffix .log,$(SCAN_LOGS))) \
+    scripts/shift_summary.py $(TOP)/reports/3_scan_chains.rpt
+	$(PROVENANCE) --run "make signoff (check-shift-tile, check-shift-top), summed up by make handoff (scripts/shift_summary.py)" \
+	  --layout $(TILE)/final.v --layout $(TOP)/final.v --input $(SHIFT)/tile.log=$(TILE)/final.v \
+	  --input $(SHIFT)/top.log=$(TILE)/final.v --input $(SHIFT)/top.log=$(TOP)/final.v --out $@.header
+	python3 scripts/shift_summary.py --tile-log $(SHIFT)/tile.log --top-log $(SHIFT)/top.log \
+	  --top-chains $(TOP)/reports/3_scan_chains.rpt --header $@.header --out $@
+	rm $@.header
+
+HANDOFF_SCAN_FILES = $(addprefix $(HANDOFF_SCAN)/shift_,$(addsuffix .log,$(SCAN_LOGS))) $(HANDOFF_SCAN)/shift_summary.rpt
+
 # manifest
 # Each entry is the file, then the command that made it.
 # $(1) design, $(2) build folder, $(3) level in target names, $(4) GDS script, $(5) view command
 handoff_entries = \
+  '$(1)/$(1).odb|make final-$(3) (flow/$(3)/finish.tcl), copied from $(2)/final.odb' \
   '$(1)/$(1).gds|make final-$(3) (GDS merge, $(4)), copied from $(2)/final.gds' \
   '$(1)/$(1).v|make final-$(3) (flow/$(3)/finish.tcl), copied from $(2)/final.v' \
   '$(1)/$(1)_scan_chains.rpt|make scan-$(3) (flow/$(3)/scan.tcl), copied from $(2)/reports/3_scan_chains.rpt' \
   '$(1)/$(1).lef|$(5) VIEW_CORNER=ss' \
   $(foreach corner,$(HANDOFF_CORNERS),'$(1)/$(1)_$(corner).lib|$(5) VIEW_CORNER=$(corner)' \
     '$(1)/$(1)_$(corner).spef|make signoff-$(3) (signoff run signoff/$(1).toml), copied from $(BUILD)/signoff/$(1)/parasitics/$(signoff_corner.$(corner)).spef') \
-  $(foreach file,$(notdir $(wildcard constraints/$(1)_*)),'$(1)/sdc/$(file)|copied from constraints/$(file)')
+  $(foreach file,$(notdir $(wildcard constraints/$(1)_*)),'$(1)/sdc/$(file)|copied from constraints/$(file)') \
+  $(foreach mode,func $(IR_SOLVED_MODES),'$(1)/ir/$(1)_$(mode)_ir.rpt|$(ir_source.$(mode)), reported by make handoff (scripts/ir_report.py level)' \
+    '$(1)/ir/$(1)_$(mode)_ir.png|$(ir_source.$(mode)), drawn by make handoff (scripts/ir_report.py level)')
 
-HANDOFF_FILES = $(TILE_HANDOFF_VIEWS) $(TILE_HANDOFF_SDC) $(TOP_HANDOFF_SDC) \
-  $(foreach design,$(TILE_DESIGN) $(TOP_DESIGN),$(addprefix $(HANDOFF)/$(design)/$(design),.gds .v .lef _scan_chains.rpt \
+timing_entries = $(foreach level,$(HANDOFF_TIMING_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_TIMING_CORNERS),\
+  '$(timing_design.$(level))/timing/$(timing_name.$(level))_$(mode)_$(corner).rpt|make handoff (scripts/flat_timing.tcl, $(level) level) on sign-off extraction')))
+
+scan_entries = $(foreach log,$(SCAN_LOGS),'$(TOP_DESIGN)/scan/shift_$(log).log|make signoff (check-shift-tile, check-shift-top, check-capture), copied from $(SHIFT)/$(log).log') \
+  '$(TOP_DESIGN)/scan/shift_summary.rpt|make handoff (scripts/shift_summary.py) from the shift logs'
+
+HANDOFF_FILES = $(TILE_HANDOFF_VIEWS) $(TILE_HANDOFF_SDC) $(TOP_HANDOFF_SDC) $(HANDOFF_TIMING_FILES) $(HANDOFF_IR_FILES) \
+  $(HANDOFF_SCAN_FILES) \
+  $(foreach design,$(TILE_DESIGN) $(TOP_DESIGN),$(addprefix $(HANDOFF)/$(design)/$(design),.odb .gds .v .lef _scan_chains.rpt \
     $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef)))
 
+# The manifest is written last, so that it is older than no file it names.
 $(HANDOFF)/MANIFEST.txt: $(HANDOFF_FILES) flow/handoff/manifest.py
 	python3 flow/handoff/manifest.py $(HANDOFF) \
 	  $(call handoff_entries,$(TILE_DESIGN),$(TILE),tile,flow/common/gds.py,make views-tile (flow/tile/views.tcl)) \
 	  $(call handoff_entries,$(TOP_DESIGN),$(TOP),top,flow/top/gds.py,make handoff (flow/handoff/top_views.tcl)) \
+	  $(timing_entries) $(scan_entries) \
+	  '$(TOP_DESIGN)/ir/combined_ir.rpt|make handoff (scripts/ir_report.py combined)' \
 	  > $@.tmp
 	mv $@.tmp $@

@@ -138,12 +138,51 @@ puts "flat timing $label: [llength $block_instances] block instances, [llength [
 
 if {[info exists ::env(REPORT_FILE)] && $::env(REPORT_FILE) ne ""} {
   set report [open $::env(REPORT_FILE) w]
-  puts $report $annotation
+  if {[info exists ::env(REPORT_HEADER)]} {
+    puts $report [string trim $::env(REPORT_HEADER)]
+    puts $report ""
+  }
+  puts $report "design $design, mode $mode, corner $corner, [llength $block_instances] block instances"
+  puts $report "netlists: [concat $block_netlist $netlist]"
+  puts $report "parasitics: $spef[expr {[llength $block_instances] ? " and $block_spef under each block instance" : ""}]"
+  puts $report "constraints: $sdc_files"
+  puts $report "time unit: $time_unit"
+  puts $report ""
+
+  # worst and total slack of each path group
   foreach check $checks {
     set side [expr {$check eq "setup" ? "max" : "min"}]
+    set worst [dict create]
+    foreach path_end [find_timing_paths -path_delay $side -group_path_count 1 -endpoint_path_count 1 -sort_by_slack] {
+      dict set worst [$path_end path_group] [get_property $path_end slack]
+    }
+    set total [dict create]
+    set failing [dict create]
+    foreach group [dict keys $worst] {
+      dict set total $group 0.0
+      dict set failing $group 0
+    }
+    foreach path_end [find_timing_paths -path_delay $side -slack_max 0 -group_path_count 1000000 -endpoint_path_count 1] {
+      set group [$path_end path_group]
+      dict set total $group [expr {[dict get $total $group] + [get_property $path_end slack]}]
+      dict incr failing $group
+    }
+    puts $report [format "%s slack by path group" $check]
+    puts $report [format "  %-28s %12s %12s %10s" "path group" "worst" "total" "failing"]
+    dict for {group slack} $worst {
+      puts $report [format "  %-28s %12.2f %12.2f %10d" $group $slack [dict get $total $group] [dict get $failing $group]]
+    }
+    puts $report [format "  %-28s %12.2f %12.2f" "all" [worst_slack -$side] [total_negative_slack -$side]]
+    puts $report ""
+  }
+
+  foreach check $checks {
+    set side [expr {$check eq "setup" ? "max" : "min"}]
+    puts $report "$check: worst paths of each path group"
     with_output_to_variable paths {report_checks -path_delay $side -group_path_count 5 -sort_by_slack -fields {slew cap fanout} -digits 2}
     puts $report $paths
   }
+  puts $report $annotation
   close $report
 }
 

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Write the hand-off manifest: each file with its SHA-256 and the command that made it.
+"""Write the hand-off manifest: each file with its SHA-256, the commit and the command that made it.
 
 Usage: manifest.py FOLDER 'FILE|COMMAND' ...
 
@@ -9,6 +9,7 @@ and every named file must exist.
 
 import hashlib
 import pathlib
+import subprocess
 import sys
 
 SKIPPED = {"MANIFEST.txt", "MANIFEST.txt.tmp"}
@@ -49,10 +50,19 @@ def main(argv):
     if missing or unlisted:
         sys.exit(1)
 
+    try:
+        head = subprocess.run(["git", "rev-parse", "--short=12", "HEAD"], capture_output=True, text=True, check=True)
+        changed = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"],
+                                 capture_output=True, text=True, check=True)
+    except (OSError, subprocess.CalledProcessError) as error:
+        sys.exit(f"manifest: cannot read the commit: {error}")
+    commit = head.stdout.strip() + ("+" if changed.stdout.strip() else "")
+
     width = max(len(name) for name in entries)
-    print(f"{'file':{width}}  {'sha256':64}  command")
+    print(f"commit {commit}{' (+: with uncommitted changes)' if commit.endswith('+') else ''}")
+    print(f"{'file':{width}}  {'sha256':64}  {'commit':13}  command")
     for name in sorted(entries):
-        print(f"{name:{width}}  {sha256(folder / name)}  {entries[name]}")
+        print(f"{name:{width}}  {sha256(folder / name)}  {commit:13}  {entries[name]}")
 
 
 if __name__ == "__main__":
