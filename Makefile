@@ -304,7 +304,7 @@ $(TOP)/3_scan.odb: $(TOP)/.stamp/scan
 	@grep -E '^scan (chain|stitch)' $(TOP)/3_scan.log
 
 $(TOP)/.stamp/cts: $(TOP)/3_scan.odb $(TOP_SDC) $(TOP_SHIFT_SDC) $(TILE)/hxe_tile_ff.lib flow/top/cts.tcl flow/common/corners.tcl \
-    flow/common/design.tcl flow/top/report_corners.tcl flow/top/checks.tcl flow/common/checks.tcl FORCE
+    flow/common/design.tcl flow/common/report_corners.tcl flow/top/checks.tcl flow/common/checks.tcl FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(TOP_CTS_BUFFERS) $(TOP_CTS_ROOT_BUFFER) $(TOP_CTS_MAX_SKEW) $(TOP_SCAN_CLOCK_GATE) \
 	  $(TOP_CLOCK_WIRE_LAYER) $(TOP_CLOCK_LAYERS) $(TOP_SRAM_CLOCK_PINS) $(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN)
 
@@ -320,7 +320,7 @@ $(TOP)/4_cts.odb: $(TOP)/.stamp/cts
 	@grep -A9 '^4_cts:' $(TOP)/4_cts.log
 
 $(TOP)/.stamp/route: $(TOP)/4_cts.odb $(TOP_SDC) flow/top/route.tcl flow/top/port_buffers.tcl flow/common/corners.tcl \
-    flow/common/design.tcl flow/top/report_corners.tcl FORCE
+    flow/common/design.tcl flow/common/report_corners.tcl FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(TOP_CLOCK_WIRE_LAYER) $(TOP_CLOCK_LAYERS) $(TOP_SETUP_MARGIN) \
 	  $(TOP_HOLD_MARGIN) $(TOP_FILL_CELLS) $(TOP_PORT_BUFFER)
 
@@ -332,7 +332,7 @@ $(TOP)/5_route.odb: $(TOP)/.stamp/route
 	@grep -A9 '^5_route:' $(TOP)/5_route.log
 
 $(TOP)/.stamp/final: $(TOP)/5_route.odb $(TOP_SDC) $(TOP_SHIFT_SDC) flow/top/finish.tcl flow/common/corners.tcl \
-    flow/common/design.tcl flow/top/report_corners.tcl flow/top/checks.tcl flow/common/checks.tcl FORCE
+    flow/common/design.tcl flow/common/report_corners.tcl flow/top/checks.tcl flow/common/checks.tcl FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(TOP_FILL_CELLS)
 
 $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v &: $(TOP)/.stamp/final

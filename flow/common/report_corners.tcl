@@ -15,9 +15,10 @@ proc report_corners {stage} {
   report_worst_slack -max -digits 1
   report_wns -digits 1
   report_tns -digits 1
+  # one path comes back for each path group
   foreach corner {ss ff} {
-    set path [find_timing_paths -path_delay min -corner $corner]
-    puts "worst slack min $corner [sta::format_time [$path slack] 1]"
+    set slacks [lmap path [find_timing_paths -path_delay min -corner $corner] {$path slack}]
+    puts "worst slack min $corner [sta::format_time [tcl::mathfunc::min {*}$slacks] 1]"
   }
   puts "instances [llength [[ord::get_db_block] getInsts]]"
   report_design_area

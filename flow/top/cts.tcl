@@ -1,7 +1,7 @@
 source $::env(FLOW_DIR)/common/corners.tcl
 read_db $::env(OUT_DIR)/3_scan.odb
 source $::env(FLOW_DIR)/common/design.tcl
-source $::env(FLOW_DIR)/top/report_corners.tcl
+source $::env(FLOW_DIR)/common/report_corners.tcl
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 
 # The platform prices clock wires at 51 ohm/um, more than twice what the

@@ -3,7 +3,7 @@ read_db $::env(OUT_DIR)/5_route.odb
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/common/design.tcl
 set_propagated_clock [all_clocks]
-source $::env(FLOW_DIR)/top/report_corners.tcl
+source $::env(FLOW_DIR)/common/report_corners.tcl
 
 # layout checks
 source $::env(FLOW_DIR)/top/checks.tcl

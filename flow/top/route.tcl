@@ -3,7 +3,7 @@ read_db $::env(OUT_DIR)/4_cts.odb
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/common/design.tcl
 set_propagated_clock [all_clocks]
-source $::env(FLOW_DIR)/top/report_corners.tcl
+source $::env(FLOW_DIR)/common/report_corners.tcl
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 
