@@ -342,8 +342,8 @@ $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v &: $(TOP)/.stamp/final
 	@grep -A9 -E '^6_(final|shift):' $(TOP)/6_final.log
 
 # The tile comes from its own GDS, and the SRAM has no layout.
-$(TOP)/final.gds: $(TOP)/final.def $(TILE)/final.gds flow/top/gds.py
-	klayout -zz -r flow/top/gds.py -rd tech_file=$(PLATFORM)/KLayout/asap7.lyt \
+$(TOP)/final.gds: $(TOP)/final.def $(TILE)/final.gds flow/common/gds.py
+	klayout -zz -r flow/common/gds.py -rd tech_file=$(PLATFORM)/KLayout/asap7.lyt \
 	  -rd lef_files='$(PLATFORM)/lef/asap7_tech_1x_201209.lef $(call vt_lefs,$(TOP_VT)) $(CURDIR)/$(TILE)/hxe_tile.lef $(SRAM_LEF)' \
 	  -rd gds_files='$(foreach vt,$(TOP_VT),$(PLATFORM)/gds/asap7sc7p5t_28_$(subst RVT,R,$(subst LVT,L,$(vt)))_220121a.gds)' \
 	  -rd block_files=$(TILE)/final.gds -rd allow_empty='$(TOP_GDS_ALLOW_EMPTY)' \
