@@ -117,12 +117,12 @@ TILE_LATE_ENV = $(TILE_SCAN_ENV) FAST_LIB_FILES='$(call vt_libs,FF,$(TILE_VT))'
 
 $(TILE)/.stamp/scan: $(TILE)/3_place.odb $(TILE_SCAN_SDC) flow/tile/scan.tcl flow/common/scan_stitch.tcl \
     flow/common/region_buffers.tcl flow/common/platform.tcl flow/common/design.tcl flow/common/report.tcl flow/common/checks.tcl FORCE
-	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(TILE_SCAN_CHAINS) $(TILE_SCAN_CHAIN_LIMIT) $(TILE_SCAN_PORT_BUFFER)
+	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(TILE_SCAN_CHAIN_LIMIT) $(TILE_SCAN_PORT_BUFFER)
 
 $(TILE)/3_scan.odb: $(TILE)/.stamp/scan
-	@echo $(notdir $@); env $(TILE_SCAN_ENV) SCAN_CHAINS=$(TILE_SCAN_CHAINS) \
+	@echo $(notdir $@); env $(TILE_SCAN_ENV) \
 	  SCAN_CHAIN_LIMIT=$(TILE_SCAN_CHAIN_LIMIT) SCAN_PORT_BUFFER=$(TILE_SCAN_PORT_BUFFER) \
-	  SCAN_IN_PORT=scan_in SCAN_OUT_PORT=scan_out SCAN_REPORT=$(CURDIR)/$(TILE)/reports/3_scan_chains.rpt \
+	  SCAN_IN_PORT=scan_in SCAN_OUT_PORT=scan_out SCAN_WIRE_FROM=buffer SCAN_REPORT=$(CURDIR)/$(TILE)/reports/3_scan_chains.rpt \
 	  $(call run_layout,flow/tile/scan.tcl,$(TILE)/3_scan.log)
 	@grep -E '^scan (chain|stitch)' $(TILE)/3_scan.log
 	python3 scripts/check_floorplan.py $(TILE)/3_scan.def --settings flow/tile/config.mk > $(TILE)/reports/3_scan_check.txt \
@@ -287,7 +287,7 @@ TOP_FAST_LIBS = $(call vt_libs,FF,$(TOP_VT))
 TOP_LATE_ENV = $(TOP_ENV) FAST_LIB_FILES='$(TOP_FAST_LIBS)' \
   FAST_MACRO_LIBS='$(CURDIR)/$(TILE)/hxe_tile_ff.lib $(CURDIR)/$(SRAM_LIB)'
 
-$(TOP)/.stamp/scan: $(TOP)/3_place.odb $(TOP_SDC) flow/top/scan.tcl flow/top/scan_stitch.tcl \
+$(TOP)/.stamp/scan: $(TOP)/3_place.odb $(TOP_SDC) flow/top/scan.tcl flow/common/scan_stitch.tcl \
     flow/common/platform.tcl flow/common/design.tcl flow/common/report.tcl flow/common/checks.tcl FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(TOP_SCAN_FIRST_CHAIN) $(TOP_SCAN_CHAIN_LIMIT) \
 	  $(TOP_SCAN_PORT_BUFFER) $(TOP_SCAN_SPINE_CLOCK) $(TOP_SCAN_REGISTER_CLOCK) '$(TOP_SCAN_SYNC_FIRST)' \

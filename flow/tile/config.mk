@@ -31,7 +31,6 @@ TILE_PLACE_SEED = 1
 # functional constraints hold the enable at 0 and would leave its tree and
 # the hold of the chains unrepaired.
 TILE_SCAN_SDC = constraints/hxe_tile_capture.sdc
-TILE_SCAN_CHAINS = 4
 TILE_SCAN_CHAIN_LIMIT = 800
 TILE_SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_R
 

@@ -5,7 +5,7 @@ source $::env(FLOW_DIR)/common/report.tcl
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(SIGNAL_LAYERS)
 
 # chains
-source $::env(FLOW_DIR)/top/scan_stitch.tcl
+source $::env(FLOW_DIR)/common/scan_stitch.tcl
 global_connect
 
 # port buffers and repair
