@@ -119,6 +119,16 @@ uncertainty. Area is standard-cell area without taps and fill.
      - 0
      - 15,988 and 56,216
      - 2,382 and 8,909
+   * - flow-cleanup-1
+     - 130117b
+     - GDS of both levels, DEF and GDS unchanged
+     - +14.7 and +37.4 (flow)
+     - 0
+     - +8.2 and +10.4 (FF, flow)
+     - unchanged
+     - 0
+     - unchanged
+     - unchanged
 
 Records
 -------
@@ -130,3 +140,4 @@ Records
 * :doc:`top_backend` covers the top's first three sign-off runs.
 * :doc:`top_closure` covers top-signoff-4 and the project's checks on it.
 * :doc:`clean_signoff` covers clean-1 and clean-2, make signoff from a clean checkout.
+* :doc:`flow_cleanup` covers flow-cleanup-1, the merge of the top's copies of common scripts.
