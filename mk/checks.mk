@@ -91,3 +91,32 @@ check-final-cases:
 	grep -qxF '$(stagger_faults)' $(FINAL_CHECKS)/stagger_bad.txt
 	grep -qxF '$(chain_faults)' $(FINAL_CHECKS)/stagger_bad.txt
 	@grep -E '^FAIL' $(FINAL_CHECKS)/share_bad.txt $(FINAL_CHECKS)/stagger_bad.txt
+
+# output buffer depth
+# Each depth is written into a copy of hxe_top.sv and the bench's workload run
+# prints the phase length. A phase over the frame budget ends the bench with
+# its budget failure, which is the only failure taken as a result here.
+
+BUFFER_DEPTHS = 18 17
+BUFFER_RUNS = $(BUILD)/output_buffer
+
+.PHONY: output-buffer-depth
+
+output-buffer-depth:
+	mkdir -p $(BUFFER_RUNS)
+	@for depth in $(BUFFER_DEPTHS); do \
+	  copy=$(BUFFER_RUNS)/hxe_top_$$depth.sv; \
+	  log=$(BUFFER_RUNS)/workload_$$depth.log; \
+	  sed "s/localparam int OUT_DEPTH = TILE_LATENCY + 11;/localparam int OUT_DEPTH = $$depth;/" rtl/hxe_top.sv > $$copy; \
+	  grep -q "localparam int OUT_DEPTH = $$depth;" $$copy || exit 1; \
+	  $(call check_sim,hxe_tb,$(filter-out rtl/hxe_top.sv,$(CHECK_RTL)) $$copy $(CHECK_MODELS) tb/hxe_tb.sv,$$log,+test=workload +seed=1) \
+	    || { tail -n 20 $$log; exit 1; }; \
+	  phase=$$(sed -n 's/^FIGURE phase_cycles //p' $$log); \
+	  [ -n "$$phase" ] || { tail -n 20 $$log; exit 1; }; \
+	  if grep -qx 'BENCH PASS' $$log; then verdict="within the budget"; \
+	  elif [ "$$(grep -c '^BENCH FAIL' $$log)" = 1 ] && grep -q '^BENCH FAIL workload .*: mean phase .* over the budget' $$log; \
+	  then verdict="over the budget"; \
+	  else tail -n 20 $$log; exit 1; fi; \
+	  grep -E '^workload: |^case ' $$log; \
+	  echo "output buffer depth $$depth: phase_cycles $$phase, $$verdict"; \
+	done
