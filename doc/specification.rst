@@ -363,8 +363,130 @@ Output buffer
 Results from the 16 lanes reach the output buffer at the east end of the
 spine a fixed number of cycles after their slot is issued. The pipeline
 cannot stop, so the sequencer issues an output-producing slot only while
-the buffer has room for every result in flight. The buffer is deep enough
-that the link runs at one beat a cycle when ``out_ready`` stays high.
+the buffer has room for every result in flight. The buffer holds
+``OUT_DEPTH`` beats of 192 bits: a store of ``OUT_DEPTH - 2`` entries, a
+spare register and the output register that drives ``out_data``.
+``OUT_DEPTH`` is ``TILE_LATENCY + 11`` in ``hxe_top``, and ``TILE_LATENCY``
+is 8, so the buffer has 19 entries. Counted from the RTL, the collector
+holds 4,061 flops, of which 3,648 are entries and 384 are the two 192-bit
+registers that carry the results to the east end.
+
+``TILE_LATENCY`` only sizes the buffer and must follow the tile's pipeline
+by hand. A longer tile pipeline without a larger ``TILE_LATENCY`` costs
+link rate but never data, because the credits still bound the results in
+flight.
+
+Credit rule
+~~~~~~~~~~~
+
+The sequencer keeps a credit counter, which reset sets to ``OUT_DEPTH``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - slot
+     - credits taken at issue
+   * - own column ``c >= TAPS - 1`` of a phase with a row (4 to 119)
+     - 1
+   * - right halo slot
+     - ``HALO + HALO_R`` (4)
+   * - left halo slot, own columns 0 to 3, own columns of a phase without
+       a row
+     - 0
+
+Each beat taken at ``out_data`` returns one credit, which reaches the
+counter two cycles after the transfer. A slot issues only while the
+counter holds its credits. In an input phase the slot is fixed two cycles
+earlier, when ``in_ready`` is raised, so ``in_ready`` rises for the next
+cycle only while the counter covers the sum of:
+
+* the credits of the slot issued in this cycle;
+* one for the beat that ``in_ready`` may already admit, when it is high;
+* one for the beat that the next ``in_ready`` admits;
+* four while the left halo slot is the current slot, for the right halo
+  slot after it.
+
+A beat of columns 0 to 3 is counted as well, although it takes no
+credit. The frame ends only when every credit has come back.
+
+Depth
+~~~~~
+
+Cycle 0 below is the cycle in which an own slot issues and takes its
+credit. The right halo slot issues at the start of a phase, when the
+credits of the previous phase are nearly all back, so the own slots set
+the depth.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - register that holds the slot
+   * - -1
+     - ``in_ready`` register, raised by the credit rule in cycle -2
+   * - 0
+     - beat register of the input link
+   * - 1
+     - sequencer issue register
+   * - 2 to 5
+     - slot pipeline beside the banks
+   * - 6
+     - spine edge flop
+   * - 7 to 12
+     - tile window flop, vertical product, tap, product, sum and result
+       flops
+   * - 13
+     - collector flop beside the tiles
+   * - 14
+     - collector flop at the east end (the result enters the buffer at
+       the end of this cycle)
+   * - 15
+     - output register, taken while ``out_ready`` is high
+   * - 16
+     - credit return flop
+   * - 17
+     - credit counter, which holds the returned credit
+
+The issue-to-buffer latency is therefore 14 cycles, and a credit is
+missing from the counter in cycles 1 to 16. At one beat a cycle that keeps
+16 credits away, and the rule above needs three more in the counter
+(the slot issued now, the beat admitted and the next beat), so
+``OUT_DEPTH`` must be at least 19, the length of the loop from the
+decision in cycle -2 to the credit's return. ``TILE_LATENCY`` counts
+cycles 6 to 13, and the 11 are the other registers of this loop. With
+``out_ready`` high every beat passes straight to the output register and
+the store stays empty, so the entries cover results in flight. The store
+fills only when ``out_ready`` falls. Each cycle taken out of this loop
+saves one entry at full rate.
+
+With ``D`` entries below 19, at most ``D`` beats are admitted in any 19
+consecutive cycles, so once the credits returned during the barrier are
+spent the own slots issue at ``D / 19`` of a beat a cycle. The 116 output
+slots of a phase then lose about one cycle in 19 for each missing entry,
+about six cycles a phase. The workload run gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - entries
+     - phase (cycles)
+     - frame budget
+     - run
+   * - 19
+     - 136
+     - met
+     - clean-2
+   * - 18
+     - 142
+     - met
+     - top-buffer-1
+   * - 17
+     - 148
+     - missed
+     - top-buffer-1
+
+18 entries is the smallest depth within the frame budget, with one cycle
+to spare, and saves one 192-bit entry.
 
 Pipeline budgets
 ----------------
