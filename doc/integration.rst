@@ -9,9 +9,8 @@ top's netlist instantiates ``hxe_tile`` and flat timing of the engine reads
 both levels. Ports and registers are given in :doc:`interface`, and the
 constraints of both levels in :doc:`constraints`.
 
-Every figure below names the file that it is read from. The top is still
-being closed, so figures of the top must be read again from the hand-off
-of the layout that is taped out.
+Every figure below names the file that it is read from. Figures of the
+top must be read again from the hand-off of the layout that is taped out.
 
 Outline and pins
 ----------------
@@ -426,18 +425,41 @@ the clocks propagated, as sign-off reads them.
 Known limits
 ------------
 
+Both levels were last signed off by run clean-2, ``make signoff`` from a
+clean checkout of commit 51c7f4c. It ended with ``SIGNOFF PASS`` at both
+levels, and every project check passed. ``signoff/pending`` was empty at
+that commit and still is. The limits below refer to commit 51c7f4c, and
+the RTL has not changed since commit 8bcd5a2.
+
+Commit 6612dfe, made after clean-2, added an outline goal to the limits of
+each level, 3,900 um2 for the tile and 51,100 um2 for the top. No sign-off
+run has judged these goals yet. The die areas that sign-off recorded in
+``runs/signoff.csv``, 3,878 um2 and 51,027 um2, lie under them.
+
 ``fakeregfile_128x64`` has a typical view only, which stands in at every
 corner and is derated by 10% instead of 5%. Timing through the bank SRAMs
-is therefore an estimate at every corner, and so are the top's models. The SRAM also has no layout,
-so its 16 cells are empty in the top's GDS and must be replaced by the
-memory's own layout before tape-out.
+is therefore an estimate at every corner, and so are the top's models. The
+view's internal power is removed, and sign-off counts each of the 16 SRAMs
+at a budget of 2.5 mW, so the top's power, its static IR drop, the shift
+power and the combined drop are estimates as well. The SRAM also has no
+layout, so its 16 cells are empty in the top's GDS and must be replaced by
+the memory's own layout before tape-out.
 
 The timing model omits exceptions with ``-to`` or ``-through``. In the
 functional SDC these are the bounds between ``reg_clk`` and ``core_clk``,
 which concern paths between registers inside the block, not port paths.
 
-Items that sign-off has not yet closed are listed in ``signoff/pending``.
-At the time of writing it names the crossing check of the top, not yet run
-on a netlist of the top, and the top's floorplan check, which failed on the
-spine's chains and on the gaps between the middle tiles. That file is the
-reference for the current state.
+Some checks pass on evidence short of a proof:
+
+* The mutant checks of both levels meet their bars with survivors. The
+  faults that no stimulus allowed by the specification shows at a port
+  are listed in Nagaswaram-HXE verification, section Known limits of the
+  bench. The Tile back end record places the tile's four survivors in the
+  coefficient store's write decode.
+* The rtl check proves most compare points and rests on random runs for
+  the rest, 1,058 of 40,096 in run top-signoff-4 (the write data bits of
+  bank 9's SRAM). The record of clean-2 does not give this split.
+* The top's four crossing entries of scheme ``other`` and two of scheme
+  ``static`` are taken on their written reasons, and so are the six-cycle
+  paths on the internal scan enable. They are checked only by the bench's
+  test-mode sequence and the capture simulation.
