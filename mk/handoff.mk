@@ -329,7 +329,7 @@ HANDOFF_FILES = $(TILE_HANDOFF_VIEWS) $(TILE_HANDOFF_SDC) $(TOP_HANDOFF_SDC) $(H
 $(HANDOFF)/MANIFEST.txt: $(HANDOFF_FILES) flow/handoff/manifest.py
 	python3 flow/handoff/manifest.py $(HANDOFF) \
 	  $(call handoff_entries,$(TILE_DESIGN),$(TILE),tile,flow/common/gds.py,make views-tile (flow/tile/views.tcl)) \
-	  $(call handoff_entries,$(TOP_DESIGN),$(TOP),top,flow/top/gds.py,make handoff (flow/handoff/top_views.tcl)) \
+	  $(call handoff_entries,$(TOP_DESIGN),$(TOP),top,flow/common/gds.py,make handoff (flow/handoff/top_views.tcl)) \
 	  $(timing_entries) $(scan_entries) \
 	  '$(TOP_DESIGN)/ir/combined_ir.rpt|make handoff (scripts/ir_report.py combined)' \
 	  > $@.tmp
