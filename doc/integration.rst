@@ -372,17 +372,22 @@ The tester must proceed as follows:
 any edge. ``test_mode`` must not change during a test. The divide-by-six
 counter, the capture control and the reset synchronizers are not scanned.
 
-Views
------
+Views and reports
+-----------------
 
-``make handoff`` collects the views of both levels into
-``build/handoff/``, one folder for each design.
+``make handoff`` collects the views and reports of both levels into
+``build/handoff/``, one folder for each design. It runs after
+``make signoff`` and reads its results, and it fails when a file is missing
+or when an input is older than the layout that it describes.
 
 .. list-table::
    :header-rows: 1
 
    * - file
      - contents
+   * - ``NAME.odb``
+     - the routed and filled database from which the GDS, the netlist and
+       the DEF that sign-off judged were written
    * - ``NAME.gds``
      - layout, the tile merged into the top
    * - ``NAME.lef``
@@ -399,8 +404,50 @@ Views
    * - ``sdc/``
      - the mode files (``func``, ``shift``, ``capture``) and the clock and
        port files that they source
+   * - ``timing/NAME_MODE_CORNER.rpt``
+     - timing of the level alone in one mode, setup and hold at SS and hold
+       at FF: worst and total slack of each path group, then the five worst
+       paths of each group. The top is timed with the tile's models
+   * - ``timing/hxe_top_flat_MODE_CORNER.rpt`` (top only)
+     - the same for the top with the tile's netlist and extraction under
+       all eight instances
+   * - ``ir/NAME_MODE_ir.rpt``, ``ir/NAME_MODE_ir.png``
+     - static drop on ``VDD`` and ``VSS`` in one mode, the 20 worst
+       instances of each rail, and a map of the worst drop in each 1.2 um
+       bin (``VDD`` left, ``VSS`` right)
+   * - ``ir/combined_ir.rpt`` (top only)
+     - the drops of both levels added, at 1.25 times the worse mode of each
+       level, against 3% of the supply
+   * - ``scan/shift_tile.log``, ``scan/shift_top.log``,
+       ``scan/shift_capture.log`` (top only)
+     - the shift simulation of every chain of the final netlists, the tile
+       alone and the top, and the capture simulation
+   * - ``scan/shift_summary.rpt`` (top only)
+     - each chain with its level, flops, shift phase, bits compared and
+       wrong bits
    * - ``MANIFEST.txt`` (in ``build/handoff/``)
-     - every file with its SHA-256 and the command that made it
+     - every file with its SHA-256, the commit and the command that made it
+
+Every report begins with the command, the commit, the layouts (with a
+SHA-256 prefix of each DEF) and the sign-off runs that it was made from.
+
+The timing reports are written by ``scripts/flat_timing.tcl`` from the
+final netlists and sign-off's extraction, in sessions of one corner each.
+Their slack limit is left open, since they describe the layout, and the
+flat timing check of ``make signoff`` judges the same paths.
+
+The functional IR report is sign-off's own solve on the sustained run
+(``build/signoff/NAME/ir``). Shift and capture are solved by
+``scripts/ir_solve.tcl`` on the same layouts and extraction, with the
+per-net activity of the final-netlist shift simulation (random fill, shift
+clock of 198 MHz) and the same supply sources. Capture takes that activity
+and the shift clocks at twice the rate, since the worst shift round of six
+core cycles holds both capture pulses. Each tile counts at the power of the
+busiest tile in the mode, and each SRAM at 2.5 mW in every mode. Given the
+functional powers of sign-off (``make ir-calibration``, run
+ir-calibration-1), this solver read 0.32% on the tile's ``VDD`` and 1.87% on
+the top's, where sign-off read 0.26% and 1.68%, so its shift and capture
+figures lean to the pessimistic side.
 
 Each timing model is written in a session of its own with that corner's
 libraries alone, because with several corners loaded the fast model gets

@@ -334,3 +334,28 @@ $(HANDOFF)/MANIFEST.txt: $(HANDOFF_FILES) flow/handoff/manifest.py
 	  '$(TOP_DESIGN)/ir/combined_ir.rpt|make handoff (scripts/ir_report.py combined)' \
 	  > $@.tmp
 	mv $@.tmp $@
+
+# The shift and capture solver run on the functional powers of sign-off, for
+# comparison with the drop that sign-off solves. Sign-off adds 2.5 mW to the
+# SRAM's own 0.14 to 0.16 mW, taken here as 2.65 mW.
+.PHONY: ir-calibration
+
+ir-calibration: $(HANDOFF_IR)/sources/VDD.vsrc
+	mkdir -p $(HANDOFF_IR)/calibration_tile $(HANDOFF_IR)/calibration_top
+	env THREADS=$(HANDOFF_IR_THREADS) IR_VOLTS=$(IR_VOLTS) IR_RATE=1 IR_OUT=$(CURDIR)/$(HANDOFF_IR)/calibration_tile \
+	  IR_DB=$(TILE)/final.odb IR_LIBS='$(IR_LIBS)' IR_SPEF=$(TILE_SIGNOFF)/parasitics/TT.spef \
+	  IR_SDC=constraints/$(TILE_DESIGN)_func.sdc IR_POWER_TABLE=$(TILE_SIGNOFF)/power/instances.tsv \
+	  IR_MACRO_POWER= IR_SOURCES= \
+	  $(call run_layout,scripts/ir_solve.tcl,$(HANDOFF_IR)/calibration_tile/solve.log)
+	tile_w=$$(python3 -c "import json; print(json.load(open('$(TILE_SIGNOFF)/report.json'))['figures']['power_mw'] / 1000)") && \
+	env THREADS=$(HANDOFF_IR_THREADS) IR_VOLTS=$(IR_VOLTS) IR_RATE=1 IR_OUT=$(CURDIR)/$(HANDOFF_IR)/calibration_top \
+	  IR_DB=$(TOP)/final.odb IR_LIBS='$(IR_LIBS) $(CURDIR)/$(TILE)/$(TILE_DESIGN)_tt.lib $(CURDIR)/$(SRAM_LIB)' \
+	  IR_SPEF=$(TOP_SIGNOFF)/parasitics/TT.spef IR_SDC=constraints/$(TOP_DESIGN)_func.sdc \
+	  IR_POWER_TABLE=$(TOP_SIGNOFF)/power/instances.tsv IR_SOURCES=$(CURDIR)/$(HANDOFF_IR)/sources \
+	  IR_MACRO_POWER="$(TILE_DESIGN) $$tile_w $(SRAM_CELL) 0.00265" \
+	  $(call run_layout,scripts/ir_solve.tcl,$(HANDOFF_IR)/calibration_top/solve.log)
+	@for level in tile top; do \
+	  grep -E '^(Net|Total power|Percentage drop)' $(HANDOFF_IR)/calibration_$$level/solve.log | sed "s/^/$$level: /"; \
+	  python3 -c "import json; r = json.load(open('$(BUILD)/signoff/hxe_$$level/report.json')); \
+	    print('$$level: sign-off', [(i['name'], i['text']) for i in r['checks']['ir']['items']])"; \
+	done
