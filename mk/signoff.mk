@@ -1,5 +1,9 @@
 SIGNOFF_RUN_CORES = 8
 
+# The release bars apply: nothing may stand open, and the main figures must
+# lie within 2% of runs/signoff.csv.
+SIGNOFF_RUN_OPTIONS = --release
+
 .PHONY: signoff signoff-tile signoff-top signoff-scripts
 
 # Every level is built to GDS and judged whole, the tile first because the
@@ -9,10 +13,10 @@ signoff: signoff-top
 	$(MAKE) -k signoff-scripts
 
 signoff-tile: final-tile views-tile
-	$(SIGNOFF) run signoff/hxe_tile.toml -j $(SIGNOFF_RUN_CORES) --out $(BUILD)/signoff/hxe_tile
+	$(SIGNOFF) run signoff/hxe_tile.toml $(SIGNOFF_RUN_OPTIONS) -j $(SIGNOFF_RUN_CORES) --out $(BUILD)/signoff/hxe_tile
 
 signoff-top: signoff-tile final-top
-	$(SIGNOFF) run signoff/hxe_top.toml -j $(SIGNOFF_RUN_CORES) --out $(BUILD)/signoff/hxe_top
+	$(SIGNOFF) run signoff/hxe_top.toml $(SIGNOFF_RUN_OPTIONS) -j $(SIGNOFF_RUN_CORES) --out $(BUILD)/signoff/hxe_top
 
 signoff-scripts: checks project-final-checks check-shift-tile check-shift-tile-flip check-shift-top \
   check-capture check-capture-three shift-power combined-ir check-final-floorplan
