@@ -78,6 +78,14 @@ class Injection:
 
 
 @dataclass
+class Upset:
+    phase: int
+    bank: int
+    addr: int
+    bits: int
+
+
+@dataclass
 class FrameResult:
     in_beats: list = field(default_factory=list)
     out_beats: list = field(default_factory=list)
@@ -124,11 +132,22 @@ class Banks:
         self.armed = None
         self.sec_count = 0
         self.ded_count = 0
+        self.unread = set()
 
     def arm(self, injection):
         self.armed = injection if injection.kind in (KIND_SINGLE, KIND_DOUBLE) else None
 
+    def upset(self, bank, addr, bits):
+        if bits >> secded.WORD_BITS:
+            raise ValueError("an upset must stay within the 55 code bits")
+        if (bank, addr) in self.unread:
+            raise ValueError("two upsets on bank %d word %d before a read" % (bank, addr))
+        self.words[bank][addr] ^= bits
+        self.unread.add((bank, addr))
+
     def write(self, bank, addr, data):
+        if (bank, addr) in self.unread:
+            raise ValueError("the upset on bank %d word %d is written over before a read" % (bank, addr))
         word = secded.encode(data)
         armed = self.armed
         if armed is not None and armed.bank == bank and armed.addr == addr:
@@ -137,6 +156,7 @@ class Banks:
         self.words[bank][addr] = word
 
     def read(self, bank, addr):
+        self.unread.discard((bank, addr))
         data, outcome = secded.decode(self.words[bank][addr])
         if outcome == secded.CORRECTED:
             self.sec_count = min(self.sec_count + 1, COUNTER_MAX)
@@ -171,7 +191,7 @@ def _check_arguments(rows, bands, passes, cv, ch, images, taps):
                 raise ValueError("samples must be 12-bit unsigned")
 
 
-def run_frame(rows, bands, passes, cv, ch, images, injection=None, taps=TAPS):
+def run_frame(rows, bands, passes, cv, ch, images, injection=None, upsets=(), taps=TAPS):
     """Run one frame and return every beat of both links.
 
     cv[p] and ch[p] are the signed taps of pass p, and images[b] holds the
@@ -188,6 +208,11 @@ def run_frame(rows, bands, passes, cv, ch, images, injection=None, taps=TAPS):
     DED_COUNT shows the error. On the left halo slot of a lane other than
     0, the first write is the exchange after phase HALO_R, so the error
     shows in the edge output of column 0 of row 0.
+
+    Each upset inverts its bits of a stored word at the end of global phase
+    phase, after that phase's write-back and exchange and before the reads
+    of the next phase. An upset that is written over before it is read, or
+    that is never read, is an error.
     """
     _check_arguments(rows, bands, passes, cv, ch, images, taps)
     left = halo(taps)
@@ -200,6 +225,15 @@ def run_frame(rows, bands, passes, cv, ch, images, injection=None, taps=TAPS):
     banks = Banks()
     result = FrameResult()
     phase_count = 0
+    upsets_at = {}
+    for upset in upsets:
+        upsets_at.setdefault(upset.phase, []).append(upset)
+
+    def end_phase():
+        for upset in upsets_at.pop(phase_count, []):
+            banks.upset(upset.bank, upset.addr, upset.bits)
+        return phase_count + 1
+
     if injection is not None and injection.arm_phase == 0:
         banks.arm(injection)
 
@@ -248,7 +282,7 @@ def run_frame(rows, bands, passes, cv, ch, images, injection=None, taps=TAPS):
                         result.out_beats.append(tuple(beat))
 
                 if r > last_own:
-                    phase_count += 1
+                    phase_count = end_phase()
                     continue
 
                 # input row
@@ -309,13 +343,15 @@ def run_frame(rows, bands, passes, cv, ch, images, injection=None, taps=TAPS):
                         edge_left[lane] = values[lane][:taps - 1]
                         edge_right[lane] = values[lane][W - taps + 1:]
 
-                phase_count += 1
+                phase_count = end_phase()
 
             outputs.append(output)
 
         result.images.append(outputs)
         source = outputs
 
+    if upsets_at or banks.unread:
+        raise ValueError("upsets that the frame never reads")
     result.sec_count = banks.sec_count
     result.ded_count = banks.ded_count
     result.phases = phase_count

@@ -231,6 +231,48 @@ def test_errors_on_own_word_armed_before_start():
     assert (result.sec_count, result.ded_count) == (1, 0)
 
 
+def upset_frame(image, cv, ch, upsets):
+    rows = len(image)
+    result = hxe.run_frame(rows, 1, 1, [cv], [ch], [image], upsets=upsets)
+    return result, placed(result.out_beats, rows)
+
+
+def test_single_upset_on_every_code_bit():
+    image = noise(6, 34)
+    oldest = [256, 0, 0, 0, 0]
+    _, clean = single(image, oldest, IDENTITY)
+    upsets = [hxe.Upset(phase=1, bank=bit % 16, addr=bit, bits=1 << bit) for bit in range(55)]
+    upsets += [hxe.Upset(phase=2 + bit // 32, bank=bit % 16, addr=120 + 4 * (bit // 16 % 2), bits=1 << bit)
+               for bit in range(55)]
+    result, faulty = upset_frame(image, oldest, IDENTITY, upsets)
+    assert faulty == clean
+    assert (result.sec_count, result.ded_count) == (110, 0)
+
+
+def test_double_upset_on_own_word_is_used_as_stored():
+    image = noise(8, 35, 1000, 3000)
+    oldest = [256, 0, 0, 0, 0]
+    _, clean = single(image, oldest, IDENTITY)
+
+    # written in phase 4 with rows 1 to 4, read in phase 5; row 3 (bits 24 to 35) reaches X[0] in phase 7
+    upset = hxe.Upset(phase=4, bank=5, addr=60, bits=1 << 25 | 1 << 50)
+    result, faulty = upset_frame(image, oldest, IDENTITY, [upset])
+    assert differences(clean, faulty) == [(5, 660)]
+    assert faulty[5][660] == image[3][660] ^ 2
+    assert (result.sec_count, result.ded_count) == (0, 1)
+
+
+def test_upset_that_is_never_read():
+    image = noise(6, 36)
+    oldest = [256, 0, 0, 0, 0]
+    with pytest.raises(ValueError):
+        upset_frame(image, oldest, IDENTITY, [hxe.Upset(phase=1, bank=0, addr=120, bits=1)])
+    with pytest.raises(ValueError):
+        upset_frame(image, oldest, IDENTITY, [hxe.Upset(phase=7, bank=0, addr=3, bits=1)])
+    with pytest.raises(ValueError):
+        upset_frame(image, oldest, IDENTITY, [hxe.Upset(phase=1, bank=0, addr=3, bits=1 << 55)])
+
+
 @pytest.mark.parametrize("taps", [5, 4, 3])
 def test_link_model_matches_direct_filter(taps):
     generator = random.Random(40 + taps)
