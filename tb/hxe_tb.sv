@@ -14,6 +14,9 @@ module hxe_tb;
   localparam int PHASE_BUDGET = 143;
   localparam int REG_TIMEOUT = 400;
   localparam int SWEEP_STRIDE = 40;
+  localparam int MAX_UPSETS = 8192;
+  localparam int CHECK_BITS = CODE_BITS - DATA_BITS - 1;
+  localparam int WRITE_BACK_CYCLES = 16;
 
   // test clock control
   localparam int SHIFT_ROUND = 6;
@@ -122,6 +125,10 @@ module hxe_tb;
   int out_total;
   int frame_phases;
 
+  // SRAM upsets of the case: phase [95:80], bank [79:72], word [71:64] and the inverted bits
+  logic [95:0] case_upsets [MAX_UPSETS];
+  int upset_total = 0;
+
   // link state
   int core_cycle = 0;
   realtime last_progress = 0.0;
@@ -140,6 +147,7 @@ module hxe_tb;
   bit out_waiting = 1'b0;
   logic [BEAT_BITS-1:0] out_held = '0;
   bit hold_last_beat = 1'b0;
+  int hold_beat = -1;
   int last_in_cycle = 0;
   int row_cycle [CASE_ROWS];
   realtime row_time [CASE_ROWS];
@@ -216,6 +224,7 @@ module hxe_tb;
     $readmemh({base, ".out.hex"}, case_out);
 
     case_name = name;
+    upset_total = 0;
     geometry = case_cfg[0];
     injection = case_cfg[1];
     in_total = case_cfg[2];
@@ -383,6 +392,7 @@ module hxe_tb;
     burst_at = -1;
     out_waiting = 1'b0;
     hold_last_beat = 1'b0;
+    hold_beat = -1;
   endfunction
 
   // link monitor and driver
@@ -464,7 +474,7 @@ module hxe_tb;
       return;
     end
 
-    present = stream_on && in_count < in_total && gap_left == 0;
+    present = stream_on && in_count < in_total && gap_left == 0 && in_count != hold_beat;
     if (stimulus == STIM_RANDOM && frame_armed && chance(in_idle_pct)) present = 1'b0;
     in_valid = present;
     in_data = present ? case_in[in_count] : random_beat();
@@ -841,7 +851,7 @@ module hxe_tb;
   task automatic finish_frame();
     logic [31:0] status;
     wait_frame_beats();
-    if (injection == 0) begin
+    if (injection == 0 && upset_total == 0) begin
       reg_expect(ADDR_SEC_COUNT, '1, 32'h0, "SEC_COUNT");
       reg_expect(ADDR_DED_COUNT, '1, 32'h0, "DED_COUNT");
     end
@@ -1220,6 +1230,184 @@ module hxe_tb;
     $display("phase count: %0d reads", reads);
   endtask
 
+  // SRAM upsets
+
+  task automatic load_upsets(input string name);
+    string path;
+    path = {"tests/cases/", name, ".upsets.hex"};
+    upset_total = data_lines(path);
+    if (upset_total > MAX_UPSETS) fail($sformatf("%s: %0d upsets do not fit the bench", name, upset_total));
+    $readmemh(path, case_upsets);
+    $display("upsets %s: %0d", name, upset_total);
+  endtask
+
+  function automatic int upset_phase(input int index);
+    return int'(case_upsets[index][95:80]);
+  endfunction
+
+  function automatic int upset_bank(input int index);
+    return int'(case_upsets[index][79:72]);
+  endfunction
+
+  function automatic int upset_word(input int index);
+    return int'(case_upsets[index][71:64]);
+  endfunction
+
+  // outcome of the decoder's table for a word with these bits inverted: 0 none, 1 corrected, 2 uncorrectable
+  function automatic int upset_outcome(input int index);
+    logic [63:0] bits;
+    logic [CHECK_BITS-1:0] syndrome;
+    int bit_index;
+    bits = case_upsets[index][63:0];
+    syndrome = '0;
+    bit_index = 0;
+    for (int position = 3; position < CODE_BITS; position++) begin
+      if ((position & (position - 1)) != 0) begin
+        if (bits[bit_index]) syndrome ^= CHECK_BITS'(position);
+        bit_index++;
+      end
+    end
+    for (int j = 0; j < CHECK_BITS; j++) begin
+      if (bits[DATA_BITS + j]) syndrome ^= CHECK_BITS'(1 << j);
+    end
+    if (bits[63:CODE_BITS] != '0) fail($sformatf("upset %0d inverts bits above the code", index));
+    if (!(^bits[CODE_BITS-1:0])) return syndrome == '0 ? 0 : 2;
+    return syndrome < CHECK_BITS'(CODE_BITS) ? 1 : 2;
+  endfunction
+
+  // count of the upsets before index last that the decoder corrects and that it cannot, leaving out the own words
+  // from index own_from on, which are read later
+  function automatic void count_outcomes(input int last, input int own_from, output int sec, output int ded);
+    sec = 0;
+    ded = 0;
+    for (int i = 0; i < last; i++) begin
+      if (i < own_from || upset_word(i) >= W) begin
+        sec += int'(upset_outcome(i) == 1);
+        ded += int'(upset_outcome(i) == 2);
+      end
+    end
+  endfunction
+
+  function automatic int phase_beats(input int band_phase);
+    return (band_phase >= HALO_R + 1 ? EDGE_BEATS : 0) +
+           (band_phase >= HALO_R && band_phase <= rows - 1 + HALO_R ? ROW_OUT_BEATS : 0);
+  endfunction
+
+  // output beats of the frame up to and including the edge outputs of a phase, which come from its halo reads
+  function automatic int beats_through_edges(input int phase);
+    int band_phases;
+    int beats;
+    band_phases = rows + HALO_R + 1;
+    beats = (phase / band_phases) * rows * W;
+    for (int r = 0; r < phase % band_phases; r++) beats += phase_beats(r);
+    return beats + (phase % band_phases >= HALO_R + 1 ? EDGE_BEATS : 0);
+  endfunction
+
+  // reg_irq follows DED alone while the frame runs, because FRAME_DONE was cleared before it
+  task automatic check_upset_counts(input int sec, input int ded, inout int ded_cleared, input bit in_frame,
+                                    input string when);
+    reg_expect(ADDR_SEC_COUNT, '1, 32'(sec), {"SEC_COUNT ", when});
+    reg_expect(ADDR_DED_COUNT, '1, 32'(ded), {"DED_COUNT ", when});
+    if (ded > ded_cleared) begin
+      reg_expect(ADDR_STATUS, STATUS_DED, STATUS_DED, {"STATUS.DED ", when});
+      if (in_frame) begin
+        wait_irq(1'b1, {"DED with IRQ_EN_DED ", when});
+        reg_write_word(ADDR_STATUS, STATUS_DED);
+        reg_expect(ADDR_STATUS, STATUS_DED, 32'h0, {"STATUS.DED cleared ", when});
+        wait_irq(1'b0, {"DED cleared ", when});
+        ded_cleared = ded;
+      end
+    end else begin
+      reg_expect(ADDR_STATUS, STATUS_DED, 32'h0, {"STATUS.DED ", when});
+      if (in_frame && reg_irq !== 1'b0) fail({"reg_irq with no uncorrectable word ", when});
+    end
+  endtask
+
+  // A halo slot is written by the exchange at the end of its phase and read a few cycles later, right after the
+  // barrier, so its upset is armed during the phase and lands on the exchange write. An own word is written back in
+  // its phase and read with the same column of the next row, so that row is held at its first beat while the
+  // upsets are placed. Every upset must then be read exactly once and counted as the decoder's table says.
+  task automatic run_upset_frame(input string name);
+    int band_phases;
+    int first;
+    int last;
+    int phase;
+    int band_phase;
+    int row;
+    int sec;
+    int ded;
+    int ded_cleared;
+    int expected_reads [LANES][128];
+
+    load_case(name);
+    load_upsets(name);
+    for (int bank = 0; bank < LANES; bank++) begin
+      if (sram_upsets::instances[bank] != 1)
+        fail($sformatf("%0d SRAM models took bank %0d from their instance paths", sram_upsets::instances[bank], bank));
+      for (int word = 0; word < 128; word++) expected_reads[bank][word] = 0;
+    end
+    sram_upsets::clear();
+    configure();
+    start_frame(CTRL_IRQ_EN_DONE | CTRL_IRQ_EN_DED);
+
+    band_phases = rows + HALO_R + 1;
+    ded_cleared = 0;
+    first = 0;
+    while (first < upset_total) begin
+      phase = upset_phase(first);
+      band_phase = phase % band_phases;
+      row = (phase / band_phases) * rows + band_phase;
+      last = first;
+      while (last < upset_total && upset_phase(last) == phase) begin
+        if (upset_word(last) >= W ? band_phase < HALO_R || band_phase > rows - 1 : band_phase > rows - 2)
+          fail($sformatf("upset %0d on word %0d in band phase %0d cannot be placed", last, upset_word(last),
+                         band_phase));
+        expected_reads[upset_bank(last)][upset_word(last)]++;
+        last++;
+      end
+
+      // the exchange of the phase before has been written once the phase has taken its first beat
+      while (in_count <= row * W) @(posedge core_clk);
+      if (band_phase <= rows - 2) hold_beat = (row + 1) * W;
+      for (int i = first; i < last; i++) begin
+        if (upset_word(i) >= W) sram_upsets::invert_after_write(upset_bank(i), upset_word(i), case_upsets[i][63:0]);
+      end
+
+      // held: the last write-back is done and the next phase's halo reads show as its edge beats
+      if (hold_beat >= 0) begin
+        while (in_count < hold_beat) @(posedge core_clk);
+        repeat (WRITE_BACK_CYCLES) @(posedge core_clk);
+        while (out_count < beats_through_edges(phase + 1)) @(posedge core_clk);
+        count_outcomes(last, first, sec, ded);
+        check_upset_counts(sec, ded, ded_cleared, 1'b1, $sformatf("before the reads of phase %0d", phase + 1));
+        for (int i = first; i < last; i++) begin
+          if (upset_word(i) < W) sram_upsets::invert(upset_bank(i), upset_word(i), case_upsets[i][63:0]);
+        end
+        hold_beat = -1;
+      end
+      first = last;
+    end
+
+    finish_frame();
+    count_outcomes(upset_total, upset_total, sec, ded);
+    check_upset_counts(sec, ded, ded_cleared, 1'b0, "after the frame");
+    for (int bank = 0; bank < LANES; bank++) begin
+      if (sram_upsets::lost[bank] != 0)
+        fail($sformatf("%0d upsets in bank %0d were written over unread", sram_upsets::lost[bank], bank));
+      for (int word = 0; word < 128; word++) begin
+        if (sram_upsets::reads[bank][word] != expected_reads[bank][word])
+          fail($sformatf("bank %0d word %0d: %0d reads of upset data for %0d upsets", bank, word,
+                         sram_upsets::reads[bank][word], expected_reads[bank][word]));
+      end
+    end
+    check_done_irq();
+    reg_write_word(ADDR_SEC_COUNT, 32'h0);
+    reg_write_word(ADDR_DED_COUNT, 32'h0);
+    reg_expect(ADDR_SEC_COUNT, '1, 32'h0, "SEC_COUNT cleared");
+    reg_expect(ADDR_DED_COUNT, '1, 32'h0, "DED_COUNT cleared");
+    $display("upsets %s: %0d corrected, %0d uncorrectable, each read once", name, sec, ded);
+  endtask
+
   task automatic run_ecc();
     int armed;
     int confirmed;
@@ -1290,6 +1478,11 @@ module hxe_tb;
     if (value < confirmed || value > armed) fail($sformatf("SEC_COUNT %0d for %0d errors, %0d of them read", value, armed, confirmed));
     reg_expect(ADDR_DED_COUNT, '1, 32'h0, "DED_COUNT");
     check_done_irq();
+
+    // upsets in the SRAM cells: every code bit in every bank, then doubles and triples
+    reg_write_word(ADDR_SEC_COUNT, 32'h0);
+    run_upset_frame("upsets_single");
+    run_upset_frame("upsets_double");
   endtask
 
   task automatic run_lockstep();
@@ -1396,6 +1589,7 @@ module hxe_tb;
     case (test_name)
       "workload": time_limit_ns = 80000.0;
       "core_reset": time_limit_ns = 250000.0;
+      "ecc": time_limit_ns = 80000.0;
       default: time_limit_ns = 40000.0;
     endcase
 
