@@ -7,12 +7,14 @@ in ``tests/cases`` are written by ``tests/gen_cases.py`` from the reference
 model (``model/hxe_model.py``). Each case has a ``.cfg.hex`` file with
 ``GEOMETRY``, ``ECC_INJECT``, the beat counts and the coefficients, an
 ``.in.hex`` file with the input beats in link order and an ``.out.hex`` file
-with the expected output beats.
+with the expected output beats. The upset cases add an ``.upsets.hex`` file
+that lists the SRAM upsets and the phase after which each is placed (Reference
+model, "File format").
 
 The twelve runs are listed in ``designs/hxe_top.json``. A run is selected by
 ``+test=NAME`` and ``+seed=N``, and ``+case=NAME`` replaces its case.
 ``+period_ns`` sets the core clock period, and ``reg_clk`` runs at 5 ns
-with a random phase. All twelve runs take about 3 s in Verilator.
+with a random phase. All twelve runs take about 4 s in Verilator.
 
 Cases
 -----
@@ -61,6 +63,20 @@ Cases
      - 1
      - 1
      - noise over the full sample range
+   * - ``upsets_single``
+     - 6
+     - 1
+     - 3
+     - 5,664 single upsets: each of the 55 code bits of own words in all 16
+       banks, and one bit of each halo slot of every bank at every
+       exchange
+   * - ``upsets_double``
+     - 6
+     - 1
+     - 2
+     - 512 uncorrectable upsets in own words and halo slots of all 16
+       banks: bit pairs of six kinds, and three bits with odd parity and
+       a syndrome of 55 to 63
 
 Checks in every run
 -------------------
@@ -96,15 +112,15 @@ first violation.
        given in `Test mode`_.
    * - progress
      - a transfer on a link or the register port at least every 5 us, and
-       the run within 80 us (``workload``), 250 us (``core_reset``) or
-       40 us (the others)
+       the run within 80 us (``workload``, ``ecc``), 250 us
+       (``core_reset``) or 40 us (the others)
 
 After every frame the testbench checks that ``STATUS.BUSY`` is low and
 ``FRAME_DONE`` set, and that ``PHASE_COUNT`` has grown by
 ``P x B x (H + 3)``. ``SEC_COUNT`` and ``DED_COUNT`` must be 0 when the case
-arms no error. ``reg_irq`` must follow ``FRAME_DONE`` with ``IRQ_EN_DONE``
-and fall when ``STATUS`` is cleared. The design's own assertions are held
-off until both resets have acted once.
+arms no error and places no upset. ``reg_irq`` must follow ``FRAME_DONE``
+with ``IRQ_EN_DONE`` and fall when ``STATUS`` is cleared. The design's own
+assertions are held off until both resets have acted once.
 
 Runs
 ----
@@ -158,12 +174,14 @@ Runs
        ``PHASE_COUNT`` never goes back and stays within what the input link
        allows.
    * - ``ecc``
-     - ``ecc_single``, ``ecc_double``
+     - ``ecc_single``, ``ecc_double``, ``upsets_single``,
+       ``upsets_double``
      - ``SEC_COUNT`` after the single error, and ``STATUS.DED``,
        ``DED_COUNT`` and ``reg_irq`` after the double error. Then an
        eight-pass frame of one-tap shifts, with a single error armed in each
        of the 16 banks during the frame (own words and both halo slots).
-       Outputs must stay exact.
+       Outputs must stay exact. Then the two upset frames, with the checks
+       given in `SRAM upsets`_. The run takes about 30 us.
    * - ``lockstep``
      - ``two_pass``
      - ``LOCKSTEP_TEST.INJECT`` sets ``STATUS.LOCKSTEP`` and ``reg_irq``
@@ -177,6 +195,96 @@ Runs
      - The stall pattern of the pipeline model's counterexample: input gaps
        at column 0, and ``out_ready`` low from the last own slot of a row
        across the barrier.
+
+SRAM upsets
+-----------
+
+The SRAM model of the testbench (``tb/models/fakeregfile_128x64.sv``) can
+invert chosen bits of a chosen word of a chosen bank in its cells, as a
+cell upset would. The RTL and ``ECC_INJECT`` are not involved. The package
+``sram_upsets`` beside the model takes the requests and keeps the results:
+
+.. list-table::
+   :header-rows: 1
+
+   * - entry
+     - meaning
+   * - ``invert(bank, word, bits)``
+     - the bits are inverted at the model's next clock edge, or at the edge
+       after it when that edge writes the word
+   * - ``invert_after_write(bank, word, bits)``
+     - the bits are inverted in the data of the next write to the word
+   * - ``reads[bank][word]``
+     - reads that returned upset data
+   * - ``lost[bank]``
+     - upsets written over before any read
+   * - ``instances[bank]``
+     - models that took the bank
+   * - ``clear()``
+     - drops every request and result
+
+Each model takes its bank from its own instance path, as the number after
+the last ``bank`` in it. The RTL names the macro ``u_bank3.u_ram.u_macro``
+and the flattened netlists of gate-level simulation
+``u_u_bank3.u_ram.u_macro``, so the same testbench places upsets in the
+RTL and in both netlists without a hierarchical reference into the design.
+The ``ecc`` run fails unless every bank has exactly one model.
+
+An upset must land after its word is written and before it is read. The
+cycle order of a phase (specification, "Cycle order of a phase") fixes
+both, and the cycle counts below were read from the SRAM model's ports in
+RTL simulation:
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - written
+     - read next
+     - how the upset is placed
+   * - own column ``c``
+     - write-back, 7 cycles after input beat ``c`` of row ``r`` is taken
+     - 3 cycles after beat ``c`` of row ``r + 1`` is taken
+     - the testbench holds ``in_valid`` low at beat 0 of row ``r + 1``,
+       waits 16 cycles and the edge beats of phase ``r + 1``, calls
+       ``invert`` and releases the row. An own slot waits for
+       ``in_valid``, so no own word is read while the row is held.
+   * - halo slot 120 or 124
+     - exchange after phase ``r``, 13 (word 120) and 14 (word 124) cycles
+       after the last input beat of row ``r`` is taken
+     - the first two read slots of phase ``r + 1``, 5 cycles after the
+       write, once the barrier has released the phase
+     - ``invert_after_write`` once phase ``r`` has taken its first input
+       beat. The release of phase ``r`` waited for the exchange of phase
+       ``r - 1``, so the upset lands on the exchange of phase ``r``.
+
+The window of a halo slot lies inside the barrier, and no port shows it,
+so its upsets are placed on the write. Own-word upsets are placed in band
+phases 0 to ``H - 2`` and halo upsets after the exchanges of phases 2 to
+``H - 1``, where the testbench can see an input row. The cases place them in phases 1 and 3 (own words) and 2 to 5 (halo
+slots) of every pass.
+
+The testbench checks that every upset was seen:
+
+* While a row is held, ``SEC_COUNT`` and ``DED_COUNT`` must equal the
+  counts of the upsets read so far, each classed by the decoder's table
+  of the specification ("SEC-DED code") from its inverted bits. When the
+  count of uncorrectable words has grown, ``STATUS.DED`` and ``reg_irq``
+  must be high (``IRQ_EN_DED`` is set and ``FRAME_DONE`` is clear), and
+  both must fall when ``STATUS.DED`` is cleared. Otherwise both must be
+  low.
+* After the frame the counters must hold the totals, every upset must
+  have been read exactly once (``reads``) and none lost (``lost``).
+* Every output beat must equal the case. The single upsets leave the
+  outputs of a clean run, and the uncorrectable ones are used as stored,
+  as the reference model computes them.
+
+All 16 banks read the same column in the same cycle, so every own-word
+batch also checks that simultaneous reports from several banks each count.
+
+Run ecc-gates-1 (commit d9e1133) passed the ``ecc`` run, upsets included,
+on the synthesized and the final netlist, from three random starts and
+from all ones.
 
 Test mode
 ---------
@@ -229,19 +337,74 @@ flop, the coefficients included. The link and register checks are
 therefore off from the first shift until both resets have acted again, and
 the coefficients are written again before the last frame.
 
+Mutants
+-------
+
+Sign-off draws its mutants from the text of the RTL with a fixed seed, so
+both runs below judged the same mutants, change for change. Each ran
+``signoff run signoff/hxe_top.toml --only bench,coverage,mutants -j 4``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - all (bar 85%)
+     - control (bar 70%)
+     - survivors
+   * - ecc-base-1
+     - 6612dfe
+     - 27 of 30 (90%)
+     - 16 of 20 (80%)
+     - 0, 8, 11, 95, 102, 103, 109
+   * - ecc-faults-1
+     - d9e1133
+     - 28 of 30 (93.3%)
+     - 16 of 20 (80%)
+     - 8, 11, 95, 102, 103, 109
+
+Mutant 0 holds the correction of one data bit of bank 6 off
+(``syndrome == data_position(i)`` stuck at 0 in ``rtl/hxe_secded_dec.sv``).
+In ecc-faults-1 the ``ecc`` run catches it on an output beat of
+``upsets_single``. The survivors that remain keep their reasons:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - reason (`Known limits of the bench`_)
+   * - 8
+     - ``!scan_en`` stuck at 1 in the macro write enable of bank 3
+     - SRAM enables in test mode
+   * - 11
+     - ``state_d == RAISE`` inverted in the internal scan enable
+     - SRAM enables in test mode
+   * - 103
+     - the value of the ``if (!test_mode)`` chain stuck at 0 in the
+       internal scan enable
+     - SRAM enables in test mode
+   * - 95
+     - the load condition of the pass register of tile 0 inverted
+     - Pass register of a tile
+   * - 102
+     - ``write_left`` of bank 15 stuck at 1
+     - Exchange holds of a bank
+   * - 109
+     - the load condition of the right hold register of bank 9 inverted
+     - Exchange holds of a bank
+
+The bench figures of ecc-faults-1 equal those of ecc-base-1 and the
+recorded sign-off run: ``bench_phase_cycles`` 136,
+``bench_stream_start_ns`` 1601.905 and ``bench_stream_end_ns`` 34083.739.
+Coverage stayed at 99.4% of lines and 98.9% of branches, and the twelve
+runs took 4.0 s together in Verilator.
+
 Known limits of the bench
 -------------------------
 
 The faults below change no output port under any stimulus that the
 specification allows, so no test of the testbench can show them.
-
-Correction of data bits other than bit 0
-   ``ECC_INJECT`` inverts stored bit 0, or bits 0 and 1, and the SRAM model
-   has no faults of its own. In test mode the bank read path returns the
-   code of the last write instead of the SRAM. A single error is therefore always in data bit 0
-   (syndrome 3), and the correction of any other data bit, such as bit 43
-   (syndrome 50) in ``rtl/hxe_secded_dec.sv``, is never used. A test would
-   need a fault model of the SRAM.
 
 SRAM enables in test mode
    ``rtl/hxe_ram_128x64.sv`` holds the macro's read and write enables off
@@ -277,3 +440,36 @@ Exchange holds of a bank
    one cycle after ``halo_right_valid``, because a lane's left exchange
    word is a register loaded at own column 3 and held until column 3 of
    the next phase.
+
+Limits of the upset frames
+--------------------------
+
+The upset frames leave the following untested.
+
+Upsets near the end of a band
+   Own-word upsets are placed only in band phases 0 to ``H - 2`` and halo
+   upsets only after the exchanges of phases 2 to ``H - 1``. In phases
+   ``H`` and ``H + 1`` the next read of a word follows the barrier within a
+   few cycles and no input row shows it, so the bottom-border path, where
+   ``X[4]`` repeats the word's newest row, never meets an upset word.
+
+Time between an upset and the read
+   A halo upset lands on the exchange write itself, and an own-word upset
+   9 or more cycles after its write-back. The stored value is the same
+   at any moment in the window, so only a fault that depends on when the
+   cell flips would be missed. An upset in the cycle of a read of the same
+   word is not modelled.
+
+Unused bits of a halo slot
+   Bits 34 to 47 of a halo slot are zero and no tile uses them, so a wrong
+   correction of those bits changes no output on a halo read. The own-word
+   upsets cover the same data bits in every bank.
+
+Bank number from the instance path
+   A netlist that renamed the bank instances, or a model instance whose
+   path holds another ``bank`` number, makes the ``ecc`` run fail at the
+   start of its upset frames rather than pass.
+
+Counter saturation
+   The ``ecc`` run takes ``SEC_COUNT`` to 5,664 and ``DED_COUNT`` to 512.
+   Neither counter is driven to 0xFFFF, so saturation is not checked.
