@@ -141,3 +141,5 @@ Records
 * :doc:`top_closure` covers top-signoff-4 and the project's checks on it.
 * :doc:`clean_signoff` covers clean-1 and clean-2, make signoff from a clean checkout.
 * :doc:`flow_cleanup` covers flow-cleanup-1, the merge of the top's copies of common scripts.
+* :doc:`ecc_faults` covers ecc-base-1, ecc-faults-1, ecc-gates-1 and ecc-other-1, the SRAM
+  upsets of the ``ecc`` run.
