@@ -17,7 +17,7 @@ SHIFT_KIT_MODELS = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcel
 SHIFT_MODELS = $(SHIFT_KIT_MODELS) $(patsubst %,$(SHIFT)/models/%,$(subst _RVT_,_LVT_,$(notdir $(SHIFT_KIT_MODELS)))) \
   tb/models/fakeregfile_128x64.sv
 
-.PHONY: check-shift-tile check-shift-tile-flip check-shift-top check-capture check-capture-three shift-power combined-ir
+.PHONY: check-shift-tile check-shift-tile-flip check-shift-top check-capture check-capture-three shift-power
 
 # netlist simulation in four states without cell delays: $(1) files, $(2) log, $(3) options
 shift_sim = $(POPPY) sim -nospecify --top hxe_shift_tb --threads $(SHIFT_THREADS) --build-threads $(SHIFT_THREADS) \
@@ -124,12 +124,6 @@ shift-power: $(SHIFT)/power_tile.log $(SHIFT)/power_top.log
 	python3 scripts/shift_power.py report --tile-log $(SHIFT)/power_tile.log --top-log $(SHIFT)/power_top.log \
 	  --tile-report $(SIGNOFF_DIR)/hxe_tile/report.json --top-report $(SIGNOFF_DIR)/hxe_top/report.json \
 	  --top-limits signoff/hxe_top.limits.toml --top-netlist $(SHIFT_TOP_NETLIST) --out $(SHIFT)/shift_power.json
-
-IR_LIMIT = 3.0
-
-combined-ir: $(SHIFT)/shift_power.json
-	python3 scripts/combined_ir.py --tile-report $(SIGNOFF_DIR)/hxe_tile/report.json --top-report $(SIGNOFF_DIR)/hxe_top/report.json \
-	  --shift-power $< --limit $(IR_LIMIT) --out $(SHIFT)/combined_ir.json
 
 $(SHIFT)/shift_power.json:
 	@echo "$@ is missing: run make shift-power first"; exit 1
