@@ -221,20 +221,28 @@ before the top is compared.
 Combined IR drop
 ----------------
 
-Sign-off gives the static drop of each rail at the functional workload,
-for the tile with ideal supplies at its pins (limit 0.4%) and for the top
-from its bumps (limit 2.0%). A tile cell sees the drop of both grids, so
-the two are added per rail. Static drop is proportional to the current, so
-a level's drop at the shift workload is its functional drop times the
-ratio of shift to functional power. The larger ratio of the two levels is
-applied to the sum when it exceeds 1, and the sum is then multiplied by
-1.25 for margin:
+A tile cell sees the drop of both grids, so the drops of the two levels
+add. Sign-off solves each level's drop at the functional workload, the
+tile with ideal supplies at its pins and the top from its bumps.
+``scripts/ir_solve.tcl`` solves shift and capture on the same layouts,
+extraction and sources, with the per-net activity of ``check-shift-top``.
+Shift takes that activity as simulated (198 MHz, random fill). A static
+solve averages over one shift round of six core cycles, and the worst round
+of capture holds both capture pulses of every flop, so capture takes the
+same activity and the shift clocks at twice the rate. Each tile counts at
+the power of the busiest tile of the simulation, and each SRAM at the
+2.5 mW of ``power.macro_mw``, although its enables are held off in shift.
 
-``combined = (tile drop + top drop) x 1.25 x max(1, shift power / functional power)``
+For each rail, the worse of the three modes is taken at each level, and the
+check fails when 1.25 times their sum exceeds 3% of the supply:
 
-The check fails when the combined drop of either rail exceeds 3% of the
-supply. It inherits the estimate of the SRAM power from both the top's
-drop and the power ratio.
+``combined = 1.25 x (worst tile drop + worst top drop)``
+
+``check-combined-ir-tight`` sets the limit 0.01% below the measured figure
+and must fail. The solver reads a little more drop than sign-off on the same
+powers (``make ir-calibration``), and every figure of the top is an
+estimate because of the SRAM power. The reports, maps and worst instances
+are handed off (:doc:`integration`, section Views and reports).
 
 Running the scan checks
 -----------------------
@@ -247,7 +255,7 @@ The make rules, which name the simulator and the layout tool, are in
 
    make check-shift-tile check-shift-tile-flip
    make check-shift-top check-capture check-capture-three
-   make shift-power combined-ir
+   make shift-power check-combined-ir check-combined-ir-tight
 
 ``shift-power`` needs the VCD of ``check-shift-top`` and the finished
 sign-off runs of both levels. The tile and top simulations take about 1 s

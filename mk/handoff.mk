@@ -261,6 +261,7 @@ $(foreach level,tile top,$(foreach mode,$(IR_SOLVED_MODES),\
   $(eval $(call handoff_ir_level,$(level),$(mode),$(HANDOFF_IR)/$(level)_$(mode)))))
 
 IR_MARGIN = 1.25
+IR_LIMIT = 3.0
 IR_JUDGED_MODES = func shift capture
 
 $(HANDOFF)/$(TOP_DESIGN)/ir/combined_ir.rpt: $(foreach level,tile top,$(foreach mode,func $(IR_SOLVED_MODES),$(HANDOFF_IR)/$(level)_$(mode).json)) \
@@ -271,6 +272,23 @@ $(HANDOFF)/$(TOP_DESIGN)/ir/combined_ir.rpt: $(foreach level,tile top,$(foreach 
 	  $(foreach level,tile top,$(foreach mode,func $(IR_SOLVED_MODES),--level $(level):$(mode):$(HANDOFF_IR)/$(level)_$(mode).json)) \
 	  --judged $(IR_JUDGED_MODES) --margin $(IR_MARGIN) --limit $(IR_LIMIT) --header $(HANDOFF_IR)/combined.header \
 	  --note flow/handoff/capture_ir.txt --out $@ --summary $(HANDOFF_IR)/combined.json
+
+.PHONY: check-combined-ir check-combined-ir-tight
+
+check-combined-ir: $(HANDOFF)/$(TOP_DESIGN)/ir/combined_ir.rpt
+	@grep -E '^(PASS|FAIL) ' $<
+
+# The limit is set 0.01% below the VDD figure just measured, and the check
+# must fail on it.
+check-combined-ir-tight: check-combined-ir
+	@measured=$$(python3 -c "import json; print(json.load(open('$(HANDOFF_IR)/combined.json'))['rails']['VDD']['combined_pct'])") && \
+	  tight=$$(python3 -c "print(round($$measured - 0.01, 3))") && \
+	  if python3 scripts/ir_report.py combined \
+	    $(foreach level,tile top,$(foreach mode,func $(IR_SOLVED_MODES),--level $(level):$(mode):$(HANDOFF_IR)/$(level)_$(mode).json)) \
+	    --judged $(IR_JUDGED_MODES) --margin $(IR_MARGIN) --limit $$tight \
+	    --out $(HANDOFF_IR)/combined_tight.rpt --summary $(HANDOFF_IR)/combined_tight.json; \
+	  then echo "limit $$tight%: check passed"; exit 1; fi; \
+	  grep "^FAIL VDD: .* (limit $$tight%)" $(HANDOFF_IR)/combined_tight.rpt
 
 HANDOFF_IR_FILES = $(foreach design,$(TILE_DESIGN) $(TOP_DESIGN),$(foreach mode,func $(IR_SOLVED_MODES),\
   $(addprefix $(HANDOFF)/$(design)/ir/$(design)_$(mode)_ir,.rpt .png))) $(HANDOFF)/$(TOP_DESIGN)/ir/combined_ir.rpt

@@ -19,7 +19,7 @@ signoff-top: signoff-tile final-top
 	$(SIGNOFF) run signoff/hxe_top.toml $(SIGNOFF_RUN_OPTIONS) -j $(SIGNOFF_RUN_CORES) --out $(BUILD)/signoff/hxe_top
 
 signoff-scripts: checks project-final-checks check-shift-tile check-shift-tile-flip check-shift-top \
-  check-capture check-capture-three shift-power combined-ir check-final-floorplan
+  check-capture check-capture-three shift-power check-combined-ir check-combined-ir-tight check-final-floorplan
 
 .PHONY: check-final-floorplan
 check-final-floorplan: $(TILE)/final.gds check-top
