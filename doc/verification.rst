@@ -282,7 +282,7 @@ The testbench checks that every upset was seen:
 All 16 banks read the same column in the same cycle, so every own-word
 batch also checks that simultaneous reports from several banks each count.
 
-Run ecc-gates-1 (commit d9e1133) passed the ``ecc`` run, upsets included,
+Run ecc-gates-1 (commit 20b3ca0) passed the ``ecc`` run, upsets included,
 on the synthesized and the final netlist, from three random starts and
 from all ones.
 
@@ -358,7 +358,7 @@ both runs below judged the same mutants, change for change. Each ran
      - 16 of 20 (80%)
      - 0, 8, 11, 95, 102, 103, 109
    * - ecc-faults-1
-     - d9e1133
+     - 20b3ca0
      - 28 of 30 (93.3%)
      - 16 of 20 (80%)
      - 8, 11, 95, 102, 103, 109

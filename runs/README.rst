@@ -120,7 +120,7 @@ uncertainty. Area is standard-cell area without taps and fill.
      - 15,988 and 56,216
      - 2,382 and 8,909
    * - flow-cleanup-1
-     - 130117b
+     - 4a28932
      - GDS of both levels, DEF and GDS unchanged
      - +14.7 and +37.4 (flow)
      - 0

@@ -41,7 +41,7 @@ bench figures did not move, and the run passes on both netlists
 
    * - figure
      - ecc-base-1 (6612dfe)
-     - ecc-faults-1 (d9e1133)
+     - ecc-faults-1 (20b3ca0)
    * - mutants caught, all
      - 27 of 30
      - 28 of 30
@@ -75,7 +75,7 @@ on the final netlist exported from the DEF of the current build of both
 levels, which were copied in and not rebuilt. Every run passed from three
 random starts and from all ones, the ``ecc`` run included. Run
 ecc-other-1 passed lock, design and macros at the top, the tile's bench,
-and the reset and budget checks of the project, all on commit d9e1133.
+and the reset and budget checks of the project, all on commit 20b3ca0.
 
 Nothing failed. Not run: the rest of sign-off at either level, the tile's
 coverage, mutants and gate-level check with the new bench, and the shift

@@ -6,7 +6,7 @@ top had kept its own copies of three of them, which had grown apart from
 the common ones: ``report_corners.tcl``, ``gds.py`` and
 ``scan_stitch.tcl``. Each pair is now one script in ``flow/common``, and
 the top's copies are removed. Run flow-cleanup-1 rebuilt both levels from
-an empty build folder at commit 130117b and gave the same final DEF and
+an empty build folder at commit 4a28932 and gave the same final DEF and
 the same GDS at both levels as the reference build of the flow as it
 stood before the change (commit 6612dfe).
 

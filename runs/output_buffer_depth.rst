@@ -2,7 +2,7 @@ Output buffer depth
 ===================
 
 Run top-buffer-1 ran ``make output-buffer-depth`` in a fresh clone of
-commit 6339b5f. The target writes a copy of ``rtl/hxe_top.sv`` into
+commit f440417. The target writes a copy of ``rtl/hxe_top.sv`` into
 ``build/output_buffer/`` for each depth, with ``OUT_DEPTH`` set to the
 depth in place of ``TILE_LATENCY + 11`` (19 entries), and runs the bench's
 workload run (``+test=workload +seed=1``) on the copy in the simulator on
