@@ -264,19 +264,21 @@ and 1 minute, and the power of both levels about 1 minute.
 Latest scan results
 -------------------
 
+From ``make signoff`` in run release-1 (``runs/release.rst``).
+
 .. list-table::
    :header-rows: 1
 
    * - command
      - result
    * - ``make check-shift-tile``
-     - pass, 4 chains of 623 to 624 flops, 49 to 50 samples each
+     - pass, 4 chains of 623 and 624 flops, 49 or 50 bits compared each
    * - ``make check-shift-tile-flip``
      - testbench fails as required, 1 error on chain 1
    * - ``make check-shift-top``
-     - pass, 47 chains over 1,005 rounds: tile chains about 2,290 samples
-       and 120 to 212 phase edges each, spine chains of 856 and 857 flops
-       900 or 894 samples, register chain (72 flops) 49 samples
+     - pass, 50 chains over 854 rounds: tile chains of 623 and 624 flops
+       with 1,383 to 1,392 bits compared each, spine chains of 705 and 706
+       flops with 900 or 894, register chain (72 flops) 49
    * - ``make check-capture``
      - pass, one closing shift pulse at pairs 1 to 3, then 2 capture
        pulses at every gate from core cycle 6, shifting resumed after 10
@@ -284,7 +286,7 @@ Latest scan results
    * - ``make check-capture-three``
      - testbench fails as required at all five gates
    * - ``make shift-power``
-     - pass, 98.5% of the top's pins and 100% of each tile's annotated
+     - pass, 59,733 nets of the top and 17,534 of each tile annotated
 
 .. list-table::
    :header-rows: 1
@@ -292,44 +294,52 @@ Latest scan results
    * - level
      - shift (mW)
      - functional (mW)
-     - ratio
    * - tile, worst of 8
      - 2.58
      - 6.83
-     - 0.38
    * - top without the tiles (estimate)
      - 55.1
-     - 78.3
-     - 0.70
+     - 78.2
    * - chip (estimate)
-     - 75.5
-     - 132.9
-     - 0.57
-
-Both ratios are below 1, so the factor is 1.25.
+     - 75.6
+     - 132.8
 
 .. list-table::
    :header-rows: 1
 
    * - rail
+     - mode
      - tile drop (%)
      - top drop (%)
-     - combined (%)
-     - result
    * - VDD
-     - 0.263
-     - 3.728
-     - 4.99
-     - fail (limit 3)
+     - func
+     - 0.26
+     - 1.68
+   * - VDD
+     - shift
+     - 0.07
+     - 1.04
+   * - VDD
+     - capture
+     - 0.14
+     - 1.18
    * - VSS
-     - 0.314
-     - 2.605
-     - 3.65
-     - fail (limit 3)
+     - func
+     - 0.31
+     - 1.10
+   * - VSS
+     - shift
+     - 0.08
+     - 0.89
+   * - VSS
+     - capture
+     - 0.15
+     - 0.97
 
-The combined drop fails on the top's own drop, which is already above the
-top's limit of 2.0% at the functional workload. The figures are estimates
-because of the SRAM power.
+Function is the worse mode at both levels, so the combined drop is
+1.25 x (0.26 + 1.68) = 2.425% on ``VDD`` and 1.25 x (0.31 + 1.10) = 1.763%
+on ``VSS``, both under the 3% limit. The figures are estimates because of
+the SRAM power.
 
 Final netlist checks
 --------------------

@@ -472,16 +472,15 @@ the clocks propagated, as sign-off reads them.
 Known limits
 ------------
 
-Both levels were last signed off by run clean-2, ``make signoff`` from a
-clean checkout of commit 51c7f4c. It ended with ``SIGNOFF PASS`` at both
-levels, and every project check passed. ``signoff/pending`` was empty at
-that commit and still is. The limits below refer to commit 51c7f4c, and
-the RTL has not changed since commit 8bcd5a2.
+Both levels are signed off by run release-1, ``make signoff`` and then
+``make handoff`` in a clean checkout of the commit tagged ``v1.0``, with
+sign-off under the release bars. It ended with ``SIGNOFF PASS`` at both
+levels, and every project check passed. ``signoff/pending`` is empty. The
+limits below refer to that commit, and the RTL has not changed since
+commit 8bcd5a2.
 
-Commit 6612dfe, made after clean-2, added an outline goal to the limits of
-each level, 3,900 um2 for the tile and 51,100 um2 for the top. No sign-off
-run has judged these goals yet. The die areas that sign-off recorded in
-``runs/signoff.csv``, 3,878 um2 and 51,027 um2, lie under them.
+The outline goals of the limits, 3,900 um2 for the tile and 51,100 um2 for
+the top, pass in release-1 at 3,878 um2 and 51,027 um2.
 
 ``fakeregfile_128x64`` has a typical view only, which stands in at every
 corner and is derated by 10% instead of 5%. Timing through the bank SRAMs

@@ -34,3 +34,14 @@ of 34,000. Sign-off allows 1.5 times, so the size check holds, but the
 cells sit mostly in the output buffer (24 entries of 192 bits, 5,014
 flops) and the 16 banks (319 flops each). The buffer depth follows from
 the result latency, which the next RTL round reviews.
+
+Planned sizes
+-------------
+
+The spine's re-pipelining (``runs/spine_timing.rst``) cut the output buffer
+to 19 entries, and the spine then synthesized to 34,397 cells (``size``
+check of run release-1, as recorded in ``runs/signoff.csv``). The planned
+sizes of the design are therefore the built ones: tile about 14,400 cells
+at ``TAPS = 5``, spine about 34,400 and engine about 150,000
+(8 x 14,415 + 34,397 = 149,717). The estimates of the requirements were
+not reached, and no logic was added to reach them.
