@@ -149,6 +149,9 @@ module hxe_tb;
   bit hold_last_beat = 1'b0;
   int hold_beat = -1;
   int last_in_cycle = 0;
+  bit drain_steady = 1'b0;
+  bit drain_offered = 1'b0;
+  int band_starts_checked = 0;
   int row_cycle [CASE_ROWS];
   realtime row_time [CASE_ROWS];
   int rows_started = 0;
@@ -393,6 +396,8 @@ module hxe_tb;
     out_waiting = 1'b0;
     hold_last_beat = 1'b0;
     hold_beat = -1;
+    drain_steady = 1'b0;
+    drain_offered = 1'b0;
   endfunction
 
   // link monitor and driver
@@ -423,6 +428,16 @@ module hxe_tb;
     if (out_valid && !frame_armed) fail("out_valid is high with no frame started");
     if (out_valid && out_count >= out_total) fail($sformatf("beat offered after the frame's %0d beats", out_total));
     if (out_valid && $isunknown(out_data)) fail($sformatf("beat %0d has unknown bits", out_count));
+
+    // the drain's edge beats reach out_data at a fixed latency once the band's last own beat is taken and out_ready
+    // stays high
+    if (!out_ready) drain_steady = 1'b0;
+    if (out_fire && out_count % (rows * W) == rows * W - EDGE_BEATS - 1) drain_steady = 1'b1;
+    if (out_fire && out_count % (rows * W) == rows * W - 1) begin
+      drain_offered = drain_steady;
+      drain_steady = 1'b0;
+    end
+
     if (out_fire) begin
       if (out_data !== case_out[out_count]) begin
         for (lane = 0; lane < LANES; lane++) begin
@@ -446,6 +461,14 @@ module hxe_tb;
       // and the drain after its last input beat
       if (in_count % (rows * W) == 0 && in_count > 0 && core_cycle - last_in_cycle < 3 * HALO_SLOTS + 2 * W)
         fail($sformatf("band starts %0d cycles after the last beat of the band before", core_cycle - last_in_cycle));
+
+      // the tiles are done only after their last edge result, so the release comes after the drain's last beat
+      if (in_count % (rows * W) == 0 && in_count > 0) begin
+        if (drain_steady)
+          fail($sformatf("band %0d starts before the drain of the band before has offered its last beat", in_count / (rows * W)));
+        if (drain_offered) band_starts_checked++;
+      end
+      drain_offered = 1'b0;
       if (in_count % (rows * W) != 0 && in_count % W == 0 &&
           core_cycle - row_cycle[in_count / W - 1] < W + (in_count % (rows * W) > HALO_R * W ? HALO_SLOTS : 0))
         fail($sformatf("row %0d starts %0d cycles after the row before", in_count / W, core_cycle - row_cycle[in_count / W - 1]));
@@ -1541,6 +1564,7 @@ module hxe_tb;
     stimulus = STIM_CEX;
     bring_up();
     run_case_frame(CTRL_IRQ_EN_DONE);
+    if (band_starts_checked == 0) fail("no band started after a drain with out_ready held high");
   endtask
 
   initial begin
@@ -1611,7 +1635,8 @@ module hxe_tb;
 
     // nothing more leaves the engine
     repeat (50) @(posedge core_clk);
-    $display("%s: %0d output beats compared, %0d core cycles", test_name, out_count, core_cycle);
+    $display("%s: %0d output beats compared, %0d band starts after a steady drain, %0d core cycles", test_name, out_count,
+             band_starts_checked, core_cycle);
     $display("BENCH PASS");
     $finish;
   end
