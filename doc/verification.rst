@@ -41,7 +41,8 @@ Cases
      - 5
      - 1
      - 8
-     - noise, with a different filter in each pass
+     - noise, with a different filter in each pass; pass 6 has a
+       horizontal tap 4 of 115, which sets bit 6
    * - ``borders``
      - 7
      - 4
@@ -100,6 +101,10 @@ first violation.
      - a row starts at least 120 cycles after the row before (122 with
        halo slots), and a band at least 246 cycles after the last beat of
        the band before
+   * - band starts
+     - when ``out_ready`` has stayed high since the band's last own output
+       beat was taken, the next band's first input beat is taken only after
+       the band's last edge beat
    * - ``reg_ack``
      - rises only on a request and never falls while ``reg_req`` is high.
        It never rises from the second ``reg_clk`` edge of a register reset,
@@ -114,6 +119,14 @@ first violation.
      - a transfer on a link or the register port at least every 5 us, and
        the run within 80 us (``workload``, ``ecc``), 250 us
        (``core_reset``) or 40 us (the others)
+
+A tile raises its done flag only after its last edge result of the drain
+phase (specification, "Cycle order of a phase"). That result is three edges
+from ``out_data``, while the release takes four edges from the done flag
+and ``in_ready`` one more, so the band-start rule holds with a margin of
+two cycles. In RTL simulation the first beat of the next band followed the
+last edge beat by 2 or 3 cycles. Once ``out_ready`` falls, the buffer may
+still hold beats when the release comes, and the rule is not checked.
 
 After every frame the testbench checks that ``STATUS.BUSY`` is low and
 ``FRAME_DONE`` set, and that ``PHASE_COUNT`` has grown by
@@ -194,7 +207,8 @@ Runs
      - ``two_pass``
      - The stall pattern of the pipeline model's counterexample: input gaps
        at column 0, and ``out_ready`` low from the last own slot of a row
-       across the barrier.
+       across the barrier. The band-start rule must have been checked at
+       least once.
 
 SRAM upsets
 -----------
@@ -400,11 +414,82 @@ recorded sign-off run: ``bench_phase_cycles`` 136,
 Coverage stayed at 99.4% of lines and 98.9% of branches, and the twelve
 runs took 4.0 s together in Verilator.
 
+Tile mutants
+~~~~~~~~~~~~
+
+The tile's sign-off draws its mutants from the tile's RTL and mutates every
+tile instance alike, then runs the same twelve runs through the top. Each
+run below ran ``signoff run signoff/hxe_tile.toml --only
+bench,coverage,mutants -j 4``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - all (bar 85%)
+     - control (bar 70%)
+     - survivors
+   * - tile-mutants-0
+     - 2afedeb
+     - 28 of 30 (93.3%)
+     - 18 of 20 (90%)
+     - 13, 20, 101, 109
+   * - tile-mutants-1
+     - fa6036b
+     - 30 of 30 (100%)
+     - 18 of 20 (90%)
+     - 101, 109
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - tile-mutants-0
+     - tile-mutants-1
+   * - 13
+     - ``store_q[696]`` stuck at 0 in ``rtl/hxe_coef.sv``, which is bit 6
+       of horizontal tap 4 of pass 6
+     - survived
+     - caught by ``eight_pass``
+   * - 20
+     - ``kind_q == KIND_OWN`` stuck at 1 in the vertical product stage of
+       ``rtl/hxe_tile_ctrl.sv``
+     - survived
+     - caught by ``model_cex``
+   * - 101, 109
+     - ``cfg_valid_q`` stuck at 1 in two comparators of the coefficient
+       store's write decode
+     - survived
+     - survived (`Known limits of the bench`_)
+
+The store is packed as pass, axis, tap and bit, so bit 696 is word 69
+(pass 6, axis 1, tap 4) and bit 6 of it. In ``eight_pass`` every tap of
+pass 6 had bit 6 clear, so the stuck bit changed no coefficient. Pass 6 now
+uses horizontal taps -13, 51, 52, 51 and 115, and the stuck bit changes
+1,200 of the 4,800 output beats of the case.
+
+Mutant 20 loads the vertical history on halo beats as well, and raises the
+tile's done flag after the right halo beat of a drain phase, before its
+edge results. The extra history loads are overwritten by own columns 0 to
+3 before anything reads them. The early done flag releases the next band
+five cycles early, which shortened the ``workload`` frame from 41,440 to
+41,363 cycles and changed no output beat. The band-start rule of `Checks
+in every run`_ now catches it in ten of the twelve runs.
+
+The bench figures of tile-mutants-1 equal those of the recorded sign-off
+run: ``bench_phase_cycles`` 136, ``bench_stream_start_ns`` 1601.905 and
+``bench_stream_end_ns`` 34083.739. The tile's coverage stayed at 100% of
+lines and branches, and the twelve runs took 3.7 s in Verilator.
+
 Known limits of the bench
 -------------------------
 
 The faults below change no output port under any stimulus that the
-specification allows, so no test of the testbench can show them.
+specification allows, so no test of the testbench can show them. The last
+entry is the exception: it shows at the ports only where the RTL departs
+from the specification.
 
 SRAM enables in test mode
    ``rtl/hxe_ram_128x64.sv`` holds the macro's read and write enables off
@@ -440,6 +525,26 @@ Exchange holds of a bank
    one cycle after ``halo_right_valid``, because a lane's left exchange
    word is a register loaded at own column 3 and held until column 3 of
    the next phase.
+
+Coefficient write at a core reset
+   Without ``cfg_valid_q`` a comparator of the store's write decode in
+   ``rtl/hxe_coef.sv`` writes its word whenever ``cfg_addr_q`` names it.
+   The register core holds ``cfg_addr`` and ``cfg_data`` from one
+   coefficient write to the next, so outside a reset this only writes the
+   word again with the value it already holds. The one difference at the
+   ports comes from a core reset that begins in the core cycle in which the
+   core performs a ``COEF`` write. The tile's reset then clears
+   ``cfg_valid_q`` while the address and data flops, which have no reset,
+   still take the write. The RTL drops the write although the core
+   acknowledges it and never performs it again, and the mutants keep it. In
+   an RTL simulation outside the testbench that swept the reset over a
+   ``COEF`` write in steps of 0.1 ns, 10 of 300 acknowledged writes were
+   lost, all with the reset 11.1 to 12.3 ns after the request. The
+   specification keeps the coefficients through a core reset and performs
+   every acknowledged write once (Nagaswaram-HXE interface, "Requests that
+   meet"), which is the mutants' behaviour, so the testbench cannot expect
+   the RTL's. At power-up the mutants also write one word with the unknown
+   address and data, but every word is unknown until it is written.
 
 Limits of the upset frames
 --------------------------
