@@ -104,6 +104,16 @@ remains.
 ``check-budgets-tight`` reruns the check with each budget one below the
 figure just measured and passes only when the testbench fails on it.
 
+COEF write at a core reset
+--------------------------
+
+``hxe_coef_reset_tb`` asserts the core reset for 30 ns across a ``COEF``
+write, 0.1 ns later at each of 300 steps, and compares the store of tile 0
+with the written value once the write is acknowledged. The check fails when
+any acknowledged write is lost. It fails on the frozen RTL (the erratum in
+:doc:`interface`), stands in ``signoff/pending``, and is left out of
+``make checks`` and ``make signoff`` until the RTL is corrected.
+
 Running
 -------
 
@@ -112,6 +122,7 @@ Running
    make check-reset-x check-reset-x-broken
    make check-budgets check-budgets-tight
    make checks
+   make check-coef-reset
 
 ``make checks`` runs all four in about two seconds.
 
@@ -133,6 +144,9 @@ Latest results
        reads and 40 barriers
    * - ``make check-budgets-tight``
      - testbench fails as required at budgets 4 and 6
+   * - ``make check-coef-reset``
+     - fails, 7 of 300 acknowledged writes lost with the reset 11.2 to
+       12.2 ns after the request (run coef-reset-1)
 
 The budget figures were the same with ``+seed=2``, ``3`` and ``7``.
 

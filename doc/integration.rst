@@ -475,9 +475,15 @@ Known limits
 Both levels are signed off by run release-1, ``make signoff`` and then
 ``make handoff`` in a clean checkout of the commit tagged ``v1.0``, with
 sign-off under the release bars. It ended with ``SIGNOFF PASS`` at both
-levels, and every project check passed. ``signoff/pending`` is empty. The
-limits below refer to that commit, and the RTL has not changed since
-commit 8bcd5a2.
+levels, and every check of ``make signoff`` passed. The limits below refer
+to that commit, and the RTL has not changed since commit 8bcd5a2.
+
+One item stands open in ``signoff/pending``. A ``COEF`` write is lost
+although acknowledged when ``core_rst_n`` is asserted in the core cycle in
+which the core performs it (Nagaswaram-HXE interface, "Erratum of release
+1.0"). ``make check-coef-reset`` fails on it. Software that asserts the core
+reset while a ``COEF`` write may be outstanding must write the coefficients
+again after the reset.
 
 The outline goals of the limits, 3,900 um2 for the tile and 51,100 um2 for
 the top, pass in release-1 at 3,878 um2 and 51,027 um2.
@@ -497,14 +503,15 @@ which concern paths between registers inside the block, not port paths.
 
 Some checks pass on evidence short of a proof:
 
-* The mutant checks of both levels meet their bars with survivors. The
-  faults that no stimulus allowed by the specification shows at a port
-  are listed in Nagaswaram-HXE verification, section Known limits of the
-  bench. The Tile back end record places the tile's four survivors in the
-  coefficient store's write decode.
-* The rtl check proves most compare points and rests on random runs for
-  the rest, 1,058 of 40,096 in run top-signoff-4 (the write data bits of
-  bank 9's SRAM). The record of clean-2 does not give this split.
+* The mutant checks of both levels meet their bars with survivors: at the
+  tile 101 and 109, which differ from the design only at the erratum above,
+  and at the top 8, 11, 95, 102, 103 and 109, which no stimulus allowed by
+  the specification shows at a port. Each is listed with its reason in
+  Nagaswaram-HXE verification, section Known limits of the bench.
+* The rtl check proves most compare points and rests on 20,000 random
+  cycles for the rest: at the top 1,058 of 40,096 (the write data bits of
+  bank 9's SRAM), at the tile 564 of 7,648 (bits of the lanes' horizontal
+  products), in release-1.
 * The top's four crossing entries of scheme ``other`` and two of scheme
   ``static`` are taken on their written reasons, and so are the six-cycle
   paths on the internal scan enable. They are checked only by the bench's

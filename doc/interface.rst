@@ -277,7 +277,8 @@ Requests that meet
    * - ``core_rst_n`` during a register transfer
      - the request waits; the core performs it after the reset, on the
        reset state, and acknowledges it. A read value already taken is
-       kept and returned correctly
+       kept and returned correctly. Release 1.0 breaks this rule for one
+       case, given in `Erratum of release 1.0`_
    * - ``reg_rst_n`` during a register transfer
      - the transfer is abandoned; a write that the core has already
        performed stays. A request that reaches the port in the
@@ -286,6 +287,21 @@ Requests that meet
        new request, which is taken once the core has finished the old one
    * - access in the first cycle after either reset ends
      - performed normally
+
+Erratum of release 1.0
+----------------------
+
+A ``COEF`` write can be lost although it is acknowledged, when
+``core_rst_n`` is asserted in the core cycle in which the core performs
+the write. The tile's reset clears its write-valid flop (``cfg_valid_q`` in
+``rtl/hxe_coef.sv``) while the address and data flops, which have no reset,
+take the write, and the core does not perform the write again. Every other
+register and every other reset case behaves as the table above states.
+``make check-coef-reset`` sweeps the reset in 0.1 ns steps across a write
+and shows the loss for a window of about 1 ns (run coef-reset-1). Until the
+RTL is corrected, software that asserts ``core_rst_n`` while a ``COEF``
+write may be outstanding must write the coefficients again after the
+reset.
 
 Tile ports
 ----------

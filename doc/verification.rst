@@ -436,7 +436,7 @@ bench,coverage,mutants -j 4``.
      - 18 of 20 (90%)
      - 13, 20, 101, 109
    * - tile-mutants-1
-     - fa6036b
+     - 0f8477a
      - 30 of 30 (100%)
      - 18 of 20 (90%)
      - 101, 109
@@ -536,10 +536,11 @@ Coefficient write at a core reset
    core performs a ``COEF`` write. The tile's reset then clears
    ``cfg_valid_q`` while the address and data flops, which have no reset,
    still take the write. The RTL drops the write although the core
-   acknowledges it and never performs it again, and the mutants keep it. In
-   an RTL simulation outside the testbench that swept the reset over a
-   ``COEF`` write in steps of 0.1 ns, 10 of 300 acknowledged writes were
-   lost, all with the reset 11.1 to 12.3 ns after the request. The
+   acknowledges it and never performs it again, and the mutants keep it.
+   ``make check-coef-reset`` sweeps the reset over a ``COEF`` write in steps
+   of 0.1 ns. In run coef-reset-1 it lost 7 of 300 acknowledged writes,
+   with the reset 11.2 to 12.2 ns after the request, and the check fails
+   (Nagaswaram-HXE interface, "Erratum of release 1.0"). The
    specification keeps the coefficients through a core reset and performs
    every acknowledged write once (Nagaswaram-HXE interface, "Requests that
    meet"), which is the mutants' behaviour, so the testbench cannot expect

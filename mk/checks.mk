@@ -120,3 +120,17 @@ output-buffer-depth:
 	  grep -E '^workload: |^case ' $$log; \
 	  echo "output buffer depth $$depth: phase_cycles $$phase, $$verdict"; \
 	done
+
+# COEF write at a core reset
+# The sweep asserts the core reset at 0.1 ns steps across an acknowledged
+# COEF write. The frozen RTL loses the write for a few steps, an erratum
+# that doc/interface.rst describes, so this check fails and stands in
+# signoff/pending until the RTL is corrected.
+.PHONY: check-coef-reset
+
+check-coef-reset:
+	mkdir -p $(CHECKS)
+	$(call check_sim,hxe_coef_reset_tb,$(CHECK_RTL) $(CHECK_MODELS) tests/sim/hxe_coef_reset_tb.sv,$(CHECKS)/coef_reset.log) \
+	  || { tail -n 20 $(CHECKS)/coef_reset.log; exit 1; }
+	grep -E '^(step|FIGURE|COEF-RESET) ' $(CHECKS)/coef_reset.log
+	grep -qx 'COEF-RESET PASS' $(CHECKS)/coef_reset.log

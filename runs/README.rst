@@ -144,3 +144,5 @@ Records
 * :doc:`output_buffer_depth` covers top-buffer-1, the phase length at 18 and 17 output buffer entries.
 * :doc:`ecc_faults` covers ecc-base-1, ecc-faults-1, ecc-gates-1 and ecc-other-1, the SRAM
   upsets of the ``ecc`` run.
+* :doc:`tile_mutants` covers tile-mutants-0, tile-mutants-1 and top-mutants-1, better tests for the tile's survivors.
+* :doc:`coef_reset` covers coef-reset-1, the COEF write lost at a core reset.

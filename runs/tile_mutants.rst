@@ -43,8 +43,8 @@ bench,coverage,mutants -j 4``, and top-mutants-1 ran the same on
 
    * - figure
      - tile-mutants-0 (2afedeb)
-     - tile-mutants-1 (fa6036b)
-     - top-mutants-1 (fa6036b)
+     - tile-mutants-1 (0f8477a)
+     - top-mutants-1 (0f8477a)
    * - mutants caught, all
      - 28 of 30
      - 30 of 30
