@@ -278,7 +278,7 @@ and 1 minute, and the power of both levels about 1 minute.
 Latest scan results
 -------------------
 
-From ``make signoff`` in run release-1 (``runs/release.rst``).
+From ``make signoff`` in run release-1.
 
 .. list-table::
    :header-rows: 1
