@@ -129,6 +129,16 @@ uncertainty. Area is standard-cell area without taps and fill.
      - 0
      - unchanged
      - unchanged
+   * - release-1
+     - 30d53f7 (v1.0)
+     - make signoff and make handoff, exit 0, both levels PASS under the release bars
+     - +23.3 (flat)
+     - 0
+     - +10.1 (flat, FF)
+     - 0
+     - 0
+     - 15,988 and 56,216
+     - 2,382 and 8,909
 
 Records
 -------
@@ -146,3 +156,4 @@ Records
   upsets of the ``ecc`` run.
 * :doc:`tile_mutants` covers tile-mutants-0, tile-mutants-1 and top-mutants-1, better tests for the tile's survivors.
 * :doc:`coef_reset` covers coef-reset-1, the COEF write lost at a core reset.
+* :doc:`release` covers release-1, make signoff and make handoff of release 1.0.
