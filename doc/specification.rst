@@ -571,6 +571,41 @@ synchronizer must see the register side's request fall before the core
 leaves reset, so an acknowledged write is never performed again. The
 effect of each reset on a register transfer is given in :doc:`interface`.
 
+Coefficient writes across a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A ``COEF`` write passes three core edges. At edge E0 the core's register
+unit sees the synchronized request with the distributed reset high,
+performs the write and sets its acknowledge; ``cfg_valid``, ``cfg_addr``
+and ``cfg_data`` leave the spine as registers. At E1 each tile's
+coefficient store takes them into ``cfg_valid_q``, ``cfg_addr_q`` and
+``cfg_data_q``, and at E2 the store word takes the data. The store and
+the address and data flops have no reset. The distribution flops drive
+``spine_rst_n`` and every ``tile_rst_n`` from the same edge, so a
+``core_rst_n`` that begins in the core cycle between E0 and E1 (the cycle
+in which the core performs the write) reaches the register unit and the
+tiles at E1 together. The core has already acknowledged the write and
+never performs it again, while in release 1.0 the tile cleared
+``cfg_valid_q`` at E1 and the store missed the write. A reset that begins
+one cycle earlier holds the request off at E0, so the core performs it
+after the reset; one that begins a cycle later finds ``cfg_valid_q`` set
+and the store takes the word at E2 whatever the reset does.
+
+The correction is in the tile: ``cfg_valid_q`` loses its reset, like the
+address and data flops beside it. The core side could instead keep an
+unreset copy of a performed write and send it again after the reset, but
+that adds state, a replay path and a second source of store writes to
+the spine, and leaves a tile that drops a write as soon as its reset
+arrives. Without the reset the flop follows ``cfg_valid`` alone: the
+spine clears ``cfg_valid`` at the first reset edge and holds it low for
+the whole reset, so ``cfg_valid_q`` is 0 from the second reset edge on,
+well inside the minimum length of 24 cycles, and no write starts during
+a reset. At power-up the flop can hold 1 for the first cycle and write an
+unknown word into the store, which holds no defined value before
+software writes it. The tile's ports, and the reset of every other
+register, are unchanged. ``make check-coef-reset`` sweeps the reset
+across a write and reads the store (:doc:`checks`).
+
 Modes and test
 --------------
 
