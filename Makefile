@@ -22,6 +22,7 @@ include flow/tile/config.mk
 include flow/top/config.mk
 -include mk/ci.mk
 include mk/checks.mk
+include mk/eco.mk
 include mk/signoff.mk
 include mk/handoff.mk
 -include model/murphi/model.mk

@@ -13,18 +13,17 @@ module hxe_coef
 );
 
   // write port
-  // The write-valid flop has no reset, like the address and data flops. The
-  // spine raises cfg_valid for one cycle after it performs a write, and the
-  // tile's reset comes from the same distribution edge as the spine's, so a
-  // reset that begins in that cycle must not clear the write: the store
-  // takes it one cycle later. The spine holds cfg_valid low throughout a
-  // reset, so the flop is 0 from the first reset cycle on.
   logic                 cfg_valid_q;
   logic [6:0]           cfg_addr_q;
   logic [COEF_BITS-1:0] cfg_data_q;
 
+  always_ff @(posedge clk)
+    if (!rst_n)
+      cfg_valid_q <= 1'b0;
+    else
+      cfg_valid_q <= cfg_valid;
+
   always_ff @(posedge clk) begin
-    cfg_valid_q <= cfg_valid;
     cfg_addr_q <= cfg_addr;
     cfg_data_q <= cfg_data;
   end
