@@ -5,11 +5,12 @@
 ECO = $(BUILD)/eco
 ECO_SRC = $(ECO)/src
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO_DESIGNS = $(ECO)/designs/hxe_tile.json $(ECO)/designs/hxe_top.json
 ECO_SOURCES = $(sort $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv tests/sim/*.sv))
 
 .PHONY: eco-src
 
-eco-src: $(ECO_SRC)/.done
+eco-src: $(ECO_SRC)/.done $(ECO_DESIGNS)
 
 $(ECO)/.stamp/src: $(ECO_SOURCES) $(ECO_PATCHES) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
@@ -22,3 +23,8 @@ $(ECO_SRC)/.done: $(ECO)/.stamp/src
 	  patch -p1 -s --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; \
 	done
 	touch $@
+
+
+$(ECO)/designs/%.json: designs/%.json $(ECO_SRC)/.done scripts/eco_design.py
+	mkdir -p $(dir $@)
+	python3 scripts/eco_design.py $< $(ECO_SRC) $@

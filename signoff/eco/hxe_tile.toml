@@ -1,0 +1,12 @@
+include = ["signoff/hxe_tile.limits.toml", "signoff/hxe_tile.common.toml"]
+design = "build/eco/designs/hxe_tile.json"
+
+[files]
+synth = "build/eco/tile/synth.v"
+def = "build/eco/tile/final.def"
+gds = "build/eco/tile/final.gds"
+
+[frozen]
+start = "build/tile/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+reason = "release 1.1 changes the coefficient store's write-valid flop by a functional ECO on the routed 1.0 tile"
