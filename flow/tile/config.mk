@@ -46,3 +46,11 @@ TILE_HOLD_MARGIN = 10
 TILE_CLOCK_LAYERS = M4-M6
 TILE_FILL_CELLS = $(foreach vt,R L,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) \
   DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
+
+# ECO of release 1.1
+TILE_ECO_REGISTERS = u_coef.cfg_valid_q
+TILE_ECO_HOLD_BUFFER = BUFx2_ASAP7_75t_R
+# placement estimates read 3.6 ps more hold than extraction at the changed pin
+TILE_ECO_HOLD_MARGIN = 15
+TILE_ECO_HOLD_BUFFERS_MAX = 6
+TILE_ECO_FILL_WINDOW = 1

@@ -9,4 +9,6 @@ gds = "build/eco/tile/final.gds"
 [frozen]
 start = "build/tile/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+# _27481_ is the AND of rst_n into cfg_valid_q's data pin, left dead once the flop loses its reset
+except = ["_27481_"]
 reason = "release 1.1 changes the coefficient store's write-valid flop by a functional ECO on the routed 1.0 tile"
