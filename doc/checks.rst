@@ -104,6 +104,21 @@ remains.
 ``check-budgets-tight`` reruns the check with each budget one below the
 figure just measured and passes only when the testbench fails on it.
 
+Tile latency
+------------
+
+``TILE_LATENCY`` in ``hxe_top`` sizes the output buffer and follows the
+tile's pipeline by hand (:doc:`specification`, "Depth"). Sign-off's
+testbench must not reach inside the design, so ``check-tile-latency`` builds
+the top-level testbench with ``tb/hxe_latency_check.sv`` added. In the
+``workload`` run the check times every own window with an output in all
+eight tiles, from the edge at which the tile takes it to the edge at which
+the collector takes its result, and stops with ``TILE-LATENCY FAIL`` unless
+that count plus the spine's edge flop and the collector flop equals
+``TILE_LATENCY``. ``check-tile-latency-wrong`` sets ``TILE_LATENCY`` one
+higher in a copy of ``rtl/hxe_top.sv`` and passes only when the run stops on
+the check.
+
 COEF write at a core reset
 --------------------------
 
@@ -121,10 +136,11 @@ Running
 
    make check-reset-x check-reset-x-broken
    make check-budgets check-budgets-tight
+   make check-tile-latency check-tile-latency-wrong
    make checks
    make check-coef-reset
 
-``make checks`` runs all four in about two seconds.
+``make checks`` runs all six in about six seconds.
 
 Latest results
 --------------
@@ -144,6 +160,11 @@ Latest results
        reads and 40 barriers
    * - ``make check-budgets-tight``
      - testbench fails as required at budgets 4 and 6
+   * - ``make check-tile-latency``
+     - pass, ``tile_latency_cycles`` 6 over 237,568 windows (29,696 in
+       each tile), so ``TILE_LATENCY`` is 8
+   * - ``make check-tile-latency-wrong``
+     - testbench fails as required, ``TILE_LATENCY`` must be 8, not 9
    * - ``make check-coef-reset``
      - fails, 7 of 300 acknowledged writes lost with the reset 11.2 to
        12.2 ns after the request (run coef-reset-1)

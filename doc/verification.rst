@@ -210,6 +210,12 @@ Runs
        across the barrier. The band-start rule must have been checked at
        least once.
 
+The tile's window-to-result latency shows at no port, and sign-off's
+testbench must not reach inside the design. ``make check-tile-latency``
+therefore builds the testbench with ``tb/hxe_latency_check.sv``, which is
+bound into the collector and times the own windows of all eight tiles at
+their ports against ``TILE_LATENCY`` (:doc:`checks`, "Tile latency").
+
 SRAM upsets
 -----------
 

@@ -134,3 +134,40 @@ check-coef-reset:
 	  || { tail -n 20 $(CHECKS)/coef_reset.log; exit 1; }
 	grep -E '^(step|FIGURE|COEF-RESET) ' $(CHECKS)/coef_reset.log
 	grep -qx 'COEF-RESET PASS' $(CHECKS)/coef_reset.log
+
+# tile latency
+# The bench is built with tb/hxe_latency_check.sv, which times every own
+# window at the tile ports against TILE_LATENCY. In the wrong run TILE_LATENCY
+# is one higher in a copy of hxe_top.sv, and only the check's failure is
+# taken as a result there.
+
+LATENCY_CHECK = tb/hxe_latency_check.sv
+LATENCY_RUNS = $(CHECKS)/tile_latency
+LATENCY_PLUSARGS = +test=workload +seed=1
+
+.PHONY: check-tile-latency check-tile-latency-wrong
+
+checks: check-tile-latency check-tile-latency-wrong
+
+check-tile-latency:
+	mkdir -p $(LATENCY_RUNS)
+	$(call check_sim,hxe_tb,$(CHECK_RTL) $(CHECK_MODELS) $(LATENCY_CHECK) tb/hxe_tb.sv,$(LATENCY_RUNS)/workload.log,$(LATENCY_PLUSARGS)) \
+	  || { tail -n 20 $(LATENCY_RUNS)/workload.log; exit 1; }
+	grep -qx 'BENCH PASS' $(LATENCY_RUNS)/workload.log
+	grep -E '^FIGURE tile_' $(LATENCY_RUNS)/workload.log
+	grep -Eq '^FIGURE tile_windows_measured [1-9][0-9]*$$' $(LATENCY_RUNS)/workload.log
+	grep -Eq '^FIGURE tile_latency_cycles [0-9]+$$' $(LATENCY_RUNS)/workload.log
+
+check-tile-latency-wrong:
+	mkdir -p $(LATENCY_RUNS)
+	@latency=$$(sed -n 's/^ *parameter int TILE_LATENCY = \([0-9][0-9]*\)$$/\1/p' rtl/hxe_top.sv); \
+	  [ -n "$$latency" ] || exit 1; \
+	  wrong=$$((latency + 1)); \
+	  copy=$(LATENCY_RUNS)/hxe_top_$$wrong.sv; \
+	  log=$(LATENCY_RUNS)/workload_$$wrong.log; \
+	  sed "s/parameter int TILE_LATENCY = $$latency\$$/parameter int TILE_LATENCY = $$wrong/" rtl/hxe_top.sv > $$copy; \
+	  grep -q "parameter int TILE_LATENCY = $$wrong\$$" $$copy || exit 1; \
+	  if $(call check_sim,hxe_tb,$(filter-out rtl/hxe_top.sv,$(CHECK_RTL)) $$copy $(CHECK_MODELS) $(LATENCY_CHECK) tb/hxe_tb.sv,$$log,$(LATENCY_PLUSARGS)); \
+	  then echo "TILE_LATENCY $$wrong: the run passed"; exit 1; fi; \
+	  if grep -q '^BENCH ' $$log; then tail -n 20 $$log; exit 1; fi; \
+	  grep "TILE-LATENCY FAIL u_tile[0-7]: a window takes [0-9]* cycles to its result, so TILE_LATENCY must be $$latency, not $$wrong\$$" $$log
