@@ -247,13 +247,38 @@ Four cameras at 297 MHz with two samples per pixel give 2.376 G samples/s.
 Eight passes make 19.0 G sample-passes/s, which is 16 lanes at
 1.188 GHz. A 30 fps frame lasts 39.6 M core cycles. At 2,160 rows a band,
 a frame holds ``8 x 16 x (2160 + HALO_R + 1) = 276,864`` phases, so a
-phase may take 143.0 cycles on average. An input phase issues 122 read
-slots. The last own column reaches the tile's exchange about 10 cycles
-after its read, and the barrier takes five more edges, so a phase takes
-about 138 cycles with the link never stalling. The drain phases are
-shorter. The testbench measures the mean phase length over its sustained
-run as the interval between the first beats of successive input rows,
-and prints it as ``FIGURE phase_cycles``.
+phase may take 143.0 cycles on average.
+
+An input phase issues its 122 read slots in consecutive cycles, the two
+halo slots and then the 120 own slots, so the last own slot issues 121
+cycles after the first. Cycle 0 below is the cycle in which it issues.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - register that holds the last column's work
+   * - 1 to 6
+     - issue register, slot pipeline and spine edge flop, as in `Depth`_
+   * - 7 to 9
+     - tile window flop, vertical product and the exchange flop, which
+       drives the exchange words out of the tile
+   * - 10
+     - spine input flop of the exchange words
+   * - 11 and 12
+     - hold registers of the banks, with the two halo writes pending
+   * - 14
+     - aggregation flop, with no write pending since cycle 13
+   * - 15
+     - release flop, while the next phase's left halo slot issues
+
+The tiles' done flags alone would set the aggregation flop in cycle 12,
+so the exchange writes set the barrier. A phase therefore takes
+121 + 15 = 136 cycles with the link never stalling, which is the figure of
+the workload run of the bench. The drain phases are shorter. The
+testbench measures the mean phase length over its sustained run as the
+interval between the first beats of successive input rows, and prints it
+as ``FIGURE phase_cycles``.
 
 Bank
 ----
