@@ -9,10 +9,10 @@ SHIFT = $(BUILD)/shift
 SHIFT_THREADS = 4
 SHIFT_SEED = 1
 SHIFT_VCD_ROUNDS = 100
-SHIFT_TILE_NETLIST = $(BUILD)/tile/final.v
-SHIFT_TOP_NETLIST = $(BUILD)/top/final.v
-SHIFT_TILE_CHAINS = $(BUILD)/tile/reports/3_scan_chains.rpt
-SHIFT_TOP_CHAINS = $(BUILD)/top/reports/3_scan_chains.rpt
+SHIFT_TILE_NETLIST = $(RELEASE_TILE)/final.v
+SHIFT_TOP_NETLIST = $(RELEASE_TOP)/final.v
+SHIFT_TILE_CHAINS = $(RELEASE_TILE)/reports/3_scan_chains.rpt
+SHIFT_TOP_CHAINS = $(RELEASE_TOP)/reports/3_scan_chains.rpt
 SHIFT_KIT_MODELS = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_*.v))
 SHIFT_MODELS = $(SHIFT_KIT_MODELS) $(patsubst %,$(SHIFT)/models/%,$(subst _RVT_,_LVT_,$(notdir $(SHIFT_KIT_MODELS)))) \
   tb/models/fakeregfile_128x64.sv
@@ -82,7 +82,7 @@ check-capture-three: $(SHIFT)/top_chains.hex $(SHIFT)/models/lvt.done
 	grep -x 'CAPTURE FAIL: 5 errors' $(SHIFT)/capture_three.log
 
 # shift power from the activity of check-shift-top, on the sign-off layouts and parasitics
-SIGNOFF_DIR = $(BUILD)/signoff
+SIGNOFF_DIR = $(RELEASE_SIGNOFF)
 POWER_PLATFORM = $(FLOW_HOME)/platforms/asap7
 POWER_CELL_LEFS = $(POWER_PLATFORM)/lef/asap7_tech_1x_201209.lef \
   $(POWER_PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(POWER_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef
@@ -116,8 +116,8 @@ $(SHIFT)/power_tile.log: $(SHIFT)/activity.done scripts/shift_power.tcl
 	  $(foreach tile,$(POWER_TILES),$(POWER_SCOPE)/u_tile$(tile)),$(filter-out %_top.tcl,$(POWER_ACTIVITY)))
 
 $(SHIFT)/power_top.log: $(SHIFT)/activity.done scripts/shift_power.tcl
-	$(call run_power,top,$(POWER_CELL_LEFS) $(POWER_PLATFORM)/lef/fakeregfile_128x64.lef $(BUILD)/tile/hxe_tile.lef,\
-	  $(POWER_CELL_LIBS) $(BUILD)/platform/fakeregfile_128x64_nopower.lib $(BUILD)/tile/hxe_tile_tt.lib,\
+	$(call run_power,top,$(POWER_CELL_LEFS) $(POWER_PLATFORM)/lef/fakeregfile_128x64.lef $(RELEASE_TILE)/hxe_tile.lef,\
+	  $(POWER_CELL_LIBS) $(BUILD)/platform/fakeregfile_128x64_nopower.lib $(RELEASE_TILE)/hxe_tile_tt.lib,\
 	  constraints/hxe_top_shift.sdc,$(POWER_SCOPE),$(SHIFT)/activity_top.tcl)
 
 shift-power: $(SHIFT)/power_tile.log $(SHIFT)/power_top.log
