@@ -6,6 +6,13 @@ THREADS = 8
 BUILD = build
 TILE = $(BUILD)/tile
 TOP = $(BUILD)/top
+
+# Release 1.1 is an ECO on the 1.0 layouts, so the checks and the hand-off
+# read its tile, top, sign-off runs and patched sources.
+RELEASE_TILE = $(BUILD)/eco/tile
+RELEASE_TOP = $(BUILD)/eco/top
+RELEASE_SIGNOFF = $(BUILD)/signoff/eco
+RELEASE_SRC = $(BUILD)/eco/src
 STAMP = scripts/stamp.py
 
 .DELETE_ON_ERROR:

@@ -1,7 +1,7 @@
 FINAL_CHECKS = $(BUILD)/final_checks
 FINAL_CHECK_THREADS = 2
-TILE_SIGNOFF = $(BUILD)/signoff/$(TILE_DESIGN)
-TOP_SIGNOFF = $(BUILD)/signoff/$(TOP_DESIGN)
+TILE_SIGNOFF = $(RELEASE_SIGNOFF)/$(TILE_DESIGN)
+TOP_SIGNOFF = $(RELEASE_SIGNOFF)/$(TOP_DESIGN)
 TILE_INSTANCES = $(foreach tile,0 1 2 3 4 5 6 7,u_tile$(tile))
 SHARE_LIBS = $(call vt_libs,SS,RVT LVT SLVT)
 SRAM_CELL = fakeregfile_128x64
@@ -60,15 +60,17 @@ check-flat-timing-missing:
 # SLVT and hold buffer shares
 
 check-vt-hold:
-	python3 scripts/vt_hold_share.py --lib $(SHARE_LIBS) --top $(TOP)/final.v \
-	  --block $(TILE_DESIGN) $(TILE)/final.v --macro $(SRAM_CELL) \
-	  --repair-log $(TOP)/4_cts.log $(TOP)/5_route.log --block-repair-log $(TILE)/4_cts.log $(TILE)/5_route.log
+	python3 scripts/vt_hold_share.py --lib $(SHARE_LIBS) --top $(RELEASE_TOP)/final.v \
+	  --block $(TILE_DESIGN) $(RELEASE_TILE)/final.v --macro $(SRAM_CELL) \
+	  --repair-log $(TOP)/4_cts.log $(TOP)/5_route.log \
+	  --block-repair-log $(TILE)/4_cts.log $(TILE)/5_route.log $(RELEASE_TILE)/eco.log
 
 # stagger and chains
 
 check-stagger:
-	python3 scripts/check_stagger.py --netlist $(TOP)/final.v --lib $(SHARE_LIBS) --rtl rtl/hxe_test_clock.sv \
-	  --chains $(TILE)/reports/3_scan_chains.rpt $(TOP)/reports/3_scan_chains.rpt
+	python3 scripts/check_stagger.py --netlist $(RELEASE_TOP)/final.v --lib $(SHARE_LIBS) \
+	  --rtl $(RELEASE_SRC)/rtl/hxe_test_clock.sv \
+	  --chains $(RELEASE_TILE)/reports/3_scan_chains.rpt $(RELEASE_TOP)/reports/3_scan_chains.rpt
 
 # The bad cases must fail on exactly the faults that the generator plants.
 share_faults = FAIL SLVT share hxe_top spine: 33.00% of cells (limit 32%)
@@ -102,14 +104,14 @@ BUFFER_RUNS = $(BUILD)/output_buffer
 
 .PHONY: output-buffer-depth
 
-output-buffer-depth:
+output-buffer-depth: $(CHECK_SRC)/.done
 	mkdir -p $(BUFFER_RUNS)
 	@for depth in $(BUFFER_DEPTHS); do \
 	  copy=$(BUFFER_RUNS)/hxe_top_$$depth.sv; \
 	  log=$(BUFFER_RUNS)/workload_$$depth.log; \
-	  sed "s/localparam int OUT_DEPTH = TILE_LATENCY + 11;/localparam int OUT_DEPTH = $$depth;/" rtl/hxe_top.sv > $$copy; \
+	  sed "s/localparam int OUT_DEPTH = TILE_LATENCY + 11;/localparam int OUT_DEPTH = $$depth;/" $(CHECK_SRC)/rtl/hxe_top.sv > $$copy; \
 	  grep -q "localparam int OUT_DEPTH = $$depth;" $$copy || exit 1; \
-	  $(call check_sim,hxe_tb,$(filter-out rtl/hxe_top.sv,$(CHECK_RTL)) $$copy $(CHECK_MODELS) tb/hxe_tb.sv,$$log,+test=workload +seed=1) \
+	  $(call check_sim,hxe_tb,$(filter-out $(CHECK_SRC)/rtl/hxe_top.sv,$(CHECK_RTL)) $$copy $(CHECK_MODELS) $(CHECK_SRC)/tb/hxe_tb.sv,$$log,+test=workload +seed=1) \
 	    || { tail -n 20 $$log; exit 1; }; \
 	  phase=$$(sed -n 's/^FIGURE phase_cycles //p' $$log); \
 	  [ -n "$$phase" ] || { tail -n 20 $$log; exit 1; }; \
@@ -128,9 +130,9 @@ output-buffer-depth:
 # signoff/pending until the RTL is corrected.
 .PHONY: check-coef-reset
 
-check-coef-reset:
+check-coef-reset: $(CHECK_SRC)/.done
 	mkdir -p $(CHECKS)
-	$(call check_sim,hxe_coef_reset_tb,$(CHECK_RTL) $(CHECK_MODELS) tests/sim/hxe_coef_reset_tb.sv,$(CHECKS)/coef_reset.log) \
+	$(call check_sim,hxe_coef_reset_tb,$(CHECK_RTL) $(CHECK_MODELS) $(CHECK_SRC)/tests/sim/hxe_coef_reset_tb.sv,$(CHECKS)/coef_reset.log) \
 	  || { tail -n 20 $(CHECKS)/coef_reset.log; exit 1; }
 	grep -E '^(step|FIGURE|COEF-RESET) ' $(CHECKS)/coef_reset.log
 	grep -qx 'COEF-RESET PASS' $(CHECKS)/coef_reset.log
@@ -141,7 +143,7 @@ check-coef-reset:
 # is one higher in a copy of hxe_top.sv, and only the check's failure is
 # taken as a result there.
 
-LATENCY_CHECK = tb/hxe_latency_check.sv
+LATENCY_CHECK = $(CHECK_SRC)/tb/hxe_latency_check.sv
 LATENCY_RUNS = $(CHECKS)/tile_latency
 LATENCY_PLUSARGS = +test=workload +seed=1
 
@@ -149,25 +151,25 @@ LATENCY_PLUSARGS = +test=workload +seed=1
 
 checks: check-tile-latency check-tile-latency-wrong
 
-check-tile-latency:
+check-tile-latency: $(CHECK_SRC)/.done
 	mkdir -p $(LATENCY_RUNS)
-	$(call check_sim,hxe_tb,$(CHECK_RTL) $(CHECK_MODELS) $(LATENCY_CHECK) tb/hxe_tb.sv,$(LATENCY_RUNS)/workload.log,$(LATENCY_PLUSARGS)) \
+	$(call check_sim,hxe_tb,$(CHECK_RTL) $(CHECK_MODELS) $(LATENCY_CHECK) $(CHECK_SRC)/tb/hxe_tb.sv,$(LATENCY_RUNS)/workload.log,$(LATENCY_PLUSARGS)) \
 	  || { tail -n 20 $(LATENCY_RUNS)/workload.log; exit 1; }
 	grep -qx 'BENCH PASS' $(LATENCY_RUNS)/workload.log
 	grep -E '^FIGURE tile_' $(LATENCY_RUNS)/workload.log
 	grep -Eq '^FIGURE tile_windows_measured [1-9][0-9]*$$' $(LATENCY_RUNS)/workload.log
 	grep -Eq '^FIGURE tile_latency_cycles [0-9]+$$' $(LATENCY_RUNS)/workload.log
 
-check-tile-latency-wrong:
+check-tile-latency-wrong: $(CHECK_SRC)/.done
 	mkdir -p $(LATENCY_RUNS)
-	@latency=$$(sed -n 's/^ *parameter int TILE_LATENCY = \([0-9][0-9]*\)$$/\1/p' rtl/hxe_top.sv); \
+	@latency=$$(sed -n 's/^ *parameter int TILE_LATENCY = \([0-9][0-9]*\)$$/\1/p' $(CHECK_SRC)/rtl/hxe_top.sv); \
 	  [ -n "$$latency" ] || exit 1; \
 	  wrong=$$((latency + 1)); \
 	  copy=$(LATENCY_RUNS)/hxe_top_$$wrong.sv; \
 	  log=$(LATENCY_RUNS)/workload_$$wrong.log; \
-	  sed "s/parameter int TILE_LATENCY = $$latency\$$/parameter int TILE_LATENCY = $$wrong/" rtl/hxe_top.sv > $$copy; \
+	  sed "s/parameter int TILE_LATENCY = $$latency\$$/parameter int TILE_LATENCY = $$wrong/" $(CHECK_SRC)/rtl/hxe_top.sv > $$copy; \
 	  grep -q "parameter int TILE_LATENCY = $$wrong\$$" $$copy || exit 1; \
-	  if $(call check_sim,hxe_tb,$(filter-out rtl/hxe_top.sv,$(CHECK_RTL)) $$copy $(CHECK_MODELS) $(LATENCY_CHECK) tb/hxe_tb.sv,$$log,$(LATENCY_PLUSARGS)); \
+	  if $(call check_sim,hxe_tb,$(filter-out $(CHECK_SRC)/rtl/hxe_top.sv,$(CHECK_RTL)) $$copy $(CHECK_MODELS) $(LATENCY_CHECK) $(CHECK_SRC)/tb/hxe_tb.sv,$$log,$(LATENCY_PLUSARGS)); \
 	  then echo "TILE_LATENCY $$wrong: the run passed"; exit 1; fi; \
 	  if grep -q '^BENCH ' $$log; then tail -n 20 $$log; exit 1; fi; \
 	  grep "TILE-LATENCY FAIL u_tile[0-7]: a window takes [0-9]* cycles to its result, so TILE_LATENCY must be $$latency, not $$wrong\$$" $$log

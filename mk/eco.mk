@@ -8,7 +8,15 @@ ECO_PATCHES = $(sort $(wildcard eco/*.patch))
 ECO_DESIGNS = $(ECO)/designs/hxe_tile.json $(ECO)/designs/hxe_top.json
 ECO_SOURCES = $(sort $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv tests/sim/*.sv))
 
-.PHONY: eco-src
+.PHONY: eco-src check-start-tile check-start-top
+
+# The ECO starts from the 1.0 layouts, rebuilt from rtl/ by the flow. Each
+# must equal the DEF of release 1.0 (eco/start.md5) byte for byte.
+check-start-tile: $(TILE)/final.def
+	grep ' $(TILE)/final.def$$' eco/start.md5 | md5sum -c -
+
+check-start-top: $(TOP)/final.def
+	grep ' $(TOP)/final.def$$' eco/start.md5 | md5sum -c -
 
 eco-src: $(ECO_SRC)/.done $(ECO_DESIGNS)
 
@@ -54,6 +62,8 @@ ECO_CELL_LEFS = $(call vt_lefs,$(TILE_VT))
 $(ECO_TILE)/patch.tcl: $(ECO_TILE)/1_synth.v scripts/eco_cone.py flow/tile/config.mk
 	python3 scripts/eco_cone.py $< $(TILE_DESIGN) $@.tmp $(TILE_ECO_REGISTERS) -- $(ECO_CELL_LEFS)
 	mv $@.tmp $@
+
+$(ECO)/.stamp/tile_eco: | check-start-tile
 
 $(ECO)/.stamp/tile_eco: $(TILE)/final.odb $(ECO_TILE)/patch.tcl $(TILE_SCAN_SDC) flow/common/eco.tcl \
     flow/common/corners.tcl flow/common/design.tcl flow/common/report_corners.tcl flow/common/checks.tcl FORCE
@@ -104,6 +114,8 @@ ECO_TOP_ENV = $(TOP_ENV) OUT_DIR=$(CURDIR)/$(ECO_TOP) MACRO_LEFS='$(CURDIR)/$(EC
   MACRO_LIBS='$(CURDIR)/$(ECO_TILE)/hxe_tile_ss.lib $(CURDIR)/$(SRAM_LIB)' \
   START_DEF=$(CURDIR)/$(TOP)/final.def PHYSICAL_CELLS='$(TOP_FILL_CELLS) TAPCELL_ASAP7_75t_R'
 
+$(ECO)/.stamp/top: | check-start-top
+
 $(ECO)/.stamp/top: $(TOP)/final.def $(ECO_TILE)/hxe_tile.lef $(ECO_TILE)/hxe_tile_ss.lib flow/top/eco.tcl flow/common/platform.tcl FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
@@ -121,6 +133,13 @@ $(ECO_TOP)/final.gds: $(ECO_TOP)/final.def $(ECO_TILE)/final.gds $(ECO_TILE)/hxe
 	mv $(ECO_TOP)/final.tmp.gds $@
 
 .PHONY: eco-tile eco-top eco
-eco-tile: $(ECO_TILE)/final.gds $(ECO_TILE_VIEWS)
-eco-top: $(ECO_TOP)/final.gds
+eco-tile: $(ECO_TILE)/final.gds $(ECO_TILE_VIEWS) $(ECO_TILE)/reports/3_scan_chains.rpt
+eco-top: $(ECO_TOP)/final.gds $(ECO_TOP)/reports/3_scan_chains.rpt
 eco: eco-tile eco-top
+
+# The ECO keeps every scan chain of the 1.0 layouts.
+$(ECO_TILE)/reports/3_scan_chains.rpt: $(TILE)/reports/3_scan_chains.rpt
+	mkdir -p $(@D) && cp $< $@
+
+$(ECO_TOP)/reports/3_scan_chains.rpt: $(TOP)/reports/3_scan_chains.rpt
+	mkdir -p $(@D) && cp $< $@

@@ -9,30 +9,30 @@ handoff: $(HANDOFF)/MANIFEST.txt
 copy = mkdir -p $(@D) && cp $< $@
 
 # layout and netlist
-$(HANDOFF)/$(TILE_DESIGN)/$(TILE_DESIGN).gds: $(TILE)/final.gds
+$(HANDOFF)/$(TILE_DESIGN)/$(TILE_DESIGN).gds: $(RELEASE_TILE)/final.gds
 	$(copy)
 
-$(HANDOFF)/$(TILE_DESIGN)/$(TILE_DESIGN).v: $(TILE)/final.v
+$(HANDOFF)/$(TILE_DESIGN)/$(TILE_DESIGN).v: $(RELEASE_TILE)/final.v
 	$(copy)
 
-$(HANDOFF)/$(TOP_DESIGN)/$(TOP_DESIGN).gds: $(TOP)/final.gds
+$(HANDOFF)/$(TOP_DESIGN)/$(TOP_DESIGN).gds: $(RELEASE_TOP)/final.gds
 	$(copy)
 
-$(HANDOFF)/$(TOP_DESIGN)/$(TOP_DESIGN).v: $(TOP)/final.v
+$(HANDOFF)/$(TOP_DESIGN)/$(TOP_DESIGN).v: $(RELEASE_TOP)/final.v
 	$(copy)
 
 # chain order for the test program
-$(HANDOFF)/$(TILE_DESIGN)/$(TILE_DESIGN)_scan_chains.rpt: $(TILE)/reports/3_scan_chains.rpt
+$(HANDOFF)/$(TILE_DESIGN)/$(TILE_DESIGN)_scan_chains.rpt: $(RELEASE_TILE)/reports/3_scan_chains.rpt
 	$(copy)
 
-$(HANDOFF)/$(TOP_DESIGN)/$(TOP_DESIGN)_scan_chains.rpt: $(TOP)/reports/3_scan_chains.rpt
+$(HANDOFF)/$(TOP_DESIGN)/$(TOP_DESIGN)_scan_chains.rpt: $(RELEASE_TOP)/reports/3_scan_chains.rpt
 	$(copy)
 
 # tile views
 TILE_HANDOFF_VIEWS = $(addprefix $(HANDOFF)/$(TILE_DESIGN)/,$(TILE_DESIGN).lef \
   $(foreach corner,$(HANDOFF_CORNERS),$(TILE_DESIGN)_$(corner).lib))
 
-$(TILE_HANDOFF_VIEWS): $(HANDOFF)/$(TILE_DESIGN)/%: $(TILE)/%
+$(TILE_HANDOFF_VIEWS): $(HANDOFF)/$(TILE_DESIGN)/%: $(RELEASE_TILE)/%
 	$(copy)
 
 # top views
@@ -41,28 +41,28 @@ TOP_VIEW_ENV = $(TOP_ENV) THREADS=$(HANDOFF_THREADS) SDC_NO_DRIVING_CELL=1 \
   VIEW_SDC_FILE=$(CURDIR)/$(TOP_SDC) VIEW_DIR=$(CURDIR)/$(TOP_VIEW_DIR) \
   RCX_RULES=$(PLATFORM)/rcx_patterns.rules
 
-$(HANDOFF)/.stamp/top_views: $(TOP)/final.odb $(TOP_SDC) constraints/hxe_top_clocks.tcl \
+$(HANDOFF)/.stamp/top_views: $(RELEASE_TOP)/final.odb $(TOP_SDC) constraints/hxe_top_clocks.tcl \
     constraints/hxe_top_ports.tcl $(SRAM_LIB) flow/handoff/top_views.tcl flow/common/platform.tcl FORCE
 	@mkdir -p $(@D) && $(STAMP) $@ $(filter-out FORCE,$^) -- $(TOP_VT)
 
 # One session for each corner, as for the tile. The SRAM's typical view
 # stands in at every corner.
 $(TOP_VIEW_DIR)/$(TOP_DESIGN)_ss.lib $(TOP_VIEW_DIR)/$(TOP_DESIGN).lef &: $(HANDOFF)/.stamp/top_views \
-    $(TILE)/$(TILE_DESIGN)_ss.lib
+    $(RELEASE_TILE)/$(TILE_DESIGN)_ss.lib
 	mkdir -p $(TOP_VIEW_DIR) $(HANDOFF)/logs
 	@echo $(notdir $@); env $(TOP_VIEW_ENV) VIEW_CORNER=ss \
 	  $(call run_layout,flow/handoff/top_views.tcl,$(HANDOFF)/logs/$(TOP_DESIGN)_views_ss.log)
 
-$(TOP_VIEW_DIR)/$(TOP_DESIGN)_tt.lib: $(HANDOFF)/.stamp/top_views $(TILE)/$(TILE_DESIGN)_tt.lib
+$(TOP_VIEW_DIR)/$(TOP_DESIGN)_tt.lib: $(HANDOFF)/.stamp/top_views $(RELEASE_TILE)/$(TILE_DESIGN)_tt.lib
 	mkdir -p $(TOP_VIEW_DIR) $(HANDOFF)/logs
 	@echo $(notdir $@); env $(TOP_VIEW_ENV) VIEW_CORNER=tt LIB_FILES='$(call vt_libs,TT,$(TOP_VT))' \
-	  MACRO_LIBS='$(CURDIR)/$(TILE)/$(TILE_DESIGN)_tt.lib $(CURDIR)/$(SRAM_LIB)' \
+	  MACRO_LIBS='$(CURDIR)/$(RELEASE_TILE)/$(TILE_DESIGN)_tt.lib $(CURDIR)/$(SRAM_LIB)' \
 	  $(call run_layout,flow/handoff/top_views.tcl,$(HANDOFF)/logs/$(TOP_DESIGN)_views_tt.log)
 
-$(TOP_VIEW_DIR)/$(TOP_DESIGN)_ff.lib: $(HANDOFF)/.stamp/top_views $(TILE)/$(TILE_DESIGN)_ff.lib
+$(TOP_VIEW_DIR)/$(TOP_DESIGN)_ff.lib: $(HANDOFF)/.stamp/top_views $(RELEASE_TILE)/$(TILE_DESIGN)_ff.lib
 	mkdir -p $(TOP_VIEW_DIR) $(HANDOFF)/logs
 	@echo $(notdir $@); env $(TOP_VIEW_ENV) VIEW_CORNER=ff LIB_FILES='$(call vt_libs,FF,$(TOP_VT))' \
-	  MACRO_LIBS='$(CURDIR)/$(TILE)/$(TILE_DESIGN)_ff.lib $(CURDIR)/$(SRAM_LIB)' \
+	  MACRO_LIBS='$(CURDIR)/$(RELEASE_TILE)/$(TILE_DESIGN)_ff.lib $(CURDIR)/$(SRAM_LIB)' \
 	  $(call run_layout,flow/handoff/top_views.tcl,$(HANDOFF)/logs/$(TOP_DESIGN)_views_ff.log)
 
 # parasitics
@@ -74,7 +74,7 @@ signoff_corner.ff = FF
 
 # $(1) design, $(2) build folder, $(3) corner
 define handoff_spef
-$(HANDOFF)/$(1)/$(1)_$(3).spef: $(BUILD)/signoff/$(1)/parasitics/$(signoff_corner.$(3)).spef $(2)/final.def
+$(HANDOFF)/$(1)/$(1)_$(3).spef: $(RELEASE_SIGNOFF)/$(1)/parasitics/$(signoff_corner.$(3)).spef $(2)/final.def
 	@test $$< -nt $(2)/final.def || { echo "$$< is older than $(2)/final.def, so sign-off must run again"; exit 1; }
 	$$(copy)
 endef
@@ -95,18 +95,18 @@ $(TOP_HANDOFF_SDC): $(HANDOFF)/$(TOP_DESIGN)/sdc/%: constraints/%
 	$(copy)
 
 # final databases
-$(HANDOFF)/$(TILE_DESIGN)/$(TILE_DESIGN).odb: $(TILE)/final.odb
+$(HANDOFF)/$(TILE_DESIGN)/$(TILE_DESIGN).odb: $(RELEASE_TILE)/final.odb
 	$(copy)
 
-$(HANDOFF)/$(TOP_DESIGN)/$(TOP_DESIGN).odb: $(TOP)/final.odb
+$(HANDOFF)/$(TOP_DESIGN)/$(TOP_DESIGN).odb: $(RELEASE_TOP)/final.odb
 	$(copy)
 
 # report sources
 # Every report starts with the command, commit and layout that made it, and
 # its making fails when an input is older than the layout it describes.
 PROVENANCE = python3 flow/handoff/provenance.py
-TILE_LAYOUT = --layout $(TILE)/final.def
-TOP_LAYOUT = --layout $(TILE)/final.def --layout $(TOP)/final.def
+TILE_LAYOUT = --layout $(RELEASE_TILE)/final.def
+TOP_LAYOUT = --layout $(RELEASE_TILE)/final.def --layout $(RELEASE_TOP)/final.def
 
 # timing reports
 # Setup is reported at SS, hold at SS and FF, from sign-off's extraction. The
@@ -126,13 +126,13 @@ timing_env.tile = DESIGN=$(TILE_DESIGN) $(call timing_env,,$(1),$(2)) \
   LIB_FILES='$(call vt_libs,$(2),$(TILE_VT))' NETLIST=$(TILE_SIGNOFF)/layout/final.v \
   SPEF=$(TILE_SIGNOFF)/parasitics/$(2).spef SDC_FILE=$(CURDIR)/constraints/$(TILE_DESIGN)_$(1).sdc
 timing_env.top = DESIGN=$(TOP_DESIGN) $(call timing_env,,$(1),$(2)) \
-  LIB_FILES='$(call vt_libs,$(2),$(TOP_VT)) $(CURDIR)/$(TILE)/$(TILE_DESIGN)_$(view_corner.$(2)).lib $(CURDIR)/$(SRAM_LIB)' \
+  LIB_FILES='$(call vt_libs,$(2),$(TOP_VT)) $(CURDIR)/$(RELEASE_TILE)/$(TILE_DESIGN)_$(view_corner.$(2)).lib $(CURDIR)/$(SRAM_LIB)' \
   NETLIST=$(TOP_SIGNOFF)/layout/final.v SPEF=$(TOP_SIGNOFF)/parasitics/$(2).spef \
   SDC_FILE=$(CURDIR)/constraints/$(TOP_DESIGN)_$(1).sdc
 timing_env.flat = $(call flat_env,$(1),$(2)) $(call timing_env,,$(1),$(2))
 
-timing_layout.tile = $(TILE_LAYOUT) --signoff $(TILE_SIGNOFF)=$(TILE)/final.def
-timing_layout.top = $(TOP_LAYOUT) --signoff $(TILE_SIGNOFF)=$(TILE)/final.def --signoff $(TOP_SIGNOFF)=$(TOP)/final.def
+timing_layout.tile = $(TILE_LAYOUT) --signoff $(TILE_SIGNOFF)=$(RELEASE_TILE)/final.def
+timing_layout.top = $(TOP_LAYOUT) --signoff $(TILE_SIGNOFF)=$(RELEASE_TILE)/final.def --signoff $(TOP_SIGNOFF)=$(RELEASE_TOP)/final.def
 timing_layout.flat = $(timing_layout.top)
 timing_design.tile = $(TILE_DESIGN)
 timing_design.top = $(TOP_DESIGN)
@@ -141,13 +141,13 @@ timing_name.tile = $(TILE_DESIGN)
 timing_name.top = $(TOP_DESIGN)
 timing_name.flat = $(TOP_DESIGN)_flat
 timing_inputs.tile =
-timing_inputs.top = --input $(TILE)/$(TILE_DESIGN)_ss.lib=$(TILE)/final.def --input $(TILE)/$(TILE_DESIGN)_ff.lib=$(TILE)/final.def
+timing_inputs.top = --input $(RELEASE_TILE)/$(TILE_DESIGN)_ss.lib=$(RELEASE_TILE)/final.def --input $(RELEASE_TILE)/$(TILE_DESIGN)_ff.lib=$(RELEASE_TILE)/final.def
 timing_inputs.flat =
 
 # $(1) level, $(2) mode, $(3) corner
 define handoff_timing
 $(HANDOFF)/$(timing_design.$(1))/timing/$(timing_name.$(1))_$(2)_$(3).rpt: scripts/flat_timing.tcl flow/handoff/provenance.py \
-    $(TILE)/final.def $(TOP)/final.def constraints/$(timing_design.$(1))_$(2).sdc
+    $(RELEASE_TILE)/final.def $(RELEASE_TOP)/final.def constraints/$(timing_design.$(1))_$(2).sdc
 	mkdir -p $$(@D) $(HANDOFF)/logs
 	$(PROVENANCE) --run "make handoff (scripts/flat_timing.tcl, $(1) level, $(2) mode, $(3))" \
 	  $(timing_layout.$(1)) $(timing_inputs.$(1)) --out $$@.header
@@ -185,33 +185,33 @@ IR_SOLVED_MODES = shift capture
 IR_TOP_SHIFT_CLOCKS = shift_clk_spine shift_clk_p0 shift_clk_p1 shift_clk_p2 shift_clk_p3 scan_clk
 IR_LIBS = $(POWER_CELL_LIBS)
 
-$(HANDOFF_IR)/sources/VDD.vsrc: signoff/$(TOP_DESIGN).toml scripts/ir_report.py
+$(HANDOFF_IR)/sources/VDD.vsrc: signoff/$(TOP_DESIGN).common.toml scripts/ir_report.py
 	python3 scripts/ir_report.py sources --config $< --volts $(IR_VOLTS) --out $(@D)
 
 ir_env = THREADS=$(HANDOFF_IR_THREADS) IR_VOLTS=$(IR_VOLTS) IR_RATE=$(IR_RATE.$(1)) IR_OUT=$(CURDIR)/$(HANDOFF_IR)/$(2)_$(1)
 
 # $(1) mode
 define handoff_ir_solve
-$(HANDOFF_IR)/tile_$(1)/solve.log: $(SHIFT)/shift_power.json $(TILE)/final.odb scripts/ir_solve.tcl \
+$(HANDOFF_IR)/tile_$(1)/solve.log: $(SHIFT)/shift_power.json $(RELEASE_TILE)/final.odb scripts/ir_solve.tcl \
     constraints/$(TILE_DESIGN)_shift.sdc
 	mkdir -p $$(@D)
-	$(PROVENANCE) --run check $(TILE_LAYOUT) --signoff $(TILE_SIGNOFF)=$(TILE)/final.def \
-	  --input $(SHIFT)/shift_power.json=$(TILE)/final.def --out $$(@D)/inputs
+	$(PROVENANCE) --run check $(TILE_LAYOUT) --signoff $(TILE_SIGNOFF)=$(RELEASE_TILE)/final.def \
+	  --input $(SHIFT)/shift_power.json=$(RELEASE_TILE)/final.def --out $$(@D)/inputs
 	tile=$$$$(python3 scripts/ir_report.py worst-tile --shift-power $(SHIFT)/shift_power.json) && \
-	env $(call ir_env,$(1),tile) IR_DB=$(TILE)/final.odb IR_LIBS='$(IR_LIBS)' \
+	env $(call ir_env,$(1),tile) IR_DB=$(RELEASE_TILE)/final.odb IR_LIBS='$(IR_LIBS)' \
 	  IR_SPEF=$(TILE_SIGNOFF)/parasitics/TT.spef IR_SDC=constraints/$(TILE_DESIGN)_shift.sdc \
 	  IR_ACTIVITY=$(SHIFT)/activity_tile$$$$tile.tcl IR_MACRO_POWER= IR_SOURCES= IR_SCALED_CLOCKS=clk \
 	  $$(call run_layout,scripts/ir_solve.tcl,$$@.tmp)
 	mv $$@.tmp $$@
 
-$(HANDOFF_IR)/top_$(1)/solve.log: $(HANDOFF_IR)/tile_$(1)/solve.log $(HANDOFF_IR)/sources/VDD.vsrc $(TOP)/final.odb \
+$(HANDOFF_IR)/top_$(1)/solve.log: $(HANDOFF_IR)/tile_$(1)/solve.log $(HANDOFF_IR)/sources/VDD.vsrc $(RELEASE_TOP)/final.odb \
     scripts/ir_solve.tcl constraints/$(TOP_DESIGN)_shift.sdc
 	mkdir -p $$(@D)
-	$(PROVENANCE) --run check $(TOP_LAYOUT) --signoff $(TOP_SIGNOFF)=$(TOP)/final.def \
-	  --input $(SHIFT)/shift_power.json=$(TOP)/final.def --out $$(@D)/inputs
+	$(PROVENANCE) --run check $(TOP_LAYOUT) --signoff $(TOP_SIGNOFF)=$(RELEASE_TOP)/final.def \
+	  --input $(SHIFT)/shift_power.json=$(RELEASE_TOP)/final.def --out $$(@D)/inputs
 	tile_w=$$$$(python3 scripts/ir_report.py power --log $$<) && \
-	env $(call ir_env,$(1),top) IR_DB=$(TOP)/final.odb \
-	  IR_LIBS='$(IR_LIBS) $(CURDIR)/$(TILE)/$(TILE_DESIGN)_tt.lib $(CURDIR)/$(SRAM_LIB)' \
+	env $(call ir_env,$(1),top) IR_DB=$(RELEASE_TOP)/final.odb \
+	  IR_LIBS='$(IR_LIBS) $(CURDIR)/$(RELEASE_TILE)/$(TILE_DESIGN)_tt.lib $(CURDIR)/$(SRAM_LIB)' \
 	  IR_SPEF=$(TOP_SIGNOFF)/parasitics/TT.spef IR_SDC=constraints/$(TOP_DESIGN)_shift.sdc \
 	  IR_ACTIVITY=$(SHIFT)/activity_top.tcl IR_SOURCES=$(CURDIR)/$(HANDOFF_IR)/sources \
 	  IR_SCALED_CLOCKS='$(IR_TOP_SHIFT_CLOCKS)' \
@@ -232,8 +232,8 @@ ir_signoff.tile = $(TILE_SIGNOFF)
 ir_signoff.top = $(TOP_SIGNOFF)
 ir_layout.tile = $(TILE_LAYOUT)
 ir_layout.top = $(TOP_LAYOUT)
-ir_def.tile = $(TILE)/final.def
-ir_def.top = $(TOP)/final.def
+ir_def.tile = $(RELEASE_TILE)/final.def
+ir_def.top = $(RELEASE_TOP)/final.def
 ir_source.func = the ir check of sign-off
 ir_source.shift = make handoff (scripts/ir_solve.tcl)
 ir_source.capture = make handoff (scripts/ir_solve.tcl)
@@ -267,7 +267,7 @@ IR_JUDGED_MODES = func shift capture
 $(HANDOFF)/$(TOP_DESIGN)/ir/combined_ir.rpt: $(foreach level,tile top,$(foreach mode,func $(IR_SOLVED_MODES),$(HANDOFF_IR)/$(level)_$(mode).json)) \
     flow/handoff/capture_ir.txt
 	$(PROVENANCE) --run "make handoff (scripts/ir_report.py combined)" $(TOP_LAYOUT) \
-	  --signoff $(TILE_SIGNOFF)=$(TILE)/final.def --signoff $(TOP_SIGNOFF)=$(TOP)/final.def --out $(HANDOFF_IR)/combined.header
+	  --signoff $(TILE_SIGNOFF)=$(RELEASE_TILE)/final.def --signoff $(TOP_SIGNOFF)=$(RELEASE_TOP)/final.def --out $(HANDOFF_IR)/combined.header
 	python3 scripts/ir_report.py combined \
 	  $(foreach level,tile top,$(foreach mode,func $(IR_SOLVED_MODES),--level $(level):$(mode):$(HANDOFF_IR)/$(level)_$(mode).json)) \
 	  --judged $(IR_JUDGED_MODES) --margin $(IR_MARGIN) --limit $(IR_LIMIT) --header $(HANDOFF_IR)/combined.header \
@@ -298,36 +298,36 @@ HANDOFF_IR_FILES = $(foreach design,$(TILE_DESIGN) $(TOP_DESIGN),$(foreach mode,
 HANDOFF_SCAN = $(HANDOFF)/$(TOP_DESIGN)/scan
 SCAN_LOGS = tile top capture
 
-scan_netlist.tile = $(TILE)/final.v
-scan_netlist.top = $(TOP)/final.v
-scan_netlist.capture = $(TOP)/final.v
+scan_netlist.tile = $(RELEASE_TILE)/final.v
+scan_netlist.top = $(RELEASE_TOP)/final.v
+scan_netlist.capture = $(RELEASE_TOP)/final.v
 
 $(addprefix $(HANDOFF_SCAN)/shift_,$(addsuffix .log,$(SCAN_LOGS))): $(HANDOFF_SCAN)/shift_%.log: $(SHIFT)/%.log
-	$(PROVENANCE) --run check --input $<=$(TILE)/final.v --input $<=$(scan_netlist.$*) --out /dev/null
+	$(PROVENANCE) --run check --input $<=$(RELEASE_TILE)/final.v --input $<=$(scan_netlist.$*) --out /dev/null
 	$(copy)
 
 $(HANDOFF_SCAN)/shift_summary.rpt: $(addprefix $(HANDOFF_SCAN)/shift_,$(addsuffix .log,$(SCAN_LOGS))) \
-    scripts/shift_summary.py $(TOP)/reports/3_scan_chains.rpt
+    scripts/shift_summary.py $(RELEASE_TOP)/reports/3_scan_chains.rpt
 	$(PROVENANCE) --run "make signoff (check-shift-tile, check-shift-top), summed up by make handoff (scripts/shift_summary.py)" \
-	  --layout $(TILE)/final.v --layout $(TOP)/final.v --input $(SHIFT)/tile.log=$(TILE)/final.v \
-	  --input $(SHIFT)/top.log=$(TILE)/final.v --input $(SHIFT)/top.log=$(TOP)/final.v --out $@.header
+	  --layout $(RELEASE_TILE)/final.v --layout $(RELEASE_TOP)/final.v --input $(SHIFT)/tile.log=$(RELEASE_TILE)/final.v \
+	  --input $(SHIFT)/top.log=$(RELEASE_TILE)/final.v --input $(SHIFT)/top.log=$(RELEASE_TOP)/final.v --out $@.header
 	python3 scripts/shift_summary.py --tile-log $(SHIFT)/tile.log --top-log $(SHIFT)/top.log \
-	  --top-chains $(TOP)/reports/3_scan_chains.rpt --header $@.header --out $@
+	  --top-chains $(RELEASE_TOP)/reports/3_scan_chains.rpt --header $@.header --out $@
 	rm $@.header
 
 HANDOFF_SCAN_FILES = $(addprefix $(HANDOFF_SCAN)/shift_,$(addsuffix .log,$(SCAN_LOGS))) $(HANDOFF_SCAN)/shift_summary.rpt
 
 # manifest
 # Each entry is the file, then the command that made it.
-# $(1) design, $(2) build folder, $(3) level in target names, $(4) GDS script, $(5) view command
+# $(1) design, $(2) build folder, $(3) layout command, $(4) view command, $(5) sign-off configuration
 handoff_entries = \
-  '$(1)/$(1).odb|make final-$(3) (flow/$(3)/finish.tcl), copied from $(2)/final.odb' \
-  '$(1)/$(1).gds|make final-$(3) (GDS merge, $(4)), copied from $(2)/final.gds' \
-  '$(1)/$(1).v|make final-$(3) (flow/$(3)/finish.tcl), copied from $(2)/final.v' \
-  '$(1)/$(1)_scan_chains.rpt|make scan-$(3) (flow/$(3)/scan.tcl), copied from $(2)/reports/3_scan_chains.rpt' \
-  '$(1)/$(1).lef|$(5) VIEW_CORNER=ss' \
-  $(foreach corner,$(HANDOFF_CORNERS),'$(1)/$(1)_$(corner).lib|$(5) VIEW_CORNER=$(corner)' \
-    '$(1)/$(1)_$(corner).spef|make signoff-$(3) (signoff run signoff/$(1).toml), copied from $(BUILD)/signoff/$(1)/parasitics/$(signoff_corner.$(corner)).spef') \
+  '$(1)/$(1).odb|$(3), copied from $(2)/final.odb' \
+  '$(1)/$(1).gds|$(3) and the GDS merge (flow/common/gds.py), copied from $(2)/final.gds' \
+  '$(1)/$(1).v|$(3), copied from $(2)/final.v' \
+  '$(1)/$(1)_scan_chains.rpt|scan stitch of the 1.0 layout (flow/common/scan_stitch.tcl), kept by the ECO, copied from $(2)/reports/3_scan_chains.rpt' \
+  '$(1)/$(1).lef|$(4) VIEW_CORNER=ss' \
+  $(foreach corner,$(HANDOFF_CORNERS),'$(1)/$(1)_$(corner).lib|$(4) VIEW_CORNER=$(corner)' \
+    '$(1)/$(1)_$(corner).spef|make signoff (signoff run $(5)), copied from $(RELEASE_SIGNOFF)/$(1)/parasitics/$(signoff_corner.$(corner)).spef') \
   $(foreach file,$(notdir $(wildcard constraints/$(1)_*)),'$(1)/sdc/$(file)|copied from constraints/$(file)') \
   $(foreach mode,func $(IR_SOLVED_MODES),'$(1)/ir/$(1)_$(mode)_ir.rpt|$(ir_source.$(mode)), reported by make handoff (scripts/ir_report.py level)' \
     '$(1)/ir/$(1)_$(mode)_ir.png|$(ir_source.$(mode)), drawn by make handoff (scripts/ir_report.py level)')
@@ -346,8 +346,8 @@ HANDOFF_FILES = $(TILE_HANDOFF_VIEWS) $(TILE_HANDOFF_SDC) $(TOP_HANDOFF_SDC) $(H
 # The manifest is written last, so that it is older than no file it names.
 $(HANDOFF)/MANIFEST.txt: $(HANDOFF_FILES) flow/handoff/manifest.py
 	python3 flow/handoff/manifest.py $(HANDOFF) \
-	  $(call handoff_entries,$(TILE_DESIGN),$(TILE),tile,flow/common/gds.py,make views-tile (flow/tile/views.tcl)) \
-	  $(call handoff_entries,$(TOP_DESIGN),$(TOP),top,flow/common/gds.py,make handoff (flow/handoff/top_views.tcl)) \
+	  $(call handoff_entries,$(TILE_DESIGN),$(RELEASE_TILE),make eco-tile (flow/common/eco.tcl on the rebuilt 1.0 tile),make eco-tile (flow/tile/views.tcl),signoff/eco/$(TILE_DESIGN).toml) \
+	  $(call handoff_entries,$(TOP_DESIGN),$(RELEASE_TOP),make eco-top (flow/top/eco.tcl on the rebuilt 1.0 top),make handoff (flow/handoff/top_views.tcl),signoff/eco/$(TOP_DESIGN).toml) \
 	  $(timing_entries) $(scan_entries) \
 	  '$(TOP_DESIGN)/ir/combined_ir.rpt|make handoff (scripts/ir_report.py combined)' \
 	  > $@.tmp
@@ -361,19 +361,19 @@ $(HANDOFF)/MANIFEST.txt: $(HANDOFF_FILES) flow/handoff/manifest.py
 ir-calibration: $(HANDOFF_IR)/sources/VDD.vsrc
 	mkdir -p $(HANDOFF_IR)/calibration_tile $(HANDOFF_IR)/calibration_top
 	env THREADS=$(HANDOFF_IR_THREADS) IR_VOLTS=$(IR_VOLTS) IR_RATE=1 IR_OUT=$(CURDIR)/$(HANDOFF_IR)/calibration_tile \
-	  IR_DB=$(TILE)/final.odb IR_LIBS='$(IR_LIBS)' IR_SPEF=$(TILE_SIGNOFF)/parasitics/TT.spef \
+	  IR_DB=$(RELEASE_TILE)/final.odb IR_LIBS='$(IR_LIBS)' IR_SPEF=$(TILE_SIGNOFF)/parasitics/TT.spef \
 	  IR_SDC=constraints/$(TILE_DESIGN)_func.sdc IR_POWER_TABLE=$(TILE_SIGNOFF)/power/instances.tsv \
 	  IR_MACRO_POWER= IR_SOURCES= \
 	  $(call run_layout,scripts/ir_solve.tcl,$(HANDOFF_IR)/calibration_tile/solve.log)
 	tile_w=$$(python3 -c "import json; print(json.load(open('$(TILE_SIGNOFF)/report.json'))['figures']['power_mw'] / 1000)") && \
 	env THREADS=$(HANDOFF_IR_THREADS) IR_VOLTS=$(IR_VOLTS) IR_RATE=1 IR_OUT=$(CURDIR)/$(HANDOFF_IR)/calibration_top \
-	  IR_DB=$(TOP)/final.odb IR_LIBS='$(IR_LIBS) $(CURDIR)/$(TILE)/$(TILE_DESIGN)_tt.lib $(CURDIR)/$(SRAM_LIB)' \
+	  IR_DB=$(RELEASE_TOP)/final.odb IR_LIBS='$(IR_LIBS) $(CURDIR)/$(RELEASE_TILE)/$(TILE_DESIGN)_tt.lib $(CURDIR)/$(SRAM_LIB)' \
 	  IR_SPEF=$(TOP_SIGNOFF)/parasitics/TT.spef IR_SDC=constraints/$(TOP_DESIGN)_func.sdc \
 	  IR_POWER_TABLE=$(TOP_SIGNOFF)/power/instances.tsv IR_SOURCES=$(CURDIR)/$(HANDOFF_IR)/sources \
 	  IR_MACRO_POWER="$(TILE_DESIGN) $$tile_w $(SRAM_CELL) 0.00265" \
 	  $(call run_layout,scripts/ir_solve.tcl,$(HANDOFF_IR)/calibration_top/solve.log)
 	@for level in tile top; do \
 	  grep -E '^(Net|Total power|Percentage drop)' $(HANDOFF_IR)/calibration_$$level/solve.log | sed "s/^/$$level: /"; \
-	  python3 -c "import json; r = json.load(open('$(BUILD)/signoff/hxe_$$level/report.json')); \
+	  python3 -c "import json; r = json.load(open('$(RELEASE_SIGNOFF)/hxe_$$level/report.json')); \
 	    print('$$level: sign-off', [(i['name'], i['text']) for i in r['checks']['ir']['items']])"; \
 	done

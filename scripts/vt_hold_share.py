@@ -9,8 +9,9 @@ import sys
 KEYWORDS = {"module", "endmodule", "input", "output", "inout", "wire", "reg", "assign", "supply0", "supply1", "tri"}
 VT_NAMES = ("SLVT", "LVT", "RVT", "SRAM")
 
-# Hold repair names each buffer it inserts hold<N>, at the top of the level.
-HOLD_BUFFER = re.compile(r"hold\d+$")
+# Hold repair names each buffer it inserts hold<N>, at the top of the level,
+# and the ECO stage eco_hold<N>.
+HOLD_BUFFER = re.compile(r"(eco_)?hold\d+$")
 
 
 class CheckError(Exception):
@@ -87,7 +88,7 @@ def inserted_hold_buffers(paths):
     found = []
     for path in paths:
         with open_text(path) as handle:
-            found += re.findall(r"Inserted (\d+) hold buffers", handle.read())
+            found += re.findall(r"(?:Inserted|eco: inserted) (\d+) hold buffers", handle.read())
     if not found:
         raise CheckError(f"no hold repair count in {' '.join(paths)}")
     return sum(int(number) for number in found)

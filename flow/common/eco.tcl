@@ -182,6 +182,7 @@ proc hold_slack {pin} {
 }
 
 estimate_parasitics -placement
+set hold_buffers 0
 foreach pin $changed {
   set count 0
   while {[set slack [hold_slack $pin]] < $::env(ECO_HOLD_MARGIN)} {
@@ -197,7 +198,9 @@ foreach pin $changed {
     estimate_parasitics -placement
   }
   puts "eco: hold slack at $pin [format %.1f $slack] with $count buffers"
+  incr hold_buffers $count
 }
+puts "eco: inserted $hold_buffers hold buffers"
 
 # placement
 # Fill next to each new cell gives way, the new cells are legalized with
