@@ -1,7 +1,8 @@
 source $::env(FLOW_DIR)/common/platform.tcl
-read_def $::env(START_DEF)
+read_db $::env(START_DB)
 
-# The tile's new abstract must join every net of the 1.0 top at the same pins.
+# The top's own layout stays as in 1.0. Make has checked that the tile's new
+# abstract equals the one this database was built on.
 set block [ord::get_db_block]
 set tiles 0
 foreach inst [$block getInsts] {
@@ -15,7 +16,10 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts "eco: $tiles tiles on the new abstract"
+if {$tiles != 8} {
+  error "eco: $tiles tiles in the top, not 8"
+}
+puts "eco: $tiles tiles, every signal pin connected"
 
 write_db $::env(OUT_DIR)/final.odb
 write_def $::env(OUT_DIR)/final.def
