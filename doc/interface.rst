@@ -277,8 +277,9 @@ Requests that meet
    * - ``core_rst_n`` during a register transfer
      - the request waits; the core performs it after the reset, on the
        reset state, and acknowledges it. A read value already taken is
-       kept and returned correctly. Release 1.0 breaks this rule for one
-       case, given in `Erratum of release 1.0`_
+       kept and returned correctly. A ``COEF`` write that the core
+       performed before the reset is kept. Release 1.0 breaks this rule
+       for one case, given in `Erratum of release 1.0`_
    * - ``reg_rst_n`` during a register transfer
      - the transfer is abandoned; a write that the core has already
        performed stays. A request that reaches the port in the
@@ -291,17 +292,24 @@ Requests that meet
 Erratum of release 1.0
 ----------------------
 
-A ``COEF`` write can be lost although it is acknowledged, when
-``core_rst_n`` is asserted in the core cycle in which the core performs
-the write. The tile's reset clears its write-valid flop (``cfg_valid_q`` in
-``rtl/hxe_coef.sv``) while the address and data flops, which have no reset,
-take the write, and the core does not perform the write again. Every other
-register and every other reset case behaves as the table above states.
-``make check-coef-reset`` sweeps the reset in 0.1 ns steps across a write
-and shows the loss for a window of about 1 ns (run coef-reset-1). Until the
-RTL is corrected, software that asserts ``core_rst_n`` while a ``COEF``
-write may be outstanding must write the coefficients again after the
-reset.
+This erratum applies to release 1.0 only. Release 1.1 corrects it.
+
+In release 1.0 a ``COEF`` write can be lost although it is acknowledged,
+when ``core_rst_n`` is asserted in the core cycle in which the core
+performs the write. The tile's reset clears its write-valid flop
+(``cfg_valid_q`` in ``hxe_coef``) while the address and data flops, which
+have no reset, take the write, and the core does not perform the write
+again. Every other register and every other reset case behaves as the
+table above states. ``make check-coef-reset`` shows the loss for a window
+of about 1 ns on the 1.0 RTL (run coef-reset-1). Software that runs on
+release 1.0 and asserts ``core_rst_n`` while a ``COEF`` write may be
+outstanding must write the coefficients again after the reset.
+
+In release 1.1 the write-valid flop has no reset, so a write that the core
+has performed reaches the store whatever reset follows, and the workaround
+is not needed. The timing of the write against the reset is given in the
+specification (:doc:`specification`, Coefficient writes across a core
+reset).
 
 Tile ports
 ----------

@@ -112,17 +112,14 @@ ECO_TILE_VIEWS = $(ECO_TILE)/hxe_tile.lef $(ECO_TILE)/hxe_tile_ss.lib $(ECO_TILE
 ECO_TOP = $(ECO)/top
 ECO_TOP_ENV = $(TOP_ENV) OUT_DIR=$(CURDIR)/$(ECO_TOP) MACRO_LEFS='$(CURDIR)/$(ECO_TILE)/hxe_tile.lef $(SRAM_LEF)' \
   MACRO_LIBS='$(CURDIR)/$(ECO_TILE)/hxe_tile_ss.lib $(CURDIR)/$(SRAM_LIB)' \
-  START_DB=$(CURDIR)/$(TOP)/final.odb PHYSICAL_CELLS='$(TOP_FILL_CELLS) TAPCELL_ASAP7_75t_R'
+  START_DEF=$(CURDIR)/$(TOP)/final.def PHYSICAL_CELLS='$(TOP_FILL_CELLS) TAPCELL_ASAP7_75t_R'
 
 $(ECO)/.stamp/top: | check-start-top
 
-$(ECO)/.stamp/top: $(TOP)/final.odb $(TILE)/hxe_tile.lef $(ECO_TILE)/hxe_tile.lef $(ECO_TILE)/hxe_tile_ss.lib flow/top/eco.tcl flow/common/platform.tcl FORCE
+$(ECO)/.stamp/top: $(TOP)/final.def $(ECO_TILE)/hxe_tile.lef $(ECO_TILE)/hxe_tile_ss.lib flow/top/eco.tcl flow/common/platform.tcl FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
-# The top's database holds the tile's abstract, so it stands only while the
-# ECO leaves that abstract as it was.
 $(ECO_TOP)/final.odb $(ECO_TOP)/final.def $(ECO_TOP)/final.v &: $(ECO)/.stamp/top
-	cmp $(TILE)/hxe_tile.lef $(ECO_TILE)/hxe_tile.lef || { echo "the tile's abstract changed: the top must be read again on it"; exit 1; }
 	mkdir -p $(ECO_TOP)
 	@echo $(notdir $@); env $(ECO_TOP_ENV) $(call run_layout,flow/top/eco.tcl,$(ECO_TOP)/eco.log)
 
@@ -146,3 +143,10 @@ $(ECO_TILE)/reports/3_scan_chains.rpt: $(TILE)/reports/3_scan_chains.rpt
 
 $(ECO_TOP)/reports/3_scan_chains.rpt: $(TOP)/reports/3_scan_chains.rpt
 	mkdir -p $(@D) && cp $< $@
+
+# picture of the ECO tile, the new cells and the coefficient store marked
+$(ECO_TILE)/tile_eco.png: $(ECO_TILE)/final.def flow/common/picture.tcl
+	$(picture_env) CELL_LEFS='$(call vt_lefs,$(TILE_VT))' DEF_FILE=$(ECO_TILE)/final.def \
+	  HIGHLIGHT='eco_* u_coef.* input643' \
+	  RESOLUTION=0.05 PICTURE=$@ CONGESTION_PICTURE=$(ECO_TILE)/tile_eco_congestion.png \
+	  openroad -exit flow/common/picture.tcl > $(ECO_TILE)/picture.log 2>&1

@@ -1,8 +1,8 @@
 source $::env(FLOW_DIR)/common/platform.tcl
-read_db $::env(START_DB)
+read_def $::env(START_DEF)
 
-# The top's own layout stays as in 1.0. Make has checked that the tile's new
-# abstract equals the one this database was built on.
+# The top's own layout stays as in 1.0, read on the tile's new abstract,
+# whose pins must join every net of the 1.0 top.
 set block [ord::get_db_block]
 set tiles 0
 foreach inst [$block getInsts] {

@@ -1,8 +1,10 @@
 include = ["signoff/hxe_top.limits.toml", "signoff/hxe_top.common.toml"]
 design = "build/eco/designs/hxe_top.json"
 
+# The top's own RTL and synthesis are those of 1.0, since the change lies
+# inside the tile, which the top takes as a macro.
 [files]
-synth = "build/eco/top/synth.v"
+synth = "build/top/synth.v"
 def = "build/eco/top/final.def"
 gds = "build/eco/top/final.gds"
 
