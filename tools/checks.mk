@@ -17,6 +17,10 @@ checks: check-reset-x check-reset-x-broken check-budgets check-budgets-tight
 # four-state simulation: $(1) top, $(2) files, $(3) log, $(4) plusargs
 check_sim = $(POPPY) sim $(2) --top $(1) --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) $(4) > $(3) 2>&1
 
+# netlists in four states without cell delays: $(1) top, $(2) files, $(3) log, $(4) plusargs, $(5) defines
+check_gate_sim = $(POPPY) sim -nospecify $(addprefix -D,$(5)) $(2) --top $(1) --threads $(CHECK_THREADS) \
+  --build-threads $(CHECK_THREADS) $(4) > $(3) 2>&1
+
 check-reset-x: $(CHECK_SRC)/.done
 	mkdir -p $(CHECKS)
 	$(call check_sim,hxe_reset_x_tb,$(CHECK_RTL) $(CHECK_MODELS) $(CHECK_SRC)/tests/sim/hxe_reset_x_tb.sv,$(CHECKS)/reset_x.log) \
