@@ -122,12 +122,60 @@ the check.
 COEF write at a core reset
 --------------------------
 
-``hxe_coef_reset_tb`` asserts the core reset for 30 ns across a ``COEF``
-write, 0.1 ns later at each of 300 steps, and compares the store of tile 0
-with the written value once the write is acknowledged. The check fails when
-any acknowledged write is lost. It fails on the frozen RTL (the erratum in
-:doc:`interface`), stands in ``signoff/pending``, and is left out of
-``make checks`` and ``make signoff`` until the RTL is corrected.
+``hxe_coef_reset_tb`` writes coefficient 0 of pass 0 (address 0x80) with
+a new value in each step and asserts the core reset for 30 ns across the
+write. Once the handshake has ended it compares the store of tile 0 with
+the written value, and coefficient 1 of pass 0, written once at the start,
+with its own value. The check fails when any acknowledged write is lost or
+the neighbouring word changes.
+
+The sweep has two dimensions. The ``reg_clk`` edge that registers the
+request is placed at 8 phases after a core edge C, one within 35 ps of
+the middle of each eighth of the core period. The clocks are unrelated and drift by
+about 50 ps in a ``reg_clk`` period, so the testbench waits for an edge
+with the wanted phase. At each phase the reset falls in the middle of
+every eighth of a core cycle from 5 cycles before C to 14 cycles after it,
+which gives 152 resets a phase and 1,216 writes in all. Without cell
+delays a step can change only where the fall of the reset, its rise 30 ns
+later or the request's edge crosses a core edge, and the shortest span
+between two such crossings is about 0.30 ns, so steps of 105 ps take
+every span. In the RTL the core performs the write in cycle 8 after C (in
+cycle 7 when the request's edge lies within about 50 ps of C), and the
+store takes it two edges later, so the sweep holds resets that keep the
+request waiting, resets in the cycles before, of and after the write, and
+resets after the store has taken it.
+
+The check runs on release 1.1, the copy of the RTL and tests with the
+patches of ``eco/`` applied (``make eco-src``, ``build/eco/src``). Two
+more targets run it on netlists, in four states without cell delays, with
+the kit's cell models, the LVT copies of the scan checks and the SRAM
+model:
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - design
+     - store read from
+   * - ``check-coef-reset``
+     - ``build/eco/src/rtl``
+     - ``u_tile0.u_coef.store_q``
+   * - ``check-coef-reset-tile``
+     - ``build/eco/src/rtl`` with every tile replaced by
+       ``ECO_TILE_NETLIST`` (default ``build/eco/tile/final.v``)
+     - QN of the flops ``u_coef.store_q[0]$_DFFE_PP_`` to
+       ``[19]`` of ``u_tile0``
+   * - ``check-coef-reset-top``
+     - ``ECO_TOP_NETLIST`` (default ``build/eco/top/final.v``) with
+       ``ECO_TILE_NETLIST``
+     - the same flops
+
+The netlist store is flattened by bit, so bit ``b`` of word ``w`` is flop
+``10 w + b``. The testbench reads these names only with
+``COEF_RESET_NETLIST`` defined, and a name that the netlist lacks stops
+the elaboration, which fails the check. ``make signoff`` runs
+``check-coef-reset``. The netlist targets wait for the netlists of the
+ECO.
 
 Running
 -------
@@ -139,8 +187,12 @@ Running
    make check-tile-latency check-tile-latency-wrong
    make checks
    make check-coef-reset
+   make check-coef-reset-tile check-coef-reset-top
+   make check-coef-reset-top ECO_TILE_NETLIST=TILE.v ECO_TOP_NETLIST=TOP.v
 
-``make checks`` runs all six in about six seconds.
+``make checks`` runs all six in about six seconds. ``check-coef-reset``
+takes about 3 s, ``check-coef-reset-tile`` about 15 s and
+``check-coef-reset-top`` about 40 s.
 
 Latest results
 --------------
@@ -166,8 +218,11 @@ Latest results
    * - ``make check-tile-latency-wrong``
      - testbench fails as required, ``TILE_LATENCY`` must be 8, not 9
    * - ``make check-coef-reset``
-     - fails, 7 of 300 acknowledged writes lost with the reset 11.2 to
-       12.2 ns after the request (run coef-reset-1)
+     - pass, 0 of 1,216 acknowledged writes lost (run coef-reset-2)
+   * - ``make check-coef-reset-tile``, ``check-coef-reset-top`` on the
+       1.0 netlists
+     - fail as required, 65 of 1,216 lost, the same steps as the 1.0 RTL
+       (run coef-reset-2)
 
 The budget figures were the same with ``+seed=2``, ``3`` and ``7``.
 

@@ -478,12 +478,12 @@ sign-off under the release bars. It ended with ``SIGNOFF PASS`` at both
 levels, and every check of ``make signoff`` passed. The limits below refer
 to that commit, and the RTL has not changed since commit 8bcd5a2.
 
-One item stands open in ``signoff/pending``. A ``COEF`` write is lost
-although acknowledged when ``core_rst_n`` is asserted in the core cycle in
-which the core performs it (Nagaswaram-HXE interface, "Erratum of release
-1.0"). ``make check-coef-reset`` fails on it. Software that asserts the core
-reset while a ``COEF`` write may be outstanding must write the coefficients
-again after the reset.
+A ``COEF`` write of release 1.0 is lost although acknowledged when
+``core_rst_n`` is asserted in the core cycle in which the core performs it
+(Nagaswaram-HXE interface, "Erratum of release 1.0"). Software that asserts
+the core reset while a ``COEF`` write may be outstanding must write the
+coefficients again after the reset. Release 1.1 corrects it as an ECO,
+and ``make check-coef-reset`` passes on its RTL.
 
 The outline goals of the limits, 3,900 um2 for the tile and 51,100 um2 for
 the top, pass in release-1 at 3,878 um2 and 51,027 um2.

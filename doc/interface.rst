@@ -300,10 +300,10 @@ performs the write. The tile's reset clears its write-valid flop
 (``cfg_valid_q`` in ``hxe_coef``) while the address and data flops, which
 have no reset, take the write, and the core does not perform the write
 again. Every other register and every other reset case behaves as the
-table above states. ``make check-coef-reset`` shows the loss for a window
-of about 1 ns on the 1.0 RTL (run coef-reset-1). Software that runs on
-release 1.0 and asserts ``core_rst_n`` while a ``COEF`` write may be
-outstanding must write the coefficients again after the reset.
+table above states. A sweep of the reset in 0.1 ns steps across a write
+showed the loss for a window of about 1 ns (run coef-reset-1). Software
+that runs on release 1.0 and asserts ``core_rst_n`` while a ``COEF`` write
+may be outstanding must write the coefficients again after the reset.
 
 In release 1.1 the write-valid flop has no reset, so a write that the core
 has performed reaches the store whatever reset follows, and the workaround

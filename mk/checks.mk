@@ -124,18 +124,40 @@ output-buffer-depth: $(CHECK_SRC)/.done
 	done
 
 # COEF write at a core reset
-# The sweep asserts the core reset at 0.1 ns steps across an acknowledged
-# COEF write. The frozen RTL loses the write for a few steps, an erratum
-# that doc/interface.rst describes, so this check fails and stands in
-# signoff/pending until the RTL is corrected.
-.PHONY: check-coef-reset
+# The check runs on the ECO copy of the RTL, on that copy with every tile
+# replaced by the tile's netlist, and on the top's netlist with the tile's
+# netlist and the SRAM model. The netlists read the store through its flops.
+ECO_TILE_NETLIST = $(RELEASE_TILE)/final.v
+ECO_TOP_NETLIST = $(RELEASE_TOP)/final.v
+COEF_RESET_TB = $(CHECK_SRC)/tests/sim/hxe_coef_reset_tb.sv
+COEF_RESET_RTL = $(CHECK_RTL)
+COEF_RESET_SPINE = $(filter-out $(addprefix $(CHECK_SRC)/,$(filter-out rtl/hxe_pkg.sv,$(TILE_RTL))),$(CHECK_RTL))
+COEF_RESET_DEFINES = COEF_RESET_NETLIST
 
-check-coef-reset: $(CHECK_SRC)/.done
+# $(1) log
+coef_reset_verdict = grep -E '^(step|sweep|FIGURE|COEF-RESET) ' $(1); grep -qx 'COEF-RESET PASS' $(1)
+
+.PHONY: check-coef-reset check-coef-reset-tile check-coef-reset-top
+
+check-coef-reset: eco-src
 	mkdir -p $(CHECKS)
-	$(call check_sim,hxe_coef_reset_tb,$(CHECK_RTL) $(CHECK_MODELS) $(CHECK_SRC)/tests/sim/hxe_coef_reset_tb.sv,$(CHECKS)/coef_reset.log) \
+	$(call check_sim,hxe_coef_reset_tb,$(COEF_RESET_RTL) $(CHECK_MODELS) $(COEF_RESET_TB),$(CHECKS)/coef_reset.log) \
 	  || { tail -n 20 $(CHECKS)/coef_reset.log; exit 1; }
-	grep -E '^(step|FIGURE|COEF-RESET) ' $(CHECKS)/coef_reset.log
-	grep -qx 'COEF-RESET PASS' $(CHECKS)/coef_reset.log
+	$(call coef_reset_verdict,$(CHECKS)/coef_reset.log)
+
+check-coef-reset-tile: eco-src $(SHIFT)/models/lvt.done
+	mkdir -p $(CHECKS)
+	@echo "tile netlist $(ECO_TILE_NETLIST)"
+	$(call check_gate_sim,hxe_coef_reset_tb,$(COEF_RESET_SPINE) $(SHIFT_MODELS) $(ECO_TILE_NETLIST) $(COEF_RESET_TB),\
+	  $(CHECKS)/coef_reset_tile.log,,$(COEF_RESET_DEFINES)) || { tail -n 20 $(CHECKS)/coef_reset_tile.log; exit 1; }
+	$(call coef_reset_verdict,$(CHECKS)/coef_reset_tile.log)
+
+check-coef-reset-top: eco-src $(SHIFT)/models/lvt.done
+	mkdir -p $(CHECKS)
+	@echo "top netlist $(ECO_TOP_NETLIST), tile netlist $(ECO_TILE_NETLIST)"
+	$(call check_gate_sim,hxe_coef_reset_tb,$(CHECK_SRC)/rtl/hxe_pkg.sv $(SHIFT_MODELS) $(ECO_TILE_NETLIST) $(ECO_TOP_NETLIST) \
+	  $(COEF_RESET_TB),$(CHECKS)/coef_reset_top.log,,$(COEF_RESET_DEFINES)) || { tail -n 20 $(CHECKS)/coef_reset_top.log; exit 1; }
+	$(call coef_reset_verdict,$(CHECKS)/coef_reset_top.log)
 
 # tile latency
 # The bench is built with tb/hxe_latency_check.sv, which times every own

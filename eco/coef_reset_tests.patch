@@ -1,0 +1,230 @@
+diff --git a/tests/sim/hxe_coef_reset_tb.sv b/tests/sim/hxe_coef_reset_tb.sv
+index eb7d392..976feb4 100644
+--- a/tests/sim/hxe_coef_reset_tb.sv
++++ b/tests/sim/hxe_coef_reset_tb.sv
+@@ -7,10 +7,16 @@ module hxe_coef_reset_tb;
+   localparam real CORE_PERIOD = 0.84175;
+   localparam real REG_PERIOD = 5.0;
+   localparam real RESET_LENGTH = 30.0;
+-  localparam real STEP = 0.1;
+-  localparam int STEPS = 300;
++  localparam int PHASES = 8;
++  localparam int SPLITS = 8;
++  localparam int FIRST_CYCLE = -5;
++  localparam int LAST_CYCLE = 13;
++  localparam int STEPS = PHASES * (LAST_CYCLE - FIRST_CYCLE + 1) * SPLITS;
+   localparam int REG_TIMEOUT = 200;
++  localparam int PHASE_SEARCH = 40;
+   localparam logic [7:0] ADDR_COEF = 8'h80;
++  localparam logic [7:0] ADDR_NEIGHBOUR = 8'h81;
++  localparam logic [9:0] NEIGHBOUR_VALUE = 10'h2a5;
+ 
+   logic core_clk = 1'b0;
+   logic reg_clk = 1'b0;
+@@ -54,9 +60,50 @@ module hxe_coef_reset_tb;
+     .scan_clk   (scan_clk)
+   );
+ 
++  // Posedges of core_clk fall on odd multiples of 421 ps and those of
++  // reg_clk on multiples of 2.5 ns, so the two never meet in the same step.
+   always #(CORE_PERIOD / 2) core_clk = ~core_clk;
+   always #(REG_PERIOD / 2) reg_clk = ~reg_clk;
+ 
++  realtime core_edge = 0.0;
++  realtime core_period = 0.0;
++
++  always @(posedge core_clk) begin
++    if (core_edge > 0.0)
++      core_period = $realtime - core_edge;
++    core_edge = $realtime;
++  end
++
++  // coefficients 0 and 1 of pass 0 in tile 0
++`ifdef COEF_RESET_NETLIST
++  // The store of a netlist is a set of scan flops with only a QN output,
++  // named by the bit of the flattened store. A name that the netlist lacks
++  // stops the elaboration.
++  function automatic logic [9:0] stored();
++    return ~{dut.u_tile0.\u_coef.store_q[9]$_DFFE_PP_ .QN, dut.u_tile0.\u_coef.store_q[8]$_DFFE_PP_ .QN,
++             dut.u_tile0.\u_coef.store_q[7]$_DFFE_PP_ .QN, dut.u_tile0.\u_coef.store_q[6]$_DFFE_PP_ .QN,
++             dut.u_tile0.\u_coef.store_q[5]$_DFFE_PP_ .QN, dut.u_tile0.\u_coef.store_q[4]$_DFFE_PP_ .QN,
++             dut.u_tile0.\u_coef.store_q[3]$_DFFE_PP_ .QN, dut.u_tile0.\u_coef.store_q[2]$_DFFE_PP_ .QN,
++             dut.u_tile0.\u_coef.store_q[1]$_DFFE_PP_ .QN, dut.u_tile0.\u_coef.store_q[0]$_DFFE_PP_ .QN};
++  endfunction
++
++  function automatic logic [9:0] neighbour();
++    return ~{dut.u_tile0.\u_coef.store_q[19]$_DFFE_PP_ .QN, dut.u_tile0.\u_coef.store_q[18]$_DFFE_PP_ .QN,
++             dut.u_tile0.\u_coef.store_q[17]$_DFFE_PP_ .QN, dut.u_tile0.\u_coef.store_q[16]$_DFFE_PP_ .QN,
++             dut.u_tile0.\u_coef.store_q[15]$_DFFE_PP_ .QN, dut.u_tile0.\u_coef.store_q[14]$_DFFE_PP_ .QN,
++             dut.u_tile0.\u_coef.store_q[13]$_DFFE_PP_ .QN, dut.u_tile0.\u_coef.store_q[12]$_DFFE_PP_ .QN,
++             dut.u_tile0.\u_coef.store_q[11]$_DFFE_PP_ .QN, dut.u_tile0.\u_coef.store_q[10]$_DFFE_PP_ .QN};
++  endfunction
++`else
++  function automatic logic [9:0] stored();
++    return dut.u_tile0.u_coef.store_q[0][0][0];
++  endfunction
++
++  function automatic logic [9:0] neighbour();
++    return dut.u_tile0.u_coef.store_q[0][0][1];
++  endfunction
++`endif
++
+   task automatic wait_ack(input logic level);
+     for (int cycle = 0; reg_ack !== level; cycle++) begin
+       if (cycle == REG_TIMEOUT) begin
+@@ -81,67 +128,110 @@ module hxe_coef_reset_tb;
+     wait_ack(1'b0);
+   endtask
+ 
+-  // coefficient 0 of pass 0 in tile 0
+-  function automatic logic [9:0] stored();
+-    return dut.u_tile0.u_coef.store_q[0][0][0];
++  // distance from the last core posedge to a later time
++  function automatic real core_phase(input realtime at);
++    real since;
++    since = at - core_edge;
++    return since - core_period * $floor(since / core_period);
+   endfunction
+ 
+   // sweep
+-  // Each step writes a known value, then posts a second write and asserts
+-  // the core reset a step later than before. The write is acknowledged in
+-  // every case, so the specification keeps its value.
++  // The port registers the request at reg_clk edge R, a chosen phase after
++  // core edge C, and the core reset falls at a chosen eighth of a core cycle
++  // from 5 cycles before C to 14 after, past the store's write. Every write
++  // is acknowledged, so the store must hold its value.
++  //
++  // Without cell delays a step can change only where the reset's fall, its
++  // rise 30 ns later (about 0.54 ns further into a core cycle) or R crosses
++  // a core edge, and the shortest span between such crossings is about
++  // 0.30 ns, so steps of an eighth of a cycle (105 ps) take every span. R
++  // takes one phase in each eighth of the core cycle, so the request and the
++  // acknowledge cross reg_clk on both sides of every core edge that meets
++  // them.
+   int lost = 0;
+-  real first_lost = -1.0;
+-  real last_lost = -1.0;
++  int step = 0;
++  int reg_waits = 0;
+ 
+   initial begin
++    logic [9:0] value;
++    realtime register_edge;
++    realtime start_edge;
++    realtime reset_at;
++    real phase;
++    real target;
++    bit found;
++
+     #50;
+     core_rst_n = 1'b1;
+     reg_rst_n = 1'b1;
+     #200;
+-
+-    for (int step = 0; step < STEPS; step++) begin
+-      logic [9:0] value;
+-      realtime request_time;
+-
+-      write(ADDR_COEF, 32'h0);
+-      repeat (10) @(posedge reg_clk);
+-      value = 10'(step * 37) | 10'h1;
+-
+-      @(posedge reg_clk);
+-      #0.1;
+-      reg_req = 1'b1;
+-      reg_write = 1'b1;
+-      reg_addr = ADDR_COEF;
+-      reg_wdata = 32'(value);
+-      request_time = $realtime;
+-      #(step * STEP);
+-      core_rst_n = 1'b0;
+-      #RESET_LENGTH;
+-      core_rst_n = 1'b1;
+-      wait_ack(1'b1);
+-      @(posedge reg_clk);
+-      #0.1;
+-      reg_req = 1'b0;
+-      wait_ack(1'b0);
+-      repeat (10) @(posedge reg_clk);
+-
+-      if (stored() !== value) begin
+-        lost++;
+-        if (first_lost < 0.0)
+-          first_lost = step * STEP;
+-        last_lost = step * STEP;
+-        $display("step %0d: reset %0.1f ns after the request, stored %03h, written %03h",
+-          step, step * STEP, stored(), value);
++    write(ADDR_NEIGHBOUR, 32'(NEIGHBOUR_VALUE));
++
++    for (int request_phase = 0; request_phase < PHASES; request_phase++) begin
++      for (int cycle = FIRST_CYCLE; cycle <= LAST_CYCLE; cycle++) begin
++        for (int split = 0; split < SPLITS; split++) begin
++          value = 10'(step * 37 + 1);
++          repeat (2) @(posedge reg_clk);
++
++          // the edge after the next one registers the request
++          target = core_period * (request_phase + 0.5) / PHASES;
++          found = 1'b0;
++          for (int wait_edge = 0; wait_edge < PHASE_SEARCH && !found; wait_edge++) begin
++            @(posedge reg_clk);
++            reg_waits++;
++            phase = core_phase($realtime + REG_PERIOD);
++            found = phase > target - core_period / 24 && phase < target + core_period / 24;
++          end
++          if (!found) begin
++            $display("COEF-RESET FAIL: no reg_clk edge at phase %0.3f ns of core_clk", target);
++            $finish;
++          end
++          register_edge = $realtime + REG_PERIOD;
++          start_edge = register_edge - phase;
++          reset_at = start_edge + core_period * (cycle + (split + 0.5) / SPLITS);
++
++          if (reset_at < $realtime) begin
++            $display("COEF-RESET FAIL: reset of cycle %0d is due before the request", cycle);
++            $finish;
++          end
++          fork
++            begin
++              #(reset_at - $realtime);
++              core_rst_n = 1'b0;
++              #RESET_LENGTH;
++              core_rst_n = 1'b1;
++            end
++            begin
++              #0.1;
++              reg_req = 1'b1;
++              reg_write = 1'b1;
++              reg_addr = ADDR_COEF;
++              reg_wdata = 32'(value);
++              wait_ack(1'b1);
++              @(posedge reg_clk);
++              #0.1;
++              reg_req = 1'b0;
++              wait_ack(1'b0);
++            end
++          join
++
++          if (stored() !== value || neighbour() !== NEIGHBOUR_VALUE) begin
++            lost++;
++            $display("step %0d: request phase %0.3f ns, reset %0.3f ns after the request edge (cycle %0d + %0d/%0d), stored %03h, written %03h, neighbour %03h",
++              step, phase, reset_at - register_edge, cycle, 2 * split + 1, 2 * SPLITS, stored(), value, neighbour());
++          end
++          step++;
++        end
+       end
+     end
+ 
++    $display("sweep: %0d request phases, reset from cycle %0d to %0d in steps of 1/%0d, core period %0.3f ns, %0d reg_clk edges spent on phases",
++      PHASES, FIRST_CYCLE, LAST_CYCLE + 1, SPLITS, core_period, reg_waits);
+     $display("FIGURE coef_writes_lost %0d of %0d", lost, STEPS);
+-    if (lost == 0)
++    if (lost == 0 && step == STEPS)
+       $display("COEF-RESET PASS");
+     else
+-      $display("COEF-RESET FAIL: %0d acknowledged writes lost, reset %0.1f to %0.1f ns after the request",
+-        lost, first_lost, last_lost);
++      $display("COEF-RESET FAIL: %0d acknowledged writes lost", lost);
+     $finish;
+   end
+ 
