@@ -167,8 +167,11 @@ Runs
      - ``two_pass``
      - A core reset at each of 160 cycle offsets from the first beat of row
        2, at a random point in the cycle. Beat 0 is offered through the
-       reset and a register read follows in the first cycle after it. A last
-       frame shows that the coefficients are kept.
+       reset and a register read follows in the first cycle after it. A
+       frame shows that the coefficients are kept. Then 16 words of
+       ``eight_pass`` each take a decoy and then their value in a write
+       with a core reset across it (`Coefficient writes across a core
+       reset`_), and a frame of ``eight_pass`` must be exact.
    * - ``reg_reset``
      - ``eight_pass``
      - A register reset in each ``reg_clk`` cycle of a transfer while a
@@ -215,6 +218,30 @@ testbench must not reach inside the design. ``make check-tile-latency``
 therefore builds the testbench with ``tb/hxe_latency_check.sv``, which is
 bound into the collector and times the own windows of all eight tiles at
 their ports against ``TILE_LATENCY`` (:doc:`checks`, "Tile latency").
+
+Coefficient writes across a core reset
+--------------------------------------
+
+The ``core_reset`` run ends with 16 ``COEF`` writes, each with a core reset
+across it. Write ``k`` (0 to 15) goes to tap ``k mod 5`` of axis
+``k mod 2`` of pass ``k / 2`` of ``eight_pass``. The word is first written
+normally with a decoy, its value XOR 0x2AA, and then with its value. For
+that write the register agent waits for a ``reg_clk`` edge that registers
+the request between 0.3 and 0.7 of a core period after a core edge C, and
+asserts ``core_rst_n`` in the middle of core cycle ``k`` after C. In the
+RTL the core performs the write in cycle 8, so the resets of writes 7, 8
+and 9 fall in the cycle before, the cycle of and the cycle after it.
+Writes 0 to 6 wait through their reset and are performed after it, and
+writes 10 to 15 reach the store before their reset does. After the last
+reset ``GEOMETRY`` is written again and the frame of ``eight_pass`` is
+compared with the reference model's beats, so a write that the store
+dropped leaves its decoy in a pass and changes that pass's outputs. The
+run reads ports alone and needs nothing inside the design, so it judges
+the netlists of gate-level simulation too.
+
+The RTL of release 1.0 fails the run at output beat 2400, the first beat
+of pass 4, with seeds 1 to 18, and the RTL of release 1.1 passes with the
+same seeds.
 
 SRAM upsets
 -----------

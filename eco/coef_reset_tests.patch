@@ -1,3 +1,132 @@
+diff --git a/tb/hxe_tb.sv b/tb/hxe_tb.sv
+index 41011da..d008c17 100644
+--- a/tb/hxe_tb.sv
++++ b/tb/hxe_tb.sv
+@@ -17,6 +17,7 @@ module hxe_tb;
+   localparam int MAX_UPSETS = 8192;
+   localparam int CHECK_BITS = CODE_BITS - DATA_BITS - 1;
+   localparam int WRITE_BACK_CYCLES = 16;
++  localparam int COEF_RESET_OFFSETS = 16;
+ 
+   // test clock control
+   localparam int SHIFT_ROUND = 6;
+@@ -131,6 +132,8 @@ module hxe_tb;
+ 
+   // link state
+   int core_cycle = 0;
++  realtime core_edge_time = 0.0;
++  realtime core_edge_gap = 0.0;
+   realtime last_progress = 0.0;
+   bit checks_on = 1'b0;
+   bit random_inputs = 1'b0;
+@@ -514,6 +517,8 @@ module hxe_tb;
+     forever begin
+       @(posedge core_clk);
+       core_cycle++;
++      core_edge_gap = $realtime - core_edge_time;
++      core_edge_time = $realtime;
+       link_sample();
+       if (checks_on && $realtime - last_progress > 5000.0) fail("no transfer for 5 us");
+       if ($realtime > time_limit_ns) fail($sformatf("run exceeded %0.0f ns", time_limit_ns));
+@@ -583,7 +588,8 @@ module hxe_tb;
+   typedef enum {
+     DISTURB_NONE,
+     DISTURB_REG_RESET,
+-    DISTURB_CORE_RESET
++    DISTURB_CORE_RESET,
++    DISTURB_CORE_CYCLE
+   } disturb_t;
+ 
+   bit request_pending = 1'b0;
+@@ -607,6 +613,13 @@ module hxe_tb;
+   realtime core_pulse_at = 0.0;
+   bit ack_before_reset = 1'b0;
+ 
++  // time from the last core edge to a later moment
++  function automatic real core_phase(input realtime at);
++    real since;
++    since = at - core_edge_time;
++    return since - core_edge_gap * $floor(since / core_edge_gap);
++  endfunction
++
+   task automatic reg_drive(input bit request, input bit write, input logic [7:0] addr, input logic [31:0] data);
+     if (reg_edge_timing) begin
+       // the request moves just after the edge and the rest just before half the period
+@@ -630,10 +643,20 @@ module hxe_tb;
+     bit acknowledged;
+     bit abandoned;
+     realtime edge_time;
++    realtime register_edge;
+     real fraction;
+     forever begin
+       wait (request_pending);
+       if ($realtime != reg_last_edge) @(posedge reg_clk);
++
++      // the port takes the request in the middle of a core cycle, so the core takes it in the same cycle every time
++      if (request_disturb == DISTURB_CORE_CYCLE) begin
++        for (edges = 0; core_phase($realtime + reg_period) < 0.3 * core_edge_gap ||
++                        core_phase($realtime + reg_period) > 0.7 * core_edge_gap; edges++) begin
++          if (edges > 40) fail("no reg_clk edge in the middle of a core cycle");
++          @(posedge reg_clk);
++        end
++      end
+       edge_time = $realtime;
+       acknowledged = 1'b0;
+       abandoned = 1'b0;
+@@ -641,6 +664,12 @@ module hxe_tb;
+       if (request_disturb == DISTURB_CORE_RESET) begin
+         core_pulse_at = edge_time + (request_cycle + 0.05 + 0.9 * ($urandom_range(1000, 0) / 1000.0)) * reg_period;
+         core_pulse_pending = 1'b1;
++      end else if (request_disturb == DISTURB_CORE_CYCLE) begin
++        // the middle of core cycle request_cycle, counted from the last core edge before the reg_clk edge that
++        // registers the request
++        register_edge = edge_time + reg_period;
++        core_pulse_at = register_edge - core_phase(register_edge) + (request_cycle + 0.5) * core_edge_gap;
++        core_pulse_pending = 1'b1;
+       end
+       reg_drive(1'b1, request_write, request_addr, request_data);
+       edges = 0;
+@@ -1014,6 +1043,40 @@ module hxe_tb;
+     finish_frame();
+     check_done_irq();
+     $display("core resets: %0d offsets", offsets);
++
++    // coefficient writes across a core reset, judged by a frame of eight_pass
++    load_case("eight_pass");
++    configure();
++    write_coefficients_across_resets();
++    wait_init();
++    write_geometry();
++    start_frame(CTRL_IRQ_EN_DONE);
++    finish_frame();
++    check_done_irq();
++    $display("coefficient writes across a core reset: %0d offsets", COEF_RESET_OFFSETS);
++  endtask
++
++  // Each word first takes a decoy, then its value in a write with a core reset
++  // in the middle of core cycle 0 to 15 from the port's edge. The RTL
++  // performs the write in cycle 8, so the resets fall before, in and after
++  // that cycle, and a write that the store drops leaves the decoy in a pass
++  // of the frame.
++  task automatic write_coefficients_across_resets();
++    int pass;
++    int axis;
++    int tap;
++    logic [7:0] address;
++    logic [31:0] value;
++    for (int offset = 0; offset < COEF_RESET_OFFSETS; offset++) begin
++      pass = offset / 2;
++      axis = offset % 2;
++      tap = offset % TAPS;
++      address = ADDR_COEF + 8'(16 * pass + 8 * axis + tap);
++      value = case_cfg[4 + 10 * pass + 5 * axis + tap] & 32'h3ff;
++      reg_write_word(address, value ^ 32'h2aa);
++      reg_post(1'b1, address, value, DISTURB_CORE_CYCLE, offset);
++      wait (!core_pulse_pending);
++    end
+   endtask
+ 
+   task automatic run_reg_reset();
 diff --git a/tests/sim/hxe_coef_reset_tb.sv b/tests/sim/hxe_coef_reset_tb.sv
 index eb7d392..976feb4 100644
 --- a/tests/sim/hxe_coef_reset_tb.sv
