@@ -357,3 +357,228 @@ index eb7d392..976feb4 100644
      $finish;
    end
  
+diff --git a/tests/sim/hxe_tile_coef_tb.sv b/tests/sim/hxe_tile_coef_tb.sv
+new file mode 100644
+index 0000000..f97827a
+--- /dev/null
++++ b/tests/sim/hxe_tile_coef_tb.sv
+@@ -0,0 +1,219 @@
++`timescale 1ns / 1ps
++
++module hxe_tile_coef_tb;
++
++  import hxe_pkg::*;
++
++  localparam int RESET_CYCLES = 24;
++  localparam int IDLE_CYCLES = 512;
++  localparam int COLUMNS = 16;
++  localparam int SETTLE_CYCLES = 12;
++  localparam real TIME_LIMIT_NS = 20000.0;
++  localparam logic [COEF_BITS-1:0] UNITY = 10'd256;
++
++  logic clk = 1'b0;
++  logic rst_n = 1'b0;
++  logic win_valid = 1'b0;
++  logic [1:0] win_kind = '0;
++  logic [ADDR_BITS-1:0] win_col = '0;
++  logic win_emit = 1'b0;
++  logic win_last = 1'b0;
++  logic [5*SAMPLE_BITS-1:0] win_data0 = '0;
++  logic [5*SAMPLE_BITS-1:0] win_data1 = '0;
++  logic res_valid;
++  logic [SAMPLE_BITS-1:0] res_data0;
++  logic [SAMPLE_BITS-1:0] res_data1;
++  logic xch_valid;
++  logic [V_BITS*HALO_R-1:0] xch_left0;
++  logic [V_BITS*HALO_R-1:0] xch_left1;
++  logic [V_BITS*HALO-1:0] xch_right0;
++  logic [V_BITS*HALO-1:0] xch_right1;
++  logic cfg_valid = 1'b0;
++  logic [6:0] cfg_addr = '0;
++  logic [COEF_BITS-1:0] cfg_data = '0;
++  logic seq_release = 1'b0;
++  logic [2:0] seq_pass = '0;
++  logic sync_done;
++  logic [TILE_CHAINS-1:0] scan_out;
++
++  hxe_tile dut (
++    .clk         (clk),
++    .rst_n       (rst_n),
++    .win_valid   (win_valid),
++    .win_kind    (win_kind),
++    .win_col     (win_col),
++    .win_emit    (win_emit),
++    .win_last    (win_last),
++    .win_data0   (win_data0),
++    .win_data1   (win_data1),
++    .res_valid   (res_valid),
++    .res_data0   (res_data0),
++    .res_data1   (res_data1),
++    .xch_valid   (xch_valid),
++    .xch_left0   (xch_left0),
++    .xch_left1   (xch_left1),
++    .xch_right0  (xch_right0),
++    .xch_right1  (xch_right1),
++    .cfg_valid   (cfg_valid),
++    .cfg_addr    (cfg_addr),
++    .cfg_data    (cfg_data),
++    .seq_release (seq_release),
++    .seq_pass    (seq_pass),
++    .sync_done   (sync_done),
++    .scan_en     (1'b0),
++    .scan_in     ('0),
++    .scan_out    (scan_out)
++  );
++
++  string phase_name = "reset";
++  real period;
++  int seed;
++
++  function automatic void fail(input string message);
++    $display("BENCH FAIL %s at %0.3f ns: %s", phase_name, $realtime, message);
++    $finish;
++  endfunction
++
++  always @(posedge clk)
++    if ($realtime > TIME_LIMIT_NS) fail($sformatf("run exceeded %0.0f ns", TIME_LIMIT_NS));
++
++  // results
++  // With every row of a column equal and the taps of each axis adding up to
++  // 256, every centre result equals the sample. A tap that holds another
++  // value moves it.
++  logic [SAMPLE_BITS-1:0] expected0;
++  logic [SAMPLE_BITS-1:0] expected1;
++  int results = 0;
++
++  always @(posedge clk) begin
++    if (rst_n === 1'b1 && res_valid === 1'b1) begin
++      if (res_data0 !== expected0 || res_data1 !== expected1)
++        fail($sformatf("result %0d of pass %0d is %03h %03h, expected %03h %03h", results, seq_pass, res_data0,
++                       res_data1, expected0, expected1));
++      results++;
++    end
++  end
++
++  // coefficient port, driven away from the edges
++  function automatic logic [6:0] address(input int pass, input int axis, input int tap);
++    return {3'(pass), 1'(axis), 3'(tap)};
++  endfunction
++
++  function automatic logic [COEF_BITS-1:0] unity_tap(input int pass, input int axis, input int tap);
++    return tap == (pass + 2 * axis) % TAPS ? UNITY : '0;
++  endfunction
++
++  task automatic write_word(input logic [6:0] addr, input logic [COEF_BITS-1:0] data);
++    @(negedge clk);
++    cfg_valid = 1'b1;
++    cfg_addr = addr;
++    cfg_data = data;
++    @(negedge clk);
++    cfg_valid = 1'b0;
++  endtask
++
++  // The spine's last write reaches the tile together with its reset (delay
++  // 0) or a cycle before it (delay 1), and cfg_valid then stays low for the
++  // whole reset.
++  task automatic write_across_reset(input logic [6:0] addr, input logic [COEF_BITS-1:0] data, input int delay);
++    write_word(addr, data ^ 10'h2aa);
++    repeat (2) @(negedge clk);
++    cfg_valid = 1'b1;
++    cfg_addr = addr;
++    cfg_data = data;
++    if (delay == 0) rst_n = 1'b0;
++    @(negedge clk);
++    cfg_valid = 1'b0;
++    rst_n = 1'b0;
++    repeat (RESET_CYCLES) @(negedge clk);
++    rst_n = 1'b1;
++  endtask
++
++  // The tile may only write a word on cfg_valid. Address and data move on
++  // every cycle here, half of them in a reset, and the data differs from
++  // every word that the address names.
++  task automatic idle_traffic();
++    logic [6:0] addr;
++    for (int cycle = 0; cycle < IDLE_CYCLES; cycle++) begin
++      addr = 7'(cycle);
++      @(negedge clk);
++      rst_n = cycle < IDLE_CYCLES / 2;
++      cfg_valid = 1'b0;
++      cfg_addr = addr;
++      cfg_data = unity_tap(addr[6:4], addr[3], addr[2:0]) ^ 10'h2aa;
++    end
++    @(negedge clk);
++    rst_n = 1'b1;
++  endtask
++
++  // one row of own columns of one pass, all rows of a column at one sample
++  task automatic check_pass(input int pass);
++    logic [SAMPLE_BITS-1:0] sample0;
++    logic [SAMPLE_BITS-1:0] sample1;
++    int counted;
++    sample0 = 12'h400 | 12'($urandom);
++    sample1 = 12'h400 | 12'($urandom);
++    @(negedge clk);
++    seq_release = 1'b1;
++    seq_pass = 3'(pass);
++    @(negedge clk);
++    seq_release = 1'b0;
++    repeat (3) @(negedge clk);
++    expected0 = sample0;
++    expected1 = sample1;
++    counted = results;
++    for (int column = 0; column < COLUMNS; column++) begin
++      win_valid = 1'b1;
++      win_kind = KIND_OWN;
++      win_col = ADDR_BITS'(column);
++      win_emit = 1'b1;
++      win_last = 1'b0;
++      win_data0 = {5{sample0}};
++      win_data1 = {5{sample1}};
++      @(negedge clk);
++    end
++    win_valid = 1'b0;
++    repeat (SETTLE_CYCLES) @(negedge clk);
++    if (results - counted != COLUMNS - (TAPS - 1))
++      fail($sformatf("pass %0d gave %0d results for %0d columns", pass, results - counted, COLUMNS));
++  endtask
++
++  task automatic check_passes(input string name);
++    phase_name = name;
++    for (int pass = 0; pass < PASSES; pass++) check_pass(pass);
++  endtask
++
++  initial begin
++    if (!$value$plusargs("period_ns=%f", period)) period = 0.84175;
++    if (!$value$plusargs("seed=%d", seed)) seed = 1;
++    void'($urandom(seed));
++    fork
++      forever #(period / 2.0) clk = ~clk;
++    join_none
++
++    repeat (RESET_CYCLES) @(negedge clk);
++    rst_n = 1'b1;
++
++    phase_name = "writes";
++    for (int pass = 0; pass < PASSES; pass++)
++      for (int axis = 0; axis < 2; axis++)
++        for (int tap = 0; tap < TAPS; tap++)
++          write_word(address(pass, axis, tap), unity_tap(pass, axis, tap));
++    check_passes("writes");
++
++    // the unity tap of each pass, written across a reset
++    phase_name = "writes across a reset";
++    for (int pass = 0; pass < PASSES; pass++)
++      write_across_reset(address(pass, pass % 2, (pass + 2 * (pass % 2)) % TAPS), UNITY, pass % 2);
++    check_passes("writes across a reset");
++
++    phase_name = "idle traffic";
++    idle_traffic();
++    check_passes("idle traffic");
++
++    $display("tile coefficients: %0d results over %0d passes", results, 3 * PASSES);
++    $display("BENCH PASS");
++    $finish;
++  end
++
++endmodule
