@@ -516,13 +516,68 @@ run: ``bench_phase_cycles`` 136, ``bench_stream_start_ns`` 1601.905 and
 ``bench_stream_end_ns`` 34083.739. The tile's coverage stayed at 100% of
 lines and branches, and the twelve runs took 3.7 s in Verilator.
 
+Mutants of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+The configurations in ``signoff/eco`` judge the copy of the RTL and tests
+with the patches of ``eco/`` applied (``make eco-src``). The correction
+changes the text of ``hxe_coef.sv``, so the draw differs from that of
+release 1.0 in that module and its mutants carry other numbers. Each run
+below ran ``signoff run signoff/eco/hxe_*.toml --only
+design,bench,mutants -j 4``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - all (bar 85%)
+     - control (bar 70%)
+     - survivors
+   * - eco-tile-mutants-1
+     - 945d855
+     - 30 of 30 (100%)
+     - 18 of 20 (90%)
+     - 91, 102
+   * - eco-tile-mutants-2
+     - 40fc85c
+     - 30 of 30 (100%)
+     - 20 of 20 (100%), 18 of 20 by ``hxe_tb`` alone
+     - none
+   * - eco-top-mutants-1
+     - 945d855
+     - 27 of 30 (90%)
+     - 16 of 20 (80%)
+     - 8, 11, 22, 95, 102, 103, 109
+
+Tile mutants 91 (``cfg_valid_q`` inverted) and 102 (``cfg_valid_q`` stuck
+at 1 in the write decode) and top mutant 22 (``cfg_valid_q`` of tile 4
+inverted) are the faults of "Coefficient write decode" in `Known limits of the
+bench`_. The tile's
+configuration therefore has an extra bench, ``tests/sim/hxe_tile_coef_tb.sv``,
+which drives ``hxe_tile`` at its own ports. It writes a unity tap on each
+axis of all 8 passes and checks a row of 16 own columns in each pass, whose
+12 centre results must equal the sample of their column. It then writes
+the unity tap of each pass again, after a decoy, with the tile's reset
+arriving with the write or one cycle after it, and finally drives 512
+cycles of address and data that differ from every named word without
+``cfg_valid``, half of them in reset. Each stage is followed by the same
+check of all passes. An extra bench does not count at a release, so the
+release bar still sees 18 of 20 control mutants of the tile. The top's
+configuration has no such bench, and the other top survivors keep the
+reasons of ecc-faults-1.
+
+The bench figures of all three runs equal those of the recorded sign-off
+run: ``bench_phase_cycles`` 136, ``bench_stream_start_ns`` 1601.9 and
+``bench_stream_end_ns`` 34084. With the coefficient writes across a core
+reset the ``core_reset`` run takes 1.7 s in Verilator and the twelve runs
+5.1 s together.
+
 Known limits of the bench
 -------------------------
 
 The faults below change no output port under any stimulus that the
-specification allows, so no test of the testbench can show them. The last
-entry is the exception: it shows at the ports only where the RTL departs
-from the specification.
+specification allows, so no test of the testbench can show them.
 
 SRAM enables in test mode
    ``rtl/hxe_ram_128x64.sv`` holds the macro's read and write enables off
@@ -559,26 +614,21 @@ Exchange holds of a bank
    word is a register loaded at own column 3 and held until column 3 of
    the next phase.
 
-Coefficient write at a core reset
-   Without ``cfg_valid_q`` a comparator of the store's write decode in
-   ``rtl/hxe_coef.sv`` writes its word whenever ``cfg_addr_q`` names it.
-   The register core holds ``cfg_addr`` and ``cfg_data`` from one
-   coefficient write to the next, so outside a reset this only writes the
-   word again with the value it already holds. The one difference at the
-   ports comes from a core reset that begins in the core cycle in which the
-   core performs a ``COEF`` write. The tile's reset then clears
-   ``cfg_valid_q`` while the address and data flops, which have no reset,
-   still take the write. The RTL drops the write although the core
-   acknowledges it and never performs it again, and the mutants keep it.
-   ``make check-coef-reset`` sweeps the reset over a ``COEF`` write in steps
-   of 0.1 ns. In run coef-reset-1 it lost 7 of 300 acknowledged writes,
-   with the reset 11.2 to 12.2 ns after the request, and the check fails
-   (Nagaswaram-HXE interface, "Erratum of release 1.0"). The
-   specification keeps the coefficients through a core reset and performs
-   every acknowledged write once (Nagaswaram-HXE interface, "Requests that
-   meet"), which is the mutants' behaviour, so the testbench cannot expect
-   the RTL's. At power-up the mutants also write one word with the unknown
-   address and data, but every word is unknown until it is written.
+Coefficient write decode
+   A store whose write decode ignores ``cfg_valid_q``, or takes it
+   inverted, in ``hxe_coef.sv`` writes the word that ``cfg_addr_q`` names
+   in every cycle without a write, one cycle late after a write. The
+   register core changes ``cfg_addr`` and ``cfg_data`` only together with
+   ``cfg_valid``, in release 1.1 the tile keeps ``cfg_valid_q`` through a
+   core reset, and no write is taken while ``BUSY`` is high, so the word
+   is only written again with the value it holds. At power-up such a store
+   writes one word with the unknown address and data, but every word is
+   unknown until software writes it. In release 1.0 the tile's reset
+   cleared ``cfg_valid_q`` while the address and data flops took the
+   write, and these faults kept the write that the RTL lost (Nagaswaram-HXE
+   interface, "Erratum of release 1.0"). The tile's own ports can move the
+   address and data without ``cfg_valid``, and ``hxe_tile_coef_tb``
+   catches the faults there (`Mutants of release 1.1`_).
 
 Limits of the upset frames
 --------------------------

@@ -156,5 +156,7 @@ Records
   upsets of the ``ecc`` run.
 * :doc:`tile_mutants` covers tile-mutants-0, tile-mutants-1 and top-mutants-1, better tests for the tile's survivors.
 * :doc:`coef_reset` covers coef-reset-1, the COEF write lost at a core reset.
+* :doc:`coef_reset_eco` covers coef-reset-2, eco-bench-1 and the mutant runs of release 1.1, the tests of the COEF
+  reset correction.
 * :doc:`ir_solver` covers ir-calibration-1 and the choice of the capture workload.
 * :doc:`release` covers release-1, make signoff and make handoff of release 1.0.
