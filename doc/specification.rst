@@ -605,16 +605,18 @@ performs the write and sets its acknowledge; ``cfg_valid``, ``cfg_addr``
 and ``cfg_data`` leave the spine as registers. At E1 each tile's
 coefficient store takes them into ``cfg_valid_q``, ``cfg_addr_q`` and
 ``cfg_data_q``, and at E2 the store word takes the data. The store and
-the address and data flops have no reset. The distribution flops drive
-``spine_rst_n`` and every ``tile_rst_n`` from the same edge, so a
-``core_rst_n`` that begins in the core cycle between E0 and E1 (the cycle
-in which the core performs the write) reaches the register unit and the
-tiles at E1 together. The core has already acknowledged the write and
-never performs it again, while in release 1.0 the tile cleared
-``cfg_valid_q`` at E1 and the store missed the write. A reset that begins
-one cycle earlier holds the request off at E0, so the core performs it
-after the reset; one that begins a cycle later finds ``cfg_valid_q`` set
-and the store takes the word at E2 whatever the reset does.
+the address and data flops have no reset. The distribution flops sample
+the asynchronously asserted reset at every core edge and drive
+``spine_rst_n`` and every ``tile_rst_n`` together, so a ``core_rst_n``
+that falls in the core cycle that ends at E0 (the cycle in which the core
+performs the write) is sampled there. The register unit performs the
+write at E0 on the old, high value and acknowledges it, and both the unit
+and the tiles are in reset at E1. The core never performs the write
+again, while in release 1.0 the tile cleared ``cfg_valid_q`` at E1 and the
+store missed the write. A reset that falls one cycle earlier holds the
+request off at E0, so the core performs it after the reset; one that falls
+a cycle later finds ``cfg_valid_q`` set at E1, and the store takes the
+word at E2 whatever the reset does.
 
 The correction is in the tile: ``cfg_valid_q`` loses its reset, like the
 address and data flops beside it. The core side could instead keep an

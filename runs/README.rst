@@ -139,6 +139,16 @@ uncertainty. Area is standard-cell area without taps and fill.
      - 0
      - 15,988 and 56,216
      - 2,382 and 8,909
+   * - eco-1
+     - 56a5a2d
+     - tile ECO (two hold buffers, one cell removed), tile PASS, top frozen PASS
+     - +23.7 (tile)
+     - 0
+     - +9.8 (tile, FF)
+     - 0
+     - 0
+     - 15,989 and 56,216
+     - 2,382 and 8,909
 
 Records
 -------
@@ -160,3 +170,4 @@ Records
   reset correction.
 * :doc:`ir_solver` covers ir-calibration-1 and the choice of the capture workload.
 * :doc:`release` covers release-1, make signoff and make handoff of release 1.0.
+* :doc:`eco_tile` covers eco-1, the tile ECO of release 1.1.
