@@ -150,3 +150,10 @@ $(ECO_TILE)/tile_eco.png: $(ECO_TILE)/final.def flow/common/picture.tcl
 	  HIGHLIGHT='eco_* u_coef.* input643' \
 	  RESOLUTION=0.05 PICTURE=$@ CONGESTION_PICTURE=$(ECO_TILE)/tile_eco_congestion.png \
 	  openroad -exit flow/common/picture.tcl > $(ECO_TILE)/picture.log 2>&1
+
+# equivalence of the ECO tile's netlist with the patched RTL
+.PHONY: eq-eco-tile
+eq-eco-tile: $(ECO_TILE)/eq_final/pass
+
+$(ECO_TILE)/eq_final/pass: $(ECO_TILE)/final.v $(ECO_TILE)/1_synth.v
+	$(call run_equivalence,$(ECO_TILE)/eq_final,$(TILE_DESIGN),$(ECO_TILE)/final.v,$(ECO_TILE_RTL),$(ECO_TILE)/1_synth.stages,$(TILE_CLOCKS),$(TILE_SCAN_ENABLE): 0,$(TILE_LIBS),scan_out)

@@ -22,7 +22,7 @@ signoff-top: signoff-tile eco-top
 
 signoff-scripts: checks project-final-checks check-shift-tile check-shift-tile-flip check-shift-top \
   check-capture check-capture-three shift-power check-combined-ir check-combined-ir-tight check-final-floorplan \
-  check-coef-reset check-coef-reset-tile check-coef-reset-top
+  check-coef-reset check-coef-reset-tile check-coef-reset-top eq-eco-tile
 
 # Release 1.0 as it was signed off, from rtl/ alone.
 signoff-1.0: signoff-top-1.0
