@@ -431,6 +431,19 @@ Function is the worse mode at both levels, so the combined drop is
 on ``VSS``, both under the 3% limit. The figures are estimates because of
 the SRAM power.
 
+ECO start and equivalence
+-------------------------
+
+Release 1.1 is an ECO on the 1.0 layouts, so ``make signoff`` must start
+from exactly those. ``make check-start-tile`` and ``make check-start-top``
+compare the final DEFs that the flow rebuilds from ``rtl/`` with the MD5s
+of release 1.0 in ``eco/start.md5``, and the ECO stages do not run when
+either differs. ``make eq-eco-tile`` proves the ECO tile's final netlist
+equal to the patched RTL with ``scan_en`` held at 0. Given the 1.0 tile's
+netlist against the same RTL, the equivalence checker answers not
+equivalent, as it must. Sign-off's own ``equiv`` and ``rtl`` checks
+compare the same netlist with the new synthesis and the patched RTL.
+
 Final netlist checks
 --------------------
 

@@ -469,6 +469,27 @@ setup (``/opt/signoff/sdc.tcl``), which measures the mean register arrival
 of the loaded layout. They must be read with that file in place and with
 the clocks propagated, as sign-off reads them.
 
+Release 1.1
+-----------
+
+Release 1.1 changes the tile alone. Its coefficient store keeps a
+``COEF`` write that the core has performed when a core reset follows at
+once (Nagaswaram-HXE interface, "Erratum of release 1.0"). The change is
+a functional ECO on the routed 1.0 tile: the write-valid flop's data pin
+is rewired past the reset gate, one AND cell is removed and two hold
+buffers are added. The tile's ports, pin shapes, outline, clock tree and
+every other cell's place are those of 1.0, and its LEF is byte for byte
+the 1.0 LEF. The top's own layout is unchanged. It is read again on the
+tile's new abstract, so its DEF differs from 1.0 only in the order of
+group members, and its netlist only in wire declarations of module
+boundaries that the database read from DEF no longer holds.
+
+The integrator replaces the files marked replaced in the table of the
+release record (``runs/release.rst``, release-2), which compares the
+hand-off manifests of release 1.0 and 1.1. Every timing and IR report
+names its commit, so all of them are replaced. The SDC files, both LEFs,
+the chain reports and the shift logs are unchanged.
+
 Known limits
 ------------
 
