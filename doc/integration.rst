@@ -494,7 +494,7 @@ Known limits
 ------------
 
 Both levels are signed off by run release-1, ``make signoff`` and then
-``make handoff`` in a clean checkout of the commit tagged ``v1.0``, with
+``make handoff`` in a clean checkout of commit 30d53f7, with
 sign-off under the release bars. It ended with ``SIGNOFF PASS`` at both
 levels, and every check of ``make signoff`` passed. The limits below refer
 to that commit, and the RTL has not changed since commit 8bcd5a2.

@@ -130,7 +130,7 @@ uncertainty. Area is standard-cell area without taps and fill.
      - unchanged
      - unchanged
    * - release-1
-     - 30d53f7 (v1.0)
+     - 30d53f7
      - make signoff and make handoff, exit 0, both levels PASS under the release bars
      - +23.3 (flat)
      - 0

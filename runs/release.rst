@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Run release-1 cloned commit 30d53f7, which is tagged ``v1.0``, into a fresh
+Run release-1 cloned commit 30d53f7, release 1.0, into a fresh
 folder with an empty build folder, and ran::
 
    make signoff
