@@ -197,6 +197,8 @@ takes about 3 s, ``check-coef-reset-tile`` about 15 s and
 Latest results
 --------------
 
+From ``make signoff`` in run release-2, unless a row names another run.
+
 .. list-table::
    :header-rows: 1
 
@@ -206,7 +208,7 @@ Latest results
      - pass, 6,150 core and 1,035 register cycles with known outputs,
        ``INIT_DONE`` read back at core cycle 480, 360 of 360 beats of ``small``
    * - ``make check-reset-x-broken``
-     - testbench fails as required, ``out_valid is unknown`` at 22.3 ns
+     - testbench fails as required, ``out_valid is unknown`` at 23.2 ns
    * - ``make check-budgets``
      - pass, ``read_window_cycles`` 5, ``barrier_cycles`` 7, over 61,440
        reads and 40 barriers
@@ -223,6 +225,10 @@ Latest results
        1.0 netlists
      - fail as required, 65 of 1,216 lost, the same steps as the 1.0 RTL
        (run coef-reset-2)
+   * - ``make check-coef-reset``, ``check-coef-reset-tile``,
+       ``check-coef-reset-top`` on release 1.1
+     - pass, 0 of 1,216 lost on the patched RTL and on both final
+       netlists (run release-2)
 
 The budget figures were the same with ``+seed=2``, ``3`` and ``7``.
 
@@ -354,7 +360,7 @@ and 1 minute, and the power of both levels about 1 minute.
 Latest scan results
 -------------------
 
-From ``make signoff`` in run release-1.
+From ``make signoff`` in run release-2.
 
 .. list-table::
    :header-rows: 1

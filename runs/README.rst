@@ -149,6 +149,16 @@ uncertainty. Area is standard-cell area without taps and fill.
      - 0
      - 15,989 and 56,216
      - 2,382 and 8,909
+   * - release-2
+     - aa1c3f8
+     - make signoff and make handoff of release 1.1, exit 0, both levels PASS under the release bars with [frozen]
+     - +23.3 (flat)
+     - 0
+     - +10.1 (flat, FF)
+     - 0
+     - 0
+     - 15,989 and 56,216
+     - 2,382 and 8,909
 
 Records
 -------
@@ -169,5 +179,5 @@ Records
 * :doc:`coef_reset_eco` covers coef-reset-2, eco-bench-1 and the mutant runs of release 1.1, the tests of the COEF
   reset correction.
 * :doc:`ir_solver` covers ir-calibration-1 and the choice of the capture workload.
-* :doc:`release` covers release-1, make signoff and make handoff of release 1.0.
+* :doc:`release` covers release-1 and release-2, make signoff and make handoff of releases 1.0 and 1.1.
 * :doc:`eco_tile` covers eco-1, the tile ECO of release 1.1.

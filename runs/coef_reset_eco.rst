@@ -110,3 +110,9 @@ its hand-edited copy inside the top RTL. The first start of
 eco-top-mutants-1 ended during its proofs without a report and was run
 again. The extra bench does not count at a release, and the top's
 configuration has none.
+
+Run release-2 (commit aa1c3f8) then built the ECO's netlists and ran what
+this record leaves out: ``check-coef-reset-tile`` and
+``check-coef-reset-top`` lost 0 of 1,216 writes on the ECO netlists, and
+sign-off's coverage, gate simulation of all twelve runs and mutants passed
+at both levels with the survivors above (``runs/release.rst``).

@@ -70,3 +70,112 @@ bars and to the solved combined drop.
 the frozen RTL (``runs/coef_reset.rst``) and stands in ``signoff/pending``.
 The SRAM's figures remain estimates. ``runs/img/ir_top_func.png`` and
 ``runs/img/ir_tile_func.png`` are the functional drop maps of the hand-off.
+
+Release 1.1
+===========
+
+Release 1.1 is commit aa1c3f8. It corrects the erratum of release 1.0 by
+the tile ECO of ``runs/eco_tile.rst``, with the test changes of
+``runs/coef_reset_eco.rst``. Run release-2 cloned it into a fresh folder
+with an empty build folder, and ran::
+
+   make signoff
+   make handoff
+
+``make signoff`` rebuilt both 1.0 layouts from ``rtl/`` and found their
+final DEFs equal to those of release 1.0 (tile 850491cc..., top
+1f38bb7e...). It then ran the ECO stages, signed off both levels under the
+release bars (``signoff run --release``, without ``--record``) with their
+ECO configurations, and ran every project check. It ended with exit code 0
+after 1,931 s on 8 threads. ``make handoff`` ended with exit code 0 after
+120 s, with 66 files in its manifest. The lines below are from
+``runs/excerpts/release2_signoff.txt``.
+
+::
+
+   build/tile/final.def: OK
+   eco: removed 1 cells: _27481_
+   eco: inserted 2 hold buffers
+   eco: routed hold slack at u_coef.cfg_valid_q$_SDFF_PP0_/D 18.6
+   SIGNOFF PASS hxe_tile: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+   build/top/final.def: OK
+   SIGNOFF PASS hxe_top: 31 passed; not applicable: antenna, rebuilt, faults
+   build/checks/coef_reset_top.log: FIGURE coef_writes_lost 0 of 1216
+   signoff exit 0 1931 s
+   handoff exit 0 120 s
+
+The tile's ``[frozen]`` check passed against the rebuilt 1.0 DEF on ports,
+pins, pin order, outline, clock tree and placement, with the removed AND
+as its one named exception: cells_added 2, cells_removed 1, cells_resized
+0, cells_moved 0, nets_rerouted 5. The top's passed on netlist, placement,
+base layers and pins with no change at all. ``check-coef-reset`` lost none
+of 1,216 writes on the patched RTL, on the tile's final netlist inside the
+top RTL and on both final netlists, and ``eq-eco-tile`` proved the tile's
+final netlist equal to the patched RTL. The record check of both levels
+passed, so ``runs/signoff.csv`` was not renewed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release-1 (30d53f7)
+     - release-2 (aa1c3f8)
+   * - sign-off
+     - ``PASS`` at both levels, release bars
+     - ``PASS`` at both levels, release bars, ``[frozen]`` at both
+   * - tile setup and hold slack
+     - +23.7 ps, +8.3 ps
+     - +23.7 ps, +9.8 ps
+   * - top setup and hold slack
+     - +29.2 ps, +10.1 ps
+     - +29.2 ps, +10.1 ps
+   * - flat setup and hold slack
+     - +23.3 ps, +10.1 ps
+     - +23.3 ps, +10.1 ps
+   * - static IR drop, tile and top, functional
+     - 0.31%, 1.68%
+     - 0.31%, 1.68%
+   * - combined static IR drop, ``VDD`` and ``VSS``
+     - 2.425%, 1.763%
+     - 2.425%, 1.763%
+   * - hold buffer share, tile, spine, engine
+     - 4.95% (spine), 2.47% (engine)
+     - 1.32%, 4.95%, 2.48%
+   * - SLVT share
+     - 0%
+     - 0%
+   * - longest chain, wrong bits in shift and capture
+     - 706 flops, 0
+     - 706 flops, 0
+   * - outline, tile and top
+     - 3,878 um2, 51,027 um2
+     - 3,878 um2, 51,027 um2
+   * - cells after synthesis, tile
+     - 14,415
+     - 14,641 (the patched RTL synthesized again)
+   * - mutants caught, tile
+     - 30 of 30, 18 of 20
+     - 30 of 30, 18 of 20
+   * - mutants caught, top
+     - 28 of 30, 16 of 20
+     - 27 of 30, 16 of 20
+   * - ``make check-coef-reset``
+     - fails, 7 of 300 (not in ``make signoff``)
+     - passes, 0 of 1,216 on RTL and both netlists
+
+Three figures moved. The tile's worst hold path of 1.0 ended at the changed
+flop, which now has two hold buffers, so the worst hold moves to another
+input flop at +9.8 ps; the engine's hold buffer share rises by those two
+buffers. The tile's synthesis count is that of the patched RTL synthesized
+again, whose other choices stay out of the layout (``runs/eco_tile.rst``).
+The top's new mutant survivor 22 inverts tile 4's ``cfg_valid_q``, which
+no input allowed by the specification shows at a port
+(``runs/coef_reset_eco.rst``). The tile's extra bench, which catches the
+tile's two survivors, does not count at a release.
+
+``make handoff`` replaced 49 files and kept 17; the list with checksums is
+in ``doc/integration.rst`` (Release 1.1). CI (``.ci/run`` with an empty
+``HOME``) passed on aa1c3f8 in 738 s. Release 1.0 stays buildable from
+30d53f7, and release-2 rebuilt its layouts byte for byte from ``rtl/``.
+``make signoff-1.0``, which signs off those layouts with the 1.0
+configurations, was not run here.
