@@ -177,5 +177,12 @@ tile's two survivors, does not count at a release.
 in ``doc/integration.rst`` (Release 1.1). CI (``.ci/run`` with an empty
 ``HOME``) passed on aa1c3f8 in 738 s. Release 1.0 stays buildable from
 30d53f7, and release-2 rebuilt its layouts byte for byte from ``rtl/``.
-``make signoff-1.0``, which signs off those layouts with the 1.0
-configurations, was not run here.
+Run signoff-1.0-1 then ran ``make signoff-1.0`` in the working tree on
+commit 874f7b1, on those same layouts, with the 1.0 configurations and
+the release bars::
+
+   SIGNOFF PASS hxe_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS hxe_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+It ran sign-off alone, not the project's checks, on which the 1.0 RTL
+still fails ``check-coef-reset``.
