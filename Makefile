@@ -30,6 +30,7 @@ include flow/top/config.mk
 -include mk/ci.mk
 include mk/checks.mk
 include mk/eco.mk
+include mk/recovery.mk
 include mk/signoff.mk
 include mk/handoff.mk
 -include model/murphi/model.mk

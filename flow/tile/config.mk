@@ -54,3 +54,16 @@ TILE_ECO_HOLD_BUFFER = BUFx2_ASAP7_75t_R
 TILE_ECO_HOLD_MARGIN = 15
 TILE_ECO_HOLD_BUFFERS_MAX = 6
 TILE_ECO_FILL_WINDOW = 1
+
+# power recovery of release 1.2
+# Floors are the stage's own timing, which read at most 1.6 ps more setup
+# slack than sign-off at any endpoint of the 1.1 tile.
+TILE_POWER_SDC = constraints/hxe_tile_capture.sdc
+TILE_POWER_OTHER_MODES = shift
+TILE_POWER_SETUP_FLOOR = 15
+TILE_POWER_RESIZE_FLOOR = 60
+TILE_POWER_ROUTED_SETUP_FLOOR = 12
+TILE_POWER_HOLD_FLOOR = 8
+TILE_POWER_MODE_GUARD = 100
+TILE_POWER_MODE_HOLD_GUARD = 0
+TILE_POWER_RESIZE = 1

@@ -65,3 +65,16 @@ TOP_CLOCK_LAYERS = M4-M7
 TOP_FILL_CELLS = $(foreach vt,R L,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) \
   DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
 TOP_GDS_ALLOW_EMPTY = fakeregfile_.*
+
+# power recovery of release 1.2
+# Floors are the stage's own timing, which read at most 7.3 ps more setup
+# slack than sign-off at any endpoint of the 1.1 top under 150 ps.
+TOP_POWER_SDC = constraints/hxe_top_func.sdc
+TOP_POWER_OTHER_MODES = shift capture
+TOP_POWER_SETUP_FLOOR = 20
+TOP_POWER_RESIZE_FLOOR = 60
+TOP_POWER_ROUTED_SETUP_FLOOR = 17
+TOP_POWER_HOLD_FLOOR = 8
+TOP_POWER_MODE_GUARD = 100
+TOP_POWER_MODE_HOLD_GUARD = 0
+TOP_POWER_RESIZE = 1
