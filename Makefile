@@ -32,6 +32,7 @@ include mk/checks.mk
 include mk/eco.mk
 include mk/recovery.mk
 include mk/signoff.mk
+include mk/power.mk
 include mk/handoff.mk
 -include model/murphi/model.mk
 
