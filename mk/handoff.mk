@@ -317,6 +317,20 @@ $(HANDOFF_SCAN)/shift_summary.rpt: $(addprefix $(HANDOFF_SCAN)/shift_,$(addsuffi
 
 HANDOFF_SCAN_FILES = $(addprefix $(HANDOFF_SCAN)/shift_,$(addsuffix .log,$(SCAN_LOGS))) $(HANDOFF_SCAN)/shift_summary.rpt
 
+# power report
+# The report of the released layouts covers the tile, the spine and the
+# engine, so it goes with the top, and so does the comparison with the
+# release before.
+HANDOFF_POWER = $(HANDOFF)/$(TOP_DESIGN)/power
+HANDOFF_POWER_FILES = $(HANDOFF_POWER)/power_report.rpt $(HANDOFF_POWER)/power_report.json \
+  $(if $(POWER_COMPARE),$(HANDOFF_POWER)/power_compare.rpt)
+
+$(HANDOFF_POWER)/power_report.rpt $(HANDOFF_POWER)/power_report.json: $(HANDOFF_POWER)/%: $(POWER)/$(POWER_AFTER)/%
+	$(copy)
+
+$(HANDOFF_POWER)/power_compare.rpt: $(POWER)/power_compare.rpt
+	$(copy)
+
 # manifest
 # Each entry is the file, then the command that made it.
 # $(1) design, $(2) build folder, $(3) layout command, $(4) view command, $(5) sign-off configuration
@@ -335,11 +349,16 @@ handoff_entries = \
 timing_entries = $(foreach level,$(HANDOFF_TIMING_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_TIMING_CORNERS),\
   '$(timing_design.$(level))/timing/$(timing_name.$(level))_$(mode)_$(corner).rpt|make handoff (scripts/flat_timing.tcl, $(level) level) on sign-off extraction')))
 
+power_entries = $(foreach file,power_report.rpt power_report.json,'$(TOP_DESIGN)/power/$(file)|make power-report \
+  (scripts/power_report.tcl, scripts/power_report.py) of release $(POWER_AFTER), copied from $(POWER)/$(POWER_AFTER)/$(file)') \
+  $(if $(POWER_COMPARE),'$(TOP_DESIGN)/power/power_compare.rpt|make power-report (scripts/power_report.py compare) of \
+  releases $(POWER_BEFORE) and $(POWER_AFTER)$(comma) copied from $(POWER)/power_compare.rpt')
+
 scan_entries = $(foreach log,$(SCAN_LOGS),'$(TOP_DESIGN)/scan/shift_$(log).log|make signoff (check-shift-tile, check-shift-top, check-capture), copied from $(SHIFT)/$(log).log') \
   '$(TOP_DESIGN)/scan/shift_summary.rpt|make handoff (scripts/shift_summary.py) from the shift logs'
 
 HANDOFF_FILES = $(TILE_HANDOFF_VIEWS) $(TILE_HANDOFF_SDC) $(TOP_HANDOFF_SDC) $(HANDOFF_TIMING_FILES) $(HANDOFF_IR_FILES) \
-  $(HANDOFF_SCAN_FILES) \
+  $(HANDOFF_SCAN_FILES) $(HANDOFF_POWER_FILES) \
   $(foreach design,$(TILE_DESIGN) $(TOP_DESIGN),$(addprefix $(HANDOFF)/$(design)/$(design),.odb .gds .v .lef _scan_chains.rpt \
     $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef)))
 
@@ -348,7 +367,7 @@ $(HANDOFF)/MANIFEST.txt: $(HANDOFF_FILES) flow/handoff/manifest.py
 	python3 flow/handoff/manifest.py $(HANDOFF) \
 	  $(call handoff_entries,$(TILE_DESIGN),$(RELEASE_TILE),make eco-tile (flow/common/eco.tcl on the rebuilt 1.0 tile),make eco-tile (flow/tile/views.tcl),signoff/eco/$(TILE_DESIGN).toml) \
 	  $(call handoff_entries,$(TOP_DESIGN),$(RELEASE_TOP),make eco-top (flow/top/eco.tcl on the rebuilt 1.0 top),make handoff (flow/handoff/top_views.tcl),signoff/eco/$(TOP_DESIGN).toml) \
-	  $(timing_entries) $(scan_entries) \
+	  $(timing_entries) $(scan_entries) $(power_entries) \
 	  '$(TOP_DESIGN)/ir/combined_ir.rpt|make handoff (scripts/ir_report.py combined)' \
 	  > $@.tmp
 	mv $@.tmp $@
