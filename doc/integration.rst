@@ -89,8 +89,8 @@ from west to east in the tile's own frame, are:
    * - ``xch_left1``, ``xch_right1``
      - 66.35 to 73.60
 
-Power
------
+Power grid
+----------
 
 The top is fed from bumps on M9 and has no power ring. M8 and M9 carry
 nothing but the two supplies. On each layer a rail runs as bundles of four
@@ -425,6 +425,12 @@ or when an input is older than the layout that it describes.
    * - ``scan/shift_summary.rpt`` (top only)
      - each chain with its level, flops, shift phase, bits compared and
        wrong bits
+   * - ``power/power_report.rpt``, ``power/power_report.json`` (top only)
+     - power of the tile, the spine, the SRAMs and the engine in every mode,
+       leakage at each corner and the Vt mix of the released layouts (see
+       `Power`_)
+   * - ``power/power_compare.rpt`` (top only)
+     - the same figures before and after, against the release before
    * - ``MANIFEST.txt`` (in ``build/handoff/``)
      - every file with its SHA-256, the commit and the command that made it
 
@@ -468,6 +474,171 @@ The port files of ``sdc/`` take ``at_mean_arrival`` from the sign-off
 setup (``/opt/signoff/sdc.tcl``), which measures the mean register arrival
 of the loaded layout. They must be read with that file in place and with
 the clocks propagated, as sign-off reads them.
+
+Power
+-----
+
+``make power-report`` reports the power of each release named in
+``POWER_RELEASES`` (``mk/power.mk``), 1.1 before and 1.2 after the
+power-recovery ECO, in ``build/power/RELEASE/power_report.rpt`` with every
+figure in ``power_report.json``, and compares the two in
+``build/power/power_compare.rpt``. ``make handoff`` copies the report of the
+last release and the comparison into ``hxe_top/power``. Each release has
+its own tile and top folders, sign-off folder and activity files in
+``mk/power.mk``. Until 1.2 is built, both releases read the 1.1 layouts.
+
+The timer computes the power in ``scripts/power_report.tcl``, in one
+session of the layout tool for each level and library corner, on the
+release's final database. The parasitics are those of the release's
+sign-off run (``parasitics/TT.spef``). A release without a sign-off run is
+extracted in the session with the kit's rule set, and its report says so.
+The figures come from the timer's power groups (clock network, registers,
+combinational logic and macros) with internal, switching and leakage
+power, for four levels: the tile (one copy), the spine (the top's own
+cells), the 16 SRAMs and the engine, which is the spine, eight tiles and
+16 SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - activity
+     - constraints
+   * - func
+     - the workload run of each level's sign-off (``activity/activity.tcl``),
+       core clock at 1.188 GHz. The tile counts eight times
+     - ``NAME_func.sdc``
+   * - shift
+     - the final-netlist shift simulation at 198 MHz with random fill
+       (``build/shift``). Each tile copy has a file of its own, because the
+       pairs shift in staggered phases, and the engine adds the eight
+       copies' own powers
+     - ``NAME_shift.sdc``
+   * - capture
+     - the shift activity at twice its rate on every net, and the tile's
+       clock with it, because the worst round of six core cycles holds both
+       capture pulses. This is the assumption of the hand-off IR, not a
+       simulation. The top's core clock keeps its rate
+     - ``NAME_shift.sdc``
+
+The top's generated shift clocks are removed in shift and capture. Where
+such a clock sits on a clock gate, the timer takes the activity of the
+gated tree from the gate's clock and enable instead of the simulation's,
+which put the spine's shift trees at 1.5 times their rate.
+
+Leakage is reported at SS, TT and FF, each in a session with that corner's
+libraries alone, at the signal states of the func workload. Each corner is
+named by the ``nom_voltage`` and ``nom_temperature`` of its libraries. The
+Vt mix counts logic cells only, and fill, decap and tap cells are left
+out.
+
+Some figures are estimates:
+
+* Each SRAM counts at its budget of 2.5 mW in every mode
+  (``power.macro_mw`` of ``signoff/hxe_top.limits.toml``), on top of the
+  leakage and pin switching that its view states. The view is typical only
+  and carries no internal power, so the SRAM figures and every engine total
+  are estimates, and the typical view stands in at SS and FF.
+* The activity comes from simulations without cell delays, so glitch power
+  is left out, as in sign-off.
+* The kit has one set of extraction rules. On the same 1.1 layouts the
+  extraction of the session reads 1.0% higher at the tile and 1.3% higher
+  at the spine than sign-off's parasitics, so a comparison between a
+  release with a sign-off run and one without carries that offset. The
+  top's database holds no layer resistances, and the extraction estimates
+  them from the layer sizes.
+
+The report fails when an activity file or a corner's library is missing,
+when an activity file reaches fewer than 95% of the pins (pins that the
+clocks or the case analysis set count as reached), and on any line of a
+session's results that it does not know. ``make power-report-missing``
+shows each of these failures.
+
+The figures below come from the development run power-1 on the 1.1
+layouts (``make -j4 power-report`` on commit ae7563f, 31 s). They are
+those of the release slot 1.2, which read ``build/eco/tile`` and
+``build/eco/top``, the 1.1 sign-off runs in ``build/signoff/eco`` (activity
+and parasitics) and the shift activity of ``build/shift``. They are in mW
+at TT (0.70 V, 25 C) unless a corner is named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - func
+     - shift
+     - capture
+     - leakage SS (0.63 V, 100 C)
+     - leakage TT
+     - leakage FF (0.77 V, 0 C)
+   * - tile, one copy
+     - 6.830
+     - 2.550 (busiest copy)
+     - 5.093
+     - 0.098
+     - 0.010
+     - 0.005
+   * - spine
+     - 35.921
+     - 10.773
+     - 21.370
+     - 0.180
+     - 0.015
+     - 0.009
+   * - 16 SRAMs (budget and view)
+     - 42.234
+     - 42.062
+     - 42.062
+     - 2.062
+     - 2.062
+     - 2.062
+   * - engine
+     - 132.798
+     - 73.091
+     - 103.885
+     - 3.024
+     - 2.155
+     - 2.115
+
+In func the engine splits into 20.280 mW of clock network, 52.097 mW of
+registers, 18.187 mW of combinational logic, 2.234 mW of SRAM views and
+40 mW of SRAM budget. Sign-off's own figures of the same runs are 6.829 mW
+for the tile and 132.786 mW for the engine, and every one of the 16
+figures compared lies within 0.03% of sign-off's. The release slot 1.1,
+with parasitics extracted in the session, read 6.897 mW at the tile,
+36.385 mW at the spine and 133.808 mW for the engine in func.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - Vt
+     - cells
+     - area (um2)
+     - leakage SS / TT / FF (uW)
+   * - tile
+     - RVT
+     - 8,883 (55.6%)
+     - 1,380.6
+     - 16.3 / 1.2 / 0.8
+   * - tile
+     - LVT
+     - 7,106 (44.4%)
+     - 1,001.1
+     - 81.5 / 8.5 / 4.6
+   * - spine
+     - RVT
+     - 49,681 (88.4%)
+     - 8,265.6
+     - 105.0 / 7.6 / 5.1
+   * - spine
+     - LVT
+     - 6,535 (11.6%)
+     - 643.7
+     - 75.1 / 7.8 / 4.2
+
+Neither level has SLVT cells. The tile's 15,398 and the spine's 48,424
+physical cells are left out.
 
 Release 1.1
 -----------
