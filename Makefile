@@ -7,11 +7,12 @@ BUILD = build
 TILE = $(BUILD)/tile
 TOP = $(BUILD)/top
 
-# Release 1.1 is an ECO on the 1.0 layouts, so the checks and the hand-off
-# read its tile, top, sign-off runs and patched sources.
-RELEASE_TILE = $(BUILD)/eco/tile
-RELEASE_TOP = $(BUILD)/eco/top
-RELEASE_SIGNOFF = $(BUILD)/signoff/eco
+# Release 1.2 is a power-recovery ECO on the 1.1 layouts, which are a
+# functional ECO on the 1.0 layouts, so the checks and the hand-off read its
+# tile, top and sign-off runs, and the patched sources of 1.1.
+RELEASE_TILE = $(BUILD)/recovery/tile
+RELEASE_TOP = $(BUILD)/recovery/top
+RELEASE_SIGNOFF = $(BUILD)/signoff/recovery
 RELEASE_SRC = $(BUILD)/eco/src
 STAMP = scripts/stamp.py
 

@@ -715,3 +715,50 @@ registers and test clock control sit at the middle. The spine routes on
 M1 to M7, and M8 and M9 carry power from VDD and VSS bumps on a 45 um
 grid, alternating like a checkerboard, so each rail has one bump for every
 4,050 um2.
+
+Power recovery
+--------------
+
+Release 1.2 lowers the block's leakage on the routed 1.1 layouts without a
+new floorplan, placement or clock tree. Synthesis and repair mapped to RVT
+and LVT together, so at the typical corner the tile's 7,106 LVT cells
+(44% of its logic cells) carry 87% of its leakage, and the spine's 6,535
+LVT cells carry half of its own. An LVT cell leaks about ten times as much
+as its RVT twin at 25 C and six times as much at 100 C, and the twin has
+the same footprint and pin shapes, so a swap leaves every wire. Leakage is
+a small part of the functional power (0.14% of the tile's 6.83 mW at the
+typical corner), so dynamic power moves only where a cell can also take a
+smaller drive.
+
+What the layout allows follows from the slack of each LVT cell on the 1.1
+databases (stage timing, every mode). In the tile, LVT cells on paths
+with at least 40 ps of setup slack hold 69% of the leakage, and those with
+60 ps hold 37%. The swap costs 5 to 25 ps for a simple gate and up to 80 ps
+for a full adder, and most adder cells of the multiply-accumulate trees sit
+on paths within 40 ps of the clock, so about half of that leakage can go.
+The tile's goal is therefore a leakage of at most 0.0065 mW at the typical
+corner, a third below 1.1's 0.0097 mW. In the spine, the LVT cells with at
+least 100 ps of slack in every mode hold 5.8 of the 7.8 uW of LVT leakage.
+The top's leakage figure includes the SRAM model's 2.06 mW, so the goal
+there is 2.0740 mW against 1.1's 2.0777 mW, a quarter of the spine's own
+leakage. Both goals stand in the 1.2 sign-off configurations.
+
+The stage times each level at SS with the flow's derates and uncertainty
+on its own extraction of the routed layout. It reads the other modes'
+slack from sessions of their own and leaves LVT any cell within 100 ps of
+a setup limit there. Cells are taken in order of slack, and each swap is
+timed at once and taken back if a path through the cell falls under the
+floor. A cell with 60 ps to spare also takes the next smaller drive of its
+class that is no wider, if that keeps the same floor, and its nets are
+routed again. Hold at SS and FF, slew, capacitance and fanout are then
+checked over the whole level, and changes on failing paths are taken back.
+
+The floors allow for the gap between the stage's timing and sign-off's.
+On the 1.1 layouts the stage read at most 1.6 ps more setup slack than
+sign-off at any endpoint of the tile, and 7.3 ps at any endpoint of the top
+under 150 ps. After routing, each level keeps 1.1's worst setup slack less
+1.6% of the period (13.5 ps), plus that gap, which is 12 ps in the tile and
+23 ps in the top. The choices keep 3 ps more (15 and 26 ps), because the
+nets of resized cells are routed again. Hold keeps at least 8 ps at SS and
+FF, or 1.1's figure where that is less. Clock tree cells and SLVT are not
+touched.

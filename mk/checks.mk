@@ -63,7 +63,7 @@ check-vt-hold:
 	python3 scripts/vt_hold_share.py --lib $(SHARE_LIBS) --top $(RELEASE_TOP)/final.v \
 	  --block $(TILE_DESIGN) $(RELEASE_TILE)/final.v --macro $(SRAM_CELL) \
 	  --repair-log $(TOP)/4_cts.log $(TOP)/5_route.log \
-	  --block-repair-log $(TILE)/4_cts.log $(TILE)/5_route.log $(RELEASE_TILE)/eco.log
+	  --block-repair-log $(TILE)/4_cts.log $(TILE)/5_route.log $(ECO_TILE)/eco.log
 
 # stagger and chains
 

@@ -9,9 +9,10 @@ POWER_LIMITS = signoff/$(TOP_DESIGN).limits.toml
 
 # releases
 # Release 1.1 is the layout before the power-recovery ECO. It has no sign-off
-# run in the release build, so it extracts its own parasitics and takes the
-# workload activity of 1.2's sign-off, whose instance and net names are the
-# same. Until 1.2 is built, RELEASE_* name the 1.1 layouts.
+# run in the release build, so it takes the workload activity of 1.2's
+# sign-off, whose instance and net names are the same. Both releases extract
+# their parasitics in the session, so that the comparison rests on one
+# extraction, and sign-off's own figures stand beside them.
 POWER_RELEASES = 1.1 1.2
 
 POWER_TILE.1.1 = $(BUILD)/eco/tile
@@ -28,6 +29,10 @@ POWER_FUNC_TILE.1.2 = $(RELEASE_SIGNOFF)/$(TILE_DESIGN)/activity/activity.tcl
 POWER_FUNC_TOP.1.2 = $(RELEASE_SIGNOFF)/$(TOP_DESIGN)/activity/activity.tcl
 POWER_SHIFT.1.2 = $(SHIFT)
 
+# sign-off runs whose parasitics a release reads; none, as said above
+POWER_SPEF_SIGNOFF.1.1 =
+POWER_SPEF_SIGNOFF.1.2 =
+
 POWER_BEFORE = $(firstword $(POWER_RELEASES))
 POWER_AFTER = $(lastword $(POWER_RELEASES))
 POWER_COMPARE = $(if $(filter-out $(POWER_BEFORE),$(POWER_AFTER)),$(POWER)/power_compare.rpt)
@@ -40,7 +45,7 @@ power_cell_libs = $(foreach vt,$(2),$(NLDM)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_21112
   $(NLDM)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib $(NLDM)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
 power_view = $(subst SS,ss,$(subst TT,tt,$(subst FF,ff,$(1))))
 power_modes = $(if $(filter $(POWER_TYPICAL),$(1)),func shift capture,func)
-power_spef = $(if $(POWER_SIGNOFF.$(1)),$(POWER_SIGNOFF.$(1))/$(2)/parasitics/TT.spef)
+power_spef = $(if $(POWER_SPEF_SIGNOFF.$(1)),$(POWER_SPEF_SIGNOFF.$(1))/$(2)/parasitics/TT.spef)
 
 # sessions
 # Capture follows the hand-off IR: the shift constraints, and the shift

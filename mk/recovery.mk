@@ -67,7 +67,8 @@ $(RECOVERY_TILE)/final.odb $(RECOVERY_TILE)/final.def $(RECOVERY_TILE)/final.v &
 	  VT_PAIRS=$(CURDIR)/$(RECOVERY_TILE)/vt_pairs.tcl \
 	  OTHER_MODE_SLACK='$(foreach mode,$(TILE_POWER_OTHER_MODES),$(CURDIR)/$(RECOVERY_TILE)/slack_$(mode).tsv)' \
 	  FILL_CELLS='$(TILE_FILL_CELLS)' PHYSICAL_CELLS='$(TILE_FILL_CELLS) TAPCELL_ASAP7_75t_R' \
-	  CLOCK_LAYERS=$(TILE_CLOCK_LAYERS) $(call run_layout,flow/common/power_eco.tcl,$(RECOVERY_TILE)/power_eco.log)
+	  CLOCK_LAYERS=$(TILE_CLOCK_LAYERS) CHECKS_SCRIPT=$(CURDIR)/flow/common/checks.tcl \
+	  $(call run_layout,flow/common/power_eco.tcl,$(RECOVERY_TILE)/power_eco.log)
 	@grep -E '^power_eco: [^ ]+ (cells|LVT|leakage|start|end|routed|rerouted|kept)' $(RECOVERY_TILE)/power_eco.log
 
 $(RECOVERY_TILE)/final.gds: $(RECOVERY_TILE)/final.def flow/common/gds.py
@@ -126,15 +127,16 @@ $(RECOVERY)/.stamp/top: | check-start-eco-top
 $(RECOVERY)/.stamp/top: $(ECO_TOP)/final.odb $(RECOVERY_TOP)/vt_pairs.tcl $(TOP_POWER_SDC) \
     $(RECOVERY_TILE)/hxe_tile.lef $(RECOVERY_TILE)/hxe_tile_ss.lib $(RECOVERY_TILE)/hxe_tile_ff.lib \
     $(foreach mode,$(TOP_POWER_OTHER_MODES),$(RECOVERY_TOP)/slack_$(mode).tsv) flow/common/power_eco.tcl \
-    flow/common/corners.tcl flow/common/design.tcl flow/common/report_corners.tcl flow/common/checks.tcl FORCE
-	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(call recovery_env,TOP) $(TOP_FILL_CELLS) $(TOP_CLOCK_LAYERS)
+    flow/common/corners.tcl flow/common/design.tcl flow/common/report_corners.tcl flow/common/checks.tcl flow/top/checks.tcl FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(call recovery_env,TOP) $(TOP_UNTIMED_PORTS) $(TOP_FILL_CELLS) $(TOP_CLOCK_LAYERS)
 
 $(RECOVERY_TOP)/final.odb $(RECOVERY_TOP)/final.def $(RECOVERY_TOP)/final.v &: $(RECOVERY)/.stamp/top
 	@echo $(notdir $@); env $(RECOVERY_TOP_ENV) SDC_FILE=$(CURDIR)/$(TOP_POWER_SDC) $(call recovery_env,TOP) \
 	  VT_PAIRS=$(CURDIR)/$(RECOVERY_TOP)/vt_pairs.tcl \
 	  OTHER_MODE_SLACK='$(foreach mode,$(TOP_POWER_OTHER_MODES),$(CURDIR)/$(RECOVERY_TOP)/slack_$(mode).tsv)' \
 	  FILL_CELLS='$(TOP_FILL_CELLS)' PHYSICAL_CELLS='$(TOP_FILL_CELLS) TAPCELL_ASAP7_75t_R' \
-	  CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) $(call run_layout,flow/common/power_eco.tcl,$(RECOVERY_TOP)/power_eco.log)
+	  CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) CHECKS_SCRIPT=$(CURDIR)/flow/top/checks.tcl UNTIMED_PORTS='$(TOP_UNTIMED_PORTS)' \
+	  $(call run_layout,flow/common/power_eco.tcl,$(RECOVERY_TOP)/power_eco.log)
 	@grep -E '^power_eco: [^ ]+ (cells|LVT|leakage|start|end|routed|rerouted|kept)' $(RECOVERY_TOP)/power_eco.log
 
 $(RECOVERY_TOP)/final.gds: $(RECOVERY_TOP)/final.def $(RECOVERY_TILE)/final.gds $(RECOVERY_TILE)/hxe_tile.lef flow/common/gds.py
@@ -156,3 +158,10 @@ $(RECOVERY_TILE)/tile_power.png: $(RECOVERY_TILE)/final.def flow/common/picture.
 	  HIGHLIGHT='' RESOLUTION=0.05 PICTURE=$@ \
 	  CONGESTION_PICTURE=$(RECOVERY_TILE)/tile_power_congestion.png \
 	  openroad -exit flow/common/picture.tcl > $(RECOVERY_TILE)/picture.log 2>&1
+
+# equivalence of the recovered tile's netlist with the patched RTL
+.PHONY: eq-recovery-tile
+eq-recovery-tile: $(RECOVERY_TILE)/eq_final/pass
+
+$(RECOVERY_TILE)/eq_final/pass: $(RECOVERY_TILE)/final.v $(ECO_TILE)/1_synth.v
+	$(call run_equivalence,$(RECOVERY_TILE)/eq_final,$(TILE_DESIGN),$(RECOVERY_TILE)/final.v,$(ECO_TILE_RTL),$(ECO_TILE)/1_synth.stages,$(TILE_CLOCKS),$(TILE_SCAN_ENABLE): 0,$(TILE_LIBS),scan_out)

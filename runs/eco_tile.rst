@@ -33,9 +33,11 @@ Stages
    since estimates read about 3.6 ps more than extraction here).
 5. Nine fill cells next to the new buffers give way; the buffers are
    legalized with every other cell locked, and eleven fill cells close the
-   gaps. Four nets are rerouted (the two buffer outputs, ``net643``, and
-   ``net644``, which lost a load), with 0 router violations and 0 antenna
-   violations.
+   gaps. The stage reroutes four nets (the two buffer outputs, ``net643``,
+   and ``net644``, which lost a load), with 0 router violations and 0
+   antenna violations. Sign-off counts five (``nets_rerouted``), because
+   the flop's old data net ``_15557_`` lost its wire with the AND: its
+   routed wire is in the 1.0 DEF and the net is gone from the ECO's DEF.
 6. Extraction: the changed pin holds 18.6 ps; the tile's worst setup is
    +14.7 ps and worst hold at FF +9.7 ps, as the flow reports them.
 

@@ -394,7 +394,6 @@ if {[dict size $resized] > 0} {
     }
   }
   filler_placement -prefix POWER_FILL_ $::env(FILL_CELLS)
-  global_connect
   check_placement
   foreach name [dict keys $touched] {
     set wire [[$block findNet $name] getWire]
@@ -408,8 +407,14 @@ if {[dict size $resized] > 0} {
 }
 puts "power_eco: rerouted [llength $rerouted] nets"
 
+# supplies of new fill and changed masters
+# A database read from DEF holds no connection rules, so they are given again.
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+
 # layout checks
-source $::env(FLOW_DIR)/common/checks.tcl
+source $::env(CHECKS_SCRIPT)
 puts "antenna violations [check_antennas -report_file $::env(OUT_DIR)/reports/6_antenna.rpt]"
 detailed_route -check_only -output_drc $::env(OUT_DIR)/reports/6_drc.rpt
 

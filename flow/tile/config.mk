@@ -56,8 +56,11 @@ TILE_ECO_HOLD_BUFFERS_MAX = 6
 TILE_ECO_FILL_WINDOW = 1
 
 # power recovery of release 1.2
-# Floors are the stage's own timing, which read at most 1.6 ps more setup
-# slack than sign-off at any endpoint of the 1.1 tile.
+# Floors are in the stage's own timing, which read at most 1.6 ps more setup
+# slack than sign-off at any endpoint of the 1.1 tile. After routing the
+# stage keeps 1.1's worst setup slack (23.7 ps) less 1.6% of the period, plus
+# that 1.6 ps, and its choices keep 3 ps more for the nets that are routed
+# again.
 TILE_POWER_SDC = constraints/hxe_tile_capture.sdc
 TILE_POWER_OTHER_MODES = shift
 TILE_POWER_SETUP_FLOOR = 15

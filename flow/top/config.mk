@@ -67,13 +67,16 @@ TOP_FILL_CELLS = $(foreach vt,R L,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(v
 TOP_GDS_ALLOW_EMPTY = fakeregfile_.*
 
 # power recovery of release 1.2
-# Floors are the stage's own timing, which read at most 7.3 ps more setup
-# slack than sign-off at any endpoint of the 1.1 top under 150 ps.
+# Floors are in the stage's own timing, which read at most 7.3 ps more setup
+# slack than sign-off at any endpoint of the 1.1 top under 150 ps. After
+# routing the stage keeps 1.1's worst setup slack (29.2 ps) less 1.6% of the
+# period, plus that 7.3 ps, and its choices keep 3 ps more for the nets that
+# are routed again.
 TOP_POWER_SDC = constraints/hxe_top_func.sdc
 TOP_POWER_OTHER_MODES = shift capture
-TOP_POWER_SETUP_FLOOR = 20
+TOP_POWER_SETUP_FLOOR = 26
 TOP_POWER_RESIZE_FLOOR = 60
-TOP_POWER_ROUTED_SETUP_FLOOR = 17
+TOP_POWER_ROUTED_SETUP_FLOOR = 23
 TOP_POWER_HOLD_FLOOR = 8
 TOP_POWER_MODE_GUARD = 100
 TOP_POWER_MODE_HOLD_GUARD = 0
