@@ -80,4 +80,7 @@ TOP_POWER_ROUTED_SETUP_FLOOR = 23
 TOP_POWER_HOLD_FLOOR = 8
 TOP_POWER_MODE_GUARD = 100
 TOP_POWER_MODE_HOLD_GUARD = 0
-TOP_POWER_RESIZE = 1
+# The spine's resize candidates are mostly repair buffers on long wires.
+# With them resized and 14,209 nets routed again the worst setup slack fell
+# from 26.1 to 17.7 ps, so the top keeps its drives.
+TOP_POWER_RESIZE = 0
