@@ -485,13 +485,16 @@ figure in ``power_report.json``, and compares the two in
 ``build/power/power_compare.rpt``. ``make handoff`` copies the report of the
 last release and the comparison into ``hxe_top/power``. Each release has
 its own tile and top folders, sign-off folder and activity files in
-``mk/power.mk``. Until 1.2 is built, both releases read the 1.1 layouts.
+``mk/power.mk``.
 
 The timer computes the power in ``scripts/power_report.tcl``, in one
 session of the layout tool for each level and library corner, on the
-release's final database. The parasitics are those of the release's
-sign-off run (``parasitics/TT.spef``). A release without a sign-off run is
-extracted in the session with the kit's rule set, and its report says so.
+release's final database. Both releases are extracted in the session with
+the kit's rule set, so that the comparison rests on one extraction. The
+release build has no sign-off run of 1.1, so 1.1 takes the workload
+activity of 1.2's sign-off, whose instance and net names are the same.
+A release that names a sign-off folder for its parasitics
+(``POWER_SPEF_SIGNOFF``) reads that run's ``parasitics/TT.spef`` instead.
 The figures come from the timer's power groups (clock network, registers,
 combinational logic and macros) with internal, switching and leakage
 power, for four levels: the tile (one copy), the spine (the top's own

@@ -8,6 +8,15 @@ extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 
 set block [ord::get_db_block]
 set db [ord::get_db]
+
+# group members in their start order
+# A master swap moves the cell to the end of its group, and the order of
+# swaps varies between runs, so the groups are written in the start order.
+set group_members {}
+foreach group [$block getGroups] {
+  dict set group_members [$group getName] [lmap inst [$group getInsts] {$inst getName}]
+}
+
 set report [open $::env(OUT_DIR)/reports/power_eco.tsv w]
 puts $report "instance\tfrom\tto\taction\tslack_before_ps\tslack_after_ps\treason"
 
@@ -417,6 +426,15 @@ global_connect
 source $::env(CHECKS_SCRIPT)
 puts "antenna violations [check_antennas -report_file $::env(OUT_DIR)/reports/6_antenna.rpt]"
 detailed_route -check_only -output_drc $::env(OUT_DIR)/reports/6_drc.rpt
+
+foreach group [$block getGroups] {
+  foreach inst [$group getInsts] {
+    $group removeInst $inst
+  }
+  foreach name [dict get $group_members [$group getName]] {
+    $group addInst [$block findInst $name]
+  }
+}
 
 write_db $::env(OUT_DIR)/final.odb
 write_def $::env(OUT_DIR)/final.def
