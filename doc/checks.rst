@@ -450,6 +450,33 @@ netlist against the same RTL, the equivalence checker answers not
 equivalent, as it must. Sign-off's own ``equiv`` and ``rtl`` checks
 compare the same netlist with the new synthesis and the patched RTL.
 
+Power-recovery start, twins and equivalence
+-------------------------------------------
+
+Release 1.2 is a power-recovery ECO on the 1.1 layouts. ``make
+check-start-eco-tile`` and ``make check-start-eco-top`` compare the final
+DEFs that the 1.1 ECO rebuilds with the MD5s of release-2 in
+``eco/release2.md5``, and the recovery stages do not run when either
+differs. Before a stage swaps any cell, ``scripts/vt_pairs.py`` pairs each
+LVT master of the level's start netlist with its RVT twin and fails unless
+both LEF macros have the same class, size, site and symmetry, the same
+pins with the same direction, use and shapes, and the same obstructions on
+the routing layers. Only the implant layers may differ. ``make
+check-vt-pairs-wrong`` adds the pair ``BUFx2`` (LVT) and ``BUFx3`` (RVT)
+and passes only when the script then fails on that pair's pin shapes and
+writes no pair file. ``make eq-recovery-tile`` proves the recovered tile's
+final netlist equal to the patched RTL of 1.1 with ``scan_en`` held at 0.
+
+Power report
+------------
+
+``make power-report`` writes the power of 1.1 and 1.2 by level, mode and
+library corner (``doc/integration.rst``, Power). It fails on a missing
+activity file or corner library, on an activity file that reaches fewer
+than 95% of the pins, and on any line of a session's results that it does
+not know. ``make power-report-missing`` gives it each of these inputs and
+passes only when every one fails with its message.
+
 Final netlist checks
 --------------------
 
