@@ -25,7 +25,7 @@ signoff-top: signoff-tile recovery-top
 signoff-scripts: checks project-final-checks check-shift-tile check-shift-tile-flip check-shift-top \
   check-capture check-capture-three shift-power check-combined-ir check-combined-ir-tight check-final-floorplan \
   check-coef-reset check-coef-reset-tile check-coef-reset-top eq-recovery-tile check-vt-pairs-wrong \
-  power-report power-report-missing
+  eco-tile power-report power-report-missing
 
 # Release 1.1 as it was signed off, on the 1.0 layouts rebuilt from rtl/.
 signoff-1.1: signoff-top-1.1

@@ -111,7 +111,19 @@ proc electrical_suspects {} {
   return [lsort -unique $names]
 }
 
+# The top's port budgets count from the mean clock arrival of its own
+# registers, which lies later than the mean across the flat engine, so its
+# output paths keep a margin that the flat timing uses up.
+set output_floor [expr {$setup_floor + $::env(POWER_OUTPUT_MARGIN)}]
+
+proc worst_output {} {
+  set slacks [lmap path [find_timing_paths -path_delay max -to [all_outputs]] {get_property $path slack}]
+  return [tcl::mathfunc::min {*}$slacks]
+}
+
 set start_setup [worst_setup]
+set start_output [worst_output]
+puts "power_eco: start output setup [format %.1f $start_output], floor $output_floor ps"
 set start_hold_ss [worst_hold ss]
 set start_hold_ff [worst_hold ff]
 puts "power_eco: start setup [format %.1f $start_setup] hold ss [format %.1f $start_hold_ss] ff [format %.1f $start_hold_ff]"
@@ -302,6 +314,15 @@ for {set round 1} {$round <= 20} {incr round} {
       }
     }
   }
+  foreach path [find_timing_paths -path_delay max -to [all_outputs] -group_path_count 1000 -slack_max $output_floor] {
+    foreach point [get_property $path points] {
+      set name [get_full_name [get_property [get_property $point pin] instance]]
+      if {[dict exists $swapped $name] || [dict exists $resized $name]} {
+        take_back $name "setup at an output"
+        incr back
+      }
+    }
+  }
   if {[electrical_violations] > $start_electrical} {
     foreach name [electrical_suspects] {
       if {[dict exists $swapped $name] || [dict exists $resized $name]} {
@@ -319,7 +340,11 @@ set setup [worst_setup]
 set hold_ss [worst_hold ss]
 set hold_ff [worst_hold ff]
 puts "power_eco: leakage at ss [format %.4f $start_leakage_ss] to [format %.4f [leakage ss]] mW, at ff [format %.4f $start_leakage_ff] to [format %.4f [leakage ff]] mW"
-puts "power_eco: end setup [format %.1f $setup] hold ss [format %.1f $hold_ss] ff [format %.1f $hold_ff]"
+set output [worst_output]
+puts "power_eco: end setup [format %.1f $setup] hold ss [format %.1f $hold_ss] ff [format %.1f $hold_ff] output [format %.1f $output]"
+if {$output < min($start_output, $output_floor)} {
+  error "power_eco: output setup [format %.1f $output] is below its floor"
+}
 if {$setup < min($start_setup, $setup_floor) || $hold_ss < $limit_hold_ss || $hold_ff < $limit_hold_ff} {
   error "power_eco: timing is left below its floor"
 }
@@ -445,7 +470,11 @@ report_corners 6_power_eco
 set setup [worst_setup]
 set hold_ss [worst_hold ss]
 set hold_ff [worst_hold ff]
-puts "power_eco: routed setup [format %.1f $setup] hold ss [format %.1f $hold_ss] ff [format %.1f $hold_ff]"
+set output [worst_output]
+puts "power_eco: routed setup [format %.1f $setup] hold ss [format %.1f $hold_ss] ff [format %.1f $hold_ff] output [format %.1f $output]"
+if {$output < min($start_output, $output_floor - ($setup_floor - $routed_floor))} {
+  error "power_eco: routed output setup [format %.1f $output] is below its floor"
+}
 if {$setup < min($start_setup, $routed_floor) || $hold_ss < $limit_hold_ss || $hold_ff < $limit_hold_ff} {
   error "power_eco: routed timing is below its floor"
 }

@@ -70,3 +70,5 @@ TILE_POWER_HOLD_FLOOR = 8
 TILE_POWER_MODE_GUARD = 100
 TILE_POWER_MODE_HOLD_GUARD = 0
 TILE_POWER_RESIZE = 1
+# The tile's output budgets hold in the flat timing of the engine.
+TILE_POWER_OUTPUT_MARGIN = 0

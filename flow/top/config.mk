@@ -84,3 +84,7 @@ TOP_POWER_MODE_HOLD_GUARD = 0
 # With them resized and 14,209 nets routed again the worst setup slack fell
 # from 26.1 to 17.7 ps, so the top keeps its drives.
 TOP_POWER_RESIZE = 0
+# The top's port budgets count from the mean clock arrival of its own
+# registers, 394.8 ps at SS, where the flat engine's mean lies at 356.5 ps
+# inside a tile, so output paths read 38.3 ps more slack here than flat.
+TOP_POWER_OUTPUT_MARGIN = 40
