@@ -557,91 +557,97 @@ clocks or the case analysis set count as reached), and on any line of a
 session's results that it does not know. ``make power-report-missing``
 shows each of these failures.
 
-The figures below come from the development run power-1 on the 1.1
-layouts (``make -j4 power-report`` on commit ae7563f, 31 s). They are
-those of the release slot 1.2, which read ``build/eco/tile`` and
-``build/eco/top``, the 1.1 sign-off runs in ``build/signoff/eco`` (activity
-and parasitics) and the shift activity of ``build/shift``. They are in mW
-at TT (0.70 V, 25 C) unless a corner is named.
+The figures below come from run release-3 (``make signoff`` on commit
+df28db3), which ran ``make power-report`` on the 1.1 and 1.2 layouts of the
+release build, both extracted in the session, with the workload activity
+of 1.2's sign-off and the shift activity of ``build/shift``. They are in
+mW at TT (0.70 V, 25 C) unless a corner is named, and the SRAM figures and
+engine totals are estimates.
 
 .. list-table::
    :header-rows: 1
 
    * - level
-     - func
-     - shift
-     - capture
+     - func 1.1 / 1.2
+     - shift 1.1 / 1.2
+     - capture 1.1 / 1.2
      - leakage SS (0.63 V, 100 C)
      - leakage TT
      - leakage FF (0.77 V, 0 C)
    * - tile, one copy
-     - 6.830
-     - 2.550 (busiest copy)
-     - 5.093
-     - 0.098
-     - 0.010
-     - 0.005
+     - 6.897 / 6.829
+     - 2.582 / 2.543 (busiest copy)
+     - 5.157 / 5.082
+     - 0.098 / 0.064
+     - 0.010 / 0.006
+     - 0.005 / 0.004
    * - spine
-     - 35.921
-     - 10.773
-     - 21.370
-     - 0.180
-     - 0.015
-     - 0.009
+     - 36.385 / 36.348
+     - 10.942 / 10.920
+     - 21.707 / 21.669
+     - 0.180 / 0.139
+     - 0.015 / 0.011
+     - 0.009 / 0.007
    * - 16 SRAMs (budget and view)
-     - 42.234
-     - 42.062
-     - 42.062
-     - 2.062
-     - 2.062
-     - 2.062
+     - 42.244 / 42.244
+     - 42.062 / 42.062
+     - 42.062 / 42.062
+     - 2.062 / 2.062
+     - 2.062 / 2.062
+     - 2.062 / 2.062
    * - engine
-     - 132.798
-     - 73.091
-     - 103.885
-     - 3.024
-     - 2.155
-     - 2.115
+     - 133.808 / 133.224
+     - 73.512 / 73.180
+     - 104.726 / 104.087
+     - 3.024 / 2.715
+     - 2.155 / 2.121
+     - 2.115 / 2.098
 
-In func the engine splits into 20.280 mW of clock network, 52.097 mW of
-registers, 18.187 mW of combinational logic, 2.234 mW of SRAM views and
-40 mW of SRAM budget. Sign-off's own figures of the same runs are 6.829 mW
-for the tile and 132.786 mW for the engine, and every one of the 16
-figures compared lies within 0.03% of sign-off's. The release slot 1.1,
-with parasitics extracted in the session, read 6.897 mW at the tile,
-36.385 mW at the spine and 133.808 mW for the engine in func.
+In func the engine of 1.2 splits into 20.821 mW of clock network,
+52.007 mW of registers, 18.152 mW of combinational logic, 2.244 mW of
+SRAM views and 40 mW of SRAM budget. The session's extraction reads
+higher than sign-off's, so this report's func figures lie above
+sign-off's own (``power_mw``: tile 6.829 against 6.761 mW, engine 133.224
+against 132.201 mW), by up to 4.3% in the switching power. Each
+difference is listed in the report. Leakage agrees with sign-off's to
+0.01%. Sign-off's own figures of both releases are in Release 1.2 below.
 
 .. list-table::
    :header-rows: 1
 
    * - level
      - Vt
-     - cells
-     - area (um2)
-     - leakage SS / TT / FF (uW)
+     - cells 1.1 / 1.2
+     - area 1.1 / 1.2 (um2)
+     - leakage 1.1, SS / TT / FF (uW)
+     - leakage 1.2, SS / TT / FF (uW)
    * - tile
      - RVT
-     - 8,883 (55.6%)
-     - 1,380.6
+     - 8,883 / 12,666
+     - 1,380.6 / 1,842.7
      - 16.3 / 1.2 / 0.8
+     - 21.7 / 1.6 / 1.1
    * - tile
      - LVT
-     - 7,106 (44.4%)
-     - 1,001.1
+     - 7,106 / 3,323
+     - 1,001.1 / 532.8
      - 81.5 / 8.5 / 4.6
+     - 42.6 / 4.4 / 2.4
    * - spine
      - RVT
-     - 49,681 (88.4%)
-     - 8,265.6
+     - 49,681 / 54,577
+     - 8,265.6 / 8,721.3
      - 105.0 / 7.6 / 5.1
+     - 112.1 / 8.1 / 5.5
    * - spine
      - LVT
-     - 6,535 (11.6%)
-     - 643.7
+     - 6,535 / 1,639
+     - 643.7 / 188.0
      - 75.1 / 7.8 / 4.2
+     - 26.6 / 2.7 / 1.5
 
-Neither level has SLVT cells. The tile's 15,398 and the spine's 48,424
-physical cells are left out.
+Neither level has SLVT cells. Fill, decap and tap cells are left out
+(15,771 in the tile of 1.2 and 48,424 in the spine).
 
 Release 1.1
 -----------
@@ -662,7 +668,7 @@ The integrator replaces the files marked replaced below and keeps the
 rest. The table is written by ``scripts/handoff_changes.py`` from the
 hand-off manifests of release-1 (``runs/excerpts/release1_manifest.txt``)
 and release-2 (``runs/release.rst``), and gives the first 16 digits of
-each file's SHA-256 in release 1.1. Every timing and IR report names its
+each file's SHA-256 in release 1.1 (commit aa1c3f8). Every timing and IR report names its
 commit, so all of them are replaced. The top's SPEF files differ from
 1.0 only in their date line, and its TT and FF timing models in the
 tile's arcs and area that they take in.
@@ -874,6 +880,281 @@ tile's arcs and area that they take in.
 
 49 files replaced, 0 new and 17 unchanged against 30d53f7.
 
+Release 1.2
+-----------
+
+Release 1.2 lowers the leakage of 1.1 on its routed layouts. The logic,
+ports, pin shapes, outlines, floorplans, placement of every cell, clock
+trees and scan chains are those of 1.1. In the tile 3,783 LVT cells take
+their RVT twins, which keep every wire, and 369 cells take a smaller
+drive, whose 575 nets are routed again (sign-off counts 599 rerouted
+nets). In the spine 4,896 LVT cells take their RVT twins, and no wire
+changes. The tile's LEF is byte for byte that of 1.0 and 1.1, and so is
+the top's. The stage and its limits are described in Nagaswaram-HXE
+specification, section Power recovery.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off figure, func at TT
+     - tile 1.1 (signoff-1.1-1)
+     - tile 1.2 (release-3)
+     - top 1.1 (signoff-1.1-1)
+     - top 1.2 (release-3)
+   * - ``power_mw``
+     - 6.829
+     - 6.761
+     - 132.786
+     - 132.201
+   * - ``leakage_power_mw``
+     - 0.0097
+     - 0.0060
+     - 2.0777
+     - 2.0732
+   * - ``internal_power_mw``, ``switching_power_mw``
+     - 4.913, 1.906
+     - 4.864, 1.891
+     - 24.899, 11.179
+     - 24.868, 11.171
+   * - ``clock_``, ``sequential_``, ``combinational_power_mw``
+     - 1.544, 4.032, 1.253
+     - 1.542, 4.006, 1.213
+     - 7.925, 19.835, 8.161
+     - 7.924, 19.823, 8.131
+   * - ``macro_power_mw``
+     - 0
+     - 0
+     - 96.864
+     - 96.322
+
+The top's ``leakage_power_mw`` holds the SRAM model's 2.06 mW, and its
+``macro_power_mw`` eight tiles at their own run's power and the 16 SRAMs
+at their budget.
+
+The integrator replaces the files marked replaced below and keeps the
+rest. The table is written by ``scripts/handoff_changes.py`` from the
+table of release 1.1 above (``runs/excerpts/release2_handoff.rst``) and
+the hand-off manifest of release-3 (``runs/excerpts/release3_manifest.txt``),
+and gives the first 16 digits of each file's SHA-256 in release 1.2.
+The three power reports are new. The top's SS timing model came out byte
+for byte the same as in 1.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - 1.2
+     - SHA-256 in df28db3 (first 16 digits)
+   * - ``hxe_tile/hxe_tile.gds``
+     - replaced
+     - ``5a222abe9baf2b99``
+   * - ``hxe_tile/hxe_tile.lef``
+     - unchanged
+     - ``d6075582a8bdcaa9``
+   * - ``hxe_tile/hxe_tile.odb``
+     - replaced
+     - ``416567a6f6d00c41``
+   * - ``hxe_tile/hxe_tile.v``
+     - replaced
+     - ``c2dca4c1a0a0f449``
+   * - ``hxe_tile/hxe_tile_ff.lib``
+     - replaced
+     - ``fd6fe6d980dde37d``
+   * - ``hxe_tile/hxe_tile_ff.spef``
+     - replaced
+     - ``f3b8e0477b224704``
+   * - ``hxe_tile/hxe_tile_scan_chains.rpt``
+     - unchanged
+     - ``f6f9ec76cd5ff303``
+   * - ``hxe_tile/hxe_tile_ss.lib``
+     - replaced
+     - ``cb3541687932029c``
+   * - ``hxe_tile/hxe_tile_ss.spef``
+     - replaced
+     - ``f3b8e0477b224704``
+   * - ``hxe_tile/hxe_tile_tt.lib``
+     - replaced
+     - ``5155d5e170d4b134``
+   * - ``hxe_tile/hxe_tile_tt.spef``
+     - replaced
+     - ``f3b8e0477b224704``
+   * - ``hxe_tile/ir/hxe_tile_capture_ir.png``
+     - replaced
+     - ``3bcb5632b4cf2f5b``
+   * - ``hxe_tile/ir/hxe_tile_capture_ir.rpt``
+     - replaced
+     - ``26e5047f864d49a6``
+   * - ``hxe_tile/ir/hxe_tile_func_ir.png``
+     - replaced
+     - ``43f7726297f7c107``
+   * - ``hxe_tile/ir/hxe_tile_func_ir.rpt``
+     - replaced
+     - ``078d1952d2aa4c0f``
+   * - ``hxe_tile/ir/hxe_tile_shift_ir.png``
+     - replaced
+     - ``bac86e5c62f04202``
+   * - ``hxe_tile/ir/hxe_tile_shift_ir.rpt``
+     - replaced
+     - ``8b12d00256b4cd57``
+   * - ``hxe_tile/sdc/hxe_tile_capture.sdc``
+     - unchanged
+     - ``b4b07570b517d8ff``
+   * - ``hxe_tile/sdc/hxe_tile_func.sdc``
+     - unchanged
+     - ``b2b5a8c4eb017dee``
+   * - ``hxe_tile/sdc/hxe_tile_ports.tcl``
+     - unchanged
+     - ``50a991e49b18069d``
+   * - ``hxe_tile/sdc/hxe_tile_shift.sdc``
+     - unchanged
+     - ``710d85c54fd1ca87``
+   * - ``hxe_tile/timing/hxe_tile_capture_FF.rpt``
+     - replaced
+     - ``79bb2554473de29f``
+   * - ``hxe_tile/timing/hxe_tile_capture_SS.rpt``
+     - replaced
+     - ``f9e98da5e3a9bd86``
+   * - ``hxe_tile/timing/hxe_tile_func_FF.rpt``
+     - replaced
+     - ``3996baa23ed42809``
+   * - ``hxe_tile/timing/hxe_tile_func_SS.rpt``
+     - replaced
+     - ``3163f6c19a2f75fa``
+   * - ``hxe_tile/timing/hxe_tile_shift_FF.rpt``
+     - replaced
+     - ``11437cf24cbe569b``
+   * - ``hxe_tile/timing/hxe_tile_shift_SS.rpt``
+     - replaced
+     - ``9fe958b845d5a697``
+   * - ``hxe_top/hxe_top.gds``
+     - replaced
+     - ``2e68c4cce8574594``
+   * - ``hxe_top/hxe_top.lef``
+     - unchanged
+     - ``1d2b741424fdb0db``
+   * - ``hxe_top/hxe_top.odb``
+     - replaced
+     - ``d1e515234e96df5b``
+   * - ``hxe_top/hxe_top.v``
+     - replaced
+     - ``9a1008d40ff2a6a8``
+   * - ``hxe_top/hxe_top_ff.lib``
+     - replaced
+     - ``649d4f88e49974de``
+   * - ``hxe_top/hxe_top_ff.spef``
+     - replaced
+     - ``33ddc401386d9f3d``
+   * - ``hxe_top/hxe_top_scan_chains.rpt``
+     - unchanged
+     - ``7c20e8c013d1add3``
+   * - ``hxe_top/hxe_top_ss.lib``
+     - unchanged
+     - ``2d9f639c81a9b501``
+   * - ``hxe_top/hxe_top_ss.spef``
+     - replaced
+     - ``33ddc401386d9f3d``
+   * - ``hxe_top/hxe_top_tt.lib``
+     - replaced
+     - ``cd80831197b29310``
+   * - ``hxe_top/hxe_top_tt.spef``
+     - replaced
+     - ``33ddc401386d9f3d``
+   * - ``hxe_top/ir/combined_ir.rpt``
+     - replaced
+     - ``ef7083608f3a135e``
+   * - ``hxe_top/ir/hxe_top_capture_ir.png``
+     - replaced
+     - ``4528a90038d4e96e``
+   * - ``hxe_top/ir/hxe_top_capture_ir.rpt``
+     - replaced
+     - ``13897e3358556d30``
+   * - ``hxe_top/ir/hxe_top_func_ir.png``
+     - replaced
+     - ``bc325ba80bceaee3``
+   * - ``hxe_top/ir/hxe_top_func_ir.rpt``
+     - replaced
+     - ``47bce42317b07438``
+   * - ``hxe_top/ir/hxe_top_shift_ir.png``
+     - replaced
+     - ``9f6183736cb769ea``
+   * - ``hxe_top/ir/hxe_top_shift_ir.rpt``
+     - replaced
+     - ``3d49fa615f56a769``
+   * - ``hxe_top/power/power_compare.rpt``
+     - new
+     - ``ddd26fd0d7ab2980``
+   * - ``hxe_top/power/power_report.json``
+     - new
+     - ``1718eb73500bcefb``
+   * - ``hxe_top/power/power_report.rpt``
+     - new
+     - ``9c0b2872119bdb3a``
+   * - ``hxe_top/scan/shift_capture.log``
+     - unchanged
+     - ``4dd62902fb0bdcb6``
+   * - ``hxe_top/scan/shift_summary.rpt``
+     - replaced
+     - ``4b9a33a86b185a86``
+   * - ``hxe_top/scan/shift_tile.log``
+     - unchanged
+     - ``bea8aa73c178b5a1``
+   * - ``hxe_top/scan/shift_top.log``
+     - unchanged
+     - ``2a6689e87a7f911c``
+   * - ``hxe_top/sdc/hxe_top_capture.sdc``
+     - unchanged
+     - ``4452f2eab865e6c0``
+   * - ``hxe_top/sdc/hxe_top_clocks.tcl``
+     - unchanged
+     - ``17161d05ec05b0c7``
+   * - ``hxe_top/sdc/hxe_top_func.sdc``
+     - unchanged
+     - ``78c1769c8dfa7058``
+   * - ``hxe_top/sdc/hxe_top_ports.tcl``
+     - unchanged
+     - ``c478b231d1c01cd3``
+   * - ``hxe_top/sdc/hxe_top_shift.sdc``
+     - unchanged
+     - ``96f8d112cb9d97dd``
+   * - ``hxe_top/timing/hxe_top_capture_FF.rpt``
+     - replaced
+     - ``1713bdd054e575f7``
+   * - ``hxe_top/timing/hxe_top_capture_SS.rpt``
+     - replaced
+     - ``e543a5e110bcf75a``
+   * - ``hxe_top/timing/hxe_top_flat_capture_FF.rpt``
+     - replaced
+     - ``a1029b0ca6db2fbd``
+   * - ``hxe_top/timing/hxe_top_flat_capture_SS.rpt``
+     - replaced
+     - ``4bdf4fd16e964fdb``
+   * - ``hxe_top/timing/hxe_top_flat_func_FF.rpt``
+     - replaced
+     - ``b19c069f1352e1f9``
+   * - ``hxe_top/timing/hxe_top_flat_func_SS.rpt``
+     - replaced
+     - ``17fb3ade0df021b0``
+   * - ``hxe_top/timing/hxe_top_flat_shift_FF.rpt``
+     - replaced
+     - ``1a82481cc072a5ad``
+   * - ``hxe_top/timing/hxe_top_flat_shift_SS.rpt``
+     - replaced
+     - ``0e0ae7c2e5e9f8a7``
+   * - ``hxe_top/timing/hxe_top_func_FF.rpt``
+     - replaced
+     - ``7e3301c2a3d7fddd``
+   * - ``hxe_top/timing/hxe_top_func_SS.rpt``
+     - replaced
+     - ``31ad2fa916fc9efb``
+   * - ``hxe_top/timing/hxe_top_shift_FF.rpt``
+     - replaced
+     - ``2cd0250e9ee84e85``
+   * - ``hxe_top/timing/hxe_top_shift_SS.rpt``
+     - replaced
+     - ``8e8e990faece1eba``
+
+49 files replaced, 3 new and 17 unchanged against aa1c3f8.
+
 Known limits
 ------------
 
@@ -911,7 +1192,7 @@ Some checks pass on evidence short of a proof:
 * The rtl check proves most compare points and rests on 20,000 random
   cycles for the rest: at the top 1,058 of 40,096 (the write data bits of
   bank 9's SRAM), at the tile 564 of 7,648 (bits of the lanes' horizontal
-  products), in release-2.
+  products), in release-2 and again in release-3.
 * The top's four crossing entries of scheme ``other`` and two of scheme
   ``static`` are taken on their written reasons, and so are the six-cycle
   paths on the internal scan enable. They are checked only by the bench's

@@ -748,9 +748,11 @@ on its own extraction of the routed layout. It reads the other modes'
 slack from sessions of their own and leaves LVT any cell within 100 ps of
 a setup limit there. Cells are taken in order of slack, and each swap is
 timed at once and taken back if a path through the cell falls under the
-floor. A cell with 60 ps to spare also takes the next smaller drive of its
-class that is no wider, if that keeps the same floor, and its nets are
-routed again. Hold at SS and FF, slew, capacitance and fanout are then
+floor. In the tile, a cell with 60 ps to spare also takes the next
+smaller drive of its class that is no wider, if that keeps the same floor,
+and its nets are routed again. The spine keeps its drives, because most of
+its candidates are repair buffers on long wires, whose new routes cost
+more slack than the choice had kept. Hold at SS and FF, slew, capacitance and fanout are then
 checked over the whole level, and changes on failing paths are taken back.
 
 The floors allow for the gap between the stage's timing and sign-off's.
@@ -762,3 +764,11 @@ under 150 ps. After routing, each level keeps 1.1's worst setup slack less
 nets of resized cells are routed again. Hold keeps at least 8 ps at SS and
 FF, or 1.1's figure where that is less. Clock tree cells and SLVT are not
 touched.
+
+The top's port budgets count from the mean clock arrival of its own
+registers (394.8 ps at SS), which lies 38.3 ps after the mean across the
+flat engine, where a tile's register is the reference. The top's output
+paths therefore have 38.3 ps less slack in the flat timing than in the top
+alone, and the stage keeps 40 ps more than its floor on every path to a
+top output. The tile's outputs need no such margin, because its budgets
+hold in the flat timing.

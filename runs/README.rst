@@ -160,6 +160,77 @@ uncertainty. Area is standard-cell area without taps and fill.
      - 15,989 and 56,216
      - 2,382 and 8,909
 
+   * - signoff-1.1-1
+     - e12b2a7
+     - make signoff-top of release 1.1 again, both levels PASS under the release bars
+     - +23.7 (tile), +29.2 (top)
+     - 0
+     - +9.8, +10.1
+     - 0
+     - 0
+     - 15,989 and 56,216
+     - 2,382 and 8,909
+   * - recovery-tile-1
+     - 18a511b
+     - power recovery of the tile, sign-off PASS
+     - +19.5
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 15,989
+     - 2,376
+   * - recovery-top-1
+     - dc3a7f3
+     - power recovery of the top with resizes, stopped after routing (setup 17.7 ps under a floor of 23 ps)
+     - +17.7 (stage)
+     - 0
+     - +8.5 (stage, FF)
+     - 0
+     - 0
+     - 56,216
+     - not measured
+   * - recovery-top-2
+     - 7a8b790
+     - power recovery of the top, swaps only, sign-off PASS
+     - +29.2
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - 56,216
+     - 8,909
+   * - prerelease-1
+     - 18a511b
+     - make signoff in a clean clone, both levels PASS, flat timing failed func and capture at SS
+     - -1.93 (flat)
+     - -1.93 (flat)
+     - +9.2 (flat, FF)
+     - 0
+     - 0
+     - 15,989 and 56,216
+     - 2,376 and 8,909
+   * - recovery-top-3
+     - df28db3
+     - power recovery of the top with the output margin, flat timing on the earlier extraction
+     - +18.9 (flat)
+     - 0
+     - +9.2 (flat, FF)
+     - 0
+     - 0
+     - 56,216
+     - 8,909
+   * - release-3
+     - df28db3
+     - make signoff and make handoff of release 1.2, exit 0, both levels PASS under the release bars with [frozen]
+     - +18.9 (flat)
+     - 0
+     - +9.2 (flat, FF)
+     - 0
+     - 0
+     - 15,989 and 56,216
+     - 2,376 and 8,909
+
 Records
 -------
 
@@ -179,5 +250,8 @@ Records
 * :doc:`coef_reset_eco` covers coef-reset-2, eco-bench-1 and the mutant runs of release 1.1, the tests of the COEF
   reset correction.
 * :doc:`ir_solver` covers ir-calibration-1 and the choice of the capture workload.
-* :doc:`release` covers release-1 and release-2, make signoff and make handoff of releases 1.0 and 1.1.
+* :doc:`release` covers release-1, release-2 and release-3, make signoff and make handoff of releases 1.0, 1.1
+  and 1.2, and signoff-1.0-1.
 * :doc:`eco_tile` covers eco-1, the tile ECO of release 1.1.
+* :doc:`power_recovery` covers power-1, gap-1, signoff-1.1-1, recovery-tile-1, recovery-top-1 to -3 and
+  prerelease-1, the power recovery of release 1.2.

@@ -1,8 +1,9 @@
 Power recovery of release 1.2
 =============================
 
-Runs power-1, gap-1, recovery-tile-1, recovery-top-1, recovery-top-2 and
-signoff-1.1-1, on the working tree between commits e12b2a7 and 18a511b.
+Runs power-1, gap-1, recovery-tile-1, recovery-top-1, recovery-top-2,
+signoff-1.1-1, prerelease-1 and recovery-top-3, between commits e12b2a7
+and df28db3.
 The stage is ``flow/common/power_eco.tcl`` (``make recovery-tile``,
 ``make recovery-top``), and its reasoning and floors are in
 ``doc/specification.rst`` (Power recovery).
@@ -102,7 +103,7 @@ no supply connection rules; the stage now sets them before
 ``global_connect``.
 
 Run recovery-top-2 swapped 5,104 of the spine's 6,535 LVT cells and
-changed no wire. The 1,431 that stay are 1,213 cells within 100 ps of a
+changed no wire (run recovery-top-3 below took 208 of them back). The 1,431 that stay are 1,213 cells within 100 ps of a
 setup limit in shift or capture, which the stage does not time itself, and
 218 whose swap would have put a functional path under the floor of 26 ps.
 By the class of their worst path, 931 lie on register-to-register paths,
@@ -111,12 +112,40 @@ Sign-off of the top's 1.2 configuration, on the tile of recovery-tile-1,
 gave ``SIGNOFF PASS`` with ``[frozen]`` (cells_resized 5,104, everything
 else 0), the leakage goal and the record.
 
+Flat timing of the engine
+-------------------------
+
+Run prerelease-1 ran ``make signoff`` in a clean checkout of 18a511b. Both
+levels passed sign-off under the release bars, but the flat timing of the
+engine failed func and capture at SS by 1.93 ps:
+
+::
+
+   FAIL flat timing hxe_top func SS setup: WNS -1.93 ps, TNS -1.93 ps (limit 0 ps)
+   Startpoint: u_coll.store[16][90]$_DFFE_PP_
+   Endpoint: scan_out[48] (output port clocked by core_clk)
+                           356.53 1198.28   clock network delay (propagated)
+                                  1182.39 ^ u_tile5/u_lane1.prev_high_q[15]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_R)
+
+The top's port budgets count from the mean clock arrival of its registers
+(``at_mean_arrival``). In the top alone that is ``u_coll.store[14][2]`` at
+394.8 ps, and across the flat engine a register inside ``u_tile5`` at
+356.5 ps, so every output path of the top has 38.3 ps less slack flat than
+in sign-off's view of the top and in the stage. The stage had taken that
+path's swaps down to its floor of 26 ps. It now takes back any change on a
+path to a top output under the floor plus 40 ps (``TOP_POWER_OUTPUT_MARGIN``).
+Run recovery-top-3 kept 208 more spine cells LVT for it, and the flat
+timing of its netlist on the same extraction read +18.9 ps in func and
+capture. The same run's power report failed, as it should, because the
+release build had not made the 1.1 tile's TT and FF views; ``make signoff``
+now builds them before the report.
+
 Results
 -------
 
 Sign-off's figures, func at TT, release 1.1 from signoff-1.1-1 and 1.2
-from the sign-off runs of recovery-tile-1 and recovery-top-2. The release
-run release-3 (``runs/release.rst``) gives the released figures.
+from the release run release-3 on df28db3 (``runs/release.rst``), whose
+layouts are those of recovery-tile-1 and recovery-top-3.
 
 .. list-table::
    :header-rows: 1
@@ -130,17 +159,22 @@ run release-3 (``runs/release.rst``) gives the released figures.
      - 6.829
      - 6.761
      - 132.786
-     - 132.198
+     - 132.201
    * - leakage_power_mw (goal)
      - 0.0097
      - 0.0060 (0.0065)
      - 2.0777
-     - 2.0730 (2.0740)
+     - 2.0732 (2.0740)
    * - internal and switching power (mW)
      - 4.913, 1.906
      - 4.864, 1.891
      - 24.899, 11.179
-     - 24.866, 11.171
+     - 24.868, 11.171
+   * - cells swapped, resized, kept LVT
+     - 
+     - 3,783, 369, 3,323
+     - 
+     - 4,896, 0, 1,639
    * - worst setup and hold slack (ps)
      - +23.7, +9.8
      - +19.5, +7.8
@@ -154,11 +188,22 @@ run release-3 (``runs/release.rst``) gives the released figures.
 
 The tile's power falls by 1.0%, most of it from the smaller drives, and
 its leakage by 38%. The top's figure falls by 0.59 mW, of which 0.54 mW is
-eight tiles' worth, and its leakage by 4.7 uW, a third of the spine's own.
-Both slack moves lie within 2% of the period (16.8 ps) of 1.1, so the
-record passed without ``--record``. The endpoint lists are in
-``runs/excerpts/near_worst_1.1.txt`` and ``near_worst_1.2.txt``, written by
-``scripts/near_worst.py``.
+eight tiles' worth, and its leakage by 4.5 uW, 29% of the spine's own. At
+the slow corner (0.63 V, 100 C) the power report reads the tile's leakage
+34% lower (98 to 64 uW) and the spine's 23% lower (180 to 139 uW). Both
+slack moves lie within 2% of the period (16.8 ps) of 1.1, and the record
+of ``runs/signoff.csv`` passed without ``--record``, because ``power_mw``
+moved by 1.0% and 0.4% and the record holds no leakage figure. The
+endpoint lists are in ``runs/excerpts/near_worst_1.1.txt`` (signoff-1.1-1)
+and ``near_worst_1.2.txt`` (release-3), written by ``scripts/near_worst.py``.
+
+The tile's 1.2 setup endpoints near the worst are the vertical and
+horizontal product registers of both lanes, whose adder trees gave up
+their slack to RVT. Its worst hold endpoints are the window registers
+behind the input ports, at 7.8 ps at FF, 2.0 ps under 1.1's worst; the
+stage's own hold check took 101 smaller drives back at FF. The top's worst setup endpoint is
+unchanged (``u_dist.pin_data_q[175]`` in shift), and the spine cells on its
+paths stay LVT under the other-mode guard.
 
 Not done: a resize of the spine's cells with short nets only, which could
 keep the wires of long nets; the stage's hold check covers SS and FF of the

@@ -186,3 +186,113 @@ the release bars::
 
 It ran sign-off alone, not the project's checks, on which the 1.0 RTL
 still fails ``check-coef-reset``.
+
+Release 1.2
+-----------
+
+Run release-3 cloned commit df28db3 into a new folder, linked an empty
+build folder, and ran::
+
+   make signoff
+   make handoff
+
+``make signoff`` rebuilt both 1.0 layouts from ``rtl/`` and found their
+final DEFs equal to those of release 1.0, ran the 1.1 ECO and found its
+final DEFs equal to those of release-2 (tile fa1270ea..., top
+dac76971...), ran the power-recovery stages, signed off both levels under
+the release bars (``signoff run --release``, without ``--record``) with
+their 1.2 configurations, and ran every project check and the power
+report. It ended with exit code 0 after 2,030 s on 8 threads. ``make
+handoff`` ended with exit code 0 after 101 s, with 69 files in its
+manifest (``runs/excerpts/release3_manifest.txt``). The lines below are
+from ``runs/excerpts/release3_signoff.txt``.
+
+::
+
+   build/eco/tile/final.def: OK
+   vt_pairs: 65 pairs share footprint and pin shapes
+   power_eco: routed setup 13.9 hold ss 27.8 ff 8.1 output 15.3
+   SIGNOFF PASS hxe_tile: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+   build/eco/top/final.def: OK
+   power_eco: routed setup 26.1 hold ss 29.2 ff 10.5 output 48.4
+   SIGNOFF PASS hxe_top: 31 passed; not applicable: antenna, rebuilt, faults
+   PASS flat timing hxe_top func SS setup: WNS 18.94 ps, TNS 0.00 ps (limit 0 ps)
+   power report 1.2: engine func 133.2 mW, shift 73.2 mW, capture 104.1 mW (SRAMs at their budget)
+   signoff exit 0 2030 s
+   handoff exit 0 101 s
+
+The tile's ``[frozen]`` check passed against the 1.1 DEF on ports, logic,
+clock tree, placement, pins, pin order and outline with no exception:
+cells_added 0, cells_removed 0, cells_resized 4,150, cells_moved 0,
+nets_rerouted 599. The top's passed on the same kinds with cells_resized
+4,896 and every other figure 0. Both leakage goals held, and the record
+check of both levels passed, so ``runs/signoff.csv`` was not renewed. The
+final DEFs of 1.2 have the MD5s f989327d... (tile) and 2feac44e... (top),
+the same as in the working tree's build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release-2 (aa1c3f8)
+     - release-3 (df28db3)
+   * - sign-off
+     - ``PASS`` at both levels, release bars, ``[frozen]`` at both
+     - ``PASS`` at both levels, release bars, ``[frozen]`` at both
+   * - tile setup and hold slack
+     - +23.7 ps, +9.8 ps
+     - +19.5 ps, +7.8 ps
+   * - top setup and hold slack
+     - +29.2 ps, +10.1 ps
+     - +29.2 ps, +10.5 ps
+   * - flat setup and hold slack
+     - +23.3 ps, +10.1 ps
+     - +18.9 ps, +9.2 ps
+   * - tile power and leakage, func at TT (sign-off)
+     - 6.829 mW, 9.7 uW (signoff-1.1-1)
+     - 6.761 mW, 6.0 uW
+   * - top power and leakage, func at TT (sign-off)
+     - 132.79 mW, 2.0777 mW (signoff-1.1-1)
+     - 132.20 mW, 2.0732 mW
+   * - engine power, func, shift and capture at TT (power report)
+     - 133.8, 73.5, 104.7 mW (release-3, 1.1 layouts)
+     - 133.2, 73.2, 104.1 mW
+   * - tile and spine leakage at SS 0.63 V 100 C (power report)
+     - 98 uW, 180 uW (release-3, 1.1 layouts)
+     - 64 uW, 139 uW
+   * - LVT cells, tile and spine
+     - 7,106, 6,535
+     - 3,323, 1,639
+   * - static IR drop, tile and top, ``VDD`` and ``VSS``
+     - 0.263% and 0.314%, 1.677% and 1.098% (signoff-1.1-1)
+     - 0.281% and 0.310%, 1.676% and 1.097%
+   * - combined static IR drop, ``VDD`` and ``VSS``
+     - 2.425%, 1.763%
+     - 2.450%, 1.763%
+   * - SLVT share, hold buffer share of the engine
+     - 0%, 2.48%
+     - 0%, 2.45%
+   * - scan chains, longest and wrong bits
+     - 706 flops, 0
+     - 706 flops, 0
+   * - mutants caught, tile and top
+     - 30 of 30, 18 of 20; 27 of 30, 16 of 20
+     - 30 of 30, 18 of 20; 27 of 30, 16 of 20
+   * - ``make check-coef-reset``
+     - 0 of 1,216 on RTL and both netlists
+     - 0 of 1,216 on RTL and both netlists
+
+The tile's slack fell by 4.2 ps (setup) and 2.0 ps (hold) and the flat
+setup by 4.4 ps, within 2% of the period (16.8 ps). The tile's ``VDD``
+drop rose from 0.263% to 0.281%, and the combined drop on ``VDD`` with it.
+The hold buffer share fell because hold buffers of the tile took smaller
+drives.
+
+``make handoff`` replaced 49 files, added the three power reports and kept
+17; the list with checksums is in ``doc/integration.rst`` (Release 1.2).
+The run before it, prerelease-1 on 18a511b, passed sign-off at both levels
+but failed the flat timing by 1.93 ps and the power report on missing 1.1
+views (``runs/power_recovery.rst``). Release 1.1 stays signable: run
+signoff-1.1-1 ran ``make signoff-top`` with the 1.1 configurations on
+e12b2a7 (the target that is now ``make signoff-1.1``) and passed both
+levels under the release bars.
