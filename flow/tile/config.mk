@@ -72,3 +72,9 @@ TILE_POWER_MODE_HOLD_GUARD = 0
 TILE_POWER_RESIZE = 1
 # The tile's output budgets hold in the flat timing of the engine.
 TILE_POWER_OUTPUT_MARGIN = 0
+
+# spare cells of release 1.3
+# Groups of flow/common/spare_kinds.tsv on a square grid; the pitch keeps
+# every logic cell within the reach of each kind.
+TILE_SPARE_PITCH = 14
+TILE_SPARE_REACH = 16

@@ -88,3 +88,7 @@ TOP_POWER_RESIZE = 0
 # registers, 394.8 ps at SS, where the flat engine's mean lies at 356.5 ps
 # inside a tile, so output paths read 38.3 ps more slack here than flat.
 TOP_POWER_OUTPUT_MARGIN = 40
+
+# spare cells of release 1.3
+TOP_SPARE_PITCH = 20
+TOP_SPARE_REACH = 24
