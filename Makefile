@@ -32,6 +32,7 @@ include flow/top/config.mk
 include mk/checks.mk
 include mk/eco.mk
 include mk/recovery.mk
+include mk/metal.mk
 include mk/signoff.mk
 include mk/power.mk
 include mk/handoff.mk

@@ -1,0 +1,301 @@
+source $::env(FLOW_DIR)/common/corners.tcl
+read_db $::env(START_DB)
+set ::clock_tree_built 1
+source $::env(FLOW_DIR)/common/design.tcl
+source $::env(FLOW_DIR)/common/report_corners.tcl
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set reach [ord::microns_to_dbu $::env(SPARE_REACH)]
+
+# base layers of the start, to be held
+set start_places {}
+foreach inst [$block getInsts] {
+  dict set start_places [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+# kinds
+set kinds {}
+set channel [open $::env(SPARE_KINDS)]
+while {[gets $channel line] >= 0} {
+  if {[string match "#*" $line] || [string trim $line] eq ""} {
+    continue
+  }
+  lassign [split $line \t] kind master_name
+  dict set kinds $kind $master_name
+}
+close $channel
+
+# unused spares by kind
+# A spare is free while its output drives nothing.
+proc output_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] eq "SIGNAL" && [$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  error "metal_eco: [$inst getName] has no output"
+}
+
+set free {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(spare_g[0-9]+)_([a-z0-9_]+)_([0-9]+)$} [$inst getName] -> group kind index]} {
+    if {$kind eq "tie" || $kind eq "mux2_select"} {
+      continue
+    }
+    if {[[output_iterm $inst] getNet] == "NULL"} {
+      dict lappend free $kind $inst
+    }
+  }
+}
+dict for {kind insts} $free {
+  puts "metal_eco: $kind: [llength $insts] free spares"
+}
+
+proc center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# names as written, with the brackets that the database escapes
+proc escaped {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
+proc find_net {name} {
+  set name [escaped $name]
+  set net [$::block findNet $name]
+  if {$net == "NULL"} {
+    set net [odb::dbNet_create $::block $name]
+    puts "metal_eco: new net $name"
+  }
+  return $net
+}
+
+proc find_iterm {inst_name pin} {
+  set inst [$::block findInst [escaped $inst_name]]
+  if {$inst == "NULL"} {
+    error "metal_eco: no cell $inst_name"
+  }
+  set iterm [$inst findITerm $pin]
+  if {$iterm == "NULL"} {
+    error "metal_eco: $inst_name has no pin $pin"
+  }
+  return $iterm
+}
+
+set touched {}
+proc touch {net} {
+  if {$net != "NULL"} {
+    dict set ::touched [$net getName] 1
+  }
+}
+
+proc move_pin {iterm net} {
+  touch [$iterm getNet]
+  if {[$iterm getNet] != "NULL"} {
+    $iterm disconnect
+  }
+  $iterm connect $net
+  touch $net
+}
+
+# The nearest free spare of the gate's function takes it, if it lies within
+# the reach of the pins that the gate will join.
+proc map_gate {name kind pins} {
+  if {![dict exists $::kinds $kind] || $kind in {tie mux2_select}} {
+    error "metal_eco: gate $name needs $kind, which no spare provides"
+  }
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach {pin net_name} $pins {
+    set net [$::block findNet [escaped $net_name]]
+    if {$net == "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      lassign [center [$iterm getInst]] x y
+      incr sum_x $x
+      incr sum_y $y
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "metal_eco: gate $name joins no existing net"
+  }
+  set x [expr {$sum_x / $count}]
+  set y [expr {$sum_y / $count}]
+  set best ""
+  set best_distance ""
+  foreach inst [expr {[dict exists $::free $kind] ? [dict get $::free $kind] : {}}] {
+    lassign [center $inst] sx sy
+    set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  if {$best eq "" || $best_distance > $::reach} {
+    set nearest [expr {$best eq "" ? "none left" : "nearest at [format %.1f [ord::dbu_to_microns $best_distance]] um"}]
+    error "metal_eco: gate $name needs $kind, and no free spare lies within [ord::dbu_to_microns $::reach] um ($nearest)"
+  }
+  dict set ::free $kind [lsearch -all -inline -not -exact [dict get $::free $kind] $best]
+  set spare_name [$best getName]
+  puts "metal_eco: gate $name on $spare_name, [format %.1f [ord::dbu_to_microns $best_distance]] um from its pins"
+  puts $::report [join [list $name $kind $spare_name [[$best getMaster] getName] [format %.2f [ord::dbu_to_microns $best_distance]]] \t]
+
+  # The multiplexer is the AO22 and its select inverter: Y = S ? B : A.
+  if {$kind eq "mux2"} {
+    set select [$::block findInst [regsub {_mux2_} $spare_name {_mux2_select_}]]
+    if {$select == "NULL"} {
+      error "metal_eco: $spare_name has no select inverter"
+    }
+    set select_net [find_net ${spare_name}_select_n]
+    set connections {}
+    foreach {pin net_name} $pins {
+      switch $pin {
+        S {
+          lappend connections $best A1 $net_name $select A $net_name
+        }
+        B {
+          lappend connections $best A2 $net_name
+        }
+        A {
+          lappend connections $best B2 $net_name
+        }
+        Y {
+          lappend connections $best Y $net_name
+        }
+        default {
+          error "metal_eco: gate $name has no pin $pin on a mux2"
+        }
+      }
+    }
+    move_pin [$select findITerm Y] $select_net
+    move_pin [$best findITerm B1] $select_net
+    foreach {inst pin net_name} $connections {
+      move_pin [$inst findITerm $pin] [find_net $net_name]
+    }
+    return
+  }
+  foreach {pin net_name} $pins {
+    set iterm [$best findITerm $pin]
+    if {$iterm == "NULL"} {
+      error "metal_eco: gate $name ($kind) has no pin $pin"
+    }
+    move_pin $iterm [find_net $net_name]
+  }
+}
+
+# changes
+set report [open $::env(OUT_DIR)/reports/metal_eco.tsv w]
+puts $report "gate\tkind\tspare\tmaster\tdistance_um"
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+global_route -start_incremental
+set changes 0
+set channel [open $::env(ECO_CHANGES)]
+while {[gets $channel line] >= 0} {
+  set line [string trim [regsub {#.*$} $line {}]]
+  if {$line eq ""} {
+    continue
+  }
+  set words [regexp -all -inline {\S+} $line]
+  switch [lindex $words 0] {
+    gate {
+      set pins {}
+      foreach word [lrange $words 3 end] {
+        if {![regexp {^([A-Za-z0-9]+)=(\S+)$} $word -> pin net_name]} {
+          error "metal_eco: cannot read '$word' in: $line"
+        }
+        lappend pins $pin $net_name
+      }
+      map_gate [lindex $words 1] [lindex $words 2] $pins
+    }
+    connect {
+      if {[llength $words] != 4} {
+        error "metal_eco: cannot read: $line"
+      }
+      move_pin [find_iterm [lindex $words 1] [lindex $words 2]] [find_net [lindex $words 3]]
+      puts "metal_eco: [lindex $words 1]/[lindex $words 2] to [lindex $words 3]"
+    }
+    disconnect {
+      if {[llength $words] != 3} {
+        error "metal_eco: cannot read: $line"
+      }
+      set iterm [find_iterm [lindex $words 1] [lindex $words 2]]
+      touch [$iterm getNet]
+      $iterm disconnect
+      puts "metal_eco: [lindex $words 1]/[lindex $words 2] left open"
+    }
+    default {
+      error "metal_eco: cannot read: $line"
+    }
+  }
+  incr changes
+}
+close $channel
+close $report
+if {$changes == 0} {
+  error "metal_eco: $::env(ECO_CHANGES) holds no change"
+}
+
+# every touched net keeps one driver
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  set drivers 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      incr drivers
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      incr drivers
+    }
+  }
+  if {$drivers != 1 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    error "metal_eco: net $name has $drivers drivers"
+  }
+}
+
+# routing of the touched nets only
+set rerouted {}
+foreach name [lsort [dict keys $touched]] {
+  set net [$block findNet $name]
+  set wire [$net getWire]
+  if {$wire != "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  lappend rerouted $name
+}
+puts "metal_eco: $changes changes, rerouting [llength $rerouted] nets: $rerouted"
+global_route -end_incremental
+detailed_route -output_drc $::env(OUT_DIR)/reports/6_metal_drc.rpt
+
+# The base layers must be those of the start: same cells, masters, places.
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $start_places $name]
+      || [dict get $start_places $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+    puts "metal_eco: base layers changed at $name"
+    incr moved
+  }
+}
+if {$moved > 0 || [llength [$block getInsts]] != [dict size $start_places]} {
+  error "metal_eco: the base layers changed"
+}
+
+# layout checks
+extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+source $::env(CHECKS_SCRIPT)
+puts "antenna violations [check_antennas -report_file $::env(OUT_DIR)/reports/6_antenna.rpt]"
+detailed_route -check_only -output_drc $::env(OUT_DIR)/reports/6_drc.rpt
+
+write_db $::env(OUT_DIR)/final.odb
+write_def $::env(OUT_DIR)/final.def
+write_verilog -remove_cells $::env(PHYSICAL_CELLS) $::env(OUT_DIR)/final.v
+
+report_corners 6_metal_eco
