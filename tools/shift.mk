@@ -17,7 +17,8 @@ SHIFT_KIT_MODELS = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcel
 SHIFT_MODELS = $(SHIFT_KIT_MODELS) $(patsubst %,$(SHIFT)/models/%,$(subst _RVT_,_LVT_,$(notdir $(SHIFT_KIT_MODELS)))) \
   tb/models/fakeregfile_128x64.sv
 
-.PHONY: check-shift-tile check-shift-tile-flip check-shift-top check-capture check-capture-three shift-power
+.PHONY: check-shift-tile check-shift-tile-flip check-shift-top check-capture check-capture-three shift-power \
+  shift-power-wrong
 
 # netlist simulation in four states without cell delays: $(1) files, $(2) log, $(3) options
 shift_sim = $(POPPY) sim -nospecify --top hxe_shift_tb --threads $(SHIFT_THREADS) --build-threads $(SHIFT_THREADS) \
@@ -102,28 +103,43 @@ $(SHIFT)/activity.done: $(SHIFT)/top_shift.vcd scripts/shift_power.py
 	  $(foreach tile,$(POWER_TILES),--scope $(POWER_SCOPE)/u_tile$(tile) --out $(SHIFT)/activity_tile$(tile).tcl)
 	touch $@
 
-# power of one level: $(1) level, $(2) LEFs, $(3) libraries, $(4) SDC, $(5) scopes, $(6) activity files
+# power of one level: $(1) level, $(2) LEFs, $(3) libraries, $(4) SDC, $(5) scopes, $(6) activity files,
+# $(7) generated clocks to delete, $(8) log
 define run_power
 	test -f $(SIGNOFF_DIR)/hxe_$(1)/layout/final.def && test -f $(SIGNOFF_DIR)/hxe_$(1)/parasitics/TT.spef
 	env POWER_LEFS='$(strip $(2))' POWER_LIBS='$(strip $(3))' POWER_SDC=$(strip $(4)) POWER_SCOPES='$(strip $(5))' POWER_ACTIVITY='$(strip $(6))' \
+	  POWER_DROPPED_CLOCKS='$(strip $(7))' \
 	  POWER_DEF=$(SIGNOFF_DIR)/hxe_$(1)/layout/final.def POWER_SPEF=$(SIGNOFF_DIR)/hxe_$(1)/parasitics/TT.spef \
-	  $(LAYPNR) -threads $(SHIFT_THREADS) -exit scripts/shift_power.tcl > $(SHIFT)/power_$(1).log 2>&1 \
-	  || { tail -n 20 $(SHIFT)/power_$(1).log; exit 1; }
+	  $(LAYPNR) -threads $(SHIFT_THREADS) -exit scripts/shift_power.tcl > $(8) 2>&1 \
+	  || { tail -n 20 $(8); exit 1; }
 endef
 
 $(SHIFT)/power_tile.log: $(SHIFT)/activity.done scripts/shift_power.tcl
 	$(call run_power,tile,$(POWER_CELL_LEFS),$(POWER_CELL_LIBS),constraints/hxe_tile_shift.sdc,\
-	  $(foreach tile,$(POWER_TILES),$(POWER_SCOPE)/u_tile$(tile)),$(filter-out %_top.tcl,$(POWER_ACTIVITY)))
+	  $(foreach tile,$(POWER_TILES),$(POWER_SCOPE)/u_tile$(tile)),$(filter-out %_top.tcl,$(POWER_ACTIVITY)),,$@)
+
+POWER_TOP_LEFS = $(POWER_CELL_LEFS) $(POWER_PLATFORM)/lef/fakeregfile_128x64.lef $(RELEASE_TILE)/hxe_tile.lef
+POWER_TOP_LIBS = $(POWER_CELL_LIBS) $(BUILD)/platform/fakeregfile_128x64_nopower.lib $(RELEASE_TILE)/hxe_tile_tt.lib
 
 $(SHIFT)/power_top.log: $(SHIFT)/activity.done scripts/shift_power.tcl
-	$(call run_power,top,$(POWER_CELL_LEFS) $(POWER_PLATFORM)/lef/fakeregfile_128x64.lef $(RELEASE_TILE)/hxe_tile.lef,\
-	  $(POWER_CELL_LIBS) $(BUILD)/platform/fakeregfile_128x64_nopower.lib $(RELEASE_TILE)/hxe_tile_tt.lib,\
-	  constraints/hxe_top_shift.sdc,$(POWER_SCOPE),$(SHIFT)/activity_top.tcl)
+	$(call run_power,top,$(POWER_TOP_LEFS),$(POWER_TOP_LIBS),constraints/hxe_top_shift.sdc,$(POWER_SCOPE),\
+	  $(SHIFT)/activity_top.tcl,$(IR_TOP_SHIFT_CLOCKS),$@)
+
+# $(1) top log, $(2) result
+shift_power_report = python3 scripts/shift_power.py report --tile-log $(SHIFT)/power_tile.log --top-log $(1) \
+  --tile-report $(SIGNOFF_DIR)/hxe_tile/report.json --top-report $(SIGNOFF_DIR)/hxe_top/report.json \
+  --top-limits signoff/hxe_top.limits.toml --top-netlist $(SHIFT_TOP_NETLIST) --out $(2)
 
 shift-power: $(SHIFT)/power_tile.log $(SHIFT)/power_top.log
-	python3 scripts/shift_power.py report --tile-log $(SHIFT)/power_tile.log --top-log $(SHIFT)/power_top.log \
-	  --tile-report $(SIGNOFF_DIR)/hxe_tile/report.json --top-report $(SIGNOFF_DIR)/hxe_top/report.json \
-	  --top-limits signoff/hxe_top.limits.toml --top-netlist $(SHIFT_TOP_NETLIST) --out $(SHIFT)/shift_power.json
+	$(call shift_power_report,$(SHIFT)/power_top.log,$(SHIFT)/shift_power.json)
+
+# The top keeps its generated shift clocks, and the report must fail on the
+# gated trees, whose activity the timer then derives at the clock gates.
+shift-power-wrong: $(SHIFT)/power_tile.log $(SHIFT)/activity.done scripts/shift_power.tcl
+	$(call run_power,top,$(POWER_TOP_LEFS),$(POWER_TOP_LIBS),constraints/hxe_top_shift.sdc,$(POWER_SCOPE),\
+	  $(SHIFT)/activity_top.tcl,,$(SHIFT)/power_top_kept.log)
+	! $(call shift_power_report,$(SHIFT)/power_top_kept.log,$(SHIFT)/shift_power_kept.json) > $(SHIFT)/shift_power_kept.txt
+	grep '^shift-power FAIL: .* simulated activity replaced on $(POWER_SCOPE) ([0-9]* pins)$$' $(SHIFT)/shift_power_kept.txt
 
 $(SHIFT)/shift_power.json:
 	@echo "$@ is missing: run make shift-power first"; exit 1
