@@ -172,7 +172,9 @@ HANDOFF_TIMING_FILES = $(foreach level,$(HANDOFF_TIMING_LEVELS),$(foreach mode,$
 # a window, here one shift round of six core cycles. Shift pulses every flop
 # once in a round, and the worst round of capture holds both capture pulses,
 # so capture takes the shift activity at twice its rate, and both modes read
-# the shift constraints that the simulation ran with. The SRAM counts at
+# the shift constraints that the simulation ran with. The top's generated
+# shift clocks are deleted in both modes, as in the shift power and the power
+# report, so that the gated trees keep the simulated rate. The SRAM counts at
 # its functional power in every mode, and each tile at the power of the
 # busiest tile in that mode.
 HANDOFF_IR = $(BUILD)/handoff_ir
@@ -200,7 +202,7 @@ $(HANDOFF_IR)/tile_$(1)/solve.log: $(SHIFT)/shift_power.json $(RELEASE_TILE)/fin
 	tile=$$$$(python3 scripts/ir_report.py worst-tile --shift-power $(SHIFT)/shift_power.json) && \
 	env $(call ir_env,$(1),tile) IR_DB=$(RELEASE_TILE)/final.odb IR_LIBS='$(IR_LIBS)' \
 	  IR_SPEF=$(TILE_SIGNOFF)/parasitics/TT.spef IR_SDC=constraints/$(TILE_DESIGN)_shift.sdc \
-	  IR_ACTIVITY=$(SHIFT)/activity_tile$$$$tile.tcl IR_MACRO_POWER= IR_SOURCES= IR_SCALED_CLOCKS=clk \
+	  IR_ACTIVITY=$(SHIFT)/activity_tile$$$$tile.tcl IR_MACRO_POWER= IR_SOURCES= IR_DROPPED_CLOCKS= IR_SCALED_CLOCKS=clk \
 	  $$(call run_layout,scripts/ir_solve.tcl,$$@.tmp)
 	mv $$@.tmp $$@
 
@@ -214,7 +216,7 @@ $(HANDOFF_IR)/top_$(1)/solve.log: $(HANDOFF_IR)/tile_$(1)/solve.log $(HANDOFF_IR
 	  IR_LIBS='$(IR_LIBS) $(CURDIR)/$(RELEASE_TILE)/$(TILE_DESIGN)_tt.lib $(CURDIR)/$(SRAM_LIB)' \
 	  IR_SPEF=$(TOP_SIGNOFF)/parasitics/TT.spef IR_SDC=constraints/$(TOP_DESIGN)_shift.sdc \
 	  IR_ACTIVITY=$(SHIFT)/activity_top.tcl IR_SOURCES=$(CURDIR)/$(HANDOFF_IR)/sources \
-	  IR_SCALED_CLOCKS='$(IR_TOP_SHIFT_CLOCKS)' \
+	  IR_DROPPED_CLOCKS='$(IR_TOP_SHIFT_CLOCKS)' IR_SCALED_CLOCKS= \
 	  IR_MACRO_POWER="$(TILE_DESIGN) $$$$tile_w $(SRAM_CELL) $(IR_SRAM_W)" \
 	  $$(call run_layout,scripts/ir_solve.tcl,$$@.tmp)
 	mv $$@.tmp $$@
@@ -382,13 +384,13 @@ ir-calibration: $(HANDOFF_IR)/sources/VDD.vsrc
 	env THREADS=$(HANDOFF_IR_THREADS) IR_VOLTS=$(IR_VOLTS) IR_RATE=1 IR_OUT=$(CURDIR)/$(HANDOFF_IR)/calibration_tile \
 	  IR_DB=$(RELEASE_TILE)/final.odb IR_LIBS='$(IR_LIBS)' IR_SPEF=$(TILE_SIGNOFF)/parasitics/TT.spef \
 	  IR_SDC=constraints/$(TILE_DESIGN)_func.sdc IR_POWER_TABLE=$(TILE_SIGNOFF)/power/instances.tsv \
-	  IR_MACRO_POWER= IR_SOURCES= \
+	  IR_MACRO_POWER= IR_SOURCES= IR_DROPPED_CLOCKS= \
 	  $(call run_layout,scripts/ir_solve.tcl,$(HANDOFF_IR)/calibration_tile/solve.log)
 	tile_w=$$(python3 -c "import json; print(json.load(open('$(TILE_SIGNOFF)/report.json'))['figures']['power_mw'] / 1000)") && \
 	env THREADS=$(HANDOFF_IR_THREADS) IR_VOLTS=$(IR_VOLTS) IR_RATE=1 IR_OUT=$(CURDIR)/$(HANDOFF_IR)/calibration_top \
 	  IR_DB=$(RELEASE_TOP)/final.odb IR_LIBS='$(IR_LIBS) $(CURDIR)/$(RELEASE_TILE)/$(TILE_DESIGN)_tt.lib $(CURDIR)/$(SRAM_LIB)' \
 	  IR_SPEF=$(TOP_SIGNOFF)/parasitics/TT.spef IR_SDC=constraints/$(TOP_DESIGN)_func.sdc \
-	  IR_POWER_TABLE=$(TOP_SIGNOFF)/power/instances.tsv IR_SOURCES=$(CURDIR)/$(HANDOFF_IR)/sources \
+	  IR_POWER_TABLE=$(TOP_SIGNOFF)/power/instances.tsv IR_SOURCES=$(CURDIR)/$(HANDOFF_IR)/sources IR_DROPPED_CLOCKS= \
 	  IR_MACRO_POWER="$(TILE_DESIGN) $$tile_w $(SRAM_CELL) 0.00265" \
 	  $(call run_layout,scripts/ir_solve.tcl,$(HANDOFF_IR)/calibration_top/solve.log)
 	@for level in tile top; do \

@@ -15,6 +15,19 @@ read_spef [setting IR_SPEF]
 set ::clock_tree_built 1
 read_sdc [setting IR_SDC]
 
+# shift clocks on clock gates
+# A generated clock on a gate's output makes the timer derive the gated
+# tree's activity from the gate's clock and enable in place of the simulated
+# one, so these clocks are deleted, as in the shift power.
+foreach name [setting IR_DROPPED_CLOCKS] {
+  set clock [get_clocks -quiet $name]
+  if {$clock eq "" || ![get_property $clock is_generated]} {
+    puts "FAIL ir solve: no generated clock $name"
+    exit 1
+  }
+  delete_generated_clock $clock
+}
+
 # clocks of the simulated rate
 # RATE scales the pulse rate of these clocks with the activity below. The
 # others, such as the free-running core clock, keep their own.

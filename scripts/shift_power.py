@@ -3,7 +3,9 @@
 
 ``activity`` turns the net activity of a VCD into one Tcl file per scope,
 which the power script applies to the pins of each net. ``report`` reads the
-power logs of both levels and compares them with the sign-off reports.
+power logs of both levels and compares them with the sign-off reports. It
+fails where a level has too few pins annotated, or where the timer replaced
+the simulated density of any annotated pin.
 """
 
 import argparse
@@ -111,7 +113,7 @@ def write_activity(args):
 
 
 def read_power_log(path):
-    """Total power (mW) and annotated share of each scope in a power log."""
+    """Total power (mW), annotated pins and replaced densities of each scope in a power log."""
     results = []
     current = None
     with open(path) as log:
@@ -125,9 +127,12 @@ def read_power_log(path):
             elif words[0] == "ANNOTATED":
                 current["annotated"] = int(words[1])
                 current["pins"] = int(words[2])
+            elif words[0] == "OVERRIDDEN":
+                current["overridden"] = int(words[1])
             elif words[0] == "Total" and len(words) >= 5:
                 current["power_mw"] = float(words[4]) * 1e3
-    missing = [result["scope"] for result in results if "power_mw" not in result or "pins" not in result]
+    missing = [result["scope"] for result in results
+               if any(key not in result for key in ("power_mw", "pins", "overridden"))]
     if not results or missing:
         sys.exit(f"FAIL: {path} has no complete power report for {missing or 'any scope'}")
     return results
@@ -166,6 +171,7 @@ def report(args):
 
     annotated = [(entry["scope"], entry["annotated"] / entry["pins"]) for entry in tiles + [top]]
     low = [(scope, share) for scope, share in annotated if share < MIN_ANNOTATED]
+    overridden = [(entry["scope"], entry["overridden"]) for entry in tiles + [top] if entry["overridden"]]
 
     rows = [
         ("tile (worst of %d)" % len(tiles), tile_shift, tile_function),
@@ -181,6 +187,8 @@ def report(args):
         print(f"  {count} x {name} at {macro_mw[name]} mW each (estimate, the model is typical only)")
     for scope, share in annotated:
         print(f"  {scope}: {100 * share:.1f}% of pins annotated")
+    for scope, count in overridden:
+        print(f"  {scope}: {count} annotated pins at a density of the timer's own")
 
     result = {
         "tile_shift_mw": tile_shift,
@@ -195,6 +203,7 @@ def report(args):
         "top_signoff_mw": top_total,
         "tiles_counted_in_top_mw": tiles_counted,
         "estimate": macro_added > 0,
+        "top": top,
         "tiles": tiles,
     }
     Path(args.out).write_text(json.dumps(result, indent=2) + "\n")
@@ -202,6 +211,10 @@ def report(args):
     figure = f"chip shift {chip_shift:.1f} mW against {chip_function:.1f} mW functional (estimate)"
     if low:
         print(f"shift-power FAIL: {figure}, activity missing on {', '.join(scope for scope, _ in low)}")
+        return 1
+    if overridden:
+        print(f"shift-power FAIL: {figure}, simulated activity replaced on "
+              f"{', '.join(f'{scope} ({count} pins)' for scope, count in overridden)}")
         return 1
     print(f"shift-power PASS: {figure}")
     return 0
