@@ -63,5 +63,5 @@ foreach scope $::env(POWER_SCOPES) activity_file $::env(POWER_ACTIVITY) {
     puts "SCOPE $scope"
     puts "ANNOTATED $annotated $pins"
     puts "OVERRIDDEN $overridden"
-    report_power
+    report_power -digits 4
 }
