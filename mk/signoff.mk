@@ -23,7 +23,8 @@ signoff-top: signoff-tile recovery-top
 	$(SIGNOFF) run signoff/recovery/hxe_top.toml $(SIGNOFF_RUN_OPTIONS) -j $(SIGNOFF_RUN_CORES) --out $(RELEASE_SIGNOFF)/hxe_top
 
 signoff-scripts: checks project-final-checks check-shift-tile check-shift-tile-flip check-shift-top \
-  check-capture check-capture-three shift-power check-combined-ir check-combined-ir-tight check-final-floorplan \
+  check-capture check-capture-three shift-power shift-power-wrong check-combined-ir check-combined-ir-tight \
+  check-final-floorplan \
   check-coef-reset check-coef-reset-tile check-coef-reset-top eq-recovery-tile check-vt-pairs-wrong \
   eco-tile power-report power-report-missing
 
