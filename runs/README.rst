@@ -255,3 +255,5 @@ Records
 * :doc:`eco_tile` covers eco-1, the tile ECO of release 1.1.
 * :doc:`power_recovery` covers power-1, gap-1, signoff-1.1-1, recovery-tile-1, recovery-top-1 to -3 and
   prerelease-1, the power recovery of release 1.2.
+* :doc:`shift_power_method` covers shiftpower-1, the shift power of the gated shift clock trees and the
+  shift power and IR drop of release 1.2 restated with it.
