@@ -303,8 +303,25 @@ net's toggles and time at 1 into a density and a duty cycle, and
 ``scripts/shift_power.tcl`` sets them on every pin of the net. The power is
 reported at TT on the sign-off layout (``layout/final.def``) with its TT
 parasitics, with ``constraints/hxe_top_shift.sdc`` for the top and
-``constraints/hxe_tile_shift.sdc`` for each of the eight tiles. The check
-fails when less than 95% of the pins of a level are annotated.
+``constraints/hxe_tile_shift.sdc`` for each of the eight tiles, and with the
+clocks propagated.
+
+The top's generated shift clocks (``shift_clk_spine``, ``shift_clk_p0`` to
+``shift_clk_p3`` and ``scan_clk``) are deleted before the activity is set.
+Where such a clock sits on a clock gate's output, the timer derives the
+gated tree's activity from the gate's clock and enable, and ignores the
+simulated one. With the enable high one core cycle in six, that is 1.5
+times the shift rate. The core clock still reaches the trees through the
+gates, and the simulated activity then holds on every pin of the gated
+trees (``runs/shift_power_method.rst``). The power report and the IR solves
+below delete the same clocks.
+
+The check fails when less than 95% of the pins of a level are annotated,
+or when the timer replaces the simulated density of any annotated pin by
+more than 1%. Clock pins take their clock's rate, which lies within 0.03%
+of the simulated one for the core clock and the tile's clock.
+``shift-power-wrong`` runs the top again with the generated clocks kept and
+passes only when the report then fails on the gated trees.
 
 The SRAM Liberty carries no power. As in sign-off, each of the 16 SRAMs is
 counted with ``power.macro_mw`` of ``signoff/hxe_top.limits.toml`` (2.5 mW),
@@ -325,9 +342,12 @@ extraction and sources, with the per-net activity of ``check-shift-top``.
 Shift takes that activity as simulated (198 MHz, random fill). A static
 solve averages over one shift round of six core cycles, and the worst round
 of capture holds both capture pulses of every flop, so capture takes the
-same activity and the shift clocks at twice the rate. Each tile counts at
-the power of the busiest tile of the simulation, and each SRAM at the
-2.5 mW of ``power.macro_mw``, although its enables are held off in shift.
+same activity at twice the rate, and the tile's clock with it. Both modes
+delete the top's generated shift clocks as the shift power does, so the
+gated trees take the simulated activity, and the core clock keeps its
+rate. Each tile counts at the power of the busiest tile of the simulation,
+and each SRAM at the 2.5 mW of ``power.macro_mw``, although its enables are
+held off in shift.
 
 For each rail, the worse of the three modes is taken at each level, and the
 check fails when 1.25 times their sum exceeds 3% of the supply:
@@ -351,16 +371,17 @@ The make rules, which name the simulator and the layout tool, are in
 
    make check-shift-tile check-shift-tile-flip
    make check-shift-top check-capture check-capture-three
-   make shift-power check-combined-ir check-combined-ir-tight
+   make shift-power shift-power-wrong check-combined-ir check-combined-ir-tight
 
 ``shift-power`` needs the VCD of ``check-shift-top`` and the finished
 sign-off runs of both levels. The tile and top simulations take about 1 s
-and 1 minute, and the power of both levels about 1 minute.
+and 1 minute, the power of both levels about 20 s and the four IR solves
+about 20 s.
 
 Latest scan results
 -------------------
 
-From ``make signoff`` in run release-2.
+The simulations are from ``make signoff`` in run release-2.
 
 .. list-table::
    :header-rows: 1
@@ -381,8 +402,31 @@ From ``make signoff`` in run release-2.
        core cycles
    * - ``make check-capture-three``
      - testbench fails as required at all five gates
+
+Shift power and IR drop
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures below are of release 1.2, from run shiftpower-1: ``make
+shift-power``, ``shift-power-wrong``, ``check-combined-ir`` and
+``check-combined-ir-tight`` on the layouts, sign-off runs and shift VCD of
+the release-3 build (commit df28db3). They depend on the layouts, so each
+release run restates them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - result
    * - ``make shift-power``
-     - pass, 59,733 nets of the top and 17,534 of each tile annotated
+     - pass, 201,724 of the top's 204,901 pins and all 66,311 of each
+       tile's annotated, no density replaced
+   * - ``make shift-power-wrong``
+     - report fails as required, 12,859 pins of the top at a density of
+       the timer's own
+   * - ``make check-combined-ir``
+     - pass on both rails
+   * - ``make check-combined-ir-tight``
+     - fails as required on ``VDD`` at a limit of 2.44%
 
 .. list-table::
    :header-rows: 1
@@ -390,15 +434,18 @@ From ``make signoff`` in run release-2.
    * - level
      - shift (mW)
      - functional (mW)
-   * - tile, worst of 8
-     - 2.58
-     - 6.83
+   * - tile, worst of 8 (``u_tile0``)
+     - 2.51
+     - 6.76
    * - top without the tiles (estimate)
-     - 55.1
-     - 78.2
+     - 52.94
+     - 78.11
    * - chip (estimate)
-     - 75.6
-     - 132.8
+     - 72.89
+     - 132.20
+
+The top's shift figure holds 12.94 mW of its own cells and SRAM views and
+the 40 mW of the SRAM budget.
 
 .. list-table::
    :header-rows: 1
@@ -409,33 +456,33 @@ From ``make signoff`` in run release-2.
      - top drop (%)
    * - VDD
      - func
-     - 0.26
+     - 0.28
      - 1.68
    * - VDD
      - shift
      - 0.07
-     - 1.04
+     - 1.02
    * - VDD
      - capture
      - 0.14
-     - 1.18
+     - 1.17
    * - VSS
      - func
      - 0.31
      - 1.10
    * - VSS
      - shift
-     - 0.08
-     - 0.89
+     - 0.07
+     - 0.88
    * - VSS
      - capture
      - 0.15
      - 0.97
 
 Function is the worse mode at both levels, so the combined drop is
-1.25 x (0.26 + 1.68) = 2.425% on ``VDD`` and 1.25 x (0.31 + 1.10) = 1.763%
-on ``VSS``, both under the 3% limit. The figures are estimates because of
-the SRAM power.
+1.25 x (0.28 + 1.68) = 2.450% on ``VDD`` and 1.25 x (0.31 + 1.10) = 1.763%
+on ``VSS``, both under the 3% limit. The function rows are sign-off's own
+solves of release 1.2. The figures are estimates because of the SRAM power.
 
 ECO start and equivalence
 -------------------------

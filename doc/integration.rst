@@ -447,13 +447,25 @@ The functional IR report is sign-off's own solve on the sustained run
 ``scripts/ir_solve.tcl`` on the same layouts and extraction, with the
 per-net activity of the final-netlist shift simulation (random fill, shift
 clock of 198 MHz) and the same supply sources. Capture takes that activity
-and the shift clocks at twice the rate, since the worst shift round of six
-core cycles holds both capture pulses. Each tile counts at the power of the
-busiest tile in the mode, and each SRAM at 2.5 mW in every mode. Given the
+and the tile's clock at twice the rate, since the worst shift round of six
+core cycles holds both capture pulses. The top's generated shift clocks are
+deleted in both modes, as in the power report (see `Power`_), so that the
+gated clock trees take the simulated activity. Each tile counts at the
+power of the busiest tile in the mode, and each SRAM at 2.5 mW in every
+mode. Given the
 functional powers of sign-off (``make ir-calibration``, run
 ir-calibration-1), this solver read 0.32% on the tile's ``VDD`` and 1.87% on
 the top's, where sign-off read 0.26% and 1.68%, so its shift and capture
 figures lean to the pessimistic side.
+
+The shift reports in the release-3 hand-off of release 1.2 were solved with
+the generated clocks kept, which put the spine's gated trees at 1.5 times
+the shift rate. Solved again with them deleted (run shiftpower-1), the top's
+shift drop of release 1.2 is 1.02% on ``VDD`` and 0.88% on ``VSS``, where
+the hand-off reports read 1.04% and 0.89%. The tile's shift drop, both
+capture drops and the combined drop (2.450% on ``VDD``, 1.763% on ``VSS``,
+set by function) are unchanged. Every mode's figures are in
+:doc:`checks` (Shift power and IR drop).
 
 Each timing model is written in a session of its own with that corner's
 libraries alone, because with several corners loaded the fast model gets
@@ -527,7 +539,11 @@ cells), the 16 SRAMs and the engine, which is the spine, eight tiles and
 The top's generated shift clocks are removed in shift and capture. Where
 such a clock sits on a clock gate, the timer takes the activity of the
 gated tree from the gate's clock and enable instead of the simulation's,
-which put the spine's shift trees at 1.5 times their rate.
+which put the spine's shift trees at 1.5 times their rate. Without them
+every pin of the gated trees keeps the simulated activity, and the spine's
+clock network and registers draw the power that the simulation's own
+activity gives them (run shiftpower-1, ``runs/shift_power_method.rst``).
+``make shift-power`` and the hand-off IR solves remove the same clocks.
 
 Leakage is reported at SS, TT and FF, each in a session with that corner's
 libraries alone, at the signal states of the func workload. Each corner is
