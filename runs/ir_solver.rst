@@ -70,8 +70,11 @@ the worst capture round holds two pulses of every flop, twice the shift
 rate (try 2). With the capture constraints the clock tree then ran at the
 core rate for the whole round, which overstates it, and with the shift
 constraints alone (try 3) the gated clocks kept the shift rate, which
-understates it. Try 4 redefines the shift clocks at twice their rate and is
-the rule that ``make handoff`` and ``check-combined-ir`` use.
+understates it. Try 4 redefines the shift clocks at twice their rate and
+was the rule that ``make handoff`` and ``check-combined-ir`` used. Run
+shiftpower-1 later deleted the top's shift clocks in both modes instead,
+which keeps the capture figures and corrects the shift figures of the top
+(``runs/shift_power_method.rst``).
 
 The freshness rule of ``make handoff`` failed as required in the same
 working tree, whose sign-off results and shift logs were older than a
