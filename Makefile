@@ -7,13 +7,14 @@ BUILD = build
 TILE = $(BUILD)/tile
 TOP = $(BUILD)/top
 
-# Release 1.2 is a power-recovery ECO on the 1.1 layouts, which are a
-# functional ECO on the 1.0 layouts, so the checks and the hand-off read its
-# tile, top and sign-off runs, and the patched sources of 1.1.
-RELEASE_TILE = $(BUILD)/recovery/tile
-RELEASE_TOP = $(BUILD)/recovery/top
-RELEASE_SIGNOFF = $(BUILD)/signoff/recovery
-RELEASE_SRC = $(BUILD)/eco/src
+# Release 1.3 adds spare cells to the 1.2 layouts and sets the top's
+# revision field in metal. It rests on 1.2, 1.1 and 1.0, which make rebuilds
+# in turn, so the checks and the hand-off read its tile, top and sign-off
+# runs, and the sources of 1.1 with the revision patch.
+RELEASE_TILE = $(BUILD)/spare/tile
+RELEASE_TOP = $(BUILD)/metal/top
+RELEASE_SIGNOFF = $(BUILD)/signoff/spare
+RELEASE_SRC = $(BUILD)/rev/src
 STAMP = scripts/stamp.py
 
 .DELETE_ON_ERROR:

@@ -340,7 +340,7 @@ handoff_entries = \
   '$(1)/$(1).odb|$(3), copied from $(2)/final.odb' \
   '$(1)/$(1).gds|$(3) and the GDS merge (flow/common/gds.py), copied from $(2)/final.gds' \
   '$(1)/$(1).v|$(3), copied from $(2)/final.v' \
-  '$(1)/$(1)_scan_chains.rpt|scan stitch of the 1.0 layout (flow/common/scan_stitch.tcl), kept by both ECOs, copied from $(2)/reports/3_scan_chains.rpt' \
+  '$(1)/$(1)_scan_chains.rpt|scan stitch of the 1.0 layout (flow/common/scan_stitch.tcl), kept by every later ECO, copied from $(2)/reports/3_scan_chains.rpt' \
   '$(1)/$(1).lef|$(4) VIEW_CORNER=ss' \
   $(foreach corner,$(HANDOFF_CORNERS),'$(1)/$(1)_$(corner).lib|$(4) VIEW_CORNER=$(corner)' \
     '$(1)/$(1)_$(corner).spef|make signoff (signoff run $(5)), copied from $(RELEASE_SIGNOFF)/$(1)/parasitics/$(signoff_corner.$(corner)).spef') \
@@ -367,8 +367,8 @@ HANDOFF_FILES = $(TILE_HANDOFF_VIEWS) $(TILE_HANDOFF_SDC) $(TOP_HANDOFF_SDC) $(H
 # The manifest is written last, so that it is older than no file it names.
 $(HANDOFF)/MANIFEST.txt: $(HANDOFF_FILES) flow/handoff/manifest.py
 	python3 flow/handoff/manifest.py $(HANDOFF) \
-	  $(call handoff_entries,$(TILE_DESIGN),$(RELEASE_TILE),make recovery-tile (flow/common/power_eco.tcl on the 1.1 tile),make recovery-tile (flow/tile/views.tcl),signoff/recovery/$(TILE_DESIGN).toml) \
-	  $(call handoff_entries,$(TOP_DESIGN),$(RELEASE_TOP),make recovery-top (flow/common/power_eco.tcl on the 1.1 top),make handoff (flow/handoff/top_views.tcl),signoff/recovery/$(TOP_DESIGN).toml) \
+	  $(call handoff_entries,$(TILE_DESIGN),$(RELEASE_TILE),make spare-tile (flow/common/spares.tcl on the 1.2 tile),make spare-tile (flow/tile/views.tcl),signoff/spare/$(TILE_DESIGN).toml) \
+	  $(call handoff_entries,$(TOP_DESIGN),$(RELEASE_TOP),make metal-top (flow/common/metal_eco.tcl on the top after flow/common/spares.tcl on the 1.2 top),make handoff (flow/handoff/top_views.tcl),signoff/metal/$(TOP_DESIGN).toml) \
 	  $(timing_entries) $(scan_entries) $(power_entries) \
 	  '$(TOP_DESIGN)/ir/combined_ir.rpt|make handoff (scripts/ir_report.py combined)' \
 	  > $@.tmp

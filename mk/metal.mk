@@ -99,8 +99,17 @@ $(SPARE_TOP)/final.odb $(SPARE_TOP)/final.def $(SPARE_TOP)/final.v &: $(SPARE)/.
 $(SPARE_TOP)/reports/3_scan_chains.rpt: $(RECOVERY_TOP)/reports/3_scan_chains.rpt
 	mkdir -p $(@D) && cp $< $@
 
+$(SPARE_TOP)/final.gds: $(SPARE_TOP)/final.def $(SPARE_TILE)/final.gds $(SPARE_TILE)/hxe_tile.lef flow/common/gds.py
+	klayout -zz -r flow/common/gds.py -rd tech_file=$(PLATFORM)/KLayout/asap7.lyt \
+	  -rd lef_files='$(PLATFORM)/lef/asap7_tech_1x_201209.lef $(call vt_lefs,$(TOP_VT)) $(CURDIR)/$(SPARE_TILE)/hxe_tile.lef $(SRAM_LEF)' \
+	  -rd gds_files='$(foreach vt,$(TOP_VT),$(PLATFORM)/gds/asap7sc7p5t_28_$(subst RVT,R,$(subst LVT,L,$(vt)))_220121a.gds)' \
+	  -rd block_files=$(SPARE_TILE)/final.gds -rd allow_empty='$(TOP_GDS_ALLOW_EMPTY)' \
+	  -rd def_file=$(SPARE_TOP)/final.def -rd design=$(TOP_DESIGN) -rd out_file=$(SPARE_TOP)/final.tmp.gds \
+	  > $(SPARE_TOP)/6_gds.log 2>&1 || { tail -n 20 $(SPARE_TOP)/6_gds.log; exit 1; }
+	mv $(SPARE_TOP)/final.tmp.gds $@
+
 spare-tile: $(SPARE_TILE)/final.gds $(SPARE_TILE_VIEWS) $(SPARE_TILE)/reports/3_scan_chains.rpt
-spare-top: $(SPARE_TOP)/final.def $(SPARE_TOP)/reports/3_scan_chains.rpt
+spare-top: $(SPARE_TOP)/final.gds $(SPARE_TOP)/reports/3_scan_chains.rpt
 spare: spare-tile spare-top
 
 # metal-only changes on the top's spare-cell layout

@@ -8,30 +8,31 @@ POWER_LIMITS = signoff/$(TOP_DESIGN).limits.toml
 .PHONY: power-report power-report-missing
 
 # releases
-# Release 1.1 is the layout before the power-recovery ECO. It has no sign-off
-# run in the release build, so it takes the workload activity of 1.2's
-# sign-off, whose instance and net names are the same. Both releases extract
-# their parasitics in the session, so that the comparison rests on one
-# extraction, and sign-off's own figures stand beside them.
-POWER_RELEASES = 1.1 1.2
+# Release 1.2 is the layout before the spare cells. It has no sign-off run in
+# the release build, so it takes the workload activity of 1.3's sign-off,
+# whose instance and net names it shares; the spares' own nets and the
+# revision nets have no match there. Both releases extract their parasitics
+# in the session, so that the comparison rests on one extraction, and
+# sign-off's own figures stand beside them.
+POWER_RELEASES = 1.2 1.3
 
-POWER_TILE.1.1 = $(BUILD)/eco/tile
-POWER_TOP.1.1 = $(BUILD)/eco/top
-POWER_SIGNOFF.1.1 =
-POWER_FUNC_TILE.1.1 = $(RELEASE_SIGNOFF)/$(TILE_DESIGN)/activity/activity.tcl
-POWER_FUNC_TOP.1.1 = $(RELEASE_SIGNOFF)/$(TOP_DESIGN)/activity/activity.tcl
-POWER_SHIFT.1.1 = $(SHIFT)
-
-POWER_TILE.1.2 = $(RELEASE_TILE)
-POWER_TOP.1.2 = $(RELEASE_TOP)
-POWER_SIGNOFF.1.2 = $(RELEASE_SIGNOFF)
+POWER_TILE.1.2 = $(RECOVERY_TILE)
+POWER_TOP.1.2 = $(RECOVERY_TOP)
+POWER_SIGNOFF.1.2 =
 POWER_FUNC_TILE.1.2 = $(RELEASE_SIGNOFF)/$(TILE_DESIGN)/activity/activity.tcl
 POWER_FUNC_TOP.1.2 = $(RELEASE_SIGNOFF)/$(TOP_DESIGN)/activity/activity.tcl
 POWER_SHIFT.1.2 = $(SHIFT)
 
+POWER_TILE.1.3 = $(RELEASE_TILE)
+POWER_TOP.1.3 = $(RELEASE_TOP)
+POWER_SIGNOFF.1.3 = $(RELEASE_SIGNOFF)
+POWER_FUNC_TILE.1.3 = $(RELEASE_SIGNOFF)/$(TILE_DESIGN)/activity/activity.tcl
+POWER_FUNC_TOP.1.3 = $(RELEASE_SIGNOFF)/$(TOP_DESIGN)/activity/activity.tcl
+POWER_SHIFT.1.3 = $(SHIFT)
+
 # sign-off runs whose parasitics a release reads; none, as said above
-POWER_SPEF_SIGNOFF.1.1 =
 POWER_SPEF_SIGNOFF.1.2 =
+POWER_SPEF_SIGNOFF.1.3 =
 
 POWER_BEFORE = $(firstword $(POWER_RELEASES))
 POWER_AFTER = $(lastword $(POWER_RELEASES))

@@ -4,29 +4,46 @@ SIGNOFF_RUN_CORES = 8
 # lie within 2% of runs/signoff.csv.
 SIGNOFF_RUN_OPTIONS = --release
 
-.PHONY: signoff signoff-tile signoff-top signoff-scripts signoff-1.0 signoff-tile-1.0 signoff-top-1.0 \
-  signoff-1.1 signoff-tile-1.1 signoff-top-1.1
+.PHONY: signoff signoff-tile signoff-spare-top signoff-top signoff-scripts signoff-1.0 signoff-tile-1.0 signoff-top-1.0 \
+  signoff-1.1 signoff-tile-1.1 signoff-top-1.1 signoff-1.2 signoff-tile-1.2 signoff-top-1.2
 
-# Release 1.2: the flow rebuilds the 1.0 layouts from rtl/ and checks them
-# against the 1.0 DEFs, the 1.1 ECO builds on them and is checked against the
-# 1.1 DEFs, and the power-recovery stage builds the release. Each level is
-# judged by its 1.2 configuration, the tile first because the top's levels
-# check reads the tile's report. The project's own checks run after both,
-# with -k so that one miss does not hide the others.
+# Release 1.3: the flow rebuilds the 1.0 layouts from rtl/, the 1.1 ECO and
+# the 1.2 power recovery build on them, each checked against its release's
+# DEFs, and the spare-cell and metal-only stages build the release. The tile
+# is judged first, because the top's levels check reads its report. The top's
+# spare-cell layout is judged against 1.2 by the frozen and equivalence
+# checks alone (--release admits no --only), and the top after the metal
+# change against that layout. The project's own checks run after all, with
+# -k so that one miss does not hide the others.
 signoff: signoff-top
 	$(MAKE) -k signoff-scripts
 
-signoff-tile: eco-src recovery-tile
-	$(SIGNOFF) run signoff/recovery/hxe_tile.toml $(SIGNOFF_RUN_OPTIONS) -j $(SIGNOFF_RUN_CORES) --out $(RELEASE_SIGNOFF)/hxe_tile
+signoff-tile: eco-src spare-tile
+	$(SIGNOFF) run signoff/spare/hxe_tile.toml $(SIGNOFF_RUN_OPTIONS) -j $(SIGNOFF_RUN_CORES) --out $(RELEASE_SIGNOFF)/hxe_tile
 
-signoff-top: signoff-tile recovery-top
-	$(SIGNOFF) run signoff/recovery/hxe_top.toml $(SIGNOFF_RUN_OPTIONS) -j $(SIGNOFF_RUN_CORES) --out $(RELEASE_SIGNOFF)/hxe_top
+signoff-spare-top: signoff-tile spare-top
+	$(SIGNOFF) run signoff/spare/hxe_top.toml --only frozen -j $(SIGNOFF_RUN_CORES) --out $(RELEASE_SIGNOFF)/hxe_top_spare_frozen
+	$(SIGNOFF) run signoff/spare/hxe_top.toml --only equiv -j $(SIGNOFF_RUN_CORES) --out $(RELEASE_SIGNOFF)/hxe_top_spare_equiv
+
+signoff-top: signoff-spare-top rev-src $(REV)/top/synth.v metal-top
+	$(SIGNOFF) run signoff/metal/hxe_top.toml $(SIGNOFF_RUN_OPTIONS) -j $(SIGNOFF_RUN_CORES) --out $(RELEASE_SIGNOFF)/hxe_top
 
 signoff-scripts: checks project-final-checks check-shift-tile check-shift-tile-flip check-shift-top \
   check-capture check-capture-three shift-power shift-power-wrong check-combined-ir check-combined-ir-tight \
   check-final-floorplan \
   check-coef-reset check-coef-reset-tile check-coef-reset-top eq-recovery-tile check-vt-pairs-wrong \
-  eco-tile power-report power-report-missing
+  eco-tile power-report power-report-missing \
+  check-spare-reach-tile check-spare-reach-top check-spare-reach-wrong check-metal-eco-wrong \
+  check-rev-synth check-rev-synth-wrong check-revision check-revision-top check-revision-top-wrong
+
+# Release 1.2 as it was signed off, on the 1.1 layouts rebuilt as above.
+signoff-1.2: signoff-top-1.2
+
+signoff-tile-1.2: eco-src recovery-tile
+	$(SIGNOFF) run signoff/recovery/hxe_tile.toml $(SIGNOFF_RUN_OPTIONS) -j $(SIGNOFF_RUN_CORES) --out $(BUILD)/signoff/recovery/hxe_tile
+
+signoff-top-1.2: signoff-tile-1.2 recovery-top
+	$(SIGNOFF) run signoff/recovery/hxe_top.toml $(SIGNOFF_RUN_OPTIONS) -j $(SIGNOFF_RUN_CORES) --out $(BUILD)/signoff/recovery/hxe_top
 
 # Release 1.1 as it was signed off, on the 1.0 layouts rebuilt from rtl/.
 signoff-1.1: signoff-top-1.1
