@@ -32,6 +32,7 @@ include flow/top/config.mk
 -include mk/ci.mk
 include mk/checks.mk
 include mk/eco.mk
+include mk/revision.mk
 include mk/recovery.mk
 include mk/metal.mk
 include mk/signoff.mk
