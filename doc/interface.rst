@@ -181,8 +181,9 @@ writes to them are ignored.
    * - 0x00
      - ``ID``
      - RO
-     - 0x48584501
-     - engine identifier
+     - 0x48584502
+     - [31:8] engine identifier (0x485845), [7:0] ``REVISION`` (see
+       `Revision field`_)
    * - 0x01
      - ``CTRL``
      - RW
@@ -310,6 +311,45 @@ has performed reaches the store whatever reset follows, and the workaround
 is not needed. The timing of the write against the reset is given in the
 specification (:doc:`specification`, Coefficient writes across a core
 reset).
+
+Software cannot tell release 1.0 from 1.1 or 1.2 by ``ID``, and applies the
+workaround whenever ``REVISION`` reads 0x01 (`Revision field`_).
+
+Revision field
+--------------
+
+``REVISION`` (``ID[7:0]``) names the revision of the layout. Each of its bits
+is driven by one cell of its own pair of tie cells in ``hxe_regs_core``, a
+tie-high and a tie-low cell, and the output of the other cell is left open.
+A later revision that changes only metal layers can set any value of the
+field by moving bits to the other cell of their pairs. The engine identifier
+in bits 31:8 stays the same.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - ``ID``
+     - ``REVISION``
+     - COEF erratum
+   * - 1.0
+     - 0x48584501
+     - 0x01
+     - yes
+   * - 1.1, 1.2
+     - 0x48584501
+     - 0x01
+     - no
+   * - 1.3
+     - 0x48584502
+     - 0x02
+     - no
+
+Releases 1.0 to 1.2 have no tie pairs. Their ``ID`` is a constant whose low
+byte reads as revision 0x01, so 0x01 does not tell a layout with the
+erratum of release 1.0 from one without it. Software must apply the
+erratum's workaround when ``REVISION`` is 0x01. Revision 0x02 and every later
+revision have no erratum.
 
 Tile ports
 ----------
