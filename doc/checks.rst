@@ -524,6 +524,64 @@ than 95% of the pins, and on any line of a session's results that it does
 not know. ``make power-report-missing`` gives it each of these inputs and
 passes only when every one fails with its message.
 
+Revision field of release 1.3
+-----------------------------
+
+Release 1.3 sets ``ID.REVISION`` to 0x02 (:doc:`interface`, Revision
+field). Its RTL and tests are the patches in ``eco/revision/``, applied in
+order by ``make rev-src`` to a copy of the 1.1 sources in
+``build/rev/src``, which also writes both design descriptions to
+``build/rev/designs`` with ``scripts/rev_design.py``. The copy adds
+``rtl/hxe_rev_bit.sv``, the testbench ``tests/sim/hxe_revision_tb.sv`` and
+models of the two tie cells for RTL simulation
+(``tests/sim/models/hxe_tie_cells.sv``). The netlist runs take the kit's
+cell models in their place.
+
+Bit ``N`` of the field is the net ``u_regs.u_core.revision[N]``, driven by
+``u_regs.u_core.g_rev[N].u_bit.u_hi`` (tie-high) for a 1 and by
+``.u_lo`` (tie-low) for a 0. The metal change of the layout refers to these
+names, so the field's wire carries the ``keep`` attribute and both cells of
+each pair carry it on their instances.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - checks
+   * - ``synth-rev-top``
+     - synthesis of the patched top into ``build/rev/top/1_synth.v`` and
+       ``synth.v``, with the settings of the 1.0 top and the 1.0 tile's
+       view
+   * - ``check-rev-synth``
+     - ``scripts/check_revision.py``: the 16 tie cells are in the netlist
+       under their names, and each revision net is driven by the cell that
+       ``REVISION`` of the RTL selects, is read, and is joined to no other
+       net. The other cell's output is open
+   * - ``check-rev-synth-wrong``
+     - passes only when the script fails on the 1.0 top's netlist
+       (``build/top/synth.v``, 16 cells missing) and on the 1.3 netlist held
+       against revision 0x01 (bits 0 and 1 on the wrong cell)
+   * - ``check-revision``
+     - ``hxe_revision_tb`` on the RTL of the copy. It reads ``ID`` after both
+       resets, after a core reset alone and after a register reset alone,
+       and compares bits 31:8 with 0x485845 and bits 7:0 with 0x02
+       (``+revision=HH`` or the define ``EXPECTED_REVISION`` give another
+       value)
+   * - ``check-revision-wrong``
+     - passes only when the RTL run, told to expect 0x01, fails on all
+       three reads
+   * - ``check-revision-top``
+     - the same testbench on ``REV_TOP_NETLIST`` (default
+       ``build/metal/top/final.v``) with ``REV_TILE_NETLIST`` (default
+       ``build/spare/tile/final.v``). It fails while either is missing
+   * - ``check-revision-top-wrong``
+     - passes only when the testbench fails on all three reads of the 1.2
+       netlists (``build/recovery/top/final.v`` and ``tile/final.v``) with
+       revision 0x01 and an intact engine identifier
+
+``check-revision-top`` waits for the layouts of release 1.3, which add the
+tie pairs to the routed 1.2 top and set the field by metal.
+
 Final netlist checks
 --------------------
 
