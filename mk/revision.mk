@@ -85,10 +85,10 @@ check-rev-synth-wrong: $(REV_TOP)/1_synth.v
 # the netlist runs take the kit's cell models, which hold the tie cells.
 # The netlists of release 1.3 come from the layout stages.
 
-REV_TOP_NETLIST ?= $(BUILD)/metal/top/final.v
-REV_TILE_NETLIST ?= $(BUILD)/spare/tile/final.v
-REV_OLD_TOP_NETLIST = $(RELEASE_TOP)/final.v
-REV_OLD_TILE_NETLIST = $(RELEASE_TILE)/final.v
+REV_TOP_NETLIST ?= $(RELEASE_TOP)/final.v
+REV_TILE_NETLIST ?= $(RELEASE_TILE)/final.v
+REV_OLD_TOP_NETLIST = $(RECOVERY_TOP)/final.v
+REV_OLD_TILE_NETLIST = $(RECOVERY_TILE)/final.v
 
 # $(1) log
 revision_verdict = grep -E '^(expected:|read|REVISION) ' $(1); grep -qx 'REVISION PASS' $(1)

@@ -25,7 +25,7 @@ signoff-spare-top: signoff-tile spare-top
 	$(SIGNOFF) run signoff/spare/hxe_top.toml --only frozen -j $(SIGNOFF_RUN_CORES) --out $(RELEASE_SIGNOFF)/hxe_top_spare_frozen
 	$(SIGNOFF) run signoff/spare/hxe_top.toml --only equiv -j $(SIGNOFF_RUN_CORES) --out $(RELEASE_SIGNOFF)/hxe_top_spare_equiv
 
-signoff-top: signoff-spare-top rev-src $(REV)/top/synth.v metal-top
+signoff-top: signoff-spare-top rev-src $(REV_TOP)/1_synth.v metal-top
 	$(SIGNOFF) run signoff/metal/hxe_top.toml $(SIGNOFF_RUN_OPTIONS) -j $(SIGNOFF_RUN_CORES) --out $(RELEASE_SIGNOFF)/hxe_top
 
 signoff-scripts: checks project-final-checks check-shift-tile check-shift-tile-flip check-shift-top \
