@@ -29,6 +29,6 @@ hxe_top,multicycles,11
 hxe_top,period_ns,0.84175
 hxe_top,power_mw,132.785
 hxe_top,setup_slack_ns,0.02915
-hxe_top,synth_cells,34397
+hxe_top,synth_cells,37953
 hxe_top,timed_endpoints,116666
 hxe_top,wire_length_um,448800
