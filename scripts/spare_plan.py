@@ -191,23 +191,20 @@ def place_group(point, widths, rows, row_height):
     return placed
 
 
-def grid_points(core, pitch, macros, centres):
-    """Grid points with a logic cell within one pitch, off every macro larger than two pitches each way.
-    A point on a smaller macro keeps its place, and its cells go to the nearest fill."""
+def grid_points(core, pitch, centres):
+    """Grid points with a logic cell within one pitch. The others, deep in a tile or in the channels
+    between tiles, serve no cell. The cells of a point on a macro go to the nearest fill."""
     buckets = {}
     for x, y in centres:
         buckets.setdefault((int(x // pitch), int(y // pitch)), []).append((x, y))
     x1, y1, x2, y2 = core
     columns = max(1, math.ceil((x2 - x1) / pitch))
     lines = max(1, math.ceil((y2 - y1) / pitch))
-    large = [box for box in macros if box[2] - box[0] > 2 * pitch and box[3] - box[1] > 2 * pitch]
     points = []
     for column in range(columns):
         for line in range(lines):
             x = x1 + (column + 0.5) * (x2 - x1) / columns
             y = y1 + (line + 0.5) * (y2 - y1) / lines
-            if any(a <= x <= c and b <= y <= d for a, b, c, d in large):
-                continue
             near = (buckets.get((int(x // pitch) + i, int(y // pitch) + j), []) for i in (-1, 0, 1) for j in (-1, 0, 1))
             if any(abs(cx - x) + abs(cy - y) <= pitch for bucket in near for cx, cy in bucket):
                 points.append((x, y))
@@ -385,7 +382,7 @@ def write_layout(source, target, design, lefs, kinds, groups):
 def try_pitch(design, lefs, core, macros, centres, kinds, widths, row_height, pitch, spread_percentile, quiet=False):
     """Groups placed at this pitch and the spread of the kind that lands farthest."""
     rows = fill_rows(design, lefs)
-    points, total = grid_points(core, pitch, macros, centres)
+    points, total = grid_points(core, pitch, centres)
     owners = [kind["kind"] for kind in kinds for _ in range(kind["count"])]
     per_kind = {}
     farthest = []
@@ -395,6 +392,8 @@ def try_pitch(design, lefs, core, macros, centres, kinds, widths, row_height, pi
         if placed is None:
             return None
         groups.append(placed)
+        if any(a <= point[0] <= c and b <= point[1] <= d for a, b, c, d in macros):
+            continue
         distances = [distance for distance, _, _ in placed]
         farthest.append(max(distances))
         nearest = {}
@@ -408,7 +407,7 @@ def try_pitch(design, lefs, core, macros, centres, kinds, widths, row_height, pi
     spreads = {owner: percentile(values, share) for owner, values in checked.items()}
     widest = max(spreads, key=spreads.get)
     if not quiet:
-        print(f"pitch {pitch:.1f} um: {len(points)} groups of {total} grid points, whole group within "
+        print(f"pitch {pitch:.1f} um: {len(points)} groups of {total} grid points ({len(farthest)} off the macros), whole group within "
               f"{percentile(farthest, share):.2f} um ({spread_percentile:g}th percentile), nearest cell of each kind within "
               f"{spreads[widest]:.2f} um ({widest}), largest {max(max(values) for values in checked.values()):.2f} um")
     return groups, spreads[widest]
