@@ -70,6 +70,7 @@ def main():
     parser.add_argument("--kinds", default=layout.KINDS_TABLE)
     parser.add_argument("--lib", nargs="+", required=True, help="standard-cell Liberty of every threshold voltage (areas)")
     parser.add_argument("--leakage-lib", nargs="+", required=True, help="RVT Liberty at TT, 0.70 V, 25 C")
+    parser.add_argument("--twin-leakage-lib", nargs="*", default=[], help="LVT Liberty at TT, for the leakage of LVT twins")
     parser.add_argument("--block", nargs=2, metavar=("MODULE", "DEF"),
                         help="DEF of the hardened block that this level instantiates, for the engine's shares")
     parser.add_argument("--macro", nargs="*", default=[], help="cells left out of the shares, such as memories")
@@ -93,6 +94,8 @@ def main():
         spares = [component for component in design["components"] if layout.role(component, masters) == "spare"]
         leakage = read_leakage(args.leakage_lib, {component["master"] for component in spares}
                                | {kind["master"] for kind in kinds})
+        twins = {kind["master"]: re.sub(r"_R$", "_L", kind["master"]) for kind in kinds}
+        twin_leakage = read_leakage(args.twin_leakage_lib, set(twins.values())) if args.twin_leakage_lib else {}
     except (OSError, CheckError, layout.LayoutError) as error:
         print(f"FAIL spare figures: {error}")
         return 1
@@ -106,6 +109,9 @@ def main():
     print(f"{args.def_file} ({design['name']})")
     print(f"spares: {len(spares)} cells in {groups} groups, {spare_area:.1f} um2, leakage {spare_leakage / 1e3:.2f} nW "
           f"at TT 0.70 V 25 C ({group_leakage / 1e3:.3f} nW a group)")
+    if twin_leakage:
+        twin_group = sum(twin_leakage[twins[kind["master"]]] * kind["count"] for kind in kinds)
+        print(f"a group of LVT twins would leak {twin_group / 1e3:.3f} nW at TT, {twin_group / group_leakage:.1f} times as much")
     print("spare cells count as cells and cell area in the shares and never as hold buffers, which are the "
           f"names hold<N> and eco_hold<N> of hold repair; {len(hold_names)} spare names match that pattern")
     rows = [(design["name"], level)]
