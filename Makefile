@@ -38,6 +38,7 @@ include mk/metal.mk
 include mk/signoff.mk
 include mk/power.mk
 include mk/handoff.mk
+include mk/spare.mk
 -include model/murphi/model.mk
 
 # libraries by corner
