@@ -772,3 +772,383 @@ paths therefore have 38.3 ps less slack in the flat timing than in the top
 alone, and the stage keeps 40 ps more than its floor on every path to a
 top output. The tile's outputs need no such margin, because its budgets
 hold in the flat timing.
+
+Spare cells
+-----------
+
+Release 1.3 adds groups of spare cells to the routed 1.2 layouts of the
+tile and the top, so that a late fix can be made in the metal layers
+alone. The spares are placed in fill sites only, and no 1.2 cell moves.
+Each group holds the cells of ``flow/common/spare_kinds.tsv`` and its own
+tie-low cell, whose net ``spare_g<NNN>_tie_lo`` holds every input of the
+group's cells. Outputs are left open, so a spare adds no timing path, and
+its only cost is its area and leakage. Cells are named
+``spare_g<NNN>_<kind>_<k>``, for example ``spare_g012_nand2_1``. The
+figures below come from run spare-plan-1 on the layouts, netlists and
+sign-off reports of release-3, unless another run is named.
+
+Mix
+~~~
+
+A late fix is one of four kinds: a gate added to a decode, an inverted
+polarity, a state bit, or a multiplexer on a data path. Each group holds
+the cells for one fix of each kind. The second inverter and NAND let one
+group invert both inputs of a gate or build an AND-OR term from two NANDs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - per group
+     - fix
+   * - ``sdff``
+     - ``SDFHx1_ASAP7_75t_R``
+     - 1
+     - state bit
+   * - ``inv``
+     - ``INVx1_ASAP7_75t_R``
+     - 2
+     - inverted polarity
+   * - ``buf``
+     - ``BUFx2_ASAP7_75t_R``
+     - 1
+     - repeater on a rerouted net
+   * - ``nand2``, ``nor2``
+     - ``NAND2x1_ASAP7_75t_R``, ``NOR2x1_ASAP7_75t_R``
+     - 2, 1
+     - gate on a decode
+   * - ``aoi21``, ``oai21``
+     - ``AOI21x1_ASAP7_75t_R``, ``OAI21x1_ASAP7_75t_R``
+     - 1, 1
+     - AND-OR term on a decode
+   * - ``xor2``
+     - ``XOR2x1_ASAP7_75t_R``
+     - 1
+     - parity, check bits, sign
+   * - ``mux2``, ``mux2_select``
+     - ``AO22x1_ASAP7_75t_R``, ``INVx1_ASAP7_75t_R``
+     - 1, 1
+     - multiplexer on a data path
+   * - ``tie``
+     - ``TIELOx1_ASAP7_75t_R``
+     - 1
+     - holds the group's inputs
+
+ASAP7 has no 2-to-1 multiplexer cell, so the ``mux2`` spare is an
+``AO22x1`` with the select inverter beside it. A group holds 13 cells,
+5.238 um of row and 1.414 um2.
+
+The final netlists of 1.2 give the function mix below
+(``make function-mix``, ``scripts/function_mix.py``, fill and taps left
+out, as are the tiles and SRAMs at the top).
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - tile
+     - spine
+   * - flops
+     - 2,495 (15.6%)
+     - 12,079 (21.5%)
+   * - inverters
+     - 3,765 (23.5%)
+     - 5,917 (10.5%)
+   * - buffers
+     - 1,186 (7.4%)
+     - 20,580 (36.6%)
+   * - NAND/NOR
+     - 487 (3.0%)
+     - 282 (0.5%)
+   * - AOI/OAI/AO/OA
+     - 5,019 (31.4%)
+     - 10,714 (19.1%)
+   * - AND/OR
+     - 1,121 (7.0%)
+     - 2,213 (3.9%)
+   * - XOR/XNOR
+     - 463 (2.9%)
+     - 2,362 (4.2%)
+   * - adders/majority
+     - 1,453 (9.1%)
+     - 883 (1.6%)
+   * - others
+     - 0
+     - 1,186 (2.1%), tie cells and clock gates
+   * - total
+     - 15,989
+     - 56,216
+
+The netlists hold few NAND and NOR cells and many AO and OA cells, a third
+of the tile and a fifth of the spine, into which synthesis folds the decode
+and select logic. A fix to such a cone either adds one small gate to it or replaces
+an AND-OR term, hence the NAND, NOR, AOI and OAI spares. Inverters are the
+most common single function in the tile, and a polarity fix needs nothing
+else. The data paths select through AO22, AO32 and OAI22 cells, which the
+``mux2`` spare matches. Flops are a sixth of the tile and a fifth of the
+spine. Each group holds one, because the flop is the largest cell of the
+group and the hardest to place (`Grid`_). Buffers are over a third of the
+spine, most of them repair and hold buffers on its long nets, and a fix that reroutes such a
+net needs a repeater. The XOR spare serves the SEC-DED check bits of the
+banks and the sign and parity logic. No adder is kept: a fix to the
+multiply-accumulate trees of the tile is beyond a metal change.
+
+Reach
+~~~~~
+
+A fix that uses a spare routes its signal to the spare and back. The
+detour is two wire segments of length ``d``, the Manhattan distance from
+the changed cell to the spare, each driven by an x1 RVT gate at SS. The
+spare's own delay belongs to the fix and is timed with it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - source
+   * - signal wire
+     - 32.3 ohm/um, 0.1733 fF/um
+     - ``set_wire_rc -signal`` in the platform's ``setRC.tcl``
+   * - drive of an x1 gate at SS
+     - 6.55 kohm
+     - ``AO22x1_ASAP7_75t_R``, the weakest x1 gate of the group: the
+       largest slope of delay over load of its arcs and edges between 1.44
+       and 11.52 fF at a 40 ps input slew, in the RVT SS Liberty
+   * - input pin
+     - up to 1.415 fF
+     - the same Liberty
+   * - late derate
+     - 1.05 on cell and net delay
+     - ``constraints/hxe_*_ports.tcl``
+
+The detour then costs::
+
+   t(d) = 2 x 1.05 x (Rd c d + r d (c d / 2 + Cin))
+
+which is 2.49 ps for every um at short distances and 25.4 ps at 10 um.
+
+The worst setup slack of 1.2 at SS is 19.5 ps in the tile (func and
+capture) and 29.1 ps at the top (shift, 0.029147 ns in sign-off's
+``report.json``, 30.0 ps in func). Three quarters of it may go to the
+detour. The rest stays for the gap between the timing of a layout session
+and sign-off's, which was up to 1.6 ps in the tile and 7.3 ps at the top
+on the 1.1 layouts (`Power recovery`_), a quarter of the top's slack, and
+for a routed detour that runs longer than its Manhattan distance. A fix on
+the worst path can then afford 14.6 ps of detour in the tile and 21.9 ps at
+the top, which is a reach of 5.8 um and 8.6 um.
+
+Grid
+~~~~
+
+The layout stage places one group per point of a square grid of pitch
+``P`` over the core, and puts each cell into the nearest fill that fits. No
+point of the core is farther than ``P`` from a grid point, so every logic
+cell stays within the reach when ``P`` plus the spread of a group stays
+within it. The spread is how far a group's nearest cell of each kind lands
+from its point. The flop needs 25 free sites in one row, and 1.2's fill
+holds few such gaps, so the flop lands farthest. Placed the way the stage
+places them, the 95th percentile of the spread is 3.1 to 3.6 um in the
+tile and 6.3 to 10.3 um in the spine at pitches of 8 to 12 um.
+
+No grid keeps every logic cell within the worst-slack reach. In the tile
+it would need a pitch of 2.7 um, 512 groups, whose flops the fill can no
+longer hold near their points (the spread rises to 7.1 um). In the spine
+the spread alone exceeds the reach. The pitch is therefore chosen from
+what each pitch costs and which endpoints its reach serves. A fix at an
+endpoint can use a spare at the grid's reach when three quarters of the
+endpoint's setup slack at SS, the worst over the three modes, cover the
+detour (``make spare-plan-tile``, ``make spare-plan-top``,
+``scripts/spare_plan.py``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level and pitch (um)
+     - groups
+     - cells (% of level)
+     - area (% of level)
+     - reach, pitch and spread (um)
+     - detour (ps)
+     - endpoints with less slack
+   * - tile, 8
+     - 63
+     - 819 (5.1%)
+     - 89.1 um2 (3.8%)
+     - 11.1
+     - 28.3
+     - 261 of 7,485 (3.5%)
+   * - tile, 12
+     - 30
+     - 390 (2.4%)
+     - 42.4 um2 (1.8%)
+     - 15.1
+     - 38.8
+     - 329 (4.4%)
+   * - tile, 16
+     - 20
+     - 260 (1.6%)
+     - 28.3 um2 (1.2%)
+     - 19.6
+     - 50.9
+     - 414 (5.5%)
+   * - tile, 20
+     - 12
+     - 156 (1.0%)
+     - 17.0 um2 (0.7%)
+     - 22.8
+     - 59.6
+     - 489 (6.5%)
+   * - spine, 8
+     - 348
+     - 4,524 (8.0%)
+     - 492.2 um2 (5.5%)
+     - 14.4
+     - 36.9
+     - 376 of 38,616 (1.0%)
+   * - spine, 12
+     - 172
+     - 2,236 (4.0%)
+     - 243.3 um2 (2.7%)
+     - 18.7
+     - 48.5
+     - 629 (1.6%)
+   * - spine, 16
+     - 128
+     - 1,664 (3.0%)
+     - 181.0 um2 (2.0%)
+     - 24.4
+     - 64.0
+     - 1,069 (2.8%)
+   * - spine, 20
+     - 72
+     - 936 (1.7%)
+     - 101.8 um2 (1.1%)
+     - 26.1
+     - 68.8
+     - 1,261 (3.3%)
+
+Both levels take a pitch of 12 um. A pitch of 8 um would double
+the spares and bring only 0.9 and 0.6 more percent of the endpoints within
+reach. Beyond 12 um the reach grows past 19 um and the share of endpoints
+out of reach grows faster than the area falls. The reach that the check
+holds each level to is the pitch plus the spread: 15.1 um in the tile and
+18.7 um at the top. A fix at one of the endpoints with less slack must be
+timed with its spare before the spare is chosen, and where the nearest
+spare of its kind is too far it can take a nearer cell of another kind,
+such as an AOI21 with its single input held low as a NAND2.
+
+The grid has ``ceil(W / P)`` by ``ceil(H / P)`` points spread evenly over
+the core, 11.9 by 10.1 um in the tile and 11.9 by 11.3 um at the top. A
+grid point with no logic cell within ``P`` serves no cell and is dropped.
+A point that lies on a macro but has logic within ``P`` must move to the
+nearest fill, never be dropped: 98 of the spine's 172 groups come from
+such points, and without them the cells in the middle column past the tile
+rows lie up to 70 um from a spare (the same run with those points
+dropped). Placed by this rule on the 1.2
+layouts, every logic cell lies within 13.3 um of a spare of each kind in
+the tile and within 13.6 um at the top (``make check-spare-reach-tile``
+and ``-top`` on the modelled layouts of run spare-plan-1).
+
+Count and cost
+~~~~~~~~~~~~~~
+
+Cells are counted from the 1.2 DEFs without fill, decap, taps and macros,
+which is the count of the final netlists. The engine counts the spine and
+eight tiles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - tile
+     - spine
+     - engine
+   * - groups
+     - 30
+     - 172
+     - 412
+   * - spare cells
+     - 390 of 15,989 (2.4%)
+     - 2,236 of 56,216 (4.0%)
+     - 5,356 of 184,128 (2.9%)
+   * - spare area
+     - 42.4 of 2,375.5 um2 (1.8%)
+     - 243.3 of 8,909.3 um2 (2.7%)
+     - 582.5 of 27,913.4 um2 (2.1%)
+   * - utilization, 1.2 and with spares
+     - 66.49%, 67.67%
+     - 91.16%, 91.66% (tiles and SRAMs included)
+     -
+   * - spare leakage at TT (0.70 V, 25 C)
+     - 43.1 nW
+     - 246.9 nW
+     - 0.59 uW
+   * - hold-buffer share of cell area, 1.2 and with spares
+     - 1.28%, 1.26%
+     - 4.95%, 4.82%
+     - 2.45%, 2.40%
+   * - SLVT share of cells
+     - 0%
+     - 0%
+     - 0%
+
+Utilization is cell area with taps and macros over the core, as sign-off
+and ``scripts/check_floorplan.py`` count it. Leakage is the Liberty's
+leakage without a state condition, 1.435 nW for a group. The shares are
+counted as ``scripts/vt_hold_share.py`` counts them (:doc:`checks`). A
+spare counts as a cell and as cell area, and never as a hold buffer,
+because hold buffers are the cells named ``hold<N>`` and ``eco_hold<N>``,
+so the spares lower the hold-buffer share slightly. ``make
+spare-figures-tile`` and ``make spare-figures-top`` give these figures for
+any layout, with and without its ``spare_*`` cells.
+
+Threshold voltage
+~~~~~~~~~~~~~~~~~
+
+Every spare is RVT. A spare leaks for the life of the part whether or not
+a fix ever uses it, and a group of LVT twins would leak 13.9 nW at TT, 9.7
+times as much. The spine's spares would then leak 2.4 uW, three times the
+0.8 uW between the top's leakage of 1.2 (2.0732 mW) and its goal of
+2.0740 mW, while as RVT cells they leak 0.25 uW. In the tile they would
+take 0.42 of the 0.5 uW below its goal. The threshold voltage is set in the base layers, so a metal
+fix cannot change it afterwards. A fix that needs the speed of an LVT cell
+is made in the base layers.
+
+Placement
+~~~~~~~~~
+
+In the tile the grid has six columns and five rows. Lane 0 lies under the
+three western columns and lane 1 under the three eastern ones, 12 groups
+each, and the northern row of six groups lies in the coefficient store's
+band. The lanes' multiply-accumulate trees, whose adder cells lie between
+y = 5 and 36 um, and the pins along the south edge leave the least fill,
+23 to 29% of the row area in the southern 10 um against 35 to 45% in the
+northern 20 um, so the flops of the southern groups land farthest from
+their points. The control block at the middle of the south edge is served
+by the southern groups of the two middle columns.
+
+At the top, 135 groups lie in the spine between the tile rows among the
+bank columns. The banks' logic stands between and around the upright
+SRAMs, and a point on an SRAM moves to the fill beside it. Ten groups lie
+at the west end with the distribution behind the input pins and six at the
+east end with the output buffer. The middle column between tiles 1 and 2
+and between tiles 5 and 6 (x = 152 to 162 um) holds 21 groups: three in the spine beside the
+register port and the test clock control, and 18 in its strips past the
+tile rows, which hold collection registers and repair buffers. The
+sequencer and its shadow, between x = 99 and 132 um, take the spine's
+groups there. Spares stay outside the tiles' halos and the SRAMs' keep-outs
+as every other cell does.
+
+Clock and scan
+~~~~~~~~~~~~~~
+
+A spare flop's ``CLK``, ``D``, ``SE`` and ``SI`` are held low by the
+group's tie cell, so its clock never toggles and it is not a sink of the
+clock tree. A fix that uses it connects ``CLK`` to the nearest leaf net of
+the clock tree of its domain, and the level is then timed again with the
+new sink's insertion delay. Spare flops take no place in any scan chain.
+Their ``SE`` and ``SI`` stay tied, the chain lengths and the stagger of the
+scan clocks are those of 1.2, and a state bit added by a fix is not
+scanned unless the fix also stitches it into a chain.
