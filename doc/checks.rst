@@ -582,6 +582,51 @@ each pair carry it on their instances.
 ``check-revision-top`` waits for the layouts of release 1.3, which add the
 tie pairs to the routed 1.2 top and set the field by metal.
 
+Spare-cell reach
+----------------
+
+Release 1.3 places spare-cell groups in the fill of the 1.2 layouts
+(:doc:`specification`, Spare cells). ``scripts/spare_reach.py`` reads a
+level's DEF, the cell LEFs and ``flow/common/spare_kinds.tsv``. A logic
+cell is every placed standard cell that is not fill, decap, a tap, a tie
+cell or a spare, and a spare is a cell named ``spare_g<NNN>_<kind>_<k>``.
+For each kind of the table but ``tie`` and ``mux2_select``, the script
+finds the Manhattan distance from the centre of every logic cell to the
+centre of the nearest spare of that kind, and prints the count of spares,
+the largest distance with its cell, the 95th percentile and the verdict.
+The last line is ``SPARE-REACH PASS`` or ``SPARE-REACH FAIL``.
+
+The check fails when any kind of the table has no spare, when any distance
+exceeds the level's reach, when a spare's kind is not in the table or its
+cell is not the table's, on a DEF or LEF that cannot be read, and on a
+``COMPONENTS`` line that it cannot parse or a count that differs from the
+section's header.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - layout
+     - reach
+   * - ``check-spare-reach-tile``
+     - ``SPARE_TILE_DEF``, by default ``build/spare/tile/final.def``
+     - ``TILE_SPARE_REACH``
+   * - ``check-spare-reach-top``
+     - ``SPARE_TOP_DEF``, by default ``build/spare/top/final.def``
+     - ``TOP_SPARE_REACH``
+   * - ``check-spare-reach-wrong``
+     - ``SPARE_WRONG_DEF``, by default ``build/recovery/tile/final.def``
+     - ``TILE_SPARE_REACH``
+
+The 1.2 tile holds no spare, so ``check-spare-reach-wrong`` passes only
+when the check fails there with ``FAIL spare reach: kind sdff has no spare
+cells``. ``make spare-report-tile`` and ``spare-report-top`` write the
+hand-off table ``build/spare/{tile,top}/spare_cells.tsv`` (name, kind,
+function, master, placement origin in um, orientation and the net on the
+spare's inputs, or on the tie cell's output) and fail on a layout without
+spares, on a count of a kind that differs from the table's count per
+group, and on a spare that is not on its group's tie net.
+
 Final netlist checks
 --------------------
 
