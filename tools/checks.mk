@@ -7,8 +7,10 @@ CHECK_THREADS = 2
 # the sources of the release: 1.0 with the ECO patches
 CHECK_SRC = $(RELEASE_SRC)
 CHECK_RTL = $(CHECK_SRC)/rtl/hxe_pkg.sv $(filter-out $(CHECK_SRC)/rtl/hxe_pkg.sv,$(sort $(wildcard $(CHECK_SRC)/rtl/*.sv)))
+# The revision's tie cells take the models of the 1.3 sources in RTL runs.
 CHECK_MODELS = tb/models/fakeregfile_128x64.sv \
-  $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+  $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+  $(CHECK_SRC)/tests/sim/models/hxe_tie_cells.sv
 
 .PHONY: checks check-reset-x check-reset-x-broken check-budgets check-budgets-tight
 
