@@ -359,7 +359,19 @@ power_entries = $(foreach file,power_report.rpt power_report.json,'$(TOP_DESIGN)
 scan_entries = $(foreach log,$(SCAN_LOGS),'$(TOP_DESIGN)/scan/shift_$(log).log|make signoff (check-shift-tile, check-shift-top, check-capture), copied from $(SHIFT)/$(log).log') \
   '$(TOP_DESIGN)/scan/shift_summary.rpt|make handoff (scripts/shift_summary.py) from the shift logs'
 
-HANDOFF_FILES = $(TILE_HANDOFF_VIEWS) $(TILE_HANDOFF_SDC) $(TOP_HANDOFF_SDC) $(HANDOFF_TIMING_FILES) $(HANDOFF_IR_FILES) \
+# spare cells, for the next metal-only fix
+HANDOFF_SPARE_FILES = $(HANDOFF)/$(TILE_DESIGN)/$(TILE_DESIGN)_spare_cells.tsv $(HANDOFF)/$(TOP_DESIGN)/$(TOP_DESIGN)_spare_cells.tsv
+
+$(HANDOFF)/$(TILE_DESIGN)/$(TILE_DESIGN)_spare_cells.tsv: $(SPARE)/tile/spare_cells.tsv
+	mkdir -p $(@D) && cp $< $@
+
+$(HANDOFF)/$(TOP_DESIGN)/$(TOP_DESIGN)_spare_cells.tsv: $(SPARE)/top/spare_cells.tsv
+	mkdir -p $(@D) && cp $< $@
+
+spare_entries = '$(TILE_DESIGN)/$(TILE_DESIGN)_spare_cells.tsv|make handoff (scripts/spare_report.py) on $(SPARE_TILE_DEF)' \
+  '$(TOP_DESIGN)/$(TOP_DESIGN)_spare_cells.tsv|make handoff (scripts/spare_report.py) on $(SPARE_TOP_DEF)'
+
+HANDOFF_FILES = $(HANDOFF_SPARE_FILES) $(TILE_HANDOFF_VIEWS) $(TILE_HANDOFF_SDC) $(TOP_HANDOFF_SDC) $(HANDOFF_TIMING_FILES) $(HANDOFF_IR_FILES) \
   $(HANDOFF_SCAN_FILES) $(HANDOFF_POWER_FILES) \
   $(foreach design,$(TILE_DESIGN) $(TOP_DESIGN),$(addprefix $(HANDOFF)/$(design)/$(design),.odb .gds .v .lef _scan_chains.rpt \
     $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef)))
@@ -369,7 +381,7 @@ $(HANDOFF)/MANIFEST.txt: $(HANDOFF_FILES) flow/handoff/manifest.py
 	python3 flow/handoff/manifest.py $(HANDOFF) \
 	  $(call handoff_entries,$(TILE_DESIGN),$(RELEASE_TILE),make spare-tile (flow/common/spares.tcl on the 1.2 tile),make spare-tile (flow/tile/views.tcl),signoff/spare/$(TILE_DESIGN).toml) \
 	  $(call handoff_entries,$(TOP_DESIGN),$(RELEASE_TOP),make metal-top (flow/common/metal_eco.tcl on the top after flow/common/spares.tcl on the 1.2 top),make handoff (flow/handoff/top_views.tcl),signoff/metal/$(TOP_DESIGN).toml) \
-	  $(timing_entries) $(scan_entries) $(power_entries) \
+	  $(timing_entries) $(scan_entries) $(power_entries) $(spare_entries) \
 	  '$(TOP_DESIGN)/ir/combined_ir.rpt|make handoff (scripts/ir_report.py combined)' \
 	  > $@.tmp
 	mv $@.tmp $@

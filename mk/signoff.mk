@@ -33,7 +33,7 @@ signoff-scripts: checks project-final-checks check-shift-tile check-shift-tile-f
   check-final-floorplan \
   check-coef-reset check-coef-reset-tile check-coef-reset-top eq-recovery-tile check-vt-pairs-wrong \
   eco-tile power-report power-report-missing \
-  check-spare-reach-tile check-spare-reach-top check-spare-reach-wrong check-metal-eco-wrong \
+  check-spare-reach-tile check-spare-reach-top check-spare-reach-wrong check-metal-eco-wrong spare-figures-tile spare-figures-top \
   check-rev-synth check-rev-synth-wrong check-revision check-revision-top check-revision-top-wrong
 
 # Release 1.2 as it was signed off, on the 1.1 layouts rebuilt as above.

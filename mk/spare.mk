@@ -3,12 +3,10 @@
 # them: the reach of every kind, the hand-off table and the figures, and the
 # plan's derivation on the 1.2 layouts.
 
-SPARE = $(BUILD)/spare
 SPARE_TILE_DEF = $(SPARE)/tile/final.def
-SPARE_TOP_DEF = $(SPARE)/top/final.def
+SPARE_TOP_DEF = $(RELEASE_TOP)/final.def
 SPARE_WRONG_DEF = $(RECOVERY_TILE)/final.def
-SPARE_BLOCK_LEF = $(RECOVERY_TILE)/hxe_tile.lef
-SPARE_KINDS = flow/common/spare_kinds.tsv
+SPARE_BLOCK_LEF = $(RELEASE_TILE)/hxe_tile.lef
 SPARE_TILE_LEFS = $(call vt_lefs,$(TILE_VT))
 SPARE_TOP_LEFS = $(call vt_lefs,$(TOP_VT)) $(SRAM_LEF) $(SPARE_BLOCK_LEF)
 SPARE_LIBS = $(call vt_libs,SS,RVT LVT SLVT)
@@ -20,15 +18,15 @@ SPARE_TWIN_LIBS = $(call vt_libs,TT,LVT)
 
 # reach of every kind
 
-check-spare-reach-tile:
+check-spare-reach-tile: $(SPARE_TILE_DEF)
 	python3 scripts/spare_reach.py $(SPARE_TILE_DEF) --lef $(SPARE_TILE_LEFS) --kinds $(SPARE_KINDS) --reach $(TILE_SPARE_REACH)
 
-check-spare-reach-top:
+check-spare-reach-top: $(SPARE_TOP_DEF)
 	python3 scripts/spare_reach.py $(SPARE_TOP_DEF) --lef $(SPARE_TOP_LEFS) --kinds $(SPARE_KINDS) --reach $(TOP_SPARE_REACH)
 
 # The 1.2 tile holds no spare, so the check must fail there on the first
 # kind of the table.
-check-spare-reach-wrong:
+check-spare-reach-wrong: $(SPARE_WRONG_DEF)
 	mkdir -p $(SPARE)
 	! python3 scripts/spare_reach.py $(SPARE_WRONG_DEF) --lef $(SPARE_TILE_LEFS) --kinds $(SPARE_KINDS) \
 	  --reach $(TILE_SPARE_REACH) > $(SPARE)/reach_wrong.txt
@@ -53,15 +51,15 @@ spare-report-top: $(SPARE)/top/spare_cells.tsv
 
 # utilization, leakage and shares with and without the spares
 
-spare-figures-tile:
+spare-figures-tile: $(SPARE_TILE_DEF)
 	python3 scripts/spare_figures.py $(SPARE_TILE_DEF) --lef $(SPARE_TILE_LEFS) --kinds $(SPARE_KINDS) \
 	  --lib $(SPARE_LIBS) --leakage-lib $(SPARE_LEAKAGE_LIBS) --twin-leakage-lib $(SPARE_TWIN_LIBS)
 
-spare-figures-top:
+spare-figures-top: $(SPARE_TOP_DEF) $(SPARE_TILE_DEF)
 	python3 scripts/spare_figures.py $(SPARE_TOP_DEF) --lef $(SPARE_TOP_LEFS) --kinds $(SPARE_KINDS) \
 	  --lib $(SPARE_LIBS) --leakage-lib $(SPARE_LEAKAGE_LIBS) --twin-leakage-lib $(SPARE_TWIN_LIBS) --block $(TILE_DESIGN) $(SPARE_TILE_DEF) --macro $(SRAM_CELL)
 
-# plan on the released layouts
+# plan on the 1.2 layouts and their sign-off runs (make signoff-1.2)
 # Three quarters of the worst setup slack go to the detour to a spare, and
 # the table gives the reach that each pitch keeps against the endpoints'
 # own slack.
@@ -72,22 +70,22 @@ SPARE_PLAN_PITCH = 12
 
 spare-plan-tile:
 	mkdir -p $(SPARE)/plan
-	python3 scripts/spare_plan.py --def $(RELEASE_TILE)/final.def --report $(TILE_SIGNOFF)/report.json \
+	python3 scripts/spare_plan.py --def $(RECOVERY_TILE)/final.def --report $(RECOVERY_SIGNOFF)/$(TILE_DESIGN)/report.json \
 	  --derates constraints/$(TILE_DESIGN)_ports.tcl --kinds $(SPARE_KINDS) --share $(SPARE_SHARE) \
-	  --timing $(foreach mode,func shift capture,$(TILE_SIGNOFF)/timing/$(mode)/SS/sta.tsv) \
+	  --timing $(foreach mode,func shift capture,$(RECOVERY_SIGNOFF)/$(TILE_DESIGN)/timing/$(mode)/SS/sta.tsv) \
 	  --pitch $(SPARE_PLAN_PITCHES) --layout $(SPARE_PLAN_PITCH) $(SPARE)/plan/tile.def > $(SPARE)/plan/tile.txt \
 	  || { cat $(SPARE)/plan/tile.txt; exit 1; }
 	cat $(SPARE)/plan/tile.txt
 
 spare-plan-top:
 	mkdir -p $(SPARE)/plan
-	python3 scripts/spare_plan.py --def $(RELEASE_TOP)/final.def --report $(TOP_SIGNOFF)/report.json \
+	python3 scripts/spare_plan.py --def $(RECOVERY_TOP)/final.def --report $(RECOVERY_SIGNOFF)/$(TOP_DESIGN)/report.json \
 	  --derates constraints/$(TOP_DESIGN)_ports.tcl --lef $(SPARE_BLOCK_LEF) --kinds $(SPARE_KINDS) --share $(SPARE_SHARE) \
-	  --timing $(foreach mode,func shift capture,$(TOP_SIGNOFF)/timing/$(mode)/SS/sta.tsv) \
+	  --timing $(foreach mode,func shift capture,$(RECOVERY_SIGNOFF)/$(TOP_DESIGN)/timing/$(mode)/SS/sta.tsv) \
 	  --pitch $(SPARE_PLAN_PITCHES) --layout $(SPARE_PLAN_PITCH) $(SPARE)/plan/top.def > $(SPARE)/plan/top.txt \
 	  || { cat $(SPARE)/plan/top.txt; exit 1; }
 	cat $(SPARE)/plan/top.txt
 
 function-mix:
-	python3 scripts/function_mix.py --level tile $(RELEASE_TILE)/final.v --level spine $(RELEASE_TOP)/final.v \
+	python3 scripts/function_mix.py --level tile $(RECOVERY_TILE)/final.v --level spine $(RECOVERY_TOP)/final.v \
 	  --macro $(TILE_DESIGN) $(SRAM_CELL)

@@ -76,5 +76,5 @@ TILE_POWER_OUTPUT_MARGIN = 0
 # spare cells of release 1.3
 # Groups of flow/common/spare_kinds.tsv on a square grid; the pitch keeps
 # every logic cell within the reach of each kind.
-TILE_SPARE_PITCH = 14
-TILE_SPARE_REACH = 16
+TILE_SPARE_PITCH = 12
+TILE_SPARE_REACH = 15.1

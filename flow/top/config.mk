@@ -90,8 +90,8 @@ TOP_POWER_RESIZE = 0
 TOP_POWER_OUTPUT_MARGIN = 40
 
 # spare cells of release 1.3
-TOP_SPARE_PITCH = 20
-TOP_SPARE_REACH = 24
+TOP_SPARE_PITCH = 14
+TOP_SPARE_REACH = 20.7
 # The pairs give the revision of releases 1.0 to 1.2 until a metal change.
 TOP_REVISION_START = 1
 TOP_REVISION_BITS = 8
