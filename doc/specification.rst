@@ -942,11 +942,11 @@ the top, which is a reach of 5.8 um and 8.6 um.
 Grid
 ~~~~
 
-The layout stage places one group per point of a square grid of pitch
-``P`` over the core, and puts each cell into the nearest fill that fits. No
-point of the core is farther than ``P`` from a grid point, so every logic
-cell stays within the reach when ``P`` plus the spread of a group stays
-within it. The spread is how far a group's nearest cell of each kind lands
+The layout stage places one group in each square of a grid of pitch ``P``
+over the core, and puts each cell into the nearest fill that fits. A logic
+cell lies within about ``P`` of its square's group, so every logic cell
+stays within the reach when ``P`` plus the spread of a group stays within
+it. The spread is how far a group's nearest cell of each kind lands
 from its point. The flop needs 25 free sites in one row, and 1.2's fill
 holds few such gaps, so the flop lands farthest. Placed the way the stage
 places them, the 95th percentile of the spread is 3.1 to 3.6 um in the
@@ -1029,34 +1029,45 @@ detour (``make spare-plan-tile``, ``make spare-plan-top``,
      - 68.8
      - 1,261 (3.3%)
 
-Both levels take a pitch of 12 um. A pitch of 8 um would double
-the spares and bring only 0.9 and 0.6 more percent of the endpoints within
-reach. Beyond 12 um the reach grows past 19 um and the share of endpoints
-out of reach grows faster than the area falls. The reach that the check
+The tile takes a pitch of 12 um. A pitch of 8 um would double the spares
+and bring only 0.9 more percent of the endpoints within reach, and beyond
+12 um the share out of reach grows faster than the area falls. The top
+takes 14 um. At 12 um its spares would add 2.7% of the spine's cell area,
+more than the 2% by which sign-off's record lets ``cell_area_um2`` move
+from release 1.2 (8,909.3 um2), while 14 um keeps the spine within it and
+costs 0.6 points of endpoints against 12 um. The reach that the check
 holds each level to is the pitch plus the spread: 15.1 um in the tile and
-18.7 um at the top. A fix at one of the endpoints with less slack must be
-timed with its spare before the spare is chosen, and where the nearest
-spare of its kind is too far it can take a nearer cell of another kind,
-such as an AOI21 with its single input held low as a NAND2.
+20.7 um at the top (14 um and the 6.7 um spread of the spine at 12 um). A
+fix at one of the endpoints with less slack must be timed with its spare
+before the spare is chosen, and where the nearest spare of its kind is too
+far it can take a nearer cell of another kind, such as an AOI21 with its
+single input held low as a NAND2.
 
-The grid has ``ceil(W / P)`` by ``ceil(H / P)`` points spread evenly over
-the core, 11.9 by 10.1 um in the tile and 11.9 by 11.3 um at the top. A
-grid point with no logic cell within ``P`` serves no cell and is dropped.
-A point that lies on a macro but has logic within ``P`` must move to the
-nearest fill, never be dropped: 98 of the spine's 172 groups come from
-such points, and without them the cells in the middle column past the tile
-rows lie up to 70 um from a spare (the same run with those points
-dropped). Placed by this rule on the 1.2
-layouts, every logic cell lies within 13.3 um of a spare of each kind in
-the tile and within 13.6 um at the top (``make check-spare-reach-tile``
-and ``-top`` on the modelled layouts of run spare-plan-1).
+The stage (``flow/common/spares.tcl``) divides the core into
+``ceil(W / P)`` by ``ceil(H / P)`` equal squares, 11.9 by 10.1 um in the
+tile and 13.6 by 13.6 um at the top. Each square that holds logic cells
+gets one group, aimed at the centre of that logic, so a square that lies
+half on a tile or an SRAM pulls its group off the macro towards the cells
+that it serves, and a square with no logic gets none. In the tile the
+logic fills the core, and the groups stand in a regular array over the
+lanes and the multiply-accumulate trees. At the top they follow the
+spine's logic: the bank columns between the SRAMs, the distribution and
+collection rows beside the tiles, and the sequencer and register port in
+the middle. Each cell of a group goes to the run of fill nearest to the
+group's aim that is wide enough, the flop first. The tile gets 30 groups
+and the top 104. In the layouts of release-4, every logic cell lies within
+13.3 um of a spare of each kind in the tile and within 16.3 um at the top
+(``make check-spare-reach-tile`` and ``-top``).
 
 Count and cost
 ~~~~~~~~~~~~~~
 
-Cells are counted from the 1.2 DEFs without fill, decap, taps and macros,
+Cells are counted from the DEFs without fill, decap, taps and macros,
 which is the count of the final netlists. The engine counts the spine and
-eight tiles.
+eight tiles. The figures are those of ``make spare-figures-tile`` and
+``-top`` on the layouts of release-4, with and without the ``spare_*``
+cells. The top's figures include the revision pairs and their read logic
+(29 cells) in both columns.
 
 .. list-table::
    :header-rows: 1
@@ -1067,28 +1078,28 @@ eight tiles.
      - engine
    * - groups
      - 30
-     - 172
-     - 412
+     - 104
+     - 344
    * - spare cells
-     - 390 of 15,989 (2.4%)
-     - 2,236 of 56,216 (4.0%)
-     - 5,356 of 184,128 (2.9%)
+     - 390 of 16,379 (2.4%)
+     - 1,352 of 57,597 (2.3%)
+     - 4,472 of 188,629 (2.4%)
    * - spare area
-     - 42.4 of 2,375.5 um2 (1.8%)
-     - 243.3 of 8,909.3 um2 (2.7%)
-     - 582.5 of 27,913.4 um2 (2.1%)
-   * - utilization, 1.2 and with spares
+     - 42.4 of 2,417.9 um2 (1.8%)
+     - 147.1 of 9,058.6 um2 (1.6%)
+     - 486.5 of 28,402.2 um2 (1.7%)
+   * - utilization, without and with spares
      - 66.49%, 67.67%
-     - 91.16%, 91.66% (tiles and SRAMs included)
+     - 91.16%, 91.46% (tiles and SRAMs included)
      -
    * - spare leakage at TT (0.70 V, 25 C)
      - 43.1 nW
-     - 246.9 nW
-     - 0.59 uW
-   * - hold-buffer share of cell area, 1.2 and with spares
+     - 149.3 nW
+     - 0.49 uW
+   * - hold-buffer share of cell area, without and with spares
      - 1.28%, 1.26%
-     - 4.95%, 4.82%
-     - 2.45%, 2.40%
+     - 4.95%, 4.87%
+     - 2.45%, 2.41%
    * - SLVT share of cells
      - 0%
      - 0%
@@ -1129,17 +1140,17 @@ northern 20 um, so the flops of the southern groups land farthest from
 their points. The control block at the middle of the south edge is served
 by the southern groups of the two middle columns.
 
-At the top, 135 groups lie in the spine between the tile rows among the
-bank columns. The banks' logic stands between and around the upright
-SRAMs, and a point on an SRAM moves to the fill beside it. Ten groups lie
-at the west end with the distribution behind the input pins and six at the
+At the top, 93 of the 104 groups of release-4 lie in the spine's band
+between the tile rows (y = 55 to 108 um), among the bank columns, where
+the banks' logic stands between and around the upright SRAMs and a square
+half on an SRAM aims its group at the logic beside it. Eight groups lie at
+the west end with the distribution behind the input pins and eight at the
 east end with the output buffer. The middle column between tiles 1 and 2
-and between tiles 5 and 6 (x = 152 to 162 um) holds 21 groups: three in the spine beside the
-register port and the test clock control, and 18 in its strips past the
-tile rows, which hold collection registers and repair buffers. The
-sequencer and its shadow, between x = 99 and 132 um, take the spine's
-groups there. Spares stay outside the tiles' halos and the SRAMs' keep-outs
-as every other cell does.
+and between tiles 5 and 6 (x = 148 to 166 um) holds 12 groups, beside the
+register port, the test clock control and the sequencer, and in the strips
+past the tile rows, which hold collection registers and repair buffers.
+Spares stay outside the tiles' halos and the SRAMs' keep-outs, because
+they go only where fill stood.
 
 Clock and scan
 ~~~~~~~~~~~~~~
