@@ -582,6 +582,29 @@ each pair carry it on their instances.
 ``check-revision-top`` waits for the layouts of release 1.3, which add the
 tie pairs to the routed 1.2 top and set the field by metal.
 
+Spare-cell and metal-only stages
+--------------------------------
+
+``make signoff`` checks each start of release 1.3 against the DEFs of
+release 1.2 (``eco/release3.md5``, from run release-3) before the
+spare-cell stages run, as it does for 1.1 and 1.2. The top's spare-cell
+layout is judged against 1.2 by two runs of sign-off of their own:
+``signoff run signoff/spare/hxe_top.toml --only frozen`` keeps placement,
+clock tree, pins and outline, and ``--only equiv`` proves the layout's
+netlist equal to 1.2's final netlist while the revision pairs read 0x01.
+Both must pass before the top's 1.3 run starts. The metal-only stage
+checks its own result: it stops when a touched net has other than one
+driver, or when any cell, master, place or orientation of its start has
+changed.
+
+``make check-metal-eco-wrong`` runs the metal-only stage on the top's
+spare-cell layout with two bad change lists in ``tests/metal/``: a gate of
+a kind that no spare provides (``maj3``), and ten XOR2 gates at one place,
+more than the groups within reach hold. It passes only when each run stops
+with its message naming the gate, before writing a database. On the
+layout of release 1.3 the second list stops at its seventh gate, whose
+nearest free XOR2 lies 21.6 um away.
+
 Spare-cell reach
 ----------------
 

@@ -1171,6 +1171,73 @@ for byte the same as in 1.1.
 
 49 files replaced, 3 new and 17 unchanged against aa1c3f8.
 
+Spare cells and metal-only changes
+----------------------------------
+
+From release 1.3 both levels hold spare cells, so that a fix found after
+the base layers are made can be made in metal and vias. Each group holds
+one scan flop, two inverters, a buffer, two NAND2, a NOR2, an AOI21, an
+OAI21, an XOR2 and a 2-to-1 multiplexer (an ``AO22x1`` with its select
+inverter), all RVT, with a tie-low cell that holds every input of the
+group. Outputs are open. The tile holds 30 groups (390 cells) and the top
+104 (1,352 cells), so the engine holds 344. Every logic cell lies within
+15.1 um of a spare of each kind in the tile and within 20.7 um at the top,
+the reaches that Nagaswaram-HXE specification, section Spare cells,
+derives from the wire delay that a fix can afford. The hand-off lists
+every spare of a level in ``hxe_tile/hxe_tile_spare_cells.tsv`` and
+``hxe_top/hxe_top_spare_cells.tsv`` (name, kind, function, master,
+place, orientation and tie net). The spare flops' clocks are tied low, so
+they are no sinks of the clock trees and take no place in the scan chains.
+
+The top also holds the revision field of ``ID`` (Nagaswaram-HXE
+interface, section Revision field) as eight pairs of tie cells
+(``u_regs.u_core.g_rev[N].u_bit.u_hi`` and ``.u_lo``) beside the read
+register ``u_regs.u_core.core_rdata``. A multiplexer in front of bits 7:0
+of that register takes the field's nets while an ``ID`` read loads it, so
+that a metal change of a pair changes what the register reads.
+
+A fix is made by ``flow/common/metal_eco.tcl`` on the routed database of
+the release. Its input is a list of changes, as in
+``eco/revision/revision_top.changes``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - line
+     - effect
+   * - ``gate NAME KIND PIN=NET ..``
+     - the nearest free spare of ``KIND`` to the pins that the gate joins
+       takes the gate, its named pins leave the tie net for the given nets
+       (a new net where the name is new), and the rest stay tied. For
+       ``mux2`` the pins are ``A``, ``B``, ``S`` and ``Y`` (``Y = S ? B :
+       A``)
+   * - ``connect CELL PIN NET``
+     - the pin leaves its net and joins ``NET``
+   * - ``disconnect CELL PIN``
+     - the pin is left open
+
+The stage stops, naming the gate, when no spare of the kind is free within
+the level's reach, or when the kind is not a spare kind (``make
+check-metal-eco-wrong`` shows both). It then checks that every touched net
+has one driver, routes only the touched nets again, and stops if any cell,
+master or place of the base layers has changed. A fix is judged by
+sign-off with a ``[frozen]`` table that keeps ``base_layers``, ports,
+pins, pin order, outline, clock tree and placement against the start, and
+by equivalence with the RTL of the fix, synthesized again. Release 1.3
+sets ``REVISION`` to 0x02 this way: bits 0 and 1 move to the other cells
+of their pairs, and two nets are routed again.
+
+A metal-only fix cannot add a function that no spare provides (an adder, a
+wider gate than the kinds above, a flop with a reset), use more spares of
+a kind than lie within reach of the change, or change a cell's threshold
+voltage or drive. A spare flop must be connected to a leaf of the clock
+tree of its domain and timed with that leaf's insertion delay, and a state
+bit added so is not scanned. A fix at an endpoint with less setup slack
+than the detour to its spare costs (4.4% of the tile's endpoints, by
+Nagaswaram-HXE specification, section Spare cells) must be timed before
+its spare is chosen. The
+SRAM macros are outside the scope of such a fix.
+
 Known limits
 ------------
 
