@@ -230,6 +230,36 @@ uncertainty. Area is standard-cell area without taps and fill.
      - 0
      - 15,989 and 56,216
      - 2,376 and 8,909
+   * - spare-top-1
+     - 1f66145
+     - spare groups at a 20 um pitch and the revision pairs on the routed 1.2 top, stage timing
+     - +6.0 (stage, func)
+     - 0
+     - +10.5 (stage, FF)
+     - 0
+     - 0
+     - 57,181
+     - 9,013
+   * - top13-a
+     - 1f66145
+     - top after the metal change, sign-off without the release bars: record failed on synth_cells
+     - +29.1
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - 57,181
+     - 9,013
+   * - top13-b
+     - a1419d0
+     - top at a 14 um pitch after the metal change, sign-off: levels and record read a replaced tile report
+     - +29.1
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - 57,597
+     - 9,059
 
 Records
 -------
@@ -255,5 +285,8 @@ Records
 * :doc:`eco_tile` covers eco-1, the tile ECO of release 1.1.
 * :doc:`power_recovery` covers power-1, gap-1, signoff-1.1-1, recovery-tile-1, recovery-top-1 to -3 and
   prerelease-1, the power recovery of release 1.2.
+* :doc:`spare_plan` covers spare-plan-1, the spare-cell plan on the 1.2 layouts.
+* :doc:`spare_metal` covers spare-tile-1, spare-top-1, top13-a and top13-b, the spare-cell and metal-only
+  stages of release 1.3.
 * :doc:`shift_power_method` covers shiftpower-1, the shift power of the gated shift clock trees and the
   shift power and IR drop of release 1.2 restated with it.

@@ -1,0 +1,128 @@
+Spare cells and the metal-only revision
+=======================================
+
+These runs built release 1.3 on the release-3 build of release 1.2
+(commit df28db3), whose final DEFs equal ``eco/release3.md5``. The stages
+are ``flow/common/spares.tcl`` (with ``flow/top/revision.tcl`` at the top)
+and ``flow/common/metal_eco.tcl``. Each ran at 8 threads.
+
+spare-tile-1 and spare-top-1
+----------------------------
+
+Commit 1f66145, pitches 14 um (tile) and 20 um (top). The tile took 24
+groups (312 cells), the top 72 groups (936 cells) and the 29 cells of the
+revision pairs and their read logic. Every new net routed with no
+violation, and no antenna violation was found. The stage's own timing of
+the tile was unchanged (13.9 ps setup in capture, as after the power
+recovery). The top lost 20 ps of setup::
+
+   u_coll.credit_return$_DFF_P_/D   1163.47  1157.50   5.97 (MET)
+
+The path starts at ``spine_rst_n``, whose ``QN`` drives a chain of repair
+buffers to the collection logic. The revision's select gate was joined to
+that ``QN`` net directly, which added a wire across the spine to the
+register port and 110 ps on the flop's output. The stage now takes each
+register output that the select reads from its buffered copy nearest to
+the new gates (``nearest_copy``), and the rerun ended at 25.0 ps against
+26.1 ps after the power recovery.
+
+A trial sign-off of the tile (``signoff run signoff/spare/hxe_tile.toml``)
+first failed ``structure``, because the flops' clock pins, of use
+``CLOCK`` in the LEF, had not been tied, and ``frozen`` on ``logic`` and
+``clock_tree``, because each spare flop is a new register. The stage now
+ties clock pins too, and both ``[frozen]`` tables list
+``spare_g*_sdff_*`` under ``except`` with that reason. The tile then
+passed (tile_b, 29 checks).
+
+top13-a
+-------
+
+Sign-off of the top after the metal change (commit 1f66145 with the
+revision patch) passed every check but the record::
+
+   FAIL  record       18 of 19 items passed
+           fail synth_cells: 37953, recorded as 34397 (within 688)
+
+``equiv`` proved the layout after the metal change equal to the patched
+RTL synthesized again, and ``rtl`` matched it with the patched RTL, so the
+revision's multiplexers and the two rewired pairs read 0x02. The synthesis
+of the patched RTL maps to 37,953 cells against 34,397 for the 1.0 top,
+for 1.5% more area. Builds of variants of the revision wrapper, each of a
+few seconds, gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - wrapper
+     - cells
+   * - as patched, tie cells kept, the field's wire kept
+     - 37,953
+   * - as patched, field's wire not kept
+     - 37,793
+   * - tie cells kept but unread, constant field
+     - 37,153
+   * - tie cells without the keep attribute
+     - 37,486
+   * - no tie cells, constant field
+     - 34,377
+   * - as patched, built with the 1.0 top's choices (``-like``)
+     - 38,381
+   * - tie pairs at the top level, field as a port of ``hxe_regs``
+     - 38,381
+
+Any tie cell that the source places draws the netlist anew, and the
+timing-driven synthesis lands about 3,500 cells higher, mostly inverters
+(+3,269) and ``AO32`` cells. The layout does not use this netlist: it is
+the reference of equivalence only. The top's recorded ``synth_cells`` was
+therefore renewed with ``signoff run signoff/metal/hxe_top.toml --only size
+--record`` (commit 5898312). ``make signoff-1.0``, ``-1.1`` and ``-1.2``
+now meet the record in every figure but this one at the top.
+
+Pitch and reach
+---------------
+
+With the plan's reach (``runs/spare_plan.rst``), the first layouts failed
+the reach check at the top: 19 logic cells lay up to 25.6 um from a spare
+flop against a reach of 24 um. The plan's pitch of 12 um would place 172
+groups in the spine, 243 um2, which takes the spine's cell area 2.7% past
+the record of 1.2 (8,909.3 um2, 2% allowed). The top therefore takes a
+pitch of 14 um (104 groups, 147 um2, 1.7%) and the reach of 14 um plus
+the spine's spread, 20.7 um. The tile takes the plan's 12 um and 15.1 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - tile, 14 um
+     - tile, 12 um
+     - top, 20 um
+     - top, 14 um
+   * - groups
+     - 24
+     - 30
+     - 72
+     - 104
+   * - farthest logic cell from a spare flop
+     - 13.3 um
+     - 13.3 um
+     - 25.6 um (FAIL at 24)
+     - 16.3 um (reach 20.7)
+   * - stage setup slack (tile capture, top func)
+     - 13.9 ps
+     - 13.7 ps
+     - 25.0 ps
+     - 26.0 ps
+   * - cell area
+     - 2,409.5 um2
+     - 2,417.9 um2
+     - 9,013.3 um2
+     - 9,058.6 um2
+
+Trial sign-offs at these pitches (tile_c on commit a1419d0, top13-b) gave
+``SIGNOFF PASS`` at the tile (setup 19.43 ps, hold 7.97 ps) and every
+check at the top but ``levels`` and ``record``, both because the tile's
+report was replaced while the top's run read it (the tiles' power then
+counted as zero, 78.1 mW). The spare-cell layout of the top passed
+``frozen`` and ``equiv`` against 1.2. ``make check-metal-eco-wrong``
+stopped on the seventh XOR2 of its list, whose nearest free spare lay
+21.6 um away.
