@@ -170,3 +170,17 @@ check-metal-eco-wrong: $(SPARE_TOP)/final.odb
 	grep -E 'metal_eco: gate fix_xor_[0-9] needs xor2, and no free spare lies within' $(METAL)/wrong_reach.log
 	test ! -f $(METAL)/wrong_function/final.odb -a ! -f $(METAL)/wrong_reach/final.odb
 	@echo 'check-metal-eco-wrong PASS'
+
+# pictures of the spares: groups in the first colour, the top's revision
+# pairs and their read logic in the second
+$(SPARE_TILE)/tile_spares.png: $(SPARE_TILE)/final.def flow/common/picture.tcl
+	$(picture_env) CELL_LEFS='$(call vt_lefs,$(TILE_VT))' DEF_FILE=$(SPARE_TILE)/final.def \
+	  HIGHLIGHT='spare_g*' RESOLUTION=0.05 PICTURE=$@ CONGESTION_PICTURE=$(SPARE_TILE)/tile_spares_congestion.png \
+	  openroad -exit flow/common/picture.tcl > $(SPARE_TILE)/picture.log 2>&1
+
+$(METAL_TOP)/top_spares.png: $(METAL_TOP)/final.def $(SPARE_TILE)/hxe_tile.lef flow/common/picture.tcl
+	$(picture_env) CELL_LEFS='$(call vt_lefs,$(TOP_VT))' DEF_FILE=$(METAL_TOP)/final.def \
+	  MACRO_LEFS='$(SPARE_TILE)/hxe_tile.lef $(SRAM_LEF)' \
+	  HIGHLIGHT='spare_g* u_regs.u_core.g_rev* u_regs.u_core.rev_*' RESOLUTION=0.2 PICTURE=$@ \
+	  CONGESTION_PICTURE=$(METAL_TOP)/top_spares_congestion.png \
+	  openroad -exit flow/common/picture.tcl > $(METAL_TOP)/picture.log 2>&1
