@@ -1241,15 +1241,17 @@ SRAM macros are outside the scope of such a fix.
 Known limits
 ------------
 
-Both levels are signed off by run release-2, ``make signoff`` and then
-``make handoff`` in a clean checkout of commit aa1c3f8 (release 1.1), with
-sign-off under the release bars. It ended with ``SIGNOFF PASS`` at both
-levels, and every check of ``make signoff`` passed. The limits below refer
-to that commit. Its RTL is that of commit 8bcd5a2 with
-``eco/coef_reset_rtl.patch`` applied.
+Both levels of release 1.3 are signed off by run release-4, ``make
+signoff`` and then ``make handoff`` in a clean checkout of commit e927f20,
+with sign-off under the release bars. It ended with ``SIGNOFF PASS`` at
+both levels, and every check of ``make signoff`` passed. The limits below
+refer to that commit. Its RTL is that of commit 8bcd5a2 with
+``eco/coef_reset_rtl.patch`` and ``eco/revision/revision_rtl.patch``
+applied.
 
 The outline goals of the limits, 3,900 um2 for the tile and 51,100 um2 for
-the top, pass in release-2 at 3,878 um2 and 51,027 um2.
+the top, pass in release-4 at 3,878 um2 and 51,027 um2, the outlines of
+release 1.0.
 
 ``fakeregfile_128x64`` has a typical view only, which stands in at every
 corner and is derated by 10% instead of 5%. Timing through the bank SRAMs
@@ -1275,7 +1277,7 @@ Some checks pass on evidence short of a proof:
 * The rtl check proves most compare points and rests on 20,000 random
   cycles for the rest: at the top 1,058 of 40,096 (the write data bits of
   bank 9's SRAM), at the tile 564 of 7,648 (bits of the lanes' horizontal
-  products), in release-2 and again in release-3.
+  products), in release-2, release-3 and release-4.
 * The top's four crossing entries of scheme ``other`` and two of scheme
   ``static`` are taken on their written reasons, and so are the six-cycle
   paths on the internal scan enable. They are checked only by the bench's

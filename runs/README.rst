@@ -260,6 +260,16 @@ uncertainty. Area is standard-cell area without taps and fill.
      - 0
      - 57,597
      - 9,059
+   * - release-4
+     - e927f20
+     - make signoff and make handoff of release 1.3, exit 0, both levels PASS under the release bars with [frozen]
+     - +18.8 (flat)
+     - 0
+     - +8.5 (flat, FF)
+     - 0
+     - 0
+     - 16,379 and 57,597
+     - 2,418 and 9,059
 
 Records
 -------
@@ -280,8 +290,8 @@ Records
 * :doc:`coef_reset_eco` covers coef-reset-2, eco-bench-1 and the mutant runs of release 1.1, the tests of the COEF
   reset correction.
 * :doc:`ir_solver` covers ir-calibration-1 and the choice of the capture workload.
-* :doc:`release` covers release-1, release-2 and release-3, make signoff and make handoff of releases 1.0, 1.1
-  and 1.2, and signoff-1.0-1.
+* :doc:`release` covers release-1 to release-4, make signoff and make handoff of releases 1.0 to 1.3, and
+  signoff-1.0-1.
 * :doc:`eco_tile` covers eco-1, the tile ECO of release 1.1.
 * :doc:`power_recovery` covers power-1, gap-1, signoff-1.1-1, recovery-tile-1, recovery-top-1 to -3 and
   prerelease-1, the power recovery of release 1.2.

@@ -296,3 +296,162 @@ views (``runs/power_recovery.rst``). Release 1.1 stays signable: run
 signoff-1.1-1 ran ``make signoff-top`` with the 1.1 configurations on
 e12b2a7 (the target that is now ``make signoff-1.1``) and passed both
 levels under the release bars.
+
+Release 1.3
+-----------
+
+Run release-4 cloned commit e927f20 into a new folder, linked an empty
+build folder, and ran::
+
+   make signoff
+   make handoff
+
+``make signoff`` rebuilt the 1.0, 1.1 and 1.2 layouts and found their
+final DEFs equal to those of release 1.0, release-2 and release-3 (the
+last in ``eco/release3.md5``: tile f989327d..., top 2feac44e...). The
+spare-cell stages placed 30 groups (390 cells) in the tile and 104 groups
+(1,352 cells) with the eight revision pairs and their read logic (29
+cells) in the top, the metal-only stage moved revision bits 0 and 1 to the
+other cells of their pairs, and the patched top was synthesized again.
+Sign-off passed the tile under the release bars, the top's spare-cell
+layout against 1.2 in ``frozen`` and ``equiv`` (runs of their own with
+``--only``), and the top after the metal change under the release bars,
+all without ``--record``. Every project check passed. It ended with exit
+code 0 after 2,771 s on 8 threads. ``make handoff`` ended with exit code 0
+after 126 s, with 71 files in its manifest
+(``runs/excerpts/release4_manifest.txt``). The lines below are from
+``runs/excerpts/release4_signoff.txt``; its six ``frozen`` and ``equiv``
+lines are, in order, the tile's run, the spare-cell top's two runs and the
+top's run.
+
+::
+
+   build/recovery/top/final.def: OK
+   spares: 30 groups, 390 cells
+   spares: 104 groups, 1352 cells
+   revision: added 29 cells
+   metal_eco: 4 changes, rerouting 2 nets: {u_regs.u_core.revision\[0\]} {u_regs.u_core.revision\[1\]}
+   SIGNOFF PASS hxe_tile: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS hxe_top: 31 passed; not applicable: antenna, rebuilt, faults
+   PASS flat timing hxe_top func SS setup: WNS 18.83 ps, TNS 0.00 ps (limit 0 ps)
+   PASS flat timing hxe_top func FF hold: WNS 8.47 ps, TNS 0.00 ps (limit 0 ps)
+   2 SPARE-REACH PASS
+   1 check-metal-eco-wrong PASS
+   2 REVISION PASS
+   make signoff exit 0 2771 s
+   make handoff exit 0 126 s
+
+The ``[frozen]`` figures of each step, from sign-off's reports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step, start, kept
+     - cells_added
+     - cells_removed
+     - cells_resized
+     - cells_moved
+     - nets_rerouted
+   * - tile, 1.2 DEF; ports, logic, clock tree, placement, pins, pin
+       order, outline
+     - 390
+     - 0
+     - 0
+     - 0
+     - 69
+   * - top spare cells, 1.2 DEF; placement, clock tree, pins, outline
+     - 1,373
+     - 0
+     - 0
+     - 0
+     - 365
+   * - top metal change, spare-cell DEF; base layers, ports, pins, pin
+       order, outline, clock tree, placement
+     - 2
+     - 2
+     - 0
+     - 0
+     - 2
+
+The stage added 390 cells to the tile and 1,381 to the top (1,352 spares
+and 29 revision cells). Sign-off counts eight fewer at the top, which is
+the number of tie cells that join no net (the unused cell of each pair).
+Fill taken out for the spares is not counted. In the metal change,
+sign-off counts two cells added and two removed for the four tie cells
+whose output changed net, while ``base_layers`` found no change. The 69 and 365 rerouted nets are the new tie and revision nets and
+the neighbours that the router moved to fit them. The final DEFs of 1.3
+have the MD5s cc36f569... (tile), f2a4cfdc... (top's spare cells) and
+13eb74bb... (top), equal to those of the working build in which the stages
+were developed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release-3 (df28db3)
+     - release-4 (e927f20)
+   * - sign-off
+     - ``PASS`` at both levels, release bars, ``[frozen]`` at both
+     - ``PASS`` at both levels, release bars, ``[frozen]`` at both, and
+       the top's spare cells against 1.2
+   * - tile setup and hold slack
+     - +19.5 ps, +7.8 ps
+     - +19.4 ps, +8.0 ps
+   * - top setup and hold slack
+     - +29.2 ps, +10.5 ps
+     - +29.1 ps, +10.5 ps
+   * - flat setup and hold slack
+     - +18.9 ps, +9.2 ps
+     - +18.8 ps, +8.5 ps
+   * - tile power and leakage, func at TT (sign-off)
+     - 6.761 mW, 6.0 uW
+     - 6.762 mW, 6.1 uW
+   * - top power and leakage, func at TT (sign-off)
+     - 132.20 mW, 2.0732 mW
+     - 132.21 mW, 2.0733 mW
+   * - engine power, func, shift and capture at TT (power report)
+     - 133.2, 73.2, 104.1 mW
+     - 133.2, 73.2, 104.1 mW
+   * - tile and spine leakage at SS 0.63 V 100 C (power report)
+     - 64 uW, 139 uW
+     - 65 uW, 140 uW
+   * - cell area, tile and top (sign-off)
+     - 2,375.5 um2, 8,909.3 um2
+     - 2,417.9 um2, 9,058.6 um2
+   * - static IR drop, tile and top, ``VDD`` and ``VSS``
+     - 0.281% and 0.310%, 1.676% and 1.097%
+     - 0.282% and 0.311%, 1.676% and 1.097%
+   * - combined static IR drop, ``VDD`` and ``VSS``
+     - 2.450%, 1.763%
+     - 2.450%, 1.763%
+   * - SLVT share, hold buffer share of the engine
+     - 0%, 2.45%
+     - 0%, 2.41%
+   * - scan chains, longest and wrong bits
+     - 706 flops, 0
+     - 706 flops, 0
+   * - mutants caught, tile and top
+     - 30 of 30, 18 of 20; 27 of 30, 16 of 20
+     - 30 of 30, 18 of 20; 27 of 30, 16 of 20
+   * - ``make check-coef-reset``
+     - 0 of 1,216 on RTL and both netlists
+     - 0 of 1,216 on RTL and both netlists
+   * - ``ID`` read on the top's final netlist
+     - 0x48584501
+     - 0x48584502
+   * - spare reach, largest distance, tile and top
+     -
+     - 13.3 um (reach 15.1), 16.3 um (reach 20.7)
+
+The flat hold slack fell by 0.7 ps and every other slack moved by 0.1 ps
+or less, within 2% of the period (16.8 ps). The hold buffer share fell
+because spares count as cell area and never as hold buffers. The top's
+recorded ``synth_cells`` was renewed before this run to that of the 1.3
+reference synthesis (``runs/spare_metal.rst``), and every other figure of
+both levels met the record of 1.2.
+
+``make handoff`` replaced 52 files, added the two spare-cell tables and
+kept 17; the list with checksums is in ``doc/integration.rst`` (Release
+1.3). CI (``.ci/run`` with an empty ``HOME``) passed on cc4fdc6 in 818 s,
+whose files for ``make ci`` equal those of e927f20 but for
+``tools/README.rst``. ``make signoff-1.2`` was not run on this commit.
