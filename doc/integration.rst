@@ -1171,6 +1171,278 @@ for byte the same as in 1.1.
 
 49 files replaced, 3 new and 17 unchanged against aa1c3f8.
 
+Release 1.3
+-----------
+
+Release 1.3 adds spare cells to the routed layouts of 1.2 and sets the
+top's revision field in metal (`Spare cells and metal-only changes`_).
+Ports, pin shapes, outlines, floorplans, the place of every 1.2 cell, the
+clock trees and the scan chains are those of 1.2. The tile's logic is that
+of 1.2, and so is the top's but for the revision field, which reads 0x02
+(Nagaswaram-HXE interface, section Revision field). The tile's LEF is byte
+for byte that of 1.0 to 1.2, and so is the top's. Its figures below come
+from run release-4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off figure, func at TT
+     - tile 1.2 (release-3)
+     - tile 1.3 (release-4)
+     - top 1.2 (release-3)
+     - top 1.3 (release-4)
+   * - ``power_mw``
+     - 6.761
+     - 6.762
+     - 132.201
+     - 132.209
+   * - ``leakage_power_mw``
+     - 0.0060
+     - 0.0061
+     - 2.0732
+     - 2.0733
+   * - ``cell_area_um2``
+     - 2,375.5
+     - 2,417.9
+     - 8,909.3
+     - 9,058.6
+   * - setup and hold slack
+     - +19.5 ps, +7.8 ps
+     - +19.4 ps, +8.0 ps
+     - +29.2 ps, +10.5 ps
+     - +29.1 ps, +10.5 ps
+
+The integrator replaces the files marked replaced below and keeps the
+rest. The table is written by ``scripts/handoff_changes.py`` from the
+hand-off manifests of release-3 and release-4
+(``runs/excerpts/release3_manifest.txt``,
+``runs/excerpts/release4_manifest.txt``), and gives the first 16 digits of
+each file's SHA-256 in release 1.3. The two spare-cell tables are new. The
+scan simulation logs came out byte for byte as in 1.2, because the spares
+take no place in the chains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - 1.3
+     - SHA-256 in e927f20 (first 16 digits)
+   * - ``hxe_tile/hxe_tile.gds``
+     - replaced
+     - ``73abdfa9263c811e``
+   * - ``hxe_tile/hxe_tile.lef``
+     - unchanged
+     - ``d6075582a8bdcaa9``
+   * - ``hxe_tile/hxe_tile.odb``
+     - replaced
+     - ``b38c8f8f35d756a8``
+   * - ``hxe_tile/hxe_tile.v``
+     - replaced
+     - ``97b8cb6fababd9cd``
+   * - ``hxe_tile/hxe_tile_ff.lib``
+     - replaced
+     - ``9fcf32f248870d7a``
+   * - ``hxe_tile/hxe_tile_ff.spef``
+     - replaced
+     - ``315af9ee2d6c711d``
+   * - ``hxe_tile/hxe_tile_scan_chains.rpt``
+     - unchanged
+     - ``f6f9ec76cd5ff303``
+   * - ``hxe_tile/hxe_tile_spare_cells.tsv``
+     - new
+     - ``461fbd7a868703c9``
+   * - ``hxe_tile/hxe_tile_ss.lib``
+     - replaced
+     - ``50cabbc80befb56f``
+   * - ``hxe_tile/hxe_tile_ss.spef``
+     - replaced
+     - ``315af9ee2d6c711d``
+   * - ``hxe_tile/hxe_tile_tt.lib``
+     - replaced
+     - ``e1a1d5612f952105``
+   * - ``hxe_tile/hxe_tile_tt.spef``
+     - replaced
+     - ``315af9ee2d6c711d``
+   * - ``hxe_tile/ir/hxe_tile_capture_ir.png``
+     - replaced
+     - ``b217f5bb0b54f3b3``
+   * - ``hxe_tile/ir/hxe_tile_capture_ir.rpt``
+     - replaced
+     - ``527df687a3d6f79f``
+   * - ``hxe_tile/ir/hxe_tile_func_ir.png``
+     - replaced
+     - ``edbe0e2c12b9fec3``
+   * - ``hxe_tile/ir/hxe_tile_func_ir.rpt``
+     - replaced
+     - ``de52fa4b59f6bba7``
+   * - ``hxe_tile/ir/hxe_tile_shift_ir.png``
+     - replaced
+     - ``ba3f119b5c2ed1bf``
+   * - ``hxe_tile/ir/hxe_tile_shift_ir.rpt``
+     - replaced
+     - ``98e884b9a85793ad``
+   * - ``hxe_tile/sdc/hxe_tile_capture.sdc``
+     - unchanged
+     - ``b4b07570b517d8ff``
+   * - ``hxe_tile/sdc/hxe_tile_func.sdc``
+     - unchanged
+     - ``b2b5a8c4eb017dee``
+   * - ``hxe_tile/sdc/hxe_tile_ports.tcl``
+     - unchanged
+     - ``50a991e49b18069d``
+   * - ``hxe_tile/sdc/hxe_tile_shift.sdc``
+     - unchanged
+     - ``710d85c54fd1ca87``
+   * - ``hxe_tile/timing/hxe_tile_capture_FF.rpt``
+     - replaced
+     - ``41376433fd3415bb``
+   * - ``hxe_tile/timing/hxe_tile_capture_SS.rpt``
+     - replaced
+     - ``2f64ea21abc0e52d``
+   * - ``hxe_tile/timing/hxe_tile_func_FF.rpt``
+     - replaced
+     - ``30f2873de3480329``
+   * - ``hxe_tile/timing/hxe_tile_func_SS.rpt``
+     - replaced
+     - ``574e86acc7cd35d3``
+   * - ``hxe_tile/timing/hxe_tile_shift_FF.rpt``
+     - replaced
+     - ``c155c52e68137a3f``
+   * - ``hxe_tile/timing/hxe_tile_shift_SS.rpt``
+     - replaced
+     - ``63de1b12b73589dc``
+   * - ``hxe_top/hxe_top.gds``
+     - replaced
+     - ``a4106ddabe322d51``
+   * - ``hxe_top/hxe_top.lef``
+     - unchanged
+     - ``1d2b741424fdb0db``
+   * - ``hxe_top/hxe_top.odb``
+     - replaced
+     - ``1ff4bc9fe2d632e0``
+   * - ``hxe_top/hxe_top.v``
+     - replaced
+     - ``9787e91ed6b8f612``
+   * - ``hxe_top/hxe_top_ff.lib``
+     - replaced
+     - ``9643123af0d27e76``
+   * - ``hxe_top/hxe_top_ff.spef``
+     - replaced
+     - ``facb094611288612``
+   * - ``hxe_top/hxe_top_scan_chains.rpt``
+     - unchanged
+     - ``7c20e8c013d1add3``
+   * - ``hxe_top/hxe_top_spare_cells.tsv``
+     - new
+     - ``61fce2efcc2cbca2``
+   * - ``hxe_top/hxe_top_ss.lib``
+     - unchanged
+     - ``2d9f639c81a9b501``
+   * - ``hxe_top/hxe_top_ss.spef``
+     - replaced
+     - ``facb094611288612``
+   * - ``hxe_top/hxe_top_tt.lib``
+     - replaced
+     - ``118dd10c9a6ac7c0``
+   * - ``hxe_top/hxe_top_tt.spef``
+     - replaced
+     - ``facb094611288612``
+   * - ``hxe_top/ir/combined_ir.rpt``
+     - replaced
+     - ``f962f196f50235e5``
+   * - ``hxe_top/ir/hxe_top_capture_ir.png``
+     - replaced
+     - ``08fe25dd6239cf67``
+   * - ``hxe_top/ir/hxe_top_capture_ir.rpt``
+     - replaced
+     - ``f71d39917b2d0e0f``
+   * - ``hxe_top/ir/hxe_top_func_ir.png``
+     - replaced
+     - ``fbb7dac7b235df21``
+   * - ``hxe_top/ir/hxe_top_func_ir.rpt``
+     - replaced
+     - ``91107a6f9f888bcb``
+   * - ``hxe_top/ir/hxe_top_shift_ir.png``
+     - replaced
+     - ``7523d868e5dffb7f``
+   * - ``hxe_top/ir/hxe_top_shift_ir.rpt``
+     - replaced
+     - ``6fb30115afd63077``
+   * - ``hxe_top/power/power_compare.rpt``
+     - replaced
+     - ``5f8e38ff7435af14``
+   * - ``hxe_top/power/power_report.json``
+     - replaced
+     - ``54cee437103883e5``
+   * - ``hxe_top/power/power_report.rpt``
+     - replaced
+     - ``56eef9e2a25b1107``
+   * - ``hxe_top/scan/shift_capture.log``
+     - unchanged
+     - ``4dd62902fb0bdcb6``
+   * - ``hxe_top/scan/shift_summary.rpt``
+     - replaced
+     - ``e52ca34fc4db5397``
+   * - ``hxe_top/scan/shift_tile.log``
+     - unchanged
+     - ``bea8aa73c178b5a1``
+   * - ``hxe_top/scan/shift_top.log``
+     - unchanged
+     - ``2a6689e87a7f911c``
+   * - ``hxe_top/sdc/hxe_top_capture.sdc``
+     - unchanged
+     - ``4452f2eab865e6c0``
+   * - ``hxe_top/sdc/hxe_top_clocks.tcl``
+     - unchanged
+     - ``17161d05ec05b0c7``
+   * - ``hxe_top/sdc/hxe_top_func.sdc``
+     - unchanged
+     - ``78c1769c8dfa7058``
+   * - ``hxe_top/sdc/hxe_top_ports.tcl``
+     - unchanged
+     - ``c478b231d1c01cd3``
+   * - ``hxe_top/sdc/hxe_top_shift.sdc``
+     - unchanged
+     - ``96f8d112cb9d97dd``
+   * - ``hxe_top/timing/hxe_top_capture_FF.rpt``
+     - replaced
+     - ``2024435846d236ee``
+   * - ``hxe_top/timing/hxe_top_capture_SS.rpt``
+     - replaced
+     - ``9d164dd65b1aa8f9``
+   * - ``hxe_top/timing/hxe_top_flat_capture_FF.rpt``
+     - replaced
+     - ``5be73c46dbdcb2b9``
+   * - ``hxe_top/timing/hxe_top_flat_capture_SS.rpt``
+     - replaced
+     - ``890bb71be55450b5``
+   * - ``hxe_top/timing/hxe_top_flat_func_FF.rpt``
+     - replaced
+     - ``e79f2bb8bfb4d19b``
+   * - ``hxe_top/timing/hxe_top_flat_func_SS.rpt``
+     - replaced
+     - ``1e0eec396ee624bb``
+   * - ``hxe_top/timing/hxe_top_flat_shift_FF.rpt``
+     - replaced
+     - ``292e0db5a4e73b2e``
+   * - ``hxe_top/timing/hxe_top_flat_shift_SS.rpt``
+     - replaced
+     - ``d87557a308b954fd``
+   * - ``hxe_top/timing/hxe_top_func_FF.rpt``
+     - replaced
+     - ``c2bfaacbde2d049d``
+   * - ``hxe_top/timing/hxe_top_func_SS.rpt``
+     - replaced
+     - ``1e74af79908b4baa``
+   * - ``hxe_top/timing/hxe_top_shift_FF.rpt``
+     - replaced
+     - ``2e8579266884d514``
+   * - ``hxe_top/timing/hxe_top_shift_SS.rpt``
+     - replaced
+     - ``e8f4603b7f1a5f1b``
+
+52 files replaced, 2 new and 17 unchanged against df28db3.
+
 Spare cells and metal-only changes
 ----------------------------------
 
