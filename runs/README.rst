@@ -270,6 +270,16 @@ uncertainty. Area is standard-cell area without taps and fill.
      - 0
      - 16,379 and 57,597
      - 2,418 and 9,059
+   * - signoff-1.2-1
+     - eaaa0f1
+     - make signoff-1.2 in the working build: tile PASS, top failed only the record's synth_cells
+     - +29.2
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - 15,989 and 56,216
+     - 2,376 and 8,909
 
 Records
 -------
@@ -296,7 +306,7 @@ Records
 * :doc:`power_recovery` covers power-1, gap-1, signoff-1.1-1, recovery-tile-1, recovery-top-1 to -3 and
   prerelease-1, the power recovery of release 1.2.
 * :doc:`spare_plan` covers spare-plan-1, the spare-cell plan on the 1.2 layouts.
-* :doc:`spare_metal` covers spare-tile-1, spare-top-1, top13-a and top13-b, the spare-cell and metal-only
+* :doc:`spare_metal` covers spare-tile-1, spare-top-1, top13-a, top13-b and signoff-1.2-1, the spare-cell and metal-only
   stages of release 1.3.
 * :doc:`shift_power_method` covers shiftpower-1, the shift power of the gated shift clock trees and the
   shift power and IR drop of release 1.2 restated with it.

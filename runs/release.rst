@@ -454,4 +454,6 @@ both levels met the record of 1.2.
 kept 17; the list with checksums is in ``doc/integration.rst`` (Release
 1.3). CI (``.ci/run`` with an empty ``HOME``) passed on cc4fdc6 in 818 s,
 whose files for ``make ci`` equal those of e927f20 but for
-``tools/README.rst``. ``make signoff-1.2`` was not run on this commit.
+``tools/README.rst``. Run signoff-1.2-1 (``make signoff-1.2`` on eaaa0f1)
+passed release 1.2's tile and every check of its top but the record's
+``synth_cells`` (``runs/spare_metal.rst``).

@@ -76,7 +76,13 @@ timing-driven synthesis lands about 3,500 cells higher, mostly inverters
 the reference of equivalence only. The top's recorded ``synth_cells`` was
 therefore renewed with ``signoff run signoff/metal/hxe_top.toml --only size
 --record`` (commit 5898312). ``make signoff-1.0``, ``-1.1`` and ``-1.2``
-now meet the record in every figure but this one at the top.
+now meet the record in every figure but this one at the top. Run
+signoff-1.2-1 ran ``make signoff-1.2`` on eaaa0f1 in the working build::
+
+   SIGNOFF PASS hxe_tile: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+   FAIL  record       18 of 19 items passed, 0 s
+           fail synth_cells: 34397, recorded as 37953 (within 759)
+   SIGNOFF FAIL hxe_top (not signed off): 30 passed; failed: record; not applicable: antenna, rebuilt, faults
 
 Pitch and reach
 ---------------
