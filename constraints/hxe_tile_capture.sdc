@@ -1,4 +1,5 @@
-set clock_period 841.75
+source [file join [file dirname [info script]] hxe_grade.tcl]
+set clock_period $core_period
 create_clock -name clk -period $clock_period [get_ports clk]
 
 source [file join [file dirname [info script]] hxe_tile_ports.tcl]

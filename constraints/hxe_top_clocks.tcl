@@ -10,7 +10,7 @@ set scan_enable_register [join [list $test_clock scan_en_int*] $hier]
 set scan_clock_gate [join [list $test_clock u_gate_scan_clk u_icg/GCLK] $hier]
 
 # periods in ps
-set core_period 841.75
+source [file join [file dirname [info script]] hxe_grade.tcl]
 set shift_period [expr {6 * $core_period}]
 set reg_period 5000.0
 

@@ -23,14 +23,14 @@ source /opt/signoff/sdc.tcl
 
 # camera input link
 set core_reference [at_mean_arrival core_clk]
-set in_budget [expr {0.45 * $core_period}]
+set in_budget $link_in_delay
 set_input_delay {*}$core_reference -max $in_budget [get_ports {in_valid in_data[*]}]
 set_input_delay {*}$core_reference -min 0 [get_ports {in_valid in_data[*]}]
 set_output_delay {*}$core_reference -max $in_budget [get_ports in_ready]
 set_output_delay {*}$core_reference -min 0 [get_ports in_ready]
 
 # warp engine output link
-set out_budget [expr {0.40 * $core_period}]
+set out_budget $link_out_delay
 set_input_delay {*}$core_reference -max $out_budget [get_ports out_ready]
 set_input_delay {*}$core_reference -min 0 [get_ports out_ready]
 set_output_delay {*}$core_reference -max $out_budget [get_ports {out_valid out_data[*]}]

@@ -83,10 +83,10 @@ $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_spef,$(TILE_DESIGN),$(
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_spef,$(TOP_DESIGN),$(TOP),$(corner))))
 
 # constraints
-# The mode files source the level's shared clock and port files, which come
-# along, and the port files read at_mean_arrival from the sign-off setup.
-TILE_HANDOFF_SDC = $(patsubst constraints/%,$(HANDOFF)/$(TILE_DESIGN)/sdc/%,$(wildcard constraints/$(TILE_DESIGN)_*))
-TOP_HANDOFF_SDC = $(patsubst constraints/%,$(HANDOFF)/$(TOP_DESIGN)/sdc/%,$(wildcard constraints/$(TOP_DESIGN)_*))
+# The mode files source the level's shared clock, port and grade files, which
+# come along, and the port files read at_mean_arrival from the sign-off setup.
+TILE_HANDOFF_SDC = $(patsubst constraints/%,$(HANDOFF)/$(TILE_DESIGN)/sdc/%,$(wildcard constraints/$(TILE_DESIGN)_*) constraints/hxe_grade.tcl)
+TOP_HANDOFF_SDC = $(patsubst constraints/%,$(HANDOFF)/$(TOP_DESIGN)/sdc/%,$(wildcard constraints/$(TOP_DESIGN)_*) constraints/hxe_grade.tcl)
 
 $(TILE_HANDOFF_SDC): $(HANDOFF)/$(TILE_DESIGN)/sdc/%: constraints/%
 	$(copy)

@@ -5,17 +5,36 @@ Usage: stamp.py STAMP [FILE ...] [-- VALUE ...]
 
 Make compares dates, so each stage depends on its stamp rather than on
 its inputs. The stamp holds a SHA-256 of the named files and values and
-keeps its date while that hash stays the same.
+keeps its date while that hash stays the same. A constraint file counts
+with the files that it sources from its own folder.
 """
 
 import hashlib
 import pathlib
+import re
 import sys
+
+SOURCED = re.compile(r"^\s*source \[file join \[file dirname \[info script\]\] ([\w.]+)\]", re.M)
+
+
+def with_sourced(files):
+    """The named files, and the constraint files that each sources beside itself."""
+    listed = []
+    pending = list(files)
+    while pending:
+        name = pending.pop(0)
+        if name in listed:
+            continue
+        listed.append(name)
+        path = pathlib.Path(name)
+        if path.suffix in (".sdc", ".tcl") and path.is_file():
+            pending += [str(path.parent / other) for other in SOURCED.findall(path.read_text())]
+    return listed
 
 
 def digest(files, values):
     total = hashlib.sha256()
-    for name in files:
+    for name in with_sourced(files):
         path = pathlib.Path(name)
         total.update(name.encode() + b"\0")
         if path.is_file():

@@ -1,15 +1,3 @@
-[[mode]]
-name = "func"
-sdc = ["constraints/hxe_tile_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/hxe_tile_shift.sdc"]
-
-[[mode]]
-name = "capture"
-sdc = ["constraints/hxe_tile_capture.sdc"]
-
 # ports face spine cells across a channel of at most 10 um
 [[timing.port]]
 name = ["*"]

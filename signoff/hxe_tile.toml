@@ -1,4 +1,5 @@
-include = ["signoff/hxe_tile.limits.toml", "signoff/hxe_tile.common.toml"]
+include = ["signoff/hxe_tile.limits.toml", "signoff/hxe_tile.modes.toml", "signoff/hxe_tile.common.toml"]
+name = "hxe_tile-1.0"
 design = "designs/hxe_tile.json"
 
 [files]

@@ -1,4 +1,5 @@
-include = ["signoff/hxe_top.limits.toml", "signoff/hxe_top.common.toml"]
+include = ["signoff/hxe_top.limits.toml", "signoff/hxe_top.modes.toml", "signoff/hxe_top.common.toml"]
+name = "hxe_top-1.1"
 design = "build/eco/designs/hxe_top.json"
 
 # The top's own RTL and synthesis are those of 1.0, since the change lies

@@ -1,4 +1,5 @@
-include = ["signoff/hxe_top.limits.toml", "signoff/hxe_top.common.toml"]
+include = ["signoff/hxe_top.limits.toml", "signoff/hxe_top.modes.toml", "signoff/hxe_top.common.toml"]
+name = "hxe_top-1.3"
 design = "build/rev/designs/hxe_top.json"
 
 # Release 1.3: the revision field set to 0x02 by a metal-only change on the

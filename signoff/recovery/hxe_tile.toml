@@ -1,4 +1,5 @@
-include = ["signoff/hxe_tile.limits.toml", "signoff/hxe_tile.common.toml"]
+include = ["signoff/hxe_tile.limits.toml", "signoff/hxe_tile.modes.toml", "signoff/hxe_tile.common.toml"]
+name = "hxe_tile-1.2"
 design = "build/eco/designs/hxe_tile.json"
 
 # The logic is that of release 1.1. The stage changes only cell masters, so

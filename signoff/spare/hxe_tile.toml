@@ -1,4 +1,5 @@
-include = ["signoff/hxe_tile.limits.toml", "signoff/hxe_tile.common.toml"]
+include = ["signoff/hxe_tile.limits.toml", "signoff/hxe_tile.modes.toml", "signoff/hxe_tile.common.toml"]
+name = "hxe_tile-1.3"
 design = "build/eco/designs/hxe_tile.json"
 
 # The logic is that of releases 1.1 and 1.2. Spare cells have tied inputs and

@@ -1,4 +1,5 @@
-include = ["signoff/hxe_top.limits.toml", "signoff/hxe_top.common.toml"]
+include = ["signoff/hxe_top.limits.toml", "signoff/hxe_top.modes.toml", "signoff/hxe_top.common.toml"]
+name = "hxe_top-1.3-spare"
 design = "build/eco/designs/hxe_top.json"
 
 # The spare-cell layout of the top, judged against release 1.2 by the frozen
