@@ -145,14 +145,14 @@ check-coef-reset: eco-src
 	  || { tail -n 20 $(CHECKS)/coef_reset.log; exit 1; }
 	$(call coef_reset_verdict,$(CHECKS)/coef_reset.log)
 
-check-coef-reset-tile: eco-src $(SHIFT)/models/lvt.done
+check-coef-reset-tile: eco-src $(SHIFT)/models/vt.done
 	mkdir -p $(CHECKS)
 	@echo "tile netlist $(ECO_TILE_NETLIST)"
 	$(call check_gate_sim,hxe_coef_reset_tb,$(COEF_RESET_SPINE) $(SHIFT_MODELS) $(ECO_TILE_NETLIST) $(COEF_RESET_TB),\
 	  $(CHECKS)/coef_reset_tile.log,,$(COEF_RESET_DEFINES)) || { tail -n 20 $(CHECKS)/coef_reset_tile.log; exit 1; }
 	$(call coef_reset_verdict,$(CHECKS)/coef_reset_tile.log)
 
-check-coef-reset-top: eco-src $(SHIFT)/models/lvt.done
+check-coef-reset-top: eco-src $(SHIFT)/models/vt.done
 	mkdir -p $(CHECKS)
 	@echo "top netlist $(ECO_TOP_NETLIST), tile netlist $(ECO_TILE_NETLIST)"
 	$(call check_gate_sim,hxe_coef_reset_tb,$(CHECK_SRC)/rtl/hxe_pkg.sv $(SHIFT_MODELS) $(ECO_TILE_NETLIST) $(ECO_TOP_NETLIST) \

@@ -113,7 +113,7 @@ check-revision-wrong: rev-src
 	test "$$(grep -c '^REVISION FAIL .*: revision 02, expected 01$$' $(REV_CHECKS)/revision_wrong.log)" = 3
 	grep -x 'REVISION FAIL: 3 errors in 3 reads' $(REV_CHECKS)/revision_wrong.log
 
-check-revision-top: rev-src $(SHIFT)/models/lvt.done
+check-revision-top: rev-src $(SHIFT)/models/vt.done
 	mkdir -p $(REV_CHECKS)
 	@echo "top netlist $(REV_TOP_NETLIST), tile netlist $(REV_TILE_NETLIST)"
 	test -f $(REV_TOP_NETLIST) && test -f $(REV_TILE_NETLIST)
@@ -123,7 +123,7 @@ check-revision-top: rev-src $(SHIFT)/models/lvt.done
 
 # The layouts of release 1.2 read revision 01 and must fail on every read,
 # with the engine identifier intact.
-check-revision-top-wrong: rev-src $(SHIFT)/models/lvt.done
+check-revision-top-wrong: rev-src $(SHIFT)/models/vt.done
 	mkdir -p $(REV_CHECKS)
 	@echo "top netlist $(REV_OLD_TOP_NETLIST), tile netlist $(REV_OLD_TILE_NETLIST)"
 	$(call revision_gate_sim,$(REV_OLD_TOP_NETLIST),$(REV_OLD_TILE_NETLIST),$(REV_CHECKS)/revision_top_wrong.log) \

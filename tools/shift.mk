@@ -15,7 +15,7 @@ SHIFT_TILE_CHAINS = $(RELEASE_TILE)/reports/3_scan_chains.rpt
 SHIFT_TOP_CHAINS = $(RELEASE_TOP)/reports/3_scan_chains.rpt
 SHIFT_KIT_MODELS = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_*.v))
 SHIFT_MODELS = $(SHIFT_KIT_MODELS) $(patsubst %,$(SHIFT)/models/%,$(subst _RVT_,_LVT_,$(notdir $(SHIFT_KIT_MODELS)))) \
-  tb/models/fakeregfile_128x64.sv
+  $(patsubst %,$(SHIFT)/models/%,$(subst _RVT_,_SLVT_,$(notdir $(SHIFT_KIT_MODELS)))) tb/models/fakeregfile_128x64.sv
 
 .PHONY: check-shift-tile check-shift-tile-flip check-shift-top check-capture check-capture-three shift-power \
   shift-power-wrong
@@ -24,12 +24,14 @@ SHIFT_MODELS = $(SHIFT_KIT_MODELS) $(patsubst %,$(SHIFT)/models/%,$(subst _RVT_,
 shift_sim = $(POPPY) sim -nospecify --top hxe_shift_tb --threads $(SHIFT_THREADS) --build-threads $(SHIFT_THREADS) \
   $(1) $(3) > $(2) 2>&1
 
-# The kit models only the RVT cells. The LVT copies are renamed at run time,
-# and the primitives they share stay defined once by their include guards.
-$(SHIFT)/models/lvt.done: $(SHIFT_KIT_MODELS)
+# The kit models only the RVT cells. The LVT and SLVT copies are renamed at
+# run time, and the primitives they share stay defined once by their include
+# guards.
+$(SHIFT)/models/vt.done: $(SHIFT_KIT_MODELS)
 	mkdir -p $(@D)
 	for model in $^; do \
 	  sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $$model > $(@D)/$$(basename $$model | sed 's/_RVT_/_LVT_/'); \
+	  sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $$model > $(@D)/$$(basename $$model | sed 's/_RVT_/_SLVT_/'); \
 	done
 	touch $@
 
@@ -51,33 +53,33 @@ $(SHIFT)/top_chains.hex: $(SHIFT_TILE_CHAINS) $(SHIFT_TOP_CHAINS)
 SHIFT_TILE_FILES = -DSHIFT_TILE rtl/hxe_pkg.sv $(SHIFT_MODELS) $(SHIFT_TILE_NETLIST) tests/sim/hxe_shift_tb.sv
 SHIFT_TOP_FILES = rtl/hxe_pkg.sv $(SHIFT_MODELS) $(SHIFT_TILE_NETLIST) $(SHIFT_TOP_NETLIST) tests/sim/hxe_shift_tb.sv
 
-check-shift-tile: $(SHIFT)/tile_chains.hex $(SHIFT)/models/lvt.done
+check-shift-tile: $(SHIFT)/tile_chains.hex $(SHIFT)/models/vt.done
 	$(call shift_sim,$(SHIFT_TILE_FILES),$(SHIFT)/tile.log,+chains=$< +seed=$(SHIFT_SEED)) \
 	  || { tail -n 20 $(SHIFT)/tile.log; exit 1; }
 	grep -E '^(chain|shift)' $(SHIFT)/tile.log
 	grep -qx 'SHIFT PASS' $(SHIFT)/tile.log && echo 'check-shift-tile PASS'
 
 # One expected bit of chain 1 is flipped, and the testbench must fail on it.
-check-shift-tile-flip: $(SHIFT)/tile_chains.hex $(SHIFT)/models/lvt.done
+check-shift-tile-flip: $(SHIFT)/tile_chains.hex $(SHIFT)/models/vt.done
 	! $(call shift_sim,$(SHIFT_TILE_FILES),$(SHIFT)/tile_flip.log,+chains=$< +seed=$(SHIFT_SEED) +flip_chain=1)
 	grep -m1 'chain 1 round' $(SHIFT)/tile_flip.log
 	grep -x 'SHIFT FAIL: 1 errors' $(SHIFT)/tile_flip.log
 
-check-shift-top: $(SHIFT)/top_chains.hex $(SHIFT)/models/lvt.done
+check-shift-top: $(SHIFT)/top_chains.hex $(SHIFT)/models/vt.done
 	$(call shift_sim,$(SHIFT_TOP_FILES),$(SHIFT)/top.log,+chains=$< +seed=$(SHIFT_SEED) \
 	  +vcd=$(SHIFT)/top_shift.vcd +vcd_rounds=$(SHIFT_VCD_ROUNDS)) \
 	  || { tail -n 20 $(SHIFT)/top.log; exit 1; }
 	grep -E '^(chain|shift|activity)' $(SHIFT)/top.log
 	grep -qx 'SHIFT PASS' $(SHIFT)/top.log && echo 'check-shift-top PASS'
 
-check-capture: $(SHIFT)/top_chains.hex $(SHIFT)/models/lvt.done
+check-capture: $(SHIFT)/top_chains.hex $(SHIFT)/models/vt.done
 	$(call shift_sim,$(SHIFT_TOP_FILES),$(SHIFT)/capture.log,+chains=$< +seed=$(SHIFT_SEED) +rounds=12 +capture) \
 	  || { tail -n 20 $(SHIFT)/capture.log; exit 1; }
 	grep -E '^capture' $(SHIFT)/capture.log
 	grep -qx 'CAPTURE PASS' $(SHIFT)/capture.log && echo 'check-capture PASS'
 
 # The testbench is told to expect three capture pulses, and must fail at every gate.
-check-capture-three: $(SHIFT)/top_chains.hex $(SHIFT)/models/lvt.done
+check-capture-three: $(SHIFT)/top_chains.hex $(SHIFT)/models/vt.done
 	! $(call shift_sim,$(SHIFT_TOP_FILES),$(SHIFT)/capture_three.log,+chains=$< +seed=$(SHIFT_SEED) +rounds=12 +capture +capture_pulses=3)
 	grep 'passed 2 capture pulses, expected 3' $(SHIFT)/capture_three.log
 	grep -x 'CAPTURE FAIL: 5 errors' $(SHIFT)/capture_three.log
@@ -86,8 +88,9 @@ check-capture-three: $(SHIFT)/top_chains.hex $(SHIFT)/models/lvt.done
 SIGNOFF_DIR = $(RELEASE_SIGNOFF)
 POWER_PLATFORM = $(FLOW_HOME)/platforms/asap7
 POWER_CELL_LEFS = $(POWER_PLATFORM)/lef/asap7_tech_1x_201209.lef \
-  $(POWER_PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(POWER_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef
-POWER_CELL_LIBS = $(foreach vt,RVT LVT,$(wildcard \
+  $(POWER_PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(POWER_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(POWER_PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+POWER_CELL_LIBS = $(foreach vt,RVT LVT SLVT,$(wildcard \
   $(POWER_PLATFORM)/lib/NLDM/asap7sc7p5t_AO_$(vt)_TT_nldm_211120.lib.gz \
   $(POWER_PLATFORM)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_TT_nldm_220122.lib.gz \
   $(POWER_PLATFORM)/lib/NLDM/asap7sc7p5t_OA_$(vt)_TT_nldm_211120.lib.gz \
