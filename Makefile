@@ -35,6 +35,7 @@ include mk/eco.mk
 include mk/revision.mk
 include mk/recovery.mk
 include mk/metal.mk
+include mk/speed.mk
 include mk/signoff.mk
 include mk/power.mk
 include mk/handoff.mk

@@ -1,8 +1,10 @@
 #!/usr/bin/env python3
-"""Threshold-voltage twins for the power ECO, checked against the kit's LEFs.
+"""Threshold-voltage twins for the power and speed ECOs, checked against the kit's LEFs.
 
 Each LVT master of the start netlist is paired with the RVT master of the same
-name. A pair is written only if both macros have the same class, size, site and
+name. With --slvt-lef, every master of the netlist gets its whole ladder
+instead (RVT, LVT and SLVT of the same name), written as the faster and the
+slower twin of each class. A pair is written only if both macros have the same class, size, site and
 symmetry, the same pins with the same direction, use and shapes, and the same
 obstructions on the routing layers. Implant layers differ by design and are
 left out. Any pair that fails stops the script.
@@ -88,11 +90,15 @@ def main():
     parser.add_argument("--netlist", required=True, help="start netlist whose LVT masters are paired")
     parser.add_argument("--pair", nargs=2, action="append", default=[], metavar=("LVT", "RVT"),
                         help="a pair to check beside the netlist's own")
+    parser.add_argument("--slvt-lef", help="pair the whole ladder RVT, LVT, SLVT")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
     lvt = read_macros(args.lvt_lef)
     rvt = read_macros(args.rvt_lef)
+    if args.slvt_lef:
+        ladder(args, rvt, lvt, read_macros(args.slvt_lef))
+        return
     masters = sorted(set(re.findall(r"^\s*(\w+_ASAP7_75t_L)\s", Path(args.netlist).read_text(), re.M)))
     if not masters:
         sys.exit(f"vt_pairs: no LVT master in {args.netlist}")
@@ -114,6 +120,36 @@ def main():
     lines.append("]")
     Path(args.out).write_text("\n".join(lines) + "\n")
     print(f"vt_pairs: {len(pairs)} pairs share footprint and pin shapes")
+
+
+def ladder(args, rvt, lvt, slvt):
+    found = re.findall(r"^\s*(\w+)_ASAP7_75t_(R|L|SL)\s", Path(args.netlist).read_text(), re.M)
+    bases = sorted({base for base, _ in found})
+    if not bases:
+        sys.exit(f"vt_pairs: no standard cell in {args.netlist}")
+    views = {"R": rvt, "L": lvt, "SL": slvt}
+    steps = [(f"{base}_ASAP7_75t_{slow}", f"{base}_ASAP7_75t_{fast}", views[slow], views[fast])
+             for base in bases for slow, fast in (("R", "L"), ("L", "SL"))]
+    failed = []
+    pairs = []
+    for slow, fast, slow_view, fast_view in steps:
+        if slow not in slow_view or fast not in fast_view:
+            failed.append(f"{slow} -> {fast}: not in the LEFs")
+            continue
+        for difference in differences(slow_view[slow], fast_view[fast]):
+            failed.append(f"{slow} -> {fast}: {difference}")
+        pairs.append((slow, fast))
+    if failed:
+        print("\n".join(f"vt_pairs: FAIL {line}" for line in failed))
+        sys.exit(f"vt_pairs: {len(failed)} differences in {len(steps)} pairs")
+
+    lines = ["set vt_faster [dict create \\"]
+    lines += [f"  {slow} {fast} \\" for slow, fast in pairs]
+    lines += ["]", "set vt_slower [dict create \\"]
+    lines += [f"  {fast} {slow} \\" for slow, fast in pairs]
+    lines += ["]", "set vt_twin $vt_slower"]
+    Path(args.out).write_text("\n".join(lines) + "\n")
+    print(f"vt_pairs: {len(pairs)} pairs of {len(bases)} cells share footprint and pin shapes")
 
 
 if __name__ == "__main__":

@@ -152,7 +152,8 @@ set kept {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set master [[$inst getMaster] getName]
-  if {![string match *_ASAP7_75t_L $master] || [llength [get_lib_cells -quiet $master]] == 0} {
+  if {!([string match *_ASAP7_75t_L $master] || [string match *_ASAP7_75t_SL $master])
+      || [llength [get_lib_cells -quiet $master]] == 0} {
     continue
   }
   if {[dict exists $clock_cells $name]} {
@@ -174,9 +175,10 @@ foreach inst [$block getInsts] {
   }
   lappend candidates [list $name [cell_slack $cell]]
 }
-puts "power_eco: [llength $candidates] LVT cells are candidates, [dict size $kept] kept before timing"
+puts "power_eco: [llength $candidates] LVT and SLVT cells are candidates, [dict size $kept] kept before timing"
 
 # threshold swaps, most slack first
+# Each cell moves one class down, SLVT to LVT or LVT to RVT.
 # Each swap is timed at once. A swap that leaves any path through the cell
 # under the floor is taken back, so every path through a changed cell has been
 # timed after its own last change.
@@ -199,7 +201,7 @@ foreach entry [lsort -real -decreasing -index 1 $candidates] {
   }
   dict set swapped $name [list $master $twin $before $after]
 }
-puts "power_eco: [dict size $swapped] cells swapped to RVT"
+puts "power_eco: [dict size $swapped] cells swapped to their slower twins"
 
 # smaller drives
 # A cell takes the next smaller drive of its own threshold class that is no
@@ -376,7 +378,7 @@ set kept_classes {}
 dict for {name why} $kept {
   set inst [$block findInst $name]
   set master [[$inst getMaster] getName]
-  if {![string match *_ASAP7_75t_L $master]} {
+  if {!([string match *_ASAP7_75t_L $master] || [string match *_ASAP7_75t_SL $master])} {
     continue
   }
   set class ""

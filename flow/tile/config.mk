@@ -78,3 +78,19 @@ TILE_POWER_OUTPUT_MARGIN = 0
 # every logic cell within the reach of each kind.
 TILE_SPARE_PITCH = 12
 TILE_SPARE_REACH = 15.1
+
+# speed ECO of release 1.4 at the 1.25 GHz grade
+# Floors are in the stage's own timing, which read up to 1.6 ps more setup
+# slack than sign-off in the tile, so 5 ps leaves about 3 ps at sign-off.
+TILE_SPEED_SETUP_FLOOR = 5
+TILE_SPEED_OUTPUT_MARGIN = 0
+TILE_SPEED_HOLD_FLOOR = 8
+# the 1.2 recovery again, with the grade's floors
+TILE_TRIM_SETUP_FLOOR = 5
+TILE_TRIM_RESIZE_FLOOR = 60
+TILE_TRIM_ROUTED_SETUP_FLOOR = 3
+TILE_TRIM_HOLD_FLOOR = 8
+TILE_TRIM_MODE_GUARD = 100
+TILE_TRIM_MODE_HOLD_GUARD = 0
+TILE_TRIM_RESIZE = 0
+TILE_TRIM_OUTPUT_MARGIN = 0

@@ -95,3 +95,18 @@ TOP_SPARE_REACH = 20.7
 # The pairs give the revision of releases 1.0 to 1.2 until a metal change.
 TOP_REVISION_START = 1
 TOP_REVISION_BITS = 8
+
+# speed ECO of release 1.4 at the 1.25 GHz grade
+# The stage read up to 7.3 ps more setup slack than sign-off at the top, and
+# output paths keep the 40 ps of the recovery for the flat timing.
+TOP_SPEED_SETUP_FLOOR = 10
+TOP_SPEED_OUTPUT_MARGIN = 40
+TOP_SPEED_HOLD_FLOOR = 8
+TOP_TRIM_SETUP_FLOOR = 10
+TOP_TRIM_RESIZE_FLOOR = 60
+TOP_TRIM_ROUTED_SETUP_FLOOR = 8
+TOP_TRIM_HOLD_FLOOR = 8
+TOP_TRIM_MODE_GUARD = 100
+TOP_TRIM_MODE_HOLD_GUARD = 0
+TOP_TRIM_RESIZE = 0
+TOP_TRIM_OUTPUT_MARGIN = 40

@@ -1,0 +1,227 @@
+# Release 1.4 closes the routed 1.3 layouts at the 1.25 GHz grade. The speed
+# ECO swaps cells on the failing paths to faster twins of the same
+# footprint, and the power recovery of 1.2 then runs again with the grade's
+# floors, so that no cell is faster than its paths need at 0.800 ns.
+
+SPEED = $(BUILD)/speed
+SPEED_TILE = $(SPEED)/tile
+SPEED_TOP = $(SPEED)/top
+TRIM = $(BUILD)/trim
+TRIM_TILE = $(TRIM)/tile
+TRIM_TOP = $(TRIM)/top
+SPEED_VT = RVT LVT SLVT
+GRADE_ENV = CORE_PERIOD_PS=800 LINK_IN_PS=379 LINK_OUT_PS=337
+
+.PHONY: check-start-spare-tile check-start-metal-top speed-tile speed-top trim-tile trim-top
+
+# The stages start from the 1.3 layouts, which must equal the DEFs of
+# release 1.3 (eco/release4.md5) byte for byte.
+check-start-spare-tile: $(SPARE_TILE)/final.def
+	grep ' $(SPARE_TILE)/final.def$$' eco/release4.md5 | md5sum -c -
+
+check-start-metal-top: $(METAL)/top/final.def
+	grep ' $(METAL)/top/final.def$$' eco/release4.md5 | md5sum -c -
+
+# the whole Vt ladder of each netlist, checked against the kit's LEFs
+vt_ladder = python3 scripts/vt_pairs.py --rvt-lef $(call vt_lefs,RVT) --lvt-lef $(call vt_lefs,LVT) \
+  --slvt-lef $(call vt_lefs,SLVT) --netlist $(1) --out $(2)
+
+$(SPEED_TILE)/vt_pairs.tcl: $(SPARE_TILE)/final.v scripts/vt_pairs.py
+	mkdir -p $(@D)
+	$(call vt_ladder,$<,$@.tmp)
+	mv $@.tmp $@
+
+$(SPEED_TOP)/vt_pairs.tcl: $(METAL)/top/final.v scripts/vt_pairs.py
+	mkdir -p $(@D)
+	$(call vt_ladder,$<,$@.tmp)
+	mv $@.tmp $@
+
+speed_env = SPEED_SETUP_FLOOR=$($(1)_SPEED_SETUP_FLOOR) SPEED_OUTPUT_MARGIN=$($(1)_SPEED_OUTPUT_MARGIN) \
+  SPEED_HOLD_FLOOR=$($(1)_SPEED_HOLD_FLOOR) SPEED_PATHS=$(SPEED_PATHS) SPEED_ROUNDS=$(SPEED_ROUNDS) \
+  SPEED_ALLOW_OPEN=$(SPEED_ALLOW_OPEN) RCX_RULES=$(PLATFORM)/rcx_patterns.rules
+SPEED_PATHS = 5000
+SPEED_ROUNDS = 30
+SPEED_ALLOW_OPEN = 0
+
+# grade recovery: the 1.2 stage's settings for one level, with the grade's floors
+trim_env = POWER_SETUP_FLOOR=$($(1)_TRIM_SETUP_FLOOR) POWER_RESIZE_FLOOR=$($(1)_TRIM_RESIZE_FLOOR) \
+  POWER_ROUTED_SETUP_FLOOR=$($(1)_TRIM_ROUTED_SETUP_FLOOR) POWER_HOLD_FLOOR=$($(1)_TRIM_HOLD_FLOOR) \
+  POWER_MODE_GUARD=$($(1)_TRIM_MODE_GUARD) POWER_MODE_HOLD_GUARD=$($(1)_TRIM_MODE_HOLD_GUARD) \
+  POWER_RESIZE=$($(1)_TRIM_RESIZE) POWER_OUTPUT_MARGIN=$($(1)_TRIM_OUTPUT_MARGIN) RCX_RULES=$(PLATFORM)/rcx_patterns.rules
+
+# tile
+
+SPEED_TILE_LIBS = $(call vt_libs,SS,$(SPEED_VT))
+SPEED_TILE_BASE_ENV = $(TILE_ENV) $(GRADE_ENV) CELL_LEFS='$(call vt_lefs,$(SPEED_VT))' LIB_FILES='$(SPEED_TILE_LIBS)' \
+  FAST_LIB_FILES='$(call vt_libs,FF,$(SPEED_VT))' \
+  FILL_CELLS='$(TILE_FILL_CELLS)' PHYSICAL_CELLS='$(TILE_FILL_CELLS) TAPCELL_ASAP7_75t_R' \
+  CLOCK_LAYERS=$(TILE_CLOCK_LAYERS) CHECKS_SCRIPT=$(CURDIR)/flow/common/checks.tcl UNTIMED_PORTS='spare_*'
+SPEED_TILE_ENV = $(SPEED_TILE_BASE_ENV) START_DB=$(CURDIR)/$(SPARE_TILE)/final.odb OUT_DIR=$(CURDIR)/$(SPEED_TILE)
+
+$(SPEED)/.stamp/tile: | check-start-spare-tile
+
+$(SPEED)/.stamp/tile: $(SPARE_TILE)/final.odb $(SPEED_TILE)/vt_pairs.tcl $(TILE_POWER_SDC) flow/common/speed_eco.tcl \
+    flow/common/corners.tcl flow/common/design.tcl flow/common/report_corners.tcl flow/common/checks.tcl FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(call speed_env,TILE) $(GRADE_ENV) $(SPEED_VT)
+
+$(SPEED_TILE)/final.odb $(SPEED_TILE)/final.def $(SPEED_TILE)/final.v &: $(SPEED)/.stamp/tile
+	mkdir -p $(SPEED_TILE)/reports
+	@echo $(notdir $@); env $(SPEED_TILE_ENV) SDC_FILE=$(CURDIR)/$(TILE_POWER_SDC) $(call speed_env,TILE) \
+	  VT_PAIRS=$(CURDIR)/$(SPEED_TILE)/vt_pairs.tcl \
+	  $(call run_layout,flow/common/speed_eco.tcl,$(SPEED_TILE)/speed_eco.log)
+	@grep -E '^speed_eco: ' $(SPEED_TILE)/speed_eco.log | grep -v ' back to '
+
+# slack of the other modes at the grade, for the recovery's guards
+TRIM_TILE_ENV = $(SPEED_TILE_BASE_ENV) START_DB=$(CURDIR)/$(SPEED_TILE)/final.odb OUT_DIR=$(CURDIR)/$(TRIM_TILE)
+
+$(TRIM_TILE)/slack_%.tsv: $(SPEED_TILE)/final.odb constraints/hxe_tile_%.sdc flow/common/power_slack.tcl
+	mkdir -p $(@D)/reports
+	@echo $(notdir $@); env $(TRIM_TILE_ENV) SDC_FILE=$(CURDIR)/constraints/hxe_tile_$*.sdc SLACK_FILE=$(CURDIR)/$@ \
+	  RCX_RULES=$(PLATFORM)/rcx_patterns.rules $(call run_layout,flow/common/power_slack.tcl,$(TRIM_TILE)/slack_$*.log)
+	@grep '^power_slack:' $(TRIM_TILE)/slack_$*.log
+
+$(TRIM_TILE)/vt_pairs.tcl: $(SPEED_TILE)/final.v scripts/vt_pairs.py
+	mkdir -p $(@D)
+	$(call vt_ladder,$<,$@.tmp)
+	mv $@.tmp $@
+
+$(TRIM)/.stamp/tile: $(SPEED_TILE)/final.odb $(TRIM_TILE)/vt_pairs.tcl $(TILE_POWER_SDC) \
+    $(foreach mode,$(TILE_POWER_OTHER_MODES),$(TRIM_TILE)/slack_$(mode).tsv) flow/common/power_eco.tcl \
+    flow/common/corners.tcl flow/common/design.tcl flow/common/report_corners.tcl flow/common/checks.tcl FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(call trim_env,TILE) $(GRADE_ENV) $(SPEED_VT)
+
+$(TRIM_TILE)/final.odb $(TRIM_TILE)/final.def $(TRIM_TILE)/final.v &: $(TRIM)/.stamp/tile
+	@echo $(notdir $@); env $(TRIM_TILE_ENV) SDC_FILE=$(CURDIR)/$(TILE_POWER_SDC) $(call trim_env,TILE) \
+	  VT_PAIRS=$(CURDIR)/$(TRIM_TILE)/vt_pairs.tcl \
+	  OTHER_MODE_SLACK='$(foreach mode,$(TILE_POWER_OTHER_MODES),$(CURDIR)/$(TRIM_TILE)/slack_$(mode).tsv)' \
+	  $(call run_layout,flow/common/power_eco.tcl,$(TRIM_TILE)/power_eco.log)
+	@grep -E '^power_eco: [^ ]+ (cells|LVT|leakage|start|end|routed|rerouted|kept)' $(TRIM_TILE)/power_eco.log
+
+$(TRIM_TILE)/final.gds: $(TRIM_TILE)/final.def flow/common/gds.py
+	klayout -zz -r flow/common/gds.py -rd tech_file=$(PLATFORM)/KLayout/asap7.lyt \
+	  -rd lef_files='$(PLATFORM)/lef/asap7_tech_1x_201209.lef $(call vt_lefs,$(SPEED_VT))' \
+	  -rd gds_files='$(foreach vt,$(SPEED_VT),$(PLATFORM)/gds/asap7sc7p5t_28_$(subst RVT,R,$(subst LVT,L,$(vt)))_220121a.gds)' \
+	  -rd def_file=$(TRIM_TILE)/final.def -rd design=$(TILE_DESIGN) -rd out_file=$(TRIM_TILE)/final.tmp.gds \
+	  > $(TRIM_TILE)/6_gds.log 2>&1 || { tail -n 20 $(TRIM_TILE)/6_gds.log; exit 1; }
+	mv $(TRIM_TILE)/final.tmp.gds $@
+
+# one corner a session, as for the earlier views
+TRIM_TILE_VIEW_ENV = $(TILE_VIEW_ENV) CELL_LEFS='$(call vt_lefs,$(SPEED_VT))' OUT_DIR=$(CURDIR)/$(TRIM_TILE)
+
+$(TRIM)/.stamp/tile_views: $(TRIM_TILE)/final.odb $(TILE_SDC) flow/tile/views.tcl flow/common/platform.tcl FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(SPEED_VT)
+
+$(TRIM_TILE)/hxe_tile_ss.lib $(TRIM_TILE)/hxe_tile.lef &: $(TRIM)/.stamp/tile_views
+	@echo $(notdir $@); env $(TRIM_TILE_VIEW_ENV) VIEW_CORNER=ss LIB_FILES='$(call vt_libs,SS,$(SPEED_VT))' \
+	  $(call run_layout,flow/tile/views.tcl,$(TRIM_TILE)/4_views_ss.log)
+
+$(TRIM_TILE)/hxe_tile_tt.lib: $(TRIM)/.stamp/tile_views
+	@echo $(notdir $@); env $(TRIM_TILE_VIEW_ENV) VIEW_CORNER=tt LIB_FILES='$(call vt_libs,TT,$(SPEED_VT))' \
+	  $(call run_layout,flow/tile/views.tcl,$(TRIM_TILE)/4_views_tt.log)
+
+$(TRIM_TILE)/hxe_tile_ff.lib: $(TRIM)/.stamp/tile_views
+	@echo $(notdir $@); env $(TRIM_TILE_VIEW_ENV) VIEW_CORNER=ff LIB_FILES='$(call vt_libs,FF,$(SPEED_VT))' \
+	  $(call run_layout,flow/tile/views.tcl,$(TRIM_TILE)/4_views_ff.log)
+
+TRIM_TILE_VIEWS = $(TRIM_TILE)/hxe_tile.lef $(TRIM_TILE)/hxe_tile_ss.lib $(TRIM_TILE)/hxe_tile_tt.lib \
+  $(TRIM_TILE)/hxe_tile_ff.lib
+
+$(SPEED_TILE)/reports/3_scan_chains.rpt: $(SPARE_TILE)/reports/3_scan_chains.rpt
+	mkdir -p $(@D) && cp $< $@
+
+$(TRIM_TILE)/reports/3_scan_chains.rpt: $(SPEED_TILE)/reports/3_scan_chains.rpt
+	mkdir -p $(@D) && cp $< $@
+
+speed-tile: $(SPEED_TILE)/final.odb
+trim-tile: $(TRIM_TILE)/final.gds $(TRIM_TILE_VIEWS) $(TRIM_TILE)/reports/3_scan_chains.rpt
+
+# top: the spine's own cells, on the 1.4 tile's views
+
+SPEED_TOP_BASE_ENV = $(TOP_ENV) $(GRADE_ENV) CELL_LEFS='$(call vt_lefs,$(SPEED_VT))' \
+  LIB_FILES='$(call vt_libs,SS,$(SPEED_VT))' FAST_LIB_FILES='$(call vt_libs,FF,$(SPEED_VT))' \
+  MACRO_LEFS='$(CURDIR)/$(TRIM_TILE)/hxe_tile.lef $(SRAM_LEF)' \
+  MACRO_LIBS='$(CURDIR)/$(TRIM_TILE)/hxe_tile_ss.lib $(CURDIR)/$(SRAM_LIB)' \
+  FAST_MACRO_LIBS='$(CURDIR)/$(TRIM_TILE)/hxe_tile_ff.lib $(CURDIR)/$(SRAM_LIB)' \
+  FILL_CELLS='$(TOP_FILL_CELLS)' PHYSICAL_CELLS='$(TOP_FILL_CELLS) TAPCELL_ASAP7_75t_R' \
+  CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) CHECKS_SCRIPT=$(CURDIR)/flow/top/checks.tcl \
+  UNTIMED_PORTS='$(TOP_UNTIMED_PORTS) spare_*'
+SPEED_TOP_ENV = $(SPEED_TOP_BASE_ENV) START_DB=$(CURDIR)/$(METAL_TOP)/final.odb OUT_DIR=$(CURDIR)/$(SPEED_TOP)
+SPEED_TILE_VIEWS = $(TRIM_TILE)/hxe_tile.lef $(TRIM_TILE)/hxe_tile_ss.lib $(TRIM_TILE)/hxe_tile_ff.lib
+
+$(SPEED)/.stamp/top: | check-start-metal-top
+
+$(SPEED)/.stamp/top: $(METAL_TOP)/final.odb $(SPEED_TOP)/vt_pairs.tcl $(TOP_POWER_SDC) $(SPEED_TILE_VIEWS) \
+    flow/common/speed_eco.tcl flow/common/corners.tcl flow/common/design.tcl flow/common/report_corners.tcl \
+    flow/top/checks.tcl FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(call speed_env,TOP) $(GRADE_ENV) $(SPEED_VT) $(TOP_UNTIMED_PORTS)
+
+$(SPEED_TOP)/final.odb $(SPEED_TOP)/final.def $(SPEED_TOP)/final.v &: $(SPEED)/.stamp/top
+	mkdir -p $(SPEED_TOP)/reports
+	@echo $(notdir $@); env $(SPEED_TOP_ENV) SDC_FILE=$(CURDIR)/$(TOP_POWER_SDC) $(call speed_env,TOP) \
+	  VT_PAIRS=$(CURDIR)/$(SPEED_TOP)/vt_pairs.tcl \
+	  $(call run_layout,flow/common/speed_eco.tcl,$(SPEED_TOP)/speed_eco.log)
+	@grep -E '^speed_eco: ' $(SPEED_TOP)/speed_eco.log | grep -v ' back to '
+
+TRIM_TOP_ENV = $(SPEED_TOP_BASE_ENV) START_DB=$(CURDIR)/$(SPEED_TOP)/final.odb OUT_DIR=$(CURDIR)/$(TRIM_TOP)
+
+$(TRIM_TOP)/slack_%.tsv: $(SPEED_TOP)/final.odb $(SPEED_TILE_VIEWS) constraints/hxe_top_%.sdc flow/common/power_slack.tcl
+	mkdir -p $(@D)/reports
+	@echo $(notdir $@); env $(TRIM_TOP_ENV) SDC_FILE=$(CURDIR)/constraints/hxe_top_$*.sdc SLACK_FILE=$(CURDIR)/$@ \
+	  RCX_RULES=$(PLATFORM)/rcx_patterns.rules $(call run_layout,flow/common/power_slack.tcl,$(TRIM_TOP)/slack_$*.log)
+	@grep '^power_slack:' $(TRIM_TOP)/slack_$*.log
+
+$(TRIM_TOP)/vt_pairs.tcl: $(SPEED_TOP)/final.v scripts/vt_pairs.py
+	mkdir -p $(@D)
+	$(call vt_ladder,$<,$@.tmp)
+	mv $@.tmp $@
+
+$(TRIM)/.stamp/top: $(SPEED_TOP)/final.odb $(TRIM_TOP)/vt_pairs.tcl $(TOP_POWER_SDC) $(SPEED_TILE_VIEWS) \
+    $(foreach mode,$(TOP_POWER_OTHER_MODES),$(TRIM_TOP)/slack_$(mode).tsv) flow/common/power_eco.tcl \
+    flow/common/corners.tcl flow/common/design.tcl flow/common/report_corners.tcl flow/top/checks.tcl FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(call trim_env,TOP) $(GRADE_ENV) $(SPEED_VT) $(TOP_UNTIMED_PORTS)
+
+$(TRIM_TOP)/final.odb $(TRIM_TOP)/final.def $(TRIM_TOP)/final.v &: $(TRIM)/.stamp/top
+	@echo $(notdir $@); env $(TRIM_TOP_ENV) SDC_FILE=$(CURDIR)/$(TOP_POWER_SDC) $(call trim_env,TOP) \
+	  VT_PAIRS=$(CURDIR)/$(TRIM_TOP)/vt_pairs.tcl \
+	  OTHER_MODE_SLACK='$(foreach mode,$(TOP_POWER_OTHER_MODES),$(CURDIR)/$(TRIM_TOP)/slack_$(mode).tsv)' \
+	  $(call run_layout,flow/common/power_eco.tcl,$(TRIM_TOP)/power_eco.log)
+	@grep -E '^power_eco: [^ ]+ (cells|LVT|leakage|start|end|routed|rerouted|kept)' $(TRIM_TOP)/power_eco.log
+
+speed-top: $(SPEED_TOP)/final.odb
+trim-top: $(TRIM_TOP)/final.odb
+
+# the revision field of 1.4, set in metal on the closed top
+METAL14 = $(BUILD)/metal14
+METAL14_TOP = $(METAL14)/top
+METAL14_START ?= $(TRIM_TOP)
+METAL14_TOP_CHANGES = eco/release14/revision_top.changes
+
+METAL14_TOP_ENV = $(SPEED_TOP_BASE_ENV) SDC_FILE=$(CURDIR)/$(TOP_POWER_SDC) \
+  START_DB=$(CURDIR)/$(METAL14_START)/final.odb OUT_DIR=$(CURDIR)/$(METAL14_TOP)
+
+.PHONY: metal14-top
+
+$(METAL14)/.stamp/top: $(METAL14_START)/final.odb $(METAL14_TOP_CHANGES) $(SPARE_KINDS) $(TOP_POWER_SDC) \
+    $(SPEED_TILE_VIEWS) flow/common/metal_eco.tcl flow/common/corners.tcl flow/common/design.tcl \
+    flow/common/report_corners.tcl flow/top/checks.tcl FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(metal_env) $(GRADE_ENV) $(SPEED_VT)
+
+$(METAL14_TOP)/final.odb $(METAL14_TOP)/final.def $(METAL14_TOP)/final.v &: $(METAL14)/.stamp/top
+	mkdir -p $(METAL14_TOP)/reports
+	@echo $(notdir $@); env $(METAL14_TOP_ENV) $(metal_env) ECO_CHANGES=$(CURDIR)/$(METAL14_TOP_CHANGES) \
+	  $(call run_layout,flow/common/metal_eco.tcl,$(METAL14_TOP)/metal_eco.log)
+	@grep -E '^metal_eco: ' $(METAL14_TOP)/metal_eco.log | grep -v 'free spares'
+
+$(METAL14_TOP)/reports/3_scan_chains.rpt: $(METAL_TOP)/reports/3_scan_chains.rpt
+	mkdir -p $(@D) && cp $< $@
+
+$(METAL14_TOP)/final.gds: $(METAL14_TOP)/final.def $(TRIM_TILE)/final.gds $(TRIM_TILE)/hxe_tile.lef flow/common/gds.py
+	klayout -zz -r flow/common/gds.py -rd tech_file=$(PLATFORM)/KLayout/asap7.lyt \
+	  -rd lef_files='$(PLATFORM)/lef/asap7_tech_1x_201209.lef $(call vt_lefs,$(SPEED_VT)) $(CURDIR)/$(TRIM_TILE)/hxe_tile.lef $(SRAM_LEF)' \
+	  -rd gds_files='$(foreach vt,$(SPEED_VT),$(PLATFORM)/gds/asap7sc7p5t_28_$(subst RVT,R,$(subst LVT,L,$(vt)))_220121a.gds)' \
+	  -rd block_files=$(TRIM_TILE)/final.gds -rd allow_empty='$(TOP_GDS_ALLOW_EMPTY)' \
+	  -rd def_file=$(METAL14_TOP)/final.def -rd design=$(TOP_DESIGN) -rd out_file=$(METAL14_TOP)/final.tmp.gds \
+	  > $(METAL14_TOP)/6_gds.log 2>&1 || { tail -n 20 $(METAL14_TOP)/6_gds.log; exit 1; }
+	mv $(METAL14_TOP)/final.tmp.gds $@
+
+metal14-top: $(METAL14_TOP)/final.gds $(METAL14_TOP)/reports/3_scan_chains.rpt
