@@ -7,14 +7,14 @@ BUILD = build
 TILE = $(BUILD)/tile
 TOP = $(BUILD)/top
 
-# Release 1.3 adds spare cells to the 1.2 layouts and sets the top's
-# revision field in metal. It rests on 1.2, 1.1 and 1.0, which make rebuilds
-# in turn, so the checks and the hand-off read its tile, top and sign-off
-# runs, and the sources of 1.1 with the revision patch.
-RELEASE_TILE = $(BUILD)/spare/tile
-RELEASE_TOP = $(BUILD)/metal/top
-RELEASE_SIGNOFF = $(BUILD)/signoff/spare
-RELEASE_SRC = $(BUILD)/rev/src
+# Release 1.4 closes the 1.3 layouts at the 1.25 GHz grade and sets the
+# top's revision in metal. It rests on 1.3, 1.2, 1.1 and 1.0, which make
+# rebuilds in turn, so the checks and the hand-off read its tile, top and
+# sign-off runs, and the sources of 1.3 with the 1.4 patches.
+RELEASE_TILE = $(BUILD)/trim/tile
+RELEASE_TOP = $(BUILD)/metal14/top
+RELEASE_SIGNOFF = $(BUILD)/signoff/speed
+RELEASE_SRC = $(BUILD)/rel14/src
 STAMP = scripts/stamp.py
 
 .DELETE_ON_ERROR:

@@ -8,13 +8,16 @@ SRAM_CELL = fakeregfile_128x64
 
 FLAT_RUNS = $(foreach mode,func shift capture,$(mode)-SS $(mode)-FF)
 FLAT_TARGETS = $(addprefix check-flat-,$(FLAT_RUNS))
+FLAT_GRADE_TARGETS = $(addprefix check-flat-1.25ghz-,$(FLAT_RUNS))
+TILE_GRADE_SIGNOFF = $(RELEASE_SIGNOFF)/$(TILE_DESIGN)_1.25ghz
+TOP_GRADE_SIGNOFF = $(RELEASE_SIGNOFF)/$(TOP_DESIGN)_1.25ghz
 
-.PHONY: project-final-checks final-checks final-checks-selftest check-flat-timing $(FLAT_TARGETS) \
+.PHONY: project-final-checks final-checks final-checks-selftest check-flat-timing check-flat-timing-1.25ghz $(FLAT_TARGETS) $(FLAT_GRADE_TARGETS) \
   check-flat-timing-tight check-flat-timing-missing check-vt-hold check-stagger check-final-cases
 
 project-final-checks: final-checks final-checks-selftest
 
-final-checks: check-flat-timing check-vt-hold check-stagger
+final-checks: check-flat-timing check-flat-timing-1.25ghz check-vt-hold check-stagger
 
 final-checks-selftest: check-final-cases check-flat-timing-tight check-flat-timing-missing
 
@@ -26,12 +29,19 @@ final-checks-selftest: check-final-cases check-flat-timing-tight check-flat-timi
 # $(1) mode, $(2) corner
 flat_env = DESIGN=$(TOP_DESIGN) MODE=$(1) CORNER=$(2) CHECKS='$(if $(filter SS,$(2)),setup hold,hold)' \
   THREADS=$(FINAL_CHECK_THREADS) \
-  LIB_FILES='$(call vt_libs,$(2),$(sort $(TILE_VT) $(TOP_VT))) $(CURDIR)/$(SRAM_LIB)' \
+  LIB_FILES='$(call vt_libs,$(2),RVT LVT SLVT) $(CURDIR)/$(SRAM_LIB)' \
   NETLIST=$(TOP_SIGNOFF)/layout/final.v SPEF=$(TOP_SIGNOFF)/parasitics/$(2).spef \
   BLOCK_NETLIST=$(TILE_SIGNOFF)/layout/final.v BLOCK_SPEF=$(TILE_SIGNOFF)/parasitics/$(2).spef \
   BLOCK_INSTANCES='$(TILE_INSTANCES)' SDC_FILE=$(CURDIR)/constraints/$(TOP_DESIGN)_$(1).sdc
 
 check-flat-timing: $(FLAT_TARGETS)
+
+# the 1.25 GHz grade, on its own sign-off runs of the same layouts
+flat_grade_env = $(call flat_env,$(1),$(2)) $(GRADE_ENV) \
+  NETLIST=$(TOP_GRADE_SIGNOFF)/layout/final.v SPEF=$(TOP_GRADE_SIGNOFF)/parasitics/$(2).spef \
+  BLOCK_NETLIST=$(TILE_GRADE_SIGNOFF)/layout/final.v BLOCK_SPEF=$(TILE_GRADE_SIGNOFF)/parasitics/$(2).spef
+
+check-flat-timing-1.25ghz: $(FLAT_GRADE_TARGETS)
 
 $(FLAT_TARGETS): check-flat-%:
 	mkdir -p $(FINAL_CHECKS)
@@ -39,6 +49,13 @@ $(FLAT_TARGETS): check-flat-%:
 	  REPORT_FILE=$(FINAL_CHECKS)/flat_$*.rpt \
 	  $(call run_layout,scripts/flat_timing.tcl,$(FINAL_CHECKS)/flat_$*.log)
 	@grep -E '^(PASS|FAIL) ' $(FINAL_CHECKS)/flat_$*.log
+
+$(FLAT_GRADE_TARGETS): check-flat-1.25ghz-%:
+	mkdir -p $(FINAL_CHECKS)
+	@echo flat timing 1.25 GHz $*; env $(call flat_grade_env,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*))) \
+	  REPORT_FILE=$(FINAL_CHECKS)/flat_1.25ghz_$*.rpt \
+	  $(call run_layout,scripts/flat_timing.tcl,$(FINAL_CHECKS)/flat_1.25ghz_$*.log)
+	@grep -E '^(PASS|FAIL) ' $(FINAL_CHECKS)/flat_1.25ghz_$*.log
 
 # The limit is set 1 ps above the setup slack just measured, and the check
 # must fail on it.

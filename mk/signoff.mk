@@ -4,29 +4,31 @@ SIGNOFF_RUN_CORES = 8
 # lie within 2% of runs/signoff.csv.
 SIGNOFF_RUN_OPTIONS = --release
 
-.PHONY: signoff signoff-tile signoff-spare-top signoff-top signoff-scripts signoff-1.0 signoff-tile-1.0 signoff-top-1.0 \
+SIGNOFF_1.3 = $(BUILD)/signoff/spare
+
+.PHONY: signoff signoff-tile signoff-top signoff-scripts signoff-1.3 signoff-tile-1.3 signoff-spare-top-1.3 \
+  signoff-top-1.3 signoff-1.0 signoff-tile-1.0 signoff-top-1.0 \
   signoff-1.1 signoff-tile-1.1 signoff-top-1.1 signoff-1.2 signoff-tile-1.2 signoff-top-1.2
 
-# Release 1.3: the flow rebuilds the 1.0 layouts from rtl/, the 1.1 ECO and
-# the 1.2 power recovery build on them, each checked against its release's
-# DEFs, and the spare-cell and metal-only stages build the release. The tile
-# is judged first, because the top's levels check reads its report. The top's
-# spare-cell layout is judged against 1.2 by the frozen and equivalence
-# checks alone (--release admits no --only), and the top after the metal
-# change against that layout. The project's own checks run after all, with
-# -k so that one miss does not hide the others.
+# Release 1.4: the flow rebuilds the 1.0 layouts from rtl/, and the 1.1 ECO,
+# the 1.2 power recovery and the 1.3 spare-cell and metal-only stages build
+# on them, each checked against its release's DEFs. The speed ECO and the
+# recovery at the 1.25 GHz grade's floors build the release, and the top's
+# revision is set in metal. Each level is judged at both grades, the tile
+# first, because the top's levels check reads its report. The project's own
+# checks run after all, with -k so that one miss does not hide the others.
 signoff: signoff-top
 	$(MAKE) -k signoff-scripts
 
-signoff-tile: eco-src spare-tile
-	$(SIGNOFF) run signoff/spare/hxe_tile.toml $(SIGNOFF_RUN_OPTIONS) -j $(SIGNOFF_RUN_CORES) --out $(RELEASE_SIGNOFF)/hxe_tile
+signoff-tile: eco-src trim-tile
+	$(SIGNOFF) run signoff/speed/hxe_tile.toml $(SIGNOFF_RUN_OPTIONS) -j $(SIGNOFF_RUN_CORES) --out $(RELEASE_SIGNOFF)/hxe_tile
+	$(SIGNOFF) run signoff/speed/hxe_tile.grade125.toml $(SIGNOFF_RUN_OPTIONS) -j $(SIGNOFF_RUN_CORES) \
+	  --out $(RELEASE_SIGNOFF)/hxe_tile_1.25ghz
 
-signoff-spare-top: signoff-tile spare-top
-	$(SIGNOFF) run signoff/spare/hxe_top.toml --only frozen -j $(SIGNOFF_RUN_CORES) --out $(RELEASE_SIGNOFF)/hxe_top_spare_frozen
-	$(SIGNOFF) run signoff/spare/hxe_top.toml --only equiv -j $(SIGNOFF_RUN_CORES) --out $(RELEASE_SIGNOFF)/hxe_top_spare_equiv
-
-signoff-top: signoff-spare-top rev-src $(REV_TOP)/1_synth.v metal-top
-	$(SIGNOFF) run signoff/metal/hxe_top.toml $(SIGNOFF_RUN_OPTIONS) -j $(SIGNOFF_RUN_CORES) --out $(RELEASE_SIGNOFF)/hxe_top
+signoff-top: signoff-tile rel14-src $(REL14_TOP)/1_synth.v metal14-top
+	$(SIGNOFF) run signoff/speed/hxe_top.toml $(SIGNOFF_RUN_OPTIONS) -j $(SIGNOFF_RUN_CORES) --out $(RELEASE_SIGNOFF)/hxe_top
+	$(SIGNOFF) run signoff/speed/hxe_top.grade125.toml $(SIGNOFF_RUN_OPTIONS) -j $(SIGNOFF_RUN_CORES) \
+	  --out $(RELEASE_SIGNOFF)/hxe_top_1.25ghz
 
 signoff-scripts: checks project-final-checks check-shift-tile check-shift-tile-flip check-shift-top \
   check-capture check-capture-three shift-power shift-power-wrong check-combined-ir check-combined-ir-tight \
@@ -35,6 +37,22 @@ signoff-scripts: checks project-final-checks check-shift-tile check-shift-tile-f
   eco-tile power-report power-report-missing \
   check-spare-reach-tile check-spare-reach-top check-spare-reach-wrong check-metal-eco-wrong spare-figures-tile spare-figures-top \
   check-rev-synth check-rev-synth-wrong check-revision check-revision-top check-revision-top-wrong
+
+# Release 1.3 as it was signed off, on the 1.2 layouts rebuilt as above. The
+# top's spare-cell layout is judged against 1.2 by the frozen and equivalence
+# checks alone (--release admits no --only), and the top after the metal
+# change against that layout.
+signoff-1.3: signoff-top-1.3
+
+signoff-tile-1.3: eco-src spare-tile
+	$(SIGNOFF) run signoff/spare/hxe_tile.toml $(SIGNOFF_RUN_OPTIONS) -j $(SIGNOFF_RUN_CORES) --out $(SIGNOFF_1.3)/hxe_tile
+
+signoff-spare-top-1.3: signoff-tile-1.3 spare-top
+	$(SIGNOFF) run signoff/spare/hxe_top.toml --only frozen -j $(SIGNOFF_RUN_CORES) --out $(SIGNOFF_1.3)/hxe_top_spare_frozen
+	$(SIGNOFF) run signoff/spare/hxe_top.toml --only equiv -j $(SIGNOFF_RUN_CORES) --out $(SIGNOFF_1.3)/hxe_top_spare_equiv
+
+signoff-top-1.3: signoff-spare-top-1.3 rev-src $(REV_TOP)/1_synth.v metal-top
+	$(SIGNOFF) run signoff/metal/hxe_top.toml $(SIGNOFF_RUN_OPTIONS) -j $(SIGNOFF_RUN_CORES) --out $(SIGNOFF_1.3)/hxe_top
 
 # Release 1.2 as it was signed off, on the 1.1 layouts rebuilt as above.
 signoff-1.2: signoff-top-1.2

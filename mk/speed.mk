@@ -145,37 +145,50 @@ SPEED_TOP_BASE_ENV = $(TOP_ENV) $(GRADE_ENV) CELL_LEFS='$(call vt_lefs,$(SPEED_V
   FILL_CELLS='$(TOP_FILL_CELLS)' PHYSICAL_CELLS='$(TOP_FILL_CELLS) TAPCELL_ASAP7_75t_R' \
   CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) CHECKS_SCRIPT=$(CURDIR)/flow/top/checks.tcl \
   UNTIMED_PORTS='$(TOP_UNTIMED_PORTS) spare_*'
-SPEED_TOP_ENV = $(SPEED_TOP_BASE_ENV) START_DB=$(CURDIR)/$(METAL_TOP)/final.odb OUT_DIR=$(CURDIR)/$(SPEED_TOP)
 SPEED_TILE_VIEWS = $(TRIM_TILE)/hxe_tile.lef $(TRIM_TILE)/hxe_tile_ss.lib $(TRIM_TILE)/hxe_tile_ff.lib
 
-$(SPEED)/.stamp/top: | check-start-metal-top
+# One pass a mode, each on the last one's database: the capture mode times
+# the banks' test-mode paths and the shift mode the links into shift-clocked
+# flops, which the functional mode does not see.
+SPEED_TOP_MODES = func capture shift
+speed_top_start.func = $(METAL_TOP)
+speed_top_start.capture = $(SPEED)/top_func
+speed_top_start.shift = $(SPEED)/top_capture
 
-$(SPEED)/.stamp/top: $(METAL_TOP)/final.odb $(SPEED_TOP)/vt_pairs.tcl $(TOP_POWER_SDC) $(SPEED_TILE_VIEWS) \
-    flow/common/speed_eco.tcl flow/common/corners.tcl flow/common/design.tcl flow/common/report_corners.tcl \
-    flow/top/checks.tcl FORCE
-	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(call speed_env,TOP) $(GRADE_ENV) $(SPEED_VT) $(TOP_UNTIMED_PORTS)
+$(SPEED)/.stamp/top_func: | check-start-metal-top
 
-$(SPEED_TOP)/final.odb $(SPEED_TOP)/final.def $(SPEED_TOP)/final.v &: $(SPEED)/.stamp/top
-	mkdir -p $(SPEED_TOP)/reports
-	@echo $(notdir $@); env $(SPEED_TOP_ENV) SDC_FILE=$(CURDIR)/$(TOP_POWER_SDC) $(call speed_env,TOP) \
-	  VT_PAIRS=$(CURDIR)/$(SPEED_TOP)/vt_pairs.tcl \
-	  $(call run_layout,flow/common/speed_eco.tcl,$(SPEED_TOP)/speed_eco.log)
-	@grep -E '^speed_eco: ' $(SPEED_TOP)/speed_eco.log | grep -v ' back to '
+define speed_top_pass
+$(SPEED)/.stamp/top_$(1): $(speed_top_start.$(1))/final.odb $(SPEED_TOP)/vt_pairs.tcl constraints/hxe_top_$(1).sdc \
+    $(SPEED_TILE_VIEWS) flow/common/speed_eco.tcl flow/common/corners.tcl flow/common/design.tcl \
+    flow/common/report_corners.tcl flow/top/checks.tcl FORCE
+	@$$(STAMP) $$@ $$(filter-out FORCE,$$^) -- $$(call speed_env,TOP) $$(GRADE_ENV) $$(SPEED_VT) $$(TOP_UNTIMED_PORTS)
 
-TRIM_TOP_ENV = $(SPEED_TOP_BASE_ENV) START_DB=$(CURDIR)/$(SPEED_TOP)/final.odb OUT_DIR=$(CURDIR)/$(TRIM_TOP)
+$(SPEED)/top_$(1)/final.odb $(SPEED)/top_$(1)/final.def $(SPEED)/top_$(1)/final.v &: $(SPEED)/.stamp/top_$(1)
+	mkdir -p $(SPEED)/top_$(1)/reports
+	@echo top_$(1)/$$(notdir $$@); env $$(SPEED_TOP_BASE_ENV) START_DB=$$(CURDIR)/$(speed_top_start.$(1))/final.odb \
+	  OUT_DIR=$$(CURDIR)/$(SPEED)/top_$(1) SDC_FILE=$$(CURDIR)/constraints/hxe_top_$(1).sdc $$(call speed_env,TOP) \
+	  VT_PAIRS=$$(CURDIR)/$(SPEED_TOP)/vt_pairs.tcl \
+	  $$(call run_layout,flow/common/speed_eco.tcl,$(SPEED)/top_$(1)/speed_eco.log)
+	@grep -E '^speed_eco: ' $(SPEED)/top_$(1)/speed_eco.log | grep -v ' back to '
+endef
+$(foreach mode,$(SPEED_TOP_MODES),$(eval $(call speed_top_pass,$(mode))))
 
-$(TRIM_TOP)/slack_%.tsv: $(SPEED_TOP)/final.odb $(SPEED_TILE_VIEWS) constraints/hxe_top_%.sdc flow/common/power_slack.tcl
+SPEED_TOP_LAST = $(SPEED)/top_$(lastword $(SPEED_TOP_MODES))
+
+TRIM_TOP_ENV = $(SPEED_TOP_BASE_ENV) START_DB=$(CURDIR)/$(SPEED_TOP_LAST)/final.odb OUT_DIR=$(CURDIR)/$(TRIM_TOP)
+
+$(TRIM_TOP)/slack_%.tsv: $(SPEED_TOP_LAST)/final.odb $(SPEED_TILE_VIEWS) constraints/hxe_top_%.sdc flow/common/power_slack.tcl
 	mkdir -p $(@D)/reports
 	@echo $(notdir $@); env $(TRIM_TOP_ENV) SDC_FILE=$(CURDIR)/constraints/hxe_top_$*.sdc SLACK_FILE=$(CURDIR)/$@ \
 	  RCX_RULES=$(PLATFORM)/rcx_patterns.rules $(call run_layout,flow/common/power_slack.tcl,$(TRIM_TOP)/slack_$*.log)
 	@grep '^power_slack:' $(TRIM_TOP)/slack_$*.log
 
-$(TRIM_TOP)/vt_pairs.tcl: $(SPEED_TOP)/final.v scripts/vt_pairs.py
+$(TRIM_TOP)/vt_pairs.tcl: $(SPEED_TOP_LAST)/final.v scripts/vt_pairs.py
 	mkdir -p $(@D)
 	$(call vt_ladder,$<,$@.tmp)
 	mv $@.tmp $@
 
-$(TRIM)/.stamp/top: $(SPEED_TOP)/final.odb $(TRIM_TOP)/vt_pairs.tcl $(TOP_POWER_SDC) $(SPEED_TILE_VIEWS) \
+$(TRIM)/.stamp/top: $(SPEED_TOP_LAST)/final.odb $(TRIM_TOP)/vt_pairs.tcl $(TOP_POWER_SDC) $(SPEED_TILE_VIEWS) \
     $(foreach mode,$(TOP_POWER_OTHER_MODES),$(TRIM_TOP)/slack_$(mode).tsv) flow/common/power_eco.tcl \
     flow/common/corners.tcl flow/common/design.tcl flow/common/report_corners.tcl flow/top/checks.tcl FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(call trim_env,TOP) $(GRADE_ENV) $(SPEED_VT) $(TOP_UNTIMED_PORTS)
@@ -187,7 +200,7 @@ $(TRIM_TOP)/final.odb $(TRIM_TOP)/final.def $(TRIM_TOP)/final.v &: $(TRIM)/.stam
 	  $(call run_layout,flow/common/power_eco.tcl,$(TRIM_TOP)/power_eco.log)
 	@grep -E '^power_eco: [^ ]+ (cells|LVT|leakage|start|end|routed|rerouted|kept)' $(TRIM_TOP)/power_eco.log
 
-speed-top: $(SPEED_TOP)/final.odb
+speed-top: $(SPEED_TOP_LAST)/final.odb
 trim-top: $(TRIM_TOP)/final.odb
 
 # the revision field of 1.4, set in metal on the closed top
