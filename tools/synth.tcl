@@ -24,6 +24,15 @@ set_design_rules -same_polarity -keep_cells -keep_macros
 set_register_policy keep
 set_keep_registers
 
+# late copies
+# Synthesis copies the cones of late signals so that these select last. A
+# reference netlist that only equivalence reads can go without them
+# (SYNTH_LATE_COPIES=0): their number follows the order in which the gates are
+# met, and one more cell in the source moves it by thousands of cells.
+if {[info exists ::env(SYNTH_LATE_COPIES)] && !$::env(SYNTH_LATE_COPIES)} {
+  set_design_rules -no_late_forms
+}
+
 # The output buffer is built from flops and is larger than the default limit
 # for memories made of registers.
 set_memory_limit $::env(MEMORY_LIMIT_BITS)
