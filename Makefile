@@ -33,6 +33,7 @@ include flow/top/config.mk
 include mk/checks.mk
 include mk/eco.mk
 include mk/revision.mk
+include mk/release14.mk
 include mk/recovery.mk
 include mk/metal.mk
 include mk/speed.mk
