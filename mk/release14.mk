@@ -34,6 +34,62 @@ $(REL14)/designs/%.json: designs/%.json $(REL14_SRC)/.done scripts/eco_design.py
 	python3 scripts/rev_design.py $< $(REL14_SRC) $@ --before rtl/hxe_regs_core.sv rtl/hxe_rev_bit.sv \
 	  --bench tests/sim/models/hxe_tie_cells.sv
 
+# top: reference synthesis of the patched RTL, as for 1.3
+# The copies of late cones are left out (runs/spare_metal.rst), because their
+# number swings by thousands of cells between builds of nearly the same source
+# and the netlist serves equivalence and the recorded cell count alone.
+
+REL14_TOP = $(REL14)/top
+REL14_TOP_RTL = $(REL14_SRC)/rtl/hxe_pkg.sv \
+  $(filter-out $(REL14_SRC)/rtl/hxe_pkg.sv $(addprefix $(REL14_SRC)/,$(TILE_RTL)),$(sort $(wildcard $(REL14_SRC)/rtl/*.sv)))
+REL14_SYNTH_LATE_COPIES = 0
+
+$(REL14)/.stamp/top_synth: $(REL14_SRC)/.done $(TOP_SDC) $(TILE)/hxe_tile_ss.lib $(SRAM_LIB) tools/synth.tcl FORCE
+	@$(STAMP) $@ $(REL14_TOP_RTL) $(TOP_SDC) $(TILE)/hxe_tile_ss.lib $(SRAM_LIB) tools/synth.tcl -- \
+	  $(TOP_LIBS) $(SYNTH_DONT_USE) $(TOP_SYNTH_EFFORT) $(TOP_MEMORY_LIMIT_BITS) late_copies=$(REL14_SYNTH_LATE_COPIES)
+
+$(REL14_TOP)/1_synth.v: $(REL14)/.stamp/top_synth
+	mkdir -p $(REL14_TOP)/reports
+	@echo $(notdir $@); env $(TOP_ENV) OUT_DIR=$(CURDIR)/$(REL14_TOP)/reports NETLIST=$(CURDIR)/$@.tmp \
+	  RTL_FILES='$(REL14_TOP_RTL)' RTL_INCLUDE=$(REL14_SRC)/rtl DONT_USE='$(SYNTH_DONT_USE)' \
+	  SYNTH_EFFORT=$(TOP_SYNTH_EFFORT) MEMORY_LIMIT_BITS=$(TOP_MEMORY_LIMIT_BITS) \
+	  SYNTH_LATE_COPIES=$(REL14_SYNTH_LATE_COPIES) \
+	  $(call run_synth,$(REL14_TOP)/1_synth.log)
+	rm -rf $(REL14_TOP)/1_synth.stages && mv $(REL14_TOP)/reports/stages $(REL14_TOP)/1_synth.stages
+	@python3 scripts/cell_report.py $@.tmp $(TOP_LIBS) > $(REL14_TOP)/reports/1_synth_cells.txt
+	mv $@.tmp $@
+	cp $@ $(REL14_TOP)/synth.v
+
+# tie pairs of the revision field in the synthesized top
+
+check_rel14_revision = python3 scripts/check_revision.py --rtl $(REL14_SRC)/rtl/hxe_regs_core.sv --netlist
+
+.PHONY: synth-rel14-top check-rel14-synth check-rel14-synth-wrong
+
+synth-rel14-top: $(REL14_TOP)/1_synth.v
+
+check-rel14-synth: $(REL14_TOP)/1_synth.v
+	mkdir -p $(REL14_CHECKS)
+	$(check_rel14_revision) $(REL14_TOP)/synth.v > $(REL14_CHECKS)/rel14_synth.txt \
+	  || { cat $(REL14_CHECKS)/rel14_synth.txt; exit 1; }
+	cat $(REL14_CHECKS)/rel14_synth.txt
+	grep -qx 'PASS revision 03 in $(REL14_TOP)/synth.v: 16 tie cells, every bit from the cell it selects' \
+	  $(REL14_CHECKS)/rel14_synth.txt
+
+# Revisions 02 and 03 differ in bit 0 alone, so the 1.3 netlist held against
+# 03, and the 1.4 netlist held against 02, each have that bit on the other
+# cell of its pair.
+check-rel14-synth-wrong: $(REL14_TOP)/1_synth.v $(REV_TOP)/1_synth.v
+	mkdir -p $(REL14_CHECKS)
+	! $(check_rel14_revision) $(REV_TOP)/synth.v > $(REL14_CHECKS)/rel14_synth_1.3.txt
+	grep -x 'FAIL bit 0: u_regs.u_core.revision\[0\] is not driven by u_regs.u_core.g_rev\[0\].u_bit.u_hi (its output is on .*)' \
+	  $(REL14_CHECKS)/rel14_synth_1.3.txt
+	grep -x 'FAIL revision 03 in $(REV_TOP)/synth.v: 1 faults, 16 of 16 tie cells' $(REL14_CHECKS)/rel14_synth_1.3.txt
+	! $(check_rel14_revision) $(REL14_TOP)/synth.v --revision 02 > $(REL14_CHECKS)/rel14_synth_02.txt
+	grep -x 'FAIL bit 0: u_regs.u_core.revision\[0\] is not driven by u_regs.u_core.g_rev\[0\].u_bit.u_lo (its output is on .*)' \
+	  $(REL14_CHECKS)/rel14_synth_02.txt
+	grep -x 'FAIL revision 02 in $(REL14_TOP)/synth.v: 1 faults, 16 of 16 tie cells' $(REL14_CHECKS)/rel14_synth_02.txt
+
 # ID read through the register port, on the RTL of the copy with its tie cell
 # models, as check-revision does for 1.3
 
