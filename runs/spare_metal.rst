@@ -84,6 +84,78 @@ signoff-1.2-1 ran ``make signoff-1.2`` on eaaa0f1 in the working build::
            fail synth_cells: 34397, recorded as 37953 (within 759)
    SIGNOFF FAIL hxe_top (not signed off): 30 passed; failed: record; not applicable: antenna, rebuilt, faults
 
+Size of the reference synthesis
+-------------------------------
+
+Runs refsyn-1 to refsyn-5 traced the 3,556 cells by which the 1.3 reference
+synthesis (``build/rev/top/1_synth.v``) exceeds the 1.0 top
+(``build/top/1_synth.v``), whose synthesis 1.1 and 1.2 reuse because they
+change the tile only. The log excerpts are in
+``tools/logs/reference_synthesis.txt``.
+
+The two builds agree stage by stage up to the adders, where the 1.3 one
+holds 26 more gates, those of the revision field. They part in the step
+before mapping that copies the cone of a late signal so that this signal
+selects last. That step makes 1,920 copies in the 1.0 top and 6,901 in the
+1.3 reference, for the same 450 outputs, which leaves 5,477 two-way selects
+for mapping instead of 1,832. These map to AO32 cells and inverters, hence
+2,563 more AO32 and 3,341 more RVT inverters. How many copies the step makes
+follows the order in which synthesis meets the gates, not what the revision
+field computes. One kept buffer, inverter or tie cell with its output open,
+added to the 1.0 RTL, gives 37,663 to 37,924 cells, while a renamed signal
+gives the same netlist. Seeds 0 to 7 give 34,397 to 37,655 cells for the 1.0
+top and 35,833 to 37,953 for the 1.3 reference, and even the unchanged
+sequencer comes out at 479 cells in one build and 489 in the other. The
+recorded 34,397 is the lowest of eight draws of the 1.0 top, and 37,953 the
+highest of eight of the 1.3 reference. The copies are small cells, so cell
+area differs by 1.4% only.
+
+The cause is therefore the late copies, a default of synthesis, and not the
+tie cells themselves. With the copies left out, four seeds give 34,656 to
+35,299 cells for the 1.0 top and 34,571 to 35,633 for the 1.3 reference, and
+the estimated clock miss stays at 9 to 10 ps. The reference netlist serves
+equivalence and the recorded cell count alone, so the 1.4 reference
+synthesis leaves the copies out (``SYNTH_LATE_COPIES=0`` in
+``mk/release14.mk``). The 1.0 to 1.3 netlists keep the default, and their
+rebuilds on the changed synthesis script are byte-identical.
+
+.. list-table::
+   :header-rows: 1
+
+   * - netlist (seed 0)
+     - late copies
+     - cells
+     - cell area
+   * - 1.0 top
+     - on
+     - 34,397
+     - 6,044.5 um2
+   * - 1.0 top
+     - off
+     - 34,656
+     - 6,039.2 um2
+   * - 1.3 reference
+     - on
+     - 37,953
+     - 6,131.9 um2
+   * - 1.3 reference
+     - off
+     - 34,571
+     - 6,043.0 um2
+   * - 1.4 reference (revision 03)
+     - on
+     - 37,712
+     - 6,133.6 um2
+   * - 1.4 reference (revision 03)
+     - off
+     - 34,728
+     - 6,034.8 um2
+
+The 1.4 reference is 331 cells (1.0%) above the 34,397 recorded for the
+1.0 top. It was synthesized at the 1.188 GHz constraints, as the 1.3
+reference is. Neither its equivalence with a 1.4 layout nor a sign-off
+record of 1.4 was run.
+
 Pitch and reach
 ---------------
 
