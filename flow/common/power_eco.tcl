@@ -30,6 +30,12 @@ puts "power_eco: setup floor $setup_floor ps, $resize_floor ps for a resize, $ro
 # twins checked against the kit's LEFs
 source $::env(VT_PAIRS)
 
+# The database escapes brackets in names, and the timer does not, so a
+# path's cells are looked up in the database's form.
+proc database_name {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
 # worst slack of each instance in the modes that this session does not load
 # A cell closer than the guards to a setup or hold limit in such a mode stays.
 set other_mode {}
@@ -39,7 +45,7 @@ foreach file $::env(OTHER_MODE_SLACK) {
   while {[gets $channel line] >= 0} {
     lassign [split $line \t] name setup hold
     if {$setup < $::env(POWER_MODE_GUARD) || $hold < $::env(POWER_MODE_HOLD_GUARD)} {
-      dict set other_mode $name [format "%s setup %.1f hold %.1f" [file rootname [file tail $file]] $setup $hold]
+      dict set other_mode [database_name $name] [format "%s setup %.1f hold %.1f" [file rootname [file tail $file]] $setup $hold]
     }
   }
   close $channel
@@ -105,7 +111,7 @@ proc electrical_suspects {} {
       continue
     }
     foreach other [get_pins -of_objects [get_nets -of_objects $pin]] {
-      lappend names [get_full_name [get_property $other instance]]
+      lappend names [database_name [get_full_name [get_property $other instance]]]
     }
   }
   return [lsort -unique $names]
@@ -299,7 +305,7 @@ for {set round 1} {$round <= 20} {incr round} {
   foreach {corner limit} [list ss $limit_hold_ss ff $limit_hold_ff] {
     foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 1000 -slack_max $limit] {
       foreach point [get_property $path points] {
-        set name [get_full_name [get_property [get_property $point pin] instance]]
+        set name [database_name [get_full_name [get_property [get_property $point pin] instance]]]
         if {[dict exists $swapped $name] || [dict exists $resized $name]} {
           take_back $name "hold at $corner"
           incr back
@@ -309,7 +315,7 @@ for {set round 1} {$round <= 20} {incr round} {
   }
   foreach path [find_timing_paths -path_delay max -group_path_count 1000 -slack_max $setup_floor] {
     foreach point [get_property $path points] {
-      set name [get_full_name [get_property [get_property $point pin] instance]]
+      set name [database_name [get_full_name [get_property [get_property $point pin] instance]]]
       if {[dict exists $swapped $name] || [dict exists $resized $name]} {
         take_back $name "setup"
         incr back
@@ -318,7 +324,7 @@ for {set round 1} {$round <= 20} {incr round} {
   }
   foreach path [find_timing_paths -path_delay max -to [all_outputs] -group_path_count 1000 -slack_max $output_floor] {
     foreach point [get_property $path points] {
-      set name [get_full_name [get_property [get_property $point pin] instance]]
+      set name [database_name [get_full_name [get_property [get_property $point pin] instance]]]
       if {[dict exists $swapped $name] || [dict exists $resized $name]} {
         take_back $name "setup at an output"
         incr back
@@ -336,6 +342,7 @@ for {set round 1} {$round <= 20} {incr round} {
   if {$back == 0} {
     break
   }
+  puts "power_eco: round $round took back $back cells"
 }
 
 set setup [worst_setup]
@@ -345,6 +352,7 @@ puts "power_eco: leakage at ss [format %.4f $start_leakage_ss] to [format %.4f [
 set output [worst_output]
 puts "power_eco: end setup [format %.1f $setup] hold ss [format %.1f $hold_ss] ff [format %.1f $hold_ff] output [format %.1f $output]"
 if {$output < min($start_output, $output_floor)} {
+  report_checks -path_delay max -to [all_outputs] -format full -digits 1
   error "power_eco: output setup [format %.1f $output] is below its floor"
 }
 if {$setup < min($start_setup, $setup_floor) || $hold_ss < $limit_hold_ss || $hold_ff < $limit_hold_ff} {

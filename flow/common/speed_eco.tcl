@@ -103,6 +103,12 @@ set limit_hold_ss [expr {min($start_hold_ss, $hold_floor)}]
 set limit_hold_ff [expr {min($start_hold_ff, $hold_floor)}]
 
 # cells that stay: the clock tree, spares, fixed and physical cells
+# The database escapes brackets in names, and the timer does not, so the
+# table is kept in the timer's names.
+proc timer_name {inst} {
+  return [string map {\\[ [ \\] ]} [$inst getName]]
+}
+
 set held {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
@@ -110,12 +116,12 @@ foreach net [$block getNets] {
   }
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
-      dict set held [[$iterm getInst] getName] "clock tree"
+      dict set held [timer_name [$iterm getInst]] "clock tree"
     }
   }
 }
 foreach inst [$block getInsts] {
-  set name [$inst getName]
+  set name [timer_name $inst]
   if {[string match spare_* $name] || [$inst isDoNotTouch] || [[$inst getMaster] getType] ne "CORE"} {
     dict set held $name "not changed"
   }
