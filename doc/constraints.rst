@@ -6,7 +6,9 @@ files hold case analysis, generated clocks and exceptions. Clocks, port
 budgets, derates, drivers and loads are shared by the modes of a level and
 are sourced from ``hxe_top_clocks.tcl`` and ``hxe_top_ports.tcl`` at the top
 and from ``hxe_tile_ports.tcl`` in the tile. Times are in ps and
-capacitances in fF.
+capacitances in fF. Both levels read the speed grade from
+``hxe_grade.tcl`` (see Speed grades), so one set of files serves both
+grades. The tables below give the 1.188 GHz grade.
 
 Clocks
 ------
@@ -228,6 +230,83 @@ pulses within 6 core cycles of its change, so the paths are multicycle
 paths of 6 counted on ``core_clk`` (``-start``). In functional mode the
 enable never changes. The tile's shift period is already 6 core cycles, so
 the tile needs the multicycle only in capture.
+
+Speed grades
+------------
+
+From release 1.4 the layouts are signed off at two grades, 1.188 GHz and
+1.25 GHz, which the chip's sort assigns to parts of the same silicon.
+``hxe_grade.tcl`` sets the core period and the delays of the camera input
+and warp engine output links from three environment variables, which the
+grade's sign-off modes pass (``signoff/hxe_<level>.grade125.modes.toml``)
+and the 1.25 GHz layout stages set in ``GRADE_ENV`` (``mk/speed.mk``).
+Without them the 1.188 GHz values apply, which reproduce the constraints
+of releases 1.0 to 1.3 exactly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - variable
+     - 1.188 GHz
+     - 1.25 GHz
+   * - ``CORE_PERIOD_PS``
+     - 841.75
+     - 800
+   * - ``LINK_IN_PS``
+     - 378.79 (45% of 841.75)
+     - 379
+   * - ``LINK_OUT_PS``
+     - 336.70 (40% of 841.75)
+     - 337
+
+The links' wires do not get faster with the core, so their delays stay in
+ps. At 1.25 GHz they take 47.375% and 42.125% of the period, which the
+grade's limits in ``signoff/hxe_<level>.grade125.limits.toml`` hold. Every
+other budget is a share of a period and follows it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - rule
+     - 1.188 GHz
+     - 1.25 GHz
+   * - shift clocks, ``scan_clk``
+     - 6 core periods
+     - 5050.5 ps
+     - 4800 ps (208.3 MHz)
+   * - top scan budget
+     - 40% of ``core_clk``
+     - 336.70 ps
+     - 320 ps
+   * - ``core_rst_n`` bound
+     - 1 core period
+     - 841.75 ps
+     - 800 ps
+   * - register port crossing bound
+     - 80% of ``core_clk``
+     - 673.4 ps
+     - 640 ps
+   * - tile window inputs and results
+     - 70% of ``clk``
+     - 589.2 ps
+     - 560 ps
+   * - tile control inputs and ``scan_out``
+     - 50% of ``clk``
+     - 420.9 ps
+     - 400 ps
+   * - register port
+     - 50% of ``reg_clk``
+     - 2500 ps
+     - 2500 ps
+
+``reg_clk`` stays at 200 MHz, and the uncertainties and derates are the
+same at both grades. The four shift phases stay one core cycle apart, so
+at most two tiles shift on one core edge at either grade. The phase length
+(at most 143 cycles) and the tile and spine cycle budgets (5 and 8) are
+counted in cycles and do not change, so a phase lasts 114.4 ns at
+1.25 GHz. The SRAM's power at full rate scales with the clock, so the
+grade counts 2.5 mW x 1.25/1.188 = 2.63 mW for each.
 
 Floorplan check
 ---------------

@@ -110,3 +110,26 @@ check-rel14-revision-wrong: rel14-src
 	! grep -q '^REVISION PASS' $(REL14_CHECKS)/revision_wrong.log
 	test "$$(grep -c '^REVISION FAIL .*: revision 03, expected 02$$' $(REL14_CHECKS)/revision_wrong.log)" = 3
 	grep -x 'REVISION FAIL: 3 errors in 3 reads' $(REL14_CHECKS)/revision_wrong.log
+
+# ID read on the final netlists of 1.4, set to 03 by the metal-only change
+rel14_gate_sim = $(call check_gate_sim,hxe_revision_tb,$(REL14_SRC)/rtl/hxe_pkg.sv $(SHIFT_MODELS) $(2) $(1) $(REL14_TB),$(3))
+
+.PHONY: check-rel14-revision-top check-rel14-revision-top-wrong
+
+check-rel14-revision-top: rel14-src $(SHIFT)/models/vt.done
+	mkdir -p $(REL14_CHECKS)
+	@echo "top netlist $(RELEASE_TOP)/final.v, tile netlist $(RELEASE_TILE)/final.v"
+	test -f $(RELEASE_TOP)/final.v && test -f $(RELEASE_TILE)/final.v
+	$(call rel14_gate_sim,$(RELEASE_TOP)/final.v,$(RELEASE_TILE)/final.v,$(REL14_CHECKS)/revision_top.log) \
+	  || { tail -n 20 $(REL14_CHECKS)/revision_top.log; exit 1; }
+	$(call revision_verdict,$(REL14_CHECKS)/revision_top.log)
+
+# The layouts of release 1.3 read revision 02 and must fail on every read,
+# with the engine identifier intact.
+check-rel14-revision-top-wrong: rel14-src $(SHIFT)/models/vt.done
+	mkdir -p $(REL14_CHECKS)
+	$(call rel14_gate_sim,$(METAL_TOP)/final.v,$(SPARE_TILE)/final.v,$(REL14_CHECKS)/revision_top_wrong.log) \
+	  || { tail -n 20 $(REL14_CHECKS)/revision_top_wrong.log; exit 1; }
+	! grep -q -e '^REVISION PASS' -e '^REVISION FAIL .*engine identifier' $(REL14_CHECKS)/revision_top_wrong.log
+	test "$$(grep -c '^REVISION FAIL .*: revision 02, expected 03$$' $(REL14_CHECKS)/revision_top_wrong.log)" = 3
+	grep -x 'REVISION FAIL: 3 errors in 3 reads' $(REL14_CHECKS)/revision_top_wrong.log

@@ -85,8 +85,8 @@ check-rev-synth-wrong: $(REV_TOP)/1_synth.v
 # the netlist runs take the kit's cell models, which hold the tie cells.
 # The netlists of release 1.3 come from the layout stages.
 
-REV_TOP_NETLIST ?= $(RELEASE_TOP)/final.v
-REV_TILE_NETLIST ?= $(RELEASE_TILE)/final.v
+REV_TOP_NETLIST ?= $(METAL_TOP)/final.v
+REV_TILE_NETLIST ?= $(SPARE_TILE)/final.v
 REV_OLD_TOP_NETLIST = $(RECOVERY_TOP)/final.v
 REV_OLD_TILE_NETLIST = $(RECOVERY_TILE)/final.v
 

@@ -20,6 +20,17 @@ set views {
     select -type Inst -name $pattern -highlight $group
     incr group
   }
+  # files of instance names, one highlight group each
+  foreach file [expr {[info exists ::env(HIGHLIGHT_FILES)] ? $::env(HIGHLIGHT_FILES) : ""}] {
+    set channel [open $file]
+    foreach name [split [string trim [read $channel]] \n] {
+      if {$name ne ""} {
+        select -type Inst -name [string map {[ \\[ ] \\] * \\*} $name] -highlight $group
+      }
+    }
+    close $channel
+    incr group
+  }
   save_image -resolution $::env(RESOLUTION) $::env(PICTURE)
 
   gui::set_display_controls "Nets/*" visible false
