@@ -147,6 +147,14 @@ if {[info exists ::env(REPORT_FILE)] && $::env(REPORT_FILE) ne ""} {
   puts $report "parasitics: $spef[expr {[llength $block_instances] ? " and $block_spef under each block instance" : ""}]"
   puts $report "constraints: $sdc_files"
   puts $report "time unit: $time_unit"
+  puts $report "clocks:"
+  set periods {}
+  foreach clock [all_clocks] {
+    lappend periods [list [get_name $clock] [get_property $clock period]]
+  }
+  foreach clock [lsort -index 0 $periods] {
+    puts $report [format "  %-20s %10.2f" {*}$clock]
+  }
   puts $report ""
 
   # worst and total slack of each path group
