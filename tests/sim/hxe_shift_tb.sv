@@ -15,7 +15,6 @@ module hxe_shift_tb;
 `endif
   localparam int REG_CHAIN = CHAINS - 1;
   localparam int PAIRS = TILES / 2;
-  localparam real CORE_PERIOD = 0.842;
   localparam real REG_PERIOD = 5.0;
   localparam real REG_OFFSET = 1.3;
   localparam int RESET_CYCLES = 24;
@@ -35,7 +34,16 @@ module hxe_shift_tb;
   logic [CHAINS-1:0] scan_in = '0;
   wire [CHAINS-1:0] scan_out;
 
-  always #(CORE_PERIOD / 2) core_clk = ~core_clk;
+  // core period in ns, +core_period=NS for another speed grade
+  function automatic real core_period_argument();
+    real period = 0.842;
+    void'($value$plusargs("core_period=%f", period));
+    return period;
+  endfunction
+
+  real core_period = core_period_argument();
+
+  always #(core_period / 2) core_clk = ~core_clk;
 
   initial begin
     #(REG_OFFSET);
@@ -205,11 +213,11 @@ module hxe_shift_tb;
   task automatic find_first_round();
 `ifdef SHIFT_TILE
     @(posedge core_clk);
-    #(CORE_PERIOD / 4);
+    #(core_period / 4);
 `else
     for (int cycle = 0; cycle < START_TIMEOUT; cycle++) begin
       @(posedge core_clk);
-      #(CORE_PERIOD / 4);
+      #(core_period / 4);
       if (scan_clk === 1'b1) begin
         return;
       end
@@ -223,7 +231,7 @@ module hxe_shift_tb;
       for (int cycle = 0; cycle < ROUND_CYCLES; cycle++) begin
         if (round > 0 || cycle > 0) begin
           @(posedge core_clk);
-          #(CORE_PERIOD / 4);
+          #(core_period / 4);
         end
 `ifndef SHIFT_TILE
         if (scan_clk !== (cycle == 0)) begin
@@ -234,7 +242,7 @@ module hxe_shift_tb;
           check_chain(chain, round, cycle);
         end
         if (cycle == ROUND_CYCLES - 1) begin
-          #(CORE_PERIOD / 2);
+          #(core_period / 2);
           drive_core_chains(round + 1);
         end
       end
@@ -285,14 +293,14 @@ module hxe_shift_tb;
     bit resumed = 1'b0;
 
     @(posedge core_clk);
-    #(CORE_PERIOD / 4);
+    #(core_period / 4);
     scan_en = 1'b0;
     recording = 1'b1;
     for (int round = 0; round < 4 && capture_start < 0.0; round++) begin
       repeat (ROUND_CYCLES) @(posedge core_clk);
-      #(CORE_PERIOD / 4);
+      #(core_period / 4);
       if (scan_clk !== 1'b1) begin
-        capture_start = $realtime - CORE_PERIOD / 4;
+        capture_start = $realtime - core_period / 4;
       end
     end
     if (capture_start < 0.0) begin
@@ -300,7 +308,7 @@ module hxe_shift_tb;
       return;
     end
     repeat (CAPTURE_WINDOW) @(posedge core_clk);
-    #(CORE_PERIOD / 4);
+    #(core_period / 4);
     recording = 1'b0;
 
     for (int gate = 0; gate < GATES; gate++) begin
@@ -308,7 +316,7 @@ module hxe_shift_tb;
       tail[gate] = 0;
       first_cycle[gate] = -1;
       foreach (pulse_time[gate][index]) begin
-        cycle = int'((pulse_time[gate][index] - capture_start) / CORE_PERIOD + 0.5);
+        cycle = int'((pulse_time[gate][index] - capture_start) / core_period + 0.5);
         if (cycle < 0) begin
           tail[gate]++;
         end else begin
@@ -341,7 +349,7 @@ module hxe_shift_tb;
     scan_en = 1'b1;
     for (cycle = 0; cycle < RESUME_TIMEOUT && !resumed; cycle++) begin
       @(posedge core_clk);
-      #(CORE_PERIOD / 4);
+      #(core_period / 4);
       resumed = scan_clk === 1'b1;
     end
     if (!resumed) begin
@@ -415,7 +423,7 @@ module hxe_shift_tb;
       $dumpvars(1, dut.u_tile6);
       $dumpvars(1, dut.u_tile7);
 `endif
-      $display("activity from %0.3f ns for %0d rounds", $realtime, vcd_rounds);
+      $display("activity from %0.3f ns for %0d rounds, core period %0.3f ns", $realtime, vcd_rounds, core_period);
       shift_rounds(rounds - vcd_rounds, vcd_rounds);
       $dumpflush;
     end else begin
