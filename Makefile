@@ -24,6 +24,7 @@ STAMP = scripts/stamp.py
 
 all: place-top
 
+include mk/grade.mk
 include tools/tools.mk
 include tools/checks.mk
 include tools/shift.mk
