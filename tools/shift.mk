@@ -107,10 +107,10 @@ $(SHIFT)/activity.done: $(SHIFT)/top_shift.vcd scripts/shift_power.py
 	touch $@
 
 # power of one level: $(1) level, $(2) LEFs, $(3) libraries, $(4) SDC, $(5) scopes, $(6) activity files,
-# $(7) generated clocks to delete, $(8) log
+# $(7) generated clocks to delete, $(8) log, $(9) values of the speed grade
 define run_power
 	test -f $(SIGNOFF_DIR)/hxe_$(1)/layout/final.def && test -f $(SIGNOFF_DIR)/hxe_$(1)/parasitics/TT.spef
-	env POWER_LEFS='$(strip $(2))' POWER_LIBS='$(strip $(3))' POWER_SDC=$(strip $(4)) POWER_SCOPES='$(strip $(5))' POWER_ACTIVITY='$(strip $(6))' \
+	env $(9) POWER_LEFS='$(strip $(2))' POWER_LIBS='$(strip $(3))' POWER_SDC=$(strip $(4)) POWER_SCOPES='$(strip $(5))' POWER_ACTIVITY='$(strip $(6))' \
 	  POWER_DROPPED_CLOCKS='$(strip $(7))' \
 	  POWER_DEF=$(SIGNOFF_DIR)/hxe_$(1)/layout/final.def POWER_SPEF=$(SIGNOFF_DIR)/hxe_$(1)/parasitics/TT.spef \
 	  $(LAYPNR) -threads $(SHIFT_THREADS) -exit scripts/shift_power.tcl > $(8) 2>&1 \
@@ -128,21 +128,78 @@ $(SHIFT)/power_top.log: $(SHIFT)/activity.done scripts/shift_power.tcl
 	$(call run_power,top,$(POWER_TOP_LEFS),$(POWER_TOP_LIBS),constraints/hxe_top_shift.sdc,$(POWER_SCOPE),\
 	  $(SHIFT)/activity_top.tcl,$(IR_TOP_SHIFT_CLOCKS),$@)
 
-# $(1) top log, $(2) result
-shift_power_report = python3 scripts/shift_power.py report --tile-log $(SHIFT)/power_tile.log --top-log $(1) \
-  --tile-report $(SIGNOFF_DIR)/hxe_tile/report.json --top-report $(SIGNOFF_DIR)/hxe_top/report.json \
-  --top-limits signoff/hxe_top.limits.toml --top-netlist $(SHIFT_TOP_NETLIST) --out $(2)
+# $(1) top log, $(2) result, $(3) folder of the tile log, $(4) speed grade
+shift_power_report = python3 scripts/shift_power.py report --tile-log $(3)/power_tile.log --top-log $(1) \
+  --tile-report $(SIGNOFF_DIR)/hxe_tile$(GRADE_SUFFIX.$(4))/report.json \
+  --top-report $(SIGNOFF_DIR)/hxe_top$(GRADE_SUFFIX.$(4))/report.json \
+  --top-limits $(GRADE_LIMITS.hxe_top.$(4)) --top-netlist $(SHIFT_TOP_NETLIST) --out $(2)
 
 shift-power: $(SHIFT)/power_tile.log $(SHIFT)/power_top.log
-	$(call shift_power_report,$(SHIFT)/power_top.log,$(SHIFT)/shift_power.json)
+	$(call shift_power_report,$(SHIFT)/power_top.log,$(SHIFT)/shift_power.json,$(SHIFT),$(GRADE_DEFAULT))
 
 # The top keeps its generated shift clocks, and the report must fail on the
 # gated trees, whose activity the timer then derives at the clock gates.
 shift-power-wrong: $(SHIFT)/power_tile.log $(SHIFT)/activity.done scripts/shift_power.tcl
 	$(call run_power,top,$(POWER_TOP_LEFS),$(POWER_TOP_LIBS),constraints/hxe_top_shift.sdc,$(POWER_SCOPE),\
 	  $(SHIFT)/activity_top.tcl,,$(SHIFT)/power_top_kept.log)
-	! $(call shift_power_report,$(SHIFT)/power_top_kept.log,$(SHIFT)/shift_power_kept.json) > $(SHIFT)/shift_power_kept.txt
+	! $(call shift_power_report,$(SHIFT)/power_top_kept.log,$(SHIFT)/shift_power_kept.json,$(SHIFT),$(GRADE_DEFAULT)) \
+	  > $(SHIFT)/shift_power_kept.txt
 	grep '^shift-power FAIL: .* simulated activity replaced on $(POWER_SCOPE) ([0-9]* pins)$$' $(SHIFT)/shift_power_kept.txt
 
 $(SHIFT)/shift_power.json:
 	@echo "$@ is missing: run make shift-power first"; exit 1
+
+# other speed grades
+# The top is simulated again at the grade's core period, so that the nets of
+# the core clock toggle at the grade's rate while reg_clk keeps its own. The
+# power is reported with the grade's values in the constraints and compared
+# with the grade's sign-off runs, on the same layout and parasitics.
+GRADE_SHIFT.$(GRADE_DEFAULT) = $(SHIFT)
+
+# $(1) grade
+define shift_grade
+GRADE_SHIFT.$(1) = $(SHIFT)/$(1)
+
+.PHONY: check-shift-top-$(1) shift-power-$(1) shift-power-$(1)-wrong
+
+check-shift-top-$(1): $(SHIFT)/$(1)/top_shift.vcd
+
+$(SHIFT)/$(1)/top_shift.vcd: $(SHIFT)/top_chains.hex $(SHIFT)/models/lvt.done $(SHIFT_TILE_NETLIST) $(SHIFT_TOP_NETLIST) \
+    tests/sim/hxe_shift_tb.sv
+	mkdir -p $$(@D)
+	$$(call shift_sim,$$(SHIFT_TOP_FILES),$(SHIFT)/$(1)/top.log,+chains=$$< +seed=$$(SHIFT_SEED) \
+	  +core_period=$$(GRADE_PERIOD_NS.$(1)) +vcd=$$@.tmp +vcd_rounds=$$(SHIFT_VCD_ROUNDS)) \
+	  || { tail -n 20 $(SHIFT)/$(1)/top.log; exit 1; }
+	grep -E '^(shift|activity)' $(SHIFT)/$(1)/top.log
+	grep -qx 'SHIFT PASS' $(SHIFT)/$(1)/top.log && echo 'check-shift-top-$(1) PASS'
+	mv $$@.tmp $$@
+
+$(SHIFT)/$(1)/activity.done: $(SHIFT)/$(1)/top_shift.vcd scripts/shift_power.py
+	python3 scripts/shift_power.py activity --vcd $$< --scope $$(POWER_SCOPE) --out $(SHIFT)/$(1)/activity_top.tcl \
+	  $$(foreach tile,$$(POWER_TILES),--scope $$(POWER_SCOPE)/u_tile$$(tile) --out $(SHIFT)/$(1)/activity_tile$$(tile).tcl)
+	touch $$@
+
+$(SHIFT)/$(1)/power_tile.log: $(SHIFT)/$(1)/activity.done scripts/shift_power.tcl
+	$$(call run_power,tile,$$(POWER_CELL_LEFS),$$(POWER_CELL_LIBS),constraints/hxe_tile_shift.sdc,\
+	  $$(foreach tile,$$(POWER_TILES),$$(POWER_SCOPE)/u_tile$$(tile)),\
+	  $$(foreach tile,$$(POWER_TILES),$(SHIFT)/$(1)/activity_tile$$(tile).tcl),,$$@,$$(GRADE_ENV.$(1)))
+
+$(SHIFT)/$(1)/power_top.log: $(SHIFT)/$(1)/activity.done scripts/shift_power.tcl
+	$$(call run_power,top,$$(POWER_TOP_LEFS),$$(POWER_TOP_LIBS),constraints/hxe_top_shift.sdc,$$(POWER_SCOPE),\
+	  $(SHIFT)/$(1)/activity_top.tcl,$$(IR_TOP_SHIFT_CLOCKS),$$@,$$(GRADE_ENV.$(1)))
+
+shift-power-$(1): $(SHIFT)/$(1)/power_tile.log $(SHIFT)/$(1)/power_top.log
+	$$(call shift_power_report,$(SHIFT)/$(1)/power_top.log,$(SHIFT)/$(1)/shift_power.json,$(SHIFT)/$(1),$(1))
+
+shift-power-$(1)-wrong: $(SHIFT)/$(1)/power_tile.log $(SHIFT)/$(1)/activity.done scripts/shift_power.tcl
+	$$(call run_power,top,$$(POWER_TOP_LEFS),$$(POWER_TOP_LIBS),constraints/hxe_top_shift.sdc,$$(POWER_SCOPE),\
+	  $(SHIFT)/$(1)/activity_top.tcl,,$(SHIFT)/$(1)/power_top_kept.log,$$(GRADE_ENV.$(1)))
+	! $$(call shift_power_report,$(SHIFT)/$(1)/power_top_kept.log,$(SHIFT)/$(1)/shift_power_kept.json,$(SHIFT)/$(1),$(1)) \
+	  > $(SHIFT)/$(1)/shift_power_kept.txt
+	grep '^shift-power FAIL: .* simulated activity replaced on $$(POWER_SCOPE) ([0-9]* pins)$$$$' $(SHIFT)/$(1)/shift_power_kept.txt
+
+$(SHIFT)/$(1)/shift_power.json:
+	@echo "$$@ is missing: run make shift-power-$(1) first"; exit 1
+endef
+
+$(foreach grade,$(filter-out $(GRADE_DEFAULT),$(GRADES)),$(eval $(call shift_grade,$(grade))))
