@@ -123,11 +123,12 @@ def parse_session(path):
         elif key == "parasitics" and len(words) == 4 and words[1] == "extracted":
             session["parasitics"] = {"kind": "extracted", "rules": words[2], "file": words[3]}
         elif key == "mode" and copy is None:
-            match = re.fullmatch(r"mode (\w+) copy (\d+) rate (\S+) activity (\S+) constraints (\S+)", line)
+            match = re.fullmatch(r"mode (\w+) copy (\d+) rate (\S+) scale (\S+) activity (\S+) constraints (\S+)", line)
             if not match:
                 fail(f"{here}: line not understood: {line!r}")
             copy = {"mode": match.group(1), "copy": int(match.group(2)), "rate": number(match.group(3), here),
-                    "activity": match.group(4), "constraints": match.group(5), "macros": [], "classes": {}}
+                    "scale": number(match.group(4), here), "activity": match.group(5), "constraints": match.group(6),
+                    "macros": [], "classes": {}}
         elif copy is None:
             fail(f"{here}: line not understood: {line!r}")
         elif key == "clocks":
@@ -136,6 +137,8 @@ def parse_session(path):
                 fail(f"{here}: line not understood: {line!r}")
             copy["removed"] = match.group(1).split()
             copy["scaled"] = match.group(2).split()
+        elif key == "periods_ns" and len(words) % 2 == 1 and len(words) > 1:
+            copy["periods_ns"] = {name: number(value, here) for name, value in zip(words[1::2], words[2::2])}
         elif key == "pins" and len(words) >= 3 and words[2] == "origins" and len(words) % 2 == 1:
             copy["pins"] = int(words[1])
             copy["origins"] = {name: int(count) for name, count in zip(words[3::2], words[4::2])}
@@ -148,7 +151,7 @@ def parse_session(path):
             copy["classes"][words[1]] = {"cells": int(words[3]), "area": number(words[5], here),
                                          "power": [number(value, here) for value in words[7:]]}
         elif key == "end" and len(words) == 2 and words[1] == "mode":
-            missing = [name for name in ("pins", "groups", "removed") if name not in copy]
+            missing = [name for name in ("pins", "groups", "removed", "periods_ns") if name not in copy]
             if missing:
                 fail(f"{here}: mode {copy['mode']} copy {copy['copy']} lacks {', '.join(missing)}")
             session["modes"].setdefault(copy["mode"], []).append(copy)
@@ -257,6 +260,11 @@ def build(args):
             for copies in session["modes"].values():
                 for copy in copies:
                     check_copy(copy, session["file"], args.min_annotated)
+            for copy in session["modes"]["func"]:
+                fastest = 1000.0 * min(copy["periods_ns"].values())
+                if abs(fastest - args.period_ps) > 0.01:
+                    fail(f"{session['file']}: the fastest func clock has a period of {fastest:.2f} ps, "
+                         f"not the {args.period_ps:g} ps of {args.clock}")
 
     limits = tomllib.loads(Path(args.limits).read_text())
     sram_mw = limits.get("power", {}).get("macro_mw", {}).get(args.sram_cell)
@@ -265,7 +273,8 @@ def build(args):
 
     typical_tile = by_key[("tile", args.typical)]
     typical_top = by_key[("top", args.typical)]
-    result = {"release": args.release, "typical": args.typical, "corners": {}, "levels": {},
+    result = {"release": args.release, "clock": args.clock, "period_ps": args.period_ps, "shift_clock": args.shift_clock,
+              "typical": args.typical, "corners": {}, "levels": {},
               "sram": {"cell": args.sram_cell, "budget_mw_each": sram_mw, "budget_source": args.limits}}
 
     # instances of the top
@@ -310,11 +319,13 @@ def build(args):
             "copies": [rows["total"][3] for rows in tile_rows] if mode != "func" else None,
             "activity": [copy["activity"] for copy in tile_copies],
             "annotated_pct": [copy["annotated_pct"] for copy in tile_copies],
-            "rate": tile_copies[0]["rate"], "scaled": tile_copies[0]["scaled"], "removed": tile_copies[0]["removed"],
+            "rate": tile_copies[0]["rate"], "scale": tile_copies[0]["scale"], "scaled": tile_copies[0]["scaled"],
+            "removed": tile_copies[0]["removed"],
             "constraints": tile_copies[0]["constraints"]}
         levels["spine"][mode] = {
             "rows": spine, "tile_views_in_top": tile_views, "activity": [top_copy["activity"]],
-            "annotated_pct": [top_copy["annotated_pct"]], "rate": top_copy["rate"], "scaled": top_copy["scaled"],
+            "annotated_pct": [top_copy["annotated_pct"]], "rate": top_copy["rate"], "scale": top_copy["scale"],
+            "scaled": top_copy["scaled"],
             "removed": top_copy["removed"], "constraints": top_copy["constraints"]}
         levels["sram"][mode] = {"rows": {"sram": sram_view, "budget": budget, "total": sram_view[3] + budget}}
         engine = {name: add(spine[name], *(rows[name] for rows in tile_rows)) for name in ("clock", "registers", "combinational")}
@@ -372,7 +383,7 @@ def build(args):
 def compare_signoff(args, result):
     figures = {}
     for design in (args.tile_design, args.top_design):
-        path = Path(args.signoff) / design / "report.json"
+        path = Path(args.signoff) / f"{design}{args.signoff_suffix}" / "report.json"
         try:
             figures[design] = json.loads(path.read_text())["figures"]
         except (OSError, ValueError, KeyError) as error:
@@ -406,13 +417,13 @@ def compare_signoff(args, result):
     compared = []
     for design, name, script, meaning in rows:
         if name not in figures[design]:
-            fail(f"{args.signoff}/{design}/report.json has no figure {name}")
+            fail(f"{args.signoff}/{design}{args.signoff_suffix}/report.json has no figure {name}")
         signoff = figures[design][name]
         difference = 100.0 * (script - signoff) / signoff if signoff else (0.0 if script == 0 else math.inf)
         compared.append({"design": design, "figure": name, "meaning": meaning, "signoff_mw": signoff,
                          "script_mw": script, "difference_pct": difference,
                          "over_tolerance": abs(difference) > args.tolerance})
-    return {"folder": args.signoff, "tolerance_pct": args.tolerance, "figures": compared}
+    return {"folder": args.signoff, "suffix": args.signoff_suffix, "tolerance_pct": args.tolerance, "figures": compared}
 
 
 # text
@@ -453,10 +464,10 @@ def write_report(args, result, header):
             lines.append(f"parasitics: {design}: extracted in the session with {parasitics['rules']} "
                          f"(written to {parasitics['file']})")
     if not result["signoff"]:
-        lines.append("sign-off: none for this release, so its figures are not compared")
+        lines.append(f"sign-off: none for this release at {args.clock}, so its figures are not compared")
     lines.append("")
 
-    lines.append(f"Power of release {result['release']}, {args.top_design} with {tiles} {args.tile_design} "
+    lines.append(f"Power of release {result['release']} at {args.clock}, {args.top_design} with {tiles} {args.tile_design} "
                  f"and {srams} {args.sram_cell}, at {typical['name']} unless a corner is named. Figures in mW.")
     lines.append("")
     func_tile = levels["tile"]["func"]
@@ -465,8 +476,11 @@ def write_report(args, result, header):
     lines += [
         "Modes:",
         f"  func     sign-off's workload activity of each level, with {func_tile['constraints']} and",
-        f"           {levels['spine']['func']['constraints']}. The tile counts {tiles} times.",
-        "  shift    the final-netlist shift simulation (198 MHz, random fill), with one activity file for",
+        f"           {levels['spine']['func']['constraints']} at a core period of {args.period_ps:g} ps."
+        + (f" The activity is scaled by {func_tile['scale']:g}" if func_tile["scale"] != 1 else ""),
+        *([f"           to carry it from the clock of the sign-off run to {args.clock}."] if func_tile["scale"] != 1 else []),
+        f"           The tile counts {tiles} times.",
+        f"  shift    the final-netlist shift simulation ({args.shift_clock}, random fill), with one activity file for",
         "           each tile copy, because the copies shift in staggered phases. The engine adds the",
         f"           {tiles} copies' own powers, and the tile table is the busiest copy. Constraints",
         f"           {levels['tile']['shift']['constraints']} and {shift_spine['constraints']}.",
@@ -541,7 +555,9 @@ def write_report(args, result, header):
 
     # sign-off
     if result["signoff"]:
-        lines.append(f"Sign-off's figures ({result['signoff']['folder']}) and this report's, func at {typical['name']}")
+        runs = " and ".join(f"{result['signoff']['folder']}/{design}{result['signoff']['suffix']}"
+                            for design in (args.tile_design, args.top_design))
+        lines.append(f"Sign-off's figures ({runs}) and this report's, func at {typical['name']}")
         body = []
         for item in result["signoff"]["figures"]:
             difference = "-" if math.isinf(item["difference_pct"]) else f"{item['difference_pct']:+.2f}%"
@@ -599,7 +615,7 @@ def report(args):
     Path(args.json).write_text(json.dumps(result, indent=2) + "\n")
     engine = result["levels"]["engine"]
     figures = ", ".join(f"{mode} {engine[mode]['rows']['total'][3]:.1f} mW" for mode in MODES)
-    print(f"power report {args.release}: engine {figures} (SRAMs at their budget)")
+    print(f"power report {args.release} at {args.clock}: engine {figures} (SRAMs at their budget)")
     if result["signoff"]:
         over = [item for item in result["signoff"]["figures"] if item["over_tolerance"]]
         for item in over:
@@ -615,9 +631,11 @@ def compare(args):
         except (OSError, ValueError) as error:
             fail(f"cannot read {path}: {error}")
     before, after = releases
+    if before.get("clock") != after.get("clock"):
+        fail(f"{args.before} is at {before.get('clock')} and {args.after} at {after.get('clock')}")
     lines = Path(args.header).read_text().rstrip("\n").splitlines()
-    lines.append(f"before: release {before['release']}, {args.before}")
-    lines.append(f"after: release {after['release']}, {args.after}")
+    lines.append(f"before: release {before['release']} at {before['clock']}, {args.before}")
+    lines.append(f"after: release {after['release']} at {after['clock']}, {args.after}")
     lines.append("")
 
     def change(old, new):
@@ -658,7 +676,7 @@ def compare(args):
     lines.append("")
     Path(args.out).write_text("\n".join(lines))
     engine = [release["levels"]["engine"]["func"]["rows"]["total"][3] for release in releases]
-    print(f"power compare: engine func {engine[0]:.1f} mW before, {engine[1]:.1f} mW after")
+    print(f"power compare at {after['clock']}: engine func {engine[0]:.1f} mW before, {engine[1]:.1f} mW after")
 
 
 def main():
@@ -671,6 +689,10 @@ def main():
     one.add_argument("--corners", nargs="+", required=True)
     one.add_argument("--typical", default="TT")
     one.add_argument("--signoff", default="", help="folder of the release's sign-off runs, if it has any")
+    one.add_argument("--signoff-suffix", default="", help="of the design's folder there, for the grade's runs")
+    one.add_argument("--clock", required=True, help="the speed grade, as the report names it")
+    one.add_argument("--period-ps", type=float, required=True, help="core period of the grade")
+    one.add_argument("--shift-clock", required=True, help="shift clock of the grade, as the report names it")
     one.add_argument("--limits", required=True)
     one.add_argument("--tile-design", default="hxe_tile")
     one.add_argument("--top-design", default="hxe_top")

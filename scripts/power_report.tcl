@@ -126,13 +126,13 @@ foreach instance $instances {
 # set_power_activity here. The simulation's own files give a dict by net in
 # transitions per ns.
 set_cmd_units -time ns
-set rate 1
+set activity_rate 1
 namespace eval ::so {}
 proc ::sta::set_power_pin_activity {pin density duty} {
-  set_power_activity -pins $pin -density [expr {$density * 1e-9 * $::rate}] -duty $duty
+  set_power_activity -pins $pin -density [expr {$density * 1e-9 * $::activity_rate}] -duty $duty
 }
 proc ::sta::set_power_input_port_activity {port density duty} {
-  set_power_activity -input_ports $port -density [expr {$density * 1e-9 * $::rate}] -duty $duty
+  set_power_activity -input_ports $port -density [expr {$density * 1e-9 * $::activity_rate}] -duty $duty
 }
 
 set leaf_pins {}
@@ -185,6 +185,12 @@ foreach mode $modes {
   }
   set_propagated_clock [all_clocks]
 
+  # SCALE carries activity recorded at another clock to the mode's own. The
+  # clocks stay as the constraints give them, so that their pins take the
+  # grade's rate.
+  set scale [setting POWER_SCALE_$mode 1]
+  set activity_rate [expr {$rate * $scale}]
+
   set copy 0
   foreach activity_file [setting POWER_ACTIVITY_$mode] {
     unset_power_activity -pins $leaf_pins
@@ -200,12 +206,17 @@ foreach mode $modes {
         set pins [get_pins -quiet -of_objects $net]
         if {[llength $pins]} {
           lassign [dict get $::activity $name] density duty
-          set_power_activity -pins $pins -density [expr {$density * $rate}] -duty $duty
+          set_power_activity -pins $pins -density [expr {$density * $activity_rate}] -duty $duty
         }
       }
     }
-    puts $results "mode $mode copy $copy rate $rate activity $activity_file constraints [setting POWER_SDC_$mode]"
+    puts $results "mode $mode copy $copy rate $rate scale $scale activity $activity_file constraints [setting POWER_SDC_$mode]"
     puts $results "clocks removed {$dropped} scaled {[expr {$rate != 1 ? $scaled : ""}]}"
+    set periods {}
+    foreach clock [all_clocks] {
+      lappend periods [get_name $clock] [get_property $clock period]
+    }
+    puts $results "periods_ns $periods"
 
     # annotated pins
     # A pin of a clock takes the clock's own activity, and a pin held by the
