@@ -87,12 +87,31 @@ $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_spef,$(TOP_DESIGN),$(T
 # come along, and the port files read at_mean_arrival from the sign-off setup.
 TILE_HANDOFF_SDC = $(patsubst constraints/%,$(HANDOFF)/$(TILE_DESIGN)/sdc/%,$(wildcard constraints/$(TILE_DESIGN)_*) constraints/hxe_grade.tcl)
 TOP_HANDOFF_SDC = $(patsubst constraints/%,$(HANDOFF)/$(TOP_DESIGN)/sdc/%,$(wildcard constraints/$(TOP_DESIGN)_*) constraints/hxe_grade.tcl)
+handoff_sdc_sources = $(if $(filter $(TILE_DESIGN),$(1)),$(TILE_HANDOFF_SDC),$(TOP_HANDOFF_SDC))
 
 $(TILE_HANDOFF_SDC): $(HANDOFF)/$(TILE_DESIGN)/sdc/%: constraints/%
 	$(copy)
 
 $(TOP_HANDOFF_SDC): $(HANDOFF)/$(TOP_DESIGN)/sdc/%: constraints/%
 	$(copy)
+
+# The mode files take the speed grade from the environment. A wrapper for
+# each mode and grade, written from the grade's sign-off modes, sets the
+# grade's values while it sources the mode file beside it, so that the
+# integrator reads the grade without setting any.
+HANDOFF_MODES = func shift capture
+handoff_grade_sdc = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(1)/sdc/$(1)_$(mode)_$(2).sdc)
+
+# $(1) design, $(2) grade
+define handoff_grade_wrappers
+$(call handoff_grade_sdc,$(1),$(2)) &: $(GRADE_MODES.$(1).$(2)) constraints/hxe_grade.tcl scripts/grade_sdc.py
+	python3 scripts/grade_sdc.py wrappers --modes $(GRADE_MODES.$(1).$(2)) --grade $(2) --label '$(GRADE_LABEL.$(2))' \
+	  --out $(HANDOFF)/$(1)/sdc
+endef
+
+$(foreach design,$(TILE_DESIGN) $(TOP_DESIGN),$(foreach grade,$(GRADES),$(eval $(call handoff_grade_wrappers,$(design),$(grade)))))
+
+HANDOFF_GRADE_SDC = $(foreach design,$(TILE_DESIGN) $(TOP_DESIGN),$(foreach grade,$(GRADES),$(call handoff_grade_sdc,$(design),$(grade))))
 
 # final databases
 $(HANDOFF)/$(TILE_DESIGN)/$(TILE_DESIGN).odb: $(RELEASE_TILE)/final.odb
@@ -114,7 +133,6 @@ TOP_LAYOUT = --layout $(RELEASE_TILE)/final.def --layout $(RELEASE_TOP)/final.de
 # the tile's netlist and extraction under every instance. The slack limit is
 # left open because the reports describe the layout, and flat timing in the
 # project's checks is what judges it.
-HANDOFF_MODES = func shift capture
 HANDOFF_TIMING_CORNERS = SS FF
 HANDOFF_TIMING_THREADS = 2
 view_corner.SS = ss
@@ -144,26 +162,61 @@ timing_inputs.tile =
 timing_inputs.top = --input $(RELEASE_TILE)/$(TILE_DESIGN)_ss.lib=$(RELEASE_TILE)/final.def --input $(RELEASE_TILE)/$(TILE_DESIGN)_ff.lib=$(RELEASE_TILE)/final.def
 timing_inputs.flat =
 
-# $(1) level, $(2) mode, $(3) corner
+# Each grade is timed from its wrappers in the hand-off, with the same
+# extraction, since one layout signs off at both grades.
+# $(1) level, $(2) mode, $(3) corner, $(4) grade
+timing_file = $(HANDOFF)/$(timing_design.$(1))/timing/$(timing_name.$(1))_$(2)_$(3)$(GRADE_SUFFIX.$(4)).rpt
+timing_log = $(HANDOFF)/logs/timing_$(1)_$(2)_$(3)$(GRADE_SUFFIX.$(4)).log
+timing_sdc = $(HANDOFF)/$(timing_design.$(1))/sdc/$(timing_design.$(1))_$(2)_$(3).sdc
+
 define handoff_timing
-$(HANDOFF)/$(timing_design.$(1))/timing/$(timing_name.$(1))_$(2)_$(3).rpt: scripts/flat_timing.tcl flow/handoff/provenance.py \
-    $(RELEASE_TILE)/final.def $(RELEASE_TOP)/final.def constraints/$(timing_design.$(1))_$(2).sdc
+$(call timing_file,$(1),$(2),$(3),$(4)): scripts/flat_timing.tcl flow/handoff/provenance.py \
+    $(RELEASE_TILE)/final.def $(RELEASE_TOP)/final.def $(call timing_sdc,$(1),$(2),$(4)) \
+    $(call handoff_sdc_sources,$(timing_design.$(1)))
 	mkdir -p $$(@D) $(HANDOFF)/logs
-	$(PROVENANCE) --run "make handoff (scripts/flat_timing.tcl, $(1) level, $(2) mode, $(3))" \
+	$(PROVENANCE) --run "make handoff (scripts/flat_timing.tcl, $(1) level, $(2) mode, $(3), $(GRADE_LABEL.$(4)))" \
 	  $(timing_layout.$(1)) $(timing_inputs.$(1)) --out $$@.header
-	@echo $$(notdir $$@); env $$(call timing_env.$(1),$(2),$(3)) REPORT_FILE=$$(CURDIR)/$$@.tmp \
-	  REPORT_HEADER="$$$$(cat $$@.header)" \
-	  $$(call run_layout,scripts/flat_timing.tcl,$(HANDOFF)/logs/timing_$(1)_$(2)_$(3).log)
-	@grep -E '^(PASS|FAIL) ' $(HANDOFF)/logs/timing_$(1)_$(2)_$(3).log
+	@echo $$(notdir $$@); env $$(call timing_env.$(1),$(2),$(3)) SDC_FILE=$$(CURDIR)/$(call timing_sdc,$(1),$(2),$(4)) \
+	  REPORT_FILE=$$(CURDIR)/$$@.tmp REPORT_HEADER="$$$$(cat $$@.header)" \
+	  $$(call run_layout,scripts/flat_timing.tcl,$(call timing_log,$(1),$(2),$(3),$(4)))
+	@grep -E '^(PASS|FAIL) ' $(call timing_log,$(1),$(2),$(3),$(4))
 	rm $$@.header && mv $$@.tmp $$@
 endef
 
 HANDOFF_TIMING_LEVELS = tile top flat
 $(foreach level,$(HANDOFF_TIMING_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_TIMING_CORNERS),\
-  $(eval $(call handoff_timing,$(level),$(mode),$(corner))))))
+  $(foreach grade,$(GRADES),$(eval $(call handoff_timing,$(level),$(mode),$(corner),$(grade)))))))
 
-HANDOFF_TIMING_FILES = $(foreach level,$(HANDOFF_TIMING_LEVELS),$(foreach mode,$(HANDOFF_MODES),\
-  $(foreach corner,$(HANDOFF_TIMING_CORNERS),$(HANDOFF)/$(timing_design.$(level))/timing/$(timing_name.$(level))_$(mode)_$(corner).rpt)))
+handoff_timing_files = $(foreach level,$(HANDOFF_TIMING_LEVELS),$(foreach mode,$(HANDOFF_MODES),\
+  $(foreach corner,$(HANDOFF_TIMING_CORNERS),$(call timing_file,$(level),$(mode),$(corner),$(1)))))
+HANDOFF_TIMING_FILES = $(foreach grade,$(GRADES),$(call handoff_timing_files,$(grade)))
+
+# grade clocks
+# Every timing report of a grade must hold exactly the clocks of the grade's
+# limits at their periods. The wrong case checks the reports of the default
+# grade against the other grade's limits, and must fail on the core clock.
+.PHONY: check-grade-timing check-grade-timing-wrong
+grade_timing_limits = $(GRADE_LIMITS.$(1).$(2)) $(GRADE_MODES.$(1).$(2))
+grade_timing_reports = $(foreach level,$(HANDOFF_TIMING_LEVELS),$(if $(filter $(1),$(timing_design.$(level))),\
+  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_TIMING_CORNERS),$(call timing_file,$(level),$(mode),$(corner),$(2))))))
+GRADE_OTHER = $(lastword $(GRADES))
+
+GRADE_CHECKS = $(BUILD)/grade_checks
+
+check-grade-timing: $(HANDOFF_TIMING_FILES) scripts/grade_sdc.py
+	mkdir -p $(GRADE_CHECKS)
+	@$(foreach design,$(TILE_DESIGN) $(TOP_DESIGN),$(foreach grade,$(GRADES),\
+	  python3 scripts/grade_sdc.py check $(call grade_timing_reports,$(design),$(grade)) \
+	    --limits $(call grade_timing_limits,$(design),$(grade)) > $(GRADE_CHECKS)/timing_$(design)_$(grade).txt \
+	    || { grep '^FAIL' $(GRADE_CHECKS)/timing_$(design)_$(grade).txt; exit 1; }; \
+	  grep '^PASS' $(GRADE_CHECKS)/timing_$(design)_$(grade).txt;))
+
+check-grade-timing-wrong: $(call handoff_timing_files,$(GRADE_DEFAULT)) scripts/grade_sdc.py
+	mkdir -p $(GRADE_CHECKS)
+	! python3 scripts/grade_sdc.py check $(call grade_timing_reports,$(TOP_DESIGN),$(GRADE_DEFAULT)) \
+	  --limits $(call grade_timing_limits,$(TOP_DESIGN),$(GRADE_OTHER)) > $(GRADE_CHECKS)/timing_wrong.txt
+	grep '^FAIL .*_func_SS.rpt: func clock core_clk at $(GRADE_PERIOD_PS.$(GRADE_DEFAULT)) ps, the limits give $(GRADE_PERIOD_PS.$(GRADE_OTHER)).00 ps$$' \
+	  $(GRADE_CHECKS)/timing_wrong.txt
 
 # IR reports
 # Function is the drop that sign-off solves on the sustained run. Shift and
@@ -176,62 +229,70 @@ HANDOFF_TIMING_FILES = $(foreach level,$(HANDOFF_TIMING_LEVELS),$(foreach mode,$
 # shift clocks are deleted in both modes, as in the shift power and the power
 # report, so that the gated trees keep the simulated rate. The SRAM counts at
 # its functional power in every mode, and each tile at the power of the
-# busiest tile in that mode.
+# busiest tile in that mode. Each grade reads its own sign-off runs, its own
+# shift simulation and its own SRAM power, and the constraints take the
+# grade's values.
 HANDOFF_IR = $(BUILD)/handoff_ir
 HANDOFF_IR_THREADS = 4
 IR_VOLTS = 0.7
-IR_SRAM_W = 0.0025
 IR_RATE.shift = 1
 IR_RATE.capture = 2
 IR_SOLVED_MODES = shift capture
 IR_TOP_SHIFT_CLOCKS = shift_clk_spine shift_clk_p0 shift_clk_p1 shift_clk_p2 shift_clk_p3 scan_clk
 IR_LIBS = $(POWER_CELL_LIBS)
+$(foreach grade,$(GRADES),$(eval IR_SRAM_W.$(grade) := $(shell python3 -c "import tomllib; \
+  print(tomllib.load(open('$(GRADE_LIMITS.hxe_top.$(grade))', 'rb'))['power']['macro_mw']['$(SRAM_CELL)'] / 1000)")))
+
+# folder of a grade's solves and summaries
+ir_dir = $(HANDOFF_IR)$(if $(GRADE_SUFFIX.$(1)),/$(1))
 
 $(HANDOFF_IR)/sources/VDD.vsrc: signoff/$(TOP_DESIGN).common.toml scripts/ir_report.py
 	python3 scripts/ir_report.py sources --config $< --volts $(IR_VOLTS) --out $(@D)
 
-ir_env = THREADS=$(HANDOFF_IR_THREADS) IR_VOLTS=$(IR_VOLTS) IR_RATE=$(IR_RATE.$(1)) IR_OUT=$(CURDIR)/$(HANDOFF_IR)/$(2)_$(1)
+ir_env = $(GRADE_ENV.$(3)) THREADS=$(HANDOFF_IR_THREADS) IR_VOLTS=$(IR_VOLTS) IR_RATE=$(IR_RATE.$(1)) \
+  IR_OUT=$(CURDIR)/$(call ir_dir,$(3))/$(2)_$(1)
 
-# $(1) mode
+# $(1) mode, $(2) grade
 define handoff_ir_solve
-$(HANDOFF_IR)/tile_$(1)/solve.log: $(SHIFT)/shift_power.json $(RELEASE_TILE)/final.odb scripts/ir_solve.tcl \
-    constraints/$(TILE_DESIGN)_shift.sdc
+$(call ir_dir,$(2))/tile_$(1)/solve.log: $(GRADE_SHIFT.$(2))/shift_power.json $(RELEASE_TILE)/final.odb scripts/ir_solve.tcl \
+    constraints/$(TILE_DESIGN)_shift.sdc constraints/hxe_grade.tcl
 	mkdir -p $$(@D)
 	$(PROVENANCE) --run check $(TILE_LAYOUT) --signoff $(TILE_SIGNOFF)=$(RELEASE_TILE)/final.def \
-	  --input $(SHIFT)/shift_power.json=$(RELEASE_TILE)/final.def --out $$(@D)/inputs
-	tile=$$$$(python3 scripts/ir_report.py worst-tile --shift-power $(SHIFT)/shift_power.json) && \
-	env $(call ir_env,$(1),tile) IR_DB=$(RELEASE_TILE)/final.odb IR_LIBS='$(IR_LIBS)' \
+	  --input $(GRADE_SHIFT.$(2))/shift_power.json=$(RELEASE_TILE)/final.def --out $$(@D)/inputs
+	tile=$$$$(python3 scripts/ir_report.py worst-tile --shift-power $(GRADE_SHIFT.$(2))/shift_power.json) && \
+	env $(call ir_env,$(1),tile,$(2)) IR_DB=$(RELEASE_TILE)/final.odb IR_LIBS='$(IR_LIBS)' \
 	  IR_SPEF=$(TILE_SIGNOFF)/parasitics/TT.spef IR_SDC=constraints/$(TILE_DESIGN)_shift.sdc \
-	  IR_ACTIVITY=$(SHIFT)/activity_tile$$$$tile.tcl IR_MACRO_POWER= IR_SOURCES= IR_DROPPED_CLOCKS= IR_SCALED_CLOCKS=clk \
-	  $$(call run_layout,scripts/ir_solve.tcl,$$@.tmp)
+	  IR_ACTIVITY=$(GRADE_SHIFT.$(2))/activity_tile$$$$tile.tcl IR_MACRO_POWER= IR_SOURCES= IR_DROPPED_CLOCKS= \
+	  IR_SCALED_CLOCKS=clk $$(call run_layout,scripts/ir_solve.tcl,$$@.tmp)
 	mv $$@.tmp $$@
 
-$(HANDOFF_IR)/top_$(1)/solve.log: $(HANDOFF_IR)/tile_$(1)/solve.log $(HANDOFF_IR)/sources/VDD.vsrc $(RELEASE_TOP)/final.odb \
-    scripts/ir_solve.tcl constraints/$(TOP_DESIGN)_shift.sdc
+$(call ir_dir,$(2))/top_$(1)/solve.log: $(call ir_dir,$(2))/tile_$(1)/solve.log $(HANDOFF_IR)/sources/VDD.vsrc \
+    $(RELEASE_TOP)/final.odb scripts/ir_solve.tcl constraints/$(TOP_DESIGN)_shift.sdc constraints/hxe_grade.tcl
 	mkdir -p $$(@D)
 	$(PROVENANCE) --run check $(TOP_LAYOUT) --signoff $(TOP_SIGNOFF)=$(RELEASE_TOP)/final.def \
-	  --input $(SHIFT)/shift_power.json=$(RELEASE_TOP)/final.def --out $$(@D)/inputs
+	  --input $(GRADE_SHIFT.$(2))/shift_power.json=$(RELEASE_TOP)/final.def --out $$(@D)/inputs
 	tile_w=$$$$(python3 scripts/ir_report.py power --log $$<) && \
-	env $(call ir_env,$(1),top) IR_DB=$(RELEASE_TOP)/final.odb \
+	env $(call ir_env,$(1),top,$(2)) IR_DB=$(RELEASE_TOP)/final.odb \
 	  IR_LIBS='$(IR_LIBS) $(CURDIR)/$(RELEASE_TILE)/$(TILE_DESIGN)_tt.lib $(CURDIR)/$(SRAM_LIB)' \
 	  IR_SPEF=$(TOP_SIGNOFF)/parasitics/TT.spef IR_SDC=constraints/$(TOP_DESIGN)_shift.sdc \
-	  IR_ACTIVITY=$(SHIFT)/activity_top.tcl IR_SOURCES=$(CURDIR)/$(HANDOFF_IR)/sources \
+	  IR_ACTIVITY=$(GRADE_SHIFT.$(2))/activity_top.tcl IR_SOURCES=$(CURDIR)/$(HANDOFF_IR)/sources \
 	  IR_DROPPED_CLOCKS='$(IR_TOP_SHIFT_CLOCKS)' IR_SCALED_CLOCKS= \
-	  IR_MACRO_POWER="$(TILE_DESIGN) $$$$tile_w $(SRAM_CELL) $(IR_SRAM_W)" \
+	  IR_MACRO_POWER="$(TILE_DESIGN) $$$$tile_w $(SRAM_CELL) $(IR_SRAM_W.$(2))" \
 	  $$(call run_layout,scripts/ir_solve.tcl,$$@.tmp)
 	mv $$@.tmp $$@
 endef
 
-$(foreach mode,$(IR_SOLVED_MODES),$(eval $(call handoff_ir_solve,$(mode))))
+$(foreach grade,$(GRADES),$(foreach mode,$(IR_SOLVED_MODES),$(eval $(call handoff_ir_solve,$(mode),$(grade)))))
 
-ir_workload.func = the power check of sign-off, activity of the sustained run at the core clock
-ir_workload.shift = shift at 198 MHz, random fill, activity of the final-netlist shift simulation
-ir_workload.capture = both capture pulses in one shift round, activity of the shift simulation at twice the shift rate
+# $(1) grade
+ir_workload.func = the power check of sign-off at $(GRADE_LABEL.$(1)), activity of the sustained run at the core clock
+ir_workload.shift = shift at $(GRADE_SHIFT_MHZ.$(1)) MHz, random fill, activity of the final-netlist shift simulation \
+  at a core period of $(GRADE_PERIOD_PS.$(1)) ps
+ir_workload.capture = both capture pulses in one shift round at $(GRADE_LABEL.$(1)), activity of the shift simulation \
+  at twice the shift rate of $(GRADE_SHIFT_MHZ.$(1)) MHz
 
 ir_design.tile = $(TILE_DESIGN)
 ir_design.top = $(TOP_DESIGN)
-ir_signoff.tile = $(TILE_SIGNOFF)
-ir_signoff.top = $(TOP_SIGNOFF)
 ir_layout.tile = $(TILE_LAYOUT)
 ir_layout.top = $(TOP_LAYOUT)
 ir_def.tile = $(RELEASE_TILE)/final.def
@@ -240,60 +301,73 @@ ir_source.func = the ir check of sign-off
 ir_source.shift = make handoff (scripts/ir_solve.tcl)
 ir_source.capture = make handoff (scripts/ir_solve.tcl)
 
-# $(1) level, $(2) mode, $(3) folder of the solve
+# $(1) level, $(2) mode, $(3) grade
+ir_signoff = $(call grade_signoff,$(ir_design.$(1)),$(3))
+ir_folder = $(if $(filter func,$(2)),$(call ir_signoff,$(1),,$(3))/ir,$(call ir_dir,$(3))/$(1)_$(2))
+ir_file = $(HANDOFF)/$(ir_design.$(1))/ir/$(ir_design.$(1))_$(2)_ir$(GRADE_SUFFIX.$(3))
+ir_summary = $(call ir_dir,$(3))/$(1)_$(2).json
+
 define handoff_ir_level
-$(HANDOFF)/$(ir_design.$(1))/ir/$(ir_design.$(1))_$(2)_ir.rpt $(HANDOFF)/$(ir_design.$(1))/ir/$(ir_design.$(1))_$(2)_ir.png \
-    $(HANDOFF_IR)/$(1)_$(2).json &: $(if $(filter func,$(2)),$(ir_signoff.$(1))/report.json,$(3)/solve.log) \
+$(call ir_file,$(1),$(2),$(3)).rpt $(call ir_file,$(1),$(2),$(3)).png $(call ir_summary,$(1),$(2),$(3)) &: \
+    $(if $(filter func,$(2)),$(call ir_signoff,$(1),,$(3))/report.json,$(call ir_folder,$(1),$(2),$(3))/solve.log) \
     scripts/ir_report.py flow/handoff/provenance.py
-	mkdir -p $(HANDOFF)/$(ir_design.$(1))/ir $(HANDOFF_IR)
+	mkdir -p $(HANDOFF)/$(ir_design.$(1))/ir $(call ir_dir,$(3))
 	$(PROVENANCE) --run "$(ir_source.$(2)), reported by make handoff (scripts/ir_report.py)" $(ir_layout.$(1)) \
-	  --signoff $(ir_signoff.$(1))=$(ir_def.$(1)) \
-	  $(if $(filter func,$(2)),--input $(3)/VDD.voltage.csv=$(ir_def.$(1)) --input $(3)/VSS.voltage.csv=$(ir_def.$(1))) \
-	  --out $(HANDOFF_IR)/$(1)_$(2).header
-	python3 scripts/ir_report.py level --design $(ir_design.$(1)) --mode $(2) --workload "$(ir_workload.$(2))" \
-	  --log $(if $(filter func,$(2)),$(3)/VDD.log $(3)/VSS.log,$(3)/solve.log $(3)/solve.log) \
-	  --voltages $(3) --volts $(IR_VOLTS) --header $(HANDOFF_IR)/$(1)_$(2).header \
-	  --out $(HANDOFF)/$(ir_design.$(1))/ir/$(ir_design.$(1))_$(2)_ir.rpt \
-	  --map $(HANDOFF)/$(ir_design.$(1))/ir/$(ir_design.$(1))_$(2)_ir.png --summary $(HANDOFF_IR)/$(1)_$(2).json
+	  --signoff $(call ir_signoff,$(1),,$(3))=$(ir_def.$(1)) \
+	  $(if $(filter func,$(2)),--input $(call ir_folder,$(1),$(2),$(3))/VDD.voltage.csv=$(ir_def.$(1)) \
+	    --input $(call ir_folder,$(1),$(2),$(3))/VSS.voltage.csv=$(ir_def.$(1))) \
+	  --out $(call ir_dir,$(3))/$(1)_$(2).header
+	python3 scripts/ir_report.py level --design $(ir_design.$(1)) --mode $(2) --workload "$(call ir_workload.$(2),$(3))" \
+	  --log $(if $(filter func,$(2)),$(call ir_folder,$(1),$(2),$(3))/VDD.log $(call ir_folder,$(1),$(2),$(3))/VSS.log,\
+	    $(call ir_folder,$(1),$(2),$(3))/solve.log $(call ir_folder,$(1),$(2),$(3))/solve.log) \
+	  --voltages $(call ir_folder,$(1),$(2),$(3)) --volts $(IR_VOLTS) --header $(call ir_dir,$(3))/$(1)_$(2).header \
+	  --out $(call ir_file,$(1),$(2),$(3)).rpt --map $(call ir_file,$(1),$(2),$(3)).png --summary $(call ir_summary,$(1),$(2),$(3))
 endef
 
-$(eval $(call handoff_ir_level,tile,func,$(TILE_SIGNOFF)/ir))
-$(eval $(call handoff_ir_level,top,func,$(TOP_SIGNOFF)/ir))
-$(foreach level,tile top,$(foreach mode,$(IR_SOLVED_MODES),\
-  $(eval $(call handoff_ir_level,$(level),$(mode),$(HANDOFF_IR)/$(level)_$(mode)))))
+$(foreach grade,$(GRADES),$(foreach level,tile top,$(foreach mode,func $(IR_SOLVED_MODES),\
+  $(eval $(call handoff_ir_level,$(level),$(mode),$(grade))))))
 
+# combined drop
+# Each grade has its own check. The limit of the tight case is set 0.01%
+# below the VDD figure just measured, and the check must fail on it.
 IR_MARGIN = 1.25
 IR_LIMIT = 3.0
 IR_JUDGED_MODES = func shift capture
 
-$(HANDOFF)/$(TOP_DESIGN)/ir/combined_ir.rpt: $(foreach level,tile top,$(foreach mode,func $(IR_SOLVED_MODES),$(HANDOFF_IR)/$(level)_$(mode).json)) \
+combined_check = check-combined-ir$(if $(GRADE_SUFFIX.$(1)),-$(1))
+combined_file = $(HANDOFF)/$(TOP_DESIGN)/ir/combined_ir$(GRADE_SUFFIX.$(1)).rpt
+combined_levels = $(foreach level,tile top,$(foreach mode,func $(IR_SOLVED_MODES),--level $(level):$(mode):$(call ir_summary,$(level),$(mode),$(1))))
+
+# $(1) grade
+define handoff_combined_ir
+$(call combined_file,$(1)): $(foreach level,tile top,$(foreach mode,func $(IR_SOLVED_MODES),$(call ir_summary,$(level),$(mode),$(1)))) \
     flow/handoff/capture_ir.txt
-	$(PROVENANCE) --run "make handoff (scripts/ir_report.py combined)" $(TOP_LAYOUT) \
-	  --signoff $(TILE_SIGNOFF)=$(RELEASE_TILE)/final.def --signoff $(TOP_SIGNOFF)=$(RELEASE_TOP)/final.def --out $(HANDOFF_IR)/combined.header
-	python3 scripts/ir_report.py combined \
-	  $(foreach level,tile top,$(foreach mode,func $(IR_SOLVED_MODES),--level $(level):$(mode):$(HANDOFF_IR)/$(level)_$(mode).json)) \
-	  --judged $(IR_JUDGED_MODES) --margin $(IR_MARGIN) --limit $(IR_LIMIT) --header $(HANDOFF_IR)/combined.header \
-	  --note flow/handoff/capture_ir.txt --out $@ --summary $(HANDOFF_IR)/combined.json
+	$(PROVENANCE) --run "make handoff (scripts/ir_report.py combined), $(GRADE_LABEL.$(1))" $(TOP_LAYOUT) \
+	  --signoff $(call grade_signoff,$(TILE_DESIGN),$(1))=$(RELEASE_TILE)/final.def \
+	  --signoff $(call grade_signoff,$(TOP_DESIGN),$(1))=$(RELEASE_TOP)/final.def --out $(call ir_dir,$(1))/combined.header
+	python3 scripts/ir_report.py combined $(call combined_levels,$(1)) \
+	  --judged $(IR_JUDGED_MODES) --margin $(IR_MARGIN) --limit $(IR_LIMIT) --header $(call ir_dir,$(1))/combined.header \
+	  --note flow/handoff/capture_ir.txt --out $$@ --summary $(call ir_dir,$(1))/combined.json
 
-.PHONY: check-combined-ir check-combined-ir-tight
+.PHONY: $(call combined_check,$(1)) $(call combined_check,$(1))-tight
 
-check-combined-ir: $(HANDOFF)/$(TOP_DESIGN)/ir/combined_ir.rpt
-	@grep -E '^(PASS|FAIL) ' $<
+$(call combined_check,$(1)): $(call combined_file,$(1))
+	@grep -E '^(PASS|FAIL) ' $$<
 
-# The limit is set 0.01% below the VDD figure just measured, and the check
-# must fail on it.
-check-combined-ir-tight: check-combined-ir
-	@measured=$$(python3 -c "import json; print(json.load(open('$(HANDOFF_IR)/combined.json'))['rails']['VDD']['combined_pct'])") && \
-	  tight=$$(python3 -c "print(round($$measured - 0.01, 3))") && \
-	  if python3 scripts/ir_report.py combined \
-	    $(foreach level,tile top,$(foreach mode,func $(IR_SOLVED_MODES),--level $(level):$(mode):$(HANDOFF_IR)/$(level)_$(mode).json)) \
-	    --judged $(IR_JUDGED_MODES) --margin $(IR_MARGIN) --limit $$tight \
-	    --out $(HANDOFF_IR)/combined_tight.rpt --summary $(HANDOFF_IR)/combined_tight.json; \
-	  then echo "limit $$tight%: check passed"; exit 1; fi; \
-	  grep "^FAIL VDD: .* (limit $$tight%)" $(HANDOFF_IR)/combined_tight.rpt
+$(call combined_check,$(1))-tight: $(call combined_check,$(1))
+	@measured=$$$$(python3 -c "import json; print(json.load(open('$(call ir_dir,$(1))/combined.json'))['rails']['VDD']['combined_pct'])") && \
+	  tight=$$$$(python3 -c "print(round($$$$measured - 0.01, 3))") && \
+	  if python3 scripts/ir_report.py combined $(call combined_levels,$(1)) \
+	    --judged $(IR_JUDGED_MODES) --margin $(IR_MARGIN) --limit $$$$tight \
+	    --out $(call ir_dir,$(1))/combined_tight.rpt --summary $(call ir_dir,$(1))/combined_tight.json; \
+	  then echo "limit $$$$tight%: check passed"; exit 1; fi; \
+	  grep "^FAIL VDD: .* (limit $$$$tight%)" $(call ir_dir,$(1))/combined_tight.rpt
+endef
 
-HANDOFF_IR_FILES = $(foreach design,$(TILE_DESIGN) $(TOP_DESIGN),$(foreach mode,func $(IR_SOLVED_MODES),\
-  $(addprefix $(HANDOFF)/$(design)/ir/$(design)_$(mode)_ir,.rpt .png))) $(HANDOFF)/$(TOP_DESIGN)/ir/combined_ir.rpt
+$(foreach grade,$(GRADES),$(eval $(call handoff_combined_ir,$(grade))))
+
+HANDOFF_IR_FILES = $(foreach grade,$(GRADES),$(foreach level,tile top,$(foreach mode,func $(IR_SOLVED_MODES),\
+  $(call ir_file,$(level),$(mode),$(grade)).rpt $(call ir_file,$(level),$(mode),$(grade)).png)) $(call combined_file,$(grade)))
 
 # scan simulation of the final netlists
 # The logs come from make signoff, and must be newer than both netlists.
@@ -322,16 +396,25 @@ HANDOFF_SCAN_FILES = $(addprefix $(HANDOFF_SCAN)/shift_,$(addsuffix .log,$(SCAN_
 # power report
 # The report of the released layouts covers the tile, the spine and the
 # engine, so it goes with the top, and so does the comparison with the
-# release before.
+# release before. Each grade has a report and a comparison of its own.
 HANDOFF_POWER = $(HANDOFF)/$(TOP_DESIGN)/power
-HANDOFF_POWER_FILES = $(HANDOFF_POWER)/power_report.rpt $(HANDOFF_POWER)/power_report.json \
-  $(if $(POWER_COMPARE),$(HANDOFF_POWER)/power_compare.rpt)
+handoff_power_files = $(HANDOFF_POWER)/power_report$(GRADE_SUFFIX.$(1)).rpt $(HANDOFF_POWER)/power_report$(GRADE_SUFFIX.$(1)).json \
+  $(if $(call power_compare,$(1)),$(HANDOFF_POWER)/power_compare$(GRADE_SUFFIX.$(1)).rpt)
+HANDOFF_POWER_FILES = $(foreach grade,$(GRADES),$(call handoff_power_files,$(grade)))
 
-$(HANDOFF_POWER)/power_report.rpt $(HANDOFF_POWER)/power_report.json: $(HANDOFF_POWER)/%: $(POWER)/$(POWER_AFTER)/%
-	$(copy)
+# $(1) grade
+define handoff_power
+$(HANDOFF_POWER)/power_report$(GRADE_SUFFIX.$(1)).rpt: $(call power_dir,$(POWER_AFTER),$(1))/power_report.rpt
+	$$(copy)
 
-$(HANDOFF_POWER)/power_compare.rpt: $(POWER)/power_compare.rpt
-	$(copy)
+$(HANDOFF_POWER)/power_report$(GRADE_SUFFIX.$(1)).json: $(call power_dir,$(POWER_AFTER),$(1))/power_report.json
+	$$(copy)
+
+$(HANDOFF_POWER)/power_compare$(GRADE_SUFFIX.$(1)).rpt: $(POWER)/power_compare$(GRADE_SUFFIX.$(1)).rpt
+	$$(copy)
+endef
+
+$(foreach grade,$(GRADES),$(eval $(call handoff_power,$(grade))))
 
 # manifest
 # Each entry is the file, then the command that made it.
@@ -344,17 +427,27 @@ handoff_entries = \
   '$(1)/$(1).lef|$(4) VIEW_CORNER=ss' \
   $(foreach corner,$(HANDOFF_CORNERS),'$(1)/$(1)_$(corner).lib|$(4) VIEW_CORNER=$(corner)' \
     '$(1)/$(1)_$(corner).spef|make signoff (signoff run $(5)), copied from $(RELEASE_SIGNOFF)/$(1)/parasitics/$(signoff_corner.$(corner)).spef') \
-  $(foreach file,$(notdir $(wildcard constraints/$(1)_*)),'$(1)/sdc/$(file)|copied from constraints/$(file)') \
-  $(foreach mode,func $(IR_SOLVED_MODES),'$(1)/ir/$(1)_$(mode)_ir.rpt|$(ir_source.$(mode)), reported by make handoff (scripts/ir_report.py level)' \
-    '$(1)/ir/$(1)_$(mode)_ir.png|$(ir_source.$(mode)), drawn by make handoff (scripts/ir_report.py level)')
+  $(foreach file,$(notdir $(wildcard constraints/$(1)_*) constraints/hxe_grade.tcl),'$(1)/sdc/$(file)|copied from constraints/$(file)') \
+  $(foreach grade,$(GRADES),$(foreach mode,$(HANDOFF_MODES),'$(1)/sdc/$(1)_$(mode)_$(grade).sdc|make handoff \
+    (scripts/grade_sdc.py wrappers) from $(GRADE_MODES.$(1).$(grade))')) \
+  $(foreach grade,$(GRADES),$(foreach mode,func $(IR_SOLVED_MODES),\
+    '$(1)/ir/$(1)_$(mode)_ir$(GRADE_SUFFIX.$(grade)).rpt|$(ir_source.$(mode)) at $(GRADE_LABEL.$(grade)), reported by make handoff (scripts/ir_report.py level)' \
+    '$(1)/ir/$(1)_$(mode)_ir$(GRADE_SUFFIX.$(grade)).png|$(ir_source.$(mode)) at $(GRADE_LABEL.$(grade)), drawn by make handoff (scripts/ir_report.py level)'))
 
-timing_entries = $(foreach level,$(HANDOFF_TIMING_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_TIMING_CORNERS),\
-  '$(timing_design.$(level))/timing/$(timing_name.$(level))_$(mode)_$(corner).rpt|make handoff (scripts/flat_timing.tcl, $(level) level) on sign-off extraction')))
+timing_entries = $(foreach grade,$(GRADES),$(foreach level,$(HANDOFF_TIMING_LEVELS),$(foreach mode,$(HANDOFF_MODES),\
+  $(foreach corner,$(HANDOFF_TIMING_CORNERS),'$(patsubst $(HANDOFF)/%,%,$(call timing_file,$(level),$(mode),$(corner),$(grade)))|make handoff \
+  (scripts/flat_timing.tcl, $(level) level) on sign-off extraction with $(patsubst $(HANDOFF)/%,%,$(call timing_sdc,$(level),$(mode),$(grade)))'))))
 
-power_entries = $(foreach file,power_report.rpt power_report.json,'$(TOP_DESIGN)/power/$(file)|make power-report \
-  (scripts/power_report.tcl, scripts/power_report.py) of release $(POWER_AFTER), copied from $(POWER)/$(POWER_AFTER)/$(file)') \
-  $(if $(POWER_COMPARE),'$(TOP_DESIGN)/power/power_compare.rpt|make power-report (scripts/power_report.py compare) of \
-  releases $(POWER_BEFORE) and $(POWER_AFTER)$(comma) copied from $(POWER)/power_compare.rpt')
+power_entries = $(foreach grade,$(GRADES),$(foreach file,power_report.rpt power_report.json,\
+  '$(TOP_DESIGN)/power/$(basename $(file))$(GRADE_SUFFIX.$(grade))$(suffix $(file))|make power-report \
+  (scripts/power_report.tcl, scripts/power_report.py) of release $(POWER_AFTER) at $(GRADE_LABEL.$(grade)), copied from \
+  $(call power_dir,$(POWER_AFTER),$(grade))/$(file)') \
+  $(if $(call power_compare,$(grade)),'$(TOP_DESIGN)/power/power_compare$(GRADE_SUFFIX.$(grade)).rpt|make power-report \
+  (scripts/power_report.py compare) of releases $(POWER_BEFORE) and $(POWER_AFTER) at $(GRADE_LABEL.$(grade))$(comma) copied from \
+  $(call power_compare,$(grade))'))
+
+combined_entries = $(foreach grade,$(GRADES),'$(patsubst $(HANDOFF)/%,%,$(call combined_file,$(grade)))|make handoff \
+  (scripts/ir_report.py combined) at $(GRADE_LABEL.$(grade))')
 
 scan_entries = $(foreach log,$(SCAN_LOGS),'$(TOP_DESIGN)/scan/shift_$(log).log|make signoff (check-shift-tile, check-shift-top, check-capture), copied from $(SHIFT)/$(log).log') \
   '$(TOP_DESIGN)/scan/shift_summary.rpt|make handoff (scripts/shift_summary.py) from the shift logs'
@@ -371,7 +464,8 @@ $(HANDOFF)/$(TOP_DESIGN)/$(TOP_DESIGN)_spare_cells.tsv: $(SPARE)/top/spare_cells
 spare_entries = '$(TILE_DESIGN)/$(TILE_DESIGN)_spare_cells.tsv|make handoff (scripts/spare_report.py) on $(SPARE_TILE_DEF)' \
   '$(TOP_DESIGN)/$(TOP_DESIGN)_spare_cells.tsv|make handoff (scripts/spare_report.py) on $(SPARE_TOP_DEF)'
 
-HANDOFF_FILES = $(HANDOFF_SPARE_FILES) $(TILE_HANDOFF_VIEWS) $(TILE_HANDOFF_SDC) $(TOP_HANDOFF_SDC) $(HANDOFF_TIMING_FILES) $(HANDOFF_IR_FILES) \
+HANDOFF_FILES = $(HANDOFF_SPARE_FILES) $(TILE_HANDOFF_VIEWS) $(TILE_HANDOFF_SDC) $(TOP_HANDOFF_SDC) $(HANDOFF_GRADE_SDC) \
+  $(HANDOFF_TIMING_FILES) $(HANDOFF_IR_FILES) \
   $(HANDOFF_SCAN_FILES) $(HANDOFF_POWER_FILES) \
   $(foreach design,$(TILE_DESIGN) $(TOP_DESIGN),$(addprefix $(HANDOFF)/$(design)/$(design),.odb .gds .v .lef _scan_chains.rpt \
     $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef)))
@@ -381,8 +475,7 @@ $(HANDOFF)/MANIFEST.txt: $(HANDOFF_FILES) flow/handoff/manifest.py
 	python3 flow/handoff/manifest.py $(HANDOFF) \
 	  $(call handoff_entries,$(TILE_DESIGN),$(RELEASE_TILE),make spare-tile (flow/common/spares.tcl on the 1.2 tile),make spare-tile (flow/tile/views.tcl),signoff/spare/$(TILE_DESIGN).toml) \
 	  $(call handoff_entries,$(TOP_DESIGN),$(RELEASE_TOP),make metal-top (flow/common/metal_eco.tcl on the top after flow/common/spares.tcl on the 1.2 top),make handoff (flow/handoff/top_views.tcl),signoff/metal/$(TOP_DESIGN).toml) \
-	  $(timing_entries) $(scan_entries) $(power_entries) $(spare_entries) \
-	  '$(TOP_DESIGN)/ir/combined_ir.rpt|make handoff (scripts/ir_report.py combined)' \
+	  $(timing_entries) $(scan_entries) $(power_entries) $(spare_entries) $(combined_entries) \
 	  > $@.tmp
 	mv $@.tmp $@
 
