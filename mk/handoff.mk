@@ -479,6 +479,28 @@ $(HANDOFF)/MANIFEST.txt: $(HANDOFF_FILES) flow/handoff/manifest.py
 	  > $@.tmp
 	mv $@.tmp $@
 
+# changes against the release before
+# The table gives every file of the hand-off as replaced, new or unchanged
+# against the manifest of the release before. The wrong case drops the top's
+# LEF from a copy of the manifest, and the table must then stop on it.
+HANDOFF_BEFORE = runs/excerpts/release4_manifest.txt
+HANDOFF_RELEASE = 1.4
+HANDOFF_CHANGES = $(BUILD)/handoff_changes
+
+.PHONY: handoff-changes handoff-changes-wrong
+
+handoff-changes: $(HANDOFF)/MANIFEST.txt scripts/handoff_changes.py
+	mkdir -p $(HANDOFF_CHANGES)
+	python3 scripts/handoff_changes.py $(HANDOFF_BEFORE) $< $(HANDOFF_RELEASE) > $(HANDOFF_CHANGES)/changes.rst
+	tail -n 1 $(HANDOFF_CHANGES)/changes.rst
+
+handoff-changes-wrong: $(HANDOFF)/MANIFEST.txt scripts/handoff_changes.py
+	mkdir -p $(HANDOFF_CHANGES)
+	grep -v '^$(TOP_DESIGN)/$(TOP_DESIGN).lef ' $< > $(HANDOFF_CHANGES)/without_lef.txt
+	! python3 scripts/handoff_changes.py $(HANDOFF_BEFORE) $(HANDOFF_CHANGES)/without_lef.txt $(HANDOFF_RELEASE) \
+	  > /dev/null 2> $(HANDOFF_CHANGES)/without_lef.log
+	grep -x 'handoff_changes: no longer handed off: $(TOP_DESIGN)/$(TOP_DESIGN).lef' $(HANDOFF_CHANGES)/without_lef.log
+
 # The shift and capture solver run on the functional powers of sign-off, for
 # comparison with the drop that sign-off solves. Sign-off adds 2.5 mW to the
 # SRAM's own 0.14 to 0.16 mW, taken here as 2.65 mW.

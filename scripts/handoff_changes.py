@@ -3,7 +3,8 @@
 
 Usage: handoff_changes.py OLD NEW RELEASE
 
-NEW is the MANIFEST.txt that make handoff writes. OLD is such a manifest or
+NEW is the MANIFEST.txt that make handoff writes, on a commit without
+uncommitted changes. OLD is such a manifest or
 a table that this script wrote for the release before, which gives the
 first 16 digits of each SHA-256 and is compared on those. A file is replaced
 when its SHA-256 differs, new when OLD lacks it, and unchanged otherwise. A
@@ -25,6 +26,9 @@ def read(path):
                 if not line.startswith("commit "):
                     sys.exit(f"handoff_changes: {path}: no commit line")
                 commit = line.split()[1]
+                if commit.endswith("+"):
+                    sys.exit(f"handoff_changes: {path} was written with uncommitted changes ({commit}), "
+                             "so its files belong to no commit")
                 continue
             if number == 2 and line.startswith("file "):
                 continue
