@@ -323,6 +323,16 @@ of the simulated one for the core clock and the tile's clock.
 ``shift-power-wrong`` runs the top again with the generated clocks kept and
 passes only when the report then fails on the gated trees.
 
+At the 1.25 GHz grade, ``check-shift-top-1.25ghz`` runs the top's
+simulation again with ``+core_period=0.8``, so that the nets of the core
+clock toggle at 208.3 MHz per shift round while ``reg_clk`` keeps its
+5 ns. ``shift-power-1.25ghz`` reports that activity with the grade's values
+in the constraints (``build/shift/1.25ghz``) against the grade's sign-off
+runs and SRAM budget, and ``shift-power-1.25ghz-wrong`` must fail as
+``shift-power-wrong`` does. Scaling the 198 MHz activity instead would
+carry the ``reg_clk`` domain to a rate that its clock does not have, and the
+check would count its pins as replaced.
+
 The SRAM Liberty carries no power. As in sign-off, each of the 16 SRAMs is
 counted with ``power.macro_mw`` of ``signoff/hxe_top.limits.toml`` (2.5 mW),
 although the banks are clocked at one sixth of the rate in shift. Every
@@ -355,7 +365,11 @@ check fails when 1.25 times their sum exceeds 3% of the supply:
 ``combined = 1.25 x (worst tile drop + worst top drop)``
 
 ``check-combined-ir-tight`` sets the limit 0.01% below the measured figure
-and must fail. The solver reads a little more drop than sign-off on the same
+and must fail. ``check-combined-ir-1.25ghz`` and
+``check-combined-ir-1.25ghz-tight`` do the same at the 1.25 GHz grade, with
+sign-off's function solve of that grade, the shift simulation at 208.3 MHz,
+the SRAMs at 2.63 mW and the constraints at the grade's values, into
+``ir/combined_ir_1.25ghz.rpt``. The solver reads a little more drop than sign-off on the same
 powers (``make ir-calibration``), and every figure of the top is an
 estimate because of the SRAM power. The reports, maps and worst instances
 are handed off (:doc:`integration`, section Views and reports).
@@ -372,6 +386,8 @@ The make rules, which name the simulator and the layout tool, are in
    make check-shift-tile check-shift-tile-flip
    make check-shift-top check-capture check-capture-three
    make shift-power shift-power-wrong check-combined-ir check-combined-ir-tight
+   make check-shift-top-1.25ghz shift-power-1.25ghz shift-power-1.25ghz-wrong
+   make check-combined-ir-1.25ghz check-combined-ir-1.25ghz-tight
 
 ``shift-power`` needs the VCD of ``check-shift-top`` and the finished
 sign-off runs of both levels. The tile and top simulations take about 1 s
@@ -517,12 +533,29 @@ final netlist equal to the patched RTL of 1.1 with ``scan_en`` held at 0.
 Power report
 ------------
 
-``make power-report`` writes the power of 1.1 and 1.2 by level, mode and
-library corner (``doc/integration.rst``, Power). It fails on a missing
-activity file or corner library, on an activity file that reaches fewer
-than 95% of the pins, and on any line of a session's results that it does
-not know. ``make power-report-missing`` gives it each of these inputs and
-passes only when every one fails with its message.
+``make power-report`` writes the power of 1.3 and 1.4 at both grades by
+level, mode and library corner (``doc/integration.rst``, Power). It fails on
+a missing activity file or corner library, on an activity file that reaches
+fewer than 95% of the pins, on any line of a session's results that it does
+not know, on sessions whose fastest func clock is not the grade's core
+period, and on a comparison of two reports of different grades. ``make
+power-report-missing`` gives it each of these inputs and passes only when
+every one fails with its message.
+
+Speed grades of the hand-off
+----------------------------
+
+``make check-grade-timing`` reads the clocks that every hand-off timing
+report lists and fails unless each matches a clock of its grade's limits
+and modes (``signoff/NAME.limits.toml`` and ``NAME.modes.toml``, or the
+``grade125`` files) at its period, and every clock of those files is in the
+report. ``make check-grade-timing-wrong`` checks the top's 1.188 GHz reports
+against the 1.25 GHz limits and passes only when the func reports fail on
+``core_clk``. ``make handoff-changes`` writes the table of files that the
+hand-off replaces, adds or keeps against the manifest of release-4
+(``runs/excerpts/release4_manifest.txt``), and ``make
+handoff-changes-wrong`` drops the top's LEF from a copy of the manifest and
+passes only when the table then stops on it.
 
 Revision field of release 1.3
 -----------------------------

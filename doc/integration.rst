@@ -372,6 +372,133 @@ The tester must proceed as follows:
 any edge. ``test_mode`` must not change during a test. The divide-by-six
 counter, the capture control and the reset synchronizers are not scanned.
 
+Speed grades
+------------
+
+From release 1.4 one layout of each level is signed off at two speed
+grades, 1.188 GHz and 1.25 GHz. Both grades share the GDS, the netlists,
+the abstracts, the timing models and the extraction. They differ in the
+core period, which the constraints take as a parameter, and in every
+figure that follows from it. The other sections give the 1.188 GHz grade.
+At 1.25 GHz the chip must give the block the clocks and external delays
+below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - 1.188 GHz
+     - 1.25 GHz
+   * - ``core_clk``
+     - 841.75 ps
+     - 800 ps
+   * - ``shift_clk_spine``, ``shift_clk_p0`` to ``shift_clk_p3``, ``scan_clk``
+     - 5050.5 ps (198 MHz)
+     - 4800 ps (208.3 MHz)
+   * - ``reg_clk``
+     - 5 ns
+     - 5 ns
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - external delay at 1.25 GHz (ps)
+     - share of the period
+   * - ``in_valid``, ``in_data``, ``in_ready``
+     - ``core_clk``
+     - 379
+     - 47.375%
+   * - ``out_valid``, ``out_data``, ``out_ready``
+     - ``core_clk``
+     - 337
+     - 42.125%
+   * - the seven ``reg_`` data and handshake ports
+     - ``reg_clk``
+     - 2500
+     - 50%
+   * - ``scan_in``, ``scan_out`` 0 to 48
+     - ``scan_clk`` (shift), ``core_clk`` (func, capture)
+     - 320
+     - 40% of ``core_clk``
+   * - ``scan_in``, ``scan_out`` 49
+     - ``reg_clk``
+     - 2500
+     - 50%
+   * - ``core_rst_n``
+     - none, asynchronous
+     - 800, bound from the pin
+     -
+   * - ``reg_rst_n``
+     - none, asynchronous
+     - 5000, bound from the pin
+     -
+
+The camera and output links keep their external delays in picoseconds at
+both grades (378.79 and 336.70 ps at 1.188 GHz, rounded up to 379 and
+337 ps), because the chip's wires to them do not get faster with the core.
+The block absorbs the 41.75 ps by which the period shrinks. The scan
+budgets stay 40% of the core period, so the tester drives ``scan_in`` 0 to
+48 from 0 to 320 ps after each rising edge of ``scan_clk`` at the pin and
+strobes ``scan_out`` in the 320 ps before the next. Uncertainty, drivers,
+loads and the clock insertion delays of `Clocks`_ are those of the
+1.188 GHz grade. A reset must still last 24 ``core_clk`` and 4 ``reg_clk``
+periods, which is 20 ns at 1.25 GHz.
+
+The mode files read the grade from the environment variables
+``CORE_PERIOD_PS``, ``LINK_IN_PS`` and ``LINK_OUT_PS``
+(``constraints/hxe_grade.tcl``), and give 1.188 GHz when none is set. The
+integrator reads instead the wrapper of the grade, ``sdc/NAME_MODE_1.25ghz.sdc``
+or ``sdc/NAME_MODE_1.188ghz.sdc``, which sets the grade's values while it
+sources the mode file beside it and then restores the environment, so that
+nothing needs to be set. The 1.188 GHz wrappers clear the three variables,
+so that values left from the other grade cannot change them. The wrappers
+are written by ``scripts/grade_sdc.py`` from the grade's sign-off modes
+(``signoff/NAME.grade125.modes.toml``), and their first line says so.
+
+The power is drawn from ``VDD`` and returned on ``VSS``, so both rails carry
+the same current. The SRAMs count at 2.63 mW each at 1.25 GHz (2.5 mW at
+1.188 GHz), from ``power.macro_mw`` of ``signoff/hxe_top.grade125.limits.toml``.
+The figures of release 1.4 are not yet made. Each entry below names the make
+target and the file that will give it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, engine at TT
+     - 1.188 GHz
+     - 1.25 GHz
+     - made by
+   * - func power on ``VDD`` and ``VSS`` (mW)
+     - (release-5)
+     - (release-5)
+     - ``make power-report``, ``build/power/1.4/power_report.rpt`` and
+       ``build/power/1.4_1.25ghz/power_report.rpt``
+   * - shift and capture power (mW)
+     - (release-5)
+     - (release-5)
+     - the same reports
+   * - static drop of the top, func, ``VDD`` / ``VSS`` (limit 2.0%)
+     - (release-5)
+     - (release-5)
+     - ``make signoff``, ir check of ``hxe_top`` and ``hxe_top_1.25ghz``
+   * - static drop of the tile, func, ``VDD`` / ``VSS`` (limit 0.4%)
+     - (release-5)
+     - (release-5)
+     - ``make signoff``, ir check of ``hxe_tile`` and ``hxe_tile_1.25ghz``
+   * - combined drop, ``VDD`` / ``VSS`` (limit 3%)
+     - (release-5)
+     - (release-5)
+     - ``make check-combined-ir`` and ``make check-combined-ir-1.25ghz``,
+       ``ir/combined_ir.rpt`` and ``ir/combined_ir_1.25ghz.rpt``
+
+At 1.25 GHz the combined drop is judged at 1.25 times the worse of
+function at 1.25 GHz, on sign-off's solve of the sustained run at that
+clock, and shift and capture at 208.3 MHz, solved on the activity of the
+final-netlist shift simulation run again at an 800 ps core period with
+random fill.
+
 Views and reports
 -----------------
 
@@ -402,22 +529,31 @@ or when an input is older than the layout that it describes.
    * - ``NAME_scan_chains.rpt``
      - chain lengths and order
    * - ``sdc/``
-     - the mode files (``func``, ``shift``, ``capture``) and the clock and
-       port files that they source
+     - the mode files (``func``, ``shift``, ``capture``) and the clock,
+       port and grade files (``hxe_grade.tcl``) that they source
+   * - ``sdc/NAME_MODE_1.188ghz.sdc``, ``sdc/NAME_MODE_1.25ghz.sdc``
+     - the wrapper of each mode at each grade, which needs no environment
+       (see `Speed grades`_)
    * - ``timing/NAME_MODE_CORNER.rpt``
-     - timing of the level alone in one mode, setup and hold at SS and hold
-       at FF: worst and total slack of each path group, then the five worst
-       paths of each group. The top is timed with the tile's models
-   * - ``timing/hxe_top_flat_MODE_CORNER.rpt`` (top only)
+     - timing of the level alone in one mode at 1.188 GHz, setup and hold at
+       SS and hold at FF: the clocks and their periods, worst and total
+       slack of each path group, then the five worst paths of each group.
+       The top is timed with the tile's models
+   * - ``timing/NAME_MODE_CORNER_1.25ghz.rpt``
+     - the same at 1.25 GHz
+   * - ``timing/hxe_top_flat_MODE_CORNER.rpt``,
+       ``timing/hxe_top_flat_MODE_CORNER_1.25ghz.rpt`` (top only)
      - the same for the top with the tile's netlist and extraction under
        all eight instances
    * - ``ir/NAME_MODE_ir.rpt``, ``ir/NAME_MODE_ir.png``
-     - static drop on ``VDD`` and ``VSS`` in one mode, the 20 worst
-       instances of each rail, and a map of the worst drop in each 1.2 um
-       bin (``VDD`` left, ``VSS`` right)
-   * - ``ir/combined_ir.rpt`` (top only)
+     - static drop on ``VDD`` and ``VSS`` in one mode at 1.188 GHz, the 20
+       worst instances of each rail, and a map of the worst drop in each
+       1.2 um bin (``VDD`` left, ``VSS`` right)
+   * - ``ir/NAME_MODE_ir_1.25ghz.rpt``, ``ir/NAME_MODE_ir_1.25ghz.png``
+     - the same at 1.25 GHz
+   * - ``ir/combined_ir.rpt``, ``ir/combined_ir_1.25ghz.rpt`` (top only)
      - the drops of both levels added, at 1.25 times the worse mode of each
-       level, against 3% of the supply
+       level, against 3% of the supply, at each grade
    * - ``scan/shift_tile.log``, ``scan/shift_top.log``,
        ``scan/shift_capture.log`` (top only)
      - the shift simulation of every chain of the final netlists, the tile
@@ -426,11 +562,16 @@ or when an input is older than the layout that it describes.
      - each chain with its level, flops, shift phase, bits compared and
        wrong bits
    * - ``power/power_report.rpt``, ``power/power_report.json`` (top only)
-     - power of the tile, the spine, the SRAMs and the engine in every mode,
-       leakage at each corner and the Vt mix of the released layouts (see
-       `Power`_)
-   * - ``power/power_compare.rpt`` (top only)
-     - the same figures before and after, against the release before
+     - power of the tile, the spine, the SRAMs and the engine in every mode
+       at 1.188 GHz, leakage at each corner and the Vt mix of the released
+       layouts (see `Power`_)
+   * - ``power/power_report_1.25ghz.rpt``, ``power/power_report_1.25ghz.json``
+       (top only)
+     - the same at 1.25 GHz
+   * - ``power/power_compare.rpt``, ``power/power_compare_1.25ghz.rpt`` (top
+       only)
+     - the same figures before and after, against the release before, at
+       each grade
    * - ``MANIFEST.txt`` (in ``build/handoff/``)
      - every file with its SHA-256, the commit and the command that made it
 
@@ -438,15 +579,22 @@ Every report begins with the command, the commit, the layouts (with a
 SHA-256 prefix of each DEF) and the sign-off runs that it was made from.
 
 The timing reports are written by ``scripts/flat_timing.tcl`` from the
-final netlists and sign-off's extraction, in sessions of one corner each.
-Their slack limit is left open, since they describe the layout, and the
-flat timing check of ``make signoff`` judges the same paths.
+final netlists and sign-off's extraction, in sessions of one corner each,
+with the grade's wrapper of ``sdc/`` as constraints. Both grades read the
+same extraction, since one layout signs off at both. Their slack limit is
+left open, since they describe the layout, and the flat timing check of
+``make signoff`` judges the same paths. ``make check-grade-timing`` fails
+unless every report holds exactly the clocks of its grade's limits at their
+periods, and ``make check-grade-timing-wrong`` shows it failing on the
+1.188 GHz reports against the 1.25 GHz limits.
 
 The functional IR report is sign-off's own solve on the sustained run
-(``build/signoff/NAME/ir``). Shift and capture are solved by
+(``build/signoff/NAME/ir``, and ``build/signoff/NAME_1.25ghz/ir`` at
+1.25 GHz). Shift and capture are solved by
 ``scripts/ir_solve.tcl`` on the same layouts and extraction, with the
 per-net activity of the final-netlist shift simulation (random fill, shift
-clock of 198 MHz) and the same supply sources. Capture takes that activity
+clock of 198 MHz, or 208.3 MHz from the simulation at an 800 ps core
+period) and the same supply sources. Capture takes that activity
 and the tile's clock at twice the rate, since the worst shift round of six
 core cycles holds both capture pulses. The top's generated shift clocks are
 deleted in both modes, as in the power report (see `Power`_), so that the
@@ -491,13 +639,16 @@ Power
 -----
 
 ``make power-report`` reports the power of each release named in
-``POWER_RELEASES`` (``mk/power.mk``), 1.1 before and 1.2 after the
-power-recovery ECO, in ``build/power/RELEASE/power_report.rpt`` with every
-figure in ``power_report.json``, and compares the two in
-``build/power/power_compare.rpt``. ``make handoff`` copies the report of the
-last release and the comparison into ``hxe_top/power``. Each release has
-its own tile and top folders, sign-off folder and activity files in
-``mk/power.mk``.
+``POWER_RELEASES`` (``mk/power.mk``), 1.3 before and 1.4 after the speed
+grade ECO, at each grade of ``POWER_GRADES``, in
+``build/power/RELEASE/power_report.rpt`` at 1.188 GHz and
+``build/power/RELEASE_1.25ghz/power_report.rpt`` at 1.25 GHz, with every
+figure in ``power_report.json``. It compares the two releases at each grade
+in ``build/power/power_compare.rpt`` and ``power_compare_1.25ghz.rpt``.
+``make handoff`` copies the reports of the last release and the
+comparisons into ``hxe_top/power``. Each release has its own tile and top
+folders, sign-off folder and activity files in ``mk/power.mk``. The figures
+below are those of releases 1.1 and 1.2, from before the grades.
 
 The timer computes the power in ``scripts/power_report.tcl``, in one
 session of the layout tool for each level and library corner, on the
@@ -521,13 +672,16 @@ cells), the 16 SRAMs and the engine, which is the spine, eight tiles and
      - constraints
    * - func
      - the workload run of each level's sign-off (``activity/activity.tcl``),
-       core clock at 1.188 GHz. The tile counts eight times
+       core clock at 1.188 GHz. At 1.25 GHz the same activity is scaled by
+       841.75 / 800 = 1.052188, and the clocks take the grade's period. The
+       tile counts eight times
      - ``NAME_func.sdc``
    * - shift
      - the final-netlist shift simulation at 198 MHz with random fill
-       (``build/shift``). Each tile copy has a file of its own, because the
-       pairs shift in staggered phases, and the engine adds the eight
-       copies' own powers
+       (``build/shift``), or at 208.3 MHz from the same simulation at an
+       800 ps core period (``build/shift/1.25ghz``). Each tile copy has a
+       file of its own, because the pairs shift in staggered phases, and the
+       engine adds the eight copies' own powers
      - ``NAME_shift.sdc``
    * - capture
      - the shift activity at twice its rate on every net, and the tile's
