@@ -504,8 +504,10 @@ Views and reports
 
 ``make handoff`` collects the views and reports of both levels into
 ``build/handoff/``, one folder for each design. It runs after
-``make signoff`` and reads its results, and it fails when a file is missing
-or when an input is older than the layout that it describes.
+``make signoff`` and reads its results, the sign-off runs of both grades
+included (``build/signoff/NAME`` and ``build/signoff/NAME_1.25ghz`` of the
+release), and it fails when a file is missing or when an input is older
+than the layout that it describes.
 
 .. list-table::
    :header-rows: 1

@@ -120,6 +120,11 @@ hold +8.47 ps). At 1.25 GHz every setup path of the tile loses the
      - -22.92 / -33,809.07
      - +8.47
 
+The tile's func wrapper of 1.25 GHz, read by the same timing session with
+``CORE_PERIOD_PS=900`` in the environment, still gave ``clk`` 800 ps, and
+the 1.188 GHz wrapper with ``CORE_PERIOD_PS=800`` gave 841.75 ps. Sourced
+in a plain Tcl shell beside a stand-in mode file, the 1.25 GHz wrapper
+left ``CORE_PERIOD_PS`` at 900 and ``LINK_OUT_PS`` unset after it.
 ``check-grade-timing`` found every report at its grade's periods (core
 800 ps, shift and ``scan_clk`` 4800 ps, ``reg_clk`` 5000 ps at 1.25 GHz),
 and the wrong case failed on ``func clock core_clk at 841.75 ps, the limits
