@@ -31,8 +31,13 @@ puts "power_eco: setup floor $setup_floor ps, $resize_floor ps for a resize, $ro
 source $::env(VT_PAIRS)
 
 # The database escapes brackets in names, and the timer does not, so a
-# path's cells are looked up in the database's form.
+# path's cells are looked up in the database's form. Release 1.2 was built
+# without this lookup, so its cells with a bracket in their name were never
+# taken back or guarded, and its rebuild keeps that with POWER_NAME_LOOKUP 0.
 proc database_name {name} {
+  if {!$::env(POWER_NAME_LOOKUP)} {
+    return $name
+  }
   return [string map {[ \\[ ] \\]} $name]
 }
 
