@@ -43,7 +43,7 @@ TOP_VIEW_ENV = $(TOP_ENV) THREADS=$(HANDOFF_THREADS) SDC_NO_DRIVING_CELL=1 \
 
 $(HANDOFF)/.stamp/top_views: $(RELEASE_TOP)/final.odb $(TOP_SDC) constraints/hxe_top_clocks.tcl \
     constraints/hxe_top_ports.tcl $(SRAM_LIB) flow/handoff/top_views.tcl flow/common/platform.tcl FORCE
-	@mkdir -p $(@D) && $(STAMP) $@ $(filter-out FORCE,$^) -- $(TOP_VT)
+	@mkdir -p $(@D) && $(STAMP) $@ $(filter-out FORCE,$^) -- $(SPEED_VT)
 
 # One session for each corner, as for the tile. The SRAM's typical view
 # stands in at every corner.
@@ -55,13 +55,13 @@ $(TOP_VIEW_DIR)/$(TOP_DESIGN)_ss.lib $(TOP_VIEW_DIR)/$(TOP_DESIGN).lef &: $(HAND
 
 $(TOP_VIEW_DIR)/$(TOP_DESIGN)_tt.lib: $(HANDOFF)/.stamp/top_views $(RELEASE_TILE)/$(TILE_DESIGN)_tt.lib
 	mkdir -p $(TOP_VIEW_DIR) $(HANDOFF)/logs
-	@echo $(notdir $@); env $(TOP_VIEW_ENV) VIEW_CORNER=tt LIB_FILES='$(call vt_libs,TT,$(TOP_VT))' \
+	@echo $(notdir $@); env $(TOP_VIEW_ENV) VIEW_CORNER=tt LIB_FILES='$(call vt_libs,TT,$(SPEED_VT))' \
 	  MACRO_LIBS='$(CURDIR)/$(RELEASE_TILE)/$(TILE_DESIGN)_tt.lib $(CURDIR)/$(SRAM_LIB)' \
 	  $(call run_layout,flow/handoff/top_views.tcl,$(HANDOFF)/logs/$(TOP_DESIGN)_views_tt.log)
 
 $(TOP_VIEW_DIR)/$(TOP_DESIGN)_ff.lib: $(HANDOFF)/.stamp/top_views $(RELEASE_TILE)/$(TILE_DESIGN)_ff.lib
 	mkdir -p $(TOP_VIEW_DIR) $(HANDOFF)/logs
-	@echo $(notdir $@); env $(TOP_VIEW_ENV) VIEW_CORNER=ff LIB_FILES='$(call vt_libs,FF,$(TOP_VT))' \
+	@echo $(notdir $@); env $(TOP_VIEW_ENV) VIEW_CORNER=ff LIB_FILES='$(call vt_libs,FF,$(SPEED_VT))' \
 	  MACRO_LIBS='$(CURDIR)/$(RELEASE_TILE)/$(TILE_DESIGN)_ff.lib $(CURDIR)/$(SRAM_LIB)' \
 	  $(call run_layout,flow/handoff/top_views.tcl,$(HANDOFF)/logs/$(TOP_DESIGN)_views_ff.log)
 
@@ -141,10 +141,10 @@ view_corner.FF = ff
 timing_env = MODE=$(2) CORNER=$(3) CHECKS='$(if $(filter SS,$(3)),setup hold,hold)' \
   THREADS=$(HANDOFF_TIMING_THREADS) SLACK_LIMIT=-1e9
 timing_env.tile = DESIGN=$(TILE_DESIGN) $(call timing_env,,$(1),$(2)) \
-  LIB_FILES='$(call vt_libs,$(2),$(TILE_VT))' NETLIST=$(TILE_SIGNOFF)/layout/final.v \
+  LIB_FILES='$(call vt_libs,$(2),$(SPEED_VT))' NETLIST=$(TILE_SIGNOFF)/layout/final.v \
   SPEF=$(TILE_SIGNOFF)/parasitics/$(2).spef SDC_FILE=$(CURDIR)/constraints/$(TILE_DESIGN)_$(1).sdc
 timing_env.top = DESIGN=$(TOP_DESIGN) $(call timing_env,,$(1),$(2)) \
-  LIB_FILES='$(call vt_libs,$(2),$(TOP_VT)) $(CURDIR)/$(RELEASE_TILE)/$(TILE_DESIGN)_$(view_corner.$(2)).lib $(CURDIR)/$(SRAM_LIB)' \
+  LIB_FILES='$(call vt_libs,$(2),$(SPEED_VT)) $(CURDIR)/$(RELEASE_TILE)/$(TILE_DESIGN)_$(view_corner.$(2)).lib $(CURDIR)/$(SRAM_LIB)' \
   NETLIST=$(TOP_SIGNOFF)/layout/final.v SPEF=$(TOP_SIGNOFF)/parasitics/$(2).spef \
   SDC_FILE=$(CURDIR)/constraints/$(TOP_DESIGN)_$(1).sdc
 timing_env.flat = $(call flat_env,$(1),$(2)) $(call timing_env,,$(1),$(2))
@@ -473,8 +473,8 @@ HANDOFF_FILES = $(HANDOFF_SPARE_FILES) $(TILE_HANDOFF_VIEWS) $(TILE_HANDOFF_SDC)
 # The manifest is written last, so that it is older than no file it names.
 $(HANDOFF)/MANIFEST.txt: $(HANDOFF_FILES) flow/handoff/manifest.py
 	python3 flow/handoff/manifest.py $(HANDOFF) \
-	  $(call handoff_entries,$(TILE_DESIGN),$(RELEASE_TILE),make spare-tile (flow/common/spares.tcl on the 1.2 tile),make spare-tile (flow/tile/views.tcl),signoff/spare/$(TILE_DESIGN).toml) \
-	  $(call handoff_entries,$(TOP_DESIGN),$(RELEASE_TOP),make metal-top (flow/common/metal_eco.tcl on the top after flow/common/spares.tcl on the 1.2 top),make handoff (flow/handoff/top_views.tcl),signoff/metal/$(TOP_DESIGN).toml) \
+	  $(call handoff_entries,$(TILE_DESIGN),$(RELEASE_TILE),make trim-tile (flow/common/speed_eco.tcl then flow/common/power_eco.tcl on the 1.3 tile),make trim-tile (flow/tile/views.tcl),signoff/speed/$(TILE_DESIGN).toml) \
+	  $(call handoff_entries,$(TOP_DESIGN),$(RELEASE_TOP),make metal14-top (flow/common/metal_eco.tcl after flow/common/speed_eco.tcl and flow/common/power_eco.tcl on the 1.3 top),make handoff (flow/handoff/top_views.tcl),signoff/speed/$(TOP_DESIGN).toml) \
 	  $(timing_entries) $(scan_entries) $(power_entries) $(spare_entries) $(combined_entries) \
 	  > $@.tmp
 	mv $@.tmp $@

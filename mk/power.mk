@@ -72,7 +72,7 @@ power_env = $(GRADE_ENV.$(3)) POWER_CORNER=$(2) POWER_MODES='$(call power_modes,
   POWER_RCX_RULES=$(PLATFORM)/rcx_patterns.rules POWER_RATE_capture=$(IR_RATE.capture) POWER_SCALE_func=$(GRADE_SCALE.$(3))
 
 power_env.tile = $(call power_env,$(1),$(2),$(3)) POWER_LEVEL=tile POWER_DB=$(POWER_TILE.$(1))/final.odb \
-  POWER_LIBS='$(call power_cell_libs,$(2),$(TILE_VT))' POWER_PHYSICAL='$(TILE_FILL_CELLS) TAPCELL_ASAP7_75t_R' \
+  POWER_LIBS='$(call power_cell_libs,$(2),$(SPEED_VT))' POWER_PHYSICAL='$(TILE_FILL_CELLS) TAPCELL_ASAP7_75t_R' \
   POWER_SPEF=$(call power_spef,$(1),$(TILE_DESIGN)) \
   POWER_SDC_func=constraints/$(TILE_DESIGN)_func.sdc POWER_SDC_shift=constraints/$(TILE_DESIGN)_shift.sdc \
   POWER_SDC_capture=constraints/$(TILE_DESIGN)_shift.sdc POWER_ACTIVITY_func=$(call power_func_activity,$(1),$(TILE_DESIGN)) \
@@ -81,7 +81,7 @@ power_env.tile = $(call power_env,$(1),$(2),$(3)) POWER_LEVEL=tile POWER_DB=$(PO
   POWER_SCALED_CLOCKS_capture=clk
 
 power_env.top = $(call power_env,$(1),$(2),$(3)) POWER_LEVEL=top POWER_DB=$(POWER_TOP.$(1))/final.odb \
-  POWER_LIBS='$(call power_cell_libs,$(2),$(TOP_VT))' POWER_PHYSICAL='$(TOP_FILL_CELLS) TAPCELL_ASAP7_75t_R' \
+  POWER_LIBS='$(call power_cell_libs,$(2),$(SPEED_VT))' POWER_PHYSICAL='$(TOP_FILL_CELLS) TAPCELL_ASAP7_75t_R' \
   POWER_MACROS='$(TILE_DESIGN) $(SRAM_CELL)' \
   POWER_MACRO_LIBS='$(POWER_TILE.$(1))/$(TILE_DESIGN)_$(call power_view,$(2)).lib $(SRAM_LIB)' \
   POWER_SPEF=$(call power_spef,$(1),$(TOP_DESIGN)) \
@@ -93,10 +93,10 @@ power_env.top = $(call power_env,$(1),$(2),$(3)) POWER_LEVEL=top POWER_DB=$(POWE
 # Each session depends on a stamp of its inputs, because the layouts and
 # views have rules of the flow that a power run must never start. A file
 # that is missing drops out of the stamp and is named by the session.
-power_inputs.tile = $(POWER_TILE.$(1))/final.odb $(call power_cell_libs,$(2),$(TILE_VT)) \
+power_inputs.tile = $(POWER_TILE.$(1))/final.odb $(call power_cell_libs,$(2),$(SPEED_VT)) \
   $(call power_spef,$(1),$(TILE_DESIGN)) $(call power_func_activity,$(1),$(TILE_DESIGN)) $(GRADE_SHIFT.$(3))/activity_tile*.tcl \
   constraints/$(TILE_DESIGN)_*.sdc constraints/$(TILE_DESIGN)_ports.tcl constraints/hxe_grade.tcl
-power_inputs.top = $(POWER_TOP.$(1))/final.odb $(call power_cell_libs,$(2),$(TOP_VT)) \
+power_inputs.top = $(POWER_TOP.$(1))/final.odb $(call power_cell_libs,$(2),$(SPEED_VT)) \
   $(POWER_TILE.$(1))/$(TILE_DESIGN)_$(call power_view,$(2)).lib $(SRAM_LIB) \
   $(call power_spef,$(1),$(TOP_DESIGN)) $(call power_func_activity,$(1),$(TOP_DESIGN)) $(GRADE_SHIFT.$(3))/activity_top.tcl \
   constraints/$(TOP_DESIGN)_*.sdc constraints/$(TOP_DESIGN)_clocks.tcl constraints/$(TOP_DESIGN)_ports.tcl \

@@ -32,6 +32,7 @@ signoff-top: signoff-tile rel14-src $(REL14_TOP)/1_synth.v metal14-top
 
 signoff-scripts: checks project-final-checks check-shift-tile check-shift-tile-flip check-shift-top \
   check-capture check-capture-three shift-power shift-power-wrong check-combined-ir check-combined-ir-tight \
+  check-shift-top-1.25ghz shift-power-1.25ghz shift-power-1.25ghz-wrong check-combined-ir-1.25ghz check-combined-ir-1.25ghz-tight \
   check-final-floorplan \
   check-coef-reset check-coef-reset-tile check-coef-reset-top eq-recovery-tile check-vt-pairs-wrong \
   eco-tile power-report power-report-missing \

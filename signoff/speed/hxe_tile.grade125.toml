@@ -10,6 +10,10 @@ synth = "build/eco/tile/synth.v"
 def = "build/trim/tile/final.def"
 gds = "build/trim/tile/final.gds"
 
+# the workload runs at the grade's period, which the bench takes as a plusarg
+[power]
+workload = "test=workload,seed=1 +period_ns=0.8"
+
 [frozen]
 start = "build/spare/tile/final.def"
 keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]

@@ -18,6 +18,10 @@ gds = "build/trim/tile/final.gds"
 lib = { slow = "build/trim/tile/hxe_tile_ss.lib", typical = "build/trim/tile/hxe_tile_tt.lib", fast = "build/trim/tile/hxe_tile_ff.lib" }
 report = "build/signoff/speed/hxe_tile_1.25ghz/report.json"
 
+# the workload runs at the grade's period, which the bench takes as a plusarg
+[power]
+workload = "test=workload,seed=1 +period_ns=0.8"
+
 [frozen]
 start = "build/metal/top/final.def"
 keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
