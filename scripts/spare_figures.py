@@ -71,6 +71,7 @@ def main():
     parser.add_argument("--lib", nargs="+", required=True, help="standard-cell Liberty of every threshold voltage (areas)")
     parser.add_argument("--leakage-lib", nargs="+", required=True, help="RVT Liberty at TT, 0.70 V, 25 C")
     parser.add_argument("--twin-leakage-lib", nargs="*", default=[], help="LVT Liberty at TT, for the leakage of LVT twins")
+    parser.add_argument("--leakage-corner", default="TT 0.70 V 25 C", help="corner of the leakage libraries")
     parser.add_argument("--block", nargs=2, metavar=("MODULE", "DEF"),
                         help="DEF of the hardened block that this level instantiates, for the engine's shares")
     parser.add_argument("--macro", nargs="*", default=[], help="cells left out of the shares, such as memories")
@@ -108,10 +109,11 @@ def main():
 
     print(f"{args.def_file} ({design['name']})")
     print(f"spares: {len(spares)} cells in {groups} groups, {spare_area:.1f} um2, leakage {spare_leakage / 1e3:.2f} nW "
-          f"at TT 0.70 V 25 C ({group_leakage / 1e3:.3f} nW a group)")
+          f"at {args.leakage_corner} ({group_leakage / 1e3:.3f} nW a group)")
     if twin_leakage:
         twin_group = sum(twin_leakage[twins[kind["master"]]] * kind["count"] for kind in kinds)
-        print(f"a group of LVT twins would leak {twin_group / 1e3:.3f} nW at TT, {twin_group / group_leakage:.1f} times as much")
+        print(f"a group of LVT twins would leak {twin_group / 1e3:.3f} nW at {args.leakage_corner.split()[0]}, "
+              f"{twin_group / group_leakage:.1f} times as much")
     print("spare cells count as cells and cell area in the shares and never as hold buffers, which are the "
           f"names hold<N> and eco_hold<N> of hold repair; {len(hold_names)} spare names match that pattern")
     rows = [(design["name"], level)]
