@@ -42,6 +42,7 @@ include mk/signoff.mk
 include mk/power.mk
 include mk/handoff.mk
 include mk/spare.mk
+include mk/spare14.mk
 -include model/murphi/model.mk
 
 # libraries by corner

@@ -110,3 +110,9 @@ TOP_TRIM_MODE_GUARD = 100
 TOP_TRIM_MODE_HOLD_GUARD = 0
 TOP_TRIM_RESIZE = 0
 TOP_TRIM_OUTPUT_MARGIN = 40
+
+# spare cells of release 1.4
+# The reach is the farthest that a whole 12 um grid leaves a logic cell from
+# a spare on the 1.2 top (make spare14-full-grid).
+TOP_SPARE14_PITCH = 12
+TOP_SPARE14_REACH = 13.6
