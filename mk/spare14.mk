@@ -17,7 +17,7 @@ SPARE14_GRADE ?=
 
 .PHONY: check-start-spare14-top spare14-top check-spare14-reach-top check-spare14-reach-wrong \
   check-spare14-kept check-spare14-kept-wrong spare14-report-top spare14-figures-top spare14-eco-room \
-  spare14-full-grid
+  spare14-full-grid spare14-fill-squares
 
 # The start must be a layout whose DEF is listed, byte for byte.
 check-start-spare14-top: $(SPARE14_TOP_START_DEF)
@@ -153,3 +153,10 @@ spare14-full-grid: $(SPARE14_FULL)/final.def $(SPARE_TILE_DEF)
 	python3 scripts/spare_reach.py $< --lef $(SPARE14_LEFS) --kinds $(SPARE_KINDS) --reach $(TOP_SPARE14_REACH)
 	python3 scripts/spare_figures.py $< --lef $(SPARE14_LEFS) --kinds $(SPARE_KINDS) \
 	  --lib $(SPARE_LIBS) --leakage-lib $(SPARE_LEAKAGE_LIBS) --block $(TILE_DESIGN) $(SPARE_TILE_DEF) --macro $(SRAM_CELL)
+	python3 scripts/fill_squares.py $< --lef $(SPARE14_LEFS) --kinds $(SPARE_KINDS) --pitch $(TOP_SPARE14_PITCH)
+
+# free fill of each square of the new grid, before and after
+spare14-fill-squares: $(SPARE14_TOP_START_DEF) $(SPARE14_TOP)/final.def
+	for layout in $^; do \
+	  python3 scripts/fill_squares.py $$layout --lef $(SPARE14_LEFS) --kinds $(SPARE_KINDS) --pitch $(TOP_SPARE14_PITCH) || exit 1; \
+	done
