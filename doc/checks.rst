@@ -683,6 +683,23 @@ spare's inputs, or on the tie cell's output) and fail on a layout without
 spares, on a count of a kind that differs from the table's count per
 group, and on a spare that is not on its group's tie net.
 
+Release 1.4 adds spare groups to the top's 1.3 layout
+(:doc:`specification`, Spare cells, Release 1.4). ``make
+check-spare14-reach-top`` runs the reach check on
+``build/spare14/top/final.def`` at ``TOP_SPARE14_REACH``, and
+``check-spare14-reach-wrong`` passes only when the check fails at that
+reach on the stage's start, whose own spares leave logic beyond it.
+``scripts/spare_kept.py`` compares the start's DEF with the stage's: every
+cell of the start keeps its master, origin and orientation, only fill may
+go, and every pin of a start's spare stays on its net or open.
+``check-spare14-kept`` runs it on the two DEFs, and
+``check-spare14-kept-wrong`` passes only when it fails on them taken the
+other way round, where the new groups are cells of the start that are
+gone. The stage itself stops before writing a database when a cell of its
+start has moved or a spare pin has left its net, and the start's DEF must
+be listed in ``eco/release4.md5``. ``make spare14-report-top`` writes the
+hand-off table of the stage's layout as ``spare-report-top`` does.
+
 Final netlist checks
 --------------------
 

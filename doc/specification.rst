@@ -1031,17 +1031,19 @@ detour (``make spare-plan-tile``, ``make spare-plan-top``,
 
 The tile takes a pitch of 12 um. A pitch of 8 um would double the spares
 and bring only 0.9 more percent of the endpoints within reach, and beyond
-12 um the share out of reach grows faster than the area falls. The top
-takes 14 um. At 12 um its spares would add 2.7% of the spine's cell area,
-more than the 2% by which sign-off's record lets ``cell_area_um2`` move
-from release 1.2 (8,909.3 um2), while 14 um keeps the spine within it and
-costs 0.6 points of endpoints against 12 um. The reach that the check
-holds each level to is the pitch plus the spread: 15.1 um in the tile and
-20.7 um at the top (14 um and the 6.7 um spread of the spine at 12 um). A
-fix at one of the endpoints with less slack must be timed with its spare
-before the spare is chosen, and where the nearest spare of its kind is too
-far it can take a nearer cell of another kind, such as an AOI21 with its
-single input held low as a NAND2.
+12 um the share out of reach grows faster than the area falls. In release
+1.3 the top takes 14 um. At 12 um its spares would add 2.7% of the spine's
+cell area, more than the 2% by which sign-off's record lets
+``cell_area_um2`` move from release 1.2 (8,909.3 um2), while 14 um keeps
+the spine within it and costs 0.6 points of endpoints against 12 um.
+Release 1.4 sets the top's reach from its layout instead (`Release
+1.4`_). The reach that the check holds each level to is the pitch plus
+the spread: 15.1 um in the tile and 20.7 um at the top (14 um and the
+6.7 um spread of the spine at 12 um). A fix at one of the endpoints with
+less slack must be timed with its spare before the spare is chosen, and
+where the nearest spare of its kind is too far it can take a nearer cell
+of another kind, such as an AOI21 with its single input held low as a
+NAND2.
 
 The stage (``flow/common/spares.tcl``) divides the core into
 ``ceil(W / P)`` by ``ceil(H / P)`` equal squares, 11.9 by 10.1 um in the
@@ -1163,3 +1165,29 @@ new sink's insertion delay. Spare flops take no place in any scan chain.
 Their ``SE`` and ``SI`` stay tied, the chain lengths and the stagger of the
 scan clocks are those of 1.2, and a state bit added by a fix is not
 scanned unless the fix also stitches it into a chain.
+
+Release 1.4
+~~~~~~~~~~~
+
+The top of release 1.4 has the reach of a 12 um grid, 13.6 um, which is
+the farthest that the stage at a 12 um pitch leaves a logic cell from a
+spare of any kind on the 1.2 top. The 1.3 groups keep their places, ties
+and names, so a stage of its own (``flow/common/spares_add.tcl``) divides
+the core into the 12 um squares and gives a new group only to a square
+that still holds a logic cell with no spare of some kind within that
+reach. The group is aimed at those cells, and the numbering goes on from
+the start's last group. On the 1.3 top, 153 of the 172 squares with logic
+are already served, and 19 groups are added (``spare_g104`` to
+``spare_g122``, 247 cells, 26.9 um2). Fifteen of them lie in the two
+rows of squares at the edges of the spine's band (y = 47 to 59 um and 104
+to 115 um), beside the tile rows.
+
+The pitch is chosen from the layout. The new groups take 1.0% of the
+spine's 2,747 um2 of fill and none of the fill beside the cells of the 282
+paths that fail at 1.25 GHz before the speed ECO, so the upsizes and
+buffers that the ECO can place are those of the 1.3 top. Utilization rises
+from 91.46% to 91.52%, and the spares' leakage from 149 to 177 nW at TT
+(2.02 to 2.39 uW at SS, 0.63 V and 100 C). The longest detour falls from
+16.25 to 13.55 um, from 41.8 to 34.7 ps, a sixth of the 41.75 ps that
+every path loses to the faster clock. The tile keeps its 12 um grid. The
+figures are those of run pitch-1 (``runs/spare_plan.rst``).

@@ -280,6 +280,16 @@ uncertainty. Area is standard-cell area without taps and fill.
      - 0
      - 15,989 and 56,216
      - 2,376 and 8,909
+   * - pitch-1
+     - 0cffd59
+     - 19 spare groups added to the 1.3 top for the reach of a 12 um grid, stage timing
+     - +26.0 (stage, func)
+     - 0
+     - +10.5 (stage, FF)
+     - 0
+     - 0
+     - 57,844
+     - 9,086
 
 Records
 -------
@@ -305,7 +315,8 @@ Records
 * :doc:`eco_tile` covers eco-1, the tile ECO of release 1.1.
 * :doc:`power_recovery` covers power-1, gap-1, signoff-1.1-1, recovery-tile-1, recovery-top-1 to -3 and
   prerelease-1, the power recovery of release 1.2.
-* :doc:`spare_plan` covers spare-plan-1, the spare-cell plan on the 1.2 layouts.
+* :doc:`spare_plan` covers spare-plan-1, the spare-cell plan on the 1.2 layouts, and pitch-1, the top's
+  pitch of release 1.4.
 * :doc:`spare_metal` covers spare-tile-1, spare-top-1, top13-a, top13-b and signoff-1.2-1, the spare-cell and metal-only
   stages of release 1.3.
 * :doc:`shift_power_method` covers shiftpower-1, the shift power of the gated shift clock trees and the
