@@ -14,20 +14,24 @@ SPARE14_TILE ?= $(SPARE_TILE)
 # The 1.25 GHz grade's variables (CORE_PERIOD_PS, LINK_IN_PS, LINK_OUT_PS)
 # go here when the start is timed at that grade.
 SPARE14_GRADE ?=
+SPARE14_VT ?= $(TOP_VT)
 
 .PHONY: check-start-spare14-top spare14-top check-spare14-reach-top check-spare14-reach-wrong \
   check-spare14-kept check-spare14-kept-wrong spare14-report-top spare14-figures-top spare14-eco-room \
   spare14-full-grid spare14-fill-squares
 
-# The start must be a layout whose DEF is listed, byte for byte.
+# A released start must be the layout whose DEF is listed, byte for byte. A
+# start that this flow builds on the way, such as the trimmed 1.4 top, has no
+# list.
 check-start-spare14-top: $(SPARE14_TOP_START_DEF)
-	grep ' $(SPARE14_TOP_START_DEF)$$' $(SPARE14_START_MD5) | md5sum -c -
+	$(if $(SPARE14_START_MD5),grep ' $(SPARE14_TOP_START_DEF)$$' $(SPARE14_START_MD5) | md5sum -c -,@echo "start $(SPARE14_TOP_START_DEF) is built by this flow")
 
 spare14_env = SPARE_KINDS=$(CURDIR)/$(SPARE_KINDS) SPARE_PITCH=$(TOP_SPARE14_PITCH) SPARE_REACH=$(TOP_SPARE14_REACH) \
   FILL_CELLS='$(TOP_FILL_CELLS)' PHYSICAL_CELLS='$(TOP_FILL_CELLS) TAPCELL_ASAP7_75t_R' \
   CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) RCX_RULES=$(PLATFORM)/rcx_patterns.rules $(SPARE14_GRADE)
 
-SPARE14_TOP_ENV = $(TOP_ENV) FAST_LIB_FILES='$(TOP_FAST_LIBS)' \
+SPARE14_TOP_ENV = $(TOP_ENV) FAST_LIB_FILES='$(call vt_libs,FF,$(SPARE14_VT))' \
+  CELL_LEFS='$(call vt_lefs,$(SPARE14_VT))' LIB_FILES='$(call vt_libs,SS,$(SPARE14_VT))' \
   MACRO_LEFS='$(abspath $(SPARE14_TILE_VIEWS))/hxe_tile.lef $(SRAM_LEF)' \
   MACRO_LIBS='$(abspath $(SPARE14_TILE_VIEWS))/hxe_tile_ss.lib $(CURDIR)/$(SRAM_LIB)' \
   FAST_MACRO_LIBS='$(abspath $(SPARE14_TILE_VIEWS))/hxe_tile_ff.lib $(CURDIR)/$(SRAM_LIB)' \
@@ -52,8 +56,8 @@ $(SPARE14_TOP)/reports/3_scan_chains.rpt: $(dir $(SPARE14_TOP_START))reports/3_s
 
 $(SPARE14_TOP)/final.gds: $(SPARE14_TOP)/final.def $(SPARE14_TILE)/final.gds $(SPARE14_TILE)/hxe_tile.lef flow/common/gds.py
 	klayout -zz -r flow/common/gds.py -rd tech_file=$(PLATFORM)/KLayout/asap7.lyt \
-	  -rd lef_files='$(PLATFORM)/lef/asap7_tech_1x_201209.lef $(call vt_lefs,$(TOP_VT)) $(abspath $(SPARE14_TILE))/hxe_tile.lef $(SRAM_LEF)' \
-	  -rd gds_files='$(foreach vt,$(TOP_VT),$(PLATFORM)/gds/asap7sc7p5t_28_$(subst RVT,R,$(subst LVT,L,$(vt)))_220121a.gds)' \
+	  -rd lef_files='$(PLATFORM)/lef/asap7_tech_1x_201209.lef $(call vt_lefs,$(SPARE14_VT)) $(abspath $(SPARE14_TILE))/hxe_tile.lef $(SRAM_LEF)' \
+	  -rd gds_files='$(foreach vt,$(SPARE14_VT),$(PLATFORM)/gds/asap7sc7p5t_28_$(subst RVT,R,$(subst LVT,L,$(vt)))_220121a.gds)' \
 	  -rd block_files=$(SPARE14_TILE)/final.gds -rd allow_empty='$(TOP_GDS_ALLOW_EMPTY)' \
 	  -rd def_file=$(SPARE14_TOP)/final.def -rd design=$(TOP_DESIGN) -rd out_file=$(SPARE14_TOP)/final.tmp.gds \
 	  > $(SPARE14_TOP)/7_gds.log 2>&1 || { tail -n 20 $(SPARE14_TOP)/7_gds.log; exit 1; }
@@ -63,7 +67,7 @@ spare14-top: $(SPARE14_TOP)/final.gds $(SPARE14_TOP)/reports/3_scan_chains.rpt
 
 # checks
 
-SPARE14_LEFS = $(call vt_lefs,$(TOP_VT)) $(SRAM_LEF) $(SPARE14_TILE_VIEWS)/hxe_tile.lef
+SPARE14_LEFS = $(call vt_lefs,$(SPARE14_VT)) $(SRAM_LEF) $(SPARE14_TILE_VIEWS)/hxe_tile.lef
 
 check-spare14-reach-top: $(SPARE14_TOP)/final.def
 	python3 scripts/spare_reach.py $< --lef $(SPARE14_LEFS) --kinds $(SPARE_KINDS) --reach $(TOP_SPARE14_REACH)

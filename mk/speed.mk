@@ -202,12 +202,24 @@ $(TRIM_TOP)/final.odb $(TRIM_TOP)/final.def $(TRIM_TOP)/final.v &: $(TRIM)/.stam
 	@grep -E '^power_eco: [^ ]+ (cells|LVT|leakage|start|end|routed|rerouted|kept)' $(TRIM_TOP)/power_eco.log
 
 speed-top: $(SPEED_TOP_LAST)/final.odb
+# The speed passes and the trim keep every scan chain.
+$(TRIM_TOP)/reports/3_scan_chains.rpt: $(METAL_TOP)/reports/3_scan_chains.rpt
+	mkdir -p $(@D) && cp $< $@
+
 trim-top: $(TRIM_TOP)/final.odb
 
 # the revision field of 1.4, set in metal on the closed top
 METAL14 = $(BUILD)/metal14
 METAL14_TOP = $(METAL14)/top
-METAL14_START ?= $(TRIM_TOP)
+METAL14_START ?= $(BUILD)/spare14/top
+
+# the groups of the 12 um grid's reach, added to the trimmed top
+SPARE14_TOP_START = $(TRIM_TOP)/final.odb
+SPARE14_START_MD5 =
+SPARE14_TILE_VIEWS = $(TRIM_TILE)
+SPARE14_TILE = $(TRIM_TILE)
+SPARE14_GRADE = $(GRADE_ENV)
+SPARE14_VT = $(SPEED_VT)
 METAL14_TOP_CHANGES = eco/release14/revision_top.changes
 
 METAL14_TOP_ENV = $(SPEED_TOP_BASE_ENV) SDC_FILE=$(CURDIR)/$(TOP_POWER_SDC) \
@@ -218,15 +230,15 @@ METAL14_TOP_ENV = $(SPEED_TOP_BASE_ENV) SDC_FILE=$(CURDIR)/$(TOP_POWER_SDC) \
 $(METAL14)/.stamp/top: $(METAL14_START)/final.odb $(METAL14_TOP_CHANGES) $(SPARE_KINDS) $(TOP_POWER_SDC) \
     $(SPEED_TILE_VIEWS) flow/common/metal_eco.tcl flow/common/corners.tcl flow/common/design.tcl \
     flow/common/report_corners.tcl flow/top/checks.tcl FORCE
-	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(metal_env) $(GRADE_ENV) $(SPEED_VT)
+	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(metal_env) $(TOP_SPARE14_REACH) $(GRADE_ENV) $(SPEED_VT)
 
 $(METAL14_TOP)/final.odb $(METAL14_TOP)/final.def $(METAL14_TOP)/final.v &: $(METAL14)/.stamp/top
 	mkdir -p $(METAL14_TOP)/reports
-	@echo $(notdir $@); env $(METAL14_TOP_ENV) $(metal_env) ECO_CHANGES=$(CURDIR)/$(METAL14_TOP_CHANGES) \
+	@echo $(notdir $@); env $(METAL14_TOP_ENV) $(metal_env) SPARE_REACH=$(TOP_SPARE14_REACH) ECO_CHANGES=$(CURDIR)/$(METAL14_TOP_CHANGES) \
 	  $(call run_layout,flow/common/metal_eco.tcl,$(METAL14_TOP)/metal_eco.log)
 	@grep -E '^metal_eco: ' $(METAL14_TOP)/metal_eco.log | grep -v 'free spares'
 
-$(METAL14_TOP)/reports/3_scan_chains.rpt: $(METAL_TOP)/reports/3_scan_chains.rpt
+$(METAL14_TOP)/reports/3_scan_chains.rpt: $(METAL14_START)/reports/3_scan_chains.rpt
 	mkdir -p $(@D) && cp $< $@
 
 $(METAL14_TOP)/final.gds: $(METAL14_TOP)/final.def $(TRIM_TILE)/final.gds $(TRIM_TILE)/hxe_tile.lef flow/common/gds.py
