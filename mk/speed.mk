@@ -251,3 +251,33 @@ $(METAL14_TOP)/final.gds: $(METAL14_TOP)/final.def $(TRIM_TILE)/final.gds $(TRIM
 	mv $(METAL14_TOP)/final.tmp.gds $@
 
 metal14-top: $(METAL14_TOP)/final.gds $(METAL14_TOP)/reports/3_scan_chains.rpt
+
+# pictures of 1.4: the cells whose threshold class changed from 1.3, by the
+# class they took (RVT, LVT, SLVT), and at the top the added spare groups
+SPEED_FILL_NAMES = 'FILLER*' '*FILL_*'
+
+$(TRIM_TILE)/changed_RVT.txt $(TRIM_TILE)/changed_LVT.txt $(TRIM_TILE)/changed_SLVT.txt &: \
+    $(SPARE_TILE)/final.def $(TRIM_TILE)/final.def scripts/changed_cells.py
+	python3 scripts/changed_cells.py $(SPARE_TILE)/final.def $(TRIM_TILE)/final.def --prefix $(TRIM_TILE)/changed \
+	  --ignore $(SPEED_FILL_NAMES)
+
+$(METAL14_TOP)/changed_RVT.txt $(METAL14_TOP)/changed_LVT.txt $(METAL14_TOP)/changed_SLVT.txt $(METAL14_TOP)/changed_added.txt &: \
+    $(METAL_TOP)/final.def $(METAL14_TOP)/final.def scripts/changed_cells.py
+	python3 scripts/changed_cells.py $(METAL_TOP)/final.def $(METAL14_TOP)/final.def --prefix $(METAL14_TOP)/changed \
+	  --ignore $(SPEED_FILL_NAMES) --added
+
+$(TRIM_TILE)/tile_speed.png: $(TRIM_TILE)/final.def $(TRIM_TILE)/changed_SLVT.txt flow/common/picture.tcl
+	$(picture_env) CELL_LEFS='$(call vt_lefs,$(SPEED_VT))' DEF_FILE=$(TRIM_TILE)/final.def HIGHLIGHT='' \
+	  HIGHLIGHT_FILES='$(TRIM_TILE)/changed_RVT.txt $(TRIM_TILE)/changed_LVT.txt $(TRIM_TILE)/changed_SLVT.txt' \
+	  RESOLUTION=0.05 PICTURE=$@ CONGESTION_PICTURE=$(TRIM_TILE)/tile_speed_congestion.png \
+	  openroad -exit flow/common/picture.tcl > $(TRIM_TILE)/picture.log 2>&1
+
+$(METAL14_TOP)/top_speed.png: $(METAL14_TOP)/final.def $(METAL14_TOP)/changed_added.txt $(TRIM_TILE)/hxe_tile.lef flow/common/picture.tcl
+	$(picture_env) CELL_LEFS='$(call vt_lefs,$(SPEED_VT))' DEF_FILE=$(METAL14_TOP)/final.def \
+	  MACRO_LEFS='$(TRIM_TILE)/hxe_tile.lef $(SRAM_LEF)' HIGHLIGHT='' \
+	  HIGHLIGHT_FILES='$(METAL14_TOP)/changed_RVT.txt $(METAL14_TOP)/changed_LVT.txt $(METAL14_TOP)/changed_SLVT.txt $(METAL14_TOP)/changed_added.txt' \
+	  RESOLUTION=0.2 PICTURE=$@ CONGESTION_PICTURE=$(METAL14_TOP)/top_speed_congestion.png \
+	  openroad -exit flow/common/picture.tcl > $(METAL14_TOP)/picture.log 2>&1
+
+.PHONY: speed-pictures
+speed-pictures: $(TRIM_TILE)/tile_speed.png $(METAL14_TOP)/top_speed.png
