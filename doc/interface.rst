@@ -344,12 +344,21 @@ in bits 31:8 stays the same.
      - 0x48584502
      - 0x02
      - no
+   * - 1.4
+     - 0x48584503
+     - 0x03
+     - no
 
 Releases 1.0 to 1.2 have no tie pairs. Their ``ID`` is a constant whose low
 byte reads as revision 0x01, so 0x01 does not tell a layout with the
 erratum of release 1.0 from one without it. Software must apply the
 erratum's workaround when ``REVISION`` is 0x01. Revision 0x02 and every later
 revision have no erratum.
+
+Release 1.4 is one layout signed off at two speed grades, 1.188 GHz and
+1.25 GHz. The grade does not show in ``ID``: both grades read 0x48584503,
+because the grade is the result of the chip's sort, not of the layout, so
+the chip must record it elsewhere.
 
 Tile ports
 ----------

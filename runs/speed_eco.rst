@@ -1,0 +1,182 @@
+Speed ECO of release 1.4
+========================
+
+Runs speed-tile-1, speed-tile-2, speed-top-1, speed-top-2, trim-top-1,
+trim-top-2 and spare14-1, between commits e605d12 and the release. The
+stages are ``flow/common/speed_eco.tcl`` and the 1.2 recovery
+``flow/common/power_eco.tcl`` with the grade's floors (``mk/speed.mk``:
+``make trim-tile``, ``make metal14-top``). Floors and their reasons are in
+``flow/tile/config.mk`` and ``flow/top/config.mk``. Figures below are the
+stage's own timing at SS with the grade's constraints (0.800 ns), unless a
+line names sign-off.
+
+Starting point
+--------------
+
+The 1.3 layouts were rebuilt from ``rtl/`` and matched the release-4 DEFs
+(``eco/release4.md5``). At 0.800 ns the tile's worst setup path read
+-28.0 ps in the stage, with 357 endpoints under the 5 ps floor, all
+register-to-register paths of the lanes' multipliers:
+
+.. code-block:: text
+
+   -28.0  clk  u_coef.coef_v[14]$_DFF_P_ -> u_lane0.v_product_q[39]$_DFF_P_
+   -27.9  clk  u_coef.coef_v[40]$_DFF_P_ -> u_lane0.v_product_q[109]$_DFF_P_
+   -27.4  clk  u_coef.coef_h[20]$_DFF_P_ -> u_lane0.h_product_q[78]$_DFF_P_
+   -27.3  clk  u_lane0.taps_q[3]$_DFF_P_ -> u_lane0.h_product_q[13]$_DFF_P_
+
+The top read -15.8 ps in func, with 514 endpoints under its 10 ps floor,
+spread over the collector's output words, the banks' ECC and the register
+unit. Capture and shift each held paths that func does not time:
+
+.. code-block:: text
+
+   func     -15.8  u_coll.count[2]$_DFF_P_ -> u_coll.out_data[181]$_DFFE_PP_
+   func     -15.7  u_bank6.sec_flag$_DFF_P_ -> u_regs.u_core.sec_count[9]$_DFF_P_
+   capture  -27.9  u_bank10.write_word_q[1]$_SDFFE_PP0P_ -> u_bank10.capture_q[54]$_DFF_P_
+   shift     -1.1  in_valid -> u_dist.pin_data_q[110]$_DFFE_PP_ (shift_clk_spine)
+
+The tile's worst path runs through 14 gates of a multiplier's adder tree
+with loads of at most 11.8 fF and slews under 90 ps, and the top's capture
+path through 13 cells with at most 10.3 fF, so both are set by their
+cells, not by a wire. Each cell on the failing paths was RVT or LVT with a
+faster twin of the same footprint, so Vt swaps came first, and they closed
+every mode without sizing, buffering or new placement.
+
+Threshold swaps
+---------------
+
+Each round takes the worst path of every endpoint under the floor. A path
+that still holds RVT cells has those moved to LVT, and only a path without
+RVT cells has its LVT cells moved to SLVT. A swapped cell on a path short of
+hold at SS or FF goes back one class.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run, level, mode
+     - start setup (ps)
+     - rounds
+     - RVT to LVT
+     - to SLVT
+     - end setup (ps)
+     - hold SS / FF (ps)
+   * - speed-tile-2, tile, capture
+     - -28.0
+     - 14
+     - 2,448
+     - 414
+     - +5.3
+     - 24.4 / 8.0
+   * - speed-top-2, top, func
+     - -15.8
+     - 2
+     - 2,249
+     - 44
+     - +10.4
+     - 26.6 / 8.0
+   * - speed-top-2, top, capture
+     - -27.9
+     - 1
+     - 88
+     - 0
+     - +10.4
+     - 26.6 / 8.0
+   * - speed-top-2, top, shift
+     - -1.1
+     - 1
+     - 293
+     - 0
+     - +10.1
+     - 26.6 / 8.1
+
+The tile's capture SDC times func paths as well, so one pass serves it.
+Three flops of the tile went back to LVT for hold at FF
+(``u_lane0.h_product_q[73]``, ``[78]`` and ``u_coef.coef_v[12]``). The
+tile's shift mode has 1,205 ps of setup slack at 4.800 ns.
+
+The first top run (speed-top-1) timed func alone and closed it, but the
+trim then read -27.9 ps in capture and -1.1 ps in shift. The capture path
+runs from a bank's write word to its capture register, which only test mode
+selects, and the shift paths run from ``in_valid`` through four hold
+buffers into flops on ``shift_clk_spine``. The stage now runs one pass per
+mode, each on the last one's database.
+
+Recovery at the grade's floors
+------------------------------
+
+The 1.2 recovery then takes every LVT and SLVT cell one class down where the
+grade's floors still hold, and guards cells within 100 ps of a limit in the
+modes it does not load.
+
+The first top trim (trim-top-1) stopped with an output path 18 ps under its
+floor: ``u_coll.out_data[44]`` went back to RVT and the take-back never
+found it, because the database escapes brackets in names and the timer
+does not. The same mismatch had kept the other modes' guards off every
+such cell in 1.2. The lookup is now made in the database's names
+(``POWER_NAME_LOOKUP``), for 1.4 only, because the 1.2 rebuild with it gave
+other DEFs (tile 930d5eb7..., top 67d1874a...).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run, level
+     - candidates
+     - kept by other modes
+     - swapped down
+     - end setup (ps)
+     - leakage at SS (mW)
+   * - trim-tile-2, tile
+     - 5,808
+     - 0
+     - 2,060
+     - +5.0
+     - 0.0968 to 0.0710
+   * - trim-top-2, top
+     - 4,269
+     - 3,386
+     - 851
+     - +11.2
+     - 2.2536 to 2.2434
+
+At the top most candidates sit on paths that capture times as func does,
+so the 100 ps guard keeps them. Against 1.3 the net changes are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - now RVT
+     - now LVT
+     - now SLVT
+     - added spare cells
+   * - tile
+     - 360
+     - 1,036
+     - 183
+     - 0
+   * - top
+     - 16
+     - 1,862
+     - 44
+     - 247
+
+The 360 tile cells now RVT were LVT in 1.3 and have slack at 0.800 ns
+after the swaps elsewhere. ``runs/img/tile_speed.png`` and
+``runs/img/top_speed.png`` mark them (green to RVT, yellow to LVT, cyan to
+SLVT, magenta the added spare groups; ``make speed-pictures``).
+
+Clock tree
+----------
+
+The clock tree is kept. The stage holds every cell that drives a clock net,
+so insertion delay and skew are those of 1.3, and sign-off's clock_tree
+check of ``[frozen]`` passes at both grades.
+
+Spare cells
+-----------
+
+Run spare14-1 added the 19 groups of the 12 um grid's reach to the trimmed
+top (``spare_g104`` to ``spare_g122``, 247 cells, 311 fill cells removed),
+with no change of setup slack (11.2 ps before and after). The reasons are
+in ``runs/spare_plan.rst`` (pitch-1).
