@@ -150,16 +150,23 @@ SPEED_TILE_VIEWS = $(TRIM_TILE)/hxe_tile.lef $(TRIM_TILE)/hxe_tile_ss.lib $(TRIM
 
 # One pass a mode, each on the last one's database: the capture mode times
 # the banks' test-mode paths and the shift mode the links into shift-clocked
-# flops, which the functional mode does not see.
+# flops, which the functional mode does not see. The passes run again after
+# the trim, whose guards hold each cell against the other modes' slack of
+# before the trim, so that many cells of one capture path can each pass the
+# guard and together break it.
 SPEED_TOP_MODES = func capture shift
 speed_top_start.func = $(METAL_TOP)
 speed_top_start.capture = $(SPEED)/top_func
 speed_top_start.shift = $(SPEED)/top_capture
+speed_top_start.fix_func = $(TRIM_TOP)
+speed_top_start.fix_capture = $(SPEED)/top_fix_func
+speed_top_start.fix_shift = $(SPEED)/top_fix_capture
 
 $(SPEED)/.stamp/top_func: | check-start-metal-top
 
+# $(1) pass, $(2) mode
 define speed_top_pass
-$(SPEED)/.stamp/top_$(1): $(speed_top_start.$(1))/final.odb $(SPEED_TOP)/vt_pairs.tcl constraints/hxe_top_$(1).sdc \
+$(SPEED)/.stamp/top_$(1): $(speed_top_start.$(1))/final.odb $(SPEED_TOP)/vt_pairs.tcl constraints/hxe_top_$(2).sdc \
     $(SPEED_TILE_VIEWS) flow/common/speed_eco.tcl flow/common/corners.tcl flow/common/design.tcl \
     flow/common/report_corners.tcl flow/top/checks.tcl FORCE
 	@$$(STAMP) $$@ $$(filter-out FORCE,$$^) -- $$(call speed_env,TOP) $$(GRADE_ENV) $$(SPEED_VT) $$(TOP_UNTIMED_PORTS)
@@ -167,14 +174,16 @@ $(SPEED)/.stamp/top_$(1): $(speed_top_start.$(1))/final.odb $(SPEED_TOP)/vt_pair
 $(SPEED)/top_$(1)/final.odb $(SPEED)/top_$(1)/final.def $(SPEED)/top_$(1)/final.v &: $(SPEED)/.stamp/top_$(1)
 	mkdir -p $(SPEED)/top_$(1)/reports
 	@echo top_$(1)/$$(notdir $$@); env $$(SPEED_TOP_BASE_ENV) START_DB=$$(CURDIR)/$(speed_top_start.$(1))/final.odb \
-	  OUT_DIR=$$(CURDIR)/$(SPEED)/top_$(1) SDC_FILE=$$(CURDIR)/constraints/hxe_top_$(1).sdc $$(call speed_env,TOP) \
+	  OUT_DIR=$$(CURDIR)/$(SPEED)/top_$(1) SDC_FILE=$$(CURDIR)/constraints/hxe_top_$(2).sdc $$(call speed_env,TOP) \
 	  VT_PAIRS=$$(CURDIR)/$(SPEED_TOP)/vt_pairs.tcl \
 	  $$(call run_layout,flow/common/speed_eco.tcl,$(SPEED)/top_$(1)/speed_eco.log)
 	@grep -E '^speed_eco: ' $(SPEED)/top_$(1)/speed_eco.log | grep -v ' back to '
 endef
-$(foreach mode,$(SPEED_TOP_MODES),$(eval $(call speed_top_pass,$(mode))))
+$(foreach mode,$(SPEED_TOP_MODES),$(eval $(call speed_top_pass,$(mode),$(mode))))
+$(foreach mode,$(SPEED_TOP_MODES),$(eval $(call speed_top_pass,fix_$(mode),$(mode))))
 
 SPEED_TOP_LAST = $(SPEED)/top_$(lastword $(SPEED_TOP_MODES))
+SPEED_TOP_FIXED = $(SPEED)/top_fix_$(lastword $(SPEED_TOP_MODES))
 
 TRIM_TOP_ENV = $(SPEED_TOP_BASE_ENV) START_DB=$(CURDIR)/$(SPEED_TOP_LAST)/final.odb OUT_DIR=$(CURDIR)/$(TRIM_TOP)
 
@@ -203,7 +212,7 @@ $(TRIM_TOP)/final.odb $(TRIM_TOP)/final.def $(TRIM_TOP)/final.v &: $(TRIM)/.stam
 
 speed-top: $(SPEED_TOP_LAST)/final.odb
 # The speed passes and the trim keep every scan chain.
-$(TRIM_TOP)/reports/3_scan_chains.rpt: $(METAL_TOP)/reports/3_scan_chains.rpt
+$(SPEED_TOP_FIXED)/reports/3_scan_chains.rpt: $(METAL_TOP)/reports/3_scan_chains.rpt
 	mkdir -p $(@D) && cp $< $@
 
 trim-top: $(TRIM_TOP)/final.odb
@@ -214,7 +223,7 @@ METAL14_TOP = $(METAL14)/top
 METAL14_START ?= $(BUILD)/spare14/top
 
 # the groups of the 12 um grid's reach, added to the trimmed top
-SPARE14_TOP_START = $(TRIM_TOP)/final.odb
+SPARE14_TOP_START = $(SPEED_TOP_FIXED)/final.odb
 SPARE14_START_MD5 =
 SPARE14_TILE_VIEWS = $(TRIM_TILE)
 SPARE14_TILE = $(TRIM_TILE)
