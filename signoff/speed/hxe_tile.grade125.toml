@@ -23,3 +23,9 @@ reason = "release 1.4 changes only the threshold class of cells on the 1.3 tile,
 top = "hxe_tile_coef_tb"
 files = ["build/eco/src/tests/sim/hxe_tile_coef_tb.sv"]
 plusargs = ["+seed=1"]
+
+# release 1.4's leakage after the recovery at the grade's floors, 9.557 uW
+# at TT in sign-off's run of the 1.188 GHz grade, rounded up
+[[goal]]
+figure = "leakage_power_mw"
+max = 0.0096
