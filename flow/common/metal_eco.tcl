@@ -107,26 +107,56 @@ proc map_gate {name kind pins} {
   if {![dict exists $::kinds $kind] || $kind in {tie mux2_select}} {
     error "metal_eco: gate $name needs $kind, which no spare provides"
   }
-  set sum_x 0
-  set sum_y 0
-  set count 0
+
+  # An anchor (at=CELL) places the gate at that cell, where the pins' own
+  # centre would be pulled away by a net of wide fanout.
+  set anchor ""
+  set clock_root ""
+  set net_pins {}
   foreach {pin net_name} $pins {
-    set net [$::block findNet [escaped $net_name]]
-    if {$net == "NULL"} {
-      continue
-    }
-    foreach iterm [$net getITerms] {
-      lassign [center [$iterm getInst]] x y
-      incr sum_x $x
-      incr sum_y $y
-      incr count
+    if {$pin eq "at"} {
+      set anchor $net_name
+    } elseif {$kind eq "sdff" && $pin eq "CLK"} {
+      if {![regexp {^leaf:(\S+)$} $net_name -> clock_root]} {
+        error "metal_eco: gate $name takes its clock as CLK=leaf:ROOT, not $net_name"
+      }
+    } else {
+      lappend net_pins $pin $net_name
     }
   }
-  if {$count == 0} {
-    error "metal_eco: gate $name joins no existing net"
+  if {$kind eq "sdff" && $clock_root eq ""} {
+    error "metal_eco: gate $name is a flop without CLK=leaf:ROOT"
   }
-  set x [expr {$sum_x / $count}]
-  set y [expr {$sum_y / $count}]
+  set pins $net_pins
+
+  if {$anchor ne ""} {
+    set anchor_inst [$::block findInst [escaped $anchor]]
+    if {$anchor_inst == "NULL"} {
+      error "metal_eco: gate $name is placed at $anchor, which is no cell"
+    }
+    lassign [center $anchor_inst] x y
+  } else {
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach {pin net_name} $pins {
+      set net [$::block findNet [escaped $net_name]]
+      if {$net == "NULL"} {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        lassign [center [$iterm getInst]] x y
+        incr sum_x $x
+        incr sum_y $y
+        incr count
+      }
+    }
+    if {$count == 0} {
+      error "metal_eco: gate $name joins no existing net"
+    }
+    set x [expr {$sum_x / $count}]
+    set y [expr {$sum_y / $count}]
+  }
   set best ""
   set best_distance ""
   foreach inst [expr {[dict exists $::free $kind] ? [dict get $::free $kind] : {}}] {
@@ -143,7 +173,8 @@ proc map_gate {name kind pins} {
   }
   dict set ::free $kind [lsearch -all -inline -not -exact [dict get $::free $kind] $best]
   set spare_name [$best getName]
-  puts "metal_eco: gate $name on $spare_name, [format %.1f [ord::dbu_to_microns $best_distance]] um from its pins"
+  set origin [expr {$anchor eq "" ? "its pins" : $anchor}]
+  puts "metal_eco: gate $name on $spare_name, [format %.1f [ord::dbu_to_microns $best_distance]] um from $origin"
   puts $::report [join [list $name $kind $spare_name [[$best getMaster] getName] [format %.2f [ord::dbu_to_microns $best_distance]]] \t]
 
   # The multiplexer is the AO22 and its select inverter: Y = S ? B : A.
@@ -187,6 +218,130 @@ proc map_gate {name kind pins} {
     }
     move_pin $iterm [find_net $net_name]
   }
+  if {$clock_root ne ""} {
+    join_clock_leaf $name $best $clock_root
+  }
+}
+
+# clock leaves
+# A tree runs from its root net through buffers and inverters; a leaf is a
+# net of it that clocks a register. ROOT is a net or the INSTANCE/PIN that
+# drives one, such as a clock gate's output.
+proc root_net {root} {
+  if {[regexp {^(.+)/([^/]+)$} $root -> inst_name pin]} {
+    set net [[find_iterm $inst_name $pin] getNet]
+  } else {
+    set net [$::block findNet [escaped $root]]
+  }
+  if {$net == "NULL"} {
+    error "metal_eco: clock root $root is no net"
+  }
+  return $net
+}
+
+proc tree_cell {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master isSequential]} {
+    return 0
+  }
+  set inputs 0
+  set outputs 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    if {[$iterm isOutputSignal]} {
+      incr outputs
+    } elseif {[$iterm isInputSignal]} {
+      incr inputs
+    }
+  }
+  return [expr {$inputs == 1 && $outputs == 1}]
+}
+
+proc clock_leaves {root} {
+  set leaves {}
+  set pending [list [root_net $root]]
+  set seen {}
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending net]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[tree_cell $inst]} {
+        set next [[output_iterm $inst] getNet]
+        if {$next != "NULL"} {
+          lappend pending $next
+        }
+      } elseif {[[$inst getMaster] isSequential] && ![string match spare_g* [$inst getName]]} {
+        lappend sinks $iterm
+      }
+    }
+    if {[llength $sinks] > 0} {
+      dict set leaves [$net getName] $sinks
+    }
+  }
+  return $leaves
+}
+
+# clock arrival at each sink of a leaf, the latest edge at the slow corner
+proc leaf_arrivals {iterms} {
+  set arrivals {}
+  foreach iterm $iterms {
+    set pin [get_pins [escaped "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+  return $arrivals
+}
+
+proc leaf_figures {arrivals} {
+  set low [tcl::mathfunc::min {*}$arrivals]
+  set high [tcl::mathfunc::max {*}$arrivals]
+  return [list [llength $arrivals] [format %.1f $low] [format %.1f $high] [format %.1f [expr {$high - $low}]]]
+}
+
+# The flop's clock pin leaves its group's tie for the leaf of the named
+# tree whose nearest register lies closest to the spare.
+set moved_clocks {}
+proc join_clock_leaf {name spare root} {
+  lassign [center $spare] sx sy
+  set best ""
+  set best_distance ""
+  dict for {net_name sinks} [clock_leaves $root] {
+    foreach iterm $sinks {
+      lassign [center [$iterm getInst]] x y
+      set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $net_name
+        set best_distance $distance
+        set best_sinks $sinks
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "metal_eco: gate $name: clock root $root reaches no register"
+  }
+  set before [leaf_figures [leaf_arrivals $best_sinks]]
+  set clock_iterm [$spare findITerm CLK]
+  move_pin $clock_iterm [$::block findNet $best]
+  set distance_um [format %.1f [ord::dbu_to_microns $best_distance]]
+  puts "metal_eco: gate $name clocked from $best, whose nearest register lies $distance_um um away"
+  lappend ::moved_clocks [list $name [$spare getName] $best $distance_um $best_sinks $before]
+}
+
+# The sinks' arrivals before the change need the start's parasitics.
+set channel [open $::env(ECO_CHANGES)]
+set change_text [read $channel]
+close $channel
+if {[regexp -line {^\s*gate\s+\S+\s+sdff\s} $change_text]} {
+  extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 }
 
 # changes
@@ -299,3 +454,22 @@ write_def $::env(OUT_DIR)/final.def
 write_verilog -remove_cells $::env(PHYSICAL_CELLS) $::env(OUT_DIR)/final.v
 
 report_corners 6_metal_eco
+
+# clock leaves that took a spare flop, in the sign-off extraction
+if {[llength $moved_clocks] > 0} {
+  set leaf_report [open $::env(OUT_DIR)/reports/metal_eco_leaves.tsv w]
+  puts $leaf_report "gate\tspare\tleaf\tdistance_um\twhen\tsinks\tlatency_min_ps\tlatency_max_ps\tskew_ps\tspare_latency_ps"
+  foreach moved $moved_clocks {
+    lassign $moved name spare_name leaf distance_um sinks before
+    set spare_iterm [[$block findInst $spare_name] findITerm CLK]
+    set after [leaf_figures [leaf_arrivals [concat $sinks [list $spare_iterm]]]]
+    set spare_arrival [format %.1f [lindex [leaf_arrivals [list $spare_iterm]] 0]]
+    puts $leaf_report [join [concat [list $name $spare_name $leaf $distance_um before] $before [list {}]] \t]
+    puts $leaf_report [join [concat [list $name $spare_name $leaf $distance_um after] $after [list $spare_arrival]] \t]
+    lassign $before count low high skew
+    puts "metal_eco: leaf $leaf before: $count sinks, latency $low to $high ps, skew $skew ps"
+    lassign $after count low high skew
+    puts "metal_eco: leaf $leaf after: $count sinks, latency $low to $high ps, skew $skew ps, $spare_name at $spare_arrival ps"
+  }
+  close $leaf_report
+}
