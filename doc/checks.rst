@@ -638,6 +638,30 @@ with its message naming the gate, before writing a database. On the
 layout of release 1.3 the second list stops at its seventh gate, whose
 nearest free XOR2 lies 21.6 um away.
 
+``make check-rehearsal`` rehearses a metal-only fix that no release
+carries. ``tests/cases/rehearsal_rtl.patch`` is applied to a copy of the
+release's sources (``REHEARSAL_SRC_BASE``, by default ``RELEASE_SRC``) in
+``build/rehearsal/src``, with one fix of each kind of the spare-cell plan at
+each level. The patched RTL is synthesized again at both levels as the
+reference of equivalence, and the metal-only stage maps
+``tests/cases/rehearsal_tile.changes`` and ``rehearsal_top.changes`` onto
+copies of the starts (``REHEARSAL_TILE_START`` and ``REHEARSAL_TOP_START``,
+by default ``RELEASE_TILE`` and ``RELEASE_TOP``). The top reads the
+rehearsal tile's views. Sign-off then runs ``--only frozen``, ``equiv`` and
+``timing`` with ``signoff/rehearsal/hxe_<level>.toml`` and ``timing`` with
+``hxe_<level>.grade125.toml``, each into its own folder under
+``build/signoff/rehearsal``. The runs go on past a failure, and
+``scripts/signoff_verdicts.py`` then reads each run's ``report.json``. The
+target fails when a run left no report, did not end in ``PASS`` or
+``PARTIAL``, or holds a check that did not pass. ``make
+check-rehearsal-wrong`` passes only when the tile's list with the decode's
+NOR2 mapped to a NAND2 fails ``equiv`` on ``u_ctrl.tap_valid_q``, and when
+a state bit clocked from ``rst_n`` and an input named to a net that the
+layout lacks each stop the stage before it writes a database. ``make rehearsal-start-timing`` times the starts on the same
+terms, and ``make rehearsal-paths`` (``scripts/rehearsal_paths.py``) then
+prints the worst slack at the endpoints of the touched paths and the clock
+arrival at the spare flops' leaves, before and after.
+
 Spare-cell reach
 ----------------
 

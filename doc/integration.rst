@@ -1638,7 +1638,11 @@ the release. Its input is a list of changes, as in
        takes the gate, its named pins leave the tie net for the given nets
        (a new net where the name is new), and the rest stay tied. For
        ``mux2`` the pins are ``A``, ``B``, ``S`` and ``Y`` (``Y = S ? B :
-       A``)
+       A``). With ``at=CELL`` the spare nearest that cell takes the gate.
+       For ``sdff`` the pins are ``D``, ``QN`` and ``CLK=leaf:ROOT``, which
+       joins the clock pin to the leaf of the tree from ``ROOT`` (a clock
+       net, or the ``INSTANCE/PIN`` that drives one) whose nearest register
+       lies closest to the spare. Only an output may name a new net
    * - ``connect CELL PIN NET``
      - the pin leaves its net and joins ``NET``
    * - ``disconnect CELL PIN``

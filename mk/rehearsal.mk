@@ -233,8 +233,8 @@ rehearsal-paths:
 
 # A wrong change list must fail. The decode's second gate mapped to a NAND2
 # in place of the NOR2 leaves the layout unequal to the patched RTL, and a
-# state bit clocked from the reset net stops the stage before it changes
-# anything.
+# state bit clocked from the reset net or an input named to a net that the
+# layout lacks stops the stage before it changes anything.
 REHEARSAL_WRONG = $(REHEARSAL)/wrong
 
 $(REHEARSAL_WRONG)/function.changes: $(REHEARSAL_TILE_CHANGES)
@@ -249,14 +249,25 @@ $(REHEARSAL_WRONG)/clock.changes: $(REHEARSAL_TILE_CHANGES)
 	! cmp -s $< $@.tmp
 	mv $@.tmp $@
 
+$(REHEARSAL_WRONG)/net.changes: $(REHEARSAL_TILE_CHANGES)
+	mkdir -p $(@D)
+	sed 's/^gate res_last inv A=_02491_ /gate res_last inv A=_02491_old /' $< > $@.tmp
+	! cmp -s $< $@.tmp
+	mv $@.tmp $@
+
 check-rehearsal-wrong: rehearsal-src $(REHEARSAL_TILE)/synth.v $(REHEARSAL_TILE)/start/final.odb \
-    $(REHEARSAL_WRONG)/function.changes $(REHEARSAL_WRONG)/clock.changes
-	rm -rf $(REHEARSAL_WRONG)/clock $(REHEARSAL_WRONG)/tile && mkdir -p $(REHEARSAL_WRONG)/clock/reports $(REHEARSAL_WRONG)/tile/reports
+    $(REHEARSAL_WRONG)/function.changes $(REHEARSAL_WRONG)/clock.changes $(REHEARSAL_WRONG)/net.changes
+	rm -rf $(REHEARSAL_WRONG)/clock $(REHEARSAL_WRONG)/net $(REHEARSAL_WRONG)/tile
+	mkdir -p $(REHEARSAL_WRONG)/clock/reports $(REHEARSAL_WRONG)/net/reports $(REHEARSAL_WRONG)/tile/reports
 	! ( env $(rehearsal_tile_env) OUT_DIR=$(CURDIR)/$(REHEARSAL_WRONG)/clock \
 	  ECO_CHANGES=$(CURDIR)/$(REHEARSAL_WRONG)/clock.changes \
 	  $(call run_layout,flow/common/metal_eco.tcl,$(REHEARSAL_WRONG)/clock.log) ) > /dev/null
 	grep 'metal_eco: gate res_last_delay: clock root rst_n reaches no register' $(REHEARSAL_WRONG)/clock.log
-	test ! -f $(REHEARSAL_WRONG)/clock/final.odb
+	! ( env $(rehearsal_tile_env) OUT_DIR=$(CURDIR)/$(REHEARSAL_WRONG)/net \
+	  ECO_CHANGES=$(CURDIR)/$(REHEARSAL_WRONG)/net.changes \
+	  $(call run_layout,flow/common/metal_eco.tcl,$(REHEARSAL_WRONG)/net.log) ) > /dev/null
+	grep 'metal_eco: spare_g[0-9]*_inv_[0-9]*/A is an input, and no net _02491_old exists' $(REHEARSAL_WRONG)/net.log
+	test ! -f $(REHEARSAL_WRONG)/clock/final.odb -a ! -f $(REHEARSAL_WRONG)/net/final.odb
 	env $(rehearsal_tile_env) OUT_DIR=$(CURDIR)/$(REHEARSAL_WRONG)/tile \
 	  ECO_CHANGES=$(CURDIR)/$(REHEARSAL_WRONG)/function.changes \
 	  $(call run_layout,flow/common/metal_eco.tcl,$(REHEARSAL_WRONG)/tile.log)

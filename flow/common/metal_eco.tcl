@@ -73,6 +73,16 @@ proc find_net {name} {
   return $net
 }
 
+# Only an output may start a new net. An input named to a net that the
+# layout lacks, such as one renamed since the change list was written, would
+# otherwise float.
+proc pin_net {iterm name} {
+  if {[$iterm isInputSignal] && [$::block findNet [escaped $name]] == "NULL"} {
+    error "metal_eco: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] is an input, and no net $name exists"
+  }
+  return [find_net $name]
+}
+
 proc find_iterm {inst_name pin} {
   set inst [$::block findInst [escaped $inst_name]]
   if {$inst == "NULL"} {
@@ -207,7 +217,8 @@ proc map_gate {name kind pins} {
     move_pin [$select findITerm Y] $select_net
     move_pin [$best findITerm B1] $select_net
     foreach {inst pin net_name} $connections {
-      move_pin [$inst findITerm $pin] [find_net $net_name]
+      set iterm [$inst findITerm $pin]
+      move_pin $iterm [pin_net $iterm $net_name]
     }
     return
   }
@@ -216,7 +227,7 @@ proc map_gate {name kind pins} {
     if {$iterm == "NULL"} {
       error "metal_eco: gate $name ($kind) has no pin $pin"
     }
-    move_pin $iterm [find_net $net_name]
+    move_pin $iterm [pin_net $iterm $net_name]
   }
   if {$clock_root ne ""} {
     join_clock_leaf $name $best $clock_root
@@ -372,7 +383,8 @@ while {[gets $channel line] >= 0} {
       if {[llength $words] != 4} {
         error "metal_eco: cannot read: $line"
       }
-      move_pin [find_iterm [lindex $words 1] [lindex $words 2]] [find_net [lindex $words 3]]
+      set iterm [find_iterm [lindex $words 1] [lindex $words 2]]
+      move_pin $iterm [pin_net $iterm [lindex $words 3]]
       puts "metal_eco: [lindex $words 1]/[lindex $words 2] to [lindex $words 3]"
     }
     disconnect {
