@@ -7,8 +7,8 @@ NETLIST is the stage's final.v, ECO_REPORT its reports/metal_eco.tsv and
 CHANGES the change list. The touched cells are the spares of the report and
 the cells that the list connects. From each, the script follows the
 netlist forward through combinational cells to the register pins and
-output ports that it reaches (a register that the list connects is itself
-the endpoint), and prints, for each RUN_DIR of a sign-off
+output ports that it reaches (a register that the list connects, and the D
+pin of a spare flop, are endpoints themselves), and prints, for each RUN_DIR of a sign-off
 timing run, the worst setup slack over the modes at SS and the worst hold
 slack over the modes at SS and FF (timing/MODE/CORNER/sta.tsv), in ps.
 For each spare flop it then prints the clock arrival at the sinks of its
@@ -129,6 +129,8 @@ def main(argv):
         if pin and SEQUENTIAL.match(cells[name][0]):
             reached[f"{name}/{pin}"].add(name)
             continue
+        if SEQUENTIAL.match(cells[name][0]):
+            reached[f"{name}/D"].add(name)
         for endpoint in endpoints(cells, loads, name):
             reached[endpoint].add(name)
     runs = [(run, run in runs_after, *read_timing(run)) for run in runs_before + runs_after]
