@@ -530,6 +530,26 @@ and passes only when the script then fails on that pair's pin shapes and
 writes no pair file. ``make eq-recovery-tile`` proves the recovered tile's
 final netlist equal to the patched RTL of 1.1 with ``scan_en`` held at 0.
 
+Speed ECO start, ladder and name lookup
+---------------------------------------
+
+Release 1.4 closes the 1.3 layouts at 1.25 GHz. ``make
+check-start-spare-tile`` and ``make check-start-metal-top`` compare the 1.3
+DEFs that the flow rebuilds with the MD5s of release-4 in
+``eco/release4.md5``, and the speed stages do not run when either differs.
+With ``--slvt-lef``, ``scripts/vt_pairs.py`` checks the whole ladder of
+every master of the start netlist, RVT to LVT and LVT to SLVT, by the same
+LEF comparison as for 1.2, and the stage swaps a cell only to a twin in
+that table. The speed stage stops when a slew, capacitance or fanout limit
+has more violations than at its start, when hold at SS or FF ends under
+its floor, or when an endpoint is left under the setup floor. The 1.2
+recovery, run again with the grade's floors, looks a path's cells up in the
+database's names (``POWER_NAME_LOOKUP`` 1); the 1.2 stage keeps the lookup
+off, so that its DEFs still match ``eco/release3.md5``, which
+``check-start-recovery-tile`` and ``-top`` check on every build. The flat
+timing of both grades (``make check-flat-timing`` and ``make
+check-flat-timing-1.25ghz``) and sign-off at both grades judge the result.
+
 Power report
 ------------
 
@@ -742,8 +762,11 @@ instances ``u_tile0`` to ``u_tile7``. The top's SPEF is read first, and then
 the tile's SPEF once for each instance with ``read_spef -path``, so every
 copy of the tile has its own extraction and the top's extraction joins
 them at the tile pins. The netlists and SPEF files are those of the
-sign-off runs (``build/signoff/hxe_top`` and ``build/signoff/hxe_tile``,
-folders ``layout`` and ``parasitics``). The SRAM is timed by its typical
+release's sign-off runs (``hxe_top`` and ``hxe_tile`` under
+``build/signoff/speed``, folders ``layout`` and ``parasitics``). At
+1.25 GHz (``check-flat-1.25ghz-MODE-CORNER``) the same sessions read the
+grade's own runs (``hxe_top_1.25ghz``, ``hxe_tile_1.25ghz``) with the
+grade's constraint variables set. The SRAM is timed by its typical
 view at both corners, with the 10% derate that the constraints give it.
 
 Each mode is timed with the top's own constraints, which also set the 5%
