@@ -13,7 +13,9 @@ REHEARSAL_SIGNOFF = $(BUILD)/signoff/rehearsal
 REHEARSAL_TILE_START ?= $(RELEASE_TILE)
 REHEARSAL_TOP_START ?= $(RELEASE_TOP)
 REHEARSAL_SRC_BASE ?= $(RELEASE_SRC)
-REHEARSAL_DESIGN_BASE ?= $(REV)/designs
+REHEARSAL_DESIGN_BASE ?= $(REL14)/designs
+# the threshold classes of the starts' cells
+REHEARSAL_VT ?= $(SPEED_VT)
 
 REHEARSAL_PATCH = tests/cases/rehearsal_rtl.patch
 REHEARSAL_TILE_CHANGES = tests/cases/rehearsal_tile.changes
@@ -99,7 +101,7 @@ $(REHEARSAL_TOP)/start/final.odb $(REHEARSAL_TOP)/start/final.def &: $(REHEARSAL
 
 # tile: the metal-only stage, GDS and the views that the top reads
 
-rehearsal_tile_env = $(TILE_ENV) FAST_LIB_FILES='$(call vt_libs,FF,$(TILE_VT))' SDC_FILE=$(CURDIR)/$(TILE_POWER_SDC) \
+rehearsal_tile_env = $(TILE_ENV) CELL_LEFS='$(call vt_lefs,$(REHEARSAL_VT))' LIB_FILES='$(call vt_libs,SS,$(REHEARSAL_VT))' FAST_LIB_FILES='$(call vt_libs,FF,$(REHEARSAL_VT))' SDC_FILE=$(CURDIR)/$(TILE_POWER_SDC) \
   START_DB=$(CURDIR)/$(REHEARSAL_TILE)/start/final.odb SPARE_KINDS=$(CURDIR)/$(SPARE_KINDS) SPARE_REACH=$(TILE_SPARE_REACH) \
   PHYSICAL_CELLS='$(TILE_FILL_CELLS) TAPCELL_ASAP7_75t_R' CLOCK_LAYERS=$(TILE_CLOCK_LAYERS) \
   RCX_RULES=$(PLATFORM)/rcx_patterns.rules CHECKS_SCRIPT=$(CURDIR)/flow/common/checks.tcl UNTIMED_PORTS='spare_*'
@@ -117,28 +119,28 @@ $(REHEARSAL_TILE)/final.odb $(REHEARSAL_TILE)/final.def $(REHEARSAL_TILE)/final.
 
 $(REHEARSAL_TILE)/final.gds: $(REHEARSAL_TILE)/final.def flow/common/gds.py
 	klayout -zz -r flow/common/gds.py -rd tech_file=$(PLATFORM)/KLayout/asap7.lyt \
-	  -rd lef_files='$(PLATFORM)/lef/asap7_tech_1x_201209.lef $(call vt_lefs,$(TILE_VT))' \
-	  -rd gds_files='$(foreach vt,$(TILE_VT),$(PLATFORM)/gds/asap7sc7p5t_28_$(subst RVT,R,$(subst LVT,L,$(vt)))_220121a.gds)' \
+	  -rd lef_files='$(PLATFORM)/lef/asap7_tech_1x_201209.lef $(call vt_lefs,$(REHEARSAL_VT))' \
+	  -rd gds_files='$(foreach vt,$(REHEARSAL_VT),$(PLATFORM)/gds/asap7sc7p5t_28_$(subst RVT,R,$(subst LVT,L,$(vt)))_220121a.gds)' \
 	  -rd def_file=$(REHEARSAL_TILE)/final.def -rd design=$(TILE_DESIGN) -rd out_file=$(REHEARSAL_TILE)/final.tmp.gds \
 	  > $(REHEARSAL_TILE)/6_gds.log 2>&1 || { tail -n 20 $(REHEARSAL_TILE)/6_gds.log; exit 1; }
 	mv $(REHEARSAL_TILE)/final.tmp.gds $@
 
 # one corner a session, as for the release's views
-REHEARSAL_TILE_VIEW_ENV = $(TILE_VIEW_ENV) OUT_DIR=$(CURDIR)/$(REHEARSAL_TILE)
+REHEARSAL_TILE_VIEW_ENV = $(TILE_VIEW_ENV) CELL_LEFS='$(call vt_lefs,$(REHEARSAL_VT))' OUT_DIR=$(CURDIR)/$(REHEARSAL_TILE)
 
 $(REHEARSAL)/.stamp/tile_views: $(REHEARSAL_TILE)/final.odb $(TILE_SDC) flow/tile/views.tcl flow/common/platform.tcl FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
 $(REHEARSAL_TILE)/hxe_tile_ss.lib $(REHEARSAL_TILE)/hxe_tile.lef &: $(REHEARSAL)/.stamp/tile_views
-	@echo $(notdir $@); env $(REHEARSAL_TILE_VIEW_ENV) VIEW_CORNER=ss \
+	@echo $(notdir $@); env $(REHEARSAL_TILE_VIEW_ENV) VIEW_CORNER=ss LIB_FILES='$(call vt_libs,SS,$(REHEARSAL_VT))' \
 	  $(call run_layout,flow/tile/views.tcl,$(REHEARSAL_TILE)/4_views_ss.log)
 
 $(REHEARSAL_TILE)/hxe_tile_tt.lib: $(REHEARSAL)/.stamp/tile_views
-	@echo $(notdir $@); env $(REHEARSAL_TILE_VIEW_ENV) VIEW_CORNER=tt LIB_FILES='$(call vt_libs,TT,$(TILE_VT))' \
+	@echo $(notdir $@); env $(REHEARSAL_TILE_VIEW_ENV) VIEW_CORNER=tt LIB_FILES='$(call vt_libs,TT,$(REHEARSAL_VT))' \
 	  $(call run_layout,flow/tile/views.tcl,$(REHEARSAL_TILE)/4_views_tt.log)
 
 $(REHEARSAL_TILE)/hxe_tile_ff.lib: $(REHEARSAL)/.stamp/tile_views
-	@echo $(notdir $@); env $(REHEARSAL_TILE_VIEW_ENV) VIEW_CORNER=ff LIB_FILES='$(call vt_libs,FF,$(TILE_VT))' \
+	@echo $(notdir $@); env $(REHEARSAL_TILE_VIEW_ENV) VIEW_CORNER=ff LIB_FILES='$(call vt_libs,FF,$(REHEARSAL_VT))' \
 	  $(call run_layout,flow/tile/views.tcl,$(REHEARSAL_TILE)/4_views_ff.log)
 
 REHEARSAL_TILE_VIEWS = $(REHEARSAL_TILE)/hxe_tile.lef $(REHEARSAL_TILE)/hxe_tile_ss.lib $(REHEARSAL_TILE)/hxe_tile_tt.lib \
@@ -150,11 +152,12 @@ $(REHEARSAL_TILE)/synth.v: $(REHEARSAL_TILE)/1_synth.v
 
 # top: the metal-only stage on the rehearsal tile's views
 
-rehearsal_top_env = $(TOP_ENV) FAST_LIB_FILES='$(TOP_FAST_LIBS)' SDC_FILE=$(CURDIR)/$(TOP_POWER_SDC) \
+rehearsal_top_env = $(TOP_ENV) CELL_LEFS='$(call vt_lefs,$(REHEARSAL_VT))' LIB_FILES='$(call vt_libs,SS,$(REHEARSAL_VT))' \
+  FAST_LIB_FILES='$(call vt_libs,FF,$(REHEARSAL_VT))' SDC_FILE=$(CURDIR)/$(TOP_POWER_SDC) \
   MACRO_LEFS='$(CURDIR)/$(REHEARSAL_TILE)/hxe_tile.lef $(SRAM_LEF)' \
   MACRO_LIBS='$(CURDIR)/$(REHEARSAL_TILE)/hxe_tile_ss.lib $(CURDIR)/$(SRAM_LIB)' \
   FAST_MACRO_LIBS='$(CURDIR)/$(REHEARSAL_TILE)/hxe_tile_ff.lib $(CURDIR)/$(SRAM_LIB)' \
-  START_DB=$(CURDIR)/$(REHEARSAL_TOP)/start/final.odb $(metal_env)
+  START_DB=$(CURDIR)/$(REHEARSAL_TOP)/start/final.odb $(metal_env) SPARE_REACH=$(TOP_SPARE14_REACH)
 
 $(REHEARSAL)/.stamp/top: $(REHEARSAL_TOP)/start/final.odb $(REHEARSAL_TOP_CHANGES) $(REHEARSAL_TILE)/hxe_tile.lef \
     $(REHEARSAL_TILE)/hxe_tile_ss.lib $(REHEARSAL_TILE)/hxe_tile_ff.lib $(SPARE_KINDS) $(TOP_POWER_SDC) \
@@ -170,8 +173,8 @@ $(REHEARSAL_TOP)/final.odb $(REHEARSAL_TOP)/final.def $(REHEARSAL_TOP)/final.v &
 
 $(REHEARSAL_TOP)/final.gds: $(REHEARSAL_TOP)/final.def $(REHEARSAL_TILE)/final.gds $(REHEARSAL_TILE)/hxe_tile.lef flow/common/gds.py
 	klayout -zz -r flow/common/gds.py -rd tech_file=$(PLATFORM)/KLayout/asap7.lyt \
-	  -rd lef_files='$(PLATFORM)/lef/asap7_tech_1x_201209.lef $(call vt_lefs,$(TOP_VT)) $(CURDIR)/$(REHEARSAL_TILE)/hxe_tile.lef $(SRAM_LEF)' \
-	  -rd gds_files='$(foreach vt,$(TOP_VT),$(PLATFORM)/gds/asap7sc7p5t_28_$(subst RVT,R,$(subst LVT,L,$(vt)))_220121a.gds)' \
+	  -rd lef_files='$(PLATFORM)/lef/asap7_tech_1x_201209.lef $(call vt_lefs,$(REHEARSAL_VT)) $(CURDIR)/$(REHEARSAL_TILE)/hxe_tile.lef $(SRAM_LEF)' \
+	  -rd gds_files='$(foreach vt,$(REHEARSAL_VT),$(PLATFORM)/gds/asap7sc7p5t_28_$(subst RVT,R,$(subst LVT,L,$(vt)))_220121a.gds)' \
 	  -rd block_files=$(REHEARSAL_TILE)/final.gds -rd allow_empty='$(TOP_GDS_ALLOW_EMPTY)' \
 	  -rd def_file=$(REHEARSAL_TOP)/final.def -rd design=$(TOP_DESIGN) -rd out_file=$(REHEARSAL_TOP)/final.tmp.gds \
 	  > $(REHEARSAL_TOP)/6_gds.log 2>&1 || { tail -n 20 $(REHEARSAL_TOP)/6_gds.log; exit 1; }
@@ -195,11 +198,13 @@ rehearsal_run = $(SIGNOFF) run signoff/rehearsal/hxe_$(1)$(3).toml --only $(4) -
 
 REHEARSAL_RUNS = frozen equiv timing timing125
 
+# The four runs of a level go side by side.
 rehearsal_runs = mkdir -p $(REHEARSAL_SIGNOFF); \
-  $(call rehearsal_run,$(1),frozen,,frozen); \
-  $(call rehearsal_run,$(1),equiv,,equiv); \
-  $(call rehearsal_run,$(1),timing,,timing); \
-  $(call rehearsal_run,$(1),timing125,.grade125,timing)
+  ( $(call rehearsal_run,$(1),frozen,,frozen) ) & \
+  ( $(call rehearsal_run,$(1),equiv,,equiv) ) & \
+  ( $(call rehearsal_run,$(1),timing,,timing) ) & \
+  ( $(call rehearsal_run,$(1),timing125,.grade125,timing) ) & \
+  wait
 
 rehearsal-signoff-tile: rehearsal-tile
 	@$(call rehearsal_runs,tile)

@@ -63,6 +63,38 @@ hxe_tile-1.3,setup_slack_ns,0.023709
 hxe_tile-1.3,synth_cells,14415
 hxe_tile-1.3,timed_endpoints,20461
 hxe_tile-1.3,wire_length_um,71443.5
+hxe_tile-1.4,bench_phase_cycles,136
+hxe_tile-1.4,bench_stream_end_ns,34083.7
+hxe_tile-1.4,bench_stream_start_ns,1601.9
+hxe_tile-1.4,cell_area_um2,2417.95
+hxe_tile-1.4,core_area_um2,3609.83
+hxe_tile-1.4,die_area_um2,3877.99
+hxe_tile-1.4,excepted_endpoints,4990
+hxe_tile-1.4,exceptions,3
+hxe_tile-1.4,hold_slack_ns,0.007802
+hxe_tile-1.4,multicycles,11
+hxe_tile-1.4,period_ns,0.84175
+hxe_tile-1.4,power_mw,6.79473
+hxe_tile-1.4,setup_slack_ns,0.038992
+hxe_tile-1.4,synth_cells,14641
+hxe_tile-1.4,timed_endpoints,20461
+hxe_tile-1.4,wire_length_um,71645.2
+hxe_tile-1.4-1.25ghz,bench_phase_cycles,136
+hxe_tile-1.4-1.25ghz,bench_stream_end_ns,34083.7
+hxe_tile-1.4-1.25ghz,bench_stream_start_ns,1601.9
+hxe_tile-1.4-1.25ghz,cell_area_um2,2417.95
+hxe_tile-1.4-1.25ghz,core_area_um2,3609.83
+hxe_tile-1.4-1.25ghz,die_area_um2,3877.99
+hxe_tile-1.4-1.25ghz,excepted_endpoints,4990
+hxe_tile-1.4-1.25ghz,exceptions,3
+hxe_tile-1.4-1.25ghz,hold_slack_ns,0.007802
+hxe_tile-1.4-1.25ghz,multicycles,11
+hxe_tile-1.4-1.25ghz,period_ns,0.8
+hxe_tile-1.4-1.25ghz,power_mw,7.14632
+hxe_tile-1.4-1.25ghz,setup_slack_ns,0.008502
+hxe_tile-1.4-1.25ghz,synth_cells,14641
+hxe_tile-1.4-1.25ghz,timed_endpoints,20461
+hxe_tile-1.4-1.25ghz,wire_length_um,71645.2
 hxe_top-1.0,bench_phase_cycles,136
 hxe_top-1.0,bench_stream_end_ns,34083.7
 hxe_top-1.0,bench_stream_start_ns,1601.9
@@ -131,3 +163,37 @@ hxe_top-1.3,setup_slack_ns,0.02915
 hxe_top-1.3,synth_cells,37953
 hxe_top-1.3,timed_endpoints,116666
 hxe_top-1.3,wire_length_um,448800
+hxe_top-1.4,bench_phase_cycles,136
+hxe_top-1.4,bench_stream_end_ns,34083.7
+hxe_top-1.4,bench_stream_start_ns,1601.9
+hxe_top-1.4,cell_area_um2,9085.45
+hxe_top-1.4,core_area_um2,48988.6
+hxe_top-1.4,die_area_um2,51027.3
+hxe_top-1.4,excepted_endpoints,74098
+hxe_top-1.4,exceptions,38
+hxe_top-1.4,hold_slack_ns,0.007306
+hxe_top-1.4,max_delays_ns,6.51515
+hxe_top-1.4,multicycles,11
+hxe_top-1.4,period_ns,0.84175
+hxe_top-1.4,power_mw,132.546
+hxe_top-1.4,setup_slack_ns,0.043909
+hxe_top-1.4,synth_cells,34728
+hxe_top-1.4,timed_endpoints,116666
+hxe_top-1.4,wire_length_um,450200
+hxe_top-1.4-1.25ghz,bench_phase_cycles,136
+hxe_top-1.4-1.25ghz,bench_stream_end_ns,34083.7
+hxe_top-1.4-1.25ghz,bench_stream_start_ns,1601.9
+hxe_top-1.4-1.25ghz,cell_area_um2,9085.45
+hxe_top-1.4-1.25ghz,core_area_um2,48988.6
+hxe_top-1.4-1.25ghz,die_area_um2,51027.3
+hxe_top-1.4-1.25ghz,excepted_endpoints,74098
+hxe_top-1.4-1.25ghz,exceptions,38
+hxe_top-1.4-1.25ghz,hold_slack_ns,0.007306
+hxe_top-1.4-1.25ghz,max_delays_ns,6.44
+hxe_top-1.4-1.25ghz,multicycles,11
+hxe_top-1.4-1.25ghz,period_ns,0.8
+hxe_top-1.4-1.25ghz,power_mw,139.302
+hxe_top-1.4-1.25ghz,setup_slack_ns,0.012266
+hxe_top-1.4-1.25ghz,synth_cells,34728
+hxe_top-1.4-1.25ghz,timed_endpoints,116666
+hxe_top-1.4-1.25ghz,wire_length_um,450200
