@@ -164,18 +164,24 @@ speed_top_start.fix_shift = $(SPEED)/top_fix_capture
 
 $(SPEED)/.stamp/top_func: | check-start-metal-top
 
+# margins of the passes after the trim for endpoints that the flat timing
+# reads tighter than the top alone
+speed_extra.fix_func = $(TOP_SPEED_FLAT_MARGINS)
+speed_extra.fix_capture = $(TOP_SPEED_FLAT_MARGINS)
+speed_extra.fix_shift = $(TOP_SPEED_FLAT_MARGINS)
+
 # $(1) pass, $(2) mode
 define speed_top_pass
 $(SPEED)/.stamp/top_$(1): $(speed_top_start.$(1))/final.odb $(SPEED_TOP)/vt_pairs.tcl constraints/hxe_top_$(2).sdc \
     $(SPEED_TILE_VIEWS) flow/common/speed_eco.tcl flow/common/corners.tcl flow/common/design.tcl \
     flow/common/report_corners.tcl flow/top/checks.tcl FORCE
-	@$$(STAMP) $$@ $$(filter-out FORCE,$$^) -- $$(call speed_env,TOP) $$(GRADE_ENV) $$(SPEED_VT) $$(TOP_UNTIMED_PORTS)
+	@$$(STAMP) $$@ $$(filter-out FORCE,$$^) -- $$(call speed_env,TOP) $$(GRADE_ENV) $$(SPEED_VT) $$(TOP_UNTIMED_PORTS) $(speed_extra.$(1))
 
 $(SPEED)/top_$(1)/final.odb $(SPEED)/top_$(1)/final.def $(SPEED)/top_$(1)/final.v &: $(SPEED)/.stamp/top_$(1)
 	mkdir -p $(SPEED)/top_$(1)/reports
 	@echo top_$(1)/$$(notdir $$@); env $$(SPEED_TOP_BASE_ENV) START_DB=$$(CURDIR)/$(speed_top_start.$(1))/final.odb \
 	  OUT_DIR=$$(CURDIR)/$(SPEED)/top_$(1) SDC_FILE=$$(CURDIR)/constraints/hxe_top_$(2).sdc $$(call speed_env,TOP) \
-	  VT_PAIRS=$$(CURDIR)/$(SPEED_TOP)/vt_pairs.tcl \
+	  VT_PAIRS=$$(CURDIR)/$(SPEED_TOP)/vt_pairs.tcl SPEED_EXTRA_MARGINS='$(speed_extra.$(1))' \
 	  $$(call run_layout,flow/common/speed_eco.tcl,$(SPEED)/top_$(1)/speed_eco.log)
 	@grep -E '^speed_eco: ' $(SPEED)/top_$(1)/speed_eco.log | grep -v ' back to '
 endef

@@ -67,7 +67,26 @@ proc failing_paths {} {
       -endpoint_path_count 1 -slack_max $::output_floor] {
     lappend paths $path
   }
+  foreach entry $::extra_pins {
+    lassign $entry pin margin
+    foreach path [find_timing_paths -path_delay max -to $pin -slack_max [expr {$::setup_floor + $margin}]] {
+      lappend paths $path
+    }
+  }
   return $paths
+}
+
+# Endpoints that another analysis reads tighter than this session keep a
+# margin above the floor: pairs of a name pattern and a margin in ps.
+set extra_margins [expr {[info exists ::env(SPEED_EXTRA_MARGINS)] ? $::env(SPEED_EXTRA_MARGINS) : ""}]
+set extra_pins {}
+foreach {pattern margin} $extra_margins {
+  foreach pin [all_registers -data_pins] {
+    if {[string match $pattern [get_full_name $pin]]} {
+      lappend extra_pins [list $pin $margin]
+    }
+  }
+  puts "speed_eco: [llength $extra_pins] register inputs so far keep margins, $pattern $margin ps"
 }
 
 proc path_cells {path} {

@@ -116,3 +116,7 @@ TOP_TRIM_OUTPUT_MARGIN = 40
 # a spare on the 1.2 top (make spare14-full-grid).
 TOP_SPARE14_PITCH = 12
 TOP_SPARE14_REACH = 13.6
+# The flat timing of the first 1.4 top read the sequencer's worst path 23 ps
+# tighter than the top alone (-3.5 ps against +19.8 ps at 1.25 GHz), so the
+# passes after the trim keep 30 ps more at its registers.
+TOP_SPEED_FLAT_MARGINS = u_seq/* 30
