@@ -18,17 +18,28 @@ SIGNOFF_1.3 = $(BUILD)/signoff/spare
 # first, because the top's levels check reads its report. The project's own
 # checks run after all, with -k so that one miss does not hide the others.
 signoff: signoff-top
-	$(MAKE) -k signoff-scripts
+	$(MAKE) -k -j $(SIGNOFF_SCRIPT_JOBS) signoff-scripts
+
+# both grades of a level side by side, each with its own log, shown after
+# $(1) level
+define signoff_grades
+	mkdir -p $(RELEASE_SIGNOFF)
+	$(SIGNOFF) run signoff/speed/hxe_$(1).toml $(SIGNOFF_RUN_OPTIONS) -j $(SIGNOFF_GRADE_CORES) \
+	  --out $(RELEASE_SIGNOFF)/hxe_$(1) > $(RELEASE_SIGNOFF)/hxe_$(1).log 2>&1 & first=$$!; \
+	$(SIGNOFF) run signoff/speed/hxe_$(1).grade125.toml $(SIGNOFF_RUN_OPTIONS) -j $(SIGNOFF_GRADE_CORES) \
+	  --out $(RELEASE_SIGNOFF)/hxe_$(1)_1.25ghz > $(RELEASE_SIGNOFF)/hxe_$(1)_1.25ghz.log 2>&1; second=$$?; \
+	wait $$first; first=$$?; \
+	cat $(RELEASE_SIGNOFF)/hxe_$(1).log $(RELEASE_SIGNOFF)/hxe_$(1)_1.25ghz.log; \
+	test $$first = 0 && test $$second = 0
+endef
+SIGNOFF_GRADE_CORES = 6
+SIGNOFF_SCRIPT_JOBS = 3
 
 signoff-tile: eco-src trim-tile
-	$(SIGNOFF) run signoff/speed/hxe_tile.toml $(SIGNOFF_RUN_OPTIONS) -j $(SIGNOFF_RUN_CORES) --out $(RELEASE_SIGNOFF)/hxe_tile
-	$(SIGNOFF) run signoff/speed/hxe_tile.grade125.toml $(SIGNOFF_RUN_OPTIONS) -j $(SIGNOFF_RUN_CORES) \
-	  --out $(RELEASE_SIGNOFF)/hxe_tile_1.25ghz
+	$(call signoff_grades,tile)
 
 signoff-top: signoff-tile rel14-src $(REL14_TOP)/1_synth.v metal14-top
-	$(SIGNOFF) run signoff/speed/hxe_top.toml $(SIGNOFF_RUN_OPTIONS) -j $(SIGNOFF_RUN_CORES) --out $(RELEASE_SIGNOFF)/hxe_top
-	$(SIGNOFF) run signoff/speed/hxe_top.grade125.toml $(SIGNOFF_RUN_OPTIONS) -j $(SIGNOFF_RUN_CORES) \
-	  --out $(RELEASE_SIGNOFF)/hxe_top_1.25ghz
+	$(call signoff_grades,top)
 
 signoff-scripts: checks project-final-checks check-shift-tile check-shift-tile-flip check-shift-top \
   check-capture check-capture-three shift-power shift-power-wrong check-combined-ir check-combined-ir-tight \
@@ -39,7 +50,7 @@ signoff-scripts: checks project-final-checks check-shift-tile check-shift-tile-f
   check-spare-reach-tile check-spare-reach-top check-spare-reach-wrong check-metal-eco-wrong spare-figures-tile spare-figures-top \
   check-rev-synth check-rev-synth-wrong check-revision check-revision-top check-revision-top-wrong \
   check-rel14-synth check-rel14-synth-wrong check-rel14-revision check-rel14-revision-wrong \
-  check-rel14-revision-top check-rel14-revision-top-wrong
+  check-rel14-revision-top check-rel14-revision-top-wrong check-rehearsal check-rehearsal-wrong
 
 # Release 1.3 as it was signed off, on the 1.2 layouts rebuilt as above. The
 # top's spare-cell layout is judged against 1.2 by the frozen and equivalence

@@ -1,8 +1,8 @@
 Speed ECO of release 1.4
 ========================
 
-Runs speed-tile-1, speed-tile-2, speed-top-1, speed-top-2, trim-top-1,
-trim-top-2 and spare14-1, between commits e605d12 and the release. The
+Runs speed-tile-1, speed-tile-2, speed-top-1 to speed-top-4, trim-top-1,
+trim-top-2, spare14-1, flat-1 and flat-2, between commits e605d12 and the release. The
 stages are ``flow/common/speed_eco.tcl`` and the 1.2 recovery
 ``flow/common/power_eco.tcl`` with the grade's floors (``mk/speed.mk``:
 ``make trim-tile``, ``make metal14-top``). Floors and their reasons are in
@@ -165,6 +165,33 @@ The 360 tile cells now RVT were LVT in 1.3 and have slack at 0.800 ns
 after the swaps elsewhere. ``runs/img/tile_speed.png`` and
 ``runs/img/top_speed.png`` mark them (green to RVT, yellow to LVT, cyan to
 SLVT, magenta the added spare groups; ``make speed-pictures``).
+
+Passes after the trim
+---------------------
+
+The recovery holds each cell against the other modes' slack as it stood
+before the recovery, so many cells of one path can each pass the 100 ps
+guard and together break it. Sign-off's 1.25 GHz timing of the first
+complete top (speed-top-2) failed one capture endpoint by 38.5 ps,
+``u_bank12.write_word_q[38]`` to ``u_bank12.capture_q[53]``: the capture
+pass had moved its 15 cells to LVT (+4.6 to +158.8 ps in the stage) and the
+trim took every one back. The three passes now run again on the trimmed top
+(speed-top-3). Only capture found work, the same 15 cells, and the stage
+read +11.2 ps again.
+
+Run flat-1 (``make check-flat-timing-1.25ghz`` on that top) then failed
+func and capture by 3.47 ps at ``u_seq/state[0]`` to ``u_seq/pointer[1]``,
+where the top's own sign-off read +19.78 ps. The flat run clocks the
+sequencer with the tiles' real clock pins on the spine's tree, and its
+launch leaf arrived 59.6 ps after the capture leaf. The passes after the
+trim therefore keep 30 ps more at the sequencer's 246 register inputs
+(``TOP_SPEED_FLAT_MARGINS``). In speed-top-4 the func pass moved 52 cells on
+eight sequencer paths, and capture again the 15 bank cells.
+
+.. code-block:: text
+
+   flat-1  FAIL flat timing hxe_top func SS setup: WNS -3.46 ps, TNS -3.46 ps (limit 0 ps)
+   flat-1  PASS flat timing hxe_top func SS setup: WNS 38.29 ps  (1.188 GHz)
 
 Clock tree
 ----------
