@@ -299,13 +299,73 @@ On commit 157f0f5 each wrong list failed as required::
      fail registers: 1 of 2496 registers' next states differ from the synthesised netlist: u_ctrl.tap_valid_q
    check-rehearsal-wrong PASS
 
+rehearsal-4: the 1.4 layouts
+----------------------------
+
+``make check-rehearsal`` ran again in the working tree on commit 387875f
+with the starts pointed at the 1.4 layouts (``build/trim/tile`` and the
+top after its speed ECO, trim and added spare groups, before the
+sequencer margin of the last top), the 1.4 sources and designs and the
+13.6 um reach of 1.4. Every change list resolved on the 1.4 netlists, the
+same spares took the same gates at the same distances, and all eight runs
+passed: ``8 passed, 0 failed``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - frozen
+     - nets rerouted
+     - setup / hold, 1.188 GHz (ps)
+     - setup / hold, 1.25 GHz (ps)
+   * - tile
+     - PASS, no cell added or moved
+     - 25
+     - +37.9 / +7.2
+     - +8.5 / +7.2
+   * - top
+     - PASS, no cell added or moved
+     - 18
+     - +43.9 / +7.3
+     - +12.2 / +7.3
+
+Against the 1.4 starts (tile +39.0 / +7.8 and +8.5 / +7.8 ps, top
++43.9 / +7.3 and +12.3 / +7.3 ps in sign-off's record runs) the fix costs
+the tile 0.6 ps of hold, at the same ``u_lane1.win_q[1]`` input as on
+1.3, and leaves both levels' worst setup paths, which it does not touch.
+The spare flops' leaves:
+
+.. list-table::
+   :header-rows: 1
+
+   * - leaf
+     - sinks
+     - latency before (ps)
+     - latency after (ps)
+     - skew before, after (ps)
+     - spare flop (ps)
+   * - tile ``clknet_leaf_48_clk``
+     - 31, 32
+     - 178.4 to 179.1
+     - 179.0 to 180.2
+     - 0.7, 1.2
+     - 180.2
+   * - top ``clknet_leaf_64__14183_``
+     - 33, 34
+     - 416.4 to 418.1
+     - 416.8 to 418.4
+     - 1.7, 1.6
+     - 417.3
+
+These are the stage's own figures (``reports/metal_eco_leaves.tsv``). The
+touched paths' own slack on 1.4 (``make rehearsal-paths``) was not run, and
+release-5 runs the check again on the final 1.4 top.
+
 Open
 ----
 
-The change lists name the nets of the 1.3 netlists (for example
-``_10561_``), and must be checked against the netlists of 1.4 before
-``REHEARSAL_TILE_START`` and ``REHEARSAL_TOP_START`` point there. The
-stage now stops on an input named to a missing net, but a net that keeps
+The change lists name nets of the netlists (for example ``_10561_``),
+which resolved on both 1.3 and 1.4. The stage stops on an input named to a missing net, but a net that keeps
 its name and changes its function would pass the stage and fail ``equiv``.
 The patched RTL was not simulated, and sign-off's ``rtl``, ``gatesim``,
 ``crossings``, ``drc`` and ``lvs`` checks were not run on the rehearsal.
