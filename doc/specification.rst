@@ -773,6 +773,47 @@ alone, and the stage keeps 40 ps more than its floor on every path to a
 top output. The tile's outputs need no such margin, because its budgets
 hold in the flat timing.
 
+Speed grade of 1.25 GHz
+-----------------------
+
+Release 1.4 signs the 1.3 layouts off at a second grade, 1.25 GHz
+(0.800 ns), for parts that the chip's sort finds fast enough. The period
+falls by 41.75 ps, which every register-to-register path loses, while the
+links' external delays stay in ps (Nagaswaram-HXE constraints, section
+Speed grades). At 0.800 ns the 1.3 tile missed by 28 ps in the stage's
+timing, with 357 endpoints under its floor, nearly all on the lanes'
+multipliers. The top missed by 16 ps in func, and capture and shift held
+paths that func does not time, at -28 ps and -1 ps.
+
+Each failing path is set by its cells: the worst runs through 14 gates of
+an adder tree with loads under 12 fF. Every cell on such paths has a twin
+of the same footprint and pin shapes in the faster threshold classes, so
+the ECO swaps classes and keeps every wire, place and clock cell
+(``flow/common/speed_eco.tcl``). A path with RVT cells has those moved to
+LVT first, and only a path with no RVT cell left has its LVT cells moved to
+SLVT. Sizing, buffers and new placement were kept for paths that swaps
+cannot close, and none was left. No RTL changed.
+
+The stage's floors cover its distance from sign-off: 5 ps in the tile,
+where the stage read up to 1.6 ps more slack than sign-off, and 10 ps at
+the top (7.3 ps), with 40 ps more at the top's outputs for the flat
+engine and 30 ps more at the sequencer's registers, which the flat timing
+read 23 ps below the top alone. The top is closed one mode at a time,
+because capture and shift time paths that func does not. The recovery of
+1.2 then runs again with the same floors, so that a cell that the new
+period does not need returns to its slower twin, and the top's passes run
+once more after it, because its guards hold each cell against the other
+modes separately. Hold at SS and FF is checked after every swap, and a
+swapped cell on a path short of hold goes back one class.
+
+The clock trees are kept, so insertion delay, skew and the shift phases
+are those of 1.3. SLVT ends on 1.12% of the tile's cells and 0.08% of the
+spine's, far under the 32% allowed, and the hold buffers keep their share
+(2.41% of the engine's cell area). The leakage that the recovery leaves is
+the goal of 1.4 at both grades: 0.0096 mW in the tile and 2.0775 mW at the
+top, against 1.3's 0.0061 and 2.0733 mW. The runs are in
+``runs/speed_eco.rst``.
+
 Spare cells
 -----------
 
