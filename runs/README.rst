@@ -310,8 +310,8 @@ Records
 * :doc:`coef_reset_eco` covers coef-reset-2, eco-bench-1 and the mutant runs of release 1.1, the tests of the COEF
   reset correction.
 * :doc:`ir_solver` covers ir-calibration-1 and the choice of the capture workload.
-* :doc:`release` covers release-1 to release-4, make signoff and make handoff of releases 1.0 to 1.3, and
-  signoff-1.0-1.
+* :doc:`release` covers release-1 to release-5, make signoff and make handoff of releases 1.0 to 1.4,
+  signoff-1.0-1, and signoff-1.0-2 to signoff-1.3-1, the earlier releases signed off on the 1.4 commit.
 * :doc:`eco_tile` covers eco-1, the tile ECO of release 1.1.
 * :doc:`power_recovery` covers power-1, gap-1, signoff-1.1-1, recovery-tile-1, recovery-top-1 to -3 and
   prerelease-1, the power recovery of release 1.2.
@@ -319,7 +319,12 @@ Records
   pitch of release 1.4.
 * :doc:`spare_metal` covers spare-tile-1, spare-top-1, top13-a, top13-b and signoff-1.2-1, the spare-cell and metal-only
   stages of release 1.3.
-* :doc:`rehearsal` covers rehearsal-1 to rehearsal-3, a metal-only fix of each kind mapped onto the spares of
-  release 1.3 and judged by sign-off.
+* :doc:`rehearsal` covers rehearsal-1 to rehearsal-4, a metal-only fix of each kind mapped onto the spares of
+  releases 1.3 and 1.4 and judged by sign-off.
 * :doc:`shift_power_method` covers shiftpower-1, the shift power of the gated shift clock trees and the
   shift power and IR drop of release 1.2 restated with it.
+* :doc:`speed_eco` covers speed-tile-1 and -2, speed-top-1 to -4, trim-top-1 and -2, spare14-1, flat-1 and
+  flat-2, the 1.25 GHz closure of release 1.4, and record-1.4-1, the sign-off runs that recorded its rows of
+  ``signoff.csv``.
+* :doc:`grade_handoff` covers grade-handoff-1, the hand-off, power report and IR checks of both grades on the
+  1.3 layouts before the speed ECO.

@@ -200,6 +200,21 @@ The clock tree is kept. The stage holds every cell that drives a clock net,
 so insertion delay and skew are those of 1.3, and sign-off's clock_tree
 check of ``[frozen]`` passes at both grades.
 
+Record runs
+-----------
+
+Run record-1.4-1 signed off the tile and the top of speed-top-3 with
+``--record`` at both grades (the 1.25 GHz runs in a second checkout of the
+same commit on the same build folder, their rows then copied into
+``runs/signoff.csv``). The tile passed at both grades: setup +39.0 ps and
+hold +7.8 ps at 1.188 GHz, +8.5 ps and +7.8 ps at 1.25 GHz. The top failed
+only ``frozen``, on the 19 added spare flops and on ``core_rdata[0]``, whose
+function the revision change moves; the configurations now except them
+with that reason, and ``--only frozen`` then passed. Its setup and hold
+were +43.9 ps and +7.3 ps at 1.188 GHz and +12.3 ps and +7.3 ps at
+1.25 GHz. The top of speed-top-4 differs only in the 52 sequencer cells,
+so its figures lie within the record's 2%.
+
 Spare cells
 -----------
 
