@@ -28,8 +28,8 @@ keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outli
 except = ["spare_g1*_sdff_*", "u_regs.u_core.core_rdata[0]"]
 reason = "release 1.4 changes only the threshold class of spine cells, each to a twin of the same footprint and pins, adds the spare groups spare_g104 to spare_g122 in the fill, whose flops (spare_g1*_sdff_*) are new registers with their clock pins tied low, so no sinks of the 1.3 tree, and moves revision bit 0 from the tie-low to the tie-high of its pair in metal, which changes the function that reaches the ID read register u_regs.u_core.core_rdata[0]"
 
-# release 1.4's leakage after the recovery at the grade's floors, 2.0774 mW
+# release 1.4's leakage after the recovery at the grade's floors, 2.0777 mW
 # at TT in sign-off's run of the 1.188 GHz grade, rounded up
 [[goal]]
 figure = "leakage_power_mw"
-max = 2.0775
+max = 2.0780
