@@ -1,14 +1,15 @@
 # Release 1.3 places spare-cell groups in the fill of the routed 1.2 layouts
 # (flow/common/spare_kinds.tsv). These targets read the layouts that hold
 # them: the reach of every kind, the hand-off table and the figures, and the
-# plan's derivation on the 1.2 layouts.
+# plan's derivation on the 1.2 layouts. They read the release's layouts,
+# whose top has the 12 um grid's reach of 1.4.
 
-SPARE_TILE_DEF = $(SPARE)/tile/final.def
+SPARE_TILE_DEF = $(RELEASE_TILE)/final.def
 SPARE_TOP_DEF = $(RELEASE_TOP)/final.def
 SPARE_WRONG_DEF = $(RECOVERY_TILE)/final.def
 SPARE_BLOCK_LEF = $(RELEASE_TILE)/hxe_tile.lef
-SPARE_TILE_LEFS = $(call vt_lefs,$(TILE_VT))
-SPARE_TOP_LEFS = $(call vt_lefs,$(TOP_VT)) $(SRAM_LEF) $(SPARE_BLOCK_LEF)
+SPARE_TILE_LEFS = $(call vt_lefs,RVT LVT SLVT)
+SPARE_TOP_LEFS = $(call vt_lefs,RVT LVT SLVT) $(SRAM_LEF) $(SPARE_BLOCK_LEF)
 SPARE_LIBS = $(call vt_libs,SS,RVT LVT SLVT)
 SPARE_LEAKAGE_LIBS = $(call vt_libs,TT,RVT)
 SPARE_TWIN_LIBS = $(call vt_libs,TT,LVT)
@@ -22,7 +23,7 @@ check-spare-reach-tile: $(SPARE_TILE_DEF)
 	python3 scripts/spare_reach.py $(SPARE_TILE_DEF) --lef $(SPARE_TILE_LEFS) --kinds $(SPARE_KINDS) --reach $(TILE_SPARE_REACH)
 
 check-spare-reach-top: $(SPARE_TOP_DEF)
-	python3 scripts/spare_reach.py $(SPARE_TOP_DEF) --lef $(SPARE_TOP_LEFS) --kinds $(SPARE_KINDS) --reach $(TOP_SPARE_REACH)
+	python3 scripts/spare_reach.py $(SPARE_TOP_DEF) --lef $(SPARE_TOP_LEFS) --kinds $(SPARE_KINDS) --reach $(TOP_SPARE14_REACH)
 
 # The 1.2 tile holds no spare, so the check must fail there on the first
 # kind of the table.
