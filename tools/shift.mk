@@ -164,7 +164,7 @@ GRADE_SHIFT.$(1) = $(SHIFT)/$(1)
 
 check-shift-top-$(1): $(SHIFT)/$(1)/top_shift.vcd
 
-$(SHIFT)/$(1)/top_shift.vcd: $(SHIFT)/top_chains.hex $(SHIFT)/models/lvt.done $(SHIFT_TILE_NETLIST) $(SHIFT_TOP_NETLIST) \
+$(SHIFT)/$(1)/top_shift.vcd: $(SHIFT)/top_chains.hex $(SHIFT)/models/vt.done $(SHIFT_TILE_NETLIST) $(SHIFT_TOP_NETLIST) \
     tests/sim/hxe_shift_tb.sv
 	mkdir -p $$(@D)
 	$$(call shift_sim,$$(SHIFT_TOP_FILES),$(SHIFT)/$(1)/top.log,+chains=$$< +seed=$$(SHIFT_SEED) \
