@@ -27,9 +27,11 @@ POWER_ACTIVITY_SIGNOFF.1.2 = $(BUILD)/signoff/spare
 
 POWER_TILE.1.3 = $(SPARE_TILE)
 POWER_TOP.1.3 = $(METAL_TOP)
-POWER_SIGNOFF.1.3 = $(BUILD)/signoff/spare
-POWER_SIGNOFF_GRADES.1.3 = 1.188ghz
-POWER_ACTIVITY_SIGNOFF.1.3 = $(BUILD)/signoff/spare
+# make signoff judges 1.4 alone, so 1.3 takes 1.4's sign-off activity (the
+# same bench and names) and has no sign-off figures beside its own
+POWER_SIGNOFF.1.3 =
+POWER_SIGNOFF_GRADES.1.3 =
+POWER_ACTIVITY_SIGNOFF.1.3 = $(RELEASE_SIGNOFF)
 
 POWER_TILE.1.4 = $(RELEASE_TILE)
 POWER_TOP.1.4 = $(RELEASE_TOP)

@@ -33,7 +33,8 @@ define signoff_grades
 	test $$first = 0 && test $$second = 0
 endef
 SIGNOFF_GRADE_CORES = 6
-SIGNOFF_SCRIPT_JOBS = 3
+# The checks run one at a time, because some read what others write.
+SIGNOFF_SCRIPT_JOBS = 1
 
 signoff-tile: eco-src trim-tile
 	$(call signoff_grades,tile)
