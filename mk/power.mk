@@ -39,6 +39,9 @@ POWER_SIGNOFF.1.4 = $(RELEASE_SIGNOFF)
 POWER_SIGNOFF_GRADES.1.4 = $(GRADES)
 POWER_ACTIVITY_SIGNOFF.1.4 = $(RELEASE_SIGNOFF)
 
+# The 1.3 top reads the 1.3 tile's views, which the flow builds with
+# spare-tile.
+
 # sign-off runs whose parasitics a release reads; none, as said above
 POWER_SPEF_SIGNOFF.1.2 =
 POWER_SPEF_SIGNOFF.1.3 =
@@ -157,7 +160,7 @@ endef
 
 $(foreach grade,$(POWER_GRADES),$(eval $(call power_comparison,$(grade))))
 
-power-report: $(foreach release,$(POWER_RELEASES),$(foreach grade,$(POWER_GRADES),$(call power_dir,$(release),$(grade))/power_report.rpt)) \
+power-report: spare-tile $(foreach release,$(POWER_RELEASES),$(foreach grade,$(POWER_GRADES),$(call power_dir,$(release),$(grade))/power_report.rpt)) \
   $(foreach grade,$(POWER_GRADES),$(call power_compare,$(grade)))
 
 # failing inputs
