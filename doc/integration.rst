@@ -460,36 +460,37 @@ are written by ``scripts/grade_sdc.py`` from the grade's sign-off modes
 The power is drawn from ``VDD`` and returned on ``VSS``, so both rails carry
 the same current. The SRAMs count at 2.63 mW each at 1.25 GHz (2.5 mW at
 1.188 GHz), from ``power.macro_mw`` of ``signoff/hxe_top.grade125.limits.toml``.
-The figures of release 1.4 are not yet made. Each entry below names the make
-target and the file that will give it.
+The figures of release 1.4 below come from runs release-5 (tile) and
+release-5b (top, power report and combined drop).
 
 .. list-table::
    :header-rows: 1
 
-   * - figure, engine at TT
+   * - figure
      - 1.188 GHz
      - 1.25 GHz
      - made by
-   * - func power on ``VDD`` and ``VSS`` (mW)
-     - (release-5)
-     - (release-5)
-     - ``make power-report``, ``build/power/1.4/power_report.rpt`` and
-       ``build/power/1.4_1.25ghz/power_report.rpt``
-   * - shift and capture power (mW)
-     - (release-5)
-     - (release-5)
-     - the same reports
+   * - power of the top with eight tiles and 16 SRAMs, func at TT, on
+       ``VDD`` and ``VSS`` alike
+     - 132.55 mW
+     - 139.30 mW
+     - sign-off's power check of ``hxe_top`` and ``hxe_top_1.25ghz``
+   * - engine power, func, shift and capture at TT
+     - 133.6, 73.3, 104.4 mW (1.3: 133.2, 73.2, 104.1)
+     - 140.4, 77.1, 109.7 mW (1.3: 140.1, 76.9, 109.4)
+     - ``make power-report``, ``hxe_top/power/power_report.rpt`` and
+       ``power_report_1.25ghz.rpt``
    * - static drop of the top, func, ``VDD`` / ``VSS`` (limit 2.0%)
-     - (release-5)
-     - (release-5)
-     - ``make signoff``, ir check of ``hxe_top`` and ``hxe_top_1.25ghz``
+     - 1.678% / 1.098%
+     - 1.764% / 1.154%
+     - ir check of ``hxe_top`` and ``hxe_top_1.25ghz``
    * - static drop of the tile, func, ``VDD`` / ``VSS`` (limit 0.4%)
-     - (release-5)
-     - (release-5)
-     - ``make signoff``, ir check of ``hxe_tile`` and ``hxe_tile_1.25ghz``
+     - 0.282% / 0.311%
+     - 0.296% / 0.327%
+     - ir check of ``hxe_tile`` and ``hxe_tile_1.25ghz``
    * - combined drop, ``VDD`` / ``VSS`` (limit 3%)
-     - (release-5)
-     - (release-5)
+     - 2.450% / 1.763%
+     - 2.575% / 1.850%
      - ``make check-combined-ir`` and ``make check-combined-ir-1.25ghz``,
        ``ir/combined_ir.rpt`` and ``ir/combined_ir_1.25ghz.rpt``
 
@@ -1599,6 +1600,435 @@ take no place in the chains.
 
 52 files replaced, 2 new and 17 unchanged against df28db3.
 
+Release 1.4
+-----------
+
+Release 1.4 is the 1.3 layout of each level closed at a second speed grade,
+1.25 GHz, and signed off at both (`Speed grades`_). Cells on the paths that
+missed 0.800 ns took faster twins of the same footprint and pins, and the
+recovery of 1.2 then took back those that the grade does not need. Ports,
+pin shapes, outlines, floorplans, the place of every 1.3 cell, the clock
+trees and the scan chains are those of 1.3, and so is the logic but for
+the revision field, which reads 0x03 (Nagaswaram-HXE interface, section
+Revision field). The top holds 19 more spare groups
+(``spare_g104`` to ``spare_g122``, `Spare cells and metal-only changes`_).
+Its figures below come from runs release-5 (tile) and release-5b (top).
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off figure, func at TT
+     - tile 1.3
+     - tile 1.4
+     - top 1.3
+     - top 1.4
+   * - ``power_mw`` at 1.188 GHz
+     - 6.762
+     - 6.795
+     - 132.209
+     - 132.548
+   * - ``power_mw`` at 1.25 GHz
+     -
+     - 7.146
+     -
+     - 139.30
+   * - ``leakage_power_mw``
+     - 0.0061
+     - 0.0096
+     - 2.0733
+     - 2.0777
+   * - ``cell_area_um2``
+     - 2,417.9
+     - 2,417.9
+     - 9,058.6
+     - 9,085.5
+   * - setup and hold slack at 1.188 GHz
+     - +19.4 ps, +8.0 ps
+     - +39.0 ps, +7.8 ps
+     - +29.1 ps, +10.5 ps
+     - +43.9 ps, +7.3 ps
+   * - setup and hold slack at 1.25 GHz
+     -
+     - +8.5 ps, +7.8 ps
+     -
+     - +12.2 ps, +7.3 ps
+
+The integrator replaces the files marked replaced below and keeps the
+rest. The table is written by ``make handoff-changes``
+(``scripts/handoff_changes.py``) from the hand-off manifests of release-4
+and release-5 (``runs/excerpts/release4_manifest.txt``,
+``runs/excerpts/release5_manifest.txt``), and gives the first 16 digits of
+each file's SHA-256 in release 1.4. The grade's SDC wrappers, timing and IR
+reports and power reports are new. The tile's LEF is replaced because its
+obstructions now name the SLVT implant layers too; its pins and outline are
+those of 1.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - 1.4
+     - SHA-256 in b4cac4a (first 16 digits)
+   * - ``hxe_tile/hxe_tile.gds``
+     - replaced
+     - ``7da4d0cd0b0af850``
+   * - ``hxe_tile/hxe_tile.lef``
+     - replaced
+     - ``6feb8b30ac57c27c``
+   * - ``hxe_tile/hxe_tile.odb``
+     - replaced
+     - ``f5700de89f8da722``
+   * - ``hxe_tile/hxe_tile.v``
+     - replaced
+     - ``7bc1aafef32ca4a8``
+   * - ``hxe_tile/hxe_tile_ff.lib``
+     - replaced
+     - ``d812f79d5f9ba312``
+   * - ``hxe_tile/hxe_tile_ff.spef``
+     - replaced
+     - ``279a2ef1ddda0207``
+   * - ``hxe_tile/hxe_tile_scan_chains.rpt``
+     - unchanged
+     - ``f6f9ec76cd5ff303``
+   * - ``hxe_tile/hxe_tile_spare_cells.tsv``
+     - unchanged
+     - ``461fbd7a868703c9``
+   * - ``hxe_tile/hxe_tile_ss.lib``
+     - replaced
+     - ``6327b1e17f0f1aba``
+   * - ``hxe_tile/hxe_tile_ss.spef``
+     - replaced
+     - ``279a2ef1ddda0207``
+   * - ``hxe_tile/hxe_tile_tt.lib``
+     - replaced
+     - ``e74064789ab46a0f``
+   * - ``hxe_tile/hxe_tile_tt.spef``
+     - replaced
+     - ``279a2ef1ddda0207``
+   * - ``hxe_tile/ir/hxe_tile_capture_ir.png``
+     - replaced
+     - ``95a71763c7e6027c``
+   * - ``hxe_tile/ir/hxe_tile_capture_ir.rpt``
+     - replaced
+     - ``a8c608a25c9a41bf``
+   * - ``hxe_tile/ir/hxe_tile_capture_ir_1.25ghz.png``
+     - new
+     - ``95bbcd41d7d27638``
+   * - ``hxe_tile/ir/hxe_tile_capture_ir_1.25ghz.rpt``
+     - new
+     - ``c8c65aa19f44bb26``
+   * - ``hxe_tile/ir/hxe_tile_func_ir.png``
+     - replaced
+     - ``537a00bc215bf3ad``
+   * - ``hxe_tile/ir/hxe_tile_func_ir.rpt``
+     - replaced
+     - ``e19754a56e4fda00``
+   * - ``hxe_tile/ir/hxe_tile_func_ir_1.25ghz.png``
+     - new
+     - ``175638c5a7b797a2``
+   * - ``hxe_tile/ir/hxe_tile_func_ir_1.25ghz.rpt``
+     - new
+     - ``39dc1a098b0e0463``
+   * - ``hxe_tile/ir/hxe_tile_shift_ir.png``
+     - replaced
+     - ``12bfdf1e446652ca``
+   * - ``hxe_tile/ir/hxe_tile_shift_ir.rpt``
+     - replaced
+     - ``e857c724601e4283``
+   * - ``hxe_tile/ir/hxe_tile_shift_ir_1.25ghz.png``
+     - new
+     - ``4f8d43d556aef1dd``
+   * - ``hxe_tile/ir/hxe_tile_shift_ir_1.25ghz.rpt``
+     - new
+     - ``0fcfdc042ad83bba``
+   * - ``hxe_tile/sdc/hxe_grade.tcl``
+     - new
+     - ``08da26c8ef9ca1a5``
+   * - ``hxe_tile/sdc/hxe_tile_capture.sdc``
+     - replaced
+     - ``152c7705a4401476``
+   * - ``hxe_tile/sdc/hxe_tile_capture_1.188ghz.sdc``
+     - new
+     - ``7a21c22d60aea29c``
+   * - ``hxe_tile/sdc/hxe_tile_capture_1.25ghz.sdc``
+     - new
+     - ``dcac60dba922d732``
+   * - ``hxe_tile/sdc/hxe_tile_func.sdc``
+     - replaced
+     - ``834ad63c5abb83a1``
+   * - ``hxe_tile/sdc/hxe_tile_func_1.188ghz.sdc``
+     - new
+     - ``dcfe5d2297d5d428``
+   * - ``hxe_tile/sdc/hxe_tile_func_1.25ghz.sdc``
+     - new
+     - ``ea289aa124fc157f``
+   * - ``hxe_tile/sdc/hxe_tile_ports.tcl``
+     - unchanged
+     - ``50a991e49b18069d``
+   * - ``hxe_tile/sdc/hxe_tile_shift.sdc``
+     - replaced
+     - ``73142d103c4d3ca3``
+   * - ``hxe_tile/sdc/hxe_tile_shift_1.188ghz.sdc``
+     - new
+     - ``e3eba072bd96e6e8``
+   * - ``hxe_tile/sdc/hxe_tile_shift_1.25ghz.sdc``
+     - new
+     - ``9f506654e9c18e1d``
+   * - ``hxe_tile/timing/hxe_tile_capture_FF.rpt``
+     - replaced
+     - ``86252cd09b5072e0``
+   * - ``hxe_tile/timing/hxe_tile_capture_FF_1.25ghz.rpt``
+     - new
+     - ``776e55bcf10ea77b``
+   * - ``hxe_tile/timing/hxe_tile_capture_SS.rpt``
+     - replaced
+     - ``c8e68be715696a40``
+   * - ``hxe_tile/timing/hxe_tile_capture_SS_1.25ghz.rpt``
+     - new
+     - ``ae4fea411acf4614``
+   * - ``hxe_tile/timing/hxe_tile_func_FF.rpt``
+     - replaced
+     - ``0bfe9545aa94e5ea``
+   * - ``hxe_tile/timing/hxe_tile_func_FF_1.25ghz.rpt``
+     - new
+     - ``f8fc0e260b8825e3``
+   * - ``hxe_tile/timing/hxe_tile_func_SS.rpt``
+     - replaced
+     - ``9bd96f3e7a7342ab``
+   * - ``hxe_tile/timing/hxe_tile_func_SS_1.25ghz.rpt``
+     - new
+     - ``5d23fc2a35bc7e9c``
+   * - ``hxe_tile/timing/hxe_tile_shift_FF.rpt``
+     - replaced
+     - ``043b4bd21fe1d0b2``
+   * - ``hxe_tile/timing/hxe_tile_shift_FF_1.25ghz.rpt``
+     - new
+     - ``661062e12d3333c1``
+   * - ``hxe_tile/timing/hxe_tile_shift_SS.rpt``
+     - replaced
+     - ``410bfbcff2a019f5``
+   * - ``hxe_tile/timing/hxe_tile_shift_SS_1.25ghz.rpt``
+     - new
+     - ``954989c5a32829d9``
+   * - ``hxe_top/hxe_top.gds``
+     - replaced
+     - ``3132ba0c0c15a642``
+   * - ``hxe_top/hxe_top.lef``
+     - unchanged
+     - ``1d2b741424fdb0db``
+   * - ``hxe_top/hxe_top.odb``
+     - replaced
+     - ``77af6634fbb694c0``
+   * - ``hxe_top/hxe_top.v``
+     - replaced
+     - ``835ec0f30bf1190a``
+   * - ``hxe_top/hxe_top_ff.lib``
+     - replaced
+     - ``46dbf8501d8473b5``
+   * - ``hxe_top/hxe_top_ff.spef``
+     - replaced
+     - ``0226681554248ee8``
+   * - ``hxe_top/hxe_top_scan_chains.rpt``
+     - unchanged
+     - ``7c20e8c013d1add3``
+   * - ``hxe_top/hxe_top_spare_cells.tsv``
+     - replaced
+     - ``e6d17129cfde7be5``
+   * - ``hxe_top/hxe_top_ss.lib``
+     - unchanged
+     - ``2d9f639c81a9b501``
+   * - ``hxe_top/hxe_top_ss.spef``
+     - replaced
+     - ``0226681554248ee8``
+   * - ``hxe_top/hxe_top_tt.lib``
+     - replaced
+     - ``b2633103ab2e53b0``
+   * - ``hxe_top/hxe_top_tt.spef``
+     - replaced
+     - ``0226681554248ee8``
+   * - ``hxe_top/ir/combined_ir.rpt``
+     - replaced
+     - ``756ac2695b2dbf46``
+   * - ``hxe_top/ir/combined_ir_1.25ghz.rpt``
+     - new
+     - ``e95eabe1c8e8bac8``
+   * - ``hxe_top/ir/hxe_top_capture_ir.png``
+     - replaced
+     - ``064007450381f048``
+   * - ``hxe_top/ir/hxe_top_capture_ir.rpt``
+     - replaced
+     - ``d228f98cb4ff330b``
+   * - ``hxe_top/ir/hxe_top_capture_ir_1.25ghz.png``
+     - new
+     - ``a1fa3a9cee83f9f2``
+   * - ``hxe_top/ir/hxe_top_capture_ir_1.25ghz.rpt``
+     - new
+     - ``c11199c141c374bc``
+   * - ``hxe_top/ir/hxe_top_func_ir.png``
+     - replaced
+     - ``7a4d378c52be76db``
+   * - ``hxe_top/ir/hxe_top_func_ir.rpt``
+     - replaced
+     - ``a807d596d31b7c25``
+   * - ``hxe_top/ir/hxe_top_func_ir_1.25ghz.png``
+     - new
+     - ``7accef0c86d4d746``
+   * - ``hxe_top/ir/hxe_top_func_ir_1.25ghz.rpt``
+     - new
+     - ``c8fc4fb00d0cc098``
+   * - ``hxe_top/ir/hxe_top_shift_ir.png``
+     - replaced
+     - ``6cb70d1bd698111f``
+   * - ``hxe_top/ir/hxe_top_shift_ir.rpt``
+     - replaced
+     - ``8236ac2dad3b6be3``
+   * - ``hxe_top/ir/hxe_top_shift_ir_1.25ghz.png``
+     - new
+     - ``174c61770b04b5a2``
+   * - ``hxe_top/ir/hxe_top_shift_ir_1.25ghz.rpt``
+     - new
+     - ``38a607a386152463``
+   * - ``hxe_top/power/power_compare.rpt``
+     - replaced
+     - ``e89fd7be6bcea100``
+   * - ``hxe_top/power/power_compare_1.25ghz.rpt``
+     - new
+     - ``c8c1d42bd72d5cf0``
+   * - ``hxe_top/power/power_report.json``
+     - replaced
+     - ``30bb5a2410c112e1``
+   * - ``hxe_top/power/power_report.rpt``
+     - replaced
+     - ``f0d7c03119273483``
+   * - ``hxe_top/power/power_report_1.25ghz.json``
+     - new
+     - ``05970170388e70da``
+   * - ``hxe_top/power/power_report_1.25ghz.rpt``
+     - new
+     - ``eaaa20aa40559a21``
+   * - ``hxe_top/scan/shift_capture.log``
+     - replaced
+     - ``6d965659cfc7a4a9``
+   * - ``hxe_top/scan/shift_summary.rpt``
+     - replaced
+     - ``a89a335864a9a109``
+   * - ``hxe_top/scan/shift_tile.log``
+     - unchanged
+     - ``bea8aa73c178b5a1``
+   * - ``hxe_top/scan/shift_top.log``
+     - replaced
+     - ``f1d0f8fcc0c4665b``
+   * - ``hxe_top/sdc/hxe_grade.tcl``
+     - new
+     - ``08da26c8ef9ca1a5``
+   * - ``hxe_top/sdc/hxe_top_capture.sdc``
+     - unchanged
+     - ``4452f2eab865e6c0``
+   * - ``hxe_top/sdc/hxe_top_capture_1.188ghz.sdc``
+     - new
+     - ``5b6970dda80f4b2a``
+   * - ``hxe_top/sdc/hxe_top_capture_1.25ghz.sdc``
+     - new
+     - ``1d3f961bf479f3df``
+   * - ``hxe_top/sdc/hxe_top_clocks.tcl``
+     - replaced
+     - ``dc9c0cbc486abe65``
+   * - ``hxe_top/sdc/hxe_top_func.sdc``
+     - unchanged
+     - ``78c1769c8dfa7058``
+   * - ``hxe_top/sdc/hxe_top_func_1.188ghz.sdc``
+     - new
+     - ``4150caf33322e5eb``
+   * - ``hxe_top/sdc/hxe_top_func_1.25ghz.sdc``
+     - new
+     - ``e99799b4e63b419d``
+   * - ``hxe_top/sdc/hxe_top_ports.tcl``
+     - replaced
+     - ``4ae410e2e336d9ac``
+   * - ``hxe_top/sdc/hxe_top_shift.sdc``
+     - unchanged
+     - ``96f8d112cb9d97dd``
+   * - ``hxe_top/sdc/hxe_top_shift_1.188ghz.sdc``
+     - new
+     - ``4c69902916aa0560``
+   * - ``hxe_top/sdc/hxe_top_shift_1.25ghz.sdc``
+     - new
+     - ``92078669378b245c``
+   * - ``hxe_top/timing/hxe_top_capture_FF.rpt``
+     - replaced
+     - ``5c72acf7270d4c42``
+   * - ``hxe_top/timing/hxe_top_capture_FF_1.25ghz.rpt``
+     - new
+     - ``7a8d025b2f0ca0a9``
+   * - ``hxe_top/timing/hxe_top_capture_SS.rpt``
+     - replaced
+     - ``fed47e6ea0801b2a``
+   * - ``hxe_top/timing/hxe_top_capture_SS_1.25ghz.rpt``
+     - new
+     - ``2b4707b81be19f8d``
+   * - ``hxe_top/timing/hxe_top_flat_capture_FF.rpt``
+     - replaced
+     - ``251b9e0e5498a23b``
+   * - ``hxe_top/timing/hxe_top_flat_capture_FF_1.25ghz.rpt``
+     - new
+     - ``9480edb29a869698``
+   * - ``hxe_top/timing/hxe_top_flat_capture_SS.rpt``
+     - replaced
+     - ``5aa1d35595cba344``
+   * - ``hxe_top/timing/hxe_top_flat_capture_SS_1.25ghz.rpt``
+     - new
+     - ``977dbd85bca1caa7``
+   * - ``hxe_top/timing/hxe_top_flat_func_FF.rpt``
+     - replaced
+     - ``8fff10725945f13e``
+   * - ``hxe_top/timing/hxe_top_flat_func_FF_1.25ghz.rpt``
+     - new
+     - ``dc4506ae5980cd29``
+   * - ``hxe_top/timing/hxe_top_flat_func_SS.rpt``
+     - replaced
+     - ``49fb0a73403f8d73``
+   * - ``hxe_top/timing/hxe_top_flat_func_SS_1.25ghz.rpt``
+     - new
+     - ``7125f0102fb67a5c``
+   * - ``hxe_top/timing/hxe_top_flat_shift_FF.rpt``
+     - replaced
+     - ``7433da797b08f66a``
+   * - ``hxe_top/timing/hxe_top_flat_shift_FF_1.25ghz.rpt``
+     - new
+     - ``a190706114d91a5c``
+   * - ``hxe_top/timing/hxe_top_flat_shift_SS.rpt``
+     - replaced
+     - ``1d19e9f3c5b8c820``
+   * - ``hxe_top/timing/hxe_top_flat_shift_SS_1.25ghz.rpt``
+     - new
+     - ``334c91e7dca91151``
+   * - ``hxe_top/timing/hxe_top_func_FF.rpt``
+     - replaced
+     - ``7d6ab7b313982cd0``
+   * - ``hxe_top/timing/hxe_top_func_FF_1.25ghz.rpt``
+     - new
+     - ``d682606d5280a999``
+   * - ``hxe_top/timing/hxe_top_func_SS.rpt``
+     - replaced
+     - ``abd6603c437fbc72``
+   * - ``hxe_top/timing/hxe_top_func_SS_1.25ghz.rpt``
+     - new
+     - ``a8703e75eb1d55fb``
+   * - ``hxe_top/timing/hxe_top_shift_FF.rpt``
+     - replaced
+     - ``89ae522fa8d6bb68``
+   * - ``hxe_top/timing/hxe_top_shift_FF_1.25ghz.rpt``
+     - new
+     - ``cdcfdc03a158fd60``
+   * - ``hxe_top/timing/hxe_top_shift_SS.rpt``
+     - replaced
+     - ``98f6a9f2f14c25d2``
+   * - ``hxe_top/timing/hxe_top_shift_SS_1.25ghz.rpt``
+     - new
+     - ``5f9a8d9881a0c7c5``
+
+61 files replaced, 48 new and 10 unchanged against e927f20.
+
 Spare cells and metal-only changes
 ----------------------------------
 
@@ -1673,16 +2103,17 @@ SRAM macros are outside the scope of such a fix.
 Known limits
 ------------
 
-Both levels of release 1.3 are signed off by run release-4, ``make
-signoff`` and then ``make handoff`` in a clean checkout of commit e927f20,
-with sign-off under the release bars. It ended with ``SIGNOFF PASS`` at
-both levels, and every check of ``make signoff`` passed. The limits below
-refer to that commit. Its RTL is that of commit 8bcd5a2 with
-``eco/coef_reset_rtl.patch`` and ``eco/revision/revision_rtl.patch``
-applied.
+Both levels of release 1.4 are signed off by run release-5, ``make
+signoff`` and then ``make handoff`` in a clean checkout of commit 3248680,
+with sign-off under the release bars at both grades. It ended with
+``SIGNOFF PASS`` at both levels and both grades, and every check of ``make
+signoff`` passed. The limits below refer to that commit. Its RTL is that of
+commit 8bcd5a2 with ``eco/coef_reset_rtl.patch``,
+``eco/revision/revision_rtl.patch`` and
+``eco/release14/revision_03_rtl.patch`` applied.
 
 The outline goals of the limits, 3,900 um2 for the tile and 51,100 um2 for
-the top, pass in release-4 at 3,878 um2 and 51,027 um2, the outlines of
+the top, pass in release-5 at 3,878 um2 and 51,027 um2, the outlines of
 release 1.0.
 
 ``fakeregfile_128x64`` has a typical view only, which stands in at every
@@ -1709,7 +2140,7 @@ Some checks pass on evidence short of a proof:
 * The rtl check proves most compare points and rests on 20,000 random
   cycles for the rest: at the top 1,058 of 40,096 (the write data bits of
   bank 9's SRAM), at the tile 564 of 7,648 (bits of the lanes' horizontal
-  products), in release-2, release-3 and release-4.
+  products), in release-2 to release-5.
 * The top's four crossing entries of scheme ``other`` and two of scheme
   ``static`` are taken on their written reasons, and so are the six-cycle
   paths on the internal scan enable. They are checked only by the bench's

@@ -810,7 +810,7 @@ The clock trees are kept, so insertion delay, skew and the shift phases
 are those of 1.3. SLVT ends on 1.12% of the tile's cells and 0.08% of the
 spine's, far under the 32% allowed, and the hold buffers keep their share
 (2.41% of the engine's cell area). The leakage that the recovery leaves is
-the goal of 1.4 at both grades: 0.0096 mW in the tile and 2.0775 mW at the
+the goal of 1.4 at both grades: 0.0096 mW in the tile and 2.0780 mW at the
 top, against 1.3's 0.0061 and 2.0733 mW. The runs are in
 ``runs/speed_eco.rst``.
 

@@ -457,3 +457,180 @@ whose files for ``make ci`` equal those of e927f20 but for
 ``tools/README.rst``. Run signoff-1.2-1 (``make signoff-1.2`` on eaaa0f1)
 passed release 1.2's tile and every check of its top but the record's
 ``synth_cells`` (``runs/spare_metal.rst``).
+
+Release 1.4
+-----------
+
+Run release-5 cloned commit 3248680 into a new folder, linked an empty
+build folder, and ran ``make signoff``. The flow rebuilt the 1.0 to 1.3
+layouts and found every final DEF equal to its release's (the 1.3 ones in
+``eco/release4.md5``: tile cc36f569..., top 13eb74bb...). The speed ECO,
+the recovery at the grade's floors, the passes after it, the added spare
+groups and the revision change built 1.4, and its final DEFs have the MD5s
+5d69d3af... (tile) and 2ba27870... (top), equal to those of the working
+build (``eco/release5.md5``). Sign-off passed the tile at both grades under
+the release bars. The top passed every check but ``goals`` at both grades:
+
+::
+
+   SIGNOFF PASS hxe_tile-1.4: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS hxe_tile-1.4-1.25ghz: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+   fail leakage_power_mw: 2.0777 (at most 2.0775)
+   SIGNOFF FAIL hxe_top-1.4 (not signed off): 30 passed; failed: goals; not applicable: antenna, rebuilt, faults
+   SIGNOFF FAIL hxe_top-1.4-1.25ghz (not signed off): 30 passed; failed: goals; not applicable: antenna, rebuilt, faults
+   make signoff exit 2 4770 s
+
+The top's goal had been set from the top of speed-top-3, before the
+sequencer margin of speed-top-4 moved 52 more cells to faster twins
+(``runs/speed_eco.rst``). Commit 2619432 set it from the final top, and
+run release-5b continued in the same folder. ``make -k -j 3
+signoff-scripts`` on 2619432, with the top's sign-off folders of release-5,
+passed every check but five groups: the spare reach and figures of the top
+(no abstract of the SLVT cells), the 1.25 GHz shift simulation (an old
+target name), the 1.3 power report (it read 1.3's sign-off runs, which
+``make signoff`` no longer makes) and the shift power and power reports at
+``-j 3``, which read files that other checks write. Commits 4655eeb,
+94b9ce0 and f671052 fix these and run the checks one at a time again; none
+changes a layout or a sign-off configuration. Release-5b then ran, on
+f671052, the top's two sign-off runs as ``make signoff`` gives them and the
+checks that had not passed, one at a time. All passed but the 1.3 power
+report, whose top read the 1.3 tile's views, which ``make signoff`` no
+longer builds. On b4cac4a, whose power report builds them first,
+``make power-report power-report-missing`` passed (110 s), then ``make
+handoff`` (48 s, 119 files in its manifest,
+``runs/excerpts/release5_manifest.txt``) and ``make handoff-changes``:
+
+::
+
+   SIGNOFF PASS hxe_top-1.4: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS hxe_top-1.4-1.25ghz: 31 passed; not applicable: antenna, rebuilt, faults
+   top sign-off exit 0 0 1981 s
+   PASS flat timing hxe_top func SS setup: WNS 49.72 ps, TNS 0.00 ps (limit 0 ps)   (1.188 GHz)
+   PASS flat timing hxe_top func SS setup: WNS 7.97 ps, TNS 0.00 ps (limit 0 ps)    (1.25 GHz)
+   PASS VDD: 1.25 x (0.280 + 1.680) = 2.450% (limit 3.0%)                           (1.188 GHz)
+   PASS VDD: 1.25 x (0.300 + 1.760) = 2.575% (limit 3.0%)                           (1.25 GHz)
+   check-shift-top-1.25ghz PASS
+   8 passed, 0 failed                                                               (check-rehearsal)
+   SPARE-REACH PASS
+
+The lines are from ``runs/excerpts/release5_signoff.txt``, which gives the
+commands and the rest of the verdicts, and the worst setup path of each
+level at each grade is in ``runs/excerpts/release5_worst_paths.txt``.
+
+The ``[frozen]`` figures against 1.3, from sign-off's reports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, start, kept
+     - cells_added
+     - cells_removed
+     - cells_resized
+     - cells_moved
+     - nets_rerouted
+   * - tile, 1.3 DEF; ports, logic, clock tree, placement, pins, pin
+       order, outline
+     - 0
+     - 0
+     - 1,579
+     - 0
+     - 0
+   * - top, 1.3 DEF; the same, spare flops and ``core_rdata[0]`` excepted
+     - 248
+     - 1
+     - 1,981
+     - 0
+     - 146
+
+Sign-off counts every threshold swap as a resize. The tile's wires are
+those of 1.3. At the top the new nets are the added spare groups' ties and
+the revision bit, and the rest are neighbours that the router moved to fit
+them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release-4 (e927f20), 1.188 GHz
+     - release-5, 1.188 GHz
+     - release-5, 1.25 GHz
+   * - sign-off
+     - ``PASS`` at both levels
+     - ``PASS`` at both levels (top in release-5b)
+     - ``PASS`` at both levels (top in release-5b)
+   * - tile setup and hold slack
+     - +19.4 ps, +8.0 ps
+     - +39.0 ps, +7.8 ps
+     - +8.5 ps, +7.8 ps
+   * - top setup and hold slack
+     - +29.1 ps, +10.5 ps
+     - +43.9 ps, +7.3 ps
+     - +12.2 ps, +7.3 ps
+   * - flat setup and hold slack
+     - +18.8 ps, +8.5 ps
+     - +49.7 ps, +7.3 ps
+     - +8.0 ps, +7.3 ps
+   * - SLVT share, tile, spine, engine
+     - 0%, 0%, 0%
+     - 1.12%, 0.11%, 0.81%
+     - the same cells
+   * - LVT share of cells, tile and spine (``scripts/cell_report.py``)
+     - 20.3%, 2.9%
+     - 23.3%, 6.0%
+     - the same cells
+   * - hold buffers, tile, spine, engine (share of cell area)
+     - 1.26%, 4.87%, 2.41%
+     - 1.26%, 4.85%, 2.41%
+     - the same cells
+   * - static IR drop, tile, ``VDD`` / ``VSS``
+     - 0.282% / 0.311%
+     - 0.282% / 0.311%
+     - 0.296% / 0.327%
+   * - static IR drop, top, ``VDD`` / ``VSS``
+     - 1.676% / 1.097%
+     - 1.678% / 1.098%
+     - 1.764% / 1.154%
+   * - combined drop, ``VDD`` / ``VSS`` (1.25 x the worse mode)
+     - 2.450% / 1.763%
+     - 2.450% / 1.763%
+     - 2.575% / 1.850%
+   * - tile power and leakage, func at TT (sign-off)
+     - 6.762 mW, 6.1 uW
+     - 6.795 mW, 9.6 uW
+     - 7.146 mW, 9.6 uW
+   * - top power and leakage, func at TT (sign-off)
+     - 132.21 mW, 2.0733 mW
+     - 132.55 mW, 2.0777 mW
+     - 139.30 mW, 2.0777 mW
+   * - engine power, func, shift and capture at TT (power report, release-5b)
+     - 133.2, 73.2, 104.1 mW
+     - 133.6, 73.3, 104.4 mW
+     - 140.4, 77.1, 109.7 mW
+   * - chip shift power (``make shift-power``)
+     - 72.9 mW (grade-handoff-1)
+     - 73.1 mW
+     - 76.8 mW
+   * - cell area, tile and top (sign-off)
+     - 2,417.9 um2, 9,058.6 um2
+     - 2,417.9 um2, 9,085.5 um2
+     - the same cells
+   * - spare groups, tile and top; reach
+     - 30 and 104; 13.3 and 16.3 um
+     - 30 and 123; 13.3 and 13.55 um
+     - the same cells
+
+The top's cell area grows by the 19 added spare groups. The leakage rises
+by 3.5 uW in the tile's figure and 4.4 uW in the top's, the price of the
+LVT and SLVT cells that 0.800 ns needs.
+
+Runs signoff-1.0-2, signoff-1.1-2, signoff-1.2-2 and signoff-1.3-1 ran
+``make SIGNOFF_RUN_CORES=4 signoff-1.0`` to ``signoff-1.3`` in two other
+clean checkouts of 3248680, beside release-5. Each configuration now has a
+name of its own and reads its own rows of ``runs/signoff.csv`` (those of
+its release's commit, ``scripts/release_records.py``), so the renewed
+``synth_cells`` of 1.3 no longer touches 1.0 to 1.2. Their files are those
+of b4cac4a. 1.0 (4,758 s), 1.1 (5,535 s) and 1.3 (5,763 s) passed at both
+levels under the release bars. signoff-1.2-2 passed its tile, and its top
+run was killed by the machine's memory limit (``Killed``, with four top
+sign-offs running at once); signoff-1.2-3 ran ``make signoff-1.2`` again
+in the same checkout once release-5b's top runs had ended.
