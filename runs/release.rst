@@ -633,4 +633,10 @@ of b4cac4a. 1.0 (4,758 s), 1.1 (5,535 s) and 1.3 (5,763 s) passed at both
 levels under the release bars. signoff-1.2-2 passed its tile, and its top
 run was killed by the machine's memory limit (``Killed``, with four top
 sign-offs running at once); signoff-1.2-3 ran ``make signoff-1.2`` again
-in the same checkout once release-5b's top runs had ended.
+in the same checkout once release-5b's top runs had ended, and it passed at
+both levels under the release bars (3,452 s):
+
+::
+
+   SIGNOFF PASS hxe_tile-1.2: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS hxe_top-1.2: 31 passed; not applicable: antenna, rebuilt, faults
