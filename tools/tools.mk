@@ -8,6 +8,10 @@ LAYPNR ?= laypnr
 EQCHECK ?= eqcheck
 POPPY ?= poppy
 
+# settings that make the layout tool's timer read delays as sign-off's does,
+# sourced by the project's timing sessions
+TIMER_SETTINGS = $(CURDIR)/tools/timer.tcl
+
 # synthesis: $(1) log
 run_synth = $(GATESYN) $(CURDIR)/tools/synth.tcl > $(1) 2>&1 \
   || { tail -n 40 $(1); exit 1; }
