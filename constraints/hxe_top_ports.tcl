@@ -21,8 +21,57 @@ if {![info exists ::env(SDC_NO_DRIVING_CELL)] || !$::env(SDC_NO_DRIVING_CELL)} {
 
 source /opt/signoff/sdc.tcl
 
+# port reference
+# The budgets count from the mean clock arrival at the spine's own registers,
+# as sign-off reads the top with the tiles as blocks. A flat session also
+# holds the tiles' registers, which would move the mean later, so there they
+# are left out of the helper's measurement before the nearest register is
+# chosen, the same way as at_mean_arrival chooses it.
+proc spine_reference {clock} {
+    if {![llength [get_cells -quiet u_tile0/*]]} {
+        return [at_mean_arrival $clock]
+    }
+    set ranked {}
+    if {[info commands ::clock_arrival::sinks] ne ""} {
+        set off {}
+        dict for {corner pins} [::clock_arrival::sinks $clock] {
+            set pins [dict filter $pins script {pin time} {expr {![string match u_tile* [get_full_name $pin]]}}]
+            set mean [::clock_arrival::mean $pins]
+            dict for {pin time} $pins {
+                dict lappend off $pin [expr {abs($time - $mean)}]
+            }
+        }
+        set ranked [lmap {pin gaps} $off {list [tcl::mathfunc::max {*}$gaps] [get_full_name $pin] $pin}]
+    } else {
+        lassign [::clock_arrival::measure $clock] name pins
+        set pins [dict filter $pins script {pin corners} {expr {![string match u_tile* [sta::get_full_name $pin]]}}]
+        set times {}
+        dict for {pin corners} $pins {
+            dict for {corner time} $corners {
+                dict lappend times $corner $time
+            }
+        }
+        set means [dict map {corner values} $times {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}]
+        dict for {pin corners} $pins {
+            set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+            if {![dict exists $rising $name]} {
+                continue
+            }
+            set gap 0
+            dict for {corner time} [dict get $rising $name] {
+                set gap [expr {max($gap, abs($time - [dict get $means $corner]))}]
+            }
+            lappend ranked [list $gap [sta::get_full_name $pin] $pin]
+        }
+    }
+    if {![llength $ranked]} {
+        error "spine_reference: no spine register of $clock has a clock arrival"
+    }
+    return [list -clock $clock -reference_pin [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 2]]
+}
+
 # camera input link
-set core_reference [at_mean_arrival core_clk]
+set core_reference [spine_reference core_clk]
 set in_budget $link_in_delay
 set_input_delay {*}$core_reference -max $in_budget [get_ports {in_valid in_data[*]}]
 set_input_delay {*}$core_reference -min 0 [get_ports {in_valid in_data[*]}]
@@ -37,7 +86,7 @@ set_output_delay {*}$core_reference -max $out_budget [get_ports {out_valid out_d
 set_output_delay {*}$core_reference -min 0 [get_ports {out_valid out_data[*]}]
 
 # register port
-set reg_reference [at_mean_arrival reg_clk]
+set reg_reference [spine_reference reg_clk]
 set reg_budget [expr {0.50 * $reg_period}]
 set reg_inputs [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
 set reg_outputs [get_ports {reg_ack reg_rdata[*] reg_irq}]

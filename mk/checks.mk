@@ -29,6 +29,7 @@ final-checks-selftest: check-final-cases check-flat-timing-tight check-flat-timi
 # $(1) mode, $(2) corner
 flat_env = DESIGN=$(TOP_DESIGN) MODE=$(1) CORNER=$(2) CHECKS='$(if $(filter SS,$(2)),setup hold,hold)' \
   THREADS=$(FINAL_CHECK_THREADS) \
+  TIMER_SETTINGS=$(TIMER_SETTINGS) \
   LIB_FILES='$(call vt_libs,$(2),RVT LVT SLVT) $(CURDIR)/$(SRAM_LIB)' \
   NETLIST=$(TOP_SIGNOFF)/layout/final.v SPEF=$(TOP_SIGNOFF)/parasitics/$(2).spef \
   BLOCK_NETLIST=$(TILE_SIGNOFF)/layout/final.v BLOCK_SPEF=$(TILE_SIGNOFF)/parasitics/$(2).spef \

@@ -61,6 +61,11 @@ if {[catch {
   fail "cannot link $design: $message"
 }
 
+# settings that make the timer read delays as sign-off's does
+if {[info exists ::env(TIMER_SETTINGS)] && $::env(TIMER_SETTINGS) ne ""} {
+  source [readable $::env(TIMER_SETTINGS)]
+}
+
 # parasitics
 # Each copy of the block takes the block's own extraction under its instance
 # name, and the top's extraction joins them at the block pins.
