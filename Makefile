@@ -32,6 +32,7 @@ include flow/tile/config.mk
 include flow/top/config.mk
 -include mk/ci.mk
 include mk/checks.mk
+include mk/gap.mk
 include mk/eco.mk
 include mk/revision.mk
 include mk/release14.mk
