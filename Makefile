@@ -39,6 +39,7 @@ include mk/release14.mk
 include mk/recovery.mk
 include mk/metal.mk
 include mk/speed.mk
+include mk/recover15.mk
 include mk/rehearsal.mk
 include mk/signoff.mk
 include mk/power.mk

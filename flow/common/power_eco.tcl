@@ -3,6 +3,9 @@ read_db $::env(START_DB)
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/common/design.tcl
 source $::env(FLOW_DIR)/common/report_corners.tcl
+if {[info exists ::env(TIMER_SETTINGS)] && $::env(TIMER_SETTINGS) ne ""} {
+  source $::env(TIMER_SETTINGS)
+}
 set_propagated_clock [all_clocks]
 extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 
@@ -51,6 +54,18 @@ foreach file $::env(OTHER_MODE_SLACK) {
     lassign [split $line \t] name setup hold
     if {$setup < $::env(POWER_MODE_GUARD) || $hold < $::env(POWER_MODE_HOLD_GUARD)} {
       dict set other_mode [database_name $name] [format "%s setup %.1f hold %.1f" [file rootname [file tail $file]] $setup $hold]
+    }
+  }
+  close $channel
+}
+
+# cells that a timing run of another mode found on a path under its limit
+if {[info exists ::env(POWER_KEEP)] && $::env(POWER_KEEP) ne ""} {
+  set channel [open $::env(POWER_KEEP)]
+  while {[gets $channel line] >= 0} {
+    lassign [split $line \t] name why
+    if {![dict exists $other_mode $name]} {
+      dict set other_mode $name $why
     }
   }
   close $channel
@@ -209,6 +224,18 @@ foreach entry [lsort -real -decreasing -index 1 $candidates] {
     replace_cell $cell [lindex [get_lib_cells $master] 0]
     dict set kept $name [format "setup slack %.1f, %.1f as RVT" $before $after]
     continue
+  }
+  # with two steps, a cell that keeps the floor as LVT tries RVT as well
+  if {[info exists ::env(POWER_TWO_STEPS)] && $::env(POWER_TWO_STEPS) && [dict exists $vt_twin $twin]} {
+    set slower [dict get $vt_twin $twin]
+    replace_cell $cell [lindex [get_lib_cells $slower] 0]
+    set lower [cell_slack $cell]
+    if {$lower < $setup_floor} {
+      replace_cell $cell [lindex [get_lib_cells $twin] 0]
+    } else {
+      set twin $slower
+      set after $lower
+    }
   }
   dict set swapped $name [list $master $twin $before $after]
 }
