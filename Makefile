@@ -36,6 +36,7 @@ include mk/gap.mk
 include mk/eco.mk
 include mk/revision.mk
 include mk/release14.mk
+include mk/release15.mk
 include mk/recovery.mk
 include mk/metal.mk
 include mk/speed.mk
