@@ -1,5 +1,6 @@
 # Release 1.5 reads revision 0x04. Its RTL and tests are the 1.4 copy with
-# the patches in eco/release15/ applied in order.
+# the patches in eco/release15/ applied in order, and its top takes the
+# revision in metal on the recovered 1.5 layouts.
 
 REL15 = $(BUILD)/rel15
 REL15_SRC = $(REL15)/src
@@ -119,6 +120,47 @@ RECOVER15_TOP ?= $(RECOVER15)/top
 RECOVER15_TILE ?= $(RECOVER15)/tile
 METAL15 = $(BUILD)/metal15
 METAL15_TOP = $(METAL15)/top
+
+# metal-only change of the revision on the recovered top
+
+METAL15_START = $(RECOVER15_TOP)
+METAL15_TOP_CHANGES = eco/release15/revision_top.changes
+METAL15_TILE_VIEWS = $(RECOVER15_TILE)/hxe_tile.lef $(RECOVER15_TILE)/hxe_tile_ss.lib $(RECOVER15_TILE)/hxe_tile_ff.lib
+
+METAL15_TOP_ENV = $(SPEED_TOP_BASE_ENV) SDC_FILE=$(CURDIR)/$(TOP_POWER_SDC) \
+  MACRO_LEFS='$(CURDIR)/$(RECOVER15_TILE)/hxe_tile.lef $(SRAM_LEF)' \
+  MACRO_LIBS='$(CURDIR)/$(RECOVER15_TILE)/hxe_tile_ss.lib $(CURDIR)/$(SRAM_LIB)' \
+  FAST_MACRO_LIBS='$(CURDIR)/$(RECOVER15_TILE)/hxe_tile_ff.lib $(CURDIR)/$(SRAM_LIB)' \
+  START_DB=$(CURDIR)/$(METAL15_START)/final.odb OUT_DIR=$(CURDIR)/$(METAL15_TOP)
+
+.PHONY: metal15-top
+
+# The spare kinds are named in the recipe, because mk/metal.mk, which
+# defines them, is read after this file.
+$(METAL15)/.stamp/top: $(METAL15_START)/final.odb $(METAL15_TOP_CHANGES) $(TOP_POWER_SDC) \
+    $(METAL15_TILE_VIEWS) flow/common/metal_eco.tcl flow/common/corners.tcl flow/common/design.tcl \
+    flow/common/report_corners.tcl flow/top/checks.tcl FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) $(SPARE_KINDS) -- $(metal_env) $(TOP_SPARE14_REACH) $(GRADE_ENV) $(SPEED_VT)
+
+$(METAL15_TOP)/final.odb $(METAL15_TOP)/final.def $(METAL15_TOP)/final.v &: $(METAL15)/.stamp/top
+	mkdir -p $(METAL15_TOP)/reports
+	@echo $(notdir $@); env $(METAL15_TOP_ENV) $(metal_env) SPARE_REACH=$(TOP_SPARE14_REACH) ECO_CHANGES=$(CURDIR)/$(METAL15_TOP_CHANGES) \
+	  $(call run_layout,flow/common/metal_eco.tcl,$(METAL15_TOP)/metal_eco.log)
+	@grep -E '^metal_eco: ' $(METAL15_TOP)/metal_eco.log | grep -v 'free spares'
+
+$(METAL15_TOP)/reports/3_scan_chains.rpt: $(METAL15_START)/reports/3_scan_chains.rpt
+	mkdir -p $(@D) && cp $< $@
+
+$(METAL15_TOP)/final.gds: $(METAL15_TOP)/final.def $(RECOVER15_TILE)/final.gds $(RECOVER15_TILE)/hxe_tile.lef flow/common/gds.py
+	klayout -zz -r flow/common/gds.py -rd tech_file=$(PLATFORM)/KLayout/asap7.lyt \
+	  -rd lef_files='$(PLATFORM)/lef/asap7_tech_1x_201209.lef $(call vt_lefs,$(SPEED_VT)) $(CURDIR)/$(RECOVER15_TILE)/hxe_tile.lef $(SRAM_LEF)' \
+	  -rd gds_files='$(foreach vt,$(SPEED_VT),$(PLATFORM)/gds/asap7sc7p5t_28_$(subst RVT,R,$(subst LVT,L,$(vt)))_220121a.gds)' \
+	  -rd block_files=$(RECOVER15_TILE)/final.gds -rd allow_empty='$(TOP_GDS_ALLOW_EMPTY)' \
+	  -rd def_file=$(METAL15_TOP)/final.def -rd design=$(TOP_DESIGN) -rd out_file=$(METAL15_TOP)/final.tmp.gds \
+	  > $(METAL15_TOP)/6_gds.log 2>&1 || { tail -n 20 $(METAL15_TOP)/6_gds.log; exit 1; }
+	mv $(METAL15_TOP)/final.tmp.gds $@
+
+metal15-top: $(METAL15_TOP)/final.gds $(METAL15_TOP)/reports/3_scan_chains.rpt
 
 # ID read on the final netlists of 1.5, set to 04 by the metal-only change
 
