@@ -191,6 +191,20 @@ handoff_timing_files = $(foreach level,$(HANDOFF_TIMING_LEVELS),$(foreach mode,$
   $(foreach corner,$(HANDOFF_TIMING_CORNERS),$(call timing_file,$(level),$(mode),$(corner),$(1)))))
 HANDOFF_TIMING_FILES = $(foreach grade,$(GRADES),$(call handoff_timing_files,$(grade)))
 
+# model checks
+# The comparison of each model with flat timing goes with the level's timing
+# reports, passed or not, as the check wrote it.
+model_file = $(HANDOFF)/$(1)/timing/$(1)_models_$(2).rpt
+HANDOFF_MODEL_FILES = $(foreach design,$(TILE_DESIGN) $(TOP_DESIGN),$(foreach corner,$(MODEL_CORNERS),$(call model_file,$(design),$(corner))))
+
+# $(1) design, $(2) corner
+define handoff_model
+$(call model_file,$(1),$(2)): $(MODELS)/$(1)_$(2).rpt
+	$$(copy)
+endef
+
+$(foreach design,$(TILE_DESIGN) $(TOP_DESIGN),$(foreach corner,$(MODEL_CORNERS),$(eval $(call handoff_model,$(design),$(corner)))))
+
 # grade clocks
 # Every timing report of a grade must hold exactly the clocks of the grade's
 # limits at their periods. The wrong case checks the reports of the default
@@ -438,6 +452,11 @@ timing_entries = $(foreach grade,$(GRADES),$(foreach level,$(HANDOFF_TIMING_LEVE
   $(foreach corner,$(HANDOFF_TIMING_CORNERS),'$(patsubst $(HANDOFF)/%,%,$(call timing_file,$(level),$(mode),$(corner),$(grade)))|make handoff \
   (scripts/flat_timing.tcl, $(level) level) on sign-off extraction with $(patsubst $(HANDOFF)/%,%,$(call timing_sdc,$(level),$(mode),$(grade)))'))))
 
+model_entries = $(foreach design,$(TILE_DESIGN) $(TOP_DESIGN),$(foreach corner,$(MODEL_CORNERS),\
+  '$(patsubst $(HANDOFF)/%,%,$(call model_file,$(design),$(corner)))|make check-models (scripts/model_timing.tcl, \
+  scripts/model_ports.py) of $(design)/$(design)_$(corner).lib against flat timing on sign-off extraction, copied from \
+  $(MODELS)/$(design)_$(corner).rpt'))
+
 power_entries = $(foreach grade,$(GRADES),$(foreach file,power_report.rpt power_report.json,\
   '$(TOP_DESIGN)/power/$(basename $(file))$(GRADE_SUFFIX.$(grade))$(suffix $(file))|make power-report \
   (scripts/power_report.tcl, scripts/power_report.py) of release $(POWER_AFTER) at $(GRADE_LABEL.$(grade)), copied from \
@@ -465,7 +484,7 @@ spare_entries = '$(TILE_DESIGN)/$(TILE_DESIGN)_spare_cells.tsv|make handoff (scr
   '$(TOP_DESIGN)/$(TOP_DESIGN)_spare_cells.tsv|make handoff (scripts/spare_report.py) on $(SPARE_TOP_DEF)'
 
 HANDOFF_FILES = $(HANDOFF_SPARE_FILES) $(TILE_HANDOFF_VIEWS) $(TILE_HANDOFF_SDC) $(TOP_HANDOFF_SDC) $(HANDOFF_GRADE_SDC) \
-  $(HANDOFF_TIMING_FILES) $(HANDOFF_IR_FILES) \
+  $(HANDOFF_TIMING_FILES) $(HANDOFF_MODEL_FILES) $(HANDOFF_IR_FILES) \
   $(HANDOFF_SCAN_FILES) $(HANDOFF_POWER_FILES) \
   $(foreach design,$(TILE_DESIGN) $(TOP_DESIGN),$(addprefix $(HANDOFF)/$(design)/$(design),.odb .gds .v .lef _scan_chains.rpt \
     $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef)))
@@ -475,7 +494,7 @@ $(HANDOFF)/MANIFEST.txt: $(HANDOFF_FILES) flow/handoff/manifest.py
 	python3 flow/handoff/manifest.py $(HANDOFF) \
 	  $(call handoff_entries,$(TILE_DESIGN),$(RELEASE_TILE),make trim-tile (flow/common/speed_eco.tcl then flow/common/power_eco.tcl on the 1.3 tile),make trim-tile (flow/tile/views.tcl),signoff/speed/$(TILE_DESIGN).toml) \
 	  $(call handoff_entries,$(TOP_DESIGN),$(RELEASE_TOP),make metal14-top (flow/common/metal_eco.tcl after flow/common/speed_eco.tcl and flow/common/power_eco.tcl on the 1.3 top),make handoff (flow/handoff/top_views.tcl),signoff/speed/$(TOP_DESIGN).toml) \
-	  $(timing_entries) $(scan_entries) $(power_entries) $(spare_entries) $(combined_entries) \
+	  $(timing_entries) $(model_entries) $(scan_entries) $(power_entries) $(spare_entries) $(combined_entries) \
 	  > $@.tmp
 	mv $@.tmp $@
 

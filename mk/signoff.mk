@@ -51,7 +51,8 @@ signoff-scripts: checks project-final-checks check-shift-tile check-shift-tile-f
   check-spare-reach-tile check-spare-reach-top check-spare-reach-wrong check-metal-eco-wrong spare-figures-tile spare-figures-top \
   check-rev-synth check-rev-synth-wrong check-revision check-revision-top check-revision-top-wrong \
   check-rel14-synth check-rel14-synth-wrong check-rel14-revision check-rel14-revision-wrong \
-  check-rel14-revision-top check-rel14-revision-top-wrong check-rehearsal check-rehearsal-wrong
+  check-rel14-revision-top check-rel14-revision-top-wrong check-rehearsal check-rehearsal-wrong \
+  check-models check-models-wrong
 
 # Release 1.3 as it was signed off, on the 1.2 layouts rebuilt as above. The
 # top's spare-cell layout is judged against 1.2 by the frozen and equivalence
