@@ -7,14 +7,15 @@ BUILD = build
 TILE = $(BUILD)/tile
 TOP = $(BUILD)/top
 
-# Release 1.4 closes the 1.3 layouts at the 1.25 GHz grade and sets the
-# top's revision in metal. It rests on 1.3, 1.2, 1.1 and 1.0, which make
-# rebuilds in turn, so the checks and the hand-off read its tile, top and
-# sign-off runs, and the sources of 1.3 with the 1.4 patches.
-RELEASE_TILE = $(BUILD)/trim/tile
-RELEASE_TOP = $(BUILD)/metal14/top
-RELEASE_SIGNOFF = $(BUILD)/signoff/speed
-RELEASE_SRC = $(BUILD)/rel14/src
+# Release 1.5 recovers power again on the 1.4 layouts, with every swap timed
+# in every mode, and sets the top's revision in metal. It rests on 1.4 to
+# 1.0, which make rebuilds in turn, so the checks and the hand-off read its
+# tile, top and sign-off runs, and the sources of 1.4 with the 1.5 patches.
+RELEASE_TILE = $(BUILD)/recover15/tile
+RELEASE_TOP = $(BUILD)/metal15/top
+RELEASE_SIGNOFF = $(BUILD)/signoff/rel15
+RELEASE_SRC = $(BUILD)/rel15/src
+RELEASE_CONFIGS = signoff/rel15
 STAMP = scripts/stamp.py
 
 .DELETE_ON_ERROR:

@@ -11,9 +11,9 @@ ci-model:
 	python3 model/secded.py
 	python3 -m pytest -q tests/test_model.py
 
-# the bench, coverage and mutants of the release, on the patched sources of 1.4
-ci-signoff: eco-src rel14-src
-	$(SIGNOFF) run signoff/speed/hxe_top.toml -j $(SIGNOFF_CORES) --only $(CI_SIGNOFF_CHECKS) --out $(CI_OUT)/signoff_top
+# the bench, coverage and mutants of the release, on the patched sources of 1.5
+ci-signoff: eco-src rel15-src
+	$(SIGNOFF) run $(RELEASE_CONFIGS)/hxe_top.toml -j $(SIGNOFF_CORES) --only $(CI_SIGNOFF_CHECKS) --out $(CI_OUT)/signoff_top
 
 # one early run at a time; the top reads the tile's views at every corner
 ci-early: $(TILE)/3_scan.odb views-tile $(TOP)/1_synth.v $(SRAM_LIB)

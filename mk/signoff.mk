@@ -6,41 +6,51 @@ SIGNOFF_RUN_OPTIONS = --release
 
 SIGNOFF_1.3 = $(BUILD)/signoff/spare
 
-.PHONY: signoff signoff-tile signoff-top signoff-scripts signoff-1.3 signoff-tile-1.3 signoff-spare-top-1.3 \
+.PHONY: signoff signoff-tile signoff-top signoff-scripts signoff-1.4 signoff-tile-1.4 signoff-top-1.4 \
+  signoff-1.3 signoff-tile-1.3 signoff-spare-top-1.3 \
   signoff-top-1.3 signoff-1.0 signoff-tile-1.0 signoff-top-1.0 \
   signoff-1.1 signoff-tile-1.1 signoff-top-1.1 signoff-1.2 signoff-tile-1.2 signoff-top-1.2
 
-# Release 1.4: the flow rebuilds the 1.0 layouts from rtl/, and the 1.1 ECO,
-# the 1.2 power recovery and the 1.3 spare-cell and metal-only stages build
-# on them, each checked against its release's DEFs. The speed ECO and the
-# recovery at the 1.25 GHz grade's floors build the release, and the top's
-# revision is set in metal. Each level is judged at both grades, the tile
-# first, because the top's levels check reads its report. The project's own
-# checks run after all, with -k so that one miss does not hide the others.
+# Release 1.5: the flow rebuilds the 1.0 layouts from rtl/, and the 1.1 ECO,
+# the 1.2 power recovery, the 1.3 spare-cell and metal-only stages and the
+# 1.4 speed ECO build on them, each checked against its release's DEFs. The
+# recovery with every mode timed builds the release, and the top's revision
+# is set in metal. Each level is judged at both grades, the tile first,
+# because the top's levels check reads its report. The project's own checks
+# run after all, with -k so that one miss does not hide the others.
 signoff: signoff-top
 	$(MAKE) -k -j $(SIGNOFF_SCRIPT_JOBS) signoff-scripts
 
 # both grades of a level side by side, each with its own log, shown after
-# $(1) level
+# $(1) level, $(2) folder of the configurations, $(3) folder of the runs
 define signoff_grades
-	mkdir -p $(RELEASE_SIGNOFF)
-	$(SIGNOFF) run signoff/speed/hxe_$(1).toml $(SIGNOFF_RUN_OPTIONS) -j $(SIGNOFF_GRADE_CORES) \
-	  --out $(RELEASE_SIGNOFF)/hxe_$(1) > $(RELEASE_SIGNOFF)/hxe_$(1).log 2>&1 & first=$$!; \
-	$(SIGNOFF) run signoff/speed/hxe_$(1).grade125.toml $(SIGNOFF_RUN_OPTIONS) -j $(SIGNOFF_GRADE_CORES) \
-	  --out $(RELEASE_SIGNOFF)/hxe_$(1)_1.25ghz > $(RELEASE_SIGNOFF)/hxe_$(1)_1.25ghz.log 2>&1; second=$$?; \
+	mkdir -p $(3)
+	$(SIGNOFF) run $(2)/hxe_$(1).toml $(SIGNOFF_RUN_OPTIONS) -j $(SIGNOFF_GRADE_CORES) \
+	  --out $(3)/hxe_$(1) > $(3)/hxe_$(1).log 2>&1 & first=$$!; \
+	$(SIGNOFF) run $(2)/hxe_$(1).grade125.toml $(SIGNOFF_RUN_OPTIONS) -j $(SIGNOFF_GRADE_CORES) \
+	  --out $(3)/hxe_$(1)_1.25ghz > $(3)/hxe_$(1)_1.25ghz.log 2>&1; second=$$?; \
 	wait $$first; first=$$?; \
-	cat $(RELEASE_SIGNOFF)/hxe_$(1).log $(RELEASE_SIGNOFF)/hxe_$(1)_1.25ghz.log; \
+	cat $(3)/hxe_$(1).log $(3)/hxe_$(1)_1.25ghz.log; \
 	test $$first = 0 && test $$second = 0
 endef
 SIGNOFF_GRADE_CORES = 6
 # The checks run one at a time, because some read what others write.
 SIGNOFF_SCRIPT_JOBS = 1
 
-signoff-tile: eco-src trim-tile
-	$(call signoff_grades,tile)
+signoff-tile: eco-src recover15-tile
+	$(call signoff_grades,tile,$(RELEASE_CONFIGS),$(RELEASE_SIGNOFF))
 
-signoff-top: signoff-tile rel14-src $(REL14_TOP)/1_synth.v metal14-top
-	$(call signoff_grades,top)
+signoff-top: signoff-tile rel15-src $(REL15_TOP)/1_synth.v metal15-top
+	$(call signoff_grades,top,$(RELEASE_CONFIGS),$(RELEASE_SIGNOFF))
+
+# Release 1.4 as it was signed off, on the 1.3 layouts rebuilt as above.
+signoff-1.4: signoff-top-1.4
+
+signoff-tile-1.4: eco-src trim-tile
+	$(call signoff_grades,tile,signoff/speed,$(BUILD)/signoff/speed)
+
+signoff-top-1.4: signoff-tile-1.4 rel14-src $(REL14_TOP)/1_synth.v metal14-top
+	$(call signoff_grades,top,signoff/speed,$(BUILD)/signoff/speed)
 
 signoff-scripts: checks project-final-checks check-shift-tile check-shift-tile-flip check-shift-top \
   check-capture check-capture-three shift-power shift-power-wrong check-combined-ir check-combined-ir-tight \
@@ -52,6 +62,8 @@ signoff-scripts: checks project-final-checks check-shift-tile check-shift-tile-f
   check-rev-synth check-rev-synth-wrong check-revision check-revision-top check-revision-top-wrong \
   check-rel14-synth check-rel14-synth-wrong check-rel14-revision check-rel14-revision-wrong \
   check-rel14-revision-top check-rel14-revision-top-wrong check-rehearsal check-rehearsal-wrong \
+  check-rel15-synth check-rel15-synth-wrong check-rel15-revision check-rel15-revision-wrong \
+  check-rel15-revision-top check-rel15-revision-top-wrong check-timing-gap check-timing-gap-wrong \
   check-models check-models-wrong
 
 # Release 1.3 as it was signed off, on the 1.2 layouts rebuilt as above. The

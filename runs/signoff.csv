@@ -95,6 +95,38 @@ hxe_tile-1.4-1.25ghz,setup_slack_ns,0.008502
 hxe_tile-1.4-1.25ghz,synth_cells,14641
 hxe_tile-1.4-1.25ghz,timed_endpoints,20461
 hxe_tile-1.4-1.25ghz,wire_length_um,71645.2
+hxe_tile-1.5,bench_phase_cycles,136
+hxe_tile-1.5,bench_stream_end_ns,34083.7
+hxe_tile-1.5,bench_stream_start_ns,1601.9
+hxe_tile-1.5,cell_area_um2,2417.95
+hxe_tile-1.5,core_area_um2,3609.83
+hxe_tile-1.5,die_area_um2,3877.99
+hxe_tile-1.5,excepted_endpoints,4990
+hxe_tile-1.5,exceptions,3
+hxe_tile-1.5,hold_slack_ns,0.008029
+hxe_tile-1.5,multicycles,11
+hxe_tile-1.5,period_ns,0.84175
+hxe_tile-1.5,power_mw,6.7925
+hxe_tile-1.5,setup_slack_ns,0.038978
+hxe_tile-1.5,synth_cells,14641
+hxe_tile-1.5,timed_endpoints,20461
+hxe_tile-1.5,wire_length_um,71645.2
+hxe_tile-1.5-1.25ghz,bench_phase_cycles,136
+hxe_tile-1.5-1.25ghz,bench_stream_end_ns,34083.7
+hxe_tile-1.5-1.25ghz,bench_stream_start_ns,1601.9
+hxe_tile-1.5-1.25ghz,cell_area_um2,2417.95
+hxe_tile-1.5-1.25ghz,core_area_um2,3609.83
+hxe_tile-1.5-1.25ghz,die_area_um2,3877.99
+hxe_tile-1.5-1.25ghz,excepted_endpoints,4990
+hxe_tile-1.5-1.25ghz,exceptions,3
+hxe_tile-1.5-1.25ghz,hold_slack_ns,0.008029
+hxe_tile-1.5-1.25ghz,multicycles,11
+hxe_tile-1.5-1.25ghz,period_ns,0.8
+hxe_tile-1.5-1.25ghz,power_mw,7.14398
+hxe_tile-1.5-1.25ghz,setup_slack_ns,0.008508
+hxe_tile-1.5-1.25ghz,synth_cells,14641
+hxe_tile-1.5-1.25ghz,timed_endpoints,20461
+hxe_tile-1.5-1.25ghz,wire_length_um,71645.2
 hxe_top-1.0,bench_phase_cycles,136
 hxe_top-1.0,bench_stream_end_ns,34083.7
 hxe_top-1.0,bench_stream_start_ns,1601.9
