@@ -7,16 +7,16 @@ POWER_MIN_ANNOTATED = 95
 .PHONY: power-report power-report-missing
 
 # releases
-# Release 1.4 closes the layouts of 1.3 at a second speed grade, so both are
-# reported at both grades and compared at each. Release 1.3 reads its own
-# layouts and sign-off runs, and 1.4 those of the release. Each release takes
-# the workload activity of its own sign-off at 1.188 GHz, and the shift
-# activity of build/shift, which simulates the release netlists. Both
-# releases extract their parasitics in the session, so that the comparison
-# rests on one extraction, and sign-off's own figures stand beside them
-# where the release was signed off at the grade. Release 1.2 can still be
-# reported, with POWER_RELEASES set to 1.2 1.3 and POWER_GRADES to 1.188ghz.
-POWER_RELEASES = 1.3 1.4
+# Release 1.5 recovers power again on the layouts of 1.4, so both are
+# reported at both grades and compared at each. Release 1.4 reads its own
+# layouts, and 1.5 those of the release. Each release takes the workload
+# activity of the release's sign-off at 1.188 GHz (the same bench and names),
+# and the shift activity of build/shift, which simulates the release
+# netlists. Both releases extract their parasitics in the session, so that
+# the comparison rests on one extraction, and sign-off's own figures stand
+# beside them where make signoff judged the release. Earlier pairs can still
+# be reported, with POWER_RELEASES set to 1.3 1.4, say.
+POWER_RELEASES = 1.4 1.5
 POWER_GRADES = $(GRADES)
 
 POWER_TILE.1.2 = $(RECOVERY_TILE)
@@ -27,25 +27,30 @@ POWER_ACTIVITY_SIGNOFF.1.2 = $(BUILD)/signoff/spare
 
 POWER_TILE.1.3 = $(SPARE_TILE)
 POWER_TOP.1.3 = $(METAL_TOP)
-# make signoff judges 1.4 alone, so 1.3 takes 1.4's sign-off activity (the
-# same bench and names) and has no sign-off figures beside its own
 POWER_SIGNOFF.1.3 =
 POWER_SIGNOFF_GRADES.1.3 =
 POWER_ACTIVITY_SIGNOFF.1.3 = $(RELEASE_SIGNOFF)
 
-POWER_TILE.1.4 = $(RELEASE_TILE)
-POWER_TOP.1.4 = $(RELEASE_TOP)
-POWER_SIGNOFF.1.4 = $(RELEASE_SIGNOFF)
-POWER_SIGNOFF_GRADES.1.4 = $(GRADES)
+POWER_TILE.1.4 = $(TRIM_TILE)
+POWER_TOP.1.4 = $(METAL14_TOP)
+POWER_SIGNOFF.1.4 =
+POWER_SIGNOFF_GRADES.1.4 =
 POWER_ACTIVITY_SIGNOFF.1.4 = $(RELEASE_SIGNOFF)
 
+POWER_TILE.1.5 = $(RELEASE_TILE)
+POWER_TOP.1.5 = $(RELEASE_TOP)
+POWER_SIGNOFF.1.5 = $(RELEASE_SIGNOFF)
+POWER_SIGNOFF_GRADES.1.5 = $(GRADES)
+POWER_ACTIVITY_SIGNOFF.1.5 = $(RELEASE_SIGNOFF)
+
 # The 1.3 top reads the 1.3 tile's views, which the flow builds with
-# spare-tile.
+# spare-tile, and the 1.4 top those of trim-tile.
 
 # sign-off runs whose parasitics a release reads; none, as said above
 POWER_SPEF_SIGNOFF.1.2 =
 POWER_SPEF_SIGNOFF.1.3 =
 POWER_SPEF_SIGNOFF.1.4 =
+POWER_SPEF_SIGNOFF.1.5 =
 
 POWER_BEFORE = $(firstword $(POWER_RELEASES))
 POWER_AFTER = $(lastword $(POWER_RELEASES))
@@ -160,7 +165,7 @@ endef
 
 $(foreach grade,$(POWER_GRADES),$(eval $(call power_comparison,$(grade))))
 
-power-report: spare-tile $(foreach release,$(POWER_RELEASES),$(foreach grade,$(POWER_GRADES),$(call power_dir,$(release),$(grade))/power_report.rpt)) \
+power-report: trim-tile metal14-top recover15-tile $(foreach release,$(POWER_RELEASES),$(foreach grade,$(POWER_GRADES),$(call power_dir,$(release),$(grade))/power_report.rpt)) \
   $(foreach grade,$(POWER_GRADES),$(call power_compare,$(grade)))
 
 # failing inputs
