@@ -34,6 +34,7 @@ include flow/top/config.mk
 -include mk/ci.mk
 include mk/checks.mk
 include mk/gap.mk
+include mk/views.mk
 include mk/models.mk
 include mk/eco.mk
 include mk/revision.mk

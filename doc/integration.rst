@@ -622,8 +622,15 @@ Each timing model is written in a session of its own with that corner's
 libraries alone, because with several corners loaded the fast model gets
 the slow clock-to-output, which hides hold misses in the chip. The models are written
 from the functional SDC without driving cells, after the clock tree is
-propagated and the routed layout is extracted. The top's models are written
-by ``flow/handoff/top_views.tcl`` and the tile's by ``flow/tile/views.tcl``.
+propagated, on the level's sign-off extraction of the same corner and with
+the timer settings that sign-off's timing uses (``tools/``). The top's models
+are written by ``flow/handoff/top_views.tcl`` from the release top with the
+release's cells and the tile's models of the same corner, and the tile's by
+``flow/tile/views.tcl`` into ``signoff_views/`` of the release tile, whose
+abstract must equal the one that the top's layout read. Both targets need
+the level's sign-off report and fail when its extraction is older than the
+level's final DEF. The views that the layouts of the top read while they
+are built are written on the router's own extraction, as before.
 
 The SPEF files are copied from the level's sign-off run
 (``build/signoff/NAME/parasitics``). The kit has one set of extraction

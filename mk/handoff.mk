@@ -28,41 +28,53 @@ $(HANDOFF)/$(TILE_DESIGN)/$(TILE_DESIGN)_scan_chains.rpt: $(RELEASE_TILE)/report
 $(HANDOFF)/$(TOP_DESIGN)/$(TOP_DESIGN)_scan_chains.rpt: $(RELEASE_TOP)/reports/3_scan_chains.rpt
 	$(copy)
 
-# tile views
+# tile views, written on sign-off's extraction
 TILE_HANDOFF_VIEWS = $(addprefix $(HANDOFF)/$(TILE_DESIGN)/,$(TILE_DESIGN).lef \
   $(foreach corner,$(HANDOFF_CORNERS),$(TILE_DESIGN)_$(corner).lib))
 
-$(TILE_HANDOFF_VIEWS): $(HANDOFF)/$(TILE_DESIGN)/%: $(RELEASE_TILE)/%
+$(TILE_HANDOFF_VIEWS): $(HANDOFF)/$(TILE_DESIGN)/%: $(RELEASE_TILE_VIEWS_DIR)/%
 	$(copy)
 
 # top views
+# The release top is read with the release's cells, the tile's views of the
+# same corner and sign-off's extraction of the top. Sign-off's output must
+# be newer than the top's DEF, as for the parasitics handed off.
 TOP_VIEW_DIR = $(HANDOFF)/$(TOP_DESIGN)
-TOP_VIEW_ENV = $(TOP_ENV) THREADS=$(HANDOFF_THREADS) SDC_NO_DRIVING_CELL=1 \
-  VIEW_SDC_FILE=$(CURDIR)/$(TOP_SDC) VIEW_DIR=$(CURDIR)/$(TOP_VIEW_DIR) \
-  RCX_RULES=$(PLATFORM)/rcx_patterns.rules
+TOP_VIEW_SPEF = $(foreach corner,SS TT FF,$(TOP_SIGNOFF)/parasitics/$(corner).spef)
+TOP_VIEW_ENV = $(TOP_ENV) OUT_DIR=$(CURDIR)/$(RELEASE_TOP) THREADS=$(HANDOFF_THREADS) SDC_NO_DRIVING_CELL=1 \
+  CELL_LEFS='$(call vt_lefs,$(SPEED_VT))' MACRO_LEFS='$(CURDIR)/$(RELEASE_TILE_VIEWS_DIR)/$(TILE_DESIGN).lef $(SRAM_LEF)' \
+  VIEW_SDC_FILE=$(CURDIR)/$(TOP_SDC) VIEW_DIR=$(CURDIR)/$(TOP_VIEW_DIR) TIMER_SETTINGS=$(TIMER_SETTINGS)
 
-$(HANDOFF)/.stamp/top_views: $(RELEASE_TOP)/final.odb $(TOP_SDC) constraints/hxe_top_clocks.tcl \
-    constraints/hxe_top_ports.tcl $(SRAM_LIB) flow/handoff/top_views.tcl flow/common/platform.tcl FORCE
+# $(1) corner
+top_view_corner_env = VIEW_CORNER=$(1) LIB_FILES='$(call vt_libs,$(signoff_corner.$(1)),$(SPEED_VT))' \
+  MACRO_LIBS='$(CURDIR)/$(RELEASE_TILE_VIEWS_DIR)/$(TILE_DESIGN)_$(1).lib $(CURDIR)/$(SRAM_LIB)' \
+  VIEW_SPEF=$(CURDIR)/$(TOP_SIGNOFF)/parasitics/$(signoff_corner.$(1)).spef
+
+$(HANDOFF)/.stamp/top_views: $(RELEASE_TOP)/final.odb $(TOP_SIGNOFF)/report.json $(TOP_VIEW_SPEF) $(TOP_SDC) \
+    constraints/hxe_top_clocks.tcl constraints/hxe_top_ports.tcl $(SRAM_LIB) flow/handoff/top_views.tcl \
+    flow/common/platform.tcl $(TIMER_SETTINGS) FORCE
+	@for spef in $(TOP_VIEW_SPEF); do test $$spef -nt $(RELEASE_TOP)/final.def \
+	  || { echo "$$spef is older than $(RELEASE_TOP)/final.def, so sign-off must run again"; exit 1; }; done
 	@mkdir -p $(@D) && $(STAMP) $@ $(filter-out FORCE,$^) -- $(SPEED_VT)
 
 # One session for each corner, as for the tile. The SRAM's typical view
 # stands in at every corner.
 $(TOP_VIEW_DIR)/$(TOP_DESIGN)_ss.lib $(TOP_VIEW_DIR)/$(TOP_DESIGN).lef &: $(HANDOFF)/.stamp/top_views \
-    $(RELEASE_TILE)/$(TILE_DESIGN)_ss.lib
+    $(RELEASE_TILE_VIEWS_DIR)/$(TILE_DESIGN)_ss.lib $(RELEASE_TILE_VIEWS_DIR)/$(TILE_DESIGN).lef
 	mkdir -p $(TOP_VIEW_DIR) $(HANDOFF)/logs
-	@echo $(notdir $@); env $(TOP_VIEW_ENV) VIEW_CORNER=ss \
+	@echo $(notdir $@); env $(TOP_VIEW_ENV) $(call top_view_corner_env,ss) \
 	  $(call run_layout,flow/handoff/top_views.tcl,$(HANDOFF)/logs/$(TOP_DESIGN)_views_ss.log)
 
-$(TOP_VIEW_DIR)/$(TOP_DESIGN)_tt.lib: $(HANDOFF)/.stamp/top_views $(RELEASE_TILE)/$(TILE_DESIGN)_tt.lib
+$(TOP_VIEW_DIR)/$(TOP_DESIGN)_tt.lib: $(HANDOFF)/.stamp/top_views $(RELEASE_TILE_VIEWS_DIR)/$(TILE_DESIGN)_tt.lib \
+    $(RELEASE_TILE_VIEWS_DIR)/$(TILE_DESIGN).lef
 	mkdir -p $(TOP_VIEW_DIR) $(HANDOFF)/logs
-	@echo $(notdir $@); env $(TOP_VIEW_ENV) VIEW_CORNER=tt LIB_FILES='$(call vt_libs,TT,$(SPEED_VT))' \
-	  MACRO_LIBS='$(CURDIR)/$(RELEASE_TILE)/$(TILE_DESIGN)_tt.lib $(CURDIR)/$(SRAM_LIB)' \
+	@echo $(notdir $@); env $(TOP_VIEW_ENV) $(call top_view_corner_env,tt) \
 	  $(call run_layout,flow/handoff/top_views.tcl,$(HANDOFF)/logs/$(TOP_DESIGN)_views_tt.log)
 
-$(TOP_VIEW_DIR)/$(TOP_DESIGN)_ff.lib: $(HANDOFF)/.stamp/top_views $(RELEASE_TILE)/$(TILE_DESIGN)_ff.lib
+$(TOP_VIEW_DIR)/$(TOP_DESIGN)_ff.lib: $(HANDOFF)/.stamp/top_views $(RELEASE_TILE_VIEWS_DIR)/$(TILE_DESIGN)_ff.lib \
+    $(RELEASE_TILE_VIEWS_DIR)/$(TILE_DESIGN).lef
 	mkdir -p $(TOP_VIEW_DIR) $(HANDOFF)/logs
-	@echo $(notdir $@); env $(TOP_VIEW_ENV) VIEW_CORNER=ff LIB_FILES='$(call vt_libs,FF,$(SPEED_VT))' \
-	  MACRO_LIBS='$(CURDIR)/$(RELEASE_TILE)/$(TILE_DESIGN)_ff.lib $(CURDIR)/$(SRAM_LIB)' \
+	@echo $(notdir $@); env $(TOP_VIEW_ENV) $(call top_view_corner_env,ff) \
 	  $(call run_layout,flow/handoff/top_views.tcl,$(HANDOFF)/logs/$(TOP_DESIGN)_views_ff.log)
 
 # parasitics
@@ -144,7 +156,7 @@ timing_env.tile = DESIGN=$(TILE_DESIGN) $(call timing_env,,$(1),$(2)) \
   LIB_FILES='$(call vt_libs,$(2),$(SPEED_VT))' NETLIST=$(TILE_SIGNOFF)/layout/final.v \
   SPEF=$(TILE_SIGNOFF)/parasitics/$(2).spef SDC_FILE=$(CURDIR)/constraints/$(TILE_DESIGN)_$(1).sdc
 timing_env.top = DESIGN=$(TOP_DESIGN) $(call timing_env,,$(1),$(2)) \
-  LIB_FILES='$(call vt_libs,$(2),$(SPEED_VT)) $(CURDIR)/$(RELEASE_TILE)/$(TILE_DESIGN)_$(view_corner.$(2)).lib $(CURDIR)/$(SRAM_LIB)' \
+  LIB_FILES='$(call vt_libs,$(2),$(SPEED_VT)) $(CURDIR)/$(RELEASE_TILE_VIEWS_DIR)/$(TILE_DESIGN)_$(view_corner.$(2)).lib $(CURDIR)/$(SRAM_LIB)' \
   NETLIST=$(TOP_SIGNOFF)/layout/final.v SPEF=$(TOP_SIGNOFF)/parasitics/$(2).spef \
   SDC_FILE=$(CURDIR)/constraints/$(TOP_DESIGN)_$(1).sdc
 timing_env.flat = $(call flat_env,$(1),$(2)) $(call timing_env,,$(1),$(2))
@@ -159,7 +171,8 @@ timing_name.tile = $(TILE_DESIGN)
 timing_name.top = $(TOP_DESIGN)
 timing_name.flat = $(TOP_DESIGN)_flat
 timing_inputs.tile =
-timing_inputs.top = --input $(RELEASE_TILE)/$(TILE_DESIGN)_ss.lib=$(RELEASE_TILE)/final.def --input $(RELEASE_TILE)/$(TILE_DESIGN)_ff.lib=$(RELEASE_TILE)/final.def
+timing_inputs.top = --input $(RELEASE_TILE_VIEWS_DIR)/$(TILE_DESIGN)_ss.lib=$(RELEASE_TILE)/final.def \
+  --input $(RELEASE_TILE_VIEWS_DIR)/$(TILE_DESIGN)_ff.lib=$(RELEASE_TILE)/final.def
 timing_inputs.flat =
 
 # Each grade is timed from its wrappers in the hand-off, with the same
@@ -492,8 +505,8 @@ HANDOFF_FILES = $(HANDOFF_SPARE_FILES) $(TILE_HANDOFF_VIEWS) $(TILE_HANDOFF_SDC)
 # The manifest is written last, so that it is older than no file it names.
 $(HANDOFF)/MANIFEST.txt: $(HANDOFF_FILES) flow/handoff/manifest.py
 	python3 flow/handoff/manifest.py $(HANDOFF) \
-	  $(call handoff_entries,$(TILE_DESIGN),$(RELEASE_TILE),make trim-tile (flow/common/speed_eco.tcl then flow/common/power_eco.tcl on the 1.3 tile),make trim-tile (flow/tile/views.tcl),signoff/speed/$(TILE_DESIGN).toml) \
-	  $(call handoff_entries,$(TOP_DESIGN),$(RELEASE_TOP),make metal14-top (flow/common/metal_eco.tcl after flow/common/speed_eco.tcl and flow/common/power_eco.tcl on the 1.3 top),make handoff (flow/handoff/top_views.tcl),signoff/speed/$(TOP_DESIGN).toml) \
+	  $(call handoff_entries,$(TILE_DESIGN),$(RELEASE_TILE),make trim-tile (flow/common/speed_eco.tcl then flow/common/power_eco.tcl on the 1.3 tile),make release-tile-views (flow/tile/views.tcl on sign-off's extraction),signoff/speed/$(TILE_DESIGN).toml) \
+	  $(call handoff_entries,$(TOP_DESIGN),$(RELEASE_TOP),make metal14-top (flow/common/metal_eco.tcl after flow/common/speed_eco.tcl and flow/common/power_eco.tcl on the 1.3 top),make handoff (flow/handoff/top_views.tcl on sign-off's extraction),signoff/speed/$(TOP_DESIGN).toml) \
 	  $(timing_entries) $(model_entries) $(scan_entries) $(power_entries) $(spare_entries) $(combined_entries) \
 	  > $@.tmp
 	mv $@.tmp $@

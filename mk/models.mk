@@ -16,7 +16,7 @@ MODEL_SCRIPTS = scripts/model_ports.py scripts/model_timing.tcl scripts/model_po
 # The top's models are written into the hand-off, whose folder is defined
 # later, so its default is spelled out here.
 TOP_MODEL_DIR = $(or $(HANDOFF),$(BUILD)/handoff)/$(TOP_DESIGN)
-TILE_MODEL_DIR = $(RELEASE_TILE)
+TILE_MODEL_DIR = $(RELEASE_TILE_VIEWS_DIR)
 
 model_corner.ss = SS
 model_corner.tt = TT

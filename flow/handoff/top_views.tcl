@@ -7,8 +7,15 @@ set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC_FILE)
 set_propagated_clock [all_clocks]
 
-source $::env(PLATFORM_DIR)/setRC.tcl
-extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+# Views from sign-off's extraction are timed as sign-off times them. Views
+# without it keep the router's own extraction and the timer's defaults.
+if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
+  source $::env(TIMER_SETTINGS)
+  read_spef $::env(VIEW_SPEF)
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+}
 
 set corner $::env(VIEW_CORNER)
 set view_dir $::env(VIEW_DIR)

@@ -7,12 +7,22 @@ read_db $::env(OUT_DIR)/final.odb
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC_FILE)
 set_propagated_clock [all_clocks]
-source $::env(PLATFORM_DIR)/setRC.tcl
-extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+
+# Views from sign-off's extraction are timed as sign-off times them. Views
+# without it keep the router's own extraction and the timer's defaults, so
+# that the earlier releases' views are written as they were.
+if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
+  source $::env(TIMER_SETTINGS)
+  read_spef $::env(VIEW_SPEF)
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+}
 
 set corner $::env(VIEW_CORNER)
-write_timing_model -library_name $::env(DESIGN)_$corner $::env(OUT_DIR)/$::env(DESIGN)_$corner.lib
+set view_dir [expr {[info exists ::env(VIEW_DIR)] ? $::env(VIEW_DIR) : $::env(OUT_DIR)}]
+write_timing_model -library_name $::env(DESIGN)_$corner $view_dir/$::env(DESIGN)_$corner.lib
 
 if {$corner == "ss"} {
-  write_abstract_lef -bloat_occupied_layers $::env(OUT_DIR)/$::env(DESIGN).lef
+  write_abstract_lef -bloat_occupied_layers $view_dir/$::env(DESIGN).lef
 }
