@@ -2136,6 +2136,12 @@ The timing model omits exceptions with ``-to`` or ``-through``. In the
 functional SDC these are the bounds between ``reg_clk`` and ``core_clk``,
 which concern paths between registers inside the block, not port paths.
 
+The top's resets (``core_rst_n`` and ``reg_rst_n``) are bounded in every
+mode by ``set_max_delay -ignore_clock_latency`` from the pin, which a setup
+arc against the clock cannot carry, so their arcs in the top's models are
+not a bound. The mode files of ``sdc/`` carry the bound, and the model
+reports list these arcs apart, without judging them.
+
 Some checks pass on evidence short of a proof:
 
 * The mutant checks of both levels meet their bars with survivors: at the

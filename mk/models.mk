@@ -2,9 +2,9 @@
 # Each Liberty model of the tile and the top is read in a wrapper of its own
 # cell, and the level's netlist with sign-off's extraction is timed beside it
 # under the same port constraints in function. Every arc of the model must
-# come within the limit of the flat figure at the same port and edge. The top
-# is timed flat with the tile's netlist under every instance, as in the flat
-# timing checks.
+# come within the limit of the flat figure at the same port and edge, except
+# the arcs of the top's resets, which are listed. The top is timed flat with
+# the tile's netlist under every instance, as in the flat timing checks.
 MODELS = $(BUILD)/models
 MODEL_THREADS = 4
 MODEL_LIMIT_PS = 5
@@ -34,6 +34,17 @@ model_layout.$(TILE_DESIGN) = --layout $(RELEASE_TILE)/final.def --signoff $(TIL
 model_def.$(TOP_DESIGN) = $(RELEASE_TOP)/final.def
 model_def.$(TILE_DESIGN) = $(RELEASE_TILE)/final.def
 
+# The top's resets are bounded from the pin by set_max_delay
+# -ignore_clock_latency in every mode, which a setup arc against the clock
+# cannot carry, so their arcs are listed in the report and not judged. The
+# hand-off's mode files carry the bound to the integrator.
+MODEL_UNREPRESENTED.$(TOP_DESIGN) = core_rst_n reg_rst_n
+MODEL_UNREPRESENTED.$(TILE_DESIGN) =
+MODEL_UNREPRESENTED_REASON = --reason 'The mode bounds these ports with set_max_delay -ignore_clock_latency from the pin,' \
+  --reason 'which a setup arc against the clock cannot carry. The hand-off SDC carries the bound.'
+model_unrepresented = $(addprefix --unrepresented ,$(MODEL_UNREPRESENTED.$(1))) \
+  $(if $(MODEL_UNREPRESENTED.$(1)),$(MODEL_UNREPRESENTED_REASON))
+
 # $(1) design, $(2) corner, $(3) model
 model_session_env = DESIGN=model_wrapper SIDE=model THREADS=$(MODEL_THREADS) TIMER_SETTINGS=$(TIMER_SETTINGS) \
   LIB_FILES=$(abspath $(3)) NETLIST=$(CURDIR)/$(MODELS)/$(1)_$(2)/wrapper.v \
@@ -57,7 +68,7 @@ define model_check
 	  $(model_layout.$(1)) --input $(3)=$(model_def.$(1)) --out $(MODELS)/$(1)_$(2)/header
 	python3 scripts/model_ports.py compare --label "$(1) $(2)" --lib $(3) --arcs $(MODELS)/$(1)_$(2)/arcs.tsv \
 	  --model $(MODELS)/$(1)_$(2)/model.txt --flat $(MODELS)/$(1)_$(2)/flat.txt --limit $(MODEL_LIMIT_PS) \
-	  --header $(MODELS)/$(1)_$(2)/header --report $@ > $(MODELS)/$(1)_$(2)/verdict.txt; \
+	  $(call model_unrepresented,$(1)) --header $(MODELS)/$(1)_$(2)/header --report $@ > $(MODELS)/$(1)_$(2)/verdict.txt; \
 	  grep -Eq '^(PASS|FAIL) models $(1) $(2): worst difference' $(MODELS)/$(1)_$(2)/verdict.txt \
 	  || { cat $(MODELS)/$(1)_$(2)/verdict.txt; exit 1; }
 endef
@@ -72,7 +83,7 @@ $(TOP_MODEL_REPORTS): $(MODELS)/$(TOP_DESIGN)_%.rpt: $(TOP_MODEL_DIR)/$(TOP_DESI
 $(TILE_MODEL_REPORTS): $(MODELS)/$(TILE_DESIGN)_%.rpt: $(TILE_MODEL_DIR)/$(TILE_DESIGN)_%.lib $(MODEL_SCRIPTS)
 	$(call model_check,$(TILE_DESIGN),$*,$<)
 
-.PHONY: check-models check-models-wrong
+.PHONY: check-models check-models-wrong check-models-listed
 
 check-models: $(MODEL_REPORTS)
 	@for report in $(basename $(MODEL_REPORTS)); do \
@@ -80,6 +91,24 @@ check-models: $(MODEL_REPORTS)
 	  grep -E '^FAIL models [^:]*: [^w]' $$report/verdict.txt | head -n 5; \
 	done
 	@! grep -q '^FAIL' $(addsuffix /verdict.txt,$(basename $(MODEL_REPORTS)))
+
+# The top's resets are listed by their exact names only. Without the list
+# the slow comparison must fail on core_rst_n, and a name that is no port
+# of the model must fail too.
+model_top_compare = python3 scripts/model_ports.py compare --lib $(TOP_MODEL_DIR)/$(TOP_DESIGN)_ss.lib \
+  --arcs $(MODELS)/$(TOP_DESIGN)_ss/arcs.tsv --model $(MODELS)/$(TOP_DESIGN)_ss/model.txt \
+  --flat $(MODELS)/$(TOP_DESIGN)_ss/flat.txt --limit $(MODEL_LIMIT_PS)
+
+MODEL_LISTED = $(MODELS)/listed
+
+check-models-listed: $(MODELS)/$(TOP_DESIGN)_ss.rpt
+	rm -rf $(MODEL_LISTED) && mkdir -p $(MODEL_LISTED)
+	! $(model_top_compare) --label "$(TOP_DESIGN) ss unlisted" --report $(MODEL_LISTED)/unlisted.txt > $(MODEL_LISTED)/unlisted_verdict.txt
+	grep -E '^FAIL models $(TOP_DESIGN) ss unlisted: core_rst_n setup (rise|fall): ' $(MODEL_LISTED)/unlisted_verdict.txt
+	! $(model_top_compare) --label "$(TOP_DESIGN) ss misnamed" --unrepresented core_rst $(MODEL_UNREPRESENTED_REASON) \
+	  --report $(MODEL_LISTED)/misnamed.txt > $(MODEL_LISTED)/misnamed_verdict.txt
+	grep -x 'FAIL models $(TOP_DESIGN) ss misnamed: port core_rst, listed as not represented by the model, is not a port of the model' \
+	  $(MODEL_LISTED)/misnamed_verdict.txt
 
 # A copy of the tile's slow model has the late rise of one output 20 ps later.
 # Against the same flat figures the check must then fail on that arc, which
@@ -89,7 +118,7 @@ MODEL_WRONG = $(MODELS)/wrong
 MODEL_WRONG_PIN = res_valid
 MODEL_WRONG_PS = 20
 
-check-models-wrong: $(MODELS)/$(TILE_DESIGN)_ss.rpt
+check-models-wrong: $(MODELS)/$(TILE_DESIGN)_ss.rpt check-models-listed
 	rm -rf $(MODEL_WRONG) && mkdir -p $(MODEL_WRONG)
 	python3 scripts/model_ports.py shift --lib $(TILE_MODEL_DIR)/$(TILE_DESIGN)_ss.lib --pin $(MODEL_WRONG_PIN) \
 	  --table cell_rise --add $(MODEL_WRONG_PS) --out $(MODEL_WRONG)/$(TILE_DESIGN)_ss.lib
@@ -108,3 +137,4 @@ check-models-wrong: $(MODELS)/$(TILE_DESIGN)_ss.rpt
 	  --arc '$(MODEL_WRONG_PIN) max rise' --add $(MODEL_WRONG_PS) --limit $(MODEL_LIMIT_PS) \
 	  --conditions $(MODEL_WRONG)/conditions.sdc
 	grep -E '^FAIL models $(TILE_DESIGN) ss moved: $(MODEL_WRONG_PIN) max rise: .*difference \+' $(MODEL_WRONG)/verdict.txt
+

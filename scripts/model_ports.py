@@ -339,11 +339,29 @@ def compare(arguments):
     for name in sorted(flat_ports - set(ports), key=port_key):
         faults.append(f"port {name} of the flat design is missing from the model")
 
+    unrepresented = set(arguments.unrepresented)
+    for name in sorted(unrepresented - set(ports), key=port_key):
+        faults.append(f"port {name}, listed as not represented by the model, is not a port of the model")
+
     rows = []
+    listed = []
     untimed = []
     worst = None
     for name in sorted(ports, key=port_key):
         kind, arcs, load = ports[name]
+        if name in unrepresented:
+            for check in ("setup", "hold") if kind == "input" else ("max", "min"):
+                for edge in ("rise", "fall"):
+                    key = (name, check, edge)
+                    if key not in model or key not in flat:
+                        faults.append(f"{name} {check} {edge}: no figure in the {'model' if key not in model else 'flat'} session")
+                        continue
+                    model_value, flat_value = model[key], flat[key]
+                    if model_value is None and flat_value is None:
+                        continue
+                    difference = None if model_value is None or flat_value is None else model_value - flat_value
+                    listed.append((name, f"{check} {edge}", load, model_value, flat_value, difference))
+            continue
         if kind == "clock":
             untimed.append((name, "clock port"))
             continue
@@ -386,7 +404,8 @@ def compare(arguments):
         summary = f"worst difference {worst[0]:+.2f} ps at {worst[1]} {worst[2]}"
     verdict = "FAIL" if faults else "PASS"
     line = (f"{verdict} models {label}: {summary}, {len([row for row in rows if row[5] is not None])} arcs, "
-            f"{len(over)} over {arguments.limit:g} ps, {len(untimed)} ports without arcs")
+            f"{len(over)} over {arguments.limit:g} ps, {len(untimed)} ports without arcs"
+            + (f", {len(listed)} arcs not represented" if unrepresented else ""))
 
     # distribution of the differences
     buckets = [1, 2, 5, 10, 20, 50]
@@ -418,13 +437,21 @@ def compare(arguments):
         report.append("faults")
         report += [f"  {fault}" for fault in faults]
         report.append("")
-    report.append(f"{'port':<24} {'arc':<12} {'load fF':>8} {'model':>10} {'flat':>10} {'difference':>11}")
-    for name, arc, load, model_value, flat_value, difference in rows:
-        text = [f"{value:10.2f}" if value is not None else f"{'untimed':>10}" for value in (model_value, flat_value)]
-        report.append(f"{name:<24} {arc:<12} {load or '-':>8} {text[0]} {text[1]} "
-                      f"{difference:+11.2f}" if difference is not None else
-                      f"{name:<24} {arc:<12} {load or '-':>8} {text[0]} {text[1]} {'-':>11}")
-    report.append("")
+    def table(table_rows):
+        report.append(f"{'port':<24} {'arc':<12} {'load fF':>8} {'model':>10} {'flat':>10} {'difference':>11}")
+        for name, arc, load, model_value, flat_value, difference in table_rows:
+            text = [f"{value:10.2f}" if value is not None else f"{'untimed':>10}" for value in (model_value, flat_value)]
+            report.append(f"{name:<24} {arc:<12} {load or '-':>8} {text[0]} {text[1]} "
+                          f"{difference:+11.2f}" if difference is not None else
+                          f"{name:<24} {arc:<12} {load or '-':>8} {text[0]} {text[1]} {'-':>11}")
+        report.append("")
+
+    table(rows)
+    if unrepresented:
+        report.append("arcs not represented by the model, listed and not judged")
+        report += [f"  {line}" for line in arguments.reason]
+        report.append("")
+        table(listed)
     report.append("ports without arcs")
     for name, reason in untimed:
         report.append(f"  {name:<24} {reason}")
@@ -537,6 +564,8 @@ def main():
     command.add_argument("--limit", type=float, default=ARC_LIMIT_PS)
     command.add_argument("--header")
     command.add_argument("--faults", type=int, default=10)
+    command.add_argument("--unrepresented", action="append", default=[], help="a port whose arcs are listed, not judged")
+    command.add_argument("--reason", action="append", default=[], help="a line of the reason, for the report")
     command.add_argument("--report", required=True)
     command = commands.add_parser("shift")
     command.add_argument("--lib", required=True)
