@@ -33,9 +33,9 @@ include flow/tile/config.mk
 include flow/top/config.mk
 -include mk/ci.mk
 include mk/checks.mk
-include mk/gap.mk
 include mk/views.mk
 include mk/models.mk
+include mk/gap.mk
 include mk/eco.mk
 include mk/revision.mk
 include mk/release14.mk

@@ -1,6 +1,7 @@
 # top alone against the flat engine
 # Every endpoint is timed twice on sign-off's extraction of the release: in
-# the session that sign-off's top run uses, with the tile's views, and flat,
+# the session that sign-off's top run uses, with the tile's views written on
+# the tile's sign-off extraction, and flat,
 # with the tile's netlist and extraction under every tile instance. The
 # tiles' interface registers are compared through their pins.
 
@@ -15,7 +16,7 @@ corner_lower = $(if $(filter SS,$(1)),ss,$(if $(filter FF,$(1)),ff,tt))
 # $(1) session, $(2) mode, $(3) corner, $(4) grade
 gap_env = DESIGN=$(TOP_DESIGN) SESSION=$(1) MODE=$(2) CORNER=$(3) THREADS=$(GAP_THREADS) \
   CHECKS='$(if $(filter SS,$(3)),setup hold,hold)' TIMER_SETTINGS=$(TIMER_SETTINGS) $(GRADE_ENV.$(4)) \
-  LIB_FILES='$(call vt_libs,$(3),RVT LVT SLVT) $(CURDIR)/$(SRAM_LIB)$(if $(filter top,$(1)), $(CURDIR)/$(RELEASE_TILE)/$(TILE_DESIGN)_$(call corner_lower,$(3)).lib)' \
+  LIB_FILES='$(call vt_libs,$(3),RVT LVT SLVT) $(CURDIR)/$(SRAM_LIB)$(if $(filter top,$(1)), $(CURDIR)/$(RELEASE_TILE_VIEWS_DIR)/$(TILE_DESIGN)_$(call corner_lower,$(3)).lib)' \
   NETLIST=$(call grade_signoff,$(TOP_DESIGN),$(4))/layout/final.v \
   SPEF=$(call grade_signoff,$(TOP_DESIGN),$(4))/parasitics/$(3).spef \
   BLOCK_NETLIST=$(call grade_signoff,$(TILE_DESIGN),$(4))/layout/final.v \
@@ -26,7 +27,7 @@ gap_file = $(GAP)/$(4)/$(1)_$(2)-$(3).tsv
 
 define gap_rule
 $(call gap_file,$(1),$(2),$(3),$(4)): scripts/timing_gap.tcl $(wildcard constraints/$(TOP_DESIGN)_*) constraints/hxe_grade.tcl \
-    $(TIMER_SETTINGS)
+    $(TIMER_SETTINGS) $(if $(filter top,$(1)),$(RELEASE_TILE_VIEWS_DIR)/$(TILE_DESIGN)_$(call corner_lower,$(3)).lib)
 	mkdir -p $$(@D)
 	@echo timing gap $(1) $(2) $(3) $(4); env $$(call gap_env,$(1),$(2),$(3),$(4)) OUT_FILE=$$(CURDIR)/$$@ \
 	  REPORT_ENDPOINTS='$$(GAP_REPORT_ENDPOINTS)' $$(call run_layout,scripts/timing_gap.tcl,$$@.log)

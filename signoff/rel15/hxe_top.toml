@@ -16,7 +16,7 @@ gds = "build/metal15/top/final.gds"
 name = "hxe_tile"
 lef = "build/recover15/tile/hxe_tile.lef"
 gds = "build/recover15/tile/final.gds"
-lib = { slow = "build/recover15/tile/hxe_tile_ss.lib", typical = "build/recover15/tile/hxe_tile_tt.lib", fast = "build/recover15/tile/hxe_tile_ff.lib" }
+lib = { slow = "build/recover15/tile/signoff_views/hxe_tile_ss.lib", typical = "build/recover15/tile/signoff_views/hxe_tile_tt.lib", fast = "build/recover15/tile/signoff_views/hxe_tile_ff.lib" }
 report = "build/signoff/rel15/hxe_tile/report.json"
 
 [frozen]
