@@ -53,33 +53,39 @@ $(SHIFT)/top_chains.hex: $(SHIFT_TILE_CHAINS) $(SHIFT_TOP_CHAINS)
 SHIFT_TILE_FILES = -DSHIFT_TILE rtl/hxe_pkg.sv $(SHIFT_MODELS) $(SHIFT_TILE_NETLIST) tests/sim/hxe_shift_tb.sv
 SHIFT_TOP_FILES = rtl/hxe_pkg.sv $(SHIFT_MODELS) $(SHIFT_TILE_NETLIST) $(SHIFT_TOP_NETLIST) tests/sim/hxe_shift_tb.sv
 
-check-shift-tile: $(SHIFT)/tile_chains.hex $(SHIFT)/models/vt.done
+check-shift-tile: $(SHIFT)/tile_chains.hex $(SHIFT)/models/vt.done $(SHIFT_TILE_NETLIST)
 	$(call shift_sim,$(SHIFT_TILE_FILES),$(SHIFT)/tile.log,+chains=$< +seed=$(SHIFT_SEED)) \
 	  || { tail -n 20 $(SHIFT)/tile.log; exit 1; }
 	grep -E '^(chain|shift)' $(SHIFT)/tile.log
 	grep -qx 'SHIFT PASS' $(SHIFT)/tile.log && echo 'check-shift-tile PASS'
 
 # One expected bit of chain 1 is flipped, and the testbench must fail on it.
-check-shift-tile-flip: $(SHIFT)/tile_chains.hex $(SHIFT)/models/vt.done
+check-shift-tile-flip: $(SHIFT)/tile_chains.hex $(SHIFT)/models/vt.done $(SHIFT_TILE_NETLIST)
 	! $(call shift_sim,$(SHIFT_TILE_FILES),$(SHIFT)/tile_flip.log,+chains=$< +seed=$(SHIFT_SEED) +flip_chain=1)
 	grep -m1 'chain 1 round' $(SHIFT)/tile_flip.log
 	grep -x 'SHIFT FAIL: 1 errors' $(SHIFT)/tile_flip.log
 
-check-shift-top: $(SHIFT)/top_chains.hex $(SHIFT)/models/vt.done
+# The activity of the power reports and the IR solves comes from this run,
+# so the dump is a file of its own rule, as at the other grades.
+check-shift-top: $(SHIFT)/top_shift.vcd
+
+$(SHIFT)/top_shift.vcd: $(SHIFT)/top_chains.hex $(SHIFT)/models/vt.done $(SHIFT_TILE_NETLIST) $(SHIFT_TOP_NETLIST) \
+    tests/sim/hxe_shift_tb.sv
 	$(call shift_sim,$(SHIFT_TOP_FILES),$(SHIFT)/top.log,+chains=$< +seed=$(SHIFT_SEED) \
-	  +vcd=$(SHIFT)/top_shift.vcd +vcd_rounds=$(SHIFT_VCD_ROUNDS)) \
+	  +vcd=$@.tmp +vcd_rounds=$(SHIFT_VCD_ROUNDS)) \
 	  || { tail -n 20 $(SHIFT)/top.log; exit 1; }
 	grep -E '^(chain|shift|activity)' $(SHIFT)/top.log
 	grep -qx 'SHIFT PASS' $(SHIFT)/top.log && echo 'check-shift-top PASS'
+	mv $@.tmp $@
 
-check-capture: $(SHIFT)/top_chains.hex $(SHIFT)/models/vt.done
+check-capture: $(SHIFT)/top_chains.hex $(SHIFT)/models/vt.done $(SHIFT_TILE_NETLIST) $(SHIFT_TOP_NETLIST)
 	$(call shift_sim,$(SHIFT_TOP_FILES),$(SHIFT)/capture.log,+chains=$< +seed=$(SHIFT_SEED) +rounds=12 +capture) \
 	  || { tail -n 20 $(SHIFT)/capture.log; exit 1; }
 	grep -E '^capture' $(SHIFT)/capture.log
 	grep -qx 'CAPTURE PASS' $(SHIFT)/capture.log && echo 'check-capture PASS'
 
 # The testbench is told to expect three capture pulses, and must fail at every gate.
-check-capture-three: $(SHIFT)/top_chains.hex $(SHIFT)/models/vt.done
+check-capture-three: $(SHIFT)/top_chains.hex $(SHIFT)/models/vt.done $(SHIFT_TILE_NETLIST) $(SHIFT_TOP_NETLIST)
 	! $(call shift_sim,$(SHIFT_TOP_FILES),$(SHIFT)/capture_three.log,+chains=$< +seed=$(SHIFT_SEED) +rounds=12 +capture +capture_pulses=3)
 	grep 'passed 2 capture pulses, expected 3' $(SHIFT)/capture_three.log
 	grep -x 'CAPTURE FAIL: 5 errors' $(SHIFT)/capture_three.log
@@ -123,8 +129,9 @@ $(SHIFT)/power_tile.log: $(SHIFT)/activity.done scripts/shift_power.tcl
 
 POWER_TOP_LEFS = $(POWER_CELL_LEFS) $(POWER_PLATFORM)/lef/fakeregfile_128x64.lef $(RELEASE_TILE)/hxe_tile.lef
 POWER_TOP_LIBS = $(POWER_CELL_LIBS) $(BUILD)/platform/fakeregfile_128x64_nopower.lib $(RELEASE_TILE)/hxe_tile_tt.lib
+POWER_TOP_MADE = $(RELEASE_TILE)/hxe_tile.lef $(RELEASE_TILE)/hxe_tile_tt.lib $(BUILD)/platform/fakeregfile_128x64_nopower.lib
 
-$(SHIFT)/power_top.log: $(SHIFT)/activity.done scripts/shift_power.tcl
+$(SHIFT)/power_top.log: $(SHIFT)/activity.done scripts/shift_power.tcl $(POWER_TOP_MADE)
 	$(call run_power,top,$(POWER_TOP_LEFS),$(POWER_TOP_LIBS),constraints/hxe_top_shift.sdc,$(POWER_SCOPE),\
 	  $(SHIFT)/activity_top.tcl,$(IR_TOP_SHIFT_CLOCKS),$@)
 
@@ -133,21 +140,36 @@ shift_power_report = python3 scripts/shift_power.py report --tile-log $(3)/power
   --tile-report $(SIGNOFF_DIR)/hxe_tile$(GRADE_SUFFIX.$(4))/report.json \
   --top-report $(SIGNOFF_DIR)/hxe_top$(GRADE_SUFFIX.$(4))/report.json \
   --top-limits $(GRADE_LIMITS.hxe_top.$(4)) --top-netlist $(SHIFT_TOP_NETLIST) --out $(2)
+# $(1) speed grade, $(2) shift folder
+shift_power_inputs = $(2)/power_tile.log $(2)/power_top.log scripts/shift_power.py $(GRADE_LIMITS.hxe_top.$(1)) \
+  $(SHIFT_TOP_NETLIST) $(SIGNOFF_DIR)/hxe_tile$(GRADE_SUFFIX.$(1))/report.json \
+  $(SIGNOFF_DIR)/hxe_top$(GRADE_SUFFIX.$(1))/report.json
 
-shift-power: $(SHIFT)/power_tile.log $(SHIFT)/power_top.log
-	$(call shift_power_report,$(SHIFT)/power_top.log,$(SHIFT)/shift_power.json,$(SHIFT),$(GRADE_DEFAULT))
+# The IR solves read the result, so its rule is the only one that writes it.
+# A failing report still leaves its result for the solves, and the verdict
+# is taken from the report's lines.
+# $(1) result, $(2) speed grade, $(3) shift folder
+define shift_power_result
+	$(call shift_power_report,$(3)/power_top.log,$(1).tmp,$(3),$(2)) > $(3)/shift_power.txt \
+	  || grep -q '^shift-power FAIL: ' $(3)/shift_power.txt || { cat $(3)/shift_power.txt; exit 1; }
+	mv $(1).tmp $(1)
+endef
+
+$(SHIFT)/shift_power.json $(SHIFT)/shift_power.txt &: $(call shift_power_inputs,$(GRADE_DEFAULT),$(SHIFT))
+	$(call shift_power_result,$(SHIFT)/shift_power.json,$(GRADE_DEFAULT),$(SHIFT))
+
+shift-power: $(SHIFT)/shift_power.txt
+	cat $(SHIFT)/shift_power.txt
+	grep -q '^shift-power PASS: ' $(SHIFT)/shift_power.txt
 
 # The top keeps its generated shift clocks, and the report must fail on the
 # gated trees, whose activity the timer then derives at the clock gates.
-shift-power-wrong: $(SHIFT)/power_tile.log $(SHIFT)/activity.done scripts/shift_power.tcl
+shift-power-wrong: $(SHIFT)/power_tile.log $(SHIFT)/activity.done scripts/shift_power.tcl $(POWER_TOP_MADE)
 	$(call run_power,top,$(POWER_TOP_LEFS),$(POWER_TOP_LIBS),constraints/hxe_top_shift.sdc,$(POWER_SCOPE),\
 	  $(SHIFT)/activity_top.tcl,,$(SHIFT)/power_top_kept.log)
 	! $(call shift_power_report,$(SHIFT)/power_top_kept.log,$(SHIFT)/shift_power_kept.json,$(SHIFT),$(GRADE_DEFAULT)) \
 	  > $(SHIFT)/shift_power_kept.txt
 	grep '^shift-power FAIL: .* simulated activity replaced on $(POWER_SCOPE) ([0-9]* pins)$$' $(SHIFT)/shift_power_kept.txt
-
-$(SHIFT)/shift_power.json:
-	@echo "$@ is missing: run make shift-power first"; exit 1
 
 # other speed grades
 # The top is simulated again at the grade's core period, so that the nets of
@@ -184,22 +206,23 @@ $(SHIFT)/$(1)/power_tile.log: $(SHIFT)/$(1)/activity.done scripts/shift_power.tc
 	  $$(foreach tile,$$(POWER_TILES),$$(POWER_SCOPE)/u_tile$$(tile)),\
 	  $$(foreach tile,$$(POWER_TILES),$(SHIFT)/$(1)/activity_tile$$(tile).tcl),,$$@,$$(GRADE_ENV.$(1)))
 
-$(SHIFT)/$(1)/power_top.log: $(SHIFT)/$(1)/activity.done scripts/shift_power.tcl
+$(SHIFT)/$(1)/power_top.log: $(SHIFT)/$(1)/activity.done scripts/shift_power.tcl $$(POWER_TOP_MADE)
 	$$(call run_power,top,$$(POWER_TOP_LEFS),$$(POWER_TOP_LIBS),constraints/hxe_top_shift.sdc,$$(POWER_SCOPE),\
 	  $(SHIFT)/$(1)/activity_top.tcl,$$(IR_TOP_SHIFT_CLOCKS),$$@,$$(GRADE_ENV.$(1)))
 
-shift-power-$(1): $(SHIFT)/$(1)/power_tile.log $(SHIFT)/$(1)/power_top.log
-	$$(call shift_power_report,$(SHIFT)/$(1)/power_top.log,$(SHIFT)/$(1)/shift_power.json,$(SHIFT)/$(1),$(1))
+$(SHIFT)/$(1)/shift_power.json $(SHIFT)/$(1)/shift_power.txt &: $$(call shift_power_inputs,$(1),$(SHIFT)/$(1))
+	$$(call shift_power_result,$(SHIFT)/$(1)/shift_power.json,$(1),$(SHIFT)/$(1))
 
-shift-power-$(1)-wrong: $(SHIFT)/$(1)/power_tile.log $(SHIFT)/$(1)/activity.done scripts/shift_power.tcl
+shift-power-$(1): $(SHIFT)/$(1)/shift_power.txt
+	cat $(SHIFT)/$(1)/shift_power.txt
+	grep -q '^shift-power PASS: ' $(SHIFT)/$(1)/shift_power.txt
+
+shift-power-$(1)-wrong: $(SHIFT)/$(1)/power_tile.log $(SHIFT)/$(1)/activity.done scripts/shift_power.tcl $$(POWER_TOP_MADE)
 	$$(call run_power,top,$$(POWER_TOP_LEFS),$$(POWER_TOP_LIBS),constraints/hxe_top_shift.sdc,$$(POWER_SCOPE),\
 	  $(SHIFT)/$(1)/activity_top.tcl,,$(SHIFT)/$(1)/power_top_kept.log,$$(GRADE_ENV.$(1)))
 	! $$(call shift_power_report,$(SHIFT)/$(1)/power_top_kept.log,$(SHIFT)/$(1)/shift_power_kept.json,$(SHIFT)/$(1),$(1)) \
 	  > $(SHIFT)/$(1)/shift_power_kept.txt
 	grep '^shift-power FAIL: .* simulated activity replaced on $$(POWER_SCOPE) ([0-9]* pins)$$$$' $(SHIFT)/$(1)/shift_power_kept.txt
-
-$(SHIFT)/$(1)/shift_power.json:
-	@echo "$$@ is missing: run make shift-power-$(1) first"; exit 1
 endef
 
 $(foreach grade,$(filter-out $(GRADE_DEFAULT),$(GRADES)),$(eval $(call shift_grade,$(grade))))
