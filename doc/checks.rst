@@ -389,8 +389,9 @@ The make rules, which name the simulator and the layout tool, are in
    make check-shift-top-1.25ghz shift-power-1.25ghz shift-power-1.25ghz-wrong
    make check-combined-ir-1.25ghz check-combined-ir-1.25ghz-tight
 
-``shift-power`` needs the VCD of ``check-shift-top`` and the finished
-sign-off runs of both levels. The tile and top simulations take about 1 s
+``shift-power`` runs the simulation of ``check-shift-top`` first when its
+VCD is missing or older than the netlists, and needs the finished sign-off
+runs of both levels. The tile and top simulations take about 1 s
 and 1 minute, the power of both levels about 20 s and the four IR solves
 about 20 s.
 

@@ -44,14 +44,14 @@ flat_grade_env = $(call flat_env,$(1),$(2)) $(GRADE_ENV) \
 
 check-flat-timing-1.25ghz: $(FLAT_GRADE_TARGETS)
 
-$(FLAT_TARGETS): check-flat-%:
+$(FLAT_TARGETS): check-flat-%: $(SRAM_LIB)
 	mkdir -p $(FINAL_CHECKS)
 	@echo flat timing $*; env $(call flat_env,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*))) \
 	  REPORT_FILE=$(FINAL_CHECKS)/flat_$*.rpt \
 	  $(call run_layout,scripts/flat_timing.tcl,$(FINAL_CHECKS)/flat_$*.log)
 	@grep -E '^(PASS|FAIL) ' $(FINAL_CHECKS)/flat_$*.log
 
-$(FLAT_GRADE_TARGETS): check-flat-1.25ghz-%:
+$(FLAT_GRADE_TARGETS): check-flat-1.25ghz-%: $(SRAM_LIB)
 	mkdir -p $(FINAL_CHECKS)
 	@echo flat timing 1.25 GHz $*; env $(call flat_grade_env,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*))) \
 	  REPORT_FILE=$(FINAL_CHECKS)/flat_1.25ghz_$*.rpt \
@@ -69,7 +69,7 @@ check-flat-timing-tight: check-flat-func-SS
 	  then echo "limit $$tight ps: check passed"; exit 1; fi; \
 	  grep "^FAIL flat timing .* setup: WNS $$measured ps.*limit $$tight ps" $$log
 
-check-flat-timing-missing:
+check-flat-timing-missing: $(SRAM_LIB)
 	mkdir -p $(FINAL_CHECKS)
 	! ( env $(call flat_env,func,SS) NETLIST=$(FINAL_CHECKS)/absent.v \
 	  $(call run_layout,scripts/flat_timing.tcl,$(FINAL_CHECKS)/flat_missing.log) ) > /dev/null
@@ -77,7 +77,8 @@ check-flat-timing-missing:
 
 # SLVT and hold buffer shares
 
-check-vt-hold:
+check-vt-hold: $(RELEASE_TOP)/final.v $(RELEASE_TILE)/final.v $(TOP)/4_cts.odb $(TOP)/5_route.odb \
+    $(TILE)/4_cts.odb $(TILE)/5_route.odb
 	python3 scripts/vt_hold_share.py --lib $(SHARE_LIBS) --top $(RELEASE_TOP)/final.v \
 	  --block $(TILE_DESIGN) $(RELEASE_TILE)/final.v --macro $(SRAM_CELL) \
 	  --repair-log $(TOP)/4_cts.log $(TOP)/5_route.log \
@@ -85,7 +86,8 @@ check-vt-hold:
 
 # stagger and chains
 
-check-stagger:
+check-stagger: $(RELEASE_TOP)/final.v $(RELEASE_SRC)/.done $(RELEASE_TILE)/reports/3_scan_chains.rpt \
+    $(RELEASE_TOP)/reports/3_scan_chains.rpt
 	python3 scripts/check_stagger.py --netlist $(RELEASE_TOP)/final.v --lib $(SHARE_LIBS) \
 	  --rtl $(RELEASE_SRC)/rtl/hxe_test_clock.sv \
 	  --chains $(RELEASE_TILE)/reports/3_scan_chains.rpt $(RELEASE_TOP)/reports/3_scan_chains.rpt
@@ -157,20 +159,20 @@ coef_reset_verdict = grep -E '^(step|sweep|FIGURE|COEF-RESET) ' $(1); grep -qx '
 
 .PHONY: check-coef-reset check-coef-reset-tile check-coef-reset-top
 
-check-coef-reset: eco-src
+check-coef-reset: eco-src $(CHECK_SRC)/.done
 	mkdir -p $(CHECKS)
 	$(call check_sim,hxe_coef_reset_tb,$(COEF_RESET_RTL) $(CHECK_MODELS) $(COEF_RESET_TB),$(CHECKS)/coef_reset.log) \
 	  || { tail -n 20 $(CHECKS)/coef_reset.log; exit 1; }
 	$(call coef_reset_verdict,$(CHECKS)/coef_reset.log)
 
-check-coef-reset-tile: eco-src $(SHIFT)/models/vt.done
+check-coef-reset-tile: eco-src $(CHECK_SRC)/.done $(SHIFT)/models/vt.done $(ECO_TILE_NETLIST)
 	mkdir -p $(CHECKS)
 	@echo "tile netlist $(ECO_TILE_NETLIST)"
 	$(call check_gate_sim,hxe_coef_reset_tb,$(COEF_RESET_SPINE) $(SHIFT_MODELS) $(ECO_TILE_NETLIST) $(COEF_RESET_TB),\
 	  $(CHECKS)/coef_reset_tile.log,,$(COEF_RESET_DEFINES)) || { tail -n 20 $(CHECKS)/coef_reset_tile.log; exit 1; }
 	$(call coef_reset_verdict,$(CHECKS)/coef_reset_tile.log)
 
-check-coef-reset-top: eco-src $(SHIFT)/models/vt.done
+check-coef-reset-top: eco-src $(CHECK_SRC)/.done $(SHIFT)/models/vt.done $(ECO_TILE_NETLIST) $(ECO_TOP_NETLIST)
 	mkdir -p $(CHECKS)
 	@echo "top netlist $(ECO_TOP_NETLIST), tile netlist $(ECO_TILE_NETLIST)"
 	$(call check_gate_sim,hxe_coef_reset_tb,$(CHECK_SRC)/rtl/hxe_pkg.sv $(SHIFT_MODELS) $(ECO_TILE_NETLIST) $(ECO_TOP_NETLIST) \

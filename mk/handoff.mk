@@ -281,7 +281,8 @@ ir_env = $(GRADE_ENV.$(3)) THREADS=$(HANDOFF_IR_THREADS) IR_VOLTS=$(IR_VOLTS) IR
 
 # $(1) mode, $(2) grade
 define handoff_ir_solve
-$(call ir_dir,$(2))/tile_$(1)/solve.log: $(GRADE_SHIFT.$(2))/shift_power.json $(RELEASE_TILE)/final.odb scripts/ir_solve.tcl \
+$(call ir_dir,$(2))/tile_$(1)/solve.log: $(GRADE_SHIFT.$(2))/shift_power.json $(GRADE_SHIFT.$(2))/activity.done \
+    $(RELEASE_TILE)/final.odb scripts/ir_solve.tcl \
     constraints/$(TILE_DESIGN)_shift.sdc constraints/hxe_grade.tcl
 	mkdir -p $$(@D)
 	$(PROVENANCE) --run check $(TILE_LAYOUT) --signoff $(TILE_SIGNOFF)=$(RELEASE_TILE)/final.def \
@@ -294,7 +295,8 @@ $(call ir_dir,$(2))/tile_$(1)/solve.log: $(GRADE_SHIFT.$(2))/shift_power.json $(
 	mv $$@.tmp $$@
 
 $(call ir_dir,$(2))/top_$(1)/solve.log: $(call ir_dir,$(2))/tile_$(1)/solve.log $(HANDOFF_IR)/sources/VDD.vsrc \
-    $(RELEASE_TOP)/final.odb scripts/ir_solve.tcl constraints/$(TOP_DESIGN)_shift.sdc constraints/hxe_grade.tcl
+    $(GRADE_SHIFT.$(2))/activity.done $(RELEASE_TOP)/final.odb $(RELEASE_TILE)/$(TILE_DESIGN)_tt.lib $(SRAM_LIB) \
+    scripts/ir_solve.tcl constraints/$(TOP_DESIGN)_shift.sdc constraints/hxe_grade.tcl
 	mkdir -p $$(@D)
 	$(PROVENANCE) --run check $(TOP_LAYOUT) --signoff $(TOP_SIGNOFF)=$(RELEASE_TOP)/final.def \
 	  --input $(GRADE_SHIFT.$(2))/shift_power.json=$(RELEASE_TOP)/final.def --out $$(@D)/inputs
@@ -337,7 +339,7 @@ ir_summary = $(call ir_dir,$(3))/$(1)_$(2).json
 define handoff_ir_level
 $(call ir_file,$(1),$(2),$(3)).rpt $(call ir_file,$(1),$(2),$(3)).png $(call ir_summary,$(1),$(2),$(3)) &: \
     $(if $(filter func,$(2)),$(call ir_signoff,$(1),,$(3))/report.json,$(call ir_folder,$(1),$(2),$(3))/solve.log) \
-    scripts/ir_report.py flow/handoff/provenance.py
+    $(RELEASE_TILE)/final.def $(ir_def.$(1)) scripts/ir_report.py flow/handoff/provenance.py
 	mkdir -p $(HANDOFF)/$(ir_design.$(1))/ir $(call ir_dir,$(3))
 	$(PROVENANCE) --run "$(ir_source.$(2)), reported by make handoff (scripts/ir_report.py)" $(ir_layout.$(1)) \
 	  --signoff $(call ir_signoff,$(1),,$(3))=$(ir_def.$(1)) \

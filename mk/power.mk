@@ -43,8 +43,8 @@ POWER_SIGNOFF.1.5 = $(RELEASE_SIGNOFF)
 POWER_SIGNOFF_GRADES.1.5 = $(GRADES)
 POWER_ACTIVITY_SIGNOFF.1.5 = $(RELEASE_SIGNOFF)
 
-# The 1.3 top reads the 1.3 tile's views, which the flow builds with
-# spare-tile, and the 1.4 top those of trim-tile.
+# power-report builds the 1.4 layouts and the 1.5 tile, and each session
+# of a top waits for the tile's view that it reads.
 
 # sign-off runs whose parasitics a release reads; none, as said above
 POWER_SPEF_SIGNOFF.1.2 =
@@ -100,9 +100,9 @@ power_env.top = $(call power_env,$(1),$(2),$(3)) POWER_LEVEL=top POWER_DB=$(POWE
   POWER_ACTIVITY_shift=$(GRADE_SHIFT.$(3))/activity_top.tcl POWER_ACTIVITY_capture=$(GRADE_SHIFT.$(3))/activity_top.tcl \
   POWER_DROPPED_CLOCKS_shift='$(IR_TOP_SHIFT_CLOCKS)' POWER_DROPPED_CLOCKS_capture='$(IR_TOP_SHIFT_CLOCKS)'
 
-# Each session depends on a stamp of its inputs, because the layouts and
-# views have rules of the flow that a power run must never start. A file
-# that is missing drops out of the stamp and is named by the session.
+# Each session depends on a stamp of its inputs, because the layouts have
+# rules of the flow that a power run must never start. A file that is
+# missing drops out of the stamp and is named by the session.
 power_inputs.tile = $(POWER_TILE.$(1))/final.odb $(call power_cell_libs,$(2),$(SPEED_VT)) \
   $(call power_spef,$(1),$(TILE_DESIGN)) $(call power_func_activity,$(1),$(TILE_DESIGN)) $(GRADE_SHIFT.$(3))/activity_tile*.tcl \
   constraints/$(TILE_DESIGN)_*.sdc constraints/$(TILE_DESIGN)_ports.tcl constraints/hxe_grade.tcl
@@ -112,9 +112,15 @@ power_inputs.top = $(POWER_TOP.$(1))/final.odb $(call power_cell_libs,$(2),$(SPE
   constraints/$(TOP_DESIGN)_*.sdc constraints/$(TOP_DESIGN)_clocks.tcl constraints/$(TOP_DESIGN)_ports.tcl \
   constraints/hxe_grade.tcl
 
+# The shift activity, and at the top the tile's view of the corner, are
+# made before the stamp is taken, because other targets of make signoff
+# write them while the sessions run (the tiles' views under power-report).
+power_made.tile = $(GRADE_SHIFT.$(3))/activity.done
+power_made.top = $(GRADE_SHIFT.$(3))/activity.done $(POWER_TILE.$(1))/$(TILE_DESIGN)_$(call power_view,$(2)).lib
+
 # $(1) release, $(2) level, $(3) corner, $(4) grade
 define power_session
-$(call power_dir,$(1),$(4))/.stamp/$(2)_$(3): scripts/power_report.tcl FORCE
+$(call power_dir,$(1),$(4))/.stamp/$(2)_$(3): scripts/power_report.tcl $(call power_made.$(2),$(1),$(3),$(4)) FORCE
 	@$$(STAMP) $$@ $$(wildcard $$(call power_inputs.$(2),$(1),$(3),$(4))) scripts/power_report.tcl -- \
 	  $$(call power_env.$(2),$(1),$(3),$(4))
 

@@ -116,7 +116,7 @@ rel14_gate_sim = $(call check_gate_sim,hxe_revision_tb,$(REL14_SRC)/rtl/hxe_pkg.
 
 .PHONY: check-rel14-revision-top check-rel14-revision-top-wrong
 
-check-rel14-revision-top: rel14-src $(SHIFT)/models/vt.done
+check-rel14-revision-top: rel14-src $(SHIFT)/models/vt.done $(RELEASE_TOP)/final.v $(RELEASE_TILE)/final.v
 	mkdir -p $(REL14_CHECKS)
 	@echo "top netlist $(RELEASE_TOP)/final.v, tile netlist $(RELEASE_TILE)/final.v"
 	test -f $(RELEASE_TOP)/final.v && test -f $(RELEASE_TILE)/final.v

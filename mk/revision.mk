@@ -70,7 +70,7 @@ check-rev-synth: $(REV_TOP)/1_synth.v
 
 # The top of 1.0 and 1.1 has no tie pairs, and the 1.3 netlist held against
 # revision 01 has bits 0 and 1 on the other cell of their pairs.
-check-rev-synth-wrong: $(REV_TOP)/1_synth.v
+check-rev-synth-wrong: $(REV_TOP)/1_synth.v $(TOP)/1_synth.v
 	mkdir -p $(REV_CHECKS)
 	! $(check_revision) $(TOP)/synth.v > $(REV_CHECKS)/rev_synth_1.1.txt
 	grep -x 'FAIL bit 0: u_regs.u_core.g_rev\[0\].u_bit.u_hi is missing' $(REV_CHECKS)/rev_synth_1.1.txt

@@ -34,8 +34,9 @@ define signoff_grades
 	test $$first = 0 && test $$second = 0
 endef
 SIGNOFF_GRADE_CORES = 6
-# The checks run one at a time, because some read what others write.
-SIGNOFF_SCRIPT_JOBS = 1
+# Each check names as prerequisites the files that other targets write, so
+# three run at a time (runs/check_order.rst).
+SIGNOFF_SCRIPT_JOBS = 3
 
 signoff-tile: eco-src recover15-tile
 	$(call signoff_grades,tile,$(RELEASE_CONFIGS),$(RELEASE_SIGNOFF))
@@ -65,6 +66,13 @@ signoff-scripts: checks project-final-checks check-shift-tile check-shift-tile-f
   check-rel15-synth check-rel15-synth-wrong check-rel15-revision check-rel15-revision-wrong \
   check-rel15-revision-top check-rel15-revision-top-wrong check-timing-gap check-timing-gap-wrong \
   check-models check-models-wrong
+
+# netlists and logs of the flow that checks read, named here because the
+# checks' own files come before those that set these folders
+check-vt-hold: $(ECO_TILE)/final.odb
+check-revision-top: $(REV_TOP_NETLIST) $(REV_TILE_NETLIST)
+check-revision-top-wrong: $(REV_OLD_TOP_NETLIST) $(REV_OLD_TILE_NETLIST)
+check-rel14-revision-top-wrong: $(METAL_TOP)/final.v $(SPARE_TILE)/final.v
 
 # Release 1.3 as it was signed off, on the 1.2 layouts rebuilt as above. The
 # top's spare-cell layout is judged against 1.2 by the frozen and equivalence
@@ -110,5 +118,6 @@ signoff-top-1.0: signoff-tile-1.0 final-top
 	$(SIGNOFF) run signoff/hxe_top.toml $(SIGNOFF_RUN_OPTIONS) -j $(SIGNOFF_RUN_CORES) --out $(BUILD)/signoff/hxe_top
 
 .PHONY: check-final-floorplan
-check-final-floorplan: recovery-tile check-top
+check-final-floorplan: recovery-tile check-top $(RELEASE_TILE)/final.def
 	python3 scripts/check_floorplan.py $(RELEASE_TILE)/final.def --settings flow/tile/config.mk
+

@@ -302,6 +302,8 @@ Records
 * :doc:`top_closure` covers top-signoff-4 and the project's checks on it.
 * :doc:`clean_signoff` covers clean-1 and clean-2, make signoff from a clean checkout.
 * :doc:`flow_cleanup` covers flow-cleanup-1, the merge of the top's copies of common scripts.
+* :doc:`check_order` covers check-order-1 to -4, the prerequisites of the project's checks and their
+  runs at ``-j 4`` and ``-j 1``.
 * :doc:`output_buffer_depth` covers top-buffer-1, the phase length at 18 and 17 output buffer entries.
 * :doc:`ecc_faults` covers ecc-base-1, ecc-faults-1, ecc-gates-1 and ecc-other-1, the SRAM
   upsets of the ``ecc`` run.
