@@ -745,6 +745,31 @@ start has moved or a spare pin has left its net, and the start's DEF must
 be listed in ``eco/release4.md5``. ``make spare14-report-top`` writes the
 hand-off table of the stage's layout as ``spare-report-top`` does.
 
+Release inputs
+--------------
+
+``scripts/release_inputs.py`` lists the repository files that a sign-off
+target reads and compares their blobs between two commits, such as the
+commit where the release last passed and the current one. The files are
+those named by the commands of ``make -n -B`` in a worktree of each
+commit, the make files and what they include, what the sign-off
+configurations name (their includes, ``[files]``, the SDC of each mode and
+the design description with its sources), the files that Tcl and SDC files
+source, the local modules of the Python scripts, and ``runs/signoff.csv``
+for a run under ``--release``. It also counts the command lines that
+differ between the two dry runs. A file that a tool opens without its name
+appearing in any of these is not seen, and ``--also`` adds it by hand. A
+named file that a commit lacks, or a dry run that fails, stops the
+comparison with ``release_inputs FAIL``.
+
+``make release-inputs`` compares releases 1.0 to 1.3 (``make
+signoff-1.0`` to ``signoff-1.3``) with 3248680 and release 1.4 (``make
+signoff-1.4``, which was ``make signoff-tile signoff-top`` there) with
+b4cac4a. ``make
+check-release-inputs-wrong`` must find ``constraints/hxe_top_ports.tcl``
+changed between 3248680 and 1cf23ea, which the 1.0 top reads, and must
+fail on a file that the repository does not hold.
+
 Final netlist checks
 --------------------
 

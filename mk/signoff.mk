@@ -121,3 +121,41 @@ signoff-top-1.0: signoff-tile-1.0 final-top
 check-final-floorplan: recovery-tile check-top $(RELEASE_TILE)/final.def
 	python3 scripts/check_floorplan.py $(RELEASE_TILE)/final.def --settings flow/tile/config.mk
 
+# files read by each release's sign-off, against the commit where it last passed
+RELEASE_INPUTS = python3 scripts/release_inputs.py
+RELEASE_INPUTS_HEAD = HEAD
+RELEASE_INPUTS_BASE.1.0 = 3248680
+RELEASE_INPUTS_BASE.1.1 = 3248680
+RELEASE_INPUTS_BASE.1.2 = 3248680
+RELEASE_INPUTS_BASE.1.3 = 3248680
+RELEASE_INPUTS_BASE.1.4 = b4cac4a
+RELEASE_INPUTS_TARGETS.1.0 = signoff-1.0
+RELEASE_INPUTS_TARGETS.1.1 = signoff-1.1
+RELEASE_INPUTS_TARGETS.1.2 = signoff-1.2
+RELEASE_INPUTS_TARGETS.1.3 = signoff-1.3
+RELEASE_INPUTS_TARGETS.1.4 = signoff-1.4
+# 1.4 was signed off by make signoff-tile signoff-top
+RELEASE_INPUTS_BASE_TARGETS.1.4 = signoff-tile signoff-top
+RELEASE_INPUTS_OUT = $(BUILD)/release_inputs
+
+.PHONY: release-inputs check-release-inputs-wrong
+
+release-inputs:
+	mkdir -p $(RELEASE_INPUTS_OUT)
+	$(foreach release,1.0 1.1 1.2 1.3 1.4,$(RELEASE_INPUTS) --base $(RELEASE_INPUTS_BASE.$(release)) \
+	  --head $(RELEASE_INPUTS_HEAD) $(addprefix --base-target ,$(RELEASE_INPUTS_BASE_TARGETS.$(release))) \
+	  $(RELEASE_INPUTS_TARGETS.$(release)) > $(RELEASE_INPUTS_OUT)/$(release).txt \
+	  || { cat $(RELEASE_INPUTS_OUT)/$(release).txt; exit 1; }; cat $(RELEASE_INPUTS_OUT)/$(release).txt;)
+
+# Commit 1cf23ea changed the top's port constraints, which the 1.0 top reads,
+# so the comparison with 3248680 must name them, and a file that is not in
+# the repository must stop it.
+check-release-inputs-wrong:
+	mkdir -p $(RELEASE_INPUTS_OUT)
+	$(RELEASE_INPUTS) --base 3248680 --head 1cf23ea signoff-1.0 > $(RELEASE_INPUTS_OUT)/wrong_changed.txt
+	grep -x 'changed constraints/hxe_top_ports.tcl (sourced by constraints/hxe_top_func.sdc)' \
+	  $(RELEASE_INPUTS_OUT)/wrong_changed.txt
+	! $(RELEASE_INPUTS) --base 3248680 --head 1cf23ea --also signoff/absent.toml signoff-1.0 \
+	  > $(RELEASE_INPUTS_OUT)/wrong_missing.txt
+	grep -x 'release_inputs FAIL: signoff/absent.toml (named on the command line) is not in 3248680' \
+	  $(RELEASE_INPUTS_OUT)/wrong_missing.txt
