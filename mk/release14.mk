@@ -116,11 +116,16 @@ rel14_gate_sim = $(call check_gate_sim,hxe_revision_tb,$(REL14_SRC)/rtl/hxe_pkg.
 
 .PHONY: check-rel14-revision-top check-rel14-revision-top-wrong
 
-check-rel14-revision-top: rel14-src $(SHIFT)/models/vt.done $(RELEASE_TOP)/final.v $(RELEASE_TILE)/final.v
+# The netlists are those of the 1.4 stages, which stay 1.4's when a later
+# release becomes the release.
+REL14_TOP_NETLIST = $(BUILD)/metal14/top/final.v
+REL14_TILE_NETLIST = $(BUILD)/trim/tile/final.v
+
+check-rel14-revision-top: rel14-src $(SHIFT)/models/vt.done $(REL14_TOP_NETLIST) $(REL14_TILE_NETLIST)
 	mkdir -p $(REL14_CHECKS)
-	@echo "top netlist $(RELEASE_TOP)/final.v, tile netlist $(RELEASE_TILE)/final.v"
-	test -f $(RELEASE_TOP)/final.v && test -f $(RELEASE_TILE)/final.v
-	$(call rel14_gate_sim,$(RELEASE_TOP)/final.v,$(RELEASE_TILE)/final.v,$(REL14_CHECKS)/revision_top.log) \
+	@echo "top netlist $(REL14_TOP_NETLIST), tile netlist $(REL14_TILE_NETLIST)"
+	test -f $(REL14_TOP_NETLIST) && test -f $(REL14_TILE_NETLIST)
+	$(call rel14_gate_sim,$(REL14_TOP_NETLIST),$(REL14_TILE_NETLIST),$(REL14_CHECKS)/revision_top.log) \
 	  || { tail -n 20 $(REL14_CHECKS)/revision_top.log; exit 1; }
 	$(call revision_verdict,$(REL14_CHECKS)/revision_top.log)
 
