@@ -348,6 +348,10 @@ in bits 31:8 stays the same.
      - 0x48584503
      - 0x03
      - no
+   * - 1.5
+     - 0x48584504
+     - 0x04
+     - no
 
 Releases 1.0 to 1.2 have no tie pairs. Their ``ID`` is a constant whose low
 byte reads as revision 0x01, so 0x01 does not tell a layout with the
@@ -355,10 +359,12 @@ erratum of release 1.0 from one without it. Software must apply the
 erratum's workaround when ``REVISION`` is 0x01. Revision 0x02 and every later
 revision have no erratum.
 
-Release 1.4 is one layout signed off at two speed grades, 1.188 GHz and
-1.25 GHz. The grade does not show in ``ID``: both grades read 0x48584503,
-because the grade is the result of the chip's sort, not of the layout, so
-the chip must record it elsewhere.
+Releases 1.4 and 1.5 are each one layout signed off at two speed grades,
+1.188 GHz and 1.25 GHz. The grade does not show in ``ID``: both grades of
+1.5 read 0x48584504, because the grade is the result of the chip's sort,
+not of the layout, so the chip must record it elsewhere. Release 1.5 moves
+bits 0 and 1 to their tie-low cells and bit 2 to its tie-high cell in metal
+(``eco/release15/revision_top.changes``).
 
 Tile ports
 ----------
