@@ -166,3 +166,31 @@ $(RECOVER15_TOP)/reports/3_scan_chains.rpt: $(RECOVER15_TOP_START)/reports/3_sca
 	mkdir -p $(@D) && cp $< $@
 
 recover15-top: $(RECOVER15_TOP)/final.odb $(RECOVER15_TOP)/reports/3_scan_chains.rpt
+
+# pictures of 1.5: the cells whose threshold class changed from 1.4, by the
+# class they took (RVT, LVT, SLVT)
+$(RECOVER15_TILE)/changed_RVT.txt $(RECOVER15_TILE)/changed_LVT.txt $(RECOVER15_TILE)/changed_SLVT.txt &: \
+    $(TRIM_TILE)/final.def $(RECOVER15_TILE)/final.def scripts/changed_cells.py
+	python3 scripts/changed_cells.py $(TRIM_TILE)/final.def $(RECOVER15_TILE)/final.def --prefix $(RECOVER15_TILE)/changed \
+	  --ignore $(SPEED_FILL_NAMES)
+
+$(METAL15_TOP)/changed_RVT.txt $(METAL15_TOP)/changed_LVT.txt $(METAL15_TOP)/changed_SLVT.txt &: \
+    $(METAL14_TOP)/final.def $(METAL15_TOP)/final.def scripts/changed_cells.py
+	python3 scripts/changed_cells.py $(METAL14_TOP)/final.def $(METAL15_TOP)/final.def --prefix $(METAL15_TOP)/changed \
+	  --ignore $(SPEED_FILL_NAMES)
+
+$(RECOVER15_TILE)/tile_recovery.png: $(RECOVER15_TILE)/final.def $(RECOVER15_TILE)/changed_SLVT.txt flow/common/picture.tcl
+	$(picture_env) CELL_LEFS='$(call vt_lefs,$(SPEED_VT))' DEF_FILE=$(RECOVER15_TILE)/final.def HIGHLIGHT='' \
+	  HIGHLIGHT_FILES='$(RECOVER15_TILE)/changed_RVT.txt $(RECOVER15_TILE)/changed_LVT.txt $(RECOVER15_TILE)/changed_SLVT.txt' \
+	  RESOLUTION=0.05 PICTURE=$@ CONGESTION_PICTURE=$(RECOVER15_TILE)/tile_recovery_congestion.png \
+	  openroad -exit flow/common/picture.tcl > $(RECOVER15_TILE)/picture.log 2>&1
+
+$(METAL15_TOP)/top_recovery.png: $(METAL15_TOP)/final.def $(METAL15_TOP)/changed_SLVT.txt $(RECOVER15_TILE)/hxe_tile.lef flow/common/picture.tcl
+	$(picture_env) CELL_LEFS='$(call vt_lefs,$(SPEED_VT))' DEF_FILE=$(METAL15_TOP)/final.def \
+	  MACRO_LEFS='$(RECOVER15_TILE)/hxe_tile.lef $(SRAM_LEF)' HIGHLIGHT='' \
+	  HIGHLIGHT_FILES='$(METAL15_TOP)/changed_RVT.txt $(METAL15_TOP)/changed_LVT.txt $(METAL15_TOP)/changed_SLVT.txt' \
+	  RESOLUTION=0.2 PICTURE=$@ CONGESTION_PICTURE=$(METAL15_TOP)/top_recovery_congestion.png \
+	  openroad -exit flow/common/picture.tcl > $(METAL15_TOP)/picture.log 2>&1
+
+.PHONY: recover15-pictures
+recover15-pictures: $(RECOVER15_TILE)/tile_recovery.png $(METAL15_TOP)/top_recovery.png
