@@ -230,7 +230,15 @@ Port timing
 
 The port budgets below are what the chip must meet outside the block. Each
 is an external delay, counted from the mean arrival of the port's clock at
-the block's registers, with a minimum of 0. The remainder of the period is
+the spine's own registers, with a minimum of 0. These are the registers of
+the top outside the tiles, which sign-off's top run times with the tiles as
+blocks. A chip that times the engine flat counts from the same arrival,
+because the ports file leaves the tiles' registers out of the mean when it
+finds them (``spine_reference`` in ``constraints/hxe_top_ports.tcl``). The
+reference is the spine register nearest that mean at the corner, for
+instance a ``u_coll.store`` flop for ``core_clk`` at SS and FF in release-6.
+With the same reference the top alone and the flat engine agree within
+1.0 ps at every port (``runs/timing_gap.rst``). The remainder of the period is
 taken inside the block and is met by sign-off. Inputs are timed with a
 ``BUFx4_ASAP7_75t_R`` driver and outputs with 10 fF of load. Every clock
 carries 25 ps of setup and 8 ps of hold uncertainty.
@@ -544,6 +552,10 @@ than the layout that it describes.
        The top is timed with the tile's models
    * - ``timing/NAME_MODE_CORNER_1.25ghz.rpt``
      - the same at 1.25 GHz
+   * - ``timing/NAME_models_CORNER.rpt``
+     - each timing model against the level's own timing at the ports:
+       every arc with the model's and the level's figure and their
+       difference, and the ports without an arc
    * - ``timing/hxe_top_flat_MODE_CORNER.rpt``,
        ``timing/hxe_top_flat_MODE_CORNER_1.25ghz.rpt`` (top only)
      - the same for the top with the tile's netlist and extraction under
@@ -629,8 +641,29 @@ release's cells and the tile's models of the same corner, and the tile's by
 ``flow/tile/views.tcl`` into ``signoff_views/`` of the release tile, whose
 abstract must equal the one that the top's layout read. Both targets need
 the level's sign-off report and fail when its extraction is older than the
-level's final DEF. The views that the layouts of the top read while they
-are built are written on the router's own extraction, as before.
+level's final DEF. The 1.5 top's recovery, its metal stage and its
+sign-off read the tile's views of ``signoff_views/`` too. The layouts of
+releases 1.0 to 1.4 were built and signed off on views written on the
+router's own extraction, which put the 1.5 tile's clock-to-output up to
+6.6 ps late and its minimum period 9.9 ps long (``runs/timing_gap.rst``).
+The hand-off models of release 1.4 were written from the 1.0 top's
+database with the 1.0 tile's slow model, because the rule read the database
+of the first top stage, and they are replaced in 1.5.
+
+``make check-models`` compares each of these models with the timing of its
+own level at the ports (``mk/models.mk``): the tile's with the tile's
+netlist and sign-off extraction, and the top's with the flat engine, the
+tile's netlist and extraction under every instance. Both sessions of a
+comparison hold the same clocks, no uncertainty, the mode's derates, input
+delays and output delays of 0 against the port's clock, a 40 ps input
+transition and each output's load moved to the nearest point of its tables.
+The check fails when a setup or hold arc of an input, or the clock-to-output
+of an output, differs by more than 5 ps, or when an arc is timed on one side
+only. The reset inputs ``core_rst_n`` and ``reg_rst_n`` are listed apart:
+the mode bounds them with ``set_max_delay -ignore_clock_latency`` from the
+pin, which a clocked setup arc cannot carry, so the chip must take that
+bound from ``sdc/``. ``make check-models-wrong`` moves one arc by 20 ps and
+shows the check failing on it. The reports are in ``timing/``.
 
 The SPEF files are copied from the level's sign-off run
 (``build/signoff/NAME/parasitics``). The kit has one set of extraction

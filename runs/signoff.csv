@@ -229,3 +229,37 @@ hxe_top-1.4-1.25ghz,setup_slack_ns,0.012266
 hxe_top-1.4-1.25ghz,synth_cells,34728
 hxe_top-1.4-1.25ghz,timed_endpoints,116666
 hxe_top-1.4-1.25ghz,wire_length_um,450200
+hxe_top-1.5,bench_phase_cycles,136
+hxe_top-1.5,bench_stream_end_ns,34083.7
+hxe_top-1.5,bench_stream_start_ns,1601.9
+hxe_top-1.5,cell_area_um2,9085.45
+hxe_top-1.5,core_area_um2,48988.6
+hxe_top-1.5,die_area_um2,51027.3
+hxe_top-1.5,excepted_endpoints,74098
+hxe_top-1.5,exceptions,38
+hxe_top-1.5,hold_slack_ns,0.007306
+hxe_top-1.5,max_delays_ns,6.51515
+hxe_top-1.5,multicycles,11
+hxe_top-1.5,period_ns,0.84175
+hxe_top-1.5,power_mw,132.493
+hxe_top-1.5,setup_slack_ns,0.028379
+hxe_top-1.5,synth_cells,34607
+hxe_top-1.5,timed_endpoints,116666
+hxe_top-1.5,wire_length_um,450200
+hxe_top-1.5-1.25ghz,bench_phase_cycles,136
+hxe_top-1.5-1.25ghz,bench_stream_end_ns,34083.7
+hxe_top-1.5-1.25ghz,bench_stream_start_ns,1601.9
+hxe_top-1.5-1.25ghz,cell_area_um2,9085.45
+hxe_top-1.5-1.25ghz,core_area_um2,48988.6
+hxe_top-1.5-1.25ghz,die_area_um2,51027.3
+hxe_top-1.5-1.25ghz,excepted_endpoints,74098
+hxe_top-1.5-1.25ghz,exceptions,38
+hxe_top-1.5-1.25ghz,hold_slack_ns,0.007306
+hxe_top-1.5-1.25ghz,max_delays_ns,6.44
+hxe_top-1.5-1.25ghz,multicycles,11
+hxe_top-1.5-1.25ghz,period_ns,0.8
+hxe_top-1.5-1.25ghz,power_mw,139.246
+hxe_top-1.5-1.25ghz,setup_slack_ns,0.003328
+hxe_top-1.5-1.25ghz,synth_cells,34607
+hxe_top-1.5-1.25ghz,timed_endpoints,116666
+hxe_top-1.5-1.25ghz,wire_length_um,450200

@@ -1,9 +1,9 @@
 Top alone against the flat engine
 =================================
 
-Runs gap-1 to gap-4, between commits 5b8e3bb and 5b0ba7d, on the routed
-1.4 layouts (sign-off runs of release-5b, rebuilt byte for byte in this
-build), and gap-5 on the 1.5 layouts. The comparison is ``make
+Runs gap-1 to gap-3, between commits 5b8e3bb and 5b0ba7d, on the routed
+1.4 layouts (sign-off runs of release-5b's commit, whose layouts this build
+rebuilt byte for byte), and gap-4 on the 1.5 layouts. The comparison is ``make
 check-timing-gap`` (``scripts/timing_gap.tcl``, ``scripts/timing_gap.py``,
 ``mk/gap.mk``). It times every endpoint on sign-off's extraction twice: in
 the session that sign-off's top run uses, with the tile's Liberty views,
@@ -90,29 +90,36 @@ over every mode, corner and grade (ps):
    :header-rows: 1
 
    * - run
-     - timer and constraints
-     - spine units
+     - timer, constraints and tile views
+     - spine registers
      - tile interface
-     - paths from tile pins
      - ports
-   * - gap-1
-     - 1.4 as it was: inputs together, ``at_mean_arrival`` flat
-     - -21.0
+   * - gap-1 (func, SS, 1.25 GHz only)
+     - 1.4 as it was: inputs together, ``at_mean_arrival`` flat, views on
+       the layout tool's extraction
+     - -21.0 to +8.9
      - -7.4 to +8.0
-     - -21.0
      - -39.0 to +46.5
    * - gap-2
-     - inputs one at a time, spine reference, views on the layout tool's extraction
+     - inputs one at a time, spine reference, views on the layout tool's
+       extraction
      - -7.0 to +8.9
      - -3.5 to +6.3
-     - -7.0 to +8.9
-     - -4.4 to +5.6
+     - -4.3 to +5.6
    * - gap-3
-     - as gap-2, views on sign-off's extraction
+     - as gap-2, views on the tile's sign-off extraction
      - -0.7 to +1.4
      - -2.8 to +3.0
-     - -0.7 to +1.4
      - -0.4 to +1.0
+
+Gap-1 ran ``scripts/timing_gap.tcl`` by hand in one mode. Gap-2 is ``make
+check-timing-gap`` on commit 2ca4802, and gap-3 the same target on 5b0ba7d
+with the 1.4 tile's views written on its sign-off extraction (``make
+check-timing-gap GAP=build/gap14 RELEASE_SIGNOFF=build/signoff/speed
+RELEASE_TILE=build/trim/tile``). The 1.4 sign-off extractions were older
+than the rebuilt 1.4 DEFs, whose MD5s equal release-5's, so their dates were
+renewed for the views' guard. In gap-2 every spine endpoint over 5 ps lay
+on a path from a tile pin.
 
 In gap-3, 3,662 endpoints that gap-2 had over 5 ps were within it, and
 ``tests/timing_gap_listed.tsv`` lists no exception. The margins that stood

@@ -29,8 +29,8 @@ keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outli
 except = ["u_regs.u_core.core_rdata[0]", "u_regs.u_core.core_rdata[1]", "u_regs.u_core.core_rdata[2]"]
 reason = "release 1.5 changes only the threshold class of spine cells, each to a twin of the same footprint and pins, and moves revision bits 0 and 1 to the tie-low and bit 2 to the tie-high of its pair in metal, which changes the function that reaches the ID read registers u_regs.u_core.core_rdata[0] to [2]"
 
-# release 1.4's leakage, 2.0777 mW at TT in sign-off's run of the 1.188 GHz
-# grade, rounded up
+# release 1.5's leakage, 2.07455 mW at TT in sign-off's run of the 1.188 GHz
+# grade (run signoff-1.5-record-1), rounded up to 0.1 uW
 [[goal]]
 figure = "leakage_power_mw"
-max = 2.0780
+max = 2.0746
