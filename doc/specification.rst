@@ -814,6 +814,39 @@ the goal of 1.4 at both grades: 0.0096 mW in the tile and 2.0780 mW at the
 top, against 1.3's 0.0061 and 2.0733 mW. The runs are in
 ``runs/speed_eco.rst``.
 
+Recovery of release 1.5
+-----------------------
+
+Release 1.5 takes back the faster cells that 1.4 kept for margins and for
+a guard that the figures do not bear. The 23 ps by which 1.4's flat timing
+read the sequencer below the top alone came from the layout tool's timer,
+which reads inputs of a gate that carry one signal as switching together
+where sign-off's timer reads them one at a time. The 38.3 ps at the top's
+outputs came from the port reference, which a flat session measured over
+the tiles' registers too. Paths through the tiles' pins differed by up to
+9 ps more, because the tile's views were written on the router's own
+extraction. With each cause fixed where it lies (Nagaswaram-HXE
+integration, section Port timing, and ``runs/timing_gap.rst``), the top
+alone and the flat engine agree within 3 ps at every register endpoint, so
+the 40 ps at the outputs and the 30 ps at the sequencer are no longer kept.
+
+The recovery of 1.2 runs again on the 1.4 layouts at the grade's floors (5
+and 3 ps in the tile, 10 and 8 ps at the top, 8 ps of hold), but it no
+longer guards a cell by the slack that another mode had before it began.
+It runs in rounds from the 1.4 layout. Each round swaps in the level's main
+mode, then times the result in func, capture and shift, setup at SS and
+hold at SS and FF, and keeps in the next round every swapped cell that lies
+on a path under its limit in any of them. A cell with slack enough as LVT
+also tries RVT. The rounds end when one finds no such cell, so no pass has
+to run after the recovery, and every cell that stays faster than RVT is
+held there by a path that needs it at 0.800 ns.
+
+The leakage of the released layout is the goal of 1.5 at both grades, from
+sign-off's report at TT in the 1.188 GHz run (signoff-1.5-record-1), rounded
+up to 0.1 uW: 0.0094 mW in the tile (9.328 uW) and 2.0746 mW at the top
+(2.07455 mW), against 1.4's 0.0096 and 2.0780 mW. The runs are in
+``runs/recovery15.rst``.
+
 Spare cells
 -----------
 
