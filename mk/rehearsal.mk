@@ -125,28 +125,35 @@ $(REHEARSAL_TILE)/final.gds: $(REHEARSAL_TILE)/final.def flow/common/gds.py
 	  > $(REHEARSAL_TILE)/6_gds.log 2>&1 || { tail -n 20 $(REHEARSAL_TILE)/6_gds.log; exit 1; }
 	mv $(REHEARSAL_TILE)/final.tmp.gds $@
 
-# one corner a session, as for the release's views
-REHEARSAL_TILE_VIEW_ENV = $(TILE_VIEW_ENV) CELL_LEFS='$(call vt_lefs,$(REHEARSAL_VT))' OUT_DIR=$(CURDIR)/$(REHEARSAL_TILE)
+# one corner a session, as for the release's views, on the extraction of the
+# rehearsal tile's own timing run, which sign-off's top run reads them beside
+REHEARSAL_TILE_VIEW_ENV = $(TILE_VIEW_ENV) CELL_LEFS='$(call vt_lefs,$(REHEARSAL_VT))' OUT_DIR=$(CURDIR)/$(REHEARSAL_TILE) \
+  TIMER_SETTINGS=$(TIMER_SETTINGS)
+REHEARSAL_TILE_SPEF = $(REHEARSAL_SIGNOFF)/tile_timing/parasitics
 
-$(REHEARSAL)/.stamp/tile_views: $(REHEARSAL_TILE)/final.odb $(TILE_SDC) flow/tile/views.tcl flow/common/platform.tcl FORCE
-	@$(STAMP) $@ $(filter-out FORCE,$^)
+$(REHEARSAL)/.stamp/tile_views: $(REHEARSAL_TILE)/final.odb $(TILE_SDC) flow/tile/views.tcl flow/common/platform.tcl \
+    $(TIMER_SETTINGS) FORCE | rehearsal-signoff-tile
+	@$(STAMP) $@ $(filter-out FORCE,$^) $(foreach corner,SS TT FF,$(REHEARSAL_TILE_SPEF)/$(corner).spef)
 
 $(REHEARSAL_TILE)/hxe_tile_ss.lib $(REHEARSAL_TILE)/hxe_tile.lef &: $(REHEARSAL)/.stamp/tile_views
 	@echo $(notdir $@); env $(REHEARSAL_TILE_VIEW_ENV) VIEW_CORNER=ss LIB_FILES='$(call vt_libs,SS,$(REHEARSAL_VT))' \
+	  VIEW_SPEF=$(CURDIR)/$(REHEARSAL_TILE_SPEF)/SS.spef \
 	  $(call run_layout,flow/tile/views.tcl,$(REHEARSAL_TILE)/4_views_ss.log)
 
 $(REHEARSAL_TILE)/hxe_tile_tt.lib: $(REHEARSAL)/.stamp/tile_views
 	@echo $(notdir $@); env $(REHEARSAL_TILE_VIEW_ENV) VIEW_CORNER=tt LIB_FILES='$(call vt_libs,TT,$(REHEARSAL_VT))' \
+	  VIEW_SPEF=$(CURDIR)/$(REHEARSAL_TILE_SPEF)/TT.spef \
 	  $(call run_layout,flow/tile/views.tcl,$(REHEARSAL_TILE)/4_views_tt.log)
 
 $(REHEARSAL_TILE)/hxe_tile_ff.lib: $(REHEARSAL)/.stamp/tile_views
 	@echo $(notdir $@); env $(REHEARSAL_TILE_VIEW_ENV) VIEW_CORNER=ff LIB_FILES='$(call vt_libs,FF,$(REHEARSAL_VT))' \
+	  VIEW_SPEF=$(CURDIR)/$(REHEARSAL_TILE_SPEF)/FF.spef \
 	  $(call run_layout,flow/tile/views.tcl,$(REHEARSAL_TILE)/4_views_ff.log)
 
 REHEARSAL_TILE_VIEWS = $(REHEARSAL_TILE)/hxe_tile.lef $(REHEARSAL_TILE)/hxe_tile_ss.lib $(REHEARSAL_TILE)/hxe_tile_tt.lib \
   $(REHEARSAL_TILE)/hxe_tile_ff.lib
 
-rehearsal-tile: rehearsal-src $(REHEARSAL_TILE)/synth.v $(REHEARSAL_TILE)/final.gds $(REHEARSAL_TILE_VIEWS)
+rehearsal-tile: rehearsal-src $(REHEARSAL_TILE)/synth.v $(REHEARSAL_TILE)/final.gds
 
 $(REHEARSAL_TILE)/synth.v: $(REHEARSAL_TILE)/1_synth.v
 
@@ -182,7 +189,7 @@ $(REHEARSAL_TOP)/final.gds: $(REHEARSAL_TOP)/final.def $(REHEARSAL_TILE)/final.g
 
 $(REHEARSAL_TOP)/synth.v: $(REHEARSAL_TOP)/1_synth.v
 
-rehearsal-top: rehearsal-tile $(REHEARSAL_TOP)/synth.v $(REHEARSAL_TOP)/final.gds
+rehearsal-top: rehearsal-tile $(REHEARSAL_TILE_VIEWS) $(REHEARSAL_TOP)/synth.v $(REHEARSAL_TOP)/final.gds
 
 rehearsal: rehearsal-tile rehearsal-top
 
