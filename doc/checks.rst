@@ -789,7 +789,7 @@ the tile's SPEF once for each instance with ``read_spef -path``, so every
 copy of the tile has its own extraction and the top's extraction joins
 them at the tile pins. The netlists and SPEF files are those of the
 release's sign-off runs (``hxe_top`` and ``hxe_tile`` under
-``build/signoff/speed``, folders ``layout`` and ``parasitics``). At
+``build/signoff/rel15``, folders ``layout`` and ``parasitics``). At
 1.25 GHz (``check-flat-1.25ghz-MODE-CORNER``) the same sessions read the
 grade's own runs (``hxe_top_1.25ghz``, ``hxe_tile_1.25ghz``) with the
 grade's constraint variables set. The SRAM is timed by its typical
@@ -797,8 +797,11 @@ view at both corners, with the 10% derate that the constraints give it.
 
 Each mode is timed with the top's own constraints, which also set the 5%
 derates, with clocks propagated. The port delays count from the mean clock
-arrival over all registers, which in a flat run includes the registers of
-the tiles. One session times one mode at one corner:
+arrival over the spine's own registers, as in sign-off's top run, because
+the ports file leaves the tiles' registers out when a session holds them.
+The session sources ``TIMER_SETTINGS`` (``tools/timer.tcl``), so that the
+layout tool's timer reads the inputs of a gate one at a time, as sign-off's
+does. One session times one mode at one corner:
 
 .. list-table::
    :header-rows: 1
@@ -845,6 +848,46 @@ parasitics. Outputs that drive nothing, such as the unused carry of an
 adder, have no extraction and are left out of that count. A session of the
 whole engine (187,000 cells) takes about 12 s and 1.1 GB in the layout
 tool, and about 2.5 minutes and 3 GB in ``sta``.
+
+Top alone against the flat engine
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make check-timing-gap`` (``mk/gap.mk``) times every endpoint of the top
+twice on sign-off's extraction of the release: with the tile's views
+(``signoff_views/`` of the release tile), as sign-off's top run does, and
+flat, as above. ``scripts/timing_gap.tcl`` writes the slack and start point
+of the worst path at every endpoint, the worst path through every input pin
+of every tile instance in the flat session, and the late and early clock
+arrival at every register clock pin. It runs in func, capture and shift,
+setup and hold at SS and hold at FF, at both grades. ``scripts/timing_gap.py``
+tables the difference by unit (each spine unit, the spine's top level, the
+tiles' interface through their pins, the ports) with the largest clock
+arrival difference at the spine's leaves, and lists the largest differences
+with both start points. It fails when a register endpoint differs by more
+than 5 ps and is not listed in ``tests/timing_gap_listed.tsv`` (which
+lists none), on an unreadable line, and when half of the top's endpoints
+are missing from the flat session. ``make check-timing-gap-wrong`` moves the
+flat slack of one sequencer endpoint by 20 ps and must fail on exactly that
+endpoint.
+
+Timing models
+~~~~~~~~~~~~~
+
+``make check-models`` (``mk/models.mk``, ``scripts/model_timing.tcl``,
+``scripts/model_ports.py``) compares each Liberty model of the hand-off with
+its level's own timing at the ports, the tile's with the tile alone and the
+top's with the flat engine, at SS, TT and FF. Both sessions hold the same
+clocks, no uncertainty, the mode's derates, port delays of 0 against the
+port's clock, a 40 ps input transition and each output's load at the
+nearest index of its tables. The model runs in a wrapper netlist that holds
+it as one cell. The check fails when an input's setup or hold or an
+output's clock-to-output differs by more than 5 ps, when an arc is timed on
+one side only, and on a missing file or an unparsed line. The top's reset
+inputs are listed apart (Nagaswaram-HXE integration, section Views and
+reports). ``make check-models-wrong`` moves one arc of a copy of the tile's
+slow model by 20 ps and must fail on that arc alone, and
+``check-models-listed`` must fail without the reset list and with a listed
+name that is not a port.
 
 SLVT and hold buffer shares
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
