@@ -94,8 +94,12 @@ the functional and the scan paths are timed.
 Top ports
 ---------
 
-Port delays count from the mean clock arrival at the registers
-(``at_mean_arrival``), and every minimum delay is 0.
+Port delays count from the mean clock arrival at the spine's own
+registers, and every minimum delay is 0. With the tiles as blocks, as in
+sign-off's top run, that is ``at_mean_arrival``. A flat session also holds
+the tiles' registers, and ``spine_reference`` leaves them out of the
+helper's measurement before it names the register nearest the mean, so the
+budgets count from the same arrival either way.
 
 .. list-table::
    :header-rows: 1
