@@ -1,0 +1,37 @@
+import argparse
+import re
+import sys
+
+
+def paths(text):
+    blocks = re.split(r"\n(?=Startpoint: )", text)
+    for block in blocks:
+        if not block.lstrip().startswith("Startpoint: "):
+            continue
+        found = re.search(r"^\s*(-?[0-9.]+)\s+slack \((MET|VIOLATED)\)", block, re.M)
+        if not found:
+            continue
+        end = block.index(found.group(0)) + len(found.group(0))
+        yield float(found.group(1)), block[:end].strip("\n")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("report", nargs="+")
+    args = parser.parse_args()
+    best = None
+    for name in args.report:
+        try:
+            text = open(name).read()
+        except OSError as error:
+            sys.exit(f"FAIL worst path: cannot read {name}: {error}")
+        for slack, block in paths(text):
+            if best is None or slack < best[0]:
+                best = (slack, name, block)
+    if best is None:
+        sys.exit(f"FAIL worst path: no path with a slack line in {' '.join(args.report)}")
+    print(f"## {best[1]}")
+    print(best[2])
+
+
+main()
