@@ -371,3 +371,22 @@ The patched RTL was not simulated, and sign-off's ``rtl``, ``gatesim``,
 ``crossings``, ``drc`` and ``lvs`` checks were not run on the rehearsal.
 The spare flops hold no scan position, and ``irq_pending`` and
 ``res_last_d`` are therefore not scanned.
+
+On the 1.5 layouts
+------------------
+
+Run rehearsal-5 made the same rehearsal on the 1.5 layouts (``make
+check-rehearsal``, then ``make rehearsal-start-timing rehearsal-paths`` on
+commit 11cc535), with the rehearsal tile's views written on the extraction
+of its own timing run. All eight sign-off runs passed, and every touched
+path meets both grades. The tightest is the tile's ``u_ctrl.emit_q`` at
+26.5 ps of setup at 1.25 GHz (69.1 ps before the change), and at the top
+``u_regs.u_core.core_rdata[0]`` at 65.0 ps (140.2 ps before). The spare
+flops' clock leaves spread by 1.0 ps (tile) and 1.3 ps (top), as on 1.3.
+The tables are in ``runs/excerpts/rehearsal15_paths.txt``.
+
+The first try of the same run, with the rehearsal tile's views written on
+the router's extraction as before, failed the top's 1.25 GHz timing on the
+tile's minimum period (-1.57 ps at ``u_tile0/clk``), which those views put
+at 801.6 ps; views on the rehearsal tile's sign-off extraction put it at
+791.6 ps.
