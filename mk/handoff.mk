@@ -507,8 +507,8 @@ HANDOFF_FILES = $(HANDOFF_SPARE_FILES) $(TILE_HANDOFF_VIEWS) $(TILE_HANDOFF_SDC)
 # The manifest is written last, so that it is older than no file it names.
 $(HANDOFF)/MANIFEST.txt: $(HANDOFF_FILES) flow/handoff/manifest.py
 	python3 flow/handoff/manifest.py $(HANDOFF) \
-	  $(call handoff_entries,$(TILE_DESIGN),$(RELEASE_TILE),make recover15-tile (flow/common/power_eco.tcl and flow/common/power_verify.tcl on the 1.4 tile),make release-tile-views (flow/tile/views.tcl on sign-off's extraction),$(RELEASE_CONFIGS)/$(TILE_DESIGN).toml) \
-	  $(call handoff_entries,$(TOP_DESIGN),$(RELEASE_TOP),make metal15-top (flow/common/metal_eco.tcl after flow/common/power_eco.tcl and flow/common/power_verify.tcl on the 1.4 top),make handoff (flow/handoff/top_views.tcl on sign-off's extraction),$(RELEASE_CONFIGS)/$(TOP_DESIGN).toml) \
+	  $(call handoff_entries,$(TILE_DESIGN),$(RELEASE_TILE),make recover15-tile (flow/common/power_eco.tcl and flow/common/power_verify.tcl on the 1.4 tile),make release-tile-views (flow/tile/views.tcl on the sign-off extraction),$(RELEASE_CONFIGS)/$(TILE_DESIGN).toml) \
+	  $(call handoff_entries,$(TOP_DESIGN),$(RELEASE_TOP),make metal15-top (flow/common/metal_eco.tcl after flow/common/power_eco.tcl and flow/common/power_verify.tcl on the 1.4 top),make handoff (flow/handoff/top_views.tcl on the sign-off extraction),$(RELEASE_CONFIGS)/$(TOP_DESIGN).toml) \
 	  $(timing_entries) $(model_entries) $(scan_entries) $(power_entries) $(spare_entries) $(combined_entries) \
 	  > $@.tmp
 	mv $@.tmp $@
