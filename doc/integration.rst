@@ -2069,6 +2069,453 @@ those of 1.0.
 
 61 files replaced, 48 new and 10 unchanged against e927f20.
 
+Release 1.5
+-----------
+
+Release 1.5 is the 1.4 layout of each level with the power recovery of 1.2
+run again, judged in every mode, and the revision field set to 0x04 in
+metal (Nagaswaram-HXE interface, section Revision field). Cells took slower
+twins of the same footprint and pins: 117 in the tile and 1,676 in the
+spine. Ports, pin shapes, outlines, floorplans, the place of every cell,
+the clock trees, the scan chains and the spare groups are those of 1.4, and
+so is the logic but for the revision field. The margins that 1.4 kept for
+the difference between the top alone and the flat engine are gone, because
+that difference is gone (`Port timing`_ and ``runs/timing_gap.rst``). The
+figures below come from run release-6.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off figure, func at TT
+     - tile 1.4
+     - tile 1.5
+     - top 1.4
+     - top 1.5
+   * - ``power_mw`` at 1.188 GHz
+     - 6.795
+     - 6.792
+     - 132.548
+     - 132.493
+   * - ``power_mw`` at 1.25 GHz
+     - 7.146
+     - 7.144
+     - 139.30
+     - 139.25
+   * - ``leakage_power_mw``
+     - 0.0096
+     - 0.0093
+     - 2.0777
+     - 2.0746
+   * - setup and hold slack at 1.188 GHz
+     - +39.0 ps, +7.8 ps
+     - +39.0 ps, +8.0 ps
+     - +43.9 ps, +7.3 ps
+     - +28.4 ps, +7.3 ps
+   * - setup and hold slack at 1.25 GHz
+     - +8.5 ps, +7.8 ps
+     - +8.5 ps, +8.0 ps
+     - +12.2 ps, +7.3 ps
+     - +3.3 ps, +7.3 ps
+
+The chip reads new timing models of both levels, written on sign-off's
+extraction (`Views and reports`_). Those of 1.4 came from the 1.0 top and
+must not be used with the 1.5 layouts. The port budgets and the SDC files
+are unchanged in value; the top's ports file now names the same reference
+register whether the engine is read with the tiles as blocks or flat.
+
+The integrator replaces the files marked replaced below and keeps the
+rest. The table is written by ``make handoff-changes``
+(``scripts/handoff_changes.py``) from the hand-off manifests of release-5b
+and release-6b (``runs/excerpts/release5_manifest.txt``,
+``runs/excerpts/release6_manifest.txt``), and gives the first 16 digits of
+each file's SHA-256 in release 1.5: 89 files replaced, 6 new and 30
+unchanged. The new files are the model reports. The tile's abstract is
+that of 1.4. The top's abstract is replaced because 1.4's was written from
+the 1.0 top's database (`Views and reports`_); its outline and pins are
+those of 1.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - 1.5
+     - SHA-256 in cbfbb0d (first 16 digits)
+   * - ``hxe_tile/hxe_tile.gds``
+     - replaced
+     - ``b73cceb4ac017eb8``
+   * - ``hxe_tile/hxe_tile.lef``
+     - unchanged
+     - ``6feb8b30ac57c27c``
+   * - ``hxe_tile/hxe_tile.odb``
+     - replaced
+     - ``4b006db0a3261db7``
+   * - ``hxe_tile/hxe_tile.v``
+     - replaced
+     - ``63cf467e79ec744b``
+   * - ``hxe_tile/hxe_tile_ff.lib``
+     - replaced
+     - ``35eb54948717e99c``
+   * - ``hxe_tile/hxe_tile_ff.spef``
+     - replaced
+     - ``81559bb4f391a27d``
+   * - ``hxe_tile/hxe_tile_scan_chains.rpt``
+     - unchanged
+     - ``f6f9ec76cd5ff303``
+   * - ``hxe_tile/hxe_tile_spare_cells.tsv``
+     - unchanged
+     - ``461fbd7a868703c9``
+   * - ``hxe_tile/hxe_tile_ss.lib``
+     - replaced
+     - ``e1b31e16412c1376``
+   * - ``hxe_tile/hxe_tile_ss.spef``
+     - replaced
+     - ``81559bb4f391a27d``
+   * - ``hxe_tile/hxe_tile_tt.lib``
+     - replaced
+     - ``cdaaa88351cbfdf4``
+   * - ``hxe_tile/hxe_tile_tt.spef``
+     - replaced
+     - ``81559bb4f391a27d``
+   * - ``hxe_tile/ir/hxe_tile_capture_ir.png``
+     - replaced
+     - ``b6d140abad4625e8``
+   * - ``hxe_tile/ir/hxe_tile_capture_ir.rpt``
+     - replaced
+     - ``188ef23cccd261d6``
+   * - ``hxe_tile/ir/hxe_tile_capture_ir_1.25ghz.png``
+     - replaced
+     - ``692496ce4493ead4``
+   * - ``hxe_tile/ir/hxe_tile_capture_ir_1.25ghz.rpt``
+     - replaced
+     - ``ea221a2b83fb7c9e``
+   * - ``hxe_tile/ir/hxe_tile_func_ir.png``
+     - replaced
+     - ``003cf3ea6b4c17f2``
+   * - ``hxe_tile/ir/hxe_tile_func_ir.rpt``
+     - replaced
+     - ``e17626465c597ceb``
+   * - ``hxe_tile/ir/hxe_tile_func_ir_1.25ghz.png``
+     - replaced
+     - ``1c29a89fab49277d``
+   * - ``hxe_tile/ir/hxe_tile_func_ir_1.25ghz.rpt``
+     - replaced
+     - ``531790b33a64fa67``
+   * - ``hxe_tile/ir/hxe_tile_shift_ir.png``
+     - replaced
+     - ``f9ef30ffa97e6931``
+   * - ``hxe_tile/ir/hxe_tile_shift_ir.rpt``
+     - replaced
+     - ``50b6796adbc50022``
+   * - ``hxe_tile/ir/hxe_tile_shift_ir_1.25ghz.png``
+     - replaced
+     - ``94a07656bf2a268f``
+   * - ``hxe_tile/ir/hxe_tile_shift_ir_1.25ghz.rpt``
+     - replaced
+     - ``68f3201cfc8565c1``
+   * - ``hxe_tile/sdc/hxe_grade.tcl``
+     - unchanged
+     - ``08da26c8ef9ca1a5``
+   * - ``hxe_tile/sdc/hxe_tile_capture.sdc``
+     - unchanged
+     - ``152c7705a4401476``
+   * - ``hxe_tile/sdc/hxe_tile_capture_1.188ghz.sdc``
+     - unchanged
+     - ``7a21c22d60aea29c``
+   * - ``hxe_tile/sdc/hxe_tile_capture_1.25ghz.sdc``
+     - unchanged
+     - ``dcac60dba922d732``
+   * - ``hxe_tile/sdc/hxe_tile_func.sdc``
+     - unchanged
+     - ``834ad63c5abb83a1``
+   * - ``hxe_tile/sdc/hxe_tile_func_1.188ghz.sdc``
+     - unchanged
+     - ``dcfe5d2297d5d428``
+   * - ``hxe_tile/sdc/hxe_tile_func_1.25ghz.sdc``
+     - unchanged
+     - ``ea289aa124fc157f``
+   * - ``hxe_tile/sdc/hxe_tile_ports.tcl``
+     - unchanged
+     - ``50a991e49b18069d``
+   * - ``hxe_tile/sdc/hxe_tile_shift.sdc``
+     - unchanged
+     - ``73142d103c4d3ca3``
+   * - ``hxe_tile/sdc/hxe_tile_shift_1.188ghz.sdc``
+     - unchanged
+     - ``e3eba072bd96e6e8``
+   * - ``hxe_tile/sdc/hxe_tile_shift_1.25ghz.sdc``
+     - unchanged
+     - ``9f506654e9c18e1d``
+   * - ``hxe_tile/timing/hxe_tile_capture_FF.rpt``
+     - replaced
+     - ``e4b7add68b7c09be``
+   * - ``hxe_tile/timing/hxe_tile_capture_FF_1.25ghz.rpt``
+     - replaced
+     - ``6113a90ba51e87e5``
+   * - ``hxe_tile/timing/hxe_tile_capture_SS.rpt``
+     - replaced
+     - ``60ccddb191f09aca``
+   * - ``hxe_tile/timing/hxe_tile_capture_SS_1.25ghz.rpt``
+     - replaced
+     - ``12d24520af29a10c``
+   * - ``hxe_tile/timing/hxe_tile_func_FF.rpt``
+     - replaced
+     - ``69e6c6ae489041cd``
+   * - ``hxe_tile/timing/hxe_tile_func_FF_1.25ghz.rpt``
+     - replaced
+     - ``49bca64a9386ac7e``
+   * - ``hxe_tile/timing/hxe_tile_func_SS.rpt``
+     - replaced
+     - ``a34062d4d3a0c94d``
+   * - ``hxe_tile/timing/hxe_tile_func_SS_1.25ghz.rpt``
+     - replaced
+     - ``4f63bf7ca26a023c``
+   * - ``hxe_tile/timing/hxe_tile_models_ff.rpt``
+     - new
+     - ``77264ab1330d1541``
+   * - ``hxe_tile/timing/hxe_tile_models_ss.rpt``
+     - new
+     - ``1a3f62e12f754caf``
+   * - ``hxe_tile/timing/hxe_tile_models_tt.rpt``
+     - new
+     - ``417dbb8bdfe040a1``
+   * - ``hxe_tile/timing/hxe_tile_shift_FF.rpt``
+     - replaced
+     - ``76fd99328a6b3e52``
+   * - ``hxe_tile/timing/hxe_tile_shift_FF_1.25ghz.rpt``
+     - replaced
+     - ``39df92469e45d513``
+   * - ``hxe_tile/timing/hxe_tile_shift_SS.rpt``
+     - replaced
+     - ``dd213121f00ef00c``
+   * - ``hxe_tile/timing/hxe_tile_shift_SS_1.25ghz.rpt``
+     - replaced
+     - ``5112277d76e521f6``
+   * - ``hxe_top/hxe_top.gds``
+     - replaced
+     - ``d7501aba5e6240d1``
+   * - ``hxe_top/hxe_top.lef``
+     - replaced
+     - ``969c6f9c74358b37``
+   * - ``hxe_top/hxe_top.odb``
+     - replaced
+     - ``f3add08d43af2b94``
+   * - ``hxe_top/hxe_top.v``
+     - replaced
+     - ``a1d39a28668c0682``
+   * - ``hxe_top/hxe_top_ff.lib``
+     - replaced
+     - ``6d68a8ee8bde042d``
+   * - ``hxe_top/hxe_top_ff.spef``
+     - replaced
+     - ``735cdb7b511ec323``
+   * - ``hxe_top/hxe_top_scan_chains.rpt``
+     - unchanged
+     - ``7c20e8c013d1add3``
+   * - ``hxe_top/hxe_top_spare_cells.tsv``
+     - unchanged
+     - ``e6d17129cfde7be5``
+   * - ``hxe_top/hxe_top_ss.lib``
+     - replaced
+     - ``22007e880306be43``
+   * - ``hxe_top/hxe_top_ss.spef``
+     - replaced
+     - ``735cdb7b511ec323``
+   * - ``hxe_top/hxe_top_tt.lib``
+     - replaced
+     - ``dc9345fd6705347a``
+   * - ``hxe_top/hxe_top_tt.spef``
+     - replaced
+     - ``735cdb7b511ec323``
+   * - ``hxe_top/ir/combined_ir.rpt``
+     - replaced
+     - ``74b4051869a88295``
+   * - ``hxe_top/ir/combined_ir_1.25ghz.rpt``
+     - replaced
+     - ``6889b74ca1284305``
+   * - ``hxe_top/ir/hxe_top_capture_ir.png``
+     - replaced
+     - ``ced3209a6189e2bb``
+   * - ``hxe_top/ir/hxe_top_capture_ir.rpt``
+     - replaced
+     - ``16c6fa6c3cf50222``
+   * - ``hxe_top/ir/hxe_top_capture_ir_1.25ghz.png``
+     - replaced
+     - ``f4f50a965692c7a1``
+   * - ``hxe_top/ir/hxe_top_capture_ir_1.25ghz.rpt``
+     - replaced
+     - ``3c31abdd1c99e671``
+   * - ``hxe_top/ir/hxe_top_func_ir.png``
+     - replaced
+     - ``84cc98f6f341831d``
+   * - ``hxe_top/ir/hxe_top_func_ir.rpt``
+     - replaced
+     - ``a34952e9b7640ea8``
+   * - ``hxe_top/ir/hxe_top_func_ir_1.25ghz.png``
+     - replaced
+     - ``21b4986f676f7cb9``
+   * - ``hxe_top/ir/hxe_top_func_ir_1.25ghz.rpt``
+     - replaced
+     - ``6f9283c5b2dc764d``
+   * - ``hxe_top/ir/hxe_top_shift_ir.png``
+     - replaced
+     - ``5b51fa07f4f8c2b1``
+   * - ``hxe_top/ir/hxe_top_shift_ir.rpt``
+     - replaced
+     - ``e171cdaa82eaae43``
+   * - ``hxe_top/ir/hxe_top_shift_ir_1.25ghz.png``
+     - replaced
+     - ``b74e5868b5478e0e``
+   * - ``hxe_top/ir/hxe_top_shift_ir_1.25ghz.rpt``
+     - replaced
+     - ``b9e440bfa1f5ae7e``
+   * - ``hxe_top/power/power_compare.rpt``
+     - replaced
+     - ``03f9b5cdaa6c54fc``
+   * - ``hxe_top/power/power_compare_1.25ghz.rpt``
+     - replaced
+     - ``bbe7b7b94cb1c144``
+   * - ``hxe_top/power/power_report.json``
+     - replaced
+     - ``d2f48e3d149ce8e0``
+   * - ``hxe_top/power/power_report.rpt``
+     - replaced
+     - ``062bc1a7a16d0334``
+   * - ``hxe_top/power/power_report_1.25ghz.json``
+     - replaced
+     - ``fb7d31d6e99bf5d3``
+   * - ``hxe_top/power/power_report_1.25ghz.rpt``
+     - replaced
+     - ``3db2a929ff4a5fd4``
+   * - ``hxe_top/scan/shift_capture.log``
+     - unchanged
+     - ``6d965659cfc7a4a9``
+   * - ``hxe_top/scan/shift_summary.rpt``
+     - replaced
+     - ``8fca891d918dc3c0``
+   * - ``hxe_top/scan/shift_tile.log``
+     - unchanged
+     - ``bea8aa73c178b5a1``
+   * - ``hxe_top/scan/shift_top.log``
+     - unchanged
+     - ``f1d0f8fcc0c4665b``
+   * - ``hxe_top/sdc/hxe_grade.tcl``
+     - unchanged
+     - ``08da26c8ef9ca1a5``
+   * - ``hxe_top/sdc/hxe_top_capture.sdc``
+     - unchanged
+     - ``4452f2eab865e6c0``
+   * - ``hxe_top/sdc/hxe_top_capture_1.188ghz.sdc``
+     - unchanged
+     - ``5b6970dda80f4b2a``
+   * - ``hxe_top/sdc/hxe_top_capture_1.25ghz.sdc``
+     - unchanged
+     - ``1d3f961bf479f3df``
+   * - ``hxe_top/sdc/hxe_top_clocks.tcl``
+     - unchanged
+     - ``dc9c0cbc486abe65``
+   * - ``hxe_top/sdc/hxe_top_func.sdc``
+     - unchanged
+     - ``78c1769c8dfa7058``
+   * - ``hxe_top/sdc/hxe_top_func_1.188ghz.sdc``
+     - unchanged
+     - ``4150caf33322e5eb``
+   * - ``hxe_top/sdc/hxe_top_func_1.25ghz.sdc``
+     - unchanged
+     - ``e99799b4e63b419d``
+   * - ``hxe_top/sdc/hxe_top_ports.tcl``
+     - replaced
+     - ``2cdb9ecb4fddd11c``
+   * - ``hxe_top/sdc/hxe_top_shift.sdc``
+     - unchanged
+     - ``96f8d112cb9d97dd``
+   * - ``hxe_top/sdc/hxe_top_shift_1.188ghz.sdc``
+     - unchanged
+     - ``4c69902916aa0560``
+   * - ``hxe_top/sdc/hxe_top_shift_1.25ghz.sdc``
+     - unchanged
+     - ``92078669378b245c``
+   * - ``hxe_top/timing/hxe_top_capture_FF.rpt``
+     - replaced
+     - ``603796f2cb66d717``
+   * - ``hxe_top/timing/hxe_top_capture_FF_1.25ghz.rpt``
+     - replaced
+     - ``f957e16bff475025``
+   * - ``hxe_top/timing/hxe_top_capture_SS.rpt``
+     - replaced
+     - ``6e320b0fb1eb9a5f``
+   * - ``hxe_top/timing/hxe_top_capture_SS_1.25ghz.rpt``
+     - replaced
+     - ``44690eb4a81392bf``
+   * - ``hxe_top/timing/hxe_top_flat_capture_FF.rpt``
+     - replaced
+     - ``bb8abe4609b95001``
+   * - ``hxe_top/timing/hxe_top_flat_capture_FF_1.25ghz.rpt``
+     - replaced
+     - ``e32320389d041f9e``
+   * - ``hxe_top/timing/hxe_top_flat_capture_SS.rpt``
+     - replaced
+     - ``24c526ec715f630a``
+   * - ``hxe_top/timing/hxe_top_flat_capture_SS_1.25ghz.rpt``
+     - replaced
+     - ``bc27ff4260dd6b86``
+   * - ``hxe_top/timing/hxe_top_flat_func_FF.rpt``
+     - replaced
+     - ``7e0103187f521154``
+   * - ``hxe_top/timing/hxe_top_flat_func_FF_1.25ghz.rpt``
+     - replaced
+     - ``fe71555e35fbf14b``
+   * - ``hxe_top/timing/hxe_top_flat_func_SS.rpt``
+     - replaced
+     - ``62cf37c11d235bae``
+   * - ``hxe_top/timing/hxe_top_flat_func_SS_1.25ghz.rpt``
+     - replaced
+     - ``245afc64ad0c7922``
+   * - ``hxe_top/timing/hxe_top_flat_shift_FF.rpt``
+     - replaced
+     - ``77a7c1557a0e5eb6``
+   * - ``hxe_top/timing/hxe_top_flat_shift_FF_1.25ghz.rpt``
+     - replaced
+     - ``ac8c697d91417699``
+   * - ``hxe_top/timing/hxe_top_flat_shift_SS.rpt``
+     - replaced
+     - ``bf445b9859c59b57``
+   * - ``hxe_top/timing/hxe_top_flat_shift_SS_1.25ghz.rpt``
+     - replaced
+     - ``1608bcd86d7cb7e8``
+   * - ``hxe_top/timing/hxe_top_func_FF.rpt``
+     - replaced
+     - ``3037f5ed3bbbff98``
+   * - ``hxe_top/timing/hxe_top_func_FF_1.25ghz.rpt``
+     - replaced
+     - ``7a00824c82f8b425``
+   * - ``hxe_top/timing/hxe_top_func_SS.rpt``
+     - replaced
+     - ``e8aa0499bc3da04a``
+   * - ``hxe_top/timing/hxe_top_func_SS_1.25ghz.rpt``
+     - replaced
+     - ``b264adfa0721f04b``
+   * - ``hxe_top/timing/hxe_top_models_ff.rpt``
+     - new
+     - ``0a046fb6686413e8``
+   * - ``hxe_top/timing/hxe_top_models_ss.rpt``
+     - new
+     - ``89faac8c230337ef``
+   * - ``hxe_top/timing/hxe_top_models_tt.rpt``
+     - new
+     - ``2d86b508e3a8a441``
+   * - ``hxe_top/timing/hxe_top_shift_FF.rpt``
+     - replaced
+     - ``4e1ac63c95d70dbf``
+   * - ``hxe_top/timing/hxe_top_shift_FF_1.25ghz.rpt``
+     - replaced
+     - ``f10fc20344eb02a3``
+   * - ``hxe_top/timing/hxe_top_shift_SS.rpt``
+     - replaced
+     - ``81dea24d5e2b07d9``
+   * - ``hxe_top/timing/hxe_top_shift_SS_1.25ghz.rpt``
+     - replaced
+     - ``8262af1f8be8c43c``
+
 Spare cells and metal-only changes
 ----------------------------------
 
@@ -2143,18 +2590,25 @@ SRAM macros are outside the scope of such a fix.
 Known limits
 ------------
 
-Both levels of release 1.4 are signed off by run release-5, ``make
-signoff`` and then ``make handoff`` in a clean checkout of commit 3248680,
-with sign-off under the release bars at both grades. It ended with
-``SIGNOFF PASS`` at both levels and both grades, and every check of ``make
-signoff`` passed. The limits below refer to that commit. Its RTL is that of
+Both levels of release 1.5 (commit cbfbb0d) are signed off by run
+release-6, ``make signoff`` in a clean checkout of commit 11cc535, which
+differs from cbfbb0d in the hand-off manifest's quoting alone, with
+sign-off under the release bars at both grades. It ended with ``SIGNOFF
+PASS`` at both levels and both grades, and every check of ``make signoff``
+passed. Run release-6b made the hand-off on cbfbb0d. The limits below
+refer to that commit. Its RTL is that of
 commit 8bcd5a2 with ``eco/coef_reset_rtl.patch``,
-``eco/revision/revision_rtl.patch`` and
-``eco/release14/revision_03_rtl.patch`` applied.
+``eco/revision/revision_rtl.patch``,
+``eco/release14/revision_03_rtl.patch`` and
+``eco/release15/revision_04_rtl.patch`` applied.
 
 The outline goals of the limits, 3,900 um2 for the tile and 51,100 um2 for
-the top, pass in release-5 at 3,878 um2 and 51,027 um2, the outlines of
+the top, pass in release-6 at 3,878 um2 and 51,027 um2, the outlines of
 release 1.0.
+
+The top's setup slack at 1.25 GHz is 3.3 ps. The recovery took back every
+cell that no path needs faster, to a floor of 8 ps in its own timing, so
+paths near the worst have little room for a later fix at that grade.
 
 ``fakeregfile_128x64`` has a typical view only, which stands in at every
 corner and is derated by 10% instead of 5%. Timing through the bank SRAMs
@@ -2186,7 +2640,7 @@ Some checks pass on evidence short of a proof:
 * The rtl check proves most compare points and rests on 20,000 random
   cycles for the rest: at the top 1,058 of 40,096 (the write data bits of
   bank 9's SRAM), at the tile 564 of 7,648 (bits of the lanes' horizontal
-  products), in release-2 to release-5.
+  products), in release-2 to release-6.
 * The top's four crossing entries of scheme ``other`` and two of scheme
   ``static`` are taken on their written reasons, and so are the six-cycle
   paths on the internal scan enable. They are checked only by the bench's

@@ -640,3 +640,170 @@ both levels under the release bars (3,452 s):
 
    SIGNOFF PASS hxe_tile-1.2: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
    SIGNOFF PASS hxe_top-1.2: 31 passed; not applicable: antenna, rebuilt, faults
+
+Release 1.5
+-----------
+
+Run release-6a cloned commit cd89458 into a new folder with an empty build
+folder and ran ``make signoff``. The flow rebuilt the 1.0 to 1.4 layouts
+and found every final DEF equal to its release's (the 1.4 ones in
+``eco/release5.md5``), built 1.5, and sign-off passed both levels at both
+grades under the release bars. During its checks the working build's
+``make check-rehearsal`` failed the rehearsal's 1.25 GHz top timing on the
+tile's minimum period (-1.57 ps at ``u_tile0/clk``): the rehearsal tile's
+views were still written on the router's extraction, which puts the
+tile's minimum period at 801.6 ps. Release-6a was stopped there, and commit
+11cc535 writes those views on the extraction of the rehearsal tile's own
+timing run (791.6 ps). No layout and no sign-off configuration changed.
+
+Run release-6 then cloned 11cc535 into a new folder with an empty build
+folder and ran::
+
+   make signoff
+   make handoff
+
+``make signoff`` ended with exit code 0 after 5,349 s. The flow rebuilt the
+1.0 to 1.4 layouts and found every final DEF equal to its release's, built
+1.5, and sign-off gave ``SIGNOFF PASS`` under the release bars at both
+levels and both grades, and every project check passed (``make -k -j 3
+signoff-scripts``). ``make handoff`` then ended with exit code 2 after
+3.7 minutes: the manifest rule's shell command stopped on
+``Syntax error: ")" unexpected``, because two entries added with the
+views on sign-off's extraction held an apostrophe inside single quotes.
+Commit cbfbb0d rewrites those two entries and changes nothing else that a
+target reads, and run release-6b ran ``make handoff`` on it in the same
+folder (exit 0, 33 s, 125 files in its manifest,
+``runs/excerpts/release6_manifest.txt``) and ``make handoff-changes`` (89
+files replaced, 6 new, 30 unchanged against release-5b). Run release-7,
+both commands uninterrupted from an empty folder on cbfbb0d, had not ended
+when this record was written.
+
+::
+
+   SIGNOFF PASS hxe_tile-1.5: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS hxe_tile-1.5-1.25ghz: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS hxe_top-1.5: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS hxe_top-1.5-1.25ghz: 31 passed; not applicable: antenna, rebuilt, faults
+   PASS flat timing hxe_top func SS setup: WNS 28.13 ps, TNS 0.00 ps (limit 0 ps)   (1.188 GHz)
+   PASS flat timing hxe_top func SS setup: WNS 3.08 ps, TNS 0.00 ps (limit 0 ps)    (1.25 GHz)
+   PASS timing gap: every register endpoint within 5 ps or listed (report build/gap/timing_gap.txt)
+   PASS models hxe_top ss: worst difference +2.99 ps at in_data[98] setup fall, 2216 arcs, 0 over 5 ps, 15 ports without arcs, 4 arcs not represented
+   PASS VDD: 1.25 x (0.300 + 1.760) = 2.575% (limit 3.0%)                           (1.25 GHz)
+   8 passed, 0 failed                                                               (check-rehearsal)
+
+The lines are from ``runs/excerpts/release6_signoff.txt``, which gives the
+rest of the verdicts, and the worst setup path of the top alone and of the
+flat engine at each grade is in ``runs/excerpts/release6_worst_paths.txt``.
+The 1.5 DEFs have the MD5s of the working build (``eco/release6.md5``:
+tile 158e4f33..., top 839a084a...).
+
+The ``[frozen]`` figures against 1.4, from sign-off's reports (the same at
+both grades):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, start, kept
+     - cells_added
+     - cells_resized
+     - cells_moved
+     - nets_rerouted
+   * - tile, 1.4 DEF; ports, logic, clock tree, placement, pins, pin
+       order, outline
+     - 0
+     - 117
+     - 0
+     - 0
+   * - top, 1.4 DEF; the same, ``core_rdata[0]`` to ``[2]`` excepted
+     - 3
+     - 1,676
+     - 0
+     - 3
+
+The three cells added at the top are the tie cells of revision bits 0 to 2
+whose outputs the metal change joins to the field, and the three rerouted
+nets are the field's bits.
+
+Release-5 against release-6:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release-5, release-5b (1.4)
+     - release-6 (1.5)
+   * - top alone, setup and hold, 1.188 GHz
+     - +43.9 ps, +7.3 ps
+     - +28.4 ps, +7.3 ps
+   * - top alone, setup and hold, 1.25 GHz
+     - +12.2 ps, +7.3 ps
+     - +3.3 ps, +7.3 ps
+   * - flat, setup and hold, 1.188 GHz
+     - +49.7 ps, +7.3 ps
+     - +28.1 ps, +7.3 ps
+   * - flat, setup and hold, 1.25 GHz
+     - +8.0 ps, +7.3 ps
+     - +3.1 ps, +7.3 ps
+   * - tile, setup and hold, 1.188 and 1.25 GHz
+     - +39.0, +8.5 ps; +7.8 ps
+     - +39.0, +8.5 ps; +8.0 ps
+   * - top alone against flat, register endpoints
+     - 23 ps at the sequencer (flat-1)
+     - within 3.0 ps
+   * - margins for the gap
+     - 30 ps at ``u_seq``, 40 ps at top outputs
+     - none
+   * - SLVT share, tile, spine, engine
+     - 1.12%, 0.11%, 0.81%
+     - 1.05%, 0.07%, 0.75%
+   * - LVT share, tile and spine
+     - 23.3%, 6.0%
+     - 22.7%, 3.2%
+   * - hold buffers, engine
+     - 2.41%
+     - 2.41%
+   * - IR, tile ``VDD``/``VSS``, 1.188 and 1.25 GHz
+     - 0.282/0.311%, 0.296/0.327%
+     - 0.282/0.311%, 0.296/0.327%
+   * - IR, top ``VDD``/``VSS``, 1.188 and 1.25 GHz
+     - 1.678/1.098%, 1.764/1.154%
+     - 1.678/1.098%, 1.764/1.154%
+   * - combined IR, ``VDD``/``VSS``, 1.188 and 1.25 GHz
+     - 2.450/1.763%, 2.575/1.850%
+     - 2.450/1.763%, 2.575/1.850%
+   * - leakage at TT, tile and top (sign-off)
+     - 9.56 uW, 2.0777 mW
+     - 9.33 uW, 2.07455 mW
+   * - leakage at SS, spine (power report)
+     - 0.175 mW
+     - 0.148 mW
+   * - power, top, func, 1.188 and 1.25 GHz (sign-off)
+     - 132.55, 139.30 mW
+     - 132.49, 139.25 mW
+   * - engine power, func, shift, capture, 1.188 GHz (power report)
+     - 133.6, 73.3, 104.4 mW
+     - 133.5, 73.3, 104.3 mW
+
+The IR drops are those of 1.4 to the figures given, because the swaps
+move less than 0.1% of the power.
+
+Earlier releases on 11cc535
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff-1.0`` to ``signoff-1.4`` were not run on 11cc535. ``make
+release-inputs`` (``scripts/release_inputs.py``) compared the blobs of every
+file that each reads between the commit where it last passed (3248680,
+b4cac4a) and the 1.5 commit. Their commands are the same at both commits.
+The changed files are make files, whose commands for these targets did
+not change, ``tools/tools.mk`` (a new variable), scripts whose new branches
+only 1.5's settings take (``flow/tile/views.tcl``,
+``flow/common/power_eco.tcl``), rows of new names in ``runs/signoff.csv``,
+``doc/specification.rst``, and ``constraints/hxe_top_ports.tcl``. The
+layouts that they judge are rebuilt byte for byte in release-6 and in the
+working build. For the constraints, runs sdc-check-1.0 to sdc-check-1.4 ran
+``signoff run CONFIG --only timing`` on each earlier release's top
+configuration (1.4 at both grades) with the files of the 1.5 commit, and
+compared sign-off's constraints as read (``timing/MODE/CORNER/effective.sdc``)
+with those of the runs that passed (signoff-1.0-2, signoff-1.1-2,
+signoff-1.2-3, signoff-1.3-1, release-5b): 9 of 9 identical for each of the
+six. The tiles' constraints did not change.

@@ -126,3 +126,12 @@ In gap-3, 3,662 endpoints that gap-2 had over 5 ps were within it, and
 in for the gap go: the sequencer reads the same both ways (0.00 ps at all
 246 inputs), and the ports agree within 1.0 ps. The 1.5 recovery runs with
 neither.
+
+Run gap-4 is ``make check-timing-gap`` in release-6, on the 1.5 layouts and
+their sign-off runs. It passed with no listed exception: spine registers
+-0.7 to +1.4 ps, the tiles' interface -2.8 to +3.0 ps, ports -0.4 to
++1.0 ps, and the clock arrival at all 12,095 spine leaves equal both ways in
+every run. The worst setup path of the top alone and of the flat engine is
+the same path at both grades (``scan_in[31]`` in capture mode into
+``u_tile7``'s ``u_lane1.res_data[3]``), at +28.4 and +28.1 ps at 1.188 GHz
+and +3.3 and +3.1 ps at 1.25 GHz (``runs/excerpts/release6_worst_paths.txt``).

@@ -18,6 +18,7 @@ def paths(text):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("report", nargs="+")
+    parser.add_argument("--section", help="read only the part of each report after this line, up to the next line that ends with the same words")
     args = parser.parse_args()
     best = None
     for name in args.report:
@@ -25,6 +26,14 @@ def main():
             text = open(name).read()
         except OSError as error:
             sys.exit(f"FAIL worst path: cannot read {name}: {error}")
+        if args.section:
+            start = text.find(args.section + "\n")
+            if start < 0:
+                sys.exit(f"FAIL worst path: no line '{args.section}' in {name}")
+            text = text[start + len(args.section) + 1:]
+            tail = " ".join(args.section.split()[1:])
+            stop = text.find(tail)
+            text = text if stop < 0 else text[:stop]
         for slack, block in paths(text):
             if best is None or slack < best[0]:
                 best = (slack, name, block)
