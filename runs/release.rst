@@ -807,3 +807,7 @@ compared sign-off's constraints as read (``timing/MODE/CORNER/effective.sdc``)
 with those of the runs that passed (signoff-1.0-2, signoff-1.1-2,
 signoff-1.2-3, signoff-1.3-1, release-5b): 9 of 9 identical for each of the
 six. The tiles' constraints did not change.
+
+CI (``.ci/run`` with an empty ``HOME``, which runs ``make ci``) passed on
+73b3c73 in a clean clone with an empty build folder, in 1,027 s (run
+ci-15).
