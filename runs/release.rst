@@ -674,9 +674,12 @@ Commit cbfbb0d rewrites those two entries and changes nothing else that a
 target reads, and run release-6b ran ``make handoff`` on it in the same
 folder (exit 0, 33 s, 125 files in its manifest,
 ``runs/excerpts/release6_manifest.txt``) and ``make handoff-changes`` (89
-files replaced, 6 new, 30 unchanged against release-5b). Run release-7,
-both commands uninterrupted from an empty folder on cbfbb0d, had not ended
-when this record was written.
+files replaced, 6 new, 30 unchanged against release-5b). Run release-7
+then cloned cbfbb0d into a new folder with an empty build folder and ran
+``make signoff`` and ``make handoff`` without a break: both ended with exit
+code 0 (5,437 s and 229 s), with every sign-off run ``SIGNOFF PASS`` at
+both levels and grades, every check passed, 125 files in the manifest,
+and the 1.5 DEFs' MD5s those of ``eco/release6.md5``.
 
 ::
 
