@@ -40,6 +40,7 @@ include mk/eco.mk
 include mk/revision.mk
 include mk/release14.mk
 include mk/release15.mk
+include mk/flow20.mk
 include mk/recovery.mk
 include mk/metal.mk
 include mk/speed.mk
@@ -99,7 +100,7 @@ $(TILE)/.stamp/synth: $(TILE_RTL) $(TILE_SDC) tools/synth.tcl FORCE
 $(TILE)/1_synth.v: $(TILE)/.stamp/synth
 	mkdir -p $(TILE)/reports
 	@echo $(notdir $@); env $(TILE_ENV) OUT_DIR=$(CURDIR)/$(TILE)/reports NETLIST=$(CURDIR)/$@.tmp \
-	  RTL_FILES='$(TILE_RTL)' RTL_INCLUDE=rtl DONT_USE='$(SYNTH_DONT_USE)' \
+	  RTL_FILES='$(TILE_RTL)' RTL_INCLUDE=$(RTL_DIR) DONT_USE='$(SYNTH_DONT_USE)' \
 	  SYNTH_EFFORT=$(TILE_SYNTH_EFFORT) MEMORY_LIMIT_BITS=4096 \
 	  $(call run_synth,$(TILE)/1_synth.log)
 	rm -rf $(TILE)/1_synth.stages && mv $(TILE)/reports/stages $(TILE)/1_synth.stages
@@ -112,7 +113,7 @@ $(TILE)/.stamp/floorplan: $(TILE)/1_synth.v $(TILE_SDC) flow/tile/setup.tcl flow
     flow/common/regions.tcl FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(TILE_UTILIZATION) $(TILE_ASPECT) $(TILE_MARGIN) \
 	  $(TILE_PIN_LAYER) $(TILE_TAP_DISTANCE) $(TILE_SCAN_ENABLE) $(TILE_SCAN_EXCLUDE) $(TILE_SIGNAL_LAYERS) \
-	  $(TILE_COEF_DENSITY) $(TILE_COEF_INSTANCES)
+	  $(TILE_COEF_DENSITY) $(TILE_COEF_INSTANCES) $(TILE_CORE_ROWS) $(TILE_CORE_SITES)
 
 $(TILE)/2_floorplan.odb: $(TILE)/.stamp/floorplan
 	@echo $(notdir $@); env $(TILE_ENV) CORE_UTILIZATION=$(TILE_UTILIZATION) DIE_ASPECT=$(TILE_ASPECT) \
@@ -120,6 +121,7 @@ $(TILE)/2_floorplan.odb: $(TILE)/.stamp/floorplan
 	  TAP_CELL=TAPCELL_ASAP7_75t_R SCAN_ENABLE_NET=$(TILE_SCAN_ENABLE) \
 	  SCAN_EXCLUDE='$(TILE_SCAN_EXCLUDE)' SCAN_TIE_CELL=TIELOx1_ASAP7_75t_R SCAN_TIE_GROUP=16 \
 	  COEF_DENSITY=$(TILE_COEF_DENSITY) COEF_INSTANCES='$(TILE_COEF_INSTANCES)' \
+	  CORE_ROWS=$(TILE_CORE_ROWS) CORE_SITES=$(TILE_CORE_SITES) \
 	  $(call run_layout,flow/tile/floorplan.tcl,$(TILE)/2_floorplan.log)
 
 $(TILE)/.stamp/pdn: $(TILE)/2_floorplan.odb flow/tile/pdn.tcl flow/common/platform.tcl FORCE
@@ -262,7 +264,7 @@ $(TOP)/.stamp/synth: $(TOP_RTL) $(TOP_SDC) $(TILE)/hxe_tile_ss.lib $(SRAM_LIB) t
 $(TOP)/1_synth.v: $(TOP)/.stamp/synth
 	mkdir -p $(TOP)/reports
 	@echo $(notdir $@); env $(TOP_ENV) OUT_DIR=$(CURDIR)/$(TOP)/reports NETLIST=$(CURDIR)/$@.tmp \
-	  RTL_FILES='$(TOP_RTL)' RTL_INCLUDE=rtl DONT_USE='$(SYNTH_DONT_USE)' \
+	  RTL_FILES='$(TOP_RTL)' RTL_INCLUDE=$(RTL_DIR) DONT_USE='$(SYNTH_DONT_USE)' \
 	  SYNTH_EFFORT=$(TOP_SYNTH_EFFORT) MEMORY_LIMIT_BITS=$(TOP_MEMORY_LIMIT_BITS) \
 	  $(call run_synth,$(TOP)/1_synth.log)
 	rm -rf $(TOP)/1_synth.stages && mv $(TOP)/reports/stages $(TOP)/1_synth.stages

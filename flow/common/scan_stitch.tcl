@@ -98,6 +98,23 @@ foreach inst [$block getInsts] {
     foreach bterm [$net getBTerms] {
       set source [$bterm getName]
     }
+
+    # functional clock gates
+    # A flop behind a gate shifts on the clock that the gate passes on.
+    while {$source != $spine_clock && $source != $register_clock
+           && [regexp {^(.*)/GCLK$} $source -> gate_name]
+           && [string match ICG* [[[$block findInst $gate_name] getMaster] getName]]} {
+      set gate_net [[[$block findInst $gate_name] findITerm CLK] getNet]
+      set source ""
+      foreach iterm [$gate_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set source "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+      }
+      foreach bterm [$gate_net getBTerms] {
+        set source [$bterm getName]
+      }
+    }
     dict set clock_of_net $net_name $source
   }
   set source [dict get $clock_of_net $net_name]

@@ -1,5 +1,8 @@
 TILE_DESIGN = hxe_tile
-TILE_RTL = $(addprefix rtl/,hxe_pkg.sv hxe_coef.sv hxe_lane.sv hxe_tile_ctrl.sv hxe_tile.sv)
+RTL_DIR ?= rtl
+TILE_OWN_RTL = $(addprefix $(RTL_DIR)/,hxe_coef.sv hxe_lane.sv hxe_tile_ctrl.sv hxe_tile.sv)
+TILE_SHARED_RTL ?=
+TILE_RTL = $(strip $(RTL_DIR)/hxe_pkg.sv $(addprefix $(RTL_DIR)/,$(TILE_SHARED_RTL)) $(TILE_OWN_RTL))
 TILE_SDC ?= constraints/hxe_tile_func.sdc
 TILE_CLOCKS = clk
 

@@ -24,6 +24,12 @@ set site_width 0.054
 set row_height 0.27
 set rows [expr {int(round($core_height / $row_height))}]
 set sites [expr {int(ceil($core_area / ($rows * $row_height) / $site_width))}]
+
+# A release laid out anew keeps the outline that the chip already holds.
+if {[info exists ::env(CORE_ROWS)] && $::env(CORE_ROWS) != ""} {
+  set rows $::env(CORE_ROWS)
+  set sites $::env(CORE_SITES)
+}
 puts [format "floorplan: cells %.1f um2, core %d rows x %d sites (%.3f x %.3f um)" \
   $cell_area $rows $sites [expr {$sites * $site_width}] [expr {$rows * $row_height}]]
 initialize_floorplan -rows $rows -sites $sites -core_space $margin -site $::env(PLACE_SITE)

@@ -1,5 +1,5 @@
 TOP_DESIGN = hxe_top
-TOP_RTL = rtl/hxe_pkg.sv $(filter-out rtl/hxe_pkg.sv $(TILE_RTL),$(sort $(wildcard rtl/*.sv)))
+TOP_RTL = $(RTL_DIR)/hxe_pkg.sv $(filter-out $(RTL_DIR)/hxe_pkg.sv $(TILE_OWN_RTL),$(sort $(wildcard $(RTL_DIR)/*.sv)))
 TOP_SDC ?= constraints/hxe_top_func.sdc
 TOP_CLOCKS = core_clk reg_clk
 SRAM_LIB = $(BUILD)/platform/fakeregfile_128x64_nopower.lib

@@ -1,0 +1,33 @@
+# Release 2.0 is laid out anew from its RTL through the stages of release
+# 1.0, at the 1.25 GHz grade's constraints and in the tile outline that the
+# chip holds since 1.0 (187 rows of 1,324 sites), so that its pins stay.
+# The stages run in a make of their own on the 2.0 copy of the RTL.
+
+REL20 ?= $(BUILD)/rel20
+REL20_SRC ?= $(REL20)/src
+REL20_TILE = $(REL20)/tile
+REL20_TOP = $(REL20)/top
+REL20_TILE_CORE_ROWS = 187
+REL20_TILE_CORE_SITES = 1324
+REL20_GRADE = 1.25ghz
+REL20_FLOW_THREADS = 8
+
+# $(1) build folder, $(2) RTL folder, $(3) targets
+rel20_flow = env $(GRADE_ENV.$(REL20_GRADE)) $(MAKE) --no-print-directory THREADS=$(REL20_FLOW_THREADS) \
+  TILE=$(1)/tile TOP=$(1)/top RTL_DIR=$(2) TILE_SHARED_RTL=hxe_clock_gate.sv \
+  TILE_CORE_ROWS=$(REL20_TILE_CORE_ROWS) TILE_CORE_SITES=$(REL20_TILE_CORE_SITES) $(3)
+
+.PHONY: tile20 top20 flow20-base-tile flow20-base-top
+
+tile20: $(REL20_SRC)/.done
+	$(call rel20_flow,$(REL20),$(REL20_SRC)/rtl,final-tile views-tile eq-tile)
+
+top20: tile20
+	$(call rel20_flow,$(REL20),$(REL20_SRC)/rtl,final-top check-top)
+
+# the 1.5 RTL through the same stages, as the ungated reference
+flow20-base-tile: $(REL15_SRC)/.done
+	$(call rel20_flow,$(BUILD)/rel20_base,$(REL15_SRC)/rtl,final-tile views-tile)
+
+flow20-base-top: flow20-base-tile
+	$(call rel20_flow,$(BUILD)/rel20_base,$(REL15_SRC)/rtl,final-top check-top)
