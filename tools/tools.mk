@@ -12,6 +12,9 @@ POPPY ?= poppy
 # sourced by the project's timing sessions
 TIMER_SETTINGS = $(CURDIR)/tools/timer.tcl
 
+# the layout tool's own reading, which the layout stages of release 2.0 take
+TIMER_LAYOUT_SETTINGS = $(CURDIR)/tools/timer_layout.tcl
+
 # synthesis: $(1) log
 run_synth = $(GATESYN) $(CURDIR)/tools/synth.tcl > $(1) 2>&1 \
   || { tail -n 40 $(1); exit 1; }
