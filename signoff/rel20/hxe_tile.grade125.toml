@@ -1,0 +1,25 @@
+include = ["signoff/hxe_tile.grade125.limits.toml", "signoff/hxe_tile.grade125.modes.toml", "signoff/hxe_tile.common.toml"]
+name = "hxe_tile-2.0-1.25ghz"
+design = "build/rel20/designs/hxe_tile.json"
+
+# Release 2.0, at the 1.25 GHz grade: the tile laid out anew from the 2.0 RTL, whose
+# clock gates hold the coefficient registers, in the outline and with the
+# pins of releases 1.0 to 1.5.
+[files]
+synth = "build/rel20/tile/synth.v"
+def = "build/recover20/tile/final.def"
+gds = "build/recover20/tile/final.gds"
+
+# the workload runs at the grade's period, which the bench takes as a plusarg
+[power]
+workload = "test=workload,seed=1 +period_ns=0.8"
+
+[frozen]
+start = "build/recover15/tile/final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 2.0 is a new layout of the tile, and the chip places it where release 1.5 stood, so its outline, ports and pins must be those of 1.5"
+
+[[extra_bench]]
+top = "hxe_tile_coef_tb"
+files = ["build/rel20/src/tests/sim/hxe_tile_coef_tb.sv"]
+plusargs = ["+seed=1"]
