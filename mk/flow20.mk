@@ -12,10 +12,20 @@ REL20_TILE_CORE_SITES = 1324
 REL20_GRADE = 1.25ghz
 REL20_FLOW_THREADS = 8
 
+# Synthesis builds small and-or terms from the larger and-or cells by putting
+# one signal on two of their inputs (AO32 with A2 and A3 joined, 2,585 such
+# cells in the 1.5 tile's netlist). Timing reads those inputs one at a time,
+# while both switch in the silicon. Barring the cells leaves 62 such cells
+# for 1% more area (run joint-1).
+REL20_JOINED_CELLS = AO32* AO33* AO331* AO332* AO333* OA33* OA331* OA332* OA333*
+REL20_SYNTH_DONT_USE = $(SYNTH_DONT_USE) $(REL20_JOINED_CELLS)
+REL20_PNR_DONT_USE = $(PNR_DONT_USE) $(REL20_JOINED_CELLS)
+
 # $(1) build folder, $(2) RTL folder, $(3) targets
 rel20_flow = env $(GRADE_ENV.$(REL20_GRADE)) $(MAKE) --no-print-directory THREADS=$(REL20_FLOW_THREADS) \
   TILE=$(1)/tile TOP=$(1)/top RTL_DIR=$(2) TILE_SHARED_RTL=hxe_clock_gate.sv \
-  TILE_CORE_ROWS=$(REL20_TILE_CORE_ROWS) TILE_CORE_SITES=$(REL20_TILE_CORE_SITES) $(3)
+  TILE_CORE_ROWS=$(REL20_TILE_CORE_ROWS) TILE_CORE_SITES=$(REL20_TILE_CORE_SITES) \
+  SYNTH_DONT_USE='$(REL20_SYNTH_DONT_USE)' PNR_DONT_USE='$(REL20_PNR_DONT_USE)' $(3)
 
 .PHONY: tile20 top20 flow20-base-tile flow20-base-top
 

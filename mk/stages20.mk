@@ -24,7 +24,7 @@ endif
 # spare groups of the tile
 
 SPARE20_TILE_ENV = $(TILE_ENV) $(REL20_GRADE_ENV) FAST_LIB_FILES='$(call vt_libs,FF,$(TILE_VT))' \
-  START_DB=$(CURDIR)/$(REL20_TILE)/final.odb OUT_DIR=$(CURDIR)/$(SPARE20_TILE)
+  START_DB=$(CURDIR)/$(REL20_TILE)/final.odb OUT_DIR=$(CURDIR)/$(SPARE20_TILE) PNR_DONT_USE='$(REL20_PNR_DONT_USE)'
 
 $(SPARE20)/.stamp/tile: $(REL20_TILE)/final.odb $(SPARE_KINDS) $(TILE_POWER_SDC) flow/common/spares.tcl \
     flow/common/corners.tcl flow/common/design.tcl flow/common/report_corners.tcl flow/common/checks.tcl FORCE
@@ -48,7 +48,7 @@ SPARE20_TOP_ENV = $(TOP_ENV) $(REL20_GRADE_ENV) FAST_LIB_FILES='$(TOP_FAST_LIBS)
   MACRO_LEFS='$(CURDIR)/$(REL20_TILE)/hxe_tile.lef $(SRAM_LEF)' \
   MACRO_LIBS='$(CURDIR)/$(REL20_TILE)/hxe_tile_ss.lib $(CURDIR)/$(SRAM_LIB)' \
   FAST_MACRO_LIBS='$(CURDIR)/$(REL20_TILE)/hxe_tile_ff.lib $(CURDIR)/$(SRAM_LIB)' \
-  START_DB=$(CURDIR)/$(REL20_TOP)/final.odb OUT_DIR=$(CURDIR)/$(SPARE20_TOP)
+  START_DB=$(CURDIR)/$(REL20_TOP)/final.odb OUT_DIR=$(CURDIR)/$(SPARE20_TOP) PNR_DONT_USE='$(REL20_PNR_DONT_USE)'
 
 # The top takes the plan's 12 um grid, which release 1.4 completed on the
 # 1.3 top's 14 um one.
@@ -150,7 +150,7 @@ RECOVER20_TILE_ENV = $(TILE_ENV) $(REL20_GRADE_ENV) CELL_LEFS='$(call vt_lefs,$(
   LIB_FILES='$(SPEED_TILE_LIBS)' FAST_LIB_FILES='$(call vt_libs,FF,$(SPEED_VT))' \
   FILL_CELLS='$(TILE_FILL_CELLS)' PHYSICAL_CELLS='$(TILE_FILL_CELLS) TAPCELL_ASAP7_75t_R' \
   CLOCK_LAYERS=$(TILE_CLOCK_LAYERS) CHECKS_SCRIPT=$(CURDIR)/flow/common/checks.tcl UNTIMED_PORTS='spare_*' \
-  THREADS=$(RECOVER15_THREADS) MACRO_LEFS=
+  THREADS=$(RECOVER15_THREADS) MACRO_LEFS= PNR_DONT_USE='$(REL20_PNR_DONT_USE)'
 
 $(RECOVER20_TILE)/vt_pairs.tcl: $(SPEED20_TILE)/final.v scripts/vt_pairs.py
 	mkdir -p $(@D)
@@ -208,7 +208,7 @@ RECOVER20_TOP_ENV = $(TOP_ENV) $(REL20_GRADE_ENV) CELL_LEFS='$(call vt_lefs,$(SP
   LIB_FILES='$(call vt_libs,SS,$(SPEED_VT))' FAST_LIB_FILES='$(call vt_libs,FF,$(SPEED_VT))' \
   FILL_CELLS='$(TOP_FILL_CELLS)' PHYSICAL_CELLS='$(TOP_FILL_CELLS) TAPCELL_ASAP7_75t_R' \
   CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) CHECKS_SCRIPT=$(CURDIR)/flow/top/checks.tcl \
-  UNTIMED_PORTS='$(TOP_UNTIMED_PORTS) spare_*' THREADS=$(RECOVER15_THREADS) \
+  UNTIMED_PORTS='$(TOP_UNTIMED_PORTS) spare_*' THREADS=$(RECOVER15_THREADS) PNR_DONT_USE='$(REL20_PNR_DONT_USE)' \
   MACRO_LEFS='$(CURDIR)/$(RELEASE_TILE_VIEWS_DIR)/hxe_tile.lef $(SRAM_LEF)' \
   MACRO_LIBS='$(CURDIR)/$(RELEASE_TILE_VIEWS_DIR)/hxe_tile_ss.lib $(CURDIR)/$(SRAM_LIB)' \
   FAST_MACRO_LIBS='$(CURDIR)/$(RELEASE_TILE_VIEWS_DIR)/hxe_tile_ff.lib $(CURDIR)/$(SRAM_LIB)'
