@@ -52,6 +52,7 @@ include mk/power.mk
 include mk/handoff.mk
 include mk/spare.mk
 include mk/spare14.mk
+include mk/gating.mk
 -include model/murphi/model.mk
 
 # libraries by corner
