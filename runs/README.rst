@@ -330,3 +330,5 @@ Records
   ``signoff.csv``.
 * :doc:`grade_handoff` covers grade-handoff-1, the hand-off, power report and IR checks of both grades on the
   1.3 layouts before the speed ECO.
+* :doc:`clock_gating` covers gating-1, the register groups of release 1.5 and what clock gates on
+  them would save.
