@@ -6,7 +6,8 @@ SIGNOFF_RUN_OPTIONS = --release
 
 SIGNOFF_1.3 = $(BUILD)/signoff/spare
 
-.PHONY: signoff signoff-tile signoff-top signoff-scripts signoff-1.4 signoff-tile-1.4 signoff-top-1.4 \
+.PHONY: signoff signoff-tile signoff-top signoff-scripts signoff-1.5 signoff-tile-1.5 signoff-top-1.5 \
+  signoff-1.4 signoff-tile-1.4 signoff-top-1.4 \
   signoff-1.3 signoff-tile-1.3 signoff-spare-top-1.3 \
   signoff-top-1.3 signoff-1.0 signoff-tile-1.0 signoff-top-1.0 \
   signoff-1.1 signoff-tile-1.1 signoff-top-1.1 signoff-1.2 signoff-tile-1.2 signoff-top-1.2
@@ -43,6 +44,17 @@ signoff-tile: eco-src recover15-tile
 
 signoff-top: signoff-tile rel15-src $(REL15_TOP)/1_synth.v metal15-top
 	$(call signoff_grades,top,$(RELEASE_CONFIGS),$(RELEASE_SIGNOFF))
+
+# Release 1.5 as make signoff signs it off, by name, so that it stays
+# buildable when the release moves on. The project's checks read the current
+# release and stay with make signoff.
+signoff-1.5: signoff-top-1.5
+
+signoff-tile-1.5: eco-src recover15-tile
+	$(call signoff_grades,tile,signoff/rel15,$(BUILD)/signoff/rel15)
+
+signoff-top-1.5: signoff-tile-1.5 rel15-src $(REL15_TOP)/1_synth.v metal15-top
+	$(call signoff_grades,top,signoff/rel15,$(BUILD)/signoff/rel15)
 
 # Release 1.4 as it was signed off, on the 1.3 layouts rebuilt as above.
 signoff-1.4: signoff-top-1.4
