@@ -141,20 +141,23 @@ RELEASE_INPUTS_BASE.1.1 = 3248680
 RELEASE_INPUTS_BASE.1.2 = 3248680
 RELEASE_INPUTS_BASE.1.3 = 3248680
 RELEASE_INPUTS_BASE.1.4 = b4cac4a
+RELEASE_INPUTS_BASE.1.5 = cbfbb0d
 RELEASE_INPUTS_TARGETS.1.0 = signoff-1.0
 RELEASE_INPUTS_TARGETS.1.1 = signoff-1.1
 RELEASE_INPUTS_TARGETS.1.2 = signoff-1.2
 RELEASE_INPUTS_TARGETS.1.3 = signoff-1.3
 RELEASE_INPUTS_TARGETS.1.4 = signoff-1.4
-# 1.4 was signed off by make signoff-tile signoff-top
+RELEASE_INPUTS_TARGETS.1.5 = signoff-1.5
+# 1.4 and 1.5 were signed off by make signoff-tile signoff-top
 RELEASE_INPUTS_BASE_TARGETS.1.4 = signoff-tile signoff-top
+RELEASE_INPUTS_BASE_TARGETS.1.5 = signoff-tile signoff-top
 RELEASE_INPUTS_OUT = $(BUILD)/release_inputs
 
 .PHONY: release-inputs check-release-inputs-wrong
 
 release-inputs:
 	mkdir -p $(RELEASE_INPUTS_OUT)
-	$(foreach release,1.0 1.1 1.2 1.3 1.4,$(RELEASE_INPUTS) --base $(RELEASE_INPUTS_BASE.$(release)) \
+	$(foreach release,1.0 1.1 1.2 1.3 1.4 1.5,$(RELEASE_INPUTS) --base $(RELEASE_INPUTS_BASE.$(release)) \
 	  --head $(RELEASE_INPUTS_HEAD) $(addprefix --base-target ,$(RELEASE_INPUTS_BASE_TARGETS.$(release))) \
 	  $(RELEASE_INPUTS_TARGETS.$(release)) > $(RELEASE_INPUTS_OUT)/$(release).txt \
 	  || { cat $(RELEASE_INPUTS_OUT)/$(release).txt; exit 1; }; cat $(RELEASE_INPUTS_OUT)/$(release).txt;)
