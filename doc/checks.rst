@@ -671,9 +671,11 @@ by default ``RELEASE_TILE`` and ``RELEASE_TOP``). The top reads the
 rehearsal tile's views. Sign-off then runs ``--only frozen``, ``equiv`` and
 ``timing`` with ``signoff/rehearsal/hxe_<level>.toml`` and ``timing`` with
 ``hxe_<level>.grade125.toml``, each into its own folder under
-``build/signoff/rehearsal``. The runs go on past a failure, and
-``scripts/signoff_verdicts.py`` then reads each run's ``report.json``. The
-target fails when a run left no report, did not end in ``PASS`` or
+``build/signoff/rehearsal``. Each run's ``report.json`` is a target of its
+own on the files that the run reads, so a run is made again only when one
+of them is newer, and ``make -j 4`` runs the four of a level side by side.
+A run that fails keeps its report, and ``scripts/signoff_verdicts.py`` then
+reads each run's ``report.json``. The target fails when a run left no report, did not end in ``PASS`` or
 ``PARTIAL``, or holds a check that did not pass. ``make
 check-rehearsal-wrong`` passes only when the tile's list with the decode's
 NOR2 mapped to a NAND2 fails ``equiv`` on ``u_ctrl.tap_valid_q``, and when

@@ -131,9 +131,11 @@ REHEARSAL_TILE_VIEW_ENV = $(TILE_VIEW_ENV) CELL_LEFS='$(call vt_lefs,$(REHEARSAL
   TIMER_SETTINGS=$(TIMER_SETTINGS)
 REHEARSAL_TILE_SPEF = $(REHEARSAL_SIGNOFF)/tile_timing/parasitics
 
+# The timing run's report stands for its parasitics, and the stamp takes the
+# parasitics themselves.
 $(REHEARSAL)/.stamp/tile_views: $(REHEARSAL_TILE)/final.odb $(TILE_SDC) flow/tile/views.tcl flow/common/platform.tcl \
-    $(TIMER_SETTINGS) FORCE | rehearsal-signoff-tile
-	@$(STAMP) $@ $(filter-out FORCE,$^) $(foreach corner,SS TT FF,$(REHEARSAL_TILE_SPEF)/$(corner).spef)
+    $(TIMER_SETTINGS) $(REHEARSAL_SIGNOFF)/tile_timing/report.json FORCE
+	@$(STAMP) $@ $(filter-out FORCE %/report.json,$^) $(foreach corner,SS TT FF,$(REHEARSAL_TILE_SPEF)/$(corner).spef)
 
 $(REHEARSAL_TILE)/hxe_tile_ss.lib $(REHEARSAL_TILE)/hxe_tile.lef &: $(REHEARSAL)/.stamp/tile_views
 	@echo $(notdir $@); env $(REHEARSAL_TILE_VIEW_ENV) VIEW_CORNER=ss LIB_FILES='$(call vt_libs,SS,$(REHEARSAL_VT))' \
@@ -196,30 +198,56 @@ rehearsal: rehearsal-tile rehearsal-top
 # sign-off
 # Each level is judged on its frozen layers, its equivalence with the
 # patched RTL and its timing at both grades, each run in a folder of its own.
-# The runs go on past a failure, and the verdicts are read afterwards.
+# A run is made again only when a file that it reads is newer than its
+# report. A run that fails keeps its report, and the verdicts are read
+# afterwards, so that one failure does not hide the others.
 
-# $(1) level, $(2) run, $(3) configuration, $(4) check
-rehearsal_run = $(SIGNOFF) run signoff/rehearsal/hxe_$(1)$(3).toml --only $(4) -j $(REHEARSAL_SIGNOFF_CORES) \
-  --out $(REHEARSAL_SIGNOFF)/$(1)_$(2) > $(REHEARSAL_SIGNOFF)/$(1)_$(2).log 2>&1; \
-  tail -n 1 $(REHEARSAL_SIGNOFF)/$(1)_$(2).log
+# $(1) level, $(2) configuration suffix
+rehearsal_signoff_inputs = signoff/rehearsal/hxe_$(1)$(2).toml signoff/hxe_$(1)$(2).limits.toml \
+  signoff/hxe_$(1)$(2).modes.toml signoff/hxe_$(1).common.toml \
+  $(REHEARSAL)/designs/hxe_$(1).json $(REHEARSAL_SRC)/.done $(REHEARSAL)/$(1)/synth.v \
+  $(REHEARSAL)/$(1)/final.def $(REHEARSAL)/$(1)/final.gds $(REHEARSAL)/$(1)/start/final.def \
+  $(wildcard constraints/hxe_$(1)_*.sdc constraints/hxe_$(1)_*.tcl) constraints/hxe_grade.tcl \
+  $(rehearsal_signoff_macros.$(1))
+rehearsal_signoff_macros.tile =
+rehearsal_signoff_macros.top = $(REHEARSAL_TILE_VIEWS) $(REHEARSAL_TILE)/final.gds $(SRAM_LIB) $(SRAM_LEF) \
+  tb/models/fakeregfile_128x64.sv
+
+# The folder is cleared first, so that a run that stops early leaves no
+# report of an earlier run behind.
+# $(1) level, $(2) run, $(3) configuration suffix, $(4) check
+define rehearsal_signoff_run
+$(REHEARSAL_SIGNOFF)/$(1)_$(2)/report.json: $(call rehearsal_signoff_inputs,$(1),$(3))
+	rm -rf $(REHEARSAL_SIGNOFF)/$(1)_$(2) && mkdir -p $(REHEARSAL_SIGNOFF)
+	-$(SIGNOFF) run signoff/rehearsal/hxe_$(1)$(3).toml --only $(4) -j $(REHEARSAL_SIGNOFF_CORES) \
+	  --out $(REHEARSAL_SIGNOFF)/$(1)_$(2) > $(REHEARSAL_SIGNOFF)/$(1)_$(2).log 2>&1
+	tail -n 1 $(REHEARSAL_SIGNOFF)/$(1)_$(2).log
+	test -f $$@
+endef
 
 REHEARSAL_RUNS = frozen equiv timing timing125
 
-# The four runs of a level go side by side.
-rehearsal_runs = mkdir -p $(REHEARSAL_SIGNOFF); \
-  ( $(call rehearsal_run,$(1),frozen,,frozen) ) & \
-  ( $(call rehearsal_run,$(1),equiv,,equiv) ) & \
-  ( $(call rehearsal_run,$(1),timing,,timing) ) & \
-  ( $(call rehearsal_run,$(1),timing125,.grade125,timing) ) & \
-  wait
+rehearsal_suffix.frozen =
+rehearsal_suffix.equiv =
+rehearsal_suffix.timing =
+rehearsal_suffix.timing125 = .grade125
+rehearsal_check.frozen = frozen
+rehearsal_check.equiv = equiv
+rehearsal_check.timing = timing
+rehearsal_check.timing125 = timing
 
-rehearsal-signoff-tile: rehearsal-tile
-	@$(call rehearsal_runs,tile)
+$(foreach level,tile top,$(foreach run,$(REHEARSAL_RUNS),\
+  $(eval $(call rehearsal_signoff_run,$(level),$(run),$(rehearsal_suffix.$(run)),$(rehearsal_check.$(run))))))
 
-rehearsal-signoff-top: rehearsal-top
-	@$(call rehearsal_runs,top)
+REHEARSAL_TILE_REPORTS = $(foreach run,$(REHEARSAL_RUNS),$(REHEARSAL_SIGNOFF)/tile_$(run)/report.json)
+REHEARSAL_TOP_REPORTS = $(foreach run,$(REHEARSAL_RUNS),$(REHEARSAL_SIGNOFF)/top_$(run)/report.json)
 
-check-rehearsal: rehearsal-signoff-tile rehearsal-signoff-top
+# The four runs of a level go side by side under make -j 4.
+rehearsal-signoff-tile: $(REHEARSAL_TILE_REPORTS)
+
+rehearsal-signoff-top: $(REHEARSAL_TOP_REPORTS)
+
+check-rehearsal: $(REHEARSAL_TILE_REPORTS) $(REHEARSAL_TOP_REPORTS) scripts/signoff_verdicts.py
 	python3 scripts/signoff_verdicts.py $(foreach level,tile top,$(foreach run,$(REHEARSAL_RUNS),$(REHEARSAL_SIGNOFF)/$(level)_$(run)))
 
 # The touched paths and the spare flop's clock leaf, before and after the

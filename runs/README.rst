@@ -303,7 +303,8 @@ Records
 * :doc:`clean_signoff` covers clean-1 and clean-2, make signoff from a clean checkout.
 * :doc:`flow_cleanup` covers flow-cleanup-1, the merge of the top's copies of common scripts.
 * :doc:`check_order` covers check-order-1 to -4, the prerequisites of the project's checks and their
-  runs at ``-j 4`` and ``-j 1``.
+  runs at ``-j 4`` and ``-j 1``, and check-order-5 and -6, the dry runs of the rehearsal's sign-off runs as
+  file targets.
 * :doc:`output_buffer_depth` covers top-buffer-1, the phase length at 18 and 17 output buffer entries.
 * :doc:`ecc_faults` covers ecc-base-1, ecc-faults-1, ecc-gates-1 and ecc-other-1, the SRAM
   upsets of the ``ecc`` run.

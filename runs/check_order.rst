@@ -206,3 +206,103 @@ stage: ``eco-tile``, ``recovery-tile``, ``check-top`` and
 check-order-1 matches paths in the dry run's text and takes a redirect or
 an output option as a write, so a file that a command names through a
 shell variable escapes it; it stays outside the repository.
+
+Rehearsal sign-off runs
+-----------------------
+
+``check-rehearsal`` depended on two phony targets, ``rehearsal-signoff-tile``
+and ``rehearsal-signoff-top``, whose recipes started all four sign-off runs
+of a level on every call. The rehearsal tile's views named
+``rehearsal-signoff-tile`` as an order-only prerequisite, so every target that asked for those views
+(``rehearsal-start-timing``, the rehearsal top, ``check-rehearsal``) ran the
+tile's four runs again. In the working build of release 1.5 the tile's
+runs are dated 09:29 to 09:33 and its views 09:33, after the rehearsal top
+(08:50) and its four runs (08:51 to 09:21), which is what a later request
+for the views left behind.
+
+Each run is now a rule of its own whose target is the run's
+``report.json``. Its prerequisites are the files that the run reads: the
+rehearsal configuration and the limits, modes and common files that it
+includes, the level's constraints, the design description and the patched
+sources, the synthesized reference, the final and start DEFs and the GDS,
+and at the top the rehearsal tile's views and GDS and the SRAM's views and
+model. The rule clears the run's folder first and ignores the run's exit
+code, so that a failing run keeps its report and the other runs still go.
+It fails only when no report was written. ``check-rehearsal`` names the
+eight reports and judges them with ``scripts/signoff_verdicts.py`` as
+before. The views' stamp depends on the tile timing run's report and still
+hashes the parasitics themselves, so the views are written again only when
+the extraction changes. The four runs of a level go side by side under
+``make -j 4``, and within ``make signoff`` they take slots of
+``SIGNOFF_SCRIPT_JOBS`` like any other check.
+
+Dry runs
+~~~~~~~~
+
+Runs check-order-5 and check-order-6 were dry runs in a clone of the
+repository whose files were all dated 2026-12-23 00:00, before the working
+build. ``BUILD`` pointed at a copy of that build's rehearsal folder, the
+reports, logs and tile parasitics of its eight rehearsal runs, the SRAM's
+stripped Liberty and the 1.5 sources' marker and design descriptions, every
+copy keeping its date. The rehearsal stamps and ``build/rel15/src/.done`` were
+given to make as old (``-o``), because a stamp with ``FORCE`` counts as new
+under ``-n``. Of the rehearsal stamps, ``src``, ``tile_start``,
+``tile_synth`` and ``top_synth`` hash to the same value in the copy. The
+stamp of the tile stage does not, because its values name the checkout's
+folder. Run check-order-5 is commit 1602d6e, run check-order-6 the same
+commit with this change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - command, on the copy of the working build
+     - check-order-5 (before)
+     - check-order-6 (after)
+   * - ``make -n check-rehearsal``
+     - 8 sign-off runs
+     - the top's GDS and its 4 runs, no tile run
+   * - ``make -n rehearsal/tile/hxe_tile_ss.lib``
+     - the views' stamp, 4 tile sign-off runs, the view sessions
+     - the views' stamp and the view sessions, no sign-off run
+   * - ``make -q`` of the tile's four reports
+     - no rule, the runs were phony
+     - exit 0
+   * - ``make -q`` of the top's four reports
+     - no rule
+     - exit 1, the views are newer than the reports
+
+The views' stamp was not given as old in the second row, so its view
+sessions are printed after it at both commits. The top's runs are redone
+because the copy holds them older than the views
+they read. With the top's GDS and reports dated after the views in the copy,
+``make -q`` of all eight reports exits 0 and ``make -n check-rehearsal``
+prints the verdict command alone. Each input below was then touched in the
+repository or the copy, and set back before the next:
+
+.. list-table::
+   :header-rows: 1
+
+   * - touched
+     - sign-off runs in ``make -n check-rehearsal``
+   * - ``signoff/rehearsal/hxe_top.grade125.toml``
+     - ``top_timing125``
+   * - ``signoff/hxe_tile.grade125.limits.toml``
+     - ``tile_timing125``
+   * - ``constraints/hxe_top_ports.tcl``
+     - the top's four runs
+   * - ``rehearsal/tile/final.def`` of the build
+     - the tile's GDS and four runs, then the top's GDS and four runs
+
+::
+
+   $ make -n -o ... check-rehearsal          (check-order-6, top dated after the views)
+   python3 scripts/signoff_verdicts.py ../b1/signoff/rehearsal/tile_frozen ...
+   $ make -q -o ... <the eight report.json files>; echo $?
+   0
+
+The sign-off runs themselves were not started, in the copy or elsewhere,
+and neither ``make check-rehearsal`` nor ``make signoff`` was run on the
+change. The memory of the eight runs at ``-j 3`` beside the other checks is
+not measured. A stage stamp whose values name the checkout's folder
+(``.stamp/tile``, ``.stamp/top``) is rewritten when the same build is read
+from another folder, and the stage and its runs are then redone.
