@@ -174,7 +174,7 @@ no input allowed by the specification shows at a port
 tile's two survivors, does not count at a release.
 
 ``make handoff`` replaced 49 files and kept 17; the list with checksums is
-in ``doc/integration.rst`` (Release 1.1). CI (``.ci/run`` with an empty
+in ``doc/releases.rst`` (Release 1.1). CI (``.ci/run`` with an empty
 ``HOME``) passed on aa1c3f8 in 738 s. Release 1.0 stays buildable from
 30d53f7, and release-2 rebuilt its layouts byte for byte from ``rtl/``.
 Run signoff-1.0-1 then ran ``make signoff-1.0`` in the working tree on
@@ -289,7 +289,7 @@ The hold buffer share fell because hold buffers of the tile took smaller
 drives.
 
 ``make handoff`` replaced 49 files, added the three power reports and kept
-17; the list with checksums is in ``doc/integration.rst`` (Release 1.2).
+17; the list with checksums is in ``doc/releases.rst`` (Release 1.2).
 The run before it, prerelease-1 on 18a511b, passed sign-off at both levels
 but failed the flat timing by 1.93 ps and the power report on missing 1.1
 views (``runs/power_recovery.rst``). Release 1.1 stays signable: run
@@ -451,7 +451,7 @@ reference synthesis (``runs/spare_metal.rst``), and every other figure of
 both levels met the record of 1.2.
 
 ``make handoff`` replaced 52 files, added the two spare-cell tables and
-kept 17; the list with checksums is in ``doc/integration.rst`` (Release
+kept 17; the list with checksums is in ``doc/releases.rst`` (Release
 1.3). CI (``.ci/run`` with an empty ``HOME``) passed on cc4fdc6 in 818 s,
 whose files for ``make ci`` equal those of e927f20 but for
 ``tools/README.rst``. Run signoff-1.2-1 (``make signoff-1.2`` on eaaa0f1)
