@@ -3,8 +3,6 @@
 # chip holds since 1.0 (187 rows of 1,324 sites), so that its pins stay.
 # The stages run in a make of their own on the 2.0 copy of the RTL.
 
-REL20 ?= $(BUILD)/rel20
-REL20_SRC ?= $(REL20)/src
 REL20_TILE = $(REL20)/tile
 REL20_TOP = $(REL20)/top
 REL20_TILE_CORE_ROWS = 187
