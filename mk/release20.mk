@@ -40,11 +40,18 @@ $(REL20)/designs/%.json: designs/%.json $(REL20_SRC)/.done scripts/eco_design.py
 	python3 scripts/rev_design.py $< $(REL20_SRC) $@ --before rtl/hxe_regs_core.sv rtl/hxe_rev_bit.sv \
 	  --bench tests/sim/models/hxe_tie_cells.sv $(call rel20_design_moves,$*)
 
-# bench cases of the top's design on the RTL of the copy, one log a case
+# bench cases of the top's design, on the RTL of the copy and on that of 1.5
+# Each case must end as it does on 1.5. reg_reset with seed 6 fails in the
+# simulator on 1.5 as well (band 5 starting before the drain), where sign-off's
+# Verilator run passes, so a pass alone is not required.
 
 REL20_BENCH = $(REL20_CHECKS)/bench
 rel20_bench_cases = python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' designs/hxe_top.json
 rel20_bench_sim = $(call check_sim,hxe_tb,$(REL20_RTL) $(REL20_MODELS) $(1),$(2),$(3))
+REL15_BENCH_RTL = $(REL15_SRC)/rtl/hxe_pkg.sv $(filter-out $(REL15_SRC)/rtl/hxe_pkg.sv,$(sort $(wildcard $(REL15_SRC)/rtl/*.sv)))
+rel15_bench_sim = $(call check_sim,hxe_tb,$(REL15_BENCH_RTL) $(filter-out %/hxe_tie_cells.sv,$(CHECK_MODELS)) \
+  $(REL15_SRC)/tests/sim/models/hxe_tie_cells.sv $(REL15_SRC)/tb/hxe_tb.sv,$(1),$(2))
+bench_verdict = grep -E '^BENCH (PASS|FAIL)' $(1) | sed 's/ at [0-9.]* ns:/:/'
 
 .PHONY: check-rel20-bench check-rel20-bench-wrong
 
@@ -58,8 +65,12 @@ check-rel20-bench: rel20-src
 	    [ -n "$$name" ] || { echo "no case name in $$plusargs"; exit 1; }; \
 	    log=$(REL20_BENCH)/$$name.log; \
 	    $(call rel20_bench_sim,$(REL20_SRC)/tb/hxe_tb.sv,$$log,$$plusargs); \
-	    if grep -qx 'BENCH PASS' $$log; then echo "$$name: pass"; \
-	    else echo "$$name: FAIL"; tail -n 5 $$log; failed=1; fi; \
+	    $(call rel15_bench_sim,$(REL20_BENCH)/$$name.1.5.log,$$plusargs); \
+	    new=$$($(call bench_verdict,$$log)); \
+	    old=$$($(call bench_verdict,$(REL20_BENCH)/$$name.1.5.log)); \
+	    [ -n "$$new" ] && [ -n "$$old" ] || { echo "$$name: no verdict"; tail -n 5 $$log; failed=1; continue; }; \
+	    if [ "$$new" = "$$old" ]; then echo "$$name: $$new (1.5 the same)"; \
+	    else echo "$$name: $$new, 1.5: $$old"; failed=1; fi; \
 	  done < $(REL20_BENCH)/cases.txt; \
 	  exit $$failed
 

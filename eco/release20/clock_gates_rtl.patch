@@ -406,7 +406,7 @@ index 95dd328..32de7c9 100644
    end
  
 diff --git a/rtl/hxe_regs_port.sv b/rtl/hxe_regs_port.sv
-index 4432e73..7d4ff18 100644
+index 4432e73..feb42b3 100644
 --- a/rtl/hxe_regs_port.sv
 +++ b/rtl/hxe_regs_port.sv
 @@ -3,6 +3,7 @@ module hxe_regs_port
@@ -434,7 +434,7 @@ index 4432e73..7d4ff18 100644
        reg_irq <= 1'b0;
      end else begin
        req_q <= reg_req;
-@@ -73,22 +75,35 @@ module hxe_regs_port
+@@ -73,17 +75,40 @@ module hxe_regs_port
          ack_q <= 1'b0;
        end
  
@@ -447,6 +447,8 @@ index 4432e73..7d4ff18 100644
    end
  
 +  // read data
++  // The select stays, so that before the first reset an unknown enable
++  // leaves reg_rdata unknown as in 1.5 instead of loading the core's value.
 +  hxe_clock_gate u_gate_read (
 +    .clk         (reg_clk),
 +    .enable      (!reset_n || done),
@@ -455,17 +457,19 @@ index 4432e73..7d4ff18 100644
 +  );
 +
 +  always_ff @(posedge read_clk) begin
-+    reg_rdata <= reset_n ? core_rdata : '0;
++    if (!reset_n) begin
++      reg_rdata <= '0;
++    end else if (done) begin
++      reg_rdata <= core_rdata;
++    end
 +  end
 +
    // Held data has no reset. The core may still sample it after this side
-   // has been reset in the middle of a transfer.
+-  // has been reset in the middle of a transfer.
 -  always_ff @(posedge reg_clk) begin
--    if (issue) begin
--      port_write <= reg_write;
--      port_addr <= reg_addr;
--      port_wdata <= reg_wdata;
--    end
++  // has been reset in the middle of a transfer. The select stays for the
++  // same reason as that of reg_rdata, because the held address reaches
++  // cfg_valid.
 +  hxe_clock_gate u_gate_hold (
 +    .clk         (reg_clk),
 +    .enable      (issue),
@@ -474,12 +478,9 @@ index 4432e73..7d4ff18 100644
 +  );
 +
 +  always_ff @(posedge hold_clk) begin
-+    port_write <= reg_write;
-+    port_addr <= reg_addr;
-+    port_wdata <= reg_wdata;
-   end
- 
-   // the synchronizer output clears at once, so no transfer is acknowledged in reset
+     if (issue) begin
+       port_write <= reg_write;
+       port_addr <= reg_addr;
 diff --git a/rtl/hxe_tile.sv b/rtl/hxe_tile.sv
 index 5bfe523..62e2ca4 100644
 --- a/rtl/hxe_tile.sv
