@@ -352,6 +352,10 @@ in bits 31:8 stays the same.
      - 0x48584504
      - 0x04
      - no
+   * - 2.0
+     - 0x48584505
+     - 0x05
+     - no
 
 Releases 1.0 to 1.2 have no tie pairs. Their ``ID`` is a constant whose low
 byte reads as revision 0x01, so 0x01 does not tell a layout with the
@@ -365,6 +369,10 @@ Releases 1.4 and 1.5 are each one layout signed off at two speed grades,
 not of the layout, so the chip must record it elsewhere. Release 1.5 moves
 bits 0 and 1 to their tie-low cells and bit 2 to its tie-high cell in metal
 (``eco/release15/revision_top.changes``).
+
+Release 2.0 changes the RTL and is laid out again, so its revision 0x05 is
+set in ``hxe_regs_core`` (``eco/release20/revision_05_rtl.patch``) and its
+tie pairs start from that value.
 
 Tile ports
 ----------

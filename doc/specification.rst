@@ -695,6 +695,197 @@ spine. Chains invert, because the ASAP7 scan flop has only QN. The
 register-clock domain has its own chain on ``reg_clk``. The divider, the
 capture controller and the reset synchronizers are not scanned.
 
+Clock gating
+------------
+
+Release 2.0 gates the clock of every register group that holds its value
+in most cycles. In 1.5 such a register holds with a select in front of its
+D pin and a free-running clock, and the 1.5 power report (``make
+power-report``, ``build/power/1.5/power_report.rpt`` on commit cbfbb0d, TT,
+func) puts 5.620 of the tile's 6.861 mW and 28.071 of the spine's 36.392 mW
+in the clock network and the registers. With eight tiles that is 73.0 of
+91.3 mW, or 80% of the logic's power.
+
+Each gate is an instance of ``hxe_clock_gate`` (the kit's ``ICGx1`` cell).
+Its enable is computed from flop outputs alone, with at most a decode
+between them, and never from a port of ``hxe_tile`` or ``hxe_top`` or from
+another gate. Its test enable is the shift enable: the ``scan_en`` port in
+the tile, and ``scan_en_int`` of ``hxe_test_clock`` in the spine, in both
+clock domains, because the register chain's scan flops take the same net.
+The gated flops are ordinary flops, which the scan swap after the
+floorplan puts in the chains like any other.
+
+Gates
+~~~~~
+
+Each tile has 10 gates on 1,444 of its 2,496 flops. Lane gates are
+instantiated once in each lane (``u_lane0``, ``u_lane1``), and the flop
+counts below are for one lane.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - flops
+     - enable
+     - high in the cycle
+   * - ``u_coef.u_gate_store``
+     - ``store_q`` (800)
+     - ``cfg_valid_q``
+     - in which the store takes a write
+   * - ``u_coef.u_gate_coef``
+     - ``coef_v``, ``coef_h`` (100)
+     - ``coef_load_q``
+     - after a store write, a ``seq_release`` or a reset cycle
+   * - ``u_lane*.u_gate_keep``
+     - ``keep_q`` (68)
+     - ``keep_load``
+     - in which own column 3 is in the product stage
+   * - ``u_lane*.u_gate_release``
+     - ``prev_low_q``, ``prev_high_q`` (136)
+     - ``release_load``
+     - after ``seq_release``
+   * - ``u_lane*.u_gate_left``
+     - ``halo_left_q`` (34)
+     - ``left_load``
+     - in which the window flop holds a left halo beat
+   * - ``u_lane*.u_gate_right``
+     - ``halo_right_q`` (34)
+     - ``right_load``
+     - in which the window flop holds a right halo beat
+
+The spine has 55 gates on 4,574 flops, 4,501 of them on the core clock and
+73 on ``reg_clk``. Bank gates are instantiated once in each of the 16 banks,
+and the output buffer has one gate for each of its 17 store entries.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - flops
+     - enable
+     - high in the cycle
+   * - ``u_coll.g_store[i].u_gate``
+     - ``entry_q`` of entry ``i`` (192)
+     - ``store_write && write_ptr == i``
+     - in which a beat is written into entry ``i``
+   * - ``u_bank*.u_gate_left_hold``
+     - ``left_hold`` (34)
+     - ``halo_left_valid``
+     - in which the left halo word arrives
+   * - ``u_bank*.u_gate_right_hold``
+     - ``right_hold`` (34)
+     - ``halo_right_valid``
+     - in which the right halo word arrives
+   * - ``u_regs.u_core.u_gate_config``
+     - ``irq_enable``, ``rows_m1``, ``bands_m1``, ``passes_m1``,
+       ``ecc_inj_kind``, ``ecc_inj_bank``, ``ecc_inj_addr``,
+       ``lockstep_test``, ``cfg_addr``, ``cfg_data`` (53)
+     - ``!core_rst_n || write_access || ecc_inj_applied``
+     - of a reset, a register write or an applied injection
+   * - ``u_regs.u_core.u_gate_read``
+     - ``core_rdata`` (32)
+     - ``access``
+     - in which the core performs a register access
+   * - ``u_regs.u_core.u_gate_count``
+     - ``sec_count``, ``ded_count`` (32)
+     - ``!core_rst_n || write_access || sec_flags != 0 || ded_flags != 0``
+     - of a reset, a register write or a corrected or uncorrectable error
+   * - ``u_regs.u_core.u_gate_phase``
+     - ``phase_count`` (32)
+     - ``!core_rst_n || phase_done``
+     - of a reset or the end of a phase
+   * - ``u_regs.u_port.u_gate_hold`` (``reg_clk``)
+     - ``port_write``, ``port_addr``, ``port_wdata`` (41)
+     - ``issue``
+     - in which the port issues a request to the core
+   * - ``u_regs.u_port.u_gate_read`` (``reg_clk``)
+     - ``reg_rdata`` (32)
+     - ``!reset_n || done``
+     - of a reset or the end of a transfer
+
+``halo_left_valid`` and ``halo_right_valid`` are flops of the spine edge
+(``xch_valid_q``, ``long_left_valid_q``, ``long_right_valid_q``), and
+``ecc_inj_applied``, ``sec_flags`` and ``ded_flags`` are flops of the banks.
+
+Each enable is the load condition of its group or a wider one under which
+the flops take their own value. Where a gate serves one group with one
+load condition, the hold select is removed and the flops take D at every
+gated edge. A select stays in five places:
+
+* The configuration gate serves registers with different write addresses,
+  so each keeps its own select.
+* The coefficient store has one gate for all 80 entries. A gate for each
+  entry would put 80 gate clock pins on the tile's clock (2.19 fF each
+  against 0.47 fF for a flop, TT library), about 175 fF that toggle in
+  every cycle for a store that only configuration writes, where one gate
+  leaves the 800 flops still and costs one clock pin.
+* ``keep_q`` drives ``xch_left`` directly and has no reset. In an RTL
+  simulation the gates pass every shift pulse while the RTL flops have no
+  scan path, so a gated flop without a select takes D on each pulse where
+  1.5 held. The bench's ``both_resets`` case shifts before its resets and
+  would show another ``xch_left`` until the next load.
+* ``reg_rdata`` and the held request (``port_write``, ``port_addr``,
+  ``port_wdata``) reach ports before the first reset. A gate whose enable
+  is unknown passes an unknown edge in a four-state simulation, so without
+  the select these flops take known values from the ports where 1.5 kept
+  them unknown, and ``reg_rdata`` and the tiles' ``cfg_valid`` would read
+  0 where 1.5 reads X.
+
+The coefficient outputs have no reset and follow the store at the current
+pass. ``coef_load_q`` is registered from ``cfg_valid_q || seq_release ||
+!rst_n``, which covers every edge at which the store or ``pass_q`` can
+change, so the outputs take each new value on the edge after it appears,
+as they did on the free clock.
+
+Registers that load in most cycles stay on the free clock: the pipeline
+and port registers, ``history_q`` (every own column), ``out_data`` and
+``spare_data`` (whenever the output is free), the banks' write registers
+(every own slot) and the distributor's pin and hop registers. So do groups
+whose load condition is a port of the block (the tile's write port flops
+and ``pass_q``, the distributor's ``pin_data_q``), because a registered
+copy of that condition would come one cycle late, and the sequencer's
+``row``, ``band``, ``pass`` and ``release_pass`` (23 flops in each copy),
+which share the state machine's process.
+
+Modes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - test enable
+     - gate
+   * - ``func``
+     - 0
+     - passes the edge that ends a cycle in which its enable is high
+   * - ``shift``
+     - 1
+     - passes every pulse of its clock (spine gate, tile-pair gate or
+       ``reg_clk``), so every gated flop shifts with its chain
+   * - ``capture``
+     - 0
+     - passes each of the two capture pulses only where its enable is high,
+       so a gated flop captures what its group loads in function and holds
+       otherwise
+
+The test enable reaches the gates through the same six-cycle path as the
+scan flops' scan enable, because no gate pulse comes within 6 core cycles of
+a change of ``scan_en_int``. The gates change no port of ``hxe_tile`` or
+``hxe_top``: every port, data ports while their valid is low included, is
+the same as in 1.5 in every cycle of every bench case.
+
+Enable timing
+~~~~~~~~~~~~~
+
+Each enable is checked at its gate's clock pin, which sits ahead of the
+gated flops' clock pins by the insertion delay of the gated tree. No layout
+of 2.0 exists yet, so the enable slack at 1.188 GHz and at 1.25 GHz is
+still open: setup slack of the worst gate enable at 1.188 GHz is [to be
+measured] ps, and at 1.25 GHz [to be measured] ps. In a synthesis of the
+2.0 tile with ideal clocks, no gate enable is among the five worst paths.
+
 Floorplan
 ---------
 
