@@ -36,6 +36,7 @@ include mk/checks.mk
 include mk/views.mk
 include mk/models.mk
 include mk/gap.mk
+include mk/clock_gates.mk
 include mk/eco.mk
 include mk/revision.mk
 include mk/release14.mk

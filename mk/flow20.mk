@@ -27,7 +27,7 @@ rel20_flow = env $(GRADE_ENV.$(REL20_GRADE)) $(MAKE) --no-print-directory THREAD
 
 .PHONY: tile20 top20 flow20-base-tile flow20-base-top
 
-tile20: $(REL20_SRC)/.done
+tile20: $(REL20_SRC)/.done $(REL20_DESIGNS)
 	$(call rel20_flow,$(REL20),$(REL20_SRC)/rtl,final-tile views-tile eq-tile)
 
 top20: tile20
