@@ -7,15 +7,15 @@ BUILD = build
 TILE = $(BUILD)/tile
 TOP = $(BUILD)/top
 
-# Release 1.5 recovers power again on the 1.4 layouts, with every swap timed
-# in every mode, and sets the top's revision in metal. It rests on 1.4 to
-# 1.0, which make rebuilds in turn, so the checks and the hand-off read its
-# tile, top and sign-off runs, and the sources of 1.4 with the 1.5 patches.
-RELEASE_TILE = $(BUILD)/recover15/tile
-RELEASE_TOP = $(BUILD)/metal15/top
-RELEASE_SIGNOFF = $(BUILD)/signoff/rel15
-RELEASE_SRC = $(BUILD)/rel15/src
-RELEASE_CONFIGS = signoff/rel15
+# Release 2.0 is laid out anew from the 2.0 RTL, whose clock gates hold the
+# registers that keep their values, at the 1.5 outline and pins. The checks
+# and the hand-off read its tile, top and sign-off runs, and the 1.5 sources
+# with the 2.0 patches.
+RELEASE_TILE = $(BUILD)/recover20/tile
+RELEASE_TOP = $(BUILD)/recover20/top
+RELEASE_SIGNOFF = $(BUILD)/signoff/rel20
+RELEASE_SRC = $(BUILD)/rel20/src
+RELEASE_CONFIGS = signoff/rel20
 STAMP = scripts/stamp.py
 
 .DELETE_ON_ERROR:

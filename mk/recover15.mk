@@ -31,8 +31,8 @@ recover15_verify_env = TIMER_SETTINGS=$(TIMER_SETTINGS) RCX_RULES=$(PLATFORM)/rc
 
 recover15_macro_libs.TILE.ss =
 recover15_macro_libs.TILE.ff =
-recover15_macro_libs.TOP.ss = $(CURDIR)/$(RELEASE_TILE_VIEWS_DIR)/hxe_tile_ss.lib $(CURDIR)/$(SRAM_LIB)
-recover15_macro_libs.TOP.ff = $(CURDIR)/$(RELEASE_TILE_VIEWS_DIR)/hxe_tile_ff.lib $(CURDIR)/$(SRAM_LIB)
+recover15_macro_libs.TOP.ss = $(CURDIR)/$(REL15_TILE_VIEWS_DIR)/hxe_tile_ss.lib $(CURDIR)/$(SRAM_LIB)
+recover15_macro_libs.TOP.ff = $(CURDIR)/$(REL15_TILE_VIEWS_DIR)/hxe_tile_ff.lib $(CURDIR)/$(SRAM_LIB)
 
 # The start timed in one mode at one corner: $(1) level prefix, $(2) corner,
 # $(3) folder, $(4) start database, $(5) design, $(6) environment
@@ -142,16 +142,16 @@ recover15-tile: $(RECOVER15_TILE)/final.gds $(RECOVER15_TILE_VIEWS) $(RECOVER15_
 # which sign-off's top run reads too, so the tile is signed off first
 
 RECOVER15_TOP_ENV = $(SPEED_TOP_BASE_ENV) THREADS=$(RECOVER15_THREADS) \
-  MACRO_LEFS='$(CURDIR)/$(RELEASE_TILE_VIEWS_DIR)/hxe_tile.lef $(SRAM_LEF)' \
-  MACRO_LIBS='$(CURDIR)/$(RELEASE_TILE_VIEWS_DIR)/hxe_tile_ss.lib $(CURDIR)/$(SRAM_LIB)' \
-  FAST_MACRO_LIBS='$(CURDIR)/$(RELEASE_TILE_VIEWS_DIR)/hxe_tile_ff.lib $(CURDIR)/$(SRAM_LIB)'
+  MACRO_LEFS='$(CURDIR)/$(REL15_TILE_VIEWS_DIR)/hxe_tile.lef $(SRAM_LEF)' \
+  MACRO_LIBS='$(CURDIR)/$(REL15_TILE_VIEWS_DIR)/hxe_tile_ss.lib $(CURDIR)/$(SRAM_LIB)' \
+  FAST_MACRO_LIBS='$(CURDIR)/$(REL15_TILE_VIEWS_DIR)/hxe_tile_ff.lib $(CURDIR)/$(SRAM_LIB)'
 
 $(RECOVER15_TOP)/vt_pairs.tcl: $(RECOVER15_TOP_START)/final.v scripts/vt_pairs.py
 	mkdir -p $(@D)
 	$(call vt_ladder,$<,$@.tmp)
 	mv $@.tmp $@
 
-$(RECOVER15)/.stamp/top: $(RECOVER15_TOP_START)/final.odb $(RECOVER15_TOP)/vt_pairs.tcl $(RELEASE_TILE_VIEWS) \
+$(RECOVER15)/.stamp/top: $(RECOVER15_TOP_START)/final.odb $(RECOVER15_TOP)/vt_pairs.tcl $(REL15_TILE_VIEWS) \
     $(foreach mode,$(RECOVER15_MODES),constraints/hxe_top_$(mode).sdc) constraints/hxe_top_ports.tcl \
     constraints/hxe_top_clocks.tcl constraints/hxe_grade.tcl \
     flow/common/power_eco.tcl flow/common/power_verify.tcl scripts/recovery_limits.py $(TIMER_SETTINGS) \

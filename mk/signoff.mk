@@ -12,13 +12,12 @@ SIGNOFF_1.3 = $(BUILD)/signoff/spare
   signoff-top-1.3 signoff-1.0 signoff-tile-1.0 signoff-top-1.0 \
   signoff-1.1 signoff-tile-1.1 signoff-top-1.1 signoff-1.2 signoff-tile-1.2 signoff-top-1.2
 
-# Release 1.5: the flow rebuilds the 1.0 layouts from rtl/, and the 1.1 ECO,
-# the 1.2 power recovery, the 1.3 spare-cell and metal-only stages and the
-# 1.4 speed ECO build on them, each checked against its release's DEFs. The
-# recovery with every mode timed builds the release, and the top's revision
-# is set in metal. Each level is judged at both grades, the tile first,
-# because the top's levels check reads its report. The project's own checks
-# run after all, with -k so that one miss does not hide the others.
+# Release 2.0: the 1.0 flow lays out the 2.0 RTL at the 1.25 GHz grade in
+# the 1.5 outline, and the spare groups of the 1.3 plan, the speed passes
+# and the 1.5 recovery build on it. Each level is judged at both grades, the
+# tile first, because the top's levels check reads its report and the top's
+# stages read the tile's views on its sign-off extraction. The project's own
+# checks run after all, with -k so that one miss does not hide the others.
 signoff: signoff-top
 	$(MAKE) -k -j $(SIGNOFF_SCRIPT_JOBS) signoff-scripts
 
@@ -39,10 +38,10 @@ SIGNOFF_GRADE_CORES = 6
 # three run at a time (runs/check_order.rst).
 SIGNOFF_SCRIPT_JOBS = 3
 
-signoff-tile: eco-src recover15-tile
+signoff-tile: rel20-src tile20 recover20-tile
 	$(call signoff_grades,tile,$(RELEASE_CONFIGS),$(RELEASE_SIGNOFF))
 
-signoff-top: signoff-tile rel15-src $(REL15_TOP)/1_synth.v metal15-top
+signoff-top: signoff-tile top20 recover20-top
 	$(call signoff_grades,top,$(RELEASE_CONFIGS),$(RELEASE_SIGNOFF))
 
 # Release 1.5 as make signoff signs it off, by name, so that it stays

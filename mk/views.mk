@@ -8,38 +8,47 @@
 RELEASE_TILE_VIEWS_DIR = $(RELEASE_TILE)/signoff_views
 RELEASE_TILE_VIEWS = $(addprefix $(RELEASE_TILE_VIEWS_DIR)/,$(TILE_DESIGN).lef \
   $(TILE_DESIGN)_ss.lib $(TILE_DESIGN)_tt.lib $(TILE_DESIGN)_ff.lib)
-RELEASE_TILE_VIEW_SPEF = $(foreach corner,SS TT FF,$(TILE_SIGNOFF)/parasitics/$(corner).spef)
+
+# the 1.5 tile's views, which the 1.5 top was laid out and signed off on
+REL15_TILE_VIEWS_DIR = $(RECOVER15_TILE)/signoff_views
+REL15_TILE_VIEWS = $(addprefix $(REL15_TILE_VIEWS_DIR)/,$(TILE_DESIGN).lef \
+  $(TILE_DESIGN)_ss.lib $(TILE_DESIGN)_tt.lib $(TILE_DESIGN)_ff.lib)
 
 RELEASE_TILE_VIEW_THREADS = 4
-RELEASE_TILE_VIEW_ENV = $(TILE_VIEW_ENV) THREADS=$(RELEASE_TILE_VIEW_THREADS) CELL_LEFS='$(call vt_lefs,$(SPEED_VT))' OUT_DIR=$(CURDIR)/$(RELEASE_TILE) \
-  VIEW_DIR=$(CURDIR)/$(RELEASE_TILE_VIEWS_DIR) TIMER_SETTINGS=$(TIMER_SETTINGS)
+# $(1) tile folder, $(2) views folder
+tile_view_env = $(TILE_VIEW_ENV) THREADS=$(RELEASE_TILE_VIEW_THREADS) CELL_LEFS='$(call vt_lefs,$(SPEED_VT))' OUT_DIR=$(CURDIR)/$(1) \
+  VIEW_DIR=$(CURDIR)/$(2) TIMER_SETTINGS=$(TIMER_SETTINGS)
 
 .PHONY: release-tile-views
 
 release-tile-views: $(RELEASE_TILE_VIEWS)
 
-$(RELEASE_TILE_VIEWS_DIR)/.stamp: $(RELEASE_TILE)/final.odb $(TILE_SIGNOFF)/report.json $(RELEASE_TILE_VIEW_SPEF) \
+# $(1) tile folder, $(2) views folder, $(3) sign-off run of the tile
+define tile_view_rules
+$(2)/.stamp: $(1)/final.odb $(3)/report.json $(foreach corner,SS TT FF,$(3)/parasitics/$(corner).spef) \
     $(TILE_SDC) flow/tile/views.tcl flow/common/platform.tcl $(TIMER_SETTINGS) FORCE
-	@for spef in $(RELEASE_TILE_VIEW_SPEF); do test $$spef -nt $(RELEASE_TILE)/final.def \
-	  || { echo "$$spef is older than $(RELEASE_TILE)/final.def, so sign-off must run again"; exit 1; }; done
-	@mkdir -p $(@D) && $(STAMP) $@ $(filter-out FORCE,$^) -- $(SPEED_VT)
+	@for spef in $(foreach corner,SS TT FF,$(3)/parasitics/$(corner).spef); do test $$$$spef -nt $(1)/final.def \
+	  || { echo "$$$$spef is older than $(1)/final.def, so sign-off must run again"; exit 1; }; done
+	@mkdir -p $$(@D) && $$(STAMP) $$@ $$(filter-out FORCE,$$^) -- $$(SPEED_VT)
 
 # one corner a session, as for the earlier views
 # The abstract is written again in the slow session and must equal the one
 # of the release tile, which the top's layout read.
-$(RELEASE_TILE_VIEWS_DIR)/$(TILE_DESIGN)_ss.lib $(RELEASE_TILE_VIEWS_DIR)/$(TILE_DESIGN).lef &: \
-    $(RELEASE_TILE_VIEWS_DIR)/.stamp $(RELEASE_TILE)/$(TILE_DESIGN).lef
-	@echo $(notdir $@); env $(RELEASE_TILE_VIEW_ENV) VIEW_CORNER=ss LIB_FILES='$(call vt_libs,SS,$(SPEED_VT))' \
-	  VIEW_SPEF=$(CURDIR)/$(TILE_SIGNOFF)/parasitics/SS.spef \
-	  $(call run_layout,flow/tile/views.tcl,$(RELEASE_TILE_VIEWS_DIR)/views_ss.log)
-	cmp $(RELEASE_TILE_VIEWS_DIR)/$(TILE_DESIGN).lef $(RELEASE_TILE)/$(TILE_DESIGN).lef
+$(2)/$(TILE_DESIGN)_ss.lib $(2)/$(TILE_DESIGN).lef &: $(2)/.stamp $(1)/$(TILE_DESIGN).lef
+	@echo $$(notdir $$@); env $$(call tile_view_env,$(1),$(2)) VIEW_CORNER=ss LIB_FILES='$$(call vt_libs,SS,$$(SPEED_VT))' \
+	  VIEW_SPEF=$$(CURDIR)/$(3)/parasitics/SS.spef \
+	  $$(call run_layout,flow/tile/views.tcl,$(2)/views_ss.log)
+	cmp $(2)/$(TILE_DESIGN).lef $(1)/$(TILE_DESIGN).lef
 
-$(RELEASE_TILE_VIEWS_DIR)/$(TILE_DESIGN)_tt.lib: $(RELEASE_TILE_VIEWS_DIR)/.stamp
-	@echo $(notdir $@); env $(RELEASE_TILE_VIEW_ENV) VIEW_CORNER=tt LIB_FILES='$(call vt_libs,TT,$(SPEED_VT))' \
-	  VIEW_SPEF=$(CURDIR)/$(TILE_SIGNOFF)/parasitics/TT.spef \
-	  $(call run_layout,flow/tile/views.tcl,$(RELEASE_TILE_VIEWS_DIR)/views_tt.log)
+$(2)/$(TILE_DESIGN)_tt.lib: $(2)/.stamp
+	@echo $$(notdir $$@); env $$(call tile_view_env,$(1),$(2)) VIEW_CORNER=tt LIB_FILES='$$(call vt_libs,TT,$$(SPEED_VT))' \
+	  VIEW_SPEF=$$(CURDIR)/$(3)/parasitics/TT.spef \
+	  $$(call run_layout,flow/tile/views.tcl,$(2)/views_tt.log)
 
-$(RELEASE_TILE_VIEWS_DIR)/$(TILE_DESIGN)_ff.lib: $(RELEASE_TILE_VIEWS_DIR)/.stamp
-	@echo $(notdir $@); env $(RELEASE_TILE_VIEW_ENV) VIEW_CORNER=ff LIB_FILES='$(call vt_libs,FF,$(SPEED_VT))' \
-	  VIEW_SPEF=$(CURDIR)/$(TILE_SIGNOFF)/parasitics/FF.spef \
-	  $(call run_layout,flow/tile/views.tcl,$(RELEASE_TILE_VIEWS_DIR)/views_ff.log)
+$(2)/$(TILE_DESIGN)_ff.lib: $(2)/.stamp
+	@echo $$(notdir $$@); env $$(call tile_view_env,$(1),$(2)) VIEW_CORNER=ff LIB_FILES='$$(call vt_libs,FF,$$(SPEED_VT))' \
+	  VIEW_SPEF=$$(CURDIR)/$(3)/parasitics/FF.spef \
+	  $$(call run_layout,flow/tile/views.tcl,$(2)/views_ff.log)
+endef
+$(eval $(call tile_view_rules,$(RELEASE_TILE),$(RELEASE_TILE_VIEWS_DIR),$(TILE_SIGNOFF)))
+$(if $(filter $(RELEASE_TILE),$(RECOVER15_TILE)),,$(eval $(call tile_view_rules,$(RECOVER15_TILE),$(REL15_TILE_VIEWS_DIR),$(BUILD)/signoff/rel15/$(TILE_DESIGN))))
