@@ -6,7 +6,7 @@ SIGNOFF_RUN_OPTIONS = --release
 
 SIGNOFF_1.3 = $(BUILD)/signoff/spare
 
-.PHONY: signoff signoff-tile signoff-top signoff-scripts signoff-1.5 signoff-tile-1.5 signoff-top-1.5 \
+.PHONY: signoff signoff-tile signoff-top signoff-scripts signoff-scripts-1.x signoff-1.5 signoff-tile-1.5 signoff-top-1.5 \
   signoff-1.4 signoff-tile-1.4 signoff-top-1.4 \
   signoff-1.3 signoff-tile-1.3 signoff-spare-top-1.3 \
   signoff-top-1.3 signoff-1.0 signoff-tile-1.0 signoff-top-1.0 \
@@ -44,10 +44,11 @@ signoff-tile: rel20-src tile20 recover20-tile
 signoff-top: signoff-tile top20 recover20-top
 	$(call signoff_grades,top,$(RELEASE_CONFIGS),$(RELEASE_SIGNOFF))
 
-# Release 1.5 as make signoff signs it off, by name, so that it stays
-# buildable when the release moves on. The project's checks read the current
-# release and stay with make signoff.
+# Release 1.5 as it was signed off, by name, with the checks of the ECO
+# releases. The project's other checks read the current release and stay
+# with make signoff.
 signoff-1.5: signoff-top-1.5
+	$(MAKE) -k -j $(SIGNOFF_SCRIPT_JOBS) signoff-scripts-1.x
 
 signoff-tile-1.5: eco-src recover15-tile
 	$(call signoff_grades,tile,signoff/rel15,$(BUILD)/signoff/rel15)
@@ -67,16 +68,20 @@ signoff-top-1.4: signoff-tile-1.4 rel14-src $(REL14_TOP)/1_synth.v metal14-top
 signoff-scripts: checks project-final-checks check-shift-tile check-shift-tile-flip check-shift-top \
   check-capture check-capture-three shift-power shift-power-wrong check-combined-ir check-combined-ir-tight \
   check-shift-top-1.25ghz shift-power-1.25ghz shift-power-1.25ghz-wrong check-combined-ir-1.25ghz check-combined-ir-1.25ghz-tight \
-  check-final-floorplan \
-  check-coef-reset check-coef-reset-tile check-coef-reset-top eq-recovery-tile check-vt-pairs-wrong \
-  eco-tile power-report power-report-missing \
+  check-final-floorplan power-report power-report-missing \
   check-spare-reach-tile check-spare-reach-top check-spare-reach-wrong check-metal-eco-wrong spare-figures-tile spare-figures-top \
-  check-rev-synth check-rev-synth-wrong check-revision check-revision-top check-revision-top-wrong \
+  check-rel20-bench check-rel20-bench-wrong check-rel20-revision check-rel20-revision-wrong \
+  check-rehearsal check-rehearsal-wrong check-timing-gap check-timing-gap-wrong check-models check-models-wrong \
+  gating-table gating-table-wrong check-clock-gates check-clock-gates-wrong
+
+# the checks of the ECO releases on their own builds, which make signoff-1.5
+# runs after its sign-off
+signoff-scripts-1.x: check-coef-reset check-coef-reset-tile check-coef-reset-top eq-recovery-tile check-vt-pairs-wrong \
+  eco-tile check-rev-synth check-rev-synth-wrong check-revision check-revision-top check-revision-top-wrong \
   check-rel14-synth check-rel14-synth-wrong check-rel14-revision check-rel14-revision-wrong \
-  check-rel14-revision-top check-rel14-revision-top-wrong check-rehearsal check-rehearsal-wrong \
+  check-rel14-revision-top check-rel14-revision-top-wrong \
   check-rel15-synth check-rel15-synth-wrong check-rel15-revision check-rel15-revision-wrong \
-  check-rel15-revision-top check-rel15-revision-top-wrong check-timing-gap check-timing-gap-wrong \
-  check-models check-models-wrong
+  check-rel15-revision-top check-rel15-revision-top-wrong
 
 # netlists and logs of the flow that checks read, named here because the
 # checks' own files come before those that set these folders
@@ -129,7 +134,7 @@ signoff-top-1.0: signoff-tile-1.0 final-top
 	$(SIGNOFF) run signoff/hxe_top.toml $(SIGNOFF_RUN_OPTIONS) -j $(SIGNOFF_RUN_CORES) --out $(BUILD)/signoff/hxe_top
 
 .PHONY: check-final-floorplan
-check-final-floorplan: recovery-tile check-top $(RELEASE_TILE)/final.def
+check-final-floorplan: top20 $(RELEASE_TILE)/final.def
 	python3 scripts/check_floorplan.py $(RELEASE_TILE)/final.def --settings flow/tile/config.mk
 
 # files read by each release's sign-off, against the commit where it last passed
