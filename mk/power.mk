@@ -7,17 +7,17 @@ POWER_MIN_ANNOTATED = 95
 .PHONY: power-report power-report-missing
 
 # releases
-# Release 1.5 recovers power again on the layouts of 1.4, so both are
-# reported at both grades and compared at each. Release 1.4 reads its own
-# layouts, and 1.5 those of the release. Each release takes the workload
-# activity of the release's sign-off at 1.188 GHz (the same bench and names),
-# and the shift activity of build/shift, which simulates the release
-# netlists. Both releases extract their parasitics in the session, so that
-# the comparison rests on one extraction, and sign-off's own figures stand
-# beside them where make signoff judged the release. Earlier pairs can still
-# be reported, with POWER_RELEASES set to 1.3 1.4, say.
-POWER_RELEASES = 1.4 1.5
+# Release 2.0 is reported at both grades and compared at each with the
+# report of release 1.5, which make power-report wrote in run release-7 on
+# cbfbb0d (runs/power/release15*.json, copied from that run with its
+# header). The layouts of 2.0 are new, so no session of 1.5 reads them, and
+# the shift simulation of build/shift is that of the 2.0 netlists. Release
+# 2.0 takes the workload activity of its sign-off at 1.188 GHz. Earlier
+# pairs can still be reported, with POWER_RELEASES set to 1.4 1.5, say, on
+# the builds of make signoff-1.5.
+POWER_RELEASES = 2.0
 POWER_GRADES = $(GRADES)
+POWER_RECORD.1.5 = runs/power/release15
 
 POWER_TILE.1.2 = $(RECOVERY_TILE)
 POWER_TOP.1.2 = $(RECOVERY_TOP)
@@ -29,35 +29,41 @@ POWER_TILE.1.3 = $(SPARE_TILE)
 POWER_TOP.1.3 = $(METAL_TOP)
 POWER_SIGNOFF.1.3 =
 POWER_SIGNOFF_GRADES.1.3 =
-POWER_ACTIVITY_SIGNOFF.1.3 = $(RELEASE_SIGNOFF)
+POWER_ACTIVITY_SIGNOFF.1.3 = $(BUILD)/signoff/rel15
 
 POWER_TILE.1.4 = $(TRIM_TILE)
 POWER_TOP.1.4 = $(METAL14_TOP)
 POWER_SIGNOFF.1.4 =
 POWER_SIGNOFF_GRADES.1.4 =
-POWER_ACTIVITY_SIGNOFF.1.4 = $(RELEASE_SIGNOFF)
+POWER_ACTIVITY_SIGNOFF.1.4 = $(BUILD)/signoff/rel15
 
-POWER_TILE.1.5 = $(RELEASE_TILE)
-POWER_TOP.1.5 = $(RELEASE_TOP)
-POWER_SIGNOFF.1.5 = $(RELEASE_SIGNOFF)
+POWER_TILE.1.5 = $(RECOVER15_TILE)
+POWER_TOP.1.5 = $(METAL15_TOP)
+POWER_SIGNOFF.1.5 = $(BUILD)/signoff/rel15
 POWER_SIGNOFF_GRADES.1.5 = $(GRADES)
-POWER_ACTIVITY_SIGNOFF.1.5 = $(RELEASE_SIGNOFF)
+POWER_ACTIVITY_SIGNOFF.1.5 = $(BUILD)/signoff/rel15
 
-# power-report builds the 1.4 layouts and the 1.5 tile, and each session
-# of a top waits for the tile's view that it reads.
+POWER_TILE.2.0 = $(RELEASE_TILE)
+POWER_TOP.2.0 = $(RELEASE_TOP)
+POWER_SIGNOFF.2.0 = $(RELEASE_SIGNOFF)
+POWER_SIGNOFF_GRADES.2.0 = $(GRADES)
+POWER_ACTIVITY_SIGNOFF.2.0 = $(RELEASE_SIGNOFF)
 
 # sign-off runs whose parasitics a release reads; none, as said above
 POWER_SPEF_SIGNOFF.1.2 =
 POWER_SPEF_SIGNOFF.1.3 =
 POWER_SPEF_SIGNOFF.1.4 =
 POWER_SPEF_SIGNOFF.1.5 =
+POWER_SPEF_SIGNOFF.2.0 =
 
-POWER_BEFORE = $(firstword $(POWER_RELEASES))
+POWER_BEFORE = $(if $(filter 2.0,$(POWER_RELEASES)),1.5,$(firstword $(POWER_RELEASES)))
 POWER_AFTER = $(lastword $(POWER_RELEASES))
 
 # folder of a release at a grade: $(1) release, $(2) grade
 power_dir = $(POWER)/$(1)$(GRADE_SUFFIX.$(2))
 power_compare = $(if $(filter-out $(POWER_BEFORE),$(POWER_AFTER)),$(POWER)/power_compare$(GRADE_SUFFIX.$(1)).rpt)
+# the report of a release at a grade, made here or kept in runs/
+power_json = $(if $(filter $(1),$(POWER_RELEASES)),$(call power_dir,$(1),$(2))/power_report.json,$(POWER_RECORD.$(1))$(GRADE_SUFFIX.$(2)).json)
 power_signoff_dir = $(if $(filter $(2),$(POWER_SIGNOFF_GRADES.$(1))),$(POWER_SIGNOFF.$(1)))
 power_func_activity = $(POWER_ACTIVITY_SIGNOFF.$(1))/$(2)/activity/activity.tcl
 
@@ -160,18 +166,18 @@ $(foreach release,$(POWER_RELEASES),$(foreach grade,$(POWER_GRADES),$(eval $(cal
 
 # $(1) grade
 define power_comparison
-$(POWER)/power_compare$(GRADE_SUFFIX.$(1)).rpt: $(call power_dir,$(POWER_BEFORE),$(1))/power_report.json \
-    $(call power_dir,$(POWER_AFTER),$(1))/power_report.json scripts/power_report.py
+$(POWER)/power_compare$(GRADE_SUFFIX.$(1)).rpt: $(call power_json,$(POWER_BEFORE),$(1)) \
+    $(call power_json,$(POWER_AFTER),$(1)) scripts/power_report.py
 	$$(PROVENANCE) --run "make power-report (scripts/power_report.py compare), releases $(POWER_BEFORE) and $(POWER_AFTER) at $(GRADE_LABEL.$(1))" \
-	  $$(addprefix --layout ,$$(sort $$(foreach release,$(POWER_BEFORE) $(POWER_AFTER),$$(POWER_TILE.$$(release))/final.def \
-	  $$(POWER_TOP.$$(release))/final.def))) --out $(POWER)/compare_header$(GRADE_SUFFIX.$(1)).txt
-	python3 scripts/power_report.py compare --before $(call power_dir,$(POWER_BEFORE),$(1))/power_report.json \
-	  --after $(call power_dir,$(POWER_AFTER),$(1))/power_report.json --header $(POWER)/compare_header$(GRADE_SUFFIX.$(1)).txt --out $$@
+	  $$(addprefix --layout ,$$(sort $$(foreach release,$$(filter $(POWER_BEFORE) $(POWER_AFTER),$(POWER_RELEASES)),\
+	  $$(POWER_TILE.$$(release))/final.def $$(POWER_TOP.$$(release))/final.def))) --out $(POWER)/compare_header$(GRADE_SUFFIX.$(1)).txt
+	python3 scripts/power_report.py compare --before $(call power_json,$(POWER_BEFORE),$(1)) \
+	  --after $(call power_json,$(POWER_AFTER),$(1)) --header $(POWER)/compare_header$(GRADE_SUFFIX.$(1)).txt --out $$@
 endef
 
 $(foreach grade,$(POWER_GRADES),$(eval $(call power_comparison,$(grade))))
 
-power-report: trim-tile metal14-top recover15-tile $(foreach release,$(POWER_RELEASES),$(foreach grade,$(POWER_GRADES),$(call power_dir,$(release),$(grade))/power_report.rpt)) \
+power-report: $(foreach release,$(POWER_RELEASES),$(foreach grade,$(POWER_GRADES),$(call power_dir,$(release),$(grade))/power_report.rpt)) \
   $(foreach grade,$(POWER_GRADES),$(call power_compare,$(grade)))
 
 # failing inputs
