@@ -13,11 +13,12 @@ TILE_GRADE_SIGNOFF = $(RELEASE_SIGNOFF)/$(TILE_DESIGN)_1.25ghz
 TOP_GRADE_SIGNOFF = $(RELEASE_SIGNOFF)/$(TOP_DESIGN)_1.25ghz
 
 .PHONY: project-final-checks final-checks final-checks-selftest check-flat-timing check-flat-timing-1.25ghz $(FLAT_TARGETS) $(FLAT_GRADE_TARGETS) \
-  check-flat-timing-tight check-flat-timing-missing check-vt-hold check-stagger check-final-cases
+  check-flat-timing-tight check-flat-timing-missing check-vt-hold check-stagger check-final-cases \
+  check-flat-timing-joint $(FLAT_JOINT_TARGETS)
 
 project-final-checks: final-checks final-checks-selftest
 
-final-checks: check-flat-timing check-flat-timing-1.25ghz check-vt-hold check-stagger
+final-checks: check-flat-timing check-flat-timing-1.25ghz check-flat-timing-joint check-vt-hold check-stagger
 
 final-checks-selftest: check-final-cases check-flat-timing-tight check-flat-timing-missing
 
@@ -43,6 +44,27 @@ flat_grade_env = $(call flat_env,$(1),$(2)) $(GRADE_ENV) \
   BLOCK_NETLIST=$(TILE_GRADE_SIGNOFF)/layout/final.v BLOCK_SPEF=$(TILE_GRADE_SIGNOFF)/parasitics/$(2).spef
 
 check-flat-timing-1.25ghz: $(FLAT_GRADE_TARGETS)
+
+# Both grades again with the layout tool's joint reading of the inputs of a
+# gate that carry one signal, which the 2.0 layout stages time with and
+# sign-off leaves out.
+FLAT_JOINT_TARGETS = $(addprefix check-flat-joint-,$(FLAT_RUNS)) $(addprefix check-flat-joint-1.25ghz-,$(FLAT_RUNS))
+
+check-flat-timing-joint: $(FLAT_JOINT_TARGETS)
+
+$(filter-out check-flat-joint-1.25ghz-%,$(FLAT_JOINT_TARGETS)): check-flat-joint-%: $(SRAM_LIB)
+	mkdir -p $(FINAL_CHECKS)
+	@echo flat timing joint $*; env $(call flat_env,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*))) \
+	  TIMER_SETTINGS=$(TIMER_LAYOUT_SETTINGS) REPORT_FILE=$(FINAL_CHECKS)/flat_joint_$*.rpt \
+	  $(call run_layout,scripts/flat_timing.tcl,$(FINAL_CHECKS)/flat_joint_$*.log)
+	@grep -E '^(PASS|FAIL) ' $(FINAL_CHECKS)/flat_joint_$*.log
+
+$(filter check-flat-joint-1.25ghz-%,$(FLAT_JOINT_TARGETS)): check-flat-joint-1.25ghz-%: $(SRAM_LIB)
+	mkdir -p $(FINAL_CHECKS)
+	@echo flat timing joint 1.25 GHz $*; env $(call flat_grade_env,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*))) \
+	  TIMER_SETTINGS=$(TIMER_LAYOUT_SETTINGS) REPORT_FILE=$(FINAL_CHECKS)/flat_joint_1.25ghz_$*.rpt \
+	  $(call run_layout,scripts/flat_timing.tcl,$(FINAL_CHECKS)/flat_joint_1.25ghz_$*.log)
+	@grep -E '^(PASS|FAIL) ' $(FINAL_CHECKS)/flat_joint_1.25ghz_$*.log
 
 $(FLAT_TARGETS): check-flat-%: $(SRAM_LIB)
 	mkdir -p $(FINAL_CHECKS)
