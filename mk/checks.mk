@@ -9,6 +9,7 @@ SRAM_CELL = fakeregfile_128x64
 FLAT_RUNS = $(foreach mode,func shift capture,$(mode)-SS $(mode)-FF)
 FLAT_TARGETS = $(addprefix check-flat-,$(FLAT_RUNS))
 FLAT_GRADE_TARGETS = $(addprefix check-flat-1.25ghz-,$(FLAT_RUNS))
+FLAT_JOINT_TARGETS = $(addprefix check-flat-joint-,$(FLAT_RUNS)) $(addprefix check-flat-joint-1.25ghz-,$(FLAT_RUNS))
 TILE_GRADE_SIGNOFF = $(RELEASE_SIGNOFF)/$(TILE_DESIGN)_1.25ghz
 TOP_GRADE_SIGNOFF = $(RELEASE_SIGNOFF)/$(TOP_DESIGN)_1.25ghz
 
@@ -48,7 +49,6 @@ check-flat-timing-1.25ghz: $(FLAT_GRADE_TARGETS)
 # Both grades again with the layout tool's joint reading of the inputs of a
 # gate that carry one signal, which the 2.0 layout stages time with and
 # sign-off leaves out.
-FLAT_JOINT_TARGETS = $(addprefix check-flat-joint-,$(FLAT_RUNS)) $(addprefix check-flat-joint-1.25ghz-,$(FLAT_RUNS))
 
 check-flat-timing-joint: $(FLAT_JOINT_TARGETS)
 
