@@ -55,6 +55,7 @@ include mk/handoff.mk
 include mk/spare.mk
 include mk/spare14.mk
 include mk/gating.mk
+include mk/gating_checks.mk
 -include model/murphi/model.mk
 
 # libraries by corner
