@@ -47,3 +47,62 @@ endef
 
 check-gating-ports: $(GATING_REFERENCE_SRC)/.done $(GATING_SRC)/.done $(GATING_PROBE) scripts/compare_ports.py
 	$(call gating_ports,$(GATING_SRC),$(GATING)/ports,$(GATING_CASES))
+
+# gated clock
+# The groups are found on the elaborated RTL, or on the final netlists once
+# both exist, and the workload counts each group's edges and held cycles.
+
+GATED_CLOCK = $(GATING)/clock
+GATED_CLOCK_PLUSARGS = +test=workload +seed=1
+GATED_CLOCK_STUBS = tests/gating/cell_stubs.sv
+GATED_CLOCK_LIBS = $(call vt_libs,SS,RVT LVT SLVT)
+GATED_CLOCK_TOP_NETLIST ?= $(wildcard $(REL20_TOP)/final.v)
+GATED_CLOCK_TILE_NETLIST ?= $(wildcard $(REL20_TILE)/final.v)
+
+# An ICG whose enable equals its group's load condition clocks the group in
+# a held cycle only when a load writes the value already held. Beats,
+# coefficients, configuration and transfers of the workload change from
+# load to load, so no group may stay unchanged on more than half its edges.
+GATED_CLOCK_SHARE = 0.5
+
+# the test clock's gates pass core_clk unchanged in functional mode
+GATED_CLOCK_EXCLUDE = ^\\?u_test_clock\.
+
+# $(1) copy, $(2) output folder
+define gated_clock_rtl
+	rm -rf $(2) && mkdir -p $(2)
+	yosys -q -l $(2)/elaborate.log -p "read_slang --ignore-assertions $(call gating_rtl,$(1)) \
+	  $(wildcard $(1)/tests/sim/models/hxe_tie_cells.sv) $(GATED_CLOCK_STUBS) --top hxe_top; \
+	  proc; flatten; memory_map; opt_clean; write_json $(2)/rtl.json" > /dev/null || { tail -n 20 $(2)/elaborate.log; exit 1; }
+	python3 scripts/gated_clock.py probe --rtl-json $(2)/rtl.json --exclude '$(GATED_CLOCK_EXCLUDE)' -o $(2)/probe.sv > $(2)/gates.txt \
+	  || { cat $(2)/gates.txt; exit 1; }
+	$(call check_sim,hxe_tb,$(call gating_bench,$(1)) $(2)/probe.sv,$(2)/workload.log,$(GATED_CLOCK_PLUSARGS)) \
+	  || { tail -n 20 $(2)/workload.log; exit 1; }
+	grep -qx 'BENCH PASS' $(2)/workload.log || { grep '^BENCH' $(2)/workload.log; exit 1; }
+	python3 scripts/gated_clock.py report --log $(2)/workload.log --share $(GATED_CLOCK_SHARE) \
+	  --gates $$(grep -c '^gate ' $(2)/gates.txt) > $(2)/report.txt; status=$$?; cat $(2)/report.txt; exit $$status
+endef
+
+# $(1) top netlist, $(2) tile netlist, $(3) output folder
+define gated_clock_netlist
+	rm -rf $(3) && mkdir -p $(3)
+	python3 scripts/gated_clock.py probe --netlist $(1) --block-netlist $(2) --lib $(GATED_CLOCK_LIBS) --exclude '$(GATED_CLOCK_EXCLUDE)' \
+	  -o $(3)/probe.sv > $(3)/gates.txt || { cat $(3)/gates.txt; exit 1; }
+	$(call check_gate_sim,hxe_tb,$(GATING_SRC)/rtl/hxe_pkg.sv $(SHIFT_MODELS) $(2) $(1) $(GATING_SRC)/tb/hxe_tb.sv \
+	  $(3)/probe.sv,$(3)/workload.log,$(GATED_CLOCK_PLUSARGS)) || { tail -n 20 $(3)/workload.log; exit 1; }
+	grep -qx 'BENCH PASS' $(3)/workload.log || { grep '^BENCH' $(3)/workload.log; exit 1; }
+	python3 scripts/gated_clock.py report --log $(3)/workload.log --share $(GATED_CLOCK_SHARE) \
+	  --gates $$(grep -c '^gate ' $(3)/gates.txt) > $(3)/report.txt; status=$$?; cat $(3)/report.txt; exit $$status
+endef
+
+.PHONY: check-gated-clock check-gated-clock-wrong
+
+ifneq ($(and $(GATED_CLOCK_TOP_NETLIST),$(GATED_CLOCK_TILE_NETLIST)),)
+check-gated-clock: $(GATING_SRC)/.done $(SHIFT)/models/vt.done scripts/gated_clock.py
+	@echo "gated clock on $(GATED_CLOCK_TOP_NETLIST) and $(GATED_CLOCK_TILE_NETLIST)"
+	$(call gated_clock_netlist,$(GATED_CLOCK_TOP_NETLIST),$(GATED_CLOCK_TILE_NETLIST),$(GATED_CLOCK)/netlist)
+else
+check-gated-clock: $(GATING_SRC)/.done scripts/gated_clock.py $(GATED_CLOCK_STUBS)
+	@echo "gated clock on the RTL of $(GATING_SRC), before the final netlists exist"
+	$(call gated_clock_rtl,$(GATING_SRC),$(GATED_CLOCK)/rtl)
+endif
