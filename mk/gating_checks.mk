@@ -106,3 +106,44 @@ check-gated-clock: $(GATING_SRC)/.done scripts/gated_clock.py $(GATED_CLOCK_STUB
 	@echo "gated clock on the RTL of $(GATING_SRC), before the final netlists exist"
 	$(call gated_clock_rtl,$(GATING_SRC),$(GATED_CLOCK)/rtl)
 endif
+
+# enable mutants
+# Each mutant is a copy of the 2.0 RTL with one gate's enable tied high or
+# low, delayed by a cycle or short of one term. The port comparison runs on
+# the short cases first, and the gated-clock check only on a mutant that
+# passes it. A mutant that passes both survives.
+
+GATING_MUTANTS = $(GATING)/mutants
+GATING_MUTANT_CASES = +test=two_pass,+seed=2 +test=reg_timing,+seed=8 +test=lockstep,+seed=10 +test=model_cex,+seed=12
+
+.PHONY: gating-mutants gating-mutant
+
+# The copy is made before the make of its checks starts, which lists its
+# RTL when it reads this file. A mutant is killed only by a port difference,
+# a bench verdict of its own or a group beyond the bound; any other failure
+# stops the run, because then the mutant was not judged.
+gating-mutants: $(GATING_REFERENCE_SRC)/.done $(GATING_SRC)/.done scripts/gate_mutants.py scripts/gated_clock.py
+	rm -rf $(GATING_MUTANTS) && mkdir -p $(GATING_MUTANTS)
+	python3 scripts/gate_mutants.py list $(GATING_SRC) > $(GATING_MUTANTS)/list.txt
+	@killed=0; survived=0; for mutant in $$(cat $(GATING_MUTANTS)/list.txt); do \
+	  folder=$(GATING_MUTANTS)/$$(echo $$mutant | tr : _); mkdir -p $$folder/src; \
+	  cp -r $(GATING_SRC)/rtl $(GATING_SRC)/tb $(GATING_SRC)/tests $$folder/src/; \
+	  python3 scripts/gate_mutants.py apply $$folder/src $$mutant > $$folder.log || exit 1; \
+	  ! diff -rq $(GATING_SRC)/rtl $$folder/src/rtl > /dev/null || { echo "mutant $$mutant changed nothing"; exit 1; }; \
+	  if $(MAKE) --no-print-directory gating-mutant MUTANT_FOLDER=$$folder >> $$folder.log 2>&1; then \
+	    survived=$$((survived + 1)); verdict="survived"; \
+	  elif grep -Eq '^FAIL ports [a-z_]+: .* (differ at|against)' $$folder.log; then \
+	    killed=$$((killed + 1)); verdict="killed by $$(grep -Ec '^FAIL ports ' $$folder.log) of $(words $(GATING_MUTANT_CASES)) port comparisons"; \
+	  elif grep -Eq '^FAIL gated clock: [0-9]+ of [0-9]+ groups' $$folder.log; then \
+	    killed=$$((killed + 1)); verdict="killed by the gated clock, $$(grep -o '^FAIL gated clock: [0-9]* of [0-9]* groups' $$folder.log | cut -d' ' -f4-7)"; \
+	  else tail -n 20 $$folder.log; echo "mutant $$mutant: not judged"; exit 1; fi; \
+	  echo "mutant $$mutant: $$verdict"; \
+	done; \
+	echo "mutants: $$((killed + survived)) of the gate enables, $$killed killed, $$survived survived"; \
+	test $$killed -gt 0 && test $$survived = 0
+
+# the checks of one mutant's copy, passing only when every check passes on it
+gating-mutant:
+	test -d '$(MUTANT_FOLDER)/src/rtl'
+	$(call gating_ports,$(MUTANT_FOLDER)/src,$(MUTANT_FOLDER)/ports,$(GATING_MUTANT_CASES))
+	$(call gated_clock_rtl,$(MUTANT_FOLDER)/src,$(MUTANT_FOLDER)/clock)

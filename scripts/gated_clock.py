@@ -224,21 +224,25 @@ def write_probe(groups, scope, path):
                   f"  longint {tag}_cycles = 0, {tag}_edges = 0, {tag}_changes = 0, {tag}_idle_edges = 0;",
                   f"  longint {tag}_gated = 0, {tag}_counted = 0, {tag}_unclocked = 0;",
                   f"  clocking {tag}_clock @(posedge `GATED_SCOPE.{group['clock']});",
-                  f"    input #1step {tag}_state;",
+                  f"    input #1step {tag}_state, {tag}_gated;",
                   "  endclocking",
                   f"  always @(posedge `GATED_SCOPE.{group['gated']}) {tag}_gated++;",
                   f"  always @({tag}_clock) begin",
                   f"    if ({tag}_cycles > 0) begin",
-                  f"      if ({tag}_gated != {tag}_counted) {tag}_edges++;",
+                  f"      if ({tag}_clock.{tag}_gated != {tag}_counted) {tag}_edges++;",
                   f"      if ({tag}_clock.{tag}_state !== {tag}_held) {tag}_changes++;",
-                  f"      if ({tag}_gated != {tag}_counted && {tag}_clock.{tag}_state === {tag}_held) {tag}_idle_edges++;",
-                  f"      if ({tag}_gated == {tag}_counted && {tag}_clock.{tag}_state !== {tag}_held) {tag}_unclocked++;",
+                  f"      if ({tag}_clock.{tag}_gated != {tag}_counted && {tag}_clock.{tag}_state === {tag}_held)",
+                  f"        {tag}_idle_edges++;",
+                  f"      if ({tag}_clock.{tag}_gated == {tag}_counted && {tag}_clock.{tag}_state !== {tag}_held)",
+                  f"        {tag}_unclocked++;",
                   "    end",
                   f"    {tag}_held = {tag}_clock.{tag}_state;",
-                  f"    {tag}_counted = {tag}_gated;",
+                  f"    {tag}_counted = {tag}_clock.{tag}_gated;",
                   f"    {tag}_cycles++;",
                   "  end",
                   ""]
+    # The state and the edge count are both taken before the source edge, so
+    # the edges counted between two samples are those that made the second.
     lines.append("  final begin")
     for number, (gate, group) in enumerate(sorted(groups.items())):
         tag = f"gate{number}"
