@@ -2,19 +2,19 @@
 # checks below hold the gated RTL to the function of 1.5 and the gates to the
 # loads of their groups.
 
-GATING = $(BUILD)/gating
-GATING_REFERENCE_SRC = $(BUILD)/rel15/src
-GATING_SRC ?= $(BUILD)/rel20/src
-GATING_PROBE = tests/gating/hxe_port_probe.sv
+GATED = $(BUILD)/gated
+GATED_REFERENCE_SRC = $(BUILD)/rel15/src
+GATED_SRC ?= $(BUILD)/rel20/src
+GATED_PORT_PROBE = tests/gating/hxe_port_probe.sv
 
 # RTL, models and bench of a source copy: $(1) copy
-gating_rtl = $(1)/rtl/hxe_pkg.sv $(filter-out $(1)/rtl/hxe_pkg.sv,$(sort $(wildcard $(1)/rtl/*.sv)))
-gating_bench = $(gating_rtl) tb/models/fakeregfile_128x64.sv \
+gated_rtl = $(1)/rtl/hxe_pkg.sv $(filter-out $(1)/rtl/hxe_pkg.sv,$(sort $(wildcard $(1)/rtl/*.sv)))
+gated_bench = $(gated_rtl) tb/models/fakeregfile_128x64.sv \
   $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
   $(wildcard $(1)/tests/sim/models/hxe_tie_cells.sv) $(1)/tb/hxe_latency_check.sv $(1)/tb/hxe_tb.sv
 
 # bench cases, one word each: +test=workload,+seed=1
-GATING_CASES := $(shell python3 -c "import json; \
+GATED_CASES := $(shell python3 -c "import json; \
   print(' '.join(case.replace(' ', ',') for case in json.load(open('designs/hxe_top.json'))['bench']['plusargs']))")
 
 # port comparison
@@ -24,16 +24,16 @@ GATING_CASES := $(shell python3 -c "import json; \
 # reg_reset case fails its band-start rule in this simulator on 1.5 as well,
 # so its ports are compared up to that failure.
 # $(1) copy under test, $(2) output folder, $(3) cases
-define gating_ports
+define gated_ports
 	test -n '$(3)'
 	rm -rf $(2) && mkdir -p $(2)
 	@failed=0; cycles=0; for case in $(3); do \
 	  plusargs=$$(echo $$case | tr , ' '); name=$$(echo $$case | sed 's/^+test=\([a-z_]*\),.*/\1/'); \
 	  reference=$(2)/$$name.1.5; candidate=$(2)/$$name.2.0; \
-	  $(call check_sim,hxe_tb,$(call gating_bench,$(GATING_REFERENCE_SRC)) $(GATING_PROBE),$$reference.log,$$plusargs +port_dump=$$reference.ports) & \
-	  $(call check_sim,hxe_tb,$(call gating_bench,$(1)) $(GATING_PROBE),$$candidate.log,$$plusargs +port_dump=$$candidate.ports) & \
+	  $(call check_sim,hxe_tb,$(call gated_bench,$(GATED_REFERENCE_SRC)) $(GATED_PORT_PROBE),$$reference.log,$$plusargs +port_dump=$$reference.ports) & \
+	  $(call check_sim,hxe_tb,$(call gated_bench,$(1)) $(GATED_PORT_PROBE),$$candidate.log,$$plusargs +port_dump=$$candidate.ports) & \
 	  wait; \
-	  if python3 scripts/compare_ports.py --case $$name --rtl $(GATING_REFERENCE_SRC)/rtl/hxe_top.sv $(1)/rtl/hxe_top.sv \
+	  if python3 scripts/compare_ports.py --case $$name --rtl $(GATED_REFERENCE_SRC)/rtl/hxe_top.sv $(1)/rtl/hxe_top.sv \
 	    --logs $$reference.log $$candidate.log $$reference.ports $$candidate.ports > $(2)/$$name.txt; \
 	  then rm -f $$reference.ports $$candidate.ports; else failed=$$((failed + 1)); fi; \
 	  cat $(2)/$$name.txt; \
@@ -45,14 +45,33 @@ endef
 
 .PHONY: check-gating-ports check-gating-ports-wrong
 
-check-gating-ports: $(GATING_REFERENCE_SRC)/.done $(GATING_SRC)/.done $(GATING_PROBE) scripts/compare_ports.py
-	$(call gating_ports,$(GATING_SRC),$(GATING)/ports,$(GATING_CASES))
+check-gating-ports: $(GATED_REFERENCE_SRC)/.done $(GATED_SRC)/.done $(GATED_PORT_PROBE) scripts/compare_ports.py
+	$(call gated_ports,$(GATED_SRC),$(GATED)/ports,$(GATED_CASES))
+
+# The patch delays one gate's enable by a cycle in a copy of the 2.0 RTL.
+# Every failure of the check must then be a port difference or a bench
+# verdict of its own, and there must be one.
+GATED_PORTS_WRONG = $(GATED)/ports_wrong
+GATED_PORTS_WRONG_PATCH = tests/gating/delay_enable.patch
+
+check-gating-ports-wrong: $(GATED_REFERENCE_SRC)/.done $(GATED_SRC)/.done $(GATED_PORT_PROBE) scripts/compare_ports.py \
+    $(GATED_PORTS_WRONG_PATCH)
+	rm -rf $(GATED_PORTS_WRONG) && mkdir -p $(GATED_PORTS_WRONG)/src
+	cp -r $(GATED_SRC)/rtl $(GATED_SRC)/tb $(GATED_SRC)/tests $(GATED_PORTS_WRONG)/src/
+	patch -p1 -s --no-backup-if-mismatch -d $(GATED_PORTS_WRONG)/src < $(GATED_PORTS_WRONG_PATCH)
+	! diff -rq $(GATED_SRC)/rtl $(GATED_PORTS_WRONG)/src/rtl > /dev/null
+	touch $(GATED_PORTS_WRONG)/src/.done
+	$(MAKE) --no-print-directory check-gating-ports GATED_SRC=$(GATED_PORTS_WRONG)/src GATED=$(GATED_PORTS_WRONG) \
+	  > $(GATED_PORTS_WRONG)/check.log 2>&1; test $$? != 0
+	grep -E '^(FAIL|PASS) ports |^ports: ' $(GATED_PORTS_WRONG)/check.log
+	grep -Eq '^FAIL ports [a-z_]+: .* (differ at|against)' $(GATED_PORTS_WRONG)/check.log
+	! grep -E '^FAIL ports ' $(GATED_PORTS_WRONG)/check.log | grep -Ev '^FAIL ports [a-z_]+: .* (differ at|against)'
 
 # gated clock
 # The groups are found on the elaborated RTL, or on the final netlists once
 # both exist, and the workload counts each group's edges and held cycles.
 
-GATED_CLOCK = $(GATING)/clock
+GATED_CLOCK = $(GATED)/clock
 GATED_CLOCK_PLUSARGS = +test=workload +seed=1
 GATED_CLOCK_STUBS = tests/gating/cell_stubs.sv
 GATED_CLOCK_LIBS = $(call vt_libs,SS,RVT LVT SLVT)
@@ -71,12 +90,12 @@ GATED_CLOCK_EXCLUDE = ^\\?u_test_clock\.
 # $(1) copy, $(2) output folder
 define gated_clock_rtl
 	rm -rf $(2) && mkdir -p $(2)
-	yosys -q -l $(2)/elaborate.log -p "read_slang --ignore-assertions $(call gating_rtl,$(1)) \
+	yosys -q -l $(2)/elaborate.log -p "read_slang --ignore-assertions $(call gated_rtl,$(1)) \
 	  $(wildcard $(1)/tests/sim/models/hxe_tie_cells.sv) $(GATED_CLOCK_STUBS) --top hxe_top; \
 	  proc; flatten; memory_map; opt_clean; write_json $(2)/rtl.json" > /dev/null || { tail -n 20 $(2)/elaborate.log; exit 1; }
 	python3 scripts/gated_clock.py probe --rtl-json $(2)/rtl.json --exclude '$(GATED_CLOCK_EXCLUDE)' -o $(2)/probe.sv > $(2)/gates.txt \
 	  || { cat $(2)/gates.txt; exit 1; }
-	$(call check_sim,hxe_tb,$(call gating_bench,$(1)) $(2)/probe.sv,$(2)/workload.log,$(GATED_CLOCK_PLUSARGS)) \
+	$(call check_sim,hxe_tb,$(call gated_bench,$(1)) $(2)/probe.sv,$(2)/workload.log,$(GATED_CLOCK_PLUSARGS)) \
 	  || { tail -n 20 $(2)/workload.log; exit 1; }
 	grep -qx 'BENCH PASS' $(2)/workload.log || { grep '^BENCH' $(2)/workload.log; exit 1; }
 	python3 scripts/gated_clock.py report --log $(2)/workload.log --share $(GATED_CLOCK_SHARE) \
@@ -88,7 +107,7 @@ define gated_clock_netlist
 	rm -rf $(3) && mkdir -p $(3)
 	python3 scripts/gated_clock.py probe --netlist $(1) --block-netlist $(2) --lib $(GATED_CLOCK_LIBS) --exclude '$(GATED_CLOCK_EXCLUDE)' \
 	  -o $(3)/probe.sv > $(3)/gates.txt || { cat $(3)/gates.txt; exit 1; }
-	$(call check_gate_sim,hxe_tb,$(GATING_SRC)/rtl/hxe_pkg.sv $(SHIFT_MODELS) $(2) $(1) $(GATING_SRC)/tb/hxe_tb.sv \
+	$(call check_gate_sim,hxe_tb,$(GATED_SRC)/rtl/hxe_pkg.sv $(SHIFT_MODELS) $(2) $(1) $(GATED_SRC)/tb/hxe_tb.sv \
 	  $(3)/probe.sv,$(3)/workload.log,$(GATED_CLOCK_PLUSARGS)) || { tail -n 20 $(3)/workload.log; exit 1; }
 	grep -qx 'BENCH PASS' $(3)/workload.log || { grep '^BENCH' $(3)/workload.log; exit 1; }
 	python3 scripts/gated_clock.py report --log $(3)/workload.log --share $(GATED_CLOCK_SHARE) \
@@ -98,14 +117,38 @@ endef
 .PHONY: check-gated-clock check-gated-clock-wrong
 
 ifneq ($(and $(GATED_CLOCK_TOP_NETLIST),$(GATED_CLOCK_TILE_NETLIST)),)
-check-gated-clock: $(GATING_SRC)/.done $(SHIFT)/models/vt.done scripts/gated_clock.py
+check-gated-clock: $(GATED_SRC)/.done $(SHIFT)/models/vt.done scripts/gated_clock.py
 	@echo "gated clock on $(GATED_CLOCK_TOP_NETLIST) and $(GATED_CLOCK_TILE_NETLIST)"
 	$(call gated_clock_netlist,$(GATED_CLOCK_TOP_NETLIST),$(GATED_CLOCK_TILE_NETLIST),$(GATED_CLOCK)/netlist)
 else
-check-gated-clock: $(GATING_SRC)/.done scripts/gated_clock.py $(GATED_CLOCK_STUBS)
-	@echo "gated clock on the RTL of $(GATING_SRC), before the final netlists exist"
-	$(call gated_clock_rtl,$(GATING_SRC),$(GATED_CLOCK)/rtl)
+check-gated-clock: $(GATED_SRC)/.done scripts/gated_clock.py $(GATED_CLOCK_STUBS)
+	@echo "gated clock on the RTL of $(GATED_SRC), before the final netlists exist"
+	$(call gated_clock_rtl,$(GATED_SRC),$(GATED_CLOCK)/rtl)
 endif
+
+# The first gate of the 2.0 RTL, in file order, has its enable tied high in
+# a copy, and the check must fail on its groups alone.
+GATED_CLOCK_WRONG = $(GATED_CLOCK)/wrong
+
+check-gated-clock-wrong: $(GATED_SRC)/.done scripts/gated_clock.py scripts/gate_mutants.py $(GATED_CLOCK_STUBS)
+	rm -rf $(GATED_CLOCK_WRONG) && mkdir -p $(GATED_CLOCK_WRONG)/src
+	cp -r $(GATED_SRC)/rtl $(GATED_SRC)/tb $(GATED_SRC)/tests $(GATED_CLOCK_WRONG)/src/
+	mutant=$$(python3 scripts/gate_mutants.py list $(GATED_SRC) | grep -m1 ':high$$') && \
+	  python3 scripts/gate_mutants.py apply $(GATED_CLOCK_WRONG)/src $$mutant && \
+	  echo $$mutant | cut -d: -f2 > $(GATED_CLOCK_WRONG)/gate.txt
+	$(MAKE) --no-print-directory gated-clock-rtl GATED_COPY=$(GATED_CLOCK_WRONG)/src GATED_COPY_OUT=$(GATED_CLOCK_WRONG)/check \
+	  > $(GATED_CLOCK_WRONG)/check.log 2>&1; test $$? != 0
+	grep -E 'FAIL' $(GATED_CLOCK_WRONG)/check.log
+	gate=$$(cat $(GATED_CLOCK_WRONG)/gate.txt); \
+	  grep -Eq '^FAIL gated clock: [0-9]+ of [0-9]+ groups' $(GATED_CLOCK_WRONG)/check.log && \
+	  grep -E ' FAIL$$' $(GATED_CLOCK_WRONG)/check/report.txt | grep -q "\.$$gate\.u_icg " && \
+	  ! grep -E ' FAIL$$' $(GATED_CLOCK_WRONG)/check/report.txt | grep -v "\.$$gate\.u_icg "
+
+# the RTL check on another copy, for the self-test
+.PHONY: gated-clock-rtl
+gated-clock-rtl:
+	test -d '$(GATED_COPY)/rtl' && test -n '$(GATED_COPY_OUT)'
+	$(call gated_clock_rtl,$(GATED_COPY),$(GATED_COPY_OUT))
 
 # enable mutants
 # Each mutant is a copy of the 2.0 RTL with one gate's enable tied high or
@@ -113,8 +156,8 @@ endif
 # the short cases first, and the gated-clock check only on a mutant that
 # passes it. A mutant that passes both survives.
 
-GATING_MUTANTS = $(GATING)/mutants
-GATING_MUTANT_CASES = +test=two_pass,+seed=2 +test=reg_timing,+seed=8 +test=lockstep,+seed=10 +test=model_cex,+seed=12
+GATED_MUTANTS = $(GATED)/mutants
+GATED_MUTANT_CASES = +test=two_pass,+seed=2 +test=reg_timing,+seed=8 +test=lockstep,+seed=10 +test=model_cex,+seed=12
 
 .PHONY: gating-mutants gating-mutant
 
@@ -122,18 +165,18 @@ GATING_MUTANT_CASES = +test=two_pass,+seed=2 +test=reg_timing,+seed=8 +test=lock
 # RTL when it reads this file. A mutant is killed only by a port difference,
 # a bench verdict of its own or a group beyond the bound; any other failure
 # stops the run, because then the mutant was not judged.
-gating-mutants: $(GATING_REFERENCE_SRC)/.done $(GATING_SRC)/.done scripts/gate_mutants.py scripts/gated_clock.py
-	rm -rf $(GATING_MUTANTS) && mkdir -p $(GATING_MUTANTS)
-	python3 scripts/gate_mutants.py list $(GATING_SRC) > $(GATING_MUTANTS)/list.txt
-	@killed=0; survived=0; for mutant in $$(cat $(GATING_MUTANTS)/list.txt); do \
-	  folder=$(GATING_MUTANTS)/$$(echo $$mutant | tr : _); mkdir -p $$folder/src; \
-	  cp -r $(GATING_SRC)/rtl $(GATING_SRC)/tb $(GATING_SRC)/tests $$folder/src/; \
+gating-mutants: $(GATED_REFERENCE_SRC)/.done $(GATED_SRC)/.done scripts/gate_mutants.py scripts/gated_clock.py
+	rm -rf $(GATED_MUTANTS) && mkdir -p $(GATED_MUTANTS)
+	python3 scripts/gate_mutants.py list $(GATED_SRC) > $(GATED_MUTANTS)/list.txt
+	@killed=0; survived=0; for mutant in $$(cat $(GATED_MUTANTS)/list.txt); do \
+	  folder=$(GATED_MUTANTS)/$$(echo $$mutant | tr : _); mkdir -p $$folder/src; \
+	  cp -r $(GATED_SRC)/rtl $(GATED_SRC)/tb $(GATED_SRC)/tests $$folder/src/; \
 	  python3 scripts/gate_mutants.py apply $$folder/src $$mutant > $$folder.log || exit 1; \
-	  ! diff -rq $(GATING_SRC)/rtl $$folder/src/rtl > /dev/null || { echo "mutant $$mutant changed nothing"; exit 1; }; \
+	  ! diff -rq $(GATED_SRC)/rtl $$folder/src/rtl > /dev/null || { echo "mutant $$mutant changed nothing"; exit 1; }; \
 	  if $(MAKE) --no-print-directory gating-mutant MUTANT_FOLDER=$$folder >> $$folder.log 2>&1; then \
 	    survived=$$((survived + 1)); verdict="survived"; \
 	  elif grep -Eq '^FAIL ports [a-z_]+: .* (differ at|against)' $$folder.log; then \
-	    killed=$$((killed + 1)); verdict="killed by $$(grep -Ec '^FAIL ports ' $$folder.log) of $(words $(GATING_MUTANT_CASES)) port comparisons"; \
+	    killed=$$((killed + 1)); verdict="killed by $$(grep -Ec '^FAIL ports ' $$folder.log) of $(words $(GATED_MUTANT_CASES)) port comparisons"; \
 	  elif grep -Eq '^FAIL gated clock: [0-9]+ of [0-9]+ groups' $$folder.log; then \
 	    killed=$$((killed + 1)); verdict="killed by the gated clock, $$(grep -o '^FAIL gated clock: [0-9]* of [0-9]* groups' $$folder.log | cut -d' ' -f4-7)"; \
 	  else tail -n 20 $$folder.log; echo "mutant $$mutant: not judged"; exit 1; fi; \
@@ -145,5 +188,5 @@ gating-mutants: $(GATING_REFERENCE_SRC)/.done $(GATING_SRC)/.done scripts/gate_m
 # the checks of one mutant's copy, passing only when every check passes on it
 gating-mutant:
 	test -d '$(MUTANT_FOLDER)/src/rtl'
-	$(call gating_ports,$(MUTANT_FOLDER)/src,$(MUTANT_FOLDER)/ports,$(GATING_MUTANT_CASES))
+	$(call gated_ports,$(MUTANT_FOLDER)/src,$(MUTANT_FOLDER)/ports,$(GATED_MUTANT_CASES))
 	$(call gated_clock_rtl,$(MUTANT_FOLDER)/src,$(MUTANT_FOLDER)/clock)
