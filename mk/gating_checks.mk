@@ -21,6 +21,8 @@ GATED_CASES := $(shell python3 -c "import json; \
 
 # Every case runs on both copies, side by side, and the dumps are kept only
 # where they differ. The bench must give both runs the same verdict. The
+# revision differs by design, so reg_rdata may show the ID of each release
+# where the other shows its own. The
 # reg_reset case fails its band-start rule in this simulator on 1.5 as well,
 # so its ports are compared up to that failure.
 # $(1) copy under test, $(2) output folder, $(3) cases
@@ -34,12 +36,13 @@ define gated_ports
 	  $(call check_sim,hxe_tb,$(call gated_bench,$(1)) $(GATED_PORT_PROBE),$$candidate.log,$$plusargs +port_dump=$$candidate.ports) & \
 	  wait; \
 	  if python3 scripts/compare_ports.py --case $$name --rtl $(GATED_REFERENCE_SRC)/rtl/hxe_top.sv $(1)/rtl/hxe_top.sv \
+	    --regs $(GATED_REFERENCE_SRC)/rtl/hxe_regs_core.sv $(1)/rtl/hxe_regs_core.sv \
 	    --logs $$reference.log $$candidate.log $$reference.ports $$candidate.ports > $(2)/$$name.txt; \
 	  then rm -f $$reference.ports $$candidate.ports; else failed=$$((failed + 1)); fi; \
 	  cat $(2)/$$name.txt; \
-	  cycles=$$((cycles + $$(sed -n 's/^PASS .* equal in \([0-9]*\) core_clk .*/\1/p' $(2)/$$name.txt | grep . || echo 0))); \
+	  cycles=$$((cycles + $$(sed -n 's/^[A-Z]* ports .* in \([0-9]*\) core_clk .*/\1/p' $(2)/$$name.txt | grep . || echo 0))); \
 	done; \
-	echo "ports: $(words $(3)) cases, $$failed differ, $$cycles core_clk cycles equal"; \
+	echo "ports: $(words $(3)) cases, $$failed failed, $$cycles core_clk cycles compared"; \
 	test $$failed = 0
 endef
 

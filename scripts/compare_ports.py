@@ -2,6 +2,7 @@
 """Compares two port dumps of hxe_top, written by tests/gating/hxe_port_probe.sv."""
 
 import argparse
+import collections
 import re
 import sys
 
@@ -76,51 +77,88 @@ class Dump:
         raise CompareError(f"{self.path} has no end line, so its run did not finish")
 
 
-def differences(fields, first, second):
-    """Names the ports, with their bits, where two samples differ."""
-    named = []
+def port_slices(fields):
+    slices = []
     position = 0
     for name, width in fields:
-        a, b = first[position:position + width], second[position:position + width]
-        if a != b:
-            bits = [width - 1 - index for index in range(width) if a[index] != b[index]]
-            where = f"[{bits[0]}]" if width > 1 and len(bits) == 1 else f" ({len(bits)} bits)" if width > 1 else ""
-            named.append(f"{name}{where} {a if width <= 32 else '...'} / {b if width <= 32 else '...'}")
+        slices.append((name, position, position + width))
         position += width
-    return "; ".join(named)
+    return slices
 
 
-def compare(reference, candidate):
-    """Returns the compared cycle counts, or raises CompareError at the first sample that differs.
+def load(dump):
+    """The sample lines of a dump by domain, as [(cycle, bits)]."""
+    lines = {"core": [], "reg": []}
+    for domain, cycle, bits in dump.samples():
+        lines[domain].append((cycle, bits))
+    return lines
 
-    A line stands only where its domain's sample changed, so the runs are equal
-    exactly when their lines are."""
-    held = {"core": None, "reg": None}
-    first_samples = reference.samples()
-    second_samples = candidate.samples()
-    while True:
-        a = next(first_samples, None)
-        b = next(second_samples, None)
-        if a is None or b is None:
-            break
-        if a[:2] == b[:2] and a[2] == b[2]:
-            held[a[0]] = a[2]
-            continue
-        if a[:2] == b[:2]:
-            raise CompareError(f"{a[0]} cycle {a[1]}: {differences(reference.fields, a[2], b[2])}")
-        if a[0] == b[0] and held[a[0]] is not None:
-            if a[1] < b[1]:
-                raise CompareError(f"{a[0]} cycle {a[1]}: {differences(reference.fields, a[2], held[a[0]])}")
-            raise CompareError(f"{b[0]} cycle {b[1]}: {differences(reference.fields, held[b[0]], b[2])}")
-        raise CompareError(f"{a[0]} cycle {a[1]} of the first run and {b[0]} cycle {b[1]} of the second: "
-                           "a change of one run is missing in the other")
-    if a is not None or b is not None:
-        line = a if a is not None else b
-        raise CompareError(f"{line[0]} cycle {line[1]}: one run ends before this change")
+
+def compare(reference, candidate, allowed):
+    """Compares every cycle of both domains. Returns the end counts and, by port, the differing samples as
+    [domain, count, first cycle, last cycle, first values], leaving out the value pairs that are allowed."""
+    first, second = load(reference), load(candidate)
     if reference.end != candidate.end:
         raise CompareError(f"the end of the runs, after {reference.end[0]} and {candidate.end[0]} core cycles and "
                            f"{reference.end[1]} and {candidate.end[1]} reg cycles")
-    return reference.end
+    slices = port_slices(reference.fields)
+    found = collections.OrderedDict()
+    accepted = collections.Counter()
+    for number, domain in enumerate(("core", "reg")):
+        cycles = reference.end[number]
+        a, b = first[domain], second[domain]
+        if not a or not b or a[0][0] != 0 or b[0][0] != 0:
+            raise CompareError(f"no first {domain} sample")
+        ia = ib = 0
+        cycle = 0
+        while cycle < cycles:
+            while ia + 1 < len(a) and a[ia + 1][0] <= cycle:
+                ia += 1
+            while ib + 1 < len(b) and b[ib + 1][0] <= cycle:
+                ib += 1
+            following = min([line[0] for line in (a[ia + 1:ia + 2] + b[ib + 1:ib + 2])] + [cycles])
+            span = following - cycle
+            one, two = a[ia][1], b[ib][1]
+            if one != two:
+                for name, low, high in slices:
+                    if one[low:high] == two[low:high]:
+                        continue
+                    pair = (one[low:high], two[low:high])
+                    if pair in allowed.get(name, ()):
+                        accepted[name] += span
+                        continue
+                    entry = found.setdefault((name, domain), [domain, 0, cycle, cycle, pair])
+                    entry[1] += span
+                    entry[3] = following - 1
+            cycle = following
+    return reference.end, found, accepted
+
+
+def identifier(path):
+    """The ID register's value, ENGINE_ID with REVISION in its low byte, of a copy's hxe_regs_core.sv."""
+    try:
+        with open(path) as handle:
+            text = handle.read()
+    except OSError as error:
+        raise CompareError(f"cannot read {path}: {error.strerror}")
+    engine = re.search(r"\bENGINE_ID\s*=\s*32'h([0-9a-fA-F_]+)\s*;", text)
+    revision = re.search(r"\bREVISION\s*=\s*8'h([0-9a-fA-F]+)\s*;", text)
+    if not engine or not revision:
+        raise CompareError(f"no ENGINE_ID or REVISION in {path}")
+    return f"{int(engine.group(1).replace('_', ''), 16) >> 8:06x}{int(revision.group(1), 16):02x}"
+
+
+def allowances(texts, fields):
+    """Value pairs a port may take in the two runs, from NAME=HEX:HEX."""
+    widths = dict(fields)
+    allowed = collections.defaultdict(set)
+    for text in texts:
+        match = re.fullmatch(r"(\w+)=([0-9a-fA-F]+):([0-9a-fA-F]+)", text)
+        if not match or match.group(1) not in widths:
+            raise CompareError(f"cannot read the allowance {text}")
+        width = widths[match.group(1)]
+        allowed[match.group(1)].add(tuple(format(int(value, 16), f"0{width}b") for value in match.groups()[1:]))
+    return allowed
 
 
 def bench_verdict(path):
@@ -142,6 +180,10 @@ def main():
     parser.add_argument("--case", required=True, help="bench case of the dumps")
     parser.add_argument("--rtl", nargs=2, required=True, metavar="HXE_TOP", help="hxe_top.sv of both releases")
     parser.add_argument("--names", nargs=2, default=["1.5", "2.0"], help="names of the releases")
+    parser.add_argument("--allow", action="append", default=[], metavar="PORT=HEX:HEX",
+                        help="a pair of values that a port may take in the two runs")
+    parser.add_argument("--regs", nargs=2, metavar="HXE_REGS_CORE",
+                        help="hxe_regs_core.sv of both releases, whose ID values reg_rdata may show in the two runs")
     parser.add_argument("--logs", nargs=2, required=True, metavar="LOG", help="simulation logs of both releases")
     parser.add_argument("reference", help="dump of the first release")
     parser.add_argument("candidate", help="dump of the second release")
@@ -150,10 +192,6 @@ def main():
     label = f"{args.names[0]} and {args.names[1]}"
     try:
         verdicts = [bench_verdict(path) for path in args.logs]
-    except CompareError as error:
-        print(f"FAIL ports {args.case}: {error}")
-        return 1
-    try:
         for path in args.rtl:
             reference = Dump(args.reference)
             if sorted(top_ports(path)) != sorted(name for name, _ in reference.fields):
@@ -162,17 +200,30 @@ def main():
         candidate = Dump(args.candidate)
         if reference.fields != candidate.fields:
             raise CompareError("the dumps hold different ports")
-        core_cycles, reg_cycles = compare(reference, candidate)
+        if args.regs:
+            identifiers = [identifier(path) for path in args.regs]
+            if identifiers[0] != identifiers[1]:
+                args.allow.append(f"reg_rdata={identifiers[0]}:{identifiers[1]}")
+        allowed = allowances(args.allow, reference.fields)
+        (core_cycles, reg_cycles), found, accepted = compare(reference, candidate, allowed)
     except CompareError as error:
-        print(f"FAIL ports {args.case}: {label} differ at {error}")
+        print(f"FAIL ports {args.case}: cannot compare, {error}")
         return 1
     if core_cycles == 0 or reg_cycles == 0:
         print(f"FAIL ports {args.case}: no cycles in the dumps")
         return 1
     bench = f"bench {verdicts[0]}" if verdicts[0] == verdicts[1] else f"bench {verdicts[0]} against {verdicts[1]}"
+    cycles = f"{core_cycles} core_clk and {reg_cycles} reg_clk cycles"
+    allowed_note = "".join(f", {count} samples of {name} at an allowed pair" for name, count in accepted.items())
+    if found:
+        for (name, domain), (_, count, first, last, (one, two)) in found.items():
+            values = f"{one} / {two}" if len(one) <= 32 else f"{sum(x != y for x, y in zip(one, two))} bits"
+            print(f"  {name} differs in {count} {domain} samples, cycles {first} to {last}, first {values}")
+        ports = ", ".join(sorted({name for name, _ in found}))
+        print(f"FAIL ports {args.case}: {label} differ at {ports} in {cycles}{allowed_note}, {bench}")
+        return 1
     verdict = "PASS" if verdicts[0] == verdicts[1] else "FAIL"
-    print(f"{verdict} ports {args.case}: {label} equal in {core_cycles} core_clk and {reg_cycles} reg_clk cycles, "
-          f"{len(reference.fields)} ports, {bench}")
+    print(f"{verdict} ports {args.case}: {label} equal in {cycles}, {len(reference.fields)} ports{allowed_note}, {bench}")
     return 0 if verdict == "PASS" else 1
 
 
