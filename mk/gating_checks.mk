@@ -82,10 +82,10 @@ GATED_CLOCK_TOP_NETLIST ?= $(wildcard $(REL20_TOP)/final.v)
 GATED_CLOCK_TILE_NETLIST ?= $(wildcard $(REL20_TILE)/final.v)
 
 # An ICG whose enable equals its group's load condition clocks the group in
-# a held cycle only when a load writes the value already held. Beats,
-# coefficients, configuration and transfers of the workload change from
-# load to load, so no group may stay unchanged on more than half its edges.
-GATED_CLOCK_SHARE = 0.5
+# a held cycle only when a load writes the value already held. The workload
+# loads no group more than twice in a 136-cycle phase, 1.5% of its cycles,
+# so a group may be clocked in at most 2% of the cycles in which it holds.
+GATED_CLOCK_SHARE = 0.02
 
 # the test clock's gates pass core_clk unchanged in functional mode
 GATED_CLOCK_EXCLUDE = ^\\?u_test_clock\.

@@ -301,22 +301,24 @@ def report(args):
         raise CheckError(f"{len(counts)} gates counted in {args.log}, {args.gates} expected")
 
     width = max(len(gate) for gate in counts)
-    print(f"{'gate':<{width}} {'flops':>6} {'cycles':>8} {'edges':>8} {'changes':>8} {'idle':>8} {'idle edges':>10} "
+    print(f"{'gate':<{width}} {'flops':>6} {'cycles':>8} {'edges':>8} {'changes':>8} {'held':>8} {'held, clocked':>13} "
           f"{'share':>7} {'unclocked':>9}  verdict")
     failed = []
     for gate, (flops, cycles, edges, changes, idle_edges, unclocked) in sorted(counts.items()):
-        share = idle_edges / edges if edges else 0.0
+        held = cycles - changes
+        share = idle_edges / held if held else 0.0
         verdict = "PASS" if share <= args.share and cycles > 0 else "FAIL"
         if verdict == "FAIL":
             failed.append(gate)
-        print(f"{gate:<{width}} {flops:>6} {cycles:>8} {edges:>8} {changes:>8} {cycles - changes:>8} {idle_edges:>10} "
-              f"{100 * share:>6.1f}% {unclocked:>9}  {verdict}")
+        print(f"{gate:<{width}} {flops:>6} {cycles:>8} {edges:>8} {changes:>8} {held:>8} {idle_edges:>13} "
+              f"{100 * share:>6.2f}% {unclocked:>9}  {verdict}")
     if failed:
-        print(f"FAIL gated clock: {len(failed)} of {len(counts)} groups clocked in unchanged cycles beyond "
-              f"{100 * args.share:.0f}% of their edges: {' '.join(failed)}")
+        print(f"FAIL gated clock: {len(failed)} of {len(counts)} groups clocked in more than {100 * args.share:g}% "
+              f"of their held cycles: {' '.join(failed)}")
         return 1
-    print(f"PASS gated clock: {len(counts)} groups, each clocked in unchanged cycles at most {100 * args.share:.0f}% "
-          "of its edges")
+    worst = max(counts, key=lambda gate: counts[gate][4] / max(counts[gate][1] - counts[gate][3], 1))
+    print(f"PASS gated clock: {len(counts)} groups, each clocked in at most {100 * args.share:g}% of its held cycles "
+          f"(most {worst})")
     return 0
 
 
@@ -336,7 +338,7 @@ def main():
     writer.add_argument("-o", "--output", required=True, help="probe module to write")
     reader = commands.add_parser("report", help="hold the probe's counts to the bound")
     reader.add_argument("--log", required=True, help="simulation log with the probe's counts")
-    reader.add_argument("--share", type=float, default=0.5, help="idle edges in a group's edges, at most")
+    reader.add_argument("--share", type=float, default=0.02, help="held cycles of a group that are clocked, at most")
     reader.add_argument("--gates", type=int, help="gates that the log must count")
     args = parser.parse_args()
     try:
