@@ -51,9 +51,11 @@ endef
 check-gating-ports: $(GATED_REFERENCE_SRC)/.done $(GATED_SRC)/.done $(GATED_PORT_PROBE) scripts/compare_ports.py
 	$(call gated_ports,$(GATED_SRC),$(GATED)/ports,$(GATED_CASES))
 
-# The patch delays one gate's enable by a cycle in a copy of the 2.0 RTL.
-# Every failure of the check must then be a port difference or a bench
-# verdict of its own, and there must be one.
+# The patch delays the left halo hold's enable by a cycle in a copy of the
+# 2.0 RTL, so the hold takes the beat after the halo write and the edge
+# outputs go wrong. Every failure of the check must then be a port
+# difference or a bench verdict of its own, and out_data or the 2.0 bench
+# must fail in at least one case.
 GATED_PORTS_WRONG = $(GATED)/ports_wrong
 GATED_PORTS_WRONG_PATCH = tests/gating/delay_enable.patch
 
@@ -67,7 +69,7 @@ check-gating-ports-wrong: $(GATED_REFERENCE_SRC)/.done $(GATED_SRC)/.done $(GATE
 	$(MAKE) --no-print-directory check-gating-ports GATED_SRC=$(GATED_PORTS_WRONG)/src GATED=$(GATED_PORTS_WRONG) \
 	  > $(GATED_PORTS_WRONG)/check.log 2>&1; test $$? != 0
 	grep -E '^(FAIL|PASS) ports |^ports: ' $(GATED_PORTS_WRONG)/check.log
-	grep -Eq '^FAIL ports [a-z_]+: .* (differ at|against)' $(GATED_PORTS_WRONG)/check.log
+	grep -Eq '^FAIL ports [a-z_]+: .* (differ at .*out_data|against FAIL)' $(GATED_PORTS_WRONG)/check.log
 	! grep -E '^FAIL ports ' $(GATED_PORTS_WRONG)/check.log | grep -Ev '^FAIL ports [a-z_]+: .* (differ at|against)'
 
 # gated clock

@@ -98,14 +98,11 @@ def compare(reference, candidate, allowed):
     """Compares every cycle of both domains. Returns the end counts and, by port, the differing samples as
     [domain, count, first cycle, last cycle, first values], leaving out the value pairs that are allowed."""
     first, second = load(reference), load(candidate)
-    if reference.end != candidate.end:
-        raise CompareError(f"the end of the runs, after {reference.end[0]} and {candidate.end[0]} core cycles and "
-                           f"{reference.end[1]} and {candidate.end[1]} reg cycles")
     slices = port_slices(reference.fields)
     found = collections.OrderedDict()
     accepted = collections.Counter()
     for number, domain in enumerate(("core", "reg")):
-        cycles = reference.end[number]
+        cycles = min(reference.end[number], candidate.end[number])
         a, b = first[domain], second[domain]
         if not a or not b or a[0][0] != 0 or b[0][0] != 0:
             raise CompareError(f"no first {domain} sample")
@@ -131,7 +128,7 @@ def compare(reference, candidate, allowed):
                     entry[1] += span
                     entry[3] = following - 1
             cycle = following
-    return reference.end, found, accepted
+    return tuple(map(min, zip(reference.end, candidate.end))), found, accepted
 
 
 def identifier(path):
@@ -215,8 +212,14 @@ def main():
     bench = f"bench {verdicts[0]}" if verdicts[0] == verdicts[1] else f"bench {verdicts[0]} against {verdicts[1]}"
     cycles = f"{core_cycles} core_clk and {reg_cycles} reg_clk cycles"
     allowed_note = "".join(f", {count} samples of {name} at an allowed pair" for name, count in accepted.items())
+    if reference.end != candidate.end:
+        found[("the end of the run", "core")] = ["core", 0, 0, 0, ("", "")]
+        print(f"  the runs end after {reference.end[0]} and {candidate.end[0]} core cycles, "
+              f"{reference.end[1]} and {candidate.end[1]} reg cycles")
     if found:
         for (name, domain), (_, count, first, last, (one, two)) in found.items():
+            if not count:
+                continue
             values = f"{one} / {two}" if len(one) <= 32 else f"{sum(x != y for x, y in zip(one, two))} bits"
             print(f"  {name} differs in {count} {domain} samples, cycles {first} to {last}, first {values}")
         ports = ", ".join(sorted({name for name, _ in found}))
