@@ -6,6 +6,7 @@ GATED = $(BUILD)/gated
 GATED_REFERENCE_SRC = $(BUILD)/rel15/src
 GATED_SRC ?= $(BUILD)/rel20/src
 GATED_PORT_PROBE = tests/gating/hxe_port_probe.sv
+GATED_NAMES = 1.5 2.0
 
 # RTL, models and bench of a source copy: $(1) copy
 gated_rtl = $(1)/rtl/hxe_pkg.sv $(filter-out $(1)/rtl/hxe_pkg.sv,$(sort $(wildcard $(1)/rtl/*.sv)))
@@ -36,7 +37,7 @@ define gated_ports
 	  $(call check_sim,hxe_tb,$(call gated_bench,$(1)) $(GATED_PORT_PROBE),$$candidate.log,$$plusargs +port_dump=$$candidate.ports) & \
 	  wait; \
 	  if python3 scripts/compare_ports.py --case $$name --rtl $(GATED_REFERENCE_SRC)/rtl/hxe_top.sv $(1)/rtl/hxe_top.sv \
-	    --regs $(GATED_REFERENCE_SRC)/rtl/hxe_regs_core.sv $(1)/rtl/hxe_regs_core.sv \
+	    --regs $(GATED_REFERENCE_SRC)/rtl/hxe_regs_core.sv $(1)/rtl/hxe_regs_core.sv --names $(GATED_NAMES) \
 	    --logs $$reference.log $$candidate.log $$reference.ports $$candidate.ports > $(2)/$$name.txt; \
 	  then rm -f $$reference.ports $$candidate.ports; else failed=$$((failed + 1)); fi; \
 	  cat $(2)/$$name.txt; \
@@ -157,41 +158,106 @@ gated-clock-rtl:
 
 # enable mutants
 # Each mutant is a copy of the 2.0 RTL with one gate's enable tied high or
-# low, delayed by a cycle or short of one term. The port comparison runs on
-# the short cases first, and the gated-clock check only on a mutant that
-# passes it. A mutant that passes both survives.
+# low, delayed by a cycle or short of one term. Its ports are compared with
+# those of the unchanged 2.0 RTL on the short cases first, so that only the
+# mutant's own differences count, and the gated-clock check runs only on a
+# mutant that passes. A mutant that passes both survives.
 
 GATED_MUTANTS = $(GATED)/mutants
 GATED_MUTANT_CASES = +test=two_pass,+seed=2 +test=reg_timing,+seed=8 +test=lockstep,+seed=10 +test=model_cex,+seed=12
 
 .PHONY: gating-mutants gating-mutant
 
-# The copy is made before the make of its checks starts, which lists its
-# RTL when it reads this file. A mutant is killed only by a port difference,
-# a bench verdict of its own or a group beyond the bound; any other failure
+# Mutants run four at a time, each with one simulator thread. The
+# copy is made before the make of its checks starts, which lists its RTL
+# when it reads this file. A mutant is killed only by a port difference, a
+# bench verdict of its own or a group beyond the bound. Any other failure
 # stops the run, because then the mutant was not judged.
-gating-mutants: $(GATED_REFERENCE_SRC)/.done $(GATED_SRC)/.done scripts/gate_mutants.py scripts/gated_clock.py
+GATED_MUTANT_JOBS = 4
+GATED_MUTANT_NAMES = $(if $(wildcard $(GATED_MUTANTS)/list.txt),$(shell tr : + < $(GATED_MUTANTS)/list.txt))
+
+gating-mutants: $(GATED_REFERENCE_SRC)/.done $(GATED_SRC)/.done scripts/gate_mutants.py scripts/gated_clock.py \
+    scripts/compare_ports.py $(GATED_PORT_PROBE) $(GATED_CLOCK_STUBS)
 	rm -rf $(GATED_MUTANTS) && mkdir -p $(GATED_MUTANTS)
 	python3 scripts/gate_mutants.py list $(GATED_SRC) > $(GATED_MUTANTS)/list.txt
-	@killed=0; survived=0; for mutant in $$(cat $(GATED_MUTANTS)/list.txt); do \
-	  folder=$(GATED_MUTANTS)/$$(echo $$mutant | tr : _); mkdir -p $$folder/src; \
-	  cp -r $(GATED_SRC)/rtl $(GATED_SRC)/tb $(GATED_SRC)/tests $$folder/src/; \
-	  python3 scripts/gate_mutants.py apply $$folder/src $$mutant > $$folder.log || exit 1; \
-	  ! diff -rq $(GATED_SRC)/rtl $$folder/src/rtl > /dev/null || { echo "mutant $$mutant changed nothing"; exit 1; }; \
-	  if $(MAKE) --no-print-directory gating-mutant MUTANT_FOLDER=$$folder >> $$folder.log 2>&1; then \
-	    survived=$$((survived + 1)); verdict="survived"; \
-	  elif grep -Eq '^FAIL ports [a-z_]+: .* (differ at|against)' $$folder.log; then \
-	    killed=$$((killed + 1)); verdict="killed by $$(grep -Ec '^FAIL ports ' $$folder.log) of $(words $(GATED_MUTANT_CASES)) port comparisons"; \
-	  elif grep -Eq '^FAIL gated clock: [0-9]+ of [0-9]+ groups' $$folder.log; then \
-	    killed=$$((killed + 1)); verdict="killed by the gated clock, $$(grep -o '^FAIL gated clock: [0-9]* of [0-9]* groups' $$folder.log | cut -d' ' -f4-7)"; \
-	  else tail -n 20 $$folder.log; echo "mutant $$mutant: not judged"; exit 1; fi; \
-	  echo "mutant $$mutant: $$verdict"; \
+	@echo "mutants: $$(wc -l < $(GATED_MUTANTS)/list.txt) on the cases $(GATED_MUTANT_CASES), then the workload"
+	$(MAKE) --no-print-directory $(GATED_MUTANT_REFERENCE)/.done CHECK_THREADS=1
+	$(MAKE) --no-print-directory -j $(GATED_MUTANT_JOBS) gating-mutant-verdicts CHECK_THREADS=1
+	@killed=0; survived=0; for mutant in $$(tr : + < $(GATED_MUTANTS)/list.txt); do \
+	  cat $(GATED_MUTANTS)/$$mutant.verdict; \
+	  if grep -q ': survived$$' $(GATED_MUTANTS)/$$mutant.verdict; then survived=$$((survived + 1)); \
+	  else killed=$$((killed + 1)); fi; \
 	done; \
 	echo "mutants: $$((killed + survived)) of the gate enables, $$killed killed, $$survived survived"; \
 	test $$killed -gt 0 && test $$survived = 0
 
+.PHONY: gating-mutant-verdicts
+gating-mutant-verdicts: $(patsubst %,$(GATED_MUTANTS)/%.verdict,$(GATED_MUTANT_NAMES))
+
+$(GATED_MUTANTS)/%.verdict:
+	@mutant=$$(echo '$*' | tr + :); folder=$(GATED_MUTANTS)/$*; log=$$folder.log; \
+	  rm -rf $$folder && mkdir -p $$folder/src; \
+	  cp -r $(GATED_SRC)/rtl $(GATED_SRC)/tb $(GATED_SRC)/tests $$folder/src/; \
+	  python3 scripts/gate_mutants.py apply $$folder/src $$mutant > $$log || exit 1; \
+	  ! diff -rq $(GATED_SRC)/rtl $$folder/src/rtl > /dev/null || { echo "mutant $$mutant changed nothing"; exit 1; }; \
+	  if $(MAKE) --no-print-directory gating-mutant MUTANT_FOLDER=$$folder >> $$log 2>&1; then \
+	    verdict="survived"; \
+	  elif grep -Eq '^FAIL ports [a-z_]+: .* (differ at|against)' $$log; then \
+	    verdict="killed by $$(grep -Ec '^FAIL ports ' $$log) of $(words $(GATED_MUTANT_CASES)) port comparisons"; \
+	  elif grep -Eq '^FAIL gated clock: [0-9]+ of [0-9]+ groups' $$log; then \
+	    verdict="killed by the gated clock, $$(grep -o '^FAIL gated clock: [0-9]* of [0-9]* groups' $$log | cut -d' ' -f4-7)"; \
+	  elif grep -Eq '^FAIL group states [a-z_]+: (line|one dump ends)' $$log; then \
+	    verdict="killed by the group states, $$(grep -m1 '^FAIL group states' $$log | sed 's/^FAIL group states //')"; \
+	  else tail -n 20 $$log; echo "mutant $$mutant: not judged"; exit 1; fi; \
+	  echo "mutant $$mutant: $$verdict" > $@
+
+# The first mutants run showed that the ports leave a late or missing load
+# unseen where the value it would bring is already held or is read only
+# later. Such a mutant must then differ from 2.0 in the state of a group,
+# which the probe of the gated-clock check writes on these cases. The
+# reg_reset case ends early on its band-start rule in both runs, and its
+# states are compared up to there.
+GATED_STATE_CASES = +test=workload,+seed=1 +test=ecc,+seed=9 +test=core_reset,+seed=5 +test=both_resets,+seed=7 \
+  +test=reg_reset,+seed=6
+
+# The runs of the unchanged 2.0 RTL are made once, the state dumps with the
+# probe of its own groups, which every mutant shares.
+GATED_MUTANT_REFERENCE = $(GATED_MUTANTS)/reference
+
+$(GATED_MUTANT_REFERENCE)/.done: $(GATED_SRC)/.done
+	rm -rf $(GATED_MUTANT_REFERENCE) && mkdir -p $(GATED_MUTANT_REFERENCE)
+	$(MAKE) --no-print-directory gated-clock-rtl GATED_COPY=$(GATED_SRC) GATED_COPY_OUT=$(GATED_MUTANT_REFERENCE)/clock \
+	  > $(GATED_MUTANTS)/reference_clock.log 2>&1 || { tail -n 20 $(GATED_MUTANTS)/reference_clock.log; exit 1; }
+	@for case in $(GATED_MUTANT_CASES); do \
+	  name=$$(echo $$case | sed 's/^+test=\([a-z_]*\),.*/\1/'); \
+	  $(call check_sim,hxe_tb,$(call gated_bench,$(GATED_SRC)) $(GATED_PORT_PROBE),$(GATED_MUTANT_REFERENCE)/$$name.log,$$(echo $$case | tr , ' ') +port_dump=$(GATED_MUTANT_REFERENCE)/$$name.ports) & \
+	done; wait
+	@for case in $(GATED_STATE_CASES); do \
+	  name=$$(echo $$case | sed 's/^+test=\([a-z_]*\),.*/\1/'); \
+	  $(call check_sim,hxe_tb,$(call gated_bench,$(GATED_SRC)) $(GATED_MUTANT_REFERENCE)/clock/probe.sv,$(GATED_MUTANT_REFERENCE)/$$name.states.log,$$(echo $$case | tr , ' ') +gated_dump=$(GATED_MUTANT_REFERENCE)/$$name.states) & \
+	done; wait
+	grep -c '^BENCH ' $(GATED_MUTANT_REFERENCE)/*.log | grep -v ':1$$' && exit 1 || true
+	touch $@
+
+# ports and group states of a mutant against the runs above: $(1) copy, $(2) output folder
+define gated_mutant_runs
+	rm -rf $(2) && mkdir -p $(2)
+	@failed=0; for case in $(GATED_MUTANT_CASES); do \
+	  name=$$(echo $$case | sed 's/^+test=\([a-z_]*\),.*/\1/'); \
+	  $(call check_sim,hxe_tb,$(call gated_bench,$(1)) $(GATED_PORT_PROBE),$(2)/$$name.log,$$(echo $$case | tr , ' ') +port_dump=$(2)/$$name.ports); \
+	  python3 scripts/compare_ports.py --case $$name --rtl $(GATED_SRC)/rtl/hxe_top.sv $(1)/rtl/hxe_top.sv --names 2.0 mutant \
+	    --logs $(GATED_MUTANT_REFERENCE)/$$name.log $(2)/$$name.log $(GATED_MUTANT_REFERENCE)/$$name.ports $(2)/$$name.ports \
+	    || failed=1; rm -f $(2)/$$name.ports; \
+	done; test $$failed = 0
+	$(call gated_clock_rtl,$(1),$(2)/clock)
+	@for case in $(GATED_STATE_CASES); do \
+	  name=$$(echo $$case | sed 's/^+test=\([a-z_]*\),.*/\1/'); \
+	  $(call check_sim,hxe_tb,$(call gated_bench,$(1)) $(GATED_MUTANT_REFERENCE)/clock/probe.sv,$(2)/$$name.states.log,$$(echo $$case | tr , ' ') +gated_dump=$(2)/$$name.states); \
+	  python3 scripts/gated_clock.py states --case $$name $(GATED_MUTANT_REFERENCE)/$$name.states $(2)/$$name.states || exit 1; \
+	done
+endef
+
 # the checks of one mutant's copy, passing only when every check passes on it
-gating-mutant:
+gating-mutant: $(GATED_MUTANT_REFERENCE)/.done
 	test -d '$(MUTANT_FOLDER)/src/rtl'
-	$(call gated_ports,$(MUTANT_FOLDER)/src,$(MUTANT_FOLDER)/ports,$(GATED_MUTANT_CASES))
-	$(call gated_clock_rtl,$(MUTANT_FOLDER)/src,$(MUTANT_FOLDER)/clock)
+	$(call gated_mutant_runs,$(MUTANT_FOLDER)/src,$(MUTANT_FOLDER)/runs)

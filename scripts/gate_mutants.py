@@ -5,7 +5,7 @@
 into the copy: the enable tied high or low, delayed by one cycle of the
 gate's clock, or with one term of its expression dropped. An enable that is
 a single signal is followed to its continuous assignment in the same file
-for the terms.
+for the terms, and so is a flop with a single load.
 """
 
 import argparse
@@ -97,9 +97,11 @@ def enable_terms(path, enable):
     operator, terms = split_terms(enable)
     if operator is None and re.fullmatch(r"[A-Za-z_]\w*", enable):
         assign = re.search(r"\bassign\s+" + re.escape(enable) + r"\s*=\s*(.*?);", text, re.S)
-        if assign:
-            operator, terms = split_terms(assign.group(1))
-            return operator, terms, assign.span(1)
+        loads = list(re.finditer(r"(?<![.\w])" + re.escape(enable) + r"\s*<=\s*(.*?);", text, re.S))
+        source = assign or (loads[0] if len(loads) == 1 else None)
+        if source:
+            operator, terms = split_terms(source.group(1))
+            return operator, terms, source.span(1)
     return operator, terms, None
 
 
