@@ -1042,3 +1042,137 @@ tile alone the two timers differ by up to 0.4 ps.
 The spine's 11,986 scan flops are stitched into 14 chains, which leaves
 856 or 857 flops in each, over the limit of 800. At least 15 spine chains
 are needed.
+
+Clock gates of release 2.0
+--------------------------
+
+Release 2.0 places functional clock gates (``hxe_clock_gate``) on register
+groups that hold their value. Three checks hold the gates to the function
+of release 1.5 and to the loads of their groups. They read the 1.5 copy
+(``build/rel15/src``) and the 2.0 copy (``build/rel20/src``, or another
+copy through ``GATED_SRC``) and write to ``build/gated``. The rules are in
+``mk/gating_checks.mk``.
+
+Port comparison
+~~~~~~~~~~~~~~~
+
+``make check-gating-ports`` runs every case of ``designs/hxe_top.json`` on
+both copies, each with its own bench, and binds
+``tests/gating/hxe_port_probe.sv`` into ``hxe_top``. The probe samples all
+22 ports at every rising edge of ``core_clk`` and of ``reg_clk``, before
+the edge (``#1step``), and writes a line wherever a sample differs from the
+one before it in its domain. ``scripts/compare_ports.py`` then compares the
+two runs in every cycle of both domains, X and Z included, and lists each
+port that differs with its count of samples and its first and last cycle.
+
+The revision differs by design, so ``reg_rdata`` may show 0x48584504 in the
+1.5 run where the 2.0 run shows 0x48584505. The pair is read from each
+copy's ``hxe_regs_core.sv``. Both benches must give the same verdict. The
+``reg_reset`` case fails its band-start rule in this simulator on 1.5 and
+2.0 alike, at 12,072 ns, so its ports are compared up to that point. The
+check fails on a probe that does not sample the ports of ``hxe_top.sv``, on
+a dump without its end line and on a run without a bench verdict.
+
+``make check-gating-ports-wrong`` applies ``tests/gating/delay_enable.patch``
+to a copy of the 2.0 RTL. The patch delays the enable of the left halo
+hold of every bank by a cycle, so the hold takes the beat after the halo
+write. The target passes only when every failing case fails on a port
+difference or a bench verdict, and at least one on ``out_data`` or on the
+2.0 bench.
+
+Gated clock
+~~~~~~~~~~~
+
+``make check-gated-clock`` finds every ICG outside ``u_test_clock`` and
+the flops that its output reaches. On the RTL the copy is elaborated and
+flattened by Yosys (``read_slang``), and on the final netlists
+(``GATED_CLOCK_TOP_NETLIST``, ``GATED_CLOCK_TILE_NETLIST``, by default
+``build/rel20/top/final.v`` and ``build/rel20/tile/final.v`` once both
+exist) the clock is followed through buffers and inverters. A load that is
+no flop fails the check. ``scripts/gated_clock.py`` writes a probe that
+counts, for each gate, the rising edges at its output and the cycles in
+which none of its flops changes, and the workload (``+test=workload
++seed=1``) runs with it.
+
+An ICG whose enable equals its group's load condition clocks the group in
+a held cycle only when a load writes the value already held. The workload
+loads no group more than twice in a phase of 136 cycles, which is 1.5% of
+its cycles. A group therefore fails when it is clocked in more than 2% of
+the cycles in which it holds (``GATED_CLOCK_SHARE``). An enable tied high
+clocks every held cycle.
+
+``make check-gated-clock-wrong`` ties high the enable of the first gate of
+the 2.0 RTL in file order (``u_gate_left_hold`` of ``hxe_bank``) in a copy,
+and passes only when the check fails on that gate's 16 groups and on no
+other.
+
+Enable mutants
+~~~~~~~~~~~~~~
+
+``make gating-mutants`` writes, for each gate instance of the 2.0 RTL,
+mutants with its enable tied high, tied low, delayed by a cycle of its
+clock, and with each term of its expression dropped
+(``scripts/gate_mutants.py``). An enable that is one signal is followed to
+its ``assign`` or to the single load of its flop. Each mutant is judged
+against the unchanged 2.0 RTL, whose runs are made once:
+
+#. the ports on ``two_pass``, ``reg_timing``, ``lockstep`` and
+   ``model_cex``;
+#. the gated-clock check on the mutant's own RTL;
+#. the state of every gated group, written by the gated-clock probe, on
+   ``workload``, ``ecc``, ``core_reset``, ``both_resets`` and
+   ``reg_reset``.
+
+A mutant is killed by the first of these that fails on a difference. A
+run that fails for any other reason stops the target. The target fails
+when any mutant survives. It runs four mutants at a time with one
+simulator thread each.
+
+Results
+~~~~~~~
+
+Run gating-checks-1 on the 2.0 RTL of ``eco/release20`` (merge 14f6ee0).
+The final netlists of 2.0 did not exist, so the gated-clock check ran on
+the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - result
+   * - ``make check-gating-ports``
+     - fail, 12 of 12 cases differ at ``reg_rdata`` alone, X in 1.5 and 0
+       in 2.0 from the first ``reg_clk`` edge of the register reset to the
+       second (one register cycle, five in ``both_resets``), all other
+       ports equal in 329,183 ``core_clk`` cycles, about 45 s
+   * - ``make check-gating-ports-wrong``
+     - passes, 12 of 12 cases fail, 11 with the 2.0 bench failing on
+       ``beat 116 has unknown bits``
+   * - ``make check-gated-clock``
+     - pass, 135 groups, at most 0.80% of held cycles clocked
+       (``u_coef.u_gate_coef`` of each tile, 332 of 41,428), about 17 s
+   * - ``make check-gated-clock-wrong``
+     - passes, the 16 groups of ``u_gate_left_hold`` clocked in 100% of
+       their held cycles
+   * - ``make gating-mutants``
+     - fail, 69 mutants of 21 gates, 67 killed (44 by the ports, 9 by the
+       gated clock, 14 by the group states), 2 survived, 5 min 8 s
+
+In 1.5 the read data register of the port is cleared by the registered
+reset and holds its value otherwise, so it stays X until ``reset_n`` is
+known. In 2.0 its gate passes the first edge with an unknown enable, and
+``reset_n ? core_rdata : '0`` gives 0 because ``core_rdata`` is already 0.
+The function after the reset is the same, but the port differs in X.
+
+``u_coef.u_gate_coef`` opens after every phase release, and with one pass
+every such load rewrites the held coefficients. It stays within the bound
+because releases come once a phase.
+
+The two survivors drop ``!ack_q`` and ``!ack_sync`` from ``issue``, the
+enable of the port's held data (``u_regs.u_port.u_gate_hold``). Each term
+covers the other while the bench's master holds ``reg_req`` low until
+both have fallen, so the held data loads in the same cycles. Only a master
+that raises a new request within about two ``reg_clk`` cycles of
+``reg_ack`` falling can tell them apart, and no case of the locked bench
+does. Until a test with such a master is written, ``gating-mutants``
+fails and is not part of ``make ci``.

@@ -573,6 +573,26 @@ run: ``bench_phase_cycles`` 136, ``bench_stream_start_ns`` 1601.9 and
 reset the ``core_reset`` run takes 1.7 s in Verilator and the twelve runs
 5.1 s together.
 
+Clock gates of release 2.0
+--------------------------
+
+The clock gates of 2.0 must change power and not function. The bench
+itself cannot show that, because it judges the outputs that it checks and
+not the cycle in which a held register takes its value. Three project
+checks close the gap (:doc:`checks`, "Clock gates of release 2.0"):
+
+* ``check-gating-ports`` runs all twelve cases on the 1.5 and 2.0 RTL and
+  compares every port of ``hxe_top`` at every ``core_clk`` and ``reg_clk``
+  edge, X included.
+* ``check-gated-clock`` counts, in the workload run, the edges that reach
+  each gated group against the cycles in which the group holds.
+* ``gating-mutants`` ties, delays and cuts each gate's enable and requires
+  a port difference, the gated-clock bound or a difference in the state of
+  a gated group against 2.0 to kill every mutant.
+
+Each of the first two has a self-test that must fail on a planted fault
+(``check-gating-ports-wrong``, ``check-gated-clock-wrong``).
+
 Known limits of the bench
 -------------------------
 

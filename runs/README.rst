@@ -333,3 +333,5 @@ Records
   1.3 layouts before the speed ECO.
 * :doc:`clock_gating` covers gating-1, the register groups of release 1.5 and what clock gates on
   them would save.
+* :doc:`gating_checks` covers gating-checks-1, the port comparison, gated-clock check and enable
+  mutants on the 2.0 RTL.
