@@ -1155,7 +1155,7 @@ the RTL.
      - passes, the 16 groups of ``u_gate_left_hold`` clocked in 100% of
        their held cycles
    * - ``make gating-mutants``
-     - fail, 69 mutants of 21 gates, 67 killed (44 by the ports, 9 by the
+     - fail, 69 mutants of the 15 gates in the RTL text, 67 killed (44 by the ports, 9 by the
        gated clock, 14 by the group states), 2 survived, 5 min 8 s
 
 In 1.5 the read data register of the port is cleared by the registered
