@@ -337,18 +337,16 @@ $(TOP)/3_scan.odb: $(TOP)/.stamp/scan
 	@grep -E '^scan (chain|stitch)' $(TOP)/3_scan.log
 
 $(TOP)/.stamp/cts: $(TOP)/3_scan.odb $(TOP_SDC) $(TOP_SHIFT_SDC) $(TILE)/hxe_tile_ff.lib flow/top/cts.tcl flow/common/corners.tcl \
-    $(if $(TOP_CLOCK_GATE_PLACEMENT),flow/common/gate_placement.tcl) \
     flow/common/design.tcl flow/common/report_corners.tcl flow/top/checks.tcl flow/common/checks.tcl FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(TOP_CTS_BUFFERS) $(TOP_CTS_ROOT_BUFFER) $(TOP_CTS_MAX_SKEW) $(TOP_SCAN_CLOCK_GATE) \
-	  $(TOP_CLOCK_WIRE_LAYER) $(TOP_CLOCK_LAYERS) $(TOP_SRAM_CLOCK_PINS) $(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN) \
-	  $(TOP_CLOCK_GATE_PLACEMENT)
+	  $(TOP_CLOCK_WIRE_LAYER) $(TOP_CLOCK_LAYERS) $(TOP_SRAM_CLOCK_PINS) $(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN)
 
 $(TOP)/4_cts.odb: $(TOP)/.stamp/cts
 	@echo $(notdir $@); env $(TOP_LATE_ENV) CTS_BUFFERS='$(TOP_CTS_BUFFERS)' \
 	  CTS_ROOT_BUFFER=$(TOP_CTS_ROOT_BUFFER) CTS_MAX_SKEW=$(TOP_CTS_MAX_SKEW) \
 	  CLOCK_WIRE_LAYER=$(TOP_CLOCK_WIRE_LAYER) CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) \
 	  SRAM_CLOCK_PINS='$(TOP_SRAM_CLOCK_PINS)' SPINE_CLOCK=$(TOP_SCAN_SPINE_CLOCK) \
-	  SCAN_CLOCK_GATE=$(TOP_SCAN_CLOCK_GATE) SCAN_CLOCK_PORT=scan_clk CLOCK_GATE_PLACEMENT='$(TOP_CLOCK_GATE_PLACEMENT)' \
+	  SCAN_CLOCK_GATE=$(TOP_SCAN_CLOCK_GATE) SCAN_CLOCK_PORT=scan_clk \
 	  SHIFT_SDC_FILE=$(CURDIR)/$(TOP_SHIFT_SDC) \
 	  SETUP_MARGIN=$(TOP_SETUP_MARGIN) HOLD_MARGIN=$(TOP_HOLD_MARGIN) UNTIMED_PORTS='$(TOP_UNTIMED_PORTS)' \
 	  $(call run_layout,flow/top/cts.tcl,$(TOP)/4_cts.log)

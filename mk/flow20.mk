@@ -19,17 +19,11 @@ REL20_JOINED_CELLS = AO32* AO33* AO331* AO332* AO333* OA33* OA331* OA332* OA333*
 REL20_SYNTH_DONT_USE = $(SYNTH_DONT_USE) $(REL20_JOINED_CELLS)
 REL20_PNR_DONT_USE = $(PNR_DONT_USE) $(REL20_JOINED_CELLS)
 
-# The spine's gates are placed at the centre of their registers before the
-# tree is built: the placer had left the output buffer's gates up to 26 um
-# from their entries (run layout20-1). The tile's gates stood within 6 um.
-REL20_TOP_CLOCK_GATE_PLACEMENT = u_coll.* u_bank* u_regs.*
-
 # $(1) build folder, $(2) RTL folder, $(3) targets
 rel20_flow = env $(GRADE_ENV.$(REL20_GRADE)) $(MAKE) --no-print-directory THREADS=$(REL20_FLOW_THREADS) \
   TILE=$(1)/tile TOP=$(1)/top RTL_DIR=$(2) TILE_SHARED_RTL=hxe_clock_gate.sv \
   TILE_CORE_ROWS=$(REL20_TILE_CORE_ROWS) TILE_CORE_SITES=$(REL20_TILE_CORE_SITES) \
-  SYNTH_DONT_USE='$(REL20_SYNTH_DONT_USE)' PNR_DONT_USE='$(REL20_PNR_DONT_USE)' \
-  TOP_CLOCK_GATE_PLACEMENT='$(REL20_TOP_CLOCK_GATE_PLACEMENT)' $(3)
+  SYNTH_DONT_USE='$(REL20_SYNTH_DONT_USE)' PNR_DONT_USE='$(REL20_PNR_DONT_USE)' $(3)
 
 .PHONY: tile20 top20 flow20-base-tile flow20-base-top
 

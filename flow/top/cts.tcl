@@ -29,13 +29,6 @@ foreach inst [$block getInsts] {
 lassign [split $::env(SPINE_CLOCK) /] gate_name gate_pin
 set spine_root [[[$block findInst $gate_name] findITerm $gate_pin] getNet]
 
-# functional clock gates
-if {[info exists ::env(CLOCK_GATE_PLACEMENT)] && $::env(CLOCK_GATE_PLACEMENT) != ""} {
-  source $::env(FLOW_DIR)/common/gate_placement.tcl
-  place_clock_gates $::env(CLOCK_GATE_PLACEMENT)
-  detailed_placement
-}
-
 # clock tree
 clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
   -max_skew $::env(CTS_MAX_SKEW)
