@@ -81,8 +81,8 @@ GATED_CLOCK = $(GATED)/clock
 GATED_CLOCK_PLUSARGS = +test=workload +seed=1
 GATED_CLOCK_STUBS = tests/gating/cell_stubs.sv
 GATED_CLOCK_LIBS = $(call vt_libs,SS,RVT LVT SLVT)
-GATED_CLOCK_TOP_NETLIST ?= $(wildcard $(REL20_TOP)/final.v)
-GATED_CLOCK_TILE_NETLIST ?= $(wildcard $(REL20_TILE)/final.v)
+GATED_CLOCK_TOP_NETLIST ?= $(RELEASE_TOP)/final.v
+GATED_CLOCK_TILE_NETLIST ?= $(RELEASE_TILE)/final.v
 
 # An ICG whose enable equals its group's load condition clocks the group in
 # a held cycle only when a load writes the value already held. The workload
@@ -120,17 +120,17 @@ define gated_clock_netlist
 	  --gates $$(grep -c '^gate ' $(3)/gates.txt) > $(3)/report.txt; status=$$?; cat $(3)/report.txt; exit $$status
 endef
 
-.PHONY: check-gated-clock check-gated-clock-wrong
+.PHONY: check-gated-clock check-gated-clock-rtl check-gated-clock-wrong
 
-ifneq ($(and $(GATED_CLOCK_TOP_NETLIST),$(GATED_CLOCK_TILE_NETLIST)),)
-check-gated-clock: $(GATED_SRC)/.done $(SHIFT)/models/vt.done scripts/gated_clock.py
+# on the release's final netlists, as make signoff runs it
+check-gated-clock: $(GATED_SRC)/.done $(SHIFT)/models/vt.done scripts/gated_clock.py $(GATED_CLOCK_TOP_NETLIST) $(GATED_CLOCK_TILE_NETLIST)
 	@echo "gated clock on $(GATED_CLOCK_TOP_NETLIST) and $(GATED_CLOCK_TILE_NETLIST)"
 	$(call gated_clock_netlist,$(GATED_CLOCK_TOP_NETLIST),$(GATED_CLOCK_TILE_NETLIST),$(GATED_CLOCK)/netlist)
-else
-check-gated-clock: $(GATED_SRC)/.done scripts/gated_clock.py $(GATED_CLOCK_STUBS)
-	@echo "gated clock on the RTL of $(GATED_SRC), before the final netlists exist"
+
+# on the RTL, which needs no layout
+check-gated-clock-rtl: $(GATED_SRC)/.done scripts/gated_clock.py $(GATED_CLOCK_STUBS)
+	@echo "gated clock on the RTL of $(GATED_SRC)"
 	$(call gated_clock_rtl,$(GATED_SRC),$(GATED_CLOCK)/rtl)
-endif
 
 # The first gate of the 2.0 RTL, in file order, has its enable tied high in
 # a copy, and the check must fail on its groups alone.

@@ -72,7 +72,8 @@ signoff-scripts: checks project-final-checks check-shift-tile check-shift-tile-f
   check-spare-reach-tile check-spare-reach-top check-spare-reach-wrong check-metal-eco-wrong spare-figures-tile spare-figures-top \
   check-rel20-bench check-rel20-bench-wrong check-rel20-revision check-rel20-revision-wrong \
   check-rehearsal check-rehearsal-wrong check-timing-gap check-timing-gap-wrong check-models check-models-wrong \
-  gating-table gating-table-wrong check-clock-gates check-clock-gates-wrong
+  gating-table gating-table-wrong check-clock-gates check-clock-gates-wrong \
+  check-gating-ports check-gating-ports-wrong check-gated-clock check-gated-clock-wrong gating-mutants
 
 # the checks of the ECO releases on their own builds, which make signoff-1.5
 # runs after its sign-off
