@@ -335,3 +335,5 @@ Records
   them would save.
 * :doc:`gating_checks` covers gating-checks-1, the port comparison, gated-clock check and enable
   mutants on the 2.0 RTL.
+* :doc:`layout20` covers base20-1, joint-1, layout20-1 and layout20-2, the first layouts of release 2.0
+  and the settings they decided.
