@@ -426,6 +426,6 @@ $(TOP)/top_final.png: $(TOP)/final.def flow/common/picture.tcl
 
 ci-flow: eq-tile eq-tile-place
 
-ci: ci-flow ci-signoff ci-early ci-check
+ci: ci-signoff ci-early ci-check
 
 FORCE:

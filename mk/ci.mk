@@ -3,31 +3,37 @@ SIGNOFF_CORES = 4
 CI_OUT = $(BUILD)/ci
 CI_SIGNOFF_CHECKS = lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-model ci-signoff ci-early ci-check
+.PHONY: ci ci-model ci-signoff ci-flow20 ci-early ci-check
 
-ci: ci-model ci-signoff ci-flow ci-early ci-check
+ci: ci-model ci-signoff ci-flow20 ci-early ci-check
 
 ci-model:
 	python3 model/secded.py
 	python3 -m pytest -q tests/test_model.py
 
-# the bench, coverage and mutants of the release, on the patched sources of 1.5
-ci-signoff: eco-src rel15-src
+# the bench, coverage and mutants of the release, on the patched sources of 2.0
+ci-signoff: rel20-src
 	$(SIGNOFF) run $(RELEASE_CONFIGS)/hxe_top.toml -j $(SIGNOFF_CORES) --only $(CI_SIGNOFF_CHECKS) --out $(CI_OUT)/signoff_top
 
+# the release's flow through placement and its equivalence, in the make of
+# its own
+ci-flow20: rel20-src
+	$(call rel20_flow,$(REL20),$(REL20_SRC)/rtl,eq-tile eq-tile-place)
+
 # one early run at a time; the top reads the tile's views at every corner
-ci-early: $(TILE)/3_scan.odb views-tile $(TOP)/1_synth.v $(SRAM_LIB)
-	$(SIGNOFF) run signoff/hxe_tile.toml -j $(SIGNOFF_CORES) --early $(TILE)/3_scan.def --out $(CI_OUT)/early_tile
-	$(SIGNOFF) run signoff/hxe_top.toml -j $(SIGNOFF_CORES) --early $(TOP)/synth.v --out $(CI_OUT)/early_top
+ci-early: rel20-src
+	$(call rel20_flow,$(REL20),$(REL20_SRC)/rtl,scan-tile views-tile synth-top)
+	$(SIGNOFF) run $(RELEASE_CONFIGS)/hxe_tile.toml -j $(SIGNOFF_CORES) --early $(REL20_TILE)/3_scan.def --out $(CI_OUT)/early_tile
+	$(SIGNOFF) run $(RELEASE_CONFIGS)/hxe_top.toml -j $(SIGNOFF_CORES) --early $(REL20_TOP)/synth.v --out $(CI_OUT)/early_top
 
 # the bad case must fail on exactly the faults that its generator plants
 floorplan_faults = FLOORPLAN FAIL: set:util, set:layers, aspect, utilization, pins:layers, pins:south, scan:length
 
-ci-check: $(TILE)/3_scan.odb
+ci-check: ci-early
 	mkdir -p $(CI_OUT)
 	python3 tests/cases/make_floorplan_cases.py
 	python3 scripts/check_floorplan.py tests/cases/floorplan_good.def --settings tests/cases/floorplan_good.mk
 	python3 scripts/check_floorplan.py tests/cases/floorplan_bad.def --settings tests/cases/floorplan_bad.mk \
 	  > $(CI_OUT)/floorplan_bad.txt || true
 	grep -qx '$(floorplan_faults)' $(CI_OUT)/floorplan_bad.txt
-	python3 scripts/check_floorplan.py $(TILE)/3_scan.def --settings flow/tile/config.mk
+	python3 scripts/check_floorplan.py $(REL20_TILE)/3_scan.def --settings flow/tile/config.mk
