@@ -31,8 +31,10 @@ recover15_verify_env = TIMER_SETTINGS=$(TIMER_SETTINGS) RCX_RULES=$(PLATFORM)/rc
 
 recover15_macro_libs.TILE.ss =
 recover15_macro_libs.TILE.ff =
-recover15_macro_libs.TOP.ss = $(CURDIR)/$(REL15_TILE_VIEWS_DIR)/hxe_tile_ss.lib $(CURDIR)/$(SRAM_LIB)
-recover15_macro_libs.TOP.ff = $(CURDIR)/$(REL15_TILE_VIEWS_DIR)/hxe_tile_ff.lib $(CURDIR)/$(SRAM_LIB)
+recover15_macro_libs.TOP.ss = $(CURDIR)/$(RECOVER_TILE_VIEWS_DIR)/hxe_tile_ss.lib $(CURDIR)/$(SRAM_LIB)
+recover15_macro_libs.TOP.ff = $(CURDIR)/$(RECOVER_TILE_VIEWS_DIR)/hxe_tile_ff.lib $(CURDIR)/$(SRAM_LIB)
+# the tile's views that a top's verifying sessions read, the 1.5 tile's here
+RECOVER_TILE_VIEWS_DIR = $(REL15_TILE_VIEWS_DIR)
 
 # The start timed in one mode at one corner: $(1) level prefix, $(2) corner,
 # $(3) folder, $(4) start database, $(5) design, $(6) environment

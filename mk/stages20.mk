@@ -146,6 +146,10 @@ speed20-top: $(SPEED20_TOP)/final.odb $(SPEED20_TOP)/reports/3_scan_chains.rpt
 $(RECOVER20)/.stamp/tile $(RECOVER20)/.stamp/top $(foreach level,$(RECOVER20_TILE) $(RECOVER20_TOP),\
   $(addprefix $(level)/,final.odb final.def final.v)): TIMER_SETTINGS = $(TIMER_LAYOUT_SETTINGS)
 
+# The top's sessions that time each round read the 2.0 tile's views.
+$(RECOVER20)/.stamp/top $(addprefix $(RECOVER20_TOP)/,final.odb final.def final.v): \
+  RECOVER_TILE_VIEWS_DIR = $(RELEASE_TILE_VIEWS_DIR)
+
 RECOVER20_TILE_ENV = $(TILE_ENV) $(REL20_GRADE_ENV) CELL_LEFS='$(call vt_lefs,$(SPEED_VT))' \
   LIB_FILES='$(SPEED_TILE_LIBS)' FAST_LIB_FILES='$(call vt_libs,FF,$(SPEED_VT))' \
   FILL_CELLS='$(TILE_FILL_CELLS)' PHYSICAL_CELLS='$(TILE_FILL_CELLS) TAPCELL_ASAP7_75t_R' \
@@ -224,7 +228,7 @@ $(RECOVER20)/.stamp/top: $(SPEED20_TOP)/final.odb $(RECOVER20_TOP)/vt_pairs.tcl 
     flow/common/power_eco.tcl flow/common/power_verify.tcl scripts/recovery_limits.py $(TIMER_LAYOUT_SETTINGS) \
     flow/common/corners.tcl flow/common/design.tcl flow/common/report_corners.tcl flow/top/checks.tcl FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(call recover15_env,TOP) $(REL20_GRADE_ENV) $(SPEED_VT) $(TOP_UNTIMED_PORTS) \
-	  $(RECOVER15_MODES) $(RECOVER15_ROUNDS)
+	  $(RECOVER15_MODES) $(RECOVER15_ROUNDS) $(call recover15_macro_libs.TOP.ss) $(call recover15_macro_libs.TOP.ff)
 
 $(RECOVER20_TOP)/final.odb $(RECOVER20_TOP)/final.def $(RECOVER20_TOP)/final.v &: $(RECOVER20)/.stamp/top
 	$(call recover15_rounds,TOP,$(RECOVER20_TOP),$(SPEED20_TOP)/final.odb,$(TOP_DESIGN),$(RECOVER20_TOP_ENV))
