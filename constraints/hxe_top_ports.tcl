@@ -67,41 +67,7 @@ proc spine_reference {clock} {
     if {![llength $ranked]} {
         error "spine_reference: no spine register of $clock has a clock arrival"
     }
-    # The reference is an ungated register. A register behind a functional
-    # clock gate leaves the port registers' clock path high in the tree, so
-    # the pessimism of both branches would be charged to every port.
-    foreach candidate [lsort -real -index 0 [lsort -index 1 $ranked]] {
-        if {![behind_clock_gate [lindex $candidate 2]]} {
-            return [list -clock $clock -reference_pin [lindex $candidate 2]]
-        }
-    }
-    error "spine_reference: every spine register of $clock is behind a functional clock gate"
-}
-
-# a register clock pin fed through buffers and inverters from a clock gate
-# other than those of the test clock control
-proc behind_clock_gate {pin} {
-    for {set depth 0} {$depth < 64} {incr depth} {
-        set net [get_nets -quiet -of_objects $pin]
-        if {$net eq ""} {
-            return 0
-        }
-        set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
-        if {![llength $drivers]} {
-            return 0
-        }
-        set cell [get_cells -of_objects [lindex $drivers 0]]
-        set master [get_property $cell ref_name]
-        if {[string match ICG* $master]} {
-            return [expr {![string match u_test_clock* [get_full_name $cell]]}]
-        }
-        set inputs [get_pins -quiet -of_objects $cell -filter "direction == input"]
-        if {[llength $inputs] != 1} {
-            return 0
-        }
-        set pin [lindex $inputs 0]
-    }
-    return 0
+    return [list -clock $clock -reference_pin [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 2]]
 }
 
 # camera input link

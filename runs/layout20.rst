@@ -68,14 +68,21 @@ The tile met the grade in the flow's own timing (final setup +21.9 ps, hold
 The top missed by 119 ps after the tree and 31 ps after routing, on the
 camera inputs (``in_data[103]`` to ``u_dist.pin_data_q[103]``, -42.5 ps in
 sign-off). The port budgets count from the spine register nearest the mean
-clock arrival, and that register was now a gated one
-(``u_coll.g_store[14].entry_q[53]``) whose clock path leaves the port
-registers' branch right below the test clock's gate, so none of the two
-branches' derate was credited back. ``constraints/hxe_top_ports.tcl`` now
-takes the reference from the ungated registers. In the 1.x releases every
-spine register is ungated, so their constraints are unchanged. The top's
-flow then closed at +9.8 ps in func and +8.1 ps in shift after routing, and
-sign-off's slack at 1.25 GHz passed in every mode.
+clock arrival (sign-off's ``at_mean_arrival`` in the top alone), and that
+register was a gated one (``u_coll.g_store[14].entry_q[53]``) whose clock
+path leaves the port registers' branch right below the test clock's gate,
+so little of the two branches' derate was credited back. The next RTL
+(the hold selects kept under the register port's gates) gave a layout in
+which the nearest register is ungated (``u_bank1.sample_q[9]``): the flow
+closed at +9.8 ps in func and +8.1 ps in shift after routing, and sign-off's
+slack at 1.25 GHz passed in every mode.
+
+A change of the flat sessions' reference to ungated registers was tried
+and taken out again: sign-off's top alone keeps ``at_mean_arrival``, which
+the constraints cannot steer, and the flat sessions must count from the
+same register, or the gap check compares two budgets. The hazard stays
+open: a later layout whose nearest register is gated would pay some 40 ps
+at the ports.
 
 layout20-2: the spine's gates at the centre of their registers
 --------------------------------------------------------------
