@@ -127,6 +127,22 @@ hxe_tile-1.5-1.25ghz,setup_slack_ns,0.008508
 hxe_tile-1.5-1.25ghz,synth_cells,14641
 hxe_tile-1.5-1.25ghz,timed_endpoints,20461
 hxe_tile-1.5-1.25ghz,wire_length_um,71645.2
+hxe_tile-2.0,bench_phase_cycles,136
+hxe_tile-2.0,bench_stream_end_ns,34083.7
+hxe_tile-2.0,bench_stream_start_ns,1601.9
+hxe_tile-2.0,cell_area_um2,2462.69
+hxe_tile-2.0,core_area_um2,3609.83
+hxe_tile-2.0,die_area_um2,3877.99
+hxe_tile-2.0,excepted_endpoints,5012
+hxe_tile-2.0,exceptions,3
+hxe_tile-2.0,hold_slack_ns,0.005753
+hxe_tile-2.0,multicycles,11
+hxe_tile-2.0,period_ns,0.84175
+hxe_tile-2.0,power_mw,3.96293
+hxe_tile-2.0,setup_slack_ns,0.040295
+hxe_tile-2.0,synth_cells,14001
+hxe_tile-2.0,timed_endpoints,20519
+hxe_tile-2.0,wire_length_um,70627.1
 hxe_top-1.0,bench_phase_cycles,136
 hxe_top-1.0,bench_stream_end_ns,34083.7
 hxe_top-1.0,bench_stream_start_ns,1601.9
