@@ -143,6 +143,22 @@ hxe_tile-2.0,setup_slack_ns,0.040295
 hxe_tile-2.0,synth_cells,14001
 hxe_tile-2.0,timed_endpoints,20519
 hxe_tile-2.0,wire_length_um,70627.1
+hxe_tile-2.0-1.25ghz,bench_phase_cycles,136
+hxe_tile-2.0-1.25ghz,bench_stream_end_ns,34083.7
+hxe_tile-2.0-1.25ghz,bench_stream_start_ns,1601.9
+hxe_tile-2.0-1.25ghz,cell_area_um2,2462.69
+hxe_tile-2.0-1.25ghz,core_area_um2,3609.83
+hxe_tile-2.0-1.25ghz,die_area_um2,3877.99
+hxe_tile-2.0-1.25ghz,excepted_endpoints,5012
+hxe_tile-2.0-1.25ghz,exceptions,3
+hxe_tile-2.0-1.25ghz,hold_slack_ns,0.005753
+hxe_tile-2.0-1.25ghz,multicycles,11
+hxe_tile-2.0-1.25ghz,period_ns,0.8
+hxe_tile-2.0-1.25ghz,power_mw,4.166
+hxe_tile-2.0-1.25ghz,setup_slack_ns,0.008075
+hxe_tile-2.0-1.25ghz,synth_cells,14001
+hxe_tile-2.0-1.25ghz,timed_endpoints,20519
+hxe_tile-2.0-1.25ghz,wire_length_um,70627.1
 hxe_top-1.0,bench_phase_cycles,136
 hxe_top-1.0,bench_stream_end_ns,34083.7
 hxe_top-1.0,bench_stream_start_ns,1601.9
