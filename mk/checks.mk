@@ -99,12 +99,13 @@ check-flat-timing-missing: $(SRAM_LIB)
 
 # SLVT and hold buffer shares
 
-check-vt-hold: $(RELEASE_TOP)/final.v $(RELEASE_TILE)/final.v $(TOP)/4_cts.odb $(TOP)/5_route.odb \
-    $(TILE)/4_cts.odb $(TILE)/5_route.odb
+# The release's hold buffers are those that the 2.0 layout's repairs name in
+# their logs; the later stages of 2.0 add none.
+check-vt-hold: $(RELEASE_TOP)/final.v $(RELEASE_TILE)/final.v top20
 	python3 scripts/vt_hold_share.py --lib $(SHARE_LIBS) --top $(RELEASE_TOP)/final.v \
 	  --block $(TILE_DESIGN) $(RELEASE_TILE)/final.v --macro $(SRAM_CELL) \
-	  --repair-log $(TOP)/4_cts.log $(TOP)/5_route.log \
-	  --block-repair-log $(TILE)/4_cts.log $(TILE)/5_route.log $(ECO_TILE)/eco.log
+	  --repair-log $(REL20_TOP)/4_cts.log $(REL20_TOP)/5_route.log \
+	  --block-repair-log $(REL20_TILE)/4_cts.log $(REL20_TILE)/5_route.log
 
 # stagger and chains
 
