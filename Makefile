@@ -118,7 +118,7 @@ $(TILE)/.stamp/floorplan: $(TILE)/1_synth.v $(TILE_SDC) flow/tile/setup.tcl flow
     flow/common/regions.tcl FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(TILE_UTILIZATION) $(TILE_ASPECT) $(TILE_MARGIN) \
 	  $(TILE_PIN_LAYER) $(TILE_TAP_DISTANCE) $(TILE_SCAN_ENABLE) $(TILE_SCAN_EXCLUDE) $(TILE_SIGNAL_LAYERS) \
-	  $(TILE_COEF_DENSITY) $(TILE_COEF_INSTANCES) $(TILE_CORE_ROWS) $(TILE_CORE_SITES)
+	  $(TILE_COEF_DENSITY) $(TILE_COEF_INSTANCES)$(if $(TILE_CORE_ROWS), $(TILE_CORE_ROWS) $(TILE_CORE_SITES))
 
 $(TILE)/2_floorplan.odb: $(TILE)/.stamp/floorplan
 	@echo $(notdir $@); env $(TILE_ENV) CORE_UTILIZATION=$(TILE_UTILIZATION) DIE_ASPECT=$(TILE_ASPECT) \
@@ -126,7 +126,7 @@ $(TILE)/2_floorplan.odb: $(TILE)/.stamp/floorplan
 	  TAP_CELL=TAPCELL_ASAP7_75t_R SCAN_ENABLE_NET=$(TILE_SCAN_ENABLE) \
 	  SCAN_EXCLUDE='$(TILE_SCAN_EXCLUDE)' SCAN_TIE_CELL=TIELOx1_ASAP7_75t_R SCAN_TIE_GROUP=16 \
 	  COEF_DENSITY=$(TILE_COEF_DENSITY) COEF_INSTANCES='$(TILE_COEF_INSTANCES)' \
-	  CORE_ROWS=$(TILE_CORE_ROWS) CORE_SITES=$(TILE_CORE_SITES) \
+	  $(if $(TILE_CORE_ROWS),CORE_ROWS=$(TILE_CORE_ROWS) CORE_SITES=$(TILE_CORE_SITES)) \
 	  $(call run_layout,flow/tile/floorplan.tcl,$(TILE)/2_floorplan.log)
 
 $(TILE)/.stamp/pdn: $(TILE)/2_floorplan.odb flow/tile/pdn.tcl flow/common/platform.tcl FORCE

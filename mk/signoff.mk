@@ -152,7 +152,7 @@ RELEASE_INPUTS_TARGETS.1.1 = signoff-1.1
 RELEASE_INPUTS_TARGETS.1.2 = signoff-1.2
 RELEASE_INPUTS_TARGETS.1.3 = signoff-1.3
 RELEASE_INPUTS_TARGETS.1.4 = signoff-1.4
-RELEASE_INPUTS_TARGETS.1.5 = signoff-1.5
+RELEASE_INPUTS_TARGETS.1.5 = signoff-tile-1.5 signoff-top-1.5
 # 1.4 and 1.5 were signed off by make signoff-tile signoff-top
 RELEASE_INPUTS_BASE_TARGETS.1.4 = signoff-tile signoff-top
 RELEASE_INPUTS_BASE_TARGETS.1.5 = signoff-tile signoff-top
