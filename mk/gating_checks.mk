@@ -10,9 +10,10 @@ GATED_NAMES = 1.5 2.0
 
 # RTL, models and bench of a source copy: $(1) copy
 gated_rtl = $(1)/rtl/hxe_pkg.sv $(filter-out $(1)/rtl/hxe_pkg.sv,$(sort $(wildcard $(1)/rtl/*.sv)))
-gated_bench = $(gated_rtl) tb/models/fakeregfile_128x64.sv \
+gated_models = $(gated_rtl) tb/models/fakeregfile_128x64.sv \
   $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
-  $(wildcard $(1)/tests/sim/models/hxe_tie_cells.sv) $(1)/tb/hxe_latency_check.sv $(1)/tb/hxe_tb.sv
+  $(wildcard $(1)/tests/sim/models/hxe_tie_cells.sv)
+gated_bench = $(gated_models) $(1)/tb/hxe_latency_check.sv $(1)/tb/hxe_tb.sv
 
 # bench cases, one word each: +test=workload,+seed=1
 GATED_CASES := $(shell python3 -c "import json; \
@@ -155,6 +156,61 @@ check-gated-clock-wrong: $(GATED_SRC)/.done scripts/gated_clock.py scripts/gate_
 gated-clock-rtl:
 	test -d '$(GATED_COPY)/rtl' && test -n '$(GATED_COPY_OUT)'
 	$(call gated_clock_rtl,$(GATED_COPY),$(GATED_COPY_OUT))
+
+# register port
+# The test pairs every delay of its master, from a reg_req that moves just
+# after the edge that changed reg_ack, and checks each transfer against a
+# model of the register map. The clocks may come from unrelated sources, so
+# the core clock runs at both grades and then slower than reg_clk. Only a
+# slow core clock keeps the core's acknowledge of one transfer crossing back
+# while the port could already issue the next.
+
+REG_PORT = $(GATED)/reg_port
+REG_PORT_TB = tests/sim/hxe_reg_port_tb.sv
+REG_PORT_PLUSARGS = +seed=1 +core_periods=0.84175,0.8,5.0,7.5,20.0
+REG_PORT_ID_1.5 = 48584504
+REG_PORT_ID_2.0 = 48584505
+
+# $(1) copy, $(2) log, $(3) ID of the copy's release
+# The test's first failure, or a failed run after its pass, gives one FAIL
+# line. A run without a verdict fails without one.
+define reg_port_run
+	$(call check_sim,hxe_reg_port_tb,$(call gated_models,$(1)) $(REG_PORT_TB),$(2),$(REG_PORT_PLUSARGS) +id=$(3)); status=$$?; \
+	  if grep -q '^REG-PORT FAIL' $(2); then \
+	    echo "FAIL register port: $$(grep -m1 '^REG-PORT FAIL' $(2) | sed 's/^REG-PORT FAIL at [0-9.]* ns: //')"; exit 1; fi; \
+	  grep -qx 'REG-PORT PASS' $(2) || { tail -n 20 $(2); echo "register port: no verdict in $(2)"; exit 1; }; \
+	  test $$status = 0 || { echo "FAIL register port: the simulator exited $$status after the test passed"; exit 1; }
+endef
+
+.PHONY: check-reg-port check-reg-port-wrong
+
+check-reg-port: $(GATED_REFERENCE_SRC)/.done $(GATED_SRC)/.done $(REG_PORT_TB)
+	rm -rf $(REG_PORT) && mkdir -p $(REG_PORT)
+	@$(call reg_port_run,$(GATED_REFERENCE_SRC),$(REG_PORT)/1.5.log,$(REG_PORT_ID_1.5))
+	@$(call reg_port_run,$(GATED_SRC),$(REG_PORT)/2.0.log,$(REG_PORT_ID_2.0))
+	@for name in $(GATED_NAMES); do grep -E '^(sweep|FIGURE) ' $(REG_PORT)/$$name.log | sed "s/^/$$name /"; done
+
+# The port's issue loses its !ack_q term in a copy of the 2.0 RTL, so a
+# request that the master holds past reg_ack is issued a second time. The
+# test must fail on it by a check of its own.
+REG_PORT_WRONG = $(REG_PORT)/wrong
+REG_PORT_WRONG_MUTANT = hxe_regs_port.sv:u_gate_hold:drop3
+
+check-reg-port-wrong: $(GATED_SRC)/.done $(REG_PORT_TB) scripts/gate_mutants.py
+	rm -rf $(REG_PORT_WRONG) && mkdir -p $(REG_PORT_WRONG)/src
+	cp -r $(GATED_SRC)/rtl $(GATED_SRC)/tests $(REG_PORT_WRONG)/src/
+	python3 scripts/gate_mutants.py apply $(REG_PORT_WRONG)/src $(REG_PORT_WRONG_MUTANT)
+	sed -n 's/^ *assign issue = //p' $(REG_PORT_WRONG)/src/rtl/hxe_regs_port.sv | grep -v '!ack_q' | grep -q '!ack_sync'
+	$(MAKE) --no-print-directory reg-port-copy REG_PORT_COPY=$(REG_PORT_WRONG)/src REG_PORT_LOG=$(REG_PORT_WRONG)/test.log \
+	  REG_PORT_ID=$(REG_PORT_ID_2.0) > $(REG_PORT_WRONG)/check.log 2>&1; test $$? != 0
+	grep '^FAIL register port: ' $(REG_PORT_WRONG)/check.log
+	grep -q '^REG-PORT FAIL at ' $(REG_PORT_WRONG)/test.log
+
+# the test on another copy, whose RTL is listed only once it exists
+.PHONY: reg-port-copy
+reg-port-copy:
+	test -d '$(REG_PORT_COPY)/rtl' && test -n '$(REG_PORT_LOG)' && test -n '$(REG_PORT_ID)'
+	@$(call reg_port_run,$(REG_PORT_COPY),$(REG_PORT_LOG),$(REG_PORT_ID))
 
 # enable mutants
 # Each mutant is a copy of the 2.0 RTL with one gate's enable tied high or
