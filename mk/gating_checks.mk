@@ -193,7 +193,7 @@ check-reg-port: $(GATED_REFERENCE_SRC)/.done $(GATED_SRC)/.done $(REG_PORT_TB)
 # The port's issue loses its !ack_q term in a copy of the 2.0 RTL, so a
 # request that the master holds past reg_ack is issued a second time. The
 # test must fail on it by a check of its own.
-REG_PORT_WRONG = $(REG_PORT)/wrong
+REG_PORT_WRONG = $(GATED)/reg_port_wrong
 REG_PORT_WRONG_MUTANT = hxe_regs_port.sv:u_gate_hold:drop3
 
 check-reg-port-wrong: $(GATED_SRC)/.done $(REG_PORT_TB) scripts/gate_mutants.py
