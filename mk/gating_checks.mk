@@ -214,10 +214,11 @@ reg-port-copy:
 
 # enable mutants
 # Each mutant is a copy of the 2.0 RTL with one gate's enable tied high or
-# low, delayed by a cycle or short of one term. Its ports are compared with
-# those of the unchanged 2.0 RTL on the short cases first, so that only the
-# mutant's own differences count, and the gated-clock check runs only on a
-# mutant that passes. A mutant that passes both survives.
+# low, delayed by a cycle or short of one term. The register port test runs
+# first, because it takes a few seconds. Then the ports are compared with
+# those of the unchanged 2.0 RTL on the short cases, so that only the
+# mutant's own differences count, and the gated-clock check and the group
+# states follow on a mutant that passes. A mutant that passes all survives.
 
 GATED_MUTANTS = $(GATED)/mutants
 GATED_MUTANT_CASES = +test=two_pass,+seed=2 +test=reg_timing,+seed=8 +test=lockstep,+seed=10 +test=model_cex,+seed=12
@@ -227,16 +228,17 @@ GATED_MUTANT_CASES = +test=two_pass,+seed=2 +test=reg_timing,+seed=8 +test=locks
 # Mutants run four at a time, each with one simulator thread. The
 # copy is made before the make of its checks starts, which lists its RTL
 # when it reads this file. A mutant is killed only by a port difference, a
-# bench verdict of its own or a group beyond the bound. Any other failure
-# stops the run, because then the mutant was not judged.
+# bench verdict of its own, a group beyond the bound, a group state or the
+# register port test. Any other failure stops the run, because then the
+# mutant was not judged.
 GATED_MUTANT_JOBS = 4
 GATED_MUTANT_NAMES = $(if $(wildcard $(GATED_MUTANTS)/list.txt),$(shell tr : + < $(GATED_MUTANTS)/list.txt))
 
 gating-mutants: $(GATED_REFERENCE_SRC)/.done $(GATED_SRC)/.done scripts/gate_mutants.py scripts/gated_clock.py \
-    scripts/compare_ports.py $(GATED_PORT_PROBE) $(GATED_CLOCK_STUBS)
+    scripts/compare_ports.py $(GATED_PORT_PROBE) $(GATED_CLOCK_STUBS) $(REG_PORT_TB)
 	rm -rf $(GATED_MUTANTS) && mkdir -p $(GATED_MUTANTS)
 	python3 scripts/gate_mutants.py list $(GATED_SRC) > $(GATED_MUTANTS)/list.txt
-	@echo "mutants: $$(wc -l < $(GATED_MUTANTS)/list.txt) on the cases $(GATED_MUTANT_CASES), then the workload"
+	@echo "mutants: $$(wc -l < $(GATED_MUTANTS)/list.txt) on the register port test, the cases $(GATED_MUTANT_CASES), then the workload"
 	$(MAKE) --no-print-directory $(GATED_MUTANT_REFERENCE)/.done CHECK_THREADS=1
 	$(MAKE) --no-print-directory -j $(GATED_MUTANT_JOBS) gating-mutant-verdicts CHECK_THREADS=1
 	@killed=0; survived=0; for mutant in $$(tr : + < $(GATED_MUTANTS)/list.txt); do \
@@ -258,6 +260,8 @@ $(GATED_MUTANTS)/%.verdict:
 	  ! diff -rq $(GATED_SRC)/rtl $$folder/src/rtl > /dev/null || { echo "mutant $$mutant changed nothing"; exit 1; }; \
 	  if $(MAKE) --no-print-directory gating-mutant MUTANT_FOLDER=$$folder >> $$log 2>&1; then \
 	    verdict="survived"; \
+	  elif grep -q '^FAIL register port: ' $$log; then \
+	    verdict="killed by the register port test, $$(grep -m1 '^FAIL register port: ' $$log | sed 's/^FAIL register port: //')"; \
 	  elif grep -Eq '^FAIL ports [a-z_]+: .* (differ at|against)' $$log; then \
 	    verdict="killed by $$(grep -Ec '^FAIL ports ' $$log) of $(words $(GATED_MUTANT_CASES)) port comparisons"; \
 	  elif grep -Eq '^FAIL gated clock: [0-9]+ of [0-9]+ groups' $$log; then \
@@ -295,9 +299,10 @@ $(GATED_MUTANT_REFERENCE)/.done: $(GATED_SRC)/.done
 	grep -c '^BENCH ' $(GATED_MUTANT_REFERENCE)/*.log | grep -v ':1$$' && exit 1 || true
 	touch $@
 
-# ports and group states of a mutant against the runs above: $(1) copy, $(2) output folder
+# register port test, then ports and group states of a mutant against the runs above: $(1) copy, $(2) output folder
 define gated_mutant_runs
 	rm -rf $(2) && mkdir -p $(2)
+	@$(call reg_port_run,$(1),$(2)/reg_port.log,$(REG_PORT_ID_2.0))
 	@failed=0; for case in $(GATED_MUTANT_CASES); do \
 	  name=$$(echo $$case | sed 's/^+test=\([a-z_]*\),.*/\1/'); \
 	  $(call check_sim,hxe_tb,$(call gated_bench,$(1)) $(GATED_PORT_PROBE),$(2)/$$name.log,$$(echo $$case | tr , ' ') +port_dump=$(2)/$$name.ports); \
