@@ -281,7 +281,8 @@ GATED_STATE_CASES = +test=workload,+seed=1 +test=ecc,+seed=9 +test=core_reset,+s
   +test=reg_reset,+seed=6
 
 # The runs of the unchanged 2.0 RTL are made once, the state dumps with the
-# probe of its own groups, which every mutant shares.
+# probe of its own groups, which every mutant shares. They run as many at a
+# time as the mutants do.
 GATED_MUTANT_REFERENCE = $(GATED_MUTANTS)/reference
 
 $(GATED_MUTANT_REFERENCE)/.done: $(GATED_SRC)/.done
@@ -292,9 +293,10 @@ $(GATED_MUTANT_REFERENCE)/.done: $(GATED_SRC)/.done
 	  name=$$(echo $$case | sed 's/^+test=\([a-z_]*\),.*/\1/'); \
 	  $(call check_sim,hxe_tb,$(call gated_bench,$(GATED_SRC)) $(GATED_PORT_PROBE),$(GATED_MUTANT_REFERENCE)/$$name.log,$$(echo $$case | tr , ' ') +port_dump=$(GATED_MUTANT_REFERENCE)/$$name.ports) & \
 	done; wait
-	@for case in $(GATED_STATE_CASES); do \
+	@count=0; for case in $(GATED_STATE_CASES); do \
 	  name=$$(echo $$case | sed 's/^+test=\([a-z_]*\),.*/\1/'); \
 	  $(call check_sim,hxe_tb,$(call gated_bench,$(GATED_SRC)) $(GATED_MUTANT_REFERENCE)/clock/probe.sv,$(GATED_MUTANT_REFERENCE)/$$name.states.log,$$(echo $$case | tr , ' ') +gated_dump=$(GATED_MUTANT_REFERENCE)/$$name.states) & \
+	  count=$$((count + 1)); if [ $$((count % $(GATED_MUTANT_JOBS))) = 0 ]; then wait; fi; \
 	done; wait
 	grep -c '^BENCH ' $(GATED_MUTANT_REFERENCE)/*.log | grep -v ':1$$' && exit 1 || true
 	touch $@
