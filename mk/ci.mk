@@ -3,9 +3,9 @@ SIGNOFF_CORES = 4
 CI_OUT = $(BUILD)/ci
 CI_SIGNOFF_CHECKS = lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-model ci-signoff ci-flow20 ci-early ci-check
+.PHONY: ci ci-model ci-signoff ci-flow20 ci-early ci-check ci-gating
 
-ci: ci-model ci-signoff ci-flow20 ci-early ci-check
+ci: ci-model ci-signoff ci-flow20 ci-early ci-check ci-gating
 
 ci-model:
 	python3 model/secded.py
@@ -37,3 +37,6 @@ ci-check: ci-early
 	  > $(CI_OUT)/floorplan_bad.txt || true
 	grep -qx '$(floorplan_faults)' $(CI_OUT)/floorplan_bad.txt
 	python3 scripts/check_floorplan.py $(REL20_TILE)/3_scan.def --settings flow/tile/config.mk
+
+# the register port test and the enable mutants of release 2.0
+ci-gating: check-reg-port check-reg-port-wrong gating-mutants
