@@ -1106,6 +1106,78 @@ the 2.0 RTL in file order (``u_gate_left_hold`` of ``hxe_bank``) in a copy,
 and passes only when the check fails on that gate's 16 groups and on no
 other.
 
+Register port test
+~~~~~~~~~~~~~~~~~~
+
+``tests/sim/hxe_reg_port_tb.sv`` drives the register port of ``hxe_top``
+with the streaming links idle and checks every transfer against a model of
+the register map. Its master holds ``reg_req`` for a release delay after it
+has seen ``reg_ack`` high, and waits a request delay after it has seen
+``reg_ack`` low before it raises the next request. Both are counted in
+``reg_clk`` edges. At a delay of 0 the master moves ``reg_req`` 50 ps after
+the edge that changed ``reg_ack``, which is the tightest spacing that the
+handshake allows, because the port registers every input. Once ``reg_ack``
+is high the master drives random values on ``reg_write``, ``reg_addr`` and
+``reg_wdata``, as the handshake permits.
+
+A sweep reads every register, runs 16 random transfers for each of the 30
+pairs of a release delay (0, 1, 2, 3, 4 or 6) and a request delay (0, 1, 2,
+3 or 5), and reads every register again, 498 transfers in all. After each
+pair the port stays idle for 16 edges and ``reg_irq`` is compared with the
+model. ``reg_clk`` runs at 5 ns with a random phase. The core clock runs one
+sweep at each period of ``REG_PORT_PLUSARGS``: 0.84175 and 0.8 ns (the two
+grades), then 5, 7.5 and 20 ns. The clocks may come from unrelated sources
+(:doc:`integration`, Clocks), and only a core clock slower than ``reg_clk``
+keeps the core's acknowledge of a transfer in the synchronizer while the
+port could already issue the next one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - writes
+     - a read must return
+   * - ``ID``
+     - none
+     - the release's ``ID`` (``+id``)
+   * - ``CTRL``
+     - random, ``START`` 0
+     - the enables written last
+   * - ``STATUS``
+     - random
+     - ``BUSY`` 0, ``INIT_DONE`` 1 once it has read 1, ``LOCKSTEP`` as
+       below, the other flags 0
+   * - ``GEOMETRY``
+     - random
+     - the last write under the register's mask
+   * - ``ECC_INJECT``
+     - random, ``KIND`` 0 or 3
+     - the last write under the register's mask
+   * - ``LOCKSTEP_TEST``
+     - random, ``INJECT`` 1 in a quarter of the writes
+     - ``INJECT`` as written last
+   * - ``SEC_COUNT``, ``DED_COUNT``, ``PHASE_COUNT``, ``COEF``, unused
+     - random
+     - 0
+
+``INJECT`` sets ``STATUS.LOCKSTEP`` within a few core cycles, and the flag
+stays set while ``INJECT`` is 1, so a write of 1 to the flag clears it only
+when ``INJECT`` is 0. ``reg_irq`` must equal ``LOCKSTEP`` and
+``IRQ_EN_LOCKSTEP``. The test also fails when ``reg_ack`` or ``reg_irq`` is
+unknown, when ``reg_ack`` does not rise within 200 edges of a request or
+fall within 200 edges of its release, falls while ``reg_req`` is high or
+rises with no request, when ``reg_rdata`` moves while ``reg_ack`` is high,
+and when ``reg_rdata`` is not 0 after a write.
+
+``make check-reg-port`` runs the test on the 1.5 and the 2.0 copy, each
+with the ``ID`` of its release (:doc:`interface`, Revision field), and
+passes only when both print
+``REG-PORT PASS`` and the simulator ends without an error.
+``make check-reg-port-wrong`` drops ``!ack_q`` from ``issue`` in
+``hxe_regs_port.sv`` of a copy of the 2.0 RTL (mutant
+``hxe_regs_port.sv:u_gate_hold:drop3``) and passes only when the test fails
+on it by one of its own checks.
+
 Enable mutants
 ~~~~~~~~~~~~~~
 
@@ -1116,6 +1188,8 @@ clock, and with each term of its expression dropped
 its ``assign`` or to the single load of its flop. Each mutant is judged
 against the unchanged 2.0 RTL, whose runs are made once:
 
+#. the register port test on the mutant's own RTL, which fails on a check
+   of its own or on an error of the simulator after its pass;
 #. the ports on ``two_pass``, ``reg_timing``, ``lockstep`` and
    ``model_cex``;
 #. the gated-clock check on the mutant's own RTL;
@@ -1126,14 +1200,16 @@ against the unchanged 2.0 RTL, whose runs are made once:
 A mutant is killed by the first of these that fails on a difference. A
 run that fails for any other reason stops the target. The target fails
 when any mutant survives. It runs four mutants at a time with one
-simulator thread each.
+simulator thread each, and ``make ci`` runs it after ``check-reg-port`` and
+``check-reg-port-wrong`` (``ci-gating``).
 
 Results
 ~~~~~~~
 
-Run gating-checks-1 on the 2.0 RTL of ``eco/release20`` (merge 14f6ee0).
-The final netlists of 2.0 did not exist, so the gated-clock check ran on
-the RTL.
+The first four rows are from run gating-checks-1 on the 2.0 RTL of
+``eco/release20`` (merge 14f6ee0), and the last three from run
+gating-checks-2 (commit 1d884c2, ``make ci-gating``). The final netlists of
+2.0 did not exist, so the gated-clock check ran on the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -1154,9 +1230,17 @@ the RTL.
    * - ``make check-gated-clock-wrong``
      - passes, the 16 groups of ``u_gate_left_hold`` clocked in 100% of
        their held cycles
+   * - ``make check-reg-port``
+     - pass on 1.5 and 2.0, 2,490 transfers each (1,316 reads, 1,174
+       writes) in 40,689 ``reg_clk`` cycles, 155 checks of ``reg_irq``
+       (32 high), about 3 s a run
+   * - ``make check-reg-port-wrong``
+     - passes, the test fails at ``read of 00 returns 00000000, expected
+       48584505`` (0.84175 ns, release delay 2, request delay 0)
    * - ``make gating-mutants``
-     - fail, 69 mutants of the 15 gates in the RTL text, 67 killed (44 by the ports, 9 by the
-       gated clock, 14 by the group states), 2 survived, 5 min 8 s
+     - pass, 69 mutants of the 15 gates in the RTL text, 69 killed (19 by
+       the register port test, 26 by the ports, 10 by the gated clock, 14
+       by the group states), 9 min 36 s on a shared machine
 
 In 1.5 the read data register of the port is cleared by the registered
 reset and holds its value otherwise, so it stays X until ``reset_n`` is
@@ -1168,11 +1252,25 @@ The function after the reset is the same, but the port differs in X.
 every such load rewrites the held coefficients. It stays within the bound
 because releases come once a phase.
 
-The two survivors drop ``!ack_q`` and ``!ack_sync`` from ``issue``, the
-enable of the port's held data (``u_regs.u_port.u_gate_hold``). Each term
-covers the other while the bench's master holds ``reg_req`` low until
-both have fallen, so the held data loads in the same cycles. Only a master
-that raises a new request within about two ``reg_clk`` cycles of
-``reg_ack`` falling can tell them apart, and no case of the locked bench
-does. Until a test with such a master is written, ``gating-mutants``
-fails and is not part of ``make ci``.
+Two mutants survived run gating-checks-1. They drop ``!ack_q`` and
+``!ack_sync`` from ``issue``, which both raises ``port_req`` and enables
+the port's held data (``u_regs.u_port.u_gate_hold``). Without ``!ack_q``
+the port issues the same transfer again once ``ack_sync`` has fallen, two
+edges after ``reg_ack`` rose, if ``reg_req`` is still high. The bench's
+master lowers ``reg_req`` one edge after it sees ``reg_ack``, so the
+repeat never happens there. The register port test holds ``reg_req`` for
+two or more edges, and the repeated transfer takes the address and data
+that its master drives after the acknowledge.
+
+Without ``!ack_sync`` the port can issue while the core's acknowledge of the
+previous transfer is still in the synchronizer. At either grade the core
+lowers its acknowledge within three core cycles of the request falling,
+and ``ack_sync`` falls two ``reg_clk`` edges later, before ``ack_q`` can
+fall. At these clocks the term therefore changes nothing for any master,
+and the mutant is equivalent there. With the core clock at 6 ns or slower
+the acknowledge is still crossing when a master at request delay 0 raises
+its next request. The port then takes the old acknowledge for the new
+request and returns the read data of the transfer before it. The test kills this mutant in its sweep at 7.5 ns. The
+mutant that drops ``req_sync`` from the core's ``access``
+(``hxe_regs_core.sv:u_gate_read:drop0``) passes every check of the test,
+and the design's own assertion ``held_data_settled`` fails the run.

@@ -586,12 +586,27 @@ checks close the gap (:doc:`checks`, "Clock gates of release 2.0"):
   edge, X included.
 * ``check-gated-clock`` counts, in the workload run, the edges that reach
   each gated group against the cycles in which the group holds.
+* ``check-reg-port`` drives the register port alone at every pairing of
+  the master's release and request delays, from the tightest spacing that
+  the handshake allows, with the core clock at both grades and slower than
+  ``reg_clk``, and checks each read and write against a model of the
+  register map on 1.5 and 2.0.
 * ``gating-mutants`` ties, delays and cuts each gate's enable and requires
-  a port difference, the gated-clock bound or a difference in the state of
-  a gated group against 2.0 to kill every mutant.
+  the register port test, a port difference, the gated-clock bound or a
+  difference in the state of a gated group against 2.0 to kill every
+  mutant.
 
-Each of the first two has a self-test that must fail on a planted fault
-(``check-gating-ports-wrong``, ``check-gated-clock-wrong``).
+Each of the first three has a self-test that must fail on a planted fault
+(``check-gating-ports-wrong``, ``check-gated-clock-wrong``,
+``check-reg-port-wrong``). The register port test and the mutants run in
+``make ci``.
+
+The bench's register master lowers ``reg_req`` one edge after it sees
+``reg_ack`` high, and every case of the bench runs the core clock at its
+specified period, so two terms of the port's ``issue`` (``!ack_q`` and ``!ack_sync``) cover each
+other in every case of the bench. The register port test tells them apart
+by holding ``reg_req`` for two or more edges past ``reg_ack`` and by slowing
+the core clock to 7.5 and 20 ns (:doc:`checks`, "Register port test").
 
 Known limits of the bench
 -------------------------

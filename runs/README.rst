@@ -334,6 +334,6 @@ Records
 * :doc:`clock_gating` covers gating-1, the register groups of release 1.5 and what clock gates on
   them would save.
 * :doc:`gating_checks` covers gating-checks-1, the port comparison, gated-clock check and enable
-  mutants on the 2.0 RTL.
+  mutants on the 2.0 RTL, and gating-checks-2, the register port test that kills their two survivors.
 * :doc:`layout20` covers base20-1, joint-1, layout20-1 and layout20-2, the first layouts of release 2.0
   and the settings they decided.
