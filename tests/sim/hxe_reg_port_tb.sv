@@ -277,7 +277,7 @@ module hxe_reg_port_tb;
     real reset_ns;
 
     if (!$value$plusargs("id=%h", id_value)) begin
-      $display("REG-PORT FAIL: no +id= given");
+      $display("REG-PORT ERROR: no +id= given");
       $finish;
     end
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
@@ -293,7 +293,7 @@ module hxe_reg_port_tb;
       end
     end
     foreach (core_periods[i]) if (core_periods[i] <= 0.0) begin
-      $display("REG-PORT FAIL: cannot read +core_periods=%s", periods);
+      $display("REG-PORT ERROR: cannot read +core_periods=%s", periods);
       $finish;
     end
 
