@@ -256,7 +256,7 @@ module hxe_reg_port_tb;
     if (reg_irq) irq_high++;
   endtask
 
-  // every register once, written and read back
+  // one read of every register
   task automatic read_back();
     transfer(1'b0, ADDR_ID, 32'h0);
     transfer(1'b0, ADDR_CTRL, 32'h0);
