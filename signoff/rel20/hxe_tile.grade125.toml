@@ -23,3 +23,9 @@ reason = "release 2.0 is a new layout of the tile, and the chip places it where 
 top = "hxe_tile_coef_tb"
 files = ["build/rel20/src/tests/sim/hxe_tile_coef_tb.sv"]
 plusargs = ["+seed=1"]
+
+# release 2.0's leakage, 6.819 uW at TT in sign-off's run of the 1.188 GHz
+# grade (run signoff-2.0-record-1), rounded up to 0.1 uW
+[[goal]]
+figure = "leakage_power_mw"
+max = 0.0069

@@ -24,3 +24,9 @@ plusargs = ["+seed=1"]
 [[goal]]
 figure = "power_mw"
 max = 6.0
+
+# release 2.0's leakage, 6.819 uW at TT in sign-off's run of the 1.188 GHz
+# grade (run signoff-2.0-record-1), rounded up to 0.1 uW
+[[goal]]
+figure = "leakage_power_mw"
+max = 0.0069
