@@ -73,7 +73,8 @@ signoff-scripts: checks project-final-checks check-shift-tile check-shift-tile-f
   check-rel20-bench check-rel20-bench-wrong check-rel20-revision check-rel20-revision-wrong \
   check-rehearsal check-rehearsal-wrong check-timing-gap check-timing-gap-wrong check-models check-models-wrong \
   gating-table gating-table-wrong check-clock-gates check-clock-gates-wrong \
-  check-gating-ports check-gating-ports-wrong check-gated-clock check-gated-clock-wrong gating-mutants
+  check-gating-ports check-gating-ports-wrong check-gated-clock check-gated-clock-wrong gating-mutants \
+  check-reg-port check-reg-port-wrong flat-timing-joint
 
 # the checks of the ECO releases on their own builds, which make signoff-1.5
 # runs after its sign-off
