@@ -880,11 +880,47 @@ Enable timing
 ~~~~~~~~~~~~~
 
 Each enable is checked at its gate's clock pin, which sits ahead of the
-gated flops' clock pins by the insertion delay of the gated tree. No layout
-of 2.0 exists yet, so the enable slack at 1.188 GHz and at 1.25 GHz is
-still open: setup slack of the worst gate enable at 1.188 GHz is [to be
-measured] ps, and at 1.25 GHz [to be measured] ps. In a synthesis of the
-2.0 tile with ideal clocks, no gate enable is among the five worst paths.
+gated flops' clock pins by the insertion delay of the gated tree, so an
+enable has less time than a path between the flops. The tree is built
+through the gates and balanced against the free branches. The figures
+below come from ``make check-clock-gates`` on sign-off's extraction of the
+2.0 layouts in func (``scripts/clock_gates.tcl``), run clock-gates-1 in the
+working build of commit e472cee. Insertion delays are the late
+arrivals at the register clock pins of the core clock, over the gated
+registers and over the other registers of the level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, corner
+     - worst enable setup, 1.188 / 1.25 GHz (ps)
+     - worst enable hold (ps)
+     - gated registers, min / mean / max (ps)
+     - other registers, min / mean / max (ps)
+   * - tile, SS
+     - +269.0 / +227.3
+     - +199.0
+     - 240.4 / 250.8 / 262.7
+     - 252.7 / 256.5 / 260.1
+   * - tile, FF
+     - +552.6 / +510.8
+     - +93.0
+     - 122.4 / 129.9 / 140.8
+     - 130.1 / 135.4 / 139.8
+   * - top, SS
+     - +61.0 / +19.2
+     - +200.8
+     - 493.2 / 507.1 / 520.4
+     - 493.2 / 503.6 / 522.9
+   * - top, FF
+     - +434.5 / +392.7
+     - +93.0
+     - 253.3 / 266.2 / 277.4
+     - 257.4 / 264.4 / 274.5
+
+The ``reg_clk`` gates of the register port drive 63 registers at the top,
+330.2 to 332.7 ps at SS against 319.0 to 322.5 ps for the other
+``reg_clk`` registers.
 
 Floorplan
 ---------

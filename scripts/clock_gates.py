@@ -47,7 +47,7 @@ def main():
 
     lines, faults = [], []
     lines.append("| run | functional gates | gated sinks | worst enable setup (ps) | worst enable hold (ps) "
-                 "| gated insertion min / mean / max (skew), ps | other sinks min / mean / max (skew), ps |")
+                 "| gated insertion min / mean / max (skew), ps | other registers min / mean / max (skew), ps |")
     lines.append("|---|---|---|---|---|---|---|")
     for label, path in args.run:
         gates, sinks = read(path)
@@ -69,7 +69,7 @@ def main():
             gated = [float(late) for name, gate, kind, each, late, early in sinks
                      if kind == "functional" and each == clock]
             other = [float(late) for name, gate, kind, each, late, early in sinks
-                     if kind != "functional" and each == clock]
+                     if kind != "functional" and each == clock and name.endswith("/CLK")]
             timing = f"{min(setups):.1f} | {min(holds):.1f}" if setups and holds else "- | -"
             lines.append(f"| {label} {clock} | {len(functional)} | {len(gated)} | {timing} | "
                          f"{spread(gated)} | {spread(other)} |")
