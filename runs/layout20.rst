@@ -96,3 +96,117 @@ rest. The top then missed by 35.6 ps at the tiles' scan outputs
 swapped 64 cells to SLVT and still ended at -0.8 ps, under its 10 ps floor.
 The step was taken out again, and 2.0 keeps the gates where the placer puts
 them. Their distance to their registers is in the release record.
+
+signoff-2.0-record-1 to -4: the first sign-off of the 2.0 layouts
+-----------------------------------------------------------------
+
+The tile was judged at both grades under ``--release`` first. Every check
+passed but ``record``, which had no rows of the 2.0 configurations yet.
+Sign-off then ran each configuration once with ``--record`` (the two top
+runs and the tile's 1.25 GHz run in worktrees of their own, so that no two
+runs wrote ``runs/signoff.csv`` at once, and their rows merged afterwards).
+The tile's runs passed. Both top runs passed every check but ``levels``,
+which read the tile's ``--release`` run and its missing record.
+
+The first top run at 1.25 GHz missed by 14.3 ps in capture (the bank's
+``write_word_q[21]`` through the ECC encoder to ``capture_q[49]``): the
+recovery's rounds had timed the top on the 1.5 tile's views, which put
+capture at -43.5 ps from the start and let the rounds keep slow cells on
+that path. With the 2.0 tile's views (``RECOVER_TILE_VIEWS_DIR``) the
+rounds ended at +8.2 ps or more in every mode, and sign-off passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - tile 1.188 GHz
+     - tile 1.25 GHz
+     - top 1.188 GHz
+     - top 1.25 GHz
+   * - setup, hold (ps)
+     - +40.3, +5.8
+     - +8.1, +5.8
+     - +36.8, +8.5
+     - +11.2, +8.5
+   * - ``power_mw`` (1.5)
+     - 3.963 (6.792)
+     - 4.166 (7.144)
+     - 102.518 (132.493)
+     - 107.700 (139.25)
+   * - ``leakage_power_mw`` (1.5)
+     - 0.0068 (0.0093)
+     - 0.0068
+     - 2.0732 (2.0746)
+     - 2.0732
+   * - mutants, all and control
+     - 100%, 95%
+     -
+     - 90%, 85%
+     -
+
+checks20-1: the project's checks on the 2.0 layouts
+---------------------------------------------------
+
+``make -k -j 3 signoff-scripts`` ran in the working build on these layouts
+(commit e472cee and its neighbours). Flat timing passed at both grades
+(1.188 GHz setup +28.73 ps, hold +8.60 ps; 1.25 GHz +3.68 ps and
++8.60 ps), and so did the gap between the top alone and the flat engine,
+the clock-gate check (run clock-gates-1), the port comparison with 1.5 on
+all 12 bench cases, the gated-clock check on the final netlists (135
+groups, at most 0.80% of held cycles clocked), the stagger and chain
+checks (longest chain 706 flops) and the spare reach of the tile. Four
+checks missed, and stand in ``signoff/pending``:
+
+* ``check-final-floorplan``: the tile fills 68.9% of its core, against
+  68.2% (util20-1 to -3 below).
+* ``check-vt-hold``: hold buffers are 9.28% of the spine's cell area,
+  against 8% (tile 2.18%, engine 4.41%; layout20-3 below).
+* ``check-spare-reach-top``: 760 logic cells lie beyond 13.6 um of a spare
+  flop, the farthest 36.1 um, and 2 and 1 beyond it of ``xor2`` and
+  ``mux2`` (13.96 and 13.72 um). The stage places a group in every 12 um
+  square that holds logic, but in the spine at 91% utilization a flop's
+  group finds its free run far from the square's centre. Release 1.4
+  completed the grid with a stage of its own (``mk/spare14.mk``), which
+  has not yet run on 2.0.
+* ``check-rehearsal``: the 1.5 change lists do not fit the 2.0 netlists;
+  the rehearsal on 2.0 is under way.
+
+The recovery's inputs changed in name only after the constraints were set
+back, so make rebuilt the top's stages in this build and wrote a DEF and GDS
+with the same SHA-256 as sign-off's inputs (``report.json``), later than
+sign-off's files. The checks that compare dates were run again after those
+files were dated anew.
+
+The flat engine timed with the layout tool's joint reading
+(``make flat-timing-joint``, a record) passes at 1.188 GHz and misses at
+1.25 GHz by 6.28 ps on ``u_seq/state[0]`` to ``u_seq/row[12]`` and by
+3.08 ps on ``u_seq/row[1]`` to ``u_seq/pointer[1]``, both through the
+sequencer's full-adder chains, which sign-off reads at +3.68 ps. Those
+chains hold no cell with one net on two inputs, so the joint reading there
+comes from inputs that one start point reaches along two paths.
+
+util20-1 to -3: the tile's utilization
+--------------------------------------
+
+The 2.0 tile fills 67.7% of the core after routing and 68.9% with the 390
+cells of its 30 spare groups; the 1.0 tile filled 66.7%, and the ungated
+1.5 RTL through the same stages at 1.25 GHz fills 68.8% before any spare.
+The repairs at 0.800 ns are what the outline pays. Three variants of the
+tile's stages, each through its spare groups: synthesis without the bar on
+the joined and-or cells 68.6%, no setup margin in the repairs 69.2%, and
+synthesis at high effort 68.6%. None reaches 68.2%.
+
+layout20-3: hold buffers of the spine
+-------------------------------------
+
+The spine's hold repair inserted 10,022 buffers, 9.5% of its cell area,
+against 7,114 (6.4%) for the ungated 1.5 RTL through the same stages. Of
+them 4,856 sit on the output buffer's store: the gates took the entries'
+hold selects away, so each ``entry_q`` D pin is one wire from
+``beat_data_q``. A hold margin of 5 ps instead of 10 left 9,316 buffers
+(8.74%) and cost the top 3.5 ps of setup. Freeing the kit's hold buffers
+(``HB1xp67`` to ``HB4xp67``, barred with the other small cells) for the
+spine's repair gave 7.83%, with the flow's own slack at +13.0 ps in func
+and +4.6 ps in shift. That layout was not taken further in this round,
+and there the check counts one more repair-named cell than the repair
+logs report.
