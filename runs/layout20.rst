@@ -171,10 +171,10 @@ checks missed, and stand in ``signoff/pending``:
 * ``check-rehearsal``: the 1.5 change lists do not fit the 2.0 netlists;
   the rehearsal on 2.0 is under way.
 
-The recovery's inputs changed in name only after the constraints were set
-back, so make rebuilt the top's stages in this build and wrote a DEF and GDS
-with the same SHA-256 as sign-off's inputs (``report.json``), later than
-sign-off's files. The checks that compare dates were run again after those
+The top's port constraints were set back after sign-off, in a part that
+only flat sessions read, so make rebuilt the top's stages in this build and
+wrote a DEF and GDS with the same SHA-256 as sign-off's inputs
+(``report.json``), dated later than sign-off's files. The checks that compare dates were run again after those
 files were dated anew.
 
 The flat engine timed with the layout tool's joint reading
