@@ -310,3 +310,57 @@ that covers every change, which is not written.
 No gate was inserted, so nothing was synthesized, timed, proven equal or
 signed off with gates, and the figures are those of the ungated 1.5
 netlists.
+
+Saving reached by release 2.0
+-----------------------------
+
+The 2.0 RTL gates 10 groups in each tile (1,444 flops) and 55 in the spine
+(4,574 flops), against the 18 and 101 gates (1,469 and 5,431 flops) that
+the table recommends. Sign-off's func power at TT of the first 2.0
+layouts (runs signoff-2.0-record-1 and -3) against release 1.5 (run
+release-7), in mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, 1.188 GHz
+     - 1.5
+     - 2.0
+     - saving
+     - estimate
+     - share of the estimate
+   * - tile
+     - 6.792
+     - 3.963
+     - 2.830
+     - 2.979
+     - 95%
+   * - spine (top less its macros)
+     - 35.919
+     - 28.568
+     - 7.351
+     - 10.602
+     - 69%
+   * - top with 8 tiles and 16 SRAMs
+     - 132.493
+     - 102.518
+     - 29.975
+     - 34.43
+     - 87%
+
+By group, the tile's clock network fell from 1.544 to 0.786 mW, its
+registers from 4.025 to 1.990 mW and its combinational logic from 1.223 to
+1.187 mW. The spine's clock network fell from 7.927 to 6.370 mW, its
+registers from 19.848 to 13.726 mW, and its combinational logic rose from
+8.143 to 8.473 mW.
+
+The tile met its estimate within 5%. The spine reached 69%, for three
+reasons. The RTL leaves ungated the groups whose enable the table marks as
+new (``xch_left_q``, 527 flops, 1.01 mW estimated) and the counters and
+pointers of the register block, sequencer and collector, which the table
+counted at 0.2 to 0.7 uW each. The gates took the hold selects off the
+output buffer's entries, and the 4,856 hold buffers that the layout put on
+those one-wire paths switch with every beat (run layout20-3), which is the
+rise in combinational power. And the tree share assumed that a gated
+group's part of every buffer above it goes with its clock, while the gates
+still need the tree up to their clock pins.
