@@ -1084,11 +1084,13 @@ Gated clock
 ~~~~~~~~~~~
 
 ``make check-gated-clock`` finds every ICG outside ``u_test_clock`` and
-the flops that its output reaches. On the RTL the copy is elaborated and
-flattened by Yosys (``read_slang``), and on the final netlists
+the flops that its output reaches, on the release's final netlists
 (``GATED_CLOCK_TOP_NETLIST``, ``GATED_CLOCK_TILE_NETLIST``, by default
-``build/rel20/top/final.v`` and ``build/rel20/tile/final.v`` once both
-exist) the clock is followed through buffers and inverters. A load that is
+``$(RELEASE_TOP)/final.v`` and ``$(RELEASE_TILE)/final.v``), where the
+clock is followed through buffers and inverters, and runs the workload on
+them at gate level. ``make check-gated-clock-rtl`` does the same on the RTL
+copy, elaborated and flattened by Yosys (``read_slang``), which needs no
+layout. A load that is
 no flop fails the check. ``scripts/gated_clock.py`` writes a probe that
 counts, for each gate, the rising edges at its output and the cycles in
 which none of its flops changes, and the workload (``+test=workload
@@ -1102,9 +1104,33 @@ the cycles in which it holds (``GATED_CLOCK_SHARE``). An enable tied high
 clocks every held cycle.
 
 ``make check-gated-clock-wrong`` ties high the enable of the first gate of
-the 2.0 RTL in file order (``u_gate_left_hold`` of ``hxe_bank``) in a copy,
-and passes only when the check fails on that gate's 16 groups and on no
-other.
+the 2.0 RTL in file order (``u_gate_left_hold`` of ``hxe_bank``) in a copy
+of the RTL, and passes only when the RTL check fails on that gate's 16
+groups and on no other. The self-test runs on the RTL, not on a netlist
+with the gate's pin tied.
+
+Enable timing and insertion delay
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make check-clock-gates`` (``mk/clock_gates.mk``) times every gate's
+enable on sign-off's extraction of the release in func, at SS and FF and
+at both grades, with the top alone on the tile's views, and takes the late
+clock arrival at every register clock pin (``scripts/clock_gates.tcl``).
+``scripts/clock_gates.py`` tables the worst enable setup and hold slack
+and the insertion delay of the gated registers and of the other registers
+by clock, and fails when a functional gate drives no register or when its
+enable is untimed or misses. ``make check-clock-gates-wrong`` reads one
+gate's enable as untimed and must fail.
+
+Flat timing with the joint reading
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make flat-timing-joint`` times the flat engine at both grades again with
+the layout tool's joint reading of the inputs of a gate that carry one
+signal (``TIMER_LAYOUT_SETTINGS``), which the 2.0 layout stages use and
+sign-off leaves out. It is a record, not a check: its limit lies at
+-1000 ps, and a run fails only when it cannot read its inputs. The paths
+under 0 are listed in the release record with their figures.
 
 Register port test
 ~~~~~~~~~~~~~~~~~~
@@ -1207,9 +1233,16 @@ Results
 ~~~~~~~
 
 The first four rows are from run gating-checks-1 on the 2.0 RTL of
-``eco/release20`` (merge 14f6ee0), and the last three from run
+``eco/release20`` (merge 14f6ee0), before the hold selects of ``reg_rdata``
+and the held request were kept, and the rows after them from run
 gating-checks-2 (commit 1d884c2, ``make ci-gating``). The final netlists of
-2.0 did not exist, so the gated-clock check ran on the RTL.
+2.0 did not exist then, so the gated-clock check ran on the RTL. Run
+checks20-1 (``runs/layout20.rst``) ran them again on the RTL with the
+selects and on the first 2.0 layouts: ``check-gating-ports`` passed, all
+12 cases equal at every port in 329,183 ``core_clk`` cycles;
+``check-gated-clock`` passed on the final netlists, 135 groups, at most
+0.80% of held cycles clocked; ``check-clock-gates`` passed, worst enable
+setup +19.2 ps (top, SS, 1.25 GHz) and hold +93.0 ps.
 
 .. list-table::
    :header-rows: 1
