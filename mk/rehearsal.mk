@@ -10,16 +10,34 @@ REHEARSAL_TILE = $(REHEARSAL)/tile
 REHEARSAL_TOP = $(REHEARSAL)/top
 REHEARSAL_SIGNOFF = $(BUILD)/signoff/rehearsal
 
+# The patch and change lists name the nets of one release's netlists, so
+# each release has its own (REHEARSAL_CASE). REHEARSAL_RELEASE=1.5 repeats
+# the 1.5 rehearsal on the 1.5 layouts, sources and designs. The tile's RTL
+# list of 2.0 holds the clock gate, which the spine shares.
+REHEARSAL_RELEASE ?= 2.0
+ifeq ($(REHEARSAL_RELEASE),2.0)
 REHEARSAL_TILE_START ?= $(RELEASE_TILE)
 REHEARSAL_TOP_START ?= $(RELEASE_TOP)
 REHEARSAL_SRC_BASE ?= $(RELEASE_SRC)
+REHEARSAL_DESIGN_BASE ?= $(REL20)/designs
+REHEARSAL_CASE ?= rehearsal20
+REHEARSAL_TILE_SHARED_RTL ?= hxe_clock_gate.sv
+else ifeq ($(REHEARSAL_RELEASE),1.5)
+REHEARSAL_TILE_START ?= $(RECOVER15_TILE)
+REHEARSAL_TOP_START ?= $(METAL15_TOP)
+REHEARSAL_SRC_BASE ?= $(REL15_SRC)
 REHEARSAL_DESIGN_BASE ?= $(REL15)/designs
+REHEARSAL_CASE ?= rehearsal
+REHEARSAL_TILE_SHARED_RTL ?=
+else
+$(error REHEARSAL_RELEASE must be 2.0 or 1.5, not $(REHEARSAL_RELEASE))
+endif
 # the threshold classes of the starts' cells
 REHEARSAL_VT ?= $(SPEED_VT)
 
-REHEARSAL_PATCH = tests/cases/rehearsal_rtl.patch
-REHEARSAL_TILE_CHANGES = tests/cases/rehearsal_tile.changes
-REHEARSAL_TOP_CHANGES = tests/cases/rehearsal_top.changes
+REHEARSAL_PATCH = tests/cases/$(REHEARSAL_CASE)_rtl.patch
+REHEARSAL_TILE_CHANGES = tests/cases/$(REHEARSAL_CASE)_tile.changes
+REHEARSAL_TOP_CHANGES = tests/cases/$(REHEARSAL_CASE)_top.changes
 REHEARSAL_SIGNOFF_CORES = 4
 
 .PHONY: rehearsal-src rehearsal-tile rehearsal-top rehearsal check-rehearsal check-rehearsal-wrong \
@@ -50,9 +68,10 @@ rehearsal-src: $(REHEARSAL_SRC)/.done $(REHEARSAL_DESIGNS)
 
 # references for equivalence: the patched RTL synthesized as for the release
 
-REHEARSAL_TILE_RTL = $(patsubst rtl/%,$(REHEARSAL_SRC)/rtl/%,$(TILE_RTL))
+REHEARSAL_TILE_OWN_RTL = $(addprefix $(REHEARSAL_SRC)/rtl/,$(notdir $(TILE_OWN_RTL)))
+REHEARSAL_TILE_RTL = $(addprefix $(REHEARSAL_SRC)/rtl/,hxe_pkg.sv $(REHEARSAL_TILE_SHARED_RTL)) $(REHEARSAL_TILE_OWN_RTL)
 REHEARSAL_TOP_RTL = $(REHEARSAL_SRC)/rtl/hxe_pkg.sv \
-  $(filter-out $(REHEARSAL_SRC)/rtl/hxe_pkg.sv $(REHEARSAL_TILE_RTL),$(sort $(wildcard $(REHEARSAL_SRC)/rtl/*.sv)))
+  $(filter-out $(REHEARSAL_SRC)/rtl/hxe_pkg.sv $(REHEARSAL_TILE_OWN_RTL),$(sort $(wildcard $(REHEARSAL_SRC)/rtl/*.sv)))
 
 $(REHEARSAL)/.stamp/tile_synth: $(REHEARSAL_SRC)/.done $(TILE_SDC) tools/synth.tcl FORCE
 	@$(STAMP) $@ $(REHEARSAL_TILE_RTL) $(TILE_SDC) tools/synth.tcl -- $(TILE_LIBS) $(SYNTH_DONT_USE) $(TILE_SYNTH_EFFORT)
@@ -67,13 +86,17 @@ $(REHEARSAL_TILE)/1_synth.v: $(REHEARSAL)/.stamp/tile_synth
 	mv $@.tmp $@
 	cp $@ $(REHEARSAL_TILE)/synth.v
 
-$(REHEARSAL)/.stamp/top_synth: $(REHEARSAL_SRC)/.done $(TOP_SDC) $(TILE)/hxe_tile_ss.lib $(SRAM_LIB) tools/synth.tcl FORCE
-	@$(STAMP) $@ $(REHEARSAL_TOP_RTL) $(TOP_SDC) $(TILE)/hxe_tile_ss.lib $(SRAM_LIB) tools/synth.tcl -- \
+# The tile is a cell of the start tile's slow view.
+REHEARSAL_TOP_MACRO_LIBS = $(REHEARSAL_TILE_START)/hxe_tile_ss.lib $(SRAM_LIB)
+
+$(REHEARSAL)/.stamp/top_synth: $(REHEARSAL_SRC)/.done $(TOP_SDC) $(REHEARSAL_TOP_MACRO_LIBS) tools/synth.tcl FORCE
+	@$(STAMP) $@ $(REHEARSAL_TOP_RTL) $(TOP_SDC) $(REHEARSAL_TOP_MACRO_LIBS) tools/synth.tcl -- \
 	  $(TOP_LIBS) $(SYNTH_DONT_USE) $(TOP_SYNTH_EFFORT) $(TOP_MEMORY_LIMIT_BITS)
 
 $(REHEARSAL_TOP)/1_synth.v: $(REHEARSAL)/.stamp/top_synth
 	mkdir -p $(REHEARSAL_TOP)/reports
 	@echo $(notdir $@); env $(TOP_ENV) OUT_DIR=$(CURDIR)/$(REHEARSAL_TOP)/reports NETLIST=$(CURDIR)/$@.tmp \
+	  MACRO_LIBS='$(addprefix $(CURDIR)/,$(REHEARSAL_TOP_MACRO_LIBS))' \
 	  RTL_FILES='$(REHEARSAL_TOP_RTL)' RTL_INCLUDE=$(REHEARSAL_SRC)/rtl DONT_USE='$(SYNTH_DONT_USE)' \
 	  SYNTH_EFFORT=$(TOP_SYNTH_EFFORT) MEMORY_LIMIT_BITS=$(TOP_MEMORY_LIMIT_BITS) \
 	  $(call run_synth,$(REHEARSAL_TOP)/1_synth.log)
@@ -271,10 +294,10 @@ rehearsal-paths:
 	$(call rehearsal_paths,tile,TILE)
 	$(call rehearsal_paths,top,TOP)
 
-# A wrong change list must fail. The decode's second gate mapped to a NAND2
-# in place of the NOR2 leaves the layout unequal to the patched RTL, and a
-# state bit clocked from the reset net or an input named to a net that the
-# layout lacks stops the stage before it changes anything.
+# A wrong change list must fail. The decode's NOR2 (centre_load) mapped to a
+# NAND2 leaves the layout unequal to the patched RTL, and a state bit clocked
+# from the reset net or an input named to a net that the layout lacks stops
+# the stage before it changes anything.
 REHEARSAL_WRONG = $(REHEARSAL)/wrong
 
 $(REHEARSAL_WRONG)/function.changes: $(REHEARSAL_TILE_CHANGES)
@@ -291,7 +314,7 @@ $(REHEARSAL_WRONG)/clock.changes: $(REHEARSAL_TILE_CHANGES)
 
 $(REHEARSAL_WRONG)/net.changes: $(REHEARSAL_TILE_CHANGES)
 	mkdir -p $(@D)
-	sed 's/^gate res_last inv A=_02491_ /gate res_last inv A=_02491_old /' $< > $@.tmp
+	sed 's/^\(gate res_last inv A=[^ ]*\) /\1_old /' $< > $@.tmp
 	! cmp -s $< $@.tmp
 	mv $@.tmp $@
 
@@ -306,7 +329,7 @@ check-rehearsal-wrong: rehearsal-src $(REHEARSAL_TILE)/synth.v $(REHEARSAL_TILE)
 	! ( env $(rehearsal_tile_env) OUT_DIR=$(CURDIR)/$(REHEARSAL_WRONG)/net \
 	  ECO_CHANGES=$(CURDIR)/$(REHEARSAL_WRONG)/net.changes \
 	  $(call run_layout,flow/common/metal_eco.tcl,$(REHEARSAL_WRONG)/net.log) ) > /dev/null
-	grep 'metal_eco: spare_g[0-9]*_inv_[0-9]*/A is an input, and no net _02491_old exists' $(REHEARSAL_WRONG)/net.log
+	grep 'metal_eco: spare_g[0-9]*_inv_[0-9]*/A is an input, and no net _[0-9]*_old exists' $(REHEARSAL_WRONG)/net.log
 	test ! -f $(REHEARSAL_WRONG)/clock/final.odb -a ! -f $(REHEARSAL_WRONG)/net/final.odb
 	env $(rehearsal_tile_env) OUT_DIR=$(CURDIR)/$(REHEARSAL_WRONG)/tile \
 	  ECO_CHANGES=$(CURDIR)/$(REHEARSAL_WRONG)/function.changes \
