@@ -314,7 +314,7 @@ $(REHEARSAL_WRONG)/clock.changes: $(REHEARSAL_TILE_CHANGES)
 
 $(REHEARSAL_WRONG)/net.changes: $(REHEARSAL_TILE_CHANGES)
 	mkdir -p $(@D)
-	sed 's/^\(gate res_last inv A=[^ ]*\) /\1_old /' $< > $@.tmp
+	sed 's/^\(gate res_last inv A=[^ ]*\) /\1old /' $< > $@.tmp
 	! cmp -s $< $@.tmp
 	mv $@.tmp $@
 
