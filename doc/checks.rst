@@ -660,30 +660,66 @@ layout of release 1.3 the second list stops at its seventh gate, whose
 nearest free XOR2 lies 21.6 um away.
 
 ``make check-rehearsal`` rehearses a metal-only fix that no release
-carries. ``tests/cases/rehearsal_rtl.patch`` is applied to a copy of the
-release's sources (``REHEARSAL_SRC_BASE``, by default ``RELEASE_SRC``) in
-``build/rehearsal/src``, with one fix of each kind of the spare-cell plan at
-each level. The patched RTL is synthesized again at both levels as the
-reference of equivalence, and the metal-only stage maps
-``tests/cases/rehearsal_tile.changes`` and ``rehearsal_top.changes`` onto
-copies of the starts (``REHEARSAL_TILE_START`` and ``REHEARSAL_TOP_START``,
-by default ``RELEASE_TILE`` and ``RELEASE_TOP``). The top reads the
-rehearsal tile's views. Sign-off then runs ``--only frozen``, ``equiv`` and
-``timing`` with ``signoff/rehearsal/hxe_<level>.toml`` and ``timing`` with
-``hxe_<level>.grade125.toml``, each into its own folder under
-``build/signoff/rehearsal``. Each run's ``report.json`` is a target of its
-own on the files that the run reads, so a run is made again only when one
-of them is newer, and ``make -j 4`` runs the four of a level side by side.
-A run that fails keeps its report, and ``scripts/signoff_verdicts.py`` then
-reads each run's ``report.json``. The target fails when a run left no report, did not end in ``PASS`` or
-``PARTIAL``, or holds a check that did not pass. ``make
-check-rehearsal-wrong`` passes only when the tile's list with the decode's
-NOR2 mapped to a NAND2 fails ``equiv`` on ``u_ctrl.tap_valid_q``, and when
-a state bit clocked from ``rst_n`` and an input named to a net that the
-layout lacks each stop the stage before it writes a database. ``make rehearsal-start-timing`` times the starts on the same
-terms, and ``make rehearsal-paths`` (``scripts/rehearsal_paths.py``) then
-prints the worst slack at the endpoints of the touched paths and the clock
-arrival at the spare flops' leaves, before and after.
+carries. An RTL patch with one fix of each kind of the spare-cell plan at
+each level is applied to a copy of the release's sources
+(``REHEARSAL_SRC_BASE``, by default ``RELEASE_SRC``) in
+``build/rehearsal/src``. The patched RTL is synthesized again at both levels
+as the reference of equivalence, the top with the start tile's slow view as
+the tile's cell. The metal-only stage then maps the tile's and the top's
+change lists onto copies of the starts (``REHEARSAL_TILE_START`` and
+``REHEARSAL_TOP_START``, by default ``RELEASE_TILE`` and ``RELEASE_TOP``),
+and the top reads the rehearsal tile's views. Sign-off runs ``--only
+frozen``, ``equiv`` and ``timing`` with ``signoff/rehearsal/hxe_<level>.toml``
+and ``timing`` with ``hxe_<level>.grade125.toml``, each into its own folder
+under ``build/signoff/rehearsal``. Each run's ``report.json`` is a target of
+its own on the files that the run reads, so a run is made again only when
+one of them is newer, and ``make -j 4`` runs the four of a level side by
+side. A run that fails keeps its report, and ``scripts/signoff_verdicts.py``
+then reads each run's ``report.json``. The target fails when a run left no
+report, did not end in ``PASS`` or ``PARTIAL``, or holds a check that did
+not pass.
+
+The patch and the change lists name nets and cells of one release's
+netlists, so each release has its own, and ``REHEARSAL_RELEASE`` chooses
+the set. The 2.0 patch holds the fixes of 1.5 made again on the 2.0
+sources. Its two multiplexers feed registers behind functional clock gates
+(``prev_low_q`` and ``core_rdata``) and change only the value that each
+loads while its gate is enabled, so the gates' enables are unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``REHEARSAL_RELEASE``
+     - files in ``tests/cases/``
+     - starts
+     - sources and designs
+     - tile RTL beyond the tile's own
+   * - ``2.0``, the default
+     - ``rehearsal20_rtl.patch``, ``rehearsal20_tile.changes``,
+       ``rehearsal20_top.changes``
+     - ``RELEASE_TILE``, ``RELEASE_TOP``
+     - ``build/rel20``
+     - ``hxe_clock_gate.sv``
+   * - ``1.5``
+     - ``rehearsal_rtl.patch``, ``rehearsal_tile.changes``,
+       ``rehearsal_top.changes``
+     - ``build/recover15/tile``, ``build/metal15/top``
+     - ``build/rel15``
+     - none
+
+A list can resolve on another release's netlist and still be wrong,
+because a net may keep its name and change its function. ``_02491_`` is
+the QN of ``res_last_q`` in the 1.5 tile and that of ``own_last_q`` in the
+2.0 tile, so only ``equiv`` tells such a list from a right one.
+
+``make check-rehearsal-wrong`` passes only when the tile's list with the
+decode's NOR2 (``centre_load``) mapped to a NAND2 fails ``equiv`` on
+``u_ctrl.tap_valid_q``, and when a state bit clocked from ``rst_n`` and an
+input named to a net that the layout lacks each stop the stage before it
+writes a database. ``make rehearsal-start-timing`` times the starts on the
+same terms, and ``make rehearsal-paths`` (``scripts/rehearsal_paths.py``)
+then prints the worst slack at the endpoints of the touched paths and the
+clock arrival at the spare flops' leaves, before and after.
 
 Spare-cell reach
 ----------------
