@@ -2,12 +2,12 @@ include = ["signoff/hxe_tile.limits.toml", "signoff/hxe_tile.modes.toml", "signo
 name = "hxe_tile-rehearsal"
 design = "build/rehearsal/designs/hxe_tile.json"
 
-# A rehearsal of a metal-only fix that no release carries: the patch
-# tests/cases/rehearsal_rtl.patch mapped onto the spare cells of the
-# release's tile, judged against the patched RTL, synthesized again. The
-# layout's folder is a variable, so that check-rehearsal-wrong can judge a
-# layout made from a wrong change list and the start can be timed on the
-# same terms.
+# A rehearsal of a metal-only fix that no release carries: the release's
+# rehearsal patch (tests/cases/rehearsal20_rtl.patch on 2.0) mapped onto the
+# spare cells of its tile, judged against the patched RTL, synthesized
+# again. The layout's folder is a variable, so that check-rehearsal-wrong
+# can judge a layout made from a wrong change list and the start can be
+# timed on the same terms.
 [vars]
 layout = "build/rehearsal/tile"
 

@@ -2,11 +2,11 @@ include = ["signoff/hxe_top.limits.toml", "signoff/hxe_top.modes.toml", "signoff
 name = "hxe_top-rehearsal"
 design = "build/rehearsal/designs/hxe_top.json"
 
-# A rehearsal of a metal-only fix that no release carries: the patch
-# tests/cases/rehearsal_rtl.patch mapped onto the spine's spare cells of the
-# release's top, judged against the patched RTL, synthesized again, with
-# the rehearsal's tile. The layout's folder is a variable, so that the
-# start can be timed on the same terms.
+# A rehearsal of a metal-only fix that no release carries: the release's
+# rehearsal patch (tests/cases/rehearsal20_rtl.patch on 2.0) mapped onto the
+# spine's spare cells of its top, judged against the patched RTL,
+# synthesized again, with the rehearsal's tile. The layout's folder is a
+# variable, so that the start can be timed on the same terms.
 [vars]
 layout = "build/rehearsal/top"
 
