@@ -322,8 +322,8 @@ Records
   pitch of release 1.4.
 * :doc:`spare_metal` covers spare-tile-1, spare-top-1, top13-a, top13-b and signoff-1.2-1, the spare-cell and metal-only
   stages of release 1.3.
-* :doc:`rehearsal` covers rehearsal-1 to rehearsal-4, a metal-only fix of each kind mapped onto the spares of
-  releases 1.3 and 1.4 and judged by sign-off.
+* :doc:`rehearsal` covers rehearsal-1 to rehearsal-6, a metal-only fix of each kind mapped onto the spares of
+  releases 1.3, 1.4, 1.5 and 2.0 and judged by sign-off.
 * :doc:`shift_power_method` covers shiftpower-1, the shift power of the gated shift clock trees and the
   shift power and IR drop of release 1.2 restated with it.
 * :doc:`speed_eco` covers speed-tile-1 and -2, speed-top-1 to -4, trim-top-1 and -2, spare14-1, flat-1 and

@@ -390,3 +390,238 @@ the router's extraction as before, failed the top's 1.25 GHz timing on the
 tile's minimum period (-1.57 ps at ``u_tile0/clk``), which those views put
 at 801.6 ps; views on the rehearsal tile's sign-off extraction put it at
 791.6 ps.
+
+rehearsal-6: the 2.0 layouts
+----------------------------
+
+Release 2.0 is a new layout of new RTL, so neither the 1.5 patch nor the
+1.5 change lists fit it. ``tests/cases/rehearsal20_rtl.patch`` makes the
+same eight fixes on the 2.0 sources, and ``rehearsal20_tile.changes`` and
+``rehearsal20_top.changes`` were written from the 2.0 netlists. The 1.5
+files stay as the record of 1.5. The starts were ``build/recover20/tile``
+(``final.def`` MD5 ``ed7b4cc8a9727953afaadcf6f0329d5b``) and
+``build/recover20/top`` (``0be5b2c4803e77224bb6cc75596f4762``, the top
+of 16:38 UTC that the 2.0 sign-off read), with ``build/rel20/src`` and
+``build/rel20/designs``. The make runs took ``-o`` for every file of the
+2.0 stages that they read, ``THREADS=4`` and ``-j 2``.
+
+Two fixes feed registers that 2.0 holds behind functional clock gates.
+The tile's multiplexer feeds ``prev_low_q[0][0]``, which loads on the
+release gate, and the top's feeds ``core_rdata[0]``, which loads on the
+read gate. Each selects only within a load that its gate already enables
+(a keep load during ``release_load``, a write during an access), so the
+RTL leaves both gates' enables as they are and the change lists touch no
+gate. In the netlists these flops have no select left, and the
+multiplexer drives their ``D`` pins directly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - kind
+     - netlist change
+     - spares
+     - distance (um)
+   * - tile
+     - decode
+     - NOR2 of ``emit_p``'s QN and ``last_p`` replaces ``emit_p`` in the
+       centre load's AND3 (``_15604_``)
+     - ``spare_g015_nor2_0``
+     - 3.8
+   * - tile
+     - polarity
+     - inverter before ``emit_q/D``
+     - ``spare_g015_inv_0``
+     - 3.2
+   * - tile
+     - state bit
+     - ``res_last_d`` from ``res_last_q``'s QN (``_02492_``), its QN into
+       ``sync_done``'s set term (``_26631_/A1``)
+     - ``spare_g016_inv_1``, ``spare_g016_sdff_0``
+     - 4.0, 5.0
+   * - tile
+     - multiplexer
+     - ``keep_load ? history_q[1][0] : keep_q[0][0]`` into
+       ``prev_low_q[0][0]/D``, in each lane
+     - ``spare_g001_mux2_0``, ``spare_g028_mux2_0``
+     - 4.6, 9.9
+   * - top
+     - decode
+     - NOR2 of the CTRL address term's inverse and ``lockstep_flag``
+       (through an inverter) into ``start``'s AND5 (``_50956_/E``)
+     - ``spare_g078_inv_0``, ``spare_g078_nor2_0``
+     - 5.9, 4.4
+   * - top
+     - polarity
+     - ``busy`` in place of its inverse in the STATUS term
+       (``_42823_/B2``)
+     - ``spare_g092_inv_1``
+     - 7.4
+   * - top
+     - state bit
+     - ``irq_pending`` on a spare flop of the spine's gated clock,
+       ``core_irq`` from its QN through an inverter
+     - ``spare_g079_sdff_0``, ``spare_g079_inv_1``
+     - 5.1, 8.3
+   * - top
+     - multiplexer
+     - ``port_write ? port_wdata[0] : D`` into ``core_rdata[0]/D``
+     - ``spare_g081_mux2_0``
+     - 3.0
+
+The 2.0 netlists differ from 1.5 in ways that changed the lists. The
+tile's decode needs one NOR2 in place of two gates, because ``last_p``'s
+true value exists and the centre load is one AND3 with ``own_p``. The top
+holds only the inverse of ``lockstep_flag``, so its decode takes an
+inverter beside the NOR2. The tile's ``_02491_``, which 1.5 named as
+``res_last_q``'s QN, is ``own_last_q``'s in 2.0: a list carried over from
+1.5 would have resolved there and failed only ``equiv``. The tile's
+mux2 in the second lane came from group 28, 9.9 um away, against a reach
+of 15.1 um.
+
+The stage's own lines::
+
+   tile: metal_eco: 11 changes, rerouting 24 nets
+   tile: 6_metal_eco: worst slack max 14.1, worst slack min ss 31.0, worst slack min ff 9.9
+   top:  metal_eco: 10 changes, rerouting 20 nets
+   top:  6_metal_eco: worst slack max 35.3, worst slack min ss 28.8, worst slack min ff 9.2
+
+Neither level had a DRC or antenna violation after the change. The
+detailed router cleared the violations of its first pass (5 in the tile,
+20 at the top). The result DEFs
+were ``83ca27d6456b6297f6690a448f11e360`` (tile) and
+``efe5c81b6b5e97f45e16266d59703a29`` (top).
+
+The runs were made in steps between commits c3a4275 and 0a53a95, as the
+layouts came in. The top's stage ran a second time when the 2.0 top was
+written again at 16:38 UTC with the same netlist connections and 142
+cells of other threshold classes, and its four sign-off runs were made on
+that start. ``make check-rehearsal`` on commit 9191e99 then found every
+report up to date and passed with ``8 passed, 0 failed``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - verdict
+     - figures (ps)
+   * - ``tile_frozen``
+     - ``PASS  frozen       5 of 5 items passed``
+     -
+   * - ``tile_equiv``
+     - ``PASS  equiv        5 of 5 items passed``
+     - 2,497 registers, with ``scan_en = 0``
+   * - ``tile_timing``
+     - ``SIGNOFF PARTIAL hxe_tile-rehearsal (not signed off): 8 passed``
+     - setup 32.9, hold 5.0
+   * - ``tile_timing125``
+     - ``SIGNOFF PARTIAL hxe_tile-rehearsal-1.25ghz (not signed off): 8 passed``
+     - setup 8.1, hold 5.0
+   * - ``top_frozen``
+     - ``PASS  frozen       5 of 5 items passed``
+     -
+   * - ``top_equiv``
+     - ``PASS  equiv        6 of 6 items passed``
+     - with ``scan_en = 0`` and ``scan_enable_driver/A = 1``
+   * - ``top_timing``
+     - ``SIGNOFF PARTIAL hxe_top-rehearsal (not signed off): 8 passed``
+     - setup 36.6, hold 8.5
+   * - ``top_timing125``
+     - ``SIGNOFF PARTIAL hxe_top-rehearsal-1.25ghz (not signed off): 8 passed``
+     - setup 11.2, hold 8.5
+
+Against the 2.0 sign-off runs of the starts, the fix moves the tile's
+worst setup at 1.188 GHz from 40.3 ps (``u_coef.pass_q[1]``) to 32.9 ps at
+``u_ctrl.emit_q``, whose input from ``win_emit`` now passes the inverter.
+The tile's worst hold falls from 5.8 to 5.0 ps at the same endpoint,
+``u_lane0.history_q[40]/SI`` from ``scan_in[0]``. At 1.25 GHz the tile's
+worst setup stays 8.1 ps on a product register. The top is unchanged
+within 0.2 ps at both grades (start 36.8 and 11.2 ps, hold 8.5 ps).
+
+``make check-rehearsal-wrong`` on 9191e99 passed::
+
+   metal_eco: gate res_last_delay: clock root rst_n reaches no register
+   metal_eco: spare_g016_inv_1/A is an input, and no net _02492_old exists
+   metal_eco: gate centre_load on spare_g015_nand2_0, 5.4 um from _15604_
+     fail registers: 1 of 2497 registers' next states differ from the synthesised netlist: u_ctrl.tap_valid_q
+   check-rehearsal-wrong PASS
+
+Touched paths on 2.0
+~~~~~~~~~~~~~~~~~~~~
+
+``make rehearsal-start-timing rehearsal-paths`` on 9191e99 timed the
+starts at 1.188 GHz and gave the worst slack at each touched endpoint
+(``runs/excerpts/rehearsal20_paths.txt``), setup at SS and hold at SS and
+FF over the three modes, in ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoint
+     - start, setup and hold
+     - 1.188 GHz
+     - 1.25 GHz
+   * - tile ``spare_g016_sdff_0/D``
+     -
+     - 639.6, 22.0
+     - 597.9, 22.0
+   * - tile ``u_ctrl.emit_q/D``
+     - 63.6, 12.2
+     - 32.8, 15.0
+     - 20.3, 15.0
+   * - tile ``u_ctrl.sync_done/D``
+     - 56.8, 15.2
+     - 56.3, 14.5
+     - 35.5, 14.5
+   * - tile ``u_ctrl.tap_valid_q/D``
+     - 204.6, 22.8
+     - 204.2, 22.0
+     - 183.3, 22.0
+   * - tile ``u_lane0.prev_low_q[0]/D``
+     - 638.5, 26.9
+     - 306.7, 44.7
+     - 265.0, 44.7
+   * - tile ``u_lane1.prev_low_q[0]/D``
+     - 642.3, 27.9
+     - 139.7, 51.1
+     - 98.0, 51.1
+   * - top ``spare_g079_sdff_0/D``
+     -
+     - 433.3, 37.3
+     - 391.6, 37.3
+   * - top ``u_regs.u_core.core_irq/D``
+     - 426.1, 40.3
+     - 649.1, 33.6
+     - 607.3, 33.6
+   * - top ``u_regs.u_core.core_rdata[0]/D``
+     - 147.7, 74.9
+     - 103.5, 88.7
+     - 70.1, 88.7
+   * - top ``u_regs.u_core.start/D``
+     - 223.9, 71.5
+     - 213.1, 71.5
+     - 179.7, 71.5
+
+The least setup slack on a touched path is 32.8 ps at 1.188 GHz and
+20.3 ps at 1.25 GHz in the tile, at ``emit_q``, and 103.5 and 70.1 ps at
+the top, at ``core_rdata[0]`` behind the multiplexer. The least hold slack
+is 14.5 ps in the tile (``sync_done``) and 33.6 ps at the top
+(``core_irq``). The ``prev_low_q`` paths lost 332 and 503 ps to
+``keep_load`` and keep more slack than on 1.5 (132.0 and 105.0 ps there).
+
+The spare flops took ``clknet_leaf_32_clk`` (29 registers, the nearest
+0.6 um away) in the tile and ``clknet_leaf_182__14183_`` (16 registers,
+2.7 um) of the spine's gated tree. In sign-off's ``func`` at SS the tile's
+leaf moved from 237.4 to 238.4 ps to 237.9 to 238.8 ps and the top's from
+468.9 to 470.6 ps to 469.4 to 471.2 ps, with the spare flops at 238.5 and
+469.7 ps. Each spread changed by 0.2 ps or less.
+
+The script follows the touched cells forward only, so it misses a path
+that a new load slows on an existing net. The tile's output
+``xch_left0[0]`` shares ``keep_q[0][0]``'s net with the first lane's
+multiplexer and fell from 43.5 to 38.3 ps of setup at 1.188 GHz (25.8 ps at
+1.25 GHz), found by reading sign-off's tables. Other nets that took a load
+were not searched. The open items of 1.3 hold on 2.0 as well: the patched
+RTL was not simulated, sign-off's ``rtl``, ``gatesim``, ``crossings``,
+``drc`` and ``lvs`` checks were not run, the spare flops are not scanned,
+and the starts were not timed at 1.25 GHz in this run.
