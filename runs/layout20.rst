@@ -154,7 +154,7 @@ checks20-1: the project's checks on the 2.0 layouts
 the clock-gate check (run clock-gates-1), the port comparison with 1.5 on
 all 12 bench cases, the gated-clock check on the final netlists (135
 groups, at most 0.80% of held cycles clocked), the stagger and chain
-checks (longest chain 706 flops) and the spare reach of the tile. Four
+checks (longest chain 706 flops) and the spare reach of the tile. Three
 checks missed, and stand in ``signoff/pending``:
 
 * ``check-final-floorplan``: the tile fills 68.9% of its core, against
@@ -168,8 +168,10 @@ checks missed, and stand in ``signoff/pending``:
   group finds its free run far from the square's centre. Release 1.4
   completed the grid with a stage of its own (``mk/spare14.mk``), which
   has not yet run on 2.0.
-* ``check-rehearsal``: the 1.5 change lists do not fit the 2.0 netlists;
-  the rehearsal on 2.0 is under way.
+
+``check-rehearsal`` failed here because the 1.5 change lists do not fit
+the 2.0 netlists. New lists and patch for 2.0 passed all eight sign-off
+runs and the wrong lists in run rehearsal-6 (``runs/rehearsal.rst``).
 
 The top's port constraints were set back after sign-off, in a part that
 only flat sessions read, so make rebuilt the top's stages in this build and
