@@ -2019,5 +2019,28 @@ it are the same (``make release-inputs``).
 Release 2.0
 -----------
 
-Release 2.0 has not been signed off. Its commit, runs, stages and hand-off
-changes will be given here as for the releases above.
+Release 2.0 has not been released. It is an RTL change after the freeze,
+for power: ``eco/release20/`` patches the 1.5 copy with functional clock
+gates on the register groups that hold (10 in each tile, 55 in the spine)
+and sets the revision field to 0x05 (``ID`` 0x48584505). ``mk/release20.mk``
+builds the copy (``build/rel20/src``) and its design descriptions.
+
+The layouts are new. ``mk/flow20.mk`` runs the stages of 1.0 in a make of
+their own on the 2.0 copy, at the 1.25 GHz grade's constraints and in the
+tile outline of 1.0 to 1.5 (187 rows of 1,324 sites), so the top's outline
+and every pin stay those of 1.5. ``mk/stages20.mk`` adds the spare groups
+of the 1.3 plan (the tile's 12 um grid, and the top's 12 um grid that 1.4
+completed), a speed pass a mode at the grade, and the recovery of 1.5 with
+every swap timed in every mode and the layout tool's joint reading. The
+configurations in ``signoff/rel20`` keep ports, pins, pin order and
+outline against the 1.5 DEFs (``[frozen]``), and set the power goals
+(tile 6.0 mW, top 124.0 mW at 1.188 GHz) and the leakage goals of the
+first 2.0 layouts (tile 0.0069 mW, top 2.0733 mW, from runs
+signoff-2.0-record-1 and -3, rounded up to 0.1 uW).
+
+``make signoff`` builds and judges 2.0, and ``make signoff-1.5`` judges
+1.5 with the checks of the ECO releases. The first 2.0 layouts and their
+sign-off and checks are recorded in ``runs/layout20.rst``. Three targets
+stand open in ``signoff/pending`` (tile utilization, the spine's
+hold-buffer share and the top's spare reach), so 2.0 has no release run
+yet, and its hand-off is not given here.
