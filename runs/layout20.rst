@@ -54,11 +54,12 @@ No setting of synthesis names this choice. Barring the cells that it fills
 that way (AO32, AO33, AO331 to AO333, OA33, OA331 to OA333) left 62 such
 cells in the tile's synthesis, for 1.0% more cell area (2,117.9 against
 2,096.6 um2). Release 2.0 synthesizes and lays out without those cells
-(``REL20_JOINED_CELLS``). The 2.0 final netlists hold 126 such cells in the tile and 1,449 in the
-top. Of the top's, 1,211 are the seven spare kinds of its 173 groups with
-their inputs on the tie net, 16 are the SRAMs' two clock pins on one net,
-and about 50 are AO221, OA222 and AO222 cells with two inputs joined, which
-the bar does not cover.
+(``REL20_JOINED_CELLS``). The 2.0 tile's synthesized netlist holds 126 such cells. Its final
+netlist holds 366 and the top's 1,449: the spare groups' cells with their
+inputs on the tie net (240 in the tile, 1,211 in the top), the SRAMs' two
+clock pins on one net (16), and logic cells that the bar does not cover,
+AO221, OA222 and AO222 with two inputs joined (about 126 in the tile and
+50 in the top).
 
 layout20-1: the first 2.0 layouts
 ---------------------------------
