@@ -10,7 +10,7 @@ RELEASE_TILE_VIEWS = $(addprefix $(RELEASE_TILE_VIEWS_DIR)/,$(TILE_DESIGN).lef \
   $(TILE_DESIGN)_ss.lib $(TILE_DESIGN)_tt.lib $(TILE_DESIGN)_ff.lib)
 
 # the 1.5 tile's views, which the 1.5 top was laid out and signed off on
-REL15_TILE_VIEWS_DIR = $(RECOVER15_TILE)/signoff_views
+REL15_TILE_VIEWS_DIR = $(BUILD)/recover15/tile/signoff_views
 REL15_TILE_VIEWS = $(addprefix $(REL15_TILE_VIEWS_DIR)/,$(TILE_DESIGN).lef \
   $(TILE_DESIGN)_ss.lib $(TILE_DESIGN)_tt.lib $(TILE_DESIGN)_ff.lib)
 
@@ -51,4 +51,5 @@ $(2)/$(TILE_DESIGN)_ff.lib: $(2)/.stamp
 	  $$(call run_layout,flow/tile/views.tcl,$(2)/views_ff.log)
 endef
 $(eval $(call tile_view_rules,$(RELEASE_TILE),$(RELEASE_TILE_VIEWS_DIR),$(TILE_SIGNOFF)))
-$(if $(filter $(RELEASE_TILE),$(RECOVER15_TILE)),,$(eval $(call tile_view_rules,$(RECOVER15_TILE),$(REL15_TILE_VIEWS_DIR),$(BUILD)/signoff/rel15/$(TILE_DESIGN))))
+# mk/recover15.mk comes later, so the 1.5 tile's folder is named here
+$(if $(filter $(RELEASE_TILE),$(BUILD)/recover15/tile),,$(eval $(call tile_view_rules,$(BUILD)/recover15/tile,$(REL15_TILE_VIEWS_DIR),$(BUILD)/signoff/rel15/$(TILE_DESIGN))))
