@@ -216,3 +216,28 @@ spine's repair gave 7.83%, with the flow's own slack at +13.0 ps in func
 and +4.6 ps in shift. That layout was not taken further in this round,
 and there the check counts one more repair-named cell than the repair
 logs report.
+
+ci-20, rebuild20-1 and the earlier releases
+-------------------------------------------
+
+CI (``.ci/run`` with an empty ``HOME``, which runs ``make ci`` on the 2.0
+databases and ends with ``ci-gating``) passed on 607033f in a clean clone
+with an empty build folder, in 1,128 s (run ci-20), over the 20 minutes
+that CI aims at.
+
+In a clean clone of 0c186e1 with an empty build folder, ``make
+recover15-tile metal14-top`` rebuilt the 1.0 layouts and every ECO stage to
+the 1.4 top and the 1.5 tile in 442 s (run rebuild20-1). All eight checks of
+a stage's start against its release's MD5s passed, and the 1.4 tile and top
+and the 1.5 tile equal ``eco/release5.md5`` and ``eco/release6.md5`` byte
+for byte. The 1.5 top needs the 1.5 tile's sign-off and was not rebuilt.
+
+``make signoff-1.0`` to ``signoff-1.5`` were not run on the 2.0 commits.
+``make release-inputs`` on b1893e6 finds no constraint file changed since
+the commits where each last passed. The commands of 1.0 are the same; those
+of 1.1 to 1.5 differ in the stamps of the source copies, which now also name
+the new benches of ``tests/sim``, and for 1.5 in the rules of the tile's
+sign-off views, which a macro now writes for each release with the same
+variables. That macro first named the 1.5 tile's folder before
+``mk/recover15.mk`` defined it, which would have left a clean ``make
+signoff-1.5`` without a rule for those views; b1893e6 fixes it.
