@@ -107,6 +107,7 @@ check-stagger: $(RELEASE_TOP)/final.v $(RELEASE_SRC)/.done $(RELEASE_TILE)/repor
 # The bad cases must fail on exactly the faults that the generator plants.
 share_faults = FAIL SLVT share hxe_top spine: 33.00% of cells (limit 32%)
 hold_faults = FAIL hold buffer share hxe_top spine: 8.06% of cell area (limit under 8%)
+named_faults = FAIL hold buffer share hxe_top spine: 4 cells named hold<N> are not buffers, first hold1 (INVx1_ASAP7_75t_R)
 stagger_faults = FAIL stagger: at most 3 tiles shift on one core edge, at count 0 of 6 (limit 2)
 chain_faults = FAIL chains tests/cases/final_chains_bad.rpt: 4 chains, longest 801 flops (chain 1) (limit 800), over the limit: 1
 
@@ -118,13 +119,16 @@ check-final-cases:
 	  > $(FINAL_CHECKS)/share_bad.txt
 	grep -qxF '$(share_faults)' $(FINAL_CHECKS)/share_bad.txt
 	grep -qxF '$(hold_faults)' $(FINAL_CHECKS)/share_bad.txt
+	! python3 scripts/vt_hold_share.py --lib $(SHARE_LIBS) --top tests/cases/final_share_named.v \
+	  > $(FINAL_CHECKS)/share_named.txt
+	grep -qxF '$(named_faults)' $(FINAL_CHECKS)/share_named.txt
 	python3 scripts/check_stagger.py --netlist tests/cases/final_stagger_good.v --lib $(SHARE_LIBS) \
 	  --rtl rtl/hxe_test_clock.sv --chains tests/cases/final_chains_good.rpt
 	! python3 scripts/check_stagger.py --netlist tests/cases/final_stagger_bad.v --lib $(SHARE_LIBS) \
 	  --rtl rtl/hxe_test_clock.sv --chains tests/cases/final_chains_bad.rpt > $(FINAL_CHECKS)/stagger_bad.txt
 	grep -qxF '$(stagger_faults)' $(FINAL_CHECKS)/stagger_bad.txt
 	grep -qxF '$(chain_faults)' $(FINAL_CHECKS)/stagger_bad.txt
-	@grep -E '^FAIL' $(FINAL_CHECKS)/share_bad.txt $(FINAL_CHECKS)/stagger_bad.txt
+	@grep -E '^FAIL' $(FINAL_CHECKS)/share_bad.txt $(FINAL_CHECKS)/share_named.txt $(FINAL_CHECKS)/stagger_bad.txt
 
 # output buffer depth
 # Each depth is written into a copy of hxe_top.sv and the bench's workload run

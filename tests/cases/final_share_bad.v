@@ -1,3 +1,4 @@
+// written by tests/cases/make_final_cases.py
 module hxe_top (a, y);
  input a;
  output y;

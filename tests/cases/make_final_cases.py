@@ -33,12 +33,12 @@ def write_chain_report(path, lengths):
         out.write("\n".join(lines))
 
 
-def write_share_netlist(path, slvt_cells, rvt_cells, hold_buffers):
-    lines = ["module hxe_top (a, y);", " input a;", " output y;"]
+def write_share_netlist(path, slvt_cells, rvt_cells, hold_buffers, hold_cell="BUFx2_ASAP7_75t_R"):
+    lines = ["// written by tests/cases/make_final_cases.py", "module hxe_top (a, y);", " input a;", " output y;"]
     net = "a"
     cells = [("INVx1_ASAP7_75t_SL", f"slvt_{index}") for index in range(slvt_cells)]
     cells += [("INVx1_ASAP7_75t_R", f"rvt_{index}") for index in range(rvt_cells)]
-    cells += [("BUFx2_ASAP7_75t_R", f"hold{index + 1}") for index in range(hold_buffers)]
+    cells += [(hold_cell, f"hold{index + 1}") for index in range(hold_buffers)]
     for number, (cell, name) in enumerate(cells):
         output = "y" if number == len(cells) - 1 else f"n{number}"
         if output != "y":
@@ -63,6 +63,8 @@ def main():
     # the area and five take 8.1%.
     write_share_netlist(os.path.join(HERE, "final_share_good.v"), 32, 64, 4)
     write_share_netlist(os.path.join(HERE, "final_share_bad.v"), 33, 62, 5)
+    # the good figures, with the hold-named cells inverters: the name marks no hold buffer
+    write_share_netlist(os.path.join(HERE, "final_share_named.v"), 32, 64, 4, "INVx1_ASAP7_75t_R")
 
 if __name__ == "__main__":
     main()
