@@ -74,6 +74,13 @@ vt_lefs = $(foreach vt,$(1),$(PLATFORM)/lef/asap7sc7p5t_28_$(subst SLVT,SL,$(sub
 SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DFFLQN* DHL* DLL* ICG*
 PNR_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFLQN* DHL* DLL* ICG*
 
+# The top may bar a list of its own; its stages' stamps name the list where
+# it differs from the common one, so that the layouts that take the common
+# one keep their stamps.
+TOP_PNR_DONT_USE ?= $(PNR_DONT_USE)
+top_dont_use_stamp = $(if $(filter-out $(PNR_DONT_USE),$(TOP_PNR_DONT_USE))$(filter-out $(TOP_PNR_DONT_USE),$(PNR_DONT_USE)),\
+  top_dont_use='$(TOP_PNR_DONT_USE)')
+
 common_env = FLOW_DIR=$(CURDIR)/flow PLATFORM_DIR=$(PLATFORM) THREADS=$(THREADS) \
   TECH_LEF=$(PLATFORM)/lef/asap7_tech_1x_201209.lef PLACE_SITE=asap7sc7p5t \
   PNR_DONT_USE='$(PNR_DONT_USE)' SDC_READ_DIR=/opt/signoff
@@ -248,7 +255,7 @@ TOP_ENV = $(common_env) DESIGN=$(TOP_DESIGN) OUT_DIR=$(CURDIR)/$(TOP) \
   CELL_LEFS='$(call vt_lefs,$(TOP_VT))' LIB_FILES='$(TOP_LIBS)' \
   MACRO_LEFS='$(CURDIR)/$(TILE)/hxe_tile.lef $(SRAM_LEF)' MACRO_LIBS='$(TOP_MACRO_LIBS)' \
   SDC_FILE=$(CURDIR)/$(TOP_SDC) NETLIST=$(CURDIR)/$(TOP)/1_synth.v \
-  SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS)
+  SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) PNR_DONT_USE='$(TOP_PNR_DONT_USE)'
 
 synth-top: $(TOP)/1_synth.v
 floorplan-top: $(TOP)/2_pdn.odb
@@ -306,7 +313,7 @@ $(TOP)/2_pdn.odb: $(TOP)/.stamp/pdn
 $(TOP)/.stamp/place: $(TOP)/2_pdn.odb $(TOP_SDC) $(TILE)/hxe_tile_ss.lib $(SRAM_LIB) flow/top/place.tcl \
     flow/common/platform.tcl \
     flow/common/design.tcl flow/common/report.tcl flow/common/checks.tcl FORCE
-	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(TOP_PLACE_DENSITY) $(TOP_PLACE_SEED) $(TOP_UNTIMED_PORTS)
+	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(TOP_PLACE_DENSITY) $(TOP_PLACE_SEED) $(TOP_UNTIMED_PORTS) $(top_dont_use_stamp)
 
 $(TOP)/3_place.odb: $(TOP)/.stamp/place
 	@echo $(notdir $@); env $(TOP_ENV) PLACE_DENSITY=$(TOP_PLACE_DENSITY) PLACE_SEED=$(TOP_PLACE_SEED) \
@@ -323,7 +330,7 @@ $(TOP)/.stamp/scan: $(TOP)/3_place.odb $(TOP_SDC) flow/top/scan.tcl flow/common/
     flow/common/platform.tcl flow/common/design.tcl flow/common/report.tcl flow/common/checks.tcl FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(TOP_SCAN_FIRST_CHAIN) $(TOP_SCAN_CHAIN_LIMIT) \
 	  $(TOP_SCAN_PORT_BUFFER) $(TOP_SCAN_SPINE_CLOCK) $(TOP_SCAN_REGISTER_CLOCK) '$(TOP_SCAN_SYNC_FIRST)' \
-	  '$(TOP_SCAN_EXCLUDE)'
+	  '$(TOP_SCAN_EXCLUDE)' $(top_dont_use_stamp)
 
 $(TOP)/3_scan.odb: $(TOP)/.stamp/scan
 	@echo $(notdir $@); env $(TOP_ENV) SCAN_FIRST_CHAIN=$(TOP_SCAN_FIRST_CHAIN) \
@@ -338,7 +345,8 @@ $(TOP)/3_scan.odb: $(TOP)/.stamp/scan
 $(TOP)/.stamp/cts: $(TOP)/3_scan.odb $(TOP_SDC) $(TOP_SHIFT_SDC) $(TILE)/hxe_tile_ff.lib flow/top/cts.tcl flow/common/corners.tcl \
     flow/common/design.tcl flow/common/report_corners.tcl flow/top/checks.tcl flow/common/checks.tcl FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(TOP_CTS_BUFFERS) $(TOP_CTS_ROOT_BUFFER) $(TOP_CTS_MAX_SKEW) $(TOP_SCAN_CLOCK_GATE) \
-	  $(TOP_CLOCK_WIRE_LAYER) $(TOP_CLOCK_LAYERS) $(TOP_SRAM_CLOCK_PINS) $(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN)
+	  $(TOP_CLOCK_WIRE_LAYER) $(TOP_CLOCK_LAYERS) $(TOP_SRAM_CLOCK_PINS) $(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN) \
+	  $(top_dont_use_stamp)
 
 $(TOP)/4_cts.odb: $(TOP)/.stamp/cts
 	@echo $(notdir $@); env $(TOP_LATE_ENV) CTS_BUFFERS='$(TOP_CTS_BUFFERS)' \
@@ -354,7 +362,7 @@ $(TOP)/4_cts.odb: $(TOP)/.stamp/cts
 $(TOP)/.stamp/route: $(TOP)/4_cts.odb $(TOP_SDC) flow/top/route.tcl flow/top/port_buffers.tcl flow/common/corners.tcl \
     flow/common/design.tcl flow/common/report_corners.tcl FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(TOP_CLOCK_WIRE_LAYER) $(TOP_CLOCK_LAYERS) $(TOP_SETUP_MARGIN) \
-	  $(TOP_HOLD_MARGIN) $(TOP_FILL_CELLS) $(TOP_PORT_BUFFER)
+	  $(TOP_HOLD_MARGIN) $(TOP_FILL_CELLS) $(TOP_PORT_BUFFER) $(top_dont_use_stamp)
 
 $(TOP)/5_route.odb: $(TOP)/.stamp/route
 	@echo $(notdir $@); env $(TOP_LATE_ENV) CLOCK_WIRE_LAYER=$(TOP_CLOCK_WIRE_LAYER) \
@@ -365,7 +373,7 @@ $(TOP)/5_route.odb: $(TOP)/.stamp/route
 
 $(TOP)/.stamp/final: $(TOP)/5_route.odb $(TOP_SDC) $(TOP_SHIFT_SDC) flow/top/finish.tcl flow/common/corners.tcl \
     flow/common/design.tcl flow/common/report_corners.tcl flow/top/checks.tcl flow/common/checks.tcl FORCE
-	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(TOP_FILL_CELLS)
+	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(TOP_FILL_CELLS) $(top_dont_use_stamp)
 
 $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v &: $(TOP)/.stamp/final
 	@echo $(notdir $@); env $(TOP_LATE_ENV) RCX_RULES=$(PLATFORM)/rcx_patterns.rules \

@@ -19,11 +19,21 @@ REL20_JOINED_CELLS = AO32* AO33* AO331* AO332* AO333* OA33* OA331* OA332* OA333*
 REL20_SYNTH_DONT_USE = $(SYNTH_DONT_USE) $(REL20_JOINED_CELLS)
 REL20_PNR_DONT_USE = $(PNR_DONT_USE) $(REL20_JOINED_CELLS)
 
+# The gates took the hold selects off the output buffer's entries, so each
+# entry's D pin is one wire from the beat register, and the spine's hold
+# repair put 4,856 buffers there, 9.3% of its cell area with the 2x drive
+# buffers alone. The top's stages free the kit's hold buffers (HB1xp67 to
+# HB4xp67), which the bar on the small drives (*xp*) held out: every other
+# small drive stays barred (run layout20-3).
+REL20_TOP_PNR_DONT_USE = $(filter-out *xp*_ASAP7*,$(REL20_PNR_DONT_USE)) \
+  $(addsuffix xp*_ASAP7*,A* HA* I* M* N* O* X*)
+
 # $(1) build folder, $(2) RTL folder, $(3) targets
 rel20_flow = env $(GRADE_ENV.$(REL20_GRADE)) $(MAKE) --no-print-directory THREADS=$(REL20_FLOW_THREADS) \
   TILE=$(1)/tile TOP=$(1)/top RTL_DIR=$(2) TILE_SHARED_RTL=hxe_clock_gate.sv \
   TILE_CORE_ROWS=$(REL20_TILE_CORE_ROWS) TILE_CORE_SITES=$(REL20_TILE_CORE_SITES) \
-  SYNTH_DONT_USE='$(REL20_SYNTH_DONT_USE)' PNR_DONT_USE='$(REL20_PNR_DONT_USE)' $(3)
+  SYNTH_DONT_USE='$(REL20_SYNTH_DONT_USE)' PNR_DONT_USE='$(REL20_PNR_DONT_USE)' \
+  TOP_PNR_DONT_USE='$(REL20_TOP_PNR_DONT_USE)' $(3)
 
 .PHONY: tile20 top20 flow20-base-tile flow20-base-top
 

@@ -48,7 +48,7 @@ SPARE20_TOP_ENV = $(TOP_ENV) $(REL20_GRADE_ENV) FAST_LIB_FILES='$(TOP_FAST_LIBS)
   MACRO_LEFS='$(CURDIR)/$(REL20_TILE)/hxe_tile.lef $(SRAM_LEF)' \
   MACRO_LIBS='$(CURDIR)/$(REL20_TILE)/hxe_tile_ss.lib $(CURDIR)/$(SRAM_LIB)' \
   FAST_MACRO_LIBS='$(CURDIR)/$(REL20_TILE)/hxe_tile_ff.lib $(CURDIR)/$(SRAM_LIB)' \
-  START_DB=$(CURDIR)/$(REL20_TOP)/final.odb OUT_DIR=$(CURDIR)/$(SPARE20_TOP) PNR_DONT_USE='$(REL20_PNR_DONT_USE)'
+  START_DB=$(CURDIR)/$(REL20_TOP)/final.odb OUT_DIR=$(CURDIR)/$(SPARE20_TOP) PNR_DONT_USE='$(REL20_TOP_PNR_DONT_USE)'
 
 # The top takes the plan's 12 um grid, which release 1.4 completed on the
 # 1.3 top's 14 um one.
@@ -57,7 +57,7 @@ $(SPARE20)/.stamp/top $(addprefix $(SPARE20_TOP)/,final.odb final.def final.v): 
 $(SPARE20)/.stamp/top: $(REL20_TOP)/final.odb $(SPARE_KINDS) $(TOP_POWER_SDC) flow/common/spares.tcl \
     $(REL20_TILE)/hxe_tile.lef $(REL20_TILE)/hxe_tile_ss.lib $(REL20_TILE)/hxe_tile_ff.lib \
     flow/common/corners.tcl flow/common/design.tcl flow/common/report_corners.tcl flow/top/checks.tcl FORCE
-	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(call spare_env,TOP) $(TOP_UNTIMED_PORTS) $(REL20_GRADE_ENV)
+	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(call spare_env,TOP) $(TOP_UNTIMED_PORTS) $(REL20_GRADE_ENV) '$(REL20_TOP_PNR_DONT_USE)'
 
 $(SPARE20_TOP)/final.odb $(SPARE20_TOP)/final.def $(SPARE20_TOP)/final.v &: $(SPARE20)/.stamp/top
 	mkdir -p $(SPARE20_TOP)/reports
@@ -70,6 +70,29 @@ $(SPARE20_TOP)/reports/3_scan_chains.rpt: $(REL20_TOP)/reports/3_scan_chains.rpt
 	mkdir -p $(@D) && cp $< $@
 
 spare20-top: $(SPARE20_TOP)/final.odb $(SPARE20_TOP)/reports/3_scan_chains.rpt
+
+# The 12 um grid places a group in every square that holds logic, but in the
+# spine at 90% utilization a square's flop finds its free run far from the
+# square's centre, and 760 cells lay beyond the reach. Release 1.4's stage
+# then adds groups only where the spares leave logic beyond the reach, on
+# the routed database, keeping the groups that are placed.
+SPARE20_ADD_TOP = $(SPARE20)/top_add
+
+$(SPARE20)/.stamp/top_add: $(SPARE20_TOP)/final.odb $(SPARE_KINDS) $(TOP_POWER_SDC) flow/common/spares_add.tcl \
+    $(REL20_TILE)/hxe_tile.lef $(REL20_TILE)/hxe_tile_ss.lib $(REL20_TILE)/hxe_tile_ff.lib \
+    flow/common/corners.tcl flow/common/design.tcl flow/common/report_corners.tcl flow/top/checks.tcl FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(spare14_env) $(TOP_UNTIMED_PORTS) $(REL20_GRADE_ENV) '$(REL20_TOP_PNR_DONT_USE)'
+
+$(SPARE20_ADD_TOP)/final.odb $(SPARE20_ADD_TOP)/final.def $(SPARE20_ADD_TOP)/final.v &: $(SPARE20)/.stamp/top_add
+	mkdir -p $(SPARE20_ADD_TOP)/reports
+	@echo top_add/$(notdir $@); env $(SPARE20_TOP_ENV) SDC_FILE=$(CURDIR)/$(TOP_POWER_SDC) $(spare14_env) \
+	  START_DB=$(CURDIR)/$(SPARE20_TOP)/final.odb OUT_DIR=$(CURDIR)/$(SPARE20_ADD_TOP) \
+	  CHECKS_SCRIPT=$(CURDIR)/flow/top/checks.tcl UNTIMED_PORTS='$(TOP_UNTIMED_PORTS) spare_*' \
+	  $(call run_layout,flow/common/spares_add.tcl,$(SPARE20_ADD_TOP)/spares.log)
+	@grep -E '^spares: ' $(SPARE20_ADD_TOP)/spares.log | grep -v '^spares: spare_g'
+
+.PHONY: spare20-add-top
+spare20-add-top: $(SPARE20_ADD_TOP)/final.odb
 
 # speed passes at the grade
 # Cells on the paths that miss the grade's floors take faster twins of the
@@ -105,12 +128,12 @@ $(SPEED20_TILE)/final.odb $(SPEED20_TILE)/final.def $(SPEED20_TILE)/final.v &: $
 $(SPEED20_TILE)/reports/3_scan_chains.rpt: $(SPARE20_TILE)/reports/3_scan_chains.rpt
 	mkdir -p $(@D) && cp $< $@
 
-$(SPEED20)/top/vt_pairs.tcl: $(SPARE20_TOP)/final.v scripts/vt_pairs.py
+$(SPEED20)/top/vt_pairs.tcl: $(SPARE20_ADD_TOP)/final.v scripts/vt_pairs.py
 	mkdir -p $(@D)
 	$(call vt_ladder,$<,$@.tmp)
 	mv $@.tmp $@
 
-speed20_top_start.func = $(SPARE20_TOP)
+speed20_top_start.func = $(SPARE20_ADD_TOP)
 speed20_top_start.capture = $(SPEED20)/top_func
 speed20_top_start.shift = $(SPEED20)/top_capture
 
@@ -119,7 +142,7 @@ define speed20_top_pass
 $(SPEED20)/.stamp/top_$(1): $(speed20_top_start.$(1))/final.odb $(SPEED20)/top/vt_pairs.tcl constraints/hxe_top_$(1).sdc \
     $(RELEASE_TILE_VIEWS) flow/common/speed_eco.tcl flow/common/corners.tcl flow/common/design.tcl \
     flow/common/report_corners.tcl flow/top/checks.tcl FORCE
-	@$$(STAMP) $$@ $$(filter-out FORCE,$$^) -- $$(call speed20_env,TOP) $$(REL20_GRADE_ENV) $$(SPEED_VT) $$(TOP_UNTIMED_PORTS)
+	@$$(STAMP) $$@ $$(filter-out FORCE,$$^) -- $$(call speed20_env,TOP) $$(REL20_GRADE_ENV) $$(SPEED_VT) $$(TOP_UNTIMED_PORTS) '$$(REL20_TOP_PNR_DONT_USE)'
 
 $(SPEED20)/top_$(1)/final.odb $(SPEED20)/top_$(1)/final.def $(SPEED20)/top_$(1)/final.v &: $(SPEED20)/.stamp/top_$(1)
 	mkdir -p $(SPEED20)/top_$(1)/reports
@@ -145,6 +168,13 @@ speed20-top: $(SPEED20_TOP)/final.odb $(SPEED20_TOP)/reports/3_scan_chains.rpt
 # as switching together, as the silicon does.
 $(RECOVER20)/.stamp/tile $(RECOVER20)/.stamp/top $(foreach level,$(RECOVER20_TILE) $(RECOVER20_TOP),\
   $(addprefix $(level)/,final.odb final.def final.v)): TIMER_SETTINGS = $(TIMER_LAYOUT_SETTINGS)
+
+# Each round keeps the cells of the paths that the last one put under a
+# floor. On the top with the hold buffers freed, round 8 still changed one
+# cell on three shift paths, after 10, 1 and 2 in the rounds before, so the
+# top's recovery may take 12 rounds (run layout20-4). The value is private, so
+# that the tile, which the top's stamp reads, keeps its own.
+$(RECOVER20)/.stamp/top $(addprefix $(RECOVER20_TOP)/,final.odb final.def final.v): private RECOVER15_ROUNDS = 12
 
 # The top's sessions that time each round read the 2.0 tile's views.
 $(RECOVER20)/.stamp/top $(addprefix $(RECOVER20_TOP)/,final.odb final.def final.v): \
@@ -212,7 +242,7 @@ RECOVER20_TOP_ENV = $(TOP_ENV) $(REL20_GRADE_ENV) CELL_LEFS='$(call vt_lefs,$(SP
   LIB_FILES='$(call vt_libs,SS,$(SPEED_VT))' FAST_LIB_FILES='$(call vt_libs,FF,$(SPEED_VT))' \
   FILL_CELLS='$(TOP_FILL_CELLS)' PHYSICAL_CELLS='$(TOP_FILL_CELLS) TAPCELL_ASAP7_75t_R' \
   CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) CHECKS_SCRIPT=$(CURDIR)/flow/top/checks.tcl \
-  UNTIMED_PORTS='$(TOP_UNTIMED_PORTS) spare_*' THREADS=$(RECOVER15_THREADS) PNR_DONT_USE='$(REL20_PNR_DONT_USE)' \
+  UNTIMED_PORTS='$(TOP_UNTIMED_PORTS) spare_*' THREADS=$(RECOVER15_THREADS) PNR_DONT_USE='$(REL20_TOP_PNR_DONT_USE)' \
   MACRO_LEFS='$(CURDIR)/$(RELEASE_TILE_VIEWS_DIR)/hxe_tile.lef $(SRAM_LEF)' \
   MACRO_LIBS='$(CURDIR)/$(RELEASE_TILE_VIEWS_DIR)/hxe_tile_ss.lib $(CURDIR)/$(SRAM_LIB)' \
   FAST_MACRO_LIBS='$(CURDIR)/$(RELEASE_TILE_VIEWS_DIR)/hxe_tile_ff.lib $(CURDIR)/$(SRAM_LIB)'
@@ -228,7 +258,8 @@ $(RECOVER20)/.stamp/top: $(SPEED20_TOP)/final.odb $(RECOVER20_TOP)/vt_pairs.tcl 
     flow/common/power_eco.tcl flow/common/power_verify.tcl scripts/recovery_limits.py $(TIMER_LAYOUT_SETTINGS) \
     flow/common/corners.tcl flow/common/design.tcl flow/common/report_corners.tcl flow/top/checks.tcl FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(call recover15_env,TOP) $(REL20_GRADE_ENV) $(SPEED_VT) $(TOP_UNTIMED_PORTS) \
-	  $(RECOVER15_MODES) $(RECOVER15_ROUNDS) $(call recover15_macro_libs.TOP.ss) $(call recover15_macro_libs.TOP.ff)
+	  $(RECOVER15_MODES) $(RECOVER15_ROUNDS) $(call recover15_macro_libs.TOP.ss) $(call recover15_macro_libs.TOP.ff) \
+	  '$(REL20_TOP_PNR_DONT_USE)'
 
 $(RECOVER20_TOP)/final.odb $(RECOVER20_TOP)/final.def $(RECOVER20_TOP)/final.v &: $(RECOVER20)/.stamp/top
 	$(call recover15_rounds,TOP,$(RECOVER20_TOP),$(SPEED20_TOP)/final.odb,$(TOP_DESIGN),$(RECOVER20_TOP_ENV))
