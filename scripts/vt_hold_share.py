@@ -153,7 +153,7 @@ def main():
     # The logs' count is printed beside the netlist's. The setup repair that
     # runs between the hold repairs rebuilds cones of logic, and the netlist
     # can then hold a few more buffers named hold<N> than the logs report
-    # (six in the 2.0 spine's clock tree stage); the share counts them all.
+    # (one more in the 2.0 spine of run layout20-4); the share counts them all.
     for name, count in inserted.items():
         print(f"{name}: hold repair logs report {count} buffers inserted, {dict(rows)[name]['hold']} named hold<N> "
               f"are in the netlist ({dict(rows)[name]['hold'] - count:+d})")
