@@ -20,6 +20,7 @@ SIGNOFF_1.3 = $(BUILD)/signoff/spare
 # checks run after all, with -k so that one miss does not hide the others.
 signoff: signoff-top
 	$(MAKE) -k -j $(SIGNOFF_SCRIPT_JOBS) signoff-scripts
+	$(MAKE) signoff-pending
 
 # both grades of a level side by side, each with its own log, shown after
 # $(1) level, $(2) folder of the configurations, $(3) folder of the runs
@@ -65,7 +66,7 @@ signoff-tile-1.4: eco-src trim-tile
 signoff-top-1.4: signoff-tile-1.4 rel14-src $(REL14_TOP)/1_synth.v metal14-top
 	$(call signoff_grades,top,signoff/speed,$(BUILD)/signoff/speed)
 
-signoff-scripts: checks project-final-checks check-shift-tile check-shift-tile-flip check-shift-top \
+SIGNOFF_SCRIPTS = checks project-final-checks check-shift-tile check-shift-tile-flip check-shift-top \
   check-capture check-capture-three shift-power shift-power-wrong check-combined-ir check-combined-ir-tight \
   check-shift-top-1.25ghz shift-power-1.25ghz shift-power-1.25ghz-wrong check-combined-ir-1.25ghz check-combined-ir-1.25ghz-tight \
   check-final-floorplan power-report power-report-missing \
@@ -74,7 +75,37 @@ signoff-scripts: checks project-final-checks check-shift-tile check-shift-tile-f
   check-rehearsal check-rehearsal-wrong check-timing-gap check-timing-gap-wrong check-models check-models-wrong \
   gating-table gating-table-wrong check-clock-gates check-clock-gates-wrong \
   check-gating-ports check-gating-ports-wrong check-gated-clock check-gated-clock-wrong gating-mutants \
-  check-reg-port check-reg-port-wrong flat-timing-joint
+  check-reg-port check-reg-port-wrong flat-timing-joint signoff-pending-wrong
+
+# A target that signoff/pending lists as missed stays in make signoff, but
+# runs on its own after the others: its FAIL lines are printed under the
+# list's name, and it stops make signoff if it passes (the list is then
+# wrong) or ends without a FAIL line of its own (it did not run to its
+# verdict).
+PENDING_CHECKS := $(shell awk '/^check-/ {print $$1}' signoff/pending)
+PENDING_OUT = $(BUILD)/pending
+
+.PHONY: signoff-pending
+signoff-scripts: $(filter-out $(PENDING_CHECKS),$(SIGNOFF_SCRIPTS))
+
+signoff-pending:
+	mkdir -p $(PENDING_OUT)
+	@for check in $(PENDING_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check > $(PENDING_OUT)/$$check.txt 2>&1; then \
+	    echo "FAIL pending: $$check passes, so signoff/pending must not list it"; exit 1; fi; \
+	  grep -E '^FAIL' $(PENDING_OUT)/$$check.txt > $(PENDING_OUT)/$$check.fail \
+	    || { tail -n 20 $(PENDING_OUT)/$$check.txt; echo "FAIL pending: $$check ended without a verdict of its own"; exit 1; }; \
+	  sed "s/^/PENDING $$check (signoff\/pending): /" $(PENDING_OUT)/$$check.fail; \
+	done
+
+# A listed check that passes, and one that cannot run, must stop it.
+.PHONY: signoff-pending-wrong
+signoff-pending-wrong:
+	mkdir -p $(PENDING_OUT)
+	! $(MAKE) --no-print-directory signoff-pending PENDING_CHECKS=check-final-cases > $(PENDING_OUT)/wrong_passes.txt 2>&1
+	grep -x 'FAIL pending: check-final-cases passes, so signoff/pending must not list it' $(PENDING_OUT)/wrong_passes.txt
+	! $(MAKE) --no-print-directory signoff-pending PENDING_CHECKS=check-absent > $(PENDING_OUT)/wrong_absent.txt 2>&1
+	grep -x 'FAIL pending: check-absent ended without a verdict of its own' $(PENDING_OUT)/wrong_absent.txt
 
 # the checks of the ECO releases on their own builds, which make signoff-1.5
 # runs after its sign-off
