@@ -56,6 +56,7 @@ include mk/spare.mk
 include mk/spare14.mk
 include mk/gating.mk
 include mk/gating_checks.mk
+include mk/pictures20.mk
 -include model/murphi/model.mk
 
 # libraries by corner
