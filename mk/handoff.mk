@@ -452,7 +452,7 @@ handoff_entries = \
   '$(1)/$(1).odb|$(3), copied from $(2)/final.odb' \
   '$(1)/$(1).gds|$(3) and the GDS merge (flow/common/gds.py), copied from $(2)/final.gds' \
   '$(1)/$(1).v|$(3), copied from $(2)/final.v' \
-  '$(1)/$(1)_scan_chains.rpt|scan stitch of the 1.0 layout (flow/common/scan_stitch.tcl), kept by every later ECO, copied from $(2)/reports/3_scan_chains.rpt' \
+  '$(1)/$(1)_scan_chains.rpt|scan stitch of the layout of the level (flow/common/scan_stitch.tcl), kept by every later stage, copied from $(2)/reports/3_scan_chains.rpt' \
   '$(1)/$(1).lef|$(4) VIEW_CORNER=ss' \
   $(foreach corner,$(HANDOFF_CORNERS),'$(1)/$(1)_$(corner).lib|$(4) VIEW_CORNER=$(corner)' \
     '$(1)/$(1)_$(corner).spef|make signoff (signoff run $(5)), copied from $(RELEASE_SIGNOFF)/$(1)/parasitics/$(signoff_corner.$(corner)).spef') \
@@ -507,8 +507,8 @@ HANDOFF_FILES = $(HANDOFF_SPARE_FILES) $(TILE_HANDOFF_VIEWS) $(TILE_HANDOFF_SDC)
 # The manifest is written last, so that it is older than no file it names.
 $(HANDOFF)/MANIFEST.txt: $(HANDOFF_FILES) flow/handoff/manifest.py
 	python3 flow/handoff/manifest.py $(HANDOFF) \
-	  $(call handoff_entries,$(TILE_DESIGN),$(RELEASE_TILE),make recover15-tile (flow/common/power_eco.tcl and flow/common/power_verify.tcl on the 1.4 tile),make release-tile-views (flow/tile/views.tcl on the sign-off extraction),$(RELEASE_CONFIGS)/$(TILE_DESIGN).toml) \
-	  $(call handoff_entries,$(TOP_DESIGN),$(RELEASE_TOP),make metal15-top (flow/common/metal_eco.tcl after flow/common/power_eco.tcl and flow/common/power_verify.tcl on the 1.4 top),make handoff (flow/handoff/top_views.tcl on the sign-off extraction),$(RELEASE_CONFIGS)/$(TOP_DESIGN).toml) \
+	  $(call handoff_entries,$(TILE_DESIGN),$(RELEASE_TILE),make recover20-tile (the 1.0 stages on the 2.0 RTL in mk/flow20.mk; then flow/common/spares.tcl; flow/common/speed_eco.tcl; and flow/common/power_eco.tcl with flow/common/power_verify.tcl),make release-tile-views (flow/tile/views.tcl on the sign-off extraction),$(RELEASE_CONFIGS)/$(TILE_DESIGN).toml) \
+	  $(call handoff_entries,$(TOP_DESIGN),$(RELEASE_TOP),make recover20-top (the 1.0 stages on the 2.0 RTL in mk/flow20.mk; then flow/common/spares.tcl; flow/common/spares_add.tcl; flow/common/speed_eco.tcl; and flow/common/power_eco.tcl with flow/common/power_verify.tcl),make handoff (flow/handoff/top_views.tcl on the sign-off extraction),$(RELEASE_CONFIGS)/$(TOP_DESIGN).toml) \
 	  $(timing_entries) $(model_entries) $(scan_entries) $(power_entries) $(spare_entries) $(combined_entries) \
 	  > $@.tmp
 	mv $@.tmp $@
@@ -517,8 +517,8 @@ $(HANDOFF)/MANIFEST.txt: $(HANDOFF_FILES) flow/handoff/manifest.py
 # The table gives every file of the hand-off as replaced, new or unchanged
 # against the manifest of the release before. The wrong case drops the top's
 # LEF from a copy of the manifest, and the table must then stop on it.
-HANDOFF_BEFORE = runs/excerpts/release5_manifest.txt
-HANDOFF_RELEASE = 1.5
+HANDOFF_BEFORE = runs/excerpts/release6_manifest.txt
+HANDOFF_RELEASE = 2.0
 HANDOFF_CHANGES = $(BUILD)/handoff_changes
 
 .PHONY: handoff-changes handoff-changes-wrong
