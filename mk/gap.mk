@@ -27,7 +27,10 @@ gap_file = $(GAP)/$(4)/$(1)_$(2)-$(3).tsv
 
 define gap_rule
 $(call gap_file,$(1),$(2),$(3),$(4)): scripts/timing_gap.tcl $(wildcard constraints/$(TOP_DESIGN)_*) constraints/hxe_grade.tcl \
-    $(TIMER_SETTINGS) $(if $(filter top,$(1)),$(RELEASE_TILE_VIEWS_DIR)/$(TILE_DESIGN)_$(call corner_lower,$(3)).lib)
+    $(TIMER_SETTINGS) $(if $(filter top,$(1)),$(RELEASE_TILE_VIEWS_DIR)/$(TILE_DESIGN)_$(call corner_lower,$(3)).lib) \
+    $(call grade_signoff,$(TOP_DESIGN),$(4))/layout/final.v $(call grade_signoff,$(TOP_DESIGN),$(4))/parasitics/$(3).spef \
+    $(if $(filter flat,$(1)),$(call grade_signoff,$(TILE_DESIGN),$(4))/layout/final.v \
+      $(call grade_signoff,$(TILE_DESIGN),$(4))/parasitics/$(3).spef)
 	mkdir -p $$(@D)
 	@echo timing gap $(1) $(2) $(3) $(4); env $$(call gap_env,$(1),$(2),$(3),$(4)) OUT_FILE=$$(CURDIR)/$$@ \
 	  REPORT_ENDPOINTS='$$(GAP_REPORT_ENDPOINTS)' $$(call run_layout,scripts/timing_gap.tcl,$$@.log)
