@@ -217,6 +217,55 @@ and +4.6 ps in shift. That layout was not taken further in this round,
 and there the check counts one more repair-named cell than the repair
 logs report.
 
+layout20-4: the top with hold buffers and a completed spare grid
+----------------------------------------------------------------
+
+Commit e50bded takes layout20-3's change into the flow: the top's stages
+bar every small drive but the kit's hold buffers (``REL20_TOP_PNR_DONT_USE``
+in ``mk/flow20.mk``, named in the top's stage stamps only where it differs
+from the common list), and the 1.4 stage that completes a spare grid
+(``flow/common/spares_add.tcl``) runs on the top's spare groups before the
+speed passes (``mk/stages20.mk``). The tile is not rebuilt: its DEF keeps
+MD5 ``ed7b4cc8a9727953afaadcf6f0329d5b``.
+
+* Top flow: func setup +13.0 ps and shift +4.6 ps at the flow's last
+  stage, hold +21.8 ps at SS and +10.4 ps at FF (layout20-3's figures, the
+  same layout).
+* Spare groups: 172 on the 12 um grid, 2,236 cells, leaving 42 logic cells
+  beyond 13.6 um of a spare flop (farthest 15.82 um). The completion stage
+  found 171 of 172 squares served and added one group of 13 cells
+  (``spare_g172``); every kind then lies within 13.50 um (``sdff``) of
+  every logic cell.
+* Speed passes: func 5 cells to SLVT, capture 207 RVT cells to LVT, shift
+  25 cells; each pass ended with no endpoint under its floor.
+* Recovery: round 8 of the eight that ``RECOVER15_ROUNDS`` allowed still
+  changed one cell on three shift paths under the floor, after 10, 1 and 2
+  in the rounds before, so the stage stopped. Each round only keeps more
+  cells, and the top's recovery now may take 12 (a private value, so that
+  the tile keeps 8); it ended at round 10 with 1,787 cells kept by other
+  modes, 7,038 cells swapped to slower twins and leakage at FF 2.0720 to
+  2.0689 mW.
+* Hold buffers (``make check-vt-hold``): spine 7.61% of cell area (10,454
+  cells named ``hold<N>``, 662.6 of 8,711.4 um2), tile 2.18%, engine
+  3.84%; SLVT spine 0.01%, tile 0.00%.
+
+The check counted one more cell named ``hold<N>`` than the repair logs
+report (10,454 against 10,453). In the layout20-3 database the clock tree
+stage holds 4,833 such cells where its log reports 4,827: the setup repair
+that runs between the two hold repairs rebuilds cones of logic, and the
+rebuilt cones hold such buffers. Every one of those cells is a buffer or
+hold buffer of the kit, so the check now fails on a hold-named cell that
+is not a buffer (with a case that shows it, ``check-final-cases``) and
+prints the logs' count beside the netlist's (commit d78caa6).
+
+A first try of the 12 rounds set the value for the top's targets, and make
+passed it to the tile's recovery, which the top's stamp names as a
+prerequisite. The tile's recovery ran again and wrote a DEF, GDS and
+netlist with the SHA-256 of the tile's sign-off inputs, dated after its
+extraction, so the views' date check stopped. The tile's sign-off runs
+were dated anew after the SHA-256 of every input was compared with their
+``report.json``.
+
 ci-20, rebuild20-1 and the earlier releases
 -------------------------------------------
 

@@ -298,34 +298,34 @@ hxe_top-1.5-1.25ghz,wire_length_um,450200
 hxe_top-2.0,bench_phase_cycles,136
 hxe_top-2.0,bench_stream_end_ns,34083.7
 hxe_top-2.0,bench_stream_start_ns,1601.9
-hxe_top-2.0,cell_area_um2,9013.36
+hxe_top-2.0,cell_area_um2,8711.42
 hxe_top-2.0,core_area_um2,48988.6
 hxe_top-2.0,die_area_um2,51027.3
 hxe_top-2.0,excepted_endpoints,74448
 hxe_top-2.0,exceptions,38
-hxe_top-2.0,hold_slack_ns,0.008523
+hxe_top-2.0,hold_slack_ns,0.008784
 hxe_top-2.0,max_delays_ns,6.51515
 hxe_top-2.0,multicycles,11
 hxe_top-2.0,period_ns,0.84175
-hxe_top-2.0,power_mw,102.518
-hxe_top-2.0,setup_slack_ns,0.036752
+hxe_top-2.0,power_mw,100.88
+hxe_top-2.0,setup_slack_ns,0.034416
 hxe_top-2.0,synth_cells,31290
 hxe_top-2.0,timed_endpoints,116994
-hxe_top-2.0,wire_length_um,450165
+hxe_top-2.0,wire_length_um,440802
 hxe_top-2.0-1.25ghz,bench_phase_cycles,136
 hxe_top-2.0-1.25ghz,bench_stream_end_ns,34083.7
 hxe_top-2.0-1.25ghz,bench_stream_start_ns,1601.9
-hxe_top-2.0-1.25ghz,cell_area_um2,9013.36
+hxe_top-2.0-1.25ghz,cell_area_um2,8711.42
 hxe_top-2.0-1.25ghz,core_area_um2,48988.6
 hxe_top-2.0-1.25ghz,die_area_um2,51027.3
 hxe_top-2.0-1.25ghz,excepted_endpoints,74448
 hxe_top-2.0-1.25ghz,exceptions,38
-hxe_top-2.0-1.25ghz,hold_slack_ns,0.008523
+hxe_top-2.0-1.25ghz,hold_slack_ns,0.008784
 hxe_top-2.0-1.25ghz,max_delays_ns,6.44
 hxe_top-2.0-1.25ghz,multicycles,11
 hxe_top-2.0-1.25ghz,period_ns,0.8
-hxe_top-2.0-1.25ghz,power_mw,107.7
-hxe_top-2.0-1.25ghz,setup_slack_ns,0.011188
+hxe_top-2.0-1.25ghz,power_mw,105.977
+hxe_top-2.0-1.25ghz,setup_slack_ns,0.009366
 hxe_top-2.0-1.25ghz,synth_cells,31290
 hxe_top-2.0-1.25ghz,timed_endpoints,116994
-hxe_top-2.0-1.25ghz,wire_length_um,450165
+hxe_top-2.0-1.25ghz,wire_length_um,440802

@@ -27,8 +27,8 @@ start = "build/metal15/top/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "release 2.0 is a new layout of the top, and the chip places it where release 1.5 stood, so its outline, ports and pins must be those of 1.5"
 
-# release 2.0's leakage, 2.07325 mW at TT in sign-off's run of the 1.188 GHz
-# grade (run signoff-2.0-record-3), rounded up to 0.1 uW
+# release 2.0's leakage, 2.07217 mW at TT in sign-off's run of the 1.188 GHz
+# grade (run signoff-2.0-record-7, the released layout), rounded up to 0.1 uW
 [[goal]]
 figure = "leakage_power_mw"
-max = 2.0733
+max = 2.0722

@@ -29,8 +29,8 @@ reason = "release 2.0 is a new layout of the top, and the chip places it where r
 figure = "power_mw"
 max = 124.0
 
-# release 2.0's leakage, 2.07325 mW at TT in sign-off's run of the 1.188 GHz
-# grade (run signoff-2.0-record-3), rounded up to 0.1 uW
+# release 2.0's leakage, 2.07217 mW at TT in sign-off's run of the 1.188 GHz
+# grade (run signoff-2.0-record-7, the released layout), rounded up to 0.1 uW
 [[goal]]
 figure = "leakage_power_mw"
-max = 2.0733
+max = 2.0722
