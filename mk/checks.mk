@@ -69,6 +69,20 @@ $(filter flat-joint-1.25ghz-%,$(FLAT_JOINT_TARGETS)): flat-joint-1.25ghz-%: $(SR
 	  $(call run_layout,scripts/flat_timing.tcl,$(FINAL_CHECKS)/flat_joint_1.25ghz_$*.log)
 	@grep -E '^(PASS|FAIL) ' $(FINAL_CHECKS)/flat_joint_1.25ghz_$*.log
 
+$(FLAT_TARGETS): check-flat-%: $(SRAM_LIB)
+	mkdir -p $(FINAL_CHECKS)
+	@echo flat timing $*; env $(call flat_env,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*))) \
+	  REPORT_FILE=$(FINAL_CHECKS)/flat_$*.rpt \
+	  $(call run_layout,scripts/flat_timing.tcl,$(FINAL_CHECKS)/flat_$*.log)
+	@grep -E '^(PASS|FAIL) ' $(FINAL_CHECKS)/flat_$*.log
+
+$(FLAT_GRADE_TARGETS): check-flat-1.25ghz-%: $(SRAM_LIB)
+	mkdir -p $(FINAL_CHECKS)
+	@echo flat timing 1.25 GHz $*; env $(call flat_grade_env,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*))) \
+	  REPORT_FILE=$(FINAL_CHECKS)/flat_1.25ghz_$*.rpt \
+	  $(call run_layout,scripts/flat_timing.tcl,$(FINAL_CHECKS)/flat_1.25ghz_$*.log)
+	@grep -E '^(PASS|FAIL) ' $(FINAL_CHECKS)/flat_1.25ghz_$*.log
+
 # The limit is set 1 ps above the setup slack just measured, and the check
 # must fail on it.
 check-flat-timing-tight: check-flat-func-SS

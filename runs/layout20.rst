@@ -266,6 +266,54 @@ extraction, so the views' date check stopped. The tile's sign-off runs
 were dated anew after the SHA-256 of every input was compared with their
 ``report.json``.
 
+signoff-2.0-release-1 and -2, signoff-2.0-record-5 to -8: sign-off of layout20-4
+-------------------------------------------------------------------------------
+
+The tile was judged again at both grades under ``--release`` (runs
+signoff-2.0-release-1, 19:59 UTC), now that its rows were in
+``runs/signoff.csv``: ``SIGNOFF PASS`` at both grades, 29 checks passed.
+The top's two ``--record`` runs (signoff-2.0-record-5 and -6) then passed
+every check but ``levels``: "no run of its own has judged this GDS". The
+tile's recovery had run again in between (layout20-4 above) and the GDS
+writer put a new date into the tile's GDS, whose SHA-256 then differed
+from the one that the tile's run judged, so the top's run counted no
+tile power (69.18 mW). Their rows were not kept. The tile was judged again
+(signoff-2.0-release-2, ``SIGNOFF PASS`` at both grades, 29 checks), and
+the top's ``--record`` runs were repeated into folders of their own
+(``build/signoff/rec20``, the 1.25 GHz run in a worktree of the same
+commit so that no two runs wrote ``runs/signoff.csv`` at once):
+
+::
+
+   SIGNOFF PASS hxe_top-2.0: 30 passed; not applicable: antenna, rebuilt, faults, record
+   SIGNOFF PASS hxe_top-2.0-1.25ghz: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Top setup +34.4 ps at 1.188 GHz and +9.4 ps at 1.25 GHz, hold +8.8 ps;
+power 100.88 mW at 1.188 GHz (102.52 mW in signoff-2.0-record-3) and
+105.98 mW at 1.25 GHz; leakage 2.07217 mW at TT, which sets the top's
+leakage goal to 2.0722 mW in both configurations (rounded up to 0.1 uW);
+cell area 8,711.4 um2 (9,013.4 before), wire 440,802 um. The rows of both
+runs are in ``runs/signoff.csv`` (commit 498584b).
+
+Checks run in the working build on these runs: flat timing passes at both
+grades (1.188 GHz setup +29.74 ps, 1.25 GHz +4.69 ps, hold +8.80 ps), the
+timing gap and the model check pass (models within 1.66 ps at the tile and
+3.23 ps at the top).
+
+Commit e472cee, which made the joint-reading flat timing a record, had
+also deleted the rules of ``check-flat-timing`` and
+``check-flat-timing-1.25ghz``, so from that commit to 498584b both targets
+ran nothing and make reported nothing to be done. Their prerequisites stayed
+phony targets without a recipe. The flat figures of checks20-1 above may
+therefore come from logs written before e472cee, on the same layouts or on
+earlier ones. The rules are back (commit after 498584b), the figures above
+are from them, and the first start of run release-8 on 498584b was stopped
+for it after six minutes. The timing gap first failed on 533,876
+endpoints, because its flat sessions did not depend on the sign-off files
+they read and still held the last layout's engine. Commit 9eb62c2 names
+those files as prerequisites, and the gap then passed. The joint-reading
+flat record reads 1.25 GHz func and capture setup at -7.96 ps.
+
 ci-20, rebuild20-1 and the earlier releases
 -------------------------------------------
 
