@@ -39,10 +39,11 @@ SIGNOFF_GRADE_CORES = 6
 # three run at a time (runs/check_order.rst).
 SIGNOFF_SCRIPT_JOBS = 3
 
-signoff-tile: rel20-src tile20 recover20-tile
+# The [frozen] tables compare with the 1.5 DEFs, which the flow rebuilds.
+signoff-tile: rel20-src tile20 recover20-tile eco-src recover15-tile
 	$(call signoff_grades,tile,$(RELEASE_CONFIGS),$(RELEASE_SIGNOFF))
 
-signoff-top: signoff-tile top20 recover20-top
+signoff-top: signoff-tile top20 recover20-top rel15-src metal15-top
 	$(call signoff_grades,top,$(RELEASE_CONFIGS),$(RELEASE_SIGNOFF))
 
 # Release 1.5 as it was signed off, by name, with the checks of the ECO
