@@ -625,3 +625,19 @@ were not searched. The open items of 1.3 hold on 2.0 as well: the patched
 RTL was not simulated, sign-off's ``rtl``, ``gatesim``, ``crossings``,
 ``drc`` and ``lvs`` checks were not run, the spare flops are not scanned,
 and the starts were not timed at 1.25 GHz in this run.
+
+rehearsal-7: the 2.0 top of layout20-4
+--------------------------------------
+
+The top of layout20-4 (``runs/layout20.rst``) is a new layout of the same
+netlist, and the buffer net that the top's change list took for
+``port_wdata[0]`` (``net4449``) is named anew in it. Commit dc3d6a7 takes
+that signal from synthesis's inverter of the register's ``QN``
+(``_18377_``), whose name the layouts keep. ``make -j 2 check-rehearsal``
+then ran in the working build on the tile of ``eco/release7.md5`` and the
+top of layout20-4 (``d6e28b8b...``): all eight sign-off runs passed (frozen,
+equivalence and timing at both grades at both levels), ``8 passed, 0
+failed``. The top's spares lay 5.5 to 9.4 um from their cells
+(``spare_g078_inv_0``, ``spare_g092_nor2_0``, ``spare_g092_inv_1``,
+``spare_g079_sdff_0`` and the others in ``build/rehearsal/top/metal_eco.log``).
+The tile's change list and its spares are those of rehearsal-6.
