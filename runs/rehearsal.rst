@@ -637,7 +637,7 @@ that signal from synthesis's inverter of the register's ``QN``
 then ran in the working build on the tile of ``eco/release7.md5`` and the
 top of layout20-4 (``d6e28b8b...``): all eight sign-off runs passed (frozen,
 equivalence and timing at both grades at both levels), ``8 passed, 0
-failed``. The top's spares lay 5.5 to 9.4 um from their cells
+failed``. The top's spares lay 2.5 to 9.9 um from their cells
 (``spare_g078_inv_0``, ``spare_g092_nor2_0``, ``spare_g092_inv_1``,
 ``spare_g079_sdff_0`` and the others in ``build/rehearsal/top/metal_eco.log``).
 The tile's change list and its spares are those of rehearsal-6.
