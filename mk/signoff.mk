@@ -18,9 +18,22 @@ SIGNOFF_1.3 = $(BUILD)/signoff/spare
 # tile first, because the top's levels check reads its report and the top's
 # stages read the tile's views on its sign-off extraction. The project's own
 # checks run after all, with -k so that one miss does not hide the others.
-signoff: signoff-top
+signoff:
+	$(MAKE) signoff-frozen-starts
+	$(MAKE) signoff-top
 	$(MAKE) -k -j $(SIGNOFF_SCRIPT_JOBS) signoff-scripts
 	$(MAKE) signoff-pending
+
+# The 1.5 DEFs that the 2.0 [frozen] tables read, each step in a make of its
+# own: in one make with the 2.0 stages, a clean build signed off the 1.5
+# tile and then went on to the 2.0 top's sign-off without building the 1.5
+# top (run release-8).
+.PHONY: signoff-frozen-starts
+signoff-frozen-starts:
+	$(MAKE) eco-src recover15-tile
+	$(MAKE) $(REL15_TILE_SIGNOFF)/report.json
+	$(MAKE) rel15-src metal15-top
+	test -f $(RECOVER15_TILE)/final.def && test -f $(METAL15_TOP)/final.def
 
 # both grades of a level side by side, each with its own log, shown after
 # $(1) level, $(2) folder of the configurations, $(3) folder of the runs
