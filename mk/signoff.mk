@@ -57,6 +57,7 @@ signoff-tile: rel20-src tile20 recover20-tile eco-src recover15-tile
 	$(call signoff_grades,tile,$(RELEASE_CONFIGS),$(RELEASE_SIGNOFF))
 
 signoff-top: signoff-tile top20 recover20-top rel15-src metal15-top
+	$(call signoff_grades,top,$(RELEASE_CONFIGS),$(RELEASE_SIGNOFF))
 
 # The 1.5 top is built on the 1.5 tile's views of that tile's sign-off
 # extraction, so a clean build signs off the 1.5 tile at 1.188 GHz before
@@ -70,7 +71,6 @@ $(addprefix $(REL15_TILE_SIGNOFF)/,report.json parasitics/SS.spef parasitics/TT.
 	$(SIGNOFF) run signoff/rel15/$(TILE_DESIGN).toml $(SIGNOFF_RUN_OPTIONS) -j $(SIGNOFF_GRADE_CORES) \
 	  --out $(REL15_TILE_SIGNOFF) > $(REL15_TILE_SIGNOFF).log 2>&1 || { tail -n 5 $(REL15_TILE_SIGNOFF).log; exit 1; }
 	tail -n 1 $(REL15_TILE_SIGNOFF).log
-	$(call signoff_grades,top,$(RELEASE_CONFIGS),$(RELEASE_SIGNOFF))
 
 # Release 1.5 as it was signed off, by name, with the checks of the ECO
 # releases. The project's other checks read the current release and stay
