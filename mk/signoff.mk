@@ -25,9 +25,8 @@ signoff:
 	$(MAKE) signoff-pending
 
 # The 1.5 DEFs that the 2.0 [frozen] tables read, each step in a make of its
-# own: in one make with the 2.0 stages, a clean build signed off the 1.5
-# tile and then went on to the 2.0 top's sign-off without building the 1.5
-# top (run release-8).
+# own and checked at the end, before any 2.0 stage: the 1.5 tile, its
+# sign-off at 1.188 GHz, and the 1.5 top on that tile's views.
 .PHONY: signoff-frozen-starts
 signoff-frozen-starts:
 	$(MAKE) eco-src recover15-tile

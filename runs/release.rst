@@ -814,3 +814,47 @@ six. The tiles' constraints did not change.
 CI (``.ci/run`` with an empty ``HOME``, which runs ``make ci``) passed on
 73b3c73 in a clean clone with an empty build folder, in 1,027 s (run
 ci-15).
+
+Release 2.0
+-----------
+
+Run release-8 is the release run of 2.0: in a clean clone with an empty
+build folder, ``make signoff`` and then ``make handoff``. It was started
+four times and has not finished.
+
+* On 498584b (22:29 UTC), stopped by hand after six minutes: commit e472cee
+  had deleted the rules of the flat timing check, so make signoff would have
+  passed it without timing anything (``runs/layout20.rst``). 34fa538
+  restores them.
+* On 34fa538 (22:36 UTC): both tile sign-offs failed ``frozen`` with
+  "there is no file build/recover15/tile/final.def". A clean build did not
+  make the 1.5 DEFs that the 2.0 ``[frozen]`` tables read; the working
+  build held them from earlier runs. f049cfd and bb71ae1 build them before
+  each level's sign-off, the 1.5 tile signed off at 1.188 GHz first,
+  because the 1.5 top is built on its views.
+* On bb71ae1 (23:02 UTC): the flow rebuilt the 1.0 to 1.4 layouts, the 1.5
+  tile and both 2.0 layouts, and every DEF has the MD5 of its release
+  (``eco/start.md5`` to ``eco/release6.md5`` for those built, and
+  ``eco/release7.md5`` for 2.0: tile ``ed7b4cc8...``, top
+  ``d6e28b8b...``). Sign-off gave, under the release bars::
+
+     SIGNOFF PASS hxe_tile-2.0: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+     SIGNOFF PASS hxe_tile-2.0-1.25ghz: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+     SIGNOFF PASS hxe_tile-1.5: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+
+  Then the 2.0 top's sign-off started before the 1.5 top was built: the
+  rule of the 1.5 tile's sign-off had been put between ``signoff-top`` and
+  its recipe line, which it took as the last line of its own recipe, and
+  ``signoff-top`` was left without one. The run was stopped at 00:08 UTC,
+  and a continuation in the same folder was stopped too once the cause was
+  clear. 5a147a0 gives the recipe back and runs the 1.5 DEFs' steps in
+  makes of their own first (``signoff-frozen-starts``).
+* On 5a147a0 (00:22 UTC): stopped after a minute, because the run takes
+  about two hours and could not end within the session; the machine ran
+  the project's checks on the working build instead (run checks20-2,
+  ``runs/layout20.rst``).
+
+So 2.0 has no release run and no hand-off, and the release-7 against
+release-8 table is not written. The figures of the 2.0 layouts, which
+release-8 rebuilt byte for byte, are in ``runs/layout20.rst`` and in the
+README, from the working build.
