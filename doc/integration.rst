@@ -9,19 +9,41 @@ top's netlist instantiates ``hxe_tile`` and flat timing of the engine reads
 both levels. Ports and registers are given in :doc:`interface`, and the
 constraints of both levels in :doc:`constraints`.
 
-This document describes release 1.5, commit cbfbb0d, whose ``ID`` reads
-0x48584504. Both levels are signed off at two speed grades, 1.188 GHz and
-1.25 GHz, by runs release-6 and release-7. Every figure below names the
-file or the run that it is read from. Figures of the top must be read again
-from the hand-off of the layout that is taped out.
+This document describes release 2.0 as it stands at commit 5a147a0, whose
+``ID`` reads 0x48584505. Release 2.0 is not yet released: its layouts are
+signed off level by level at both speed grades, 1.188 GHz and 1.25 GHz, in
+the working build (runs signoff-2.0-release-2, signoff-2.0-record-7 and
+-8), but its release run and hand-off have not been made
+(:doc:`releases`). A chip that tapes out now uses release 1.5, commit
+cbfbb0d, whose files and checksums :doc:`releases` lists. Every figure
+below names the file or the run that it is read from; a section that still
+gives a figure of release 1.5 says so.
 
-Against release 1.4 the chip reads new timing models of both levels,
-written on sign-off's extraction (`Views and reports`_). Those of 1.4 came
-from the 1.0 top and must not be used with the 1.5 layouts. The port
-budgets and the SDC files are unchanged in value, and the top's ports file
-now names the same reference register whether the engine is read with the
-tiles as blocks or flat. The files that each release replaces, with their
-checksums, are listed in :doc:`releases`.
+Release 2.0 against 1.5
+-----------------------
+
+Release 2.0 gates the clocks of the registers that hold (Nagaswaram-HXE
+specification, section Clock gating), and both levels are laid out anew in
+the 1.5 outlines. For a chip that uses 1.5:
+
+* Unchanged: the outline of both levels (tile 73.656 x 52.65 um, top
+  313.416 x 162.81 um), every port, pin shape, pin layer and pin order
+  (sign-off's ``[frozen]`` table against the 1.5 DEFs keeps ports, pins,
+  pin order and outline at both levels and grades), the port budgets and the SDC files of both grades, the clocks, resets,
+  modes and scan protocol.
+* Changed: every view and report of the hand-off (GDS, LEF, Liberty at
+  each corner, netlist, SPEF, timing, IR, power and model reports, the
+  shift simulation, the spare cell tables). The manifest gives each
+  file's SHA-256 and :doc:`releases` lists which files were replaced.
+* ``ID`` reads 0x48584505. Registers behave as in 1.5 at every port on
+  every bench case (``make check-gating-ports``), so software is unchanged.
+* Power: the top with eight tiles and 16 SRAMs draws 100.88 mW in func
+  at 1.188 GHz (1.5: 132.49 mW) and 105.98 mW at 1.25 GHz (1.5:
+  139.25 mW), from sign-off's power check in runs signoff-2.0-record-7
+  and -8. The chip's
+  supply budget and the combined IR use the new figures (`Speed grades`_).
+* The clock insertion delays of the top's models change with its new clock
+  tree (`Clocks`_); the chip's tree must be balanced to the 2.0 figures.
 
 Views and reports
 -----------------
@@ -634,8 +656,8 @@ are written by ``scripts/grade_sdc.py`` from the grade's sign-off modes
 The power is drawn from ``VDD`` and returned on ``VSS``, so both rails carry
 the same current. The SRAMs count at 2.63 mW each at 1.25 GHz (2.5 mW at
 1.188 GHz), from ``power.macro_mw`` of ``signoff/hxe_top.grade125.limits.toml``.
-The figures of release 1.5 below come from run release-7, and those of the
-power report from run release-6.
+The figures of 2.0 below come from runs signoff-2.0-record-7 and -8 and
+checks20-2 in the working build, those of 1.5 from run release-7.
 
 .. list-table::
    :header-rows: 1
@@ -646,27 +668,30 @@ power report from run release-6.
      - made by
    * - power of the top with eight tiles and 16 SRAMs, func at TT, on
        ``VDD`` and ``VSS`` alike
-     - 132.49 mW
-     - 139.25 mW
+     - 100.88 mW (1.5: 132.49 mW)
+     - 105.98 mW (1.5: 139.25 mW)
      - sign-off's power check of ``hxe_top`` and ``hxe_top_1.25ghz``
    * - engine power, func, shift and capture at TT
-     - 133.5, 73.3, 104.3 mW
-     - 140.4, 77.0, 109.7 mW
+     - 101.6, 73.4, 104.5 mW (1.5: 133.5, 73.3, 104.3 mW)
+     - 106.8, 77.1, 109.9 mW (1.5: 140.4, 77.0, 109.7 mW)
      - ``make power-report``, ``hxe_top/power/power_report.rpt`` and
        ``power_report_1.25ghz.rpt``
    * - static drop of the top, func, ``VDD`` / ``VSS`` (limit 2.0%)
-     - 1.678% / 1.098%
-     - 1.764% / 1.154%
-     - ir check of ``hxe_top`` and ``hxe_top_1.25ghz``
+     - 1.65% / 1.07%
+     - 1.73% / 1.12%
+     - ir solve of ``hxe_top`` and ``hxe_top_1.25ghz`` in sign-off
    * - static drop of the tile, func, ``VDD`` / ``VSS`` (limit 0.4%)
-     - 0.282% / 0.311%
-     - 0.296% / 0.327%
-     - ir check of ``hxe_tile`` and ``hxe_tile_1.25ghz``
+     - 0.21% / 0.23%
+     - 0.22% / 0.24%
+     - ir solve of ``hxe_tile`` and ``hxe_tile_1.25ghz`` in sign-off
    * - combined drop, ``VDD`` / ``VSS`` (limit 3%)
-     - 2.450% / 1.763%
-     - 2.575% / 1.850%
+     - 2.325% / 1.625%
+     - 2.438% / 1.700%
      - ``make check-combined-ir`` and ``make check-combined-ir-1.25ghz``,
        ``ir/combined_ir.rpt`` and ``ir/combined_ir_1.25ghz.rpt``
+
+The per-level drops are those that the combined check reads, to the
+precision of its report.
 
 At 1.25 GHz the combined drop is judged at 1.25 times the worse of
 function at 1.25 GHz, on sign-off's solve of the sustained run at that
@@ -678,8 +703,9 @@ Power
 -----
 
 ``make power-report`` reports the power of each release named in
-``POWER_RELEASES`` (``mk/power.mk``), 1.4 before and 1.5 after the second
-power recovery, at each grade of ``POWER_GRADES``, in
+``POWER_RELEASES`` (``mk/power.mk``), 2.0 in this release, against 1.5,
+whose report is kept from run release-7 (``runs/power/release15*.json``),
+at each grade of ``POWER_GRADES``, in
 ``build/power/RELEASE/power_report.rpt`` at 1.188 GHz and
 ``build/power/RELEASE_1.25ghz/power_report.rpt`` at 1.25 GHz, with every
 figure in ``power_report.json``. It compares the two releases at each grade
@@ -687,7 +713,7 @@ in ``build/power/power_compare.rpt`` and ``power_compare_1.25ghz.rpt``.
 ``make handoff`` copies the reports of the last release and the
 comparisons into ``hxe_top/power``. Each release has its own tile and top
 folders, sign-off folder and activity files in ``mk/power.mk``. The figures
-of 1.5 at both grades are in `Speed grades`_, and those of earlier releases
+of 2.0 at both grades are in `Speed grades`_, and those of earlier releases
 in :doc:`releases`.
 
 The timer computes the power in ``scripts/power_report.tcl``, in one
@@ -775,8 +801,8 @@ the base layers are made can be made in metal and vias. Each group holds
 one scan flop, two inverters, a buffer, two NAND2, a NOR2, an AOI21, an
 OAI21, an XOR2 and a 2-to-1 multiplexer (an ``AO22x1`` with its select
 inverter), all RVT, with a tie-low cell that holds every input of the
-group. Outputs are open. The tile holds 30 groups (390 cells) and the top
-123 (1,599 cells), so the engine holds 363. Every logic cell lies within
+group. Outputs are open. In release 2.0 the tile holds 30 groups (390
+cells) and the top 173 (2,249 cells), so the engine holds 413. Every logic cell lies within
 15.1 um of a spare of each kind in the tile, the reach that
 Nagaswaram-HXE specification, section Spare cells, derives from the wire
 delay that a fix can afford, and within 13.6 um at the top, the reach of
@@ -843,25 +869,29 @@ SRAM macros are outside the scope of such a fix.
 Known limits
 ------------
 
-Both levels of release 1.5 (commit cbfbb0d) are signed off by run
-release-6, ``make signoff`` in a clean checkout of commit 11cc535, which
-differs from cbfbb0d in the hand-off manifest's quoting alone, with
-sign-off under the release bars at both grades. It ended with ``SIGNOFF
-PASS`` at both levels and both grades, and every check of ``make signoff``
-passed. Run release-6b made the hand-off on cbfbb0d. The limits below
-refer to that commit. Its RTL is that of
-commit 8bcd5a2 with ``eco/coef_reset_rtl.patch``,
-``eco/revision/revision_rtl.patch``,
-``eco/release14/revision_03_rtl.patch`` and
-``eco/release15/revision_04_rtl.patch`` applied.
+Both levels of the 2.0 layouts (commit 5a147a0, DEFs of
+``eco/release7.md5``) end in ``SIGNOFF PASS`` at both grades in the working
+build: the tile under the release bars (signoff-2.0-release-2), the top in
+its recording runs (signoff-2.0-record-7 and -8), which apply every check
+but the comparison with the record that they write. The limits below refer
+to that commit. Its RTL is ``build/rel20/src``: the 1.5 RTL (commit
+8bcd5a2 with ``eco/coef_reset_rtl.patch``,
+``eco/revision/revision_rtl.patch``, ``eco/release14/revision_03_rtl.patch``
+and ``eco/release15/revision_04_rtl.patch``) with the patches of
+``eco/release20/``.
 
 The outline goals of the limits, 3,900 um2 for the tile and 51,100 um2 for
-the top, pass in release-6 at 3,878 um2 and 51,027 um2, the outlines of
-release 1.0.
+the top, pass at 3,878 um2 and 51,027 um2, the outlines of release 1.0.
+The tile fills 68.9% of its core, above the plan's 68.2%
+(``signoff/pending``), which leaves less room than 1.5 for a later change
+that adds cells.
 
-The top's setup slack at 1.25 GHz is 3.3 ps. The recovery took back every
-cell that no path needs faster, to a floor of 8 ps in its own timing, so
-paths near the worst have little room for a later fix at that grade.
+The top's setup slack at 1.25 GHz is 9.4 ps alone and 4.7 ps flat (runs
+signoff-2.0-record-8 and checks20-2), after a recovery that took back every cell that no path needs
+faster, so paths near the worst have little room for a later fix at that
+grade. Timed with the layout tool's joint reading of inputs that switch
+together, which sign-off leaves out, the flat engine misses at 1.25 GHz on
+the sequencer's full-adder paths (``make flat-timing-joint``, a record).
 
 ``fakeregfile_128x64`` has a typical view only, which stands in at every
 corner and is derated by 10% instead of 5%. Timing through the bank SRAMs
@@ -884,16 +914,20 @@ reports list these arcs apart, without judging them.
 
 Some checks pass on evidence short of a proof:
 
-* The mutant checks of both levels meet their bars with survivors: at the
-  tile 91 and 102, which rewrite the last written coefficient into its own
-  word and are caught only by the tile's extra bench, which does not count
-  at a release, and at the top 8, 11, 22, 95, 102, 103 and 109, which no
-  stimulus allowed by the specification shows at a port. Each is listed with its reason in
-  Nagaswaram-HXE verification, section Known limits of the bench.
+* The mutant checks of both levels meet their bars with survivors. In the
+  2.0 draw the tile's survivor is 91 (``cfg_valid_q`` inverted, the fault
+  of "Coefficient write decode" that only the tile's extra bench catches)
+  and the top's are 6, 9, 12, 95, 102 and 103 (run signoff-2.0-record-7). The reasons in
+  Nagaswaram-HXE verification, section Known limits of the bench, were
+  written for the 1.x draws; the 2.0 top survivors were matched to them by
+  their text only (a coefficient write decode, a write enable under
+  ``scan_en``, the test clock's shift enable, a release condition and a
+  bank's write side), not by a new analysis of each.
 * The rtl check proves most compare points and rests on 20,000 random
   cycles for the rest: at the top 1,058 of 40,096 (the write data bits of
-  bank 9's SRAM), at the tile 564 of 7,648 (bits of the lanes' horizontal
-  products), in release-2 to release-6.
+  bank 9's SRAM; 1,057 of 40,096 in 2.0), at the tile 564 of 7,648 (bits
+  of the lanes' horizontal products; 564 of 7,651 in 2.0), in release-2 to
+  release-7 and in runs signoff-2.0-release-2 and signoff-2.0-record-7.
 * The top's four crossing entries of scheme ``other`` and two of scheme
   ``static`` are taken on their written reasons, and so are the six-cycle
   paths on the internal scan enable. They are checked only by the bench's

@@ -1,11 +1,13 @@
 Nagaswaram-HXE releases
 =======================
 
-Release 1.0 is built from ``rtl/``. Every later release is an ECO on the
-routed layouts of the release before it, so ``make signoff`` rebuilds the
-1.0 layouts and then each release in turn, and checks the final DEFs of
-each against the MD5s of its release before the next stage starts from
-them. Each release's sign-off configurations have a folder and names of
+Release 1.0 is built from ``rtl/``. Releases 1.1 to 1.5 are ECOs on the
+routed layouts of the release before, so their targets rebuild the 1.0
+layouts and then each release in turn, and check the final DEFs of each
+against the MD5s of its release before the next stage starts from them.
+Release 2.0 is a new layout of new RTL in the 1.5 outline and pins, and
+``make signoff`` builds it (and the 1.5 DEFs that its ``[frozen]`` tables
+compare with). Each release's sign-off configurations have a folder and names of
 their own, and read their release's rows of ``runs/signoff.csv``
 (``scripts/release_records.py``), so ``make signoff-1.0`` to ``make
 signoff-1.5`` judge each release as it was released. ``make
@@ -72,6 +74,14 @@ in ``runs/release.rst``.
      - ``signoff/rel15``
      - ``eco/release6.md5``
      - release-6, release-6b, release-7
+   * - 2.0 (not released)
+     - 5a147a0, a candidate
+     - 0x48584505
+     - no
+     - 1.188 GHz and 1.25 GHz
+     - ``signoff/rel20``
+     - ``eco/release7.md5``
+     - not yet: release-8 did not finish
 
 Release 1.0
 -----------
@@ -2019,28 +2029,65 @@ it are the same (``make release-inputs``).
 Release 2.0
 -----------
 
-Release 2.0 has not been released. It is an RTL change after the freeze,
-for power: ``eco/release20/`` patches the 1.5 copy with functional clock
-gates on the register groups that hold (10 in each tile, 55 in the spine)
-and sets the revision field to 0x05 (``ID`` 0x48584505). ``mk/release20.mk``
-builds the copy (``build/rel20/src``) and its design descriptions.
+Release 2.0 is not released. Its candidate is commit 5a147a0, whose
+layouts are signed off level by level in the working build
+(``runs/layout20.rst``), but whose release run, release-8, did not finish
+(``runs/release.rst``). It is an RTL change after the freeze, for power (Nagaswaram-HXE specification, section
+Clock gating): ``eco/release20/`` patches the 1.5 copy with functional
+clock gates on the register groups that hold (10 in each tile on 1,444 of
+its 2,496 flops, 55 in the spine) and sets the revision field to 0x05
+(``ID`` 0x48584505). ``mk/release20.mk`` builds the copy
+(``build/rel20/src``) and its design descriptions. ``runs/clock_gating.rst``
+gives the table from which the groups were chosen.
 
 The layouts are new. ``mk/flow20.mk`` runs the stages of 1.0 in a make of
 their own on the 2.0 copy, at the 1.25 GHz grade's constraints and in the
 tile outline of 1.0 to 1.5 (187 rows of 1,324 sites), so the top's outline
-and every pin stay those of 1.5. ``mk/stages20.mk`` adds the spare groups
-of the 1.3 plan (the tile's 12 um grid, and the top's 12 um grid that 1.4
-completed), a speed pass a mode at the grade, and the recovery of 1.5 with
-every swap timed in every mode and the layout tool's joint reading. The
-configurations in ``signoff/rel20`` keep ports, pins, pin order and
-outline against the 1.5 DEFs (``[frozen]``), and set the power goals
-(tile 6.0 mW, top 124.0 mW at 1.188 GHz) and the leakage goals of the
-first 2.0 layouts (tile 0.0069 mW, top 2.0733 mW, from runs
-signoff-2.0-record-1 and -3, rounded up to 0.1 uW).
+and every pin stay those of 1.5. The top's stages may use the kit's hold
+buffers. ``mk/stages20.mk`` adds the spare groups (the tile's 12 um grid
+with 30 groups, and the top's 12 um grid with 172 groups and one more from
+1.4's completion stage), a speed pass a mode at the grade, and the recovery
+of 1.5 with every swap timed in every mode and the layout tool's joint
+reading. The configurations in ``signoff/rel20`` keep ports, pins, pin
+order and outline against the 1.5 DEFs (``[frozen]``), and set the power
+goals (tile 6.0 mW, top 124.0 mW at 1.188 GHz) and the leakage goals of the
+released layouts (tile 0.0069 mW from 6.82 uW in run signoff-2.0-record-1,
+top 2.0722 mW from 2.07217 mW in run signoff-2.0-record-7, each rounded up
+to 0.1 uW). The DEFs' MD5s are in ``eco/release7.md5``. The layouts, their
+sign-off runs and checks are recorded in ``runs/layout20.rst``, and the
+release run in ``runs/release.rst``.
 
-``make signoff`` builds and judges 2.0, and ``make signoff-1.5`` judges
-1.5 with the checks of the ECO releases. The first 2.0 layouts and their
-sign-off and checks are recorded in ``runs/layout20.rst``. Three targets
-stand open in ``signoff/pending`` (tile utilization, the spine's
-hold-buffer share and the top's spare reach), so 2.0 has no release run
-yet, and its hand-off is not given here.
+Run release-8 (``runs/release.rst``) was started four times in clean
+clones. The third, on bb71ae1, rebuilt the 1.0 to 1.4 layouts, the 1.5
+tile and both 2.0 layouts to the MD5s of ``eco/start.md5`` to
+``eco/release5.md5``, ``eco/release6.md5`` (the 1.5 tile) and
+``eco/release7.md5``, and gave ``SIGNOFF PASS`` for the 2.0 tile at both
+grades and the 1.5 tile at 1.188 GHz under the release bars, before a
+misplaced recipe line stopped it. The fourth, on 5a147a0, was stopped at
+its start because it could not end within the session. The 2.0 hand-off
+has not been made, so its files and checksums are not listed here.
+
+For a chip that uses 1.5, the outline, the pins and their order, the port
+budgets and the SDC files are unchanged, and every view, extraction,
+netlist, timing model and power figure is new (Nagaswaram-HXE integration,
+section Release 2.0 against 1.5).
+
+The tile's utilization in the 1.5 outline, 68.9% against the plan's 68.2%,
+stands open in ``signoff/pending`` after three attempts
+(``runs/layout20.rst``, util20-1 to -3).
+
+``make signoff-1.0`` to ``signoff-1.5`` were not run on the 2.0 commit,
+and they are not shown to be unaffected. ``make release-inputs`` lists
+what each reads that changed since the commit where it last passed (28 to
+36 files and 27 to 92 command lines each, ``build/release_inputs``): make
+files, ``tools/tools.mk``, ``scripts/rev_design.py``, the tile's floorplan
+script and settings, the scan stitch, and ``runs/signoff.csv`` (new rows
+only). Not changed since cbfbb0d: every 1.x configuration, limit and
+mode file in ``signoff/`` (only ``signoff/rel20``, ``signoff/rehearsal``
+and ``signoff/pending`` differ), the 1.x rows of ``runs/signoff.csv``, and
+every constraint file. In the third start of run release-8 the flow
+rebuilt the 1.0 to 1.4 layouts to the MD5s of their releases and the 1.5
+tile to that of ``eco/release6.md5`` (the 1.5 top was not built), and the
+1.5 tile passed sign-off under the release bars at 1.188 GHz (``SIGNOFF
+PASS hxe_tile-1.5``), which a clean build runs because the 1.5 top is built
+on that tile's views.

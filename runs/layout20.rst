@@ -338,3 +338,21 @@ sign-off views, which a macro now writes for each release with the same
 variables. That macro first named the 1.5 tile's folder before
 ``mk/recover15.mk`` defined it, which would have left a clean ``make
 signoff-1.5`` without a rule for those views; b1893e6 fixes it.
+
+checks20-2: the project's checks on layout20-4
+----------------------------------------------
+
+``make -k -j 3 RELEASE_SIGNOFF=build/signoff/rec20`` of every check of
+``make signoff`` but the rehearsal (run rehearsal-7 covers it), then
+``make signoff-pending``, in the working build at commit 5a147a0, on the
+tile's runs signoff-2.0-release-2 and the top's signoff-2.0-record-7 and
+-8 (``build/signoff/rec20``, the tile's runs linked into it). Exit 0. Flat
+timing +29.74 / +4.69 ps, hold +8.80 ps; joint reading +29.74 / -7.96 ps
+(a record); timing gap and models pass (tile 1.66 ps, top 3.23 ps);
+combined IR VDD 2.325 / 2.438%, VSS 1.625 / 1.700%; hold buffers 2.18 /
+7.61 / 3.84%; SLVT 0.00 / 0.01 / 0.00%; chains 624 and 706 flops, two
+tiles per edge; spare reach 14.53 and 13.50 um; ports equal to 1.5 in 12
+of 12 cases; gated clock at most 0.80% of held cycles; ID 0x48584505;
+power report engine func / shift / capture 101.6 / 73.4 / 104.5 mW at
+1.188 GHz and 106.8 / 77.1 / 109.9 mW at 1.25 GHz. ``check-final-floorplan``
+printed its miss under ``signoff/pending`` (68.9% against 68.2%).
