@@ -72,8 +72,8 @@ $(addprefix $(REL15_TILE_SIGNOFF)/,report.json parasitics/SS.spef parasitics/TT.
 	tail -n 1 $(REL15_TILE_SIGNOFF).log
 
 # Release 1.5 as it was signed off, by name, with the checks of the ECO
-# releases. The project's other checks read the current release and stay
-# with make signoff.
+# releases and the 1.5 gating table. The project's other checks read the
+# current release and stay with make signoff.
 signoff-1.5: signoff-top-1.5
 	$(MAKE) -k -j $(SIGNOFF_SCRIPT_JOBS) signoff-scripts-1.x
 
@@ -99,7 +99,7 @@ SIGNOFF_SCRIPTS = checks project-final-checks check-shift-tile check-shift-tile-
   check-spare-reach-tile check-spare-reach-top check-spare-reach-wrong check-metal-eco-wrong spare-figures-tile spare-figures-top \
   check-rel20-bench check-rel20-bench-wrong check-rel20-revision check-rel20-revision-wrong \
   check-rehearsal check-rehearsal-wrong check-timing-gap check-timing-gap-wrong check-models check-models-wrong \
-  gating-table gating-table-wrong check-clock-gates check-clock-gates-wrong \
+  check-clock-gates check-clock-gates-wrong \
   check-gating-ports check-gating-ports-wrong check-gated-clock check-gated-clock-wrong gating-mutants \
   check-reg-port check-reg-port-wrong flat-timing-joint signoff-pending-wrong
 
@@ -134,8 +134,10 @@ signoff-pending-wrong:
 	grep -x 'FAIL pending: check-absent ended without a verdict of its own' $(PENDING_OUT)/wrong_absent.txt
 
 # the checks of the ECO releases on their own builds, which make signoff-1.5
-# runs after its sign-off
-signoff-scripts-1.x: check-coef-reset check-coef-reset-tile check-coef-reset-top eq-recovery-tile check-vt-pairs-wrong \
+# runs after its sign-off, and the table of 1.5's register groups from which
+# the 2.0 gates were chosen (runs/clock_gating_table.rst), which reads the
+# 1.5 sign-off runs of both levels at both grades that signoff-top-1.5 makes
+signoff-scripts-1.x: gating-table gating-table-wrong check-coef-reset check-coef-reset-tile check-coef-reset-top eq-recovery-tile check-vt-pairs-wrong \
   eco-tile check-rev-synth check-rev-synth-wrong check-revision check-revision-top check-revision-top-wrong \
   check-rel14-synth check-rel14-synth-wrong check-rel14-revision check-rel14-revision-wrong \
   check-rel14-revision-top check-rel14-revision-top-wrong \
