@@ -1112,6 +1112,12 @@ of release 1.5 and to the loads of their groups. They read the 1.5 copy
 copy through ``GATED_SRC``) and write to ``build/gated``. The rules are in
 ``mk/gating_checks.mk``.
 
+The table of 1.5's register groups from which the gates were chosen
+(``make gating-table``, ``runs/clock_gating.rst``) reads the 1.5 sign-off
+runs of both levels at both grades. ``make signoff-1.5`` makes those runs,
+so it runs the table and ``make gating-table-wrong`` after them;
+``make signoff``, which signs off 1.5's tile at 1.188 GHz only, does not.
+
 Port comparison
 ~~~~~~~~~~~~~~~
 

@@ -9,15 +9,14 @@ top's netlist instantiates ``hxe_tile`` and flat timing of the engine reads
 both levels. Ports and registers are given in :doc:`interface`, and the
 constraints of both levels in :doc:`constraints`.
 
-This document describes release 2.0 as it stands at commit 5a147a0, whose
-``ID`` reads 0x48584505. Release 2.0 is not yet released: its layouts are
-signed off level by level at both speed grades, 1.188 GHz and 1.25 GHz, in
-the working build (runs signoff-2.0-release-2, signoff-2.0-record-7 and
--8), but its release run and hand-off have not been made
-(:doc:`releases`). A chip that tapes out now uses release 1.5, commit
-cbfbb0d, whose files and checksums :doc:`releases` lists. Every figure
-below names the file or the run that it is read from; a section that still
-gives a figure of release 1.5 says so.
+This document describes release 2.0, commit 81cb74c, whose ``ID`` reads
+0x48584505. Both levels are signed off at both speed grades, 1.188 GHz and
+1.25 GHz, under the release bars in run release-8, which built them in a
+clean clone with an empty build folder and made the hand-off that this
+document lists (``runs/release.rst``). The files and checksums of the
+earlier releases are in :doc:`releases`. Every figure below names the file
+or the run that it is read from; a section that still gives a figure of
+release 1.5 says so.
 
 Release 2.0 against 1.5
 -----------------------
@@ -33,14 +32,13 @@ the 1.5 outlines. For a chip that uses 1.5:
   modes and scan protocol.
 * Changed: every view and report of the hand-off (GDS, LEF, Liberty at
   each corner, netlist, SPEF, timing, IR, power and model reports, the
-  shift simulation, the spare cell tables). The manifest gives each
-  file's SHA-256 and :doc:`releases` lists which files were replaced.
+  shift simulation, the spare cell tables). `Files of release 2.0`_ gives
+  each file's checksum and whether it was replaced.
 * ``ID`` reads 0x48584505. Registers behave as in 1.5 at every port on
   every bench case (``make check-gating-ports``), so software is unchanged.
 * Power: the top with eight tiles and 16 SRAMs draws 100.88 mW in func
   at 1.188 GHz (1.5: 132.49 mW) and 105.98 mW at 1.25 GHz (1.5:
-  139.25 mW), from sign-off's power check in runs signoff-2.0-record-7
-  and -8. The chip's
+  139.25 mW), from sign-off's power check in run release-8. The chip's
   supply budget and the combined IR use the new figures (`Speed grades`_).
 * The clock insertion delays of the top's models change with its new clock
   tree (`Clocks`_); the chip's tree must be balanced to the 2.0 figures.
@@ -129,6 +127,401 @@ than the layout that it describes.
 
 Every report begins with the command, the commit, the layouts (with a
 SHA-256 prefix of each DEF) and the sign-off runs that it was made from.
+
+Files of release 2.0
+~~~~~~~~~~~~~~~~~~~~
+
+The hand-off of run release-8 holds the files below, each with the first
+16 digits of its SHA-256 (the whole digest, the commit and the command that
+made each are in ``MANIFEST.txt``, kept as
+``runs/excerpts/release8_manifest.txt``). Against the hand-off of 1.5 (run
+release-6b, ``runs/excerpts/release6_manifest.txt``), 102 files are
+replaced and 23 unchanged, and none is new. The unchanged files are those
+of ``sdc/``: the constraints of both levels and grades are those of 1.5.
+The table is written by ``make handoff-changes``
+(``scripts/handoff_changes.py``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - 2.0
+     - SHA-256 in 81cb74c (first 16 digits)
+   * - ``hxe_tile/hxe_tile.gds``
+     - replaced
+     - ``61308dc04a1bb521``
+   * - ``hxe_tile/hxe_tile.lef``
+     - replaced
+     - ``d6075582a8bdcaa9``
+   * - ``hxe_tile/hxe_tile.odb``
+     - replaced
+     - ``6f22b68954c93350``
+   * - ``hxe_tile/hxe_tile.v``
+     - replaced
+     - ``55da16ee8b0b7002``
+   * - ``hxe_tile/hxe_tile_ff.lib``
+     - replaced
+     - ``dc76e774957cc042``
+   * - ``hxe_tile/hxe_tile_ff.spef``
+     - replaced
+     - ``12abd1809cbd03bc``
+   * - ``hxe_tile/hxe_tile_scan_chains.rpt``
+     - replaced
+     - ``99c19fcc5c6927df``
+   * - ``hxe_tile/hxe_tile_spare_cells.tsv``
+     - replaced
+     - ``a240220e4a6a94e7``
+   * - ``hxe_tile/hxe_tile_ss.lib``
+     - replaced
+     - ``4ab79eefc2685681``
+   * - ``hxe_tile/hxe_tile_ss.spef``
+     - replaced
+     - ``12abd1809cbd03bc``
+   * - ``hxe_tile/hxe_tile_tt.lib``
+     - replaced
+     - ``e23f8cf6a95ccafc``
+   * - ``hxe_tile/hxe_tile_tt.spef``
+     - replaced
+     - ``12abd1809cbd03bc``
+   * - ``hxe_tile/ir/hxe_tile_capture_ir.png``
+     - replaced
+     - ``1d94e2ccf8569ef2``
+   * - ``hxe_tile/ir/hxe_tile_capture_ir.rpt``
+     - replaced
+     - ``60396e88ba855415``
+   * - ``hxe_tile/ir/hxe_tile_capture_ir_1.25ghz.png``
+     - replaced
+     - ``17198b938d207058``
+   * - ``hxe_tile/ir/hxe_tile_capture_ir_1.25ghz.rpt``
+     - replaced
+     - ``c0f96c32add2d848``
+   * - ``hxe_tile/ir/hxe_tile_func_ir.png``
+     - replaced
+     - ``ee046376a26ddf47``
+   * - ``hxe_tile/ir/hxe_tile_func_ir.rpt``
+     - replaced
+     - ``d2872f19c1f013c4``
+   * - ``hxe_tile/ir/hxe_tile_func_ir_1.25ghz.png``
+     - replaced
+     - ``40aad5fbb357be14``
+   * - ``hxe_tile/ir/hxe_tile_func_ir_1.25ghz.rpt``
+     - replaced
+     - ``ead66970ff994050``
+   * - ``hxe_tile/ir/hxe_tile_shift_ir.png``
+     - replaced
+     - ``f222eb8023c68b46``
+   * - ``hxe_tile/ir/hxe_tile_shift_ir.rpt``
+     - replaced
+     - ``fe5bef44b04f7acb``
+   * - ``hxe_tile/ir/hxe_tile_shift_ir_1.25ghz.png``
+     - replaced
+     - ``aef8b210bc8fbcd4``
+   * - ``hxe_tile/ir/hxe_tile_shift_ir_1.25ghz.rpt``
+     - replaced
+     - ``c24c697030547391``
+   * - ``hxe_tile/sdc/hxe_grade.tcl``
+     - unchanged
+     - ``08da26c8ef9ca1a5``
+   * - ``hxe_tile/sdc/hxe_tile_capture.sdc``
+     - unchanged
+     - ``152c7705a4401476``
+   * - ``hxe_tile/sdc/hxe_tile_capture_1.188ghz.sdc``
+     - unchanged
+     - ``7a21c22d60aea29c``
+   * - ``hxe_tile/sdc/hxe_tile_capture_1.25ghz.sdc``
+     - unchanged
+     - ``dcac60dba922d732``
+   * - ``hxe_tile/sdc/hxe_tile_func.sdc``
+     - unchanged
+     - ``834ad63c5abb83a1``
+   * - ``hxe_tile/sdc/hxe_tile_func_1.188ghz.sdc``
+     - unchanged
+     - ``dcfe5d2297d5d428``
+   * - ``hxe_tile/sdc/hxe_tile_func_1.25ghz.sdc``
+     - unchanged
+     - ``ea289aa124fc157f``
+   * - ``hxe_tile/sdc/hxe_tile_ports.tcl``
+     - unchanged
+     - ``50a991e49b18069d``
+   * - ``hxe_tile/sdc/hxe_tile_shift.sdc``
+     - unchanged
+     - ``73142d103c4d3ca3``
+   * - ``hxe_tile/sdc/hxe_tile_shift_1.188ghz.sdc``
+     - unchanged
+     - ``e3eba072bd96e6e8``
+   * - ``hxe_tile/sdc/hxe_tile_shift_1.25ghz.sdc``
+     - unchanged
+     - ``9f506654e9c18e1d``
+   * - ``hxe_tile/timing/hxe_tile_capture_FF.rpt``
+     - replaced
+     - ``6edfecac9a3ec991``
+   * - ``hxe_tile/timing/hxe_tile_capture_FF_1.25ghz.rpt``
+     - replaced
+     - ``c5b9baa18563a658``
+   * - ``hxe_tile/timing/hxe_tile_capture_SS.rpt``
+     - replaced
+     - ``38682b92d24db9c9``
+   * - ``hxe_tile/timing/hxe_tile_capture_SS_1.25ghz.rpt``
+     - replaced
+     - ``d214c536217b9d25``
+   * - ``hxe_tile/timing/hxe_tile_func_FF.rpt``
+     - replaced
+     - ``d82539659a71ff86``
+   * - ``hxe_tile/timing/hxe_tile_func_FF_1.25ghz.rpt``
+     - replaced
+     - ``5e4bb57bb9537bc7``
+   * - ``hxe_tile/timing/hxe_tile_func_SS.rpt``
+     - replaced
+     - ``8bdc6972619fd10d``
+   * - ``hxe_tile/timing/hxe_tile_func_SS_1.25ghz.rpt``
+     - replaced
+     - ``1688c6d46b81275f``
+   * - ``hxe_tile/timing/hxe_tile_models_ff.rpt``
+     - replaced
+     - ``4e01171ace035c6f``
+   * - ``hxe_tile/timing/hxe_tile_models_ss.rpt``
+     - replaced
+     - ``a19231368542ee4b``
+   * - ``hxe_tile/timing/hxe_tile_models_tt.rpt``
+     - replaced
+     - ``829e493269db550d``
+   * - ``hxe_tile/timing/hxe_tile_shift_FF.rpt``
+     - replaced
+     - ``a2959bf804acab40``
+   * - ``hxe_tile/timing/hxe_tile_shift_FF_1.25ghz.rpt``
+     - replaced
+     - ``d5f86f7b12feb561``
+   * - ``hxe_tile/timing/hxe_tile_shift_SS.rpt``
+     - replaced
+     - ``2705ab5225782ef9``
+   * - ``hxe_tile/timing/hxe_tile_shift_SS_1.25ghz.rpt``
+     - replaced
+     - ``28b94a7917e2c2ad``
+   * - ``hxe_top/hxe_top.gds``
+     - replaced
+     - ``1e93cbbbe95a402f``
+   * - ``hxe_top/hxe_top.lef``
+     - replaced
+     - ``9e62cc9fd7b2bbab``
+   * - ``hxe_top/hxe_top.odb``
+     - replaced
+     - ``b9abc0979f83d9bc``
+   * - ``hxe_top/hxe_top.v``
+     - replaced
+     - ``48e1166cb3f0ec1b``
+   * - ``hxe_top/hxe_top_ff.lib``
+     - replaced
+     - ``6ad9d49d380ce5bf``
+   * - ``hxe_top/hxe_top_ff.spef``
+     - replaced
+     - ``89ad655a2b643157``
+   * - ``hxe_top/hxe_top_scan_chains.rpt``
+     - replaced
+     - ``5f9d7532fc8b003d``
+   * - ``hxe_top/hxe_top_spare_cells.tsv``
+     - replaced
+     - ``b220684d7e14dedb``
+   * - ``hxe_top/hxe_top_ss.lib``
+     - replaced
+     - ``94b8641cbcd35333``
+   * - ``hxe_top/hxe_top_ss.spef``
+     - replaced
+     - ``89ad655a2b643157``
+   * - ``hxe_top/hxe_top_tt.lib``
+     - replaced
+     - ``233e9a90bcffa0f9``
+   * - ``hxe_top/hxe_top_tt.spef``
+     - replaced
+     - ``89ad655a2b643157``
+   * - ``hxe_top/ir/combined_ir.rpt``
+     - replaced
+     - ``7df5bdfd611d4841``
+   * - ``hxe_top/ir/combined_ir_1.25ghz.rpt``
+     - replaced
+     - ``6b0881a5a499c846``
+   * - ``hxe_top/ir/hxe_top_capture_ir.png``
+     - replaced
+     - ``f3fe91230e4928d1``
+   * - ``hxe_top/ir/hxe_top_capture_ir.rpt``
+     - replaced
+     - ``7beca38ea5ba940c``
+   * - ``hxe_top/ir/hxe_top_capture_ir_1.25ghz.png``
+     - replaced
+     - ``28f88fd0e1328dc0``
+   * - ``hxe_top/ir/hxe_top_capture_ir_1.25ghz.rpt``
+     - replaced
+     - ``68a44c159f923d33``
+   * - ``hxe_top/ir/hxe_top_func_ir.png``
+     - replaced
+     - ``476f719ca73d88e2``
+   * - ``hxe_top/ir/hxe_top_func_ir.rpt``
+     - replaced
+     - ``47bc4b1e15406971``
+   * - ``hxe_top/ir/hxe_top_func_ir_1.25ghz.png``
+     - replaced
+     - ``7ca9117b08358487``
+   * - ``hxe_top/ir/hxe_top_func_ir_1.25ghz.rpt``
+     - replaced
+     - ``c568f0b47fd7a515``
+   * - ``hxe_top/ir/hxe_top_shift_ir.png``
+     - replaced
+     - ``b8ee2808a544ac80``
+   * - ``hxe_top/ir/hxe_top_shift_ir.rpt``
+     - replaced
+     - ``0911bd01fb5c530d``
+   * - ``hxe_top/ir/hxe_top_shift_ir_1.25ghz.png``
+     - replaced
+     - ``041b51eaa19f223e``
+   * - ``hxe_top/ir/hxe_top_shift_ir_1.25ghz.rpt``
+     - replaced
+     - ``91ae520d13a42683``
+   * - ``hxe_top/power/power_compare.rpt``
+     - replaced
+     - ``dbe64bfde1043398``
+   * - ``hxe_top/power/power_compare_1.25ghz.rpt``
+     - replaced
+     - ``9fb2ab2444e9eb07``
+   * - ``hxe_top/power/power_report.json``
+     - replaced
+     - ``75abefc64f54f6d4``
+   * - ``hxe_top/power/power_report.rpt``
+     - replaced
+     - ``2b345ce2a5715415``
+   * - ``hxe_top/power/power_report_1.25ghz.json``
+     - replaced
+     - ``7432d714c8ff465a``
+   * - ``hxe_top/power/power_report_1.25ghz.rpt``
+     - replaced
+     - ``92c8329250e6e3eb``
+   * - ``hxe_top/scan/shift_capture.log``
+     - replaced
+     - ``ae138ec5188e018d``
+   * - ``hxe_top/scan/shift_summary.rpt``
+     - replaced
+     - ``0a871eec1d748ec4``
+   * - ``hxe_top/scan/shift_tile.log``
+     - replaced
+     - ``9084387a2347143d``
+   * - ``hxe_top/scan/shift_top.log``
+     - replaced
+     - ``33e96166629a0763``
+   * - ``hxe_top/sdc/hxe_grade.tcl``
+     - unchanged
+     - ``08da26c8ef9ca1a5``
+   * - ``hxe_top/sdc/hxe_top_capture.sdc``
+     - unchanged
+     - ``4452f2eab865e6c0``
+   * - ``hxe_top/sdc/hxe_top_capture_1.188ghz.sdc``
+     - unchanged
+     - ``5b6970dda80f4b2a``
+   * - ``hxe_top/sdc/hxe_top_capture_1.25ghz.sdc``
+     - unchanged
+     - ``1d3f961bf479f3df``
+   * - ``hxe_top/sdc/hxe_top_clocks.tcl``
+     - unchanged
+     - ``dc9c0cbc486abe65``
+   * - ``hxe_top/sdc/hxe_top_func.sdc``
+     - unchanged
+     - ``78c1769c8dfa7058``
+   * - ``hxe_top/sdc/hxe_top_func_1.188ghz.sdc``
+     - unchanged
+     - ``4150caf33322e5eb``
+   * - ``hxe_top/sdc/hxe_top_func_1.25ghz.sdc``
+     - unchanged
+     - ``e99799b4e63b419d``
+   * - ``hxe_top/sdc/hxe_top_ports.tcl``
+     - unchanged
+     - ``2cdb9ecb4fddd11c``
+   * - ``hxe_top/sdc/hxe_top_shift.sdc``
+     - unchanged
+     - ``96f8d112cb9d97dd``
+   * - ``hxe_top/sdc/hxe_top_shift_1.188ghz.sdc``
+     - unchanged
+     - ``4c69902916aa0560``
+   * - ``hxe_top/sdc/hxe_top_shift_1.25ghz.sdc``
+     - unchanged
+     - ``92078669378b245c``
+   * - ``hxe_top/timing/hxe_top_capture_FF.rpt``
+     - replaced
+     - ``469d2bdd4bc4e06f``
+   * - ``hxe_top/timing/hxe_top_capture_FF_1.25ghz.rpt``
+     - replaced
+     - ``6d7b968af4295b06``
+   * - ``hxe_top/timing/hxe_top_capture_SS.rpt``
+     - replaced
+     - ``305ff04884f39f95``
+   * - ``hxe_top/timing/hxe_top_capture_SS_1.25ghz.rpt``
+     - replaced
+     - ``fcd6e1e8571acc4a``
+   * - ``hxe_top/timing/hxe_top_flat_capture_FF.rpt``
+     - replaced
+     - ``2736996f693af4c8``
+   * - ``hxe_top/timing/hxe_top_flat_capture_FF_1.25ghz.rpt``
+     - replaced
+     - ``6e770cb4e4929d40``
+   * - ``hxe_top/timing/hxe_top_flat_capture_SS.rpt``
+     - replaced
+     - ``cba0bbd2b40e6180``
+   * - ``hxe_top/timing/hxe_top_flat_capture_SS_1.25ghz.rpt``
+     - replaced
+     - ``fee169a3c9721407``
+   * - ``hxe_top/timing/hxe_top_flat_func_FF.rpt``
+     - replaced
+     - ``6ed5c31fec094f04``
+   * - ``hxe_top/timing/hxe_top_flat_func_FF_1.25ghz.rpt``
+     - replaced
+     - ``a4bb23d27e7c0aad``
+   * - ``hxe_top/timing/hxe_top_flat_func_SS.rpt``
+     - replaced
+     - ``3d497028dea602a7``
+   * - ``hxe_top/timing/hxe_top_flat_func_SS_1.25ghz.rpt``
+     - replaced
+     - ``4bca679962d57cb4``
+   * - ``hxe_top/timing/hxe_top_flat_shift_FF.rpt``
+     - replaced
+     - ``8de2494e1cfefb23``
+   * - ``hxe_top/timing/hxe_top_flat_shift_FF_1.25ghz.rpt``
+     - replaced
+     - ``d26d44b7a82b2157``
+   * - ``hxe_top/timing/hxe_top_flat_shift_SS.rpt``
+     - replaced
+     - ``2b5d309aa9b87ea6``
+   * - ``hxe_top/timing/hxe_top_flat_shift_SS_1.25ghz.rpt``
+     - replaced
+     - ``4d779e56ef435ce4``
+   * - ``hxe_top/timing/hxe_top_func_FF.rpt``
+     - replaced
+     - ``14b89862593f57c3``
+   * - ``hxe_top/timing/hxe_top_func_FF_1.25ghz.rpt``
+     - replaced
+     - ``142f2e43a34c8067``
+   * - ``hxe_top/timing/hxe_top_func_SS.rpt``
+     - replaced
+     - ``1b8791f3fc497d41``
+   * - ``hxe_top/timing/hxe_top_func_SS_1.25ghz.rpt``
+     - replaced
+     - ``ff9bed4bf4f24662``
+   * - ``hxe_top/timing/hxe_top_models_ff.rpt``
+     - replaced
+     - ``947afe23bd22c389``
+   * - ``hxe_top/timing/hxe_top_models_ss.rpt``
+     - replaced
+     - ``b11ccf9878c83296``
+   * - ``hxe_top/timing/hxe_top_models_tt.rpt``
+     - replaced
+     - ``eff5785228e6c74a``
+   * - ``hxe_top/timing/hxe_top_shift_FF.rpt``
+     - replaced
+     - ``82980be3810ec1f7``
+   * - ``hxe_top/timing/hxe_top_shift_FF_1.25ghz.rpt``
+     - replaced
+     - ``0d17f0bf546769d3``
+   * - ``hxe_top/timing/hxe_top_shift_SS.rpt``
+     - replaced
+     - ``159e83e41d04c82d``
+   * - ``hxe_top/timing/hxe_top_shift_SS_1.25ghz.rpt``
+     - replaced
+     - ``3655d03a0ee7b13c``
 
 The timing reports are written by ``scripts/flat_timing.tcl`` from the
 final netlists and sign-off's extraction, in sessions of one corner each,
@@ -368,20 +761,26 @@ transition on the clock pin.
      - FF min / max (ps)
      - source
    * - ``core_clk`` of ``hxe_top``
-     - 343.86 / 409.89
-     - 244.72 / 294.63
-     - 186.67 / 227.57
-     - ``build/handoff/hxe_top/hxe_top_*.lib``
+     - 443.44 / 521.83 (1.5: 343.86 / 409.89)
+     - 315.97 / 372.32 (1.5: 244.72 / 294.63)
+     - 239.46 / 286.81 (1.5: 186.67 / 227.57)
+     - ``hxe_top/hxe_top_*.lib``
    * - ``reg_clk`` of ``hxe_top``
-     - 82.14 / 88.17
-     - 61.56 / 65.83
-     - 48.62 / 52.02
-     - ``build/handoff/hxe_top/hxe_top_*.lib``
+     - 196.56 / 208.32 (1.5: 82.14 / 88.17)
+     - 141.79 / 149.60 (1.5: 61.56 / 65.83)
+     - 108.76 / 114.45 (1.5: 48.62 / 52.02)
+     - ``hxe_top/hxe_top_*.lib``
    * - ``clk`` of ``hxe_tile``
-     - 148.28 / 164.65
-     - 105.56 / 118.59
-     - 80.84 / 92.04
-     - ``build/tile/hxe_tile_*.lib``
+     - 201.82 / 235.25 (1.5: 148.28 / 164.65)
+     - 142.95 / 169.80 (1.5: 105.56 / 118.59)
+     - 108.48 / 131.21 (1.5: 80.84 / 92.04)
+     - ``hxe_tile/hxe_tile_*.lib``
+
+The figures are the rise arcs of the hand-off views of run release-8. The
+2.0 trees are new and are built through the functional clock gates, and
+their insertion delays at SS are longer than those of 1.5 by 100 to 112 ps
+on ``core_clk``, 114 to 120 ps on ``reg_clk`` and 54 to 71 ps on the tile's
+``clk``. The chip's tree must be balanced to the 2.0 figures.
 
 Resets
 ------
@@ -656,8 +1055,8 @@ are written by ``scripts/grade_sdc.py`` from the grade's sign-off modes
 The power is drawn from ``VDD`` and returned on ``VSS``, so both rails carry
 the same current. The SRAMs count at 2.63 mW each at 1.25 GHz (2.5 mW at
 1.188 GHz), from ``power.macro_mw`` of ``signoff/hxe_top.grade125.limits.toml``.
-The figures of 2.0 below come from runs signoff-2.0-record-7 and -8 and
-checks20-2 in the working build, those of 1.5 from run release-7.
+The figures of 2.0 below come from run release-8, those of 1.5 from run
+release-7.
 
 .. list-table::
    :header-rows: 1
@@ -869,12 +1268,9 @@ SRAM macros are outside the scope of such a fix.
 Known limits
 ------------
 
-Both levels of the 2.0 layouts (commit 5a147a0, DEFs of
-``eco/release7.md5``) end in ``SIGNOFF PASS`` at both grades in the working
-build: the tile under the release bars (signoff-2.0-release-2), the top in
-its recording runs (signoff-2.0-record-7 and -8), which apply every check
-but the comparison with the record that they write. The limits below refer
-to that commit. Its RTL is ``build/rel20/src``: the 1.5 RTL (commit
+Both levels of release 2.0 (commit 81cb74c, DEFs of
+``eco/release7.md5``) end in ``SIGNOFF PASS`` at both grades under the
+release bars in run release-8. The limits below refer to that commit. Its RTL is ``build/rel20/src``: the 1.5 RTL (commit
 8bcd5a2 with ``eco/coef_reset_rtl.patch``,
 ``eco/revision/revision_rtl.patch``, ``eco/release14/revision_03_rtl.patch``
 and ``eco/release15/revision_04_rtl.patch``) with the patches of
@@ -886,8 +1282,8 @@ The tile fills 68.9% of its core, above the plan's 68.2%
 (``signoff/pending``), which leaves less room than 1.5 for a later change
 that adds cells.
 
-The top's setup slack at 1.25 GHz is 9.4 ps alone and 4.7 ps flat (runs
-signoff-2.0-record-8 and checks20-2), after a recovery that took back every cell that no path needs
+The top's setup slack at 1.25 GHz is 9.4 ps alone and 4.7 ps flat (run
+release-8), after a recovery that took back every cell that no path needs
 faster, so paths near the worst have little room for a later fix at that
 grade. Timed with the layout tool's joint reading of inputs that switch
 together, which sign-off leaves out, the flat engine misses at 1.25 GHz on
@@ -917,7 +1313,7 @@ Some checks pass on evidence short of a proof:
 * The mutant checks of both levels meet their bars with survivors. In the
   2.0 draw the tile's survivor is 91 (``cfg_valid_q`` inverted, the fault
   of "Coefficient write decode" that only the tile's extra bench catches)
-  and the top's are 6, 9, 12, 95, 102 and 103 (run signoff-2.0-record-7). The reasons in
+  and the top's are 6, 9, 12, 95, 102 and 103 (runs signoff-2.0-record-7 and release-8). The reasons in
   Nagaswaram-HXE verification, section Known limits of the bench, were
   written for the 1.x draws; the 2.0 top survivors were matched to them by
   their text only (a coefficient write decode, a write enable under
@@ -927,7 +1323,7 @@ Some checks pass on evidence short of a proof:
   cycles for the rest: at the top 1,058 of 40,096 (the write data bits of
   bank 9's SRAM; 1,057 of 40,096 in 2.0), at the tile 564 of 7,648 (bits
   of the lanes' horizontal products; 564 of 7,651 in 2.0), in release-2 to
-  release-7 and in runs signoff-2.0-release-2 and signoff-2.0-record-7.
+  release-7 and in runs signoff-2.0-release-2, signoff-2.0-record-7 and release-8.
 * The top's four crossing entries of scheme ``other`` and two of scheme
   ``static`` are taken on their written reasons, and so are the six-cycle
   paths on the internal scan enable. They are checked only by the bench's

@@ -17,6 +17,11 @@ each bad input fail with its own message:
    FAIL gating table: missing input build/gating/wrong/absent/report.json
    FAIL gating table: build/gating/wrong/counts.txt: no count for top - u_coll.store[3]
 
+Both targets are run by ``make signoff-1.5``, after the 1.5 sign-off runs
+that the table reads (``mk/signoff.mk``). Run release-8 on 90f2757, where
+``make signoff`` ran them, stopped because a clean build holds no 1.5 top
+sign-off and no 1.25 GHz tile sign-off of 1.5 (``runs/release.rst``).
+
 Method
 ------
 

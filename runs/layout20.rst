@@ -267,7 +267,7 @@ were dated anew after the SHA-256 of every input was compared with their
 ``report.json``.
 
 signoff-2.0-release-1 and -2, signoff-2.0-record-5 to -8: sign-off of layout20-4
--------------------------------------------------------------------------------
+--------------------------------------------------------------------------------
 
 The tile was judged again at both grades under ``--release`` (runs
 signoff-2.0-release-1, 19:59 UTC), now that its rows were in
@@ -356,3 +356,14 @@ of 12 cases; gated clock at most 0.80% of held cycles; ID 0x48584505;
 power report engine func / shift / capture 101.6 / 73.4 / 104.5 mW at
 1.188 GHz and 106.8 / 77.1 / 109.9 mW at 1.25 GHz. ``check-final-floorplan``
 printed its miss under ``signoff/pending`` (68.9% against 68.2%).
+
+release-8: the released layouts
+-------------------------------
+
+Run release-8 on 81cb74c (``runs/release.rst``) rebuilt both layouts in a
+clean clone to the MD5s of ``eco/release7.md5`` and signed them off at
+both grades under the release bars, with the sign-off figures of the runs
+above (setup +40.3 / +8.1 ps and hold +5.8 ps at the tile, +34.4 / +9.4 ps
+and +8.8 ps at the top, power 3.963 / 100.880 mW at 1.188 GHz). Its checks
+gave the figures of checks20-2 listed above; the tile's model difference
+is +1.64 ps at SS and TT and +1.66 ps at FF.
