@@ -74,14 +74,14 @@ in ``runs/release.rst``.
      - ``signoff/rel15``
      - ``eco/release6.md5``
      - release-6, release-6b, release-7
-   * - 2.0 (not released)
-     - 5a147a0, a candidate
+   * - 2.0
+     - 81cb74c
      - 0x48584505
      - no
      - 1.188 GHz and 1.25 GHz
      - ``signoff/rel20``
      - ``eco/release7.md5``
-     - not yet: release-8 did not finish
+     - release-8
 
 Release 1.0
 -----------
@@ -2029,16 +2029,17 @@ it are the same (``make release-inputs``).
 Release 2.0
 -----------
 
-Release 2.0 is not released. Its candidate is commit 5a147a0, whose
-layouts are signed off level by level in the working build
-(``runs/layout20.rst``), but whose release run, release-8, did not finish
-(``runs/release.rst``). It is an RTL change after the freeze, for power (Nagaswaram-HXE specification, section
-Clock gating): ``eco/release20/`` patches the 1.5 copy with functional
-clock gates on the register groups that hold (10 in each tile on 1,444 of
-its 2,496 flops, 55 in the spine) and sets the revision field to 0x05
-(``ID`` 0x48584505). ``mk/release20.mk`` builds the copy
-(``build/rel20/src``) and its design descriptions. ``runs/clock_gating.rst``
-gives the table from which the groups were chosen.
+Release 2.0 is commit 81cb74c, released by run release-8
+(``runs/release.rst``): in a clean clone with an empty build folder,
+``make signoff`` and then ``make handoff`` passed, with ``SIGNOFF PASS``
+for both levels at both grades under the release bars. It is an RTL change
+after the freeze, for power (Nagaswaram-HXE specification, section Clock
+gating): ``eco/release20/`` patches the 1.5 copy with functional clock
+gates on the register groups that hold (10 in each tile on 1,444 of its
+2,496 flops, 55 in the spine) and sets the revision field to 0x05 (``ID``
+0x48584505). ``mk/release20.mk`` builds the copy (``build/rel20/src``) and
+its design descriptions. ``runs/clock_gating.rst`` gives the table from
+which the groups were chosen.
 
 The layouts are new. ``mk/flow20.mk`` runs the stages of 1.0 in a make of
 their own on the 2.0 copy, at the 1.25 GHz grade's constraints and in the
@@ -2053,41 +2054,93 @@ order and outline against the 1.5 DEFs (``[frozen]``), and set the power
 goals (tile 6.0 mW, top 124.0 mW at 1.188 GHz) and the leakage goals of the
 released layouts (tile 0.0069 mW from 6.82 uW in run signoff-2.0-record-1,
 top 2.0722 mW from 2.07217 mW in run signoff-2.0-record-7, each rounded up
-to 0.1 uW). The DEFs' MD5s are in ``eco/release7.md5``. The layouts, their
-sign-off runs and checks are recorded in ``runs/layout20.rst``, and the
-release run in ``runs/release.rst``.
-
-Run release-8 (``runs/release.rst``) was started four times in clean
-clones. The third, on bb71ae1, rebuilt the 1.0 to 1.4 layouts, the 1.5
-tile and both 2.0 layouts to the MD5s of ``eco/start.md5`` to
-``eco/release5.md5``, ``eco/release6.md5`` (the 1.5 tile) and
-``eco/release7.md5``, and gave ``SIGNOFF PASS`` for the 2.0 tile at both
-grades and the 1.5 tile at 1.188 GHz under the release bars, before a
-misplaced recipe line stopped it. The fourth, on 5a147a0, was stopped at
-its start because it could not end within the session. The 2.0 hand-off
-has not been made, so its files and checksums are not listed here.
+to 0.1 uW; release-8 reads the same 6.82 uW and 2.07217 mW). The DEFs' MD5s
+are in ``eco/release7.md5``, and release-8 rebuilt them byte for byte. The
+layouts, their sign-off runs and checks are recorded in
+``runs/layout20.rst``, and the release run in ``runs/release.rst``.
 
 For a chip that uses 1.5, the outline, the pins and their order, the port
 budgets and the SDC files are unchanged, and every view, extraction,
-netlist, timing model and power figure is new (Nagaswaram-HXE integration,
-section Release 2.0 against 1.5).
+netlist, timing model and power figure is new. Nagaswaram-HXE integration,
+section Release 2.0 against 1.5, lists the hand-off's files with their
+checksums and what is replaced.
 
 The tile's utilization in the 1.5 outline, 68.9% against the plan's 68.2%,
 stands open in ``signoff/pending`` after three attempts
-(``runs/layout20.rst``, util20-1 to -3).
+(``runs/layout20.rst``, util20-1 to -3), and the release is made from the
+layout that meets every other target.
 
-``make signoff-1.0`` to ``signoff-1.5`` were not run on the 2.0 commit,
-and they are not shown to be unaffected. ``make release-inputs`` lists
-what each reads that changed since the commit where it last passed (28 to
-36 files and 27 to 92 command lines each, ``build/release_inputs``): make
-files, ``tools/tools.mk``, ``scripts/rev_design.py``, the tile's floorplan
-script and settings, the scan stitch, and ``runs/signoff.csv`` (new rows
-only). Not changed since cbfbb0d: every 1.x configuration, limit and
-mode file in ``signoff/`` (only ``signoff/rel20``, ``signoff/rehearsal``
-and ``signoff/pending`` differ), the 1.x rows of ``runs/signoff.csv``, and
-every constraint file. In the third start of run release-8 the flow
-rebuilt the 1.0 to 1.4 layouts to the MD5s of their releases and the 1.5
-tile to that of ``eco/release6.md5`` (the 1.5 top was not built), and the
-1.5 tile passed sign-off under the release bars at 1.188 GHz (``SIGNOFF
-PASS hxe_tile-1.5``), which a clean build runs because the 1.5 top is built
-on that tile's views.
+Earlier releases on the 2.0 commit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The earlier releases' sign-offs ran on the 2.0 commits in the working
+build (``build/`` of the main checkout, where every DEF of
+``eco/start.md5`` to ``eco/release7.md5`` checks equal, as in release-8),
+each under the release bars of its own configurations, and all passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - commit
+     - commands
+     - duration
+     - verdicts
+   * - 1.0
+     - 90f2757
+     - ``make signoff-1.0``, exit 0
+     - 3,968 s
+     - ``SIGNOFF PASS hxe_tile-1.0``, ``SIGNOFF PASS hxe_top-1.0``
+   * - 1.1
+     - fdd83d6
+     - ``make signoff-1.1``
+     - 3,377 s
+     - ``SIGNOFF PASS hxe_tile-1.1``, ``SIGNOFF PASS hxe_top-1.1``
+   * - 1.2
+     - 81cb74c
+     - ``make signoff-tile-1.2``, exit 0, then ``make -o signoff-tile-1.2
+       signoff-top-1.2``, exit 0
+     - 1,137 s and 3,111 s
+     - ``SIGNOFF PASS hxe_tile-1.2``, ``SIGNOFF PASS hxe_top-1.2``
+   * - 1.3
+     - fdd83d6
+     - ``make signoff-1.3``, exit 0
+     - 3,470 s
+     - ``SIGNOFF PASS hxe_tile-1.3``, ``SIGNOFF PASS hxe_top-1.3`` (and
+       the spare layout's ``frozen`` and ``equiv`` runs)
+   * - 1.4
+     - 81cb74c
+     - ``make signoff-tile-1.4``, exit 0, then ``make -o signoff-tile-1.4
+       signoff-1.4``, exit 0
+     - 1,511 s and 2,058 s
+     - ``SIGNOFF PASS`` for ``hxe_tile-1.4``, ``hxe_tile-1.4-1.25ghz``,
+       ``hxe_top-1.4`` and ``hxe_top-1.4-1.25ghz``
+   * - 1.5
+     - 81cb74c
+     - ``make signoff-tile-1.5``, exit 0, then ``make -o signoff-tile-1.5
+       signoff-1.5``, exit 0
+     - 1,425 s and 2,268 s
+     - ``SIGNOFF PASS`` for ``hxe_tile-1.5``, ``hxe_tile-1.5-1.25ghz``,
+       ``hxe_top-1.5`` and ``hxe_top-1.5-1.25ghz``, and the checks of
+       ``signoff-scripts-1.x`` with the 1.5 gating table, which was equal
+       to ``runs/clock_gating_table.rst``
+
+Each make first merged its release's GDS files again from the DEFs, whose
+MD5s the flow checks, because the GDS rules go by file dates and make found a prerequisite
+newer than each GDS file; the sign-off runs judged those merges. The files that these targets read are
+the same at the three commits but
+for ``mk/signoff.mk``, whose change in 81cb74c moved the gating table
+from ``make signoff`` to ``make signoff-1.5`` and left the recipes of
+``signoff-1.0`` to ``signoff-1.4`` as they were (``git diff 90f2757
+81cb74c`` changes only that file and the two worst-path scripts). The
+exit status of ``make signoff-1.1`` was not kept, since the script that
+ran it was stopped while it ran to keep the next runs apart; its log ends
+with the top's ``SIGNOFF PASS``, the last command of the target, and holds
+no make error. Where a release's tiles and top are signed off by two makes
+(``-o`` marks the tile target, which is phony, as made), the same recipes
+ran as in one make, split so that no more than two top sign-offs ran at
+once beside release-8: the 1.4 and 1.5 tops each sign off two grades side
+by side, and release-8 signed off its two tops from about 05:45 to
+06:10 UTC.
+
+The runs are recorded in ``runs/release.rst``, section Earlier releases on the 2.0 commit.

@@ -853,8 +853,231 @@ four times and has not finished.
   about two hours and could not end within the session; the machine ran
   the project's checks on the working build instead (run checks20-2,
   ``runs/layout20.rst``).
+* On 90f2757 (02:06 UTC, 25 December): the flow rebuilt the 1.x layouts,
+  each checked against its release's MD5s, and both 2.0 layouts; both
+  levels passed sign-off at both grades under the
+  release bars (the same verdicts as below), in 7,491 s to the end of
+  ``make signoff``. Then ``make -k -j3 signoff-scripts`` failed on one
+  target, the 1.5 gating table (``make gating-table``), which reads the 1.5
+  sign-off runs of both levels at both grades: a clean build holds only
+  the 1.5 tile's run at 1.188 GHz, so make found no rule for
+  ``build/signoff/rel15/hxe_top/report.json`` and the three others. Every
+  other check passed, and ``make signoff-pending`` did not run, since the
+  recipe line before it had failed. ``make handoff`` passed in 170 s.
+  81cb74c runs the table with ``make signoff-1.5``, which makes those runs,
+  and the run was started again from an empty folder.
 
-So 2.0 has no release run and no hand-off, and the release-7 against
-release-8 table is not written. The figures of the 2.0 layouts, which
-release-8 rebuilt byte for byte, are in ``runs/layout20.rst`` and in the
-README, from the working build.
+Run release-8 on 81cb74c
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sixth start cloned commit 81cb74c into a new folder, made its build
+folder an empty one under ``/var/cache``, and ran, without a break::
+
+   make signoff > signoff.log
+   make handoff > handoff.log
+
+``make signoff`` began at 04:33 UTC and ended with exit code 0 after
+7,584 s; ``make handoff`` ended with exit code 0 after 216 s. The flow
+rebuilt the 1.0 to 1.4 layouts and the 1.5 tile and top, each checked
+against its release's MD5s, and both 2.0 layouts; afterwards every DEF of
+``eco/start.md5`` to ``eco/release7.md5`` checked equal (``md5sum -c``, 15
+of 15), the 2.0 tile ``ed7b4cc8...`` and top ``d6e28b8b...`` among them.
+The sign-off verdicts, all under ``--release`` without ``--record``::
+
+   SIGNOFF PASS hxe_tile-1.5: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS hxe_tile-2.0: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS hxe_tile-2.0-1.25ghz: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS hxe_top-2.0: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS hxe_top-2.0-1.25ghz: 31 passed; not applicable: antenna, rebuilt, faults
+
+Every project check of ``make -k -j3 signoff-scripts`` passed, the
+rehearsal's eight runs among them (``8 passed, 0 failed``). ``make
+signoff-pending`` then ran the one listed check and printed its miss::
+
+   PENDING check-final-floorplan (signoff/pending): FAIL  utilization    68.9% of 3610 um2, allowed 60.0 to 68.2%
+
+The sign-off runs' check lines and figures, and the lines of the project's
+checks, are in ``runs/excerpts/release8_signoff.txt``; the worst setup and
+hold paths of the top alone and of the flat engine at each grade, and the
+worst flat path with the joint reading, in
+``runs/excerpts/release8_worst_paths.txt`` (``scripts/worst_paths.sh``).
+The hand-off manifest is ``runs/excerpts/release8_manifest.txt`` (125
+files). ``make handoff-changes`` against 1.5's manifest (release-6b):
+102 files replaced, 0 new and 23 unchanged, the unchanged ones the
+``sdc/`` files of both levels; Nagaswaram-HXE integration, section Files
+of release 2.0, gives the table.
+
+Release-7 against release-8
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table is read from the two runs' build folders and logs: sign-off's
+``report.json`` of each level and grade, the flat timing logs of
+``build/final_checks``, the power report (``build/power/RELEASE/power_report.rpt``
+at 1.188 GHz), the combined IR reports of the hand-off, and the lines of
+the vt, hold-buffer and spare checks in the ``make signoff`` log. Slacks
+are the worst over every mode, setup at SS and hold at SS and FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release-7 (1.5)
+     - release-8 (2.0)
+   * - tile setup / hold, 1.188 GHz (ps)
+     - +39.0 / +8.0
+     - +40.3 / +5.8
+   * - top alone setup / hold, 1.188 GHz (ps)
+     - +28.4 / +7.3
+     - +34.4 / +8.8
+   * - flat engine setup / hold, 1.188 GHz (ps)
+     - +28.13 / +7.34
+     - +29.74 / +8.80
+   * - flat engine setup with the joint reading, 1.188 GHz (ps, a record)
+     - not run
+     - +29.74
+   * - tile setup / hold, 1.25 GHz (ps)
+     - +8.5 / +8.0
+     - +8.1 / +5.8
+   * - top alone setup / hold, 1.25 GHz (ps)
+     - +3.3 / +7.3
+     - +9.4 / +8.8
+   * - flat engine setup / hold, 1.25 GHz (ps)
+     - +3.08 / +7.34
+     - +4.69 / +8.80
+   * - flat engine setup with the joint reading, 1.25 GHz (ps, a record)
+     - not run
+     - -7.96
+   * - sign-off power, func at TT, tile / top, 1.188 GHz (mW)
+     - 6.792 / 132.493
+     - 3.963 / 100.880
+   * - sign-off power, func at TT, tile / top, 1.25 GHz (mW)
+     - 7.144 / 139.246
+     - 4.166 / 105.977
+   * - engine func at 1.188 GHz: clock network / registers / combinational / total (mW, power report)
+     - 20.843 / 52.189 / 18.247 / 133.523
+     - 12.189 / 29.949 / 17.233 / 101.625
+   * - engine shift at 1.188 GHz: clock network / registers / combinational / total (mW, power report)
+     - 3.579 / 14.065 / 13.610 / 73.316
+     - 4.306 / 14.173 / 12.838 / 73.379
+   * - engine capture at 1.188 GHz: clock network / registers / combinational / total (mW, power report)
+     - 7.038 / 28.056 / 27.180 / 104.337
+     - 8.496 / 28.299 / 25.647 / 104.505
+   * - leakage, sign-off at TT, tile / top (mW)
+     - 0.00933 / 2.07455
+     - 0.00682 / 2.07217
+   * - engine leakage at SS / TT / FF (mW, power report)
+     - 2.898 / 2.149 / 2.115
+     - 2.768 / 2.127 / 2.101
+   * - LVT / SLVT share of logic cells, tile (power report)
+     - 22.7% / 1.1%
+     - 21.2% / 0.0%
+   * - LVT / SLVT share of logic cells, spine (power report)
+     - 3.1% / 0.1%
+     - 2.9% / 0.0%
+   * - hold buffers, share of cell area: tile / spine / engine (``make check-vt-hold``)
+     - 1.26% / 4.85% / 2.41%
+     - 2.18% / 7.61% / 3.84%
+   * - IR per rail, tile + top, and combined at 1.25 x, 1.188 GHz (%)
+     - VDD tile 0.280 + top 1.680: 2.450%; VSS tile 0.310 + top 1.100: 1.763%
+     - VDD tile 0.210 + top 1.650: 2.325%; VSS tile 0.230 + top 1.070: 1.625%
+   * - IR per rail, tile + top, and combined at 1.25 x, 1.25 GHz (%)
+     - VDD tile 0.300 + top 1.760: 2.575%; VSS tile 0.330 + top 1.150: 1.850%
+     - VDD tile 0.220 + top 1.730: 2.438%; VSS tile 0.240 + top 1.120: 1.700%
+   * - tile: placed cells / flops / cell area (um2) / utilization (sign-off)
+     - 16379 / 2495 / 2417.9 / 67.7%
+     - 16152 / 2496 / 2462.7 / 68.9%
+   * - top: placed cells / flops / cell area (um2) / utilization (sign-off, the tiles as macros)
+     - 57844 / 12079 / 9085.5 / 91.5%
+     - 59047 / 12079 / 8711.4 / 90.8%
+   * - functional clock gates in the engine (``make check-gated-clock``)
+     - none (the RTL has none)
+     - 135: 10 in each tile, 55 in the spine
+   * - spare reach of the worst-served kind (sdff), tile; top (um; limits 15.1 and 13.6)
+     - sdff 13.34 um; sdff 13.50 um
+     - sdff 14.53 um; sdff 13.50 um
+
+The engine's functional power in the power report falls by 31.9 mW
+(23.9%): clock network 20.8 to 12.2 mW and registers 52.2 to 29.9 mW, as
+the gates stop the clocks of held registers, while the combinational
+logic falls by 1.0 mW and the SRAMs keep their budget. Shift and capture
+power do not fall, since every gate is open in test mode. Against the
+estimate of the gating table (``runs/clock_gating.rst``, Saving), the
+released top saves 31.613 mW of sign-off's func power at 1.188 GHz
+(132.493 to 100.880 mW), 92% of the 34.43 mW estimated, and the tile
+2.830 mW, 95% of 2.979 mW; that document gives the reasons for the
+spine's shortfall.
+
+Earlier releases on the 2.0 commit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Runs signoff-1.0-3, signoff-1.1-3, signoff-1.2-4, signoff-1.3-2,
+signoff-1.4-1 and signoff-1.5-1 ran the earlier releases' sign-offs on
+the 2.0 commits in the working build (``build/`` of the main checkout,
+where every DEF of ``eco/start.md5`` to ``eco/release7.md5`` checks equal,
+15 of 15, as in release-8), each under the release bars of its own
+configurations, and all passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - commit
+     - commands
+     - duration
+     - verdicts
+   * - 1.0
+     - 90f2757
+     - ``make signoff-1.0``, exit 0
+     - 3,968 s
+     - ``SIGNOFF PASS hxe_tile-1.0``, ``SIGNOFF PASS hxe_top-1.0``
+   * - 1.1
+     - fdd83d6
+     - ``make signoff-1.1``
+     - 3,377 s
+     - ``SIGNOFF PASS hxe_tile-1.1``, ``SIGNOFF PASS hxe_top-1.1``
+   * - 1.2
+     - 81cb74c
+     - ``make signoff-tile-1.2``, exit 0, then ``make -o signoff-tile-1.2
+       signoff-top-1.2``, exit 0
+     - 1,137 s and 3,111 s
+     - ``SIGNOFF PASS hxe_tile-1.2``, ``SIGNOFF PASS hxe_top-1.2``
+   * - 1.3
+     - fdd83d6
+     - ``make signoff-1.3``, exit 0
+     - 3,470 s
+     - ``SIGNOFF PASS hxe_tile-1.3``, ``SIGNOFF PASS hxe_top-1.3`` (and
+       the spare layout's ``frozen`` and ``equiv`` runs)
+   * - 1.4
+     - 81cb74c
+     - ``make signoff-tile-1.4``, exit 0, then ``make -o signoff-tile-1.4
+       signoff-1.4``, exit 0
+     - 1,511 s and 2,058 s
+     - ``SIGNOFF PASS`` for ``hxe_tile-1.4``, ``hxe_tile-1.4-1.25ghz``,
+       ``hxe_top-1.4`` and ``hxe_top-1.4-1.25ghz``
+   * - 1.5
+     - 81cb74c
+     - ``make signoff-tile-1.5``, exit 0, then ``make -o signoff-tile-1.5
+       signoff-1.5``, exit 0
+     - 1,425 s and 2,268 s
+     - ``SIGNOFF PASS`` for ``hxe_tile-1.5``, ``hxe_tile-1.5-1.25ghz``,
+       ``hxe_top-1.5`` and ``hxe_top-1.5-1.25ghz``, and the checks of
+       ``signoff-scripts-1.x`` with the 1.5 gating table, which was equal
+       to ``runs/clock_gating_table.rst``
+
+Each make first merged its release's GDS files again from the DEFs, whose
+MD5s the flow checks, because the GDS rules go by file dates and make found a prerequisite
+newer than each GDS file; the sign-off runs judged those merges. The files that these targets read are
+the same at the three commits but
+for ``mk/signoff.mk``, whose change in 81cb74c moved the gating table
+from ``make signoff`` to ``make signoff-1.5`` and left the recipes of
+``signoff-1.0`` to ``signoff-1.4`` as they were (``git diff 90f2757
+81cb74c`` changes only that file and the two worst-path scripts). The
+exit status of ``make signoff-1.1`` was not kept, since the script that
+ran it was stopped while it ran to keep the next runs apart; its log ends
+with the top's ``SIGNOFF PASS``, the last command of the target, and holds
+no make error. Where a release's tiles and top are signed off by two makes
+(``-o`` marks the tile target, which is phony, as made), the same recipes
+ran as in one make, split so that no more than two top sign-offs ran at
+once beside release-8: the 1.4 and 1.5 tops each sign off two grades side
+by side, and release-8 signed off its two tops from about 05:45 to
+06:10 UTC.
