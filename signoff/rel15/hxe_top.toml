@@ -1,4 +1,4 @@
-include = ["signoff/hxe_top.limits.toml", "signoff/hxe_top.modes.toml", "signoff/hxe_top.common.toml"]
+include = ["signoff/hxe_top.limits.toml", "signoff/hxe_top.modes.toml", "signoff/hxe_top.common.toml", "signoff/hxe_top.power20.toml"]
 name = "hxe_top-1.5"
 design = "build/rel15/designs/hxe_top.json"
 

@@ -1,4 +1,4 @@
-include = ["signoff/hxe_top.grade125.limits.toml", "signoff/hxe_top.grade125.modes.toml", "signoff/hxe_top.common.toml"]
+include = ["signoff/hxe_top.grade125.limits.toml", "signoff/hxe_top.grade125.modes.toml", "signoff/hxe_top.common.toml", "signoff/hxe_top.power20.toml"]
 name = "hxe_top-2.0-1.25ghz"
 design = "build/rel20/designs/hxe_top.json"
 
