@@ -24,9 +24,7 @@ GATED_CASES := $(shell python3 -c "import json; \
 # Every case runs on both copies, side by side, and the dumps are kept only
 # where they differ. The bench must give both runs the same verdict. The
 # revision differs by design, so reg_rdata may show the ID of each release
-# where the other shows its own. The
-# reg_reset case fails its band-start rule in this simulator on 1.5 as well,
-# so its ports are compared up to that failure.
+# where the other shows its own.
 # $(1) copy under test, $(2) output folder, $(3) cases
 define gated_ports
 	test -n '$(3)'
@@ -274,9 +272,7 @@ $(GATED_MUTANTS)/%.verdict:
 # The first mutants run showed that the ports leave a late or missing load
 # unseen where the value it would bring is already held or is read only
 # later. Such a mutant must then differ from 2.0 in the state of a group,
-# which the probe of the gated-clock check writes on these cases. The
-# reg_reset case ends early on its band-start rule in both runs, and its
-# states are compared up to there.
+# which the probe of the gated-clock check writes on these cases.
 GATED_STATE_CASES = +test=workload,+seed=1 +test=ecc,+seed=9 +test=core_reset,+seed=5 +test=both_resets,+seed=7 \
   +test=reg_reset,+seed=6
 

@@ -150,6 +150,7 @@ module hxe_tb;
   int hold_beat = -1;
   int last_in_cycle = 0;
   bit drain_steady = 1'b0;
+  bit drain_emptied = 1'b0;
   bit drain_offered = 1'b0;
   int band_starts_checked = 0;
   int row_cycle [CASE_ROWS];
@@ -397,6 +398,7 @@ module hxe_tb;
     hold_last_beat = 1'b0;
     hold_beat = -1;
     drain_steady = 1'b0;
+    drain_emptied = 1'b0;
     drain_offered = 1'b0;
   endfunction
 
@@ -430,11 +432,16 @@ module hxe_tb;
     if (out_valid && $isunknown(out_data)) fail($sformatf("beat %0d has unknown bits", out_count));
 
     // the drain's edge beats reach out_data at a fixed latency once the band's last own beat is taken and out_ready
-    // stays high
+    // stays high, provided the buffer is seen empty after that beat; edge beats that an earlier stall left queued
+    // behind it may still wait there when the next band starts
     if (!out_ready) drain_steady = 1'b0;
-    if (out_fire && out_count % (rows * W) == rows * W - EDGE_BEATS - 1) drain_steady = 1'b1;
+    if (!out_valid) drain_emptied = 1'b1;
+    if (out_fire && out_count % (rows * W) == rows * W - EDGE_BEATS - 1) begin
+      drain_steady = 1'b1;
+      drain_emptied = 1'b0;
+    end
     if (out_fire && out_count % (rows * W) == rows * W - 1) begin
-      drain_offered = drain_steady;
+      drain_offered = drain_steady && drain_emptied;
       drain_steady = 1'b0;
     end
 
@@ -464,7 +471,7 @@ module hxe_tb;
 
       // the tiles are done only after their last edge result, so the release comes after the drain's last beat
       if (in_count % (rows * W) == 0 && in_count > 0) begin
-        if (drain_steady)
+        if (drain_steady && drain_emptied)
           fail($sformatf("band %0d starts before the drain of the band before has offered its last beat", in_count / (rows * W)));
         if (drain_offered) band_starts_checked++;
       end
