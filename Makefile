@@ -42,6 +42,7 @@ include mk/revision.mk
 include mk/release14.mk
 include mk/release15.mk
 include mk/release20.mk
+include mk/release21.mk
 include mk/flow20.mk
 include mk/stages20.mk
 include mk/recovery.mk
