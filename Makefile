@@ -45,6 +45,7 @@ include mk/release20.mk
 include mk/release21.mk
 include mk/flow20.mk
 include mk/stages20.mk
+include mk/bumps21.mk
 include mk/recovery.mk
 include mk/metal.mk
 include mk/speed.mk
