@@ -7,15 +7,17 @@ BUILD = build
 TILE = $(BUILD)/tile
 TOP = $(BUILD)/top
 
-# Release 2.0 is laid out anew from the 2.0 RTL, whose clock gates hold the
-# registers that keep their values, at the 1.5 outline and pins. The checks
-# and the hand-off read its tile, top and sign-off runs, and the 1.5 sources
-# with the 2.0 patches.
+# Release 2.1 keeps the 2.0 tile and draws the 2.0 top's bump grid anew, on
+# the 2.0 RTL with the 2.1 patches. The checks and the hand-off read its
+# tile, top and sign-off runs and its sources. The 2.0 top was laid out on
+# the views of the 2.0 tile's sign-off at 1.188 GHz, which a build makes again.
 RELEASE_TILE = $(BUILD)/recover20/tile
-RELEASE_TOP = $(BUILD)/recover20/top
-RELEASE_SIGNOFF = $(BUILD)/signoff/rel20
-RELEASE_SRC = $(BUILD)/rel20/src
-RELEASE_CONFIGS = signoff/rel20
+RELEASE_TOP = $(BUILD)/bumps21/top
+RELEASE_SIGNOFF = $(BUILD)/signoff/rel21
+RELEASE_SRC = $(BUILD)/rel21/src
+RELEASE_CONFIGS = signoff/rel21
+REL20_SIGNOFF = $(BUILD)/signoff/rel20
+REL20_TILE_SIGNOFF = $(REL20_SIGNOFF)/$(TILE_DESIGN)
 STAMP = scripts/stamp.py
 
 .DELETE_ON_ERROR:
@@ -46,6 +48,7 @@ include mk/release21.mk
 include mk/flow20.mk
 include mk/stages20.mk
 include mk/bumps21.mk
+include mk/checks21.mk
 include mk/recovery.mk
 include mk/metal.mk
 include mk/speed.mk

@@ -62,3 +62,31 @@ check-bump-sources-wrong: $(BUMPS21_TOP)/final.def
 	! $(MAKE) --no-print-directory check-bump-sources TOP_POWER_SOURCES=signoff/hxe_top.power20.toml \
 	  > $(BUMPS21)/wrong.log 2>&1
 	grep -q 'differ' $(BUMPS21)/wrong.log
+
+# picture of the bumps and the M8 and M9 straps, kept as runs/img/top21_bumps.png
+.PHONY: bumps21-picture
+
+$(BUMPS21)/top21_bumps.png: $(BUMPS21_TOP)/final.def flow/top/bumps_picture.py
+	klayout -zz -r flow/top/bumps_picture.py -rd def_file=$(BUMPS21_TOP)/final.def \
+	  -rd bumps=$(BUMPS21_TOP)/bumps.tsv -rd out_file=$@ > $(BUMPS21)/picture.log 2>&1 \
+	  || { tail -n 20 $(BUMPS21)/picture.log; exit 1; }
+	test -s $@
+
+bumps21-picture: $(BUMPS21)/top21_bumps.png
+
+# Only M9, the cuts onto M8 and the supply pins may differ from the 2.0 top.
+# Sign-off's frozen table holds the layers below M8, since it counts the cuts
+# onto M8 as M8. The wrong case moves one M8 strap by 10 nm in a copy.
+.PHONY: check-bump-change check-bump-change-wrong
+
+check-bump-change: $(RECOVER20_TOP)/final.def $(BUMPS21_TOP)/final.def scripts/check_bump_eco.py
+	python3 scripts/check_bump_eco.py $(RECOVER20_TOP)/final.def $(BUMPS21_TOP)/final.def
+
+check-bump-change-wrong: $(RECOVER20_TOP)/final.def $(BUMPS21_TOP)/final.def scripts/check_bump_eco.py
+	mkdir -p $(BUMPS21)/wrong
+	awk '!moved && / NEW M8 2000 \+ SHAPE STRIPE / { $$(NF - 1) = $$(NF - 1) + 10; moved = 1 } { print }' \
+	  $(BUMPS21_TOP)/final.def > $(BUMPS21)/wrong/final.def
+	! python3 scripts/check_bump_eco.py $(RECOVER20_TOP)/final.def $(BUMPS21)/wrong/final.def > $(BUMPS21)/wrong/check.txt
+	tail -n 1 $(BUMPS21)/wrong/check.txt
+	grep -q '^FAIL bump change: .*' $(BUMPS21)/wrong/check.txt
+	grep -q 'lost .NEW M8 2000' $(BUMPS21)/wrong/check.txt

@@ -11,17 +11,17 @@ ci-model:
 	python3 model/secded.py
 	python3 -m pytest -q tests/test_model.py
 
-# the bench, coverage and mutants of the release, on the patched sources of 2.0
-ci-signoff: rel20-src
+# the bench, coverage and mutants of the release, on the patched sources of 2.1
+ci-signoff: rel21-src
 	$(SIGNOFF) run $(RELEASE_CONFIGS)/hxe_top.toml -j $(SIGNOFF_CORES) --only $(CI_SIGNOFF_CHECKS) --out $(CI_OUT)/signoff_top
 
-# the release's flow through placement and its equivalence, in the make of
-# its own
+# the flow through placement of the release's layouts, which are those of
+# 2.0, and its equivalence, in the make of its own
 ci-flow20: rel20-src
 	$(call rel20_flow,$(REL20),$(REL20_SRC)/rtl,eq-tile eq-tile-place)
 
 # one early run at a time; the top reads the tile's views at every corner
-ci-early: rel20-src
+ci-early: rel20-src rel21-src
 	$(call rel20_flow,$(REL20),$(REL20_SRC)/rtl,scan-tile views-tile synth-top)
 	$(SIGNOFF) run $(RELEASE_CONFIGS)/hxe_tile.toml -j $(SIGNOFF_CORES) --early $(REL20_TILE)/3_scan.def --out $(CI_OUT)/early_tile
 	$(SIGNOFF) run $(RELEASE_CONFIGS)/hxe_top.toml -j $(SIGNOFF_CORES) --early $(REL20_TOP)/synth.v --out $(CI_OUT)/early_top

@@ -7,15 +7,16 @@ POWER_MIN_ANNOTATED = 95
 .PHONY: power-report power-report-missing
 
 # releases
-# Release 2.0 is reported at both grades and compared at each with the
+# Release 2.1 is reported at both grades and compared at each with the
 # report of release 1.5, which make power-report wrote in run release-7 on
 # cbfbb0d (runs/power/release15*.json, copied from that run with its
-# header). The layouts of 2.0 are new, so no session of 1.5 reads them, and
-# the shift simulation of build/shift is that of the 2.0 netlists. Release
-# 2.0 takes the workload activity of its sign-off at 1.188 GHz. Earlier
-# pairs can still be reported, with POWER_RELEASES set to 1.4 1.5, say, on
-# the builds of make signoff-1.5.
-POWER_RELEASES = 2.0
+# header). The layouts of 2.1 are those of 2.0 but for the top's M9, so no
+# session of 1.5 reads them, and the shift simulation of build/shift is that
+# of the 2.1 netlists. Release 2.1 takes the workload activity of its
+# sign-off at 1.188 GHz. Earlier pairs can still be reported, with
+# POWER_RELEASES set to 1.4 1.5, say, on the builds of make signoff-1.5, and
+# 2.0 on those of make signoff-2.0.
+POWER_RELEASES = 2.1
 POWER_GRADES = $(GRADES)
 POWER_RECORD.1.5 = runs/power/release15
 
@@ -43,11 +44,17 @@ POWER_SIGNOFF.1.5 = $(BUILD)/signoff/rel15
 POWER_SIGNOFF_GRADES.1.5 = $(GRADES)
 POWER_ACTIVITY_SIGNOFF.1.5 = $(BUILD)/signoff/rel15
 
-POWER_TILE.2.0 = $(RELEASE_TILE)
-POWER_TOP.2.0 = $(RELEASE_TOP)
-POWER_SIGNOFF.2.0 = $(RELEASE_SIGNOFF)
+POWER_TILE.2.0 = $(RECOVER20_TILE)
+POWER_TOP.2.0 = $(RECOVER20_TOP)
+POWER_SIGNOFF.2.0 = $(REL20_SIGNOFF)
 POWER_SIGNOFF_GRADES.2.0 = $(GRADES)
-POWER_ACTIVITY_SIGNOFF.2.0 = $(RELEASE_SIGNOFF)
+POWER_ACTIVITY_SIGNOFF.2.0 = $(REL20_SIGNOFF)
+
+POWER_TILE.2.1 = $(RELEASE_TILE)
+POWER_TOP.2.1 = $(RELEASE_TOP)
+POWER_SIGNOFF.2.1 = $(RELEASE_SIGNOFF)
+POWER_SIGNOFF_GRADES.2.1 = $(GRADES)
+POWER_ACTIVITY_SIGNOFF.2.1 = $(RELEASE_SIGNOFF)
 
 # sign-off runs whose parasitics a release reads; none, as said above
 POWER_SPEF_SIGNOFF.1.2 =
@@ -55,8 +62,9 @@ POWER_SPEF_SIGNOFF.1.3 =
 POWER_SPEF_SIGNOFF.1.4 =
 POWER_SPEF_SIGNOFF.1.5 =
 POWER_SPEF_SIGNOFF.2.0 =
+POWER_SPEF_SIGNOFF.2.1 =
 
-POWER_BEFORE = $(if $(filter 2.0,$(POWER_RELEASES)),1.5,$(firstword $(POWER_RELEASES)))
+POWER_BEFORE = $(if $(filter 2.0 2.1,$(POWER_RELEASES)),1.5,$(firstword $(POWER_RELEASES)))
 POWER_AFTER = $(lastword $(POWER_RELEASES))
 
 # folder of a release at a grade: $(1) release, $(2) grade

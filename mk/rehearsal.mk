@@ -13,12 +13,20 @@ REHEARSAL_SIGNOFF = $(BUILD)/signoff/rehearsal
 # The patch and change lists name the nets of one release's netlists, so
 # each release has its own (REHEARSAL_CASE). REHEARSAL_RELEASE=1.5 repeats
 # the 1.5 rehearsal on the 1.5 layouts, sources and designs. The tile's RTL
-# list of 2.0 holds the clock gate, which the spine shares.
-REHEARSAL_RELEASE ?= 2.0
-ifeq ($(REHEARSAL_RELEASE),2.0)
+# list of 2.0 holds the clock gate, which the spine shares. Release 2.1 has
+# the netlists of 2.0, so it takes the 2.0 case.
+REHEARSAL_RELEASE ?= 2.1
+ifeq ($(REHEARSAL_RELEASE),2.1)
 REHEARSAL_TILE_START ?= $(RELEASE_TILE)
 REHEARSAL_TOP_START ?= $(RELEASE_TOP)
 REHEARSAL_SRC_BASE ?= $(RELEASE_SRC)
+REHEARSAL_DESIGN_BASE ?= $(REL21)/designs
+REHEARSAL_CASE ?= rehearsal20
+REHEARSAL_TILE_SHARED_RTL ?= hxe_clock_gate.sv
+else ifeq ($(REHEARSAL_RELEASE),2.0)
+REHEARSAL_TILE_START ?= $(RECOVER20_TILE)
+REHEARSAL_TOP_START ?= $(RECOVER20_TOP)
+REHEARSAL_SRC_BASE ?= $(REL20_SRC)
 REHEARSAL_DESIGN_BASE ?= $(REL20)/designs
 REHEARSAL_CASE ?= rehearsal20
 REHEARSAL_TILE_SHARED_RTL ?= hxe_clock_gate.sv
@@ -30,7 +38,7 @@ REHEARSAL_DESIGN_BASE ?= $(REL15)/designs
 REHEARSAL_CASE ?= rehearsal
 REHEARSAL_TILE_SHARED_RTL ?=
 else
-$(error REHEARSAL_RELEASE must be 2.0 or 1.5, not $(REHEARSAL_RELEASE))
+$(error REHEARSAL_RELEASE must be 2.1, 2.0 or 1.5, not $(REHEARSAL_RELEASE))
 endif
 # the threshold classes of the starts' cells
 REHEARSAL_VT ?= $(SPEED_VT)

@@ -12,11 +12,12 @@ SIGNOFF_1.3 = $(BUILD)/signoff/spare
   signoff-top-1.3 signoff-1.0 signoff-tile-1.0 signoff-top-1.0 \
   signoff-1.1 signoff-tile-1.1 signoff-top-1.1 signoff-1.2 signoff-tile-1.2 signoff-top-1.2
 
-# Release 2.0: the 1.0 flow lays out the 2.0 RTL at the 1.25 GHz grade in
-# the 1.5 outline, and the spare groups of the 1.3 plan, the speed passes
-# and the 1.5 recovery build on it. Each level is judged at both grades, the
+# Release 2.1 keeps the 2.0 layouts, which the 1.0 flow lays out from the
+# 2.0 RTL at the 1.25 GHz grade in the 1.5 outline, with the spare groups of
+# the 1.3 plan, the speed passes and the 1.5 recovery, and draws the top's
+# bump grid anew. Each level is judged at both grades on the 2.1 RTL, the
 # tile first, because the top's levels check reads its report and the top's
-# stages read the tile's views on its sign-off extraction. The project's own
+# timing reads the tile's views on its sign-off extraction. The project's own
 # checks run after all, with -k so that one miss does not hide the others.
 signoff:
 	$(MAKE) signoff-frozen-starts
@@ -24,15 +25,21 @@ signoff:
 	$(MAKE) -k -j $(SIGNOFF_SCRIPT_JOBS) signoff-scripts
 	$(MAKE) signoff-pending
 
-# The 1.5 DEFs that the 2.0 [frozen] tables read, each step in a make of its
-# own and checked at the end, before any 2.0 stage: the 1.5 tile, its
-# sign-off at 1.188 GHz, and the 1.5 top on that tile's views.
+# The DEFs that the [frozen] tables read, each step in a make of its own and
+# checked at the end, before any 2.1 stage: the 1.5 tile, its sign-off at
+# 1.188 GHz, and the 1.5 top on that tile's views, which the 2.0 layouts
+# keep their pins against, then the 2.0 tile, its sign-off at 1.188 GHz, and
+# the 2.0 top on that tile's views.
 .PHONY: signoff-frozen-starts
 signoff-frozen-starts:
 	$(MAKE) eco-src recover15-tile
 	$(MAKE) $(REL15_TILE_SIGNOFF)/report.json
 	$(MAKE) rel15-src metal15-top
+	$(MAKE) rel20-src tile20 recover20-tile
+	$(MAKE) $(REL20_TILE_SIGNOFF)/report.json
+	$(MAKE) top20 recover20-top
 	test -f $(RECOVER15_TILE)/final.def && test -f $(METAL15_TOP)/final.def
+	grep -E ' $(RECOVER20_TILE)/final.def$$| $(RECOVER20_TOP)/final.def$$' eco/release7.md5 | md5sum -c -
 
 # both grades of a level side by side, each with its own log, shown after
 # $(1) level, $(2) folder of the configurations, $(3) folder of the runs
@@ -51,12 +58,23 @@ SIGNOFF_GRADE_CORES = 6
 # three run at a time (runs/check_order.rst).
 SIGNOFF_SCRIPT_JOBS = 3
 
-# The [frozen] tables compare with the 1.5 DEFs, which the flow rebuilds.
-signoff-tile: rel20-src tile20 recover20-tile eco-src recover15-tile
+signoff-tile: rel21-src recover20-tile
 	$(call signoff_grades,tile,$(RELEASE_CONFIGS),$(RELEASE_SIGNOFF))
 
-signoff-top: signoff-tile top20 recover20-top rel15-src metal15-top
+signoff-top: signoff-tile rel21-src bumps21-top release-tile-scan-views
 	$(call signoff_grades,top,$(RELEASE_CONFIGS),$(RELEASE_SIGNOFF))
+
+# Release 2.0 as it was signed off, on the 2.0 layouts, whose [frozen] tables
+# compare with the 1.5 DEFs.
+
+.PHONY: signoff-2.0 signoff-tile-2.0 signoff-top-2.0
+signoff-2.0: signoff-top-2.0
+
+signoff-tile-2.0: rel20-src tile20 recover20-tile eco-src recover15-tile
+	$(call signoff_grades,tile,signoff/rel20,$(REL20_SIGNOFF))
+
+signoff-top-2.0: signoff-tile-2.0 top20 recover20-top rel15-src metal15-top
+	$(call signoff_grades,top,signoff/rel20,$(REL20_SIGNOFF))
 
 # The 1.5 top is built on the 1.5 tile's views of that tile's sign-off
 # extraction, so a clean build signs off the 1.5 tile at 1.188 GHz before
@@ -70,6 +88,18 @@ $(addprefix $(REL15_TILE_SIGNOFF)/,report.json parasitics/SS.spef parasitics/TT.
 	$(SIGNOFF) run signoff/rel15/$(TILE_DESIGN).toml $(SIGNOFF_RUN_OPTIONS) -j $(SIGNOFF_GRADE_CORES) \
 	  --out $(REL15_TILE_SIGNOFF) > $(REL15_TILE_SIGNOFF).log 2>&1 || { tail -n 5 $(REL15_TILE_SIGNOFF).log; exit 1; }
 	tail -n 1 $(REL15_TILE_SIGNOFF).log
+
+# The 2.0 top is built on the 2.0 tile's views of that tile's sign-off
+# extraction at 1.188 GHz, as at 2.0's release, so a clean build signs off
+# the 2.0 tile at that grade before it rebuilds the 2.0 top. The run must
+# pass, as it did then.
+
+$(addprefix $(REL20_TILE_SIGNOFF)/,report.json parasitics/SS.spef parasitics/TT.spef parasitics/FF.spef) &: \
+    | rel20-src recover20-tile eco-src recover15-tile
+	mkdir -p $(dir $(REL20_TILE_SIGNOFF))
+	$(SIGNOFF) run signoff/rel20/$(TILE_DESIGN).toml $(SIGNOFF_RUN_OPTIONS) -j $(SIGNOFF_GRADE_CORES) \
+	  --out $(REL20_TILE_SIGNOFF) > $(REL20_TILE_SIGNOFF).log 2>&1 || { tail -n 5 $(REL20_TILE_SIGNOFF).log; exit 1; }
+	tail -n 1 $(REL20_TILE_SIGNOFF).log
 
 # Release 1.5 as it was signed off, by name, with the checks of the ECO
 # releases and the 1.5 gating table. The project's other checks read the
@@ -101,7 +131,9 @@ SIGNOFF_SCRIPTS = checks project-final-checks check-shift-tile check-shift-tile-
   check-rehearsal check-rehearsal-wrong check-timing-gap check-timing-gap-wrong check-models check-models-wrong \
   check-clock-gates check-clock-gates-wrong \
   check-gating-ports check-gating-ports-wrong check-gated-clock check-gated-clock-wrong gating-mutants \
-  check-reg-port check-reg-port-wrong flat-timing-joint signoff-pending-wrong
+  check-reg-port check-reg-port-wrong flat-timing-joint signoff-pending-wrong \
+  check-rel21-frame check-rel21-frame-wrong check-bump-sources check-bump-sources-wrong check-bump-change check-bump-change-wrong \
+  check-bump-grid check-bump-grid-wrong check-scan-arcs check-scan-arcs-wrong check-scan-views check-scan-views-wrong
 
 # A target that signoff/pending lists as missed stays in make signoff, but
 # runs on its own after the others: its FAIL lines are printed under the

@@ -1,4 +1,4 @@
-include = ["signoff/hxe_top.grade125.limits.toml", "signoff/hxe_top.grade125.modes.toml", "signoff/hxe_top.common.toml"]
+include = ["signoff/hxe_top.grade125.limits.toml", "signoff/hxe_top.grade125.modes.toml", "signoff/hxe_top.common.toml", "signoff/hxe_top.power21.toml"]
 name = "hxe_top-rehearsal-1.25ghz"
 design = "build/rehearsal/designs/hxe_top.json"
 
