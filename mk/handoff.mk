@@ -45,9 +45,9 @@ TOP_VIEW_ENV = $(TOP_ENV) OUT_DIR=$(CURDIR)/$(RELEASE_TOP) THREADS=$(HANDOFF_THR
   CELL_LEFS='$(call vt_lefs,$(SPEED_VT))' MACRO_LEFS='$(CURDIR)/$(RELEASE_TILE_VIEWS_DIR)/$(TILE_DESIGN).lef $(SRAM_LEF)' \
   VIEW_SDC_FILE=$(CURDIR)/$(TOP_SDC) VIEW_DIR=$(CURDIR)/$(TOP_VIEW_DIR) TIMER_SETTINGS=$(TIMER_SETTINGS)
 
-# $(1) corner
+# $(1) corner, $(2) the tile's views folder
 top_view_corner_env = VIEW_CORNER=$(1) LIB_FILES='$(call vt_libs,$(signoff_corner.$(1)),$(SPEED_VT))' \
-  MACRO_LIBS='$(CURDIR)/$(RELEASE_TILE_VIEWS_DIR)/$(TILE_DESIGN)_$(1).lib $(CURDIR)/$(SRAM_LIB)' \
+  MACRO_LIBS='$(CURDIR)/$(2)/$(TILE_DESIGN)_$(1).lib $(CURDIR)/$(SRAM_LIB)' \
   VIEW_SPEF=$(CURDIR)/$(TOP_SIGNOFF)/parasitics/$(signoff_corner.$(1)).spef
 
 $(HANDOFF)/.stamp/top_views: $(RELEASE_TOP)/final.odb $(TOP_SIGNOFF)/report.json $(TOP_VIEW_SPEF) $(TOP_SDC) \
@@ -62,20 +62,51 @@ $(HANDOFF)/.stamp/top_views: $(RELEASE_TOP)/final.odb $(TOP_SIGNOFF)/report.json
 $(TOP_VIEW_DIR)/$(TOP_DESIGN)_ss.lib $(TOP_VIEW_DIR)/$(TOP_DESIGN).lef &: $(HANDOFF)/.stamp/top_views \
     $(RELEASE_TILE_VIEWS_DIR)/$(TILE_DESIGN)_ss.lib $(RELEASE_TILE_VIEWS_DIR)/$(TILE_DESIGN).lef
 	mkdir -p $(TOP_VIEW_DIR) $(HANDOFF)/logs
-	@echo $(notdir $@); env $(TOP_VIEW_ENV) $(call top_view_corner_env,ss) \
+	@echo $(notdir $@); env $(TOP_VIEW_ENV) $(call top_view_corner_env,ss,$(RELEASE_TILE_VIEWS_DIR)) \
 	  $(call run_layout,flow/handoff/top_views.tcl,$(HANDOFF)/logs/$(TOP_DESIGN)_views_ss.log)
 
 $(TOP_VIEW_DIR)/$(TOP_DESIGN)_tt.lib: $(HANDOFF)/.stamp/top_views $(RELEASE_TILE_VIEWS_DIR)/$(TILE_DESIGN)_tt.lib \
     $(RELEASE_TILE_VIEWS_DIR)/$(TILE_DESIGN).lef
 	mkdir -p $(TOP_VIEW_DIR) $(HANDOFF)/logs
-	@echo $(notdir $@); env $(TOP_VIEW_ENV) $(call top_view_corner_env,tt) \
+	@echo $(notdir $@); env $(TOP_VIEW_ENV) $(call top_view_corner_env,tt,$(RELEASE_TILE_VIEWS_DIR)) \
 	  $(call run_layout,flow/handoff/top_views.tcl,$(HANDOFF)/logs/$(TOP_DESIGN)_views_tt.log)
 
 $(TOP_VIEW_DIR)/$(TOP_DESIGN)_ff.lib: $(HANDOFF)/.stamp/top_views $(RELEASE_TILE_VIEWS_DIR)/$(TILE_DESIGN)_ff.lib \
     $(RELEASE_TILE_VIEWS_DIR)/$(TILE_DESIGN).lef
 	mkdir -p $(TOP_VIEW_DIR) $(HANDOFF)/logs
-	@echo $(notdir $@); env $(TOP_VIEW_ENV) $(call top_view_corner_env,ff) \
+	@echo $(notdir $@); env $(TOP_VIEW_ENV) $(call top_view_corner_env,ff,$(RELEASE_TILE_VIEWS_DIR)) \
 	  $(call run_layout,flow/handoff/top_views.tcl,$(HANDOFF)/logs/$(TOP_DESIGN)_views_ff.log)
+
+# top views for shift and capture
+# Each is written after the mode's own SDC and read with the tile's views
+# that keep scan_en free, so that a chip can time the block's scan ports,
+# scan_clk and the scan enable in that mode.
+TOP_MODE_VIEW_MODES = shift capture
+top_mode_view = $(TOP_VIEW_DIR)/$(TOP_DESIGN)_$(1)_$(2).lib
+TOP_MODE_VIEWS = $(foreach mode,$(TOP_MODE_VIEW_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call top_mode_view,$(mode),$(corner))))
+
+# $(1) mode
+define top_mode_view_stamp
+$(HANDOFF)/.stamp/top_views_$(1): $(RELEASE_TOP)/final.odb $(TOP_SIGNOFF)/report.json $(TOP_VIEW_SPEF) \
+    constraints/$(TOP_DESIGN)_$(1).sdc constraints/hxe_top_clocks.tcl constraints/hxe_top_ports.tcl $(SRAM_LIB) \
+    flow/handoff/top_views.tcl flow/common/platform.tcl $(TIMER_SETTINGS) FORCE
+	@for spef in $(TOP_VIEW_SPEF); do test $$$$spef -nt $(RELEASE_TOP)/final.def \
+	  || { echo "$$$$spef is older than $(RELEASE_TOP)/final.def, so sign-off must run again"; exit 1; }; done
+	@mkdir -p $$(@D) && $$(STAMP) $$@ $$(filter-out FORCE,$$^) -- $$(SPEED_VT)
+endef
+
+# $(1) mode, $(2) corner
+define top_mode_view_rule
+$(call top_mode_view,$(1),$(2)): $(HANDOFF)/.stamp/top_views_$(1) $(RELEASE_TILE_SCAN_VIEWS_DIR)/$(TILE_DESIGN)_$(2).lib \
+    $(RELEASE_TILE_VIEWS_DIR)/$(TILE_DESIGN).lef
+	mkdir -p $(TOP_VIEW_DIR) $(HANDOFF)/logs
+	@echo $$(notdir $$@); env $$(TOP_VIEW_ENV) $$(call top_view_corner_env,$(2),$(RELEASE_TILE_SCAN_VIEWS_DIR)) \
+	  VIEW_MODE=$(1) VIEW_SDC_FILE=$$(CURDIR)/constraints/$(TOP_DESIGN)_$(1).sdc \
+	  $$(call run_layout,flow/handoff/top_views.tcl,$(HANDOFF)/logs/$(TOP_DESIGN)_$(1)_views_$(2).log)
+endef
+
+$(foreach mode,$(TOP_MODE_VIEW_MODES),$(eval $(call top_mode_view_stamp,$(mode))))
+$(foreach mode,$(TOP_MODE_VIEW_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call top_mode_view_rule,$(mode),$(corner)))))
 
 # parasitics
 # Only sign-off's extraction is handed off. Sign-off reads the level's DEF,
@@ -156,7 +187,7 @@ timing_env.tile = DESIGN=$(TILE_DESIGN) $(call timing_env,,$(1),$(2)) \
   LIB_FILES='$(call vt_libs,$(2),$(SPEED_VT))' NETLIST=$(TILE_SIGNOFF)/layout/final.v \
   SPEF=$(TILE_SIGNOFF)/parasitics/$(2).spef SDC_FILE=$(CURDIR)/constraints/$(TILE_DESIGN)_$(1).sdc
 timing_env.top = DESIGN=$(TOP_DESIGN) $(call timing_env,,$(1),$(2)) \
-  LIB_FILES='$(call vt_libs,$(2),$(SPEED_VT)) $(CURDIR)/$(RELEASE_TILE_VIEWS_DIR)/$(TILE_DESIGN)_$(view_corner.$(2)).lib $(CURDIR)/$(SRAM_LIB)' \
+  LIB_FILES='$(call vt_libs,$(2),$(SPEED_VT)) $(CURDIR)/$(RELEASE_TILE_SCAN_VIEWS_DIR)/$(TILE_DESIGN)_$(view_corner.$(2)).lib $(CURDIR)/$(SRAM_LIB)' \
   NETLIST=$(TOP_SIGNOFF)/layout/final.v SPEF=$(TOP_SIGNOFF)/parasitics/$(2).spef \
   SDC_FILE=$(CURDIR)/constraints/$(TOP_DESIGN)_$(1).sdc
 timing_env.flat = $(call flat_env,$(1),$(2)) $(call timing_env,,$(1),$(2))
@@ -171,8 +202,10 @@ timing_name.tile = $(TILE_DESIGN)
 timing_name.top = $(TOP_DESIGN)
 timing_name.flat = $(TOP_DESIGN)_flat
 timing_inputs.tile =
-timing_inputs.top = --input $(RELEASE_TILE_VIEWS_DIR)/$(TILE_DESIGN)_ss.lib=$(RELEASE_TILE)/final.def \
-  --input $(RELEASE_TILE_VIEWS_DIR)/$(TILE_DESIGN)_ff.lib=$(RELEASE_TILE)/final.def
+# The top alone is timed in every mode on the tile's views with scan_en
+# free, as its sign-off times it.
+timing_inputs.top = --input $(RELEASE_TILE_SCAN_VIEWS_DIR)/$(TILE_DESIGN)_ss.lib=$(RELEASE_TILE)/final.def \
+  --input $(RELEASE_TILE_SCAN_VIEWS_DIR)/$(TILE_DESIGN)_ff.lib=$(RELEASE_TILE)/final.def
 timing_inputs.flat =
 
 # Each grade is timed from its wrappers in the hand-off, with the same
@@ -273,7 +306,7 @@ $(foreach grade,$(GRADES),$(eval IR_SRAM_W.$(grade) := $(shell python3 -c "impor
 # folder of a grade's solves and summaries
 ir_dir = $(HANDOFF_IR)$(if $(GRADE_SUFFIX.$(1)),/$(1))
 
-$(HANDOFF_IR)/sources/VDD.vsrc: signoff/$(TOP_DESIGN).common.toml scripts/ir_report.py
+$(HANDOFF_IR)/sources/VDD.vsrc: $(TOP_POWER_SOURCES) scripts/ir_report.py
 	python3 scripts/ir_report.py sources --config $< --volts $(IR_VOLTS) --out $(@D)
 
 ir_env = $(GRADE_ENV.$(3)) THREADS=$(HANDOFF_IR_THREADS) IR_VOLTS=$(IR_VOLTS) IR_RATE=$(IR_RATE.$(1)) \
@@ -483,6 +516,10 @@ power_entries = $(foreach grade,$(GRADES),$(foreach file,power_report.rpt power_
 combined_entries = $(foreach grade,$(GRADES),'$(patsubst $(HANDOFF)/%,%,$(call combined_file,$(grade)))|make handoff \
   (scripts/ir_report.py combined) at $(GRADE_LABEL.$(grade))')
 
+top_mode_view_entries = $(foreach mode,$(TOP_MODE_VIEW_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  '$(TOP_DESIGN)/$(TOP_DESIGN)_$(mode)_$(corner).lib|make handoff (flow/handoff/top_views.tcl on the sign-off extraction \
+  after constraints/$(TOP_DESIGN)_$(mode).sdc, with the tile scan views of make release-tile-scan-views) VIEW_MODE=$(mode) VIEW_CORNER=$(corner)'))
+
 scan_entries = $(foreach log,$(SCAN_LOGS),'$(TOP_DESIGN)/scan/shift_$(log).log|make signoff (check-shift-tile, check-shift-top, check-capture), copied from $(SHIFT)/$(log).log') \
   '$(TOP_DESIGN)/scan/shift_summary.rpt|make handoff (scripts/shift_summary.py) from the shift logs'
 
@@ -498,7 +535,7 @@ $(HANDOFF)/$(TOP_DESIGN)/$(TOP_DESIGN)_spare_cells.tsv: $(SPARE)/top/spare_cells
 spare_entries = '$(TILE_DESIGN)/$(TILE_DESIGN)_spare_cells.tsv|make handoff (scripts/spare_report.py) on $(SPARE_TILE_DEF)' \
   '$(TOP_DESIGN)/$(TOP_DESIGN)_spare_cells.tsv|make handoff (scripts/spare_report.py) on $(SPARE_TOP_DEF)'
 
-HANDOFF_FILES = $(HANDOFF_SPARE_FILES) $(TILE_HANDOFF_VIEWS) $(TILE_HANDOFF_SDC) $(TOP_HANDOFF_SDC) $(HANDOFF_GRADE_SDC) \
+HANDOFF_FILES = $(HANDOFF_SPARE_FILES) $(TILE_HANDOFF_VIEWS) $(TOP_MODE_VIEWS) $(TILE_HANDOFF_SDC) $(TOP_HANDOFF_SDC) $(HANDOFF_GRADE_SDC) \
   $(HANDOFF_TIMING_FILES) $(HANDOFF_MODEL_FILES) $(HANDOFF_IR_FILES) \
   $(HANDOFF_SCAN_FILES) $(HANDOFF_POWER_FILES) \
   $(foreach design,$(TILE_DESIGN) $(TOP_DESIGN),$(addprefix $(HANDOFF)/$(design)/$(design),.odb .gds .v .lef _scan_chains.rpt \
@@ -509,7 +546,7 @@ $(HANDOFF)/MANIFEST.txt: $(HANDOFF_FILES) flow/handoff/manifest.py
 	python3 flow/handoff/manifest.py $(HANDOFF) \
 	  $(call handoff_entries,$(TILE_DESIGN),$(RELEASE_TILE),make recover20-tile (the 1.0 stages on the 2.0 RTL in mk/flow20.mk; then flow/common/spares.tcl; flow/common/speed_eco.tcl; and flow/common/power_eco.tcl with flow/common/power_verify.tcl),make release-tile-views (flow/tile/views.tcl on the sign-off extraction),$(RELEASE_CONFIGS)/$(TILE_DESIGN).toml) \
 	  $(call handoff_entries,$(TOP_DESIGN),$(RELEASE_TOP),make recover20-top (the 1.0 stages on the 2.0 RTL in mk/flow20.mk; then flow/common/spares.tcl; flow/common/spares_add.tcl; flow/common/speed_eco.tcl; and flow/common/power_eco.tcl with flow/common/power_verify.tcl),make handoff (flow/handoff/top_views.tcl on the sign-off extraction),$(RELEASE_CONFIGS)/$(TOP_DESIGN).toml) \
-	  $(timing_entries) $(model_entries) $(scan_entries) $(power_entries) $(spare_entries) $(combined_entries) \
+	  $(top_mode_view_entries) $(timing_entries) $(model_entries) $(scan_entries) $(power_entries) $(spare_entries) $(combined_entries) \
 	  > $@.tmp
 	mv $@.tmp $@
 

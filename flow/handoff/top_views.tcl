@@ -19,9 +19,14 @@ if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
 
 set corner $::env(VIEW_CORNER)
 set view_dir $::env(VIEW_DIR)
-write_timing_model -library_name $::env(DESIGN)_$corner $view_dir/$::env(DESIGN)_$corner.lib
+# shift and capture views carry the mode in their name
+set view_name $::env(DESIGN)_$corner
+if {[info exists ::env(VIEW_MODE)]} {
+  set view_name $::env(DESIGN)_$::env(VIEW_MODE)_$corner
+}
+write_timing_model -library_name $view_name $view_dir/$view_name.lib
 
-# outline and pins are the same at every corner
-if {$corner eq "ss"} {
+# outline and pins are the same at every corner and in every mode
+if {$corner eq "ss" && ![info exists ::env(VIEW_MODE)]} {
   write_abstract_lef -bloat_occupied_layers $view_dir/$::env(DESIGN).lef
 }
