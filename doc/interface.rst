@@ -163,11 +163,16 @@ register that no reset clears. The core's acknowledge crosses back, and
 ``reg_ack`` and ``reg_rdata`` are loaded on the same ``reg_clk`` edge.
 The register side withdraws its request to the core when ``reg_ack``
 rises, and holds ``reg_ack`` until ``reg_req`` falls.
+Outside a core reset, a ``reg_req`` that rises after the third ``reg_clk``
+edge following the rise of ``reg_rst_n`` is acknowledged within six
+``reg_clk`` cycles, and ``reg_ack`` falls at the second ``reg_clk`` edge
+after ``reg_req`` falls.
 
 Register map
 ------------
 
 Addresses are word addresses. Reads of other addresses return 0, and
+writes to them are ignored. Bits outside the listed fields read 0, and
 writes to them are ignored.
 
 .. list-table::
@@ -181,7 +186,7 @@ writes to them are ignored.
    * - 0x00
      - ``ID``
      - RO
-     - 0x48584502
+     - 0x48584505
      - [31:8] engine identifier (0x485845), [7:0] ``REVISION`` (see
        `Revision field`_)
    * - 0x01
@@ -228,7 +233,9 @@ writes to them are ignored.
      - RO
      - 0
      - [31:0] phases completed since the core reset, drain phases
-       included, wrapping; a frame adds ``P x B x (H + HALO_R + 1)``
+       included, wrapping; a frame adds ``P x B x (H + HALO_R + 1)``.
+       A phase is counted when every tile has finished it, so all phases
+       of a frame are counted by the time ``BUSY`` falls.
    * - 0x80 to 0xFF
      - ``COEF``
      - WO
@@ -240,10 +247,12 @@ writes to them are ignored.
 ``BUSY`` is high from an accepted ``START`` until the frame's last output
 beat has been taken. ``STATUS.DED`` is set in every cycle in which any
 bank reports an uncorrectable word. ``ECC_INJECT.KIND`` 3 is stored and
-read back, and arms nothing. ``FRAME_DONE`` is set in the same cycle that
-``BUSY`` falls. ``reg_irq`` is
+read back, and arms nothing. ``FRAME_DONE`` is set one ``core_clk`` cycle
+after ``BUSY`` falls. It stays set until a write of 1 or a core reset clears it,
+and ``START`` does not clear it. ``reg_irq`` is
 ``FRAME_DONE & IRQ_EN_DONE | DED & IRQ_EN_DED | LOCKSTEP & IRQ_EN_LOCKSTEP``,
-synchronized into ``reg_clk``.
+synchronized into ``reg_clk``. ``reg_irq`` follows the level within one
+``core_clk`` cycle and four ``reg_clk`` cycles.
 
 Requests that meet
 ------------------

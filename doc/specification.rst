@@ -275,7 +275,8 @@ cycles after the first. Cycle 0 below is the cycle in which it issues.
 The tiles' done flags alone would set the aggregation flop in cycle 12,
 so the exchange writes set the barrier. A phase therefore takes
 121 + 15 = 136 cycles with the link never stalling, which is the figure of
-the workload run of the bench. The drain phases are shorter. The
+the workload run of the bench. The phase length does not depend on
+``TAPS``. The drain phases are shorter. The
 testbench measures the mean phase length over its sustained run as the
 interval between the first beats of successive input rows, and prints it
 as ``FIGURE phase_cycles``.
@@ -354,8 +355,10 @@ Initialization
 ~~~~~~~~~~~~~~
 
 After the core reset ends, the spine writes every word of every bank with
-zero, one address per cycle (128 cycles). ``in_ready`` stays low and
-``START`` is ignored until this is done (``STATUS.INIT_DONE``). A reset
+zero, one address per cycle, from word 0 to word 127 (128 cycles).
+``in_ready`` stays low and ``START`` is ignored until this is done
+(``STATUS.INIT_DONE``). ``INIT_DONE`` is set within 133 ``core_clk``
+cycles after ``core_rst_n`` rises. A reset
 that arrives during the fill starts it again once it ends.
 
 Error injection
@@ -364,7 +367,8 @@ Error injection
 Writing ``ECC_INJECT`` with ``KIND`` 1 (single) or 2 (double) arms it for
 bank ``BANK`` and address ``ADDR``. The next write to that word stores its
 codeword with bit 0 (single) or bits 0 and 1 (double) inverted, and
-``KIND`` returns to 0. A write of ``KIND`` 0 disarms it. The writes of the
+``KIND`` returns to 0, while ``BANK`` and ``ADDR`` keep their values. A
+write of ``KIND`` 0 disarms it. The writes of the
 zero fill count too, so software arms it after ``INIT_DONE``. The
 vertical values in a halo slot are 17-bit two's complement, and an
 uncorrectable word is used as stored, inverted bits included.
@@ -378,7 +382,9 @@ The shadow copy receives the main copy's inputs two cycles late. The
 comparator compares the main copy's outputs, delayed by two cycles, with
 the shadow's in every cycle. A difference sets ``STATUS.LOCKSTEP``. While
 ``LOCKSTEP_TEST.INJECT`` is 1, the comparator inverts one bit of the
-shadow's outputs, so the check must report an error. Synthesis keeps both
+shadow's outputs, so the check must report an error. ``STATUS.LOCKSTEP``
+is set two ``core_clk`` cycles after the write of ``INJECT`` 1 is
+performed. Synthesis keeps both
 copies, because they are equal only by their timing and would otherwise
 be merged or dropped.
 
@@ -585,8 +591,8 @@ directly.
        and counters, bank initialization restarts; coefficients are kept
    * - ``reg_rst_n``
      - 4 ``reg_clk`` and 24 ``core_clk`` periods (20.2 ns)
-     - register port flops; ``reg_ack`` falls at once and never rises
-       from the second ``reg_clk`` edge of the reset on, and ``reg_ack``,
+     - register port flops; ``reg_ack`` falls at once and stays low
+       until the reset ends, and ``reg_ack``,
        ``reg_rdata`` and ``reg_irq`` read 0 at the first edge after
        release; the engine keeps running
 
@@ -684,11 +690,14 @@ a rise of the synchronized ``scan_en``.
 ``scan_clk`` is an output that forwards the spine's shift clock through a
 gate of its own, enabled at count 0 only. The spine's chains shift on its
 rising edge and pair ``k``'s chains ``k`` core cycles later. It stays low
-in functional and capture modes. The gate enables come from flops on the
+in functional and capture modes, apart from one pulse that it can pass at
+the first ``core_clk`` edge after power-up, before the gate enables are
+loaded. The gate enables come from flops on the
 free-running ``core_clk``. With ``test_mode`` at 0 they are forced to 1
 even in reset, because the spine's synchronous reset needs its clock.
-With ``test_mode`` at 1 and the core reset asserted every gate is
-stopped, so a tester holds ``core_rst_n`` high during scan.
+With ``test_mode`` at 1 every gate is stopped from the second
+``core_clk`` edge of the core reset on, so a tester holds ``core_rst_n``
+high during scan.
 
 Each chain stays inside one clock phase: inside one tile, or inside the
 spine. Chains invert, because the ASAP7 scan flop has only QN. The
