@@ -35,6 +35,13 @@ TILE_HANDOFF_VIEWS = $(addprefix $(HANDOFF)/$(TILE_DESIGN)/,$(TILE_DESIGN).lef \
 $(TILE_HANDOFF_VIEWS): $(HANDOFF)/$(TILE_DESIGN)/%: $(RELEASE_TILE_VIEWS_DIR)/%
 	$(copy)
 
+# the tile views with scan_en free, which the top's sign-off reads in every
+# mode and the top's shift and capture views take in
+TILE_HANDOFF_SCAN_VIEWS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TILE_DESIGN)/$(TILE_DESIGN)_scan_$(corner).lib)
+
+$(TILE_HANDOFF_SCAN_VIEWS): $(HANDOFF)/$(TILE_DESIGN)/$(TILE_DESIGN)_scan_%.lib: $(RELEASE_TILE_SCAN_VIEWS_DIR)/$(TILE_DESIGN)_%.lib
+	$(copy)
+
 # top views
 # The release top is read with the release's cells, the tile's views of the
 # same corner and sign-off's extraction of the top. Sign-off's output must
@@ -520,6 +527,10 @@ top_mode_view_entries = $(foreach mode,$(TOP_MODE_VIEW_MODES),$(foreach corner,$
   '$(TOP_DESIGN)/$(TOP_DESIGN)_$(mode)_$(corner).lib|make handoff (flow/handoff/top_views.tcl on the sign-off extraction \
   after constraints/$(TOP_DESIGN)_$(mode).sdc, with the tile scan views of make release-tile-scan-views) VIEW_MODE=$(mode) VIEW_CORNER=$(corner)'))
 
+tile_scan_view_entries = $(foreach corner,$(HANDOFF_CORNERS),\
+  '$(TILE_DESIGN)/$(TILE_DESIGN)_scan_$(corner).lib|make release-tile-scan-views (flow/tile/views.tcl on the sign-off extraction \
+  after constraints/$(TILE_DESIGN)_views.sdc), copied from $(RELEASE_TILE_SCAN_VIEWS_DIR)/$(TILE_DESIGN)_$(corner).lib')
+
 scan_entries = $(foreach log,$(SCAN_LOGS),'$(TOP_DESIGN)/scan/shift_$(log).log|make signoff (check-shift-tile, check-shift-top, check-capture), copied from $(SHIFT)/$(log).log') \
   '$(TOP_DESIGN)/scan/shift_summary.rpt|make handoff (scripts/shift_summary.py) from the shift logs'
 
@@ -535,7 +546,7 @@ $(HANDOFF)/$(TOP_DESIGN)/$(TOP_DESIGN)_spare_cells.tsv: $(SPARE)/top/spare_cells
 spare_entries = '$(TILE_DESIGN)/$(TILE_DESIGN)_spare_cells.tsv|make handoff (scripts/spare_report.py) on $(SPARE_TILE_DEF)' \
   '$(TOP_DESIGN)/$(TOP_DESIGN)_spare_cells.tsv|make handoff (scripts/spare_report.py) on $(SPARE_TOP_DEF)'
 
-HANDOFF_FILES = $(HANDOFF_SPARE_FILES) $(TILE_HANDOFF_VIEWS) $(TOP_MODE_VIEWS) $(TILE_HANDOFF_SDC) $(TOP_HANDOFF_SDC) $(HANDOFF_GRADE_SDC) \
+HANDOFF_FILES = $(HANDOFF_SPARE_FILES) $(TILE_HANDOFF_VIEWS) $(TILE_HANDOFF_SCAN_VIEWS) $(TOP_MODE_VIEWS) $(TILE_HANDOFF_SDC) $(TOP_HANDOFF_SDC) $(HANDOFF_GRADE_SDC) \
   $(HANDOFF_TIMING_FILES) $(HANDOFF_MODEL_FILES) $(HANDOFF_IR_FILES) \
   $(HANDOFF_SCAN_FILES) $(HANDOFF_POWER_FILES) \
   $(foreach design,$(TILE_DESIGN) $(TOP_DESIGN),$(addprefix $(HANDOFF)/$(design)/$(design),.odb .gds .v .lef _scan_chains.rpt \
@@ -545,8 +556,8 @@ HANDOFF_FILES = $(HANDOFF_SPARE_FILES) $(TILE_HANDOFF_VIEWS) $(TOP_MODE_VIEWS) $
 $(HANDOFF)/MANIFEST.txt: $(HANDOFF_FILES) flow/handoff/manifest.py
 	python3 flow/handoff/manifest.py $(HANDOFF) \
 	  $(call handoff_entries,$(TILE_DESIGN),$(RELEASE_TILE),make recover20-tile (the 1.0 stages on the 2.0 RTL in mk/flow20.mk; then flow/common/spares.tcl; flow/common/speed_eco.tcl; and flow/common/power_eco.tcl with flow/common/power_verify.tcl),make release-tile-views (flow/tile/views.tcl on the sign-off extraction),$(RELEASE_CONFIGS)/$(TILE_DESIGN).toml) \
-	  $(call handoff_entries,$(TOP_DESIGN),$(RELEASE_TOP),make recover20-top (the 1.0 stages on the 2.0 RTL in mk/flow20.mk; then flow/common/spares.tcl; flow/common/spares_add.tcl; flow/common/speed_eco.tcl; and flow/common/power_eco.tcl with flow/common/power_verify.tcl),make handoff (flow/handoff/top_views.tcl on the sign-off extraction),$(RELEASE_CONFIGS)/$(TOP_DESIGN).toml) \
-	  $(top_mode_view_entries) $(timing_entries) $(model_entries) $(scan_entries) $(power_entries) $(spare_entries) $(combined_entries) \
+	  $(call handoff_entries,$(TOP_DESIGN),$(RELEASE_TOP),make bumps21-top (the 2.0 top of make recover20-top: the 1.0 stages on the 2.0 RTL in mk/flow20.mk; then flow/common/spares.tcl; flow/common/spares_add.tcl; flow/common/speed_eco.tcl; and flow/common/power_eco.tcl with flow/common/power_verify.tcl; with its M9 drawn anew by flow/top/bumps.tcl),make handoff (flow/handoff/top_views.tcl on the sign-off extraction),$(RELEASE_CONFIGS)/$(TOP_DESIGN).toml) \
+	  $(top_mode_view_entries) $(tile_scan_view_entries) $(timing_entries) $(model_entries) $(scan_entries) $(power_entries) $(spare_entries) $(combined_entries) \
 	  > $@.tmp
 	mv $@.tmp $@
 
@@ -554,8 +565,8 @@ $(HANDOFF)/MANIFEST.txt: $(HANDOFF_FILES) flow/handoff/manifest.py
 # The table gives every file of the hand-off as replaced, new or unchanged
 # against the manifest of the release before. The wrong case drops the top's
 # LEF from a copy of the manifest, and the table must then stop on it.
-HANDOFF_BEFORE = runs/excerpts/release6_manifest.txt
-HANDOFF_RELEASE = 2.0
+HANDOFF_BEFORE = runs/excerpts/release8_manifest.txt
+HANDOFF_RELEASE = 2.1
 HANDOFF_CHANGES = $(BUILD)/handoff_changes
 
 .PHONY: handoff-changes handoff-changes-wrong

@@ -159,6 +159,38 @@ hxe_tile-2.0-1.25ghz,setup_slack_ns,0.008075
 hxe_tile-2.0-1.25ghz,synth_cells,14001
 hxe_tile-2.0-1.25ghz,timed_endpoints,20519
 hxe_tile-2.0-1.25ghz,wire_length_um,70627.1
+hxe_tile-2.1,bench_phase_cycles,136
+hxe_tile-2.1,bench_stream_end_ns,34083.7
+hxe_tile-2.1,bench_stream_start_ns,1601.9
+hxe_tile-2.1,cell_area_um2,2462.69
+hxe_tile-2.1,core_area_um2,3609.83
+hxe_tile-2.1,die_area_um2,3877.99
+hxe_tile-2.1,excepted_endpoints,5012
+hxe_tile-2.1,exceptions,3
+hxe_tile-2.1,hold_slack_ns,0.005753
+hxe_tile-2.1,multicycles,11
+hxe_tile-2.1,period_ns,0.84175
+hxe_tile-2.1,power_mw,3.96293
+hxe_tile-2.1,setup_slack_ns,0.040295
+hxe_tile-2.1,synth_cells,14001
+hxe_tile-2.1,timed_endpoints,20519
+hxe_tile-2.1,wire_length_um,70627.1
+hxe_tile-2.1-1.25ghz,bench_phase_cycles,136
+hxe_tile-2.1-1.25ghz,bench_stream_end_ns,34083.7
+hxe_tile-2.1-1.25ghz,bench_stream_start_ns,1601.9
+hxe_tile-2.1-1.25ghz,cell_area_um2,2462.69
+hxe_tile-2.1-1.25ghz,core_area_um2,3609.83
+hxe_tile-2.1-1.25ghz,die_area_um2,3877.99
+hxe_tile-2.1-1.25ghz,excepted_endpoints,5012
+hxe_tile-2.1-1.25ghz,exceptions,3
+hxe_tile-2.1-1.25ghz,hold_slack_ns,0.005753
+hxe_tile-2.1-1.25ghz,multicycles,11
+hxe_tile-2.1-1.25ghz,period_ns,0.8
+hxe_tile-2.1-1.25ghz,power_mw,4.166
+hxe_tile-2.1-1.25ghz,setup_slack_ns,0.008075
+hxe_tile-2.1-1.25ghz,synth_cells,14001
+hxe_tile-2.1-1.25ghz,timed_endpoints,20519
+hxe_tile-2.1-1.25ghz,wire_length_um,70627.1
 hxe_top-1.0,bench_phase_cycles,136
 hxe_top-1.0,bench_stream_end_ns,34083.7
 hxe_top-1.0,bench_stream_start_ns,1601.9
@@ -329,3 +361,37 @@ hxe_top-2.0-1.25ghz,setup_slack_ns,0.009366
 hxe_top-2.0-1.25ghz,synth_cells,31290
 hxe_top-2.0-1.25ghz,timed_endpoints,116994
 hxe_top-2.0-1.25ghz,wire_length_um,440802
+hxe_top-2.1,bench_phase_cycles,136
+hxe_top-2.1,bench_stream_end_ns,34083.7
+hxe_top-2.1,bench_stream_start_ns,1601.9
+hxe_top-2.1,cell_area_um2,8711.42
+hxe_top-2.1,core_area_um2,48988.6
+hxe_top-2.1,die_area_um2,51027.3
+hxe_top-2.1,excepted_endpoints,74496
+hxe_top-2.1,exceptions,38
+hxe_top-2.1,hold_slack_ns,0.008781
+hxe_top-2.1,max_delays_ns,6.51515
+hxe_top-2.1,multicycles,11
+hxe_top-2.1,period_ns,0.84175
+hxe_top-2.1,power_mw,100.881
+hxe_top-2.1,setup_slack_ns,0.034435
+hxe_top-2.1,synth_cells,31290
+hxe_top-2.1,timed_endpoints,117018
+hxe_top-2.1,wire_length_um,440802
+hxe_top-2.1-1.25ghz,bench_phase_cycles,136
+hxe_top-2.1-1.25ghz,bench_stream_end_ns,34083.7
+hxe_top-2.1-1.25ghz,bench_stream_start_ns,1601.9
+hxe_top-2.1-1.25ghz,cell_area_um2,8711.42
+hxe_top-2.1-1.25ghz,core_area_um2,48988.6
+hxe_top-2.1-1.25ghz,die_area_um2,51027.3
+hxe_top-2.1-1.25ghz,excepted_endpoints,74496
+hxe_top-2.1-1.25ghz,exceptions,38
+hxe_top-2.1-1.25ghz,hold_slack_ns,0.008781
+hxe_top-2.1-1.25ghz,max_delays_ns,6.44
+hxe_top-2.1-1.25ghz,multicycles,11
+hxe_top-2.1-1.25ghz,period_ns,0.8
+hxe_top-2.1-1.25ghz,power_mw,105.978
+hxe_top-2.1-1.25ghz,setup_slack_ns,0.009385
+hxe_top-2.1-1.25ghz,synth_cells,31290
+hxe_top-2.1-1.25ghz,timed_endpoints,117018
+hxe_top-2.1-1.25ghz,wire_length_um,440802
