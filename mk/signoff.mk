@@ -92,10 +92,12 @@ $(addprefix $(REL15_TILE_SIGNOFF)/,report.json parasitics/SS.spef parasitics/TT.
 # The 2.0 top is built on the 2.0 tile's views of that tile's sign-off
 # extraction at 1.188 GHz, as at 2.0's release, so a clean build signs off
 # the 2.0 tile at that grade before it rebuilds the 2.0 top. The run must
-# pass, as it did then.
+# pass, as it did then. The rule names no prerequisite: the 2.0 top's
+# recovery reaches it through the views with its own timer settings and
+# grade, which the 1.5 tile's stages would take in and be built again with.
+# signoff-frozen-starts builds both tiles first.
 
-$(addprefix $(REL20_TILE_SIGNOFF)/,report.json parasitics/SS.spef parasitics/TT.spef parasitics/FF.spef) &: \
-    | rel20-src recover20-tile eco-src recover15-tile
+$(addprefix $(REL20_TILE_SIGNOFF)/,report.json parasitics/SS.spef parasitics/TT.spef parasitics/FF.spef) &:
 	mkdir -p $(dir $(REL20_TILE_SIGNOFF))
 	$(SIGNOFF) run signoff/rel20/$(TILE_DESIGN).toml $(SIGNOFF_RUN_OPTIONS) -j $(SIGNOFF_GRADE_CORES) \
 	  --out $(REL20_TILE_SIGNOFF) > $(REL20_TILE_SIGNOFF).log 2>&1 || { tail -n 5 $(REL20_TILE_SIGNOFF).log; exit 1; }
