@@ -1133,8 +1133,6 @@ port that differs with its count of samples and its first and last cycle.
 The revision differs by design, so ``reg_rdata`` may show 0x48584504 in the
 1.5 run where the 2.0 run shows 0x48584505. The pair is read from each
 copy's ``hxe_regs_core.sv``. Both benches must give the same verdict. The
-``reg_reset`` case fails its band-start rule in this simulator on 1.5 and
-2.0 alike, at 12,072 ns, so its ports are compared up to that point. The
 check fails on a probe that does not sample the ports of ``hxe_top.sv``, on
 a dump without its end line and on a run without a bench verdict.
 
@@ -1372,3 +1370,70 @@ request and returns the read data of the transfer before it. The test kills this
 mutant that drops ``req_sync`` from the core's ``access``
 (``hxe_regs_core.sv:u_gate_read:drop0``) passes every check of the test,
 and the design's own assertion ``held_data_settled`` fails the run.
+
+Checks of release 2.1
+---------------------
+
+Release 2.1 adds a testbench case, draws the top's bump grid anew and
+writes the tile views that the top's sign-off reads with ``scan_en`` free.
+Each of the following has a ``-wrong`` target that must fail on the input
+named, and ``make signoff`` runs both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - passes when
+     - wrong input
+   * - ``make check-rel21-frame``
+     - the case ``test_from_frame`` prints ``BENCH PASS`` on the RTL of the
+       2.1 copy and the simulator exits 0, so that no assertion failed
+     - the same case on the 2.0 RTL, where ``results_in_lockstep`` fails
+   * - ``make check-bump-grid``
+     - the bumps of the top's sign-off sources alternate rails at 45 um
+       (within 0.5 um) along both axes, no two stand closer than 44.5 um,
+       and the grid has no hole
+     - the 2.0 sources, whose closest pair stands 30.27 um apart
+   * - ``make check-bump-sources``
+     - ``signoff/hxe_top.power21.toml`` equals the sources that
+       ``scripts/bump_sources.py`` writes from the bump table of the built
+       top
+     - the 2.0 sources
+   * - ``make check-bump-change``
+     - the 2.1 top's DEF differs from the 2.0 top's only in M9 wires, the
+       M8 to M9 cuts and the supply pins
+     - a copy with one M8 strap moved by 10 nm
+   * - ``make check-scan-arcs``
+     - every corner's tile view that the top's sign-off configuration
+       reads has setup and hold arcs on ``scan_en`` against ``clk``
+     - the 2.0 configuration, whose views have none
+   * - ``make check-scan-views``
+     - every arc of those views that neither starts nor ends on a scan pin
+       equals that of the functional view of the same corner, which the
+       top's layout read
+     - a copy of the slow view with one value of ``res_valid`` moved by 1 ps
+
+``test_from_frame`` follows the tester procedure from a running frame: a
+frame of 10 rows, one band and one pass of the identity filter streams at
+full rate with ``out_ready`` high, ``test_mode`` rises once input beat 400
+is taken, both resets are asserted for 30 ns five core cycles later,
+``scan_en`` rises twenty core cycles after their release, and every chain
+shifts 707 rounds, captures and unloads. In test mode the case fails on an
+unknown value of ``in_ready``, ``out_valid``, ``out_data`` while valid,
+``reg_ack``, ``reg_irq``, ``scan_clk`` or ``scan_out``, and on a round of
+other than six core cycles. It then leaves test mode with both resets and
+runs a whole frame, whose beats are compared as in every case. The other
+cases hold the assertions off in test mode themselves, and this case alone
+keeps them on. Sign-off's bench holds twelve runs, so the case is an
+``[[extra_bench]]`` of the 2.1 top, which coverage and mutants run in
+Verilator outside a release run.
+
+``scripts/check_bump_grid.py`` groups a rail's source points into bumps by
+chains of points at most 16 um apart along x and along y, and takes a
+bump's centre as the mean of its points.
+
+In run release-9 every target above passed and each wrong case failed on
+its input (``runs/excerpts/release9_signoff.txt``): the case
+``test_from_frame`` ran 21,669 core cycles and compared 1,200 output
+beats, and on the 2.0 RTL ``results_in_lockstep`` failed
+(``hxe_coll.sv:163``).

@@ -9,14 +9,34 @@ top's netlist instantiates ``hxe_tile`` and flat timing of the engine reads
 both levels. Ports and registers are given in :doc:`interface`, and the
 constraints of both levels in :doc:`constraints`.
 
-This document describes release 2.0, commit 81cb74c, whose ``ID`` reads
-0x48584505. Both levels are signed off at both speed grades, 1.188 GHz and
-1.25 GHz, under the release bars in run release-8, which built them in a
-clean clone with an empty build folder and made the hand-off that this
-document lists (``runs/release.rst``). The files and checksums of the
-earlier releases are in :doc:`releases`. Every figure below names the file
-or the run that it is read from; a section that still gives a figure of
-release 1.5 says so.
+This document describes release 2.1, whose ``ID`` reads 0x48584505 as in
+2.0. Both levels are signed off at both speed grades, 1.188 GHz and
+1.25 GHz, under the release bars in run release-9, which also made the
+hand-off that this document lists (``runs/release.rst``). The files and
+checksums of the earlier releases are in :doc:`releases`. Every figure
+below names the file or the run that it is read from; a section that still
+gives a figure of an earlier release says so.
+
+Release 2.1 against 2.0
+-----------------------
+
+Release 2.1 keeps the 2.0 layouts but for the top's M9. For a chip that
+uses 2.0:
+
+* Changed: the bump map. The ``VDD`` and ``VSS`` bumps now alternate at
+  45 um along both axes (`Power grid`_), and the top's M9 straps and its
+  cuts onto M8 are drawn anew to match. Every cell, signal wire, signal
+  pin and port, and every strap of M8 and below, is that of 2.0
+  (sign-off's ``[frozen]`` table and ``make check-bump-change``).
+* New: the top's timing models for shift and capture
+  (``hxe_top_shift_CORNER.lib``, ``hxe_top_capture_CORNER.lib``), and tile
+  models that keep their arcs on ``scan_en``, on which the top's sign-off
+  times the tiles in every mode.
+* Unchanged: the netlists of both levels, the tile's layout, the outlines,
+  the mode SDC files, the clocks, resets, modes and scan protocol, and the
+  register behaviour. The RTL differs from 2.0 only in its assertions,
+  which are held off while ``test_mode`` is 1, and the testbench has the
+  case ``test_from_frame`` (:doc:`checks`).
 
 Release 2.0 against 1.5
 -----------------------
@@ -32,8 +52,8 @@ the 1.5 outlines. For a chip that uses 1.5:
   modes and scan protocol.
 * Changed: every view and report of the hand-off (GDS, LEF, Liberty at
   each corner, netlist, SPEF, timing, IR, power and model reports, the
-  shift simulation, the spare cell tables). `Files of release 2.0`_ gives
-  each file's checksum and whether it was replaced.
+  shift simulation, the spare cell tables). The manifest of run release-8
+  (``runs/excerpts/release8_manifest.txt``) gives each file's checksum.
 * ``ID`` reads 0x48584505. Registers behave as in 1.5 at every port on
   every bench case (``make check-gating-ports``), so software is unchanged.
 * Power: the top with eight tiles and 16 SRAMs draws 100.88 mW in func
@@ -68,6 +88,12 @@ than the layout that it describes.
        tile, M9 in the top) blocked over the outline
    * - ``NAME_ss.lib``, ``NAME_tt.lib``, ``NAME_ff.lib``
      - timing model at each corner
+   * - ``hxe_top_shift_CORNER.lib``, ``hxe_top_capture_CORNER.lib`` (top
+       only)
+     - timing model of the top in shift and in capture at each corner
+   * - ``hxe_tile_scan_CORNER.lib`` (tile only)
+     - timing model of the tile with arcs on ``scan_en``, which the top's
+       sign-off reads in every mode
    * - ``NAME.v``
      - final netlist
    * - ``NAME_ss.spef``, ``NAME_tt.spef``, ``NAME_ff.spef``
@@ -125,100 +151,117 @@ than the layout that it describes.
    * - ``MANIFEST.txt`` (in ``build/handoff/``)
      - every file with its SHA-256, the commit and the command that made it
 
+A chip times the block with ``hxe_top_CORNER.lib`` in func, with
+``hxe_top_shift_CORNER.lib`` in shift and with ``hxe_top_capture_CORNER.lib``
+in capture, each written after the mode file of that name in ``sdc/``.
+
 Every report begins with the command, the commit, the layouts (with a
 SHA-256 prefix of each DEF) and the sign-off runs that it was made from.
 
-Files of release 2.0
+Files of release 2.1
 ~~~~~~~~~~~~~~~~~~~~
 
-The hand-off of run release-8 holds the files below, each with the first
+The hand-off of run release-9 holds the files below, each with the first
 16 digits of its SHA-256 (the whole digest, the commit and the command that
 made each are in ``MANIFEST.txt``, kept as
-``runs/excerpts/release8_manifest.txt``). Against the hand-off of 1.5 (run
-release-6b, ``runs/excerpts/release6_manifest.txt``), 102 files are
-replaced and 23 unchanged, and none is new. The unchanged files are those
-of ``sdc/``: the constraints of both levels and grades are those of 1.5.
-The table is written by ``make handoff-changes``
+``runs/excerpts/release9_manifest.txt``). Against the hand-off of 2.0 (run
+release-8, ``runs/excerpts/release8_manifest.txt``), 82 files are
+replaced, 10 are new and 43 unchanged. The new ones are the tile's views
+with ``scan_en`` free, the top's views in shift and capture and the view
+SDC of the tile. The tile's netlist, database, abstract and functional
+views are unchanged. Its SPEF files differ from those of the 2.0 tile's
+sign-off in the same build in the date line alone, and its GDS, merged
+again from the same DEF, was not compared with that of release-8. Every file of the top that reads its layout or its
+extraction is replaced. The table is written by ``make handoff-changes``
 (``scripts/handoff_changes.py``).
 
 .. list-table::
    :header-rows: 1
 
    * - file
-     - 2.0
-     - SHA-256 in 81cb74c (first 16 digits)
+     - 2.1
+     - SHA-256 in acab374 (first 16 digits)
    * - ``hxe_tile/hxe_tile.gds``
      - replaced
-     - ``61308dc04a1bb521``
+     - ``f8bf04fa9423e40f``
    * - ``hxe_tile/hxe_tile.lef``
-     - replaced
+     - unchanged
      - ``d6075582a8bdcaa9``
    * - ``hxe_tile/hxe_tile.odb``
-     - replaced
+     - unchanged
      - ``6f22b68954c93350``
    * - ``hxe_tile/hxe_tile.v``
-     - replaced
+     - unchanged
      - ``55da16ee8b0b7002``
    * - ``hxe_tile/hxe_tile_ff.lib``
-     - replaced
+     - unchanged
      - ``dc76e774957cc042``
    * - ``hxe_tile/hxe_tile_ff.spef``
      - replaced
-     - ``12abd1809cbd03bc``
+     - ``bb8d659c18c1cd2b``
    * - ``hxe_tile/hxe_tile_scan_chains.rpt``
-     - replaced
+     - unchanged
      - ``99c19fcc5c6927df``
+   * - ``hxe_tile/hxe_tile_scan_ff.lib``
+     - new
+     - ``917500dd886e139a``
+   * - ``hxe_tile/hxe_tile_scan_ss.lib``
+     - new
+     - ``7b7c3e87cee65806``
+   * - ``hxe_tile/hxe_tile_scan_tt.lib``
+     - new
+     - ``a9f0ad2a61176f7b``
    * - ``hxe_tile/hxe_tile_spare_cells.tsv``
-     - replaced
+     - unchanged
      - ``a240220e4a6a94e7``
    * - ``hxe_tile/hxe_tile_ss.lib``
-     - replaced
+     - unchanged
      - ``4ab79eefc2685681``
    * - ``hxe_tile/hxe_tile_ss.spef``
      - replaced
-     - ``12abd1809cbd03bc``
+     - ``bb8d659c18c1cd2b``
    * - ``hxe_tile/hxe_tile_tt.lib``
-     - replaced
+     - unchanged
      - ``e23f8cf6a95ccafc``
    * - ``hxe_tile/hxe_tile_tt.spef``
      - replaced
-     - ``12abd1809cbd03bc``
+     - ``bb8d659c18c1cd2b``
    * - ``hxe_tile/ir/hxe_tile_capture_ir.png``
-     - replaced
+     - unchanged
      - ``1d94e2ccf8569ef2``
    * - ``hxe_tile/ir/hxe_tile_capture_ir.rpt``
      - replaced
-     - ``60396e88ba855415``
+     - ``dc000accb138d599``
    * - ``hxe_tile/ir/hxe_tile_capture_ir_1.25ghz.png``
-     - replaced
+     - unchanged
      - ``17198b938d207058``
    * - ``hxe_tile/ir/hxe_tile_capture_ir_1.25ghz.rpt``
      - replaced
-     - ``c0f96c32add2d848``
+     - ``f440927a0663c9ef``
    * - ``hxe_tile/ir/hxe_tile_func_ir.png``
-     - replaced
+     - unchanged
      - ``ee046376a26ddf47``
    * - ``hxe_tile/ir/hxe_tile_func_ir.rpt``
      - replaced
-     - ``d2872f19c1f013c4``
+     - ``30d2a4c3f454cb1a``
    * - ``hxe_tile/ir/hxe_tile_func_ir_1.25ghz.png``
-     - replaced
+     - unchanged
      - ``40aad5fbb357be14``
    * - ``hxe_tile/ir/hxe_tile_func_ir_1.25ghz.rpt``
      - replaced
-     - ``ead66970ff994050``
+     - ``91afdd1d05943551``
    * - ``hxe_tile/ir/hxe_tile_shift_ir.png``
-     - replaced
+     - unchanged
      - ``f222eb8023c68b46``
    * - ``hxe_tile/ir/hxe_tile_shift_ir.rpt``
      - replaced
-     - ``fe5bef44b04f7acb``
+     - ``c759143ccc78d111``
    * - ``hxe_tile/ir/hxe_tile_shift_ir_1.25ghz.png``
-     - replaced
+     - unchanged
      - ``aef8b210bc8fbcd4``
    * - ``hxe_tile/ir/hxe_tile_shift_ir_1.25ghz.rpt``
      - replaced
-     - ``c24c697030547391``
+     - ``9b26a6ceb6bb20a7``
    * - ``hxe_tile/sdc/hxe_grade.tcl``
      - unchanged
      - ``08da26c8ef9ca1a5``
@@ -252,158 +295,179 @@ The table is written by ``make handoff-changes``
    * - ``hxe_tile/sdc/hxe_tile_shift_1.25ghz.sdc``
      - unchanged
      - ``9f506654e9c18e1d``
+   * - ``hxe_tile/sdc/hxe_tile_views.sdc``
+     - new
+     - ``4a50b4f08e58fec3``
    * - ``hxe_tile/timing/hxe_tile_capture_FF.rpt``
      - replaced
-     - ``6edfecac9a3ec991``
+     - ``68ed7dcb38435b29``
    * - ``hxe_tile/timing/hxe_tile_capture_FF_1.25ghz.rpt``
      - replaced
-     - ``c5b9baa18563a658``
+     - ``11a22f7c024b86c6``
    * - ``hxe_tile/timing/hxe_tile_capture_SS.rpt``
      - replaced
-     - ``38682b92d24db9c9``
+     - ``57abac8c01dde9ef``
    * - ``hxe_tile/timing/hxe_tile_capture_SS_1.25ghz.rpt``
      - replaced
-     - ``d214c536217b9d25``
+     - ``3e66759518181751``
    * - ``hxe_tile/timing/hxe_tile_func_FF.rpt``
      - replaced
-     - ``d82539659a71ff86``
+     - ``1f40301db15076d2``
    * - ``hxe_tile/timing/hxe_tile_func_FF_1.25ghz.rpt``
      - replaced
-     - ``5e4bb57bb9537bc7``
+     - ``0f0dd1c668bc6016``
    * - ``hxe_tile/timing/hxe_tile_func_SS.rpt``
      - replaced
-     - ``8bdc6972619fd10d``
+     - ``de13bf122d726602``
    * - ``hxe_tile/timing/hxe_tile_func_SS_1.25ghz.rpt``
      - replaced
-     - ``1688c6d46b81275f``
+     - ``b1f1f673bcd6d36f``
    * - ``hxe_tile/timing/hxe_tile_models_ff.rpt``
      - replaced
-     - ``4e01171ace035c6f``
+     - ``9e7106ee62dd5fdd``
    * - ``hxe_tile/timing/hxe_tile_models_ss.rpt``
      - replaced
-     - ``a19231368542ee4b``
+     - ``d724225b05a459ff``
    * - ``hxe_tile/timing/hxe_tile_models_tt.rpt``
      - replaced
-     - ``829e493269db550d``
+     - ``64234db0b31d7869``
    * - ``hxe_tile/timing/hxe_tile_shift_FF.rpt``
      - replaced
-     - ``a2959bf804acab40``
+     - ``74f8b1994d52860c``
    * - ``hxe_tile/timing/hxe_tile_shift_FF_1.25ghz.rpt``
      - replaced
-     - ``d5f86f7b12feb561``
+     - ``6533be7ba71919c3``
    * - ``hxe_tile/timing/hxe_tile_shift_SS.rpt``
      - replaced
-     - ``2705ab5225782ef9``
+     - ``3210dcbb8a1f9ebc``
    * - ``hxe_tile/timing/hxe_tile_shift_SS_1.25ghz.rpt``
      - replaced
-     - ``28b94a7917e2c2ad``
+     - ``d404c4e206542698``
    * - ``hxe_top/hxe_top.gds``
      - replaced
-     - ``1e93cbbbe95a402f``
+     - ``e043110aa13e8f4e``
    * - ``hxe_top/hxe_top.lef``
      - replaced
-     - ``9e62cc9fd7b2bbab``
+     - ``b96eb1f6777444cf``
    * - ``hxe_top/hxe_top.odb``
      - replaced
-     - ``b9abc0979f83d9bc``
+     - ``62c21444580da130``
    * - ``hxe_top/hxe_top.v``
-     - replaced
+     - unchanged
      - ``48e1166cb3f0ec1b``
+   * - ``hxe_top/hxe_top_capture_ff.lib``
+     - new
+     - ``c02c9b013e590beb``
+   * - ``hxe_top/hxe_top_capture_ss.lib``
+     - new
+     - ``58d60b8f99e9a510``
+   * - ``hxe_top/hxe_top_capture_tt.lib``
+     - new
+     - ``d234868e47062f6e``
    * - ``hxe_top/hxe_top_ff.lib``
      - replaced
-     - ``6ad9d49d380ce5bf``
+     - ``19c4d3544c46cd35``
    * - ``hxe_top/hxe_top_ff.spef``
      - replaced
-     - ``89ad655a2b643157``
+     - ``ad405a5941278c45``
    * - ``hxe_top/hxe_top_scan_chains.rpt``
-     - replaced
+     - unchanged
      - ``5f9d7532fc8b003d``
+   * - ``hxe_top/hxe_top_shift_ff.lib``
+     - new
+     - ``4c6e71929e87e994``
+   * - ``hxe_top/hxe_top_shift_ss.lib``
+     - new
+     - ``9f2de0ac3588931f``
+   * - ``hxe_top/hxe_top_shift_tt.lib``
+     - new
+     - ``8069231cc54c40b8``
    * - ``hxe_top/hxe_top_spare_cells.tsv``
-     - replaced
+     - unchanged
      - ``b220684d7e14dedb``
    * - ``hxe_top/hxe_top_ss.lib``
      - replaced
-     - ``94b8641cbcd35333``
+     - ``922f02f8b5ff732d``
    * - ``hxe_top/hxe_top_ss.spef``
      - replaced
-     - ``89ad655a2b643157``
+     - ``ad405a5941278c45``
    * - ``hxe_top/hxe_top_tt.lib``
      - replaced
-     - ``233e9a90bcffa0f9``
+     - ``75f0001d6281ce03``
    * - ``hxe_top/hxe_top_tt.spef``
      - replaced
-     - ``89ad655a2b643157``
+     - ``ad405a5941278c45``
    * - ``hxe_top/ir/combined_ir.rpt``
      - replaced
-     - ``7df5bdfd611d4841``
+     - ``6b27fd9a9ab7158c``
    * - ``hxe_top/ir/combined_ir_1.25ghz.rpt``
      - replaced
-     - ``6b0881a5a499c846``
+     - ``c541c5200769febd``
    * - ``hxe_top/ir/hxe_top_capture_ir.png``
      - replaced
-     - ``f3fe91230e4928d1``
+     - ``aedbffc9724d5423``
    * - ``hxe_top/ir/hxe_top_capture_ir.rpt``
      - replaced
-     - ``7beca38ea5ba940c``
+     - ``748c1d3a0fbddaf7``
    * - ``hxe_top/ir/hxe_top_capture_ir_1.25ghz.png``
      - replaced
-     - ``28f88fd0e1328dc0``
+     - ``d59bf1d981a63b58``
    * - ``hxe_top/ir/hxe_top_capture_ir_1.25ghz.rpt``
      - replaced
-     - ``68a44c159f923d33``
+     - ``08be9b5c3580f913``
    * - ``hxe_top/ir/hxe_top_func_ir.png``
      - replaced
-     - ``476f719ca73d88e2``
+     - ``ce705be8d11e809f``
    * - ``hxe_top/ir/hxe_top_func_ir.rpt``
      - replaced
-     - ``47bc4b1e15406971``
+     - ``d86bea0da6816a26``
    * - ``hxe_top/ir/hxe_top_func_ir_1.25ghz.png``
      - replaced
-     - ``7ca9117b08358487``
+     - ``e6cff11b0c818934``
    * - ``hxe_top/ir/hxe_top_func_ir_1.25ghz.rpt``
      - replaced
-     - ``c568f0b47fd7a515``
+     - ``e6b685bda1739363``
    * - ``hxe_top/ir/hxe_top_shift_ir.png``
      - replaced
-     - ``b8ee2808a544ac80``
+     - ``47697bcfaa136421``
    * - ``hxe_top/ir/hxe_top_shift_ir.rpt``
      - replaced
-     - ``0911bd01fb5c530d``
+     - ``4eeb78971d832ddb``
    * - ``hxe_top/ir/hxe_top_shift_ir_1.25ghz.png``
      - replaced
-     - ``041b51eaa19f223e``
+     - ``37925678d97c6868``
    * - ``hxe_top/ir/hxe_top_shift_ir_1.25ghz.rpt``
      - replaced
-     - ``91ae520d13a42683``
+     - ``c3a55857b9f0febc``
    * - ``hxe_top/power/power_compare.rpt``
      - replaced
-     - ``dbe64bfde1043398``
+     - ``f83da2e0e78b6314``
    * - ``hxe_top/power/power_compare_1.25ghz.rpt``
      - replaced
-     - ``9fb2ab2444e9eb07``
+     - ``61c50df9add08460``
    * - ``hxe_top/power/power_report.json``
      - replaced
-     - ``75abefc64f54f6d4``
+     - ``a05693cdf78a3040``
    * - ``hxe_top/power/power_report.rpt``
      - replaced
-     - ``2b345ce2a5715415``
+     - ``59e2f7c780c7ce07``
    * - ``hxe_top/power/power_report_1.25ghz.json``
      - replaced
-     - ``7432d714c8ff465a``
+     - ``b8354efda970dc77``
    * - ``hxe_top/power/power_report_1.25ghz.rpt``
      - replaced
-     - ``92c8329250e6e3eb``
+     - ``b0add89f4aca5b67``
    * - ``hxe_top/scan/shift_capture.log``
-     - replaced
+     - unchanged
      - ``ae138ec5188e018d``
    * - ``hxe_top/scan/shift_summary.rpt``
      - replaced
-     - ``0a871eec1d748ec4``
+     - ``8c720df1ca6cf6bd``
    * - ``hxe_top/scan/shift_tile.log``
-     - replaced
+     - unchanged
      - ``9084387a2347143d``
    * - ``hxe_top/scan/shift_top.log``
-     - replaced
+     - unchanged
      - ``33e96166629a0763``
    * - ``hxe_top/sdc/hxe_grade.tcl``
      - unchanged
@@ -443,155 +507,85 @@ The table is written by ``make handoff-changes``
      - ``92078669378b245c``
    * - ``hxe_top/timing/hxe_top_capture_FF.rpt``
      - replaced
-     - ``469d2bdd4bc4e06f``
+     - ``95e270b0f3477ffe``
    * - ``hxe_top/timing/hxe_top_capture_FF_1.25ghz.rpt``
      - replaced
-     - ``6d7b968af4295b06``
+     - ``d0fb4fa166320754``
    * - ``hxe_top/timing/hxe_top_capture_SS.rpt``
      - replaced
-     - ``305ff04884f39f95``
+     - ``554f10cf773e5275``
    * - ``hxe_top/timing/hxe_top_capture_SS_1.25ghz.rpt``
      - replaced
-     - ``fcd6e1e8571acc4a``
+     - ``73fccbfb647bd56d``
    * - ``hxe_top/timing/hxe_top_flat_capture_FF.rpt``
      - replaced
-     - ``2736996f693af4c8``
+     - ``a4557ce7b9206023``
    * - ``hxe_top/timing/hxe_top_flat_capture_FF_1.25ghz.rpt``
      - replaced
-     - ``6e770cb4e4929d40``
+     - ``ce64e9c5f7f96537``
    * - ``hxe_top/timing/hxe_top_flat_capture_SS.rpt``
      - replaced
-     - ``cba0bbd2b40e6180``
+     - ``a46161060c6119f7``
    * - ``hxe_top/timing/hxe_top_flat_capture_SS_1.25ghz.rpt``
      - replaced
-     - ``fee169a3c9721407``
+     - ``08f16d74c560c072``
    * - ``hxe_top/timing/hxe_top_flat_func_FF.rpt``
      - replaced
-     - ``6ed5c31fec094f04``
+     - ``2a93552f280ac222``
    * - ``hxe_top/timing/hxe_top_flat_func_FF_1.25ghz.rpt``
      - replaced
-     - ``a4bb23d27e7c0aad``
+     - ``9f04653bae46243f``
    * - ``hxe_top/timing/hxe_top_flat_func_SS.rpt``
      - replaced
-     - ``3d497028dea602a7``
+     - ``5431634f184c6ceb``
    * - ``hxe_top/timing/hxe_top_flat_func_SS_1.25ghz.rpt``
      - replaced
-     - ``4bca679962d57cb4``
+     - ``4978954be423e3a5``
    * - ``hxe_top/timing/hxe_top_flat_shift_FF.rpt``
      - replaced
-     - ``8de2494e1cfefb23``
+     - ``b6e4fac340c15f19``
    * - ``hxe_top/timing/hxe_top_flat_shift_FF_1.25ghz.rpt``
      - replaced
-     - ``d26d44b7a82b2157``
+     - ``206007a4af0f797d``
    * - ``hxe_top/timing/hxe_top_flat_shift_SS.rpt``
      - replaced
-     - ``2b5d309aa9b87ea6``
+     - ``b3d8993dc8052d12``
    * - ``hxe_top/timing/hxe_top_flat_shift_SS_1.25ghz.rpt``
      - replaced
-     - ``4d779e56ef435ce4``
+     - ``4ac2bfca52cbe830``
    * - ``hxe_top/timing/hxe_top_func_FF.rpt``
      - replaced
-     - ``14b89862593f57c3``
+     - ``5f5d73b14cbbb51b``
    * - ``hxe_top/timing/hxe_top_func_FF_1.25ghz.rpt``
      - replaced
-     - ``142f2e43a34c8067``
+     - ``72b80c832b4ce2f5``
    * - ``hxe_top/timing/hxe_top_func_SS.rpt``
      - replaced
-     - ``1b8791f3fc497d41``
+     - ``b37bf71ef0e889c6``
    * - ``hxe_top/timing/hxe_top_func_SS_1.25ghz.rpt``
      - replaced
-     - ``ff9bed4bf4f24662``
+     - ``a7a1ee8f4c0a46c7``
    * - ``hxe_top/timing/hxe_top_models_ff.rpt``
      - replaced
-     - ``947afe23bd22c389``
+     - ``c1afe38bcb7c9ee3``
    * - ``hxe_top/timing/hxe_top_models_ss.rpt``
      - replaced
-     - ``b11ccf9878c83296``
+     - ``858443f17f0f1099``
    * - ``hxe_top/timing/hxe_top_models_tt.rpt``
      - replaced
-     - ``eff5785228e6c74a``
+     - ``6e3c742478de4f44``
    * - ``hxe_top/timing/hxe_top_shift_FF.rpt``
      - replaced
-     - ``82980be3810ec1f7``
+     - ``374964323caa4808``
    * - ``hxe_top/timing/hxe_top_shift_FF_1.25ghz.rpt``
      - replaced
-     - ``0d17f0bf546769d3``
+     - ``83552c666f02c597``
    * - ``hxe_top/timing/hxe_top_shift_SS.rpt``
      - replaced
-     - ``159e83e41d04c82d``
+     - ``b780c7f5df5d4ae7``
    * - ``hxe_top/timing/hxe_top_shift_SS_1.25ghz.rpt``
      - replaced
-     - ``3655d03a0ee7b13c``
-
-The timing reports are written by ``scripts/flat_timing.tcl`` from the
-final netlists and sign-off's extraction, in sessions of one corner each,
-with the grade's wrapper of ``sdc/`` as constraints. Both grades read the
-same extraction, since one layout signs off at both. Their slack limit is
-left open, since they describe the layout, and the flat timing check of
-``make signoff`` judges the same paths. ``make check-grade-timing`` fails
-unless every report holds exactly the clocks of its grade's limits at their
-periods, and ``make check-grade-timing-wrong`` shows it failing on the
-1.188 GHz reports against the 1.25 GHz limits.
-
-The functional IR report is sign-off's own solve on the sustained run
-(``build/signoff/NAME/ir``, and ``build/signoff/NAME_1.25ghz/ir`` at
-1.25 GHz). Shift and capture are solved by
-``scripts/ir_solve.tcl`` on the same layouts and extraction, with the
-per-net activity of the final-netlist shift simulation (random fill, shift
-clock of 198 MHz, or 208.3 MHz from the simulation at an 800 ps core
-period) and the same supply sources. Capture takes that activity
-and the tile's clock at twice the rate, since the worst shift round of six
-core cycles holds both capture pulses. The top's generated shift clocks are
-deleted in both modes, as in the power report (see `Power`_), so that the
-gated clock trees take the simulated activity. Each tile counts at the
-power of the busiest tile in the mode, and each SRAM at 2.5 mW in every
-mode. Given the
-functional powers of sign-off (``make ir-calibration``, run
-ir-calibration-1), this solver read 0.32% on the tile's ``VDD`` and 1.87% on
-the top's, where sign-off read 0.26% and 1.68%, so its shift and capture
-figures lean to the pessimistic side.
-
-Each timing model is written in a session of its own with that corner's
-libraries alone, because with several corners loaded the fast model gets
-the slow clock-to-output, which hides hold misses in the chip. The models are written
-from the functional SDC without driving cells, after the clock tree is
-propagated, on the level's sign-off extraction of the same corner and with
-the timer settings that sign-off's timing uses (``tools/``). The top's models
-are written by ``flow/handoff/top_views.tcl`` from the release top with the
-release's cells and the tile's models of the same corner, and the tile's by
-``flow/tile/views.tcl`` into ``signoff_views/`` of the release tile, whose
-abstract must equal the one that the top's layout read. Both targets need
-the level's sign-off report and fail when its extraction is older than the
-level's final DEF. The 1.5 top's recovery, its metal stage and its
-sign-off read the tile's views of ``signoff_views/`` too.
-
-``make check-models`` compares each of these models with the timing of its
-own level at the ports (``mk/models.mk``): the tile's with the tile's
-netlist and sign-off extraction, and the top's with the flat engine, the
-tile's netlist and extraction under every instance. Both sessions of a
-comparison hold the same clocks, no uncertainty, the mode's derates, input
-delays and output delays of 0 against the port's clock, a 40 ps input
-transition and each output's load moved to the nearest point of its tables.
-The check fails when a setup or hold arc of an input, or the clock-to-output
-of an output, differs by more than 5 ps, or when an arc is timed on one side
-only. The reset inputs ``core_rst_n`` and ``reg_rst_n`` are listed apart:
-the mode bounds them with ``set_max_delay -ignore_clock_latency`` from the
-pin, which a clocked setup arc cannot carry, so the chip must take that
-bound from ``sdc/``. ``make check-models-wrong`` moves one arc by 20 ps and
-shows the check failing on it. The reports are in ``timing/``.
-
-The SPEF files are copied from the level's sign-off run
-(``build/signoff/NAME/parasitics``). The kit has one set of extraction
-rules, so the three files are the same extraction under three names. The
-target fails when a sign-off extraction is older than the level's final
-DEF, because it would then describe an earlier layout. The level's
-sign-off (``make signoff-tile`` or ``make signoff-top``) must therefore run
-after every layout change and before ``make handoff``.
-
-The port files of ``sdc/`` take ``at_mean_arrival`` from the sign-off
-setup (``/opt/signoff/sdc.tcl``), which measures the mean register arrival
-of the loaded layout. They must be read with that file in place and with
-the clocks propagated, as sign-off reads them.
+     - ``5a03f9e3f9241280``
 
 Outline and pins
 ----------------
@@ -674,41 +668,54 @@ Power grid
 ----------
 
 The top is fed from bumps on M9 and has no power ring. M8 and M9 carry
-nothing but the two supplies. On each layer a rail runs as bundles of four
-straps, 2 um wide and 4.5 um apart, one bundle every 45 um, and the
-``VDD`` bundles lie halfway between the ``VSS`` bundles. M8 straps run
-east to west and M9 straps north to south. A bump (a 16 um pad) sits over
-every other crossing of its own rail's M8 and M9 bundles, so each rail has
-one bump for every 4,050 um2 and the ``VDD`` and ``VSS`` bumps interleave at
-the 45 um pitch. In the table, ``m`` and ``n`` count bundles from the
-south-west corner, and a bump sits where ``m + n`` is even.
+nothing but the two supplies. The bumps (16 um pads) stand on a 45 um
+grid, ``VDD`` and ``VSS`` alternating along both axes like a checkerboard,
+so each rail has one bump for every 4,050 um2 and every bump's four
+nearest neighbours are of the other rail.
+
+M8 straps run east to west as bundles of four, 2 um wide and 4.5 um
+apart, one bundle of each rail every 45 um, with the ``VDD`` bundles
+halfway between the ``VSS`` bundles. The rows of bumps lie over the
+``VSS`` bundles. M9 straps run north to south. Under each column of bumps,
+M9 is cut into one pad of four straps for each bump, in that bump's rail.
+A ``VSS`` pad reaches 9 um north and south of its bump and lands on the
+``VSS`` bundle below it. A ``VDD`` pad reaches 31.5 um north and south
+and lands on the ``VDD`` bundles half a pitch away on either side, where
+they lie inside the core. Halfway between the columns, bundles of
+full-length M9 straps carry ``VDD`` and ``VSS`` on alternate straps, from
+the west. Cuts join each M9 strap to the M8 straps of its own rail that it
+crosses. In the table, ``m`` counts columns and ``n`` rows from the
+south-west corner.
 
 .. list-table::
    :header-rows: 1
 
    * - rail
-     - M9 strap centres, x (um)
-     - M8 strap centres, y (um)
      - bump centres (um)
      - bumps
+     - M9 pad strap centres, x (um)
+     - M8 strap centres, y (um)
    * - ``VSS``
+     - (13.46 + 45 ``m``, 16.86 + 45 ``n``), ``m + n`` even
+     - 14
      - 6.71 to 20.21, + 45 ``m``
      - 10.11 to 23.61, + 45 ``n``
-     - (13.46 + 45 ``m``, 16.86 + 45 ``n``)
-     - 14
    * - ``VDD``
-     - 29.21 to 42.71, + 45 ``m``
+     - (13.46 + 45 ``m``, 16.86 + 45 ``n``), ``m + n`` odd
+     - 14
+     - 6.71 to 20.21, + 45 ``m``
      - 32.61 to 46.11, + 45 ``n``
-     - (35.96 + 45 ``m``, 39.36 + 45 ``n``)
-     - 11
 
-The strap positions come from ``build/top/final.def``. The bump centres
-are those of the power sources of sign-off, in the ``[power]`` table of
-``signoff/hxe_top.toml``. The east ``VDD`` bundles hold three straps only,
-because a fourth would lie past the core, so their bumps are centred
-2.25 um further west. The chip's bump map must place
-its ``VDD`` and ``VSS`` bumps at these centres, or the static drop of the
-sign-off run no longer applies.
+The full-length M9 straps stand at 29.21, 33.71, 38.21 and 42.71 um,
++ 45 ``m`` (``VDD``, ``VSS``, ``VDD``, ``VSS``), and the easternmost bundle
+keeps three straps, because a fourth would lie past the core. The strap
+positions come from ``build/bumps21/top/final.def``, which
+``flow/top/bumps.tcl`` draws on the 2.0 top. The bump centres are those of
+the power sources of sign-off in ``signoff/hxe_top.power21.toml``, which
+``make bump-sources`` writes from the stage's bump table and
+``make check-bump-grid`` holds to the checkerboard. The chip's bump map
+must place its ``VDD`` and ``VSS`` bumps at these centres, or the static
+drop of the sign-off run no longer applies.
 
 Below M8, M7 straps at a 5.4 um pitch join the spine's grid and drop onto
 the tiles. The tile's own grid ends in horizontal M6 straps of 0.288 um at a
@@ -945,8 +952,9 @@ The tester must proceed as follows:
 
 #. Set ``test_mode`` to 1 and keep it there for the whole test. Assert both
    resets for their minimum lengths (see `Resets`_) with ``core_clk`` and
-   ``reg_clk`` running, then release them and hold them high. While
-   ``core_rst_n`` is low in test mode every gate is stopped.
+   ``reg_clk`` running, then release them and hold them high. In test mode
+   every gate is stopped from the second ``core_clk`` edge of the core
+   reset on.
 #. Raise ``scan_en``. The control raises the internal scan enable, waits 6
    core cycles and starts shifting. Each round is marked by a rising edge
    on ``scan_clk``.
@@ -954,17 +962,23 @@ The tester must proceed as follows:
    ``scan_clk`` at the pin, and strobe ``scan_out`` 0 to 48 in the 336.70 ps
    before the next rising edge. The register chain is driven and strobed on
    ``reg_clk`` with the 2500 ps budget.
-#. Lower ``scan_en`` to capture. The round under way ends with its shift
+#. Hold ``reg_clk`` as given below and lower ``scan_en`` to capture. The
+   round under way ends with its shift
    pulses, and ``scan_clk`` then stays low. From the sixth core cycle after
    that round edge, every gate passes exactly two consecutive ``core_clk``
    pulses (launch and capture) and then stops.
-#. Raise ``scan_en`` again to unload. Shifting resumed 10 core cycles after
+#. Hold ``reg_clk`` as given below and raise ``scan_en`` again to unload.
+   Shifting resumed 10 core cycles after
    the rise in ``make check-capture`` (``build/shift/capture.log``), which
    kept ``scan_en`` low for 48 core cycles after the first round edge
    without a ``scan_clk`` pulse. A shorter wait has not been simulated.
 
 ``scan_en`` is synchronized into ``core_clk`` inside, so it may change on
-any edge. ``test_mode`` must not change during a test. The divide-by-six
+any ``core_clk`` edge. ``reg_clk`` must be held from before each change of
+``scan_en`` until 10 ``core_clk`` cycles after it, because the internal
+scan enable (``scan_en_int``) follows ``scan_en`` within 9 core cycles and
+drives the register chain and the register port's two clock gates without
+a synchronizer. ``test_mode`` must not change during a test. The divide-by-six
 counter, the capture control and the reset synchronizers are not scanned.
 
 Speed grades
@@ -1055,8 +1069,9 @@ are written by ``scripts/grade_sdc.py`` from the grade's sign-off modes
 The power is drawn from ``VDD`` and returned on ``VSS``, so both rails carry
 the same current. The SRAMs count at 2.63 mW each at 1.25 GHz (2.5 mW at
 1.188 GHz), from ``power.macro_mw`` of ``signoff/hxe_top.grade125.limits.toml``.
-The figures of 2.0 below come from run release-8, those of 1.5 from run
-release-7.
+The figures of 2.1 below come from run release-9, those of 1.5 from run
+release-7. The power figures of 2.1 equal those of 2.0 (run release-8),
+whose layout 2.1 keeps but for the top's M9.
 
 .. list-table::
    :header-rows: 1
@@ -1076,16 +1091,16 @@ release-7.
      - ``make power-report``, ``hxe_top/power/power_report.rpt`` and
        ``power_report_1.25ghz.rpt``
    * - static drop of the top, func, ``VDD`` / ``VSS`` (limit 2.0%)
-     - 1.65% / 1.07%
-     - 1.73% / 1.12%
+     - 1.85% / 1.25%
+     - 1.94% / 1.32%
      - ir solve of ``hxe_top`` and ``hxe_top_1.25ghz`` in sign-off
    * - static drop of the tile, func, ``VDD`` / ``VSS`` (limit 0.4%)
      - 0.21% / 0.23%
      - 0.22% / 0.24%
      - ir solve of ``hxe_tile`` and ``hxe_tile_1.25ghz`` in sign-off
    * - combined drop, ``VDD`` / ``VSS`` (limit 3%)
-     - 2.325% / 1.625%
-     - 2.438% / 1.700%
+     - 2.575% / 1.850%
+     - 2.700% / 1.950%
      - ``make check-combined-ir`` and ``make check-combined-ir-1.25ghz``,
        ``ir/combined_ir.rpt`` and ``ir/combined_ir_1.25ghz.rpt``
 
@@ -1268,13 +1283,13 @@ SRAM macros are outside the scope of such a fix.
 Known limits
 ------------
 
-Both levels of release 2.0 (commit 81cb74c, DEFs of
-``eco/release7.md5``) end in ``SIGNOFF PASS`` at both grades under the
-release bars in run release-8. The limits below refer to that commit. Its RTL is ``build/rel20/src``: the 1.5 RTL (commit
+Both levels of release 2.1 (commit f99ece7, DEFs of
+``eco/release8.md5``) end in ``SIGNOFF PASS`` at both grades under the
+release bars in run release-9. The limits below refer to that commit. Its RTL is ``build/rel21/src``: the 1.5 RTL (commit
 8bcd5a2 with ``eco/coef_reset_rtl.patch``,
 ``eco/revision/revision_rtl.patch``, ``eco/release14/revision_03_rtl.patch``
 and ``eco/release15/revision_04_rtl.patch``) with the patches of
-``eco/release20/``.
+``eco/release20/`` and ``eco/release21/``.
 
 The outline goals of the limits, 3,900 um2 for the tile and 51,100 um2 for
 the top, pass at 3,878 um2 and 51,027 um2, the outlines of release 1.0.
@@ -1282,8 +1297,8 @@ The tile fills 68.9% of its core, above the plan's 68.2%
 (``signoff/pending``), which leaves less room than 1.5 for a later change
 that adds cells.
 
-The top's setup slack at 1.25 GHz is 9.4 ps alone and 4.7 ps flat (run
-release-8), after a recovery that took back every cell that no path needs
+The top's setup slack at 1.25 GHz is 9.4 ps alone and 5.4 ps flat (run
+release-9), after a recovery that took back every cell that no path needs
 faster, so paths near the worst have little room for a later fix at that
 grade. Timed with the layout tool's joint reading of inputs that switch
 together, which sign-off leaves out, the flat engine misses at 1.25 GHz on
@@ -1294,7 +1309,8 @@ corner and is derated by 10% instead of 5%. Timing through the bank SRAMs
 is therefore an estimate at every corner, and so are the top's models. The
 view's internal power is removed, and sign-off counts each of the 16 SRAMs
 at a budget of 2.5 mW, so the top's power, its static IR drop, the shift
-power and the combined drop are estimates as well. The SRAM also has no
+power and the combined drop are estimates as well. The top's static drop
+on ``VDD`` at 1.25 GHz, 1.94%, leaves 0.06% of its limit. The SRAM also has no
 layout, so its 16 cells are empty in the top's GDS and must be replaced by
 the memory's own layout before tape-out.
 
@@ -1313,7 +1329,7 @@ Some checks pass on evidence short of a proof:
 * The mutant checks of both levels meet their bars with survivors. In the
   2.0 draw the tile's survivor is 91 (``cfg_valid_q`` inverted, the fault
   of "Coefficient write decode" that only the tile's extra bench catches)
-  and the top's are 6, 9, 12, 95, 102 and 103 (runs signoff-2.0-record-7 and release-8). The reasons in
+  and the top's are 6, 9, 12, 95, 102 and 103 (runs signoff-2.0-record-7, release-8 and release-9). The reasons in
   Nagaswaram-HXE verification, section Known limits of the bench, were
   written for the 1.x draws; the 2.0 top survivors were matched to them by
   their text only (a coefficient write decode, a write enable under
@@ -1323,7 +1339,7 @@ Some checks pass on evidence short of a proof:
   cycles for the rest: at the top 1,058 of 40,096 (the write data bits of
   bank 9's SRAM; 1,057 of 40,096 in 2.0), at the tile 564 of 7,648 (bits
   of the lanes' horizontal products; 564 of 7,651 in 2.0), in release-2 to
-  release-7 and in runs signoff-2.0-release-2, signoff-2.0-record-7 and release-8.
+  release-7 and in runs signoff-2.0-release-2, signoff-2.0-record-7, release-8 and release-9.
 * The top's four crossing entries of scheme ``other`` and two of scheme
   ``static`` are taken on their written reasons, and so are the six-cycle
   paths on the internal scan enable. They are checked only by the bench's

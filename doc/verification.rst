@@ -125,8 +125,11 @@ phase (specification, "Cycle order of a phase"). That result is three edges
 from ``out_data``, while the release takes four edges from the done flag
 and ``in_ready`` one more, so the band-start rule holds with a margin of
 two cycles. In RTL simulation the first beat of the next band followed the
-last edge beat by 2 or 3 cycles. Once ``out_ready`` falls, the buffer may
-still hold beats when the release comes, and the rule is not checked.
+last edge beat by 2 or 3 cycles. The rule is checked only where
+``out_ready`` stays high from the band's last own beat on and ``out_valid``
+has been low after that beat, because edge beats that an earlier stall
+left queued in the output buffer may still wait there when the next band
+starts.
 
 After every frame the testbench checks that ``STATUS.BUSY`` is low and
 ``FRAME_DONE`` set, and that ``PHASE_COUNT`` has grown by
