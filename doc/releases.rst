@@ -5,12 +5,13 @@ Release 1.0 is built from ``rtl/``. Releases 1.1 to 1.5 are ECOs on the
 routed layouts of the release before, so their targets rebuild the 1.0
 layouts and then each release in turn, and check the final DEFs of each
 against the MD5s of its release before the next stage starts from them.
-Release 2.0 is a new layout of new RTL in the 1.5 outline and pins, and
-``make signoff`` builds it (and the 1.5 DEFs that its ``[frozen]`` tables
-compare with). Each release's sign-off configurations have a folder and names of
+Release 2.0 is a new layout of new RTL in the 1.5 outline and pins.
+Release 2.1 is an ECO on the 2.0 layouts, and ``make signoff`` builds it
+(and the 1.5 and 2.0 DEFs that its stages and ``[frozen]`` tables read),
+while ``make signoff-2.0`` judges 2.0. Each release's sign-off configurations have a folder and names of
 their own, and read their release's rows of ``runs/signoff.csv``
 (``scripts/release_records.py``), so ``make signoff-1.0`` to ``make
-signoff-1.5`` judge each release as it was released. ``make
+signoff-2.0`` judge each release as it was released. ``make
 release-inputs`` lists, for each of these targets, the files that it reads
 that changed since the commit where it last passed. The runs are recorded
 in ``runs/release.rst``.
@@ -82,6 +83,14 @@ in ``runs/release.rst``.
      - ``signoff/rel20``
      - ``eco/release7.md5``
      - release-8
+   * - 2.1
+     - f99ece7
+     - 0x48584505
+     - no
+     - 1.188 GHz and 1.25 GHz
+     - ``signoff/rel21``
+     - ``eco/release8.md5``
+     - release-9 (on acab374)
 
 Release 1.0
 -----------
@@ -2144,3 +2153,31 @@ by side, and release-8 signed off its two tops from about 05:45 to
 06:10 UTC.
 
 The runs are recorded in ``runs/release.rst``, section Earlier releases on the 2.0 commit.
+
+Release 2.1
+-----------
+
+Release 2.1 is commit f99ece7, signed off by run release-9 on acab374,
+whose build inputs differ from f99ece7 only in the prerequisites of the
+rule of the 2.0 tile's sign-off (``runs/release.rst``). It keeps the 2.0
+tile and the 2.0 top but for the top's M9, and mends three faults of 2.0:
+
+* The bumps stood 31.8 um apart, not on the 45 um checkerboard of the
+  requirements. ``flow/top/bumps.tcl`` draws M9 anew on the routed 2.0 top
+  (``mk/bumps21.mk``, ``runs/layout21.rst``), and the sign-off sources
+  follow the new bumps (``signoff/hxe_top.power21.toml``).
+* The functional assertions failed in a test started from a running frame
+  or from power-up. The patches of ``eco/release21/`` hold them off while
+  ``test_mode`` is 1 and add the testbench case ``test_from_frame``. The
+  synthesized netlists are those of 2.0.
+* The tile views that the top's sign-off read had no arcs on ``scan_en``,
+  and the hand-off had top views for func only. The top's sign-off now
+  reads tile views with ``scan_en`` free in every mode, and the hand-off
+  holds top views for shift and capture.
+
+Each level has its own ``[frozen]`` table: the tile's against the 1.5 tile
+as in 2.0, and the top's against the 2.0 top, holding its netlist,
+placement, clock tree, pins and every layer below M8
+(``make check-bump-change`` holds M8 too). The hand-off's files against 2.0
+are listed in Nagaswaram-HXE integration, Files of release 2.1.
+

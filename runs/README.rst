@@ -290,6 +290,26 @@ uncertainty. Area is standard-cell area without taps and fill.
      - 0
      - 57,844
      - 9,086
+   * - bumps21-1
+     - 6d71b18
+     - the 2.0 top's M9 drawn anew for the 45 um bump checkerboard; quick sign-off ``--only power,ir`` (bumps21-ir-1)
+     - not timed
+     -
+     -
+     - 0 (routing unchanged)
+     - not run
+     - 59,047
+     - 8,711
+   * - release-9
+     - acab374
+     - make signoff steps and make handoff of release 2.1, both levels at both grades ``SIGNOFF PASS``
+     - +34.4 (top, 1.188 GHz; +9.4 at 1.25 GHz)
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 16,152 and 59,047
+     - 2,463 and 8,711
 
 Records
 -------
@@ -313,7 +333,7 @@ Records
 * :doc:`coef_reset_eco` covers coef-reset-2, eco-bench-1 and the mutant runs of release 1.1, the tests of the COEF
   reset correction.
 * :doc:`ir_solver` covers ir-calibration-1 and the choice of the capture workload.
-* :doc:`release` covers release-1 to release-5, make signoff and make handoff of releases 1.0 to 1.4,
+* :doc:`release` covers release-1 to release-9, make signoff and make handoff of releases 1.0 to 2.1,
   signoff-1.0-1, and signoff-1.0-2 to signoff-1.3-1, the earlier releases signed off on the 1.4 commit.
 * :doc:`eco_tile` covers eco-1, the tile ECO of release 1.1.
 * :doc:`power_recovery` covers power-1, gap-1, signoff-1.1-1, recovery-tile-1, recovery-top-1 to -3 and
@@ -337,3 +357,4 @@ Records
   mutants on the 2.0 RTL, and gating-checks-2, the register port test that kills their two survivors.
 * :doc:`layout20` covers base20-1, joint-1, layout20-1 and layout20-2, the first layouts of release 2.0
   and the settings they decided.
+* :doc:`layout21` covers bumps21-1 and bumps21-ir-1, the bump grid of release 2.1.
