@@ -167,6 +167,16 @@ Outside a core reset, a ``reg_req`` that rises after the third ``reg_clk``
 edge following the rise of ``reg_rst_n`` is acknowledged within six
 ``reg_clk`` cycles, and ``reg_ack`` falls at the second ``reg_clk`` edge
 after ``reg_req`` falls.
+A request that a core reset meets, raised during the reset or raised
+before it and not yet acknowledged, is acknowledged by the sixth
+``reg_clk`` edge after ``core_rst_n`` rises. A request that rises before
+the third ``reg_clk`` edge following the rise of ``reg_rst_n``, or is
+held through that reset, is acknowledged at the eighth ``reg_clk`` edge
+after ``reg_rst_n`` rises, or at the ninth when the acknowledge
+synchronizer resolves late. Where both resets meet a request, the later
+of the two bounds holds. The first edge following the rise of
+``reg_rst_n`` is the first at which the port's reset synchronizer takes
+the high level.
 
 Register map
 ------------
